@@ -23,11 +23,10 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     command = ['nextpnr-ecp5', '--85k', '--package', 'CABGA756', '--speed', '8',
-               '--json', args.json, '--lpf', args.lpf, '--lpf-allow-unconstrained',
+               '--json', args.json, '--lpf', args.lpf,
                '--textcfg', f'{args.out}/itof_top.config', '--report', f'{args.out}/report.json',
                '--write', f'{args.out}/routed.json', '--placer', args.placer,
                '--seed', str(args.seed), '--log', f'{args.out}/nextpnr.log', '-q']
-    command.remove('--lpf-allow-unconstrained')
     if args.floorplan:
         command += ['--pre-place', args.floorplan]
     if args.allow_timing_fail:

@@ -1,50 +1,8 @@
-// Phasor solve and blend of one head, one pixel a slot of SLOT_CLOCKS clocks.
-//
-// A pixel needs six vectorings and one rotation. They share one pipelined CORDIC
-// (phasor_cordic) under a fixed schedule, and the blend weight comes from one small
-// restoring divider. Every step of a pixel happens at a fixed offset from its start,
-// so the control is a slot counter with a few bits of slot history, and the results
-// appear LATENCY (70) clocks after start, together with done. Up to four pixels are in
-// the unit at once, and values that must outlive a slot are copied into hold registers.
-// Beside the solve, we flag tap-sum steps between subframes, check the near solve, and
-// give the near phasor the whole blend when the check fails or the last good depth is
-// stale.
-//
-// Schedule, in clocks after start (cycle 0). The CORDIC is the only resource that
-// several pixels share in one slot, so its issue offsets differ modulo 20. The divider
-// is busy for five clocks of every slot, and each DSP outside the CORDIC takes one
-// product a pixel.
-//
-//   offset  mod 20  step                                             resource
-//   ------  ------  -----------------------------------------------  ---------------
-//    0              capture the inputs                                registers
-//    1              tap differences, last good products              two DSPs
-//    1-5            subframe tap sums, steps, 16-tap sum, threshold  LUTs
-//    2              solve operands, rotation magnitude and angle     LUTs
-//    3        3     rotate the last good value, 80 MHz               CORDIC
-//    4        4     vector the near 80 MHz phasor (subframes 6, 7)   CORDIC
-//    5        5     vector the near 100 MHz phasor (subframes 2, 3)  CORDIC
-//   20              last good phasor and error vector, hold steps    LUTs
-//   21        1     vector the error                                 CORDIC
-//   22-25           near CRT, unwrap against last good, near depth  LUTs
-//   23              blend divisor                                    LUTs
-//   24              near verified (residual, no step from 3 on)      LUTs
-//   26-28           stale last good depth, full weight               LUTs
-//   36       16     vector the full 100 MHz phasor                   CORDIC
-//   37       17     vector the full 80 MHz phasor                    CORDIC
-//   40              weight numerator                                 DSP
-//   41-45    1-5    five restoring divide steps, weight clamp        divider
-//   46              weighted error                                   two DSPs
-//   47              blended phasor                                   LUTs
-//   48        8     vector the blended phasor                        CORDIC
-//   53-62           full CRT, 5:3 depth average, wrap                LUTs
-//   67-69           unwrap the blended depth against the near depth  LUTs
-//   70              done, outputs valid until the next done          registers
-//
-// An operation issued to the CORDIC at offset c gives its angle at c + 17 and its
-// magnitude and range at c + 19. A start must come a whole number of slots after the
-// previous start, or at least LATENCY clocks after it. The caller's slot grid
-// guarantees this, and a simulation assertion below flags a start that breaks it.
+// Phasor solve and blend of one head, one pixel a slot of SLOT_CLOCKS clocks. Six
+// vectorings and one rotation share one pipelined CORDIC, and the blend weight comes from
+// one small restoring divider, each step at a fixed offset from start, so the control is a
+// slot counter and the results appear LATENCY (70) clocks later with done. The schedule is
+// in the specification, section *The pixel schedule*.
 module phasor_solve (
   input  logic             clk,
   input  logic             rst_n,
