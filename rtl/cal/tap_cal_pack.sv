@@ -424,21 +424,22 @@ module tap_cal_pack (
 
   // output queue
   // Entries are counted from the moment they enter the pipeline, so the
-  // queue always has room for whatever is still on its way.
+  // queue always has room for whatever is still on its way. An entry is
+  // counted one clock after its decision, which keeps the decode of the held
+  // word off the counter, so the room flag allows for one uncounted entry.
   logic [35:0] queue [OUT_DEPTH];
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic [4:0]  queued;
   logic [4:0]  committed;
+  logic        entered;
   logic        pop;
   logic        vanish;
-  logic [4:0]  committed_next;
 
-  assign pop            = out_valid && out_ready;
-  assign vanish         = scaled_valid && !emit;
-  assign committed_next = committed + 5'(enter) - 5'(pop) - 5'(vanish);
-  assign out_valid      = queued != 5'd0;
-  assign out_data       = queue[queue_read];
+  assign pop       = out_valid && out_ready;
+  assign vanish    = scaled_valid && !emit;
+  assign out_valid = queued != 5'd0;
+  assign out_data  = queue[queue_read];
 
   always_ff @(posedge clk)
     if (emit)
@@ -450,6 +451,7 @@ module tap_cal_pack (
       queue_read  <= '0;
       queued      <= '0;
       committed   <= '0;
+      entered     <= 1'b0;
       room        <= 1'b0;
     end else begin
       if (emit)
@@ -457,11 +459,18 @@ module tap_cal_pack (
       if (pop)
         queue_read <= queue_read + 1'b1;
       queued    <= queued + 5'(emit) - 5'(pop);
-      committed <= committed_next;
-      // This clock's pop is left out of the room flag, which keeps the output
-      // handshake off its path and only holds an entry back for one clock.
-      room      <= committed + 5'(enter) - 5'(vanish) < 5'(OUT_DEPTH);
+      entered   <= enter;
+      committed <= committed + 5'(entered) - 5'(pop) - 5'(vanish);
+      // Pops are left out of the room flag, which keeps the output handshake
+      // off its path and only holds an entry back for a clock.
+      room      <= committed + 5'(entered) - 5'(vanish) < 5'(OUT_DEPTH - 1);
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && committed > 5'(OUT_DEPTH))
+      $error("tap_cal_pack: %0d entries counted for a queue of %0d", committed, OUT_DEPTH);
+`endif
 
 endmodule
