@@ -406,8 +406,21 @@ eth_tx90, 90 degrees (2.0 ns) later. The FPGA therefore supplies the clock delay
 the PHY's own transmit delay must be off. On receive, the PHY's receive delay must be
 on (RGMII-ID), so RXC arrives in the middle of the data with TsetupT and TholdT of at
 least 1.2 ns. RXC enters on URC_GPLL0T_IN and PLL 4 runs eth_rx from CLKOP with CLKOP
-feedback, which puts eth_rx at zero phase to RXC. If the PHY's receive delay were off,
-PLL 4 would need a 90 degree output instead.
+feedback. The five receive pins are sampled by IDDRX1F cells on eth_rx.
+
+PLL 4 lines up its feedback input with its reference input, so the phase of eth_rx at
+the I/O cells depends on what lies on each path. We read both from the routed design.
+``scripts/rgmii_routes.py`` places the receive cells, PLL 4 and the handover to eth_rx
+(``tb/eth/rgmii_rx_probe.sv``) on the pins of the LPF and sums the minimum and maximum
+pip delays of every routed clock arc, and ``tests/test_io_budget.py`` compares them with
+the terms. On seeds 1 and 2 RXC reaches the
+PLL reference input over five dedicated pips (0.25 ns at nextpnr's default figure),
+and the feedback runs from CLKOP to CLKFB over general routing (0.586 to 0.696 ns),
+not through the clock tree. eth_rx itself leaves through a DCC at the top centre and
+the primary tree, which nextpnr times at 0 ns and for which the Trellis database has
+no figure. eth_rx therefore lags RXC at the pin by the tree less about 0.4 ns, and the
+tree is the one term of the receive budget that no figure at hand bounds. The budget
+takes 0.5 to 2.0 ns for it, marked as assumed.
 
 .. generated: rgmii-terms
 
@@ -442,9 +455,15 @@ PLL 4 would need a 90 degree output instead.
    * - half-period distortion of the PLL outputs (eth_tx against eth_tx90, or eth_rx)
      - 0.200
      - assumed: odd output divider of 5, the data sheet figure was not at hand
-   * - eth_rx edge at IDDRX1F against RXC at the pin (PLL 4 static error, feedback route, clock tree branches)
-     - 0.300
-     - assumed: not yet read from the routed design
+   * - RXC from PADDI to the PLL 4 reference input, dedicated route
+     - 0.250
+     - routed design: nextpnr 0.11.1, tb/eth/rgmii_rx_probe.sv on the pins of the LPF, seeds 1 and 2, five dedicated pips at nextpnr's default figure
+   * - PLL 4 feedback, CLKOP to CLKFB on general routing
+     - 0.586 to 0.696
+     - routed design: nextpnr 0.11.1, tb/eth/rgmii_rx_probe.sv on the pins of the LPF, seeds 1 and 2
+   * - eth_rx from the PLL 4 output through its DCC and the primary clock tree to the I/O cells of bank 2
+     - 0.500 to 2.000
+     - assumed: nextpnr times the DCC and the tree at 0 ns and the Trellis database has no figure for them, so the range is a guess wide enough to hold the real figure
    * - RGMII trace mismatch, data against clock, 7.5 mm
      - 0.050
      - assumed: the board is not laid out
@@ -488,40 +507,241 @@ PLL 4 would need a 90 degree output instead.
      - +0.25
      - eth_tx90 phase
    * - receive setup, rising edge
-     - +0.34
-     - +0.34
-     - eth_rx phase, PHY choice
+     - +0.65
+     - +0.65
+     - eth_rx phase, clock tree, PHY choice
    * - receive hold, rising edge
-     - +0.46
-     - +0.46
-     - eth_rx phase, PHY choice
+     - -0.95
+     - -0.95
+     - eth_rx phase, clock tree, PHY choice
    * - receive setup, falling edge
-     - -0.26
-     - -0.26
-     - eth_rx phase, PHY choice
+     - +0.05
+     - +0.05
+     - eth_rx phase, clock tree, PHY choice
    * - receive hold, falling edge
-     - -0.14
-     - -0.14
-     - eth_rx phase, PHY choice
+     - -1.55
+     - -1.55
+     - eth_rx phase, clock tree, PHY choice
 
 .. end generated: rgmii-margins
 
-The falling-edge half of the receive side fails. PHY data of that half is centred on
-the falling edge of RXC, but eth_rx is rebuilt by PLL 4 with its own duty cycle, so a
-RXC duty of 45 % to 55 %, which RGMII v2.0 allows, moves the true edge 0.40 ns away
-from the eth_rx edge. No phase of PLL 4 helps, because the error falls on setup and
-hold alike. The half closes if the PHY's RXC duty error stays within 0.14 ns (48.2 % to
-51.8 %) with the assumed 0.20 ns PLL half-period distortion, or within 0.34 ns
-(45.7 % to 54.3 %) if the ECP5 data sheet shows that the PLL keeps 50 % on an odd
-divider. The PHY must be chosen with this figure, and the PLL terms must be replaced by
-the data sheet and routed-design figures.
+Both receive hold checks fail with that range. The rising half closes if the tree
+delay is at most 1.05 ns, and the PLL phase could then be set to centre it once the
+figure is known. The falling half has 0.004 ns left over its whole window, because PHY
+data of that half is centred on RXC's own falling edge and PLL 4 rebuilds eth_rx at
+its own duty cycle. A RXC duty of 45 % to 55 %, which RGMII v2.0 allows, moves the true
+edge 0.40 ns from the eth_rx edge, and the assumed 0.20 ns half-period distortion of the
+PLL output adds to it. No phase of PLL 4 helps, because the error falls on setup or hold
+depending on the PHY. The table gives the receive margins at three duty cycles, for the
+budget before the routed figures (an assumed 0.30 ns alignment) and as it stands, where
+the duty term is taken with its sign instead of on both checks.
+
+.. list-table:: RGMII receive margins against RXC duty, ns
+   :header-rows: 1
+
+   * - Check
+     - Before, 45 %
+     - Before, 50 %
+     - Before, 55 %
+     - Now, 45 %
+     - Now, 50 %
+     - Now, 55 %
+   * - setup, rising edge
+     - +0.34
+     - +0.34
+     - +0.34
+     - +0.65
+     - +0.65
+     - +0.65
+   * - hold, rising edge
+     - +0.46
+     - +0.46
+     - +0.46
+     - -0.95
+     - -0.95
+     - -0.95
+   * - setup, falling edge
+     - +0.54
+     - +0.14
+     - -0.26
+     - +0.85
+     - +0.45
+     - +0.05
+   * - hold, falling edge
+     - -0.14
+     - +0.26
+     - +0.66
+     - -1.55
+     - -1.15
+     - -0.75
+
+Capturing on RXC itself
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sampling each pin on both edges of RXC itself would remove the duty term, because
+RGMII times each half-byte against its own RXC edge. We tried three ways to do that
+on these pins, and none can be built and shown to close with the installed flow and
+the figures at hand.
+
+1. Through PLL 4, as built. A PLL keeps only the rising edges of its reference, so no
+   setting of PLL 4 recovers the falling edge.
+2. RXC on a global. In the Trellis database the URC_GPLL0T_IN pin (PIO A of row 11,
+   column 126) has dedicated routes only to the reference mux of the upper right PLL
+   and to its own I/O cell. A primary clock or an edge clock is reached only over
+   general routing, into a DCC or a PCLKCIB input of the centre mux, and the edge
+   clocks and CLKDIVF of bank 2 serve heads 2 and 3. With ``SCLK`` of the five cells
+   on RXC, the probe (``RXC_CAPTURE`` set) routes the pin to the right-hand DCC over
+   14 pips of 1.855 to 2.143 ns, and the DCC and tree again count as 0 ns. The sample
+   then falls at least 1.9 ns after the edge at the pin, past the 1.2 ns of RGMII-ID
+   hold. With the PHY's receive delay off, the data of an edge is valid from 0.5 ns
+   after it to 0.5 ns before the next one, and the sample would fit only if the tree
+   took at most about 0.6 ns. DELAYG on the data could move the window, but only by a
+   known amount, so either way the tree delay decides and no figure at hand gives it.
+3. RXC on local routing. A route from the pin through general routing straight into the
+   clock input of the receive cells is in the device (the CIB clock inputs beside the
+   I/O cells take the V00 and V02 wires), and with the PHY's receive delay off it would
+   sample about 1 to 2 ns after each edge, where the data of that edge is valid.
+   nextpnr 0.11.1 cannot build it. It moves every net that clocks an I/O cell onto a
+   global (an I/O cell counts 11 clock loads against a threshold of 5, and in our run
+   RXC split by two LUT buffers into nets of three and two cells was still promoted), and with
+   ``--no-promote-globals`` it fails to route the DCC of eth_rx (``Failed to route arc
+   0.0 of net 'eth_rx_global', from X0/Y0/G_CLKO_RDCC12``).
+
+The receive side therefore stays as built. It closes only with a PHY whose RXC duty
+error and the real tree delay fit the table above, and the tree delay has to come from
+the ECP5 data sheet or a measurement on the board. The release gate stays open.
+
+Configuration flash
+-------------------
+
+The flash runs in SPI mode 0 at 31.25 MHz, eth_tx divided by 4, so a bit lasts 32 ns.
+``ctrl_spi`` launches SCK low and the next MOSI bit on the same eth_tx edge (t = 0),
+SCK high 16 ns later, and SCK low again at t = 32 ns. The flash drives each MISO bit
+tCLQV after the falling SCK edge at its pin. We sample MISO at t = 32 ns, on the edge
+that launches the next falling edge, so the bit has a whole SCK period to go out
+through USRMCLK, come back from the flash and cross the fabric. The next bit cannot
+arrive before the next falling edge has travelled the same way, which gives the hold.
+
+SCK leaves a fabric register through USRMCLK to the dedicated MCLK pin, and chip select,
+MOSI and MISO use ordinary LVCMOS33 pins of bank 8 with ``SLEWRATE=SLOW``. None of the
+registers is in an I/O cell, so the fabric route between ``ctrl_flash`` and bank 8
+takes part in every check. nextpnr does not time these routes, because the flash pins
+are not constrained. We assume 0.5 to 4.0 ns each way, which holds if ``ctrl_flash`` is
+placed in the bottom left of the die near bank 8. The checks are::
+
+    SCK out   = clock to Q + route + USRMCLK to MCLK + trace
+    data out  = clock to Q + route + output buffer + slow slew + trace
+    MISO in   = trace + input buffer + route
+    MOSI setup  = 16 + SCK out (early) - data out (late) - tDVCH
+    MOSI hold   = 16 + data out (early) - SCK out (late) - tCHDX
+    MISO setup  = 32 - SCK out (late) - tCLQV - MISO in (late) - setup
+    MISO hold   = SCK out (early) + tCLQX + MISO in (early) - hold
+
+The terms and margins below are worked out by hand and are not produced by
+``scripts/io_budget.py``. Cell figures take the 5 % derate of the other budgets.
+
+.. list-table:: Configuration flash terms, ns
+   :header-rows: 1
+   :widths: 38 14 48
+
+   * - Term
+     - Value
+     - Source
+   * - fabric register clock to Q
+     - 0.400
+     - nextpnr 0.11.1 timing report of ``ctrl_flash`` out of context, speed 8
+   * - fabric register setup and hold
+     - 0.000
+     - nextpnr 0.11.1 timing report of ``ctrl_flash`` out of context, speed 8
+   * - fabric route between ``ctrl_flash`` and the bank 8 pins or USRMCLK, each way
+     - 0.500 to 4.000
+     - assumed: the unit placed near bank 8, nextpnr does not time the route
+   * - USRMCLKI to the MCLK pad, output buffer included
+     - 2.000 to 6.000
+     - assumed: the Trellis timing database has no USRMCLK figure and the data sheet figure was not at hand
+   * - LVCMOS33 output buffer, PADDO to pad
+     - 1.819 to 2.193
+     - Trellis timing database, speed 8, PIO IOTYPE=LVCMOS33
+   * - extra output delay of SLEWRATE=SLOW on an 8 mA LVCMOS33 pin
+     - 0.600 to 1.000
+     - assumed: as for the SDRAM pins
+   * - LVCMOS33 input buffer, pad to PADDI
+     - 0.921 to 0.970
+     - Trellis timing database, speed 8, PIO IOTYPE=LVCMOS33
+   * - flash trace, 20 mm to 50 mm at 6.7 ps/mm
+     - 0.130 to 0.340
+     - assumed: the board is not laid out
+   * - flash tCLQV, clock low to output valid
+     - 7.000
+     - assumed: typical of 3 V 128 Mbit SPI NOR flash at 30 pF, the chosen part's data sheet was not at hand
+   * - flash tCLQX, output hold
+     - 0.000
+     - assumed: taken as zero, since some parts give no minimum
+   * - flash tDVCH and tCHDX, data in setup and hold
+     - 2.000, 5.000
+     - assumed: typical of 3 V 128 Mbit SPI NOR flash
+   * - flash tSLCH and tCHSH, chip select setup and hold to SCK high
+     - 5.000, 5.000
+     - assumed: typical of 3 V 128 Mbit SPI NOR flash
+   * - flash tSHSL, chip select high after a program or erase command
+     - 50.000
+     - assumed: typical of 3 V 128 Mbit SPI NOR flash
+   * - flash fR, highest SCK for the read command 0x03, and tCLH, tCLL at that rate
+     - 50 MHz, 9.000
+     - assumed: typical of 3 V 128 Mbit SPI NOR flash
+   * - duty distortion of SCK through USRMCLK and the MCLK pin
+     - 1.000
+     - assumed: not in any figure at hand
+
+With these terms, SCK out is 2.89 to 11.26 ns, data out 3.28 to 8.31 ns and MISO in
+1.48 to 5.56 ns.
+
+.. list-table:: Configuration flash margins, ns
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - Check
+     - Margin
+     - Arithmetic
+   * - MOSI setup at the flash
+     - +8.57
+     - 16 + 2.89 - 8.31 - 2
+   * - MOSI hold at the flash
+     - +3.02
+     - 16 + 3.28 - 11.26 - 5
+   * - MISO setup at the sampling register
+     - +8.18
+     - 32 - 11.26 - 7 - 5.56 - 0
+   * - MISO hold at the sampling register
+     - +4.36
+     - 2.89 + 0 + 1.48 - 0
+   * - chip select setup to the first SCK rise (24 ns after it falls)
+     - +13.57
+     - 24 + 2.89 - 8.31 - 5
+   * - chip select hold after the last SCK rise (32 ns before it rises)
+     - +19.02
+     - 32 + 3.28 - 11.26 - 5
+   * - chip select high time (at least 18 clocks)
+     - +88.97
+     - 144 + 3.28 - 8.31 - 50
+   * - SCK high and low time
+     - +6.00
+     - 16 - 1 - 9
+
+The smallest margin is the MOSI hold, +3.02 ns, set by the spread of the USRMCLK path.
+MISO setup is what the fabric route costs most: the round trip of SCK out and MISO back
+may take up to 15.8 ns of route before the sample at 32 ns fails, so ``ctrl_flash``
+placed next to bank 2 with about 8 ns each way would fail. The floorplan must keep it
+near bank 8, and the routed delays of the four flash nets must be read from the routed
+design to replace the assumed route. The terms of the flash are typical figures of the
+usual parts and have to be checked against the chosen part's data sheet.
 
 What the budgets leave out
 --------------------------
 
 Simultaneous switching is estimated in the *Pin and bank plan* and is not a term here.
-The clock skews and the PLL 4 alignment are assumed and must be read from the routed
-design, and the board traces from the layout. The ECP5 data sheet's pin-to-pin figures,
+The clock skews and the primary clock tree delay are assumed, and the board traces must
+come from the layout. The ECP5 data sheet's pin-to-pin figures,
 its DELAYF step and its PLL jitter and duty figures were not at hand. The Trellis
 figures stand in for the first, and the rest are assumed. The SDRAM figures are those
 of the -7 speed grade of the IS42S32800 class, and the chosen part's own data sheet has

@@ -27,8 +27,8 @@ TERMS = {
     'sdram_trace', 'sdram_trace_bank3', 'sdram_access', 'sdram_output_hold', 'sdram_setup',
     'sdram_hold', 'sdram_high_z', 'sdram_low_z', 'lvds_window_setup', 'lvds_window_hold',
     'head_jitter', 'head_cable_isi', 'head_clock_duty', 'delay_tap', 'delay_drift',
-    'eth_jitter', 'eth_skew', 'eth_duty', 'eth_rx_alignment', 'rgmii_trace',
-    'rgmii_transmit_setup', 'rgmii_transmit_hold', 'rgmii_receive_setup',
+    'eth_jitter', 'eth_skew', 'eth_duty', 'eth_rx_reference', 'eth_rx_feedback', 'eth_rx_tree',
+    'rgmii_trace', 'rgmii_transmit_setup', 'rgmii_transmit_hold', 'rgmii_receive_setup',
     'rgmii_receive_hold', 'rgmii_duty',
 }
 
@@ -555,27 +555,36 @@ def rgmii_checks(corner, settings):
             corner.row('PHY TholdR', -corner.worst('rgmii_receive_hold', True), 'rgmii_receive_hold')] + shared()
     checks.append(Check('RGMII', 'transmit hold at the PHY', rows, 'eth_tx90 phase'))
 
-    # The PHY delays RXC itself and PLL 4 puts eth_rx on RXC at the pin. Data of
-    # the falling edge is centred on RXC's own falling edge, which the PLL does
-    # not follow, so that half also loses the RXC duty error.
+    # The PHY delays RXC itself. PLL 4 lines its feedback input up with its
+    # reference input, but the feedback leaves CLKOP on general routing, not
+    # through the tree, so eth_rx reaches the cells later than RXC reaches the
+    # PLL by the tree less the feedback route. Data of the falling edge is
+    # centred on RXC's own falling edge, which the PLL does not follow, so that
+    # half also loses the RXC duty error.
     buffers = corner.cell('pad_in_25', True) - corner.cell('pad_in_25', False)
     for edge in ('rising', 'falling'):
         for kind in ('setup', 'hold'):
             figure = 'rgmii_transmit_setup' if kind == 'setup' else 'rgmii_transmit_hold'
             register = 'iddr_setup' if kind == 'setup' else 'iddr_hold'
+            sign = 1 if kind == 'setup' else -1
+            late = kind == 'hold'
             rows = [corner.row(f'PHY T{kind}T', corner.worst(figure, False), figure),
                     Row(f'eth_rx lag against RXC ({settings["eth_rx_phase_deg"]:.1f} degrees)',
-                        receive_lag if kind == 'setup' else -receive_lag, receive_source),
+                        sign * receive_lag, receive_source),
+                    corner.row('RXC to the PLL reference, ' + ('late' if late else 'early'),
+                               sign * corner.cell('eth_rx_reference', late), 'eth_rx_reference'),
+                    corner.row('PLL feedback route, ' + ('early' if late else 'late'),
+                               -sign * corner.cell('eth_rx_feedback', not late), 'eth_rx_feedback'),
+                    corner.row('DCC and clock tree, ' + ('late' if late else 'early'),
+                               sign * corner.worst('eth_rx_tree', late), 'eth_rx_tree'),
                     corner.row('trace mismatch', -corner.worst('rgmii_trace', True), 'rgmii_trace'),
                     corner.row('RXD and RXC input buffers apart', -buffers, 'pad_in_25'),
                     corner.row(f'IDDRX1F {kind}', -corner.cell(register, True), register),
-                    corner.row('eth_rx alignment to RXC', -corner.worst('eth_rx_alignment', True),
-                               'eth_rx_alignment'),
                     corner.row('PLL 4 jitter', -corner.worst('eth_jitter', True), 'eth_jitter')]
             if edge == 'falling':
                 rows += [corner.row('RXC duty error', -corner.worst('rgmii_duty', True), 'rgmii_duty'),
                          corner.row('eth_rx half-period distortion', -corner.worst('eth_duty', True), 'eth_duty')]
-            checks.append(Check('RGMII', f'receive {kind}, {edge} edge', rows, 'eth_rx phase, PHY choice'))
+            checks.append(Check('RGMII', f'receive {kind}, {edge} edge', rows, 'eth_rx phase, clock tree, PHY choice'))
     return checks
 
 
@@ -649,7 +658,8 @@ INTERFACE_TERMS = {
     'Head link': ['lvds_window_setup', 'lvds_window_hold', 'head_jitter', 'head_cable_isi',
                   'head_clock_duty', 'delay_tap', 'delay_drift'],
     'RGMII': ['oddr_out', 'pad_out_25', 'pad_in_25', 'iddr_setup', 'iddr_hold', 'eth_jitter', 'eth_skew',
-              'eth_duty', 'eth_rx_alignment', 'rgmii_trace', 'rgmii_transmit_setup', 'rgmii_transmit_hold',
+              'eth_duty', 'eth_rx_reference', 'eth_rx_feedback', 'eth_rx_tree', 'rgmii_trace',
+              'rgmii_transmit_setup', 'rgmii_transmit_hold',
               'rgmii_receive_setup', 'rgmii_receive_hold', 'rgmii_duty', 'derate'],
 }
 

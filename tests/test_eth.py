@@ -19,6 +19,7 @@ SOURCES = [
     "rtl/common/sync_bit.sv",
     "rtl/common/cdc_fifo.sv",
     "rtl/common/cdc_handshake.sv",
+    "rtl/common/reset_sync.sv",
     "rtl/eth/eth_crc32.sv",
     "rtl/eth/eth_rx.sv",
     "rtl/eth/eth_regport.sv",
@@ -28,6 +29,8 @@ SOURCES = [
     "sim/ecp5/ODDRX1F.v",
     "sim/ecp5/IDDRX1F.v",
 ]
+# PLL 4 and its model, for the runs whose eth_rx comes from RXC through the PLL
+CLOCKS = ["rtl/top/itof_clocks.sv", "sim/ecp5/EHXPLLL.v"]
 TESTBENCH = ["sim/models/rgmii_phy.sv", "tb/eth/tb_eth.sv"]
 
 ROWS = (16, 12, 0, 8)
@@ -64,18 +67,22 @@ def run(command, cwd, timeout):
 # ----------------------------------------------------------------------
 # stimulus and expected payloads
 
-def make_rows(seed=SEED, rows=ROWS):
-    """Rows of 322 stream words per head: row start, 320 results, row end."""
+def make_rows(seed=SEED, rows=ROWS, end_only=()):
+    """Rows of 322 stream words per head: row start, 320 results, row end.
+    Frames have 8 rows. A (head, row) in end_only is flagged in its row end
+    alone."""
     rng = np.random.RandomState(seed)
     heads = []
     for head, count in enumerate(rows):
         words = []
         for row in range(count):
-            frame = 100 + 7 * head
+            frame = 100 + 7 * head + row // 8
             invalid = int(rng.randint(0, 4) == 0)
-            words.append((1 << 32) | (frame << 16) | (7 << 13) | (row << 5) | invalid)
+            start_flag = 0 if (head, row) in end_only else invalid
+            end_flag = 1 if (head, row) in end_only else invalid
+            words.append((1 << 32) | (frame << 16) | (7 << 13) | ((row % 8) << 5) | start_flag)
             words.extend(int(w) for w in rng.randint(0, 2**32, size=320, dtype=np.uint64))
-            words.append((2 << 32) | invalid)
+            words.append((2 << 32) | end_flag)
         heads.append(words)
     return heads
 
@@ -105,7 +112,8 @@ def write_case(directory, heads):
 # checks on the run's files
 
 def parse_tb_log(text):
-    events = {"pop": [], "flush": [], "txreset": [], "bus": [], "fail": [], "end": None}
+    events = {"pop": [], "flush": [], "txreset": [], "bus": [], "fail": [], "end": None,
+              "drop": [], "sent": []}
     for line in text.splitlines():
         fields = line.split()
         if len(fields) < 2:
@@ -117,6 +125,10 @@ def parse_tb_log(text):
             events["flush"].append((time, int(fields[2]), int(fields[3]), int(fields[4])))
         elif kind == "txreset":
             events["txreset"].append(time)
+        elif kind == "drop":
+            events["drop"].append((time, int(fields[2]), int(fields[3])))
+        elif kind == "sent":
+            events["sent"].append((time, int(fields[2]), int(fields[3]), int(fields[4])))
         elif kind == "bus":
             events["bus"].append(time)
         elif kind == "fail":
@@ -140,6 +152,9 @@ def check_stream(received, heads, events):
                 lost.update(range(first // ROW_WORDS, (last - 1) // ROW_WORDS + 1))
         for time, popped_head, index in events["pop"]:
             if popped_head == head and any(0 <= reset - time < DATAGRAM_NS for reset in events["txreset"]):
+                lost.add(index // ROW_WORDS)
+        for _, dropped_head, index in events["drop"]:
+            if dropped_head == head:
                 lost.add(index // ROW_WORDS)
 
         data = received[head]
@@ -213,19 +228,20 @@ def icarus_package(directory):
     return copy
 
 
-def compile_testbench(directory, fault):
+def compile_testbench(directory, fault, rx_pll=0):
     assert shutil.which("iverilog"), "iverilog is not installed"
     package = icarus_package(directory)
     image = directory / "tb.vvp"
     command = ["iverilog", "-g2012", "-o", str(image), "-s", "tb_eth", f"-Ptb_eth.FAULT={fault}",
-               str(package)] + [str(ROOT / f) for f in SOURCES + TESTBENCH]
+               f"-Ptb_eth.RX_PLL={rx_pll}", str(package)] + \
+        [str(ROOT / f) for f in SOURCES + CLOCKS + TESTBENCH]
     code, output = run(command, directory, 120)
     assert code == 0, output
     return image
 
 
-def simulate(directory, image, extra=()):
-    arguments = [f"+rows{h}={n}" for h, n in enumerate(ROWS)] + list(extra)
+def simulate(directory, image, extra=(), rows=ROWS):
+    arguments = [f"+rows{h}={n}" for h, n in enumerate(rows)] + list(extra)
     code, output = run(["vvp", "-n", str(image)] + arguments, directory, 300)
     assert code == 0, output
     return output
@@ -277,7 +293,7 @@ def verilator_run(heads):
         write_case(directory, heads)
         command = ["verilator", "--binary", "--timing", "-O2", "--timescale", "1ns/1ps",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "2", "--top-module", "tb_eth",
-                   "-Mdir", "obj", "-o", "tb", str(PACKAGE)] + [str(ROOT / f) for f in SOURCES + TESTBENCH]
+                   "-Mdir", "obj", "-o", "tb", str(PACKAGE)] + [str(ROOT / f) for f in SOURCES + CLOCKS + TESTBENCH]
         code, output = run(command, directory, 300)
         assert code == 0, output
         arguments = [f"+rows{h}={n}" for h, n in enumerate(ROWS)] + ["+script=requests.script"]
@@ -466,3 +482,133 @@ def test_reply_checks_reject_late_replies():
     assert problems == []
     _, problems = check_reply_time("-3000.0 request 5\n" + frames)
     assert problems
+
+
+# ----------------------------------------------------------------------
+# scenarios of their own runs: receive errors and bursts, link loss, head
+# hold, row end flag
+
+SCENARIO_ROWS = (16, 12, 8, 8)
+
+
+def stream_lines(frames_text):
+    """(head, frame, row, flag) of every stream datagram the PHY took."""
+    rows = []
+    for line in frames_text.splitlines():
+        fields = line.split()
+        if len(fields) >= 6 and fields[1] == "stream":
+            rows.append(tuple(int(f) for f in fields[2:6]))
+    return rows
+
+
+def check_sent(events, frames_text):
+    """row_sent, row_sent_invalid and frame_sent agree with the datagrams on the wire."""
+    problems = []
+    for head in range(4):
+        wire = [(flag, int(row == 7)) for h, _, row, flag in stream_lines(frames_text) if h == head]
+        sent = [(invalid, last) for _, h, invalid, last in events["sent"] if h == head]
+        if wire != sent:
+            problems.append(f"head {head}: {len(sent)} rows reported sent against {len(wire)} on the wire, "
+                            f"or their flags differ")
+    return problems
+
+
+def check_end_flags(heads, received):
+    """No row whose row end is flagged leaves flagged valid."""
+    problems = []
+    for head, words in enumerate(heads):
+        rows = [words[i:i + ROW_WORDS] for i in range(0, len(words), ROW_WORDS)]
+        data = received[head]
+        payloads = [data[i:i + PAYLOAD_BYTES] for i in range(0, len(data), PAYLOAD_BYTES)]
+        for number, row in enumerate(rows):
+            if row[-1] & 1 and not row[0] & 1:
+                body = expected_payload(head, row)[12:]
+                for payload in payloads:
+                    if payload[12:] == body and payload[10:12] == b"\x00\x00":
+                        problems.append(f"head {head}: row {number}, flagged in its row end, left flagged valid")
+    return problems
+
+
+def scenario_run(name, scenario, fault=0, rx_pll=0, end_only=()):
+    # Module fixtures run once in each test process, so every process gets its own folder.
+    directory = BUILD / f'{name}_{os.environ.get("PYTEST_XDIST_WORKER", "main")}'
+    shutil.rmtree(directory, ignore_errors=True)
+    heads = make_rows(rows=SCENARIO_ROWS, end_only=end_only)
+    write_case(directory, heads)
+    image = compile_testbench(directory, fault, rx_pll)
+    output = simulate(directory, image, [f"+scenario={scenario}"], rows=SCENARIO_ROWS)
+    events, received, frames = load_run(directory)
+    assert events["end"] is not None, output
+    return heads, events, received, frames
+
+
+@pytest.fixture(scope="module")
+def receive_run():
+    return scenario_run("scenario_receive", "receive")
+
+
+def test_receive_errors_and_burst(receive_run):
+    heads, events, received, frames = receive_run
+    assert events["fail"] == [], events["fail"]
+    assert int(events["end"]["phy_errors"]) == 0
+    assert check_stream(received, heads, events) == []
+    assert check_sent(events, frames) == []
+    assert all(len(received[h]) == SCENARIO_ROWS[h] * PAYLOAD_BYTES for h in range(4))
+
+
+def test_reply_with_four_heads_queued(receive_run):
+    _, events, _, frames = receive_run
+    worst, problems = check_reply_wait(events["bus"], frames)
+    assert problems == [] and worst is not None
+
+
+def test_link_loss_in_mid_frame():
+    heads, events, received, frames = scenario_run("scenario_link", "link", rx_pll=1)
+    assert events["fail"] == [], events["fail"]
+    assert int(events["end"]["phy_errors"]) == 0
+    assert events["drop"], "no row was dropped while the link was down"
+    assert check_stream(received, heads, events) == []
+    assert check_sent(events, frames) == []
+    # the stream resumed on its own: the last row of every head arrived
+    for head in (0, 1, 3):
+        assert received[head][-PAYLOAD_BYTES:] == expected_payload(head, heads[head][-ROW_WORDS:])
+
+
+def test_head_hold():
+    heads, events, received, frames = scenario_run("scenario_hold", "hold")
+    assert events["fail"] == [], events["fail"]
+    assert int(events["end"]["phy_errors"]) == 0
+    assert check_stream(received, heads, events) == []
+    assert check_sent(events, frames) == []
+
+
+END_ONLY = ((0, 1), (0, 9), (1, 4))
+
+
+def test_row_end_flag_is_not_lost():
+    heads, events, received, frames = scenario_run("scenario_endflag", "endflag", end_only=END_ONLY)
+    assert events["fail"] == [], events["fail"]
+    assert check_end_flags(heads, received) == []
+    # each such row is cut with TX_ER and the rest arrive
+    assert int(events["end"]["damaged"]) == len(END_ONLY)
+    for head in range(4):
+        assert len(received[head]) == (SCENARIO_ROWS[head] - sum(h == head for h, _ in END_ONLY)) * PAYLOAD_BYTES
+    assert check_sent(events, frames) == []
+
+
+@pytest.mark.parametrize("fault, scenario, rx_pll", [(6, "endflag", 0), (7, "hold", 0), (8, "link", 1)])
+def test_scenario_checks_fire(fault, scenario, rx_pll):
+    heads, events, received, frames = scenario_run(f"scenario_fault{fault}", scenario, fault, rx_pll,
+                                                   END_ONLY if scenario == "endflag" else ())
+    if fault == 6:
+        assert check_end_flags(heads, received)
+    elif fault == 7:
+        assert any("head_idle" in line for line in events["fail"]), events["fail"]
+    else:
+        assert any("link is down" in line for line in events["fail"]), events["fail"]
+
+
+def test_sent_check_rejects_a_missing_report(receive_run):
+    _, events, _, frames = receive_run
+    trimmed = dict(events, sent=events["sent"][1:])
+    assert check_sent(trimmed, frames)

@@ -22,7 +22,7 @@ CASES = sorted((ROOT / 'tests' / 'cases' / 'iobudget').glob('*.json'))
 
 # Margins of the design as built that the document reports as negative
 KNOWN_MISSES = {
-    'RGMII: receive setup, falling edge',
+    'RGMII: receive hold, rising edge',
     'RGMII: receive hold, falling edge',
 }
 SDRAM_CHECKS = 9
@@ -61,8 +61,9 @@ def test_terms_agree_with_trellis():
     assert result.returncode in (0, 1), result.stderr
 
 
-@pytest.mark.xfail(strict=True, reason='the RGMII receive falling edge has negative margins as built, '
-                                       'see the interface timing budgets')
+@pytest.mark.xfail(strict=True, reason='the RGMII receive hold margins are negative as built, for an eth_rx '
+                                       'clock tree delay that no figure at hand bounds, see the interface '
+                                       'timing budgets')
 def test_design_meets_every_budget():
     result = budget()
     assert result.returncode == 0, result.stderr
@@ -193,3 +194,45 @@ def test_broken_case_fails(path):
 
 def test_case_count():
     assert len(CASES) >= 15, 'broken figure sets are missing'
+
+
+# routed figures of the RGMII receive clock
+
+ROUTES = ROOT / 'scripts' / 'rgmii_routes.py'
+
+
+def routed_arcs(text):
+    """(from, to, min, max) of every arc line of rgmii_routes.py."""
+    return [(m[1], m[2], float(m[3]), float(m[4])) for m in
+            re.finditer(r'^seed \d+: \S+: (\S+) -> (\S+): ([\d.]+) to ([\d.]+) ns', text, re.M)]
+
+
+def routed_terms_agree(arcs, terms):
+    """Problems between the routed PLL 4 arcs and the terms of the budget."""
+    wanted = {'eth_rx_reference': 'EHXPLL_UR.CLKI', 'eth_rx_feedback': 'EHXPLL_UR.CLKFB'}
+    problems = []
+    for name, sink in wanted.items():
+        found = [(low, high) for _, to, low, high in arcs if to.endswith(sink)]
+        term = terms[name]
+        if not found:
+            problems.append(f'{name}: no routed arc into {sink}')
+        elif any(abs(low - term['min']) > 0.0005 or abs(high - term['max']) > 0.0005 for low, high in found):
+            problems.append(f'{name}: routed {found}, the budget takes {term["min"]} to {term["max"]}')
+    return problems
+
+
+def test_routed_terms_match_the_routed_design():
+    result = subprocess.run([sys.executable, str(ROUTES), '--out', str(BUILD / 'routes'), '--seed', '1'],
+                            capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, result.stderr
+    arcs = routed_arcs(result.stdout)
+    assert arcs, result.stdout
+    assert routed_terms_agree(arcs, json.loads(TERMS.read_text())['terms']) == []
+
+
+def test_routed_terms_check_rejects_a_changed_figure():
+    terms = json.loads(TERMS.read_text())['terms']
+    arcs = [('X126/Y11/PIOA', 'X125/Y4/EHXPLL_UR.CLKI', 0.25, 0.25),
+            ('X125/Y4/EHXPLL_UR', 'X125/Y4/EHXPLL_UR.CLKFB', 0.586, 0.796)]
+    assert routed_terms_agree(arcs, terms)
+    assert routed_terms_agree(arcs[:1], terms)

@@ -6,7 +6,9 @@
 // their destination registers are used directly as copies at most a few
 // cycles old.
 
-module eth_core (
+module eth_core #(
+  parameter int ROWS = itof_pkg::HEIGHT
+) (
   input  logic             tx_clk,
   input  logic             tx_rst_n,
   input  logic             rx_clk,
@@ -25,6 +27,13 @@ module eth_core (
   output logic [3:0]       res_ready,
   input  logic [3:0][35:0] res_data,
   input  logic [3:0]       res_row_ready,
+
+  input  logic [3:0]       head_hold,
+  output logic [3:0]       head_idle,
+  output logic [3:0]       row_sent,
+  output logic [3:0]       row_sent_invalid,
+  output logic [3:0]       frame_sent,
+  input  logic             phy_link_up,
 
   output logic             reg_req,
   output logic             reg_write,
@@ -183,13 +192,19 @@ module eth_core (
   logic       tx_enable;
   logic       tx_error;
 
-  eth_tx transmitter (
+  eth_tx #(.ROWS(ROWS)) transmitter (
     .clk           (tx_clk),
     .rst_n         (tx_rst_n),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_data      (res_data),
     .res_row_ready (res_row_ready),
+    .head_hold     (head_hold),
+    .head_idle     (head_idle),
+    .row_sent      (row_sent),
+    .row_sent_invalid (row_sent_invalid),
+    .frame_sent    (frame_sent),
+    .link_up       (phy_link_up),
     .reply_pending (reply_pending),
     .reply_arp     (reply_arp),
     .reply_mac     (reply_mac),

@@ -3,7 +3,9 @@
 // of each half-byte. Receive data is taken by IDDRX1F on rx_clk, low nibble on
 // the rising edge.
 
-module eth_top (
+module eth_top #(
+  parameter int ROWS = itof_pkg::HEIGHT
+) (
   input  logic             tx_clk,
   input  logic             tx_clk90,
   input  logic             tx_rst_n,
@@ -20,6 +22,13 @@ module eth_top (
   output logic [3:0]       res_ready,
   input  logic [3:0][35:0] res_data,
   input  logic [3:0]       res_row_ready,
+
+  input  logic [3:0]       head_hold,
+  output logic [3:0]       head_idle,
+  output logic [3:0]       row_sent,
+  output logic [3:0]       row_sent_invalid,
+  output logic [3:0]       frame_sent,
+  input  logic             phy_link_up,
 
   output logic             reg_req,
   output logic             reg_write,
@@ -65,7 +74,7 @@ module eth_top (
     IDDRX1F data_cell (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
   end
 
-  eth_core core (
+  eth_core #(.ROWS(ROWS)) core (
     .tx_clk         (tx_clk),
     .tx_rst_n       (tx_rst_n),
     .rx_clk         (rx_clk),
@@ -82,6 +91,12 @@ module eth_top (
     .res_ready      (res_ready),
     .res_data       (res_data),
     .res_row_ready  (res_row_ready),
+    .head_hold      (head_hold),
+    .head_idle      (head_idle),
+    .row_sent       (row_sent),
+    .row_sent_invalid (row_sent_invalid),
+    .frame_sent     (frame_sent),
+    .phy_link_up    (phy_link_up),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -4,9 +4,13 @@
 // queue order, and a reply waits at most for the datagram already on the wire.
 // The 54 header bytes are built in one shift register, with the IPv4 checksum
 // filled in before the preamble and the UDP checksum left at zero, which IPv4
-// allows and which lets the row go out as it is read.
+// allows and which lets the row go out as it is read. While the PHY reports
+// the link down, every datagram runs through the same states with TX_EN held
+// low, so rows are consumed at line rate and dropped.
 
-module eth_tx (
+module eth_tx #(
+  parameter int ROWS = itof_pkg::HEIGHT
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -14,6 +18,13 @@ module eth_tx (
   output logic [3:0]       res_ready,
   input  logic [3:0][35:0] res_data,
   input  logic [3:0]       res_row_ready,
+
+  input  logic [3:0]       head_hold,
+  output logic [3:0]       head_idle,
+  output logic [3:0]       row_sent,
+  output logic [3:0]       row_sent_invalid,
+  output logic [3:0]       frame_sent,
+  input  logic             link_up,
 
   input  logic             reply_pending,
   input  logic             reply_arp,
@@ -65,6 +76,7 @@ module eth_tx (
   logic [HEADER_BITS-1:0] header;
   logic [16:0]            checksum;
   logic                   poison;
+  logic                   mute;
 
   // Selected head queue. Its output is registered in one cycle (sample) and
   // acted on in the next (take), so res_ready depends only on registers and
@@ -105,6 +117,10 @@ module eth_tx (
     end
     return pick;
   endfunction
+
+  logic [3:0] eligible;
+
+  assign eligible = res_row_ready & ~head_hold;
 
   // header images
   function automatic logic [HEADER_BITS-1:0] stream_header(
@@ -175,6 +191,7 @@ module eth_tx (
   logic        load_data;
   logic        load_end;
   logic        bad_tag;
+  logic        end_flag_lost;
 
   assign body_stream    = (state == BODY) && (kind == STREAM);
   assign word_advance   = body_stream ? (count[1:0] == 2'd3) : !word_now_valid;
@@ -200,6 +217,11 @@ module eth_tx (
     end
   end
 
+  // The header went out before the row end is read, so a row end that flags
+  // a row whose start did not is turned into TX_ER. The row is then lost to
+  // the host instead of arriving flagged valid.
+  assign end_flag_lost = load_end && sample_word[0] && !row_fields[0];
+
   // control
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -213,6 +235,10 @@ module eth_tx (
       header_insert    <= 1'b0;
       row_fields       <= '0;
       poison           <= 1'b0;
+      mute             <= 1'b0;
+      row_sent         <= '0;
+      row_sent_invalid <= '0;
+      frame_sent       <= '0;
       word_now         <= '0;
       word_now_valid   <= 1'b0;
       word_next        <= '0;
@@ -261,11 +287,16 @@ module eth_tx (
         load_stopped <= 1'b1;
         poison       <= 1'b1;
       end
+      if (end_flag_lost)
+        poison <= 1'b1;
       if (body_stream && !word_now_valid)
         poison <= 1'b1;
 
-      header_load   <= 1'b0;
-      header_insert <= 1'b0;
+      header_load      <= 1'b0;
+      header_insert    <= 1'b0;
+      row_sent         <= '0;
+      row_sent_invalid <= '0;
+      frame_sent       <= '0;
 
       case (state)
         IDLE: begin
@@ -277,6 +308,7 @@ module eth_tx (
           words_done      <= 1'b0;
           row_end_seen    <= 1'b0;
           load_stopped    <= 1'b0;
+          mute            <= !link_up;
           if (reply_pending) begin
             if (reply_arp)
               kind <= ARP;
@@ -285,15 +317,17 @@ module eth_tx (
             checksum    <= REPLY_IP_BASE;
             header_load <= 1'b1;
             state       <= PREP;
-          end else if (|res_row_ready && !bus_busy) begin
-            head  <= next_head(res_row_ready, last_head);
+          end else if (|eligible && !bus_busy) begin
+            head  <= next_head(eligible, last_head);
             state <= SEEK;
           end
         end
 
         // skip to the row start, give up if the row is gone
         SEEK:
-          if (sample_phase) begin
+          if (head_hold[head]) begin
+            state <= IDLE;
+          end else if (sample_phase) begin
             if (!take_phase || !sample_row_ready) begin
               state <= IDLE;
             end else if (sample_start) begin
@@ -357,9 +391,15 @@ module eth_tx (
           if (kind == STREAM && !row_end_seen)
             poison <= 1'b1;
           if (count == 11'd3) begin
-            count  <= '0;
-            frames <= frames + 32'd1;
-            state  <= GAP;
+            count <= '0;
+            state <= GAP;
+            if (!mute)
+              frames <= frames + 32'd1;
+            if (kind == STREAM && !mute && !poison && row_end_seen) begin
+              row_sent[head]         <= 1'b1;
+              row_sent_invalid[head] <= row_fields[0];
+              frame_sent[head]       <= row_fields[8:1] == 8'(ROWS - 1);
+            end
           end
         end
 
@@ -373,7 +413,20 @@ module eth_tx (
 
   assign reply_taken = header_load && kind != STREAM;
 
-  assign head_pop    = (state == SEEK && take_phase && sample_row_ready) || load_data || load_end;
+  assign head_pop    = (state == SEEK && !head_hold[head] && take_phase && sample_row_ready) ||
+                       load_data || load_end;
+
+  // A head is idle for a restart once it is held and nothing of it is in
+  // flight. Only SEEK and the stream states up to the FCS read its queue.
+  logic stream_busy;
+
+  assign stream_busy = state == SEEK ||
+                       (kind == STREAM && (state == PREP || state == PREAMBLE || state == HEADER ||
+                                           state == BODY || state == FCS));
+
+  always_comb
+    for (int h = 0; h < 4; h++)
+      head_idle[h] = head_hold[h] && !(stream_busy && head == 2'(h));
 
   // Register accesses wait from the header load until the first preamble byte
   // is at the pins, so a HOST_* write applies exactly from the next datagram
@@ -406,24 +459,24 @@ module eth_tx (
       case (state)
         PREAMBLE: begin
           stage_byte      <= (count == 11'd7) ? 8'hD5 : 8'h55;
-          stage_enable    <= 1'b1;
+          stage_enable    <= !mute;
           stage_crc_start <= 1'b1;
         end
         HEADER: begin
           stage_byte   <= header[HEADER_BITS-1 -: 8];
-          stage_enable <= 1'b1;
+          stage_enable <= !mute;
           stage_crc    <= 1'b1;
         end
         BODY: begin
           if (kind == STREAM && word_now_valid)
             stage_byte <= word_now[31 - 8*count[1:0] -: 8];
-          stage_enable <= 1'b1;
+          stage_enable <= !mute;
           stage_crc    <= 1'b1;
         end
         FCS: begin
-          stage_enable <= 1'b1;
+          stage_enable <= !mute;
           stage_fcs    <= 1'b1;
-          stage_error  <= poison || (kind == STREAM && !row_end_seen);
+          stage_error  <= !mute && (poison || (kind == STREAM && !row_end_seen));
         end
         default: ;
       endcase

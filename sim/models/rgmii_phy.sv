@@ -44,6 +44,7 @@ module rgmii_phy #(
   bit damage_allowed = 0;
 
   logic [7:0]  status_by_seq [65536];
+  logic [31:0] data_by_seq   [65536];
   logic [15:0] reply_seq    [256];
   logic [7:0]  reply_op     [256];
   logic [7:0]  reply_status [256];
@@ -295,6 +296,7 @@ module rgmii_phy #(
         fail("reply payload");
         return;
       end
+      data_by_seq[get16(payload + 2)]   = get32(payload + 8);
       status_by_seq[get16(payload + 2)] = rx_frame[payload + 5];
       if (reply_count < 256) begin
         reply_seq[reply_count]    = get16(payload + 2);
@@ -322,6 +324,10 @@ module rgmii_phy #(
   int         frame_tag = 0;
   int         entries_queued = 0;
   int         entries_sent   = 0;
+
+  // While set, RXC and the receive pins stay low as on a lost link, and the
+  // queue waits. Whatever of a frame was sent before stays cut.
+  bit         link_down = 0;
   logic [7:0] tx_frame [2048];
   int         tx_length = 0;
   bit         corrupt_next = 0;
@@ -337,6 +343,13 @@ module rgmii_phy #(
     rxd    = 4'h0;
     cycle_start = 0.0;
     forever begin
+      while (link_down) begin
+        rxc    = 1'b0;
+        rx_ctl = 1'b0;
+        rxd    = 4'h0;
+        #(PERIOD);
+        cycle_start = $realtime;
+      end
       entry = 10'h000;
       if (entries_sent != entries_queued) begin
         entry = send_queue[entries_sent % 65536];
@@ -367,9 +380,14 @@ module rgmii_phy #(
 
   // Sends tx_frame[0 .. tx_length-1] with padding, FCS and a 12-byte gap.
   task automatic send_frame(input bit bad_fcs);
-    logic [31:0] crc;
     while (tx_length < 60)
       tx_frame[tx_length++] = 8'h00;
+    send_unpadded(bad_fcs);
+  endtask
+
+  // The same without padding, so a runt can be sent
+  task automatic send_unpadded(input bit bad_fcs);
+    logic [31:0] crc;
     crc = '1;
     for (int i = 0; i < tx_length; i++)
       crc = crc_byte(crc, tx_frame[i]);

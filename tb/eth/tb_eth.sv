@@ -7,8 +7,12 @@ module tb_eth #(
   // planted faults, 0 for none: 1 one TXD bit flipped inside a stream frame,
   // 2 res_ready raised during an eth_tx reset, 3 reg_addr changed before its
   // acknowledge, 4 TX_CTL unknown for a cycle, 5 the interlock between
-  // register accesses and stream headers removed
-  parameter int FAULT = 0
+  // register accesses and stream headers removed, 6 the row end flag check
+  // of the MAC removed, 7 head_idle raised while the held head is on the wire,
+  // 8 rows sent while the link is down
+  parameter int FAULT = 0,
+  // eth_rx from the PLL 4 model of itof_clocks, reset while it is unlocked
+  parameter bit RX_PLL = 0
 );
 
   localparam int MAX_WORDS  = 16384;
@@ -27,11 +31,41 @@ module tb_eth #(
   logic tx_rst_n;
   logic rx_clk;
   logic rx_rst_n;
+  logic rxc;
+  logic rx_reset_n;
 
   // driven at time zero, so the reset edge reaches the DUT's flops
   initial begin
-    tx_rst_n = 1'b0;
-    rx_rst_n = 1'b0;
+    tx_rst_n   = 1'b0;
+    rx_reset_n = 1'b0;
+  end
+
+  // receive clock and reset
+  logic rx_locked;
+
+  if (RX_PLL) begin : receive_pll
+    logic clk25 = 1'b0;
+    logic unused_mem, unused_mem_ext, unused_proc, unused_tx, unused_tx90;
+    logic unused_mem_locked, unused_proc_locked, unused_tx_locked;
+    logic lock_reset_n;
+
+    always #20 clk25 = ~clk25;
+
+    itof_clocks clocks (
+      .clk25, .rgmii_rxc(rxc),
+      .mem_clk(unused_mem), .mem_ext_clk(unused_mem_ext), .proc_clk(unused_proc),
+      .eth_tx_clk(unused_tx), .eth_tx_clk90(unused_tx90), .eth_rx_clk(rx_clk),
+      .mem_locked(unused_mem_locked), .proc_locked(unused_proc_locked),
+      .eth_tx_locked(unused_tx_locked), .eth_rx_locked(rx_locked)
+    );
+
+    reset_sync reset_eth_rx (.clk(rx_clk), .arst_n(rx_locked), .rst_n(lock_reset_n));
+
+    assign rx_rst_n = lock_reset_n && rx_reset_n;
+  end else begin : receive_direct
+    assign rx_clk    = rxc;
+    assign rx_locked = 1'b1;
+    assign rx_rst_n  = rx_reset_n;
   end
 
   always #4 tx_clk = ~tx_clk;
@@ -66,8 +100,15 @@ module tb_eth #(
   logic [31:0]      stat_tx_frames;
   logic [31:0]      stat_rx_frames;
   logic [31:0]      stat_rx_errors;
+  logic [3:0]       head_hold   = '0;
+  logic [3:0]       head_idle;
+  logic [3:0]       row_sent;
+  logic [3:0]       row_sent_invalid;
+  logic [3:0]       frame_sent;
+  logic             phy_link_up = 1'b1;
 
-  eth_top dut (.*);
+  // rows are numbered 0 to 7 in each frame of this testbench
+  eth_top #(.ROWS(8)) dut (.*);
 
   // PHY, with an optional bit flip on the way in
   logic [3:0] phy_txd;
@@ -79,7 +120,7 @@ module tb_eth #(
     .txc    (rgmii_txc),
     .tx_ctl (rgmii_tx_ctl),
     .txd    (phy_txd),
-    .rxc    (rx_clk),
+    .rxc    (rxc),
     .rx_ctl (rgmii_rx_ctl),
     .rxd    (rgmii_rxd)
   );
@@ -193,6 +234,31 @@ module tb_eth #(
             $sformatf("unknown control output: tx_ctl %b txd %b res_ready %b reg_req %b reg_write %b",
                       rgmii_tx_ctl, rgmii_txd, res_ready, reg_req, reg_write));
 
+  // rows the MAC reports as sent
+  always @(posedge tx_clk)
+    for (int h = 0; h < 4; h++)
+      if (row_sent[h])
+        $fdisplay(log_file, "%0.1f sent %0d %0d %0d", $realtime, h, row_sent_invalid[h], frame_sent[h]);
+
+  // Nothing may start on the wire while the link is down. A datagram that
+  // started before may finish, so the check starts with the next IDLE.
+  bit quiet_required = 0;
+
+  always @(posedge tx_clk) begin
+    if (phy_link_up)
+      quiet_required <= 0;
+    else if (dut.core.transmitter.state == 3'd0)
+      quiet_required <= 1;
+    if (quiet_required && tx_rst_n)
+      check(rgmii_tx_ctl !== 1'b1, "frame started while the link is down");
+  end
+
+  // A held head's queue is never read once the MAC reports it idle
+  always @(posedge tx_clk)
+    for (int h = 0; h < 4; h++)
+      if (head_idle[h] && tx_rst_n)
+        check(!res_ready[h], $sformatf("queue of held head %0d read after head_idle", h));
+
   // bus rules
   logic        req_seen = 1'b0;
   logic        write_seen;
@@ -273,6 +339,8 @@ module tb_eth #(
         if (words[h * MAX_WORDS + popped[h]][35:32] == 4'h2) begin
           next_ends_popped++;
           $fdisplay(log_file, "%0.1f pop %0d %0d", $realtime, h, popped[h]);
+          if (dut.core.transmitter.mute)
+            $fdisplay(log_file, "%0.1f drop %0d %0d", $realtime, h, popped[h]);
         end
         next_popped++;
       end
@@ -382,8 +450,165 @@ module tb_eth #(
   endtask
 
   // ------------------------------------------------------------------
+  // scenarios
+
+  // Requests that must not be answered: a wrong FCS, a runt, an oversize
+  // frame, another UDP port and another IP address. Then twenty reads back
+  // to back while four heads have rows queued, and ARP for us and others.
+  task automatic receive_errors();
+    int errors_start;
+    int frames_start;
+    int arp_start;
+    bit found;
+    int index;
+
+    $fdisplay(log_file, "%0.1f phase receive", $realtime);
+    producing = 1;
+    wait (res_row_ready == 4'b1111);
+    $fdisplay(log_file, "%0.1f queued four", $realtime);
+    errors_start = stat_rx_errors;
+    frames_start = stat_rx_frames;
+
+    phy.build_request(16'd700, 8'd2, 16'h0107, 32'hBAD0_0700, 0);
+    phy.send_frame(1);
+
+    phy.build_request(16'd701, 8'd2, 16'h0107, 32'hBAD0_0701, 0);
+    phy.tx_length = 40;
+    phy.send_unpadded(0);
+
+    phy.build_request(16'd702, 8'd2, 16'h0107, 32'hBAD0_0702, 0);
+    for (int i = 54; i < 1530; i++)
+      phy.tx_frame[i] = 8'(i);
+    phy.tx_length = 1530;
+    phy.send_unpadded(0);
+
+    phy.build_request(16'd703, 8'd2, 16'h0107, 32'hBAD0_0703, 0);
+    phy.put(36, 2, 16'h4956);
+    phy.send_frame(0);
+
+    phy.build_request(16'd704, 8'd2, 16'h0107, 32'hBAD0_0704, 0);
+    phy.put(30, 4, 32'hC0A8_0A03);
+    phy.put(24, 2, 16'h0000);
+    phy.put(24, 2, ~phy.tx_sum16(14, 20, 0));
+    phy.send_frame(0);
+    phy.wait_sent();
+    wait_tx_cycles(200);
+    check(stat_rx_errors == errors_start + 3,
+          $sformatf("stat_rx_errors rose by %0d for a bad FCS, a runt and an oversize frame, expected 3",
+                    stat_rx_errors - errors_start));
+    check(stat_rx_frames == frames_start + 2,
+          $sformatf("stat_rx_frames rose by %0d for another port and another address, expected 2",
+                    stat_rx_frames - frames_start));
+    for (int seq = 700; seq <= 704; seq++) begin
+      phy.wait_reply(16'(seq), 0.0, found, index);
+      check(!found, $sformatf("reply to request %0d, which must be dropped", seq));
+    end
+    read_register(16'h0107, 32'h0);
+
+    // twenty reads at line rate, more than the sixteen a host may have outstanding
+    wait (res_row_ready == 4'b1111);
+    $fdisplay(log_file, "%0.1f burst", $realtime);
+    for (int i = 0; i < 20; i++)
+      phy.send_read(16'(800 + i), 16'h0100 + 16'(i % 16));
+    for (int i = 0; i < 20; i++) begin
+      phy.wait_reply(16'(800 + i), 100000.0, found, index);
+      check(found, $sformatf("no reply to burst read %0d", 800 + i));
+      if (found && i > 0)
+        check(phy.reply_seq[index - 1] == 16'(800 + i - 1), $sformatf("burst reply %0d out of order", 800 + i));
+    end
+
+    arp_start = phy.arp_replies;
+    phy.send_arp_request(32'hC0A8_0A02);
+    phy.send_arp_request(32'hC0A8_0A07);
+    phy.wait_sent();
+    wait_tx_cycles(3000);
+    check(phy.arp_replies == arp_start + 1, "one ARP reply, for our address only");
+
+    wait (fed[0] == total_words[0] && popped[0] == fed[0] && popped[1] == fed[1] &&
+          popped[2] == fed[2] && popped[3] == fed[3]);
+    wait_tx_cycles(3000);
+  endtask
+
+  // The PHY loses the link in the middle of a request, so RXC stops and PLL 4
+  // loses lock. The MDIO poll reports the link down a little later, rows are
+  // dropped while it is down, and the stream resumes once it is back.
+  task automatic link_loss();
+    bit found;
+    int index;
+
+    $fdisplay(log_file, "%0.1f phase link", $realtime);
+    producing = 1;
+    wait_tx_cycles(3000);
+    phy.send_write(16'd960, 16'h0108, 32'h0960_0960);
+    wait (rgmii_rx_ctl === 1'b1);
+    wait_rx_cycles(30);
+    phy.link_down = 1;
+    $fdisplay(log_file, "%0.1f linkdown", $realtime);
+    wait_tx_cycles(250);
+    check(rx_rst_n === 1'b0, "eth_rx held in reset while PLL 4 is unlocked");
+    phy_link_up = 1'b0;
+    $fdisplay(log_file, "%0.1f polldown", $realtime);
+    wait_tx_cycles(6000);
+    check(popped[0] > 0 && res_ready !== 4'bxxxx, "queues drained while the link is down");
+    phy.link_down = 0;
+    $fdisplay(log_file, "%0.1f linkup", $realtime);
+    wait (rx_rst_n === 1'b1);
+    wait_tx_cycles(100);
+    phy_link_up = 1'b1;
+    $fdisplay(log_file, "%0.1f pollup", $realtime);
+    read_register(16'h0108, 32'h0);
+    phy.wait_reply(16'd960, 0.0, found, index);
+    check(!found, "no reply to the write cut by the link loss");
+    wait (fed[0] == total_words[0] && fed[1] == total_words[1] && fed[3] == total_words[3] &&
+          popped[0] == fed[0] && popped[1] == fed[1] && popped[3] == fed[3]);
+    wait_tx_cycles(3000);
+  endtask
+
+  // A restart holds head 1 while its row is on the wire. The row must end
+  // whole, head_idle must follow, and no row of head 1 may start until the
+  // hold is released after its queue has been cleared.
+  task automatic hold_head();
+    int started;
+
+    $fdisplay(log_file, "%0.1f phase hold", $realtime);
+    producing = 1;
+    wait_stream_body(1, 400);
+    head_hold[1] = 1'b1;
+    $fdisplay(log_file, "%0.1f hold 1", $realtime);
+    @(posedge tx_clk);
+    #1 check(!head_idle[1], "head_idle before the datagram on the wire has ended");
+    for (int i = 0; i < 4000 && !head_idle[1]; i++)
+      @(posedge tx_clk);
+    check(head_idle[1], "head 1 not idle 4000 cycles after it was held");
+    check(dut.core.transmitter.state == TX_GAP || dut.core.transmitter.head != 2'd1,
+          "head_idle while head 1 is still on the wire");
+    started = phy.head_datagrams[1];
+    wait_tx_cycles(3000);
+    check(phy.head_datagrams[1] == started + 1, "the datagram of head 1 on the wire when held is sent whole");
+    wait_tx_cycles(6000);
+    check(phy.head_datagrams[1] == started + 1, "a row of head 1 started while it was held");
+    flush_queue(1);
+    head_hold[1] = 1'b0;
+    $fdisplay(log_file, "%0.1f release 1", $realtime);
+    wait (fed[0] == total_words[0] && fed[1] == total_words[1] && fed[3] == total_words[3] &&
+          popped[0] == fed[0] && popped[1] == fed[1] && popped[3] == fed[3]);
+    wait_tx_cycles(3000);
+  endtask
+
+  // Rows whose row end is flagged but whose row start is not are cut with
+  // TX_ER, so none leaves flagged valid.
+  task automatic end_flag();
+    $fdisplay(log_file, "%0.1f phase endflag", $realtime);
+    phy.damage_allowed = 1;
+    producing = 1;
+    wait (fed[0] == total_words[0] && popped[0] == fed[0] && fed[1] == total_words[1] && popped[1] == fed[1]);
+    wait_tx_cycles(3000);
+  endtask
+
+  // ------------------------------------------------------------------
   // sequence
 
+  string scenario;
   string script_name;
   bit    taken;
   int    marked_before;
@@ -397,7 +622,9 @@ module tb_eth #(
     // power-up
     wait_tx_cycles(20);
     @(posedge tx_clk) tx_rst_n <= 1'b1;
-    @(posedge rx_clk) rx_rst_n <= 1'b1;
+    wait (rx_locked === 1'b1);
+    @(posedge rx_clk) rx_reset_n <= 1'b1;
+    wait (rx_rst_n === 1'b1);
     wait_tx_cycles(40);
 
     // setup
@@ -427,6 +654,27 @@ module tb_eth #(
       phy.run_script(script_name);
       phy.wait_sent();
       wait_tx_cycles(300);
+    end
+
+    // the scenarios of their own runs end here
+    if ($value$plusargs("scenario=%s", scenario)) begin
+      if (FAULT == 6)
+        force dut.core.transmitter.end_flag_lost = 1'b0;
+      if (FAULT == 7)
+        force dut.core.transmitter.stream_busy = 1'b0;
+      if (FAULT == 8)
+        force dut.core.transmitter.mute = 1'b0;
+      if (scenario == "receive")
+        receive_errors();
+      else if (scenario == "link")
+        link_loss();
+      else if (scenario == "hold")
+        hold_head();
+      else if (scenario == "endflag")
+        end_flag();
+      else
+        check(0, {"unknown scenario ", scenario});
+      finish_run();
     end
 
     // planted faults end the run early
@@ -585,13 +833,13 @@ module tb_eth #(
     phy.send_write(16'd950, 16'h0106, 32'h5555_0106);
     wait (dut.rgmii_rx_ctl === 1'b1);
     wait_rx_cycles(30);
-    rx_rst_n <= 1'b0;
+    rx_reset_n <= 1'b0;
     $fdisplay(log_file, "%0.1f rxreset", $realtime);
     wait_rx_cycles(20);
     phy.wait_sent();
     wait_rx_cycles(5);
     @(posedge rx_clk);
-    rx_rst_n <= 1'b1;
+    rx_reset_n <= 1'b1;
     fork
       read_register(16'h0106, 32'h0);
       begin
