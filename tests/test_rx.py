@@ -1,5 +1,7 @@
 """Clock-domain crossings, the head receiver and tap calibration."""
 
+import fcntl
+import hashlib
 import json
 import random
 import re
@@ -214,12 +216,22 @@ def test_ecp5_models_catch_fault():
 
 
 # head_rx with the head link model
+#
+# The receiver runs in Verilator, one build per set of sources, with each case passed
+# as plusargs. Two cases also run in Icarus, whose four states let the testbench see
+# unknown control outputs.
 
 sys.path.insert(0, str(TB / 'rx'))
 import check_rx  # noqa: E402
 import link_gen  # noqa: E402
 
 RX_CASES = sorted(path.stem for path in (ROOT / 'tests' / 'cases' / 'rx').glob('*.json'))
+# case, changes to it, rows it must then deliver
+FOUR_STATE_CASES = {'nominal': ({}, 7), 'unplug': ({}, 6)}
+
+# A lane's eye is one bit, 1.667 ns or 66.7 taps of 25 ps, less the jitter of the
+# cases (up to 20 ps either side).
+EYE_TAPS = (62, 67)
 
 
 @pytest.fixture(scope='session')
@@ -233,30 +245,68 @@ RX_RTL = ['head_rx_train.sv', 'head_rx_framer.sv', 'head_rx_monitor.sv', 'head_r
 def head_rx_sources(package, broken=None):
     """The receiver's sources, with broken copies in place of the files they name."""
     broken = {path.name: path for path in (broken or [])}
+    models = [broken.get(f'{name}.v', ROOT / 'sim' / 'ecp5' / f'{name}.v')
+              for name in ('ECLKSYNCB', 'CLKDIVF', 'DELAYF', 'IDDRX2F')]
     return ([package] + [RTL / 'common' / name for name in ('sync_bit.sv', 'reset_sync.sv', 'cdc_fifo.sv')]
-            + [broken.get(name, RTL / 'rx' / name) for name in RX_RTL]
-            + [ROOT / 'sim' / 'ecp5' / f'{name}.v' for name in ('ECLKSYNCB', 'CLKDIVF', 'DELAYF', 'IDDRX2F')]
-            + [ROOT / 'sim' / 'models' / 'head_link.sv', TB / 'rx' / 'head_rx_tb.sv'])
+            + [broken.get(name, RTL / 'rx' / name) for name in RX_RTL] + [RTL / 'sdram' / 'sdram_ram.sv']
+            + models + [ROOT / 'sim' / 'ecp5' / 'PDPW16KD.v']
+            + [broken.get('head_link.sv', ROOT / 'sim' / 'models' / 'head_link.sv'), TB / 'rx' / 'head_rx_tb.sv'])
+
+
+def verilator_binary(sources):
+    """The Verilator build of the receiver testbench for these sources, made once and
+    shared by every test and worker that asks for the same sources."""
+    need('verilator')
+    digest = hashlib.sha1()
+    for path in sources:
+        digest.update(str(path).encode() + b'\0' + Path(path).read_bytes())
+    work = BUILD / 'verilator' / digest.hexdigest()[:16]
+    work.mkdir(parents=True, exist_ok=True)
+    binary = work / 'head_rx_tb'
+    with open(work / 'lock', 'w') as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if not binary.exists():
+            code, log = run(['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style',
+                             '--top-module', 'head_rx_tb', '--Mdir', work / 'obj', '--build-jobs', '4',
+                             '-CFLAGS', '-O1', '-o', binary] + list(sources), work, 600)
+            (work / 'build.log').write_text(log)
+            assert code == 0 and binary.exists(), log[-3000:]
+    return binary
 
 
 def load_case(name):
     return json.loads((ROOT / 'tests' / 'cases' / 'rx' / f'{name}.json').read_text())
 
 
-def run_head_rx(name, case, sources):
+def case_arguments(case, work):
+    enable_off = case.get('enable_off_us', [0, 0])
+    return [f'+head_file={work / "head0.link"}', f'+out_file={work / "received.txt"}',
+            f'+events_file={work / "events.txt"}', f'+head_drift_ppm={float(case["drift_ppm"])}',
+            f'+head_lane0_skew_ps={float(case["lane_skew_ps"][0])}',
+            f'+head_lane1_skew_ps={float(case["lane_skew_ps"][1])}',
+            f'+head_jitter_ps={float(case["jitter_ps"])}', f'+head_seed={case["seed"]}',
+            f'+ready_percent={case["ready_percent"]}', f'+max_us={float(case.get("max_us", 5000))}',
+            f'+enable_off_us={float(enable_off[0])}', f'+enable_on_us={float(enable_off[1])}']
+
+
+def run_head_rx(name, case, sources, simulator='verilator'):
     work = BUILD / name
     work.mkdir(parents=True, exist_ok=True)
     sent = link_gen.build(case, work)
-    enable_off = case.get('enable_off_us', [0, 0])
-    log = icarus(name, sources, 'head_rx_tb', dict(
-        LINK_FILE=f'"{work / "head0.link"}"', OUT_FILE=f'"{work / "received.txt"}"',
-        EVENTS_FILE=f'"{work / "events.txt"}"',
-        DRIFT_PPM=float(case['drift_ppm']), LANE0_SKEW_PS=float(case['lane_skew_ps'][0]),
-        LANE1_SKEW_PS=float(case['lane_skew_ps'][1]), JITTER_PS=float(case['jitter_ps']),
-        SEED=case['seed'], READY_PERCENT=case['ready_percent'], MAX_US=case.get('max_us', 5000),
-        ENABLE_OFF_US=float(enable_off[0]), ENABLE_ON_US=float(enable_off[1])), timeout=600)
+    arguments = case_arguments(case, work)
+    if simulator == 'verilator':
+        code, log = run([verilator_binary(sources)] + arguments, work, 300)
+    else:
+        need('iverilog')
+        need('vvp')
+        code, log = run(['iverilog', '-g2012', '-o', work / 'sim.vvp', '-s', 'head_rx_tb'] + list(sources), work, 120)
+        assert code == 0, log
+        code, log = run(['vvp', '-n', work / 'sim.vvp'] + arguments, work, 900)
+    (work / 'sim.log').write_text(log)
+    assert code == 0, log[-3000:]
     result = check_rx.check(work / 'expected.json', work / 'received.txt')
-    result.update(check_rx.check_link(work / 'events.txt', result['matched']))
+    skip = {packet['index'] for packet in sent if not packet['deliver']}
+    result.update(check_rx.check_link(work / 'events.txt', result['matched'], skip))
     (work / 'result.json').write_text(json.dumps(result, indent=1))
     return sent, summary(log, 'head_rx_tb'), result, log
 
@@ -264,27 +314,38 @@ def run_head_rx(name, case, sources):
 def link_problems(result):
     """The link checks that failed in one run, by name."""
     problems = [key for key in ('loss_late', 'return_late', 'retrain_late', 'spurious_losses',
-                                'crc_loss_missed', 'up_while_bad', 'missed_after_training') if result[key]]
+                                'crc_loss_missed', 'up_while_bad', 'missed_after_training',
+                                'garbage_retrain_late', 'garbage_loss_missed') if result[key]]
     if result['probe_gap_max_us'] > check_rx.PROBE_NS / 1e3:
         problems.append('probe_gap')
     return problems
 
 
-@pytest.mark.parametrize('name', RX_CASES)
-def test_head_rx(name, icarus_package):
-    case = load_case(name)
+def eye_problems(tb):
+    """Lanes whose eye, over every training of the run, left the expected width."""
+    low, high = EYE_TAPS
+    return [lane for lane in (0, 1)
+            if tb['trainings'] and not low <= tb[f'eye{lane}_min'] <= tb[f'eye{lane}_max'] <= high]
+
+
+def events_of(name, kind):
+    events, _ = check_rx.read_events(BUILD / name / 'events.txt')
+    return events[kind]
+
+
+def check_head_rx(name, case, sent, tb, result, log):
     expect = case['expect']
-    sent, tb, result, log = run_head_rx(f'head_rx_{name}', case, head_rx_sources(icarus_package))
     assert tb['errors'] == 0 and tb['timeout'] == 0, log[-3000:]
     assert tb['link_packets'] == len(sent)
-    assert result['mismatched'] == 0, result
-    assert result['flagged_garbage'] <= expect['losses'], result
+    assert result['mismatched'] == 0 and result['leaked'] == 0, result
     assert result['rows'] >= expect['min_rows'], result
     assert result['partial'] <= expect['partial_max'], result
-    assert result['lost_at_end'] == 0, result
+    if not expect['overflow']:
+        assert result['lost_at_end'] == 0, result
     if expect['lost_inside'] is not None:
         assert result['lost_inside'] == expect['lost_inside'], result
     assert tb['overflow'] == expect['overflow']
+    assert not eye_problems(tb), tb
 
     # link monitor: losses as the case makes them, each within its limits
     assert result['losses'] == tb['losses'] == expect['losses'], result
@@ -298,18 +359,90 @@ def test_head_rx(name, icarus_package):
     if 'first_within_ns' in expect:
         assert result['first_after_training'][0]['after_ns'] <= expect['first_within_ns'], result
 
-    # every corrupted packet that was received is flagged, and each flag is counted
-    corrupt_received = sum(1 for index in result['matched'] if sent[index]['corrupt'])
-    assert result['crc_flagged'] == corrupt_received <= tb['crc_pulses'], (result, tb)
-    if expect['losses'] == 0 and expect['lost_inside'] == 0 and expect['partial_max'] == 0:
-        assert tb['crc_pulses'] == corrupt_received, (result, tb)
+    # events of failed packets, exactly where the case gives them
+    for key in ('crc_pulses', 'malformed_pulses', 'retrain_pulses'):
+        if key in expect:
+            assert tb[key] == expect[key], (key, tb)
+    if expect['losses'] == 0 and 'crc_pulses' not in expect:
+        assert tb['crc_pulses'] == sum(1 for packet in sent if packet['corrupt']), tb
+
+
+@pytest.mark.parametrize('name', RX_CASES)
+def test_head_rx(name, icarus_package):
+    case = load_case(name)
+    check_head_rx(f'head_rx_{name}', case, *run_head_rx(f'head_rx_{name}', case, head_rx_sources(icarus_package)))
+
+
+@pytest.mark.parametrize('name', sorted(FOUR_STATE_CASES))
+def test_head_rx_four_state(name, icarus_package):
+    changes, rows = FOUR_STATE_CASES[name]
+    case = shortened(load_case(name), changes)
+    case['expect']['min_rows'] = rows
+    check_head_rx(f'head_rx_icarus_{name}', case,
+                  *run_head_rx(f'head_rx_icarus_{name}', case, head_rx_sources(icarus_package), 'icarus'))
+
+
+def test_head_rx_holds_failed_rows(icarus_package):
+    # No row of a failed packet leaves the receiver, whichever field failed, and
+    # the rows around it arrive whole.
+    case = load_case('crc_errors')
+    sent, tb, result, _ = run_head_rx('head_rx_crc_errors', case, head_rx_sources(icarus_package))
+    failed = [packet['index'] for packet in sent if not packet['deliver']]
+    assert len(failed) == 5 and not set(failed) & set(result['matched']), result
+    assert sorted(result['matched']) == [packet['index'] for packet in sent if packet['deliver']], result
+
+
+def test_head_rx_crc_run_loses_link(icarus_package):
+    # The loss comes with the 16th failed packet in a row, not before.
+    name = 'head_rx_crc_burst'
+    run_head_rx(name, load_case('crc_burst'), head_rx_sources(icarus_package))
+    loss = events_of(name, 'L')[0]
+    assert len([time for time in events_of(name, 'C') if time <= loss]) == 16
+
+
+def test_head_rx_garbage_retrains_then_loses(icarus_package):
+    name = 'head_rx_garbage'
+    _, tb, result, _ = run_head_rx(name, load_case('garbage'), head_rx_sources(icarus_package))
+    garbage = events_of(name, 'X')[0]
+    retrain = result['garbage_retrain_us'][0]
+    loss_us = (events_of(name, 'L')[0] - garbage[0]) / 1e3
+    print(f'garbage: retrain after {retrain} us, loss after {loss_us:.1f} us')
+    assert 27.0 <= retrain <= check_rx.SILENCE_NS / 1e3 and tb['retrain_pulses'] >= 1, result
+    assert loss_us <= check_rx.GARBAGE_LOSS_NS / 1e3, loss_us
+
+
+def test_head_rx_trains_after_a_burst(icarus_package):
+    # Training waits while back-to-back packets pass and ends soon after the burst.
+    name = 'head_rx_train_traffic'
+    case = load_case('train_traffic')
+    _, tb, result, _ = run_head_rx(name, case, head_rx_sources(icarus_package))
+    _, starts = check_rx.read_events(BUILD / name / 'events.txt')
+    link_up = events_of(name, 'U')[0]
+    burst_end = starts[case['events'][0]['after']] + check_rx.PACKET_NS
+    trained = events_of(name, 'T')[0]
+    assert starts[0] < link_up < burst_end < trained, (link_up, burst_end, trained)
+    after_us = (trained - burst_end) / 1e3
+    print(f'train_traffic: link up {link_up / 1e3:.1f} us, burst ends {burst_end / 1e3:.1f} us, '
+          f'trained {after_us:.1f} us later, eyes {tb["eye0_min"]} and {tb["eye1_min"]}')
+    assert after_us <= 80.0 and not eye_problems(tb), (after_us, tb)
 
 
 def test_head_rx_catches_fault(icarus_package):
     broken = mutant(RTL / 'rx' / 'head_rx_framer.sv', 'head_rx_framer.sv',
-                    "  assign crc_bad    = crc != {byte0, byte1};", "  assign crc_bad    = crc == {byte0, byte1};")
+                    "    crc_good <= crc == 16'h0000;", "    crc_good <= crc != 16'h0000;")
     _, tb, result, _ = run_head_rx('head_rx_fault', load_case('nominal'), head_rx_sources(icarus_package, [broken]))
-    assert result['mismatched'] == result['rows'] >= 5, result
+    assert result['rows'] <= 1 and tb['crc_pulses'] >= 6, (result, tb)
+
+
+def test_eye_check_catches_zero_delay(icarus_package):
+    # The lane drive of the link model as it was, with a zero delay between the
+    # lanes when their skews are equal, doubles lane 1's tap delay in Verilator.
+    broken = mutant_edits(ROOT / 'sim' / 'models' / 'head_link.sv', 'head_link.sv', [
+        ('    if (skew0 - skew1 < 0.001 && skew1 - skew0 < 0.001) begin\n      #(half_ns + skew0) lane = {bit1, bit0};\n'
+         '      #(half_ns - skew0) clk = edge_level;\n    end else if (skew0 < skew1) begin',
+         '    if (skew0 <= skew1) begin')])
+    _, tb, _, _ = run_head_rx('head_rx_zero_delay', load_case('nominal'), head_rx_sources(icarus_package, [broken]))
+    assert eye_problems(tb) == [1], tb
 
 
 # Faults planted in copies of the receiver, each with the case it runs on, changes
@@ -344,9 +477,19 @@ RX_FAULTS = {
         {'return_late'}),
     # failed packets never reach the monitor
     'crc_not_counted': ('head_rx_core.sv', 'crc_burst', {'packets': 55, 'corrupt_runs': [[3, 54]], 'events': []}, [
-        ('    .clock_monitor(rx_clk_mon), .crc_error, .packet_good,',
-         "    .clock_monitor(rx_clk_mon), .crc_error(1'b0), .packet_good,")],
+        ('    .clock_monitor(rx_clk_mon), .packet_bad(crc_error || row_malformed), .packet_good,',
+         "    .clock_monitor(rx_clk_mon), .packet_bad(1'b0), .packet_good,")],
         {'crc_loss_missed'}),
+    # garbage on a running clock is not noticed by the framer
+    'no_silence_watch': ('head_rx_framer.sv', 'garbage', {}, [
+        ("        if (quiet0 == 3'(QUIET) && quiet1 == 3'(QUIET))\n          silence <= '0;",
+         "        if (1'b1)\n          silence <= '0;")],
+        {'garbage_retrain_late', 'garbage_loss_missed'}),
+    # lanes that stay untrained are never lost
+    'untrained_kept': ('head_rx_monitor.sv', 'garbage', {}, [
+        ("               || crc_count == 5'(CRC_LIMIT) || untrained == 7'(TRAIN_LIMIT);",
+         "               || crc_count == 5'(CRC_LIMIT);")],
+        {'garbage_loss_missed'}),
 }
 
 
@@ -372,6 +515,33 @@ def test_head_rx_link_checks_catch_fault(fault, icarus_package):
     assert expected <= set(link_problems(result)), result
 
 
+# Faults in the packet checks, each with the case whose words or events must then
+# differ from what the case expects.
+PACKET_FAULTS = {
+    # a packet that runs on past its CRC is taken
+    'long_taken': ('length', [('          length_bad <= !start_pair && !idle_pair;', "          length_bad <= 1'b0;")]),
+    # a packet cut short by the next one's start bytes is not noticed
+    'short_missed': ('length', [("      cut    <= next0 == LINK_START0 && next1 == LINK_START1 && idle_run == 3'(QUIET);",
+                                 "      cut    <= 1'b0;")]),
+    # the header fields are not checked
+    'header_unchecked': ('header_bad', [("              header_bad <= byte0[4:0] != 5'd0 || byte1 >= 8'(HEIGHT);",
+                                         "              header_bad <= 1'b0;")]),
+    # a failed row is let through
+    'failed_row_kept': ('crc_errors', [("          hold_write <= hold_commit;\n          if (length_bad || crc_good)",
+                                        "          hold_commit <= hold_write;\n          if (length_bad || crc_good)")]),
+}
+
+
+@pytest.mark.parametrize('fault', sorted(PACKET_FAULTS))
+def test_head_rx_packet_checks_catch_fault(fault, icarus_package):
+    case_name, edits = PACKET_FAULTS[fault]
+    broken = mutant_edits(RTL / 'rx' / 'head_rx_framer.sv', f'{fault}_head_rx_framer.sv', edits)
+    case = load_case(case_name)
+    with pytest.raises(AssertionError):
+        check_head_rx(f'head_rx_{fault}', case,
+                      *run_head_rx(f'head_rx_{fault}', case, head_rx_sources(icarus_package, [broken])))
+
+
 # Faults that the testbench's own assertions must report, each with its case and
 # the changes that cut the case short.
 TB_FAULTS = {
@@ -393,8 +563,8 @@ TB_FAULTS = {
         'edge clock running as the clock network leaves reset'),
     # aligned stays up after a loss until the receive domain is seen in reset
     'aligned_held': ('restart', {'packets': 8}, [
-        ('head_rx_core.sv', [('      aligned       <= watch && aligned_seen;',
-                              '      aligned       <= (watch || aligned) && aligned_seen;')])],
+        ('head_rx_core.sv', [('      aligned        <= watch && aligned_seen;',
+                              '      aligned        <= (watch || aligned) && aligned_seen;')])],
         'aligned while the link is down'),
     # link_lost is never cleared
     'link_lost_held': ('unplug', {'packets': 5, 'idle_after': 8000}, [
@@ -431,16 +601,19 @@ def test_head_rx_checker_catches_bad_word(icarus_package, tmp_path):
 GOOD_LOG = [
     'R 30000', 'U 300000', 'T 350000', 'P 0 360000', 'G 367000',
     'B 400000 420000', 'L 430000', 'R 860000', 'U 1100000', 'T 1150000', 'P 1 1200000', 'G 1207000',
-    'E 1300000']
+    'Y 1230000', 'N 1230000', 'X 1210000 4100000', 'L 3700000', 'R 4150000', 'U 4400000', 'T 4450000',
+    'E 4500000']
 LOG_FAULTS = {
     'loss_late': [('L 430000', [])],
     'return_late': [('U 1100000', ['U 1160000'])],
-    'retrain_late': [('T 1150000', ['T 2430000']), ('E 1300000', ['E 2500000'])],
+    'retrain_late': [('T 1150000', ['T 2430000']), ('E 4500000', ['E 4600000'])],
     'spurious_losses': [('G 367000', ['G 367000', 'L 380000', 'U 380100'])],
     'up_while_bad': [('B 400000 420000', ['B 400000 420000', 'U 410000', 'L 410100'])],
-    'missed_after_training': [('P 1 1200000', ['P 1 1200000', 'P 2 1210000'])],
+    'missed_after_training': [('P 1 1200000', ['P 1 1200000', 'P 2 1201000'])],
     'probe_gap': [('R 860000', ['R 930000'])],
     'crc_loss_missed': [('G 1207000', [f'C {1207000 + 7000 * n}' for n in range(16)])],
+    'garbage_retrain_late': [('Y 1230000', ['Y 1250000'])],
+    'garbage_loss_missed': [('L 3700000', ['L 3800000'])],
 }
 
 
@@ -541,7 +714,9 @@ def fmax(path, clock):
 def test_synthesis():
     work = synthesis('rx')
     rx = stat_cells(work / 'head_rx_stat.txt')
-    assert (rx.get('DP16KD'), rx.get('IDDRX2F'), rx.get('DELAYF'), rx.get('ECLKSYNCB'), rx.get('CLKDIVF')) == (2, 2, 2, 1, 1), rx
+    # the receive FIFO and the hold buffer
+    block_rams = rx.get('DP16KD', 0) + rx.get('PDPW16KD', 0)
+    assert (block_rams, rx.get('IDDRX2F'), rx.get('DELAYF'), rx.get('ECLKSYNCB'), rx.get('CLKDIVF')) == (2, 2, 2, 1, 1), rx
     assert fmax(work / 'core_pnr.log', 'sclk') >= 200.0
     assert fmax(work / 'core_pnr.log', 'mem_clk') >= 178.0
     assert fmax(work / 'head_rx_pnr.log', r'\$glbnet\$sclk') >= 150.0

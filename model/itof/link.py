@@ -16,6 +16,8 @@ RECORD_PACKET = 0
 RECORD_UNPLUG = 1
 RECORD_CHATTER = 2
 RECORD_IDLE = 3
+RECORD_GARBAGE = 4
+RECORD_BYTES = 5
 RECORD_END = 15
 ARGUMENT_MAX = (1 << 28) - 1
 
@@ -112,13 +114,18 @@ def record_header(kind, argument):
 
 
 def write_link(path, records):
-    """records: (kind, argument, packet bytes or None)."""
+    """records: (kind, argument, packet bytes or None). A bytes record carries
+    argument bytes, an even number, played as pairs and not counted as a packet."""
     with open(path, 'wb') as out:
         for kind, argument, packet in records:
             out.write(record_header(kind, argument))
             if kind == RECORD_PACKET:
                 if len(packet) != PACKET_BYTES:
                     raise ValueError('a line packet is 968 bytes')
+                out.write(packet)
+            elif kind == RECORD_BYTES:
+                if len(packet) != argument or argument % 2:
+                    raise ValueError('a bytes record carries its even byte count')
                 out.write(packet)
 
 
@@ -138,7 +145,12 @@ def read_link(path):
                 raise ValueError(f'{path}: truncated line packet at byte {position}')
             records.append((kind, argument, data[position:position + PACKET_BYTES]))
             position += PACKET_BYTES
-        elif kind in (RECORD_UNPLUG, RECORD_CHATTER, RECORD_IDLE):
+        elif kind == RECORD_BYTES:
+            if argument % 2 or position + argument > len(data):
+                raise ValueError(f'{path}: bad bytes record at byte {position - 4}')
+            records.append((kind, argument, data[position:position + argument]))
+            position += argument
+        elif kind in (RECORD_UNPLUG, RECORD_CHATTER, RECORD_IDLE, RECORD_GARBAGE):
             records.append((kind, argument, None))
         elif kind == RECORD_END:
             records.append((kind, argument, None))

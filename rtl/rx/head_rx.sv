@@ -16,6 +16,9 @@ module head_rx (
   output logic        rx_clk_mon,
   output logic        aligned,
   output logic        crc_error,
+  output logic        row_malformed,   // bad header or wrong length, one clock
+  output logic        retrain,         // a training run starts after the first, one clock
+  output logic [9:0]  rx_level,        // sample FIFO level, words
   output logic        overflow,
   output logic        link_up,
   output logic        link_lost
@@ -55,6 +58,6 @@ module head_rx (
     .delay_loadn, .delay_move, .rx_clk_mon,
     .mem_clk, .mem_rst_n, .rx_enable, .eclk_stop, .clock_reset,
     .out_valid, .out_ready, .out_data,
-    .aligned, .crc_error, .overflow, .link_up, .link_lost);
+    .aligned, .crc_error, .row_malformed, .retrain, .rx_level, .overflow, .link_up, .link_lost);
 
 endmodule

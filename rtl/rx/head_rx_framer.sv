@@ -1,13 +1,11 @@
-// Lane deskew and line packet framing for one head. Each lane looks on its own for
-// its start byte after a run of training bytes. The lane that shows it first is
-// delayed by the difference in whole bytes, and that same packet is framed at once.
-// Later packets start where both delayed lanes show their start bytes in one slot,
-// with any number of training bytes between packets. Samples are written as they
-// arrive and the row end word carries the CRC result, so a failed row is marked
-// rather than held back.
-module head_rx_framer #(
-  parameter int DEPTH_LOG2 = 10
-) (
+// Lane deskew, line packet framing and the row hold buffer for one head. Each lane
+// looks on its own for its start byte after a run of training bytes, the lane that
+// shows it first is delayed by the difference in whole bytes, and that same packet is
+// framed at once. Every row is written into a hold buffer and is let into the sample
+// FIFO only once its CRC, its header and its length have passed, so a failed packet
+// leaves nothing behind but an event. The verdict is taken one slot after the CRC,
+// when the next byte pair shows whether the packet ended where it should.
+module head_rx_framer (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -21,22 +19,23 @@ module head_rx_framer #(
   output logic                  wr_valid,
   input  logic                  wr_ready,
   output logic [35:0]           wr_data,
-  input  logic [DEPTH_LOG2:0]   wr_level,
 
   output logic                  crc_toggle,
   output logic                  good_toggle,
+  output logic                  malformed_toggle,
   output logic                  overflow_toggle
 );
 
   import itof_pkg::*;
 
   localparam int SLOTS       = PACKET_BYTES / 2;   // 484
-  localparam int ROW_WORDS   = WIDTH + 2;
   localparam int MAX_SKEW    = 3;
   localparam int QUIET       = 4;
   localparam int BAD_STARTS  = 3;
   localparam int BAD_PACKETS = 8;
-  localparam logic [DEPTH_LOG2:0] ROOM = (DEPTH_LOG2 + 1)'((1 << DEPTH_LOG2) - ROW_WORDS);
+  localparam int SILENCE     = 2048;               // slots, 27.3 us
+  localparam int HOLD_LOG2   = 9;
+  localparam int HOLD        = 1 << HOLD_LOG2;
 
   function automatic logic [15:0] crc_byte(logic [15:0] crc, logic [7:0] data);
     logic [15:0] next;
@@ -67,7 +66,9 @@ module head_rx_framer #(
   logic       start0, start1;
   logic       hit0, hit1;
   logic       stray0, stray1;
+  logic       cut;
   logic       slot;
+  logic [2:0] idle_run;
 
   assign next0 = delay0 == 2'd0 ? lane0_byte : line0[delay0 - 2'd1];
   assign next1 = delay1 == 2'd0 ? lane1_byte : line1[delay1 - 2'd1];
@@ -87,6 +88,7 @@ module head_rx_framer #(
       train1 <= next1 == LINK_TRAIN;
       start0 <= next0 == LINK_START0;
       start1 <= next1 == LINK_START1;
+      cut    <= next0 == LINK_START0 && next1 == LINK_START1 && idle_run == 3'(QUIET);
       hit0   <= lane0_byte == LINK_START0 && quiet0 == 3'(QUIET);
       hit1   <= lane1_byte == LINK_START1 && quiet1 == 3'(QUIET);
       stray0 <= lane0_byte != LINK_START0 && lane0_byte != LINK_TRAIN && quiet0 == 3'(QUIET);
@@ -100,18 +102,6 @@ module head_rx_framer #(
       else if (quiet1 != 3'(QUIET))
         quiet1 <= quiet1 + 1'b1;
     end
-  end
-
-  // A row goes in only if all of it fits. The level only falls while we
-  // are not writing, so a copy two cycles old is safe.
-  logic                room;
-  logic                ready_seen;
-  logic [DEPTH_LOG2:0] level_seen;
-
-  always_ff @(posedge clk) begin
-    ready_seen <= wr_ready;
-    level_seen <= wr_level;
-    room       <= ready_seen && level_seen <= ROOM;
   end
 
   // framing
@@ -136,26 +126,35 @@ module head_rx_framer #(
   logic [7:0]  high;
   logic [7:0]  middle;
   logic [15:0] frame;
+  logic        header_bad;
+  logic        judge;
+  logic        verdict;
+  logic        length_bad;
+  logic        crc_good;
+  logic [11:0] silence;
 
   // Slots come every other cycle, so the index decodes are refreshed in
   // the cycle between and are steady when the next slot is taken.
-  logic at_frame, at_header, at_crc, in_crc;
+  logic at_frame, at_header, at_crc;
 
   always_ff @(posedge clk) begin
     at_frame  <= index == 9'd1;
     at_header <= index == 9'd2;
     at_crc    <= index == 9'(SLOTS - 1);
-    in_crc    <= index < 9'(SLOTS - 1);
   end
 
   logic start_pair;
   logic idle_pair;
-  logic crc_bad;
 
   assign start_pair = start0 && start1;
   assign idle_pair  = train0 && train1;
-  assign crc_bad    = crc != {byte0, byte1};
   assign aligned    = deskewed && trained;
+
+  // The CRC runs over the CRC bytes too, so a good packet leaves zero. The
+  // residue is complete in the slot after the CRC and is judged from a flop in
+  // the clock after that.
+  always_ff @(posedge clk)
+    crc_good <= crc == 16'h0000;
 
   // search
   // A lane that has hit waits up to MAX_SKEW slots for the other. When both
@@ -172,40 +171,101 @@ module head_rx_framer #(
   assign search_failed = (seen0 && age0 == 2'(MAX_SKEW)) || (seen1 && age1 == 2'(MAX_SKEW))
                       || stray0 || stray1;
 
+  // hold buffer
+  // The pointers carry a wrap bit. Words from hold_commit up to hold_write
+  // belong to the row being framed, and a failed row is dropped by moving
+  // hold_write back. The row being framed fills the buffer while the rows
+  // before it drain, so room is checked at every word. The check is a clock
+  // old and one more word can have been written since, so it keeps two free.
+  logic [HOLD_LOG2:0] hold_write;
+  logic [HOLD_LOG2:0] hold_commit;
+  logic [HOLD_LOG2:0] hold_read;
+  logic [HOLD_LOG2:0] hold_used;
+  logic               hold_space;
+  logic               hold_we;
+  logic [35:0]        hold_word;
+  logic               put;
+
+  assign hold_used = hold_write - hold_read;
+  assign put       = (at_header || keep) && (at_header || at_crc || !at_frame && phase != 2'd0);
+
+  always_ff @(posedge clk)
+    hold_space <= hold_used <= (HOLD_LOG2 + 1)'(HOLD - 2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= F_SEEK;
-      deskewed        <= 1'b0;
-      delay0          <= '0;
-      delay1          <= '0;
-      seen0           <= 1'b0;
-      seen1           <= 1'b0;
-      age0            <= '0;
-      age1            <= '0;
-      bad_starts      <= '0;
-      bad_packets     <= '0;
-      index           <= '0;
-      retrain         <= 1'b0;
-      wr_valid        <= 1'b0;
-      wr_data         <= '0;
-      keep            <= 1'b0;
-      second_pending  <= 1'b0;
-      crc_toggle      <= 1'b0;
-      good_toggle     <= 1'b0;
-      overflow_toggle <= 1'b0;
+      state            <= F_SEEK;
+      deskewed         <= 1'b0;
+      delay0           <= '0;
+      delay1           <= '0;
+      seen0            <= 1'b0;
+      seen1            <= 1'b0;
+      age0             <= '0;
+      age1             <= '0;
+      bad_starts       <= '0;
+      bad_packets      <= '0;
+      index            <= '0;
+      retrain          <= 1'b0;
+      keep             <= 1'b0;
+      second_pending   <= 1'b0;
+      header_bad       <= 1'b0;
+      judge            <= 1'b0;
+      verdict          <= 1'b0;
+      length_bad       <= 1'b0;
+      idle_run         <= '0;
+      silence          <= '0;
+      hold_write       <= '0;
+      hold_commit      <= '0;
+      hold_we          <= 1'b0;
+      crc_toggle       <= 1'b0;
+      good_toggle      <= 1'b0;
+      malformed_toggle <= 1'b0;
+      overflow_toggle  <= 1'b0;
     end else begin
-      wr_valid       <= 1'b0;
       retrain        <= 1'b0;
       second_pending <= 1'b0;
+      hold_we        <= 1'b0;
+      verdict        <= 1'b0;
 
       // second byte of a slot goes into the CRC one cycle later
       if (second_pending)
         crc <= crc_byte(crc, second);
 
-      // A write the FIFO refused means a clear is under way, so the rest
-      // of the row is dropped.
-      if (wr_valid && !wr_ready)
-        keep <= 1'b0;
+      if (hold_we)
+        hold_write <= hold_write + 1'b1;
+
+      // verdict, in the clock after the slot that follows the CRC
+      if (verdict) begin
+        if (length_bad || !crc_good || header_bad) begin
+          hold_write <= hold_commit;
+          if (length_bad || crc_good)
+            malformed_toggle <= ~malformed_toggle;
+          else
+            crc_toggle <= ~crc_toggle;
+          bad_packets <= bad_packets + 1'b1;
+          if (bad_packets == 3'(BAD_PACKETS - 1))
+            retrain <= 1'b1;
+        end else begin
+          hold_commit <= hold_write;
+          good_toggle <= ~good_toggle;
+          bad_packets <= '0;
+          silence     <= '0;
+        end
+      end
+
+      // A running clock with neither packets nor training bytes retrains.
+      if (slot && trained) begin
+        if (quiet0 == 3'(QUIET) && quiet1 == 3'(QUIET))
+          silence <= '0;
+        else if (silence == 12'(SILENCE - 1)) begin
+          silence <= '0;
+          retrain <= 1'b1;
+        end else
+          silence <= silence + 1'b1;
+      end
+
+      if (slot)
+        idle_run <= !idle_pair ? 3'd0 : idle_run == 3'(QUIET) ? idle_run : idle_run + 1'b1;
 
       if (!trained) begin
         state       <= F_SEEK;
@@ -216,7 +276,18 @@ module head_rx_framer #(
         seen1       <= 1'b0;
         bad_starts  <= '0;
         bad_packets <= '0;
+        judge       <= 1'b0;
+        verdict     <= 1'b0;
+        silence     <= '0;
+        hold_we     <= 1'b0;
+        hold_write  <= hold_commit;
       end else if (slot) begin
+        judge <= 1'b0;
+        if (judge) begin
+          verdict    <= 1'b1;
+          length_bad <= !start_pair && !idle_pair;
+        end
+
         case (state)
 
           // each lane alone, with no delay
@@ -265,56 +336,126 @@ module head_rx_framer #(
 
           default: begin
             index <= index + 1'b1;
-            if (in_crc) begin
-              crc            <= crc_byte(crc, byte0);
-              second         <= byte1;
-              second_pending <= 1'b1;
+            crc            <= crc_byte(crc, byte0);
+            second         <= byte1;
+            second_pending <= 1'b1;
+
+            // The next packet's start bytes after a run of training bytes cut
+            // this one short. It is dropped as malformed and the new one is
+            // framed from here.
+            if (cut) begin
+              hold_write       <= hold_commit;
+              keep             <= 1'b0;
+              malformed_toggle <= ~malformed_toggle;
+              index            <= 9'd1;
+              crc              <= 16'hFFFF;
+              second_pending   <= 1'b0;
+            end else if (at_header) begin
+              phase      <= '0;
+              keep       <= 1'b1;
+              header_bad <= byte0[4:0] != 5'd0 || byte1 >= 8'(HEIGHT);
+            end else if (at_crc) begin
+              judge <= 1'b1;
+              state <= F_HUNT;
+            end else if (!at_frame) begin
+              phase <= phase == 2'd2 ? 2'd0 : phase + 1'b1;
             end
 
-            if (at_frame) begin
-              frame <= {byte0, byte1};
-            end else if (at_header) begin
-              phase    <= '0;
-              keep     <= room;
-              wr_valid <= room;
-              wr_data  <= {TAG_ROW_START, frame, byte0[7:5], byte1, 5'd0};
-              if (!room)
-                overflow_toggle <= ~overflow_toggle;
-            end else if (at_crc) begin
-              wr_valid <= keep;
-              wr_data  <= {TAG_ROW_END, 31'd0, crc_bad};
-              state    <= F_HUNT;
-              if (crc_bad) begin
-                crc_toggle  <= ~crc_toggle;
-                bad_packets <= bad_packets + 1'b1;
-                if (bad_packets == 3'(BAD_PACKETS - 1))
-                  retrain <= 1'b1;
+            // A row that runs out of room is dropped whole.
+            if (put && !cut) begin
+              if (hold_space) begin
+                hold_we <= 1'b1;
               end else begin
-                good_toggle <= ~good_toggle;
-                bad_packets <= '0;
+                keep            <= 1'b0;
+                hold_write      <= hold_commit;
+                overflow_toggle <= ~overflow_toggle;
               end
-            end else begin
-              // samples, two in three slots
-              phase <= phase == 2'd2 ? 2'd0 : phase + 1'b1;
-              case (phase)
-                2'd0: begin
-                  high   <= byte0;
-                  middle <= byte1;
-                end
-                2'd1: begin
-                  wr_valid <= keep;
-                  wr_data  <= {TAG_DATA, 8'd0, high, middle, byte0};
-                  high     <= byte1;
-                end
-                default: begin
-                  wr_valid <= keep;
-                  wr_data  <= {TAG_DATA, 8'd0, high, byte0, byte1};
-                end
-              endcase
             end
           end
 
         endcase
+      end
+    end
+  end
+
+  // row words
+  // Samples come two in three slots. These registers load in every slot,
+  // whatever the state, because a packet sets each of them before its word
+  // is written.
+  always_ff @(posedge clk)
+    if (slot) begin
+      if (at_frame)
+        frame <= {byte0, byte1};
+      if (phase == 2'd0) begin
+        high   <= byte0;
+        middle <= byte1;
+      end else if (phase == 2'd1) begin
+        high <= byte1;
+      end
+      hold_word <= at_header   ? {TAG_ROW_START, frame, byte0[7:5], byte1, 5'd0}
+                 : at_crc      ? {TAG_ROW_END, 32'd0}
+                 : phase == 2'd1 ? {TAG_DATA, 8'd0, high, middle, byte0}
+                 : {TAG_DATA, 8'd0, high, byte0, byte1};
+    end
+
+  // hold storage, one block RAM with its output register
+  // A fetch reads below hold_commit and a write goes to hold_write, so the
+  // word taken is never the one being written. The testbench asserts the rule.
+  logic [35:0] hold_data;
+
+  sdram_ram hold_memory (
+    .clk, .write(hold_we), .write_address(hold_write[HOLD_LOG2-1:0]), .write_data(hold_word),
+    .read(1'b1), .read_address(hold_read[HOLD_LOG2-1:0]), .load(1'b1), .read_data(hold_data));
+
+  // copy to the sample FIFO
+  // The FIFO is cleared only together with a reset of this domain, so a word
+  // it refuses is just held. A word takes two clocks from the RAM, and a
+  // fetch is made only while no more than one word is in flight or waiting,
+  // so the skid register always has room. The words left in the buffer are
+  // judged from flops a clock old: two or more allow a fetch at once, one
+  // only if the clock before made none.
+  logic        waiting;
+  logic        plenty;
+  logic        fetch;
+  logic        fetch_ok;
+  logic        fetched;
+  logic        skid_valid;
+  logic [35:0] skid_data;
+  logic        out_free;
+  logic [2:0]  queued;
+
+  always_ff @(posedge clk) begin
+    waiting <= hold_read != hold_commit;
+    plenty  <= hold_commit - hold_read >= (HOLD_LOG2 + 1)'(2);
+  end
+
+  assign queued   = 3'(fetch) + 3'(fetched) + 3'(wr_valid) + 3'(skid_valid);
+  assign fetch_ok = (plenty || waiting && !fetch) && queued <= 3'd1;
+  assign out_free = !wr_valid || wr_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_read  <= '0;
+      fetch      <= 1'b0;
+      fetched    <= 1'b0;
+      skid_valid <= 1'b0;
+      wr_valid   <= 1'b0;
+    end else begin
+      fetch   <= fetch_ok;
+      fetched <= fetch;
+      if (fetch_ok)
+        hold_read <= hold_read + 1'b1;
+
+      // A word lands only while the skid register is free or moves on, so
+      // the skid register takes every word that lands.
+      if (fetched)
+        skid_data <= hold_data;
+      if (out_free) begin
+        wr_valid   <= skid_valid || fetched;
+        wr_data    <= skid_valid ? skid_data : hold_data;
+        skid_valid <= skid_valid && fetched;
+      end else if (fetched) begin
+        skid_valid <= 1'b1;
       end
     end
   end

@@ -1,27 +1,23 @@
 // Link monitor of one head, in mem. It counts edges of the measuring divider (SCLK / 16,
-// 9.375 MHz) over fixed windows and counts line packets that fail their CRC in a row.
-// When either is out of range it stops the edge clock, holds the divider, gearboxes and
-// receive domain in reset and declares the head lost. While the head is lost, the clock
-// network alone is released for two windows in every 16, and once the clock has counted
-// in range for 8 windows in a row the receive domain is released to retrain.
+// 9.375 MHz) over fixed windows, counts line packets that fail in a row, and counts the
+// windows in which the lanes stay untrained. When any of them is out of range it stops
+// the edge clock, holds the divider, gearboxes and receive domain in reset and declares
+// the head lost. A lost head's clock network alone is released for two windows in every
+// 16, and once the clock has counted in range for 8 windows in a row the receive domain
+// is released to retrain.
 //
 // A window of 4,096 mem clocks (30.72 us) holds 288 edges, so the range of 284 to 292
 // passes every clock within 1.0% after the +-1 of quantisation and fails every clock
-// more than 1.8% off. Loss at 16 failed packets leaves the receiver's own retraining,
-// after 8, one chance first, and a probe every 16 windows (491.5 us) keeps a lost head's
-// clock network stopped seven eighths of the time. A stopped clock is declared lost
-// within 2 windows (61.4 us). A returning clock releases the receive domain within 24
-// windows (737 us: the rest of a probe that just missed it, 14 stopped windows, the next
-// probe and 7 more), and with lane training packets are taken again within 2.0 ms. The
-// head is then back in full within about 152 ms, 6.9 frames at 45 frames/s, counting the
-// wait for subframe 0 and the four frames that rebuild the model.
+// more than 1.8% off. The untrained limit of 80 windows (2.46 ms) is longer than a
+// subframe burst at the full line rate, during which training cannot progress.
 module head_rx_monitor (
   input  logic clk,
   input  logic rst_n,
   input  logic enable,
   input  logic clock_monitor,
-  input  logic crc_error,
+  input  logic packet_bad,
   input  logic packet_good,
+  input  logic trained,
 
   output logic eclk_stop,
   output logic clock_reset,
@@ -37,6 +33,7 @@ module head_rx_monitor (
   localparam int PROBE_WINDOWS  = 2;
   localparam int RETURN_WINDOWS = 8;
   localparam int CRC_LIMIT      = 16;
+  localparam int TRAIN_LIMIT    = 80;
   localparam int START_DELAY    = 8;
 
   localparam logic [3:0] PROBE_DUE = 4'(PROBE_PERIOD - PROBE_WINDOWS - 1);
@@ -92,8 +89,20 @@ module head_rx_monitor (
       crc_count <= '0;
     else if (!link_up || packet_good)
       crc_count <= '0;
-    else if (crc_error)
+    else if (packet_bad)
       crc_count <= crc_count + 1'b1;
+  end
+
+  // windows in a row with the lanes untrained, counted only while the link is up
+  logic [6:0] untrained;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      untrained <= '0;
+    else if (!link_up || trained)
+      untrained <= '0;
+    else if (window_done)
+      untrained <= untrained + 1'b1;
   end
 
   // lost, probe, return and up
@@ -108,7 +117,7 @@ module head_rx_monitor (
 
   // The first window of a probe is left to the clock network to start.
   assign failed = (window_done && !window_good && !(state == M_PROBE && windows == '0))
-               || crc_count == 5'(CRC_LIMIT);
+               || crc_count == 5'(CRC_LIMIT) || untrained == 7'(TRAIN_LIMIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

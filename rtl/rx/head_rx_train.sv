@@ -2,8 +2,9 @@
 // With training bytes on both lanes, the taps are swept from 0 to 127 and each
 // tap is judged by whether a lane shows one steady rotation of 0xF0. The longest
 // run of good taps with one rotation is the eye, and the lane is set to its centre
-// with the byte boundary taken from that rotation. A tap is looked at again while
-// a packet passes, so training also works between packets.
+// with the byte boundary taken from that rotation. A window in which neither lane
+// looks like training bytes is taken to be a packet and is tried again without
+// counting, so the sweep waits while packets pass and goes on in the idle gaps.
 module head_rx_train (
   input  logic       clk,
   input  logic       rst_n,
@@ -15,6 +16,7 @@ module head_rx_train (
   output logic       delay_loadn,
   output logic [1:0] delay_move,
   output logic       trained,
+  output logic       rerun,          // a training run starts after the lanes were trained
 
   output logic       byte_valid,     // every other cycle
   output logic [7:0] lane0_byte,
@@ -25,7 +27,7 @@ module head_rx_train (
 
   localparam int TAPS        = 128;
   localparam int WINDOW      = 16;   // slots looked at per try
-  localparam int TRIES       = 64;   // a packet is 484 slots, so this always finds idle
+  localparam int TRIES       = 64;   // windows with training bytes on the other lane
   localparam int SETTLE      = 16;
   localparam int EYE_MINIMUM = 16;   // taps, 400 ps
 
@@ -126,6 +128,7 @@ module head_rx_train (
   logic        judged1;
   logic        good0;
   logic        good1;
+  logic        ever_trained;
   logic [2:0]  rotation0;
   logic [2:0]  rotation1;
   logic [3:0]  seen0;
@@ -168,6 +171,8 @@ module head_rx_train (
       delay_loadn  <= 1'b0;
       delay_move   <= 2'b00;
       trained      <= 1'b0;
+      ever_trained <= 1'b0;
+      rerun        <= 1'b0;
       boundary0    <= '0;
       boundary1    <= '0;
       judged0      <= 1'b0;
@@ -179,6 +184,10 @@ module head_rx_train (
       best_length0 <= '0;
       best_length1 <= '0;
     end else begin
+      rerun <= 1'b0;
+      if (trained)
+        ever_trained <= 1'b1;
+
       case (state)
 
         // all taps to DEL_VALUE (0)
@@ -242,7 +251,8 @@ module head_rx_train (
           end
           if (slots == 5'(WINDOW)) begin
             slots <= '0;
-            tries <= tries + 1'b1;
+            if (plain0 || plain1)
+              tries <= tries + 1'b1;
             if (!judged0 && plain0) begin
               judged0   <= 1'b1;
               good0     <= steady0 && seen0[3];
@@ -253,7 +263,7 @@ module head_rx_train (
               good1     <= steady1 && seen1[3];
               rotation1 <= seen1[2:0];
             end
-            if ((judged0 || plain0) && (judged1 || plain1) || tries == 6'(TRIES - 1))
+            if ((judged0 || plain0) && (judged1 || plain1) || (plain0 || plain1) && tries == 6'(TRIES - 1))
               state <= T_STEP;
           end
         end
@@ -301,6 +311,7 @@ module head_rx_train (
         T_CENTRE: begin
           count <= count + 1'b1;
           if (best_length0 < 8'(EYE_MINIMUM) || best_length1 < 8'(EYE_MINIMUM)) begin
+            rerun <= ever_trained;
             state <= T_LOAD;
           end else if (!delay_loadn) begin
             if (count == 5'd7) begin
@@ -334,19 +345,28 @@ module head_rx_train (
             if (slots == 0) begin
               steady0 <= lane0_byte == LINK_TRAIN;
               steady1 <= lane1_byte == LINK_TRAIN;
+              plain0  <= like0;
+              plain1  <= like1;
             end else begin
               if (lane0_byte != LINK_TRAIN)
                 steady0 <= 1'b0;
               if (lane1_byte != LINK_TRAIN)
                 steady1 <= 1'b0;
+              if (!like0)
+                plain0 <= 1'b0;
+              if (!like1)
+                plain1 <= 1'b0;
             end
           end else if (slots == 5'(WINDOW)) begin
             slots <= '0;
-            tries <= tries + 1'b1;
+            if (plain0 && plain1)
+              tries <= tries + 1'b1;
             if (steady0 && steady1)
               state <= T_DONE;
-            else if (tries == 6'(TRIES - 1))
+            else if (plain0 && plain1 && tries == 6'(TRIES - 1)) begin
+              rerun <= ever_trained;
               state <= T_LOAD;
+            end
           end
         end
 
@@ -354,6 +374,7 @@ module head_rx_train (
           trained <= 1'b1;
           if (retrain) begin
             trained <= 1'b0;
+            rerun   <= 1'b1;
             count   <= '0;
             state   <= T_LOAD;
           end

@@ -6,7 +6,11 @@ module head_link #(
   parameter real   LANE0_SKEW_PS = 0.0,
   parameter real   LANE1_SKEW_PS = 0.0,
   parameter int    SEED          = 1,
-  parameter real   JITTER_PS     = 0.0
+  parameter real   JITTER_PS     = 0.0,
+  // A prefix for plusargs that override the parameters at run time
+  // (+<prefix>file=, drift_ppm=, lane0_skew_ps=, lane1_skew_ps=, seed=,
+  // jitter_ps=), so one Verilator build serves every case. Empty turns them off.
+  parameter string PLUSARGS      = ""
 ) (
   output logic       clk,
   output logic [1:0] lane,
@@ -20,16 +24,22 @@ module head_link #(
   // between the clock edges around it. Each bit is played from just after
   // the clock edge of the bit before with plain delays, which every
   // simulator orders the same way.
-  localparam real UI_NS   = 1.0e3 / 600.0 / (1.0 + DRIFT_PPM * 1.0e-6);
-  localparam real HALF_NS = UI_NS / 2.0;
-  localparam real LIMIT   = HALF_NS - 0.002;
+  string file        = FILE;
+  real   drift_ppm   = DRIFT_PPM;
+  real   lane0_skew  = LANE0_SKEW_PS;
+  real   lane1_skew  = LANE1_SKEW_PS;
+  real   jitter_ps   = JITTER_PS;
+  int    seed        = SEED;
+  real   ui_ns;
+  real   half_ns;
+  real   limit;
 
   int random_state;
 
   function automatic real jitter_ns();
-    if (JITTER_PS == 0.0)
+    if (jitter_ps == 0.0)
       return 0.0;
-    return (real'($unsigned($random(random_state)) % 2001) - 1000.0) / 1000.0 * JITTER_PS * 1.0e-3;
+    return (real'($unsigned($random(random_state)) % 2001) - 1000.0) / 1000.0 * jitter_ps * 1.0e-3;
   endfunction
 
   function automatic real uniform_ns(real low, real high);
@@ -37,15 +47,33 @@ module head_link #(
   endfunction
 
   function automatic real clamp(real skew);
-    return skew > LIMIT ? LIMIT : skew < -LIMIT ? -LIMIT : skew;
+    return skew > limit ? limit : skew < -limit ? -limit : skew;
   endfunction
 
   // A skew of more than half a bit late is played as whole bits of delay
   // and the rest.
-  localparam int  WHOLE0 = LANE0_SKEW_PS * 1.0e-3 > HALF_NS ? int'(LANE0_SKEW_PS * 1.0e-3 / UI_NS) : 0;
-  localparam int  WHOLE1 = LANE1_SKEW_PS * 1.0e-3 > HALF_NS ? int'(LANE1_SKEW_PS * 1.0e-3 / UI_NS) : 0;
-  localparam real REST0  = LANE0_SKEW_PS * 1.0e-3 - WHOLE0 * UI_NS;
-  localparam real REST1  = LANE1_SKEW_PS * 1.0e-3 - WHOLE1 * UI_NS;
+  int  whole0;
+  int  whole1;
+  real rest0;
+  real rest1;
+
+  task automatic setup();
+    if (PLUSARGS != "") begin
+      void'($value$plusargs({PLUSARGS, "file=%s"}, file));
+      void'($value$plusargs({PLUSARGS, "drift_ppm=%f"}, drift_ppm));
+      void'($value$plusargs({PLUSARGS, "lane0_skew_ps=%f"}, lane0_skew));
+      void'($value$plusargs({PLUSARGS, "lane1_skew_ps=%f"}, lane1_skew));
+      void'($value$plusargs({PLUSARGS, "jitter_ps=%f"}, jitter_ps));
+      void'($value$plusargs({PLUSARGS, "seed=%d"}, seed));
+    end
+    ui_ns   = 1.0e3 / 600.0 / (1.0 + drift_ppm * 1.0e-6);
+    half_ns = ui_ns / 2.0;
+    limit   = half_ns - 0.002;
+    whole0  = lane0_skew * 1.0e-3 > half_ns ? int'(lane0_skew * 1.0e-3 / ui_ns) : 0;
+    whole1  = lane1_skew * 1.0e-3 > half_ns ? int'(lane1_skew * 1.0e-3 / ui_ns) : 0;
+    rest0   = lane0_skew * 1.0e-3 - whole0 * ui_ns;
+    rest1   = lane1_skew * 1.0e-3 - whole1 * ui_ns;
+  endtask
 
   logic [63:0] past0 = '0;
   logic [63:0] past1 = '0;
@@ -54,20 +82,27 @@ module head_link #(
   task automatic send_bit(logic next0, logic next1, logic edge_level);
     real  skew0, skew1;
     logic bit0, bit1;
-    bit0  = WHOLE0 == 0 ? next0 : past0[WHOLE0 - 1];
-    bit1  = WHOLE1 == 0 ? next1 : past1[WHOLE1 - 1];
+    bit0  = whole0 == 0 ? next0 : past0[whole0 - 1];
+    bit1  = whole1 == 0 ? next1 : past1[whole1 - 1];
     past0 = {past0[62:0], next0};
     past1 = {past1[62:0], next1};
-    skew0 = clamp(REST0 + jitter_ns());
-    skew1 = clamp(REST1 + jitter_ns());
-    if (skew0 <= skew1) begin
-      #(HALF_NS + skew0) lane[0] = bit0;
+    skew0 = clamp(rest0 + jitter_ns());
+    skew1 = clamp(rest1 + jitter_ns());
+    // Skews less than the 1 ps time precision apart change both lanes in one
+    // assignment. Verilator 5.046 does not wake an event control for a change
+    // made after a zero delay until the process next resumes, which moved that
+    // lane's edges late by a second tap delay in DELAYF.
+    if (skew0 - skew1 < 0.001 && skew1 - skew0 < 0.001) begin
+      #(half_ns + skew0) lane = {bit1, bit0};
+      #(half_ns - skew0) clk = edge_level;
+    end else if (skew0 < skew1) begin
+      #(half_ns + skew0) lane[0] = bit0;
       #(skew1 - skew0)   lane[1] = bit1;
-      #(HALF_NS - skew1) clk = edge_level;
+      #(half_ns - skew1) clk = edge_level;
     end else begin
-      #(HALF_NS + skew1) lane[1] = bit1;
+      #(half_ns + skew1) lane[1] = bit1;
       #(skew0 - skew1)   lane[0] = bit0;
-      #(HALF_NS - skew0) clk = edge_level;
+      #(half_ns - skew0) clk = edge_level;
     end
   endtask
 
@@ -83,8 +118,18 @@ module head_link #(
       send_pair(itof_pkg::LINK_TRAIN, itof_pkg::LINK_TRAIN);
   endtask
 
+  // random bytes on both lanes with the clock running
+  bit in_garbage = 1'b0;
+
+  task automatic garbage(real duration_ns);
+    in_garbage = 1'b1;
+    repeat (int'(duration_ns / (8.0 * ui_ns)))
+      send_pair(8'($unsigned($random(random_state))), 8'($unsigned($random(random_state))));
+    in_garbage = 1'b0;
+  endtask
+
   task automatic unplug(real duration_ns);
-    #(HALF_NS);
+    #(half_ns);
     clk  = 1'b0;
     lane = 2'b00;
     #(duration_ns);
@@ -93,7 +138,7 @@ module head_link #(
   // runt pulses on the clock, the lanes change at random with each pulse
   task automatic chatter(real duration_ns);
     real stop;
-    #(HALF_NS);
+    #(half_ns);
     stop = $realtime + duration_ns;
     while ($realtime < stop) begin
       clk  = 1'b1;
@@ -108,7 +153,7 @@ module head_link #(
     int value;
     value = $fgetc(handle);
     if (value < 0) begin
-      $display("ERROR: head_link %s ends inside a record", FILE);
+      $display("ERROR: head_link %s ends inside a record", file);
       $finish;
     end
     return value;
@@ -119,16 +164,18 @@ module head_link #(
     int header;
     int argument;
     logic [7:0] packet [itof_pkg::PACKET_BYTES];
+    logic [7:0] first_byte;
 
-    random_state = SEED;
+    setup();
+    random_state = seed;
     clk     = 1'b0;
     lane    = 2'b00;
     ended   = 1'b0;
     packets = 0;
 
-    handle = $fopen(FILE, "rb");
+    handle = $fopen(file, "rb");
     if (handle == 0) begin
-      $display("ERROR: head_link cannot open %s", FILE);
+      $display("ERROR: head_link cannot open %s", file);
       $finish;
     end
 
@@ -136,7 +183,7 @@ module head_link #(
       int first;
       first = $fgetc(handle);
       if (first < 0) begin
-        $display("ERROR: head_link %s has no end record", FILE);
+        $display("ERROR: head_link %s has no end record", file);
         $finish;
       end
       header = first | read_byte(handle) << 8 | read_byte(handle) << 16 | read_byte(handle) << 24;
@@ -154,9 +201,17 @@ module head_link #(
         1: unplug(argument);
         2: chatter(argument);
         3: idle(argument);
+        4: garbage(argument);
+
+        // bytes of any even count, played as pairs without counting a packet
+        5: for (int i = 0; i < argument; i += 2) begin
+          first_byte = 8'(read_byte(handle));
+          send_pair(first_byte, 8'(read_byte(handle)));
+        end
+
         15: break;
         default: begin
-          $display("ERROR: head_link %s has a record of type %0d", FILE, header >>> 28 & 15);
+          $display("ERROR: head_link %s has a record of type %0d", file, header >>> 28 & 15);
           $finish;
         end
       endcase

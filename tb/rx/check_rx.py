@@ -10,11 +10,13 @@ TAG_ROW_START = 0x1
 TAG_ROW_END = 0x2
 
 # Link monitor limits, in ns. A window is 4,096 mem clocks of 7.5 ns. Loss is
-# declared within two windows of a bad clock or at the 16th failed packet in a row,
-# a returning clock releases the receive domain within 24 windows, the receiver
-# takes packets again within 2.0 ms of the clock's return, and a lost head's clock
-# network is released once every 16 windows. SLACK covers the synchronisers and the
-# monitor's pipeline.
+# declared within two windows of a bad clock, at the 16th failed packet in a row, or
+# after 80 windows with the lanes untrained. A returning clock releases the receive
+# domain within 24 windows, the receiver takes packets again within 2.0 ms of the
+# clock's return, and a lost head's clock network is released once every 16 windows.
+# Garbage on a running clock makes the receiver retrain within 2,048 byte slots and is
+# then lost within 81 windows. SLACK covers the synchronisers and the monitor's
+# pipeline.
 WINDOW_NS = 4096 * 7.5
 SLACK_NS = 100.0
 LOSS_NS = 2 * WINDOW_NS + SLACK_NS
@@ -23,6 +25,8 @@ RETRAIN_NS = 2.0e6
 PROBE_NS = 16 * WINDOW_NS + SLACK_NS
 CRC_LIMIT = 16
 CRC_LOSS_NS = 1000.0
+SILENCE_NS = 2048 * 40.0 / 3.0 + 1000.0
+GARBAGE_LOSS_NS = SILENCE_NS + 81 * WINDOW_NS + SLACK_NS
 
 # A packet lasts 484 byte pairs of 13.33 ns. One that ends less than PIPE_NS before
 # the clock stops may still be inside the gearboxes and the framer.
@@ -60,17 +64,13 @@ def read_received(path):
 
 
 def check(expected_path, received_path):
-    """Every received row must be a sent packet, in send order, word for word."""
+    """Every received row must be a sent packet that passed, in send order, word for
+    word. A packet that failed its CRC, its header or its length must never come out."""
     sent = json.loads(expected_path.read_text())
     rows, partial, pulses = read_received(received_path)
     result = dict(sent=len(sent), rows=len(rows), partial=len(partial), crc_pulses=pulses,
-                  mismatched=0, flagged_garbage=0, out_of_order=0, lost_inside=0, lost_at_event=0,
-                  crc_flagged=0, crc_expected=0, first=-1, matched=[])
+                  mismatched=0, leaked=0, lost_inside=0, lost_at_event=0, first=-1, matched=[])
 
-    # A packet cut by a stopped clock can be finished with whatever the lanes show
-    # when it comes back. Such a row fails its CRC and either matches no packet
-    # sent or is the packet sent just before the clock stopped. It is counted apart.
-    bodies = {tuple(packet['words'][:-1]) for packet in sent if not packet.get('event_follows')}
     position = 0
     matched = result['matched']
     for row in rows:
@@ -80,31 +80,29 @@ def check(expected_path, received_path):
                 found = index
                 break
         if found is None:
-            if row[-1] & 1 and tuple(row[:-1]) not in bodies:
-                result['flagged_garbage'] += 1
-            else:
-                result['mismatched'] += 1
+            result['mismatched'] += 1
             continue
+        if not sent[found].get('deliver', True):
+            result['leaked'] += 1
         matched.append(found)
         position = found + 1
-        result['crc_flagged'] += row[-1] & 1
 
     if matched:
         result['first'] = matched[0]
         for before, after in zip(matched, matched[1:]):
-            lost = after - before - 1
+            lost = sum(1 for index in range(before + 1, after) if sent[index].get('deliver', True))
             if any(sent[index].get('event_follows') for index in range(before, after)):
                 result['lost_at_event'] += lost
             else:
                 result['lost_inside'] += lost
-        result['lost_at_end'] = len(sent) - 1 - matched[-1]
-        result['crc_expected'] = sum(packet['words'][-1] & 1 for packet in sent[matched[0]:])
+        result['lost_at_end'] = sum(1 for index in range(matched[-1] + 1, len(sent))
+                                    if sent[index].get('deliver', True))
     return result
 
 
 def read_events(path):
     """The testbench's event log as lists of times (ns) by kind."""
-    events = {kind: [] for kind in 'PTNURLCGBDOE'}
+    events = {kind: [] for kind in 'PTNURLCGBDOEMYX'}
     packets = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
@@ -113,8 +111,8 @@ def read_events(path):
         kind = fields[0]
         if kind == 'P' and len(fields) == 3:
             packets[int(fields[1])] = float(fields[2])
-        elif kind == 'B' and len(fields) == 3:
-            events['B'].append((float(fields[1]), float(fields[2])))
+        elif kind in 'BX' and len(fields) == 3:
+            events[kind].append((float(fields[1]), float(fields[2])))
         elif len(fields) == 2:
             events[kind].append(float(fields[1]))
         else:
@@ -122,16 +120,17 @@ def read_events(path):
     return events, packets
 
 
-def check_link(events_path, matched):
+def check_link(events_path, matched, skip=()):
     """Loss, return and retraining times against the limits, and which packets sent
-    after training were missed."""
+    after training were missed. Packets in skip failed on purpose and are not
+    required."""
     events, starts = read_events(events_path)
     if len(events['E']) != 1:
         raise ValueError(f'{events_path}: no end of run')
     end_ns = events['E'][0]
     result = dict(episodes=len(events['B']), losses=len(events['L']), ups=len(events['U']),
                   loss_late=0, return_late=0, retrain_late=0, spurious_losses=0, crc_loss_missed=0,
-                  up_while_bad=0,
+                  up_while_bad=0, garbage_retrain_late=0, garbage_loss_missed=0, garbage_retrain_us=[],
                   required=0, missed_after_training=0, missed=[], first_after_training=[],
                   probe_gap_max_us=0.0, return_us=[], retrain_us=[], loss_us=[])
 
@@ -153,6 +152,24 @@ def check_link(events_path, matched):
             else:
                 result['loss_us'].append(round((loss - start) / 1e3, 2))
 
+    # Garbage on a running clock: a trained receiver retrains, and a head that
+    # keeps sending it is lost.
+    for start, end in events['X']:
+        if not up_at(start):
+            continue
+        trained = [t for t in events['T'] if t <= start]
+        untrained = [t for t in events['N'] if t <= start]
+        if trained and (not untrained or untrained[-1] < trained[-1]):
+            retrain = first_after('Y', start)
+            if retrain is None or retrain - start > SILENCE_NS:
+                result['garbage_retrain_late'] += 1
+            else:
+                result['garbage_retrain_us'].append(round((retrain - start) / 1e3, 2))
+        if end - start > GARBAGE_LOSS_NS:
+            loss = first_after('L', start)
+            if loss is None or loss - start > GARBAGE_LOSS_NS:
+                result['garbage_loss_missed'] += 1
+
     # no return while the clock is bad
     result['up_while_bad'] = sum(1 for up in events['U'] for start, end in events['B'] if start <= up <= end)
 
@@ -172,14 +189,21 @@ def check_link(events_path, matched):
             result['retrain_us'].append(round((trained - back) / 1e3, 2))
         elif trained is not None or end_ns - back > RETRAIN_NS:
             result['retrain_late'] += 1
+    for _, back in events['X']:
+        trained = first_after('T', back)
+        if trained is not None and trained - back <= RETRAIN_NS + RETURN_NS:
+            result['retrain_us'].append(round((trained - back) / 1e3, 2))
+        elif trained is not None or end_ns - back > RETRAIN_NS + RETURN_NS:
+            result['retrain_late'] += 1
 
     # losses must have a cause, and 16 failed packets in a row must cause one
-    outcomes = sorted([(t, 'C') for t in events['C']] + [(t, 'G') for t in events['G']]
+    outcomes = sorted([(t, 'C') for t in events['C'] + events['M']] + [(t, 'G') for t in events['G']]
                       + [(t, 'L') for t in events['L']])
     run = 0
     for time, kind in outcomes:
         if kind == 'L':
             explained = (any(start <= time <= start + LOSS_NS for start, _ in events['B'])
+                         or any(start <= time <= end + GARBAGE_LOSS_NS for start, end in events['X'])
                          or any(off <= time <= off + SLACK_NS for off in events['D']))
             if not explained and run < CRC_LIMIT:
                 result['spurious_losses'] += 1
@@ -195,12 +219,12 @@ def check_link(events_path, matched):
 
     # Every packet that starts while the lanes are trained, and ends before the
     # lanes drop, the link is lost or the clock goes bad, must be received.
-    stops = sorted(events['N'] + events['L'] + [start for start, _ in events['B']])
+    stops = sorted(events['N'] + events['L'] + [start for start, _ in events['B'] + events['X']])
     received = set(matched)
     for trained in events['T']:
         stop = next((t for t in stops if t > trained), end_ns)
         inside = [index for index, start in sorted(starts.items())
-                  if start >= trained and start + PACKET_NS + PIPE_NS <= stop]
+                  if start >= trained and start + PACKET_NS + PIPE_NS <= stop and index not in skip]
         if inside:
             result['first_after_training'].append(
                 dict(trained_us=round(trained / 1e3, 2), index=inside[0],
@@ -230,7 +254,9 @@ def main():
     args = parser.parse_args()
     result = check(args.expected, args.received)
     if args.events:
-        result.update(check_link(args.events, result['matched']))
+        sent = json.loads(args.expected.read_text())
+        result.update(check_link(args.events, result['matched'],
+                                 {packet['index'] for packet in sent if not packet.get('deliver', True)}))
     print(json.dumps(result))
 
 

@@ -2,6 +2,9 @@
 `timescale 1ns/1ps
 module head_rx_tb;
 
+  // Every parameter can be replaced at run time by a plusarg of the same name in
+  // lower case (+max_us=, +ready_percent=, +head_drift_ppm= and the other head_
+  // arguments of the link model), so one Verilator build runs every case.
   parameter        LINK_FILE     = "head0.link";
   parameter        OUT_FILE      = "received.txt";
   parameter        EVENTS_FILE   = "events.txt";
@@ -15,10 +18,15 @@ module head_rx_tb;
   parameter real   ENABLE_OFF_US = 0.0;
   parameter real   ENABLE_ON_US  = 0.0;
 
-  // The head link model counts a packet at the clock edge in the middle of its
-  // last bit.
-  localparam real UI_NS     = 1.0e3 / 600.0 / (1.0 + DRIFT_PPM * 1.0e-6);
-  localparam real PACKET_NS = (itof_pkg::PACKET_BYTES / 2 * 8 - 0.5) * UI_NS;
+  string out_name     = OUT_FILE;
+  string events_name  = EVENTS_FILE;
+  real   drift_ppm    = DRIFT_PPM;
+  int    ready_percent = READY_PERCENT;
+  real   max_us       = real'(MAX_US);
+  real   enable_off_us = ENABLE_OFF_US;
+  real   enable_on_us = ENABLE_ON_US;
+  real   ui_ns;
+  real   packet_ns;
 
   // mem clock, 133.33 MHz
   logic mem_clk = 1'b0;
@@ -34,7 +42,7 @@ module head_rx_tb;
 
   head_link #(
     .FILE(LINK_FILE), .DRIFT_PPM(DRIFT_PPM), .LANE0_SKEW_PS(LANE0_SKEW_PS),
-    .LANE1_SKEW_PS(LANE1_SKEW_PS), .SEED(SEED), .JITTER_PS(JITTER_PS)
+    .LANE1_SKEW_PS(LANE1_SKEW_PS), .SEED(SEED), .JITTER_PS(JITTER_PS), .PLUSARGS("head_")
   ) link (.clk(head_clk), .lane(head_lane), .ended(link_ended), .packets(link_packets));
 
   // DUT
@@ -45,6 +53,9 @@ module head_rx_tb;
   logic        rx_clk_mon;
   logic        aligned;
   logic        crc_error;
+  logic        row_malformed;
+  logic        retrain;
+  logic [9:0]  rx_level;
   logic        overflow;
   logic        link_up;
   logic        link_lost;
@@ -53,7 +64,8 @@ module head_rx_tb;
     .clk_pad(head_clk), .lane_pad(head_lane),
     .mem_clk, .mem_rst_n, .rx_enable,
     .out_valid, .out_ready, .out_data,
-    .rx_clk_mon, .aligned, .crc_error, .overflow, .link_up, .link_lost);
+    .rx_clk_mon, .aligned, .crc_error, .row_malformed, .retrain, .rx_level, .overflow,
+    .link_up, .link_lost);
 
   // logs
   int out_file;
@@ -70,11 +82,22 @@ module head_rx_tb;
       $display("ERROR %0t: %s", $realtime, what);
   endtask
 
+  // The head link model counts a packet at the clock edge in the middle of its
+  // last bit.
   initial begin
-    out_file    = $fopen(OUT_FILE, "w");
-    events_file = $fopen(EVENTS_FILE, "w");
+    void'($value$plusargs("out_file=%s", out_name));
+    void'($value$plusargs("events_file=%s", events_name));
+    void'($value$plusargs("head_drift_ppm=%f", drift_ppm));
+    void'($value$plusargs("ready_percent=%d", ready_percent));
+    void'($value$plusargs("max_us=%f", max_us));
+    void'($value$plusargs("enable_off_us=%f", enable_off_us));
+    void'($value$plusargs("enable_on_us=%f", enable_on_us));
+    ui_ns       = 1.0e3 / 600.0 / (1.0 + drift_ppm * 1.0e-6);
+    packet_ns   = (itof_pkg::PACKET_BYTES / 2 * 8 - 0.5) * ui_ns;
+    out_file    = $fopen(out_name, "w");
+    events_file = $fopen(events_name, "w");
     if (out_file == 0 || events_file == 0) begin
-      $display("ERROR: cannot write %s or %s", OUT_FILE, EVENTS_FILE);
+      $display("ERROR: cannot write %s or %s", out_name, events_name);
       $finish;
     end
   end
@@ -85,11 +108,11 @@ module head_rx_tb;
     mem_rst_n = 1'b1;
     #100;
     rx_enable = 1'b1;
-    if (ENABLE_OFF_US > 0.0) begin
-      #(ENABLE_OFF_US * 1000.0 - 200.0);
+    if (enable_off_us > 0.0) begin
+      #(enable_off_us * 1000.0 - 200.0);
       rx_enable = 1'b0;
       $fdisplay(events_file, "D %s", stamp());
-      #((ENABLE_ON_US - ENABLE_OFF_US) * 1000.0);
+      #((enable_on_us - enable_off_us) * 1000.0);
       rx_enable = 1'b1;
       $fdisplay(events_file, "O %s", stamp());
     end
@@ -98,13 +121,21 @@ module head_rx_tb;
   // link events
   always @(link_packets)
     if (link_packets > 0)
-      $fdisplay(events_file, "P %0d %0.3f", link_packets - 1, $realtime - PACKET_NS);
+      $fdisplay(events_file, "P %0d %0.3f", link_packets - 1, $realtime - packet_ns);
 
   always @(dut.core.train.trained)
     $fdisplay(events_file, "%s %s", dut.core.train.trained ? "T" : "N", stamp());
 
   always @(negedge dut.eclk_stop)
     $fdisplay(events_file, "R %s", stamp());
+
+  real garbage_from = -1.0;
+
+  always @(link.in_garbage)
+    if (link.in_garbage)
+      garbage_from = $realtime;
+    else if (garbage_from >= 0.0)
+      $fdisplay(events_file, "X %0.3f %s", garbage_from, stamp());
 
   // clock watch
   // A phase of the head clock more than 0.25 ns off its nominal length, or no
@@ -128,14 +159,14 @@ module head_rx_tb;
   endtask
 
   always @(head_clk) begin
-    if (last_edge > 0.0 && ($realtime - last_edge < UI_NS - 0.25 || $realtime - last_edge > UI_NS + 0.25))
+    if (last_edge > 0.0 && ($realtime - last_edge < ui_ns - 0.25 || $realtime - last_edge > ui_ns + 0.25))
       mark_bad();
     last_edge = $realtime;
   end
 
   initial forever begin
     #4;
-    if ($realtime - last_edge > 1.5 * UI_NS)
+    if ($realtime - last_edge > 1.5 * ui_ns)
       mark_bad();
     if (bad_first >= 0.0 && $realtime - bad_last > 500.0)
       close_episode();
@@ -144,6 +175,9 @@ module head_rx_tb;
   // stream out and mem-side checks
   int  words = 0;
   int  crc_pulses = 0;
+  int  malformed_pulses = 0;
+  int  retrain_pulses = 0;
+  int  level_max = 0;
   int  losses = 0;
   int  ups = 0;
   int  aligned_at = -1;
@@ -153,8 +187,20 @@ module head_rx_tb;
 
   always @(posedge mem_clk) begin
     if (mem_rst_n) begin
-      if ((^{out_valid, aligned, crc_error, overflow, link_up, link_lost}) === 1'bx)
+      if ((^{out_valid, aligned, crc_error, row_malformed, retrain, rx_level, overflow, link_up, link_lost}) === 1'bx)
         fail("unknown value on a mem-side control output");
+      if (rx_level > 10'd512)
+        fail("sample FIFO level above its 512 words");
+      if (int'(rx_level) > level_max)
+        level_max = int'(rx_level);
+      if (row_malformed) begin
+        $fdisplay(events_file, "M %s", stamp());
+        malformed_pulses++;
+      end
+      if (retrain) begin
+        $fdisplay(events_file, "Y %s", stamp());
+        retrain_pulses++;
+      end
       if (out_valid === 1'b1 && (^out_data) === 1'bx)
         fail("unknown data with out_valid");
       if (out_valid && out_ready) begin
@@ -190,8 +236,15 @@ module head_rx_tb;
       end
       up_before = link_up;
     end
-    out_ready <= ($unsigned($random(random_state)) % 100) < READY_PERCENT;
+    out_ready <= ($unsigned($random(random_state)) % 100) < ready_percent;
   end
+
+  // The hold buffer RAM has no bypass, so a fetch must never read the word
+  // being written in the same clock.
+  always @(posedge dut.core.sclk)
+    if (dut.core.framer.fetch_ok && dut.core.framer.hold_we
+        && dut.core.framer.hold_read[8:0] == dut.core.framer.hold_write[8:0])
+      fail("hold buffer read and written at one address");
 
   // The divider and gearboxes must leave reset while the edge clock is stopped,
   // so no edge clock edge may come within 30 ns of that release.
@@ -210,12 +263,22 @@ module head_rx_tb;
       fail("edge clock running as the clock network leaves reset");
   end
 
-  // eye and boundary chosen by training, for the log
-  always @(posedge dut.core.train.trained)
+  // eye and boundary chosen by training, for the log and the eye check
+  int eye_min [2] = '{999, 999};
+  int eye_max [2] = '{0, 0};
+  int trainings = 0;
+
+  always @(posedge dut.core.train.trained) begin
+    trainings++;
+    if (int'(dut.core.train.best_length0) < eye_min[0]) eye_min[0] = int'(dut.core.train.best_length0);
+    if (int'(dut.core.train.best_length1) < eye_min[1]) eye_min[1] = int'(dut.core.train.best_length1);
+    if (int'(dut.core.train.best_length0) > eye_max[0]) eye_max[0] = int'(dut.core.train.best_length0);
+    if (int'(dut.core.train.best_length1) > eye_max[1]) eye_max[1] = int'(dut.core.train.best_length1);
     $display("trained at %0.1f us: lane 0 eye %0d taps from %0d, boundary %0d; lane 1 eye %0d taps from %0d, boundary %0d",
              $realtime / 1000.0,
              dut.core.train.best_length0, dut.core.train.best_start0, dut.core.train.boundary0,
              dut.core.train.best_length1, dut.core.train.best_start1, dut.core.train.boundary1);
+  end
 
   always @(posedge dut.core.framer.deskewed)
     $display("deskewed at %0.1f us: lane delays %0d and %0d bytes",
@@ -242,7 +305,8 @@ module head_rx_tb;
   end
 
   initial begin
-    #(MAX_US * 1000.0);
+    #1;
+    #(max_us * 1000.0);
     finish_run(1);
   end
 
@@ -254,8 +318,9 @@ module head_rx_tb;
     $fclose(events_file);
     if (timeout)
       fail("run did not reach the end of the stimulus");
-    $display("head_rx_tb words=%0d crc_pulses=%0d link_packets=%0d losses=%0d ups=%0d episodes=%0d aligned_at_us=%0d overflow=%0d timeout=%0d errors=%0d",
-             words, crc_pulses, link_packets, losses, ups, episodes, aligned_at, overflow_seen, timeout, errors);
+    $display("head_rx_tb words=%0d crc_pulses=%0d malformed_pulses=%0d retrain_pulses=%0d link_packets=%0d losses=%0d ups=%0d episodes=%0d aligned_at_us=%0d overflow=%0d level_max=%0d trainings=%0d eye0_min=%0d eye0_max=%0d eye1_min=%0d eye1_max=%0d timeout=%0d errors=%0d",
+             words, crc_pulses, malformed_pulses, retrain_pulses, link_packets, losses, ups, episodes, aligned_at,
+             overflow_seen, level_max, trainings, eye_min[0], eye_max[0], eye_min[1], eye_max[1], timeout, errors);
     $finish;
   endtask
 

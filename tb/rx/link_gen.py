@@ -19,8 +19,12 @@ TAG_ROW_END = 0x2
 RECORD_PACKET = 0
 RECORD_UNPLUG = 1
 RECORD_CHATTER = 2
+RECORD_IDLE = 3
+RECORD_GARBAGE = 4
+RECORD_BYTES = 5
 RECORD_END = 15
-EVENT_RECORDS = {'unplug': RECORD_UNPLUG, 'chatter': RECORD_CHATTER}
+EVENT_RECORDS = {'unplug': RECORD_UNPLUG, 'chatter': RECORD_CHATTER, 'idle': RECORD_IDLE, 'garbage': RECORD_GARBAGE}
+HEIGHT = 240
 
 
 def crc16(data):
@@ -47,28 +51,50 @@ def record(kind, argument, payload=b''):
     return struct.pack('<I', kind << 28 | argument) + payload
 
 
+def crc_good(data):
+    return crc16(data[2:966]) == (data[966] << 8 | data[967])
+
+
+def header_good(data):
+    return data[4] & 0x1F == 0 and data[5] < HEIGHT
+
+
 def words(data):
-    """The stream words for one packet as it arrived, with its CRC result."""
+    """The stream words of one packet that passed. A failed packet leaves none."""
     frame = data[2] << 8 | data[3]
     subframe = data[4] >> 5
     row = data[5]
-    crc_error = int(crc16(data[2:966]) != (data[966] << 8 | data[967]))
     out = [TAG_ROW_START << 32 | frame << 16 | subframe << 13 | row << 5]
     for i in range(WIDTH):
         b0, b1, b2 = data[6 + 3 * i: 9 + 3 * i]
         out.append(TAG_DATA << 32 | b0 << 16 | b1 << 8 | b2)
-    out.append(TAG_ROW_END << 32 | crc_error)
+    out.append(TAG_ROW_END << 32)
     return out
 
 
+def with_crc(data):
+    """The packet with its CRC bytes made right for its body."""
+    crc = crc16(data[2:966])
+    data[966], data[967] = crc >> 8, crc & 0xFF
+    return data
+
+
 def event_records(event):
-    """The link records of one event, given as a type and a time or as a list of both."""
+    """The link records of one event, given as a type and a time or as a list of both
+    (idle takes byte pairs instead of a time)."""
     pairs = event.get('records', [[event['type'], event['ns']]] if 'type' in event else [])
     return b''.join(record(EVENT_RECORDS[kind], ns) for kind, ns in pairs)
 
 
 def build(spec, out):
-    """Writes head0.link and expected.json for one case description."""
+    """Writes head0.link, expected.json (the packets counted by the link model) and
+    extra.json (packets of a wrong length, which the link model does not count) for
+    one case description.
+
+    Besides random bit errors (corrupt, corrupt_runs) a case can give, by packet index,
+    a byte to flip (flip: [position, mask]), a header field to set with the CRC made
+    right (header: {"subframe": byte 4, "row": byte 5}), or a length to send instead
+    of 968 bytes (length), extra bytes being random after a good packet."""
     rng = random.Random(spec['seed'])
     out.mkdir(parents=True, exist_ok=True)
     stream = bytearray()
@@ -78,6 +104,10 @@ def build(spec, out):
     corrupt = set(spec.get('corrupt', []))
     for first, last in spec.get('corrupt_runs', []):
         corrupt.update(range(first, last + 1))
+    flips = {int(key): value for key, value in spec.get('flip', {}).items()}
+    headers = {int(key): value for key, value in spec.get('header', {}).items()}
+    lengths = {int(key): value for key, value in spec.get('length', {}).items()}
+    extra = []
     # a head absent at power-up starts with its clock stopped
     stream += event_records(spec.get('lead_event', {}))
     idle = spec['lead_idle']
@@ -88,9 +118,26 @@ def build(spec, out):
         if index in corrupt:
             position = rng.randrange(6, 966)
             data[position] ^= 1 << rng.randrange(8)
-        stream += record(RECORD_PACKET, idle, bytes(data))
-        sent.append({'index': index, 'frame': frame, 'subframe': subframe, 'row': row,
-                     'words': words(bytes(data)), 'corrupt': index in corrupt})
+        if index in flips:
+            position, mask = flips[index]
+            data[position] ^= mask
+        if index in headers:
+            data[4] = headers[index].get('subframe', data[4])
+            data[5] = headers[index].get('row', data[5])
+            data = with_crc(data)
+        if index in lengths:
+            size = lengths[index]
+            assert size % 2 == 0 and size > 0
+            body = bytes(data[:size]) + bytes(rng.randrange(256) for _ in range(size - len(data)))
+            stream += record(RECORD_IDLE, idle) + record(RECORD_BYTES, size, body)
+            extra.append({'index': index, 'bytes': size})
+        else:
+            stream += record(RECORD_PACKET, idle, bytes(data))
+            good = crc_good(data)
+            sent.append({'index': len(sent), 'frame': frame, 'subframe': subframe, 'row': row,
+                         'words': words(bytes(data)), 'corrupt': not good,
+                         'malformed': good and not header_good(data),
+                         'deliver': good and header_good(data)})
         idle = rng.randint(*spec['gap_idle'])
 
         event = events.get(index)
@@ -110,6 +157,7 @@ def build(spec, out):
     stream += record(RECORD_END, 0)
     (out / 'head0.link').write_bytes(bytes(stream))
     (out / 'expected.json').write_text(json.dumps(sent))
+    (out / 'extra.json').write_text(json.dumps(extra))
     return sent
 
 

@@ -9,7 +9,7 @@ PART=${3:-rx}
 mkdir -p "$OUT"
 cd "$OUT"
 
-COMMON="$ROOT/rtl/common/itof_pkg.sv $ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/cdc_fifo.sv"
+COMMON="$ROOT/rtl/common/itof_pkg.sv $ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/cdc_fifo.sv $ROOT/rtl/sdram/sdram_ram.sv"
 RX="$ROOT/rtl/rx/head_rx_train.sv $ROOT/rtl/rx/head_rx_framer.sv $ROOT/rtl/rx/head_rx_monitor.sv $ROOT/rtl/rx/head_rx_core.sv"
 CELLS="$(yosys-config --datdir)/lattice/cells_bb_ecp5.v"
 
@@ -27,7 +27,7 @@ fi
 
 # receiver synthesis
 yosys -q -l head_rx_yosys.log -p "read_slang $CELLS $COMMON $RX $ROOT/rtl/rx/head_rx.sv --top head_rx; synth_ecp5 -top head_rx -json head_rx.json; tee -q -o head_rx_stat.txt stat"
-yosys -q -l core_yosys.log -p "read_slang $COMMON $RX --top head_rx_core; synth_ecp5 -top head_rx_core -json core.json; tee -q -o core_stat.txt stat"
+yosys -q -l core_yosys.log -p "read_slang $CELLS $COMMON $RX --top head_rx_core; synth_ecp5 -top head_rx_core -json core.json; tee -q -o core_stat.txt stat"
 
 # Out of context, the receive domain is asked for a third more than its
 # 150 MHz and mem for a third more than 133.33 MHz.
