@@ -17,11 +17,18 @@ SOURCES = [ROOT / p for p in (
     'rtl/common/cdc_handshake.sv',
     'rtl/ctrl/ctrl_head.sv',
     'rtl/ctrl/ctrl_regs.sv',
+    'rtl/ctrl/head_counters.sv',
 )]
 TESTBENCH = ROOT / 'tb' / 'ctrl' / 'ctrl_regs_tb.sv'
 
 SCENARIOS = ['reset_values', 'offset_table', 'config_mid_frame', 'counters',
-             'busy_offsets', 'mem_reset', 'eth_reset']
+             'busy_offsets', 'mem_reset', 'eth_reset', 'counter_clears', 'snapshot_age', 'loader',
+             'bus_timeout',
+             pytest.param('late_answer_next', marks=pytest.mark.xfail(
+                 strict=True, reason='ctrl_regs alone takes an answer that comes after its timeout, while the '
+                                     'next control unit access waits, as the answer of that access; '
+                                     'ctrl_unit guards against it by never asking a block that still '
+                                     'owes an answer, which this testbench does not include'))]
 
 
 @pytest.fixture(scope='module')
@@ -64,6 +71,8 @@ def test_scenario(simulator, scenario):
     ('mem_reset', 'no_resend', 'head 2 settings sent again after its reset'),
     ('mem_reset', 'no_reload', 'head 2 has 2 commits, expected 3'),
     ('reset_values', 'late_answer', 'answered after 20 clocks'),
+    ('snapshot_age', 'stuck_snapshot', 'mem clocks old'),
+    ('loader', 'host_first', 'access to 0012 not answered'),
 ])
 def test_fault_is_caught(simulator, scenario, fault, message):
     output = run(simulator, scenario, fault)

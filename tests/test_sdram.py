@@ -107,6 +107,18 @@ VARIANT_RUNS = {
     ('deferred_close', 'head_lost'): 'frame 0 not out',
 }
 
+# The engine as it was before the reset fix: the power-up wait skipped after a reset of mem
+# alone, and a reset taken at once with rows open. The mem reset case must fail on each.
+ENGINE_VARIANTS = {
+    'skipped_wait': [("        init_count <= 15'(POWER_UP);\n", "        init_count <= 15'(16);\n")],
+    'reset_at_once': [('  assign closed = !running || close_shift[1];\n', "  assign closed = 1'b1;\n")],
+}
+ENGINE_VARIANT_RUNS = {
+    'skipped_wait': 'init',
+    'reset_at_once': 'tRAS max',
+}
+MEM_RESETS = 3
+
 # mutation, and a message its run must print
 MUTATIONS = {
     'data': 'is bad0bad0',
@@ -208,8 +220,9 @@ def parse_bench(log):
     figures['capture'] = dict(read_extra=int(capture.group(1)), falling=capture.group(2) == '1',
                               phase_ps=int(capture.group(3)))
     figures['corner'] = field(log, r'^BOARD corner (\w+) ', 'board corner').group(1)
-    figures['model_errors'] = int(field(log, r'^sdram_model: \d+ commands, (\d+) errors$',
-                                        'model summary').group(1))
+    summary = field(log, r'^sdram_model: \d+ commands, (\d+) errors, (\d+) initialisations$', 'model summary')
+    figures['model_errors'] = int(summary.group(1))
+    figures['initialisations'] = int(summary.group(2))
     figures['model_checks'] = dict((name, int(n)) for name, n in
                                    re.findall(r'^sdram_model:   (.+) (\d+)$', log, re.MULTILINE))
     figures['fifo_high'] = int(field(log, r'^WR_FIFO_HIGH (\d+)$', 'FIFO high-water mark').group(1))
@@ -226,6 +239,11 @@ def parse_bench(log):
                                             r'[0-9a-f]+ expected$', log, re.MULTILINE))
     dropped = re.search(r'^FRAMES_DROPPED (\d+)$', log, re.MULTILINE)
     figures['dropped'] = int(dropped.group(1)) if dropped else None
+    resets = field(log, r'^RESETS (\d+) longest close (\d+) edges$', 'reset count')
+    figures['resets'] = int(resets.group(1))
+    figures['longest_close'] = int(resets.group(2))
+    moved = re.search(r'^REFRESH_MOVED (\d+)$', log, re.MULTILINE)
+    figures['refreshes_moved'] = int(moved.group(1)) if moved else None
     figures['close_delay'] = [
         dict(frame=int(m[0]), rows=int(m[1]), cycles=int(m[2]), bound=int(m[3]))
         for m in re.findall(r'^CLOSE_DELAY frame (\d+) rows (\d+) cycles (-?\d+) bound (\d+)$', log, re.MULTILINE)]
@@ -366,11 +384,25 @@ def frames_variant(name):
     return path
 
 
-def verilator_build(name, parameters, frames=None):
+def engine_variant(name):
+    """Copy of sdram_engine.sv with the changes of one variant, each of which must apply once."""
+    text = (ROOT / 'rtl' / 'sdram' / 'sdram_engine.sv').read_text()
+    for old, new in ENGINE_VARIANTS[name]:
+        if text.count(old) != 1:
+            raise AssertionError(f'{name}: text to replace found {text.count(old)} times:\n{old}')
+        text = text.replace(old, new)
+    path = BUILD / 'variants' / name / 'sdram_engine.sv'
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text)
+    return path
+
+
+def verilator_build(name, parameters, replaced=None):
     out = BUILD / 'sim' / name
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
-    rtl = [frames if frames and path.name == 'sdram_frames.sv' else path for path in RTL]
+    replaced = {path.name: path for path in (replaced or [])}
+    rtl = [replaced.get(path.name, path) for path in RTL]
     command = (['verilator', '--binary', '--timing', '-O2', '--timescale', '1ns/1ps', '-Wno-fatal',
                 '-Wno-lint', '-Wno-style', '--top-module', 'tb_sdram', '--Mdir', str(out), '-o', 'tb',
                 '-j', '1']
@@ -392,6 +424,7 @@ def benches():
     builds = {'short': {'ROWS': SHORT_ROWS, **capture}, 'full': {'ROWS': 240, **capture},
               'broken': {'ROWS': SHORT_ROWS, 'BROKEN': 1, **capture}, 'old': {'ROWS': SHORT_ROWS, **old}}
     builds.update({name: {'ROWS': SHORT_ROWS, **capture} for name in FRAMES_VARIANTS})
+    builds.update({name: {'ROWS': SHORT_ROWS, **capture} for name in ENGINE_VARIANTS})
     # Parallel test processes build once, under a lock, for each test run.
     run_id = os.environ.get('PYTEST_XDIST_TESTRUNUID', str(os.getpid()))
     marker = BUILD / 'built_for'
@@ -399,7 +432,8 @@ def benches():
         fcntl.flock(lock, fcntl.LOCK_EX)
         if marker.exists() and marker.read_text() == run_id:
             return {name: BUILD / 'sim' / name / 'tb' for name in builds}
-        variants = {name: frames_variant(name) for name in FRAMES_VARIANTS}
+        variants = {name: [frames_variant(name)] for name in FRAMES_VARIANTS}
+        variants.update({name: [engine_variant(name)] for name in ENGINE_VARIANTS})
         with ThreadPoolExecutor(max_workers=WORKERS) as pool:
             done = {name: pool.submit(verilator_build, name, parameters, variants.get(name))
                     for name, parameters in builds.items()}
@@ -432,6 +466,9 @@ def short_runs_list():
     lumped = bench_arguments('lumped', built)
     runs += [(f'close_{case}', 'short', [f'+scenario={case}'] + lumped) for case in CLOSE_CASES]
     runs += [(f'{variant}_{case}', variant, [f'+scenario={case}'] + lumped) for variant, case in VARIANT_RUNS]
+    runs += [('mem_reset', 'short', ['+scenario=mem_reset'] + lumped),
+             ('refresh_conflict', 'short', ['+scenario=refresh_conflict'] + lumped)]
+    runs += [(f'{variant}_mem_reset', variant, ['+scenario=mem_reset'] + lumped) for variant in ENGINE_VARIANTS]
     return runs
 
 
@@ -501,9 +538,50 @@ def test_functional(short_runs):
     assert figures['result'] == 'PASS', log[-4000:]
     check_capture(figures, as_built())
     assert figures['corner'] == 'slow' and figures['model_errors'] == 0
+    assert figures['initialisations'] == 2 and figures['resets'] == 0
     assert figures['frames'] == 15 and figures['invalid'] == 6 and figures['dropped'] == 2
     assert figures['words'] > 250000 and figures['address_map'] > 20000
     check_efficiency(figures)
+
+
+def test_mem_reset_alone(short_runs):
+    """Three resets of mem in mid-traffic with rows open, one shorter than the close, one of 40
+    clocks and one longer than tRAS max: each ends in a whole power-up sequence, no SDRAM rule is
+    broken, and traffic runs again after each. The frames in progress at a reset are cut, so only
+    the two frames sent after the last one come out whole."""
+    log = short_runs['mem_reset']
+    figures = parse_bench(log)
+    record('mem_reset', {k: figures[k] for k in ('frames', 'initialisations', 'resets', 'longest_close',
+                                                 'model_errors')})
+    assert figures['result'] == 'PASS', log[-4000:]
+    assert figures['model_errors'] == 0 and figures['resets'] == MEM_RESETS
+    assert figures['initialisations'] == MEM_RESETS + 1
+    assert figures['frames'] == 2
+    assert log.count('MEM_RESET ') == MEM_RESETS and 'banks 0000 open' not in log
+
+
+@pytest.mark.parametrize('variant', sorted(ENGINE_VARIANTS))
+def test_mem_reset_fails_on_the_engine_before_its_fix(short_runs, variant):
+    figures = parse_bench(short_runs[f'{variant}_mem_reset'])
+    record(f'{variant}_mem_reset', figures['model_checks'])
+    assert figures['result'] == 'FAIL'
+    assert figures['model_checks'].get(ENGINE_VARIANT_RUNS[variant], 0) > 0, figures['model_checks']
+
+
+def test_refresh_on_the_worst_bank_conflict(short_runs):
+    """Lines at the full rate with the pipeline reading, every refresh made due while a subframe
+    write waits behind a read of another row of its own bank and a queued transfer."""
+    log = short_runs['refresh_conflict']
+    figures = parse_bench(log)
+    window = [w for w in figures['efficiency'] if w['name'] == 'refresh_conflict']
+    record('refresh_conflict', dict(efficiency=window[0]['efficiency'] if window else None,
+                                    fifo_high=figures['fifo_high'], refreshes_moved=figures['refreshes_moved'],
+                                    stalls=figures['stalls']))
+    assert figures['result'] == 'PASS', log[-4000:]
+    assert figures['model_errors'] == 0 and figures['frames'] == 3
+    assert len(window) == 1 and figures['refreshes_moved'] >= 10
+    check_efficiency(figures)
+    assert figures['fifo_high'] < WR_FIFO_WORDS
 
 
 @pytest.mark.parametrize('case', sorted(CLOSE_CASES))

@@ -57,4 +57,32 @@ package itof_pkg;
     GAIN_A_RESET, GAIN_B_RESET, MATCH_TH_RESET, AMP_MIN_RESET, BLEND_GAIN_RESET, CRT_TOL_RESET
   };
 
+  // per-head events, one-clock pulses in mem
+  typedef struct packed {
+    logic frame_in;
+    logic crc_error;
+    logic frame_dropped;
+    logic frame_no_start;
+    logic link_loss;
+    logic retrain;
+    logic row_malformed;
+    logic sdram_stall;
+    logic restart_done;
+  } head_events_t;
+
+  // counters kept in mem by head_counters, in the order of its clear and counts ports
+  localparam int MEM_COUNTERS = 11;
+
+  localparam int COUNT_FRAMES_IN       = 0;
+  localparam int COUNT_CRC_ERRORS      = 1;
+  localparam int COUNT_FRAMES_DROPPED  = 2;
+  localparam int COUNT_FRAMES_NO_START = 3;
+  localparam int COUNT_LINK_LOSSES     = 4;
+  localparam int COUNT_RETRAINS        = 5;
+  localparam int COUNT_ROWS_MALFORMED  = 6;
+  localparam int COUNT_SDRAM_STALLS    = 7;
+  localparam int COUNT_RX_FIFO_HIGH    = 8;
+  localparam int COUNT_WRITE_FIFO_HIGH = 9;
+  localparam int COUNT_RESTARTS        = 10;
+
 endpackage

@@ -1,7 +1,8 @@
 // Registers of one head. The host reads and writes copies kept in the eth_tx domain,
 // so an access never waits on the head. Settings reach the head's mem domain as one
 // word through a handshake, offset writes and one-shot commands through a second,
-// ordered handshake, and status and counters come back as handshake snapshots.
+// ordered handshake. Status and the mem counters come back one counter a word, round
+// robin, and the counters of rows sent and of the result FIFO are kept here in eth_tx.
 module ctrl_head (
   input  logic                clk,
   input  logic                rst_n,
@@ -23,8 +24,14 @@ module ctrl_head (
   output logic                ofs_commit,
   output logic                restart,
   input  logic [7:0]          status,
-  input  logic [3:0][31:0]    counters,
-  output logic [3:0]          counter_clear
+  input  logic [10:0][31:0]   counters,
+  output logic [10:0]         counter_clear,
+
+  input  logic                row_sent,
+  input  logic                row_sent_invalid,
+  input  logic                frame_sent,
+  input  logic [10:0]         result_level,
+  output logic                link_trained
 );
   import itof_pkg::*;
 
@@ -34,19 +41,22 @@ module ctrl_head (
   localparam logic [1:0] NO_REGISTER = 2'd1;
   localparam logic [1:0] BUSY        = 2'd2;
 
+  localparam int LAST_COUNTER = MEM_COUNTERS - 1;
+
   typedef struct packed {
-    logic        restart;
-    logic        commit;
-    logic [3:0]  clear;
-    logic        write;
-    logic [9:0]  entry;
-    logic [11:0] value;
+    logic                    restart;
+    logic                    commit;
+    logic [MEM_COUNTERS-1:0] clear;
+    logic                    write;
+    logic [9:0]              entry;
+    logic [11:0]             value;
   } command_t;
 
   typedef struct packed {
-    logic [3:0]       cleared;
-    logic [7:0]       status;
-    logic [3:0][31:0] counters;
+    logic [7:0]  status;
+    logic [3:0]  index;
+    logic        cleared;
+    logic [31:0] value;
   } snapshot_t;
 
   // mem reset as seen from eth_tx
@@ -59,19 +69,47 @@ module ctrl_head (
   assign mem_in_reset = !mem_rst_seen;
 
   // address decode
+  // Counter offsets 0x010 to 0x01D. Three of them are counted here in eth_tx, the
+  // others in mem in the order of head_counters.
   logic       is_control, is_status, is_setting, is_counter, is_offset;
   logic [2:0] setting;
-  logic [1:0] counter;
+  logic [3:0] counter;
   logic [9:0] entry;
 
   assign is_control = (host_offset == 12'h000);
   assign is_status  = (host_offset == 12'h001);
   assign is_setting = (host_offset >= 12'h002) && (host_offset <= 12'h007);
-  assign is_counter = (host_offset[11:2] == 10'h004);
+  assign is_counter = (host_offset >= 12'h010) && (host_offset <= 12'h01D);
   assign is_offset  = (host_offset >= 12'h400) && (host_offset < 12'h400 + 12'(ENTRIES));
   assign setting    = host_offset[2:0];
-  assign counter    = host_offset[1:0];
+  assign counter    = host_offset[3:0];
   assign entry      = host_offset[9:0];
+
+  localparam logic [3:0] ROWS_INVALID_OFFSET     = 4'h2;
+  localparam logic [3:0] FRAMES_OUT_OFFSET       = 4'h3;
+  localparam logic [3:0] RESULT_FIFO_HIGH_OFFSET = 4'hC;
+
+  logic       local_counter;
+  logic [3:0] mem_counter;
+
+  always_comb begin
+    local_counter = 1'b0;
+    mem_counter   = '0;
+    case (counter)
+      4'h0:    mem_counter = 4'(COUNT_FRAMES_IN);
+      4'h1:    mem_counter = 4'(COUNT_CRC_ERRORS);
+      4'h4:    mem_counter = 4'(COUNT_FRAMES_DROPPED);
+      4'h5:    mem_counter = 4'(COUNT_FRAMES_NO_START);
+      4'h6:    mem_counter = 4'(COUNT_LINK_LOSSES);
+      4'h7:    mem_counter = 4'(COUNT_RETRAINS);
+      4'h8:    mem_counter = 4'(COUNT_ROWS_MALFORMED);
+      4'h9:    mem_counter = 4'(COUNT_SDRAM_STALLS);
+      4'hA:    mem_counter = 4'(COUNT_RX_FIFO_HIGH);
+      4'hB:    mem_counter = 4'(COUNT_WRITE_FIFO_HIGH);
+      4'hD:    mem_counter = 4'(COUNT_RESTARTS);
+      default: local_counter = 1'b1;
+    endcase
+  end
 
   // The offset stays put from host_start to host_perform, two clocks later, so the
   // decode that the answer and the slot use is registered. Only the table read at
@@ -95,10 +133,15 @@ module ctrl_head (
 `endif
 
   // eth_tx copies
-  head_cfg_t        settings;
-  logic [7:0]       status_copy;
-  logic [3:0][31:0] counter_copy;
-  logic [3:0]       await_clear;
+  head_cfg_t               settings;
+  logic [7:0]              status_copy;
+  logic [31:0]             counter_copy [MEM_COUNTERS];
+  logic [MEM_COUNTERS-1:0] await_clear;
+
+  // counters kept in eth_tx
+  logic [31:0] rows_invalid, frames_out;
+  logic [10:0] result_high;
+  logic [31:0] counter_read;
 
   // offset table copy
   logic [11:0] table_memory [ENTRIES];
@@ -155,6 +198,7 @@ module ctrl_head (
   logic     host_writes_table;
   logic     host_writes_setting;
   logic     host_clears;
+  logic     host_clears_local;
   logic     restart_pending, commit_pending;
   logic     shadow_only;
 
@@ -170,6 +214,7 @@ module ctrl_head (
     host_writes_table   = 1'b0;
     host_writes_setting = 1'b0;
     host_clears         = 1'b0;
+    host_clears_local   = 1'b0;
 
     if (control_hit) begin
       host_rdata = {30'b0, commit_pending, restart_pending};
@@ -202,11 +247,13 @@ module ctrl_head (
 
     end else if (counter_hit) begin
       // A write clears the counter. The owner loads it with the increment of the cycle
-      // in which counter_clear is high, so an event that meets a clear counts after it.
-      host_rdata = counter_copy[counter];
-      if (host_write && !mem_in_reset) begin
-        host_command.clear[counter] = 1'b1;
-        if (slot_valid || await_clear[counter])
+      // in which the clear arrives, so an event that meets a clear counts after it.
+      host_rdata = counter_read;
+      if (host_write && local_counter) begin
+        host_clears_local = 1'b1;
+      end else if (host_write && !mem_in_reset) begin
+        host_command.clear[mem_counter] = 1'b1;
+        if (slot_valid || await_clear[mem_counter])
           host_status = BUSY;
         else begin
           host_clears     = 1'b1;
@@ -241,6 +288,7 @@ module ctrl_head (
       host_writes_table   = 1'b0;
       host_writes_setting = 1'b0;
       host_clears         = 1'b0;
+      host_clears_local   = 1'b0;
     end
   end
 
@@ -364,59 +412,107 @@ module ctrl_head (
   );
 
   // status and counter snapshots
-  // A snapshot taken before a clear reached the mem side would bring the old count
-  // back, so a cleared counter takes no snapshot until one carries its cleared flag.
-  logic      snapshot_ready;
-  logic      snapshot_arrived;
-  logic [3:0] cleared;
-  snapshot_t snapshot_taken, snapshot;
-
-  assign snapshot_taken = '{cleared: cleared, status: status, counters: counters};
+  // The mem side stages one counter a clock, in turn, and the handshake takes the
+  // staged word whenever it is free. A snapshot taken before a clear reached the mem
+  // side would bring the old count back, so a cleared counter takes no snapshot until
+  // one carries its cleared flag.
+  logic                    snapshot_ready;
+  logic                    snapshot_arrived;
+  logic [3:0]              snapshot_index;
+  logic [MEM_COUNTERS-1:0] cleared;
+  snapshot_t               snapshot_staged, snapshot;
 
   cdc_handshake #(.WIDTH($bits(snapshot_t))) snapshot_crossing (
     .src_clk(mem_clk), .src_rst_n(mem_rst_n),
-    .src_valid(1'b1),  .src_ready(snapshot_ready), .src_data(snapshot_taken),
+    .src_valid(1'b1),  .src_ready(snapshot_ready), .src_data(snapshot_staged),
     .dst_clk(clk),     .dst_rst_n(rst_n),
     .dst_valid(snapshot_arrived), .dst_data(snapshot)
   );
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      status_copy  <= '0;
-      counter_copy <= '0;
-      await_clear  <= '0;
+      status_copy <= '0;
+      await_clear <= '0;
+      for (int k = 0; k < MEM_COUNTERS; k++)
+        counter_copy[k] <= '0;
     end else if (mem_in_reset) begin
-      status_copy  <= '0;
-      counter_copy <= '0;
-      await_clear  <= '0;
+      status_copy <= '0;
+      await_clear <= '0;
+      for (int k = 0; k < MEM_COUNTERS; k++)
+        counter_copy[k] <= '0;
     end else begin
       if (snapshot_arrived) begin
         status_copy <= snapshot.status;
-        for (int k = 0; k < 4; k++) begin
-          if (!await_clear[k] || snapshot.cleared[k])
-            counter_copy[k] <= snapshot.counters[k];
-          if (snapshot.cleared[k])
-            await_clear[k] <= 1'b0;
-        end
+        for (int k = 0; k < MEM_COUNTERS; k++)
+          if (snapshot.index == 4'(k)) begin
+            if (!await_clear[k] || snapshot.cleared)
+              counter_copy[k] <= snapshot.value;
+            if (snapshot.cleared)
+              await_clear[k] <= 1'b0;
+          end
       end
 
       if (host_clears) begin
-        counter_copy[counter] <= '0;
-        await_clear[counter]  <= 1'b1;
+        counter_copy[mem_counter] <= '0;
+        await_clear[mem_counter]  <= 1'b1;
       end
     end
+
+  // counters of rows sent and of the result FIFO
+  logic row_invalid_sent, frame_out_sent;
+
+  assign row_invalid_sent = row_sent && row_sent_invalid;
+  assign frame_out_sent   = row_sent && frame_sent;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rows_invalid <= '0;
+      frames_out   <= '0;
+      result_high  <= '0;
+    end else begin
+      if (host_clears_local && counter == ROWS_INVALID_OFFSET)
+        rows_invalid <= 32'(row_invalid_sent);
+      else if (row_invalid_sent)
+        rows_invalid <= rows_invalid + 32'd1;
+
+      if (host_clears_local && counter == FRAMES_OUT_OFFSET)
+        frames_out <= 32'(frame_out_sent);
+      else if (frame_out_sent)
+        frames_out <= frames_out + 32'd1;
+
+      if ((host_clears_local && counter == RESULT_FIFO_HIGH_OFFSET) || result_level > result_high)
+        result_high <= result_level;
+    end
+
+  // The read value is taken a clock ahead of perform, which keeps the counter mux
+  // off the answer path. The offset is stable from start to perform.
+  always_ff @(posedge clk)
+    case (counter)
+      ROWS_INVALID_OFFSET:     counter_read <= rows_invalid;
+      FRAMES_OUT_OFFSET:       counter_read <= frames_out;
+      RESULT_FIFO_HIGH_OFFSET: counter_read <= 32'(result_high);
+      default:                 counter_read <= counter_copy[mem_counter];
+    endcase
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      link_trained <= 1'b0;
+    else
+      link_trained <= status_copy[0] && status_copy[1];
 
   // mem side
   always_ff @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n) begin
-      cfg           <= HEAD_CFG_RESET;
-      ofs_we        <= 1'b0;
-      ofs_addr      <= '0;
-      ofs_data      <= '0;
-      ofs_commit    <= 1'b0;
-      restart       <= 1'b0;
-      counter_clear <= '0;
-      cleared       <= '0;
+      cfg             <= HEAD_CFG_RESET;
+      ofs_we          <= 1'b0;
+      ofs_addr        <= '0;
+      ofs_data        <= '0;
+      ofs_commit      <= 1'b0;
+      restart         <= 1'b0;
+      counter_clear   <= '0;
+      cleared         <= '0;
+      snapshot_index  <= '0;
+      snapshot_staged <= '0;
     end else begin
       if (settings_arrived)
         cfg <= settings_word;
@@ -424,13 +520,24 @@ module ctrl_head (
       ofs_we        <= command_arrived && command_word.write;
       ofs_commit    <= command_arrived && command_word.commit;
       restart       <= command_arrived && command_word.restart;
-      counter_clear <= command_arrived ? command_word.clear : 4'b0;
+      counter_clear <= command_arrived ? command_word.clear : '0;
       if (command_arrived && command_word.write) begin
         ofs_addr <= command_word.entry;
         ofs_data <= command_word.value;
       end
 
-      cleared <= (snapshot_ready ? 4'b0 : cleared) | counter_clear;
+      // A staged word is sampled a clock before it can be taken, so a cleared flag is
+      // dropped only when the word taken carried it. A clear cannot repeat before the
+      // flag has reached eth_tx.
+      snapshot_staged <= '{status: status, index: snapshot_index,
+                           cleared: cleared[snapshot_index], value: counters[snapshot_index]};
+      if (snapshot_ready)
+        snapshot_index <= (snapshot_index == 4'(LAST_COUNTER)) ? 4'd0 : snapshot_index + 4'd1;
+      for (int k = 0; k < MEM_COUNTERS; k++)
+        if (counter_clear[k])
+          cleared[k] <= 1'b1;
+        else if (snapshot_ready && snapshot_staged.cleared && snapshot_staged.index == 4'(k))
+          cleared[k] <= 1'b0;
     end
 
 endmodule

@@ -1,7 +1,8 @@
-// Register file on the eth_tx clock. Every access is answered four clocks after the
-// request from registers in this domain, so it never waits on a head. The global
-// registers live here, and each head's block is kept by its own ctrl_head, which
-// carries the head's settings, offset table and commands to that head's mem domain.
+// Register file on the eth_tx clock. It takes requests from the host port and from the
+// flash loader in turn. Global and head registers are answered five clocks after the
+// request from copies in this domain, so an access never waits on a head. Accesses to the
+// control unit go out over the internal bus, and one that gets no answer within
+// BUS_TIMEOUT clocks is ended with the no-answer status.
 module ctrl_regs #(
   parameter int HEADS = 4
 ) (
@@ -16,12 +17,29 @@ module ctrl_regs #(
   output logic [31:0]                       reg_rdata,
   output logic [1:0]                        reg_status,
 
+  input  logic                              load_req,
+  input  logic                              load_write,
+  input  logic [15:0]                       load_addr,
+  input  logic [31:0]                       load_wdata,
+  output logic                              load_ack,
+  output logic [1:0]                        load_status,
+
+  output logic                              bus_req,
+  output logic                              bus_write,
+  output logic [15:0]                       bus_addr,
+  output logic [31:0]                       bus_wdata,
+  input  logic                              bus_ack,
+  input  logic [31:0]                       bus_rdata,
+  input  logic [1:0]                        bus_status,
+
   output logic [47:0]                       dev_mac,
   output logic [31:0]                       dev_ip,
   output logic [47:0]                       host_mac,
   output logic [31:0]                       host_ip,
   output logic [15:0]                       host_port,
   output logic [3:0]                        head_enable,
+  output logic [3:0]                        trig_run,
+  output logic [3:0]                        trig_start,
 
   input  logic                              mem_clk,
   input  logic [HEADS-1:0]                  mem_rst_n,
@@ -32,8 +50,13 @@ module ctrl_regs #(
   output logic [HEADS-1:0]                  ofs_commit,
   output logic [HEADS-1:0]                  head_restart,
   input  logic [HEADS-1:0][7:0]             head_status,
-  input  logic [HEADS-1:0][3:0][31:0]       head_counters,
-  output logic [HEADS-1:0][3:0]             head_counter_clear
+  input  logic [HEADS-1:0][10:0][31:0]      head_counters,
+  output logic [HEADS-1:0][10:0]            head_counter_clear,
+  input  logic [HEADS-1:0]                  row_sent,
+  input  logic [HEADS-1:0]                  row_sent_invalid,
+  input  logic [HEADS-1:0]                  frame_sent,
+  input  logic [HEADS-1:0][10:0]            result_level,
+  output logic [HEADS-1:0]                  link_trained
 );
 
   localparam logic [31:0] ID      = 32'h4954_4F46;
@@ -47,32 +70,116 @@ module ctrl_regs #(
 
   localparam logic [1:0] DONE        = 2'd0;
   localparam logic [1:0] NO_REGISTER = 2'd1;
+  localparam logic [1:0] NO_ANSWER   = 2'd3;
+
+  localparam int BUS_TIMEOUT = 1024;
+
+  // source choice
+  // The loader's request is a pulse, so it is held here until served. When both wait,
+  // the source not served last goes first, so neither can starve the other.
+  logic load_pending, last_was_load, idle, take_host, take_load, from_load;
+  logic load_write_q;
+  logic [15:0] load_addr_q;
+  logic [31:0] load_wdata_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      load_pending <= 1'b0;
+      load_write_q <= 1'b0;
+      load_addr_q  <= '0;
+      load_wdata_q <= '0;
+    end else begin
+      if (load_req) begin
+        load_pending <= 1'b1;
+        load_write_q <= load_write;
+        load_addr_q  <= load_addr;
+        load_wdata_q <= load_wdata;
+      end else if (take_load) begin
+        load_pending <= 1'b0;
+      end
+    end
 
   // access sequence
   // capture: the request is copied into local flops, because the port sits far away.
-  // start: the offset table read is issued.
+  // start: the offset table read is issued, or the request goes out on the bus.
   // settle: the table output is registered, because the block RAM output is slow.
   // perform: the write takes effect and each block's answer is registered.
-  // answer: the addressed block's answer goes out with reg_ack.
+  // answer: the addressed block's answer goes out with its acknowledge.
+  // An access to the control unit waits at settle for the bus answer or the timeout.
   logic capture, start, settle, perform, answer;
   logic [15:0] address;
   logic        write;
   logic [31:0] wdata;
+  logic        external, waiting;
 
-  assign capture = reg_req && !reg_ack && !start && !settle && !perform && !answer;
+  assign idle      = !start && !settle && !perform && !answer && !waiting && !bus_done
+                     && !reg_ack && !load_ack;
+  assign take_host = idle && reg_req && (!load_pending || last_was_load);
+  assign take_load = idle && load_pending && !take_host;
+  assign capture   = take_host || take_load;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      start   <= 1'b0;
-      address <= '0;
-      write   <= 1'b0;
-      wdata   <= '0;
+      start         <= 1'b0;
+      address       <= '0;
+      write         <= 1'b0;
+      wdata         <= '0;
+      from_load     <= 1'b0;
+      last_was_load <= 1'b0;
     end else begin
       start <= capture;
       if (capture) begin
-        address <= reg_addr;
-        write   <= reg_write;
-        wdata   <= reg_wdata;
+        from_load     <= take_load;
+        last_was_load <= take_load;
+        address       <= take_load ? load_addr_q  : reg_addr;
+        write         <= take_load ? load_write_q : reg_write;
+        wdata         <= take_load ? load_wdata_q : reg_wdata;
+      end
+    end
+
+  // control unit window: offsets 0x040 to 0x05F of each head block, and block 5
+  logic [3:0] block;
+  assign block    = address[15:12];
+  assign external = (block >= 4'd1 && block <= 4'(HEADS) && address[11:5] == 7'h02)
+                    || block == 4'd5;
+
+  // internal bus
+  logic [10:0] wait_count;
+  logic        bus_done;
+  logic [31:0] bus_rdata_q;
+  logic [1:0]  bus_status_q;
+
+  assign bus_write = write;
+  assign bus_addr  = address;
+  assign bus_wdata = wdata;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      bus_req      <= 1'b0;
+      waiting      <= 1'b0;
+      wait_count   <= '0;
+      bus_done     <= 1'b0;
+      bus_rdata_q  <= '0;
+      bus_status_q <= DONE;
+    end else begin
+      bus_req  <= start && external;
+      bus_done <= 1'b0;
+      if (start && external) begin
+        waiting    <= 1'b1;
+        wait_count <= '0;
+      end else if (waiting) begin
+        wait_count <= wait_count + 1'b1;
+        if (bus_ack) begin
+          waiting      <= 1'b0;
+          bus_done     <= 1'b1;
+          bus_rdata_q  <= bus_rdata;
+          bus_status_q <= bus_status;
+        end else if (wait_count == 11'(BUS_TIMEOUT - 1)) begin
+          waiting      <= 1'b0;
+          bus_done     <= 1'b1;
+          bus_rdata_q  <= '0;
+          bus_status_q <= NO_ANSWER;
+        end
       end
     end
 
@@ -82,13 +189,10 @@ module ctrl_regs #(
       perform <= 1'b0;
       answer  <= 1'b0;
     end else begin
-      settle  <= start;
-      perform <= settle;
+      settle  <= start && !external;
+      perform <= settle || bus_done;
       answer  <= perform;
     end
-
-  logic [3:0] block;
-  assign block = address[15:12];
 
   // global registers
   logic [31:0] global_rdata;
@@ -101,6 +205,7 @@ module ctrl_regs #(
       12'h000: global_rdata = ID;
       12'h001: global_rdata = VERSION;
       12'h002: global_rdata = {28'b0, head_enable};
+      12'h003: global_rdata = {28'b0, trig_run};
       12'h010: global_rdata = {16'b0, dev_mac[47:32]};
       12'h011: global_rdata = dev_mac[31:0];
       12'h012: global_rdata = dev_ip;
@@ -117,11 +222,17 @@ module ctrl_regs #(
       global_status = NO_REGISTER;
   end
 
-  assign global_write = perform && write && (block == 4'd0) && (global_status == DONE);
+  assign global_write = perform && write && !external && (block == 4'd0) && (global_status == DONE);
+
+  // heads whose trigger bit rises in one write start in the same clock
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) trig_start <= '0;
+    else        trig_start <= (global_write && address[11:0] == 12'h003) ? wdata[3:0] & ~trig_run : '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       head_enable <= 4'hF;
+      trig_run    <= 4'h0;
       dev_mac     <= DEV_MAC_RESET;
       dev_ip      <= DEV_IP_RESET;
       host_mac    <= HOST_MAC_RESET;
@@ -130,6 +241,7 @@ module ctrl_regs #(
     end else if (global_write) begin
       case (address[11:0])
         12'h002: head_enable      <= wdata[3:0];
+        12'h003: trig_run         <= wdata[3:0];
         12'h010: dev_mac[47:32]   <= wdata[15:0];
         12'h011: dev_mac[31:0]    <= wdata;
         12'h012: dev_ip           <= wdata;
@@ -146,7 +258,7 @@ module ctrl_regs #(
 
   for (genvar h = 0; h < HEADS; h++) begin : head
     logic selected;
-    assign selected = (block == 4'(h + 1));
+    assign selected = (block == 4'(h + 1)) && !external;
 
     ctrl_head block_registers (
       .clk, .rst_n,
@@ -167,7 +279,12 @@ module ctrl_regs #(
       .restart(head_restart[h]),
       .status(head_status[h]),
       .counters(head_counters[h]),
-      .counter_clear(head_counter_clear[h])
+      .counter_clear(head_counter_clear[h]),
+      .row_sent(row_sent[h]),
+      .row_sent_invalid(row_sent_invalid[h]),
+      .frame_sent(frame_sent[h]),
+      .result_level(result_level[h]),
+      .link_trained(link_trained[h])
     );
   end
 
@@ -176,6 +293,7 @@ module ctrl_regs #(
   // later, so the decode of a head's registers and the choice among the blocks do
   // not share a clock.
   logic [3:0]             answer_block;
+  logic                   answer_external;
   logic [31:0]            global_rdata_q;
   logic [1:0]             global_status_q;
   logic [HEADS-1:0][31:0] head_rdata_q;
@@ -184,30 +302,46 @@ module ctrl_regs #(
   always_ff @(posedge clk)
     if (perform) begin
       answer_block    <= block;
+      answer_external <= external;
       global_rdata_q  <= global_rdata;
       global_status_q <= global_status;
       head_rdata_q    <= head_rdata;
       head_status_q   <= head_status_answer;
     end
 
+  logic [31:0] answer_rdata;
+  logic [1:0]  answer_status;
+
+  always_comb begin
+    if (answer_external) begin
+      answer_rdata  = bus_rdata_q;
+      answer_status = bus_status_q;
+    end else if (answer_block == 4'd0) begin
+      answer_rdata  = global_rdata_q;
+      answer_status = global_status_q;
+    end else if (answer_block <= 4'(HEADS)) begin
+      answer_rdata  = head_rdata_q[answer_block - 4'd1];
+      answer_status = head_status_q[answer_block - 4'd1];
+    end else begin
+      answer_rdata  = '0;
+      answer_status = NO_REGISTER;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      reg_ack    <= 1'b0;
-      reg_rdata  <= '0;
-      reg_status <= DONE;
+      reg_ack     <= 1'b0;
+      reg_rdata   <= '0;
+      reg_status  <= DONE;
+      load_ack    <= 1'b0;
+      load_status <= DONE;
     end else begin
-      reg_ack <= answer;
+      reg_ack  <= answer && !from_load;
+      load_ack <= answer && from_load;
       if (answer) begin
-        if (answer_block == 4'd0) begin
-          reg_rdata  <= global_rdata_q;
-          reg_status <= global_status_q;
-        end else if (answer_block <= 4'(HEADS)) begin
-          reg_rdata  <= head_rdata_q[answer_block - 4'd1];
-          reg_status <= head_status_q[answer_block - 4'd1];
-        end else begin
-          reg_rdata  <= '0;
-          reg_status <= NO_REGISTER;
-        end
+        reg_rdata   <= answer_rdata;
+        reg_status  <= answer_status;
+        load_status <= answer_status;
       end
     end
 

@@ -6,7 +6,8 @@
 // between them to precharge and activate the bank of the next, so a change of
 // bank costs no data cycles. A command is chosen on every other cycle and
 // applied on the cycle after, which keeps the choice and the state update in
-// separate clock cycles.
+// separate clock cycles. A reset of mem reaches the engine only once it has
+// precharged every bank, and the power-up sequence runs after every reset.
 //
 // Timing parameters are in cycles of the 133.33 MHz clock (7.5 ns), from
 // assumed figures of an IS42S32800-class part at CL3:
@@ -37,7 +38,6 @@ module sdram_engine #(
   parameter int READ_EXTRA       = 0,
   parameter int REFRESH_INTERVAL = 2000,
   parameter int POWER_UP         = 13334,
-  parameter int WARM_WAIT        = 16,
   parameter int INIT_REFRESHES   = 8
 ) (
   input  logic        clk,
@@ -134,13 +134,7 @@ module sdram_engine #(
   logic [14:0] init_count;
   logic        init_idle;
   logic [3:0]  init_refreshes;
-
-  // Cleared only by configuration. After a reset of the mem domain alone we
-  // skip the power-up wait, so a row left open by the reset is closed well
-  // inside tRAS max.
-  // verilator lint_off PROCASSINIT
-  logic warm = 1'b0;
-  // verilator lint_on PROCASSINIT
+  logic        running;
 
   // refresh
   typedef enum logic [1:0] {REFRESH_IDLE, REFRESH_CLOSE, REFRESH_ISSUE} refresh_state_t;
@@ -162,7 +156,37 @@ module sdram_engine #(
 
   logic current_done, load_current, load_upcoming, any_open;
 
-  assign ready     = init_state == INIT_DONE;
+  // reset after closing
+  // A mem reset can start with a row open, and the power-up wait that follows it
+  // would keep that row open past tRAS max. The engine therefore runs on with the
+  // domain in reset, issues no command but one precharge all, and takes the reset
+  // once that command has reached the pins. These flops are set by configuration
+  // alone. With the clock stopped nothing is issued until it runs again.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_request = 2'b11;
+  logic       closing       = 1'b0;
+  logic       engine_rst_n  = 1'b0;
+  // verilator lint_on PROCASSINIT
+  logic       stop, closed, close_issued;
+  logic [1:0] close_shift;
+
+  always_ff @(posedge clk) begin
+    reset_request <= {reset_request[0], !rst_n};
+    if (!engine_rst_n) begin
+      closing      <= 1'b0;
+      engine_rst_n <= !reset_request[1];
+    end else if (stop) begin
+      closing <= 1'b1;
+      if (closed)
+        engine_rst_n <= 1'b0;
+    end
+  end
+
+  assign stop   = reset_request[1] || closing;
+  assign closed = !running || close_shift[1];
+
+  assign running   = init_state == INIT_DONE;
+  assign ready     = running && !stop;
   assign req_ready = ready && !upcoming_valid;
   assign any_open  = |bank_open;
 
@@ -173,7 +197,10 @@ module sdram_engine #(
 
     if (!phase) begin
       choice = CMD_NOP;
-    end else if (!ready) begin
+    end else if (running && stop) begin
+      if (!close_issued && &precharge_done && &active_done)
+        choice = CMD_PRECHARGE_ALL;
+    end else if (!running) begin
       if (init_idle)
         case (init_state)
           INIT_WAIT:    choice = CMD_PRECHARGE_ALL;
@@ -216,8 +243,8 @@ module sdram_engine #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       phase          <= 1'b0;
       command        <= CMD_NOP;
       command_bank   <= '0;
@@ -239,16 +266,16 @@ module sdram_engine #(
   assign load_upcoming = req_valid && req_ready;
 
   // initialisation sequence, each wait a cycle longer than its figure
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       init_state     <= INIT_START;
       init_count     <= '0;
       init_idle      <= 1'b0;
       init_refreshes <= 4'(INIT_REFRESHES);
-    end else if (!ready) begin
+    end else if (!running) begin
       if (init_state == INIT_START) begin
         init_state <= INIT_WAIT;
-        init_count <= warm ? 15'(WARM_WAIT) : 15'(POWER_UP);
+        init_count <= 15'(POWER_UP);
       end else if (!init_idle) begin
         init_count <= init_count - 1'b1;
         init_idle  <= init_count == 1;
@@ -276,17 +303,25 @@ module sdram_engine #(
     end
   end
 
-  always_ff @(posedge clk)
-    if (ready)
-      warm <= 1'b1;
+  // The precharge all reaches the pins three edges after it is applied
+  // (code_q, code_q2, the I/O register), so the reset waits for those.
+  always_ff @(posedge clk or negedge engine_rst_n)
+    if (!engine_rst_n) begin
+      close_issued <= 1'b0;
+      close_shift  <= '0;
+    end else begin
+      if (stop && command == CMD_PRECHARGE_ALL)
+        close_issued <= 1'b1;
+      close_shift <= {close_shift[0], close_issued};
+    end
 
   // refresh scheduling
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       refresh_timer <= 12'(REFRESH_INTERVAL - 1);
       refresh_due   <= 1'b0;
       refresh_state <= REFRESH_IDLE;
-    end else if (ready) begin
+    end else if (running) begin
       if (refresh_timer == 0) begin
         refresh_timer <= 12'(REFRESH_INTERVAL - 1);
         refresh_due   <= 1'b1;
@@ -311,8 +346,8 @@ module sdram_engine #(
   end
 
   // transfer slots
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       current_valid  <= 1'b0;
       upcoming_valid <= 1'b0;
       current        <= '0;
@@ -341,8 +376,8 @@ module sdram_engine #(
   // Slot flags lag the bank state by up to three cycles, so each choice also
   // checks the open bit of its bank. A stale row match cannot outlive a
   // precharge and an activate, which take longer than that.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       current_known  <= 1'b0;
       current_open   <= 1'b0;
       current_hit    <= 1'b0;
@@ -371,8 +406,8 @@ module sdram_engine #(
   end
 
   // bank timers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       bank_open <= '0;
       rrd_count <= '0;
       read_gap  <= '0;
@@ -434,12 +469,16 @@ module sdram_engine #(
   end
 
   // command and address registers
-  logic [3:0]  code_q, code_q2;
+  // The command flops start as deselect, as configuration sets them, so the I/O
+  // cells see no command before the engine's first reset.
+  // verilator lint_off PROCASSINIT
+  logic [3:0]  code_q = 4'b1111, code_q2 = 4'b1111;
+  // verilator lint_on PROCASSINIT
   logic [1:0]  bank_q, bank_q2;
   logic [11:0] address_q, address_q2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       code_q     <= 4'b1111;
       code_q2    <= 4'b1111;
       bank_q     <= '0;
@@ -484,27 +523,31 @@ module sdram_engine #(
 
   // write data, taken two cycles ahead of the pins like the command
   logic [2:0] take_count;
+  logic       writing;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      writing     <= 1'b0;
       take        <= 1'b0;
       take_count  <= '0;
       take_source <= 1'b0;
       pin_dq_out  <= '0;
       pin_dq_oe   <= 1'b0;
-      pin_dqm     <= '0;
+      pin_dqm     <= '1;
     end else begin
       if (command == CMD_WRITE) begin
-        take        <= 1'b1;
+        writing     <= 1'b1;
+        take        <= !stop;
         take_count  <= 3'(BL - 1);
         take_source <= command_source;
-      end else if (take) begin
-        take       <= take_count != 0;
+      end else if (writing) begin
+        writing    <= take_count != 0;
+        take       <= take_count != 0 && !stop;
         take_count <= take_count - 1'b1;
       end
       pin_dq_out <= take_data;
-      pin_dq_oe  <= take;
-      pin_dqm    <= {4{take && take_mask}};
+      pin_dq_oe  <= writing;
+      pin_dqm    <= {4{writing && take_mask}};
     end
   end
 
@@ -516,25 +559,34 @@ module sdram_engine #(
   logic [READ_DELAY-1:0] read_shift;
   logic [3:0]            read_count;
 
-  assign read_valid = read_count != 0;
-  assign read_data  = pin_dq_in;
+  // Bursts that finish while the engine closes after a reset are no longer
+  // wanted by the ports, which may already have left their own reset, so take
+  // and read_valid drop a clock after stop rises. The ports stay in reset for
+  // at least three clocks, which covers that clock.
+  assign read_data = pin_dq_in;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
       read_shift <= '0;
       read_count <= '0;
+      read_valid <= 1'b0;
     end else begin
       read_shift <= {read_shift[READ_DELAY-2:0], command == CMD_READ};
-      if (read_shift[READ_DELAY-1])
+      if (read_shift[READ_DELAY-1]) begin
         read_count <= 4'(BL);
-      else if (read_valid)
+        read_valid <= !stop;
+      end else if (read_count != 0) begin
         read_count <= read_count - 1'b1;
+        read_valid <= read_count != 1 && !stop;
+      end else begin
+        read_valid <= 1'b0;
+      end
     end
   end
 
   // status
-  assign data_cycle = take || read_valid;
-  assign busy = ready && (current_valid || upcoming_valid || req_valid || refresh_due
-                          || take || read_valid || read_shift != 0);
+  assign data_cycle = writing || read_count != 0;
+  assign busy = running && (current_valid || upcoming_valid || req_valid || refresh_due
+                          || writing || read_count != 0 || read_shift != 0);
 
 endmodule

@@ -31,9 +31,11 @@ module sdram_io #(
 );
 
   // The I/O registers take the reset synchronously, so the command pins switch
-  // to deselect on a clock edge and never glitch through another command.
+  // to deselect on a clock edge and never glitch through another command. The
+  // engine closes its banks before it takes a mem reset, so the cells wait for
+  // it: cs_n comes from the engine high only while the engine itself is in reset.
   logic reset;
-  assign reset = !rst_n;
+  assign reset = !rst_n && pin_cs_n;
 
   // clock forwarded from the shifted copy
   ODDRX1F clock_out (.SCLK(clk_ext), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sd_clk));

@@ -7,6 +7,11 @@
 // carry X in between (tLZ is zero). A lane that is not driven again floats
 // tHZ after the edge that ends its last word, or at tOH if that is later.
 // Each broken rule prints a message and is counted by name in error_count.
+// ctrl_in_reset is the controller's reset as seen at the pins. While it is
+// high the model takes the commands already on their way (FLIGHT_CLOCKS), one
+// precharge all within T_CLOSE of its start and no other command, and when it
+// ends the power-up rules apply again, because the controller initialises the
+// part after every reset. Every rule above still applies to these commands.
 // The figures are assumed values of an IS42S32800-class part, -7, at CL3:
 //
 // | Check or output timing     | Assumed figure           |
@@ -23,6 +28,7 @@
 // | tAC, tOH, tHZ              | 5.4 ns, 2.5 ns, 6.0 ns   |
 // | refresh                    | 4096 rows in 64 ms, at most 8 refreshes postponed |
 // | power-up wait              | 100 us, then precharge all, 2 refreshes, mode |
+// | close at reset             | commands of the first 4 clocks, then one precharge all within 300 ns (our rule) |
 module sdram_model #(
   parameter real T_RCD        = 20.0,
   parameter real T_RP         = 20.0,
@@ -42,6 +48,8 @@ module sdram_model #(
   parameter real T_AC         = 5.4,
   parameter real T_OH         = 2.5,
   parameter real T_HZ         = 6.0,
+  parameter real T_CLOSE      = 300.0,
+  parameter int  FLIGHT_CLOCKS = 4,
   parameter int  MESSAGES     = 20
 ) (
   input  logic        clk,
@@ -96,6 +104,13 @@ module sdram_model #(
   init_t init_state = POWER;
   int    init_refreshes = 0;
   realtime clock_start = -1.0;
+  int    initialisations = 0;
+
+  // controller reset
+  bit      in_reset = 0, in_reset_seen = 0, reset_close = 0;
+  realtime reset_start = 0.0;
+  longint  reset_cycle = 0;
+  int      reset_closes = 0;
 
   // banks
   bit          bank_active [4];
@@ -331,8 +346,35 @@ module sdram_model #(
     if (!cke)
       fail("cke", "CKE low, power-down and self refresh are not modelled");
 
-    if (ctrl_in_reset && command != DESELECT && command != NOP)
-      fail("reset", $sformatf("command %s while the controller is in reset", command.name()));
+    // controller reset: one precharge all to close the banks, then the power-up rules
+    if (ctrl_in_reset && !in_reset) begin
+      in_reset      = 1;
+      in_reset_seen = 1;
+      reset_start   = now;
+      reset_cycle   = cycle;
+      reset_closes  = 0;
+    end else if (!ctrl_in_reset && in_reset) begin
+      in_reset       = 0;
+      init_state     = POWER;
+      init_refreshes = 0;
+      clock_start    = now;
+    end
+    // A reset shorter than the close ends before its precharge all, which then
+    // comes first after it. The power-up wait counts from that command.
+    reset_close = 0;
+    if ((ctrl_in_reset || init_state == POWER) && command == PRECHARGE && a[10] && reset_closes == 0
+        && in_reset_seen && now - reset_start <= T_CLOSE + SLACK) begin
+      reset_close = 1;
+      reset_closes++;
+      if (!ctrl_in_reset)
+        clock_start = now;
+    end else if (ctrl_in_reset && command != DESELECT && command != NOP && command != MODE
+                 && cycle - reset_cycle <= FLIGHT_CLOCKS) begin
+      // issued before the controller saw its reset
+    end else if (ctrl_in_reset && command != DESELECT && command != NOP) begin
+      fail("reset", $sformatf("command %s %s after the controller's reset started", command.name(),
+                              show_time(now - reset_start)));
+    end
 
     if (command != DESELECT && command != NOP)
       commands++;
@@ -355,12 +397,12 @@ module sdram_model #(
     check_refresh(now);
 
     // initialisation order
-    if (init_state != RUNNING && command != DESELECT && command != NOP) begin
+    if (init_state != RUNNING && command != DESELECT && command != NOP && !reset_close) begin
       case (init_state)
         POWER:
           if (command == PRECHARGE && a[10]) begin
             if (now - clock_start < POWER_UP - SLACK)
-              fail("init", $sformatf("precharge all %s after power-up", show_time(now - clock_start)));
+              fail("init", $sformatf("precharge all %s after power-up or reset", show_time(now - clock_start)));
             init_state = AWAIT_REFRESH;
           end else begin
             fail("init", $sformatf("%s before the power-up precharge all", command.name()));
@@ -481,6 +523,7 @@ module sdram_model #(
           fail("mode", "full page burst with interleaved order");
         last_mode_cycle = cycle;
         if (init_state == AWAIT_MODE) begin
+          initialisations++;
           init_state   = RUNNING;
           refresh_next = now + T_REFI;
           refresh_owed = 0;
@@ -571,7 +614,7 @@ module sdram_model #(
   endfunction
 
   function automatic void report();
-    $display("sdram_model: %0d commands, %0d errors", commands, errors);
+    $display("sdram_model: %0d commands, %0d errors, %0d initialisations", commands, errors, initialisations);
     foreach (error_count[check])
       $display("sdram_model:   %s %0d", check, error_count[check]);
   endfunction

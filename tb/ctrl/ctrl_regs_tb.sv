@@ -5,10 +5,24 @@ module ctrl_regs_tb;
 
   localparam int HEADS   = 4;
   localparam int ENTRIES = 2 * WIDTH;
+  localparam int MEM     = MEM_COUNTERS;
+
+  // register offsets of the mem counters, in the order of head_counters
+  localparam int MEM_OFFSET [MEM] = '{'h010, 'h011, 'h014, 'h015, 'h016, 'h017, 'h018, 'h019,
+                                     'h01A, 'h01B, 'h01D};
+  localparam int ROWS_INVALID_OFFSET     = 'h012;
+  localparam int FRAMES_OUT_OFFSET       = 'h013;
+  localparam int RESULT_FIFO_HIGH_OFFSET = 'h01C;
+
+  // A read of a mem counter returns its value at some moment no more than this many
+  // mem clocks (2 us) before the read.
+  localparam int SNAPSHOT_AGE = 267;
+  localparam int BUS_TIMEOUT  = 1024;
 
   localparam logic [1:0] DONE        = 2'd0;
   localparam logic [1:0] NO_REGISTER = 2'd1;
   localparam logic [1:0] BUSY        = 2'd2;
+  localparam logic [1:0] NO_ANSWER   = 2'd3;
   localparam logic [1:0] ABORTED     = 2'd3;
 
   localparam logic [31:0] COMMIT_MARK = 32'hFFFF_FFFF;
@@ -38,17 +52,39 @@ module ctrl_regs_tb;
   logic [HEADS-1:0]            ofs_we, ofs_commit, head_restart;
   logic [HEADS-1:0][9:0]       ofs_addr;
   logic [HEADS-1:0][11:0]      ofs_data;
-  logic [HEADS-1:0][7:0]       head_status = '0;
-  logic [HEADS-1:0][3:0][31:0] head_counters;
-  logic [HEADS-1:0][3:0]       head_counter_clear;
+  logic [HEADS-1:0][7:0]        head_status = '0;
+  logic [HEADS-1:0][10:0][31:0] head_counters;
+  logic [HEADS-1:0][10:0]       head_counter_clear;
+  logic [HEADS-1:0]             row_sent = '0, row_sent_invalid = '0, frame_sent = '0;
+  logic [HEADS-1:0][10:0]       result_level = '0;
+  logic [HEADS-1:0]             link_trained;
+  logic [3:0]                   trig_run, trig_start;
+
+  // flash loader port
+  logic        load_req = 1'b0, load_write = 1'b0;
+  logic [15:0] load_addr = '0;
+  logic [31:0] load_wdata = '0;
+  logic        load_ack;
+  logic [1:0]  load_status;
+
+  // internal bus to the control unit
+  logic        bus_req, bus_write;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic        bus_ack = 1'b0;
+  logic [31:0] bus_rdata = '0;
+  logic [1:0]  bus_status = '0;
 
   ctrl_regs #(.HEADS(HEADS)) dut (
     .clk, .rst_n,
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
-    .dev_mac, .dev_ip, .host_mac, .host_ip, .host_port, .head_enable,
+    .load_req, .load_write, .load_addr, .load_wdata, .load_ack, .load_status,
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
+    .dev_mac, .dev_ip, .host_mac, .host_ip, .host_port, .head_enable, .trig_run, .trig_start,
     .mem_clk, .mem_rst_n,
     .head_cfg, .ofs_we, .ofs_addr, .ofs_data, .ofs_commit, .head_restart,
-    .head_status, .head_counters, .head_counter_clear
+    .head_status, .head_counters, .head_counter_clear,
+    .row_sent, .row_sent_invalid, .frame_sent, .result_level, .link_trained
   );
 
   // checks
@@ -79,52 +115,248 @@ module ctrl_regs_tb;
     return random_state;
   endfunction
 
-  logic [31:0] counter_random_state = 32'h0BAD_F00D;
 
   // counter owners
-  // A counter is loaded with the increment of the cycle in which its clear arrives,
-  // so an event that meets a clear counts after it.
-  int unsigned increment_rate [HEADS][4];
-  bit          increment_on_clear [HEADS][4];
-  int unsigned clear_events [HEADS][4];
-  logic [31:0] counter_value [HEADS][4];
+  // Each head has the real counter bank, fed with random events and FIFO levels. The
+  // bench keeps its own copy of every counter, with the clear rule of the interface,
+  // and a history of it for the age of the snapshots.
+  int unsigned increment_rate [HEADS][MEM];
+  bit          increment_on_clear [HEADS][MEM];
+  int unsigned clear_events [HEADS][MEM];
+  logic [31:0] counter_value [HEADS][MEM];
   int unsigned mem_cycle = 0;
-  logic [31:0] counter_history [HEADS][4][1024];
+  logic [31:0] counter_history [HEADS][MEM][1024];
+  int unsigned clear_met_event [HEADS][MEM];
+  int unsigned level_step = 0;
+
+  head_events_t [HEADS-1:0]       events = '0;
+  logic [HEADS-1:0][9:0]          rx_level = '0, write_level = '0;
+  logic [HEADS-1:0][MEM-1:0]      increment_now;
+
+  for (genvar h = 0; h < HEADS; h++) begin : bank
+    head_counters counters (
+      .clk(mem_clk), .rst_n(mem_rst_n[h]),
+      .events(events[h]), .rx_level(rx_level[h]), .write_level(write_level[h]),
+      .clear(head_counter_clear[h]), .counts(head_counters[h])
+    );
+
+    always_comb begin
+      increment_now[h] = '0;
+      increment_now[h][COUNT_FRAMES_IN]       = events[h].frame_in;
+      increment_now[h][COUNT_CRC_ERRORS]      = events[h].crc_error;
+      increment_now[h][COUNT_FRAMES_DROPPED]  = events[h].frame_dropped;
+      increment_now[h][COUNT_FRAMES_NO_START] = events[h].frame_no_start;
+      increment_now[h][COUNT_LINK_LOSSES]     = events[h].link_loss;
+      increment_now[h][COUNT_RETRAINS]        = events[h].retrain;
+      increment_now[h][COUNT_ROWS_MALFORMED]  = events[h].row_malformed;
+      increment_now[h][COUNT_SDRAM_STALLS]    = events[h].sdram_stall;
+      increment_now[h][COUNT_RESTARTS]        = events[h].restart_done;
+    end
+  end
+
+  function automatic bit is_level(int k);
+    return k == COUNT_RX_FIFO_HIGH || k == COUNT_WRITE_FIFO_HIGH;
+  endfunction
 
   initial
     for (int h = 0; h < HEADS; h++)
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < MEM; k++) begin
         increment_rate[h][k]     = 0;
         increment_on_clear[h][k] = 1'b0;
         clear_events[h][k]       = 0;
+        clear_met_event[h][k]    = 0;
         counter_value[h][k]      = 0;
       end
 
+  logic [31:0] counter_random_state = 32'h0BAD_F00D;
+
+  function automatic logic [31:0] counter_random();
+    counter_random_state ^= counter_random_state << 13;
+    counter_random_state ^= counter_random_state >> 17;
+    counter_random_state ^= counter_random_state << 5;
+    return counter_random_state;
+  endfunction
+
+  // Events and levels change 1 ns after each mem edge. An event or a level step is
+  // forced into the clock in which a clear arrives when increment_on_clear is set.
+  always @(posedge mem_clk) begin
+    #1000;
+    for (int h = 0; h < HEADS; h++) begin
+      logic [MEM-1:0] fire;
+      fire = '0;
+      for (int k = 0; k < MEM; k++)
+        fire[k] = (increment_rate[h][k] != 0 && (counter_random() % 1000) < increment_rate[h][k])
+                  || (increment_on_clear[h][k] && head_counter_clear[h][k]);
+      events[h].frame_in       = fire[COUNT_FRAMES_IN];
+      events[h].crc_error      = fire[COUNT_CRC_ERRORS];
+      events[h].frame_dropped  = fire[COUNT_FRAMES_DROPPED];
+      events[h].frame_no_start = fire[COUNT_FRAMES_NO_START];
+      events[h].link_loss      = fire[COUNT_LINK_LOSSES];
+      events[h].retrain        = fire[COUNT_RETRAINS];
+      events[h].row_malformed  = fire[COUNT_ROWS_MALFORMED];
+      events[h].sdram_stall    = fire[COUNT_SDRAM_STALLS];
+      events[h].restart_done   = fire[COUNT_RESTARTS];
+      if (fire[COUNT_RX_FIFO_HIGH])
+        rx_level[h] = 10'(counter_random());
+      if (fire[COUNT_WRITE_FIFO_HIGH])
+        write_level[h] = 10'(counter_random());
+    end
+  end
+
+  // reference counters, taken at each mem edge from the values the bank sees
   always @(posedge mem_clk) begin
     mem_cycle++;
     for (int h = 0; h < HEADS; h++)
-      for (int k = 0; k < 4; k++) begin
-        bit increment;
-        counter_random_state ^= counter_random_state << 13;
-        counter_random_state ^= counter_random_state >> 17;
-        counter_random_state ^= counter_random_state << 5;
-        increment = (increment_rate[h][k] != 0 && (counter_random_state % 1000) < increment_rate[h][k])
-                    || (increment_on_clear[h][k] && head_counter_clear[h][k]);
+      for (int k = 0; k < MEM; k++) begin
+        logic [31:0] level;
+        level = k == COUNT_RX_FIFO_HIGH ? 32'(rx_level[h]) : 32'(write_level[h]);
         if (!mem_rst_n[h])
           counter_value[h][k] = 0;
         else if (head_counter_clear[h][k]) begin
-          counter_value[h][k] = increment ? 32'd1 : 32'd0;
+          counter_value[h][k] = is_level(k) ? level : 32'(increment_now[h][k]);
           clear_events[h][k]++;
-        end else if (increment)
+          if (is_level(k) ? level != 0 : increment_now[h][k])
+            clear_met_event[h][k]++;
+        end else if (is_level(k))
+          counter_value[h][k] = level > counter_value[h][k] ? level : counter_value[h][k];
+        else if (increment_now[h][k])
           counter_value[h][k] = counter_value[h][k] + 1;
         counter_history[h][k][mem_cycle % 1024] = counter_value[h][k];
       end
   end
 
-  always_comb
+  // the bank follows the reference
+  always @(negedge mem_clk)
     for (int h = 0; h < HEADS; h++)
-      for (int k = 0; k < 4; k++)
-        head_counters[h][k] = counter_value[h][k];
+      for (int k = 0; k < MEM; k++)
+        if (mem_rst_n[h])
+          check(head_counters[h][k] == counter_value[h][k],
+                $sformatf("head %0d counter %0d is %0d in mem, %0d expected", h, k, head_counters[h][k],
+                          counter_value[h][k]));
+
+  // eth_tx counters of rows sent and of the result FIFO
+  int unsigned row_rate [HEADS];
+  bit          row_on_clear [HEADS];
+  logic [31:0] rows_invalid_value [HEADS], frames_out_value [HEADS];
+  logic [10:0] result_high_value [HEADS];
+  bit          result_walk [HEADS];
+  int unsigned local_clears_met [HEADS];
+
+  initial
+    for (int h = 0; h < HEADS; h++) begin
+      row_rate[h]           = 0;
+      row_on_clear[h]       = 1'b0;
+      rows_invalid_value[h] = 0;
+      frames_out_value[h]   = 0;
+      result_high_value[h]  = 0;
+      result_walk[h]        = 1'b0;
+      local_clears_met[h]   = 0;
+    end
+
+  logic [31:0] row_random_state = 32'h5EED_0123;
+
+  // the clock in which a host clear of an eth_tx counter is performed, and its offset
+  logic [HEADS-1:0]      clears_local;
+  logic [HEADS-1:0][3:0] clear_offset;
+
+  for (genvar h = 0; h < HEADS; h++) begin : tap
+    assign clears_local[h] = dut.head[h].block_registers.host_clears_local;
+    assign clear_offset[h] = dut.head[h].block_registers.counter;
+  end
+
+  function automatic logic [31:0] row_random();
+    row_random_state ^= row_random_state << 13;
+    row_random_state ^= row_random_state >> 17;
+    row_random_state ^= row_random_state << 5;
+    return row_random_state;
+  endfunction
+
+  always @(posedge clk) begin
+    #1000;
+    for (int h = 0; h < HEADS; h++) begin
+      bit clearing_here;
+      clearing_here = row_on_clear[h] && clears_local[h];
+      row_sent[h]         = (row_rate[h] != 0 && (row_random() % 1000) < row_rate[h]) || clearing_here;
+      row_sent_invalid[h] = row_sent[h] && (clearing_here || row_random() % 2 != 0);
+      frame_sent[h]       = row_sent[h] && (clearing_here || row_random() % 3 == 0);
+      if (result_walk[h] || clearing_here)
+        result_level[h] = 11'(row_random());
+    end
+  end
+
+  always @(posedge clk)
+    for (int h = 0; h < HEADS; h++) begin
+      logic [3:0] offset;
+      bit clear;
+      clear  = clears_local[h];
+      offset = clear_offset[h];
+      if (!rst_n) begin
+        rows_invalid_value[h] = 0;
+        frames_out_value[h]   = 0;
+        result_high_value[h]  = 0;
+      end else begin
+        if (clear && offset == 4'(ROWS_INVALID_OFFSET))
+          rows_invalid_value[h] = 32'(row_sent[h] && row_sent_invalid[h]);
+        else if (row_sent[h] && row_sent_invalid[h])
+          rows_invalid_value[h]++;
+        if (clear && offset == 4'(FRAMES_OUT_OFFSET))
+          frames_out_value[h] = 32'(row_sent[h] && frame_sent[h]);
+        else if (row_sent[h] && frame_sent[h])
+          frames_out_value[h]++;
+        if ((clear && offset == 4'(RESULT_FIFO_HIGH_OFFSET)) || result_level[h] > result_high_value[h])
+          result_high_value[h] = result_level[h];
+        if (clear && row_sent[h])
+          local_clears_met[h]++;
+      end
+    end
+
+  // Every acknowledge answers a request of its own port, which the scenarios check by
+  // counting both.
+  bit          load_outstanding = 1'b0;
+  int unsigned reg_acks = 0, load_acks = 0;
+
+  always @(posedge clk) begin
+    #1000;
+    if (reg_ack)
+      reg_acks++;
+    if (load_ack)
+      load_acks++;
+  end
+
+  // control unit stand-in
+  // It answers every access after bus_delay clocks, with the address in the read data,
+  // except that it never answers an address of bus_silent, or answers it only after
+  // bus_late clocks when that is not zero.
+  int unsigned bus_delay   = 3;
+  logic [15:0] bus_silent  = 16'hFFFF;
+  int unsigned bus_late    = 0;
+  int unsigned bus_requests = 0, bus_answers = 0;
+
+  initial forever begin
+    @(posedge clk);
+    #1000;
+    if (bus_req && rst_n) begin
+      automatic logic [15:0] address = bus_addr;
+      automatic logic        write   = bus_write;
+      automatic int unsigned wait_for = address == bus_silent ? bus_late : bus_delay;
+      bus_requests++;
+      if (address != bus_silent || bus_late != 0)
+        fork
+          begin
+            repeat (wait_for) @(posedge clk);
+            #1000;
+            bus_ack    = 1'b1;
+            bus_rdata  = write ? 32'd0 : {16'hCAFE, address};
+            bus_status = 2'd0;
+            bus_answers++;
+            @(posedge clk);
+            #1000;
+            bus_ack   = 1'b0;
+            bus_rdata = '0;
+          end
+        join_none
+    end
+  end
 
   // mem-side monitors
   int unsigned write_count [HEADS];
@@ -172,8 +404,8 @@ module ctrl_regs_tb;
     end
 
   // Pulses toward the mem side last one clock, and nothing leaves a head in reset.
-  logic [HEADS-1:0]      last_we, last_commit, last_restart;
-  logic [HEADS-1:0][3:0] last_clear;
+  logic [HEADS-1:0]       last_we, last_commit, last_restart;
+  logic [HEADS-1:0][10:0] last_clear;
 
   always @(posedge mem_clk) begin
     for (int h = 0; h < HEADS; h++) begin
@@ -212,8 +444,11 @@ module ctrl_regs_tb;
   endtask
 
   // An access cut by an eth_tx reset returns ABORTED.
+  int last_cycles = 0;
+
   task automatic bus(input bit write, input logic [15:0] address, input logic [31:0] data,
-                     output logic [31:0] rdata, output logic [1:0] status);
+                     output logic [31:0] rdata, output logic [1:0] status, input int limit = 20,
+                     input bit exact = 1'b1, input bit gap = 1'b1);
     int cycles = 0;
     reg_req   = 1'b1;
     reg_write = write;
@@ -222,20 +457,25 @@ module ctrl_regs_tb;
     do begin
       tick();
       cycles++;
-    end while (!reg_ack && rst_n && cycles < 20);
+    end while (!reg_ack && rst_n && cycles < limit);
     reg_req = 1'b0;
+    last_cycles = cycles;
     if (!rst_n) begin
       status = ABORTED;
       rdata  = '0;
     end else begin
-      check(cycles == 5, $sformatf("access to %h answered after %0d clocks", address, cycles));
+      if (exact)
+        check(cycles == 5, $sformatf("access to %h answered after %0d clocks", address, cycles));
+      else
+        check(reg_ack, $sformatf("access to %h not answered after %0d clocks", address, cycles));
       rdata  = reg_rdata;
       status = reg_status;
       access_count++;
       if (status == BUSY)
         busy_count++;
     end
-    tick();
+    if (gap)
+      tick();
   endtask
 
   function automatic logic [15:0] head_address(int h, int offset);
@@ -335,9 +575,9 @@ module ctrl_regs_tb;
 
   task automatic test_reset_values();
     logic [31:0] saved [16];
-    logic [15:0] unknown [] = '{16'h0003, 16'h000F, 16'h0017, 16'h0FFF, 16'h1008, 16'h100F,
-                                16'h1014, 16'h13FF, 16'h1680, 16'h1FFF, 16'h2800, 16'h5000,
-                                16'h8001, 16'hFFFF};
+    logic [15:0] unknown [] = '{16'h0004, 16'h000F, 16'h0017, 16'h0FFF, 16'h1008, 16'h100F,
+                                16'h101E, 16'h101F, 16'h13FF, 16'h1680, 16'h1FFF, 16'h2800,
+                                16'h6000, 16'h8001, 16'hFFFF};
 
     // global reset values
     read_expect(16'h0000, 32'h4954_4F46);
@@ -362,8 +602,8 @@ module ctrl_regs_tb;
       read_expect(head_address(h, 'h005), 32'd32);
       read_expect(head_address(h, 'h006), 32'd32);
       read_expect(head_address(h, 'h007), 32'd8192);
-      for (int k = 0; k < 4; k++)
-        read_expect(head_address(h, 'h010 + k), 32'd0);
+      for (int offset = 'h010; offset <= 'h01D; offset++)
+        read_expect(head_address(h, offset), 32'd0);
       for (int e = 0; e < ENTRIES; e += 71)
         read_expect(head_address(h, 'h400 + e), 32'd0);
       read_expect(head_address(h, 'h67F), 32'd0);
@@ -375,6 +615,7 @@ module ctrl_regs_tb;
     idle(40);
     for (int h = 0; h < HEADS; h++)
       read_expect(head_address(h, 'h001), 32'(8'h11 * (h + 1)));
+    check(link_trained == 4'b0100, $sformatf("link_trained %b with STATUS 11, 22, 33, 44", link_trained));
 
     // read-only registers
     write_expect(16'h0000, 32'h1234_5678, NO_REGISTER);
@@ -429,13 +670,13 @@ module ctrl_regs_tb;
     increment_rate[1][2] = 500;
     idle(300);
     increment_rate[1][2] = 0;
-    idle(60);
-    read_value(head_address(1, 'h012), saved[0]);
-    check(saved[0] > 50, "head 1 ROWS_INVALID counted");
-    write_expect(head_address(1, 'h012), 32'h0);
-    idle(60);
-    read_expect(head_address(1, 'h012), 32'd0);
-    check(clear_events[1][2] == 1, "one clear reached head 1 ROWS_INVALID");
+    idle(300);
+    read_value(head_address(1, MEM_OFFSET[2]), saved[0]);
+    check(saved[0] > 50, "head 1 FRAMES_DROPPED counted");
+    write_expect(head_address(1, MEM_OFFSET[2]), 32'h0);
+    idle(300);
+    read_expect(head_address(1, MEM_OFFSET[2]), 32'd0);
+    check(clear_events[1][2] == 1, "one clear reached head 1 FRAMES_DROPPED");
 
     // unknown addresses
     for (int i = 0; i < 7; i++)
@@ -613,14 +854,15 @@ module ctrl_regs_tb;
     increment_rate[0][1] = 300;
     increment_rate[0][3] = 900;
     idle(100);
+    idle(300);
     for (int i = 0; i < 200; i++) begin
       int k = i % 4;
       int unsigned now;
-      read_value(head_address(0, 'h010 + k), value);
+      read_value(head_address(0, MEM_OFFSET[k]), value);
       now = mem_cycle;
       check(value <= counter_value[0][k], $sformatf("counter %0d read %0d ahead of %0d", k, value, counter_value[0][k]));
-      check(value >= counter_history[0][k][(now - 40) % 1024],
-            $sformatf("counter %0d read %0d older than 40 mem clocks", k, value));
+      check(value >= counter_history[0][k][(now - SNAPSHOT_AGE) % 1024],
+            $sformatf("counter %0d read %0d older than %0d mem clocks", k, value, SNAPSHOT_AGE));
     end
     for (int k = 0; k < 4; k++)
       increment_rate[0][k] = 0;
@@ -629,7 +871,7 @@ module ctrl_regs_tb;
     increment_rate[2][0] = 1000;
     repeat (1000) @(posedge mem_clk);
     increment_rate[2][0] = 0;
-    idle(60);
+    idle(300);
     read_value(head_address(2, 'h010), previous);
     check(previous == counter_value[2][0] && previous >= 990, $sformatf("head 2 FRAMES_IN reads %0d", previous));
 
@@ -640,20 +882,20 @@ module ctrl_regs_tb;
       check(value <= 1, $sformatf("head 2 FRAMES_IN reads %0d after its clear", value));
     end
     increment_on_clear[2][0] = 1'b0;
-    idle(60);
+    idle(300);
     read_expect(head_address(2, 'h010), 32'd1);
     check(counter_value[2][0] == 1, "the increment that met the clear counts after it");
     for (int h = 0; h < HEADS; h++)
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < MEM; k++)
         check(clear_events[h][k] == ((h == 2 && k == 0) ? 1 : 0),
               $sformatf("head %0d counter %0d saw %0d clears", h, k, clear_events[h][k]));
 
     // a snapshot taken before the clear never brings the old count back
     if (fault == "stale_snapshot")
-      force dut.head[3].block_registers.await_clear = 4'b0;
+      force dut.head[3].block_registers.await_clear = '0;
     increment_rate[3][1] = 1000;
     repeat (500) @(posedge mem_clk);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 40; i++) begin
       write_retry(head_address(3, 'h011), 32'd0);
       age = mem_cycle;
       repeat (12) begin
@@ -871,10 +1113,215 @@ module ctrl_regs_tb;
       for (int e = 0; e < ENTRIES; e++)
         check(committed_table[h][e] == 12'd0, $sformatf("head %0d entry %0d after the eth_tx reset", h, e));
       read_expect(head_address(h, 'h409), 32'h0);
-      read_value(head_address(h, 'h013), data);
-      check(data > 50 && data <= counter_value[h][3], $sformatf("head %0d FRAMES_OUT after the eth_tx reset reads %0d", h, data));
+      read_value(head_address(h, MEM_OFFSET[3]), data);
+      check(data > 50 && data <= counter_value[h][3],
+            $sformatf("head %0d FRAMES_NO_START after the eth_tx reset reads %0d", h, data));
       increment_rate[h][3] = 0;
     end
+  endtask
+
+  // Every counter of head 1 is cleared while it counts, with an event (or a level
+  // step) in the clock of its clear. Reads after the reply never show a count from
+  // clears_before the clear, and once the events stop every counter reads its exact value.
+  task automatic test_counter_clears();
+    localparam int H = 1;
+    logic [31:0] value;
+
+    for (int k = 0; k < MEM; k++) begin
+      int unsigned clears_before = clear_events[H][k];
+      int waited = 0;
+      increment_rate[H][k]     = 300;
+      increment_on_clear[H][k] = 1'b1;
+      idle(300);
+      write_retry(head_address(H, MEM_OFFSET[k]), 32'hFFFF_FFFF);
+      while (clear_events[H][k] == clears_before && waited < 100) begin
+        tick();
+        waited++;
+      end
+      repeat (20) begin
+        read_value(head_address(H, MEM_OFFSET[k]), value);
+        check(value <= counter_value[H][k], $sformatf("head %0d counter %0d reads %0d after its clear, at most %0d",
+                                                       H, k, value, counter_value[H][k]));
+      end
+      increment_rate[H][k]     = 0;
+      increment_on_clear[H][k] = 1'b0;
+      idle(300);
+      read_expect(head_address(H, MEM_OFFSET[k]), counter_value[H][k]);
+      check(clear_events[H][k] == clears_before + 1, $sformatf("head %0d counter %0d saw %0d clears", H, k,
+                                                        clear_events[H][k] - clears_before));
+      check(clear_met_event[H][k] == 1, $sformatf("head %0d counter %0d: no event met its clear", H, k));
+    end
+
+    // counters kept in eth_tx
+    begin
+      int offsets [3] = '{ROWS_INVALID_OFFSET, FRAMES_OUT_OFFSET, RESULT_FIFO_HIGH_OFFSET};
+      foreach (offsets[i]) begin
+        int unsigned met = local_clears_met[H];
+        row_rate[H]     = 300;
+        row_on_clear[H] = 1'b1;
+        result_walk[H]  = 1'b1;
+        idle(200);
+        write_expect(head_address(H, offsets[i]), 32'd0);
+        check(local_clears_met[H] == met + 1, $sformatf("head %0d offset %h: no row met its clear", H, offsets[i]));
+        row_rate[H]     = 0;
+        row_on_clear[H] = 1'b0;
+        result_walk[H]  = 1'b0;
+        idle(5);
+        read_expect(head_address(H, ROWS_INVALID_OFFSET), rows_invalid_value[H]);
+        read_expect(head_address(H, FRAMES_OUT_OFFSET), frames_out_value[H]);
+        read_expect(head_address(H, RESULT_FIFO_HIGH_OFFSET), 32'(result_high_value[H]));
+      end
+      check(rows_invalid_value[H] < 60 && frames_out_value[H] < 60, "eth_tx counters were cleared");
+    end
+  endtask
+
+  // Reads of every mem counter of head 0 while all of them count, with the age of
+  // each value against the bench's history
+  int longest_age = 0;
+
+  task automatic test_snapshot_age();
+    if (fault == "stuck_snapshot")
+      force dut.head[0].block_registers.snapshot_index = 4'd0;
+    for (int k = 0; k < MEM; k++)
+      increment_rate[0][k] = 400;
+    idle(400);
+    for (int i = 0; i < 330; i++) begin
+      int k = i % MEM;
+      int unsigned now;
+      int age;
+      logic [31:0] value;
+      read_value(head_address(0, MEM_OFFSET[k]), value);
+      now = mem_cycle;
+      age = -1;
+      for (int a = 0; a < 1024 && age < 0; a++)
+        if (counter_history[0][k][(now - a) % 1024] == value)
+          age = a;
+      check(value <= counter_value[0][k] || is_level(k),
+            $sformatf("counter %0d read %0d ahead of %0d", k, value, counter_value[0][k]));
+      check(age >= 0 && age <= SNAPSHOT_AGE, $sformatf("counter %0d read %0d, %0d mem clocks old", k, value, age));
+      if (age > longest_age)
+        longest_age = age;
+    end
+    for (int k = 0; k < MEM; k++)
+      increment_rate[0][k] = 0;
+  endtask
+
+  // Accesses to the control unit: answered, never answered, answered late, and a late
+  // answer meeting the next access
+  task automatic test_bus_timeout();
+    logic [31:0] data;
+    logic [1:0]  status;
+    int unsigned answers;
+
+    bus(1'b0, 16'h5000, '0, data, status, 100, 1'b0);
+    check(status == DONE && data == 32'hCAFE_5000, $sformatf("read 5000: %h status %0d", data, status));
+    bus(1'b1, head_address(2, 'h048), 32'd125000, data, status, 100, 1'b0);
+    check(status == DONE, $sformatf("write 3048 status %0d", status));
+    check(bus_requests == 2 && bus_answers == 2, $sformatf("%0d bus requests, %0d answers", bus_requests, bus_answers));
+
+    // never answered
+    bus_silent = 16'h5080;
+    bus(1'b0, 16'h5080, '0, data, status, BUS_TIMEOUT + 100, 1'b0);
+    check(status == NO_ANSWER && data == 32'd0, $sformatf("silent read: %h status %0d", data, status));
+    check(last_cycles >= BUS_TIMEOUT && last_cycles <= BUS_TIMEOUT + 8,
+          $sformatf("silent read ended after %0d clocks", last_cycles));
+    read_expect(16'h0000, 32'h4954_4F46);
+
+    // answered after the timeout, while the port is idle
+    bus_silent = 16'h5081;
+    bus_late   = BUS_TIMEOUT + 60;
+    answers    = bus_answers;
+    bus(1'b0, 16'h5081, '0, data, status, BUS_TIMEOUT + 100, 1'b0);
+    check(status == NO_ANSWER && data == 32'd0, $sformatf("late read: %h status %0d", data, status));
+    idle(120);
+    check(bus_answers == answers + 1, "the late answer came");
+    bus(1'b0, 16'h5000, '0, data, status, 100, 1'b0);
+    check(status == DONE && data == 32'hCAFE_5000, $sformatf("read 5000 after a late answer: %h status %0d", data, status));
+    read_expect(16'h0012, 32'hC0A8_0A02);
+    bus_silent = 16'hFFFF;
+    bus_late   = 0;
+  endtask
+
+  // The late answer lands while the next access to the control unit waits for its own.
+  task automatic test_late_answer_next();
+    logic [31:0] data;
+    logic [1:0]  status;
+    bus_silent = 16'h5082;
+    bus_late   = BUS_TIMEOUT + 6;
+    bus_delay  = 20;
+    bus(1'b0, 16'h5082, '0, data, status, BUS_TIMEOUT + 100, 1'b0);
+    check(status == NO_ANSWER, $sformatf("late read status %0d", status));
+    bus(1'b0, 16'h5000, '0, data, status, 100, 1'b0);
+    check(status == DONE && data == 32'hCAFE_5000,
+          $sformatf("read 5000 takes the late answer of 5082: %h status %0d", data, status));
+    bus_silent = 16'hFFFF;
+    bus_late   = 0;
+    bus_delay  = 3;
+  endtask
+
+  // The flash loader and the host both keep a request waiting: each makes its next
+  // request in the clock after its acknowledge. Each is served in turn, and the
+  // loader's writes land where it sent them.
+  int unsigned host_done = 0, load_done = 0;
+  bit          loading = 1'b0;
+  int          longest_load = 0;
+
+  task automatic load(input bit write, input logic [15:0] address, input logic [31:0] data,
+                      output logic [1:0] status);
+    int cycles = 0;
+    load_write = write;
+    load_addr  = address;
+    load_wdata = data;
+    load_req   = 1'b1;
+    load_outstanding = 1'b1;
+    tick();
+    load_req = 1'b0;
+    while (!load_ack && cycles < 2000) begin
+      tick();
+      cycles++;
+    end
+    check(load_ack, $sformatf("load access to %h not answered", address));
+    if (cycles > longest_load)
+      longest_load = cycles;
+    status = load_status;
+    load_outstanding = 1'b0;
+  endtask
+
+  task automatic test_loader();
+    logic [31:0] expected [HEADS];
+    if (fault == "host_first")
+      force dut.last_was_load = 1'b0;
+    loading = 1'b1;
+    fork
+      begin
+        for (int i = 0; i < 400; i++) begin
+          logic [1:0] status;
+          int h = i % HEADS;
+          expected[h] = 32'(16'(next_random()));
+          load(1'b1, head_address(h, 'h002), expected[h], status);
+          check(status == DONE, $sformatf("load write status %0d", status));
+          load_done++;
+        end
+        loading = 1'b0;
+      end
+      begin
+        while (loading) begin
+          logic [31:0] data;
+          logic [1:0]  status;
+          bus(1'b0, 16'h0012, '0, data, status, 40, 1'b0, 1'b0);
+          if (!loading)
+            break;
+          check(status == DONE && data == 32'hC0A8_0A02, $sformatf("host read during loads %h", data));
+          host_done++;
+        end
+      end
+    join
+    check(load_done == 400, $sformatf("%0d load accesses", load_done));
+    tick();
+    check(host_done > 300, $sformatf("host served %0d times beside 400 load accesses", host_done));
+    check(longest_load <= 16, $sformatf("a load access waited %0d clocks", longest_load));
+    for (int h = 0; h < HEADS; h++)
+      read_expect(head_address(h, 'h002), expected[h] & 32'hFFFF);
   endtask
 
   // run one scenario
@@ -894,11 +1341,23 @@ module ctrl_regs_tb;
       "busy_offsets":    test_busy_offsets();
       "mem_reset":       test_mem_reset();
       "eth_reset":       test_eth_reset();
+      "counter_clears":  test_counter_clears();
+      "snapshot_age":    test_snapshot_age();
+      "bus_timeout":     test_bus_timeout();
+      "late_answer_next": test_late_answer_next();
+      "loader":          test_loader();
       default:           check(1'b0, {"unknown scenario ", name});
     endcase
     idle(20);
+    check(reg_acks == access_count, $sformatf("%0d host acknowledges for %0d accesses", reg_acks, access_count));
+    check(load_acks == load_done, $sformatf("%0d load acknowledges for %0d load accesses", load_acks, load_done));
 
-    if (errors == 0 && name == "config_mid_frame")
+    if (errors == 0 && name == "snapshot_age")
+      $display("PASS %s (%0d accesses, oldest counter read %0d mem clocks)", name, access_count, longest_age);
+    else if (errors == 0 && name == "loader")
+      $display("PASS %s (%0d host and %0d load accesses, longest load wait %0d clocks)", name, host_done,
+               load_done, longest_load);
+    else if (errors == 0 && name == "config_mid_frame")
       $display("PASS %s (%0d accesses, %0d busy, settings crossing at most %0d mem clocks)",
                name, access_count, busy_count, longest_crossing);
     else if (errors == 0)

@@ -8,3 +8,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/sdram/sdram_frames.sv" -match "*'mask_wo
 lint_off -rule PINCONNECTEMPTY -file "*rtl/sdram/sdram_io.sv" -match "*'Q0'*"
 // IDDRX1F shares the I/O cell's LSR with the output registers, which make it synchronous
 lint_off -rule SYNCASYNCNET -file "*rtl/sdram/sdram_io.sv" -match "*'sdram_head.io.reset'*"
+// The engine samples the mem reset to close its banks first, and its sequencer reads the
+// engine reset that it drives
+lint_off -rule SYNCASYNCNET -file "*rtl/sdram/sdram_head.sv" -match "*'rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/sdram/sdram_engine.sv" -match "*'sdram_head.core.engine.engine_rst_n'*"

@@ -103,6 +103,7 @@ module tb_sdram #(
   logic [15:0] frames_dropped;
   logic        close_request = 1'b0;
   logic        engine_active;
+  logic [3:0]  banks_open;
 
   // subframe row held by the writer
   logic        writer_in_row;
@@ -128,6 +129,7 @@ module tb_sdram #(
 
     assign frames_dropped = dut.frames_dropped;
     assign engine_active  = dut.core.engine.current_valid;
+    assign banks_open     = dut.core.engine.bank_open;
 
     assign writer_in_row    = dut.core.subframe_writer.in_row;
     assign writer_frame     = dut.core.subframe_writer.row_frame;
@@ -175,6 +177,7 @@ module tb_sdram #(
     );
 
     assign engine_active = core.engine.current_valid;
+    assign banks_open    = core.engine.bank_open;
 
     assign writer_in_row    = core.subframe_writer.in_row;
     assign writer_frame     = core.subframe_writer.row_frame;
@@ -746,17 +749,26 @@ module tb_sdram #(
   // ------------------------------------------------------------------
   // pins and ports in reset
 
-  int reset_edges = 0;
+  // The engine closes its banks before it takes the reset, which the I/O registers
+  // then take on the next edge. That takes at most CLOSE_EDGES edges of the reset.
+  localparam int CLOSE_EDGES = 24;
+
+  int reset_edges = 0, close_edges = -1, longest_close = 0;
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges++;
-      // the I/O registers take the reset on the first edge
-      if (reset_edges > 1 && (sd_cs_n !== 1'b1 || sd_cke !== 1'b1))
+      if (close_edges < 0 && sd_cs_n === 1'b1) begin
+        close_edges = reset_edges;
+        if (close_edges > longest_close)
+          longest_close = close_edges;
+      end
+      if (reset_edges > CLOSE_EDGES && (sd_cs_n !== 1'b1 || sd_cke !== 1'b1))
         fail($sformatf("command pins cs_n %b cke %b in reset", sd_cs_n, sd_cke));
       if (wr_ready || wb_ready || rd_valid)
         fail("a port is ready in reset");
     end else begin
       reset_edges = 0;
+      close_edges = -1;
     end
   end
 
@@ -910,7 +922,7 @@ module tb_sdram #(
     t = cycle;
     while (!(wr_valid && engine_active && rd_valid) && cycle - t < 200000) @(posedge clk);
     #2.1;
-    assert_reset(23);
+    assert_reset(40);
 
     // Every port is offered a word from the first cycle after reset. The
     // write-back row is out of range, so it is taken and dropped.
@@ -1107,6 +1119,89 @@ module tb_sdram #(
     wait_frames_out(3, source_time - cycle + WAIT_LIMIT);
   endtask
 
+  // ------------------------------------------------------------------
+  // mem reset alone
+
+  // Three resets of the mem domain in mid-traffic, each with rows open: one shorter
+  // than the close, one of 40 clocks and one longer than tRAS max. Every reset must
+  // be followed by a whole power-up sequence, and the two frames sent after each
+  // must come out.
+  int resets_done = 0;
+
+  task automatic scenario_mem_reset();
+    longint lengths [3] = '{3, 40, 14000};
+    longint t;
+    sink_mode = SINK_NOMINAL;
+    wb_mode   = SINK_NOMINAL;
+    for (int i = 0; i < 3; i++) begin
+      source_time = cycle + 100;
+      queue_frame(2 * i, LINE_FULL, 0, 0, none, none, 1);
+      queue_frame(2 * i + 1, LINE_FULL, 0, 0, none, none, 0);
+      wait_until(source_time - 4 * ROWS * LINE_FULL);
+      t = cycle;
+      while (!(wr_valid && engine_active && banks_open != 0) && cycle - t < 200000) @(posedge clk);
+      if (banks_open == 0)
+        fail("no row open at the reset");
+      #2.1;
+      $display("MEM_RESET %0d cycles with banks %b open", lengths[i], banks_open);
+      assert_reset(lengths[i]);
+      resets_done++;
+      source_time = cycle;
+      release_reset();
+    end
+    source_time = cycle;
+    queue_frame(6, LINE_FULL, 0, 0, none, none, 1);
+    queue_frame(7, LINE_FULL, 0, 0, none, none, 0);
+    wait_frames_out(frames_out + 2, 2 * 8 * ROWS * LINE_FULL + 400000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // refresh on the worst bank conflict
+
+  // Lines come back to back while the pipeline reads. Each refresh is made due at the
+  // moment a subframe write waits behind a read of another row of its own bank with
+  // a second transfer queued, so the write waits for the read, the queued transfer,
+  // the refresh, the turnaround and a row change. The refresh is moved at most 500
+  // clocks earlier than its own time, so refreshes stay about as frequent.
+  int refreshes_moved = 0;
+  bit conflict_aim = 1'b0;
+
+  if (!BROKEN) begin : conflict
+    always @(posedge clk)
+      if (conflict_aim && rst_n && normal.dut.core.engine.ready && normal.dut.core.engine.refresh_timer < 12'd500
+          && !normal.dut.core.engine.refresh_due && normal.dut.core.subframe_req
+          && normal.dut.core.engine.current_valid && !normal.dut.core.engine.current.write
+          && normal.dut.core.engine.upcoming_valid
+          && normal.dut.core.engine.current.bank == normal.dut.core.subframe_bank
+          && normal.dut.core.engine.current.row != normal.dut.core.subframe_row) begin
+        force normal.dut.core.engine.refresh_timer = 12'd0;
+        #1 release normal.dut.core.engine.refresh_timer;
+        refreshes_moved++;
+      end
+  end
+
+  task automatic scenario_refresh_conflict();
+    longint frame_start [3];
+    longint period;
+    period = 8 * ROWS * LINE_FULL;
+    sink_mode = SINK_FAST;
+    wb_mode   = SINK_FAST;
+    for (int f = 0; f < 3; f++) begin
+      frame_start[f] = cycle + 100 + f * period;
+      source_time = frame_start[f];
+      queue_frame(f, LINE_FULL, 0, 0, none, none, f == 0);
+    end
+    conflict_aim = 1'b1;
+    wait_until(frame_start[1]);
+    open_window();
+    while (frames_out < 2 && cycle < frame_start[2] + period) @(posedge clk);
+    close_window("refresh_conflict");
+    wait_frames_out(3, 3 * period);
+    conflict_aim = 1'b0;
+    $display("INPUT_STALLS %0d", input_stalls);
+    $display("REFRESH_MOVED %0d", refreshes_moved);
+  endtask
+
   task automatic scenario_one_frame();
     source_time = cycle + 100;
     queue_frame(0, LINE_FULL, 0, 0, none, none, 1);
@@ -1161,6 +1256,7 @@ module tb_sdram #(
     if (mutation != "pins" && memory.errors != 0)
       fail($sformatf("%0d SDRAM model errors", memory.errors));
     memory.report();
+    $display("RESETS %0d longest close %0d edges", resets_done, longest_close);
     $display("FRAMES_OUT %0d ROWS_OUT %0d INVALID_ROWS %0d WORDS_CHECKED %0d", frames_out, rows_out,
              invalid_out, checked_words);
     $display("WR_FIFO_HIGH %0d", stat_wr_fifo_high);
@@ -1233,6 +1329,8 @@ module tb_sdram #(
       "close_in_row": scenario_close_in_row(0);
       "stall_in_row": scenario_close_in_row(longint'(ROWS) * ROW_READ_CYCLES + CLOSE_CYCLES + 20000);
       "head_lost":    scenario_close_in_row(-1);
+      "mem_reset":    scenario_mem_reset();
+      "refresh_conflict": scenario_refresh_conflict();
       default:        scenario_functional();
     endcase
 

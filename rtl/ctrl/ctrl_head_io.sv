@@ -1,0 +1,430 @@
+// Control pins of one head: power and reset sequencing, the frame trigger, the
+// illumination interlock and the sensor's I2C master, with their registers at offsets
+// 0x040 to 0x05F of the head block. The illumination enable is a registered enable
+// ANDed with the raw fault pin, so a fault turns it off without a clock. The fault latch
+// has no reset and is set at configuration, so no reset can open the interlock.
+module ctrl_head_io #(
+  parameter int TIME_SCALE = 1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        bus_req,
+  input  logic        bus_write,
+  input  logic [4:0]  bus_offset,
+  // registers take only the low bits of a write
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] bus_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic        bus_ack,
+  output logic [31:0] bus_rdata,
+  output logic [1:0]  bus_status,
+
+  input  logic        power_request,
+  input  logic        trig_run,
+  input  logic        trig_start,
+  input  logic        link_trained,
+  output logic        head_ready,
+
+  output logic        pwr_en,
+  output logic        sensor_rst_n,
+  output logic        trig,
+  output logic        illum_en,
+  input  logic        illum_fault_n,
+
+  output logic        scl_oe,
+  output logic        sda_oe,
+  input  logic        scl_in,
+  input  logic        sda_in
+);
+
+  // power sequencing delays, 8 ns clocks
+  localparam int OFF_TIME    = 1_250_000 / TIME_SCALE;  // 10 ms
+  localparam int SETTLE_TIME = 1_250_000 / TIME_SCALE;  // 10 ms
+  localparam int RESET_TIME  = 125_000 / TIME_SCALE;    // 1 ms
+  localparam int BOOT_TIME   = 625_000 / TIME_SCALE;    // 5 ms
+  localparam int DOWN_TIME   = 125_000 / TIME_SCALE;    // 1 ms
+
+  localparam logic [23:0] PERIOD_MIN    = 24'(125_000 / TIME_SCALE);    // 1 ms
+  localparam logic [23:0] ILLUM_CEILING = 24'(1_250_000 / TIME_SCALE);  // 10 ms
+
+  localparam logic [23:0] PERIOD_RESET = 24'd2_777_778;
+  localparam logic [15:0] WIDTH_RESET  = 16'd1_250;
+
+  localparam logic [1:0] DONE        = 2'd0;
+  localparam logic [1:0] NO_REGISTER = 2'd1;
+  localparam logic [1:0] BUSY        = 2'd2;
+
+  typedef enum logic [2:0] {
+    OFF           = 3'd0,
+    SETTLING      = 3'd1,
+    IN_RESET      = 3'd2,
+    BOOTING       = 3'd3,
+    READY         = 3'd4,
+    POWERING_DOWN = 3'd5
+  } power_t;
+
+  // register file
+  logic [23:0] trig_period, trig_phase, illum_limit;
+  logic [15:0] trig_width;
+  logic [31:0] trig_count, illum_faults;
+  logic        i2c_fast;
+  logic        i2c_nack, i2c_lost, i2c_aborted;
+
+  // access decode
+  logic do_write, do_read;
+  logic hit_power, hit_sensor_reset, hit_period, hit_phase, hit_width, hit_trig_count;
+  logic hit_limit, hit_illum_status, hit_illum_clear, hit_faults;
+  logic hit_i2c_control, hit_i2c_command, hit_i2c_read, hit_i2c_status;
+  logic read_only, known;
+
+  assign do_write = bus_req && bus_write;
+  assign do_read  = bus_req && !bus_write;
+
+  always_comb begin
+    {hit_power, hit_sensor_reset, hit_period, hit_phase, hit_width, hit_trig_count} = '0;
+    {hit_limit, hit_illum_status, hit_illum_clear, hit_faults} = '0;
+    {hit_i2c_control, hit_i2c_command, hit_i2c_read, hit_i2c_status} = '0;
+    case (bus_offset)
+      5'h00:   hit_power        = 1'b1;
+      5'h01:   hit_sensor_reset = 1'b1;
+      5'h08:   hit_period       = 1'b1;
+      5'h09:   hit_phase        = 1'b1;
+      5'h0A:   hit_width        = 1'b1;
+      5'h0B:   hit_trig_count   = 1'b1;
+      5'h10:   hit_limit        = 1'b1;
+      5'h11:   hit_illum_status = 1'b1;
+      5'h12:   hit_illum_clear  = 1'b1;
+      5'h13:   hit_faults       = 1'b1;
+      5'h18:   hit_i2c_control  = 1'b1;
+      5'h19:   hit_i2c_command  = 1'b1;
+      5'h1A:   hit_i2c_read     = 1'b1;
+      5'h1B:   hit_i2c_status   = 1'b1;
+      default: ;
+    endcase
+  end
+
+  assign known = hit_power || hit_sensor_reset || hit_period || hit_phase || hit_width ||
+                 hit_trig_count || hit_limit || hit_illum_status || hit_illum_clear ||
+                 hit_faults || hit_i2c_control || hit_i2c_command || hit_i2c_read ||
+                 hit_i2c_status;
+  assign read_only = hit_power || hit_illum_status || hit_i2c_read;
+
+  logic write_ok;
+  assign write_ok = do_write && known && !read_only;
+
+  // power and reset sequencing
+  power_t      power_state;
+  logic [20:0] power_timer;
+  logic        sensor_reset_request;
+
+  assign sensor_reset_request = write_ok && hit_sensor_reset && bus_wdata[0] &&
+                                power_state == READY;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      power_state  <= OFF;
+      power_timer  <= 21'(OFF_TIME - 1);
+      pwr_en       <= 1'b0;
+      sensor_rst_n <= 1'b0;
+    end else begin
+      if (power_timer != '0)
+        power_timer <= power_timer - 21'd1;
+
+      case (power_state)
+        OFF:
+          if (power_request && power_timer == '0) begin
+            power_state <= SETTLING;
+            power_timer <= 21'(SETTLE_TIME - 1);
+            pwr_en      <= 1'b1;
+          end
+
+        SETTLING, IN_RESET, BOOTING, READY:
+          if (!power_request) begin
+            power_state  <= POWERING_DOWN;
+            power_timer  <= 21'(DOWN_TIME - 1);
+            sensor_rst_n <= 1'b0;
+          end else if (sensor_reset_request) begin
+            power_state  <= IN_RESET;
+            power_timer  <= 21'(RESET_TIME - 1);
+            sensor_rst_n <= 1'b0;
+          end else if (power_timer == '0)
+            case (power_state)
+              SETTLING: begin
+                power_state <= IN_RESET;
+                power_timer <= 21'(RESET_TIME - 1);
+              end
+              IN_RESET: begin
+                power_state  <= BOOTING;
+                power_timer  <= 21'(BOOT_TIME - 1);
+                sensor_rst_n <= 1'b1;
+              end
+              BOOTING:
+                power_state <= READY;
+              default:
+                ;
+            endcase
+
+        POWERING_DOWN:
+          if (power_timer == '0) begin
+            power_state <= OFF;
+            power_timer <= 21'(OFF_TIME - 1);
+            pwr_en      <= 1'b0;
+          end
+
+        default: begin
+          power_state  <= POWERING_DOWN;
+          power_timer  <= 21'(DOWN_TIME - 1);
+          sensor_rst_n <= 1'b0;
+        end
+      endcase
+    end
+
+  assign head_ready = power_state == READY;
+
+  // trigger settings that apply at the next period start
+  // They are worked out in two registered steps while the access waits for its answer,
+  // so a write has passed both steps before bus_ack. The counter compares against the
+  // phase and the period less one and two, so that both matches can be registered.
+  logic [23:0] period_floor, phase_copy, period_less_two, phase_less_one;
+  logic [15:0] width_copy, width_next;
+  logic        phase_zero;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      period_floor    <= PERIOD_RESET;
+      phase_copy      <= '0;
+      width_copy      <= WIDTH_RESET;
+      period_less_two <= PERIOD_RESET - 24'd2;
+      phase_less_one  <= '1;
+      phase_zero      <= 1'b1;
+      width_next      <= WIDTH_RESET;
+    end else begin
+      period_floor    <= trig_period < PERIOD_MIN ? PERIOD_MIN : trig_period;
+      phase_copy      <= trig_phase;
+      width_copy      <= {trig_width[15:1], trig_width[0] || trig_width == '0};
+      period_less_two <= period_floor - 24'd2;
+      phase_less_one  <= phase_copy - 24'd1;
+      phase_zero      <= phase_copy == '0;
+      width_next      <= width_copy;
+    end
+
+  // frame trigger
+  // period_done is high in the last clock of a period and phase_hit in the clock in
+  // which the counter equals the phase. A phase beyond the period never hits, and its
+  // pulse starts in the last clock of the period instead, so it acts as the period
+  // less one.
+  logic [23:0] period_count, period_end, pulse_phase;
+  logic [15:0] pulse_width, pulse_left;
+  logic        running, period_done, phase_hit, pulse_sent, period_start, pulse_start;
+
+  assign period_start = trig_start || (running && trig_run && period_done);
+  assign pulse_start  = running && trig_run && !pulse_sent && (phase_hit || period_done);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      running      <= 1'b0;
+      pulse_sent   <= 1'b0;
+      period_done  <= 1'b0;
+      phase_hit    <= 1'b0;
+      period_count <= '0;
+      period_end   <= PERIOD_RESET - 24'd2;
+      pulse_phase  <= '1;
+      pulse_width  <= WIDTH_RESET;
+      pulse_left   <= '0;
+      trig         <= 1'b0;
+    end else begin
+      if (period_start) begin
+        running      <= 1'b1;
+        pulse_sent   <= 1'b0;
+        period_done  <= 1'b0;
+        phase_hit    <= phase_zero;
+        period_count <= '0;
+        period_end   <= period_less_two;
+        pulse_phase  <= phase_less_one;
+        pulse_width  <= width_next;
+      end else if (running) begin
+        if (period_done)
+          running <= 1'b0;
+        if (pulse_start)
+          pulse_sent <= 1'b1;
+        period_done  <= period_count == period_end;
+        phase_hit    <= period_count == pulse_phase;
+        period_count <= period_count + 24'd1;
+      end
+
+      // A pulse runs its full width even past a stop or a restart.
+      if (pulse_start)
+        pulse_left <= pulse_width;
+      else if (pulse_left != '0)
+        pulse_left <= pulse_left - 16'd1;
+      trig <= pulse_start || pulse_left[15:1] != '0;
+    end
+
+  // illumination fault
+  // The latch has no reset and starts set, so the host opens the interlock with
+  // ILLUM_CLEAR once the head is up. An eth_tx reset never clears it.
+  logic fault_high, illum_clear_request;
+
+  // verilator lint_off PROCASSINIT
+  logic fault_latched = 1'b1;
+  // verilator lint_on PROCASSINIT
+
+  sync_bit fault_synchroniser (.clk, .d(illum_fault_n), .q(fault_high));
+
+  assign illum_clear_request = write_ok && hit_illum_clear && bus_wdata[0];
+
+  always_ff @(posedge clk)
+    if (!fault_high)
+      fault_latched <= 1'b1;
+    else if (illum_clear_request)
+      fault_latched <= 1'b0;
+
+  logic fault_new;
+  assign fault_new = !fault_high && !fault_latched;
+
+  // illumination window and on-time
+  // The window opens with the trigger pulse and closes at the next period start, where
+  // the on-time starts again from 0. The on-time counts the clocks of the enable. Both
+  // follow the trigger one clock late, which keeps the period compare off the on-time
+  // counter's carry chain.
+  logic [23:0] limit, on_time;
+  logic        period_started, pulse_started;
+  logic        window, window_next, enable, enable_next, limit_reached, budget_left;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      limit          <= '0;
+      period_started <= 1'b0;
+      pulse_started  <= 1'b0;
+    end else begin
+      limit          <= illum_limit < ILLUM_CEILING ? illum_limit : ILLUM_CEILING;
+      period_started <= period_start;
+      pulse_started  <= pulse_start;
+    end
+
+  assign window_next   = pulse_started || (window && !period_started);
+  assign limit_reached = !(on_time < limit);
+  assign budget_left   = period_started ? limit != '0 : !limit_reached;
+
+  assign enable_next = head_ready && link_trained && trig_run && running && !fault_latched &&
+                       fault_high && window_next && budget_left;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      window  <= 1'b0;
+      on_time <= '0;
+      enable  <= 1'b0;
+    end else begin
+      window <= window_next;
+      enable <= enable_next;
+      if (period_started)
+        on_time <= 24'(enable_next);
+      else if (enable_next)
+        on_time <= on_time + 24'd1;
+    end
+
+  assign illum_en = enable && illum_fault_n;
+
+  // sensor I2C
+  logic       i2c_push, i2c_pop, i2c_busy, nack_event, lost_event, abort_event;
+  logic [4:0] command_level, read_level;
+  logic [7:0] read_byte;
+
+  assign i2c_push = write_ok && hit_i2c_command;
+  assign i2c_pop  = do_read && hit_i2c_read;
+
+  ctrl_i2c i2c (
+    .clk, .rst_n,
+    .fast(i2c_fast), .sensor_reset(!sensor_rst_n),
+    .command_push(i2c_push), .command(bus_wdata[12:0]), .command_level,
+    .read_pop(i2c_pop), .read_byte, .read_level,
+    .busy(i2c_busy), .nack_event, .lost_event, .abort_event,
+    .scl_oe, .sda_oe, .scl_in, .sda_in
+  );
+
+  // register writes, counters and sticky bits
+  // An event in the clock of a clear is counted or kept after the clear.
+  logic clear_trig_count, clear_faults, clear_status;
+
+  assign clear_trig_count = write_ok && hit_trig_count;
+  assign clear_faults     = write_ok && hit_faults;
+  assign clear_status     = write_ok && hit_i2c_status;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      trig_period  <= PERIOD_RESET;
+      trig_phase   <= '0;
+      trig_width   <= WIDTH_RESET;
+      illum_limit  <= '0;
+      i2c_fast     <= 1'b0;
+      trig_count   <= '0;
+      illum_faults <= '0;
+      i2c_nack     <= 1'b0;
+      i2c_lost     <= 1'b0;
+      i2c_aborted  <= 1'b0;
+    end else begin
+      if (write_ok && hit_period)      trig_period <= bus_wdata[23:0];
+      if (write_ok && hit_phase)       trig_phase  <= bus_wdata[23:0];
+      if (write_ok && hit_width)       trig_width  <= bus_wdata[15:0];
+      if (write_ok && hit_limit)       illum_limit <= bus_wdata[23:0];
+      if (write_ok && hit_i2c_control) i2c_fast    <= bus_wdata[0];
+
+      trig_count   <= (clear_trig_count ? '0 : trig_count) + 32'(pulse_started);
+      illum_faults <= (clear_faults ? '0 : illum_faults) + 32'(fault_new);
+
+      i2c_nack    <= nack_event  || (i2c_nack    && !(clear_status && bus_wdata[1]));
+      i2c_lost    <= lost_event  || (i2c_lost    && !(clear_status && bus_wdata[2]));
+      i2c_aborted <= abort_event || (i2c_aborted && !(clear_status && bus_wdata[3]));
+    end
+
+  // answer, three clocks after the request
+  logic [31:0] read_data;
+  logic [1:0]  answer_status;
+
+  always_comb begin
+    case (bus_offset)
+      5'h00:   read_data = {26'd0, sensor_rst_n, pwr_en, 1'b0, power_state};
+      5'h08:   read_data = {8'd0, trig_period};
+      5'h09:   read_data = {8'd0, trig_phase};
+      5'h0A:   read_data = {16'd0, trig_width};
+      5'h0B:   read_data = trig_count;
+      5'h10:   read_data = {8'd0, illum_limit};
+      5'h11:   read_data = {25'd0, running, link_trained, head_ready, limit_reached,
+                            !fault_high, fault_latched, enable && fault_high};
+      5'h13:   read_data = illum_faults;
+      5'h18:   read_data = {31'd0, i2c_fast};
+      5'h1A:   read_data = {23'd0, read_level != 5'd0, read_byte};
+      5'h1B:   read_data = {11'd0, read_level, 3'd0, command_level,
+                            4'd0, i2c_aborted, i2c_lost, i2c_nack, i2c_busy};
+      default: read_data = '0;
+    endcase
+
+    if (!known || (bus_write && read_only))
+      answer_status = NO_REGISTER;
+    else if (bus_write && hit_sensor_reset && bus_wdata[0] && power_state != READY)
+      answer_status = BUSY;
+    else if (bus_write && hit_i2c_command && command_level == 5'd16 && sensor_rst_n)
+      answer_status = BUSY;
+    else
+      answer_status = DONE;
+  end
+
+  logic [1:0] answer_wait;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      answer_wait <= '0;
+      bus_ack     <= 1'b0;
+      bus_rdata   <= '0;
+      bus_status  <= DONE;
+    end else begin
+      answer_wait <= {answer_wait[0], bus_req};
+      bus_ack     <= answer_wait[1];
+      if (bus_req) begin
+        bus_rdata  <= bus_write || !known ? '0 : read_data;
+        bus_status <= answer_status;
+      end
+    end
+
+endmodule

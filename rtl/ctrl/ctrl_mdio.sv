@@ -1,0 +1,325 @@
+// PHY management of the control unit: a clause 22 MDIO master, the PHY reset and a
+// link poll. Every millisecond the poll reads BMSR twice, because its link bit latches
+// low, and the second read sets link_up for the MAC. The host runs single transfers
+// through MDIO_COMMAND whenever no transfer or poll is on the wire.
+module ctrl_mdio #(
+  parameter int TIME_SCALE = 1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        bus_req,
+  input  logic        bus_write,
+  input  logic [3:0]  bus_offset,
+  // bits 30:26 of MDIO_COMMAND are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] bus_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        bus_ack,
+  output logic [31:0] bus_rdata,
+  output logic [1:0]  bus_status,
+
+  output logic        mdc,
+  output logic        mdio_oe,
+  output logic        mdio_out,
+  input  logic        mdio_in,
+  output logic        phy_rst_n,
+  output logic        link_up
+);
+
+  localparam logic [1:0] DONE        = 2'd0;
+  localparam logic [1:0] NO_REGISTER = 2'd1;
+  localparam logic [1:0] BUSY        = 2'd2;
+
+  localparam int POLL_CLOCKS = 125_000 / TIME_SCALE;
+
+  // MDC period of 50 clocks, 400 ns
+  // MDIO changes with the falling edge at count 0 and the PHY samples at the rising
+  // edge at count 25. Read data are taken at count 19, 352 ns after the rising edge
+  // that the PHY answers, which leaves room for its 300 ns output delay.
+  localparam int HALF_PERIOD = 25;
+  localparam int PERIOD      = 50;
+  localparam int SAMPLE      = 19;
+  localparam int FRAME_BITS  = 64;
+
+  localparam logic [4:0] BMSR        = 5'd1;
+  localparam int         LINK_STATUS = 2;
+
+  // poll timer, also the time base of the PHY reset
+  logic        reset_request;
+  logic [16:0] poll_count;
+  logic        tick;
+  logic        poll_due;
+  logic        poll_enable;
+  logic [4:0]  poll_phy;
+
+  assign tick = (poll_count == 17'(POLL_CLOCKS - 1));
+
+  // A PHY reset restarts the time base, so its pulse lasts whole ticks.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      poll_count <= '0;
+    else if (tick || reset_request)
+      poll_count <= '0;
+    else
+      poll_count <= poll_count + 17'd1;
+
+  // reset and settling
+  // phy_rst_n is held low for 10 ticks after the eth_tx reset and after PHY_RESET, and
+  // the first transfer waits 5 ticks more.
+  localparam int RESET_TICKS = 10;
+  localparam int WAIT_TICKS  = 5;
+
+  logic       settling;
+  logic [3:0] settle_ticks;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phy_rst_n    <= 1'b0;
+      settling     <= 1'b1;
+      settle_ticks <= '0;
+    end else if (reset_request) begin
+      phy_rst_n    <= 1'b0;
+      settling     <= 1'b1;
+      settle_ticks <= '0;
+    end else if (settling && tick) begin
+      settle_ticks <= settle_ticks + 4'd1;
+      if (settle_ticks == 4'(RESET_TICKS - 1))
+        phy_rst_n <= 1'b1;
+      if (settle_ticks == 4'(RESET_TICKS + WAIT_TICKS - 1))
+        settling <= 1'b0;
+    end
+
+  // transfers and the poll
+  typedef enum logic [1:0] {IDLE, HOST, POLL_FIRST, POLL_SECOND} owner_t;
+
+  owner_t      owner;
+  logic        host_start;
+  logic        poll_start;
+  logic        frame_done;
+  logic        host_reads;
+  logic [15:0] shift_in;
+  logic [15:0] read_data;
+  logic        transfer_busy;
+
+  logic        load;
+  logic        load_write;
+  logic [4:0]  load_phy, load_register;
+
+  assign transfer_busy = (owner != IDLE) || settling;
+  assign poll_start    = (owner == IDLE) && !host_start && poll_due && poll_enable && !settling;
+
+  always_comb begin
+    load          = 1'b0;
+    load_write    = 1'b0;
+    load_phy      = poll_phy;
+    load_register = BMSR;
+    if (owner == IDLE && host_start) begin
+      load          = 1'b1;
+      load_write    = bus_wdata[31];
+      load_phy      = bus_wdata[25:21];
+      load_register = bus_wdata[20:16];
+    end else if (poll_start || (owner == POLL_FIRST && frame_done))
+      load = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      owner      <= IDLE;
+      poll_due   <= 1'b0;
+      host_reads <= 1'b0;
+      read_data  <= '0;
+    end else begin
+      if (tick)
+        poll_due <= poll_enable;
+      else if (poll_start || !poll_enable)
+        poll_due <= 1'b0;
+
+      case (owner)
+        IDLE:
+          if (host_start) begin
+            owner      <= HOST;
+            host_reads <= !bus_wdata[31];
+          end else if (poll_start)
+            owner <= POLL_FIRST;
+        HOST:
+          if (frame_done) begin
+            owner <= IDLE;
+            if (host_reads)
+              read_data <= shift_in;
+          end
+        POLL_FIRST:
+          if (frame_done)
+            owner <= POLL_SECOND;
+        default:
+          if (frame_done)
+            owner <= IDLE;
+      endcase
+    end
+
+  // link state, taken as down from the start of a PHY reset
+  // A drop that the PHY latched since the last poll and that is over by the second read
+  // leaves link_up high but counts as two changes.
+  logic        first_link;
+  logic        link_next;
+  logic        link_bounced;
+  logic [15:0] link_changes;
+
+  always_comb begin
+    link_next    = link_up;
+    link_bounced = 1'b0;
+    if (reset_request || !phy_rst_n)
+      link_next = 1'b0;
+    else if (owner == POLL_SECOND && frame_done) begin
+      link_next    = shift_in[LINK_STATUS];
+      link_bounced = link_up && !first_link && link_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      first_link   <= 1'b0;
+      link_up      <= 1'b0;
+      link_changes <= '0;
+    end else begin
+      if (owner == POLL_FIRST && frame_done)
+        first_link <= shift_in[LINK_STATUS];
+      link_up <= link_next;
+      if (link_bounced)
+        link_changes <= link_changes + 16'd2;
+      else if (link_next != link_up)
+        link_changes <= link_changes + 16'd1;
+    end
+
+  // frame engine
+  // The preamble is sent from the bit count, and header holds the bits after it, MSB
+  // first. A read lets go of MDIO from the turnaround on. The period after bit 63 has
+  // no rising edge and only releases the line, so a frame takes 25.6 us.
+  localparam int PREAMBLE_BITS = 32;
+  localparam int DRIVEN_BITS   = 46;
+
+  logic        active;
+  logic        writing;
+  logic [31:0] header;
+  logic [6:0]  bits_sent;
+  logic [5:0]  clock_count;
+  logic        mdio_q;
+
+  always_ff @(posedge clk)
+    mdio_q <= mdio_in;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      active      <= 1'b0;
+      writing     <= 1'b0;
+      header      <= '0;
+      bits_sent   <= '0;
+      clock_count <= '0;
+      shift_in    <= '0;
+      frame_done  <= 1'b0;
+      mdc         <= 1'b0;
+      mdio_oe     <= 1'b0;
+      mdio_out    <= 1'b1;
+    end else begin
+      frame_done <= 1'b0;
+      if (load) begin
+        active      <= 1'b1;
+        writing     <= load_write;
+        header      <= {2'b01, load_write ? 2'b01 : 2'b10, load_phy, load_register, 2'b10,
+                        load_write ? bus_wdata[15:0] : 16'h0000};
+        bits_sent   <= '0;
+        clock_count <= '0;
+      end else if (active) begin
+        clock_count <= (clock_count == 6'(PERIOD - 1)) ? 6'd0 : clock_count + 6'd1;
+
+        if (clock_count == 6'd0) begin
+          mdc <= 1'b0;
+          if (bits_sent == 7'(FRAME_BITS)) begin
+            active     <= 1'b0;
+            frame_done <= 1'b1;
+            mdio_oe    <= 1'b0;
+            mdio_out   <= 1'b1;
+          end else begin
+            mdio_oe   <= writing || bits_sent < 7'(DRIVEN_BITS);
+            bits_sent <= bits_sent + 7'd1;
+            if (bits_sent < 7'(PREAMBLE_BITS))
+              mdio_out <= 1'b1;
+            else begin
+              mdio_out <= header[31];
+              header   <= {header[30:0], 1'b0};
+            end
+          end
+        end
+
+        if (clock_count == 6'(HALF_PERIOD))
+          mdc <= 1'b1;
+
+        if (clock_count == 6'(SAMPLE + 1))
+          shift_in <= {shift_in[14:0], mdio_q};
+      end
+    end
+
+  // registers
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      poll_enable <= 1'b1;
+      poll_phy    <= 5'd1;
+    end else if (bus_req && bus_write && bus_offset == 4'h2) begin
+      poll_enable <= bus_wdata[0];
+      poll_phy    <= bus_wdata[12:8];
+    end
+
+  logic [31:0] rdata;
+  logic [1:0]  status;
+
+  always_comb begin
+    rdata         = '0;
+    status        = DONE;
+    host_start    = 1'b0;
+    reset_request = 1'b0;
+    case (bus_offset)
+      4'h0:
+        if (bus_write) begin
+          if (transfer_busy)
+            status = BUSY;
+          else
+            host_start = bus_req;
+        end
+      4'h1: begin
+        rdata = {15'b0, transfer_busy, read_data};
+        if (bus_write)
+          status = NO_REGISTER;
+      end
+      4'h2:
+        rdata = {19'b0, poll_phy, 7'b0, poll_enable};
+      4'h3: begin
+        rdata = {link_changes, 14'b0, !phy_rst_n, link_up};
+        if (bus_write)
+          status = NO_REGISTER;
+      end
+      4'h4:
+        if (bus_write && bus_wdata[0]) begin
+          if (owner != IDLE)
+            status = BUSY;
+          else
+            reset_request = bus_req;
+        end
+      default:
+        status = NO_REGISTER;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      bus_ack    <= 1'b0;
+      bus_rdata  <= '0;
+      bus_status <= DONE;
+    end else begin
+      bus_ack <= bus_req;
+      if (bus_req) begin
+        bus_rdata  <= (status == DONE) ? rdata : '0;
+        bus_status <= status;
+      end
+    end
+
+endmodule

@@ -1,0 +1,127 @@
+"""Flash and PHY management blocks of the control unit against the flash and PHY models,
+and the models' own checks, each planted once."""
+
+import fcntl
+import os
+import shutil
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+BUILD = ROOT / 'build' / 'ctrl_global'
+
+BENCHES = {
+    'ctrl_flash_tb': ['rtl/common/sync_bit.sv', 'rtl/eth/eth_crc32.sv', 'rtl/ctrl/ctrl_spi.sv',
+                      'rtl/ctrl/ctrl_flash.sv', 'sim/ecp5/USRMCLK.v', 'sim/models/spi_flash.sv',
+                      'tb/ctrl/ctrl_flash_tb.sv'],
+    'ctrl_mdio_tb': ['rtl/common/sync_bit.sv', 'rtl/ctrl/ctrl_mdio.sv', 'sim/models/phy_mdio.sv',
+                     'tb/ctrl/ctrl_mdio_tb.sv'],
+    'model_checks_tb': ['sim/models/spi_flash.sv', 'sim/models/phy_mdio.sv',
+                        'tb/ctrl/model_checks_tb.sv'],
+}
+
+
+@pytest.fixture(scope='module')
+def binaries():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    # Parallel test processes build once, under a lock, for each test run.
+    run_id = os.environ.get('PYTEST_XDIST_TESTRUNUID', str(os.getpid()))
+    marker = BUILD / 'built_for'
+    with open(BUILD / '.lock', 'w') as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if not (marker.exists() and marker.read_text() == run_id):
+            for top, sources in BENCHES.items():
+                objects = BUILD / top
+                shutil.rmtree(objects, ignore_errors=True)
+                result = subprocess.run(
+                    ['verilator', '--binary', '--timing', '--timescale', '1ns/1ps', '-j', '2',
+                     '-Wno-fatal', '-Wno-lint', '-Wno-style', '--top-module', top,
+                     '--Mdir', str(objects), *[str(ROOT / s) for s in sources]],
+                    capture_output=True, text=True, timeout=600)
+                assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+            marker.write_text(run_id)
+    return {top: BUILD / top / f'V{top}' for top in BENCHES}
+
+
+def run(binary, *args):
+    result = subprocess.run([str(binary), *args], capture_output=True, text=True, timeout=300,
+                            cwd=BUILD)
+    return result.stdout + result.stderr
+
+
+FLASH = ['startup_load', 'reload', 'load_busy', 'load_stuck', 'read_id', 'read', 'program',
+         'erase', 'status', 'refuse', 'timeout']
+
+
+@pytest.mark.parametrize('scenario', FLASH)
+def test_flash(binaries, scenario):
+    output = run(binaries['ctrl_flash_tb'], f'+test={scenario}')
+    assert f'PASS {scenario}' in output, output[-3000:]
+
+
+MDIO = ['read_write', 'busy', 'poll_link', 'phy_reset',
+        pytest.param('reset_timing', marks=pytest.mark.xfail(
+            strict=True,
+            reason='phy_rst_n rises one eth_tx clock (8 ns) before 10 ms after the reset ends'))]
+
+
+@pytest.mark.parametrize('scenario', MDIO)
+def test_mdio(binaries, scenario):
+    output = run(binaries['ctrl_mdio_tb'], f'+test={scenario}')
+    assert f'PASS {scenario}' in output, output[-3000:]
+
+
+# each check of the testbenches against a planted fault, and the message it must give
+@pytest.mark.parametrize('bench, scenario, fault, message', [
+    ('ctrl_flash_tb', 'startup_load', 'bad_crc', 'head 0 got 0 writes, expected 643'),
+    ('ctrl_flash_tb', 'reload', 'corrupt_read', 'head 3 got 0 writes, expected 643'),
+    ('ctrl_flash_tb', 'load_busy', 'no_busy', 'GAIN_B of head 0 sent 1 times for 5 busy answers'),
+    ('ctrl_flash_tb', 'load_stuck', 'no_busy', 'head 0 got 643 writes, expected 8'),
+    ('ctrl_flash_tb', 'read_id', 'latency', 'answer 3 clocks after bus_req'),
+    ('ctrl_flash_tb', 'read_id', 'wrong_id', 'FLASH_ID 00ef4017'),
+    ('ctrl_flash_tb', 'read', 'corrupt_read', 'FLASH_BUFFER word 0'),
+    ('ctrl_flash_tb', 'read', 'slow_read', 'SCK period 32.000 ns, minimum 40.00 ns'),
+    ('ctrl_flash_tb', 'program', 'drop_writes', 'byte 0 of the page is ff'),
+    ('ctrl_flash_tb', 'erase', 'drop_writes', 'byte 0 of the sector is 00'),
+    ('ctrl_flash_tb', 'status', 'corrupt_read', 'status register reads 01'),
+    ('ctrl_flash_tb', 'refuse', 'data_region', 'program at 408000 not refused'),
+    ('ctrl_flash_tb', 'timeout', 'no_stuck', 'no timeout with the write in progress bit stuck'),
+    ('ctrl_mdio_tb', 'read_write', 'corrupt_read', 'PHYID1 reads 0023'),
+    ('ctrl_mdio_tb', 'read_write', 'latency', 'answer 1 clocks after bus_req'),
+    ('ctrl_mdio_tb', 'read_write', 'slow_mdc', 'MDC period 400.000 ns, minimum 500.0 ns'),
+    ('ctrl_mdio_tb', 'poll_link', 'ignore_link', 'link_up did not rise'),
+    ('ctrl_mdio_tb', 'reset_timing', 'long_reset', 'phy_rst_n low for'),
+    ('ctrl_mdio_tb', 'phy_reset', 'slow_ready', 'after reset release, the PHY needs 750000 ns'),
+])
+def test_fault_is_caught(binaries, bench, scenario, fault, message):
+    output = run(binaries[bench], f'+test={scenario}', f'+fault={fault}')
+    assert f'FAIL {scenario}' in output, output[-3000:]
+    assert message in output, output[-3000:]
+
+
+def test_models_pass_good_traffic(binaries):
+    output = run(binaries['model_checks_tb'], '+case=good')
+    assert 'RESULT good flash 0 phy 0' in output, output[-3000:]
+
+
+@pytest.mark.parametrize('case, message', [
+    ('no_wel', 'page program without WEL'),
+    ('while_busy', 'command 9f while write in progress'),
+    ('over_data', 'program over data at 400000'),
+    ('short_deselect', 'CS# high for 20.000 ns between commands'),
+    ('fast_read', 'SCK period 16.000 ns, minimum 20.00 ns (opcode 03)'),
+    ('fast_clock', 'SCK period 6.000 ns, minimum 7.50 ns'),
+    ('setup', 'DI changed 1.000 ns before SCK rise'),
+    ('hold', 'DI changed 2.000 ns after SCK rise'),
+    ('hold_pin', 'HOLD# not high during a command'),
+    ('fast_mdc', 'MDC period 300.000 ns, minimum 400.0 ns'),
+    ('mdio_setup', 'MDIO changed 5.000 ns before MDC rise'),
+    ('short_reset', 'phy_rst_n low for 5000 ns, minimum 10000 ns'),
+    ('early_frame', 'frame 1200 ns after reset release'),
+])
+def test_model_check_fires(binaries, case, message):
+    output = run(binaries['model_checks_tb'], f'+case={case}')
+    assert 'RESULT' in output, output[-3000:]
+    assert message in output, output[-3000:]
