@@ -19,6 +19,7 @@ LVDS_UI = 1000.0 / 600.0
 PHASE_STEPS = 8
 BURST = 8
 CAPTURES = (3.0, 3.5, 4.0, 4.5, 5.0)
+RECEIVE_CAPTURES = ('fixed', 'tree', 'calibrated')
 
 TERMS = {
     'oreg_out', 'oddr_out', 'tristate_out', 'pad_out_33', 'pad_enable_33', 'pad_in_33',
@@ -28,6 +29,7 @@ TERMS = {
     'sdram_hold', 'sdram_high_z', 'sdram_low_z', 'lvds_window_setup', 'lvds_window_hold',
     'head_jitter', 'head_cable_isi', 'head_clock_duty', 'delay_tap', 'delay_drift',
     'eth_jitter', 'eth_skew', 'eth_duty', 'eth_rx_reference', 'eth_rx_feedback', 'eth_rx_tree',
+    'eth_rx_tap_feedback', 'eth_rx_tap_cells', 'eth_rx_tap_skew', 'eth_rx_cell_skew', 'eth_rx_drift',
     'rgmii_trace', 'rgmii_transmit_setup', 'rgmii_transmit_hold', 'rgmii_receive_setup',
     'rgmii_receive_hold', 'rgmii_duty',
 }
@@ -38,7 +40,9 @@ SETTINGS = {
     'read_capture': 'CAS + READ_EXTRA of sdram_head, half a cycle more when READ_FALLING samples on the falling edge',
     'sdram_slew': 'SLEWRATE of the SDRAM outputs other than the clock, in the LPF',
     'eth_tx90_phase_deg': 'pll_eth_tx CLKOS against CLKOP in itof_clocks',
-    'eth_rx_phase_deg': 'pll_eth_rx CLKOP, its own feedback, in itof_clocks',
+    'eth_rx_phase_deg': 'pll_eth_rx output of eth_rx against its CLKOP feedback, in itof_clocks',
+    'eth_rx_capture': 'fixed PLL 4 phase, fixed phase with the feedback through the clock tree (tree), '
+                      'or the eye search of eth_rx_align stepping PLL 4 (calibrated)',
 }
 
 LINK_SOURCE = 'Interface of the four-head iToF image, Head link'
@@ -195,14 +199,14 @@ def pll_parameters(text, instance):
     return parameters
 
 
-def pll_phase(parameters, instance, output):
+def pll_phase(parameters, instance, output, reference=REFERENCE_MHZ):
     """Lag of an output against CLKOP, the PLL phase step and the output period, in ns."""
     try:
         if parameters['FEEDBK_PATH'] != 'CLKOP':
             raise BudgetError(f'{instance}: feedback is {parameters["FEEDBK_PATH"]}, the budget takes CLKOP')
         if parameters[f'{output}_DIV'] != parameters['CLKOP_DIV']:
             raise BudgetError(f'{instance}: {output} divider differs from CLKOP')
-        vco = REFERENCE_MHZ * parameters['CLKFB_DIV'] / parameters['CLKI_DIV'] * parameters['CLKOP_DIV']
+        vco = reference * parameters['CLKFB_DIV'] / parameters['CLKI_DIV'] * parameters['CLKOP_DIV']
         periods = (parameters[f'{output}_CPHASE'] + parameters[f'{output}_FPHASE'] / PHASE_STEPS) \
             - (parameters['CLKOP_CPHASE'] + parameters['CLKOP_FPHASE'] / PHASE_STEPS)
         divider = parameters['CLKOP_DIV']
@@ -258,10 +262,35 @@ def design_settings(rtl, lpf_path):
         raise BudgetError(f'pll_eth_tx gives {period:.3f} ns, RGMII needs 8 ns')
     settings['eth_tx90_phase_deg'] = lag / period * 360.0
 
+    # eth_rx leaves CLKOP or CLKOS of PLL 4 with CLKOP as feedback. With the
+    # dynamic phase on CLKOS and its step driven by the eye search, the budget
+    # takes the calibrated capture, else the fixed phase.
     receive = pll_parameters(clocks, 'pll_eth_rx')
-    if receive.get('FEEDBK_PATH') != 'CLKOP' or not re.search(r'\.CLKOP\(eth_rx_clk\)', clocks):
-        raise BudgetError('pll_eth_rx must drive eth_rx from CLKOP with CLKOP feedback')
-    settings['eth_rx_phase_deg'] = 0.0
+    output = next((name for name in ('CLKOP', 'CLKOS') if re.search(rf'\.{name}\(eth_rx_clk\)', clocks)), None)
+    if receive.get('FEEDBK_PATH') != 'CLKOP' or output is None:
+        raise BudgetError('pll_eth_rx must drive eth_rx from CLKOP or CLKOS with CLKOP feedback')
+    lag, step, period = pll_phase(receive, 'pll_eth_rx', output, 1000.0 / RGMII_PERIOD)
+    if abs(period - RGMII_PERIOD) > 1e-6:
+        raise BudgetError(f'pll_eth_rx gives {period:.3f} ns, RGMII needs 8 ns')
+    settings['eth_rx_phase_deg'] = lag / period * 360.0
+    settings['eth_rx_step'] = step
+    dynamic = receive.get('DPHASE_SOURCE') == 'ENABLED' and output == 'CLKOS' \
+        and re.search(r'\.PHASESEL1\(1\'b0\),\s*\.PHASESEL0\(1\'b0\)', clocks) \
+        and re.search(r'\.PHASESTEP\(eth_rx_phase_step\)', clocks) \
+        and re.search(r'\.PHASEDIR\(eth_rx_phase_earlier\)', clocks)
+    # The search counts only if eth_core runs it and itof_top takes its step
+    # to PLL 4, else PHASESTEP is left open and the phase stays where it is.
+    core = read(rtl / 'eth' / 'eth_core.sv')
+    top = read(rtl / 'top' / 'itof_top.sv')
+    wired = re.search(r'eth_rx_align\b[^;]*\.phase_step\s*\(\s*rx_phase_step\s*\)', core) \
+        and re.search(r'itof_clocks\b[^;]*\.eth_rx_phase_step\b[^;]*\.eth_rx_phase_earlier\b', top)
+    settings['eth_rx_capture'] = 'fixed'
+    if dynamic and wired:
+        align = read(rtl / 'eth' / 'eth_rx_align.sv')
+        steps = parameter_default(align, 'STEPS', 'eth_rx_align')
+        if steps != round(period / step):
+            raise BudgetError(f'eth_rx_align searches {steps} steps, PLL 4 has {round(period / step)} in a period')
+        settings['eth_rx_capture'] = 'calibrated'
 
     # The command leaves three registers after the engine applies it (code_q,
     # code_q2, the I/O register) and READ_DELAY counts the same three, so the
@@ -331,6 +360,11 @@ def apply_settings(settings, items):
             if value.upper() not in ('FAST', 'SLOW'):
                 raise BudgetError(f'sdram_slew is FAST or SLOW, not {value!r}')
             settings[key] = value.upper()
+            continue
+        if key == 'eth_rx_capture':
+            if value not in RECEIVE_CAPTURES:
+                raise BudgetError(f'eth_rx_capture is one of {", ".join(RECEIVE_CAPTURES)}, not {value!r}')
+            settings[key] = value
             continue
         try:
             settings[key] = float(value)
@@ -555,36 +589,90 @@ def rgmii_checks(corner, settings):
             corner.row('PHY TholdR', -corner.worst('rgmii_receive_hold', True), 'rgmii_receive_hold')] + shared()
     checks.append(Check('RGMII', 'transmit hold at the PHY', rows, 'eth_tx90 phase'))
 
-    # The PHY delays RXC itself. PLL 4 lines its feedback input up with its
-    # reference input, but the feedback leaves CLKOP on general routing, not
-    # through the tree, so eth_rx reaches the cells later than RXC reaches the
-    # PLL by the tree less the feedback route. Data of the falling edge is
-    # centred on RXC's own falling edge, which the PLL does not follow, so that
-    # half also loses the RXC duty error.
+    # the shortest, the nominal and the longest RXC high time that RGMII allows
+    limit = corner.worst('rgmii_duty', True)
+    for duty_offset in (-limit, 0.0, limit):
+        checks += receive_checks(corner, settings, duty_offset)
+    return checks
+
+
+def receive_checks(corner, settings, duty_offset):
+    """Receive setup and hold with the falling edge of RXC duty_offset ns after the middle of the
+    period, each the worse of the two halves."""
+    capture = settings['eth_rx_capture']
+    fixes = 'eye search' if capture == 'calibrated' else 'eth_rx phase, clock tree, PHY choice'
+    duty = f'{50.0 + duty_offset / RGMII_PERIOD * 100.0:g}'
+    duty_source = corner.terms['rgmii_duty'].citation
     buffers = corner.cell('pad_in_25', True) - corner.cell('pad_in_25', False)
-    for edge in ('rising', 'falling'):
+    checks = []
+
+    if capture == 'calibrated':
+        # The search parks the sample in the middle of the phases at which every
+        # pin of both halves is taken right, so the clock tree, the PLL and the
+        # board drop out. What is left is half of the common window of the two
+        # halves and the five pins, less the step, the jitter and the drift.
         for kind in ('setup', 'hold'):
-            figure = 'rgmii_transmit_setup' if kind == 'setup' else 'rgmii_transmit_hold'
-            register = 'iddr_setup' if kind == 'setup' else 'iddr_hold'
-            sign = 1 if kind == 'setup' else -1
-            late = kind == 'hold'
-            rows = [corner.row(f'PHY T{kind}T', corner.worst(figure, False), figure),
+            spread = buffers + corner.worst('rgmii_trace', True) + corner.worst('eth_rx_cell_skew', True)
+            register = corner.cell('iddr_setup', True) + corner.cell('iddr_hold', True)
+            rows = [corner.row('half the PHY window, (TsetupT + TholdT) / 2',
+                               (corner.worst('rgmii_transmit_setup', False)
+                                + corner.worst('rgmii_transmit_hold', False)) / 2,
+                               'rgmii_transmit_setup', 'rgmii_transmit_hold'),
+                    Row(f'half the RXC falling edge offset at {duty} % duty', -abs(duty_offset) / 2, duty_source),
+                    corner.row('half the eth_rx half-period distortion', -corner.worst('eth_duty', True) / 2,
+                               'eth_duty'),
+                    corner.row('half the IDDRX1F setup and hold', -register / 2, 'iddr_setup', 'iddr_hold'),
+                    corner.row('half the spread of the five pins (buffers, traces, cell clocks)', -spread / 2,
+                               'pad_in_25', 'rgmii_trace', 'eth_rx_cell_skew'),
+                    corner.row('PLL 4 jitter', -corner.worst('eth_jitter', True), 'eth_jitter'),
+                    Row(f'centring error, one PLL 4 step of {settings["eth_rx_step"] * 1000:.0f} ps',
+                        -settings['eth_rx_step'], f'design setting: {SETTINGS["eth_rx_phase_deg"]}, VCO period / 8'),
+                    corner.row('drift after the search', -corner.worst('eth_rx_drift', True), 'eth_rx_drift')]
+            checks.append(Check('RGMII', f'receive {kind}, {duty} % RXC duty', rows, fixes))
+        return checks
+
+    receive_lag = settings['eth_rx_phase_deg'] / 360.0 * RGMII_PERIOD
+    receive_source = f'design setting: {SETTINGS["eth_rx_phase_deg"]}'
+    for kind in ('setup', 'hold'):
+        sign = 1 if kind == 'setup' else -1
+        late = kind == 'hold'
+        figure = 'rgmii_transmit_setup' if kind == 'setup' else 'rgmii_transmit_hold'
+        register = 'iddr_setup' if kind == 'setup' else 'iddr_hold'
+        halves = []
+        for edge in ('rising', 'falling'):
+            rows = [corner.row(f'PHY T{kind}T, {edge} half', corner.worst(figure, False), figure),
                     Row(f'eth_rx lag against RXC ({settings["eth_rx_phase_deg"]:.1f} degrees)',
                         sign * receive_lag, receive_source),
                     corner.row('RXC to the PLL reference, ' + ('late' if late else 'early'),
-                               sign * corner.cell('eth_rx_reference', late), 'eth_rx_reference'),
-                    corner.row('PLL feedback route, ' + ('early' if late else 'late'),
-                               -sign * corner.cell('eth_rx_feedback', not late), 'eth_rx_feedback'),
-                    corner.row('DCC and clock tree, ' + ('late' if late else 'early'),
-                               sign * corner.worst('eth_rx_tree', late), 'eth_rx_tree'),
-                    corner.row('trace mismatch', -corner.worst('rgmii_trace', True), 'rgmii_trace'),
-                    corner.row('RXD and RXC input buffers apart', -buffers, 'pad_in_25'),
-                    corner.row(f'IDDRX1F {kind}', -corner.cell(register, True), register),
-                    corner.row('PLL 4 jitter', -corner.worst('eth_jitter', True), 'eth_jitter')]
+                               sign * corner.cell('eth_rx_reference', late), 'eth_rx_reference')]
+            if capture == 'fixed':
+                # The feedback leaves CLKOP on general routing, not through the
+                # tree, so eth_rx reaches the cells later than RXC reaches the PLL
+                # by the tree less the feedback route.
+                rows += [corner.row('PLL feedback route, ' + ('early' if late else 'late'),
+                                    -sign * corner.cell('eth_rx_feedback', not late), 'eth_rx_feedback'),
+                         corner.row('DCC and clock tree, ' + ('late' if late else 'early'),
+                                    sign * corner.worst('eth_rx_tree', late), 'eth_rx_tree')]
+            else:
+                # The feedback taps the same primary clock net near the cells, so
+                # the tree drops out but for the last hops and the skew of the taps.
+                rows += [corner.row('feedback tap hop less cell tap hop, ' + ('early' if late else 'late'),
+                                    -sign * (corner.cell('eth_rx_tap_feedback', not late)
+                                             - corner.cell('eth_rx_tap_cells', late)),
+                                    'eth_rx_tap_feedback', 'eth_rx_tap_cells'),
+                         corner.row('skew of the two tree taps', -corner.worst('eth_rx_tap_skew', True),
+                                    'eth_rx_tap_skew')]
+            rows += [corner.row('trace mismatch', -corner.worst('rgmii_trace', True), 'rgmii_trace'),
+                     corner.row('RXD and RXC input buffers apart', -buffers, 'pad_in_25'),
+                     corner.row(f'IDDRX1F {kind}', -corner.cell(register, True), register),
+                     corner.row('PLL 4 jitter', -corner.worst('eth_jitter', True), 'eth_jitter')]
             if edge == 'falling':
-                rows += [corner.row('RXC duty error', -corner.worst('rgmii_duty', True), 'rgmii_duty'),
+                # Data of this half are centred on RXC's own falling edge, which
+                # the PLL does not follow.
+                rows += [Row(f'RXC falling edge offset at {duty} % duty', -sign * duty_offset, duty_source),
                          corner.row('eth_rx half-period distortion', -corner.worst('eth_duty', True), 'eth_duty')]
-            checks.append(Check('RGMII', f'receive {kind}, {edge} edge', rows, 'eth_rx phase, clock tree, PHY choice'))
+            halves.append(Check('RGMII', f'receive {kind}, {duty} % RXC duty', rows, fixes))
+        checks.append(min(halves, key=lambda check: check.margin))
     return checks
 
 
@@ -659,6 +747,7 @@ INTERFACE_TERMS = {
                   'head_clock_duty', 'delay_tap', 'delay_drift'],
     'RGMII': ['oddr_out', 'pad_out_25', 'pad_in_25', 'iddr_setup', 'iddr_hold', 'eth_jitter', 'eth_skew',
               'eth_duty', 'eth_rx_reference', 'eth_rx_feedback', 'eth_rx_tree', 'rgmii_trace',
+              'eth_rx_tap_feedback', 'eth_rx_tap_cells', 'eth_rx_tap_skew', 'eth_rx_cell_skew', 'eth_rx_drift',
               'rgmii_transmit_setup', 'rgmii_transmit_hold',
               'rgmii_receive_setup', 'rgmii_receive_hold', 'rgmii_duty', 'derate'],
 }
@@ -668,7 +757,14 @@ def figure(value):
     return f'{value:.3f}' if abs(value * 1000 - round(value * 1000)) < 1e-9 else f'{value:.4f}'
 
 
-def rst_tables(terms, built, proposed, swept):
+ATTEMPT_TITLES = {
+    'fixed': 'Fixed phase, feedback on general routing',
+    'tree': 'Fixed phase, feedback through the tree',
+    'calibrated': 'Eye search',
+}
+
+
+def rst_tables(terms, built, proposed, swept, attempts):
     """Tables of the interface timing document, keyed by the name of their marker."""
     tables = {}
     for interface in INTERFACE_TERMS:
@@ -690,6 +786,14 @@ def rst_tables(terms, built, proposed, swept):
     for capture, best, smallest, span in swept:
         rows.append([f'{capture:g}', f'{best:.0f}', f'{smallest:+.2f}',
                      f'{span[0]:.0f} to {span[1]:.0f}' if span else 'none'])
+    names = [c.name for c in attempts['calibrated'] if c.name.startswith('receive')]
+    rows = []
+    for name in names:
+        margins = [next(c.margin for c in attempts[mode] if c.name == name) for mode in RECEIVE_CAPTURES]
+        rows.append([name[len('receive '):]] + [f'{m:+.2f}' for m in margins])
+    tables['rgmii-attempts'] = rst_table('RGMII receive margins of the three clockings, ns',
+                                         ['Check'] + [ATTEMPT_TITLES[m] for m in RECEIVE_CAPTURES], rows,
+                                         [28, 24, 24, 24])
     tables['sdram-sweep'] = rst_table('Read capture edge against mem_ext phase',
                                       ['Capture, mem cycles', 'Best phase, degrees', 'Smallest margin, ns',
                                        'Phases that pass, degrees'], rows, [22, 22, 22, 34])
@@ -760,7 +864,8 @@ def main(argv=None):
                 print(f'capture {capture:g}: best {best:.0f} degrees, smallest margin {smallest:+.3f} ns, {passing}')
             return 0
         if args.rst or args.doc or args.write_doc:
-            tables = rst_tables(terms, checks, evaluate(terms, proposed_settings), sweep(terms, settings))
+            attempts = {mode: evaluate(terms, dict(settings, eth_rx_capture=mode)) for mode in RECEIVE_CAPTURES}
+            tables = rst_tables(terms, checks, evaluate(terms, proposed_settings), sweep(terms, settings), attempts)
             if args.write_doc:
                 write_doc(args.write_doc, tables)
             if args.doc:

@@ -52,6 +52,8 @@ def main():
     parser.add_argument('--out', default=str(ROOT / 'build' / 'rgmii_routes'))
     parser.add_argument('--seed', type=int, action='append')
     parser.add_argument('--rxc-capture', action='store_true', help='cells on RXC itself instead of eth_rx')
+    parser.add_argument('--feedback-tap', action='store_true',
+                        help='PLL 4 feedback from the primary clock net of the cells')
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -67,7 +69,7 @@ def main():
     run(['yosys', '-q', '-p',
          f'read_verilog -lib {ROOT}/flow/ecp5_synth_cells.v; '
          f'read_slang {ROOT}/rtl/top/itof_clocks.sv {ROOT}/tb/eth/rgmii_rx_probe.sv --top rgmii_rx_probe '
-         f'-G RXC_CAPTURE={int(args.rxc_capture)} -v {DATDIR}/ecp5/cells_bb.v --empty-blackboxes; '
+         f'-G RXC_CAPTURE={int(args.rxc_capture)} -G FEEDBACK_TAP={int(args.feedback_tap)} -v {DATDIR}/ecp5/cells_bb.v --empty-blackboxes; '
          f'synth_ecp5 -top rgmii_rx_probe -json probe.json'], out)
     for seed in args.seed or [1, 2]:
         run(['nextpnr-ecp5', '--85k', '--package', 'CABGA756', '--speed', '8', '--json', 'probe.json',

@@ -61,10 +61,7 @@ def test_flash(binaries, scenario):
     assert f'PASS {scenario}' in output, output[-3000:]
 
 
-MDIO = ['read_write', 'busy', 'poll_link', 'phy_reset',
-        pytest.param('reset_timing', marks=pytest.mark.xfail(
-            strict=True,
-            reason='phy_rst_n rises one eth_tx clock (8 ns) before 10 ms after the reset ends'))]
+MDIO = ['read_write', 'busy', 'poll_link', 'phy_reset', 'reset_timing']
 
 
 @pytest.mark.parametrize('scenario', MDIO)

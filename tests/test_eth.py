@@ -24,7 +24,7 @@ SOURCES = [
     "rtl/eth/eth_rx.sv",
     "rtl/eth/eth_regport.sv",
     "rtl/eth/eth_tx.sv",
-    "rtl/eth/eth_core.sv",
+    "rtl/eth/eth_rx_align.sv", "rtl/eth/eth_core.sv",
     "rtl/eth/eth_top.sv",
     "sim/ecp5/ODDRX1F.v",
     "sim/ecp5/IDDRX1F.v",

@@ -21,10 +21,7 @@ TRELLIS = Path('/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json
 CASES = sorted((ROOT / 'tests' / 'cases' / 'iobudget').glob('*.json'))
 
 # Margins of the design as built that the document reports as negative
-KNOWN_MISSES = {
-    'RGMII: receive hold, rising edge',
-    'RGMII: receive hold, falling edge',
-}
+KNOWN_MISSES = set()
 SDRAM_CHECKS = 9
 
 
@@ -61,24 +58,42 @@ def test_terms_agree_with_trellis():
     assert result.returncode in (0, 1), result.stderr
 
 
-@pytest.mark.xfail(strict=True, reason='the RGMII receive hold margins are negative as built, for an eth_rx '
-                                       'clock tree delay that no figure at hand bounds, see the interface '
-                                       'timing budgets')
 def test_design_meets_every_budget():
     result = budget()
     assert result.returncode == 0, result.stderr
+    assert 'every margin is positive' in result.stdout
 
 
 def test_design_misses_only_the_known_margins():
     result = budget()
-    assert result.returncode == 1, result.stderr
+    assert result.returncode == (1 if KNOWN_MISSES else 0), result.stderr
     assert negatives(result) == KNOWN_MISSES
 
 
 def test_proposal_clears_the_sdram():
     result = budget('--proposal')
-    assert result.returncode == 1, result.stderr
+    assert result.returncode == (1 if KNOWN_MISSES else 0), result.stderr
     assert negatives(result) == {m for m in KNOWN_MISSES if m.startswith('RGMII')}
+
+
+def test_design_takes_the_eye_search():
+    report = budget().stdout
+    assert re.search(r'^  eth_rx_capture = calibrated$', report, re.M), report[:2000]
+
+
+# The two fixed-phase clockings miss at the duty cycles where RXC's falling
+# edge is farthest from the PLL's.
+FIXED_MISSES = {
+    'fixed': {f'RGMII: receive hold, {duty} % RXC duty' for duty in (45, 50, 55)},
+    'tree': {'RGMII: receive hold, 45 % RXC duty'},
+}
+
+
+@pytest.mark.parametrize('capture', sorted(FIXED_MISSES))
+def test_fixed_phase_clockings_miss(capture):
+    result = budget('--set', f'eth_rx_capture={capture}')
+    assert result.returncode == 1, result.stderr
+    assert negatives(result) == FIXED_MISSES[capture]
 
 
 def test_sdram_margins_as_built_are_positive():
@@ -114,7 +129,7 @@ def test_design_lies_inside_the_passing_phases():
 def test_doc_tables_are_current():
     result = budget('--doc', DOC)
     assert result.returncode == 0, result.stderr
-    assert '7 generated tables' in result.stdout
+    assert '8 generated tables' in result.stdout
 
 
 def test_stale_doc_fails():
@@ -207,9 +222,13 @@ def routed_arcs(text):
             re.finditer(r'^seed \d+: \S+: (\S+) -> (\S+): ([\d.]+) to ([\d.]+) ns', text, re.M)]
 
 
-def routed_terms_agree(arcs, terms):
+BUILT_ARCS = {'eth_rx_reference': 'EHXPLL_UR.CLKI', 'eth_rx_feedback': 'EHXPLL_UR.CLKFB'}
+TAP_ARCS = {'eth_rx_reference': 'EHXPLL_UR.CLKI', 'eth_rx_tap_feedback': 'EHXPLL_UR.CLKFB',
+            'eth_rx_tap_cells': '.CLK'}
+
+
+def routed_terms_agree(arcs, terms, wanted=BUILT_ARCS):
     """Problems between the routed PLL 4 arcs and the terms of the budget."""
-    wanted = {'eth_rx_reference': 'EHXPLL_UR.CLKI', 'eth_rx_feedback': 'EHXPLL_UR.CLKFB'}
     problems = []
     for name, sink in wanted.items():
         found = [(low, high) for _, to, low, high in arcs if to.endswith(sink)]
@@ -230,9 +249,20 @@ def test_routed_terms_match_the_routed_design():
     assert routed_terms_agree(arcs, json.loads(TERMS.read_text())['terms']) == []
 
 
+def test_routed_tap_terms_match_the_routed_design():
+    result = subprocess.run([sys.executable, str(ROUTES), '--out', str(BUILD / 'routes_tap'), '--seed', '1',
+                             '--feedback-tap'], capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, result.stderr
+    arcs = [arc for arc in routed_arcs(result.stdout) if 'IOLOGIC' in arc[1] or 'EHXPLL' in arc[1]]
+    assert arcs, result.stdout
+    assert routed_terms_agree(arcs, json.loads(TERMS.read_text())['terms'], TAP_ARCS) == []
+
+
 def test_routed_terms_check_rejects_a_changed_figure():
     terms = json.loads(TERMS.read_text())['terms']
     arcs = [('X126/Y11/PIOA', 'X125/Y4/EHXPLL_UR.CLKI', 0.25, 0.25),
             ('X125/Y4/EHXPLL_UR', 'X125/Y4/EHXPLL_UR.CLKFB', 0.586, 0.796)]
     assert routed_terms_agree(arcs, terms)
     assert routed_terms_agree(arcs[:1], terms)
+    cells = [('X67/Y0/TDCC0', 'X126/Y11/IOLOGICC.CLK', 0.1, 0.1), ('X67/Y0/TDCC0', 'X126/Y14/IOLOGICA.CLK', 0.1, 0.3)]
+    assert routed_terms_agree(arcs[:1] + cells, terms, {'eth_rx_tap_cells': '.CLK'})

@@ -66,12 +66,19 @@ module ctrl_mdio #(
 
   // reset and settling
   // phy_rst_n is held low for 10 ticks after the eth_tx reset and after PHY_RESET, and
-  // the first transfer waits 5 ticks more.
+  // the first transfer waits 5 ticks more. The ticks are counted a clock late, because
+  // the tenth tick itself comes 1,250,000 clock edges after the reset ends, which can
+  // be up to a clock short of 10 ms.
   localparam int RESET_TICKS = 10;
   localparam int WAIT_TICKS  = 5;
 
   logic       settling;
+  logic       tick_late;
   logic [3:0] settle_ticks;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) tick_late <= 1'b0;
+    else        tick_late <= tick && !reset_request;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -82,7 +89,7 @@ module ctrl_mdio #(
       phy_rst_n    <= 1'b0;
       settling     <= 1'b1;
       settle_ticks <= '0;
-    end else if (settling && tick) begin
+    end else if (settling && tick_late) begin
       settle_ticks <= settle_ticks + 4'd1;
       if (settle_ticks == 4'(RESET_TICKS - 1))
         phy_rst_n <= 1'b1;

@@ -5,7 +5,7 @@
 // a whole SCK period after the edge that launched the bit, because the clock path
 // through USRMCLK and back across the die takes most of a period. A polling frame
 // keeps reading the status register until write-in-progress clears or stop is set.
-// The command, address and poll inputs must stay put from start until done.
+// The address and poll inputs must stay put from start until done.
 module ctrl_spi (
   input  logic        clk,
   input  logic        rst_n,
@@ -55,7 +55,7 @@ module ctrl_spi (
 
   // send_index runs from -3 through the address bytes of a frame that has them
   always_comb
-    if (&send_index[10:2] == 1'b0)
+    if (!(&send_index[10:2]))
       next_byte = send_byte;
     else
       case (send_index[1:0])

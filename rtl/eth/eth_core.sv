@@ -51,7 +51,11 @@ module eth_core #(
 
   output logic [31:0]      stat_tx_frames,
   output logic [31:0]      stat_rx_frames,
-  output logic [31:0]      stat_rx_errors
+  output logic [31:0]      stat_rx_errors,
+
+  output logic             rx_phase_step,
+  output logic             rx_phase_earlier,
+  output logic             rx_aligned
 );
 
   // Deep enough for 25 requests, and deep enough that cdc_fifo builds the
@@ -106,6 +110,18 @@ module eth_core #(
     .queue_level  (queue_write_level),
     .frames       (rx_frames),
     .errors       (rx_errors)
+  );
+
+  // receive eye search, steps PLL 4
+  eth_rx_align receive_align (
+    .clk           (rx_clk),
+    .rst_n         (rx_rst_n),
+    .ctl           (rx_ctl_rise),
+    .frames_lsb    (rx_frames[0]),
+    .errors_lsb    (rx_errors[0]),
+    .phase_step    (rx_phase_step),
+    .phase_earlier (rx_phase_earlier),
+    .aligned       (rx_aligned)
   );
 
   // request queue

@@ -46,7 +46,11 @@ module eth_top #(
 
   output logic [31:0]      stat_tx_frames,
   output logic [31:0]      stat_rx_frames,
-  output logic [31:0]      stat_rx_errors
+  output logic [31:0]      stat_rx_errors,
+
+  output logic             rx_phase_step,
+  output logic             rx_phase_earlier,
+  output logic             rx_aligned
 );
 
   logic [3:0] txd_rise;
@@ -111,7 +115,8 @@ module eth_top #(
     .host_port      (host_port),
     .stat_tx_frames (stat_tx_frames),
     .stat_rx_frames (stat_rx_frames),
-    .stat_rx_errors (stat_rx_errors)
+    .stat_rx_errors (stat_rx_errors),
+    .rx_phase_step, .rx_phase_earlier, .rx_aligned
   );
 
 endmodule

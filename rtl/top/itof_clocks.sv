@@ -2,6 +2,8 @@
 module itof_clocks (
   input  logic clk25,
   input  logic rgmii_rxc,
+  input  logic eth_rx_phase_step,
+  input  logic eth_rx_phase_earlier,
   output logic mem_clk,
   output logic mem_ext_clk,
   output logic proc_clk,
@@ -64,18 +66,27 @@ module itof_clocks (
     .LOCK(eth_tx_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
-  // eth_rx from RXC on its dedicated PLL input, VCO 625 MHz
+  // eth_rx from RXC on its dedicated PLL input, VCO 750 MHz
+  // CLKOP only closes the loop. eth_rx comes from CLKOS, which eth_rx_align
+  // steps by an eighth of a VCO period (167 ps) until the receive cells sample
+  // in the middle of the eye, so the clock tree, the feedback route and the
+  // PHY's duty cycle need no fixed phase, see *Interface timing budgets*,
+  // section *RGMII*.
+  logic eth_rx_feedback;
+
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
-    .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED"),
+    .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("ENABLED"),
     .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"), .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
     .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0)
   ) pll_eth_rx (
-    .CLKI(rgmii_rxc), .CLKFB(eth_rx_clk), .RST(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
-    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
+    .CLKI(rgmii_rxc), .CLKFB(eth_rx_feedback), .RST(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(eth_rx_phase_earlier), .PHASESTEP(eth_rx_phase_step),
+    .PHASELOADREG(1'b0),
     .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1), .ENCLKOS3(1'b1),
-    .CLKOP(eth_rx_clk), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .CLKOP(eth_rx_feedback), .CLKOS(eth_rx_clk), .CLKOS2(), .CLKOS3(),
     .LOCK(eth_rx_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 

@@ -73,8 +73,12 @@ module EHXPLLL #(
     // The feedback output is aligned to CLKI and every output runs at
     // CLKI * CLKFB_DIV * (feedback divider) / (CLKI_DIV * own divider).
     // An output lags the feedback output by its CPHASE + FPHASE / 8 minus
-    // that of the feedback output, in VCO periods. Dynamic phase steps,
-    // standby and the trim delays are not modelled.
+    // that of the feedback output, in VCO periods. With DPHASE_SOURCE
+    // enabled, a falling edge of PHASESTEP moves the output that PHASESEL
+    // names (0 CLKOS, 1 CLKOS2, 2 CLKOS3, 3 CLKOP) by an eighth of a VCO
+    // period, later for PHASEDIR 0 and earlier for 1, and a falling edge of
+    // PHASELOADREG returns every output to its static phase. Standby and the
+    // trim delays are not modelled.
     localparam integer FEEDBACK_DIV =
         FEEDBK_PATH == "CLKOS"  ? CLKOS_DIV  :
         FEEDBK_PATH == "CLKOS2" ? CLKOS2_DIV :
@@ -84,6 +88,10 @@ module EHXPLLL #(
         FEEDBK_PATH == "CLKOS2" ? CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0 :
         FEEDBK_PATH == "CLKOS3" ? CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0 :
                                   CLKOP_CPHASE  + CLKOP_FPHASE  / 8.0;
+    localparam integer FEEDBACK_OUTPUT =
+        FEEDBK_PATH == "CLKOS"  ? 0 :
+        FEEDBK_PATH == "CLKOS2" ? 1 :
+        FEEDBK_PATH == "CLKOS3" ? 2 : 3;
 
     wire reset = RST === 1'b1 || STDBY === 1'b1;
 
@@ -152,15 +160,42 @@ module EHXPLLL #(
         end
     end
 
+    // dynamic phase, in eighths of a VCO period, by PHASESEL number
+    integer shift [0:3];
+    reg     step_last = 1'b0;
+    reg     load_last = 1'b0;
+
+    initial begin
+        shift[0] = 0; shift[1] = 0; shift[2] = 0; shift[3] = 0;
+    end
+
+    always @(PHASESTEP) begin
+        if (DPHASE_SOURCE == "ENABLED" && step_last === 1'b1 && PHASESTEP === 1'b0)
+            shift[{PHASESEL1, PHASESEL0}] = shift[{PHASESEL1, PHASESEL0}] + (PHASEDIR === 1'b1 ? -1 : 1);
+        step_last = PHASESTEP;
+    end
+
+    always @(PHASELOADREG) begin
+        if (DPHASE_SOURCE == "ENABLED" && load_last === 1'b1 && PHASELOADREG === 1'b0) begin
+            shift[0] = 0; shift[1] = 0; shift[2] = 0; shift[3] = 0;
+        end
+        load_last = PHASELOADREG;
+    end
+
+    always @(posedge running) begin
+        shift[0] = 0; shift[1] = 0; shift[2] = 0; shift[3] = 0;
+    end
+
     // outputs
     function real vco_period(input dummy);
         vco_period = input_period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
     endfunction
 
-    function real lag(input integer div, input integer cphase, input integer fphase);
+    function real lag(input integer div, input integer cphase, input integer fphase, input integer output_number);
         real offset;
         begin
-            offset = (cphase + fphase / 8.0 - FEEDBACK_PHASE) * vco_period(1'b0);
+            offset = (cphase + (fphase + shift[output_number] - shift[FEEDBACK_OUTPUT]) / 8.0 - FEEDBACK_PHASE)
+                     * vco_period(1'b0);
             while (offset < 0.0)
                 offset = offset + div * vco_period(1'b0);
             lag = offset;
@@ -214,7 +249,7 @@ module EHXPLLL #(
         mine = generation;
         while (running && generation == mine) begin
             half  = output_half(CLKOP_DIV);
-            base  = anchor + lag(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
+            base  = anchor + lag(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, 3);
             index = next_index(base, half);
             #(base + index * half - $realtime);
             op = (index % 2) == 0;
@@ -233,7 +268,7 @@ module EHXPLLL #(
         mine = generation;
         while (running && generation == mine) begin
             half  = output_half(CLKOS_DIV);
-            base  = anchor + lag(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE);
+            base  = anchor + lag(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, 0);
             index = next_index(base, half);
             #(base + index * half - $realtime);
             os = (index % 2) == 0;
@@ -252,7 +287,7 @@ module EHXPLLL #(
         mine = generation;
         while (running && generation == mine) begin
             half  = output_half(CLKOS2_DIV);
-            base  = anchor + lag(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
+            base  = anchor + lag(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, 1);
             index = next_index(base, half);
             #(base + index * half - $realtime);
             os2 = (index % 2) == 0;
@@ -271,7 +306,7 @@ module EHXPLLL #(
         mine = generation;
         while (running && generation == mine) begin
             half  = output_half(CLKOS3_DIV);
-            base  = anchor + lag(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
+            base  = anchor + lag(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, 2);
             index = next_index(base, half);
             #(base + index * half - $realtime);
             os3 = (index % 2) == 0;

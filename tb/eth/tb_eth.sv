@@ -31,6 +31,7 @@ module tb_eth #(
   logic tx_rst_n;
   logic rx_clk;
   logic rx_rst_n;
+  logic rx_phase_step, rx_phase_earlier, rx_aligned;
   logic rxc;
   logic rx_reset_n;
 

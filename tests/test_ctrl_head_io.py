@@ -1,0 +1,88 @@
+"""Per-head control block (power, triggers, illumination, sensor I2C) against the sensor
+and illumination driver models, one scenario a run, and each check family planted once."""
+
+import fcntl
+import os
+import shutil
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+BUILD = ROOT / 'build' / 'ctrl_head_io'
+SOURCES = [ROOT / p for p in (
+    'tb/ctrl/lint.vlt',
+    'rtl/common/sync_bit.sv',
+    'rtl/ctrl/ctrl_i2c.sv',
+    'rtl/ctrl/ctrl_head_io.sv',
+    'sim/models/i2c_sensor.sv',
+    'sim/models/illum_driver.sv',
+    'tb/ctrl/ctrl_head_io_tb.sv',
+)]
+
+SCENARIOS = ['power', 'power_abort', 'trigger', 'illum', 'fault', 'eth_reset', 'i2c',
+             'i2c_nack', 'i2c_arbitration', 'i2c_queue']
+
+
+@pytest.fixture(scope='module')
+def simulator():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    objects = BUILD / 'obj'
+    # Parallel test processes build once, under a lock, for each test run.
+    run_id = os.environ.get('PYTEST_XDIST_TESTRUNUID', str(os.getpid()))
+    marker = BUILD / 'built_for'
+    with open(BUILD / '.lock', 'w') as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if not (marker.exists() and marker.read_text() == run_id):
+            shutil.rmtree(objects, ignore_errors=True)
+            result = subprocess.run(
+                ['verilator', '--binary', '--timing', '--timescale', '1ns/1ps', '-j', '2',
+                 '-Wno-fatal', '-Wno-lint', '-Wno-style', '--top-module', 'ctrl_head_io_tb',
+                 '--Mdir', str(objects), *map(str, SOURCES)],
+                capture_output=True, text=True, timeout=900)
+            assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+            marker.write_text(run_id)
+    return objects / 'Vctrl_head_io_tb'
+
+
+def run(simulator, scenario, fault=None):
+    args = [str(simulator), f'+test={scenario}']
+    if fault:
+        args.append(f'+fault={fault}')
+    result = subprocess.run(args, capture_output=True, text=True, timeout=300, cwd=BUILD)
+    return result.stdout + result.stderr
+
+
+@pytest.mark.parametrize('scenario', SCENARIOS)
+def test_scenario(simulator, scenario):
+    output = run(simulator, scenario)
+    assert f'PASS {scenario}' in output, output[-3000:]
+
+
+@pytest.mark.xfail(strict=True, reason='the specification drops illum_en with head_ready at the '
+                   'next clock edge after a power-down, the block drops it one clock later')
+def test_power_down_drops_illumination_at_once(simulator):
+    output = run(simulator, 'illum_power')
+    assert 'PASS illum_power' in output, output[-3000:]
+
+
+# Each fault plants one bad input (a pin forced, a model told to misbehave or to expect
+# other limits, or a busy answer taken as accepted), and the named check must fail.
+@pytest.mark.parametrize('scenario, fault, message', [
+    ('power', 'power_order', 'rst_n low while the supply settles'),
+    ('power_abort', 'abort_release', 'lines released at once when rst_n falls'),
+    ('trigger', 'trigger_phase', 'first pulse 103 clocks after trig_start'),
+    ('illum', 'illum_limit', 'on-time over the limit'),
+    ('fault', 'illum_fault', 'times on with the fault asserted'),
+    ('eth_reset', 'reset_latch', 'times on with the fault asserted'),
+    ('i2c', 'i2c_mode', 'timing violations at the sensor'),
+    ('i2c', 'i2c_data', 'byte 2 reads 199'),
+    ('i2c_nack', 'i2c_nack', 'data NACK: I2C_STATUS'),
+    ('i2c_arbitration', 'i2c_arbitration', 'arbitration lost: I2C_STATUS'),
+    ('i2c_queue', 'i2c_queue', 'accepted at level 16'),
+])
+def test_fault_is_caught(simulator, scenario, fault, message):
+    output = run(simulator, scenario, fault)
+    assert f'FAIL {scenario}' in output, output[-3000:]
+    assert message in output, output[-3000:]
