@@ -135,7 +135,6 @@ module ctrl_head (
   // eth_tx copies
   head_cfg_t               settings;
   logic [7:0]              status_copy;
-  logic [31:0]             counter_copy [MEM_COUNTERS];
   logic [MEM_COUNTERS-1:0] await_clear;
 
   // counters kept in eth_tx
@@ -429,60 +428,84 @@ module ctrl_head (
     .dst_valid(snapshot_arrived), .dst_data(snapshot)
   );
 
+  // The copies of the mem counters are kept in a LUT RAM, which has no reset. A copy
+  // reads as 0 until a snapshot has written it after the last reset or clear.
+  logic [31:0]             copy_memory [16];
+  logic [MEM_COUNTERS-1:0] copy_valid;
+  logic                    copy_write;
+
+  assign copy_write = snapshot_arrived && !mem_in_reset &&
+                      (!await_clear[snapshot.index] || snapshot.cleared);
+
+  always_ff @(posedge clk)
+    if (copy_write)
+      copy_memory[snapshot.index] <= snapshot.value;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       status_copy <= '0;
       await_clear <= '0;
-      for (int k = 0; k < MEM_COUNTERS; k++)
-        counter_copy[k] <= '0;
+      copy_valid  <= '0;
     end else if (mem_in_reset) begin
       status_copy <= '0;
       await_clear <= '0;
-      for (int k = 0; k < MEM_COUNTERS; k++)
-        counter_copy[k] <= '0;
+      copy_valid  <= '0;
     end else begin
       if (snapshot_arrived) begin
         status_copy <= snapshot.status;
         for (int k = 0; k < MEM_COUNTERS; k++)
           if (snapshot.index == 4'(k)) begin
             if (!await_clear[k] || snapshot.cleared)
-              counter_copy[k] <= snapshot.value;
+              copy_valid[k] <= 1'b1;
             if (snapshot.cleared)
               await_clear[k] <= 1'b0;
           end
       end
 
       if (host_clears) begin
-        counter_copy[mem_counter] <= '0;
-        await_clear[mem_counter]  <= 1'b1;
+        copy_valid[mem_counter]  <= 1'b0;
+        await_clear[mem_counter] <= 1'b1;
       end
     end
 
   // counters of rows sent and of the result FIFO
+  // The two row counters take the reset and a clear at the clock edge, so that both
+  // use the flops' own reset input and need no LUT a bit.
   logic row_invalid_sent, frame_out_sent;
+  logic clear_rows_invalid, clear_frames_out;
 
-  assign row_invalid_sent = row_sent && row_sent_invalid;
-  assign frame_out_sent   = row_sent && frame_sent;
+  assign row_invalid_sent   = row_sent && row_sent_invalid;
+  assign frame_out_sent     = row_sent && frame_sent;
+  assign clear_rows_invalid = host_clears_local && counter == ROWS_INVALID_OFFSET;
+  assign clear_frames_out   = host_clears_local && counter == FRAMES_OUT_OFFSET;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rows_invalid[0] <= 1'b0;
+    else
+      rows_invalid[0] <= clear_rows_invalid ? row_invalid_sent : rows_invalid[0] ^ row_invalid_sent;
+
+    if (!rst_n || clear_rows_invalid)
+      rows_invalid[31:1] <= '0;
+    else if (row_invalid_sent)
+      rows_invalid[31:1] <= rows_invalid[31:1] + 31'(rows_invalid[0]);
+
+    if (!rst_n)
+      frames_out[0] <= 1'b0;
+    else
+      frames_out[0] <= clear_frames_out ? frame_out_sent : frames_out[0] ^ frame_out_sent;
+
+    if (!rst_n || clear_frames_out)
+      frames_out[31:1] <= '0;
+    else if (frame_out_sent)
+      frames_out[31:1] <= frames_out[31:1] + 31'(frames_out[0]);
+  end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      rows_invalid <= '0;
-      frames_out   <= '0;
-      result_high  <= '0;
-    end else begin
-      if (host_clears_local && counter == ROWS_INVALID_OFFSET)
-        rows_invalid <= 32'(row_invalid_sent);
-      else if (row_invalid_sent)
-        rows_invalid <= rows_invalid + 32'd1;
-
-      if (host_clears_local && counter == FRAMES_OUT_OFFSET)
-        frames_out <= 32'(frame_out_sent);
-      else if (frame_out_sent)
-        frames_out <= frames_out + 32'd1;
-
-      if ((host_clears_local && counter == RESULT_FIFO_HIGH_OFFSET) || result_level > result_high)
-        result_high <= result_level;
-    end
+    if (!rst_n)
+      result_high <= '0;
+    else if ((host_clears_local && counter == RESULT_FIFO_HIGH_OFFSET) || result_level > result_high)
+      result_high <= result_level;
 
   // The read value is taken a clock ahead of perform, which keeps the counter mux
   // off the answer path. The offset is stable from start to perform.
@@ -491,7 +514,7 @@ module ctrl_head (
       ROWS_INVALID_OFFSET:     counter_read <= rows_invalid;
       FRAMES_OUT_OFFSET:       counter_read <= frames_out;
       RESULT_FIFO_HIGH_OFFSET: counter_read <= 32'(result_high);
-      default:                 counter_read <= counter_copy[mem_counter];
+      default:                 counter_read <= copy_valid[mem_counter] ? copy_memory[mem_counter] : '0;
     endcase
 
   always_ff @(posedge clk or negedge rst_n)

@@ -7,7 +7,10 @@ module ctrl_head_io #(
   parameter int TIME_SCALE = 1
 ) (
   input  logic        clk,
+  // counters take the reset at the clock edge, pins and state flops at once
+  // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
+  // verilator lint_on SYNCASYNCNET
 
   input  logic        bus_req,
   input  logic        bus_write,
@@ -183,38 +186,40 @@ module ctrl_head_io #(
   assign head_ready = power_state == READY;
 
   // trigger settings that apply at the next period start
-  // They are worked out in two registered steps while the access waits for its answer,
-  // so a write has passed both steps before bus_ack. The counter compares against the
-  // phase and the period less one and two, so that both matches can be registered.
-  logic [23:0] period_floor, phase_copy, period_less_two, phase_less_one;
-  logic [15:0] width_copy, width_next;
-  logic        phase_zero;
+  // A write reaches these copies two clocks after its request, so the first period start
+  // to take it is the one in the clock of the reply. The floor of the period is kept as
+  // a flag and applied where the period counter loads.
+  logic [1:0]  settings_written;
+  logic [23:0] period_copy, phase_copy;
+  logic [15:0] width_copy;
+  logic        period_short, phase_zero;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      period_floor    <= PERIOD_RESET;
-      phase_copy      <= '0;
-      width_copy      <= WIDTH_RESET;
-      period_less_two <= PERIOD_RESET - 24'd2;
-      phase_less_one  <= '1;
-      phase_zero      <= 1'b1;
-      width_next      <= WIDTH_RESET;
+      settings_written <= '0;
+      period_copy      <= PERIOD_RESET;
+      period_short     <= 1'b0;
+      phase_copy       <= '0;
+      phase_zero       <= 1'b1;
+      width_copy       <= WIDTH_RESET;
     end else begin
-      period_floor    <= trig_period < PERIOD_MIN ? PERIOD_MIN : trig_period;
-      phase_copy      <= trig_phase;
-      width_copy      <= {trig_width[15:1], trig_width[0] || trig_width == '0};
-      period_less_two <= period_floor - 24'd2;
-      phase_less_one  <= phase_copy - 24'd1;
-      phase_zero      <= phase_copy == '0;
-      width_next      <= width_copy;
+      settings_written <= {settings_written[0], write_ok && (hit_period || hit_phase || hit_width)};
+      if (settings_written[1]) begin
+        period_copy    <= trig_period;
+        period_short   <= trig_period < PERIOD_MIN;
+        phase_copy     <= trig_phase;
+        phase_zero     <= trig_phase == '0;
+        width_copy     <= {trig_width[15:1], trig_width[0] || trig_width == '0};
+      end
     end
 
   // frame trigger
-  // period_done is high in the last clock of a period and phase_hit in the clock in
-  // which the counter equals the phase. A phase beyond the period never hits, and its
-  // pulse starts in the last clock of the period instead, so it acts as the period
-  // less one.
-  logic [23:0] period_count, period_end, pulse_phase;
+  // Both counters count down from the period start, from P and from the phase, and
+  // their matches are registered. period_done is high in the last clock of a period and
+  // phase_hit in the clock in which the phase has passed. A phase beyond the period never
+  // hits, and its pulse starts in the last clock of the period instead, so it acts as the
+  // period less one.
+  logic [23:0] period_left, phase_left;
   logic [15:0] pulse_width, pulse_left;
   logic        running, period_done, phase_hit, pulse_sent, period_start, pulse_start;
 
@@ -223,34 +228,33 @@ module ctrl_head_io #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      running      <= 1'b0;
-      pulse_sent   <= 1'b0;
-      period_done  <= 1'b0;
-      phase_hit    <= 1'b0;
-      period_count <= '0;
-      period_end   <= PERIOD_RESET - 24'd2;
-      pulse_phase  <= '1;
-      pulse_width  <= WIDTH_RESET;
-      pulse_left   <= '0;
-      trig         <= 1'b0;
+      running     <= 1'b0;
+      pulse_sent  <= 1'b0;
+      period_done <= 1'b0;
+      phase_hit   <= 1'b0;
+      period_left <= PERIOD_RESET;
+      phase_left  <= '0;
+      pulse_width <= WIDTH_RESET;
+      pulse_left  <= '0;
+      trig        <= 1'b0;
     end else begin
       if (period_start) begin
-        running      <= 1'b1;
-        pulse_sent   <= 1'b0;
-        period_done  <= 1'b0;
-        phase_hit    <= phase_zero;
-        period_count <= '0;
-        period_end   <= period_less_two;
-        pulse_phase  <= phase_less_one;
-        pulse_width  <= width_next;
+        running     <= 1'b1;
+        pulse_sent  <= 1'b0;
+        period_done <= 1'b0;
+        phase_hit   <= phase_zero;
+        period_left <= period_short ? PERIOD_MIN : period_copy;
+        phase_left  <= phase_copy;
+        pulse_width <= width_copy;
       end else if (running) begin
         if (period_done)
           running <= 1'b0;
         if (pulse_start)
           pulse_sent <= 1'b1;
-        period_done  <= period_count == period_end;
-        phase_hit    <= period_count == pulse_phase;
-        period_count <= period_count + 24'd1;
+        period_done <= period_left == 24'd2;
+        phase_hit   <= phase_left == 24'd1;
+        period_left <= period_left - 24'd1;
+        phase_left  <= phase_left - 24'd1;
       end
 
       // A pulse runs its full width even past a stop or a restart.
@@ -312,17 +316,26 @@ module ctrl_head_io #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      window  <= 1'b0;
-      on_time <= '0;
-      enable  <= 1'b0;
+      window <= 1'b0;
+      enable <= 1'b0;
     end else begin
       window <= window_next;
       enable <= enable_next;
-      if (period_started)
-        on_time <= 24'(enable_next);
-      else if (enable_next)
-        on_time <= on_time + 24'd1;
     end
+
+  // The counters here take the reset and their clear at the clock edge, so that both use
+  // the flops' own reset input. The lowest bit takes the event of the clearing clock.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      on_time[0] <= 1'b0;
+    else
+      on_time[0] <= period_started ? enable_next : on_time[0] ^ enable_next;
+
+    if (!rst_n || period_started)
+      on_time[23:1] <= '0;
+    else if (enable_next)
+      on_time[23:1] <= on_time[23:1] + 23'(on_time[0]);
+  end
 
   assign illum_en = enable && illum_fault_n;
 
@@ -351,6 +364,28 @@ module ctrl_head_io #(
   assign clear_faults     = write_ok && hit_faults;
   assign clear_status     = write_ok && hit_i2c_status;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      trig_count[0] <= 1'b0;
+    else
+      trig_count[0] <= clear_trig_count ? pulse_started : trig_count[0] ^ pulse_started;
+
+    if (!rst_n || clear_trig_count)
+      trig_count[31:1] <= '0;
+    else if (pulse_started)
+      trig_count[31:1] <= trig_count[31:1] + 31'(trig_count[0]);
+
+    if (!rst_n)
+      illum_faults[0] <= 1'b0;
+    else
+      illum_faults[0] <= clear_faults ? fault_new : illum_faults[0] ^ fault_new;
+
+    if (!rst_n || clear_faults)
+      illum_faults[31:1] <= '0;
+    else if (fault_new)
+      illum_faults[31:1] <= illum_faults[31:1] + 31'(illum_faults[0]);
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       trig_period  <= PERIOD_RESET;
@@ -358,8 +393,6 @@ module ctrl_head_io #(
       trig_width   <= WIDTH_RESET;
       illum_limit  <= '0;
       i2c_fast     <= 1'b0;
-      trig_count   <= '0;
-      illum_faults <= '0;
       i2c_nack     <= 1'b0;
       i2c_lost     <= 1'b0;
       i2c_aborted  <= 1'b0;
@@ -370,8 +403,6 @@ module ctrl_head_io #(
       if (write_ok && hit_limit)       illum_limit <= bus_wdata[23:0];
       if (write_ok && hit_i2c_control) i2c_fast    <= bus_wdata[0];
 
-      trig_count   <= (clear_trig_count ? '0 : trig_count) + 32'(pulse_started);
-      illum_faults <= (clear_faults ? '0 : illum_faults) + 32'(fault_new);
 
       i2c_nack    <= nack_event  || (i2c_nack    && !(clear_status && bus_wdata[1]));
       i2c_lost    <= lost_event  || (i2c_lost    && !(clear_status && bus_wdata[2]));

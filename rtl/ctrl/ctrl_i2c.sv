@@ -89,11 +89,17 @@ module ctrl_i2c (
   logic        command_accept, command_pop, flush_commands;
   logic [4:0]  level_kept, level_taken;
 
+  // The level one up and one down are kept as signals of their own, so that synthesis
+  // does not fold the choices below into one adder with the pop and the push on its
+  // inputs. The pop comes late through the queue's RAM.
+  (* keep *) logic [4:0] level_up, level_down;
+
   assign command_accept = command_push && !sensor_reset && !command_level[4];
 
-  // both outcomes ready before the pop, which comes late through the queue's RAM
-  assign level_kept  = command_level + 5'(command_accept);
-  assign level_taken = level_kept - 5'd1;
+  assign level_up    = command_level + 5'd1;
+  assign level_down  = command_level - 5'd1;
+  assign level_kept  = command_accept ? level_up : command_level;
+  assign level_taken = command_accept ? command_level : level_down;
 
   always_ff @(posedge clk)
     if (command_accept)

@@ -27,38 +27,41 @@ module head_counters (
     increment[COUNT_RESTARTS]        = events.restart_done;
   end
 
-  // event counters
-  logic [31:0] event_count [MEM_COUNTERS];
+  // event counters and high-water marks
+  // Every flop here takes the reset at the clock edge, so that the reset and a clear
+  // share the flops' own reset input and need no LUT a bit. The mem reset lasts at
+  // least three clock edges, so it still reaches every flop before it ends.
+  logic        count_low  [MEM_COUNTERS];
+  logic [30:0] count_high [MEM_COUNTERS];
+  logic [9:0]  rx_high, write_high;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      for (int k = 0; k < MEM_COUNTERS; k++)
-        event_count[k] <= '0;
-    end else begin
-      for (int k = 0; k < MEM_COUNTERS; k++)
-        if (clear[k])
-          event_count[k] <= 32'(increment[k]);
-        else if (increment[k])
-          event_count[k] <= event_count[k] + 32'd1;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < MEM_COUNTERS; k++) begin
+      if (!rst_n)
+        count_low[k] <= 1'b0;
+      else
+        count_low[k] <= clear[k] ? increment[k] : count_low[k] ^ increment[k];
+
+      if (!rst_n || clear[k])
+        count_high[k] <= '0;
+      else if (increment[k])
+        count_high[k] <= count_high[k] + 31'(count_low[k]);
     end
 
-  // high-water marks
-  logic [9:0] rx_high, write_high;
+    if (!rst_n)
+      rx_high <= '0;
+    else if (clear[COUNT_RX_FIFO_HIGH] || rx_level > rx_high)
+      rx_high <= rx_level;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      rx_high    <= '0;
+    if (!rst_n)
       write_high <= '0;
-    end else begin
-      if (clear[COUNT_RX_FIFO_HIGH] || rx_level > rx_high)
-        rx_high <= rx_level;
-      if (clear[COUNT_WRITE_FIFO_HIGH] || write_level > write_high)
-        write_high <= write_level;
-    end
+    else if (clear[COUNT_WRITE_FIFO_HIGH] || write_level > write_high)
+      write_high <= write_level;
+  end
 
   always_comb begin
     for (int k = 0; k < MEM_COUNTERS; k++)
-      counts[k] = event_count[k];
+      counts[k] = {count_high[k], count_low[k]};
     counts[COUNT_RX_FIFO_HIGH]    = 32'(rx_high);
     counts[COUNT_WRITE_FIFO_HIGH] = 32'(write_high);
   end
