@@ -30,8 +30,8 @@ TERMS = {
     'head_jitter', 'head_cable_isi', 'head_clock_duty', 'delay_tap', 'delay_drift',
     'eth_jitter', 'eth_skew', 'eth_duty', 'eth_rx_reference', 'eth_rx_feedback', 'eth_rx_tree',
     'eth_rx_tap_feedback', 'eth_rx_tap_cells', 'eth_rx_tap_skew', 'eth_rx_cell_skew', 'eth_rx_drift',
-    'rgmii_trace', 'rgmii_transmit_setup', 'rgmii_transmit_hold', 'rgmii_receive_setup',
-    'rgmii_receive_hold', 'rgmii_duty',
+    'rgmii_trace', 'rgmii_receive_trace', 'rgmii_transmit_setup', 'rgmii_transmit_hold', 'rgmii_receive_setup',
+    'rgmii_receive_hold', 'rgmii_duty', 'rgmii_rxc_jitter', 'rgmii_duty_drift', 'rgmii_rxc_continuity',
 }
 
 # Settings read from the RTL and the LPF, which --set and the proposal may override
@@ -61,6 +61,7 @@ class Term:
     source: str
     assumed: str
     trellis: dict
+    requirement: str = ''
 
     @property
     def citation(self):
@@ -126,7 +127,11 @@ def load_terms(path):
             raise BudgetError(f'term {name}: needs either a source or an assumed reason')
         if not entry.get('label'):
             raise BudgetError(f'term {name}: no label')
-        terms[name] = Term(name, low, high, entry['label'], source, assumed, entry.get('trellis', {}))
+        # A requirement on the PHY is our own assumption until a part is chosen.
+        requirement = entry.get('requirement', '')
+        if requirement and not assumed:
+            raise BudgetError(f'term {name}: a requirement on a part must be marked assumed')
+        terms[name] = Term(name, low, high, entry['label'], source, assumed, entry.get('trellis', {}), requirement)
 
     missing = sorted(TERMS - set(terms))
     unknown = sorted(set(terms) - TERMS)
@@ -612,7 +617,7 @@ def receive_checks(corner, settings, duty_offset):
         # board drop out. What is left is half of the common window of the two
         # halves and the five pins, less the step, the jitter and the drift.
         for kind in ('setup', 'hold'):
-            spread = buffers + corner.worst('rgmii_trace', True) + corner.worst('eth_rx_cell_skew', True)
+            spread = buffers + corner.worst('rgmii_receive_trace', True) + corner.worst('eth_rx_cell_skew', True)
             register = corner.cell('iddr_setup', True) + corner.cell('iddr_hold', True)
             rows = [corner.row('half the PHY window, (TsetupT + TholdT) / 2',
                                (corner.worst('rgmii_transmit_setup', False)
@@ -623,11 +628,17 @@ def receive_checks(corner, settings, duty_offset):
                                'eth_duty'),
                     corner.row('half the IDDRX1F setup and hold', -register / 2, 'iddr_setup', 'iddr_hold'),
                     corner.row('half the spread of the five pins (buffers, traces, cell clocks)', -spread / 2,
-                               'pad_in_25', 'rgmii_trace', 'eth_rx_cell_skew'),
+                               'pad_in_25', 'rgmii_receive_trace', 'eth_rx_cell_skew'),
                     corner.row('PLL 4 jitter', -corner.worst('eth_jitter', True), 'eth_jitter'),
+                    corner.row('RXC jitter that PLL 4 does not follow', -corner.worst('rgmii_rxc_jitter', True),
+                               'rgmii_rxc_jitter'),
+                    corner.row('RXC phase steps against the data', -corner.worst('rgmii_rxc_continuity', True),
+                               'rgmii_rxc_continuity'),
                     Row(f'centring error, one PLL 4 step of {settings["eth_rx_step"] * 1000:.0f} ps',
                         -settings['eth_rx_step'], f'design setting: {SETTINGS["eth_rx_phase_deg"]}, VCO period / 8'),
-                    corner.row('drift after the search', -corner.worst('eth_rx_drift', True), 'eth_rx_drift')]
+                    corner.row('drift after the search', -corner.worst('eth_rx_drift', True), 'eth_rx_drift'),
+                    corner.row('RXC duty drift after the search', -corner.worst('rgmii_duty_drift', True),
+                               'rgmii_duty_drift')]
             checks.append(Check('RGMII', f'receive {kind}, {duty} % RXC duty', rows, fixes))
         return checks
 
@@ -665,7 +676,11 @@ def receive_checks(corner, settings, duty_offset):
             rows += [corner.row('trace mismatch', -corner.worst('rgmii_trace', True), 'rgmii_trace'),
                      corner.row('RXD and RXC input buffers apart', -buffers, 'pad_in_25'),
                      corner.row(f'IDDRX1F {kind}', -corner.cell(register, True), register),
-                     corner.row('PLL 4 jitter', -corner.worst('eth_jitter', True), 'eth_jitter')]
+                     corner.row('PLL 4 jitter', -corner.worst('eth_jitter', True), 'eth_jitter'),
+                     corner.row('RXC jitter that PLL 4 does not follow', -corner.worst('rgmii_rxc_jitter', True),
+                                'rgmii_rxc_jitter'),
+                     corner.row('RXC phase steps against the data', -corner.worst('rgmii_rxc_continuity', True),
+                                'rgmii_rxc_continuity')]
             if edge == 'falling':
                 # Data of this half are centred on RXC's own falling edge, which
                 # the PLL does not follow.
@@ -727,6 +742,11 @@ def text_report(checks, settings, terms):
         lines.append(f'  {check.margin:+8.3f} ns  {check.interface}: {check.name}')
     assumed = sum(1 for term in terms.values() if term.assumed)
     lines.append(f'  {len(terms)} terms, {assumed} of them assumed')
+    lines.append('')
+    lines.append('Requirements on parts not yet chosen (assumed, check against the data sheet)')
+    for term in terms.values():
+        if term.requirement:
+            lines.append(f'  {term.name}: {term.requirement}')
     return '\n'.join(lines)
 
 
@@ -746,10 +766,11 @@ INTERFACE_TERMS = {
     'Head link': ['lvds_window_setup', 'lvds_window_hold', 'head_jitter', 'head_cable_isi',
                   'head_clock_duty', 'delay_tap', 'delay_drift'],
     'RGMII': ['oddr_out', 'pad_out_25', 'pad_in_25', 'iddr_setup', 'iddr_hold', 'eth_jitter', 'eth_skew',
-              'eth_duty', 'eth_rx_reference', 'eth_rx_feedback', 'eth_rx_tree', 'rgmii_trace',
+              'eth_duty', 'eth_rx_reference', 'eth_rx_feedback', 'eth_rx_tree', 'rgmii_trace', 'rgmii_receive_trace',
               'eth_rx_tap_feedback', 'eth_rx_tap_cells', 'eth_rx_tap_skew', 'eth_rx_cell_skew', 'eth_rx_drift',
               'rgmii_transmit_setup', 'rgmii_transmit_hold',
-              'rgmii_receive_setup', 'rgmii_receive_hold', 'rgmii_duty', 'derate'],
+              'rgmii_receive_setup', 'rgmii_receive_hold', 'rgmii_duty', 'rgmii_rxc_jitter',
+              'rgmii_rxc_continuity', 'rgmii_duty_drift', 'derate'],
 }
 
 
@@ -782,10 +803,10 @@ def rst_tables(terms, built, proposed, swept, attempts):
                 for a, b in zip(built, proposed) if a.interface == interface]
         tables[f'{key}-margins'] = rst_table(f'{interface} margins, ns', ['Check', 'As built', 'Proposed', 'Set by'],
                                              rows, [44, 12, 12, 32])
-    rows = []
+    sweep_rows = []
     for capture, best, smallest, span in swept:
-        rows.append([f'{capture:g}', f'{best:.0f}', f'{smallest:+.2f}',
-                     f'{span[0]:.0f} to {span[1]:.0f}' if span else 'none'])
+        sweep_rows.append([f'{capture:g}', f'{best:.0f}', f'{smallest:+.2f}',
+                           f'{span[0]:.0f} to {span[1]:.0f}' if span else 'none'])
     names = [c.name for c in attempts['calibrated'] if c.name.startswith('receive')]
     rows = []
     for name in names:
@@ -796,7 +817,7 @@ def rst_tables(terms, built, proposed, swept, attempts):
                                          [28, 24, 24, 24])
     tables['sdram-sweep'] = rst_table('Read capture edge against mem_ext phase',
                                       ['Capture, mem cycles', 'Best phase, degrees', 'Smallest margin, ns',
-                                       'Phases that pass, degrees'], rows, [22, 22, 22, 34])
+                                       'Phases that pass, degrees'], sweep_rows, [22, 22, 22, 34])
     return tables
 
 

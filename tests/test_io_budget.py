@@ -76,16 +76,25 @@ def test_proposal_clears_the_sdram():
     assert negatives(result) == {m for m in KNOWN_MISSES if m.startswith('RGMII')}
 
 
+def test_phy_requirements_are_listed():
+    report = budget().stdout
+    listed = report.split('\nRequirements on parts not yet chosen', 1)
+    assert len(listed) == 2, report[-2000:]
+    names = set(re.findall(r'^  (\w+): ', listed[1], re.M))
+    assert names == {'rgmii_rxc_jitter', 'rgmii_rxc_continuity', 'rgmii_duty_drift'}
+
+
 def test_design_takes_the_eye_search():
     report = budget().stdout
     assert re.search(r'^  eth_rx_capture = calibrated$', report, re.M), report[:2000]
 
 
 # The two fixed-phase clockings miss at the duty cycles where RXC's falling
-# edge is farthest from the PLL's.
+# edge is farthest from the PLL's, and with the RXC jitter also in setup at 55 %.
 FIXED_MISSES = {
-    'fixed': {f'RGMII: receive hold, {duty} % RXC duty' for duty in (45, 50, 55)},
-    'tree': {'RGMII: receive hold, 45 % RXC duty'},
+    'fixed': {f'RGMII: receive hold, {duty} % RXC duty' for duty in (45, 50, 55)}
+    | {'RGMII: receive setup, 55 % RXC duty'},
+    'tree': {'RGMII: receive hold, 45 % RXC duty', 'RGMII: receive setup, 55 % RXC duty'},
 }
 
 

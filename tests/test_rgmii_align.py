@@ -1,5 +1,6 @@
 """Receive eye search of the RGMII port against the PHY's duty cycle and an unknown clock tree delay."""
 
+import math
 import re
 import shutil
 import subprocess
@@ -22,16 +23,23 @@ SOURCES = [
 CHECK_FRAMES = 40
 # the search may end up to one PLL step (167 ps) and a rounding step off the middle
 CENTRE_TOLERANCE = 0.2
+STEP = 8.0 / 48
+# failed frames at the two edge probes, and the hunt's reach earlier in phases
+EDGE_LOSS = 4
+HUNT_REACH = 17
+# frames lost after the search restarts one phase past the late edge: the
+# frame cut by the reset, the probe and the two edges
+RESTART_LOSS = 6
 
 
-def run_case(name, duty, delay, fault=0):
+def run_case(name, duty, delay, fault=0, **parameters):
     assert shutil.which("iverilog"), "iverilog is not installed"
     directory = BUILD / name
     directory.mkdir(parents=True, exist_ok=True)
     (directory / "align.log").unlink(missing_ok=True)
-    command = ["iverilog", "-g2012", "-o", "tb.vvp", "-s", "rgmii_align_tb",
-               f"-Prgmii_align_tb.DUTY={duty}", f"-Prgmii_align_tb.CLOCK_DELAY={delay}",
-               f"-Prgmii_align_tb.CHECK_FRAMES={CHECK_FRAMES}", f"-Prgmii_align_tb.FAULT={fault}"] + \
+    parameters = dict(DUTY=duty, CLOCK_DELAY=delay, CHECK_FRAMES=CHECK_FRAMES, FAULT=fault, **parameters)
+    command = ["iverilog", "-g2012", "-o", "tb.vvp", "-s", "rgmii_align_tb"] + \
+        [f"-Prgmii_align_tb.{key}={value}" for key, value in parameters.items()] + \
         [str(ROOT / f) for f in SOURCES]
     result = subprocess.run(command, cwd=directory, capture_output=True, text=True, timeout=120)
     assert result.returncode == 0, result.stdout + result.stderr
@@ -42,29 +50,80 @@ def run_case(name, duty, delay, fault=0):
     return {key: float(value) for key, value in (field.split("=") for field in line[1].split())}
 
 
-def problems(end):
-    """What is wrong with a finished search: not aligned, lost frames, or a sample off the middle."""
+def hunt_length(end):
+    """Phases the hunt fails, from the start to the first phase inside the common window."""
+    past = end["start"] - end["high"]
+    return math.floor(past / STEP) + 1 if past > 0 else 0
+
+
+def problems(end, bad=0, loss=None):
+    """What is wrong with a finished search: not aligned, lost frames, a sample off the middle,
+    more frames lost before alignment than stated, a step inside a frame, or a new search."""
     found = []
     if end["aligned"] != 1:
         found.append("the search never aligned")
-    if end["good"] != CHECK_FRAMES or end["bad"] != 0:
+    if end["good"] != CHECK_FRAMES - bad or end["bad"] != bad:
         found.append(f"{end['good']:.0f} good and {end['bad']:.0f} bad of {CHECK_FRAMES} frames after the search")
     half = (end["high"] - end["low"]) / 2
     margin = min(end["offset"] - end["low"], end["high"] - end["offset"])
     if margin < half - CENTRE_TOLERANCE:
         found.append(f"sample at {end['offset']:+.3f} ns leaves {margin:.3f} ns in an eye of "
                      f"{end['low']:+.3f} to {end['high']:+.3f} ns")
+    if loss is None:
+        loss = hunt_length(end) + EDGE_LOSS
+    if end["rises"] < 1 or end["lost"] > loss:
+        found.append(f"{end['lost']:.0f} frames lost before alignment, bound {loss}")
+    if end["inside"] != 0:
+        found.append(f"{end['inside']:.0f} steps inside frames sampled in the window")
+    if end["searches"] != 0:
+        found.append(f"{end['searches']:.0f} new searches after alignment")
     return found
 
 
-# RXC duty and the clock tree delay from PLL 4 to the cells, in ns
+# RXC duty and the clock tree delay from PLL 4 to the cells, in ns. Each
+# start lies within the hunt's reach past the late edge.
 CASES = [(0.45, 0.7), (0.45, 3.4), (0.50, 2.3), (0.55, 0.7), (0.55, 3.4)]
 
 
 @pytest.mark.parametrize("duty, delay", CASES, ids=[f"duty{d:.2f}_tree{t}" for d, t in CASES])
 def test_search_centres_both_halves(duty, delay):
     end = run_case(f"duty{duty:.2f}_tree{delay}", duty, delay)
+    assert hunt_length(end) <= HUNT_REACH
     assert problems(end) == []
+
+
+# The fixed-phase budget's latest start (2.0 ns of tree at 45 % duty) with
+# frames back to back, one at a time, and in bursts of 16.
+TRAFFIC = {"back_to_back": {}, "single": {"BURST": 1, "BURST_GAP": 600},
+           "bursts_of_16": {"BURST": 16, "BURST_GAP": 2000}}
+
+
+@pytest.mark.parametrize("traffic", TRAFFIC)
+def test_latest_budget_start_loses_few_frames(traffic):
+    end = run_case(f"late_start_{traffic}", 0.45, 2.0, **TRAFFIC[traffic])
+    assert hunt_length(end) == 8
+    assert problems(end) == []
+
+
+# PLL 4 loses lock while a probe past the late edge waits
+def test_lock_loss_at_the_late_probe():
+    end = run_case("lock_loss", 0.45, 2.0, EVENT=3)
+    assert problems(end, loss=RESTART_LOSS) == []
+
+
+# a frame with a bad FCS after alignment, and on the first probe of the late
+# edge from a start inside the eye
+def test_line_error_after_alignment_costs_one_frame():
+    end = run_case("line_error_aligned", 0.50, 2.3, EVENT=1)
+    assert end["corrupted"] == 1
+    assert problems(end, bad=1) == []
+
+
+@pytest.mark.parametrize("duty", [0.45, 0.50])
+def test_line_error_at_the_late_probe_keeps_the_centre(duty):
+    end = run_case(f"line_error_probe_{duty:.2f}", duty, 0.0, EVENT=2)
+    assert end["corrupted"] == 1
+    assert problems(end, loss=EDGE_LOSS + 1) == []
 
 
 # PHASESTEP cut off with the fixed phase outside the eye, and a search that

@@ -1,16 +1,23 @@
 // Finds the receive eye of the RGMII input cells on live traffic and parks
 // the eth_rx clock in its middle. Each frame is judged by the counter of
 // eth_rx that it lands in, and the PLL 4 output that clocks the cells is
-// stepped an eighth of a VCO period at a time: later until one phase passes
-// PASSES frames in a row, on to the late edge of the eye, back past the start
-// to the early edge, and finally to the middle of the two. A frame that fails
-// once aligned starts the search again.
+// stepped an eighth of a VCO period at a time. The hunt walks earlier from
+// the phase after lock, where the fixed-phase budget puts the sample past the
+// eye, and turns to walk later if it finds nothing within TURN steps. From
+// the first phase that passes, the search walks later to the late edge and
+// then earlier to the early edge, and parks in the middle of the two.
 
 module eth_rx_align #(
   // PLL phase steps in one eth_rx period (VCO divider times 8)
   parameter int STEPS = 48,
   // good frames in a row that make a phase pass
-  parameter int PASSES = 2
+  parameter int PASSES = 2,
+  // failed frames that make a phase fail at an edge
+  parameter int FAILS = 2,
+  // steps the hunt walks earlier before it turns
+  parameter int TURN = 16,
+  // judged frames within which a second failure restarts an aligned port
+  parameter int RUN = 8
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -25,14 +32,22 @@ module eth_rx_align #(
 );
 
   localparam int MIN_FRAME = 32;
-  localparam int VERDICT_WAIT = 6;
-  localparam int SETTLE = 16;
+  localparam int VERDICT_WAIT = 4;
+  localparam int GUARD = 2;
+  localparam int COUNT_BITS = $clog2(STEPS) + 3;
+  localparam logic signed [COUNT_BITS-1:0] ONE = 1;
+
+  logic signed [COUNT_BITS-1:0] position;
+  logic signed [COUNT_BITS-1:0] goal;
+  logic                         settled;
 
   // frame watch
-  // A frame counts only if it started after the last step had settled, and
-  // it passes if the good-frame counter of eth_rx moves just after RX_CTL
-  // falls. A frame whose SFD was missed moves neither counter and fails, and
-  // so does a good frame that eth_rx drops, which only costs a search.
+  // A frame is judged only if the phase was settled when it started, and no
+  // step takes effect while RX_CTL is high, so every judged frame was sampled
+  // at one phase. It passes if the good-frame counter of eth_rx moves after
+  // RX_CTL falls. A frame whose SFD was missed moves neither counter and
+  // fails, and so does one that eth_rx counts as an error for any reason,
+  // because the search cannot tell a line error from a sampling error.
   logic       ctl_last;
   logic       frames_last;
   logic       errors_last;
@@ -41,15 +56,8 @@ module eth_rx_align #(
   logic [5:0] frame_length;
   logic       frame_counts;
   logic [2:0] verdict_count;
-  logic       verdict_seen;
   logic       judged;
   logic       passed;
-  logic       quiet;
-  logic       step_request;
-  logic       step_earlier;
-  logic [1:0] step_phase;
-  logic [4:0] settle_count;
-  logic       stepping;
 
   assign good_frame = frames_lsb != frames_last;
   assign bad_frame  = errors_lsb != errors_last;
@@ -62,7 +70,6 @@ module eth_rx_align #(
       frame_length  <= '0;
       frame_counts  <= 1'b0;
       verdict_count <= '0;
-      verdict_seen  <= 1'b0;
       judged        <= 1'b0;
       passed        <= 1'b0;
     end else begin
@@ -73,155 +80,168 @@ module eth_rx_align #(
 
       if (ctl && !ctl_last) begin
         frame_length <= '0;
-        frame_counts <= quiet;
+        frame_counts <= settled;
       end else begin
         if (ctl && frame_length != '1)
           frame_length <= frame_length + 6'd1;
-        if (stepping)
+        if (!settled)
           frame_counts <= 1'b0;
       end
 
       if (!ctl && ctl_last && frame_length >= 6'(MIN_FRAME) && frame_counts) begin
         verdict_count <= 3'(VERDICT_WAIT);
-        verdict_seen  <= 1'b0;
       end else if (verdict_count != '0) begin
-        if (good_frame && !bad_frame)
-          verdict_seen <= 1'b1;
         verdict_count <= verdict_count - 3'd1;
-        if (verdict_count == 3'd1) begin
+        if (good_frame || bad_frame) begin
+          verdict_count <= '0;
+          judged        <= 1'b1;
+          passed        <= good_frame && !bad_frame;
+        end else if (verdict_count == 3'd1) begin
           judged <= 1'b1;
-          passed <= verdict_seen || (good_frame && !bad_frame);
+          passed <= 1'b0;
         end
       end
     end
 
   // step sequencer
-  // PHASEDIR is set a cycle ahead and PHASESTEP is held for two cycles, well
-  // over the 5 ns each needs. The PLL moves on the falling edge of PHASESTEP.
+  // PHASEDIR is set a cycle ahead and PHASESTEP is held for at least a
+  // cycle, over the 5 ns each needs even in a cycle shortened by a step. The
+  // PLL moves on the falling edge of PHASESTEP, so PHASESTEP is held high
+  // while RX_CTL is high to keep the step out of the frame.
+  typedef enum logic [1:0] {IDLE, DIRECTION, HOLD} step_state_t;
+  step_state_t step_state;
+  logic [1:0]  guard_count;
 
-  assign stepping = step_phase != '0;
-  assign quiet    = !stepping && settle_count == '0;
+  assign settled = step_state == IDLE && position == goal && guard_count == '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      step_phase    <= '0;
-      settle_count  <= '0;
+      step_state    <= IDLE;
+      guard_count   <= '0;
+      position      <= '0;
       phase_step    <= 1'b0;
       phase_earlier <= 1'b0;
     end else begin
-      if (settle_count != '0)
-        settle_count <= settle_count - 5'd1;
-      case (step_phase)
-        2'd0:
-          if (step_request) begin
-            phase_earlier <= step_earlier;
-            step_phase    <= 2'd1;
+      if (guard_count != '0)
+        guard_count <= guard_count - 2'd1;
+      case (step_state)
+        IDLE:
+          if (position != goal && !ctl) begin
+            phase_earlier <= goal < position;
+            step_state    <= DIRECTION;
           end
-        2'd1: begin
+        DIRECTION: begin
           phase_step <= 1'b1;
-          step_phase <= 2'd2;
+          step_state <= HOLD;
         end
-        2'd2: step_phase <= 2'd3;
-        default: begin
-          phase_step   <= 1'b0;
-          step_phase   <= 2'd0;
-          settle_count <= 5'(SETTLE);
-        end
+        default:
+          if (!ctl) begin
+            phase_step  <= 1'b0;
+            position    <= phase_earlier ? position - ONE : position + ONE;
+            guard_count <= 2'(GUARD);
+            step_state  <= IDLE;
+          end
       endcase
     end
 
   // search
-  typedef enum logic [2:0] {HUNT, LATE, RETURN, EARLY, CENTRE, ALIGNED} search_state_t;
+  typedef enum logic [2:0] {HUNT, LATE, EARLY, CENTRE, ALIGNED} search_state_t;
   search_state_t state;
 
-  localparam int COUNT_BITS = $clog2(STEPS) + 3;
-  localparam logic signed [COUNT_BITS-1:0] ONE = 1;
-
-  logic signed [COUNT_BITS-1:0] position;
+  logic signed [COUNT_BITS-1:0] origin;
+  logic signed [COUNT_BITS-1:0] found;
   logic signed [COUNT_BITS-1:0] late_edge;
-  logic signed [COUNT_BITS-1:0] target;
+  logic [COUNT_BITS-1:0]        span;
+  logic                         turned;
   logic [$clog2(PASSES+1)-1:0]  goods;
+  logic [$clog2(FAILS+1)-1:0]   fails;
+  logic [$clog2(RUN+1)-1:0]     recent;
   logic                         accepted;
+  logic                         rejected;
 
   assign accepted = judged && passed && goods == $bits(goods)'(PASSES - 1);
+  assign rejected = judged && !passed && fails == $bits(fails)'(FAILS - 1);
   assign aligned  = state == ALIGNED;
 
+  // The frame counts start afresh at every new goal. Every judged frame was
+  // taken at the goal, because frames are judged only when settled.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state        <= HUNT;
-      position     <= '0;
-      late_edge    <= '0;
-      target       <= '0;
-      goods        <= '0;
-      step_request <= 1'b0;
-      step_earlier <= 1'b0;
-    end else begin
-      step_request <= 1'b0;
+      state     <= HUNT;
+      goal      <= '0;
+      origin    <= '0;
+      found     <= '0;
+      late_edge <= '0;
+      span      <= '0;
+      turned    <= 1'b0;
+      goods     <= '0;
+      fails     <= '0;
+      recent    <= '0;
+    end else if (judged) begin
+      goods <= passed ? goods + 1'b1 : '0;
+      fails <= passed ? fails : fails + 1'b1;
 
-      if (step_request)
+      case (state)
+        HUNT:
+          if (accepted) begin
+            found <= goal;
+            span  <= ONE;
+            goal  <= goal + ONE;
+            state <= LATE;
+          end else if (!passed) begin
+            if (!turned && goal == origin - COUNT_BITS'(TURN)) begin
+              turned <= 1'b1;
+              goal   <= origin + ONE;
+            end else begin
+              goal <= turned ? goal + ONE : goal - ONE;
+            end
+          end
+
+        // A run that passes a whole period has no edge, so the first phase
+        // that passed is kept.
+        LATE:
+          if (accepted && span == COUNT_BITS'(STEPS - 1)) begin
+            goal  <= found;
+            state <= CENTRE;
+          end else if (accepted) begin
+            span <= span + 1'b1;
+            goal <= goal + ONE;
+          end else if (rejected) begin
+            late_edge <= goal - ONE;
+            goal      <= found - ONE;
+            state     <= EARLY;
+          end
+
+        EARLY:
+          if (accepted) begin
+            goal <= goal - ONE;
+          end else if (rejected) begin
+            goal  <= (goal + ONE + late_edge) >>> 1;
+            state <= CENTRE;
+          end
+
+        ALIGNED:
+          if (passed) begin
+            if (recent != '0)
+              recent <= recent - 1'b1;
+          end else if (recent != '0) begin
+            origin <= goal;
+            turned <= 1'b0;
+            state  <= HUNT;
+          end else begin
+            recent <= $bits(recent)'(RUN);
+          end
+
+        default: ;
+      endcase
+
+      if (accepted || rejected || state == ALIGNED || (state == HUNT && !passed)) begin
         goods <= '0;
-      else if (judged)
-        goods <= passed && !accepted ? goods + 1'b1 : '0;
-
-      if (!step_request && !stepping)
-        case (state)
-          HUNT:
-            if (accepted) begin
-              state        <= LATE;
-              position     <= ONE;
-              step_request <= 1'b1;
-              step_earlier <= 1'b0;
-            end else if (judged && !passed) begin
-              step_request <= 1'b1;
-              step_earlier <= 1'b0;
-            end
-
-          // A run that passes a whole period has no edge, so the start is
-          // kept.
-          LATE:
-            if (accepted && position == COUNT_BITS'(STEPS)) begin
-              state <= ALIGNED;
-            end else if (accepted) begin
-              position     <= position + ONE;
-              step_request <= 1'b1;
-              step_earlier <= 1'b0;
-            end else if (judged && !passed) begin
-              late_edge <= position - ONE;
-              state     <= RETURN;
-            end
-
-          RETURN:
-            if (position == -ONE) begin
-              state <= EARLY;
-            end else begin
-              position     <= position - ONE;
-              step_request <= 1'b1;
-              step_earlier <= 1'b1;
-            end
-
-          EARLY:
-            if (accepted) begin
-              position     <= position - ONE;
-              step_request <= 1'b1;
-              step_earlier <= 1'b1;
-            end else if (judged && !passed) begin
-              target <= (position + ONE + late_edge) >>> 1;
-              state  <= CENTRE;
-            end
-
-          CENTRE:
-            if (position == target) begin
-              state <= ALIGNED;
-            end else begin
-              position     <= position + ONE;
-              step_request <= 1'b1;
-              step_earlier <= 1'b0;
-            end
-
-          default:
-            if (judged && !passed)
-              state <= HUNT;
-        endcase
+        fails <= '0;
+      end
+    end else if (state == CENTRE && settled) begin
+      recent <= '0;
+      state  <= ALIGNED;
     end
 
 endmodule

@@ -10,6 +10,13 @@ module rgmii_align_tb #(
   // frames before and after the search is checked
   parameter int SEARCH_FRAMES = 150,
   parameter int CHECK_FRAMES = 40,
+  // frames in a burst and idle cycles after it, 0 for one unbroken burst
+  parameter int BURST = 0,
+  parameter int BURST_GAP = 2000,
+  // line events: 1 a bad FCS in the check run, 2 a bad FCS on the first
+  // frame judged at the first probe of the late edge, 3 and 4 PLL 4 loses
+  // lock when a probe past the late or the early edge fails
+  parameter int EVENT = 0,
   // planted faults, 0 for none: 1 PHASESTEP never reaches the PLL,
   // 2 the search takes the late edge alone as its target
   parameter int FAULT = 0
@@ -51,7 +58,9 @@ module rgmii_align_tb #(
   always @(pll_clk)
     rx_clk <= #(CLOCK_DELAY) pll_clk;
 
-  reset_sync reset (.clk(rx_clk), .arst_n(locked), .rst_n(rst_n));
+  logic lock_drop = 1'b0;
+
+  reset_sync reset (.clk(rx_clk), .arst_n(locked && !lock_drop), .rst_n(rst_n));
 
   // receive cells and MAC
   logic [3:0]  data_rise;
@@ -82,8 +91,8 @@ module rgmii_align_tb #(
 
   if (FAULT == 2) begin : fault_target
     always @(posedge rx_clk)
-      if (align.state == align.EARLY && align.judged && !align.passed)
-        force align.target = align.late_edge;
+      if (align.state == align.CENTRE)
+        force align.goal = align.late_edge;
   end
 
   // PHY
@@ -117,6 +126,25 @@ module rgmii_align_tb #(
     queued = wire_queue.size();
   endtask
 
+  task automatic queue_frames(input int count);
+    for (int i = 0; i < count; i++) begin
+      queue_frame();
+      if (BURST != 0 && i % BURST == BURST - 1)
+        for (int j = 0; j < BURST_GAP; j++)
+          wire_queue.push_back({2'b00, 8'h00});
+    end
+    queued = wire_queue.size();
+  endtask
+
+  // frames the PHY has started and ended, and bad FCS to plant
+  int   started = 0;
+  int   ended = 0;
+  int   payload_byte = 0;
+  logic corrupt_armed = 1'b0;
+  logic corrupt_judged = 1'b0;
+  int   corrupted = 0;
+  logic was_idle = 1'b1;
+
   // Each half-byte is valid from WINDOW before its own RXC edge to WINDOW
   // after it. In between, the pins change to the next half-byte at a random
   // time, so a pin that keeps its value stays steady, as on a real PHY. The
@@ -138,6 +166,21 @@ module rgmii_align_tb #(
       entry  = wire_queue.pop_front();
       queued = wire_queue.size();
     end
+    if (entry[9] && was_idle) begin
+      started++;
+      payload_byte = -8;
+    end else if (entry[9]) begin
+      payload_byte++;
+    end
+    if (!entry[9] && !was_idle)
+      ended++;
+    was_idle = !entry[9];
+    if (entry[9] && payload_byte == 1 && (corrupt_armed || (corrupt_judged && align.frame_counts))) begin
+      entry[0]       = ~entry[0];
+      corrupt_armed  = 1'b0;
+      corrupt_judged = 1'b0;
+      corrupted++;
+    end
     fall = edge_time + DUTY * PERIOD;
     change_between(edge_time - PERIOD + DUTY * PERIOD + WINDOW, edge_time - WINDOW, {entry[9], entry[3:0]});
     #(edge_time - $realtime);
@@ -148,7 +191,10 @@ module rgmii_align_tb #(
     edge_time = edge_time + PERIOD;
   end
 
-  // where eth_rx samples against RXC at the pins
+  // where eth_rx samples against RXC at the pins, and the common window
+  real shift;
+  real low;
+  real high;
   real rxc_rise = 0.0;
   real offset = 0.0;
 
@@ -161,36 +207,106 @@ module rgmii_align_tb #(
       offset = offset - PERIOD;
   end
 
+  // good frames by the index of the frame that ended last
+  int   good_index [$];
+  logic [31:0] frames_seen = '0;
+
+  always @(posedge rx_clk) begin
+    if (rst_n === 1'b1 && frames == frames_seen + 32'd1)
+      good_index.push_back(ended);
+    frames_seen = frames;
+  end
+
+  // alignment, searches and steps that fall inside a frame
+  int   rises = 0;
+  int   aligned_at = 0;
+  int   mark = 0;
+  int   steps_inside = 0;
+  real  start_offset = 0.0;
+  logic start_seen = 1'b0;
+
+  always @(posedge aligned) begin
+    rises++;
+    aligned_at = started;
+  end
+
+  // The search sees RX_CTL two cycles late, so a step may still fall on the
+  // first two preamble bytes of a frame, and later in a frame that the cells
+  // sample wrong anyway. It must never fall later in a frame taken inside
+  // the common window.
+  always @(negedge phase_step)
+    if (rst_n === 1'b1 && !was_idle && payload_byte >= -6 && offset >= low && offset <= high)
+      steps_inside++;
+
+  always @(posedge rx_clk)
+    if (rst_n === 1'b1 && !start_seen) begin
+      start_seen   = 1'b1;
+      start_offset = offset;
+    end
+
+  if (EVENT == 2) begin : event_late_probe
+    logic armed = 1'b0;
+    always @(posedge rx_clk)
+      if (align.state == align.LATE && !armed) begin
+        armed = 1'b1;
+        corrupt_judged = 1'b1;
+      end
+  end
+
+  if (EVENT == 3 || EVENT == 4) begin : event_lock_drop
+    logic dropped = 1'b0;
+    always @(posedge rx_clk)
+      if (align.state == (EVENT == 3 ? align.LATE : align.EARLY) && align.judged && !align.passed && !dropped) begin
+        dropped   = 1'b1;
+        mark      = started;
+        lock_drop = 1'b1;
+        repeat (20) @(posedge rx_clk);
+        lock_drop = 1'b0;
+      end
+  end
+
+  function automatic int lost_before(input int first, input int last);
+    int good;
+    good = 0;
+    foreach (good_index[i])
+      if (good_index[i] > first && good_index[i] <= last)
+        good++;
+    return last - first - good;
+  endfunction
+
   // run
   integer log_file;
   int     frames_before;
   int     errors_before;
-  real    shift;
-  real    low;
-  real    high;
+  int     searches;
 
   initial begin
-    log_file = $fopen("align.log", "w");
-    wait (rst_n === 1'b1);
-    for (int i = 0; i < SEARCH_FRAMES; i++)
-      queue_frame();
-    wait (queued == 0);
-    repeat (200) @(posedge rx_clk);
-
-    frames_before = frames;
-    errors_before = errors;
-    for (int i = 0; i < CHECK_FRAMES; i++)
-      queue_frame();
-    wait (queued == 0);
-    repeat (200) @(posedge rx_clk);
-
     // The cells sample the rising half at the offset and the falling half
     // half a PLL period later. Both must fall inside their windows.
     shift = DUTY * PERIOD - PERIOD / 2;
     low   = shift - WINDOW > -WINDOW ? shift - WINDOW : -WINDOW;
     high  = shift + WINDOW < WINDOW ? shift + WINDOW : WINDOW;
-    $fdisplay(log_file, "end aligned=%0d offset=%0.3f low=%0.3f high=%0.3f good=%0d bad=%0d position=%0d",
-              aligned, offset, low, high, frames - frames_before, errors - errors_before, align.position);
+    log_file = $fopen("align.log", "w");
+    wait (rst_n === 1'b1);
+    queue_frames(SEARCH_FRAMES);
+    wait (queued == 0);
+    repeat (200) @(posedge rx_clk);
+
+    frames_before = frames;
+    errors_before = errors;
+    searches      = rises;
+    for (int i = 0; i < CHECK_FRAMES; i++) begin
+      queue_frame();
+      if (EVENT == 1 && i == CHECK_FRAMES / 4)
+        corrupt_armed = 1'b1;
+      wait (queued == 0);
+    end
+    repeat (200) @(posedge rx_clk);
+
+    $fdisplay(log_file, {"end aligned=%0d offset=%0.3f low=%0.3f high=%0.3f good=%0d bad=%0d position=%0d ",
+                         "start=%0.3f lost=%0d rises=%0d searches=%0d inside=%0d corrupted=%0d"},
+              aligned, offset, low, high, frames - frames_before, errors - errors_before, align.position,
+              start_offset, lost_before(mark, aligned_at), rises, rises - searches, steps_inside, corrupted);
     $fclose(log_file);
     $finish;
   end
