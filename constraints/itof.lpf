@@ -527,6 +527,8 @@ IOBUF PORT "sd3_a[11]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=SLOW;
 LOCATE COMP "rgmii_rxc" SITE "C28";
 IOBUF PORT "rgmii_rxc" IO_TYPE=LVCMOS25;
 FREQUENCY PORT "rgmii_rxc" 125 MHZ;
+# an eye search step shortens one eth_rx cycle to 7.83 ns
+FREQUENCY NET "eth_rx_clk" 127.7 MHZ;
 LOCATE COMP "rgmii_rx_ctl" SITE "C29";
 IOBUF PORT "rgmii_rx_ctl" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[0]" SITE "C30";

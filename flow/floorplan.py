@@ -9,6 +9,7 @@ REGIONS = {
     'head2': (60, 44, 126, 95),   # lower right, LVDS bank 2, SDRAM bank 3
     'eth': (40, 0, 126, 50),
     'regs': (40, 0, 110, 50),
+    'control.flash': (0, 60, 50, 95),   # beside bank 8, the flash pins and the MCLK pin
 }
 FABRIC = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD', 'MULT18X18D', 'ALU54B')
 

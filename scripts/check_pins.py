@@ -24,6 +24,9 @@ RGMII_BANK = 2
 
 CLOCK_FREQUENCY = {'clk25': 25.0, 'rgmii_rxc': 125.0}
 CLOCK_FREQUENCY.update({f'head{h}_clk': 300.0 for h in range(HEADS)})
+# Each step of the RGMII eye search shortens one eth_rx cycle to 7.83 ns, so eth_rx is
+# timed at 127.7 MHz rather than at the 125 MHz that nextpnr derives through PLL 4.
+NET_FREQUENCY = {'eth_rx_clk': 127.7}
 
 FLASH_FUNCTION = {
     'flash_cs_n': 'SN/CSN',
@@ -175,6 +178,7 @@ LINE_PATTERNS = [
     ('locate', re.compile(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([A-Z]+[0-9]+)"\s*;')),
     ('iobuf', re.compile(r'IOBUF\s+PORT\s+"([^"]+)"((?:\s+[A-Z_]+=[A-Z0-9_.]+)+)\s*;')),
     ('frequency', re.compile(r'FREQUENCY\s+PORT\s+"([^"]+)"\s+([0-9]+(?:\.[0-9]+)?)\s+MHZ\s*;')),
+    ('net_frequency', re.compile(r'FREQUENCY\s+NET\s+"([^"]+)"\s+([0-9]+(?:\.[0-9]+)?)\s+MHZ\s*;')),
     ('sysconfig', re.compile(r'SYSCONFIG((?:\s+[A-Z_]+=[A-Z0-9_.]+)+)\s*;')),
 ]
 
@@ -217,6 +221,8 @@ def parse_lpf(path, errors):
             iobuf[match[1]].append((number, attributes))
         elif kind == 'frequency':
             frequency[match[1]].append((number, float(match[2])))
+        elif kind == 'net_frequency':
+            frequency['net:' + match[1]].append((number, float(match[2])))
         else:
             for setting in match[1].split():
                 key = setting.split('=', 1)[0]
@@ -231,7 +237,10 @@ def check(ports, balls, locate, iobuf, frequency, errors):
 
     # one pin and one IOBUF a port
     for name in sorted(set(locate) | set(iobuf) | set(frequency)):
-        if name not in ports:
+        if name.startswith('net:'):
+            if name[4:] not in NET_FREQUENCY:
+                errors.append(f'FREQUENCY on net {name[4:]}, which has no planned constraint')
+        elif name not in ports:
             errors.append(f'constraint for {name}, which is not a top-level port')
     for name, port in ports.items():
         entries = locate.get(name, [])
@@ -386,6 +395,12 @@ def check(ports, balls, locate, iobuf, frequency, errors):
             errors.append(f'clock {name} has {len(entries)} FREQUENCY constraints')
         elif abs(entries[0][1] - expected) > 1e-6:
             errors.append(f'clock {name} is constrained to {entries[0][1]:g} MHz, expected {expected:g} MHz')
+    for name, expected in NET_FREQUENCY.items():
+        entries = frequency.get('net:' + name, [])
+        if len(entries) != 1:
+            errors.append(f'net {name} has {len(entries)} FREQUENCY constraints, expected one')
+        elif abs(entries[0][1] - expected) > 1e-6:
+            errors.append(f'net {name} is constrained to {entries[0][1]:g} MHz, expected {expected:g} MHz')
     for name in frequency:
         if name in ports and name not in CLOCK_FREQUENCY:
             errors.append(f'FREQUENCY on {name}, which is not a clock input')

@@ -15,7 +15,7 @@ LPF = ROOT / 'constraints' / 'itof.lpf'
 DOC = ROOT / 'doc' / 'pin_plan.rst'
 CASES = sorted((ROOT / 'tests' / 'cases' / 'pins').glob('*.lpf'))
 
-STATEMENT = re.compile(r'\s*(LOCATE COMP|IOBUF PORT|FREQUENCY PORT) "([^"]+)"')
+STATEMENT = re.compile(r'\s*(LOCATE COMP|IOBUF PORT|FREQUENCY PORT|FREQUENCY NET) "([^"]+)"')
 
 
 @pytest.fixture(scope='module')
@@ -109,7 +109,12 @@ def stub_top(build, extra=None, drop=None):
     lines.append(',\n'.join(f'  {d} wire {f"[{h}:0] " if h >= 0 else ""}{b}' for b, (d, h) in buses.items()))
     lines.append(');')
     lines.append("  reg [63:0] state = 64'd1;")
-    lines.append('  wire mix = ^{' + ', '.join(inputs) + '};')
+    # a net named as the eth_rx clock of the image, for the LPF's constraint on it
+    lines.append('  wire eth_rx_clk;')
+    lines.append("  DCCA eth_rx_buffer (.CLKI(rgmii_rxd[0]), .CE(1'b1), .CLKO(eth_rx_clk));")
+    lines.append('  reg rx_state = 1\'b0;')
+    lines.append('  always @(posedge eth_rx_clk) rx_state <= ~rx_state ^ rgmii_rx_ctl;')
+    lines.append('  wire mix = ^{' + ', '.join(inputs) + '} ^ rx_state;')
     lines.append('  always @(posedge clk25) state <= {state[62:0], state[63] ^ state[62] ^ mix};')
     bit = 0
     for base, direction, high in driven:
