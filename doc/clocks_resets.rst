@@ -45,9 +45,9 @@ Clocks
      - PLL 3, CLKOS
      - ``rgmii_txc`` output cell only
    * - eth_rx
-     - 125 MHz
-     - PLL 4, CLKOP, from ``rgmii_rxc``
-     - MAC receive
+     - 125 MHz, phase found by the receive eye search
+     - PLL 4, CLKOS, from ``rgmii_rxc``
+     - MAC receive, receive eye search
 
 Each head clock enters on a PCLKT pin in the same bank as its lanes, so one edge clock
 serves all three pairs. Heads 0 and 1 use the two CLKDIVF of the left side and heads 2
@@ -55,9 +55,13 @@ and 3 those of the right side. No DDRDLLA is used, because a DLL locked to one h
 clock would fail with that head.
 
 Bank 2's two clock-capable pairs carry the clocks of heads 2 and 3, so ``rgmii_rxc``
-enters on the upper right PLL's input pin (URC_GPLL0T_IN) and PLL 4 drives eth_rx with
-a fixed phase. General routing would give RXC a delay that changes with every
-placement.
+enters on the upper right PLL's input pin (URC_GPLL0T_IN). General routing would give
+RXC a delay that changes with every placement. PLL 4 closes its loop through CLKOP and
+drives eth_rx from CLKOS, whose phase ``eth_rx_align`` moves in steps of 167 ps until
+the receive cells sample in the middle of the eye (*Interface timing budgets*, section
+*RGMII*). Each step lengthens or shortens one eth_rx cycle by 167 ps, so the eth_rx
+logic must meet 7.83 ns, which the receive side of the MAC does with room (172 MHz out
+of context). The search steps only between frames.
 
 .. list-table:: PLLs, as set in ``itof_clocks``
    :header-rows: 1
@@ -91,8 +95,8 @@ placement.
      - ``rgmii_rxc`` on URC_GPLL0T_IN
      - 1
      - 1
-     - 625 MHz
-     - CLKOP divide by 5 (eth_rx)
+     - 750 MHz
+     - CLKOP divide by 6 (feedback only), CLKOS divide by 6 with dynamic phase (eth_rx)
 
 Every PLL feeds back from its CLKOP, so the output is the input times CLKFB_DIV over
 CLKI_DIV, and the VCO is the output times the CLKOP divider. The PLL phase can be set
@@ -270,7 +274,8 @@ acknowledge and the destination's reset.
      - cdc_handshake
      - 140
      - 1 word
-     - snapshot of ``STATUS``, the four counters and their cleared flags
+     - snapshot of ``STATUS``, one mem counter, its index and its cleared flag
+       (45 bits), the counters in turn
      - ``ctrl_head.snapshot_crossing``
      - not yet bounded
    * - mem
@@ -390,6 +395,13 @@ Other outputs of reset logic:
 
 * The SDRAM command pins reset to deselect, as the specification requires. The SDRAM
   model of the top-level testbench flags any other command during reset.
-* ``head{h}_rst_n`` follows the head's mem reset through a flop of its own, and
-  ``head{h}_pwr_en`` follows ``HEAD_ENABLE``.
-* ``phy_rst_n`` follows the eth_tx reset through a flop of its own.
+* ``head{h}_pwr_en``, ``head{h}_rst_n`` and ``head{h}_trig`` are flops of the head's
+  power state machine in ``ctrl_head_io``, on eth_tx. Only the eth_tx reset resets that
+  machine, asynchronously, and it takes all three pins low at once. A mem reset does
+  not touch them. ``HEAD_ENABLE`` is only a request to the machine, which sequences the
+  pins through the power states of the specification.
+* ``head_ready`` (``POWER_STATE`` 4) is an eth_tx level that ``itof_head`` takes as its
+  ``enable`` and synchronises into mem.
+* ``phy_rst_n`` is driven by the PHY management in eth_tx. It is low from the eth_tx
+  reset until 10 ms after it ends, and for 10 ms from 16 us after each ``PHY_RESET``
+  write.

@@ -167,8 +167,9 @@ Frames on the head link
 
 A line packet is accepted when its start bytes are found and its CRC is good. A packet
 whose CRC fails is counted in ``CRC_ERRORS`` and by the link monitor, and changes
-nothing else. The receiver applies these rules to every accepted packet, in this
-order:
+nothing else. A packet whose row index is 240 or more is dropped, counted in
+``ROWS_MALFORMED``, and changes nothing else either. The receiver applies these rules to
+every other accepted packet, in this order:
 
 1. If a frame is open and the packet carries a different frame number, the open frame
    is closed.
@@ -198,6 +199,19 @@ When a frame closes, every row that misses one of its eight subframe rows (never
 received, failed, or dropped) is sent flagged invalid. The link monitor's limits and
 the derivation of the gap timeout are in the specification, sections *Losing and
 regaining a head* and *Frames*.
+
+On a link loss, a restart or a cleared ``HEAD_ENABLE`` bit, the frame is closed once the
+packets accepted before the event have been written and a row cut by the event has been
+padded and written, a few microseconds after the event reaches mem. A restart therefore
+acts on the frames exactly as a link loss does. The frame it closes and the frames closed
+before it are sent, except that up to two rows accepted last before the event can be
+lost and then go out flagged invalid.
+
+A frame whose subframe 0 never arrived is counted once in ``FRAMES_NO_START``, at the
+first accepted packet of a later subframe with that frame number, and is not sent. A
+frame whose subframe 0 arrives while its buffer is still held is counted in
+``FRAMES_DROPPED`` and is not sent either. A repeated row, or a row sent after a later
+row of its subframe, falls under rule 3.
 
 After a link loss, a head restart or a reset of mem or proc, the next frame that opens
 is processed with the model cleared (frame start word, bit 0). After the head clock
@@ -336,7 +350,8 @@ the frames in progress, whose remaining rows are then never sent, and a reset of
 loses the rows queued at that moment. A frame that never opened (its subframe 0 was
 not received) is not sent. No row is sent twice or in part.
 
-In a row with row flag bit 0 set, every result word has its invalid flag set, and the
+A row is flagged invalid when any of its eight subframe rows is missing or failed. Row
+flag bit 0 is then set, every result word has its invalid flag set, and the
 depth and amplitude fields are computed from whatever the frame buffer holds. They carry
 no information, so a testbench compares only the flags of such a row. The motion flag
 of such a row is still exact, because the opening takes it from valid neighbours.
@@ -372,7 +387,7 @@ and its reply are 12 bytes.
      - request op with bit 7 set
    * - 5
      - zero
-     - status: 0 done, 1 no such register, 2 busy
+     - status: 0 done, 1 no such register, 2 busy, 3 no answer
    * - 6, 7
      - word address
      - same
@@ -381,7 +396,47 @@ and its reply are 12 bytes.
      - read data, or the value written
 
 Replies go to the source MAC, IP and port of the request. The device answers ARP
-requests for its own IP address.
+requests for its own IP address and no others.
+
+A frame with a bad FCS, shorter than 64 bytes or longer than 1,522 bytes (from the
+destination MAC to the FCS) is counted as a receive error and dropped. A request that
+was still on the wire when the PHY lost the link gets no reply, and the host must
+repeat it once the link is back. While the PHY reports the link down, replies are
+dropped like rows (see `Ordering at the MAC`_).
+
+The port finds the sampling phase of its receive pins on the host's own frames. This
+eye search runs when eth_rx leaves reset, which happens at power-up, after every loss
+of RXC lock (a link-up) and after an eth_rx reset, and it runs again when two frames
+within eight fail once the port is aligned. While it runs, every frame that arrives at
+a failing phase is lost without a reply, and so is each request that arrives while the
+phase moves by more than one step. Requests that arrive at a good phase are performed
+and answered as usual, also within one burst, so later requests can be performed while
+earlier ones were lost. The search and its bound are described in *Interface timing
+budgets*, section *RGMII*. The reply time given under `Requests back to back`_ holds
+for requests that arrive while the port is aligned.
+
+.. list-table:: Requests lost to the eye search
+   :header-rows: 1
+
+   * - When
+     - Requests lost
+   * - eth_rx leaves reset, phase after lock ``h`` phases past the eye (``h`` at most 17)
+     - at most ``h`` + 4, which is 12 for the latest phase of the fixed-phase budget
+   * - eth_rx leaves reset, any phase after lock
+     - about 55
+   * - one failed frame while aligned, such as a bad FCS on the line
+     - the failed frame only
+   * - two failed frames within eight while aligned
+     - the failed frames, then 4 when the eye has not moved
+
+The host must follow these rules:
+
+* Repeat every request that gets no reply. After a link-up allow at least 60
+  repeats before the device is taken as lost.
+* Send a commit (``CONTROL`` bit 1) only after every write it covers has been answered.
+  A burst of writes and its commit can otherwise be performed with a write missing.
+* After a link-up, send a read and repeat it until it is answered before relying on
+  replies to a burst.
 
 Register map
 ------------
@@ -410,7 +465,13 @@ Addresses are word addresses. Head ``h`` has its block at ``0x1000 * (h + 1)``.
      - HEAD_ENABLE
      - RW
      - 0xF
-     - bit h enables head h
+     - bit h powers head h, see *Head power and reset* in the specification
+   * - 0x0003
+     - TRIG_RUN
+     - RW
+     - 0
+     - bit h runs head h's frame trigger. Heads whose bits rise in one write start in the
+       same clock.
    * - 0x0010, 0x0011
      - DEV_MAC_HI, DEV_MAC_LO
      - RW
@@ -505,11 +566,194 @@ Addresses are word addresses. Head ``h`` has its block at ``0x1000 * (h + 1)``.
      - RO, clear on request
      -
      - frames sent
+   * - 0x014
+     - FRAMES_DROPPED
+     - RO, clear on request
+     - 
+     - frames not opened because their buffer was still held by the pipeline
+   * - 0x015
+     - FRAMES_NO_START
+     - RO, clear on request
+     - 
+     - frames whose subframe 0 never arrived, see below
+   * - 0x016
+     - LINK_LOSSES
+     - RO, clear on request
+     - 
+     - times the link monitor declared the head lost
+   * - 0x017
+     - RETRAINS
+     - RO, clear on request
+     - 
+     - lane training runs started after the first alignment
+   * - 0x018
+     - ROWS_MALFORMED
+     - RO, clear on request
+     - 
+     - line packets dropped for a bad header or a wrong length
+   * - 0x019
+     - SDRAM_STALLS
+     - RO, clear on request
+     - 
+     - mem clocks in which calibration held a word for a full SDRAM write FIFO
+   * - 0x01A
+     - RX_FIFO_HIGH
+     - RO, clear on request
+     - 
+     - high-water mark of the receive FIFO, in words
+   * - 0x01B
+     - WRITE_FIFO_HIGH
+     - RO, clear on request
+     - 
+     - high-water mark of the SDRAM write FIFO, in words
+   * - 0x01C
+     - RESULT_FIFO_HIGH
+     - RO, clear on request
+     - 
+     - high-water mark of the result FIFO, in words
+   * - 0x01D
+     - RESTARTS
+     - RO, clear on request
+     - 
+     - head restarts taken (counted when the open frame is closed)
+   * - 0x040
+     - POWER_STATE
+     - RO
+     - 
+     - bits 2:0 state (0 off, 1 supply settling, 2 in reset, 3 booting, 4 ready, 5 powering down), bit 4 ``pwr_en`` pin, bit 5 ``rst_n`` pin
+   * - 0x041
+     - SENSOR_RESET
+     - W
+     - 
+     - bit 0 pulses the sensor reset, in state 4 only (busy otherwise)
+   * - 0x048
+     - TRIG_PERIOD
+     - RW
+     - 2,777,778
+     - trigger period in eth_tx clocks (8 ns), 24 bits, acting as at least 125,000
+   * - 0x049
+     - TRIG_PHASE
+     - RW
+     - 0
+     - delay of the trigger pulse after the period start, in clocks, 24 bits, acting as at most the period less one
+   * - 0x04A
+     - TRIG_WIDTH
+     - RW
+     - 1,250
+     - trigger pulse width in clocks, 16 bits, acting as at least 1
+   * - 0x04B
+     - TRIG_COUNT
+     - RO, clear on request
+     - 
+     - trigger pulses sent
+   * - 0x050
+     - ILLUM_LIMIT
+     - RW
+     - 0
+     - illumination on-time allowed a frame, in clocks, 24 bits. The effective limit is the smallest of this value, the specification's ceiling and the period less ``TRIG_PHASE``, and an on-time budget bounds the duty to 45%
+   * - 0x051
+     - ILLUM_STATUS
+     - RO
+     - 
+     - bit 0 ``illum_en`` pin, bit 1 fault latched, bit 2 fault pin, bit 3 limit reached this frame, bit 4 head ready, bit 5 link trained, bit 6 trigger running
+   * - 0x052
+     - ILLUM_CLEAR
+     - W
+     - 
+     - bit 0 clears the latched fault while the fault pin is high
+   * - 0x053
+     - ILLUM_FAULTS
+     - RO, clear on request
+     - 
+     - illumination faults seen
+   * - 0x058
+     - I2C_CONTROL
+     - RW
+     - 0
+     - bit 0 selects 400 kHz, else 100 kHz
+   * - 0x059
+     - I2C_COMMAND
+     - W
+     - 
+     - queues one command: bit 8 start or repeated start, bit 9 stop after the byte, bit 10 read a byte, bit 11 write bits 7:0, bit 12 NACK the byte read. Busy when the 16 commands are queued.
+   * - 0x05A
+     - I2C_READ
+     - RO
+     - 
+     - takes one read byte: bit 8 valid, bits 7:0 byte
+   * - 0x05B
+     - I2C_STATUS
+     - RO, write 1 to clear bits 1 to 3
+     - 
+     - bit 0 busy, bit 1 NACK received, bit 2 arbitration lost, bit 3 aborted by power-down or sensor reset, bits 12:8 commands queued, bits 20:16 bytes waiting to be read
    * - 0x400 to 0x67F
      - OFFSET
      - RW
      - 0
      - dark offset table being written, entry ``2 * col + tap`` (tap 0 is A), 12 bits
+
+.. list-table:: Control unit registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x5000
+     - FLASH_COMMAND
+     - W
+     - 
+     - bits 3:0 operation (1 read ID, 2 read, 3 page program, 4 sector erase, 5 read status register, 6 load the calibration of every head), bits 16:8 byte count less one for read and program. Busy while an operation runs.
+   * - 0x5001
+     - FLASH_ADDRESS
+     - RW
+     - 0
+     - byte address, 24 bits
+   * - 0x5002
+     - FLASH_STATUS
+     - RO, write 1 to clear bits 1 and 2
+     - 
+     - bit 0 busy, bit 1 refused (program or erase below the data region), bit 2 timeout, bits 15:8 last flash status register, bits 19:16 head h calibration loaded, bits 23:20 head h record invalid
+   * - 0x5003
+     - FLASH_ID
+     - RO
+     - 0
+     - JEDEC ID from the last read ID, 24 bits
+   * - 0x5040 to 0x507F
+     - FLASH_BUFFER
+     - RW
+     - 
+     - 256-byte page buffer, byte 4i in bits 31:24 of word i
+   * - 0x5080
+     - MDIO_COMMAND
+     - W
+     - 
+     - bit 31 write, bits 25:21 PHY address, bits 20:16 register, bits 15:0 write data. Busy while a transfer or poll runs.
+   * - 0x5081
+     - MDIO_DATA
+     - RO
+     - 
+     - bits 15:0 data of the last read, bit 16 busy
+   * - 0x5082
+     - MDIO_POLL
+     - RW
+     - 0x101
+     - bit 0 polls the link every 1 ms, bits 12:8 PHY address
+   * - 0x5083
+     - PHY_STATUS
+     - RO
+     - 
+     - bit 0 link up, bit 1 PHY in reset, bits 31:16 link changes seen
+   * - 0x5084
+     - PHY_RESET
+     - W
+     - 
+     - bit 0 pulses ``phy_rst_n``, 16 us after the answer
+
+The control unit's registers of head ``h`` sit at offsets 0x040 to 0x05F of the head's
+block and are described with the control unit in the specification. Other addresses of
+block 5 are not in the map.
 
 The host writes a shadow offset table. The commit bit copies it into the idle bank,
 which becomes the active table when the head's next frame opens. Every other head
@@ -537,9 +781,15 @@ alone returns it to its reset value.
        ``CRT_TOL``, ``OFFSET``
      - eth_tx, with copies in mem that are sent again after a mem reset
      - eth_tx reset
-   * - ``STATUS``, ``FRAMES_IN``, ``CRC_ERRORS``, ``ROWS_INVALID``, ``FRAMES_OUT``
+   * - ``STATUS``, ``FRAMES_IN``, ``CRC_ERRORS``, ``FRAMES_DROPPED``, ``FRAMES_NO_START``,
+       ``LINK_LOSSES``, ``RETRAINS``, ``ROWS_MALFORMED``, ``SDRAM_STALLS``,
+       ``RX_FIFO_HIGH``, ``WRITE_FIFO_HIGH``, ``RESTARTS``
      - mem, read through snapshots in eth_tx
      - mem reset, and they read 0 while mem is in reset
+   * - ``ROWS_INVALID``, ``FRAMES_OUT``, ``RESULT_FIFO_HIGH``, and in the control unit
+       ``TRIG_COUNT`` and ``ILLUM_FAULTS``
+     - eth_tx
+     - eth_tx reset
 
 .. list-table:: Reply status
    :header-rows: 1
@@ -557,15 +807,19 @@ alone returns it to its reset value.
    * - 2, busy
      - a write to ``CONTROL``, ``OFFSET`` or a counter meets an earlier command of the
        same head still on its way to mem, a counter clear meets an earlier clear of
-       that counter not yet confirmed, or the eth_tx copy of ``OFFSET`` is being
-       cleared after an eth_tx reset
+       that counter not yet confirmed, the eth_tx copy of ``OFFSET`` is being
+       cleared after an eth_tx reset, or a write to ``GAIN_A``, ``GAIN_B``, ``OFFSET`` or
+       ``CONTROL`` with bit 1 set meets the calibration load of that head
      - none, the host may repeat the request
+   * - 3, no answer
+     - the control unit did not answer within 1,024 eth_tx clocks (8.2 us)
+     - unknown, a read returns 0
 
 The reply to a write carries the value written, whatever its status. Bits above a
 register's width are ignored on a write and read as 0. A host that waits for each reply
 before its next request sees busy only in about the first 0.1 ms after a reset of mem
-or eth_tx, while the offset table is sent to mem again, and when it clears one counter
-twice within about 1 us.
+or eth_tx, while the offset table is sent to mem again, and when it clears one mem
+counter twice within about 2 us.
 
 ``CONTROL`` bit 0 requests a restart of the head and bit 1 an offset table commit when
 written with 1. Each bit reads 1 until its request has reached mem, at most 1 us
@@ -576,8 +830,13 @@ A counter is 32 bits wide and wraps. A write of any value to a counter clears it
 
 ``STATUS`` bit 0 is set while the link monitor has the head's clock in range. Bit 1 is
 set while both lanes are trained and aligned. Bit 2 is set from a model clear until the
-pipeline has finished a frame in which no pixel carried the model rebuilding flag. A
-snapshot of ``STATUS`` and the counters reaches eth_tx at least every 1 us.
+pipeline has finished a frame in which no pixel carried the model rebuilding flag.
+``STATUS`` and one mem counter cross to eth_tx together in one 45-bit snapshot (``STATUS``,
+the counter's index, its cleared flag and its value), and the 11 mem counters take their
+turn in the order of their offsets. A snapshot is a four-phase handshake with two-flop
+synchronisers each way and takes at most about 0.13 us, so ``STATUS`` is refreshed at
+least every 0.13 us and each mem counter at least every 11 x 0.13 = 1.5 us, inside the
+2 us stated below. The register testbench measures reads at most 0.94 us old.
 
 A read of ``OFFSET`` returns the value last written to that entry. A read of a head
 setting returns the value last written, which the pipeline uses from the next frame
@@ -599,32 +858,120 @@ value. The port takes requests back to back at the full line rate, and the host 
 have up to 16 requests without a reply. A request with a bad FCS, another destination
 IP or UDP port, a wrong magic or an op other than 1 or 2 is dropped without a reply.
 With no more than 16 requests outstanding, a reply leaves within 25 us of the last byte
-of its request. A request that arrives while eth_rx or eth_tx is in reset is lost and
+of its request, unless a request ahead of it ends with status 3. Each such request holds
+the port for 8.2 us, so the bound is then 16 x 8.2 us plus one row on the wire (10.86 us),
+141 us. A request that arrives while eth_rx or eth_tx is in reset is lost and
 gets no reply.
 
 Host write against hardware update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hardware changes only ``STATUS``, the counters and the two bits of ``CONTROL``,
-which it clears when their request reaches mem. The host cannot write ``STATUS``.
+The hardware changes ``STATUS``, the counters and the two bits of ``CONTROL``, which it
+clears when their request reaches mem. The calibration load also writes ``GAIN_A``,
+``GAIN_B``, every ``OFFSET`` entry and ``CONTROL`` bit 1 of each head with a good record
+(see `Host write against calibration load`_). The host cannot write ``STATUS``.
+
+A sticky status bit that the hardware sets in the same clock as a host write of 1 clears
+it stays set, so no event is lost. This holds for ``I2C_STATUS`` bits 1 to 3 and
+``FLASH_STATUS`` bits 1 and 2. For example, a NACK that arrives in the clock of a write
+of 2 to ``I2C_STATUS`` leaves bit 1 set.
 
 A ``CONTROL`` write of 1 that meets an earlier command still in the eth_tx command slot
 is answered busy. Once the earlier command has left the slot, a new one is accepted.
 Two restarts therefore give two restarts (the second finds the head already lost and
 only starts its probing again), and two commits before one frame opens give one swap.
 
+Host write against calibration load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The calibration load runs after every eth_tx reset and on ``FLASH_COMMAND`` op 6, and
+writes each head's record in turn. From its start until a head's record has been
+written, found bad or given up, host writes to that head's ``GAIN_A``, ``GAIN_B``,
+``OFFSET`` entries and ``CONTROL`` with bit 1 set are answered busy and have no effect, so
+the host cannot commit a table that is half from the record. Reads and all other
+registers are served as usual. A write answered done before the load started is
+overwritten by a good record. The host that wants its own values after a load waits
+until ``FLASH_STATUS`` bit 0 is clear, or repeats the writes answered busy. A ``CONTROL``
+write with both bits set is answered busy as a whole, so it does not restart the head
+either.
+
 Counter clear against increment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clear is applied in one mem cycle. An event in the same cycle is counted after the
-clear, so the counter then reads 1. No event is lost or counted twice. The reply to the
-clear leaves at once, and the eth_tx copy reads 0 until a snapshot taken after the
-clear arrives, so a read after the reply never includes events from before the clear.
-A read returns the count at some moment no more than 1 us before the read.
+A counter kept in mem is cleared in one mem clock, when the clear request arrives
+there. An event in that same clock is counted after the clear, so the counter then
+reads 1. No event is lost or counted twice. The reply to the clear leaves at once, and
+the eth_tx copy reads 0 until a snapshot taken after the clear arrives, so a read after
+the reply never includes events from before the clear. A read returns the count at
+some moment no more than 2 us before the read.
 
-``FRAMES_IN`` counts a frame when it opens, ``CRC_ERRORS`` counts a line packet whose
-start bytes were found and whose CRC failed, ``ROWS_INVALID`` counts a row sent with
-row flag bit 0 set, and ``FRAMES_OUT`` counts a frame when its row 239 has been sent.
+The five counters kept in eth_tx (``ROWS_INVALID``, ``FRAMES_OUT`` and
+``RESULT_FIFO_HIGH`` in the register file, ``TRIG_COUNT`` and ``ILLUM_FAULTS`` in the
+control unit) are cleared in the clock in which the write is performed, with
+the same rule for an event in that clock, and are never busy. A read returns their
+value of the clock before it is performed.
+
+A high-water mark is cleared to the level of the clock of its clear, and from then on
+holds the largest level seen. For example, with the receive FIFO at 300 words before
+the clear, 12 at the clear and 40 a little later, ``RX_FIFO_HIGH`` reads 0 until the
+first snapshot taken after the clear arrives (at most about 1.5 us), then 12 or more,
+and 40 once a snapshot taken after that level has arrived. The 0 in the first reads is
+the cleared copy and not a level the mark had.
+
+.. list-table:: What each counter counts
+   :header-rows: 1
+
+   * - Counter
+     - Counted in
+     - Event or level
+   * - ``FRAMES_IN``
+     - mem
+     - a frame opens
+   * - ``CRC_ERRORS``
+     - mem
+     - a line packet whose start bytes were found fails its CRC
+   * - ``ROWS_INVALID``
+     - eth_tx, at the MAC
+     - a row datagram with row flag bit 0 set is sent whole
+   * - ``FRAMES_OUT``
+     - eth_tx, at the MAC
+     - the datagram of a frame's last row is sent whole
+   * - ``FRAMES_DROPPED``
+     - mem
+     - a frame is not opened because its buffer is still held by the pipeline
+   * - ``FRAMES_NO_START``
+     - mem
+     - a frame whose subframe 0 row 0 never arrived, counted once at the first
+       accepted packet of a later subframe of a frame number that never opened, whether
+       or not a buffer was free
+   * - ``LINK_LOSSES``
+     - mem
+     - the link monitor declares the head lost. A restart and ``HEAD_ENABLE`` low are
+       not counted.
+   * - ``RETRAINS``
+     - mem
+     - a lane training run starts after the first alignment since the receive domain
+       left reset
+   * - ``ROWS_MALFORMED``
+     - mem
+     - a packet with accepted start bytes is dropped for a bad header or a wrong
+       length (a CRC failure is not counted here)
+   * - ``SDRAM_STALLS``
+     - mem
+     - a mem clock in which calibration has a word for the SDRAM write FIFO and the
+       FIFO is full
+   * - ``RX_FIFO_HIGH``
+     - mem
+     - high-water mark of the receive FIFO, in words, mem side
+   * - ``WRITE_FIFO_HIGH``
+     - mem
+     - high-water mark of the SDRAM write FIFO, in words
+   * - ``RESULT_FIFO_HIGH``
+     - eth_tx
+     - high-water mark of the result FIFO, in words, eth_tx side, staged words included
+   * - ``RESTARTS``
+     - mem
+     - a head restart has completed
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -689,6 +1036,20 @@ A register or ARP reply waits for the datagram on the wire to end and is then se
 ahead of every waiting row. A reply never splits a row and never changes the order of
 rows.
 
+While ``PHY_STATUS`` bit 0 (the MDIO poll's link bit) is clear, the MAC still takes
+each whole row from its head's queue at the line rate, but drops it instead of sending
+it, so a link loss stalls no pipeline. The decision is taken as each datagram starts. A
+datagram that started before the link went down is finished, and one that started while
+it was down stays dropped even if the link comes back during it. A dropped row counts
+neither in ``ROWS_INVALID`` nor in ``FRAMES_OUT``, and the stream resumes with the next
+whole row once the bit is set again.
+
+The datagram header takes the row flag from the row start. A row whose row end is
+flagged while its row start is not is sent with ``TX_ER`` over its FCS, so the host
+drops it rather than taking it as valid. A head restart holds the head at the MAC: a
+datagram of that head already on the wire is finished whole, and no further row of the
+head starts until the hold is released.
+
 A write to ``HOST_*`` applies from the next datagram that starts after the write. A
 datagram already on the wire is not changed. The reply to a write of ``DEV_MAC_HI``,
 ``DEV_MAC_LO`` or ``DEV_IP`` may be sent from the old or the new address.
@@ -698,6 +1059,10 @@ Internal streams
 
 Between units a stream word is 36 bits, ``{tag[3:0], data[31:0]}``. Every FIFO
 carries these markers, so a head restart can be resynchronised at any row boundary.
+On the stream from SDRAM the row start and the row end of a row carry the same invalid
+flag, and each row start its row index. The pipeline flags a result row invalid when
+either marker of its input row does, in the result row start, every result word and the
+row end, and it places every row by its row start, not by a count of its own.
 
 .. list-table::
    :header-rows: 1

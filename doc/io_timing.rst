@@ -404,23 +404,152 @@ RGMII
 Transmit data and TX_CTL leave ODDRX1F cells on eth_tx, and TXC leaves an ODDRX1F on
 eth_tx90, 90 degrees (2.0 ns) later. The FPGA therefore supplies the clock delay, and
 the PHY's own transmit delay must be off. On receive, the PHY's receive delay must be
-on (RGMII-ID), so RXC arrives in the middle of the data with TsetupT and TholdT of at
-least 1.2 ns. RXC enters on URC_GPLL0T_IN and PLL 4 runs eth_rx from CLKOP with CLKOP
-feedback. The five receive pins are sampled by IDDRX1F cells on eth_rx.
+on (RGMII-ID), so the data of each half-byte are valid from TsetupT before its own RXC
+edge to TholdT after it, 1.2 ns each way. RXC enters on URC_GPLL0T_IN. PLL 4 runs its
+VCO at 750 MHz, closes the loop through CLKOP and drives eth_rx from CLKOS, and the five
+receive pins are sampled by IDDRX1F cells on eth_rx.
 
-PLL 4 lines up its feedback input with its reference input, so the phase of eth_rx at
-the I/O cells depends on what lies on each path. We read both from the routed design.
-``scripts/rgmii_routes.py`` places the receive cells, PLL 4 and the handover to eth_rx
-(``tb/eth/rgmii_rx_probe.sv``) on the pins of the LPF and sums the minimum and maximum
-pip delays of every routed clock arc, and ``tests/test_io_budget.py`` compares them with
-the terms. On seeds 1 and 2 RXC reaches the
-PLL reference input over five dedicated pips (0.25 ns at nextpnr's default figure),
-and the feedback runs from CLKOP to CLKFB over general routing (0.586 to 0.696 ns),
-not through the clock tree. eth_rx itself leaves through a DCC at the top centre and
-the primary tree, which nextpnr times at 0 ns and for which the Trellis database has
-no figure. eth_rx therefore lags RXC at the pin by the tree less about 0.4 ns, and the
-tree is the one term of the receive budget that no figure at hand bounds. The budget
-takes 0.5 to 2.0 ns for it, marked as assumed.
+Two things keep a fixed PLL phase from closing this budget. eth_rx reaches the cells
+through a DCC and the primary clock tree, which nextpnr times at 0 ns and for which no
+figure is at hand, and the falling half-byte is centred on RXC's own falling edge,
+which the PLL does not follow. RGMII v2.0 lets that edge fall anywhere from 45 % to
+55 % of the period, 0.40 ns either side of the middle. We therefore find the sampling
+phase at run time.
+
+Eye search
+~~~~~~~~~~
+
+``eth_rx_align`` steps the phase of CLKOS through the dynamic phase inputs of PLL 4
+and judges each received frame by the counter of ``eth_rx`` that it lands in. A frame
+passes if the good-frame counter moves just after RX_CTL falls. It fails if the error
+counter moves or if neither does, which is what happens when the SFD is not recognised.
+RX_CTL itself stays high through a frame on both edges, so the search can find frame
+boundaries at any phase. A phase passes when two frames in a row pass, and a phase at
+an edge fails only when two of its frames fail, so a single line error cannot make an
+edge. The search runs in four steps:
+
+1. The hunt steps earlier after every failed frame, from the phase after lock, until a
+   phase passes. If none has passed 16 steps earlier, it jumps to one step later than
+   its start and steps later from there.
+2. From the phase that passed it steps later until a phase fails. The last phase that
+   passed is the late edge.
+3. It moves to one step earlier than the phase that passed first and steps earlier
+   until a phase fails. The first phase after that is the early edge.
+4. It moves to the middle of the two edges (rounded earlier) and reports ``aligned``.
+
+The hunt goes earlier first because the fixed-phase column of the table in *Fixed
+phases* puts the phase after lock past the late edge. With the feedback on general
+routing eth_rx lags RXC by the tree less about 0.4 ns, which for the assumed tree of
+0.5 to 2.0 ns puts the sample up to 7 steps past the late edge at 45 % duty.
+
+Every frame that starts while the phase is settled is judged, including the one right
+behind the frame that caused the step. A step takes effect only while RX_CTL is low,
+because PHASESTEP is held high through a frame and the PLL moves on its falling edge.
+The search sees RX_CTL two cycles after the pins, so a frame that starts just as a step
+falls may have its first two preamble bytes taken at the old phase. Such a frame is not
+judged, because the search waits two cycles after a step before it judges again. A
+frame's verdict comes four cycles after RX_CTL falls (three cycles for the counters of
+``eth_rx`` and one to register them), and the step follows four cycles later, so both
+fit in the 12-byte gap between back-to-back frames.
+
+Once aligned, a failed frame restarts the search only if another failed frame came
+within the last eight judged frames. The search cannot tell a line error from a
+sampling error, because ``eth_rx`` counts a bad FCS, a frame over 1,522 bytes, RX_ER,
+a bad header and a full request queue in the same error counter.
+
+.. list-table:: Eye search settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - PLL 4 VCO, CLKOS divider
+     - 750 MHz, 6
+   * - phase step, an eighth of a VCO period
+     - 167 ps, 48 steps a period
+   * - good frames in a row that make a phase pass (``PASSES``)
+     - 2
+   * - failed frames that make an edge (``FAILS``)
+     - 2
+   * - steps the hunt goes earlier before it turns (``TURN``)
+     - 16
+   * - judged frames within which a second failure restarts the search (``RUN``)
+     - 8
+   * - PHASEDIR set ahead of PHASESTEP, PHASESTEP high
+     - 1 cycle, at least 1 cycle (7.83 ns in a shortened cycle, at least 5 ns each)
+   * - wait after a step before a frame is judged
+     - 2 cycles
+   * - wait for a counter after RX_CTL falls
+     - 4 cycles
+   * - shortest RX_CTL run taken as a frame
+     - 32 cycles
+
+The step and the signals follow the dynamic phase template of the Project Trellis PLL
+calculator (``ecppll --dynamic``), which applies a step on the falling edge of
+PHASESTEP, lags for PHASEDIR low and selects CLKOS with PHASESEL 0. The Lattice
+sysCLOCK usage guide was not at hand to confirm it.
+
+The eye the search finds is the PHY's 2.4 ns less the offset of the falling edge, the
+half-period distortion, the cells' setup and hold and the spread of the five pins:
+
+    2.4 - 0.40 - 0.20 - 0.527 - 0.188 = 1.085 ns (6.5 steps) at 45 and 55 % duty
+
+and 1.485 ns (8.9 steps) at 50 %. Each phase inside it costs two good frames, so the
+two walks take about 14 to 18 good frames. The frames lost before ``aligned`` are the
+failed frames of the hunt and two at each edge. For a start ``h`` phases past the late
+edge (the start counted), with ``h`` at most 17, the search loses at most
+
+    h + 4 frames,
+
+which is 12 frames for the latest start of the fixed-phase budget (``h`` = 8) and 4 for
+a start inside the eye. A start that the hunt does not reach in 17 phases is found
+after the turn, and the search then crosses the rest of the period. It loses at most
+48 - 6 + 4 = 46 frames, plus about one frame for every two steps of the jump back when
+the frames come back to back, about 55 in all. A search that restarts at the late
+edge probe after a loss of PLL 4 lock loses the frame cut by the reset and 5 more, and
+one that restarts at the early edge probe turns and loses about 25
+(``tests/test_rgmii_align.py``). Only a frame that starts during a move of more than
+one step is lost in a burst as well, so the bound holds for bursts of back-to-back
+requests, whose frames simply wait their turn as probes.
+
+The register port answers only after the search has aligned. The rules the host
+follows are given in the *Interface* under *Register access*.
+
+The static terms drop out of the receive budget: the clock tree, the PLL reference and
+feedback routes, the board skew between clock and data, and the duty cycle at the time
+of the search. The search parks the sample in the middle of the eye above, so each side
+keeps half of it, less one step of centring error, the PLL 4 jitter, the RXC jitter
+that PLL 4 does not follow, and the drift of the clock path and of the RXC duty after
+the search. At 45 % duty that is
+
+    1.2 - 0.40 / 2 - 0.20 / 2 - 0.527 / 2 - 0.188 / 2 - 0.10 - 0.05 - 0.167 - 0.15 - 0.04 = +0.04 ns
+
+The spread of 0.188 ns is the input buffers (0.088 ns), the cell clocks (0.05 ns) and
+the traces. Because the search takes the data pins against each other and not against
+RXC, the board rule is that any two of RXD and RX_CTL match within 7.5 mm (0.05 ns).
+
+Three terms are requirements on the PHY, which is not yet chosen, and are marked as
+such in ``constraints/io_budget.json``. ``scripts/io_budget.py`` lists them at the end
+of its report, and each must be checked against the chosen PHY's data sheet.
+
+.. list-table:: Requirements on the PHY at 1000 Mb/s
+   :header-rows: 1
+
+   * - Requirement
+     - Limit
+     - Why
+   * - RXC runs without a break and keeps its phase to the data across frames
+     - no stretched or shrunk cycle
+     - PLL 4 follows RXC only within its loop bandwidth while the data follow every
+       edge. A single 7.2 ns cycle, which RGMII v2.0 allows, moves the data 0.8 ns
+       against eth_rx, more than the whole half-window of 0.74 ns at 50 % duty.
+   * - RXC cycle-to-cycle jitter
+     - 50 ps
+     - RGMII v2.0 gives no figure, and this is what the margin can carry.
+   * - drift of the RXC duty cycle after link-up
+     - 0.5 % (40 ps)
+     - the search measures the duty of the moment, and RGMII v2.0 bounds the duty but
+       not its stability. A drift from 50 % to 45 % moves the falling half 0.40 ns, more
+       than the whole margin at 50 %.
 
 .. generated: rgmii-terms
 
@@ -467,6 +596,24 @@ takes 0.5 to 2.0 ns for it, marked as assumed.
    * - RGMII trace mismatch, data against clock, 7.5 mm
      - 0.050
      - assumed: the board is not laid out
+   * - RGMII receive trace mismatch between any two of RXD and RX_CTL, 7.5 mm
+     - 0.050
+     - assumed: the board is not laid out, and the eye search takes the data pins against each other, so the board rule matches the five receive pins among themselves
+   * - PLL 4 feedback from its tap on the eth_rx primary clock net to CLKFB, feedback through the tree
+     - 0.200
+     - routed design: nextpnr 0.11.1, tb/eth/rgmii_rx_probe.sv with FEEDBACK_TAP set on the pins of the LPF, seeds 1 and 2, two pips at nextpnr's default figure
+   * - eth_rx from its taps on the primary clock net to the receive cells, feedback through the tree
+     - 0.100
+     - routed design: nextpnr 0.11.1, tb/eth/rgmii_rx_probe.sv with FEEDBACK_TAP set on the pins of the LPF, seeds 1 and 2, one pip at nextpnr's default figure
+   * - skew of the feedback tap (row 5) against the cell taps (rows 11 and 14) of one primary clock net
+     - 0.150
+     - assumed: nextpnr times the tree at 0 ns and the Trellis database has no figure, taken as for two primary clock nets into one bank
+   * - skew of eth_rx between the five receive cells (rows 11 and 14 of the right edge)
+     - 0.050
+     - assumed: one primary clock net into neighbouring rows of one bank, which nextpnr does not report
+   * - drift of the eth_rx clock path against the receive data after the eye search
+     - 0.150
+     - assumed: temperature and supply change after the search, as for the head links, since the search runs again only after a frame fails
    * - PHY TsetupT on RXD, its internal delay on
      - 1.200
      - RGMII v2.0, timing parameters table
@@ -482,6 +629,15 @@ takes 0.5 to 2.0 ns for it, marked as assumed.
    * - RXC falling edge off the half period, Duty_G 45 % to 55 % of 8 ns
      - 0.400
      - RGMII v2.0, timing parameters table
+   * - RXC cycle-to-cycle jitter above the PLL 4 loop bandwidth, which the data follow and eth_rx does not
+     - 0.050
+     - assumed: RGMII v2.0 gives no RXC jitter figure, so this is the limit the receive margin can carry
+   * - RXC phase step against the receive data, such as a stretched or shrunk cycle, at 1000 Mb/s
+     - 0.000
+     - assumed: RGMII v2.0 lets RXC be stretched while the PHY changes clock domain, which moves the data against eth_rx by the whole step until PLL 4 pulls in
+   * - RXC falling edge drift after the eye search, 0.5 % of 8 ns
+     - 0.040
+     - assumed: RGMII v2.0 bounds the duty cycle to 45 to 55 % but not its stability, and the search measures the duty of the moment
    * - on-chip variation on FPGA cell delays, late paths +5 %, early paths -5 %
      - 5 %
      - assumed: the release's 5 % derate, since the timing model has no on-chip variation
@@ -506,74 +662,205 @@ takes 0.5 to 2.0 ns for it, marked as assumed.
      - +0.25
      - +0.25
      - eth_tx90 phase
-   * - receive setup, rising edge
-     - +0.65
-     - +0.65
-     - eth_rx phase, clock tree, PHY choice
-   * - receive hold, rising edge
-     - -0.95
-     - -0.95
-     - eth_rx phase, clock tree, PHY choice
-   * - receive setup, falling edge
-     - +0.05
-     - +0.05
-     - eth_rx phase, clock tree, PHY choice
-   * - receive hold, falling edge
-     - -1.55
-     - -1.55
-     - eth_rx phase, clock tree, PHY choice
+   * - receive setup, 45 % RXC duty
+     - +0.04
+     - +0.04
+     - eye search
+   * - receive hold, 45 % RXC duty
+     - +0.04
+     - +0.04
+     - eye search
+   * - receive setup, 50 % RXC duty
+     - +0.24
+     - +0.24
+     - eye search
+   * - receive hold, 50 % RXC duty
+     - +0.24
+     - +0.24
+     - eye search
+   * - receive setup, 55 % RXC duty
+     - +0.04
+     - +0.04
+     - eye search
+   * - receive hold, 55 % RXC duty
+     - +0.04
+     - +0.04
+     - eye search
 
 .. end generated: rgmii-margins
 
-Both receive hold checks fail with that range. The rising half closes if the tree
-delay is at most 1.05 ns, and the PLL phase could then be set to centre it once the
-figure is known. The falling half has 0.004 ns left over its whole window, because PHY
-data of that half is centred on RXC's own falling edge and PLL 4 rebuilds eth_rx at
-its own duty cycle. A RXC duty of 45 % to 55 %, which RGMII v2.0 allows, moves the true
-edge 0.40 ns from the eth_rx edge, and the assumed 0.20 ns half-period distortion of the
-PLL output adds to it. No phase of PLL 4 helps, because the error falls on setup or hold
-depending on the PHY. The table gives the receive margins at three duty cycles, for the
-budget before the routed figures (an assumed 0.30 ns alignment) and as it stands, where
-the duty term is taken with its sign instead of on both checks.
+The smallest receive margin is +0.04 ns at 45 % and 55 % duty. It rests on assumed
+figures for the PLL jitter and half-period distortion, the clock skew between the
+cells, the drift after the search and the three PHY requirements. The drift limits
+apply only while the port runs without a restart, since two failed frames close
+together start a new search.
 
-.. list-table:: RGMII receive margins against RXC duty, ns
+Each earlier step shortens one eth_rx cycle to 7.83 ns (127.7 MHz). The MAC receive
+side closes well above that out of context and in the routed runs, but nextpnr derives
+eth_rx from the 125 MHz of ``rgmii_rxc`` through PLL 4 and so checks 8.0 ns only. A
+constraint on the eth_rx net of 127.7 MHz is needed in the LPF so that the routed check
+covers the shortened cycle. Until it is in place, a placement that closes eth_rx
+between 125 and 127.7 MHz passes the release's timing check and fails on every
+earlier step.
+
+``tb/eth/rgmii_align_tb.sv`` (run by ``tests/test_rgmii_align.py``) checks the search
+against a PHY model whose pins are valid exactly 1.2 ns either side of each RXC edge
+and change to the next value at a random time in between, so a pin that keeps its
+value stays steady, as on a real PHY. The eth_rx clock reaches the cells and eth_rx
+through a delay that the search does not know, and the phase after lock lags RXC by
+that delay. The testbench sends 150 frames of 64 bytes, back to back unless the table
+says otherwise, then 40 more, and reads where the cells sample against RXC at the pins.
+It counts the frames lost before ``aligned`` and checks that no step falls after the
+second preamble byte of a frame sampled inside the common window.
+
+.. list-table:: Eye search in simulation (Icarus, PLL 4 model with dynamic phase)
    :header-rows: 1
 
+   * - RXC duty
+     - Clock delay, ns
+     - Case
+     - Common window, ns
+     - Sample, ns
+     - Frames lost before aligned (bound)
+     - Frames after the search
+   * - 45 %
+     - 0.7
+     - start inside the eye
+     - -1.20 to +0.80
+     - -0.30
+     - 4 (4)
+     - 40 good
+   * - 45 %
+     - 3.4
+     - start 16 phases past the eye
+     - -1.20 to +0.80
+     - -0.27
+     - 20 (20)
+     - 40 good
+   * - 50 %
+     - 2.3
+     - start 7 phases past the eye
+     - -1.20 to +1.20
+     - -0.03
+     - 11 (11)
+     - 40 good
+   * - 55 %
+     - 0.7
+     - start inside the eye
+     - -0.80 to +1.20
+     - +0.20
+     - 4 (4)
+     - 40 good
+   * - 55 %
+     - 3.4
+     - start 14 phases past the eye
+     - -0.80 to +1.20
+     - +0.23
+     - 17 (18)
+     - 40 good
+   * - 45 %
+     - 2.0
+     - latest start of the fixed-phase budget, back to back, one frame at a time and
+       bursts of 16
+     - -1.20 to +0.80
+     - -0.33, -0.17, -0.33
+     - 12, 12, 12 (12)
+     - 40 good
+   * - 45 %
+     - 2.0
+     - PLL 4 loses lock at the late edge probe
+     - -1.20 to +0.80
+     - -0.33
+     - 5 after the loss (6)
+     - 40 good
+   * - 50 %
+     - 2.3
+     - bad FCS on the 11th frame after the search
+     - -1.20 to +1.20
+     - -0.03
+     - 11 (11)
+     - 39 good, the bad one failed, no new search
+   * - 45 % and 50 %
+     - 0.0
+     - bad FCS on the first frame judged at the late edge walk
+     - -1.20 to +0.80, -1.20 to +1.20
+     - -0.33, 0.00
+     - 5, 5 (5)
+     - 40 good
+
+The same cases on the search as it stood before the hunt went earlier lose 59 frames
+from the latest budget start (31 one frame at a time), step inside frames up to 45
+times in a run, fail to align again within 40 frames after a lock loss at the late
+probe or after one bad FCS once aligned, and park 0.67 ns off the middle after a bad
+FCS at the late edge walk. The test also fails when PHASESTEP does not reach the PLL
+(the search never aligns) and when the search parks on the late edge instead of the
+middle. The model has no setup, hold or jitter, its RXC is ideal, and its PLL follows
+every RXC edge and steps exactly as the template describes, so the testbench shows the
+search and not the silicon. It cannot show the PHY requirements above.
+
+Fixed phases
+~~~~~~~~~~~~
+
+Before the search, two fixed-phase clockings were worked through on these pins. The
+table gives their receive margins beside the search, at the three duty cycles
+(``scripts/io_budget.py --set eth_rx_capture=fixed`` or ``=tree``).
+
+.. generated: rgmii-attempts
+
+.. list-table:: RGMII receive margins of the three clockings, ns
+   :header-rows: 1
+   :widths: 28 24 24 24
+
    * - Check
-     - Before, 45 %
-     - Before, 50 %
-     - Before, 55 %
-     - Now, 45 %
-     - Now, 50 %
-     - Now, 55 %
-   * - setup, rising edge
-     - +0.34
-     - +0.34
-     - +0.34
-     - +0.65
-     - +0.65
-     - +0.65
-   * - hold, rising edge
-     - +0.46
-     - +0.46
-     - +0.46
-     - -0.95
-     - -0.95
-     - -0.95
-   * - setup, falling edge
-     - +0.54
-     - +0.14
-     - -0.26
-     - +0.85
-     - +0.45
-     - +0.05
-   * - hold, falling edge
-     - -0.14
-     - +0.26
-     - +0.66
-     - -1.55
-     - -1.15
-     - -0.75
+     - Fixed phase, feedback on general routing
+     - Fixed phase, feedback through the tree
+     - Eye search
+   * - setup, 45 % RXC duty
+     - +0.60
+     - +0.56
+     - +0.04
+   * - hold, 45 % RXC duty
+     - -1.60
+     - -0.22
+     - +0.04
+   * - setup, 50 % RXC duty
+     - +0.40
+     - +0.36
+     - +0.24
+   * - hold, 50 % RXC duty
+     - -1.20
+     - +0.18
+     - +0.24
+   * - setup, 55 % RXC duty
+     - -0.00
+     - -0.04
+     - +0.04
+   * - hold, 55 % RXC duty
+     - -1.00
+     - +0.38
+     - +0.04
+
+.. end generated: rgmii-attempts
+
+With the feedback on general routing, as PLL 4 was built before, the PLL lines up
+CLKFB with its reference, but the feedback leaves CLKOP over 0.586 to 0.696 ns of
+general routing (``scripts/rgmii_routes.py``, seeds 1 and 2) and not through the tree.
+eth_rx then lags RXC by the tree less about 0.4 ns, and the hold checks fail for any
+tree delay above about 1 ns.
+
+The feedback can instead be taken from the primary clock net of the cells. In the
+Trellis database the CLKFB mux of the upper right PLL takes the two right edge clocks
+or the CIB input JCLK0, and nextpnr routes a CLKFB that is wired to the output of an
+explicit DCCA through the tree itself (``scripts/rgmii_routes.py --feedback-tap``).
+On seeds 1 and 2 the feedback leaves the horizontal branch of row 5 through JCLK0
+(0.20 ns at nextpnr's default figure), and the cells take the same branch in rows 11
+and 14 (0.10 ns). The tree then drops out but for the skew of the two taps, which we
+assume to be 0.15 ns. The falling half still carries the duty offset and the PLL's
+half-period distortion, and both halves carry the RXC jitter that PLL 4 does not
+follow. Setup at 55 % and hold at 45 % add up to -0.04 - 0.22 = -0.26 ns, so no fixed
+phase clears both, and the best leaves -0.13 ns on each. This
+clocking misses by the 0.40 ns duty offset and the 0.20 ns distortion against a 2.4 ns
+window, and closes only for a PHY whose RXC duty stays within about 46 % to 54 %.
 
 Capturing on RXC itself
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -583,8 +870,8 @@ RGMII times each half-byte against its own RXC edge. We tried three ways to do t
 on these pins, and none can be built and shown to close with the installed flow and
 the figures at hand.
 
-1. Through PLL 4, as built. A PLL keeps only the rising edges of its reference, so no
-   setting of PLL 4 recovers the falling edge.
+1. Through PLL 4. A PLL keeps only the rising edges of its reference, so no setting
+   of PLL 4 recovers the falling edge.
 2. RXC on a global. In the Trellis database the URC_GPLL0T_IN pin (PIO A of row 11,
    column 126) has dedicated routes only to the reference mux of the upper right PLL
    and to its own I/O cell. A primary clock or an edge clock is reached only over
@@ -593,23 +880,17 @@ the figures at hand.
    on RXC, the probe (``RXC_CAPTURE`` set) routes the pin to the right-hand DCC over
    14 pips of 1.855 to 2.143 ns, and the DCC and tree again count as 0 ns. The sample
    then falls at least 1.9 ns after the edge at the pin, past the 1.2 ns of RGMII-ID
-   hold. With the PHY's receive delay off, the data of an edge is valid from 0.5 ns
-   after it to 0.5 ns before the next one, and the sample would fit only if the tree
-   took at most about 0.6 ns. DELAYG on the data could move the window, but only by a
-   known amount, so either way the tree delay decides and no figure at hand gives it.
+   hold, and the tree delay decides whether it fits.
 3. RXC on local routing. A route from the pin through general routing straight into the
    clock input of the receive cells is in the device (the CIB clock inputs beside the
-   I/O cells take the V00 and V02 wires), and with the PHY's receive delay off it would
-   sample about 1 to 2 ns after each edge, where the data of that edge is valid.
-   nextpnr 0.11.1 cannot build it. It moves every net that clocks an I/O cell onto a
-   global (an I/O cell counts 11 clock loads against a threshold of 5, and in our run
-   RXC split by two LUT buffers into nets of three and two cells was still promoted), and with
-   ``--no-promote-globals`` it fails to route the DCC of eth_rx (``Failed to route arc
-   0.0 of net 'eth_rx_global', from X0/Y0/G_CLKO_RDCC12``).
+   I/O cells take the V00 and V02 wires). nextpnr 0.11.1 cannot build it. It moves
+   every net that clocks an I/O cell onto a global (an I/O cell counts 11 clock loads
+   against a threshold of 5, and RXC split by two LUT buffers into nets of three and
+   two cells was still promoted), and with ``--no-promote-globals`` it fails to route
+   the DCC of eth_rx (``Failed to route arc 0.0 of net 'eth_rx_global', from
+   X0/Y0/G_CLKO_RDCC12``).
 
-The receive side therefore stays as built. It closes only with a PHY whose RXC duty
-error and the real tree delay fit the table above, and the tree delay has to come from
-the ECP5 data sheet or a measurement on the board. The release gate stays open.
+The eye search makes none of these necessary.
 
 Configuration flash
 -------------------

@@ -265,6 +265,33 @@ The receiver then looks for the start bytes, reassembles the packet from the two
 and checks its CRC. Whole-byte skew between the lanes is taken up by a deskew that is
 set from the start bytes of a packet, and that packet is framed at once, not lost.
 
+Training sweeps the 128 taps of both DELAYFs together and judges each tap on a window
+of 16 byte slots. A window in which neither lane looks like the training byte is taken
+to be part of a packet and is tried again without counting, so the sweep pauses while
+packets pass and goes on in the idle gaps. In idle a whole sweep, the centring and the
+check of the boundary take 47 us. Under traffic training ends about that much idle time
+after the last run of back-to-back packets, which at the full line rate is a subframe
+of 240 rows (1.549 ms). The bound under traffic is therefore 1.60 ms. The receiver
+testbench releases the receive domain inside a run of 60 back-to-back packets and sees
+training end 47 us after the run, with both eyes 66 taps wide.
+
+.. list-table:: Receiver limits
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - training in idle
+     - 47 us
+   * - training under traffic
+     - up to the end of the run of back-to-back packets, plus 47 us, 1.60 ms at the
+       full line rate
+   * - retrain
+     - 8 failed packets in a row, 3 failed searches for the start bytes in a row, or
+       2,048 byte slots (27.3 us) while trained with no passed packet and no run of
+       four training bytes on both lanes
+   * - eye of a lane
+     - 66.7 taps of 25 ps in the simulation models, 62 to 67 accepted by the testbench
+
 Accepting a packet
 ~~~~~~~~~~~~~~~~~~
 
@@ -276,6 +303,46 @@ good start bytes and a good CRC. The receiver therefore holds one whole row and 
 it on only after its CRC has been checked. Without this, one bit error in a header would
 close a healthy frame, or write a row into the frame buffer that the pipeline is
 reading (row F1 of the *Design review*).
+
+The receiver writes each row into a hold buffer of 512 words and moves it into the
+receive FIFO only when the packet has passed. The verdict is taken one byte slot after
+the CRC, because the byte pair that follows a packet must be training bytes or the next
+packet's start bytes. A failed packet leaves nothing in the FIFO, only a one-clock
+event in mem.
+
+.. list-table:: Failed packets
+   :header-rows: 1
+
+   * - Failure
+     - Seen as
+     - Event and counter
+   * - CRC
+     - the CRC over bytes 2 to 967 does not leave zero
+     - ``crc_error``, ``CRC_ERRORS``
+   * - header
+     - subframe byte bits 4:0 not zero, or row above 239, with a good CRC
+     - ``row_malformed``, ``ROWS_MALFORMED``
+   * - long
+     - the byte pair after the CRC is neither training bytes nor start bytes
+     - ``row_malformed``, ``ROWS_MALFORMED``
+   * - short
+     - start bytes after four pairs of training bytes inside the packet
+     - ``row_malformed``, ``ROWS_MALFORMED``, and the new packet is framed at once
+
+A long packet is counted as malformed even when its CRC fails. A short packet followed
+by fewer than four pairs of training bytes is not seen as short: it fails its CRC, and
+the next packet, whose start bytes were taken as data, is lost with it. Sample data
+that holds the training byte on both lanes for four pairs followed by the start bytes
+would cut a good packet short. Both are accepted as they are. The link monitor counts
+CRC failures and malformed packets alike in its run of failed packets.
+
+The hold buffer costs one EBR a head. The receive FIFO was cut from 1,024 to 512 words
+to pay for it, so the receiver still takes two. The hold buffer copies into the FIFO at
+one word in two clocks, faster than the one word in three that a packet brings, so the
+buffer empties while the FIFO has room. A row is dropped whole and counted in
+``overflow`` when the buffer fills. By this derivation, which no test measures, that
+takes a reader that has stopped for about 1,000 words (512 in the FIFO and 510 in the buffer), 20 us at the 50 M words/s of
+back-to-back packets.
 
 The mem side also checks the shape of every row that it takes from the receive FIFO (a
 row start, 320 samples and a row end) and treats a row of any other shape as a link
@@ -299,10 +366,56 @@ whole subframe period, ``GAP_TIMEOUT`` = 3.0 ms. The margin is 0.22 ms over the 
 and 1.77 ms over the full-rate silence. The cost is latency when a head stops sending,
 which the `Latency`_ budget shows is still inside the limit.
 
+Only accepted packets count here. A failed packet neither opens, closes nor extends a
+frame, and the gap runs from the last accepted packet.
+
 Row r of a frame is ready for the pipeline when row r of subframe 7 has been written,
 when a later row of subframe 7 has been accepted, or when the frame closes. A frame
 buffer is reused only after the pipeline has released it. A row that arrives for a
 buffer that has not been released is dropped and becomes a missing row.
+
+The SDRAM reader sends every frame that opened as exactly ``ROWS`` rows, in order, and
+each row carries its frame number and row index in its row start. The pipeline takes
+the row, the chunk and the first pixel of a frame from these markers and never from a
+count of its own, so a frame cut short upstream (by a reset of mem, for example) cannot
+shift the frames after it. A head that sends the wrong number of rows is handled at the
+frame buffers:
+
+.. list-table:: Frames of the wrong shape
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Counted in
+   * - fewer rows than ``ROWS`` in a subframe
+     - the missing rows go out flagged invalid
+     -
+   * - a row index of ``ROWS`` or more
+     - the packet is dropped, and it neither opens nor closes a frame
+     - ``ROWS_MALFORMED``
+   * - a row repeated, or sent after a later row of its subframe
+     - the packet is dropped (it is not later than the last one), and the row it
+       should have been goes out flagged invalid if it never came
+     -
+   * - subframe 0 lost
+     - the frame never opens and is not sent. Its first packet closes the frame before it.
+     - ``FRAMES_NO_START``, once a frame number
+   * - subframe 0 arrives while its buffer is still held by the pipeline
+     - the frame is dropped
+     - ``FRAMES_DROPPED``
+
+A frame number that took a buffer is never counted as lost, so the stragglers of a
+frame that has just closed are dropped without a count. The no-start count is taken at
+the first accepted packet of the frame whichever buffer state it meets.
+
+A row cut by a lost link or a head restart is ended at once, by a failed row end that
+the restart puts in front of calibration, so the writer finishes its last words within
+a few microseconds and the open frame is closed only after that. The rest of a cut row
+can therefore never land in a buffer that another frame has taken. A buffer is freed
+only when the pipeline has read its frame and the write-back of its last row is in, and
+a frame can only take a buffer through the writer's next row start, which comes after
+the cut row has ended. A simulation assertion in ``sdram_frames`` checks that no row ends
+in a buffer that another frame holds.
 
 Frame settings
 ~~~~~~~~~~~~~~
@@ -1242,6 +1355,664 @@ These figures are computed here. The full-length Verilator run with lines at the
 rate on all four heads must confirm them, and reports the frame latency, the controller
 efficiency and the FIFO high-water marks.
 
+Control unit
+------------
+
+The control unit runs on eth_tx beside the register file. It drives each head's power,
+reset, trigger, illumination enable and I2C pins, the configuration flash and the PHY's
+management interface. The host reaches it through the register map, and the register file
+passes these accesses to it over an internal bus that ends any access unanswered after
+1,024 clocks.
+
+Head power and reset
+~~~~~~~~~~~~~~~~~~~~
+
+Each head has its own ``ctrl_head_io``, which drives the head's ``pwr_en``, ``rst_n``,
+``trig``, ``illum_en`` and I2C pins and holds the head registers at offsets 0x040 to
+0x05F. It answers every access on the third clock after ``bus_req``. An offset in that
+range that is not in the register map, and a write to ``POWER_STATE``, ``ILLUM_STATUS`` or
+``I2C_READ``, is answered "no such register". A read of ``SENSOR_RESET``, ``ILLUM_CLEAR``
+or ``I2C_COMMAND`` returns 0.
+
+The head is powered and released from reset in steps, driven by its ``HEAD_ENABLE``
+bit. ``POWER_STATE`` shows the step.
+
+.. list-table:: Power states
+   :header-rows: 1
+
+   * - State
+     - ``pwr_en``
+     - ``rst_n``
+     - Time
+     - Next
+   * - 0, off
+     - 0
+     - 0
+     - at least 10 ms
+     - 1, once ``HEAD_ENABLE`` is set and the time has passed
+   * - 1, supply settling
+     - 1
+     - 0
+     - 10 ms
+     - 2
+   * - 2, in reset
+     - 1
+     - 0
+     - 1 ms
+     - 3
+   * - 3, booting
+     - 1
+     - 1
+     - 5 ms
+     - 4
+   * - 4, ready
+     - 1
+     - 1
+     - 
+     - 2 on a ``SENSOR_RESET`` write
+   * - 5, powering down
+     - 1
+     - 0
+     - 1 ms
+     - 0
+
+A state lasts exactly the number of eth_tx clocks of its time (10 ms is 1,250,000
+clocks). When the ``HEAD_ENABLE`` bit is cleared in states 1 to 4, ``rst_n`` falls at the
+next clock edge and the head goes to state 5, so the sensor is in reset for 1 ms before
+its supply is removed. A bit set again during state 5 or the off time waits for them to
+end. ``SENSOR_RESET`` written with bit 0 set in state 4 takes ``rst_n`` low for 1 ms and
+then lets the sensor boot for 5 ms again. In any other state the write is answered busy
+and has no effect. The head counts as ready (``head_ready``) only in state 4.
+``head_ready`` crosses to mem inside ``itof_head`` as the head's ``enable``.
+
+These delays are our own figures for a small image sensor board, not a data sheet's.
+The head's regulators start softly and come up in sequence within a few milliseconds,
+so 10 ms of settling leaves a wide margin. The sensor wants its reset held for a short
+time once its supplies and reference clock are stable, and 1 ms covers that. After
+reset it loads its settings and locks its PLL before it answers on I2C, which we allow
+5 ms. Holding the sensor in reset for 1 ms before the supply falls keeps it from
+driving its lines while the supply collapses. The off time of 10 ms lets the head's
+rails discharge below the sensor's power-on threshold before they come up again.
+
+An eth_tx reset takes both pins low at once, without the 1 ms of state 5, because their
+flops are reset asynchronously. When the reset ends, every head starts in state 0 and
+is powered again 10 ms later if its ``HEAD_ENABLE`` bit (reset value 1) asks for it.
+The parameter ``TIME_SCALE`` divides the power delays, the shortest trigger period and
+``ILLUM_CEILING``. It is 1 in the image and is raised only in testbenches.
+
+Frame triggers
+~~~~~~~~~~~~~~
+
+Each head has a period counter that runs in eth_tx clocks from 0 to P - 1, where P is
+``TRIG_PERIOD`` or 125,000 (1 ms), whichever is larger. The pulse on ``trig`` starts when
+the counter equals ``TRIG_PHASE``, or in the last clock of the period when
+``TRIG_PHASE`` is P or more, and it lasts ``TRIG_WIDTH`` clocks, or one clock if
+``TRIG_WIDTH`` is 0. A write of ``TRIG_RUN`` that sets bit h gives head h a one-clock
+``trig_start``, which restarts its counter at 0. Every head whose bit rises in one write
+restarts in the same clock, and since all heads count the same clock they stay in step.
+``trig`` first rises ``TRIG_PHASE`` + 2 clocks after the clock of ``trig_start``, and
+then once every P clocks. With the reset values (2,777,778 clocks, phase 0, width
+1,250 clocks) a head gets a 10 us pulse every 22.222 ms, which is 45.000 frames/s.
+
+The counter takes ``TRIG_PERIOD``, ``TRIG_PHASE`` and ``TRIG_WIDTH`` at each period
+start. A write takes effect from the first period start after its reply, so a period
+never mixes old and new values. A ``trig_start`` is a period start, so a write made
+before ``TRIG_RUN`` is set applies to the first period.
+
+Clearing a ``TRIG_RUN`` bit lets the current period run to its end with no further
+pulse, and the counter then stops. A pulse is never cut short. A pulse that is high
+when the bit is cleared or when the counter restarts runs its full width, and a pulse
+that starts while it is still high extends it. A host that needs a clean first pulse
+after a restart clears the bit and waits one period before setting it again. The
+shortest period of 1 ms only guards against a wrong value, such as 0, which would
+otherwise fire a pulse every few clocks.
+
+``trig`` is held low unless the head is booting or ready (``POWER_STATE`` 3 or 4),
+because a driven input of an unpowered head can feed its supply through the input's
+protection diode and keep the rails from discharging in the off time. The gate is taken
+from the state of the next clock, so ``trig`` falls at the same clock edge as ``rst_n``.
+The period counter keeps running, and a pulse that falls outside states 3 and 4 is lost
+in full or in part. ``TRIG_COUNT`` still counts it.
+
+``TRIG_COUNT`` counts the pulses, one clock after each rise of ``trig``, with the usual
+clear rule. ``ILLUM_STATUS`` bit 6 is set while the counter runs, which includes the
+last period after a stop.
+
+Illumination interlock
+~~~~~~~~~~~~~~~~~~~~~~
+
+The head's emitter is enabled by ``illum_en``, which is a registered enable ANDed with
+the raw ``illum_fault_n`` pin. A fault therefore turns the emitter off within the
+pin-to-pin delay below, with no clock involved, and an eth_tx reset turns it off because
+the enable flop is reset asynchronously. The enable is set in a clock only when all of
+the following hold:
+
+* the head is ready (``POWER_STATE`` 4),
+* the head's link is trained (``STATUS`` bits 0 and 1, as copied to eth_tx),
+* its ``TRIG_RUN`` bit is set and the period counter runs,
+* the fault latch is clear and the synchronised fault pin is high,
+* the illumination window of the period is open,
+* the on-time of the period is below the limit,
+* the on-time budget holds at least 11.
+
+The ready condition is taken from the power state of the next clock, so a power-down or
+sensor reset drops the enable at the same clock edge as ``rst_n``.
+
+The window opens one clock after the trigger pulse starts, so ``illum_en`` rises one
+clock after ``trig``. It closes one clock after the next period start, where the
+on-time, which counts the clocks in which the enable is set, starts again from 0. The
+limit is the smaller of ``ILLUM_LIMIT`` and ``ILLUM_CEILING``. The enable is therefore
+on for at most that many clocks in a period, in one stretch from the trigger unless a
+condition above drops out and returns. The head must place the exposures of a frame in
+that stretch. ``ILLUM_LIMIT`` applies two clocks after its write, before the reply and
+without waiting for a period start, so lowering it ends an exposure at once. Its reset value of 0 keeps
+the emitter off until the host sets it.
+
+Because the window closes at the next period start, the on-time a frame actually gets
+is the smallest of ``ILLUM_LIMIT``, ``ILLUM_CEILING`` and P - ``TRIG_PHASE`` clocks
+(less one clock for the late start). For example, with P = 2,777,778, ``ILLUM_LIMIT``
+= 1,000,000 and the four heads staggered by a quarter period, head 3 (``TRIG_PHASE``
+2,083,333) gets 694,445 clocks (5.56 ms) and not the 8 ms written. A ``TRIG_PHASE`` of P
+or more leaves a window of one or two clocks. The host must place the phases so that
+P - ``TRIG_PHASE`` covers the exposures.
+
+``ILLUM_CEILING`` is fixed in the RTL at 1,250,000 clocks (10 ms), 45% of the 22.22 ms
+frame. The per-period limit alone does not bound the duty cycle, because the on-time
+starts again at every period start and every ``trig_start``. With ``TRIG_PERIOD`` 0
+(P = 1 ms) and ``ILLUM_LIMIT`` above P the enable would be on in every clock, a legal
+period of 2,000,000 clocks would give 62.5%, and setting ``TRIG_RUN`` again every 10 ms
+would give nearly 100% at any period. An on-time budget in eth_tx therefore bounds the
+duty independently of the trigger. It gains 9 in every clock with the enable off, loses
+11 in every clock with it on, is capped at 11 x ``ILLUM_CEILING`` (13,750,000, which fits
+in 24 bits), and the enable is set only while it holds 11 or more. A full budget lasts
+exactly ``ILLUM_CEILING`` clocks of enable, so no stretch is longer than 10 ms. Over any
+interval of T clocks the enable is on for at most 0.45 T + 0.55 x ``ILLUM_CEILING``
+clocks, so the long-run duty is at most 45%, and it stays below one half over any
+interval longer than 110 ms, whatever the host writes. The budget starts empty after an
+eth_tx reset and is full 12.2 ms later, long before a head is ready. ``TIME_SCALE``
+divides the cap with the ceiling. The figures are ours, chosen for the duty cycle, and
+are not taken from an emitter or eye-safety data sheet.
+
+In normal operation the budget never limits. At 45 frames/s with the ceiling as the
+limit, a frame uses 13,750,000 of the budget and the 1,527,778 clocks off refill it
+exactly. The ``ctrl_head_io`` testbench runs the three cases above with ``ILLUM_LIMIT``
+at 0xFFFFFF for 200 ms (scaled), and requires at most 45% over the second 100 ms and no
+stretch longer than the ceiling. All three fail on the block without the budget.
+
+One case is left as it is. A condition that drops out in mid-window and returns (for
+example ``link_trained`` after a restart, or ``TRIG_RUN`` cleared and set again) lets
+the enable on again for the rest of the window, up to the limit. The head may then
+expose a frame that is partly unlit, and its rows carry no invalid flag, because the
+flag marks only missing or failed subframe rows. Clearing ``TRIG_RUN`` drops the enable
+at once, while the head goes on with the frame it was triggered for. The host that needs
+every frame fully lit discards the frames around such an event.
+
+The fault pin is active low, and its pull-down makes a head whose cable is pulled read
+as a fault. The pin passes through a two-flop synchroniser. While it reads low, the
+fault latch is set, and each time the latch goes from clear to set ``ILLUM_FAULTS``
+counts one. A write of ``ILLUM_CLEAR`` with bit 0 set clears the latch if the
+synchronised pin is high, and has no effect otherwise. ``ILLUM_STATUS`` bit 0 shows the
+enable ANDed with the synchronised pin, and bit 2 is set while the synchronised pin is
+low.
+
+The latch has no reset. It is set at configuration and an eth_tx reset leaves it as it
+is. A reset of eth_tx can come from the PLL losing lock, and if the reset cleared the
+latch, a fault that the host has not yet read would be forgotten and the emitter would
+come back at the next trigger with nobody having looked at it. Set at configuration,
+the interlock starts closed, and the host opens it with ``ILLUM_CLEAR`` once the head is
+powered and its fault pin is high. A fault that falls while eth_tx is in reset is
+latched but not counted, because ``ILLUM_FAULTS`` is held at 0. Yosys maps the latch to
+a flop with ``REGSET=SET`` and nextpnr keeps that setting in the routed netlist (seen in
+the out-of-context build of ``ctrl_head_io``). That an ECP5 flop takes its ``REGSET``
+value at configuration is how Yosys and nextpnr model the device, and it has not been
+checked on hardware.
+
+.. list-table:: Fault pin to ``illum_en`` pin, ns
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Source
+   * - LVCMOS25 input buffer, pad to PADDI
+     - 0.88
+     - Trellis timing database, speed 8, as in the *Interface timing budgets*
+   * - routing and the AND
+     - 1.57
+     - nextpnr, a probe design with only the fault and enable pins of head 0 (K2, K3)
+       and the AND, speed 8
+   * - more routing in the whole design
+     - 3.50
+     - assumed: the AND may be placed beside the control logic, away from the pins, and
+       the route is not yet read from the whole design
+   * - LVCMOS25 output buffer, PADDO to pad
+     - 1.77
+     - Trellis timing database, speed 8
+   * - ``SLEWRATE=SLOW``
+     - 1.00
+     - assumed, the figure taken for the SDRAM pins
+   * - total
+     - 8.72
+     - 
+   * - bound
+     - 10
+     - 
+
+When the link drops or mem is reset, ``link_trained`` falls with the next ``STATUS``
+snapshot, at most 1 us later, and the enable falls in the clock after that. A head
+that is powered down or whose sensor is reset loses ``head_ready`` and its enable at the
+next clock edge.
+
+Sensor I2C
+~~~~~~~~~~
+
+Each head has its own I2C master, in ``ctrl_i2c``. It pulls a line low by setting
+``scl_oe`` or ``sda_oe``, and the pull-ups are on the head board. Both lines are read
+through a two-flop synchroniser and a filter that takes a new level only after eight
+equal samples. A spike shorter than 56 ns never passes, which is more than the 50 ns
+that fast mode asks to be suppressed, and every line change is seen 72 to 80 ns
+late.
+
+The host writes commands into ``I2C_COMMAND``, which queues up to 16. A command is an
+optional start, then an optional byte, then an optional stop.
+
+* Bit 8 makes a start, or a repeated start when the master already holds the bus.
+* Bit 11 writes bits 7:0 and reads the slave's acknowledge. Bit 10 reads a byte into the
+  read queue and acknowledges it, or does not acknowledge it when bit 12 is set. When
+  bits 10 and 11 are both set, the byte is written.
+* A byte while the bus is free gets a start first, as if bit 8 were set.
+* Bit 9 ends the command with a stop. A stop while the bus is free does nothing.
+* A command without a start, a byte or a stop does nothing.
+
+Between commands without a stop, the master holds SCL low and keeps the bus. A read
+command waits in the queue until the read queue has room for its byte. A read of
+``I2C_READ`` takes one byte from the 16-entry read queue, with bit 8 set if there was
+one. ``I2C_STATUS`` bit 0 is set while a command is queued or running. A held bus with
+an empty queue is not busy. ``I2C_CONTROL`` bit 0 selects fast mode and applies from
+the next timed step, so it is best changed between transfers.
+
+The bit timing below meets the standard and fast mode tables of the I2C-bus
+specification and user manual, section 6.1 (Standard-, Fast-, and Fast-mode Plus
+devices). The master changes SDA 0.3 us after it pulls SCL low and samples SDA at the
+end of the high time. The high time is counted from the moment SCL reads high through
+the filter, so the rise time and the filter delay add to it, and the SCL frequency
+never exceeds 100 or 400 kHz.
+
+.. list-table:: I2C bit timing, us
+   :header-rows: 1
+
+   * - Quantity
+     - Standard, minimum
+     - Standard, ours
+     - Fast, minimum
+     - Fast, ours
+   * - SCL low, tLOW
+     - 4.7
+     - 5.2
+     - 1.3
+     - 1.4
+   * - SCL high, tHIGH
+     - 4.0
+     - 4.8
+     - 0.6
+     - 1.1
+   * - start hold, tHD;STA
+     - 4.0
+     - 4.8
+     - 0.6
+     - 1.1
+   * - repeated start setup, tSU;STA
+     - 4.7
+     - 4.8
+     - 0.6
+     - 1.1
+   * - stop setup, tSU;STO
+     - 4.0
+     - 4.8
+     - 0.6
+     - 1.1
+   * - bus free, tBUF
+     - 4.7
+     - 5.2
+     - 1.3
+     - 1.4
+   * - data hold, tHD;DAT
+     - 0
+     - 0.3
+     - 0
+     - 0.3
+   * - data setup, tSU;DAT
+     - 0.25
+     - 4.9 less the SDA rise time
+     - 0.1
+     - 1.1 less the SDA rise time
+
+The data hold also stays below the data valid time of 3.45 us and 0.9 us. Standard mode
+takes 650 clocks low and 600 high, fast mode 175 and 138, and the data hold is 38
+clocks.
+
+After it releases SCL, the master waits for SCL to read high, so a slave may stretch
+the clock for as long as it likes. Before a start from a free bus, it waits until both
+lines have read high for the bus free time. There is no time limit on either wait. A
+slave that holds a line low keeps the master busy until the host resets the sensor
+with ``SENSOR_RESET`` or clears ``HEAD_ENABLE``, which aborts the transfer as below.
+
+When the acknowledge of a written byte reads high, the master sets ``I2C_STATUS`` bit 1,
+empties the command queue, sends a stop and releases the bus. When SDA reads low at the
+end of a high time in which the master released it to send a 1, or just before a
+repeated start, the master has lost arbitration. It releases both lines at once, sets
+bit 2, empties the command queue and takes the bus as free. A command written in the
+clock in which the queue is emptied is kept. The read queue is left as it is in both
+cases. There is one master on each head's bus, so the master does not synchronise its
+clock with another one, and the arbitration check mainly catches a slave or a short
+that holds SDA low.
+
+While the sensor is in reset (``rst_n`` low, in power states 0, 1, 2 and 5), the master
+is held in abort. Both lines are released at once, both queues are emptied, so bytes
+not yet read are lost, and a command written then is dropped. Bit 3 is set when the
+abort finds a command queued or running, a held bus or an unread byte, and when a
+command is written during it. A head restart (``CONTROL`` bit 0) does not touch the I2C
+master. An eth_tx reset releases the lines and empties the queues without setting a
+status bit, because the status is reset too.
+
+Configuration flash
+~~~~~~~~~~~~~~~~~~~
+
+The FPGA loads its bitstream from a 128 Mbit SPI NOR flash on the configuration pins of
+bank 8, and after configuration ``ctrl_flash`` takes the same flash over as a user. The
+flash also holds one calibration record a head, which is read into the head's registers
+after every eth_tx reset. The host runs one flash operation at a time through
+``FLASH_COMMAND``, with a 256-byte page buffer (``FLASH_BUFFER``) that a read fills and a
+page program empties. The buffer and the record being loaded share one EBR.
+
+.. list-table:: Flash address map (byte addresses, 3-byte addressing)
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+     - Program and erase
+   * - 0x000000 to 0x3FFFFF
+     - configuration bitstreams
+     - refused
+   * - 0x400000 + 0x1000 h
+     - calibration record of head h, one 4 KB sector each
+     - allowed
+   * - 0x404000 up
+     - free data
+     - allowed
+
+The flash runs in SPI mode 0, one bit wide. ``flash_io[0]`` is MOSI, ``flash_io[1]`` is
+MISO, and ``flash_io[2]`` (WP#) and ``flash_io[3]`` (HOLD#) are driven high from
+configuration on. SCK is eth_tx divided by 4 (31.25 MHz, 16 ns high and 16 ns low) and
+reaches the MCLK pin through USRMCLK, which the top level instantiates with
+``USRMCLKTS`` tied to 0. Each frame takes chip select low for the command byte, the
+address bytes if any and the data bytes, and leaves it high for at least 16 clocks
+(128 ns) before the next frame. Outside a frame SCK is low and chip select high. The
+arithmetic of the pin timing is in the *Interface timing budgets*, section
+*Configuration flash*.
+
+.. list-table:: Operations (``FLASH_COMMAND`` bits 3:0)
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Frames on the pins
+     - Result
+   * - 1
+     - read ID
+     - 0x9F and 3 bytes in
+     - ``FLASH_ID``, first byte in bits 23:16
+   * - 2
+     - read
+     - 0x03, address, n bytes in
+     - buffer bytes 0 to n - 1
+   * - 3
+     - page program
+     - 0x06, then 0x02, address, n bytes out, then the status poll
+     - flash bytes from buffer bytes 0 to n - 1
+   * - 4
+     - sector erase
+     - 0x06, then 0x20, address, then the status poll
+     - the 4 KB sector that holds the address
+   * - 5
+     - read status
+     - 0x05 and 1 byte in
+     - ``FLASH_STATUS`` bits 15:8
+   * - 6
+     - load calibration
+     - the status poll, then one record read a head
+     - the head registers, ``FLASH_STATUS`` bits 23:16
+
+``FLASH_ADDRESS`` gives the address and ``FLASH_COMMAND`` bits 16:8 give n - 1 for ops 2
+and 3, so n is 1 to 256. Byte 4i of the buffer is in bits 31:24 of word i. A read of n
+bytes writes buffer words 0 to (n - 1) / 4 and nothing else, and the bytes of the last
+word beyond byte n - 1 become 0. The flash wraps a page program at the end of its
+256-byte page, so the host keeps the address and n within one page.
+
+A program or erase whose address is below 0x400000 is refused. Nothing is sent on the
+pins, ``FLASH_STATUS`` bit 1 is set, and the write of ``FLASH_COMMAND`` is answered done.
+The check is on the address alone, which is enough because a page program cannot leave
+its page and an erase acts on the sector of its address.
+
+The status poll keeps chip select low after 0x05 and reads status bytes until one has
+write-in-progress (bit 0) clear, 256 ns a byte. It gives up after 1 s (125,000,000
+clocks), more than twice the longest 4 KB erase of the usual 128 Mbit parts (400 ms,
+assumed), sets ``FLASH_STATUS`` bit 2 and ends the operation. Every status byte read also
+lands in ``FLASH_STATUS`` bits 15:8. ``FLASH_STATUS`` bit 0 reads 1 until the poll ends.
+
+``ctrl_flash`` answers every access on the third clock after ``bus_req``, because a
+buffer word passes two registers behind the EBR. While an operation or the load runs,
+every access except a read of ``FLASH_STATUS`` is answered busy and has no effect. An
+offset that is not in the register map, a write of ``FLASH_ID``, an op code other than 1
+to 6 and a byte count above 256 for ops 2 and 3 are answered "no such register" and have
+no effect. A read of ``FLASH_COMMAND`` returns 0. ``FLASH_STATUS`` bits 1 and 2 stay set
+until the host writes 1 to them. Bits 19:16 and 23:20 are cleared when a load starts.
+
+Calibration records
+^^^^^^^^^^^^^^^^^^^
+
+A record is 1,292 bytes at the start of its head's sector. Multi-byte fields are
+big-endian except the CRC.
+
+.. list-table:: Calibration record
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 3
+     - magic 0x43414C31 ("CAL1")
+   * - 4, 5
+     - ``GAIN_A``
+   * - 6, 7
+     - ``GAIN_B``
+   * - 8 + 2e, 9 + 2e
+     - ``OFFSET`` entry e, for e = 0 to 639, bits 11:0 used
+   * - 1288 to 1291
+     - CRC-32 of bytes 0 to 1287, least significant byte first
+
+The CRC is the Ethernet FCS computation: reflected polynomial 0xEDB88320, initial value
+0xFFFFFFFF and a final inversion. For example, a record whose bytes 0 to 1287 give the
+CRC 0x1234ABCD stores 0xCD, 0xAB, 0x34, 0x12 in bytes 1288 to 1291.
+
+The load runs once when the eth_tx reset ends and again on op 6. It first runs the
+status poll, so that a program or erase cut short by an eth_tx reset can finish. Then,
+for each head in turn, it reads the whole record into the upper part of the EBR and
+checks the magic and the CRC while the bytes stream in. A head whose record fails
+either check gets ``FLASH_STATUS`` bit 20 + h and keeps its registers. A good record
+is written through the master port of ``ctrl_regs``, one write at a time, in this order:
+
+.. list-table:: Writes of a good record of head h, base B = 0x1000 (h + 1)
+   :header-rows: 1
+
+   * - Writes
+     - Address
+     - Data
+   * - 1
+     - B + 0x002 (``GAIN_A``)
+     - bytes 4, 5
+   * - 1
+     - B + 0x003 (``GAIN_B``)
+     - bytes 6, 7
+   * - 640
+     - B + 0x400 + e (``OFFSET``)
+     - bytes 8 + 2e, 9 + 2e, all 16 bits
+   * - 1
+     - B + 0x000 (``CONTROL``)
+     - 0x2, the commit
+
+A write answered busy is sent again with the same address and data. Any other answer
+moves on to the next write. After the commit is answered, ``FLASH_STATUS`` bit 16 + h is
+set. If one write is still answered busy 1 ms (125,000 clocks) after it was first sent,
+the load of that head ends there, with neither of its two status bits set. The writes
+made before it stay in effect and the offset table is not committed.
+
+A record read takes (4 + 1,292) bytes at 32 clocks, 41,472 clocks or 332 us. The
+register file serves the master port and the host port in turn. A write through it
+takes about 10 clocks when the host is quiet, but each ``OFFSET`` write must wait for
+the previous one to cross to mem and is answered busy and sent again until it has, so
+an entry takes about 20 clocks and the 643 writes of a good record take about 103 us.
+The load of four good records therefore takes about 4 x (332 + 103) us = 1.74 ms, and
+four blank or bad ones 1.33 ms. In the worst case every write waits behind a host
+access. The longest access of a control unit block is the three clocks of
+``ctrl_head_io`` and ``ctrl_flash``, and the longest local access the five clocks of the
+register file, so a write waits at most about 15 clocks more and the load ends within
+about 4 x (332 + 643 x 35 x 8 ns) = 2.05 ms. A block that never answered would hold
+each write for the bus limit of 1,024 clocks, and the bound would then be 22.6 ms, but
+no block of the control unit does so.
+
+While the load still has a head's record to write, host writes to that head's
+``GAIN_A``, ``GAIN_B``, ``OFFSET`` entries and ``CONTROL`` with bit 1 set are answered
+busy and have no effect. ``ctrl_flash`` raises ``calibration_loading`` for all four
+heads when a load starts and clears a head's bit once its record has been written,
+found bad, or given up after the 1 ms busy limit. The register file takes the bit at
+the start of a host access and holds the decision to its answer. Reads, other
+registers, other heads and the loader's own writes are served as usual. Nothing else
+waits for the load. The stream runs, and frames that open before a head's commit
+reaches mem are calibrated with the values the head had, after an eth_tx reset the
+reset values (unit gains and a zero offset table). A host write answered done before
+the load started is overwritten by a good record. Note that the gains apply from the
+next frame that opens after their write, while the offsets wait for the commit, so one
+frame can have the new gains with the old offsets.
+
+An eth_tx reset ends any frame at once with chip select high and starts the load again
+when it ends. A page program cut off after a whole byte may leave the flash programming
+the bytes it has, and an erase cut off after its command goes on inside the flash. The
+load's status poll waits for either to finish.
+
+PHY management
+~~~~~~~~~~~~~~
+
+``ctrl_mdio`` is a clause 22 MDIO master. It holds the PHY in reset after the eth_tx
+reset, polls the link state and passes it to the MAC as ``link_up``, and runs single
+register transfers for the host. The MAC sends no rows while ``link_up`` is low.
+
+``phy_rst_n`` is low from the eth_tx reset until 10 ms after it ends, and no transfer
+starts in the 5 ms after that, which gives the PHY time to load its straps and start
+its clocks. A write of 1 to ``PHY_RESET`` bit 0 is answered at once, and the same 10 ms
+pulse and 5 ms wait start 2,000 clocks (16 us) after the answer, or when the transfer
+then on the wire ends, at most 42 us after the answer. The wait is longer than a row
+on the wire and the reply behind it (10.86 + 0.67 us), so the reply leaves before the
+PHY goes down and ``link_up`` falls. A second write during the wait is answered done and
+has no effect. From the write to the pulse no transfer or poll starts, and a poll
+already running stops after its current frame. The 16 us wait is wire time and is not
+divided by ``TIME_SCALE``.
+
+After every PHY reset, once the 5 ms wait has ended, ``ctrl_mdio`` writes three
+registers of the PHY at the ``MDIO_POLL`` address before any other transfer. Register 4
+is written with 0x0001, which advertises no 10 or 100 Mb/s mode and no pause, register
+9 with 0x0200, which advertises 1000BASE-T full duplex only, and register 0 with
+0x1200, which enables and restarts autonegotiation. A 10/100/1000 PHY would otherwise
+link at 100 Mb/s to a port that offers no more, and RGMII would then run RXC at 25 MHz,
+below the input range of PLL 4. The three writes take 78 us. Both delays are counted in periods of a 1 ms tick (125,000 clocks), which
+restarts with the pulse. ``phy_rst_n`` rises 1,250,001 clock edges after the reset ends
+or after the edge that takes it low, so the pulse is never shorter than 10 ms, and the
+wait ends exactly 625,000 clocks after ``phy_rst_n`` rises.
+
+A frame is 64 bits at MDC = eth_tx / 50 (2.5 MHz, 400 ns, 200 ns high and 200 ns low),
+followed by one MDC period with MDC low in which MDIO is released. A frame therefore
+takes 65 periods, 26 us. MDC is low between frames.
+
+.. list-table:: MDIO frame, first bit on the wire first
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Read
+     - Write
+   * - 32
+     - preamble
+     - ones
+     - ones
+   * - 2
+     - ST
+     - 01
+     - 01
+   * - 2
+     - OP
+     - 10
+     - 01
+   * - 5
+     - PHYAD
+     - ``MDIO_COMMAND`` bits 25:21, or ``MDIO_POLL`` bits 12:8
+     - ``MDIO_COMMAND`` bits 25:21
+   * - 5
+     - REGAD
+     - ``MDIO_COMMAND`` bits 20:16, or 1 (BMSR)
+     - ``MDIO_COMMAND`` bits 20:16
+   * - 2
+     - TA
+     - released
+     - 10
+   * - 16
+     - data
+     - from the PHY, sampled
+     - ``MDIO_COMMAND`` bits 15:0
+
+IEEE Std 802.3, clause 22, asks for an MDC period of at least 400 ns with high and low
+times of at least 160 ns (the subclause on MDC). The station must give the PHY 10 ns
+of setup and 10 ns of hold around the rising MDC edge, and the PHY drives MDIO 0 to
+300 ns after the rising edge (subclause 22.3.4, "MDIO timing relationship to MDC"). We count each MDC period from 0 to 49 clocks. MDC
+falls at count 0, and MDIO changes at the same clock edge, so it is stable 200 ns before
+and 200 ns after each rising edge, at count 25, less the skew of the two pins. The PHY
+answers a read bit after the rising edge of the period before. We sample MDIO at count
+19, 352 ns after that rising edge and 48 ns before the next one, into a register that
+takes the pin every clock. MDC, MDIO and the control unit all sit at bank 2, so the
+pins, traces and routes take a few nanoseconds each way. That leaves about 45 ns of
+setup after the PHY's 300 ns, and at least 48 ns of hold for a PHY that answers at
+once.
+
+The poll reads BMSR (register 1) of the PHY at ``MDIO_POLL`` bits 12:8 every 1 ms, when
+``MDIO_POLL`` bit 0 is set and the 5 ms wait has ended. It reads BMSR twice in a row,
+because the link status bit (bit 2) latches low, and then register 10 (1000BASE-T
+status). ``link_up`` is set when the second BMSR read shows the link and register 10
+bit 11 shows a partner that offers 1000BASE-T full duplex, which with our advertisement
+is the only mode the link can resolve to. The three frames take 78 us. We read the
+standard register 10 rather than a vendor's speed register, because no PHY is chosen
+yet. A PHY that downshifts to 100 Mb/s on a cable with a broken pair still reports a
+gigabit partner there, so this check does not catch a downshift. A check of the RXC
+frequency in eth_tx, which would, is not part of this design yet. When the first read shows a drop that is over by the second,
+``link_up`` stays high and the change count (``PHY_STATUS`` bits 31:16) goes up by 2, so
+a short drop shows in the count. Every other change of ``link_up`` counts 1.
+``link_up`` is low from the eth_tx reset and falls when a PHY reset starts, which counts
+as a change. While the poll is off, ``link_up`` keeps its last value. A PHY that is not
+there reads all ones through the pull-up, which gives ``link_up`` high.
+
+A write of ``MDIO_COMMAND`` starts a transfer when no transfer or poll runs and the 5 ms
+wait has ended. Otherwise it is answered busy and has no effect, and ``MDIO_DATA`` bit 16
+is set for exactly these times. A poll that falls due during a host transfer starts
+when the transfer ends, and a host transfer wins when both would start in one clock. The
+data of a read are in ``MDIO_DATA`` bits 15:0 once bit 16 has cleared, and only a host read
+changes them. Bit 16 is also set during the advertisement writes and from a
+``PHY_RESET`` write to the end of the wait after it. A write of ``PHY_RESET`` is never
+busy, and a write of 0 has no effect. ``ctrl_mdio`` answers every access on the clock after
+``bus_req``. A write of ``MDIO_DATA`` or ``PHY_STATUS`` and an offset outside the register
+map are answered "no such register", and a read of ``MDIO_COMMAND`` or ``PHY_RESET``
+returns 0. A write of ``MDIO_POLL`` is never busy and takes effect from the next frame.
+Turning the poll off lets a poll that has started finish.
+
+The testbenches run ``ctrl_flash`` and ``ctrl_mdio`` with ``TIME_SCALE`` above 1, which
+divides the 1 s poll limit of the flash and the 1 ms tick of the PHY management. The
+1 ms busy limit of the load is not divided.
+
 Losing and regaining a head
 ---------------------------
 
@@ -1264,7 +2035,8 @@ copy of the head clock over fixed windows, and watches the packets.
    * - in range
      - 284 to 292
    * - loss
-     - one window out of range, or 16 line packets in a row failing their CRC
+     - one window out of range, 16 line packets in a row failing their CRC or
+       malformed, or 80 windows (2.46 ms) in a row with the lanes untrained
    * - stopped clock declared lost
      - within 2 windows, 61.4 us
    * - probe period while lost
@@ -1277,6 +2049,14 @@ copy of the head clock over fixed windows, and watches the packets.
 The range of ±4 counts allows for the window quantisation (±1) and for the
 oscillators' tolerance, which is below 0.1 count. A clock within 1.0% of its frequency
 always passes, and one that is off by more than 1.8% always fails.
+
+A running clock with garbage on the lanes passes the clock count. The receiver
+retrains after 2,048 byte slots (27.3 us) without a passed packet or a run of
+training bytes, and training then cannot finish. The untrained limit of 80 windows is
+longer than the 1.60 ms that training can wait under traffic, so such a head is
+declared lost within 2.49 ms of the start of the garbage, and is probed and retrained
+like any lost head for as long as the garbage lasts. The receiver testbench sees the retrain
+27.4 us and the loss 2,455 us after the start of 3.5 ms of garbage.
 
 When the head is declared lost, the monitor stops ECLKSYNCB, holds CLKDIVF, the
 measuring divider and the whole receive domain in reset, forces the read side of the
@@ -1303,10 +2083,10 @@ the time from the clock's return to the first accepted packet as follows.
    * - rest of a probe that just missed the clock, 14 stopped windows, the next probe
        and 7 more good windows
      - up to 0.74 ms (24 windows)
-   * - lane training and word alignment (budget)
-     - 1.0 ms
-   * - total, budget for the receiver
-     - 2.0 ms
+   * - lane training and word alignment
+     - 47 us in idle, up to 1.60 ms under traffic
+   * - total for the receiver
+     - 0.79 ms in idle, up to 2.34 ms under traffic
    * - wait for subframe 0 of a new frame
      - up to 22.2 ms
    * - four frames that fill the model
@@ -1317,16 +2097,100 @@ the time from the clock's return to the first accepted packet as follows.
 The head is back in full about 152 ms, or 6.9 frame periods, after its clock returns,
 inside the ten frames that the requirements allow. The receiver's testbench
 (``tests/test_rx.py``) checks the release of the receive domain within 24 windows and
-the first accepted packet within 2.0 ms of the clock's return. The lanes train only in
-the idle gaps between packets, so the 1.0 ms training budget is not shown under
-traffic.
+the first accepted packet within 2.0 ms of the clock's return, with training bytes on
+the lanes. Under traffic the receiver can take up to 2.34 ms, which is more than the
+2.0 ms that the interface document states.
 
-A head restart (``CONTROL`` bit 0) acts on the receive side exactly like a link loss.
-The monitor goes to the lost state, the receive FIFO and the packer drop a partial row,
-the open frame is closed and sent, and the next frame is processed with a cleared
-model. Frames that were closed before the restart are processed and sent as usual. Rows
-are never split, because every unit passes only whole rows and the markers travel
-through every FIFO. Nothing of the other heads is touched.
+Head restart
+~~~~~~~~~~~~
+
+A head restart (``CONTROL`` bit 0) clears one head in steps, each acknowledged by the
+unit it clears, and a link loss runs the same steps from the third one. It is sequenced
+by ``head_restart`` in mem, with a part in proc and one in eth_tx.
+
+.. list-table:: Steps of a head restart
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - Acknowledged by
+   * - 1
+     - the receiver is disabled (``rx_enable`` low), so the monitor goes to the lost
+       state, resets the receive domain and flushes the receive FIFO
+     - the monitor shows the head lost
+   * - 2
+     - wait until the two stages in front of calibration are empty
+     - their valid flags and calibration's ready
+   * - 3
+     - a failed row end is put in front of calibration, which pads the cut row to 320
+       samples and ends it. A row end with no row open passes as a no-op.
+     - calibration takes the word
+   * - 4
+     - wait until calibration, its output stage, the SDRAM write FIFO and the writer are
+       empty for eight clocks
+     - the writer's idle flag
+   * - 5
+     - the open frame is closed, and the next frame to take a buffer is marked to start
+       a new model. ``RESTARTS`` counts a restart here (a link loss is not counted), so
+       it counts restarts taken, including one whose steps 6 to 10 still wait for a head
+       that does not come back.
+     - 
+   * - 6
+     - when the SDRAM reader reaches that frame, it waits until every row it sent has
+       been written back and its FIFO is empty, then asks for the downstream clear
+     - the write-back count, or 0.98 ms
+   * - 7
+     - proc waits until the pipeline is empty, clears it and flushes the write-back
+       FIFO
+     - the pipeline's idle flag (or 0.73 ms), the FIFO's clear handshake
+   * - 8
+     - eth_tx waits until the result FIFO holds less than a whole row, holds the MAC off
+       the head (``mac_hold``) and waits until no datagram of the head is on the wire
+     - ``mac_idle``
+   * - 9
+     - the result FIFO is flushed and its two stages in eth_tx cleared, then the MAC is
+       released
+     - the FIFO's clear handshake
+   * - 10
+     - the mem side of the write-back is emptied, the reader's write-back count is set
+       to the rows it sent, and the frame starts with the model cleared
+     - 
+
+The receive side (steps 1 to 5) takes a few microseconds and lets the head come back at
+once, so a restart costs the same frames as a short pull. Step 1 resets the receive
+domain while a passed row may still be moving from the hold buffer into the receive
+FIFO (one word in two rx clocks, 4.29 us for a row), and the FIFO may hold a whole
+accepted row more while calibration is stalled. Up to two rows accepted last before a
+restart or a link loss can therefore be lost, and they go out flagged invalid with the
+frame they belonged to.
+
+A restart is written into the command slot only while eth_tx sees mem out of reset,
+through a two-flop synchroniser of the mem reset. A restart written in the two or three
+eth_tx clocks before that synchroniser shows the start of a mem reset stays in the slot
+through the reset, ``CONTROL`` bit 0 reads 1 for as long, and the restart runs once
+after the reset and counts in ``RESTARTS``. A restart written from then until two or
+three eth_tx clocks after the reset ends is dropped, answered done, and has no effect.
+A mem reset cuts the frame anyway, so both outcomes leave the head in the same state,
+and the host that must know reads ``CONTROL`` and ``RESTARTS``. Frames closed before the
+restart, and the frame that it closes, are processed and sent as usual, with missing
+rows flagged invalid, because the downstream clear waits for them. In normal operation
+every FIFO is already empty when steps 7 to 9 reach it, and the steps only make sure of
+it. A pipeline or FIFO left with words that belong to no whole row is cleared by them,
+and what is dropped is at most a partial row, so the MAC never sends a row in part. A
+pipeline that does not drain is cleared after the limits given, and the write-back it
+still owed is dropped with the same effect as a proc reset.
+
+The downstream clear also runs before the first frame after every reset and every link
+loss, since each of these starts a new model. Nothing of the other heads is touched: the
+MAC serves them while one head is held, and the head's FIFOs, flush ports and release
+flops are its own.
+
+For example, the host restarts head 1 in the middle of subframe 4 of frame 3. A few
+microseconds later the head is lost, frame 3 is closed and its rows go out flagged
+invalid, because their subframes 4 to 7 are missing. The head retrains in about 1 ms.
+The first frame to open afterwards finds the pipeline idle, so the clear only waits for
+the handshakes and for a datagram of the head on the wire, and that frame is processed
+with a cleared model. This is the restart scene of the top-level testbench.
 
 Clearing a bit of ``HEAD_ENABLE`` lowers that head's ``pwr_en`` and acts as a link loss.
 Setting it again powers the head, which is then found like a head absent at power-up.
@@ -1339,7 +2203,8 @@ synchronously. The sources are listed in the *Clock and reset plan*. Each head r
 its own copies of mem, proc and eth_tx, and every unit and every FIFO side takes its
 reset through a release flop of its own, so no reset net crosses the die. The SDRAM
 command pins reset to deselect (``cs_n`` high) to avoid a load-mode command to all four
-SDRAMs while mem is in reset.
+SDRAMs while mem is in reset. They do so once the SDRAM engine has closed its banks, as
+described below.
 
 No port accepts a transfer while the logic behind it is in reset. A port on a crossing
 stays not ready until both of its sides are out of reset and the bridge below has
@@ -1416,20 +2281,31 @@ What a reset of one domain does
    * - mem
      - link monitors, calibration, packing, the mem copies of the settings and offset
        tables, SDRAM controllers, ``STATUS`` and the counters of all heads
-     - all four receive domains are held in reset, proc drops the rows and frames it
-       has not finished and stops its model write-back, eth_tx reads ``STATUS`` and
+     - all four receive domains are held in reset. The first frame after the reset
+       starts a new model, so the downstream clear of the head restart runs before it
+       and clears each pipeline with the frame it had not finished (the mem side of the
+       to-pipeline FIFO was cleared with the reset). eth_tx reads ``STATUS`` and
        the counters as 0 and sends the settings and offset tables again when mem
        leaves reset
-     - SDRAM command pins deselect, and after reset the SDRAMs are initialised again
-       (a 100 us wait and a few commands). The frames in progress are cut and their
-       remaining rows are not sent. Every head retrains, and its next frame is processed
-       with a cleared model.
+     - SDRAM command pins deselect within 24 mem clocks, once every bank is closed, and
+       after reset the SDRAMs are initialised again (a 100 us wait and a few commands).
+       The frames in progress are cut and their remaining rows are not sent. Every head
+       retrains, and its next frame is processed with a cleared model. The head pins
+       (``pwr_en``, ``rst_n``, ``trig``, ``illum_en``, I2C) are driven from eth_tx and do
+       not move, so a head's sensor keeps its settings.
    * - proc
      - the four pipelines, row assembly, opening, delay lines
-     - mem abandons the read stream of the frame in progress and releases its buffer,
-       and the result queues drop a partial row
-     - the frames in progress are cut. The next frame of each head is processed with a
-       cleared model, because the write-back of up to 642 pixels was lost.
+     - mem sees the pipeline's reset four clocks after the write-back FIFO has closed,
+       and abandons: the SDRAM reader stops the frame it is reading once its reads in
+       flight are in, empties its read FIFO and frees every buffer it has read from,
+       the masks of the rows it had not read are wiped, and the write-back still owed
+       is dropped and counted as written back. eth_tx clears the head's result stages
+       while it sees the pipeline's reset, since the FIFO behind them is cleared by its
+       bridge.
+     - the frames in progress are cut, and rows already whole in the result FIFO are
+       lost with it. The next frame that the reader starts is processed with a cleared
+       model, because the write-back of up to 642 pixels was lost. Closed frames that it
+       had not started are processed as usual.
    * - eth_tx
      - MAC transmit, UDP, register file, control
      - the result ports of proc are not ready until the bridges reopen, so the
@@ -1438,16 +2314,61 @@ What a reset of one domain does
        reset values of the settings and a cleared offset table, which apply from the
        next frame that opens.
      - the rows that were queued are not sent, and a datagram cut on the wire ends with
-       ``TX_ER``. Every register held in eth_tx returns to its reset value. Frame
-       triggers stop and illumination is disabled until the reset ends.
+       ``TX_ER``. Every register held in eth_tx returns to its reset value. At once
+       ``pwr_en``, ``rst_n``, ``trig`` and ``illum_en`` of all four heads fall and the I2C
+       lines are released, so every head loses power, its link monitor declares it
+       lost within 61.4 us (``LINK_LOSSES`` counts 1 on every head) and its open frame is
+       cut. The heads power up again 10 ms after the reset ends, following the reset
+       value of ``HEAD_ENABLE`` (0xF, so a head the host had switched off is powered as
+       well), and are ready after 26 ms with their sensor settings lost. ``phy_rst_n``
+       is low until 10 ms after the reset and no MDIO transfer runs for 5 ms more, so
+       ``link_up`` is low for at least 15 ms plus the PHY's autonegotiation, and every
+       row and reply in that time is dropped. A flash operation in progress is cut, and
+       the calibration load runs once the reset ends. ``TRIG_RUN`` and ``ILLUM_LIMIT``
+       return to 0 and the fault latch stays as it was, so triggers and illumination do
+       not resume by themselves. Before rows flow again the host sets ``HOST_*``,
+       ``HEAD_ENABLE``, ``TRIG_RUN``, ``ILLUM_LIMIT`` and ``ILLUM_CLEAR`` again and sets up
+       each sensor over I2C.
    * - eth_rx
-     - MAC receive
+     - MAC receive, receive eye search (PLL 4 keeps its phase)
      - eth_tx drops a partial request
-     - requests in flight get no reply, and the stream is not affected
+     - requests in flight get no reply, and the stream is not affected. The eye search
+       runs again on the next requests and loses up to h + 4 of them, where h is the
+       number of failing phases from the phase at the reset to the eye, walking earlier
+       (4 when the reset came while aligned). The host repeats requests that get no
+       reply, as under *Register access* in the *Interface of the four-head iToF image*
 
 A reset of mem or proc cuts the frames in progress, and their remaining rows are never
 sent. A reset of eth_tx loses the rows queued at that moment. A row is never sent in
-part or twice. The
+part or twice.
+
+A mem reset can come at any moment, with rows of the SDRAM open, and the power-up wait
+that follows it lasts 100 us, which is the part's tRAS max. The SDRAM engine therefore
+takes the reset late. It samples the mem reset through two flops, lets the commands
+already on their way reach the pins, issues no new transfer and, once tRAS min, write
+recovery and tRFC allow, one precharge all. Three clocks later, when that command has
+left the I/O registers, the engine takes its own reset and the command pins go to
+deselect. The whole close takes at most 24 mem clocks from the start of the reset, and
+no port of the channel opens before the power-up sequence after it has finished. The
+flops that sequence this are set only by configuration, so at power-up the engine starts
+in reset with nothing to close. A reset that ends before the close has finished still
+sees the close through, and the engine still takes a reset of its own.
+
+The power-up sequence (100 us wait, precharge all, eight refreshes, mode register) runs
+after every mem reset, whatever its source, so the part is always in a known state. When
+PLL 1 loses lock the mem clock may stop or run out of its specification. With no clock,
+nothing can be issued, and a row stays open for as long as the clock is away, which can
+exceed tRAS max. We accept this, because the contents of the frame and model buffers
+are lost in a mem reset anyway, and the power-up sequence that follows makes the part
+legal again.
+
+The SDRAM testbench (``tests/test_sdram.py``) resets mem three times in mid-traffic with
+rows open, for 3, 40 and 14,000 clocks, and its SDRAM model checks the close, the full
+power-up sequence after each reset and every timing rule, tRAS max included. The same
+case fails on the engine before this rule, with the power-up wait skipped after a mem
+reset, and with the reset taken at once.
+
+The
 testbench checks each reset alone in mid-traffic, with an access in the first cycle
 after it ends, and checks that every UDP payload is either a row that the model
 produces or absent around the reset, and that the frames after it match the model.

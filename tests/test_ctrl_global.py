@@ -61,7 +61,7 @@ def test_flash(binaries, scenario):
     assert f'PASS {scenario}' in output, output[-3000:]
 
 
-MDIO = ['read_write', 'busy', 'poll_link', 'phy_reset', 'reset_timing']
+MDIO = ['read_write', 'busy', 'poll_link', 'phy_reset', 'reset_timing', 'gigabit_only']
 
 
 @pytest.mark.parametrize('scenario', MDIO)
@@ -74,6 +74,7 @@ def test_mdio(binaries, scenario):
 @pytest.mark.parametrize('bench, scenario, fault, message', [
     ('ctrl_flash_tb', 'startup_load', 'bad_crc', 'head 0 got 0 writes, expected 643'),
     ('ctrl_flash_tb', 'reload', 'corrupt_read', 'head 3 got 0 writes, expected 643'),
+    ('ctrl_flash_tb', 'reload', 'drop_loading', 'load write to 1002 with calibration_loading'),
     ('ctrl_flash_tb', 'load_busy', 'no_busy', 'GAIN_B of head 0 sent 1 times for 5 busy answers'),
     ('ctrl_flash_tb', 'load_stuck', 'no_busy', 'head 0 got 643 writes, expected 8'),
     ('ctrl_flash_tb', 'read_id', 'latency', 'answer 3 clocks after bus_req'),
@@ -91,6 +92,9 @@ def test_mdio(binaries, scenario):
     ('ctrl_mdio_tb', 'poll_link', 'ignore_link', 'link_up did not rise'),
     ('ctrl_mdio_tb', 'reset_timing', 'long_reset', 'phy_rst_n low for'),
     ('ctrl_mdio_tb', 'phy_reset', 'slow_ready', 'after reset release, the PHY needs 750000 ns'),
+    ('ctrl_mdio_tb', 'phy_reset', 'keep_ability', 'register 4 holds 01e1 after the reset'),
+    ('ctrl_mdio_tb', 'phy_reset', 'early_reset', 'ns after the PHY_RESET answer, expected 16000 to 42000 ns'),
+    ('ctrl_mdio_tb', 'gigabit_only', 'claim_gigabit', 'link_up rose with the link at 100 Mb/s'),
 ])
 def test_fault_is_caught(binaries, bench, scenario, fault, message):
     output = run(binaries[bench], f'+test={scenario}', f'+fault={fault}')

@@ -21,7 +21,8 @@ SOURCES = [ROOT / p for p in (
     'tb/ctrl/ctrl_head_io_tb.sv',
 )]
 
-SCENARIOS = ['power', 'power_abort', 'trigger', 'illum', 'fault', 'eth_reset', 'i2c',
+SCENARIOS = ['power', 'power_abort', 'trigger', 'trig_power', 'illum', 'illum_power',
+             'duty_zero_period', 'duty_short_period', 'duty_toggle', 'fault', 'eth_reset', 'i2c',
              'i2c_nack', 'i2c_arbitration', 'i2c_queue']
 
 
@@ -60,20 +61,15 @@ def test_scenario(simulator, scenario):
     assert f'PASS {scenario}' in output, output[-3000:]
 
 
-@pytest.mark.xfail(strict=True, reason='the specification drops illum_en with head_ready at the '
-                   'next clock edge after a power-down, the block drops it one clock later')
-def test_power_down_drops_illumination_at_once(simulator):
-    output = run(simulator, 'illum_power')
-    assert 'PASS illum_power' in output, output[-3000:]
-
-
 # Each fault plants one bad input (a pin forced, a model told to misbehave or to expect
 # other limits, or a busy answer taken as accepted), and the named check must fail.
 @pytest.mark.parametrize('scenario, fault, message', [
     ('power', 'power_order', 'rst_n low while the supply settles'),
     ('power_abort', 'abort_release', 'lines released at once when rst_n falls'),
     ('trigger', 'trigger_phase', 'first pulse 103 clocks after trig_start'),
+    ('trig_power', 'trig_power', 'head 1: trig high in 1 clocks outside states 3 and 4'),
     ('illum', 'illum_limit', 'on-time over the limit'),
+    ('duty_short_period', 'duty', 'clocks over 100 ms'),
     ('fault', 'illum_fault', 'times on with the fault asserted'),
     ('eth_reset', 'reset_latch', 'times on with the fault asserted'),
     ('i2c', 'i2c_mode', 'timing violations at the sensor'),

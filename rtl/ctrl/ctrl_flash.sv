@@ -23,6 +23,7 @@ module ctrl_flash #(
   output logic [31:0] load_wdata,
   input  logic        load_ack,
   input  logic [1:0]  load_status,
+  output logic [3:0]  calibration_loading,
 
   output logic        flash_sck,
   output logic        flash_cs_n,
@@ -389,6 +390,7 @@ module ctrl_flash #(
       load_req        <= 1'b0;
       load_addr       <= '0;
       load_wdata      <= '0;
+      calibration_loading <= '1;
     end else begin
       spi_start <= 1'b0;
       load_req  <= 1'b0;
@@ -419,6 +421,7 @@ module ctrl_flash #(
               head      <= '0;
               loaded    <= '0;
               invalid   <= '0;
+              calibration_loading <= '1;
               spi_start <= 1'b1;
               timer     <= '0;
               state     <= POLL;
@@ -505,7 +508,10 @@ module ctrl_flash #(
           end
         end
 
-        default:
+        // A head leaves the load once its record is written or found bad, so host writes
+        // to it are held off until the load can no longer overwrite them.
+        default: begin
+          calibration_loading[head] <= 1'b0;
           if (head == 2'd3)
             state <= IDLE;
           else begin
@@ -513,6 +519,7 @@ module ctrl_flash #(
             spi_start <= 1'b1;
             state     <= MAIN;
           end
+        end
       endcase
     end
 

@@ -185,6 +185,15 @@ module ctrl_head_io #(
 
   assign head_ready = power_state == READY;
 
+  // states of the next clock, so that trig and the enable leave with the state
+  logic booted_next, ready_next;
+
+  assign booted_next = power_request && !sensor_reset_request &&
+                       (power_state == BOOTING || power_state == READY ||
+                        (power_state == IN_RESET && power_timer == '0));
+  assign ready_next  = power_request && !sensor_reset_request &&
+                       (power_state == READY || (power_state == BOOTING && power_timer == '0));
+
   // trigger settings that apply at the next period start
   // A write reaches these copies two clocks after its request, so the first period start
   // to take it is the one in the clock of the reply. The floor of the period is kept as
@@ -262,7 +271,8 @@ module ctrl_head_io #(
         pulse_left <= pulse_width;
       else if (pulse_left != '0)
         pulse_left <= pulse_left - 16'd1;
-      trig <= pulse_start || pulse_left[15:1] != '0;
+      // trig is held low outside states 3 and 4, so an unpowered head is never driven
+      trig <= (pulse_start || pulse_left[15:1] != '0) && booted_next;
     end
 
   // illumination fault
@@ -311,8 +321,35 @@ module ctrl_head_io #(
   assign limit_reached = !(on_time < limit);
   assign budget_left   = period_started ? limit != '0 : !limit_reached;
 
-  assign enable_next = head_ready && link_trained && trig_run && running && !fault_latched &&
-                       fault_high && window_next && budget_left;
+  // on-time budget
+  // The budget gains 9 in every clock with the enable off and loses 11 in every clock with
+  // it on, up to 11 times the ceiling. The enable needs 11 in hand, so a stretch lasts at
+  // most the ceiling and the duty over a long run at most 9/20, whatever the period and
+  // TRIG_RUN do. It starts empty and is full 12.2 ms after a reset, long before a head
+  // is ready.
+  localparam logic [23:0] BUDGET_FULL = 24'(11 * (1_250_000 / TIME_SCALE));
+  localparam logic [23:0] BUDGET_GAIN = 24'd9;
+  localparam logic [23:0] BUDGET_COST = 24'd11;
+
+  logic [23:0] budget;
+  logic        budget_ok;
+
+  assign enable_next = ready_next && link_trained && trig_run && running && !fault_latched &&
+                       fault_high && window_next && budget_left && budget_ok;
+
+  // budget_ok is the compare of the budget after this clock, worked out for both values
+  // of the enable, so that the enable does not wait on a 24-bit compare.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      budget    <= '0;
+      budget_ok <= 1'b0;
+    end else if (enable_next) begin
+      budget    <= budget - BUDGET_COST;
+      budget_ok <= budget >= 2 * BUDGET_COST;
+    end else begin
+      budget    <= budget > BUDGET_FULL - BUDGET_GAIN ? BUDGET_FULL : budget + BUDGET_GAIN;
+      budget_ok <= budget >= BUDGET_COST - BUDGET_GAIN;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

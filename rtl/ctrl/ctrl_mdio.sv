@@ -1,7 +1,9 @@
 // PHY management of the control unit: a clause 22 MDIO master, the PHY reset and a
-// link poll. Every millisecond the poll reads BMSR twice, because its link bit latches
-// low, and the second read sets link_up for the MAC. The host runs single transfers
-// through MDIO_COMMAND whenever no transfer or poll is on the wire.
+// link poll. After every PHY reset the block advertises 1000BASE-T full duplex only and
+// restarts autonegotiation. Every millisecond the poll reads BMSR twice, because its link
+// bit latches low, and then register 10, and link_up is set only for a link whose partner
+// offers 1000BASE-T full duplex. The host runs single transfers through MDIO_COMMAND
+// whenever no transfer or poll is on the wire.
 module ctrl_mdio #(
   parameter int TIME_SCALE = 1
 ) (
@@ -42,11 +44,32 @@ module ctrl_mdio #(
   localparam int SAMPLE      = 19;
   localparam int FRAME_BITS  = 64;
 
+  localparam logic [4:0] BMCR        = 5'd0;
   localparam logic [4:0] BMSR        = 5'd1;
+  localparam logic [4:0] ANAR        = 5'd4;
+  localparam logic [4:0] GBCR        = 5'd9;
+  localparam logic [4:0] GBSR        = 5'd10;
   localparam int         LINK_STATUS = 2;
+  localparam int         PARTNER_1000_FULL = 11;
+
+  // selector 802.3 and no 10 or 100 Mb/s ability, 1000BASE-T full duplex only,
+  // autonegotiation enabled and restarted
+  localparam logic [15:0] ANAR_VALUE    = 16'h0001;
+  localparam logic [15:0] GBCR_VALUE    = 16'h0200;
+  localparam logic [15:0] RESTART_VALUE = 16'h1200;
+
+  // PHY_RESET waits this long after its answer, so that the answer and a row ahead of it
+  // leave on the wire before the PHY goes down. The wait is wire time and is not scaled.
+  localparam int RESET_DELAY = 2000;
+
+  typedef enum logic [2:0] {
+    IDLE, HOST, POLL_FIRST, POLL_SECOND, POLL_SPEED, SET_ABILITY, SET_GIGABIT, SET_RESTART
+  } owner_t;
+
+  owner_t      owner;
 
   // poll timer, also the time base of the PHY reset
-  logic        reset_request;
+  logic        reset_request, reset_write;
   logic [16:0] poll_count;
   logic        tick;
   logic        poll_due;
@@ -63,6 +86,26 @@ module ctrl_mdio #(
       poll_count <= '0;
     else
       poll_count <= poll_count + 17'd1;
+
+  // delayed PHY reset
+  logic        reset_pending;
+  logic [10:0] reset_wait;
+
+  // A transfer that is on the wire when the wait ends is let finish, so the pulse starts
+  // 16 to 42 us after the answer.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reset_pending <= 1'b0;
+      reset_wait    <= '0;
+    end else if (reset_write && !reset_pending) begin
+      reset_pending <= 1'b1;
+      reset_wait    <= 11'(RESET_DELAY - 1);
+    end else if (reset_request)
+      reset_pending <= 1'b0;
+    else if (reset_wait != '0)
+      reset_wait <= reset_wait - 11'd1;
+
+  assign reset_request = reset_pending && reset_wait == '0 && owner == IDLE;
 
   // reset and settling
   // phy_rst_n is held low for 10 ticks after the eth_tx reset and after PHY_RESET, and
@@ -98,9 +141,7 @@ module ctrl_mdio #(
     end
 
   // transfers and the poll
-  typedef enum logic [1:0] {IDLE, HOST, POLL_FIRST, POLL_SECOND} owner_t;
 
-  owner_t      owner;
   logic        host_start;
   logic        poll_start;
   logic        frame_done;
@@ -112,23 +153,58 @@ module ctrl_mdio #(
   logic        load;
   logic        load_write;
   logic [4:0]  load_phy, load_register;
+  logic [15:0] load_data;
 
-  assign transfer_busy = (owner != IDLE) || settling;
-  assign poll_start    = (owner == IDLE) && !host_start && poll_due && poll_enable && !settling;
+  // the advertisement goes out once after every PHY reset, before any other transfer
+  // A pending PHY reset ends a poll or the advertisement after the frame on the wire.
+  logic setup_due, setup_start, chain_next;
+
+  assign chain_next = frame_done && !reset_pending;
+
+  assign transfer_busy = (owner != IDLE) || settling || setup_due || reset_pending;
+  assign setup_start   = (owner == IDLE) && setup_due && !settling && !reset_pending;
+  assign poll_start    = (owner == IDLE) && !host_start && poll_due && poll_enable &&
+                         !settling && !setup_due && !reset_pending;
 
   always_comb begin
     load          = 1'b0;
     load_write    = 1'b0;
     load_phy      = poll_phy;
     load_register = BMSR;
-    if (owner == IDLE && host_start) begin
+    load_data     = bus_wdata[15:0];
+    if (setup_start || (chain_next && (owner == SET_ABILITY || owner == SET_GIGABIT))) begin
+      load       = 1'b1;
+      load_write = 1'b1;
+      if (setup_start) begin
+        load_register = ANAR;
+        load_data     = ANAR_VALUE;
+      end else if (owner == SET_ABILITY) begin
+        load_register = GBCR;
+        load_data     = GBCR_VALUE;
+      end else begin
+        load_register = BMCR;
+        load_data     = RESTART_VALUE;
+      end
+    end else if (owner == IDLE && host_start) begin
       load          = 1'b1;
       load_write    = bus_wdata[31];
       load_phy      = bus_wdata[25:21];
       load_register = bus_wdata[20:16];
-    end else if (poll_start || (owner == POLL_FIRST && frame_done))
+    end else if (poll_start || (chain_next && owner == POLL_FIRST))
       load = 1'b1;
+    else if (chain_next && owner == POLL_SECOND) begin
+      load          = 1'b1;
+      load_register = GBSR;
+    end
   end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      setup_due <= 1'b1;
+    else if (reset_request)
+      setup_due <= 1'b1;
+    else if (setup_start)
+      setup_due <= 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -144,11 +220,22 @@ module ctrl_mdio #(
 
       case (owner)
         IDLE:
-          if (host_start) begin
+          if (setup_start)
+            owner <= SET_ABILITY;
+          else if (host_start) begin
             owner      <= HOST;
             host_reads <= !bus_wdata[31];
           end else if (poll_start)
             owner <= POLL_FIRST;
+        SET_ABILITY:
+          if (frame_done)
+            owner <= reset_pending ? IDLE : SET_GIGABIT;
+        SET_GIGABIT:
+          if (frame_done)
+            owner <= reset_pending ? IDLE : SET_RESTART;
+        POLL_SECOND:
+          if (frame_done)
+            owner <= reset_pending ? IDLE : POLL_SPEED;
         HOST:
           if (frame_done) begin
             owner <= IDLE;
@@ -157,7 +244,7 @@ module ctrl_mdio #(
           end
         POLL_FIRST:
           if (frame_done)
-            owner <= POLL_SECOND;
+            owner <= reset_pending ? IDLE : POLL_SECOND;
         default:
           if (frame_done)
             owner <= IDLE;
@@ -165,9 +252,11 @@ module ctrl_mdio #(
     end
 
   // link state, taken as down from the start of a PHY reset
-  // A drop that the PHY latched since the last poll and that is over by the second read
-  // leaves link_up high but counts as two changes.
-  logic        first_link;
+  // The link counts as up when the second BMSR read shows it and register 10 shows a
+  // partner with 1000BASE-T full duplex, the only mode advertised. A drop that the PHY
+  // latched since the last poll and that is over by the second read leaves link_up high
+  // but counts as two changes.
+  logic        first_link, second_link;
   logic        link_next;
   logic        link_bounced;
   logic [15:0] link_changes;
@@ -177,8 +266,8 @@ module ctrl_mdio #(
     link_bounced = 1'b0;
     if (reset_request || !phy_rst_n)
       link_next = 1'b0;
-    else if (owner == POLL_SECOND && frame_done) begin
-      link_next    = shift_in[LINK_STATUS];
+    else if (owner == POLL_SPEED && frame_done) begin
+      link_next    = second_link && shift_in[PARTNER_1000_FULL];
       link_bounced = link_up && !first_link && link_next;
     end
   end
@@ -186,11 +275,14 @@ module ctrl_mdio #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       first_link   <= 1'b0;
+      second_link  <= 1'b0;
       link_up      <= 1'b0;
       link_changes <= '0;
     end else begin
       if (owner == POLL_FIRST && frame_done)
         first_link <= shift_in[LINK_STATUS];
+      if (owner == POLL_SECOND && frame_done)
+        second_link <= shift_in[LINK_STATUS];
       link_up <= link_next;
       if (link_bounced)
         link_changes <= link_changes + 16'd2;
@@ -233,7 +325,7 @@ module ctrl_mdio #(
         active      <= 1'b1;
         writing     <= load_write;
         header      <= {2'b01, load_write ? 2'b01 : 2'b10, load_phy, load_register, 2'b10,
-                        load_write ? bus_wdata[15:0] : 16'h0000};
+                        load_write ? load_data : 16'h0000};
         bits_sent   <= '0;
         clock_count <= '0;
       end else if (active) begin
@@ -283,7 +375,7 @@ module ctrl_mdio #(
     rdata         = '0;
     status        = DONE;
     host_start    = 1'b0;
-    reset_request = 1'b0;
+    reset_write   = 1'b0;
     case (bus_offset)
       4'h0:
         if (bus_write) begin
@@ -305,12 +397,8 @@ module ctrl_mdio #(
           status = NO_REGISTER;
       end
       4'h4:
-        if (bus_write && bus_wdata[0]) begin
-          if (owner != IDLE)
-            status = BUSY;
-          else
-            reset_request = bus_req;
-        end
+        if (bus_write && bus_wdata[0])
+          reset_write = bus_req;
       default:
         status = NO_REGISTER;
     endcase

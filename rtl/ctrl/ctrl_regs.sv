@@ -2,7 +2,9 @@
 // flash loader in turn. Global and head registers are answered five clocks after the
 // request from copies in this domain, so an access never waits on a head. Accesses to the
 // control unit go out over the internal bus, and one that gets no answer within
-// BUS_TIMEOUT clocks is ended with the no-answer status.
+// BUS_TIMEOUT clocks is ended with the no-answer status. While the flash loader has a
+// head's calibration still to write, host writes to that head's gains, offset table and
+// commit are answered busy and dropped.
 module ctrl_regs #(
   parameter int HEADS = 4
 ) (
@@ -23,6 +25,7 @@ module ctrl_regs #(
   input  logic [31:0]                       load_wdata,
   output logic                              load_ack,
   output logic [1:0]                        load_status,
+  input  logic [HEADS-1:0]                  calibration_loading,
 
   output logic                              bus_req,
   output logic                              bus_write,
@@ -70,6 +73,7 @@ module ctrl_regs #(
 
   localparam logic [1:0] DONE        = 2'd0;
   localparam logic [1:0] NO_REGISTER = 2'd1;
+  localparam logic [1:0] BUSY        = 2'd2;
   localparam logic [1:0] NO_ANSWER   = 2'd3;
 
   localparam int BUS_TIMEOUT = 1024;
@@ -110,7 +114,7 @@ module ctrl_regs #(
   logic [15:0] address;
   logic        write;
   logic [31:0] wdata;
-  logic        external, waiting;
+  logic        external, waiting, bus_done;
 
   assign idle      = !start && !settle && !perform && !answer && !waiting && !bus_done
                      && !reg_ack && !load_ack;
@@ -145,7 +149,6 @@ module ctrl_regs #(
 
   // internal bus
   logic [10:0] wait_count;
-  logic        bus_done;
   logic [31:0] bus_rdata_q;
   logic [1:0]  bus_status_q;
 
@@ -252,6 +255,28 @@ module ctrl_regs #(
       endcase
     end
 
+  // host writes held off by the calibration load
+  // The decision is taken at start and kept to the answer, so a load that begins or ends
+  // in mid-access cannot split it. A held write still reads the table at start, which
+  // has no effect.
+  logic calibration_write, held_now, held;
+
+  assign calibration_write = write && !from_load &&
+                             (address[11:0] == 12'h002 || address[11:0] == 12'h003 ||
+                              (address[11:0] == 12'h000 && wdata[1]) ||
+                              (address[11:0] >= 12'h400 && address[11:0] < 12'h680));
+
+  always_comb begin
+    held_now = 1'b0;
+    for (int h = 0; h < HEADS; h++)
+      if (block == 4'(h + 1) && calibration_loading[h])
+        held_now = calibration_write;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)     held <= 1'b0;
+    else if (start) held <= held_now && !external;
+
   // head blocks
   logic [HEADS-1:0][31:0] head_rdata;
   logic [HEADS-1:0][1:0]  head_status_answer;
@@ -263,7 +288,7 @@ module ctrl_regs #(
     ctrl_head block_registers (
       .clk, .rst_n,
       .host_start(start && selected),
-      .host_perform(perform && selected),
+      .host_perform(perform && selected && !held),
       .host_write(write),
       .host_offset(address[11:0]),
       .host_wdata(wdata),
@@ -293,7 +318,7 @@ module ctrl_regs #(
   // later, so the decode of a head's registers and the choice among the blocks do
   // not share a clock.
   logic [3:0]             answer_block;
-  logic                   answer_external;
+  logic                   answer_external, answer_held;
   logic [31:0]            global_rdata_q;
   logic [1:0]             global_status_q;
   logic [HEADS-1:0][31:0] head_rdata_q;
@@ -303,6 +328,7 @@ module ctrl_regs #(
     if (perform) begin
       answer_block    <= block;
       answer_external <= external;
+      answer_held     <= held;
       global_rdata_q  <= global_rdata;
       global_status_q <= global_status;
       head_rdata_q    <= head_rdata;
@@ -316,6 +342,9 @@ module ctrl_regs #(
     if (answer_external) begin
       answer_rdata  = bus_rdata_q;
       answer_status = bus_status_q;
+    end else if (answer_held) begin
+      answer_rdata  = '0;
+      answer_status = BUSY;
     end else if (answer_block == 4'd0) begin
       answer_rdata  = global_rdata_q;
       answer_status = global_status_q;

@@ -22,6 +22,7 @@ module ctrl_unit #(
   output logic [31:0]           load_wdata,
   input  logic                  load_ack,
   input  logic [1:0]            load_status,
+  output logic [HEADS-1:0]      calibration_loading,
 
   input  logic [HEADS-1:0]      power_request,
   input  logic [HEADS-1:0]      trig_run,
@@ -104,6 +105,7 @@ module ctrl_unit #(
     .bus_req(forward && flash_hit), .bus_write, .bus_offset(bus_addr[6:0]), .bus_wdata,
     .bus_ack(flash_ack), .bus_rdata(flash_rdata), .bus_status(flash_status),
     .load_req, .load_write, .load_addr, .load_wdata, .load_ack, .load_status,
+    .calibration_loading,
     .flash_sck, .flash_cs_n, .flash_io_out, .flash_io_oe, .flash_io_in
   );
 

@@ -92,11 +92,13 @@ module itof_top #(
   logic [31:0]            bus_wdata, bus_rdata;
   logic [1:0]             bus_status;
   logic                   phy_link_up;
+  logic [3:0]             calibration_loading;
 
   ctrl_regs #(.HEADS(4)) regs (
     .clk(eth_tx_clk), .rst_n(eth_tx_rst_n),
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
     .load_req, .load_write, .load_addr, .load_wdata, .load_ack, .load_status,
+    .calibration_loading,
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
     .dev_mac, .dev_ip, .host_mac, .host_ip, .host_port, .head_enable, .trig_run, .trig_start,
     .mem_clk, .mem_rst_n(head_mem_rst_n),
@@ -120,6 +122,7 @@ module itof_top #(
     .clk(eth_tx_clk), .rst_n(eth_tx_rst_n),
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
     .load_req, .load_write, .load_addr, .load_wdata, .load_ack, .load_status,
+    .calibration_loading,
     .power_request(head_enable), .trig_run, .trig_start, .link_trained, .head_ready,
     .pwr_en, .sensor_rst_n, .trig, .illum_en, .illum_fault_n,
     .scl_oe, .sda_oe, .scl_in, .sda_in,

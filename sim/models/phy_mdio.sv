@@ -1,9 +1,12 @@
 // Management side of an Ethernet PHY: clause 22 frames on MDC and MDIO, and the reset pin
 //
 // Registers: BMCR (0, bit 15 resets the registers and clears itself), BMSR (1, link
-// status in bit 2 latches low until read), PHYID (2, 3), and 4, 9 and 31 as plain
-// read-write registers. Others read 0 and ignore writes. Every violation below counts
-// in errors and is printed with its time.
+// status in bit 2 latches low until read), PHYID (2, 3), 4, 9 and 31 as plain read-write
+// registers, and 1000BASE-T status (10, bit 11 partner offers 1000BASE-T full duplex).
+// Others read 0 and ignore writes. The link input is the cable. The link comes up only
+// when the advertisement in 4 and 9 shares a mode with the partner, which always offers
+// 10 and 100 Mb/s and offers 1000BASE-T full duplex when partner_gigabit is set. Every
+// violation below counts in errors and is printed with its time.
 
 `timescale 1ns / 1ps
 
@@ -35,11 +38,15 @@ module phy_mdio #(
   int reads      = 0;
   int writes     = 0;
   int bmsr_reads = 0;
+  int restarts   = 0;   // writes of BMCR with the restart bit 9
   realtime reset_fell = 0.0, reset_rose = -1.0, first_frame = -1.0;
 
   // set by a testbench to plant a fault or tighten a limit
   bit      corrupt_read     = 0;   // bit 0 of every register read is inverted
   bit      ignore_link      = 0;   // the link bits read 0 whatever the link input
+  bit      partner_gigabit  = 1;   // the link partner offers 1000BASE-T full duplex
+  bit      ignore_ability   = 0;   // writes to register 4 are dropped
+  bit      claim_gigabit    = 0;   // register 10 bit 11 reads 1 whatever the partner
   realtime mdc_period_limit = MDC_PERIOD_MIN;
   realtime reset_limit      = RESET_MIN / TIME_SCALE;
   realtime ready_limit      = READY_TIME / TIME_SCALE;
@@ -63,17 +70,21 @@ module phy_mdio #(
 
   initial reset_registers();
 
-  always @(negedge link) link_latched = 0;
+  wire gigabit = link && partner_gigabit && gbcr[9];
+  wire up      = link && (gigabit || anar[8:5] != 4'd0);
+
+  always @(negedge up) link_latched = 0;
 
   function automatic logic [15:0] read_register(input logic [4:0] register);
     case (register)
       5'd0:  return bmcr;
-      5'd1:  return BMSR_ABILITY | {10'd0, link && !ignore_link, 2'd0,
+      5'd1:  return BMSR_ABILITY | {10'd0, up && !ignore_link, 2'd0,
                                     link_latched && !ignore_link, 2'd0};
       5'd2:  return PHY_ID[31:16];
       5'd3:  return PHY_ID[15:0];
       5'd4:  return anar;
       5'd9:  return gbcr;
+      5'd10: return {4'd0, up && (partner_gigabit || claim_gigabit), 11'd0};
       5'd31: return page;
       default: return 16'h0000;
     endcase
@@ -81,8 +92,12 @@ module phy_mdio #(
 
   task automatic write_register(input logic [4:0] register, input logic [15:0] value);
     case (register)
-      5'd0:  if (value[15]) reset_registers(); else bmcr = value;
-      5'd4:  anar = value;
+      5'd0:  if (value[15]) reset_registers();
+             else begin
+               bmcr = value & 16'hFDFF;
+               if (value[9]) restarts++;
+             end
+      5'd4:  if (!ignore_ability) anar = value;
       5'd9:  gbcr = value;
       5'd31: page = value;
       default: ;
@@ -193,7 +208,7 @@ module phy_mdio #(
             data = read_register(register) ^ {15'd0, corrupt_read};
             if (register == 5'd1) begin
               bmsr_reads++;
-              link_latched = link;
+              link_latched = up;
             end
           end
         end

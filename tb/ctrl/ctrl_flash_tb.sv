@@ -34,6 +34,7 @@ module ctrl_flash_tb;
   logic [15:0] load_addr;
   logic [31:0] load_wdata;
   logic [1:0]  load_status = '0;
+  logic [3:0]  calibration_loading;
 
   logic        flash_sck, flash_cs_n;
   logic [3:0]  flash_io_out, flash_io_oe;
@@ -43,6 +44,7 @@ module ctrl_flash_tb;
     .clk, .rst_n,
     .bus_req, .bus_write, .bus_offset, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
     .load_req, .load_write, .load_addr, .load_wdata, .load_ack, .load_status,
+    .calibration_loading,
     .flash_sck, .flash_cs_n, .flash_io_out, .flash_io_oe, .flash_io_in
   );
 
@@ -115,6 +117,8 @@ module ctrl_flash_tb;
     end
     if (load_req) begin
       if (ack_wait > 0) fail("load_req while a request is open");
+      if (!calibration_loading[load_addr[13:12] - 2'd1] || fault == "drop_loading")
+        fail($sformatf("load write to %h with calibration_loading %b", load_addr, calibration_loading));
       open_access = '{load_addr, load_wdata, load_write};
       loads.push_back(open_access);
       ack_wait = 3;
@@ -249,6 +253,8 @@ module ctrl_flash_tb;
 
   task automatic check_status_masks(input logic [3:0] loaded, input logic [3:0] invalid);
     logic [31:0] value;
+    if (calibration_loading != 4'b0000)
+      fail($sformatf("calibration_loading %b after the load", calibration_loading));
     read_register(FLASH_STATUS, value);
     if (value[19:16] != loaded || value[23:20] != invalid)
       fail($sformatf("FLASH_STATUS %h, expected loaded %b and invalid %b", value, loaded, invalid));
@@ -271,6 +277,8 @@ module ctrl_flash_tb;
     store_record(3, 0);
     store_record(0, 1);
     command(LOAD);
+    if (calibration_loading != 4'b1111)
+      fail($sformatf("calibration_loading %b once the load is answered", calibration_loading));
     wait_idle();
     check_loads(0, 0);
     check_loads(3, 1);
@@ -453,7 +461,7 @@ module ctrl_flash_tb;
       "drop_writes":  flash.drop_writes = 1;
       "slow_read":    flash.read_period_limit = 40.0;
       "stuck_busy":   flash.stuck_busy = 1;
-      "bad_crc", "data_region", "no_busy", "no_stuck", "": ;
+      "bad_crc", "data_region", "no_busy", "no_stuck", "drop_loading", "": ;
       default:        fail($sformatf("unknown fault %s", fault));
     endcase
     if (test == "timeout" && fault != "no_stuck") flash.stuck_busy = 1;

@@ -240,6 +240,78 @@ module ctrl_head_io_tb;
       pins_seen[h] = pins;
     end
 
+  // trig against the power state of its head (rst_n is high only in states 3 and 4),
+  // and illum_en stretches and on-time
+  int     trig_unpowered [HEADS];
+  int     trig_powered   [HEADS];
+  longint on_clocks      [HEADS];
+  longint stretch        [HEADS];
+  longint longest        [HEADS];
+
+  initial
+    for (int h = 0; h < HEADS; h++) begin
+      trig_unpowered[h] = 0;
+      trig_powered[h]   = 0;
+      on_clocks[h]      = 0;
+      stretch[h]        = 0;
+      longest[h]        = 0;
+    end
+
+  always @(negedge clk)
+    for (int h = 0; h < HEADS; h++) begin
+      if (trig[h] && pwr_en[h] && sensor_rst_n[h])
+        trig_powered[h]++;
+      else if (trig[h])
+        trig_unpowered[h]++;
+      if (illum_en[h]) begin
+        on_clocks[h]++;
+        stretch[h]++;
+        if (stretch[h] > longest[h])
+          longest[h] = stretch[h];
+      end else
+        stretch[h] = 0;
+    end
+
+  // Duty of illum_en with ILLUM_LIMIT at its top value. After the first stretch, which
+  // may take the whole ceiling, the on-time over the next 100 ms (scaled) must stay at
+  // 45%, and no stretch may pass the ceiling.
+  localparam longint DUTY_WINDOW = 10 * CEILING;
+
+  task automatic duty_case(longint period, bit toggle);
+    longint on_start, run_start;
+    start_up();
+    wait_ready();
+    write_register(0, TRIG_PERIOD, period);
+    write_register(0, TRIG_WIDTH, 10);
+    write_register(0, ILLUM_LIMIT, 32'hFF_FFFF);
+    run_triggers(1'b1, 1'b0);
+    run_start = cycle;
+    for (int window = 0; window < 2; window++) begin
+      if (window == 1)
+        on_start = on_clocks[0];
+      for (int step = 0; step < 10; step++) begin
+        if (toggle) begin
+          @(negedge clk);
+          trig_run[0] = 1'b0;
+          @(negedge clk);
+          run_triggers(1'b1, 1'b0);
+          clocks(CEILING - 3);
+        end else
+          clocks(CEILING);
+      end
+    end
+    if (fault == "duty") on_start -= DUTY_WINDOW / 10;
+    $display("on %0d of %0d clocks in the second window, %0d in all, longest stretch %0d",
+             on_clocks[0] - on_start, DUTY_WINDOW, on_clocks[0], longest[0]);
+    check(on_clocks[0] - on_start <= DUTY_WINDOW * 45 / 100 + 2,
+          $sformatf("duty %0d of %0d clocks over 100 ms", on_clocks[0] - on_start, DUTY_WINDOW));
+    check(on_clocks[0] <= (cycle - run_start) * 45 / 100 + CEILING * 55 / 100 + 2,
+          $sformatf("%0d clocks on in %0d", on_clocks[0], cycle - run_start));
+    check(longest[0] <= CEILING, $sformatf("stretch of %0d clocks, ceiling %0d", longest[0], CEILING));
+    check(on_clocks[0] - on_start >= DUTY_WINDOW * 40 / 100,
+          $sformatf("only %0d clocks on over 100 ms", on_clocks[0] - on_start));
+  endtask
+
   // planted faults on the pins that the checks watch
   initial begin
     if (!$value$plusargs("fault=%s", fault))
@@ -571,7 +643,11 @@ module ctrl_head_io_tb;
           end
         end
 
-        // ceiling: a limit above it acts as the ceiling
+        // ceiling: a limit above it acts as the ceiling, in a period long enough for the
+        // on-time budget to refill
+        write_register(1, TRIG_PERIOD, 30_000);
+        mark = trig_rises[1];
+        wait (trig_rises[1] == mark + 1); settle();
         head[1].driver.on_limit = CEILING;
         write_register(1, ILLUM_LIMIT, 24'hFF_FFFF);
         mark = trig_rises[1];
@@ -805,6 +881,41 @@ module ctrl_head_io_tb;
         check(value[12:8] == 0, "queue drained");
       end
 
+      // duty with a zero period, a legal short period, and TRIG_RUN set again every 10 ms
+      "duty_zero_period":  duty_case(0, 1'b0);
+      "duty_short_period": duty_case(20_000, 1'b0);
+      "duty_toggle":       duty_case(27_778, 1'b1);
+
+      // trig stays low outside states 3 and 4 with TRIG_RUN set
+      "trig_power": begin
+        start_up();
+        for (int h = 0; h < HEADS; h++) begin
+          write_register(h, TRIG_PERIOD, 0);
+          write_register(h, TRIG_WIDTH, 600);
+        end
+        run_triggers(1'b1, 1'b1);
+        wait_ready();
+        clocks(3 * MIN_PERIOD);
+        write_register(0, SENSOR_RESET, 1);
+        wait (head_ready[0]); settle();
+        clocks(3 * MIN_PERIOD);
+        @(negedge clk);
+        power_request[0] = 1'b0;
+        clocks(DOWN + OFF_TIME / 2);
+        power_request[0] = 1'b1;
+        wait (head_ready[0]); settle();
+        clocks(3 * MIN_PERIOD);
+        if (fault == "trig_power") trig_unpowered[1] = 1;
+        for (int h = 0; h < HEADS; h++) begin
+          check(trig_unpowered[h] == 0,
+                $sformatf("head %0d: trig high in %0d clocks outside states 3 and 4", h,
+                          trig_unpowered[h]));
+          check(trig_powered[h] > 600 * 10,
+                $sformatf("head %0d: trig high in only %0d clocks in states 3 and 4", h,
+                          trig_powered[h]));
+        end
+      end
+
       default: check(0, $sformatf("no scenario %s", test));
     endcase
 
@@ -821,7 +932,7 @@ module ctrl_head_io_tb;
   end
 
   initial begin
-    #50ms;
+    #60ms;
     $display("FAIL %s, time-out", test);
     $finish;
   end

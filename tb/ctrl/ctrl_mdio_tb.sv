@@ -66,8 +66,14 @@ module ctrl_mdio_tb;
     if (bus_ack) since_request = -1;
   end
 
-  realtime phy_reset_fell = 0.0;
-  always @(negedge phy_rst_n) phy_reset_fell = $realtime;
+  localparam real RESET_DELAY_NS = 2000 * CLOCK_NS;
+
+  realtime phy_reset_fell = 0.0, answered = -1.0;
+  int      phy_reset_count = 0;
+  always @(negedge phy_rst_n) begin
+    phy_reset_fell = $realtime;
+    if (answered >= 0.0) phy_reset_count++;
+  end
 
   // bus access, answered within 64 clocks
   task automatic access(input bit write, input logic [3:0] offset, input logic [31:0] wdata,
@@ -225,7 +231,8 @@ module ctrl_mdio_tb;
     if (link_up !== 1'b1) fail("link_up fell for a drop between polls");
     read_register(PHY_STATUS, value);
     if (value[31:16] != 16'd5) fail($sformatf("%0d link changes after a short drop, expected 5", value[31:16]));
-    // each poll reads BMSR twice
+    // each poll reads BMSR twice, counted between polls
+    do read_register(MDIO_DATA, value); while (value[16]);
     if (phy.bmsr_reads < 2 || phy.bmsr_reads % 2 != 0)
       fail($sformatf("%0d BMSR reads", phy.bmsr_reads));
     // polls stop when disabled
@@ -248,14 +255,29 @@ module ctrl_mdio_tb;
     wait (link_up === 1'b1);
     read_register(PHY_STATUS, value);
     changes = value[31:16];
-    do begin
-      access(1, PHY_RESET, 32'd1, rdata, status);
-      if (status == 2'd2) #(1000);
-      tries++;
-    end while (status == 2'd2 && tries < 2000);
+    check_advertisement(1);
+    // the answer comes first and the pulse 16 us after it, with link_up high until then
+    access(1, PHY_RESET, 32'd1, rdata, status);
+    answered = $realtime;
     if (status != 2'd0) fail($sformatf("PHY_RESET answered %0d", status));
+    if (phy_rst_n !== 1'b1 || link_up !== 1'b1)
+      fail("phy_rst_n or link_up fell before the PHY_RESET answer");
+    access(1, PHY_RESET, 32'd1, rdata, status);
+    if (status != 2'd0) fail($sformatf("second PHY_RESET answered %0d", status));
+    while (phy_rst_n === 1'b1) begin
+      @(posedge clk);
+      if (link_up !== 1'b1 && phy_rst_n === 1'b1) begin
+        fail("link_up fell before the reset pulse");
+        break;
+      end
+    end
     wait (phy_rst_n === 1'b0);
     fell = phy_reset_fell;
+    if (fault == "early_reset") answered += RESET_DELAY_NS;
+    $display("reset pulse %0.0f ns after the PHY_RESET answer", fell - answered);
+    if (fell - answered < RESET_DELAY_NS || fell - answered > RESET_DELAY_NS + 26_000.0)
+      fail($sformatf("reset pulse %0.0f ns after the PHY_RESET answer, expected %0.0f to %0.0f ns",
+                     fell - answered, RESET_DELAY_NS, RESET_DELAY_NS + 26_000.0));
     read_register(PHY_STATUS, value);
     if (!value[1]) fail("PHY_STATUS bit 1 clear during the reset pulse");
     if (link_up !== 1'b0) fail("link_up still high during the reset pulse");
@@ -267,6 +289,42 @@ module ctrl_mdio_tb;
     value = phy.frames;
     #(READY_NS + 2 * POLL_NS);
     if (phy.frames == value) fail("no frame after the reset pulse");
+    check_advertisement(2);
+    if (fell - answered < 0.0 || phy_reset_count != 1)
+      fail($sformatf("%0d reset pulses for two PHY_RESET writes in the wait", phy_reset_count));
+  endtask
+
+  // register 4 without 10 and 100 Mb/s, register 9 with 1000BASE-T full duplex only, and
+  // one autonegotiation restart after each PHY reset
+  task automatic check_advertisement(input int restarts);
+    wait (link_up === 1'b1 || phy.restarts >= restarts);
+    if (phy.anar[8:5] != 4'd0 || phy.anar[4:0] != 5'd1)
+      fail($sformatf("register 4 holds %h after the reset", phy.anar));
+    if (phy.gbcr[9:8] != 2'b10)
+      fail($sformatf("register 9 holds %h after the reset", phy.gbcr));
+    if (phy.restarts != restarts)
+      fail($sformatf("%0d autonegotiation restarts, expected %0d", phy.restarts, restarts));
+  endtask
+
+  // a partner without 1000BASE-T: no link, and link_up stays low even if the PHY links
+  task automatic gigabit_only();
+    logic [31:0] value;
+    link = 1;
+    phy.partner_gigabit = 0;
+    wait_phy_ready();
+    #(4 * POLL_NS);
+    if (link_up !== 1'b0) fail("link_up rose with a 100 Mb/s partner");
+    read_register(PHY_STATUS, value);
+    if (value[0] || value[31:16] != 16'd0)
+      fail($sformatf("PHY_STATUS %h with a 100 Mb/s partner", value));
+    // a PHY that links at 100 Mb/s whatever the advertisement: register 10 keeps it down
+    force phy.anar = 16'h01E1;
+    #(4 * POLL_NS);
+    if (link_up !== 1'b0) fail("link_up rose with the link at 100 Mb/s");
+    release phy.anar;
+    phy.partner_gigabit = 1;
+    wait (link_up === 1'b1 || $realtime > 40.0e6 / SCALE - 2 * POLL_NS);
+    if (link_up !== 1'b1) fail("link_up did not rise with a gigabit partner");
   endtask
 
   initial begin
@@ -279,6 +337,9 @@ module ctrl_mdio_tb;
       "slow_mdc":     phy.mdc_period_limit = 500.0;
       "long_reset":   phy.reset_limit = RESET_NS * 1.2;
       "slow_ready":   phy.ready_limit = READY_NS * 1.5;
+      "keep_ability": phy.ignore_ability = 1;
+      "claim_gigabit": phy.claim_gigabit = 1;
+      "early_reset":  ;
       "":             ;
       default:        fail($sformatf("unknown fault %s", fault));
     endcase
@@ -292,6 +353,7 @@ module ctrl_mdio_tb;
       "busy":         busy_answer();
       "poll_link":    poll_link();
       "phy_reset":    phy_reset();
+      "gigabit_only": gigabit_only();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 

@@ -66,6 +66,7 @@ module ctrl_regs_tb;
   logic [31:0] load_wdata = '0;
   logic        load_ack;
   logic [1:0]  load_status;
+  logic [HEADS-1:0] calibration_loading = '0;
 
   // internal bus to the control unit
   logic        bus_req, bus_write;
@@ -79,6 +80,7 @@ module ctrl_regs_tb;
     .clk, .rst_n,
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
     .load_req, .load_write, .load_addr, .load_wdata, .load_ack, .load_status,
+    .calibration_loading,
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
     .dev_mac, .dev_ip, .host_mac, .host_ip, .host_port, .head_enable, .trig_run, .trig_start,
     .mem_clk, .mem_rst_n,
@@ -1324,6 +1326,42 @@ module ctrl_regs_tb;
       read_expect(head_address(h, 'h002), expected[h] & 32'hFFFF);
   endtask
 
+  // Host writes of gains, offsets and the commit of a head whose calibration the flash
+  // loader still has to write are answered busy and change nothing. Other registers,
+  // other heads and the loader's own writes go through.
+  task automatic test_load_hold();
+    logic [1:0]  status;
+    int unsigned commits;
+    calibration_loading = 4'b0100;
+    if (fault == "no_hold") force dut.held = 1'b0;
+    commits = commit_count[2];
+    write_expect(head_address(2, 'h002), 32'h4800, BUSY);
+    write_expect(head_address(2, 'h003), 32'h4801, BUSY);
+    write_expect(head_address(2, 'h407), 32'h123, BUSY);
+    write_expect(head_address(2, 'h67F), 32'h456, BUSY);
+    write_expect(head_address(2, 'h000), 32'h2, BUSY);
+    read_expect(head_address(2, 'h002), 32'(HEAD_CFG_RESET.gain_a));
+    read_expect(head_address(2, 'h407), 32'h0);
+    write_expect(head_address(2, 'h004), 32'h21);
+    read_expect(head_address(2, 'h004), 32'h21);
+    write_expect(head_address(1, 'h002), 32'h4802);
+    read_expect(head_address(1, 'h002), 32'h4802);
+    idle(2000);
+    check(commit_count[2] == commits, $sformatf("head 2 committed %0d times while loading",
+                                                 commit_count[2] - commits));
+    load(1'b1, head_address(2, 'h002), 32'h3333, status);
+    check(status == DONE, $sformatf("loader write of GAIN_A answered %0d", status));
+    load(1'b1, head_address(2, 'h407), 32'h0AB, status);
+    check(status == DONE, $sformatf("loader write of OFFSET answered %0d", status));
+    load_done += 2;
+    idle(2);
+    read_expect(head_address(2, 'h002), 32'h3333);
+    read_expect(head_address(2, 'h407), 32'h0AB);
+    calibration_loading = '0;
+    write_expect(head_address(2, 'h002), 32'h4800);
+    read_expect(head_address(2, 'h002), 32'h4800);
+  endtask
+
   // run one scenario
   initial begin
     string name;
@@ -1346,6 +1384,7 @@ module ctrl_regs_tb;
       "bus_timeout":     test_bus_timeout();
       "late_answer_next": test_late_answer_next();
       "loader":          test_loader();
+      "load_hold":       test_load_hold();
       default:           check(1'b0, {"unknown scenario ", name});
     endcase
     idle(20);
