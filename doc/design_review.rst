@@ -7,7 +7,9 @@ S4 come from a second review of the fixed plan. Rows F1 to F3 were found while t
 specification was written. Rows C1 to C11 come from a review of the correction change
 (spatial unwrap reference, step check and weight rules) that worked from the
 requirements and the specification alone, without the RTL or the model. Rows P1 to P3 were
-found by the protocol models of ``make model``. Each row gives the failing case, its severity, the fix or
+found by the protocol models of ``make model``. Rows K1 to K12 come from a review of the
+control unit, the register bus, the counters and the head restart, and rows R1 to R10 from a
+review of the RGMII receive eye search, both from the requirements and the documents alone. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. A test or run that does not
 exist yet is marked "not written yet".
 
@@ -115,15 +117,21 @@ head equal).
        next frame's data joins them and every later packet straddles two rows. Only a
        whole-domain reset clears this, which also drops the other heads' rows.
      - high
-     - Rows are whole at every unit. On a link loss or restart the receive side drops
-       its partial row and the open frame is closed and sent whole, with missing rows
-       flagged invalid. Markers travel through every FIFO. Pipeline and MAC queues are
-       cleared only by resets of their own domains, through the reset bridges.
-     - Unplug scene in the top-level testbench. The other three heads lose no frame
-       (160 of 160 datagrams a head equal to the model) and the replugged head's
-       datagrams are whole rows equal to the model. The MAC queue and delay line of a
-       restarted head without a link loss are not cleared yet (head restart is not
-       built).
+     - Rows are whole at every unit, and markers travel through every FIFO. A head
+       restart (``head_restart``), which a link loss also runs, ends the cut row in
+       calibration, closes the open frame once the writer has taken it, and sends that
+       frame and the ones before it whole. Before the next frame, which starts a new
+       model, it clears the pipeline, the write-back FIFO and the result FIFO with the
+       MAC held off the head, each step acknowledged, so at most a partial row is
+       dropped. The pipeline takes its rows from the markers.
+     - Unplug scene in the top-level testbench. Restart scene
+       (``tests/cases/scenes/restart.json``): heads 1 and 3 restarted by register in
+       mid-frame and in subframe 7 while the others stream, 112/96/112/96 datagrams equal
+       to the model, and the scene fails with the model clear after a restart planted
+       out. These runs used a copy of the top-level testbench with the control unit's
+       delays scaled, before the control unit was wired in, and are not yet part of
+       ``tests/test_top.py``. ``tests/test_pipe_smoke.py`` cuts a frame after its row 3
+       and checks every later word, which fails on the pipeline as it was.
    * - 8
      - eth_tx alone is reset while a result FIFO holds 200 words. Its read pointer
        clears but the write side does not, so 100 words are sent twice and every later
@@ -133,9 +141,14 @@ head equal).
      - Reset bridge on every crossing, both ports not ready until both sides are out of
        reset, and SDRAM command pins reset to deselect.
      - The SDRAM model of the top-level testbench flags any command while its
-       controller is in reset, in every run. The testbench that resets each domain alone
-       in mid-traffic and makes an access in the first cycle after each reset ends is
-       not written yet.
+       controller is in reset, in every run. The proc_reset scene
+       (``tests/cases/scenes/proc_reset.json``) resets proc alone in subframe 7 of frame
+       4 through the testbench hook in ``itof_head``: the cut frame's rows may be absent,
+       every other datagram equals the model and the next frame starts a new model, and
+       the scene fails with the SDRAM reader's abandon planted out (same testbench copy
+       as row 7, not yet in ``tests/test_top.py``). Resets of mem and eth_tx alone in
+       mid-traffic, and an access in the first cycle after each reset ends, are not
+       written yet at the top level.
    * - 9
      - A floating LVDS clock chatters, and a runt pulse sets one bit of the rx2 write
        pointer, from 63 to 127. mem takes 64 entries as new samples.
@@ -146,10 +159,12 @@ head equal).
      - The receiver testbench in ``tests/test_rx.py`` drives a stopped clock, a
        chattering clock with runt pulses, a head absent at power-up, a burst of failed
        packets and a restart, and checks each loss and return against the limits of the
-       specification, section *Losing and regaining a head*. Monitors with a planted
-       fault (a stopped or chattering clock taken as in range, failed packets not
-       counted) fail it. The top-level check that the other heads are untouched is not
-       written yet.
+       specification, section *Losing and regaining a head*. It also drives a running
+       clock with random bytes on the lanes for 3.5 ms, which must cause a retrain
+       within 27.3 us and a loss within 2.49 ms. Monitors with a planted fault (a
+       stopped or chattering clock taken as in range, failed packets not counted,
+       lanes left untrained) and a framer that never retrains on garbage fail it. The
+       top-level check that the other heads are untouched is not written yet.
    * - 10
      - A threshold write lands in proc on cycle 2 or 3 depending on clock phase, so it
        starts at pixel k or k + 1 and the model cannot tell which. A host clear of a
@@ -167,12 +182,15 @@ head equal).
        through general routing, whose delay changes with each placement and is not
        timed. About 1.4 ns of the 4 ns bit is left for it.
      - medium
-     - RXC enters on URC_GPLL0T_IN and drives eth_rx through the fourth PLL with a
-       fixed phase. eth_rx is held in reset while that PLL is unlocked.
+     - RXC enters on URC_GPLL0T_IN and drives PLL 4, and ``eth_rx_align`` steps the
+       phase of eth_rx at run time until the receive cells sample in the middle of the
+       eye. eth_rx is held in reset while that PLL is unlocked.
      - RGMII budget in the *Interface timing budgets*, section *RGMII*, checked by
-       ``tests/test_io_budget.py``. The falling-edge half misses by 0.26 ns (setup) and
-       0.14 ns (hold) over the RXC duty cycle that RGMII allows. The routed design's
-       report of the eth_rx clock path from ``make pnr`` is not written yet.
+       ``tests/test_io_budget.py``. With the eye search the smallest receive margin is
+       +0.04 ns at 45 % and 55 % duty, on assumed PHY requirements for RXC continuity,
+       jitter and duty drift. ``tests/test_rgmii_align.py`` runs the search in
+       simulation. The routed check of eth_rx at the 7.83 ns of an earlier step needs a
+       constraint in the LPF that is not written yet.
    * - S1
      - The link monitor stops ECLKSYNCB when it loses a head, and then counts the
        stopped clock. Every later window counts 0, which is out of range, so a lost
@@ -241,11 +259,15 @@ head equal).
      - Frame decisions and SDRAM writes use accepted packets only. The receiver holds
        one row and hands it on only after its CRC has passed. A failed packet only
        counts.
-     - Top-level testbench corrupts the frame, subframe and row bytes of single
-       packets. Not written yet. The room scene corrupts only one sample byte of head
-       2. The receiver as built forwards samples before the CRC is known and marks a
-       failed row in its row end word, which differs from the fix. The frame model
-       still acts on the header of a failed packet and must follow the same rule.
+     - The receiver holds each row in a one-EBR buffer and lets it out only after its
+       CRC, header and length have passed. ``tests/test_rx.py`` corrupts the frame,
+       subframe and row bytes, the CRC and a sample of single packets, sends headers
+       out of range with a good CRC and packets of 900 and 1,000 bytes, and checks that
+       no word of a failed packet leaves the receiver, that every other row arrives
+       whole and that each failure gives its one event. Copies of the framer that keep
+       a failed row or skip the header or length checks fail it. The top-level
+       testbench with corrupted headers is not written yet, and the frame model still
+       acts on the header of a failed packet.
    * - F2
      - The fix of row 9 needs one or two monitor windows (30.72 us each) to see a bad
        count, but the pointer bit of row 9 flips at once, so mem can take the 64 false
@@ -394,3 +416,113 @@ head equal).
      - ``make model`` (FIFO model), ``tests/test_rx.py`` with a synchroniser stand-in
        that delays pointers a clock more than flags, and a planted copy of the old
        condition.
+   * - K1
+     - With ``TRIG_PERIOD`` 0 the period acts as 125,000 clocks, and an ``ILLUM_LIMIT`` above it restarts the on-time at every period start, so ``illum_en`` stays high (100% duty). A legal 2,000,000-clock period at the ceiling gives 62.5%, and toggling ``TRIG_RUN`` every 10 ms restarts the on-time at any period.
+     - high
+     - An on-time budget independent of the trigger: it gains 9 a clock off and loses 11 a clock on, capped at 11 times the ceiling, and the enable needs 11 in hand, so the duty stays at most 45% and no stretch exceeds the ceiling.
+     - ``tests/test_ctrl_head_io.py`` scenarios ``duty_zero_period``, ``duty_short_period`` and ``duty_toggle``, which fail on the old RTL (124,900, 80,000 and 124,970 of 125,000 clocks on).
+   * - K2
+     - The eth_tx row of *What a reset of one domain does* said only that queued rows are lost and that triggers and illumination stop until the reset ends. An eth_tx reset also powers every head down, resets the PHY for at least 15 ms and returns ``TRIG_RUN``, ``ILLUM_LIMIT`` and ``HEAD_ENABLE`` to their reset values.
+     - medium
+     - The row now lists the head power-down, the PHY reset, the link losses and what the host must set again.
+     - Top-level eth_tx reset alone, ``tests/test_top_resets.py`` (checks the stream and the first access after the reset). The head and PHY pins during the reset are not checked at the top level.
+   * - K3
+     - The clock and reset plan drove ``rst_n`` from the mem reset and ``pwr_en`` from ``HEAD_ENABLE``, against the power sequencer of the specification, so a mem reset alone would pulse every sensor reset for 0.3 us.
+     - medium
+     - One rule in both documents: the power sequencer drives both pins and only the eth_tx reset resets it. ``head_ready`` is listed with its crossing.
+     - ``tests/test_ctrl_head_io.py`` scenarios ``power`` and ``eth_reset``. A top-level check of the head pins across a mem reset is not written.
+   * - K4
+     - A calibration load started by op 6 writes a heads gains, offsets and commit while the host may write the same registers, so a host write is silently overwritten, or a host commit activates a table half from the record and half old.
+     - medium
+     - While the loader owns a head, host writes of its ``GAIN_A``, ``GAIN_B``, ``OFFSET`` and ``CONTROL`` bit 1 are answered busy and change nothing.
+     - ``tests/test_ctrl.py`` scenario ``load_hold`` (8 errors on the old ``ctrl_regs``), and the flash testbench check that every loader write happens with its heads bit set.
+   * - K5
+     - A ``PHY_RESET`` write started the pulse at once, so its reply was dropped with the link, and a host that repeats unanswered requests reset the PHY for ever.
+     - medium
+     - The write is answered first and the pulse starts 16 us later.
+     - ``tests/test_ctrl_global.py`` scenario ``phy_reset`` (the answer leaves before the pulse; fails on the old RTL).
+   * - K6
+     - The illumination window closes at the next period start, so a head whose phase is late in the period gets less than ``ILLUM_LIMIT``, which no document said.
+     - low
+     - The specification states the effective limit, min(``ILLUM_LIMIT``, ceiling, period less phase).
+     - ``tests/test_ctrl_head_io.py`` scenario ``illum``.
+   * - K7
+     - After a restart or a ``TRIG_RUN`` change in mid-period the enable can rise late in an open window, so the first exposure is partly dark while its frame is sent unflagged.
+     - low
+     - Stated as a limitation in *Illumination interlock*, not changed in the RTL.
+     - Not written yet.
+   * - K8
+     - A restart flushes a row that the receiver has accepted but not yet copied into its FIFO (4.29 us of every 6.45 us at the full line rate), so that row goes out flagged invalid, where the interface said the frame is sent in full.
+     - low
+     - The interface now says that the last one or two accepted rows before a restart may be lost.
+     - The restart scene of ``tests/test_top.py`` compares with the model, which has the same rule. A case with the restart 2 us after a verdict is not written.
+   * - K9
+     - A restart written in the clocks before a mem reset waits out the reset in the command slot and then runs, and ``RESTARTS`` counted a restart whose later steps never ran.
+     - low
+     - The specification defines the outcome near a reset edge and ``RESTARTS`` counts restarts taken.
+     - Not written yet.
+   * - K10
+     - The high-water example contradicted the clear rule, the documents gave two snapshot formats and bounds, two eth_tx counters were missing from the list, and a write-1 clear of ``I2C_STATUS`` in the clock of a new NACK had no stated outcome.
+     - low
+     - One snapshot format (one counter a word, 1.5 us), all five eth_tx counters listed, the example corrected, and a hardware set wins over a same-clock clear.
+     - ``tests/test_ctrl.py`` scenarios ``counter_clears`` and ``snapshot_age``. The ``I2C_STATUS`` case is not written.
+   * - K11
+     - The calibration load figures ignored the crossing of each ``OFFSET`` write (1.74 ms, not 1.53 ms for four records), and three unanswered requests in a row put a reply outside the 25 us bound.
+     - low
+     - Figures corrected; the 25 us bound excludes status 3.
+     - Not written yet (the load time is measured in ``ctrl_flash_tb`` but not asserted).
+   * - K12
+     - ``trig`` was driven while a heads ``pwr_en`` was low, which can feed the heads rail during its off time.
+     - low
+     - ``trig`` is held low unless the head is booting or ready.
+     - ``tests/test_ctrl_head_io.py`` scenario ``trig_power`` (fails on the old RTL).
+   * - R1
+     - The eye search always stepped later first, and the start after lock lies just past the late edge, so it crossed 34 to 40 failing phases and lost a frame at each, about 40 s for a host that sends one request a second.
+     - medium
+     - The hunt steps earlier first and turns after 16 steps, so at most h + 4 frames are lost from a start h phases past the late edge (12 at the budgets latest start).
+     - ``tests/test_rgmii_align.py`` at 45% duty and a 2.0 ns clock path with three traffic patterns, and a PLL lock loss at the late-edge probe (the old RTL loses 59 and never realigns).
+   * - R2
+     - The interface promised a reply within 25 us and named no search, while the port loses requests after every link-up and failed frame.
+     - medium
+     - *Register access* describes the search, the requests it can lose and the host rules.
+     - Not written yet (a top-level burst at link-up with a repeating host).
+   * - R3
+     - The budget took RXC as an ideal clock that PLL 4 follows exactly, while RGMII allows cycles of 7.2 to 8.8 ns and stretched cycles.
+     - medium
+     - RXC continuity and a 50 ps cycle jitter are assumed PHY requirements, marked as such in the budget.
+     - ``tests/test_io_budget.py`` (the checker lists the requirements and refuses one given a source). The simulation cannot show it: the PLL model follows every edge.
+   * - R4
+     - The search measures the duty of the moment; a later duty change of 5% leaves a negative hold margin.
+     - low
+     - A duty drift after the search of 0.5% is an assumed PHY requirement; the smallest margin is +0.04 ns.
+     - ``tests/test_io_budget.py``.
+   * - R5
+     - Any failed frame restarted the search, and a line error during the edge walk was taken as an eye edge, parking the sample up to 1.5 steps off the middle.
+     - low
+     - An edge needs two failures at its phase, and an aligned port restarts only on a second failure within 8 frames. Telling sampling failures from other errors needs a new output of ``eth_rx`` and is not done.
+     - ``tests/test_rgmii_align.py`` (bad FCS after alignment and during the late-edge walk; the old RTL parks 0.67 ns off the middle).
+   * - R6
+     - A step did not fit between back-to-back frames, so each edge probe lost two frames in a burst.
+     - low
+     - Every frame that starts after a step has settled is judged, and PHASESTEP waits while RX_CTL is high.
+     - ``tests/test_rgmii_align.py`` with bursts of 16 back-to-back frames (no step inside a frame; the old RTL steps inside frames up to 45 times).
+   * - R7
+     - A PHY that links at 100 or 10 Mb/s gives RXC at 25 or 2.5 MHz, below PLL 4s range, while BMSR still reports the link up.
+     - medium
+     - After every PHY reset ``ctrl_mdio`` advertises 1000BASE-T full duplex only and counts the link up only when register 10 shows a gigabit partner. A check of the RXC frequency is not built.
+     - ``tests/test_ctrl_global.py`` scenarios ``phy_reset`` and ``gigabit_only``.
+   * - R8
+     - Four figures of the RGMII section disagreed with its terms (eye in steps, pin spread, cell rows, row 11 of this table).
+     - low
+     - Derived again from the terms; a data-to-data board rule keeps the spread at 0.05 ns.
+     - ``tests/test_io_budget.py``.
+   * - R9
+     - No register shows the receive frame and error counts or the search state, so a host cannot tell a search from line errors.
+     - low
+     - None yet, listed in the known issues.
+     - Not written yet.
+   * - R10
+     - An eye-search step shortens one eth_rx cycle to 7.83 ns, while nextpnr timed eth_rx at 8.0 ns.
+     - low
+     - The LPF constrains the eth_rx net at 127.7 MHz, checked by the pin checker.
+     - ``tests/test_pins.py`` case ``rx_net_frequency``, and the eth_rx figure of every place and route.
