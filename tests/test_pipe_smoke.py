@@ -193,6 +193,39 @@ def test_reset_mid_traffic(case, stub_bench):
     assert not mismatches(case, run, resume['result'], resume['writeback'])
 
 
+def test_cut_frame_then_full_frame(case, stub_bench, tmp_path):
+    """A frame cut after its row 3, as a mem reset leaves it, and then whole frames. The
+    pipeline takes its rows from the markers, so every later frame comes out right."""
+    cut, cut_rows = case['frames'][2]['offsets'], 4
+    resume = case['frames'][3]['offsets']
+    stream = open(os.path.join(case['folder'], 'stream.hex')).read().split()
+    vectors = open(os.path.join(case['folder'], 'solve.hex')).read().split()
+    ends, stop = 0, cut['stream']
+    while ends < cut_rows:
+        ends += int(stream[stop], 16) >> 32 == pipe_case.TAG_ROW_END
+        stop += 1
+    folder = tmp_path / 'case'
+    folder.mkdir()
+    (folder / 'stream.hex').write_text('\n'.join(stream[:stop] + stream[resume['stream']:]) + '\n')
+    (folder / 'solve.hex').write_text('\n'.join(vectors[:cut['vector'] + cut_rows * pipe_case.WIDTH]
+                                               + vectors[resume['vector']:]) + '\n')
+
+    # Stage 2 has run on the cut frame up to pixel (1, 317), two rows and two pixels behind
+    # its last issued pixel, and the next frame's first pixel drops the rest.
+    done = (cut_rows - 2) * pipe_case.WIDTH - 2
+    results = (case['results'][:cut['result'] + done + 3]
+               + case['results'][resume['result']:])
+    writeback = (case['writeback'][:cut['writeback'] + 4 * done + 3]
+                 + case['writeback'][resume['writeback']:])
+    summary = dict(case, stream_words=len(stream) - (resume['stream'] - stop),
+                   result_words=len(results), writeback_words=len(writeback))
+    run = pipe_sim.run(stub_bench, str(folder), str(tmp_path / 'run'), summary, latency=SOLVE_LATENCY)
+    assert not pipe_sim.run_problems(run)
+    assert run['results'] == results, pipe_case.compare('results', results, run['results'],
+                                                         case['rows'], case['frames'])
+    assert run['writeback'] == writeback
+
+
 def test_short_frames_scale():
     """Three-row frames: the opening, flush and row counts follow ROWS."""
     small = make_case(3, 2)
@@ -257,6 +290,8 @@ PLANTED = {
                   "difference[15:12] == 4'hF;"),
     'newest neighbour': ('pipe_spatial.sv', 'found <= early_found || newest_hit;', 'found <= early_found;'),
     'stepped pixel': ('pipe_core.sv', 'delayed.lg_valid || stepped;', 'delayed.lg_valid;'),
+    'row end flag': ('pipe_core.sv', 'row_ok         = delayed.row_valid && !end_invalid;',
+                     'row_ok         = delayed.row_valid;'),
 }
 
 

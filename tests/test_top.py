@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, 'tb', 'top'))
 import run_top  # noqa: E402
 
 BUILD = os.path.join(ROOT, 'build', 'top')
-CASES = ['room_target', 'fan', 'unplug']
+CASES = ['room_target', 'fan', 'unplug', 'restart', 'frame_errors', 'proc_reset']
 
 
 @pytest.fixture(scope='session')

@@ -1,5 +1,7 @@
-"""Compares received_head<h>.bin with expected_head<h>.bin, payload by payload."""
+"""Compares received_head<h>.bin with expected_head<h>.bin, payload by payload. Rows that
+case.json lists as optional for a head may be missing, but must match where present."""
 import argparse
+import json
 import os
 import sys
 from collections import defaultdict
@@ -23,13 +25,15 @@ def keyed(payloads):
     return keys
 
 
-def compare_head(head, expected, received, limit):
+def compare_head(head, expected, received, limit, optional=()):
     """Returns (summary dict, list of mismatch lines)."""
     exp_keys = keyed(expected)
     got_keys = keyed(received)
     got_at = {key: i for i, key in enumerate(got_keys)}
     exp_set = set(exp_keys)
-    missing = [key for key in exp_keys if key not in got_at]
+    optional = {(frame, row, 0) for frame, row in optional}
+    skipped = [key for key in exp_keys if key not in got_at and key in optional]
+    missing = [key for key in exp_keys if key not in got_at and key not in optional]
     extra = [key for key in got_keys if key not in exp_set]
     lines = []
     differing = 0
@@ -73,7 +77,8 @@ def compare_head(head, expected, received, limit):
         kind = 'missing' if key in exp_set else 'extra'
         lines.append(f'head {head} frame {key[0]} row {key[1]}: {kind} payload')
 
-    summary = dict(head=head, expected=len(exp_keys), received=len(got_keys),
+    summary = dict(head=head, expected=len(exp_keys) - len(skipped), received=len(got_keys),
+                   skipped=len(skipped),
                    missing=len(missing), extra=len(extra), differing=differing,
                    words_differing=words_differing, out_of_order=out_of_order)
     return summary, lines
@@ -93,8 +98,11 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     failed = False
+    case_path = os.path.join(args.case_dir, 'case.json')
+    heads = json.load(open(case_path))['heads'] if os.path.isfile(case_path) else []
+    optional = {entry['head']: entry.get('optional_payloads', []) for entry in heads}
     print(f'{"head":>4} {"expected":>9} {"received":>9} {"missing":>8} {"extra":>6} '
-          f'{"differ":>7} {"words":>7} {"order":>6}')
+          f'{"differ":>7} {"words":>7} {"order":>6} {"skipped":>8}')
     all_lines = []
     for head in (int(h) for h in args.heads.split(',')):
         paths = (os.path.join(args.case_dir, f'expected_head{head}.bin'),
@@ -105,10 +113,12 @@ def main(argv=None):
             print(f'{head:>4} cannot compare: {error}')
             failed = True
             continue
-        summary, lines = compare_head(head, expected, received, args.limit)
+        summary, lines = compare_head(head, expected, received, args.limit,
+                                      optional.get(head, ()))
         print(f'{head:>4} {summary["expected"]:>9} {summary["received"]:>9} '
               f'{summary["missing"]:>8} {summary["extra"]:>6} {summary["differing"]:>7} '
-              f'{summary["words_differing"]:>7} {summary["out_of_order"]:>6}')
+              f'{summary["words_differing"]:>7} {summary["out_of_order"]:>6} '
+              f'{summary["skipped"]:>8}')
         if (summary['missing'] or summary['extra'] or summary['differing']
                 or summary['out_of_order'] or summary['expected'] != summary['received']):
             failed = True

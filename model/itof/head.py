@@ -37,6 +37,8 @@ class OpenFrame:
     start_ns: float
     last_ns: float
     received: np.ndarray
+    cut: bool = False
+    last_position: tuple = (-1, -1)
 
 
 @dataclass
@@ -89,6 +91,7 @@ class HeadModel:
         self.state = fm.ModelState((rows, WIDTH))
 
         self.payloads = []
+        self.optional = []
         self.frames = []
         self.dropped_packets = 0
         self.crc_errors = 0
@@ -117,13 +120,26 @@ class HeadModel:
         self.model_clear_pending = True
         self.link_back_ns = time_ns + duration_ns
 
+    def proc_reset(self, time_ns):
+        """A reset of proc. It must come while the open frame's subframe 7 arrives, when the
+        pipeline reads that frame and has finished the one before. That frame is cut, so any
+        of its rows may be missing, and the next frame starts a new model."""
+        frame = self.open
+        if frame is None or not frame.received[7].any() or frame.received[7].all():
+            raise AmbiguousStimulus(f'head {self.head}: proc reset at {time_ns:.0f} ns is not '
+                                    f'inside the subframe 7 of an open frame')
+        frame.cut = True
+        self.model_clear_pending = True
+
     def packet(self, time_ns, fields):
         """fields: one packet's decoded fields (decode_packets, indexed)."""
         self.check_gap(time_ns)
         number, sub, row = fields['frame'], fields['subframe'], fields['row']
-        crc_ok = fields['crc_ok']
-        if not crc_ok:
+        # A packet that fails its CRC is counted and changes nothing else.
+        if not fields['crc_ok']:
             self.crc_errors += 1
+            self.dropped_packets += 1
+            return
 
         # while the lanes retrain after a reconnection nothing is received
         if self.link_back_ns is not None and time_ns < self.link_back_ns + self.retrain_ns:
@@ -145,7 +161,13 @@ class HeadModel:
                 return
             self.start_frame(number, time_ns)
 
+        # a row repeated, or sent after a later row, is dropped
         frame = self.open
+        if (sub, row) <= frame.last_position:
+            self.dropped_packets += 1
+            return
+        frame.last_position = (sub, row)
+
         gains = frame.cfg['gain_a'], frame.cfg['gain_b']
         offsets = frame.offsets
         cal_a, cal_b = fm.calibrate_sample(fields['tap_a'], fields['tap_b'],
@@ -153,7 +175,7 @@ class HeadModel:
         parity = number & 1
         self.buffers[parity, sub, 0, row] = cal_a
         self.buffers[parity, sub, 1, row] = cal_b
-        frame.received[sub, row] = crc_ok
+        frame.received[sub, row] = True
         frame.last_ns = time_ns + link.PACKET_PAIRS * link.BYTE_PAIR_NS
 
     def start_frame(self, number, time_ns):
@@ -187,6 +209,8 @@ class HeadModel:
         for row in range(self.rows):
             self.payloads.append(udp.encode(self.head, frame.number, row, results[row],
                                             not row_valid[row]))
+            if frame.cut:
+                self.optional.append((frame.number, row))
         if self.keep_detail:
             self.frames.append(FrameOutput(
                 frame.number, frame.start_ns, time_ns, reason, frame.model_clear, frame.cfg,
@@ -196,9 +220,11 @@ class HeadModel:
 
     # Whole stimulus
 
-    def run(self, records, register_events=()):
-        """records as read_link returns them; register_events: (time_ns, [(offset, value)])."""
-        events = sorted(register_events, key=lambda event: event[0])
+    def run(self, records, register_events=(), proc_resets=()):
+        """records as read_link returns them; register_events: (time_ns, [(offset, value)]);
+        proc_resets: times in ns."""
+        events = sorted(list(register_events) + [(at, None) for at in proc_resets],
+                        key=lambda event: event[0])
         next_event = 0
         time_ns = 0.0
         packets = iter(decoded_packets([data for kind, _, data in records
@@ -208,7 +234,9 @@ class HeadModel:
             nonlocal next_event
             while next_event < len(events) and events[next_event][0] <= limit:
                 event_time, writes = events[next_event]
-                for offset, value in writes:
+                if writes is None:
+                    self.proc_reset(event_time)
+                for offset, value in writes or ():
                     self.write_register(offset, value, event_time)
                 next_event += 1
 

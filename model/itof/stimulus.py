@@ -5,7 +5,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from . import link, scene as scene_module
-from .head import REG_CONTROL, REG_FIELDS, REG_OFFSET_BASE, CONTROL_COMMIT, GAP_TIMEOUT_NS
+from .head import (REG_CONTROL, REG_FIELDS, REG_OFFSET_BASE, CONTROL_COMMIT, CONTROL_RESTART,
+                   GAP_TIMEOUT_NS)
 from .pixel import DEFAULTS
 
 BYTE_PAIR_NS = link.BYTE_PAIR_NS
@@ -22,8 +23,16 @@ START_IDLE_NS = dict(short=2_500_000, full=6_000_000)
 # interface's 2.0 ms; short scenes use 1.2 ms, above the 0.76 ms the receiver tests took.
 RETRAIN_NS = dict(short=1_200_000, full=2_000_000)
 
-# Idle byte pairs between the last packet and a pull (0.43 us).
-PULL_IDLE_PAIRS = 32
+# Idle byte pairs between the last packet and a pull (4.0 us). The receiver holds a row
+# until its CRC has passed and then copies it into the receive FIFO on the head's own
+# clock, 322 words in about 2.2 us, so a pull any sooner loses that row.
+PULL_IDLE_PAIRS = 300
+
+# A restart is written this long after the last packet before it ends, so that packet has
+# reached the frame buffer whatever the register path's delay, and the head sends nothing
+# more until the receiver has retrained.
+RESTART_AFTER_NS = 20_000
+RESTART_QUIET_MARGIN_NS = 50_000
 
 
 @dataclass
@@ -117,6 +126,14 @@ def build(scene, size, rows=None, frames=None, spacing='back_to_back', subframe_
                     gap_timeout_ns=GAP_TIMEOUT_NS, retrain_ns=RETRAIN_NS[size],
                     first_frame=first_frame)
 
+    # Resets of proc, which all heads share, placed on a schedule without stalls 3 us
+    # before the packet named, so that the model and the receiver agree on that packet.
+    plain = Schedule(rows, frames, spacing, subframe_pairs, start_pairs)
+    settings['proc_resets'] = [dict(time_ns=plain.time_ns(plain.index(reset['at'])) - 3000.0,
+                                    length_ns=float(reset.get('length_us', 20.0)) * 1e3)
+                               for reset in scene.get('proc_resets', [])
+                               if size in reset.get('sizes', ['short', 'full'])]
+
     result = []
     for head in range(len(scene['heads'])):
         if heads is not None and head not in heads:
@@ -154,9 +171,39 @@ def build_head(scene, head, schedule, events, image_rows, first_frame, size, kee
     lost = np.zeros(schedule.packets(), dtype=bool)
     pulls = []
     flips = {}
+    copies = {}
+    extra_rows = {}
     for event in events:
         kind = event['kind']
-        if kind == 'pull':
+        if kind == 'drop':
+            # packets never sent, the link stays up
+            lost[schedule.index(event['from']):schedule.index(event['until'])] = True
+        elif kind == 'restart':
+            start = schedule.index(event['at'])
+            end = schedule.index(event['until'])
+            lost[start:end] = True
+            time_ns = schedule.time_ns(start) + RESTART_AFTER_NS
+            if schedule.time_ns(end) < time_ns + RETRAIN_NS[size] + RESTART_QUIET_MARGIN_NS:
+                raise ValueError('a restart must leave the link quiet for the retraining time')
+            stimulus.register_events.append((time_ns, [(REG_CONTROL, CONTROL_RESTART)],
+                                             schedule.time_ns(end)))
+        elif kind == 'reorder':
+            # the packet after 'at' repeats it, or the two are sent the other way round
+            index = schedule.index(event['at'])
+            if index % rows == rows - 1:
+                raise ValueError('a reorder needs a next row in the same subframe')
+            if event['mode'] == 'repeat':
+                copies[index + 1] = index
+            elif event['mode'] == 'swap':
+                copies[index], copies[index + 1] = index + 1, index
+            else:
+                raise ValueError(f"unknown reorder mode {event['mode']}")
+        elif kind == 'extra_rows':
+            # rows beyond the frame's last, sent after the last row of every subframe
+            for sub in range(8):
+                index = schedule.index(dict(frame=event['frame'], subframe=sub, row_fraction=1.0))
+                extra_rows[index] = int(event['rows'])
+        elif kind == 'pull':
             start = schedule.index(event['from'])
             end = schedule.index(event['until'])
             if event['until'].get('subframe', 0) == 0:
@@ -239,7 +286,8 @@ def build_head(scene, head, schedule, events, image_rows, first_frame, size, kee
             if keep_truth:
                 stimulus.truth[frame_index] = truth_summary(truth['range'], truth['item'])
         if not lost[index] and schedule.time_ns(index) >= quiet_until_ns:
-            packet = frame_packets[sub * rows + row].copy()
+            source = copies.get(index, index) - frame_index * 8 * rows
+            packet = frame_packets[source].copy()
             if index in flips:
                 byte, bit = flips[index]
                 packet[byte] ^= 1 << bit
@@ -251,6 +299,13 @@ def build_head(scene, head, schedule, events, image_rows, first_frame, size, kee
                 raise ValueError('packets overlap in the schedule')
             stimulus.records.append((link.RECORD_PACKET, idle, packet.tobytes()))
             cursor_ns += (idle + link.PACKET_PAIRS) * BYTE_PAIR_NS
+            for extra in range(extra_rows.get(index, 0)):
+                extra_packet = link.encode_packets(
+                    [number], sub, rows + extra, tap_a[sub, row][None], tap_b[sub, row][None])[0]
+                if index + 1 < total and cursor_ns + link.PACKET_PAIRS * BYTE_PAIR_NS > schedule.time_ns(index + 1):
+                    raise ValueError('extra rows do not fit before the next packet')
+                stimulus.records.append((link.RECORD_PACKET, 0, extra_packet.tobytes()))
+                cursor_ns += link.PACKET_PAIRS * BYTE_PAIR_NS
         index += 1
     stimulus.records.append((link.RECORD_END, 0, None))
     return stimulus

@@ -11,7 +11,9 @@ HEAD_BLOCK = 0x1000
 
 ASSUMPTIONS = [
     'SDRAM frame buffers start at zero. A row that is missing from a frame keeps what its '
-    'buffer held, and a row that failed its CRC is written with the data received.',
+    'buffer held. A packet that failed its CRC is dropped whole and changes nothing.',
+    'Within a frame a packet whose (subframe, row) is not later than the last accepted one '
+    'is dropped.',
     'A frame opens on a subframe 0 packet whose frame number differs from the last frame '
     'opened, and settings and the offset table commit are taken at that packet.',
     'A frame closes on the next frame start, on a link loss or after gap_timeout_ns without a '
@@ -20,6 +22,10 @@ ASSUMPTIONS = [
     'frame opened after the link comes back is processed with the model cleared.',
     'Chatter never produces a packet that the receiver accepts.',
     'Register writes of an event are complete before its deadline_ns.',
+    'A restart is written 20 us after the last packet before it, and the head sends nothing '
+    'more for the retraining time. It closes the open frame as a link loss does.',
+    'A reset of proc comes while the open frame\'s subframe 7 arrives. Any row of that frame '
+    'may be missing (optional_payloads), and the next frame starts a new model.',
 ]
 
 
@@ -38,7 +44,8 @@ def head_case(settings, head, stim, view, out_dir, keep_detail=False, variant=No
     model = head_model.HeadModel(head, settings['rows'], retrain_ns=settings['retrain_ns'],
                                  keep_detail=keep_detail, variant=variant)
     register_events = [(time_ns, writes) for time_ns, writes, _ in stim.register_events]
-    payloads = model.run(records, register_events)
+    proc_resets = [reset['time_ns'] for reset in settings.get('proc_resets', [])]
+    payloads = model.run(records, register_events, proc_resets)
     with open(expected_path, 'wb') as out:
         out.write(payloads)
 
@@ -53,6 +60,7 @@ def head_case(settings, head, stim, view, out_dir, keep_detail=False, variant=No
                 register_writes=writes, link_events=stim.link_events,
                 reconnections=stim.reconnections, corrupted_packets=stim.corrupted,
                 expected_payloads=len(payloads) // udp.PAYLOAD_BYTES,
+                optional_payloads=[list(key) for key in model.optional],
                 frames_out_count=len(frames_out),
                 crc_errors=model.crc_errors, dropped_packets=model.dropped_packets,
                 last_packet_end_ns=round(sum_record_time(stim.records), 1)), model
@@ -82,7 +90,11 @@ def write_case(scene_path, out_dir, size='short', rows=None, frames=None, spacin
 
 
 def write_case_json(out_dir, settings, entries):
-    case = dict(generator='model/itof/tbgen.py', **settings, heads=entries,
+    # the testbench's own hook for a proc reset, see itof_head
+    plusargs = [arg for reset in settings.get('proc_resets', [])
+                for arg in (f"+proc_reset_us={reset['time_ns'] / 1e3:.3f}",
+                            f"+proc_reset_len_us={reset['length_ns'] / 1e3:.3f}")]
+    case = dict(generator='model/itof/tbgen.py', **settings, plusargs=plusargs, heads=entries,
                 assumptions=ASSUMPTIONS)
     with open(os.path.join(out_dir, 'case.json'), 'w') as out:
         out.write(compact_json(case) + '\n')

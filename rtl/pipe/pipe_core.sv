@@ -4,7 +4,8 @@
 // When the solve is done, the back end updates the modes, files the pixel in a delay line of
 // two rows and two pixels, and runs stage 2 on the pixel leaving the line, whose motion bit
 // the opening and whose 5x5 neighbourhood the spatial unit now know. After the last pixel of a
-// frame, flush slots push the last two rows out.
+// frame, flush slots push the last two rows out. Row, chunk and frame start are taken from
+// the stream's markers, so a frame cut short by a reset upstream never shifts the next one.
 module pipe_core
   import itof_pkg::*;
 #(
@@ -26,6 +27,7 @@ module pipe_core
   output logic [35:0]       res_data,
 
   output logic              rebuilding,
+  output logic              idle,
 
   output logic              solve_start,
   output logic [7:0][11:0]  solve_tap_a,
@@ -58,6 +60,9 @@ module pipe_core
   // row assembly
 
   logic        chunk_ready, chunk_row_valid, chunk_frame_first, release_chunk;
+  logic [7:0]  chunk_row, end_row;
+  logic [2:0]  chunk_index;
+  logic        end_invalid, frame_ended, frame_end_clear;
   logic [7:0]  sample_addr, model_addr;
   logic [47:0] sample_data;
   logic [31:0] model_data;
@@ -68,9 +73,11 @@ module pipe_core
   pipe_rows rows (
     .clk, .rst_n,
     .in_valid, .in_ready, .in_data,
-    .chunk_ready, .chunk_row_valid, .chunk_frame_first,
+    .chunk_ready, .chunk_row_valid, .chunk_frame_first, .chunk_row,
+    .chunk_index_out(chunk_index),
     .sample_addr, .sample_data, .model_addr, .model_data,
     .release_chunk,
+    .end_row, .end_invalid, .frame_ended, .frame_end_clear,
     .frame(pending_frame), .model_clear(pending_clear), .settings(pending_settings)
   );
 
@@ -78,7 +85,7 @@ module pipe_core
 
   logic        slot_run, slot_flush, issue_ready;
   logic [4:0]  slot_count;
-  logic        flush_mode;
+  logic        flush_mode, flush_pending;
   logic [9:0]  flush_left;
   logic        slot_begin, slot_issue, flush_begin;
 
@@ -110,8 +117,9 @@ module pipe_core
     else issue_ready <=
         8'(result_count) + 8'(result_reserved) + 8'(RESULT_WORDS) <= 8'(RESULT_DEPTH)
      && 8'(model_count) + 8'(model_reserved) + 8'(MODEL_WORDS) <= 8'(MODEL_DEPTH)
-     && (flush_mode ? context_empty && !back_busy
-                    : chunk_ready && context_count != ($clog2(CONTEXT_DEPTH)+1)'(CONTEXT_DEPTH));
+     && (flush_mode    ? context_empty && !back_busy
+       : flush_pending ? 1'b0
+                       : chunk_ready && context_count != ($clog2(CONTEXT_DEPTH)+1)'(CONTEXT_DEPTH));
 
   assign slot_begin  = slot_run && slot_count == 5'd0;
   assign slot_issue  = slot_run && !slot_flush && slot_count == 5'd10;
@@ -120,8 +128,6 @@ module pipe_core
   // issue
 
   logic [5:0]  pixel;
-  logic [2:0]  chunk_index;
-  logic [7:0]  row;
   logic [15:0] active_frame;
   logic        active_clear;
   head_cfg_t   active_settings;
@@ -135,7 +141,7 @@ module pipe_core
 
   assign sample_addr = {slot_count[2:0], pixel[5:1]};
   assign model_addr  = {pixel, slot_count[1:0]};
-  assign last_pixel  = row == 8'(ROWS - 1) && chunk_index == 3'd4 && pixel == 6'd63;
+  assign last_pixel  = chunk_row == 8'(ROWS - 1) && chunk_index == 3'd4 && pixel == 6'd63;
   assign release_chunk = slot_issue && pixel == 6'd63;
 
   // Samples are registered once behind the chunk bank, whose clock-to-out is too slow for
@@ -184,30 +190,33 @@ module pipe_core
     end
   end
 
+  // The flush waits for the frame end, so the end flag of the frame's last row is known
+  // before that row reaches stage 2.
   always_ff @(posedge clk)
     if (!rst_n) begin
-      pixel       <= '0;
-      chunk_index <= '0;
-      row         <= '0;
-      flush_mode  <= 1'b0;
-      flush_left  <= '0;
+      pixel         <= '0;
+      flush_mode    <= 1'b0;
+      flush_pending <= 1'b0;
+      flush_left    <= '0;
     end else begin
       if (slot_issue) begin
         pixel <= pixel + 1'b1;
-        if (pixel == 6'd63) begin
-          chunk_index <= chunk_index == 3'd4 ? 3'd0 : chunk_index + 1'b1;
-          if (chunk_index == 3'd4) row <= row == 8'(ROWS - 1) ? 8'd0 : row + 1'b1;
-        end
         if (last_pixel) begin
-          flush_mode <= 1'b1;
-          flush_left <= 10'(DELAY_PIXELS);
+          flush_pending <= 1'b1;
+          flush_left    <= 10'(DELAY_PIXELS);
         end
+      end
+      if (flush_pending && frame_ended) begin
+        flush_pending <= 1'b0;
+        flush_mode    <= 1'b1;
       end
       if (flush_begin) begin
         flush_left <= flush_left - 1'b1;
         if (flush_left == 10'd1) flush_mode <= 1'b0;
       end
     end
+
+  assign frame_end_clear = flush_pending && frame_ended;
 
   // pixel context
 
@@ -378,6 +387,10 @@ module pipe_core
     end
 
   // stage 2
+  // A row whose end came flagged invalid leaves invalid even where its start did not say so.
+  // Its last good values are kept, but its modes were already updated in stage 1, which
+  // runs before the row end arrives.
+  logic         row_ok, invalid;
   logic         stepped, corrected, keep_last_good;
   logic [15:0]  depth_corr, depth;
   logic [11:0]  amp;
@@ -388,18 +401,22 @@ module pipe_core
 
   // A failed near solve had a blend weight of 16, so taking the spatial unwrap in place of
   // the corrected depth is exact. A stepped static pixel is sent corrected and not stored.
+  assign end_row = center_row;
+
   always_comb begin
+    row_ok         = delayed.row_valid && !end_invalid;
+    invalid        = delayed.invalid || !row_ok;
     depth_corr     = !delayed.near_verified && spatial_found ? spatial_depth : delayed.depth_corr;
-    stepped        = !motion_bit && delayed.stepped && !delayed.invalid && delayed.lg_valid;
-    corrected      = motion_bit && !delayed.invalid && delayed.lg_valid || stepped;
-    keep_last_good = motion_bit || delayed.invalid || stepped;
+    stepped        = !motion_bit && delayed.stepped && !invalid && delayed.lg_valid;
+    corrected      = motion_bit && !invalid && delayed.lg_valid || stepped;
+    keep_last_good = motion_bit || invalid || stepped;
     depth          = corrected ? depth_corr       : delayed.depth_full;
     amp            = corrected ? delayed.amp_corr : delayed.amp_full;
   end
 
   always_ff @(posedge clk)
     if (opening_done) begin
-      result_word   <= {depth, amp, delayed.rebuilding, delayed.invalid, corrected, motion_bit};
+      result_word   <= {depth, amp, delayed.rebuilding, invalid, corrected, motion_bit};
       model_word    <= {keep_last_good ? delayed.lg_valid : 1'b1,
                         delayed.fill,
                         keep_last_good ? delayed.lg_amp   : delayed.amp_full[11:2],
@@ -409,7 +426,7 @@ module pipe_core
       out_first     <= center_first_column;
       out_last      <= center_last_column;
       out_row       <= center_row;
-      out_row_valid <= delayed.row_valid;
+      out_row_valid <= row_ok;
     end
 
 `ifndef SYNTHESIS
@@ -471,6 +488,12 @@ module pipe_core
 
   assign res_valid = rst_n && !result_empty;
   assign wb_valid  = rst_n && !model_empty;
+
+  // nothing in flight and nothing to send, for the head restart
+  always_ff @(posedge clk)
+    if (!rst_n) idle <= 1'b0;
+    else idle <= !slot_run && !flush_mode && !flush_pending && context_empty && !back_busy
+              && out_phase == '0 && result_empty && model_empty;
 
   // output room reservations
   always_ff @(posedge clk)

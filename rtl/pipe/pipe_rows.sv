@@ -2,7 +2,9 @@
 // The stream from SDRAM is parsed into frame settings and 64-pixel chunks. Each chunk
 // lands in one of two banks, its packed subframe words unpacked to pairs of samples and
 // its model words kept as they come, so the next chunk is written while this one is read.
-// The reader takes a full bank in turn and hands it back with release.
+// The reader takes a full bank in turn and hands it back with release. Each bank keeps the
+// row number and chunk index of its row start, and each row's end flag is kept by row number,
+// so the schedule takes its place in the frame from the stream and never from its own count.
 module pipe_rows
   import itof_pkg::*;
 (
@@ -16,11 +18,18 @@ module pipe_rows
   output logic             chunk_ready,
   output logic             chunk_row_valid,
   output logic             chunk_frame_first,
+  output logic [7:0]       chunk_row,
+  output logic [2:0]       chunk_index_out,
   input  logic [7:0]       sample_addr,     // {subframe, pixel pair}
   output logic [47:0]      sample_data,     // {odd pixel, even pixel}, one clock after the address
   input  logic [7:0]       model_addr,      // {pixel, word}
   output logic [31:0]      model_data,
   input  logic             release_chunk,
+
+  input  logic [7:0]       end_row,
+  output logic             end_invalid,     // the row end of end_row was flagged invalid
+  output logic             frame_ended,     // a frame end has come since the last clear
+  input  logic             frame_end_clear,
 
   output logic [15:0]      frame,
   output logic             model_clear,
@@ -40,11 +49,14 @@ module pipe_rows
   logic [63:0] settings_low;
   logic        frame_first;
   logic        row_valid;
+  logic [7:0]  row_number;
   logic [2:0]  chunk_index;
 
   logic        write_bank, read_bank;
   logic [1:0]  bank_full;
   logic [1:0]  bank_row_valid, bank_frame_first;
+  logic [1:0][7:0] bank_row;
+  logic [1:0][2:0] bank_chunk;
 
   // chunk word counters
   logic        in_model;
@@ -105,6 +117,7 @@ module pipe_rows
           WAIT_ROW:
             if (tag == TAG_ROW_START) begin
               row_valid   <= !data[0];
+              row_number  <= data[12:5];
               chunk_index <= '0;
               state       <= CHUNK;
             end else if (tag == TAG_FRAME_END) begin
@@ -152,6 +165,8 @@ module pipe_rows
         bank_full[write_bank]        <= 1'b1;
         bank_row_valid[write_bank]   <= row_valid;
         bank_frame_first[write_bank] <= frame_first;
+        bank_row[write_bank]         <= row_number;
+        bank_chunk[write_bank]       <= chunk_index;
       end
       if (release_chunk) begin
         bank_full[read_bank] <= 1'b0;
@@ -162,6 +177,32 @@ module pipe_rows
   assign chunk_ready       = bank_full[read_bank];
   assign chunk_row_valid   = bank_row_valid[read_bank];
   assign chunk_frame_first = bank_frame_first[read_bank];
+  assign chunk_row         = bank_row[read_bank];
+  assign chunk_index_out   = bank_chunk[read_bank];
+
+  // row end flags and the frame end
+  // Stage 2 of row r runs only once row r + 2 is being issued, so the end of row r has
+  // always been read by then, and the flag of the frame's last row is there before the
+  // flush, which waits for the frame end.
+  logic row_end_flag [256];
+
+  initial
+    for (int i = 0; i < 256; i++)
+      row_end_flag[i] = 1'b0;
+
+  always_ff @(posedge clk)
+    if (accept && state == WAIT_ROW_END && tag == TAG_ROW_END)
+      row_end_flag[row_number] <= data[0];
+
+  assign end_invalid = row_end_flag[end_row];
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      frame_ended <= 1'b0;
+    else if (accept && state == WAIT_ROW && tag == TAG_FRAME_END)
+      frame_ended <= 1'b1;
+    else if (frame_end_clear)
+      frame_ended <= 1'b0;
 
   // unpacking, four samples from three words
   logic        sample_write;

@@ -13,7 +13,8 @@ module pixel_pipe #(
   output logic        res_valid,
   input  logic        res_ready,
   output logic [35:0] res_data,
-  output logic        rebuilding
+  output logic        rebuilding,
+  output logic        idle
 );
 
   logic             start, done;
@@ -33,7 +34,7 @@ module pixel_pipe #(
     .in_valid, .in_ready, .in_data,
     .wb_valid, .wb_ready, .wb_data,
     .res_valid, .res_ready, .res_data,
-    .rebuilding,
+    .rebuilding, .idle,
     .solve_start(start), .solve_tap_a(tap_a), .solve_tap_b(tap_b),
     .solve_lg_depth(lg_depth), .solve_lg_amp(lg_amp),
     .solve_blend_gain(blend_gain), .solve_crt_tol(crt_tol),

@@ -6,7 +6,9 @@
 // FIFO, and a fixed-priority arbiter hands their transfers to the command
 // engine. Subframe writes always go first because a lost sample cannot be
 // recovered. Model write-back goes ahead of reads once its FIFO is half full,
-// so the pipeline is not held up by its own write-back.
+// so the pipeline is not held up by its own write-back. The reader asks for the
+// downstream clear before a frame that starts a new model, and an abandon (proc
+// reset) empties the read and write-back paths.
 module sdram_core #(
   parameter int ROWS       = 240,
   parameter int T_RCD      = 3,
@@ -26,6 +28,18 @@ module sdram_core #(
   input  logic [15:0]         frame_cfg_frame,
   input  logic                model_clear_req,
   input  logic                close_frame,
+
+  output logic                flush_request,
+  input  logic                flush_done,
+  input  logic                abandon,
+  output logic                abandoning,
+  output logic                write_idle,
+  output logic                write_stall,
+  output logic [10:0]         write_level,
+  output logic                frame_opened,
+  output logic                frame_dropped,
+  output logic                frame_no_start,
+  output logic                row_out_of_range,
 
   output logic                rd_valid,
   input  logic                rd_ready,
@@ -72,8 +86,11 @@ module sdram_core #(
 
   assign wr_ready = ports_open && subframe_in_ready;
 
+  assign write_stall = wr_valid && ports_open && !subframe_in_ready;
+  assign write_level = subframe_count;
+
   sdram_fifo subframe_fifo (
-    .clk, .rst_n,
+    .clk, .rst_n, .flush(1'b0),
     .in_valid(wr_valid && ports_open), .in_ready(subframe_in_ready), .in_data(wr_data),
     .out_valid(subframe_head_valid), .out_ready(subframe_pop), .out_data(subframe_head),
     .out_is_data(subframe_head_data), .out_is_row_start(subframe_head_start),
@@ -89,8 +106,10 @@ module sdram_core #(
 
   assign wb_ready = ports_open && model_in_ready;
 
+  logic drop_frames, drop_write_back, drop_reads;
+
   sdram_fifo model_fifo (
-    .clk, .rst_n,
+    .clk, .rst_n, .flush(drop_write_back),
     .in_valid(wb_valid && ports_open), .in_ready(model_in_ready), .in_data(wb_data),
     .out_valid(model_head_valid), .out_ready(model_pop), .out_data(model_head),
     .out_is_data(model_head_data), .out_is_row_start(model_head_start),
@@ -108,13 +127,13 @@ module sdram_core #(
       read_push_q <= 1'b0;
       read_word_q <= '0;
     end else begin
-      read_push_q <= read_push;
+      read_push_q <= read_push && !drop_reads;
       read_word_q <= read_word;
     end
   logic [10:0] read_count;
 
   sdram_fifo read_fifo (
-    .clk, .rst_n,
+    .clk, .rst_n, .flush(drop_reads),
     .in_valid(read_push_q), .in_ready(), .in_data(read_word_q),
     .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd_data),
     .out_is_data(), .out_is_row_start(), .out_is_row_end(),
@@ -154,24 +173,25 @@ module sdram_core #(
   logic        wb_end, wb_end_ack;
   logic [15:0] wb_frame;
   logic [7:0]  wb_row;
-  logic [1:0]  buffer_waiting;
+  logic [1:0]  buffer_waiting, buffer_clear;
   logic [1:0][15:0] buffer_frame;
   head_cfg_t [1:0]  buffer_cfg;
   logic [1:0][7:0]  buffer_released;
   logic        check_valid, check_buffer, check_done, check_good;
   logic [7:0]  check_row;
-  logic        read_done, read_done_buffer;
+  logic        read_done, read_done_buffer, read_active;
 
   sdram_frames #(.ROWS(ROWS)) frames (
     .clk, .rst_n, .ready(frames_ready),
-    .frame_cfg, .frame_cfg_valid, .frame_cfg_frame, .close_frame,
+    .frame_cfg, .frame_cfg_valid, .frame_cfg_frame, .close_frame, .model_clear_req,
     .row_query, .row_frame, .row_sub, .row_index, .row_answer, .row_accept, .row_buffer,
     .row_end, .row_good, .row_end_ack,
     .wb_end, .wb_frame, .wb_row, .wb_end_ack,
-    .buffer_waiting, .buffer_frame, .buffer_cfg, .buffer_released,
+    .buffer_waiting, .buffer_clear, .buffer_frame, .buffer_cfg, .buffer_released,
     .check_valid, .check_buffer, .check_row, .check_done, .check_good,
-    .read_done, .read_done_buffer,
-    .frames_dropped(stat_frames_dropped)
+    .read_done, .read_done_buffer, .read_active, .drop_frames,
+    .frames_dropped(stat_frames_dropped),
+    .frame_opened, .frame_dropped, .frame_no_start, .row_out_of_range
   );
 
   // subframe writer
@@ -191,7 +211,8 @@ module sdram_core #(
     .row_end, .row_good, .row_end_ack,
     .req_valid(subframe_req), .req_grant(subframe_grant), .req_bank(subframe_bank),
     .req_row(subframe_row), .req_col(subframe_col), .req_bursts(subframe_bursts),
-    .take(take && !take_source), .take_mask(subframe_mask)
+    .take(take && !take_source), .take_mask(subframe_mask),
+    .drop(1'b0), .idle(write_idle)
   );
 
   // model writer
@@ -213,7 +234,8 @@ module sdram_core #(
     .row_end(wb_end), .row_good(), .row_end_ack(wb_end_ack),
     .req_valid(model_req), .req_grant(model_grant), .req_bank(model_bank),
     .req_row(model_row), .req_col(model_col), .req_bursts(model_bursts),
-    .take(take && take_source), .take_mask(model_mask)
+    .take(take && take_source), .take_mask(model_mask),
+    .drop(drop_write_back), .idle()
   );
 
   // row reader
@@ -224,11 +246,13 @@ module sdram_core #(
   logic [3:0]  reader_bursts;
 
   sdram_row_reader #(.ROWS(ROWS)) reader (
-    .clk, .rst_n, .enable(ports_open), .model_clear_req,
-    .buffer_waiting, .buffer_frame, .buffer_cfg, .buffer_released,
+    .clk, .rst_n, .enable(ports_open),
+    .buffer_waiting, .buffer_clear, .buffer_frame, .buffer_cfg, .buffer_released,
     .check_valid, .check_buffer, .check_row, .check_done, .check_good,
-    .read_done, .read_done_buffer,
+    .read_done, .read_done_buffer, .read_active,
     .wb_row_done(wb_end && wb_end_ack),
+    .flush_request, .flush_done, .abandon, .abandoning, .drop_frames, .drop_write_back,
+    .drop_reads,
     .req_valid(reader_req), .req_grant(reader_grant), .req_bank(reader_bank),
     .req_row(reader_row), .req_col(reader_col), .req_bursts(reader_bursts),
     .read_valid, .read_data,

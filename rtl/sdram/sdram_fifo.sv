@@ -5,10 +5,12 @@
 // registered state only, so the reader's pop, which often depends on the word
 // at the head, never reaches the RAM's enables. A read takes two cycles, and
 // a read is started only while the buffer has room for it beside the two that
-// may be on the way, which still lets a word leave every cycle.
+// may be on the way, which still lets a word leave every cycle. A flush empties
+// it in one clock.
 module sdram_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        flush,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -45,8 +47,8 @@ module sdram_fifo (
 
   // The room flag is registered from the fill one cycle back, so it can stay
   // low for a cycle after a place frees up.
-  assign in_ready = rst_n && has_room;
-  assign push     = in_valid && has_room;
+  assign in_ready = rst_n && has_room && !flush;
+  assign push     = in_valid && has_room && !flush;
   assign pop      = out_valid && out_ready;
   assign issue    = has_data && 3'(buffered) + 3'(transit[0]) + 3'(transit[1]) < 3'd4;
 
@@ -59,6 +61,13 @@ module sdram_fifo (
   // RAM side
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored        <= '0;
+      has_room      <= 1'b1;
+      has_data      <= 1'b0;
+      transit       <= '0;
+    end else if (flush) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
@@ -98,6 +107,10 @@ module sdram_fifo (
       buffer_write <= '0;
       buffer_read  <= '0;
       buffered     <= '0;
+    end else if (flush) begin
+      buffer_write <= '0;
+      buffer_read  <= '0;
+      buffered     <= '0;
     end else begin
       if (transit[1])
         buffer_write <= buffer_write + 1'b1;
@@ -123,6 +136,13 @@ module sdram_fifo (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      push_q        <= 1'b0;
+      pop_q         <= 1'b0;
+      push_marker_q <= 1'b0;
+      pop_marker_q  <= 1'b0;
+      count         <= '0;
+      markers       <= '0;
+    end else if (flush) begin
       push_q        <= 1'b0;
       pop_q         <= 1'b0;
       push_marker_q <= 1'b0;

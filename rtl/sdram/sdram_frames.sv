@@ -7,7 +7,8 @@
 // row, with any row of another frame or with the close input. A buffer becomes
 // free when the reader has finished it and the write-back of its last row is
 // written. Each row keeps a mask of the subframe rows that came with a good
-// CRC, in a block RAM that the reader clears as it goes.
+// CRC, in a block RAM that the reader clears as it goes. An abandon frees every
+// buffer the reader has started and wipes the masks it had not cleared yet.
 module sdram_frames #(
   parameter int ROWS = 240
 ) (
@@ -19,6 +20,7 @@ module sdram_frames #(
   input  logic                 frame_cfg_valid,
   input  logic [15:0]          frame_cfg_frame,
   input  logic                 close_frame,
+  input  logic                 model_clear_req, // the next frame to open starts a new model
 
   input  logic                 row_query,
   input  logic [15:0]          row_frame,
@@ -38,6 +40,7 @@ module sdram_frames #(
   output logic                 wb_end_ack,
 
   output logic [1:0]           buffer_waiting,
+  output logic [1:0]           buffer_clear,
   output logic [1:0][15:0]     buffer_frame,
   output itof_pkg::head_cfg_t [1:0] buffer_cfg,
   output logic [1:0][7:0]      buffer_released,
@@ -50,13 +53,19 @@ module sdram_frames #(
 
   input  logic                 read_done,
   input  logic                 read_done_buffer,
+  input  logic                 read_active,
+  input  logic                 drop_frames,
 
-  output logic [15:0]          frames_dropped
+  output logic [15:0]          frames_dropped,
+  output logic                 frame_opened,
+  output logic                 frame_dropped,
+  output logic                 frame_no_start,
+  output logic                 row_out_of_range
 );
 
   import itof_pkg::*;
 
-  typedef enum logic [2:0] {CLEAR, IDLE, QUERY, MARK_READ, MARK, CHECK_READ, CHECK} state_t;
+  typedef enum logic [2:0] {CLEAR, IDLE, QUERY, MARK_READ, MARK, CHECK_READ, CHECK, WIPE} state_t;
   state_t state;
 
   // per buffer
@@ -71,6 +80,16 @@ module sdram_frames #(
   // dropped frame count
   logic        dropped_valid;
   logic [15:0] dropped_frame;
+
+  // frames without a subframe 0, each counted once
+  logic        no_start_valid;
+  logic [15:0] no_start_frame;
+  logic        same_no_start, query_no_start;
+
+  // model clear for the next frame to open, and masks left by an abandon
+  logic        clear_next;
+  logic [1:0]  wipe_pending;
+  logic        wipe_buffer;
 
   // row masks
   logic [8:0] mask_address;
@@ -101,10 +120,16 @@ module sdram_frames #(
     in_range     <= row_index < 8'(ROWS);
     same_frame   <= buffer_frame[query_buffer] == row_frame;
     same_dropped <= dropped_valid && dropped_frame == row_frame;
+    same_no_start <= no_start_valid && no_start_frame == row_frame;
     later_row    <= query_position > last_position[query_buffer];
     for (int b = 0; b < 2; b++)
       other_frame[b] <= buffer_frame[b] != row_frame;
   end
+
+  // A row of a later subframe whose frame never took a buffer and was not dropped
+  // means that the frame's subframe 0 was lost, whether or not its buffer was free.
+  assign query_no_start = in_range && row_sub != 3'd0 && !(assigned[query_buffer] && same_frame)
+                          && !same_dropped && !same_no_start;
 
   always_comb begin
     query_take     = 1'b0;
@@ -119,7 +144,7 @@ module sdram_frames #(
       end else if (same_frame) begin
         query_accept = !closed[query_buffer] && (!position_valid[query_buffer] || later_row);
       end else begin
-        query_drop_new = !same_dropped;
+        query_drop_new = !same_dropped && row_sub == 3'd0;
       end
     end
   end
@@ -150,6 +175,10 @@ module sdram_frames #(
       CHECK_READ, CHECK: begin
         mask_write   = state == CHECK;
         mask_address = {check_buffer, check_row};
+      end
+      WIPE: begin
+        mask_write   = 1'b1;
+        mask_address = {wipe_buffer, clear_address[7:0]};
       end
       IDLE:
         mask_address = row_end ? {row_buffer_latch, row_index} : {check_buffer, check_row};
@@ -184,7 +213,25 @@ module sdram_frames #(
       dropped_valid    <= 1'b0;
       dropped_frame    <= '0;
       frames_dropped   <= '0;
+      no_start_valid   <= 1'b0;
+      no_start_frame   <= '0;
+      clear_next       <= 1'b1;
+      buffer_clear     <= '0;
+      wipe_pending     <= '0;
+      wipe_buffer      <= 1'b0;
+      frame_opened     <= 1'b0;
+      frame_dropped    <= 1'b0;
+      frame_no_start   <= 1'b0;
+      row_out_of_range <= 1'b0;
     end else begin
+      frame_opened     <= state == QUERY && query_take;
+      frame_dropped    <= state == QUERY && query_drop_new;
+      frame_no_start   <= state == QUERY && query_no_start;
+      row_out_of_range <= state == QUERY && !in_range;
+
+      if (model_clear_req)
+        clear_next <= 1'b1;
+
       case (state)
         CLEAR: begin
           clear_address <= clear_address + 1'b1;
@@ -193,7 +240,11 @@ module sdram_frames #(
         end
 
         IDLE:
-          if (row_query) begin
+          if (wipe_pending != '0) begin
+            wipe_buffer   <= !wipe_pending[0];
+            clear_address <= '0;
+            state         <= WIPE;
+          end else if (row_query) begin
             state <= QUERY;
           end else if (row_end) begin
             state <= MARK_READ;
@@ -225,6 +276,12 @@ module sdram_frames #(
             done_writing[query_buffer]    <= 1'b0;
             buffer_frame[query_buffer]    <= row_frame;
             buffer_released[query_buffer] <= '0;
+            buffer_clear[query_buffer]    <= clear_next || model_clear_req;
+            clear_next                    <= 1'b0;
+          end
+          if (query_no_start) begin
+            no_start_valid <= 1'b1;
+            no_start_frame <= row_frame;
           end
           if (query_accept) begin
             position_valid[query_buffer] <= 1'b1;
@@ -239,6 +296,14 @@ module sdram_frames #(
 
         MARK_READ:
           state <= MARK;
+
+        WIPE: begin
+          clear_address <= clear_address + 1'b1;
+          if (clear_address[7:0] == 8'd255) begin
+            wipe_pending[wipe_buffer] <= 1'b0;
+            state                     <= IDLE;
+          end
+        end
 
         CHECK_READ:
           state <= CHECK;
@@ -264,6 +329,20 @@ module sdram_frames #(
       // reader finished
       if (read_done)
         done_reading[read_done_buffer] <= 1'b1;
+
+      // Abandon: the write-back still owed for the buffers read from will not come. A
+      // frame cut while it was read keeps the masks of the rows not yet read, so those
+      // are wiped before its buffer can be taken again.
+      if (drop_frames)
+        for (int b = 0; b < 2; b++)
+          if (in_use[b] && (done_reading[b] || (read_active && read_done_buffer == 1'(b)))) begin
+            closed[b]          <= 1'b1;
+            buffer_released[b] <= 8'(ROWS);
+            done_reading[b]    <= 1'b1;
+            done_writing[b]    <= 1'b1;
+            if (!done_reading[b])
+              wipe_pending[b] <= 1'b1;
+          end
 
       // buffer release
       for (int b = 0; b < 2; b++)
@@ -310,5 +389,14 @@ module sdram_frames #(
   end
 
   assign buffer_waiting = in_use & ~done_reading;
+
+`ifndef SYNTHESIS
+  // The rest of a cut row may land in a buffer that has been freed, but never in one that
+  // another frame has taken, because that frame's first row comes through the same writer.
+  always_ff @(posedge clk)
+    if (rst_n && state == MARK && in_use[row_buffer_latch] && buffer_frame[row_buffer_latch] != row_frame)
+      $error("sdram_frames: a row of frame %0d ended in the buffer of frame %0d", row_frame,
+             buffer_frame[row_buffer_latch]);
+`endif
 
 endmodule

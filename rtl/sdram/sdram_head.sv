@@ -18,8 +18,20 @@ module sdram_head #(
   input  logic                frame_cfg_valid,
   input  logic [15:0]         frame_cfg_frame,
 
-  input  logic                model_clear_req,
+  input  logic                model_clear_req,      // the next frame to open starts a new model
   input  logic                close_frame,          // the open frame ends: gap timeout or link loss
+
+  output logic                flush_request,        // four-phase with flush_done, see sdram_row_reader
+  input  logic                flush_done,
+  input  logic                abandon,              // drop the frame being read (proc reset)
+  output logic                abandoning,
+  output logic                write_idle,
+  output logic                write_stall,
+  output logic [10:0]         write_level,
+  output logic                frame_opened,
+  output logic                frame_dropped,
+  output logic                frame_no_start,
+  output logic                row_out_of_range,
 
   output logic                rd_valid,
   input  logic                rd_ready,
@@ -57,6 +69,8 @@ module sdram_head #(
     .clk, .rst_n,
     .wr_valid, .wr_ready, .wr_data,
     .frame_cfg, .frame_cfg_valid, .frame_cfg_frame, .model_clear_req, .close_frame,
+    .flush_request, .flush_done, .abandon, .abandoning, .write_idle, .write_stall, .write_level,
+    .frame_opened, .frame_dropped, .frame_no_start, .row_out_of_range,
     .rd_valid, .rd_ready, .rd_data,
     .wb_valid, .wb_ready, .wb_data,
     .pin_cke, .pin_cs_n, .pin_ras_n, .pin_cas_n, .pin_we_n, .pin_ba, .pin_a, .pin_dqm,

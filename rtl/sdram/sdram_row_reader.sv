@@ -9,6 +9,13 @@
 // nothing is in flight, which keeps the stream in order. Row r waits until the
 // write-back of row r of the frame before is written, so it never reads a
 // stale model.
+//
+// A frame that starts with the model cleared (the first after a reset, a head
+// restart, a lost link or an abandon) waits until every row sent before has been
+// written back and the read FIFO is empty, and then asks for the downstream
+// clear, which leaves the pipeline, its FIFOs and the MAC queue empty. An abandon
+// (proc reset) drops the frame being read and the write-back still owed, so the
+// write-back count never waits for rows that will not come.
 module sdram_row_reader #(
   parameter int ROWS          = 240,
   parameter int FIFO_CAPACITY = 516
@@ -16,9 +23,9 @@ module sdram_row_reader #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      enable,
-  input  logic                      model_clear_req,
 
   input  logic [1:0]                buffer_waiting,
+  input  logic [1:0]                buffer_clear,
   input  logic [1:0][15:0]          buffer_frame,
   input  itof_pkg::head_cfg_t [1:0] buffer_cfg,
   input  logic [1:0][7:0]           buffer_released,
@@ -31,8 +38,18 @@ module sdram_row_reader #(
 
   output logic                      read_done,
   output logic                      read_done_buffer,
+  output logic                      read_active,
 
   input  logic                      wb_row_done,
+
+  // downstream clear, four-phase, and abandon
+  output logic                      flush_request,
+  input  logic                      flush_done,
+  input  logic                      abandon,
+  output logic                      abandoning,
+  output logic                      drop_frames,    // free every buffer read from, at an abandon
+  output logic                      drop_write_back, // empty the write-back FIFO and writer
+  output logic                      drop_reads,     // empty the read FIFO
 
   output logic                      req_valid,
   input  logic                      req_grant,
@@ -50,10 +67,15 @@ module sdram_row_reader #(
 
   import itof_pkg::*;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE, FRAME_WAIT, FRAME_START, SETTINGS, ROW_WAIT, ROW_CHECK, ROW_START, TRANSFER,
-    GRANTED, SETTLE, ROW_END, ROW_NEXT, FRAME_END
+    GRANTED, SETTLE, ROW_END, ROW_NEXT, FRAME_END, CLEAR_WAIT, CLEAR, DRAIN, DROP
   } state_t;
+
+  // The write-back of the rows before a cleared frame ends about 0.2 ms after their
+  // read at full size. After this many clocks (0.98 ms) the clear goes ahead anyway and
+  // the rest of that write-back is dropped.
+  localparam int WRITE_BACK_LIMIT = (1 << 17) - 1;
   state_t state;
 
   logic        buffer;
@@ -62,6 +84,10 @@ module sdram_row_reader #(
   logic        row_invalid;
   logic [1:0]  settings_index;
   logic        clear_pending;
+  logic        cleared_frame;
+  logic        abandon_pending;
+  logic        written_back;
+  logic [16:0] write_back_wait;
 
   // transfer walk within a row
   logic [2:0]  chunk;
@@ -97,12 +123,14 @@ module sdram_row_reader #(
       room_for_transfer <= 1'b0;
       room_for_marker   <= 1'b0;
       model_ready       <= 1'b0;
+      written_back      <= 1'b0;
       frame_released    <= 1'b0;
       row_released      <= 1'b0;
     end else begin
       room_for_transfer <= 12'(fifo_count) + 12'(in_flight) <= 12'(FIFO_CAPACITY - SPARE - 64);
       room_for_marker   <= in_flight == 0 && fifo_count < 11'(FIFO_CAPACITY - SPARE);
       model_ready       <= rows_started - rows_written_back < 16'(ROWS);
+      written_back      <= rows_started == rows_written_back && in_flight == 0 && fifo_count == 0;
       frame_released    <= buffer_released[buffer] != 0;
       row_released      <= buffer_released[buffer] > row;
     end
@@ -117,7 +145,7 @@ module sdram_row_reader #(
     case (state)
       FRAME_START: begin
         marker_push = marker_ok && frame_released;
-        marker      = {TAG_FRAME_START, frame, 15'd0, clear_pending || model_clear_req};
+        marker      = {TAG_FRAME_START, frame, 15'd0, cleared_frame};
       end
       SETTINGS: begin
         marker_push = marker_ok;
@@ -152,6 +180,11 @@ module sdram_row_reader #(
   assign req_valid        = state == TRANSFER && room_for_transfer;
   assign read_done        = state == FRAME_END && marker_push;
   assign read_done_buffer = buffer;
+  assign flush_request    = state == CLEAR;
+  assign abandoning       = abandon_pending || state == DRAIN || state == DROP;
+  assign drop_reads       = state == DROP;
+  assign drop_frames      = state == DROP || (state == CLEAR && flush_done);
+  assign drop_write_back  = drop_frames;
 
   // transfer address
   always_comb begin
@@ -177,6 +210,10 @@ module sdram_row_reader #(
       row_invalid       <= 1'b0;
       settings_index    <= '0;
       clear_pending     <= 1'b1;
+      cleared_frame     <= 1'b0;
+      abandon_pending   <= 1'b0;
+      write_back_wait   <= '0;
+      read_active       <= 1'b0;
       chunk             <= '0;
       part              <= '0;
       chunk_col         <= '0;
@@ -191,113 +228,152 @@ module sdram_row_reader #(
     end else begin
       marker_push_q <= marker_push;
 
-      if (model_clear_req)
-        clear_pending <= 1'b1;
+      if (abandon)
+        abandon_pending <= 1'b1;
 
-      if (wb_row_done)
+      // Rows whose write-back was dropped count as written back.
+      if (drop_write_back)
+        rows_written_back <= rows_started;
+      else if (wb_row_done)
         rows_written_back <= rows_written_back + 1'b1;
 
       in_flight <= in_flight + (state == GRANTED ? (granted_model ? 11'd64 : 11'd48) : 11'd0)
                              - 11'(read_valid);
 
-      case (state)
-        IDLE:
-          if (enable) begin
-            // the other buffer holds the older frame when both wait
-            if (buffer_waiting[!buffer]) begin
-              buffer <= !buffer;
-              frame  <= buffer_frame[!buffer];
-              state  <= FRAME_WAIT;
-            end else if (buffer_waiting[buffer]) begin
-              frame <= buffer_frame[buffer];
-              state <= FRAME_WAIT;
+      // An abandon waits for a grant to be counted, then for the reads in flight.
+      if (abandon_pending && state != GRANTED && !(state == TRANSFER && req_grant)
+          && state != DRAIN && state != DROP) begin
+        abandon_pending <= 1'b0;
+        state           <= DRAIN;
+      end else begin
+        case (state)
+          IDLE:
+            if (enable) begin
+              // the other buffer holds the older frame when both wait
+              if (buffer_waiting[!buffer]) begin
+                buffer <= !buffer;
+                frame  <= buffer_frame[!buffer];
+                state  <= FRAME_WAIT;
+              end else if (buffer_waiting[buffer]) begin
+                frame <= buffer_frame[buffer];
+                state <= FRAME_WAIT;
+              end
             end
+
+          FRAME_WAIT: begin
+            cleared_frame   <= clear_pending || buffer_clear[buffer];
+            write_back_wait <= '0;
+            state           <= clear_pending || buffer_clear[buffer] ? CLEAR_WAIT : FRAME_START;
           end
 
-        FRAME_WAIT:
-          state <= FRAME_START;
-
-        FRAME_START:
-          if (marker_push) begin
-            clear_pending  <= model_clear_req;
-            settings_index <= '0;
-            row            <= '0;
-            state          <= SETTINGS;
+          CLEAR_WAIT: begin
+            if (write_back_wait != 17'(WRITE_BACK_LIMIT))
+              write_back_wait <= write_back_wait + 1'b1;
+            if ((written_back || write_back_wait == 17'(WRITE_BACK_LIMIT)) && !flush_done)
+              state <= CLEAR;
           end
 
-        SETTINGS:
-          if (marker_push) begin
-            settings_index <= settings_index + 1'b1;
-            if (settings_index == 2'd2)
-              state <= ROW_WAIT;
-          end
+          CLEAR:
+            if (flush_done)
+              state <= FRAME_START;
 
-        ROW_WAIT:
-          if (row_released && model_ready)
-            state <= ROW_CHECK;
+          FRAME_START:
+            if (marker_push) begin
+              clear_pending  <= 1'b0;
+              read_active    <= 1'b1;
+              settings_index <= '0;
+              row            <= '0;
+              state          <= SETTINGS;
+            end
 
-        ROW_CHECK:
-          if (check_done) begin
-            row_invalid  <= !check_good;
-            rows_started <= rows_started + 1'b1;
-            state        <= ROW_START;
-          end
+          SETTINGS:
+            if (marker_push) begin
+              settings_index <= settings_index + 1'b1;
+              if (settings_index == 2'd2)
+                state <= ROW_WAIT;
+            end
 
-        ROW_START:
-          if (marker_push) begin
-            chunk         <= '0;
-            part          <= '0;
-            chunk_col     <= '0;
-            model_bank    <= '0;
-            model_col     <= '0;
-            last_transfer <= 1'b0;
-            state         <= TRANSFER;
-          end
+          ROW_WAIT:
+            if (row_released && model_ready)
+              state <= ROW_CHECK;
 
-        TRANSFER:
-          if (req_grant) begin
-            state         <= GRANTED;
-            granted_model <= part[3];
-          end
+          ROW_CHECK:
+            if (check_done) begin
+              row_invalid  <= !check_good;
+              rows_started <= rows_started + 1'b1;
+              state        <= ROW_START;
+            end
 
-        // step to the next transfer while the words in flight count the grant
-        GRANTED: begin
-          state <= SETTLE;
-          if (part[3]) begin
-            if (model_col == 9'd256) begin
-              model_col  <= '0;
-              model_bank <= model_bank + 1'b1;
+          ROW_START:
+            if (marker_push) begin
+              chunk         <= '0;
+              part          <= '0;
+              chunk_col     <= '0;
+              model_bank    <= '0;
+              model_col     <= '0;
+              last_transfer <= 1'b0;
+              state         <= TRANSFER;
+            end
+
+          TRANSFER:
+            if (req_grant) begin
+              state         <= GRANTED;
+              granted_model <= part[3];
+            end
+
+          // step to the next transfer while the words in flight count the grant
+          GRANTED: begin
+            state <= SETTLE;
+            if (part[3]) begin
+              if (model_col == 9'd256) begin
+                model_col  <= '0;
+                model_bank <= model_bank + 1'b1;
+              end else begin
+                model_col <= model_col + 9'd64;
+              end
+            end
+            if (part == 4'd11) begin
+              part          <= '0;
+              chunk         <= chunk + 1'b1;
+              chunk_col     <= chunk_col + 9'd48;
+              last_transfer <= chunk == 3'd4;
             end else begin
-              model_col <= model_col + 9'd64;
+              part <= part + 1'b1;
             end
           end
-          if (part == 4'd11) begin
-            part          <= '0;
-            chunk         <= chunk + 1'b1;
-            chunk_col     <= chunk_col + 9'd48;
-            last_transfer <= chunk == 3'd4;
-          end else begin
-            part <= part + 1'b1;
+
+          // the room flags catch up with the grant
+          SETTLE:
+            state <= last_transfer ? ROW_END : TRANSFER;
+
+          ROW_END:
+            if (marker_push) begin
+              row   <= row + 1'b1;
+              state <= row == 8'(ROWS - 1) ? FRAME_END : ROW_NEXT;
+            end
+
+          ROW_NEXT:
+            state <= ROW_WAIT;
+
+          FRAME_END:
+            if (marker_push) begin
+              read_active <= 1'b0;
+              state       <= IDLE;
+            end
+
+          // The last read word goes through the FIFO's input register a clock after
+          // in_flight reaches zero, so the drop waits one more clock.
+          DRAIN:
+            if (in_flight == 0)
+              state <= DROP;
+
+          default: begin
+            clear_pending <= 1'b1;
+            read_active   <= 1'b0;
+            state         <= IDLE;
           end
-        end
-
-        // the room flags catch up with the grant
-        SETTLE:
-          state <= last_transfer ? ROW_END : TRANSFER;
-
-        ROW_END:
-          if (marker_push) begin
-            row   <= row + 1'b1;
-            state <= row == 8'(ROWS - 1) ? FRAME_END : ROW_NEXT;
-          end
-
-        ROW_NEXT:
-          state <= ROW_WAIT;
-
-        default:
-          if (marker_push)
-            state <= IDLE;
-      endcase
+        endcase
+      end
     end
   end
 

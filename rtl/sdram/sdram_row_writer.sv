@@ -6,7 +6,8 @@
 // are written in transfers of up to 64 words, which are requested once the
 // FIFO holds them all or holds the marker that ends a short row. A row that
 // comes short is padded with masked words, a long one is cut, and either is
-// reported as bad at its row end.
+// reported as bad at its row end. A drop forgets the open row without a row
+// end, once any transfer granted to it has taken its words.
 module sdram_row_writer #(
   parameter bit MODEL = 1'b0,
   parameter int ROWS  = 240
@@ -44,7 +45,10 @@ module sdram_row_writer #(
   output logic [3:0]  req_bursts,
 
   input  logic        take,
-  output logic        take_mask
+  output logic        take_mask,
+
+  input  logic        drop,
+  output logic        idle
 );
 
   import itof_pkg::*;
@@ -68,6 +72,7 @@ module sdram_row_writer #(
   logic [6:0]  takes_left;
   logic [1:0]  bank;
   logic [8:0]  col;
+  logic        drop_pending, dropping;
 
   assign head_is_data = head_valid && head_data_word;
 
@@ -111,6 +116,9 @@ module sdram_row_writer #(
 
   assign want_stable = settle == 0;
 
+  assign idle     = state == HEAD && !in_row && !head_valid && fifo_count == 0;
+  assign dropping = (drop || drop_pending) && state != TAKE && !(state == REQUEST && req_grant);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= HEAD;
@@ -126,7 +134,14 @@ module sdram_row_writer #(
       row_frame  <= '0;
       row_sub    <= '0;
       row_index  <= '0;
+      drop_pending <= 1'b0;
+    end else if (dropping) begin
+      drop_pending <= 1'b0;
+      in_row       <= 1'b0;
+      state        <= HEAD;
     end else begin
+      if (drop)
+        drop_pending <= 1'b1;
       case (state)
         HEAD:
           if (enable && head_valid) begin

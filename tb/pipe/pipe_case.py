@@ -131,7 +131,8 @@ def frame_plan(rows):
         dict(frame=0x0001, clear=False, cfg=loose, invalid=set(), scene='wall'),
         dict(frame=0x0002, clear=False, cfg=loose, invalid=set(), scene='wall'),
         dict(frame=0x0003, clear=False, cfg=loose, invalid={3 % rows}, scene='box', box=(40, 80, box_rows)),
-        dict(frame=0x0004, clear=False, cfg=tight, invalid=set(), scene='box', box=(60, 100, box_rows)),
+        dict(frame=0x0004, clear=False, cfg=tight, invalid=set(), scene='box', box=(60, 100, box_rows),
+             end_invalid={1 % rows}),
         dict(frame=0x0005, clear=False, cfg=loose, invalid=set(), scene='box', box=(80, 120, box_rows),
              saturate=True),
         dict(frame=0x0006, clear=False, cfg=base, invalid=set(), scene='spatial', layout=0),
@@ -320,12 +321,17 @@ def build(rows, seed):
                 vectors.append(solve_vector(a, b, (used >> 100) & 0x3FFF, (used >> 114) & 0x3FF, cfg, s1))
         motion = pixel.opening([[stage1[r][c]['raw_motion'] for c in range(WIDTH)] for r in range(rows)])
         out_models = [[0] * WIDTH for _ in range(rows)]
+
+        # A row flagged invalid only in its row end was updated in stage 1 as a valid row, and
+        # leaves stage 2 invalid, with its neighbours' spatial words as stage 1 filed them.
+        end_invalid = plan.get('end_invalid', set())
         for r in range(rows):
-            row_valid = r not in plan['invalid']
+            row_valid = r not in plan['invalid'] and r not in end_invalid
             results.append(word(TAG_ROW_START, row_start(frame, r, row_valid)))
             writeback.append(word(TAG_ROW_START, row_start(frame, r, row_valid)))
             for c in range(WIDTH):
-                result, model = pixel.stage2(stage1[r][c], motion[r][c], window(stage1, r, c))
+                own = dict(stage1[r][c], invalid=1) if r in end_invalid else stage1[r][c]
+                result, model = pixel.stage2(own, motion[r][c], window(stage1, r, c))
                 out_models[r][c] = model
                 results.append(word(TAG_DATA, result))
                 writeback += [word(TAG_DATA, (model >> (32 * i)) & 0xFFFFFFFF) for i in range(4)]
@@ -345,13 +351,14 @@ def build(rows, seed):
                     stream += [word(TAG_DATA, w) for w in pack_samples(samples)]
                 for c in range(first, first + CHUNK):
                     stream += [word(TAG_DATA, (models[r][c] >> (32 * i)) & 0xFFFFFFFF) for i in range(4)]
-            stream.append(word(TAG_ROW_END, int(not row_valid)))
+            stream.append(word(TAG_ROW_END, int(not row_valid or r in end_invalid)))
         stream.append(word(TAG_FRAME_END, frame << 16))
 
         if plan['scene'] == 'spatial':
             check_windows(layouts[plan['layout']], stage1, motion, plan['invalid'])
         rebuilding = int(any(stage1[r][c]['rebuilding'] for r in range(rows) for c in range(WIDTH)))
-        frames.append(dict(frame=frame, clear=plan['clear'], invalid=sorted(plan['invalid']), offsets=offsets,
+        frames.append(dict(frame=frame, clear=plan['clear'], invalid=sorted(plan['invalid']),
+                           end_invalid=sorted(end_invalid), offsets=offsets,
                            spatial=spatial_coverage(stage1, motion),
                            rebuilding=rebuilding,
                            motion=sum(map(sum, motion)),

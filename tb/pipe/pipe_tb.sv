@@ -8,14 +8,14 @@ module pipe_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
-  logic        in_valid, in_ready, wb_valid, wb_ready, res_valid, res_ready, rebuilding;
+  logic        in_valid, in_ready, wb_valid, wb_ready, res_valid, res_ready, rebuilding, idle;
   logic [35:0] in_data, wb_data, res_data;
 
   always #5.555 clk = !clk;
 
   pixel_pipe #(.ROWS(ROWS)) dut (
     .clk, .rst_n, .in_valid, .in_ready, .in_data,
-    .wb_valid, .wb_ready, .wb_data, .res_valid, .res_ready, .res_data, .rebuilding
+    .wb_valid, .wb_ready, .wb_data, .res_valid, .res_ready, .res_data, .rebuilding, .idle
   );
 
   // settings

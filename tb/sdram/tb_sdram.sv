@@ -102,6 +102,8 @@ module tb_sdram #(
   logic [31:0] stat_busy_cycles, stat_data_cycles;
   logic [15:0] frames_dropped;
   logic        close_request = 1'b0;
+  logic        flush_loop, flush_loop_q = 1'b0;
+  always @(posedge clk) flush_loop_q <= flush_loop;
   logic        engine_active;
   logic [3:0]  banks_open;
 
@@ -121,6 +123,9 @@ module tb_sdram #(
       .wr_valid, .wr_ready, .wr_data,
       .frame_cfg, .frame_cfg_valid, .frame_cfg_frame, .model_clear_req,
       .close_frame(close_request),
+      .flush_request(flush_loop), .flush_done(flush_loop_q), .abandon(1'b0), .abandoning(),
+      .write_idle(), .write_stall(), .write_level(), .frame_opened(), .frame_dropped(),
+      .frame_no_start(), .row_out_of_range(),
       .rd_valid, .rd_ready, .rd_data,
       .wb_valid, .wb_ready, .wb_data,
       .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dq, .sd_dqm,
@@ -168,6 +173,9 @@ module tb_sdram #(
       .clk, .rst_n,
       .wr_valid, .wr_ready, .wr_data,
       .frame_cfg, .frame_cfg_valid, .frame_cfg_frame, .model_clear_req, .close_frame(1'b0),
+      .flush_request(flush_loop), .flush_done(flush_loop_q), .abandon(1'b0), .abandoning(),
+      .write_idle(), .write_stall(), .write_level(), .frame_opened(), .frame_dropped(),
+      .frame_no_start(), .row_out_of_range(),
       .rd_valid, .rd_ready, .rd_data,
       .wb_valid, .wb_ready, .wb_data,
       .pin_cke, .pin_cs_n, .pin_ras_n, .pin_cas_n, .pin_we_n, .pin_ba, .pin_a, .pin_dqm,

@@ -2,7 +2,8 @@
 `timescale 1ns / 1ps
 
 module tb_top #(
-  parameter int ROWS = 8
+  parameter int ROWS       = 8,
+  parameter int TIME_SCALE = 1000
 );
 
   // board clock, 25 MHz 30 ppm slow
@@ -24,11 +25,37 @@ module tb_top #(
   head_link #(.FILE("head3.link"), .DRIFT_PPM(-90.0), .LANE0_SKEW_PS(-450.0), .LANE1_SKEW_PS(-50.0), .SEED(14))
     link3 (.clk(head3_clk), .lane(head3_lane), .ended(link_ended[3]), .packets(link_packets[3]));
 
-  // head control, with the pull-ups of the head boards
+  // head control, with the pull-ups of the head boards, a sensor on each I2C bus and an
+  // illumination driver on each enable
   wire head0_scl, head0_sda, head1_scl, head1_sda, head2_scl, head2_sda, head3_scl, head3_sda;
   pullup (head0_scl); pullup (head0_sda); pullup (head1_scl); pullup (head1_sda);
   pullup (head2_scl); pullup (head2_sda); pullup (head3_scl); pullup (head3_sda);
-  logic [3:0] trig, illum_en, pwr_en, head_rst_n;
+  logic [3:0] trig, illum_en, pwr_en, head_rst_n, illum_fault_n;
+  logic [3:0] fault_assert = '0;
+  logic [3:0] sensor_scl_low, sensor_sda_low;
+  wire  [3:0] head_scl = {head3_scl, head2_scl, head1_scl, head0_scl};
+  wire  [3:0] head_sda = {head3_sda, head2_sda, head1_sda, head0_sda};
+
+  for (genvar h = 0; h < 4; h++) begin : head_board
+    i2c_sensor #(.ADDRESS(7'h36)) sensor (
+      .reset_n(head_rst_n[h] && pwr_en[h]), .scl(head_scl[h]), .sda(head_sda[h]),
+      .scl_low(sensor_scl_low[h]), .sda_low(sensor_sda_low[h])
+    );
+
+    illum_driver #(.FAULT_BOUND(10.0), .CLOCK(8.0)) illumination (
+      .enable(illum_en[h]), .trig(trig[h]), .assert_fault(fault_assert[h]), .stuck_on(1'b0),
+      .fault_n(illum_fault_n[h])
+    );
+  end
+
+  assign head0_scl = sensor_scl_low[0] ? 1'b0 : 1'bz;
+  assign head0_sda = sensor_sda_low[0] ? 1'b0 : 1'bz;
+  assign head1_scl = sensor_scl_low[1] ? 1'b0 : 1'bz;
+  assign head1_sda = sensor_sda_low[1] ? 1'b0 : 1'bz;
+  assign head2_scl = sensor_scl_low[2] ? 1'b0 : 1'bz;
+  assign head2_sda = sensor_sda_low[2] ? 1'b0 : 1'bz;
+  assign head3_scl = sensor_scl_low[3] ? 1'b0 : 1'bz;
+  assign head3_sda = sensor_sda_low[3] ? 1'b0 : 1'bz;
 
   // SDRAM channels
   wire        sd0_clk, sd0_cke, sd0_cs_n, sd0_ras_n, sd0_cas_n, sd0_we_n;
@@ -58,27 +85,55 @@ module tb_top #(
   logic       rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
   logic [3:0] rgmii_txd, rgmii_rxd;
   wire        phy_mdc, phy_mdio, phy_rst_n;
+  logic       phy_link = 1'b1;
+  wire        mdio_drive, mdio_value;
   pullup (phy_mdio);
+
+  phy_mdio #(.ADDRESS(5'd1), .TIME_SCALE(TIME_SCALE)) management (
+    .mdc(phy_mdc), .mdio_in(phy_mdio), .mdio_drive, .mdio_value, .rst_n(phy_rst_n), .link(phy_link)
+  );
+
+  assign phy_mdio = mdio_drive ? mdio_value : 1'bz;
 
   rgmii_phy #(.RX_PPM(80.0), .OUT_DIR(".")) phy (
     .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd),
     .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd)
   );
 
-  // flash
+  // flash, clocked from the configuration clock pin behind USRMCLK
   wire       flash_cs_n;
   wire [3:0] flash_io;
+  wire       flash_do;
   pullup (flash_io[0]); pullup (flash_io[1]); pullup (flash_io[2]); pullup (flash_io[3]);
 
-  itof_top #(.ROWS(ROWS)) dut (
+  spi_flash #(.TIME_SCALE(TIME_SCALE)) flash (
+    .sck(dut.flash_clock.CCLK), .cs_n(flash_cs_n), .di(flash_io[0]), .do_(flash_do),
+    .wp_n(flash_io[2]), .hold_n(flash_io[3])
+  );
+
+  assign flash_io[1] = flash_do;
+
+  // flash contents of the case, "address byte" a line in hexadecimal
+  initial begin : flash_image
+    int file;
+    int unsigned address, value;
+    file = $fopen("flash.hex", "r");
+    if (file != 0) begin
+      while ($fscanf(file, "%h %h\n", address, value) == 2)
+        flash.poke(address, 8'(value));
+      $fclose(file);
+    end
+  end
+
+  itof_top #(.ROWS(ROWS), .TIME_SCALE(TIME_SCALE)) dut (
     .clk25,
     .head0_clk, .head0_lane, .head1_clk, .head1_lane, .head2_clk, .head2_lane, .head3_clk, .head3_lane,
     .head0_scl, .head0_sda, .head1_scl, .head1_sda, .head2_scl, .head2_sda, .head3_scl, .head3_sda,
     .head0_trig(trig[0]), .head1_trig(trig[1]), .head2_trig(trig[2]), .head3_trig(trig[3]),
     .head0_illum_en(illum_en[0]), .head1_illum_en(illum_en[1]), .head2_illum_en(illum_en[2]),
     .head3_illum_en(illum_en[3]),
-    .head0_illum_fault_n(1'b1), .head1_illum_fault_n(1'b1), .head2_illum_fault_n(1'b1),
-    .head3_illum_fault_n(1'b1),
+    .head0_illum_fault_n(illum_fault_n[0]), .head1_illum_fault_n(illum_fault_n[1]),
+    .head2_illum_fault_n(illum_fault_n[2]), .head3_illum_fault_n(illum_fault_n[3]),
     .head0_pwr_en(pwr_en[0]), .head1_pwr_en(pwr_en[1]), .head2_pwr_en(pwr_en[2]), .head3_pwr_en(pwr_en[3]),
     .head0_rst_n(head_rst_n[0]), .head1_rst_n(head_rst_n[1]), .head2_rst_n(head_rst_n[2]),
     .head3_rst_n(head_rst_n[3]),
@@ -96,6 +151,7 @@ module tb_top #(
   // again when the reply says busy, and lets every write before a control
   // register complete before that register is written.
   int unsigned writes_sent = 0;
+  int unsigned reply_base = 0;
   int unsigned sends = 0;
   int unsigned resends = 0;
   logic [15:0] write_address [65536];
@@ -106,7 +162,7 @@ module tb_top #(
     phy.send_write(16'(seq), write_address[seq], write_data[seq]);
     phy.wait_sent();
     sends++;
-    while (phy.reply_count + 8 < sends)
+    while (phy.reply_count - reply_base + 8 < sends)
       @(posedge rgmii_rxc);
   endtask
 
@@ -114,8 +170,8 @@ module tb_top #(
     for (int round = 0; round < 50; round++) begin
       int busy;
       fork
-        wait (phy.reply_count >= sends);
-        #200000.0;
+        wait (phy.reply_count - reply_base >= sends);
+        #50000.0;
       join_any
       disable fork;
       busy = 0;
@@ -135,9 +191,26 @@ module tb_top #(
     real   at;
     int unsigned address, data, group;
 
-    // a host starts once the PHY is out of reset and its link is up
+    // A host starts once the PHY is out of reset and the image reports the link up. Replies
+    // sent before the image's link poll has seen the link are dropped by the MAC.
     wait (phy_rst_n === 1'b1);
+    wait (dut.phy_link_up === 1'b1);
     #20000.0;
+
+    // The receive eye search needs frames to find its phase and loses some of them on the
+    // way, so the host reads ID until the search has settled, as the interface tells a
+    // host to do after link-up. The testbench looks at the search's state to know when.
+    for (int unsigned seq = 16'hF000; !dut.eth_rx_aligned || seq < 16'hF004; seq++) begin
+      phy.send_read(16'(seq), 16'h0000);
+      phy.wait_sent();
+      #10000.0;
+      if (seq > 16'hF200) begin
+        $display("tb_top: ERROR the receive eye search did not settle");
+        break;
+      end
+    end
+    #20000.0;
+    reply_base = phy.reply_count;
     file = $fopen("registers.txt", "r");
     if (file == 0) begin
       $display("tb_top: ERROR no registers.txt");
@@ -162,7 +235,10 @@ module tb_top #(
     end
     settle(group, writes_sent);
     $fclose(file);
+    host_run("host.txt");
   end
+
+`include "host_script.svh"
 
   // start-up trace
   int edges_eth_tx = 0, edges_mem = 0, edges_sclk = 0, edges_head = 0;
@@ -199,6 +275,261 @@ module tb_top #(
              dut.head0.rx.core.train.tap);
   end
 
+  // Domain resets for the reset tests
+  // +reset<n>=<domain>,<head>,<first>,<last> (n from 0 to 7) holds one domain in reset
+  // from the end of line packet <first> of head <head> to the end of packet <last>.
+  // Within a subframe the packets are back to back, so the reset then ends exactly as
+  // the next packet starts. The domain is mem, proc, eth_tx or eth_rx (through its PLL
+  // lock) or rx0 to rx3 (through the reset bridge of that head's receive domain, which
+  // then releases on its third clock edge as after an asynchronous reset). With +probe=<address>
+  // each reset also gets a register read that reaches the register port in the first
+  // cycle after the reset ends.
+  real  request_delay = 0.0;
+  event request_measured;
+
+  task automatic hold_reset(input string domain, input bit hold);
+    case (domain)
+      "mem":    if (hold) force dut.mem_locked = 1'b0;    else release dut.mem_locked;
+      "proc":   if (hold) force dut.proc_locked = 1'b0;   else release dut.proc_locked;
+      "eth_tx": if (hold) force dut.eth_tx_locked = 1'b0; else release dut.eth_tx_locked;
+      "eth_rx": if (hold) force dut.eth_rx_locked = 1'b0; else release dut.eth_rx_locked;
+      "rx0":    if (hold) force dut.head0.rx.core.rx_reset.stages = '0; else release dut.head0.rx.core.rx_reset.stages;
+      "rx1":    if (hold) force dut.head1.rx.core.rx_reset.stages = '0; else release dut.head1.rx.core.rx_reset.stages;
+      "rx2":    if (hold) force dut.head2.rx.core.rx_reset.stages = '0; else release dut.head2.rx.core.rx_reset.stages;
+      "rx3":    if (hold) force dut.head3.rx.core.rx_reset.stages = '0; else release dut.head3.rx.core.rx_reset.stages;
+      default:  ;
+    endcase
+  endtask
+
+  task automatic wait_reset_end(input string domain);
+    case (domain)
+      "mem":    @(posedge dut.head0.mem_rst_n);
+      "proc":   @(posedge dut.head0.proc_rst_n);
+      "eth_tx": @(posedge dut.eth_tx_rst_n);
+      "eth_rx": @(posedge dut.eth_rx_rst_n);
+      "rx0":    @(posedge dut.head0.rx.core.rx_rst_n);
+      "rx1":    @(posedge dut.head1.rx.core.rx_rst_n);
+      "rx2":    @(posedge dut.head2.rx.core.rx_rst_n);
+      "rx3":    @(posedge dut.head3.rx.core.rx_rst_n);
+      default:  ;
+    endcase
+  endtask
+
+  task automatic wait_packet(input int head, input int count);
+    while (link_packets[head] < count)
+      @(link_packets[head]);
+  endtask
+
+  // A datagram cut by an eth_tx reset ends with TX_ER, which the PHY counts as damaged
+  // rather than as an error up to 20 us after the reset ends.
+  task automatic domain_reset(input int index, input string domain, input int head, input int first,
+                              input int last);
+    realtime release_at;
+    wait_packet(head, first);
+    $display("tb_top: reset %0d %s from %0.1f ns", index, domain, $realtime);
+    if (domain == "eth_tx")
+      phy.damage_allowed = 1'b1;
+    hold_reset(domain, 1'b1);
+    wait_packet(head, last);
+    release_at = $realtime;
+    hold_reset(domain, 1'b0);
+    wait_reset_end(domain);
+    $display("tb_top: reset %0d %s released %0.1f ns, ended %0.1f ns", index, domain, release_at,
+             $realtime);
+    #20000.0;
+    phy.damage_allowed = 1'b0;
+  endtask
+
+  // The probe for eth_rx puts the first byte of the request on the pins in the first
+  // cycle out of reset. For the other domains the read leaves the PHY early enough to
+  // reach the register port as the reset ends, taken as 16 ns after the release (the
+  // third edge of a reset bridge). The release comes one packet after the end of
+  // packet <last> - 1, and a packet takes as long as the one before it.
+  realtime request_seen = 0.0;
+
+  always @(posedge dut.reg_req)
+    request_seen = $realtime;
+
+  task automatic probe(input int index, input string domain, input int head, input int last,
+                       input logic [15:0] address);
+    realtime previous, sent_at;
+    while (request_delay == 0.0)
+      @(request_measured);
+    if (domain == "eth_rx") begin
+      wait_packet(head, last);
+      wait_reset_end(domain);
+    end else begin
+      wait_packet(head, last - 2);
+      previous = $realtime;
+      wait_packet(head, last - 1);
+      if ($realtime - previous + 16.0 < request_delay) begin
+        $display("tb_top: ERROR probe %0d cannot be timed: way %0.1f ns, packet %0.1f ns", index,
+                 request_delay, $realtime - previous);
+        return;
+      end
+      #($realtime - previous + 16.0 - request_delay);
+    end
+    sent_at = $realtime;
+    phy.send_read(16'hFFF0 + 16'(index), address);
+    $display("tb_top: probe %0d sent %0.1f ns", index, sent_at);
+    while (request_seen <= sent_at)
+      @(request_seen);
+    $display("tb_top: probe %0d at the register port %0.1f ns", index, request_seen);
+  endtask
+
+  function automatic bit reset_setting(input int index, output string domain, output int head,
+                                       output int first, output int last);
+    string setting;
+    if (!$value$plusargs($sformatf("reset%0d=%%s", index), setting))
+      return 1'b0;
+    for (int i = 0; i < setting.len(); i++)
+      if (setting[i] == ",") setting[i] = " ";
+    if ($sscanf(setting, "%s %d %d %d", domain, head, first, last) != 4 || head < 0 || head > 3 ||
+        first < 1 || last <= first || last < 3) begin
+      $display("tb_top: ERROR cannot read +reset%0d=%s", index, setting);
+      $finish;
+    end
+    return 1'b1;
+  endfunction
+
+  for (genvar n = 0; n < 8; n++) begin : domain_reset_slot
+    string       domain;
+    int          head, first, last;
+    int unsigned address;
+
+    initial
+      if (reset_setting(n, domain, head, first, last))
+        domain_reset(n, domain, head, first, last);
+
+    initial
+      if (reset_setting(n, domain, head, first, last) && $value$plusargs("probe=%h", address))
+        probe(n, domain, head, last, 16'(address));
+  end
+
+  // the way of a register read from the PHY to the register port, measured before the
+  // register writes of the case start
+  initial begin : probe_way
+    int unsigned address;
+    realtime     sent_at;
+    if ($value$plusargs("probe=%h", address)) begin
+      wait (phy_rst_n === 1'b1);
+      #5000.0;
+      sent_at = $realtime;
+      phy.send_read(16'hFFEF, 16'(address));
+      repeat (1250) begin
+        @(posedge dut.eth_tx_clk);
+        if (request_seen > sent_at) break;
+      end
+      if (request_seen <= sent_at) begin
+        $display("tb_top: ERROR the probe's first read never reached the register port");
+        $finish;
+      end
+      request_delay = request_seen - sent_at;
+      $display("tb_top: probe way %0.1f ns", request_delay);
+      -> request_measured;
+    end
+  end
+
+  // Run record for tb/top/full_report.py. Each line starts with "tb_top record" and
+  // holds plain numbers, times in ns.
+
+  // end of every line packet on the links
+  for (genvar h = 0; h < 4; h++) begin : packet_record
+    always @(link_packets[h])
+      if (link_packets[h] > 0)
+        $display("tb_top record packet %0d %0d %0.1f", h, link_packets[h], $realtime);
+  end
+
+  // Every stream datagram as the PHY finishes it: head, frame, row and row flags.
+  // The payload starts at byte 50 of the frame, counted from the preamble.
+  always @(phy.stream_datagrams)
+    if (phy.stream_datagrams > 0)
+      $display("tb_top record datagram %0d %0d %0d %0d %0.1f", phy.rx_frame[53],
+               {phy.rx_frame[54], phy.rx_frame[55]}, {phy.rx_frame[56], phy.rx_frame[57]},
+               {phy.rx_frame[60], phy.rx_frame[61]}, $realtime);
+
+  // FIFO high-water marks, the true occupancy sampled on the write clock
+  int rx_high [4], to_pipe_high [4], write_back_high [4], results_high [4];
+
+  // The pointers carry one bit more than the address, so their difference taken modulo
+  // that width is the number of words held.
+  `define TB_HIGH_WATER(mark, clock, fifo) \
+    always @(posedge clock) \
+      if (int'((fifo.wr_bin - fifo.rd_bin) & ((1 << $bits(fifo.wr_bin)) - 1)) > mark) \
+        mark = int'((fifo.wr_bin - fifo.rd_bin) & ((1 << $bits(fifo.wr_bin)) - 1));
+
+  `TB_HIGH_WATER(rx_high[0], dut.head0.rx.sclk, dut.head0.rx.core.samples)
+  `TB_HIGH_WATER(rx_high[1], dut.head1.rx.sclk, dut.head1.rx.core.samples)
+  `TB_HIGH_WATER(rx_high[2], dut.head2.rx.sclk, dut.head2.rx.core.samples)
+  `TB_HIGH_WATER(rx_high[3], dut.head3.rx.sclk, dut.head3.rx.core.samples)
+  `TB_HIGH_WATER(to_pipe_high[0], dut.mem_clk, dut.head0.to_pipe)
+  `TB_HIGH_WATER(to_pipe_high[1], dut.mem_clk, dut.head1.to_pipe)
+  `TB_HIGH_WATER(to_pipe_high[2], dut.mem_clk, dut.head2.to_pipe)
+  `TB_HIGH_WATER(to_pipe_high[3], dut.mem_clk, dut.head3.to_pipe)
+  `TB_HIGH_WATER(write_back_high[0], dut.proc_clk, dut.head0.write_back)
+  `TB_HIGH_WATER(write_back_high[1], dut.proc_clk, dut.head1.write_back)
+  `TB_HIGH_WATER(write_back_high[2], dut.proc_clk, dut.head2.write_back)
+  `TB_HIGH_WATER(write_back_high[3], dut.proc_clk, dut.head3.write_back)
+  `TB_HIGH_WATER(results_high[0], dut.proc_clk, dut.head0.results)
+  `TB_HIGH_WATER(results_high[1], dut.proc_clk, dut.head1.results)
+  `TB_HIGH_WATER(results_high[2], dut.proc_clk, dut.head2.results)
+  `TB_HIGH_WATER(results_high[3], dut.proc_clk, dut.head3.results)
+
+  `undef TB_HIGH_WATER
+
+  // SDRAM controller counters of every channel, every 250 us and at the end
+  task automatic record_sdram(input string kind);
+    $display("tb_top record %s %0.1f %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", kind, $realtime,
+             dut.head0.memory.stat_busy_cycles, dut.head0.memory.stat_data_cycles,
+             dut.head0.memory.stat_wr_fifo_high,
+             dut.head1.memory.stat_busy_cycles, dut.head1.memory.stat_data_cycles,
+             dut.head1.memory.stat_wr_fifo_high,
+             dut.head2.memory.stat_busy_cycles, dut.head2.memory.stat_data_cycles,
+             dut.head2.memory.stat_wr_fifo_high,
+             dut.head3.memory.stat_busy_cycles, dut.head3.memory.stat_data_cycles,
+             dut.head3.memory.stat_wr_fifo_high);
+  endtask
+
+  initial forever begin
+    #250000.0;
+    record_sdram("sdram");
+  end
+
+  initial forever begin
+    #1000000.0;
+    $display("tb_top: progress %0.0f us, packets %0d %0d %0d %0d, datagrams %0d %0d %0d %0d",
+             $realtime / 1000.0, link_packets[0], link_packets[1], link_packets[2], link_packets[3],
+             phy.head_datagrams[0], phy.head_datagrams[1], phy.head_datagrams[2],
+             phy.head_datagrams[3]);
+    $fflush();
+  end
+
+  task automatic record_summary();
+    record_sdram("sdram_end");
+    for (int h = 0; h < 4; h++)
+      $display("tb_top record fifo_high %0d %0d %0d %0d %0d", h, rx_high[h], to_pipe_high[h],
+               write_back_high[h], results_high[h]);
+    $display("tb_top record frames_dropped %0d %0d %0d %0d",
+             dut.head0.memory.frames_dropped, dut.head1.memory.frames_dropped,
+             dut.head2.memory.frames_dropped, dut.head3.memory.frames_dropped);
+    $display("tb_top record end %0.1f", $realtime);
+  endtask
+
+  // errors of the control unit's models and of the host script
+  function automatic int control_errors();
+    int total;
+    total = host_errors + management.errors + flash.errors;
+    total += head_board[0].sensor.timing_errors + head_board[0].sensor.protocol_errors;
+    total += head_board[1].sensor.timing_errors + head_board[1].sensor.protocol_errors;
+    total += head_board[2].sensor.timing_errors + head_board[2].sensor.protocol_errors;
+    total += head_board[3].sensor.timing_errors + head_board[3].sensor.protocol_errors;
+    total += head_board[0].illumination.fault_errors + head_board[0].illumination.limit_errors;
+    total += head_board[1].illumination.fault_errors + head_board[1].illumination.limit_errors;
+    total += head_board[2].illumination.fault_errors + head_board[2].illumination.limit_errors;
+    total += head_board[3].illumination.fault_errors + head_board[3].illumination.limit_errors;
+    return total;
+  endfunction
+
   // run until every link has ended, then let the pipelines drain
   real drain_us = 4000.0;
   real limit_us = 60000.0;
@@ -208,12 +539,13 @@ module tb_top #(
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
       begin
-        wait (link_ended == 4'hF);
+        wait (link_ended == 4'hF && host_done);
         #(drain_us * 1000.0);
       end
       #(limit_us * 1000.0);
     join_any
     phy.close_files();
+    record_summary();
     $display("tb_top: time %0.1f us, links ended %b, packets %0d %0d %0d %0d",
              $realtime / 1000.0, link_ended, link_packets[0], link_packets[1], link_packets[2],
              link_packets[3]);
@@ -223,6 +555,7 @@ module tb_top #(
              memory3.errors);
     $display("tb_top: phy errors %0d, datagrams %0d %0d %0d %0d", phy.errors, phy.head_datagrams[0],
              phy.head_datagrams[1], phy.head_datagrams[2], phy.head_datagrams[3]);
+    $display("tb_top: control errors %0d, host commands %0d", control_errors(), host_commands);
     $finish;
   end
 

@@ -1,0 +1,151 @@
+// Host script of a top-level case, run after the case's register writes, one request at a
+// time like a host that waits for each reply. One command a line:
+//   write ADDR DATA            expect done, repeat while busy
+//   expect ADDR DATA STATUS    write and expect that reply status
+//   read ADDR MASK VALUE [ST]  expect status ST (done if left out) and (data & MASK) == VALUE
+//   poll ADDR MASK VALUE US    read until (data & MASK) == VALUE, at most US microseconds
+//   wait US                    let time pass
+//   fault HEAD LEVEL           drive the head's illum_fault_n pin
+//   link LEVEL                 the PHY's copper link up (1) or down (0)
+//   onlimit HEAD CLOCKS        the illumination driver's on-time limit a frame (decimal)
+//   note TEXT                  copy the line to the log
+// Numbers are hexadecimal except US, HEAD and LEVEL. '#' starts a comment line. A line
+// with a field missing fails.
+
+int unsigned host_commands = 0;
+int unsigned host_errors   = 0;
+bit          host_done     = 0;
+logic [15:0] host_seq      = 16'hA000;
+
+task automatic host_request(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [7:0] status, output logic [31:0] result);
+  logic [15:0] seq;
+  realtime     deadline;
+  seq = host_seq;
+  host_seq++;
+  phy.status_by_seq[seq] = 8'hFF;
+  if (write) phy.send_write(seq, address, data);
+  else       phy.send_read(seq, address);
+  phy.wait_sent();
+  deadline = $realtime + 1000000.0;
+  while (phy.status_by_seq[seq] == 8'hFF && $realtime < deadline)
+    #100.0;
+  status = phy.status_by_seq[seq];
+  result = phy.data_by_seq[seq];
+endtask
+
+task automatic host_fail(input string line, input string message);
+  host_errors++;
+  $display("tb_top: ERROR host script at %0.1f us: %s (%s)", $realtime / 1000.0, message, line);
+endtask
+
+task automatic host_run(input string path);
+  int          file;
+  string       line, verb;
+  logic [31:0] a, b, c;
+  int          d;
+  logic [31:0] want_status;
+  logic [7:0]  status;
+  logic [31:0] result;
+  realtime     deadline;
+
+  file = $fopen(path, "r");
+  if (file == 0) begin
+    host_done = 1;
+    return;
+  end
+  while (!$feof(file)) begin
+    line = "";
+    if ($fgets(line, file) == 0) break;
+    if (line.len() < 2 || line.substr(0, 0) == "#") continue;
+    verb = "";
+    void'($sscanf(line, "%s", verb));
+    host_commands++;
+    case (verb)
+      "write": begin
+        if ($sscanf(line, "%s %h %h", verb, a, b) != 3) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        for (int tries = 0; tries < 200; tries++) begin
+          host_request(1, 16'(a), b, status, result);
+          if (status != 8'd2) break;
+        end
+        if (status != 8'd0) host_fail(line, $sformatf("status %0d", status));
+      end
+      "expect": begin
+        if ($sscanf(line, "%s %h %h %h", verb, a, b, c) != 4) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        host_request(1, 16'(a), b, status, result);
+        if (status != 8'(c)) host_fail(line, $sformatf("status %0d", status));
+      end
+      "read": begin
+        if ($sscanf(line, "%s %h %h %h", verb, a, b, c) != 4) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        if ($sscanf(line, "%s %h %h %h %h", verb, a, b, c, want_status) != 5)
+          want_status = 0;
+        host_request(0, 16'(a), 32'h0, status, result);
+        if (status != 8'(want_status) || (result & b) != c)
+          host_fail(line, $sformatf("status %0d data %08x", status, result));
+      end
+      "poll": begin
+        if ($sscanf(line, "%s %h %h %h %d", verb, a, b, c, d) != 5) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        deadline = $realtime + d * 1000.0;
+        do begin
+          host_request(0, 16'(a), 32'h0, status, result);
+          if (status == 8'd0 && (result & b) == c) break;
+          #2000.0;
+        end while ($realtime < deadline);
+        if (status != 8'd0 || (result & b) != c)
+          host_fail(line, $sformatf("timeout, status %0d data %08x", status, result));
+      end
+      "wait": begin
+        if ($sscanf(line, "%s %d", verb, d) != 2) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        #(d * 1000.0);
+      end
+      "fault": begin
+        if ($sscanf(line, "%s %d %d", verb, d, a) != 3 || d < 0 || d > 3) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        fault_assert[d] = !a[0];
+      end
+      "link": begin
+        if ($sscanf(line, "%s %d", verb, d) != 2) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        phy_link       = d[0];
+        phy.link_down  = !d[0];
+      end
+      "onlimit": begin
+        if ($sscanf(line, "%s %d %d", verb, d, a) != 3 || d < 0 || d > 3) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        case (d)
+          0: head_board[0].illumination.on_limit = longint'(a);
+          1: head_board[1].illumination.on_limit = longint'(a);
+          2: head_board[2].illumination.on_limit = longint'(a);
+          default: head_board[3].illumination.on_limit = longint'(a);
+        endcase
+      end
+      "note":
+        $display("tb_top: host %s", line.substr(5, line.len() - 2));
+      default:
+        host_fail(line, "unknown command");
+    endcase
+  end
+  $fclose(file);
+  host_done = 1;
+endtask

@@ -25,6 +25,7 @@ stage 2), and the stream words are those of the interface document (Internal str
 | `wb_valid`, `wb_ready`, `wb_data` | out, in, out | 1, 1, 36 | model write-back: row start, 1,280 model words, row end |
 | `res_valid`, `res_ready`, `res_data` | out, in, out | 1, 1, 36 | results: row start, 320 result words, row end |
 | `rebuilding` | out | 1 | the model is still being rebuilt |
+| `idle` | out | 1 | no pixel, flush step or output word in flight, for the head restart |
 
 No port accepts or offers a word while `rst_n` is low. Both output row starts carry the
 frame number in bits 31:16, the subframe field 7 in bits 15:13, the row in bits 12:5 and
@@ -115,7 +116,9 @@ unwrapped against it. Simulation assertions check the spacing of step, write and
 ## Frame ends
 
 After the last pixel of a frame (row `ROWS - 1`, column 319) the schedule waits until the
-pixel context FIFO is empty and the back end idle, then runs 642 flush slots. They shift
+frame end has been read, the pixel context FIFO is empty and the back end idle, then runs
+642 flush slots. Waiting for the frame end makes sure the end flag of the last row is
+known before that row reaches stage 2. They shift
 static bits into the opening and push the last two rows out, so the frame leaves without
 waiting for the next one. The wait and the flush take 12,840 clocks plus about five
 slots, 0.14 ms at 90 MHz. The next frame's first pixel takes the pending settings, frame
@@ -127,6 +130,14 @@ opening's positions. With `ROWS` below 240 every count follows.
 A row whose row start has bit 0 set is processed with `row_valid` low. Its results are
 flagged invalid and its model words go back unchanged, apart from the clearing below.
 
+A row whose row end alone has bit 0 set also leaves invalid: its result row start, every
+result word (invalid set, corrected clear, the full solve) and its row end. `pipe_rows`
+keeps the end flag of each row by row number, and stage 2 reads it, which it can because
+stage 2 of row r runs only once row r + 2 is issued. Its last good values are kept, but its
+modes and fill were already updated in stage 1, which runs before the row end arrives, and
+its neighbours may still take it as a spatial reference. The SDRAM reader always puts the
+same flag in both markers, so this only guards against a stream that does not.
+
 In a frame whose frame start has bit 0 set, every model word is taken as zero, both for
 the solve's last good value and for the mode update.
 
@@ -135,8 +146,14 @@ At the start of each frame's flush it takes the OR of the result's rebuilding fl
 that frame, so it falls at the end of the first frame in which no pixel was rebuilding.
 
 A frame start anywhere in the stream restarts the parser and drops a part-filled bank.
-The schedule itself counts rows, so the stream must carry exactly `ROWS` rows a frame,
-with missing rows sent flagged invalid.
+Each bank keeps the row number and chunk index of its row start, and the schedule takes the
+frame's last pixel from them, not from a count of its own. A frame cut short (as the
+to-pipeline FIFO's clear leaves one after a mem reset) therefore cannot shift the next
+frame: the next frame's first pixel resets the positions of the opening, the spatial line
+and the delay line, and the part of the cut frame still in the delay line never leaves.
+The rows of the cut frame that had reached stage 2 do leave, the last of them in part, and
+the head restart's downstream clear, which runs before the next frame after a mem reset,
+drops such a partial row before the MAC can see it.
 
 ## Verification
 
@@ -157,8 +174,14 @@ replays the model's solve for each start and checks every solve input. One run u
 | solve latency 5 and 150, with stalls | all words |
 | reset in mid-traffic | all words after a reset in frame 6, with the stream resumed in the first clock after reset |
 | three-row frames | all words with `ROWS = 3` |
+| cut frame | a frame cut after its row 3 and no frame end, then whole frames: the cut frame's words up to pixel (1, 317) and every later word |
 | with the solve | all words with `rtl/solve` |
 | four-state | Icarus: no unknown control output after reset, all words |
+
+The case has one row (frame 4, row 1) whose row end alone is flagged invalid, checked word
+for word in every run, and the planted fault `row end flag` (stage 2 ignoring that flag)
+must change the output. The cut-frame run fails on the pipeline as it was before rows were
+taken from the markers (run by hand on the earlier RTL, frame 0x0000 row 5 wrong).
 
 Each check is also run once on a deliberately bad input (a wrong expected word, a wrong
 solve input, a truncated run, starts off the slot grid, a late last word, a wrong
