@@ -97,6 +97,11 @@ def main():
 
     warnings = [l for l in open(f'{args.out}/flat.log.full') if re.match(r'Warning:', l)]
     print(f'synthesis: {len(warnings)} warnings in {args.out}/flat.log.full')
+    # A net without a driver or with two is a design error that synthesis only warns about.
+    serious = [l.strip() for l in warnings if re.search(r'has no driver|multiple conflicting drivers', l)]
+    if serious:
+        print('\n'.join(serious[:20]))
+        sys.exit(f'synthesis: {len(serious)} undriven or multiply driven nets')
 
 
 if __name__ == '__main__':

@@ -8,6 +8,9 @@
 //   fault HEAD LEVEL           drive the head's illum_fault_n pin
 //   link LEVEL                 the PHY's copper link up (1) or down (0)
 //   onlimit HEAD CLOCKS        the illumination driver's on-time limit a frame (decimal)
+//   sensor HEAD REG VALUE      the head's sensor model holds VALUE in register REG
+//   i2cfast HEAD LEVEL         the head's sensor model checks fast-mode (1) or standard timing
+//   ontime HEAD MIN MAX        the last whole frame's illumination on-time, in clocks (decimal)
 //   note TEXT                  copy the line to the log
 // Numbers are hexadecimal except US, HEAD and LEVEL. '#' starts a comment line. A line
 // with a field missing fails.
@@ -139,6 +142,49 @@ task automatic host_run(input string path);
           2: head_board[2].illumination.on_limit = longint'(a);
           default: head_board[3].illumination.on_limit = longint'(a);
         endcase
+      end
+      "sensor": begin
+        logic [7:0] held;
+        if ($sscanf(line, "%s %d %h %h", verb, d, a, b) != 4 || d < 0 || d > 3) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        case (d)
+          0: held = head_board[0].sensor.register_value(int'(a[15:0]));
+          1: held = head_board[1].sensor.register_value(int'(a[15:0]));
+          2: held = head_board[2].sensor.register_value(int'(a[15:0]));
+          default: held = head_board[3].sensor.register_value(int'(a[15:0]));
+        endcase
+        if (held != b[7:0])
+          host_fail(line, $sformatf("sensor holds %02x", held));
+      end
+      "i2cfast": begin
+        if ($sscanf(line, "%s %d %d", verb, d, a) != 3 || d < 0 || d > 3) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        case (d)
+          0: head_board[0].sensor.fast_mode = a[0];
+          1: head_board[1].sensor.fast_mode = a[0];
+          2: head_board[2].sensor.fast_mode = a[0];
+          default: head_board[3].sensor.fast_mode = a[0];
+        endcase
+      end
+      "ontime": begin
+        longint last;
+        int     low, high;
+        if ($sscanf(line, "%s %d %d %d", verb, d, low, high) != 4 || d < 0 || d > 3) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        case (d)
+          0: last = head_board[0].illumination.last_frame;
+          1: last = head_board[1].illumination.last_frame;
+          2: last = head_board[2].illumination.last_frame;
+          default: last = head_board[3].illumination.last_frame;
+        endcase
+        if (last < longint'(low) || last > longint'(high))
+          host_fail(line, $sformatf("on-time %0d clocks", last));
       end
       "note":
         $display("tb_top: host %s", line.substr(5, line.len() - 2));

@@ -544,6 +544,8 @@ module tb_top #(
       end
       #(limit_us * 1000.0);
     join_any
+    if (!host_done)
+      $display("tb_top: ERROR host script still running at the end of the run");
     phy.close_files();
     record_summary();
     $display("tb_top: time %0.1f us, links ended %b, packets %0d %0d %0d %0d",
