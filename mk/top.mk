@@ -13,6 +13,7 @@ TOP_FULL_DRAIN  ?= 25000
 TOP_FULL_SOURCES := $(RTL) $(SIM_ECP5) $(wildcard sim/models/*.sv) tb/top/tb_top.sv
 
 .PHONY: top-full
+.PRECIOUS: $(TOP_FULL_DIR)/cases/%/case.json $(TOP_FULL_DIR)/run/%/status.txt
 
 top-full: $(foreach scene,$(TOP_FULL_SCENES),$(TOP_FULL_DIR)/run/$(scene)/report.txt)
 	cat $^

@@ -151,32 +151,44 @@ module tb_top #(
   // again when the reply says busy, and lets every write before a control
   // register complete before that register is written.
   int unsigned writes_sent = 0;
-  int unsigned reply_base = 0;
   int unsigned sends = 0;
   int unsigned resends = 0;
   logic [15:0] write_address [65536];
   logic [31:0] write_data [65536];
 
+  // requests of the case still without a reply, looked up by sequence number
+  function automatic int pending(input int unsigned first, input int unsigned last);
+    int count = 0;
+    for (int unsigned seq = first; seq < last; seq++)
+      if (phy.status_by_seq[seq] == 8'hFF) count++;
+    return count;
+  endfunction
+
   task automatic issue(input int unsigned seq);
+    realtime since;
     phy.status_by_seq[seq] = 8'hFF;
     phy.send_write(16'(seq), write_address[seq], write_data[seq]);
     phy.wait_sent();
     sends++;
-    while (phy.reply_count - reply_base + 8 < sends)
-      @(posedge rgmii_rxc);
+    // at most eight requests without a reply; a reply that never comes is resent by settle
+    since = $realtime;
+    while (pending(seq > 16 ? seq - 16 : 0, seq + 1) >= 8 && $realtime - since < 50000.0)
+      #1000.0;
   endtask
 
   task automatic settle(input int unsigned first, input int unsigned last);
-    for (int round = 0; round < 50; round++) begin
-      int busy;
-      fork
-        wait (phy.reply_count - reply_base >= sends);
-        #50000.0;
-      join_any
-      disable fork;
+    for (int round = 0; round < 200; round++) begin
+      realtime since;
+      int      busy;
+      since = $realtime;
+      while (pending(first, last) != 0 && $realtime - since < 50000.0)
+        #1000.0;
       busy = 0;
       for (int unsigned seq = first; seq < last; seq++)
         if (phy.status_by_seq[seq] != 8'h00) begin
+          // a busy answer is repeated a little later, as the interface tells a host
+          if (phy.status_by_seq[seq] == 8'h02 && busy == 0)
+            #20000.0;
           busy++;
           resends++;
           issue(seq);
@@ -210,7 +222,6 @@ module tb_top #(
       end
     end
     #20000.0;
-    reply_base = phy.reply_count;
     file = $fopen("registers.txt", "r");
     if (file == 0) begin
       $display("tb_top: ERROR no registers.txt");

@@ -1,0 +1,437 @@
+"""Top-level testbench with one clock domain reset at a time in mid-traffic."""
+import fcntl
+import json
+import os
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..'))
+sys.path.insert(0, os.path.join(ROOT, 'tb', 'top'))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+import full_report  # noqa: E402
+import run_top  # noqa: E402
+from itof import head as head_model, link, scene as scene_module, stimulus, udp  # noqa: E402
+from itof.frame import result_fields  # noqa: E402
+from itof.pixel import DEFAULTS  # noqa: E402
+
+BUILD = os.path.join(ROOT, 'build', 'top')
+RUNS = os.path.join(ROOT, 'build', 'top_resets')
+SCENE = os.path.join(ROOT, 'tests', 'cases', 'scenes', 'room_target.json')
+FRAMES = 4
+START_IDLE_NS = 1_000_000
+DRAIN_US = 900.0
+ROWS = 8
+PROBE_ADDRESS = 0x0000
+PROBE_DATA = 0x49544F46
+HEAD_BLOCK = 0x1000
+SETUP_COLUMNS = 8
+# Only heads 0 and 1 get a setup, because the flash loader holds off host writes to a head
+# until it has read that head's calibration record, 0.33 ms a head after eth_tx leaves
+# reset. Head 1's setup waits for its record, heads 2 and 3 keep their reset values.
+SETUP_AT_NS = {0: 0.0, 1: 750_000.0}
+# The host checks the register path and every head's link after the last reset of a
+# scenario. It starts once the setup writes are done, about 0.8 ms into the run.
+HOST_SCRIPT = """\
+wait 2500
+read 0000 ffffffff 49544f46
+poll 1001 3 3 1500
+poll 2001 3 3 1500
+poll 3001 3 3 1500
+poll 4001 3 3 1500
+"""
+# rows that an eth_tx reset may lose on one head: the result FIFO, its stages, the
+# datagram on the wire and the one the MAC has started
+ETH_TX_LOST_ROWS = 6
+# and they must be rows of a frame that was being sent around the reset
+ETH_TX_NEAR_NS = 200_000
+
+
+def packet(frame, subframe, row):
+    """1-based count of the line packet (frame, subframe, row) on its link."""
+    return (frame * 8 + subframe) * ROWS + row + 1
+
+
+# name: list of (domain, head whose packets time it, frame, subframe, first row, last row).
+# The reset starts at the end of the first row's packet and ends at the end of the last
+# row's packet, so the packet of the next row arrives in the first cycle after it.
+SCENARIOS = {
+    'mem': [('mem', 0, 1, 3, 1, 4)],
+    'proc': [('proc', 0, 1, 3, 1, 4)],
+    'eth_tx': [('eth_tx', 0, 1, 3, 1, 4)],
+    'receivers': [('rx0', 0, 1, 1, 1, 4), ('rx1', 1, 1, 3, 1, 4), ('rx2', 2, 1, 5, 1, 4),
+                  ('rx3', 3, 1, 7, 1, 4), ('eth_rx', 0, 2, 4, 1, 4)],
+}
+
+# domains whose reset affects head h, and how the frames after it are computed
+AFFECTS = {'mem': 'all', 'proc': 'all', 'eth_tx': 'all', 'eth_rx': 'none'}
+
+
+def affected(domain, head):
+    if domain.startswith('rx'):
+        return int(domain[2:]) == head
+    return AFFECTS[domain] == 'all'
+
+
+# Case
+
+def setup_writes(stim):
+    """A short power-up setup: the settings that differ from their reset values, the offsets
+    of the first columns and a commit, so that a lost or resent table changes the output."""
+    _, writes, deadline = stim.register_events[0]
+    offsets = [(offset, value) for offset, value in writes
+               if head_model.REG_OFFSET_BASE <= offset < head_model.REG_OFFSET_BASE + 2 * SETUP_COLUMNS]
+    fields = [(offset, value) for offset, value in writes if offset in head_model.REG_FIELDS
+              and value != DEFAULTS[head_model.REG_FIELDS[offset][0]]]
+    return fields + offsets + [(head_model.REG_CONTROL, head_model.CONTROL_COMMIT)], deadline
+
+
+def make_case(out_dir):
+    scene = scene_module.load(SCENE)
+    for view in scene['heads']:
+        view['events'] = []
+    settings, heads = stimulus.build(scene, 'short', frames=FRAMES, start_idle_ns=START_IDLE_NS)
+    os.makedirs(out_dir, exist_ok=True)
+    entries, cases = [], []
+    for stim in heads:
+        writes, deadline = setup_writes(stim)
+        at = SETUP_AT_NS.get(stim.head)
+        if at is None:
+            writes = []
+        events = [(0.0, writes)]
+        # Each file is replaced whole, so a run of another worker that has it open goes on
+        # reading the old one.
+        path = os.path.join(out_dir, f'head{stim.head}.link')
+        link.write_link(path + '.part', stim.records)
+        os.replace(path + '.part', path)
+        records = link.read_link(path)
+        base = HEAD_BLOCK * (stim.head + 1)
+        entries.append(dict(head=stim.head, register_writes=[
+            dict(time_ns=at or 0.0, deadline_ns=deadline, writes=[[base + o, v] for o, v in writes])],
+            last_packet_end_ns=last_packet_end(records)))
+        cases.append(dict(records=records, events=events))
+    case = dict(settings, heads=entries)
+    for name, text in (('case.json', json.dumps(case)), ('host.txt', HOST_SCRIPT)):
+        with open(os.path.join(out_dir, name + '.part'), 'w') as out:
+            out.write(text)
+        os.replace(os.path.join(out_dir, name + '.part'), os.path.join(out_dir, name))
+    return case, cases
+
+
+def last_packet_end(records):
+    total = 0.0
+    for kind, argument, _ in records:
+        if kind == link.RECORD_PACKET:
+            total += (argument + link.PACKET_PAIRS) * link.BYTE_PAIR_NS
+        elif kind == link.RECORD_IDLE:
+            total += argument * link.BYTE_PAIR_NS
+    return total
+
+
+def model_payloads(head, records, events, retrain_ns):
+    model = head_model.HeadModel(head, ROWS, retrain_ns=retrain_ns, keep_detail=False)
+    return split(model.run(records, events))
+
+
+def from_frame(records, first_packet):
+    """The records with every packet before first_packet (0-based) played as idle time, so
+    that a fresh model opens its first frame there with a cleared model."""
+    out, count = [], 0
+    for kind, argument, data in records:
+        if kind == link.RECORD_PACKET:
+            if count < first_packet:
+                out.append((link.RECORD_IDLE, argument + link.PACKET_PAIRS, None))
+            else:
+                out.append((kind, argument, data))
+            count += 1
+        else:
+            out.append((kind, argument, data))
+    return out
+
+
+def settings_reset(records, packet_count):
+    """Register writes that stand for an eth_tx reset after packet packet_count: every
+    setting back to its reset value and a cleared offset table, taken at the next frame."""
+    time_ns, count = 0.0, 0
+    for kind, argument, _ in records:
+        if kind == link.RECORD_PACKET:
+            time_ns += (argument + link.PACKET_PAIRS) * link.BYTE_PAIR_NS
+            count += 1
+            if count == packet_count:
+                break
+        elif kind == link.RECORD_IDLE:
+            time_ns += argument * link.BYTE_PAIR_NS
+    writes = [(offset, DEFAULTS[name]) for offset, (name, _) in head_model.REG_FIELDS.items()]
+    writes += [(head_model.REG_OFFSET_BASE + entry, 0) for entry in range(head_model.REG_OFFSET_COUNT)]
+    writes.append((head_model.REG_CONTROL, head_model.CONTROL_COMMIT))
+    return (time_ns, writes)
+
+
+def split(data):
+    """(frame, row) -> payload bytes, and the keys in order."""
+    size = udp.PAYLOAD_BYTES
+    payloads = [data[i:i + size] for i in range(0, len(data), size)]
+    keys = [(p[4] << 8 | p[5], p[6] << 8 | p[7]) for p in payloads]
+    return payloads, keys
+
+
+def invalid_row(payload):
+    """Row flag bit 0 set and every result word flagged invalid."""
+    if not payload[11] & udp.ROW_INVALID:
+        return False
+    words = np.frombuffer(payload[udp.HEADER_BYTES:], dtype='>u4').astype(np.int64)
+    return bool(np.all(result_fields(words)['invalid']))
+
+
+# Checks of one head
+
+def check_head(head, received, times, expected, after, frame_starts, window, domain, recovery_ns):
+    """Returns a list of problems. received: payloads in arrival order with their times;
+    expected: the model without a reset; after: {first frame index: payloads} of the
+    model after the reset (fresh model from that frame, or the settings reset); the first
+    frame with a cleared model must open within recovery_ns of the reset's end."""
+    problems = []
+    got, got_keys = received
+    exp, exp_keys = expected
+    frames = list(dict.fromkeys(frame for frame, _ in exp_keys))
+    exp_at = dict(zip(exp_keys, exp))
+    if len(set(got_keys)) != len(got_keys):
+        problems.append(f'head {head}: a row was sent twice')
+    for payload in got:
+        if payload[:4] != bytes([0x49, 0x54, 1, head]):
+            problems.append(f'head {head}: payload header {payload[:4].hex()}')
+            break
+    rows_of = {frame: [row for f, row in got_keys if f == frame] for frame in frames}
+    if any(f not in rows_of for f, _ in got_keys):
+        problems.append(f'head {head}: a frame that the link never sent came out')
+    for frame, rows in rows_of.items():
+        if rows != sorted(rows):
+            problems.append(f'head {head}: rows of frame {frame} out of order')
+
+    if window is None:
+        if got_keys != exp_keys or got != exp:
+            bad = [key for key, p in zip(got_keys, got) if exp_at.get(key) != p]
+            problems.append(f'head {head}: no reset here, yet {len(exp_keys) - len(got_keys)} rows '
+                            f'missing and {len(bad)} differ from the model, first {bad[:3]}')
+        return problems
+
+    start, end = window
+    if domain == 'eth_tx':
+        # settings back to reset values from the next frame, rows queued at the reset lost
+        model, model_keys = after[None]
+        model_at = dict(zip(model_keys, model))
+        bad = [key for key, p in zip(got_keys, got) if model_at.get(key) != p]
+        missing = [key for key in model_keys if key not in set(got_keys)]
+        if bad:
+            problems.append(f'head {head}: {len(bad)} rows differ from the model with the settings '
+                            f'reset, first {bad[:3]}')
+        if len(missing) > ETH_TX_LOST_ROWS:
+            problems.append(f'head {head}: {len(missing)} rows lost, at most {ETH_TX_LOST_ROWS} '
+                            f'were queued, first {missing[:3]}')
+        near = [t for t, key in zip(times, got_keys) if any(key[0] == m[0] for m in missing)]
+        if missing and not any(start - ETH_TX_NEAR_NS <= t <= end + ETH_TX_NEAR_NS for t in near):
+            problems.append(f'head {head}: rows {missing[:3]} lost away from the reset')
+        return problems
+
+    # mem, proc or this head's receiver: the frames in progress are cut (rx: closed and
+    # sent with invalid rows), a later frame opens with a cleared model
+    # Only the frame being received and the one being processed can be cut.
+    opened_before = sorted((f for f in frames if frame_starts[f] < start), key=frame_starts.get)
+    open_at_reset = opened_before[-1] if opened_before else None
+    may_cut = [] if domain.startswith('rx') else opened_before[-2:]
+    best = None
+    for first_after, (model, model_keys) in after.items():
+        issues = []
+        model_at = dict(zip(model_keys, model))
+        later = frames[first_after:]
+        for f in frames[:first_after]:
+            for row in rows_of[f]:
+                payload = got[got_keys.index((f, row))]
+                if payload == exp_at[(f, row)]:
+                    continue
+                if domain.startswith('rx') and f == open_at_reset and invalid_row(payload):
+                    continue
+                issues.append(f'frame {f} row {row} is not a model row')
+            if frame_starts[f] >= start and rows_of[f]:
+                issues.append(f'frame {f} opened after the reset but before the first frame '
+                              f'with a cleared model')
+            if domain.startswith('rx'):
+                if f == open_at_reset and len(rows_of[f]) != ROWS:
+                    issues.append(f'frame {f}, open at the reset, was not sent whole')
+            elif rows_of[f] != list(range(len(rows_of[f]))):
+                issues.append(f'frame {f} was cut other than at its end: rows {rows_of[f]}')
+            if f in opened_before and f not in may_cut and len(rows_of[f]) != ROWS:
+                issues.append(f'frame {f} is incomplete')
+        for f in later:
+            for row in range(ROWS):
+                key = (f, row)
+                if row not in rows_of[f]:
+                    issues.append(f'frame {f} row {row} missing after the reset')
+                elif got[got_keys.index(key)] != model_at[key]:
+                    issues.append(f'frame {f} row {row} differs from the model cleared at frame '
+                                  f'{frames[first_after]}')
+        if later and frame_starts[later[0]] > end + recovery_ns:
+            issues.append(f'the first frame with a cleared model, {later[0]}, opens more than '
+                          f'{recovery_ns / 1e6:.2f} ms after the reset')
+        if not later:
+            issues.append('no frame after the reset')
+        if not issues:
+            return problems
+        if best is None or len(issues) < len(best[1]):
+            best = (frames[first_after], issues)
+    problems.append(f'head {head}: no frame fits as the first one with a cleared model after the '
+                    f'{domain} reset. Closest, frame {best[0]}: ' + ', '.join(best[1][:4]))
+    return problems
+
+
+# Simulation
+
+@pytest.fixture(scope='session')
+def binary():
+    os.makedirs(BUILD, exist_ok=True)
+    with open(os.path.join(BUILD, '.lock'), 'w') as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return run_top.build(os.path.join(BUILD, 'obj_rows8'), 8)
+
+
+@pytest.fixture(scope='session')
+def case():
+    out_dir = os.path.join(RUNS, 'case')
+    os.makedirs(RUNS, exist_ok=True)
+    with open(os.path.join(RUNS, '.lock'), 'w') as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        settings, heads = make_case(out_dir)
+    return out_dir, settings, heads
+
+
+def simulate(binary, case_dir, name, resets):
+    run_dir = os.path.join(RUNS, name)
+    case, _ = run_top.prepare(case_dir, run_dir)
+    limit_us = max(h['last_packet_end_ns'] for h in case['heads']) / 1000.0 + DRAIN_US + 1000.0
+    arguments = [f'+limit_us={limit_us}', f'+drain_us={DRAIN_US}', f'+probe={PROBE_ADDRESS:x}']
+    for index, (domain, head, frame, subframe, first, last) in enumerate(resets):
+        arguments.append(f'+reset{index}={domain},{head},{packet(frame, subframe, first)},'
+                         f'{packet(frame, subframe, last)}')
+    code = run_top.simulate([binary, *arguments], run_dir, progress=False)
+    text = open(os.path.join(run_dir, 'sim.log')).read()
+    return run_dir, code, text
+
+
+def log_problems(code, text, resets):
+    problems = []
+    if code:
+        problems.append(f'simulator exited with {code}')
+    errors = [line for line in text.splitlines() if 'ERROR' in line or '%Error' in line]
+    if errors:
+        problems.append(f'{len(errors)} error lines, first: {errors[0][:200]}')
+    if 'tb_top: sdram errors 0 0 0 0' not in text:
+        problems.append('SDRAM model errors or no SDRAM summary')
+    if 'tb_top: phy errors 0,' not in text:
+        problems.append('PHY model errors or no PHY summary')
+    if 'tb_top: control errors 0, host commands 6' not in text:
+        problems.append('control model or host script errors, or no control summary')
+    windows = {}
+    for index in range(len(resets)):
+        start = [line for line in text.splitlines() if line.startswith(f'tb_top: reset {index} ')
+                 and ' from ' in line]
+        ended = [line for line in text.splitlines() if line.startswith(f'tb_top: reset {index} ')
+                 and ' ended ' in line]
+        if not start or not ended:
+            problems.append(f'reset {index} ({resets[index][0]}) never started or never ended')
+            continue
+        windows[index] = (float(start[0].split()[-2]), float(ended[0].split()[-2]))
+    return problems, windows
+
+
+def probe_problems(run_dir, text, resets):
+    """Every probe read gets exactly one reply, status done, with the ID register. The
+    probe reaches the register port in the first cycle after an eth_tx reset ends, so it
+    entered the request queue a few clocks before, while eth_tx was still in reset. It
+    counts as a request in flight and may go unanswered, but never wrongly."""
+    problems = []
+    replies = {}
+    for line in open(os.path.join(run_dir, 'frames.log')):
+        fields = line.split()
+        if len(fields) == 7 and fields[1] == 'reply':
+            replies.setdefault(int(fields[2]), []).append((int(fields[4]), int(fields[6], 16)))
+    for index, (domain, *_) in enumerate(resets):
+        if f'tb_top: probe {index} sent' not in text:
+            problems.append(f'probe after the {domain} reset was never sent')
+        answer = replies.get(0xFFF0 + index, [])
+        if domain == 'eth_tx' and not answer:
+            continue
+        if answer != [(0, PROBE_DATA)]:
+            problems.append(f'probe after the {domain} reset: replies {answer}, expected one with '
+                            f'status 0 and 0x{PROBE_DATA:08x}')
+    return problems
+
+
+# Listed misses, as seen on the RTL of this round
+MISSES = {
+    'proc': 'a proc reset cuts the datagram on the wire with TX_ER, which the specification '
+            'allows only for an eth_tx reset; the stream and the probe are as specified',
+    'eth_tx': 'an eth_tx reset also resets ctrl_head_io, which powers every head down and up, '
+              'so the frame open at the reset is sent with every row flagged invalid and the '
+              'next frame starts a new model, neither of which the specification\'s eth_tx '
+              'row says; the reset also cuts MDC to a 130 ns high phase',
+    'receivers': 'after a reset of one receive domain the head\'s next frame is processed '
+                 'with the model it had, not a cleared one, and head 3, reset during '
+                 'subframe 7, loses its next two frames (one never started, one dropped for '
+                 'a held buffer)',
+}
+
+
+def analyse(run_dir, case_dir, settings, heads, resets, code=0):
+    """Every problem of one finished run, as a list of strings."""
+    text = open(os.path.join(run_dir, 'sim.log')).read()
+    problems, windows = log_problems(code, text, resets)
+    problems += probe_problems(run_dir, text, resets)
+    if [p for p in problems if 'never' in p or 'exited' in p]:
+        return problems
+
+    records = full_report.parse_log(os.path.join(run_dir, 'sim.log'))
+    retrain_ns = settings['retrain_ns']
+    # lanes retrain, then the next subframe 0 opens a frame
+    recovery_ns = retrain_ns + settings['frame_period_ns']
+    for h, head_case in enumerate(heads):
+        expected = model_payloads(h, head_case['records'], head_case['events'], retrain_ns)
+        packet_times = [t for hh, n, t in sorted(records['packet']) if hh == h]
+        headers = full_report.link_packets(case_dir, h)
+        frame_starts = {}
+        for (frame, subframe, row), t in zip(headers, packet_times):
+            if subframe == 0 and row == 0:
+                frame_starts.setdefault(frame, t - link.PACKET_PAIRS * link.BYTE_PAIR_NS)
+        data = open(os.path.join(run_dir, f'received_head{h}.bin'), 'rb').read()
+        received = split(data)
+        times = [t for hh, _, _, _, t in records['datagram'] if hh == h]
+
+        mine = [(i, r) for i, r in enumerate(resets) if affected(r[0], h)]
+        if not mine:
+            problems += check_head(h, received, times, expected, None, frame_starts, None, None,
+                                   recovery_ns)
+            continue
+        index, (domain, _, frame, subframe, first, last) = mine[0]
+        if domain == 'eth_tx':
+            events = head_case['events'] + [settings_reset(head_case['records'],
+                                                           packet(frame, subframe, first))]
+            after = {None: model_payloads(h, head_case['records'], events, retrain_ns)}
+        else:
+            after = {}
+            for first_after in range(frame, FRAMES):
+                records_after = from_frame(head_case['records'], first_after * 8 * ROWS)
+                after[first_after] = model_payloads(h, records_after, head_case['events'], retrain_ns)
+        problems += check_head(h, received, times, expected, after, frame_starts, windows[index],
+                               domain, recovery_ns)
+    return problems
+
+
+@pytest.mark.parametrize('name', [
+    pytest.param(name, marks=pytest.mark.xfail(strict=True, reason=MISSES[name]))
+    if name in MISSES else name for name in SCENARIOS])
+def test_reset_in_mid_traffic(binary, case, name):
+    case_dir, settings, heads = case
+    resets = SCENARIOS[name]
+    run_dir, code, _ = simulate(binary, case_dir, name, resets)
+    problems = analyse(run_dir, case_dir, settings, heads, resets, code)
+    assert not problems, '; '.join(problems)
