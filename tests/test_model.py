@@ -75,11 +75,11 @@ def frame_state(state, shape):
     return framed
 
 
-def pixel_stage1_frame(a, b, words, cfg, row_valid, model_clear=False):
+def pixel_stage1_frame(a, b, words, cfg, row_valid, model_clear=False, **options):
     """pixel.stage1 over a frame. a, b: (8, rows, cols); words: 128-bit ints by pixel."""
     rows, cols = a.shape[1:]
     return [[pixel.stage1([int(v) for v in a[:, r, c]], [int(v) for v in b[:, r, c]],
-                          words[r][c], cfg, bool(row_valid[r, c]), model_clear)
+                          words[r][c], cfg, bool(row_valid[r, c]), model_clear, **options)
              for c in range(cols)] for r in range(rows)]
 
 
@@ -89,11 +89,11 @@ def window_of(first, r, c, order=pixel.WINDOW_ORDER):
             for dr, dc in order]
 
 
-def pixel_stage2_frame(first, motion, order=pixel.WINDOW_ORDER):
+def pixel_stage2_frame(first, motion, order=pixel.WINDOW_ORDER, **options):
     """pixel.stage2 over a frame. Returns (result words, model words) as lists of rows."""
     results, words = [], []
     for r, line in enumerate(first):
-        out = [pixel.stage2(s1, int(motion[r][c]), window_of(first, r, c, order))
+        out = [pixel.stage2(s1, int(motion[r][c]), window_of(first, r, c, order), **options)
                for c, s1 in enumerate(line)]
         results.append([result for result, _ in out])
         words.append([word for _, word in out])
@@ -610,9 +610,24 @@ def test_step_and_near_check_counts():
     assert stats['by_near_check'] == dict(verified=[6, 0, 0], neighbour=[1, 1, 0],
                                           last_good=[2, 0, 0])
     assert stats['by_arrival']['5'] == [1, 1, 0]
+    assert stats['by_cause'] == dict(full_solve_sent=1, arrived_at_subframe_7=0,
+                                     wrong_interval=0, other=0)
+
+    # the same pixel sent corrected: 0.5 m off, one 80 MHz range off, then that and arriving late
+    causes = []
+    for offset, arrival in ((4000, 5), (15000, 5), (15000, 7)):
+        depth = np.rint(last / score.DEPTH_UNIT_M).astype(np.int64)
+        depth[2, 2] += offset
+        flags[2, 2] = 3
+        truth['arrival'][2, 2] = arrival
+        stats = score.empty_edge_stats()
+        score.add_edge_stats(stats, scored_frame((depth << 16) | flags, verified, referenced,
+                                                 first, last), truth)
+        causes.append([cause for cause, count in stats['by_cause'].items() if count])
+    assert causes == [['other'], ['wrong_interval'], ['arrived_at_subframe_7']]
 
 
-def test_both_room_scenes_carry_the_edge_bar():
+def test_every_edge_scene_carries_the_edge_bar():
     def job(name, head, corrected):
         edges = dict(score.empty_edge_stats(), scored=100, error_corrected=corrected,
                      error_uncorrected=40)
@@ -625,6 +640,19 @@ def test_both_room_scenes_carry_the_edge_bar():
     held_out = run.summarise([job('room_target', 0, 19), job('room_walk', 0, 21)], 'short', 1.0, 1)
     assert held_out['bars']['edge_error_held_out_le_half_uncorrected'] is False
     assert run.BAR_SCENES['edge_error_held_out_le_half_uncorrected'] == 'room_walk'
+
+    # a head of its own scene misses, and the table shows every head
+    lateral = run.summarise([job('lateral_a', 0, 10), job('lateral_a', 1, 32)], 'short', 1.0, 1)
+    assert lateral['bars'] == {'edge_error_le_half_lateral_a': False}
+    table = run.figures_table(dict(lateral, variants={}))
+    assert '| lateral_a | tuning | 0.525 | 0.250 | 0.800 |' in table
+
+    # the two sets are fixed, disjoint and all written out as scene files
+    assert not set(run.TUNING_SCENES) & set(run.REPORT_SCENES)
+    assert run.TUNING_SCENES[0] == 'room_target' and run.REPORT_SCENES[0] == 'room_walk'
+    for name in run.SCENES:
+        assert scene.load(os.path.join(SCENES, f'{name}.json'))['name'] == name
+        assert name in run.BAR_SCENES.values()
 
 
 def test_rebuild_bar():
@@ -645,6 +673,24 @@ def test_matched_panel_tap_sum():
     # a panel of the wall's own reflectivity is far off
     view.items[-1]['reflectivity'] = 0.85
     assert scene.tap_sum_match(view, 0, range(74, 82))['worst'] > 0.05
+
+
+def test_tap_sum_band_panels():
+    data = scene.load(os.path.join(SCENES, 'band_a.json'))
+    rows = range(112, 120)
+    matched = scene.HeadScene(data, 0)
+    panels = scene.matched_items(matched)
+    assert [data['heads'][0]['items'][n]['match_ratio'] for n in panels] == [1.10, 0.85]
+    plain = scene.HeadScene(data, 0)
+    for number in panels:
+        plain.items[number]['reflectivity'] /= data['heads'][0]['items'][number]['match_ratio']
+        ratio = data['heads'][0]['items'][number]['match_ratio']
+        banded = scene.tap_sum_match(matched, 0, rows, number)
+        level = scene.tap_sum_match(plain, 0, rows, number)
+        assert banded['pixels'] > 50
+        assert abs(banded['low'] - ratio * level['low']) < 1e-9
+        assert abs(banded['high'] - ratio * level['high']) < 1e-9
+        assert 0.08 < abs(banded['low'] - 1) and abs(banded['high'] - 1) < 0.27
 
 
 # Spatial reference and stepped pixels, frame.py against pixel.py
@@ -928,3 +974,170 @@ def test_neighbour_reference_and_variants():
         if not np.array_equal(result, design_result):
             differs.append(name)
     assert {'no_spatial_reference', 'no_step_check', 'no_stepped_output'} <= set(differs)
+
+
+# Complement check (the design), wide window and subframe 7 rule (studied, not carried)
+
+EDGE_STAGE1 = {}
+EDGE_STAGE2 = dict(last_subframe=True)
+
+
+def learnt_wall(shape, cfg, distance=3.0):
+    model = fm.ModelState(shape)
+    wall = ideal_frame([distance] * 8, shape)
+    for _ in range(5):
+        _, model, _ = fm.process_frame(*wall, model, cfg, np.ones(shape[0], dtype=bool))
+    return model
+
+
+def test_complement_check_catches_a_matched_target():
+    # A target 0.34 m in front of the wall with the same tap sum arrives at subframe 6. The
+    # residual passes by chance and no tap sum steps, so without the check it is verified at
+    # 4.53 m.
+    cfg = dict(pixel.DEFAULTS)
+    model = learnt_wall((1, 1), cfg)
+    a, b = ideal_frame([3.0] * 6 + [2.66] * 2, (1, 1))
+    unchecked = fm.stage1(a, b, model, cfg, True, complement_check=False)
+    checked = fm.stage1(a, b, model, cfg, True)
+    assert unchecked['steps'][0, 0] == 0 and unchecked['near_verified'][0, 0] == 1
+    assert abs(unchecked['near_depth'][0, 0] - 36276) < 8
+    assert checked['complement'][0, 0] == 8 and checked['near_verified'][0, 0] == 0
+    assert checked['steps'][0, 0] == 1
+    scalar = pixel.stage1([int(v) for v in a[:, 0, 0]], [int(v) for v in b[:, 0, 0]], 0, cfg)
+    assert (scalar['complement'], scalar['steps']) == (8, 1)
+
+    # every pair on its own, and a still pixel sets none
+    still = fm.stage1(*ideal_frame([3.0] * 8, (1, 1)), model, cfg, True)
+    assert still['complement'][0, 0] == 0 and still['steps'][0, 0] == 0
+    for pair, (k, m) in enumerate(pixel.COMPLEMENT_PAIRS):
+        a, b = ideal_frame([3.0] * 8, (1, 1))
+        a[m] += 200
+        b[m] -= 200
+        bits = fm.complement_steps(a, b, a.sum(axis=0) + b.sum(axis=0))
+        assert bits[0, 0] == 1 << pair
+
+
+def test_subframe_7_rule_takes_the_reached_neighbour():
+    cfg = dict(pixel.DEFAULTS)
+    shape = (3, 5)
+    model = learnt_wall(shape, cfg)
+    a, b = ideal_frame([2.0] * 8, shape)
+    late = ideal_frame([3.0] * 7 + [2.0], shape)
+    a[:, 1, 2], b[:, 1, 2] = late[0][:, 1, 2], late[1][:, 1, 2]
+    a[7, 1, 2] += 200
+    b[7, 1, 2] += 200
+    rows = np.ones(3, dtype=bool)
+
+    def centre(**stage2):
+        variant = dict(stage2=stage2) if stage2 else None
+        result, _, s1 = fm.process_frame(a, b, model, cfg, rows, variant=variant)
+        return int(fm.result_fields(result)['depth'][1, 2]), s1
+
+    depth, s1 = centre()
+    assert s1['steps'][1, 2] & 0xFE == 0x80 and s1['near_verified'][1, 2] == 0
+    assert abs(depth - 16000) > 2000
+    depth, s1 = centre(last_subframe=True)
+    assert s1['last_subframe'][1, 2] and abs(depth - 16000) < 40
+    assert s1['last_subframe'].sum() == 1
+
+    # a neighbour within 1/64 of the last good depth is passed over
+    near_wall = ideal_frame([3.01] * 8, (1, 1))
+    a[:, 1, 1], b[:, 1, 1] = near_wall[0][:, 0, 0], near_wall[1][:, 0, 0]
+    depth, s1 = centre(last_subframe=True)
+    assert s1['last_subframe'][1, 2] and abs(depth - 16000) < 40
+    for r, c in ((0, 1), (0, 2), (0, 3), (1, 3), (2, 1), (2, 2), (2, 3), (0, 0), (0, 4), (1, 0),
+                 (1, 4), (2, 0), (2, 4)):
+        a[:, r, c], b[:, r, c] = near_wall[0][:, 0, 0], near_wall[1][:, 0, 0]
+    depth, s1 = centre(last_subframe=True)
+    assert not s1['last_subframe'][1, 2] and abs(depth - 16000) > 2000
+
+
+def test_wide_window_reaches_three_columns():
+    shape = (5, 9)
+    s1 = plain_stage1(shape)
+    s1['near_verified'][2, 7] = 1
+    s1['near_depth'][2, 7] = 24100
+    s1['near_phase'][2, 7] = 40100
+    motion = np.ones(shape, dtype=np.int64)
+    narrow = fm.stage2(s1, motion, detail=(narrow_detail := {}))[0]
+    wide = fm.stage2(s1, motion, window=pixel.WIDE_WINDOW_ORDER, detail=(wide_detail := {}))[0]
+    assert not narrow_detail['near_referenced'][2, 4]
+    assert wide_detail['near_referenced'][2, 4] and wide_detail['near_referenced'][2, 5]
+    assert fm.result_fields(wide)['depth'][2, 4] == 24000
+    assert fm.result_fields(narrow)['depth'][2, 4] == 23000
+    # three columns and not four, and the 5x5 neighbours keep their places first
+    assert not wide_detail['near_referenced'][2, 3] and wide_detail['near_referenced'][2, 8]
+    assert len(pixel.WIDE_WINDOW_ORDER) == 34
+    assert pixel.WIDE_WINDOW_ORDER[:24] == pixel.WINDOW_ORDER
+    assert pixel.window_order(2, 2) == pixel.WINDOW_ORDER
+
+
+def test_edge_set_matches_pixel_py():
+    rng = np.random.default_rng(909)
+    cfg = dict(pixel.DEFAULTS)
+    rows, cols = 20, 30
+    counts = dict(complement=0, last_subframe=0, wide=0)
+    for number in range(2):
+        a, b, _ = mosaic_taps(rng, rows, cols)
+        # targets with the wall's tap sum arriving late, which no tap sum step shows
+        for r, c in zip(*np.nonzero(rng.random((rows, cols)) < 0.2)):
+            arrival = rng.integers(3, 8)
+            matched = ideal_frame([3.0] * arrival + [2.66] * (8 - arrival), (1, 1))
+            a[:, r, c], b[:, r, c] = matched[0][:, 0, 0], matched[1][:, 0, 0]
+        row_valid = np.ones((rows, cols), dtype=bool)
+        row_valid[rng.choice(rows, 2, replace=False)] = False
+        count = rows * cols
+        x = fm.stage1(a.reshape(8, count), b.reshape(8, count), fm.ModelState((count,)), cfg,
+                      True)['x']
+        state = frame_state(near_model_words(rng, x, np.full(count, 4)), (rows, cols))
+        state.lg_valid[:] = rng.random((rows, cols)) < 0.9
+        state.modes[4:16, 6:24] = rng.integers(0, 1 << 25, (12, 18, 4))
+        s1 = fm.stage1(a, b, state, cfg, row_valid, **EDGE_STAGE1)
+        motion = fm.opening(s1['raw_motion'])
+        detail = {}
+        results, next_state = fm.stage2(s1, motion, window=pixel.WIDE_WINDOW_ORDER, detail=detail,
+                                        **EDGE_STAGE2)
+        first = pixel_stage1_frame(a, b, state_words(state), cfg, row_valid, **EDGE_STAGE1)
+        expected = pixel_stage2_frame(first, motion, pixel.WIDE_WINDOW_ORDER, **EDGE_STAGE2)
+        assert frame_mismatches(results, next_state, *expected) == 0
+        narrow = pixel_stage2_frame(first, motion, pixel.WINDOW_ORDER, **EDGE_STAGE2)
+        counts['wide'] += frame_mismatches(results, next_state, *narrow)
+        counts['complement'] += int((s1['complement'] != 0).sum())
+        counts['last_subframe'] += int(detail['last_subframe'].sum())
+    assert min(counts.values()) >= 5, counts
+
+    # a pixel.py whose late pairs do not stop verification, or without the subframe 7 rule,
+    # is seen
+    late = pixel.LATE_COMPLEMENT
+    try:
+        pixel.LATE_COMPLEMENT = 0
+        first = pixel_stage1_frame(a, b, state_words(state), cfg, row_valid, **EDGE_STAGE1)
+        expected = pixel_stage2_frame(first, motion, pixel.WIDE_WINDOW_ORDER, **EDGE_STAGE2)
+        assert frame_mismatches(results, next_state, *expected) > 0
+    finally:
+        pixel.LATE_COMPLEMENT = late
+    first = pixel_stage1_frame(a, b, state_words(state), cfg, row_valid, **EDGE_STAGE1)
+    expected = pixel_stage2_frame(first, motion, pixel.WIDE_WINDOW_ORDER, last_subframe=False)
+    assert frame_mismatches(results, next_state, *expected) > 0
+
+
+def test_edge_set_on_a_short_scene():
+    data = scene.load(os.path.join(SCENES, 'lateral_a.json'))
+    settings, (stim,) = stimulus.build(data, 'short', heads=[3])
+    model = head_model.HeadModel(3, settings['rows'], settings['retrain_ns'], keep_taps=True,
+                                 variant=variants.VARIANTS['edge_set'])
+    model.run(stim.records, [(t, w) for t, w, _ in stim.register_events])
+    rows = model.rows
+    words = [[0] * 320 for _ in range(rows)]
+    mismatches = 0
+    for output in model.frames:
+        row_valid = np.broadcast_to(output.row_valid[:, None], (rows, 320))
+        first = pixel_stage1_frame(output.taps[:, 0], output.taps[:, 1], words, output.cfg,
+                                   row_valid, output.model_clear, **EDGE_STAGE1)
+        motion = pixel.opening([[s['raw_motion'] for s in line] for line in first])
+        results, words = pixel_stage2_frame(first, motion, pixel.WIDE_WINDOW_ORDER,
+                                            **EDGE_STAGE2)
+        mismatches += sum(results[r][c] != int(output.results[r, c])
+                          for r in range(rows) for c in range(320))
+    assert mismatches == 0
+    assert sum(int(f.near_referenced.sum()) for f in model.frames) > 100

@@ -111,7 +111,7 @@ def test_vectors_cover_the_specification_cases(bench):
     assert report['random'] >= 200000
     assert report['directed'] >= 1000
     empty = [item for item in report['near_bins'] if item[-1] == 0]
-    assert len(report['near_bins']) == 27 and empty == []
+    assert len(report['near_bins']) == 34 and empty == []
 
 
 def test_pixel_model_near_word_follows_the_specification(bench):

@@ -4,7 +4,7 @@ import numpy as np
 from . import pixel
 from .pixel import (DEPTH_RANGE, R1_UNITS, R2_UNITS, TURN, CORDIC_ITER, CORDIC_GUARD,
                     INV_GAIN, DEPTH_TO_T2, MODE_BITS, STEP_FLOOR, STEP_SHIFT, STALE_SHIFT,
-                    PHASE_GATE, LATE_STEPS, WINDOW_ORDER)
+                    PHASE_GATE, LATE_STEPS, WINDOW_ORDER, COMPLEMENT_PAIRS, LATE_COMPLEMENT)
 
 I64 = np.int64
 ATAN = [int(a) for a in pixel.ATAN]
@@ -199,15 +199,27 @@ def tap_sum_steps(a, b, tap_sum):
     return steps
 
 
+def complement_steps(a, b, tap_sum):
+    """Bit j set where complementary pair j of the tap differences fails to cancel by more
+    than the step threshold."""
+    d = as_i64(a) - as_i64(b)
+    threshold = STEP_FLOOR + (as_i64(tap_sum) >> STEP_SHIFT)
+    bits = np.zeros(d.shape[1:], dtype=I64)
+    for j, (k, m) in enumerate(COMPLEMENT_PAIRS):
+        bits |= (np.abs(d[k] + d[m]) > threshold).astype(I64) << j
+    return bits
+
+
 def stage1(a, b, state, cfg, row_valid, model_clear=False, near_wrap=None, step_check=True,
-           stale_check=True, near_check=None):
+           stale_check=True, near_check=None, complement_check=True):
     """a, b: calibrated taps, shape (8, ...). row_valid broadcasts against a pixel array.
 
     near_wrap replaces the unwrap against the last good depth of a near solve that failed its
     checks, and step_check and stale_check switch off parts of the design, for a study.
     near_check(verified, t1n, tn, state) returns (verified, fallback_only) and adds a check of
     the near solve, also for a study. fallback_only marks pixels that stage 2 may keep off the
-    spatial reference."""
+    spatial reference. complement_check False leaves the complementary-sample check out, also
+    for a study."""
     a, b = as_i64(a), as_i64(b)
     shape = a.shape[1:]
     row_valid = np.broadcast_to(np.asarray(row_valid, dtype=bool), shape)
@@ -215,6 +227,11 @@ def stage1(a, b, state, cfg, row_valid, model_clear=False, near_wrap=None, step_
     d = a - b
     tap_sum = a.sum(axis=0) + b.sum(axis=0)
     steps = tap_sum_steps(a, b, tap_sum)
+    if complement_check:
+        complement = complement_steps(a, b, tap_sum)
+    else:
+        complement = np.zeros(shape, dtype=I64)
+    steps |= (complement != 0).astype(I64)
 
     # full two-frequency solve
     t1, m1 = cordic_vec(d[0] - d[2], d[1] - d[3])
@@ -241,7 +258,7 @@ def stage1(a, b, state, cfg, row_valid, model_clear=False, near_wrap=None, step_
     lg_depth = state.lg_depth << 2
     verified = resid <= cfg['crt_tol']
     if step_check:
-        verified &= (steps & LATE_STEPS) == 0
+        verified &= ((steps & LATE_STEPS) == 0) & ((complement & LATE_COMPLEMENT) == 0)
     fallback_only = np.zeros(shape, dtype=bool)
     if near_check is not None:
         verified, fallback_only = near_check(verified, t1n, tn, state)
@@ -309,6 +326,7 @@ def stage1(a, b, state, cfg, row_valid, model_clear=False, near_wrap=None, step_
                 lg_amp=state.lg_amp.copy(), lg_valid=state.lg_valid.copy(),
                 near_verified=verified.astype(I64), fallback_only=fallback_only.astype(I64),
                 near_depth=np.where(verified, verified_depth, dtn), near_phase=tn, steps=steps,
+                complement=complement,
                 resid=resid, weight=weight)
 
 
@@ -357,13 +375,39 @@ def spatial_reference(s1, window=WINDOW_ORDER, gate=PHASE_GATE):
     return found, reference
 
 
+def arrived_last(s1):
+    """The only late step of the pixel is at subframe 7."""
+    steps = s1['steps']
+    complement = s1.get('complement', np.zeros_like(steps))
+    return ((((steps >> 7) | (complement >> 3)) & 1) == 1) & ((steps & 0x78) == 0) \
+        & ((complement & 4) == 0)
+
+
+def last_subframe_reference(s1, window=WINDOW_ORDER):
+    """Near depth of the first usable neighbour in window order that lies more than 1/64 of
+    the pixel's last good depth away from it. Returns (found, depth)."""
+    usable = (s1['near_verified'] == 1) & (s1['invalid'] == 0)
+    lg_depth = s1['lg_depth'] << 2
+    found = np.zeros(lg_depth.shape, dtype=bool)
+    reference = np.zeros_like(lg_depth)
+    for dr, dc in window:
+        depth = shifted(s1['near_depth'], dr, dc, 0)
+        candidate = (shifted(usable, dr, dc, False) & ~found
+                     & (np.abs(depth - lg_depth) > (lg_depth >> STALE_SHIFT)))
+        reference = np.where(candidate, depth, reference)
+        found |= candidate
+    return found, reference
+
+
 def stage2(s1, motion, window=WINDOW_ORDER, gate=PHASE_GATE, stepped_output=True, detail=None,
-           fallback_only=False, store_stepped=True):
+           fallback_only=False, store_stepped=True, last_subframe=False):
     """s1 and motion over a frame (rows, cols). Returns (result words, next model state).
     window, gate and stepped_output differ from the design only for a study, as do
     fallback_only (pixels marked so by stage 1 take no spatial reference) and store_stepped
-    (False stores no last good value for a pixel whose tap sum steps). detail, a dict,
-    receives the pixels unwrapped against a neighbour and the stepped pixels."""
+    (False stores no last good value for a pixel whose tap sum steps). last_subframe adds the
+    subframe 7 rule (studied, not yet the design). detail, a dict, receives the pixels
+    unwrapped against a neighbour, those that took a neighbour's depth for subframe 7 and the
+    stepped pixels."""
     motion = as_i64(motion).astype(bool)
     invalid = s1['invalid'].astype(bool)
     lg_valid_in = s1['lg_valid'].astype(bool)
@@ -379,8 +423,19 @@ def stage2(s1, motion, window=WINDOW_ORDER, gate=PHASE_GATE, stepped_output=True
                              depth_spatial)
     depth_corr = np.where(spatial, depth_spatial, s1['depth_corr'])
 
+    # surface seen at subframe 7 only
+    last = np.zeros(depth_corr.shape, dtype=bool)
+    if last_subframe:
+        found_last, reference_last = last_subframe_reference(s1, window)
+        last = found_last & (s1['near_verified'] == 0) & arrived_last(s1)
+        reference_last = np.where(reference_last >= DEPTH_RANGE, reference_last - DEPTH_RANGE,
+                                  reference_last)
+        depth_corr = np.where(last, reference_last, depth_corr)
+
     # static pixel whose tap sum steps inside the frame
-    stepped = ~motion & (s1['steps'] != 0) & ~invalid & lg_valid_in & stepped_output
+    complement = s1.get('complement', np.zeros_like(s1['steps']))
+    stepped = (~motion & ((s1['steps'] != 0) | (complement != 0)) & ~invalid & lg_valid_in
+               & stepped_output)
     corrected = (motion & ~invalid & lg_valid_in) | stepped
     depth = np.where(corrected, depth_corr, s1['depth_full'])
     amp = np.where(corrected, s1['amp_corr'], s1['amp_full'])
@@ -388,7 +443,7 @@ def stage2(s1, motion, window=WINDOW_ORDER, gate=PHASE_GATE, stepped_output=True
     if not store_stepped:
         store &= s1['steps'] == 0
     if detail is not None:
-        detail.update(near_referenced=spatial, stepped=stepped)
+        detail.update(near_referenced=spatial | last, last_subframe=last, stepped=stepped)
     state = ModelState(depth.shape)
     state.modes = s1['modes'].copy()
     state.fill = s1['fill'].copy()

@@ -40,12 +40,31 @@ STALE_SHIFT = 6              # last good depth stale beyond 1/64 of itself
 PHASE_GATE = TURN // 16      # neighbour's 80 MHz phase within 1/16 turn
 LATE_STEPS = 0xF8            # steps at subframes 3 to 7
 
+# Complementary samples of one frequency (0 and 180, 90 and 270 degrees) cancel on a still
+# surface whatever its tap sum. Bit j of the complement word is set when pair j fails to
+# cancel, and bit 0 of the steps word when any pair does. Pairs 2 and 3 see subframes 4 to 7
+# only, so they count as late steps. Pair 3 alone marks a surface that arrived at subframe 7.
+COMPLEMENT_PAIRS = ((0, 2), (1, 3), (4, 6), (5, 7))
+LATE_COMPLEMENT = 0xC
+
 # 5x5 neighbours (row, column offset), nearest first: Chebyshev distance, then Manhattan
 # distance, then row distance, then the offsets themselves
 WINDOW_ORDER = (
     (0, -1), (0, 1), (-1, 0), (1, 0), (-1, -1), (-1, 1), (1, -1), (1, 1),
     (0, -2), (0, 2), (-2, 0), (2, 0), (-1, -2), (-1, 2), (1, -2), (1, 2),
     (-2, -1), (-2, 1), (2, -1), (2, 1), (-2, -2), (-2, 2), (2, -2), (2, 2))
+
+
+def window_order(rows, cols):
+    """Neighbours within rows and cols of the pixel, in the order of WINDOW_ORDER."""
+    offsets = [(r, c) for r in range(-rows, rows + 1) for c in range(-cols, cols + 1)
+               if (r, c) != (0, 0)]
+    return tuple(sorted(offsets, key=lambda o: (max(abs(o[0]), abs(o[1])), abs(o[0]) + abs(o[1]),
+                                                abs(o[0]), o[0], o[1])))
+
+
+# 5 rows by 7 columns, studied for edges that move more than two pixels in five subframes
+WIDE_WINDOW_ORDER = window_order(2, 3)
 
 
 def calibrate(raw, offset, gain):
@@ -164,8 +183,9 @@ def model_pack(st):
             | (st['fill'] << 124) | (st['lg_valid'] << 127))
 
 
-def stage1(a, b, model_word, cfg, row_valid=True, model_clear=False):
-    """Everything before the opening. a, b: calibrated taps of subframes 0..7."""
+def stage1(a, b, model_word, cfg, row_valid=True, model_clear=False, complement_check=True):
+    """Everything before the opening. a, b: calibrated taps of subframes 0..7.
+    complement_check False leaves the complementary-sample check out, for a study."""
     raw_sat = any(a[k] == 4095 and b[k] == 4095 for k in range(8))
     d = [a[k] - b[k] for k in range(8)]
     tap_sum = sum(a) + sum(b)
@@ -177,6 +197,13 @@ def stage1(a, b, model_word, cfg, row_valid=True, model_clear=False):
     for k in range(1, 8):
         if abs(sums[k] - sums[k - 1]) > step_th:
             steps |= 1 << k
+    complement = 0
+    if complement_check:
+        for j, (k, m) in enumerate(COMPLEMENT_PAIRS):
+            if abs(d[k] + d[m]) > step_th:
+                complement |= 1 << j
+    if complement:
+        steps |= 1
 
     # full two-frequency solve
     t1, m1 = cordic_vec(d[0] - d[2], d[1] - d[3])
@@ -208,7 +235,8 @@ def stage1(a, b, model_word, cfg, row_valid=True, model_clear=False):
     lg_depth = st['lg_depth'] << 2
     # A step at subframe 3 or later means that subframes 2, 3 and 6, 7 saw different
     # surfaces, so a residual inside the tolerance is a chance pass.
-    verified = resid <= cfg['crt_tol'] and not steps & LATE_STEPS
+    verified = (resid <= cfg['crt_tol'] and not steps & LATE_STEPS
+                and not complement & LATE_COMPLEMENT)
     verified_depth = n2n * R2_UNITS + dtn
     if verified:
         depth_near = verified_depth
@@ -264,7 +292,7 @@ def stage1(a, b, model_word, cfg, row_valid=True, model_clear=False):
                 modes=modes, fill=fill, lg_depth=st['lg_depth'], lg_amp=st['lg_amp'],
                 lg_valid=st['lg_valid'],
                 near_verified=int(verified), near_depth=verified_depth if verified else dtn,
-                near_phase=tn, steps=steps,
+                near_phase=tn, steps=steps, complement=complement,
                 debug=dict(t1=t1, t2=t2, tn=tn, t1n=t1n, tb=tb, weight=weight, x=x))
 
 
@@ -286,9 +314,28 @@ def spatial_reference(s1, window):
     return False, 0
 
 
-def stage2(s1, motion, window=()):
-    """After the opening. window: the neighbours' stage 1 results in WINDOW_ORDER, None
-    outside the frame. Returns (result word, model word)."""
+def arrived_last(s1):
+    """The pixel's only late step is at subframe 7."""
+    complement = s1.get('complement', 0)
+    return bool((s1['steps'] >> 7 | complement >> 3) & 1) and not (s1['steps'] & 0x78
+                                                                 or complement & 4)
+
+
+def last_subframe_reference(s1, window):
+    """Near depth of the first usable neighbour that lies more than 1/64 of the pixel's last
+    good depth away from it. Returns (found, depth)."""
+    lg_depth = s1['lg_depth'] << 2
+    for n in window:
+        if n is not None and near_usable(n) and \
+                abs(n['near_depth'] - lg_depth) > lg_depth >> STALE_SHIFT:
+            return True, n['near_depth']
+    return False, 0
+
+
+def stage2(s1, motion, window=(), last_subframe=False):
+    """After the opening. window: the neighbours' stage 1 results in window order, None
+    outside the frame. last_subframe adds the subframe 7 rule, which is studied and not yet
+    part of the design. Returns (result word, model word)."""
     lg_depth, lg_amp, lg_valid = s1['lg_depth'], s1['lg_amp'], s1['lg_valid']
     depth_corr = s1['depth_corr']
 
@@ -302,9 +349,17 @@ def stage2(s1, motion, window=()):
             if depth_corr >= DEPTH_RANGE:
                 depth_corr -= DEPTH_RANGE
 
+    # A surface that arrived at subframe 7 is in one sample only, which gives no phase, so
+    # the pixel takes the depth of a neighbour that the same edge reached earlier.
+    if last_subframe and not s1['near_verified'] and arrived_last(s1):
+        found, reference = last_subframe_reference(s1, window)
+        if found:
+            depth_corr = reference - DEPTH_RANGE if reference >= DEPTH_RANGE else reference
+
     # A static pixel whose tap sum steps inside the frame mixes two surfaces in its full
     # solve, so it is sent corrected and its full solve is not stored.
-    stepped = not motion and s1['steps'] and not s1['invalid'] and lg_valid
+    stepped = (not motion and (s1['steps'] or s1.get('complement', 0)) and not s1['invalid']
+               and lg_valid)
     corrected = (motion and not s1['invalid'] and lg_valid) or stepped
     if corrected:
         depth, amp = depth_corr, s1['amp_corr']

@@ -8,16 +8,23 @@ import time
 from . import scene as scene_module, score, stimulus, tbgen
 from .variants import VARIANTS
 
-SCENES = ('room_target', 'room_walk', 'fan', 'fan_detuned', 'unplug')
+# Constants may be set on the tuning set only. The report set was fixed together with it,
+# before any tuning, and is only scored.
+TUNING_SCENES = ('room_target', 'approach_a', 'retreat_a', 'lateral_a', 'band_a')
+REPORT_SCENES = ('room_walk', 'approach_b', 'retreat_b', 'lateral_b', 'band_b')
+EDGE_SCENES = TUNING_SCENES + REPORT_SCENES
+SCENES = EDGE_SCENES + ('fan', 'fan_detuned', 'unplug')
 VARIANT_SCENES = ('room_target', 'room_walk', 'fan')
+EDGE_VARIANT_SCENES = EDGE_SCENES + ('fan',)
 FAN_CONTROL_SCENE = 'fan_detuned'
-# room_walk was written after the design's constants had been set on room_target, and is
-# scored against the same bar as a held-out check of them
-EDGE_BARS = dict(room_target='edge_error_corrected_le_half_uncorrected',
+EDGE_BARS = dict({name: f'edge_error_le_half_{name}' for name in EDGE_SCENES},
+                 room_target='edge_error_corrected_le_half_uncorrected',
                  room_walk='edge_error_held_out_le_half_uncorrected')
 BAR_SCENES = dict({bar: name for name, bar in EDGE_BARS.items()},
                   fan_static_ge_95_percent='fan', fan_check_fails_on_detuned_fan=FAN_CONTROL_SCENE,
                   rebuild_le_10_frames='unplug')
+# the change proposed for the design, set beside it head by head in the record
+PROPOSED_VARIANT = 'edge_set'
 FIGURES_BEGIN = '<!-- figures begin: written by model/itof/run.py -->'
 FIGURES_END = '<!-- figures end -->'
 
@@ -43,8 +50,9 @@ def head_job(job):
         score.add_detection(detection, output, stim.truth[index], moving)
 
     rows = range(settings['row_offset'], settings['row_offset'] + settings['rows'])
-    match = [scene_module.tap_sum_match(view, index, rows)
-             for index in (0, settings['frames'] // 2)]
+    match = [scene_module.tap_sum_match(view, index, rows, number)
+             for number in scene_module.matched_items(view)
+             for index in (0, settings['frames'] // 2, settings['frames'] - 1)]
     fan_mask = view.fan_pixels(rows)
     fan = score.fan_stats(model.frames, fan_mask) if fan_mask.any() else None
     rebuild = score.rebuild_frames(model.frames, stim.reconnections, first)
@@ -117,6 +125,7 @@ def variant_figures(results):
             edges = entry['edges']
             row = dict(share_corrected=edges['share_corrected'],
                        share_uncorrected=edges['share_uncorrected'], ratio=edges['ratio'],
+                       head_ratios=head_ratios(entry),
                        scored=edges['scored'], excluded_invalid=edges['excluded_invalid'],
                        static_error_corrected=edges['static_error_corrected'],
                        static_scored=edges['static_scored'],
@@ -128,6 +137,18 @@ def variant_figures(results):
                 row['rebuild_worst'] = entry['rebuild']['worst']
             figures[name][scene_name] = row
     return figures
+
+
+def scene_set(name):
+    return 'tuning' if name in TUNING_SCENES else 'report' if name in REPORT_SCENES else '-'
+
+
+def ratio_text(value):
+    return 'n/a' if value is None else f'{value:.3f}'
+
+
+def head_ratios(entry):
+    return [head['ratio'] for head in entry['edges_by_head']]
 
 
 def share(part, whole):
@@ -176,18 +197,56 @@ def figures_table(figures):
                                for r in rebuild['events'])
             lines.append(f"| Frames from clock return to a full model | {name} | {counts} | "
                          f"<= 10 | {'yes' if rebuild['passed'] else 'no'} |")
+    edge_names = [name for name in EDGE_SCENES if name in scenes]
+    if edge_names:
+        lines += ['', 'Moving-edge ratio (corrected share over uncorrected share) of every head:',
+                  '', '| Scene | Set | Scene ratio | Head 0 | Head 1 | Head 2 | Head 3 '
+                  '| Uncorrected share by head |', '|---|---|---|---|---|---|---|---|']
+        for name in edge_names:
+            entry = scenes[name]
+            heads = entry['edges_by_head']
+            cells = ' | '.join(ratio_text(head['ratio']) for head in heads)
+            shares = ', '.join(percent(head['share_uncorrected']) for head in heads)
+            lines.append(f"| {name} | {scene_set(name)} | {ratio_text(entry['edges']['ratio'])} "
+                         f"| {cells} | {shares} |")
+    if edge_names:
+        lines += ['', 'Corrected moving-edge pixels in error, by cause, as a share of the '
+                  'uncorrected ones (the four add up to the ratio):', '',
+                  '| Scene | Head | Uncorrected in error | Full solve sent | Arrived at subframe 7 '
+                  '| Wrong interval | Other |', '|---|---|---|---|---|---|---|']
+        for name in edge_names:
+            for head, edges in enumerate(scenes[name]['edges_by_head']):
+                whole = edges['error_uncorrected']
+                cells = ' | '.join(ratio_text(share(edges['by_cause'][cause], whole))
+                                   for cause in score.CAUSES)
+                lines.append(f'| {name} | {head} | {whole} | {cells} |')
+    proposed = figures.get('variants', {}).get(PROPOSED_VARIANT, {})
+    compared = [name for name in edge_names if name in proposed]
+    if compared:
+        lines += ['', f'Ratio of every head, design and {PROPOSED_VARIANT}:', '',
+                  f'| Scene | Set | Head | Design | {PROPOSED_VARIANT} |', '|---|---|---|---|---|']
+        for name in compared:
+            after = proposed[name]['head_ratios']
+            for head, edges in enumerate(scenes[name]['edges_by_head']):
+                lines.append(f"| {name} | {scene_set(name)} | {head} | "
+                             f"{ratio_text(edges['ratio'])} | {ratio_text(after[head])} |")
+            lines.append(f"| {name} | {scene_set(name)} | all | "
+                         f"{ratio_text(scenes[name]['edges']['ratio'])} | "
+                         f"{ratio_text(proposed[name]['ratio'])} |")
     if figures.get('variants'):
         lines += ['', 'Variants studied (not the design), same scenes and stimulus:', '',
-                  '| Variant | Scene | Corrected | Uncorrected | Ratio | Invalid excluded '
-                  '| Still off | Fan static |', '|---|---|---|---|---|---|---|---|']
-        for name, scenes in figures['variants'].items():
-            for scene_name, row in scenes.items():
+                  '| Variant | Scene | Corrected | Uncorrected | Ratio | Head ratios '
+                  '| Invalid excluded | Still off | Fan static |',
+                  '|---|---|---|---|---|---|---|---|---|']
+        for name, variant_scenes in figures['variants'].items():
+            for scene_name, row in variant_scenes.items():
                 if scene_name not in EDGE_BARS and scene_name != 'fan':
                     continue
-                ratio = 'n/a' if row['ratio'] is None else f"{row['ratio']:.2f}"
+                heads = ', '.join(ratio_text(value) for value in row['head_ratios'])
                 lines.append(f"| {name} | {scene_name} | {percent(row['share_corrected'])} | "
-                             f"{percent(row['share_uncorrected'])} | {ratio} | "
-                             f"{row['excluded_invalid']} | {row['static_error_corrected']} | "
+                             f"{percent(row['share_uncorrected'])} | {ratio_text(row['ratio'])} "
+                             f"| {heads} | {row['excluded_invalid']} | "
+                             f"{row['static_error_corrected']} | "
                              f"{percent(row.get('fan_static'))} |")
     lines += ['', FIGURES_END]
     return '\n'.join(lines)
@@ -222,17 +281,24 @@ def main(argv=None):
     parser.add_argument('--variants', default='',
                         help='comma-separated variants to study besides the design: '
                         + ', '.join(VARIANTS))
+    parser.add_argument('--edge-variant-scenes', default=','.join(EDGE_VARIANT_SCENES))
+    parser.add_argument('--edge-variants', default='',
+                        help='comma-separated variants run on the edge variant scenes')
     args = parser.parse_args(argv)
 
     started = time.time()
-    variants = [None] + [name for name in args.variants.split(',') if name]
-    for name in variants[1:]:
+    variants = [(None, args.scenes)]
+    variants += [(name, args.variant_scenes) for name in args.variants.split(',') if name]
+    variants += [(name, args.edge_variant_scenes)
+                 for name in args.edge_variants.split(',') if name]
+    for name, _ in variants[1:]:
         if name not in VARIANTS:
             parser.error(f'unknown variant {name}')
+    if len({name for name, _ in variants}) != len(variants):
+        parser.error('a variant is named twice')
     jobs = []
-    for variant in variants:
-        names = args.scenes.split(',') if variant is None else args.variant_scenes.split(',')
-        for name in names:
+    for variant, scene_list in variants:
+        for name in scene_list.split(','):
             path = os.path.join(args.scene_dir, f'{name}.json')
             out_dir = os.path.join(args.out, name) if variant is None else \
                 os.path.join(args.out, 'variants', variant, name)

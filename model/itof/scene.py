@@ -167,7 +167,8 @@ class HeadScene:
             if item.get('reflectivity') == 'match':
                 wall = self.items[item['match_item']]
                 times = np.linspace(0.0, longest * FRAME_PERIOD, 9)
-                item['reflectivity'] = matched_reflectivity(item, wall, times)
+                item['reflectivity'] = (matched_reflectivity(item, wall, times)
+                                        * item.get('match_ratio', 1.0))
         self.sensor = sensor.Sensor(scene['seed'], head)
 
     def rays(self, rows):
@@ -215,26 +216,36 @@ class HeadScene:
         return tap_a, tap_b, truth
 
 
-def tap_sum_match(head_scene, frame_index, rows):
-    """Deviation of A+B on the front face of the matched box from A+B of the wall behind
-    it: worst and mean of |ratio - 1| over the face's pixels, or None."""
-    matched = [n for n, item in enumerate(head_scene.view['items'])
-               if item.get('reflectivity') == 'match']
+def matched_items(head_scene):
+    return [n for n, item in enumerate(head_scene.view['items'])
+            if item.get('reflectivity') == 'match']
+
+
+def tap_sum_match(head_scene, frame_index, rows, number=None):
+    """Deviation of A+B on the front face of a matched box (the first one unless number is
+    given) from A+B of the wall behind it: worst and mean of |ratio - 1| and the lowest and
+    highest ratio over the face's pixels, or None."""
+    matched = matched_items(head_scene)
     if not matched:
         return None
-    item = head_scene.items[matched[0]]
+    number = matched[0] if number is None else number
+    item = head_scene.items[number]
     truth = head_scene.truth(frame_index, rows)
     behind = HeadScene(head_scene.scene, head_scene.head)
     behind.items = [other for n, other in enumerate(behind.items) if n not in matched]
     wall = behind.truth(frame_index, rows)
     front = item['min'][2] + item.get('velocity', [0, 0, 0])[2] * frame_index * FRAME_PERIOD
     d = head_scene.rays(rows)
-    on_face = ((truth['item'][0] == matched[0]) & (wall['item'][0] == item['match_item'])
+    # indices of the items behind shift down past every matched item before the wall
+    wall_number = item['match_item'] - sum(n < item['match_item'] for n in matched)
+    on_face = ((truth['item'][0] == number) & (wall['item'][0] == wall_number)
                & (np.abs(truth['range'][0] * d[..., 2] - front) < 1e-6))
     if not on_face.any():
         return None
     box_sum = sensor.mean_tap_sum(truth['range'][0], truth['cosine'][0], truth['reflectivity'][0])
     wall_sum = sensor.mean_tap_sum(wall['range'][0], wall['cosine'][0], wall['reflectivity'][0])
-    deviation = np.abs(box_sum / wall_sum - 1)[on_face]
-    return dict(frame_index=frame_index, pixels=int(on_face.sum()), worst=float(deviation.max()),
-                mean=float(deviation.mean()))
+    ratio = (box_sum / wall_sum)[on_face]
+    deviation = np.abs(ratio - 1)
+    return dict(item=item.get('name', f'item {number}'), frame_index=frame_index,
+                pixels=int(on_face.sum()), worst=float(deviation.max()),
+                mean=float(deviation.mean()), low=float(ratio.min()), high=float(ratio.max()))

@@ -17,6 +17,12 @@ Fan pixels are those whose ray meets the disc swept by a fan's blades, hub left 
 static share is taken over fan pixels of frames whose output carries no rebuilding flag
 on any pixel, leaving out pixels flagged invalid. Bar: at least 95%.
 
+The corrected moving-edge pixels in error are also split by cause: the full solve was sent
+(the pixel was left static and showed no step, or had no last good value), the surface seen
+at subframe 7 arrived only then, the depth lies in the wrong 80 MHz interval (off by more
+than WRONG_INTERVAL_M), or none of these (noise of the near solve, a surface that moved
+within the frame).
+
 Frames to a full model is the index of the first frame whose output carries no rebuilding
 flag on any pixel, less the index of the frame during which the head's clock came back.
 Bar: at most 10.
@@ -32,6 +38,8 @@ FAN_STATIC_BAR = 0.95
 REBUILD_BAR = 10
 JUMP_BINS_M = (0.0, 0.5, 1.0, 1.5, 2.0, 10.0)
 SMALL_JUMP_M = 0.2
+WRONG_INTERVAL_M = 0.9
+CAUSES = ('full_solve_sent', 'arrived_at_subframe_7', 'wrong_interval', 'other')
 
 
 def dilate(mask):
@@ -58,7 +66,8 @@ def empty_edge_stats():
                 by_jump={f'{low:.1f}-{high:.1f}': [0, 0, 0]
                          for low, high in zip(JUMP_BINS_M[:-1], JUMP_BINS_M[1:])},
                 by_near_check=dict(verified=[0, 0, 0], neighbour=[0, 0, 0],
-                                   last_good=[0, 0, 0]))
+                                   last_good=[0, 0, 0]),
+                by_cause={cause: 0 for cause in CAUSES})
 
 
 ARRIVAL_GROUPS = dict(during_100mhz=(1, 2, 3), between_halves=(4,), during_80mhz=(5, 6, 7))
@@ -127,6 +136,17 @@ def add_edge_stats(stats, output, truth):
     for (low, high), key in zip(zip(JUMP_BINS_M[:-1], JUMP_BINS_M[1:]), stats['by_jump']):
         group = scored & changed & (jump > max(low, CHANGE_M)) & (jump <= high)
         tally(stats['by_jump'][key], group, bad_corr, bad_full)
+    wrong = scored & bad_corr
+    sent_corrected = fields['corrected'].astype(bool)
+    last_only = changed & (arrival == 7)
+    far = np.abs(out_m - last) > WRONG_INTERVAL_M
+    causes = stats['by_cause']
+    causes['full_solve_sent'] += int((wrong & ~sent_corrected).sum())
+    wrong &= sent_corrected
+    causes['arrived_at_subframe_7'] += int((wrong & last_only).sum())
+    causes['wrong_interval'] += int((wrong & ~last_only & far).sum())
+    causes['other'] += int((wrong & ~last_only & ~far).sum())
+
     verified = output.near_verified.astype(bool)
     neighbour = output.near_referenced.astype(bool)
     checks = stats['by_near_check']

@@ -2,7 +2,7 @@
 import numpy as np
 
 from . import frame as fm
-from .pixel import DEPTH_TO_T2, TURN, WINDOW_ORDER
+from .pixel import DEPTH_TO_T2, STALE_SHIFT, TURN, WIDE_WINDOW_ORDER, WINDOW_ORDER
 
 
 # Openings
@@ -142,6 +142,21 @@ CAUSAL_WINDOW = tuple(offset for offset in WINDOW_ORDER
                       if offset[0] == -1 or (offset[0] == 0 and offset[1] < 0))
 
 
+# Static pixel whose verified near depth has left its last good depth
+
+def creeping_static(result, s1, cfg):
+    """A pixel sent its full solve with neither flag, whose verified near depth lies more than
+    1/64 of its last good depth from it, is sent corrected. Its full solve is still stored."""
+    lg_depth = s1['lg_depth'] << 2
+    pixels = (((result & 7) == 0) & (s1['lg_valid'] == 1) & (s1['near_verified'] == 1)
+              & (np.abs(s1['near_depth'] - lg_depth) > (lg_depth >> STALE_SHIFT)))
+    word = (s1['depth_corr'] << 16) | (s1['amp_corr'] << 4) | (result & 0xF) | 2
+    return np.where(pixels, word, result)
+
+
+# the wide window and the subframe 7 rule together, measured and not carried to the RTL
+EDGE_SET = dict(stage2=dict(window=WIDE_WINDOW_ORDER, last_subframe=True))
+
 VARIANTS = dict(
     no_opening=dict(opening=no_opening),
     vertical_opening=dict(opening=vertical_opening),
@@ -166,4 +181,9 @@ VARIANTS = dict(
     review_all=dict(stage1=dict(near_check=both_near_checks),
                     stage2=dict(fallback_only=True, store_stepped=False),
                     output=stepped_unsure_invalid),
+    no_complement_check=dict(stage1=dict(complement_check=False)),
+    wide_window=dict(stage2=dict(window=WIDE_WINDOW_ORDER)),
+    last_subframe=dict(stage2=dict(last_subframe=True)),
+    edge_set=EDGE_SET,
+    creeping_static=dict(output=creeping_static),
 )

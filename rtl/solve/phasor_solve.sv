@@ -71,6 +71,7 @@ module phasor_solve (
   localparam int         STEP_SHIFT  = 6;
   localparam int         STALE_SHIFT = 6;
   localparam logic [7:0] LATE_STEPS  = 8'hF8;
+  localparam logic [3:0] LATE_PAIRS  = 4'hC;
 
   // ---------------------------------------------------------------------------
   // slot counter
@@ -178,6 +179,17 @@ module phasor_solve (
   logic [10:0]      step_threshold;
   logic [7:0]       steps_now;
 
+  // Complementary samples of one frequency, (0, 2), (1, 3), (4, 6) and (5, 7), cancel on
+  // a still surface whatever its tap sum. Any pair that fails sets bit 0 of the steps, and
+  // the two pairs of subframes 4 to 7 also stop the near solve from being verified.
+  logic [3:0][14:0] pair_total;
+  logic [3:0][13:0] pair_size;
+  logic [3:0]       pairs_now;
+
+  function automatic logic [13:0] pair_magnitude(input logic [14:0] value);
+    return value[14] ? 14'(-value) : 14'(value);
+  endfunction
+
   function automatic logic [12:0] magnitude(input logic [13:0] value);
     return value[13] ? 13'(-value) : 13'(value);
   endfunction
@@ -197,9 +209,20 @@ module phasor_solve (
 
     step_threshold <= 11'(STEP_FLOOR) + 11'(tap_sum[15:STEP_SHIFT]);
 
-    steps_now[0] <= 1'b0;
+    steps_now[0] <= |pairs_now;
     for (int k = 1; k < 8; k++)
       steps_now[k] <= step_size[k] > 13'(step_threshold);
+  end
+
+  always_ff @(posedge clk) begin
+    pair_total[0] <= widen(difference[0]) + widen(difference[2]);
+    pair_total[1] <= widen(difference[1]) + widen(difference[3]);
+    pair_total[2] <= widen(difference[4]) + widen(difference[6]);
+    pair_total[3] <= widen(difference[5]) + widen(difference[7]);
+    for (int j = 0; j < 4; j++) begin
+      pair_size[j] <= pair_magnitude(pair_total[j]);
+      pairs_now[j] <= pair_size[j] > 14'(step_threshold);
+    end
   end
 
   // last good value back to a magnitude and an 80 MHz angle
@@ -284,6 +307,7 @@ module phasor_solve (
   logic [5:0]  hold_blend_gain;
   logic [15:0] hold_crt_tol;
   logic [7:0]  hold_steps_early;
+  logic [3:0]  hold_pairs;
 
   always_ff @(posedge clk) begin
     if (at[HOLD_SETTINGS]) begin
@@ -292,6 +316,7 @@ module phasor_solve (
       hold_blend_gain  <= blend_gain_q;
       hold_crt_tol     <= crt_tol_q;
       hold_steps_early <= steps_now;
+      hold_pairs       <= pairs_now;
     end
     if (at[HOLD_OPERANDS]) begin
       full_hold_i100 <= full_i100;
@@ -379,7 +404,8 @@ module phasor_solve (
   // A step at subframe 3 or later means that subframes 2, 3 and 6, 7 saw different
   // surfaces, so a residual inside the tolerance is then a chance pass.
   assign near_passed = near_residual <= 17'(hold_crt_tol)
-                       && (hold_steps_early & LATE_STEPS) == '0;
+                       && (hold_steps_early & LATE_STEPS) == '0
+                       && (hold_pairs & LATE_PAIRS) == '0;
 
   always_ff @(posedge clk) begin
     if (at[NEAR_80_ANGLE]) begin

@@ -85,9 +85,10 @@ def cell_taps(cell):
     if kind == 'crt':
         # the 100 MHz near phasor turned by 1/8 turn puts the residual near half a turn
         turned = differences(moved + pixel.R2_UNITS * cell['m'] + pixel.R1_UNITS / 8, moved)
-        d[2], d[3] = turned[2], turned[3]
+        d[0], d[1], d[2], d[3] = turned[0], turned[1], turned[2], turned[3]
     if kind == 'amp':
-        d[0], d[1], d[4], d[5] = d[2], d[3], d[6], d[7]
+        # a surface too faint to be valid, whose complementary samples still cancel
+        d = [round(x / 48) for x in d]
     a = [BASE + (x + 1) // 2 for x in d]
     b = [BASE - x // 2 for x in d]
     bump = {'step': cell.get('bump', 7), 'early': 1}.get(kind)

@@ -321,9 +321,10 @@ def zero_last_good_pixels():
     """Last good depth 0, where any verified depth but 0 is stale."""
     exact = 0
     for near in (0, 4, 300, 1024, 2047):
+        # complementary samples cancel, as on a still surface
         d = [0] * 8
-        d[2] = -near
-        d[6] = -near
+        d[0], d[2] = near, -near
+        d[4], d[6] = near, -near
         v = solve(*taps_from_differences(d), 0, 0, 1, 8192)
         expect(v['near_verified'] == int(near > 0), 'verified with last good depth 0')
         if near:

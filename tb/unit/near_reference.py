@@ -5,6 +5,8 @@ R2_UNITS = 15000                 # 80 MHz range, 0.125 mm
 DEPTH_RANGE = 60000
 STEP_FLOOR = 48
 LATE_STEPS = 0xF8                # subframes 3 to 7
+COMPLEMENT_PAIRS = ((0, 2), (1, 3), (4, 6), (5, 7))
+LATE_PAIRS = 0xC                 # the pairs of subframes 4 to 7
 PHASE_GATE = 4096                # 1/16 turn
 WRAP_N2 = [0, 1, 2, 3, 0, 1, 2, 3]
 
@@ -33,6 +35,14 @@ def tap_sum_steps(a, b):
     return sum(1 << k for k in range(1, 8) if abs(sums[k] - sums[k - 1]) > threshold)
 
 
+def complement_pairs(a, b):
+    """Bit j set where complementary pair j of the tap differences does not cancel."""
+    d = [x - y for x, y in zip(a, b)]
+    threshold = step_threshold(a, b)
+    return sum(1 << j for j, (k, m) in enumerate(COMPLEMENT_PAIRS)
+               if abs(d[k] + d[m]) > threshold)
+
+
 def step_sizes(a, b):
     """S(k) - S(k-1) for k = 1 to 7."""
     sums = [x + y for x, y in zip(a, b)]
@@ -53,9 +63,10 @@ def dtn(tn):
 
 def near_word(a, b, t1n, tn, crt_tol):
     """near_verified, near_depth, near_phase and steps of one pixel."""
-    steps = tap_sum_steps(a, b)
+    pairs = complement_pairs(a, b)
+    steps = tap_sum_steps(a, b) | int(pairs != 0)
     residual, n2 = near_solve(t1n, tn)
-    verified = int(residual <= crt_tol and not steps & LATE_STEPS)
+    verified = int(residual <= crt_tol and not steps & LATE_STEPS and not pairs & LATE_PAIRS)
     depth = n2 * R2_UNITS + dtn(tn) if verified else dtn(tn)
     return dict(near_verified=verified, near_depth=depth, near_phase=tn, steps=steps,
                 residual=residual)

@@ -452,6 +452,41 @@ def step_cases(rng):
     return cases
 
 
+def paired(a, b, pair, sign, over):
+    """Taps whose complementary pair sums to sign x (threshold + over), with the tap sum of
+    every subframe unchanged. None where the parity or the tap range does not allow it."""
+    k, m = spec.COMPLEMENT_PAIRS[pair]
+    d = [x - y for x, y in zip(a, b)]
+    change = sign * (spec.step_threshold(a, b) + over) - d[k] - d[m]
+    if change % 2:
+        return None
+    a, b = list(a), list(b)
+    a[m] += change // 2
+    b[m] -= change // 2
+    if all(0 <= v < D_MAX for v in (a[m], b[m])):
+        return a, b
+    return None
+
+
+def pair_cases(rng):
+    """Complementary pairs that fail to cancel while no tap sum steps, exactly at the step
+    threshold, one count above it and well above it, in both directions."""
+    cases = []
+    for scene_index in range(12):
+        surface = quiet_surface(rng)
+        a, b = sensor_taps(static_scene(*surface))
+        lg_depth, lg_amp = learned(static_scene(*surface))
+        settings = (32, 8192) if scene_index < 8 else random_settings(rng)
+        for pair in range(4):
+            for sign, direction in ((1, 'up'), (-1, 'down')):
+                for over, name in ((0, 'at'), (1, 'above'), (rng.randint(2, 400), 'large')):
+                    taps = paired(a, b, pair, sign, over)
+                    if taps is not None:
+                        cases.append(Case(*taps, lg_depth, lg_amp, *settings,
+                                          f'pair_{name}_{direction}_{pair}'))
+    return cases
+
+
 def stale_cases(rng):
     """Verified pixels whose verified depth lies exactly at 1/64 of the last good depth and
     one unit beyond it, above and below."""
@@ -567,7 +602,9 @@ NEAR_BINS = ([('step_alone', k) for k in range(1, 8)]
              + [('stale', place, side) for place in ('inside', 'outside')
                 for side in ('above', 'below')]
              + [('zero_last_good', 'equal'), ('zero_last_good', 'differ'),
-                ('verified', 0), ('verified', 1), ('verified_weight_below_16',)])
+                ('verified', 0), ('verified', 1), ('verified_weight_below_16',)]
+             + [('pair_alone', j) for j in range(4)]
+             + [('pair_at_threshold',), ('pair_one_above',), ('inside_tol_late_pair',)])
 
 
 def near_bins(case):
@@ -585,7 +622,18 @@ def near_bins(case):
             bins.append(('step_at_threshold', direction))
         elif abs(size) == threshold + 1:
             bins.append(('step_one_above', direction))
+    pairs = spec.complement_pairs(case.a, case.b)
+    d = [x - y for x, y in zip(case.a, case.b)]
+    for j, (k, m) in enumerate(spec.COMPLEMENT_PAIRS):
+        if pairs == 1 << j and steps == 1:
+            bins.append(('pair_alone', j))
+        if abs(d[k] + d[m]) == threshold:
+            bins.append(('pair_at_threshold',))
+        elif abs(d[k] + d[m]) == threshold + 1:
+            bins.append(('pair_one_above',))
     if near['residual'] <= case.crt_tol:
+        if pairs & spec.LATE_PAIRS and not steps & spec.LATE_STEPS:
+            bins.append(('inside_tol_late_pair',))
         for k in range(1, 8):
             if steps >> k & 1:
                 if k >= 3:
@@ -652,7 +700,7 @@ def coverage(cases):
     wanted += [('lg_depth', 0), ('lg_depth', 16383), ('lg_amp', 0), ('lg_amp', 1023)]
     wanted += [('label', name) for name in ('octant', 'axis', 'crt', 'amplitude', 'saturated',
                                             'last', 'settings', 'residual', 'motion', 'random',
-                                            'step', 'stale', 'zero')]
+                                            'step', 'pair', 'stale', 'zero')]
     wanted += [('residual_equals_tol',), ('residual_one_above_tol',), ('zero_differences',),
                ('saturated_sample',)]
     wanted += [('gap', SLOT), ('gap', LATENCY), ('gap', 'slots'), ('gap', 'late')]
@@ -664,7 +712,7 @@ def generate(seed, random_count, back_to_back):
     rng = random.Random(seed)
     directed = (octant_cases(rng) + axis_cases(rng) + crt_cases(rng) + amplitude_cases(rng)
                 + last_good_cases(rng) + settings_cases(rng) + residual_cases(rng)
-                + motion_cases(rng) + step_cases(rng) + stale_cases(rng)
+                + motion_cases(rng) + step_cases(rng) + pair_cases(rng) + stale_cases(rng)
                 + zero_last_good_cases(rng))
     cases = directed + [random_case(rng) for _ in range(random_count)]
     for index, case in enumerate(cases):

@@ -14,7 +14,7 @@ belong to the other frame, to flush slots or to the other end of a row.
 
 | Module | Contents |
 |---|---|
-| `pixel.py` | normative scalar pixel arithmetic (not edited here) |
+| `pixel.py` | normative scalar pixel arithmetic, with the studied wide window and subframe 7 rule behind options that default to the design |
 | `frame.py` | calibration, 4:3 packing, CORDIC, solves, mode update, opening and stage 2 with its 5x5 window over arrays |
 | `link.py` | line packets, CRC-16/CCITT-FALSE, `.link` stimulus records |
 | `udp.py` | UDP stream payloads |
@@ -75,6 +75,22 @@ frame `i` shows the scene at `i / 45 s + k * 2.78 ms`.
 | `fan_detuned` | the fans 3.7% faster, so the pattern never repeats | control for the fan check, which must fail here |
 | `unplug` | `room_target`, with head 2 pulled during subframe 7, 2, 0 and 5 (full size) or 7 and 2 (short), with chatter, plus a 4 ms stall that the gap timeout closes | link loss, reconnection, rebuild, gap close |
 | `room_walk` | four other rooms (a corridor 5.2 m deep, a slanted back wall, a low ceiling), a walker coming towards the camera at 1.8 m/s, a load moving down the image at 1.2 m/s, targets from 8 cm to 1 m wide at 1.2 to 4.3 m moving at 0.6 to 2.5 m/s, a near cart passing in front of a far box | held-out check of the correction, written after the near-solve constants were set on `room_target` and never used to set them |
+| `approach_a`, `approach_b` | a near and a far target a head coming towards the camera at 0.5, 1.0, 2.0 and 3.0 m/s (heads 0 to 3), from 1.1 to 5.5 m, straight on (a) or at an angle (b, with a walker, a pallet, a cart and a 20 cm box) | approaching targets at several speeds and ranges |
+| `retreat_a`, `retreat_b` | the same targets moving away at the same speeds | retreating targets |
+| `lateral_a`, `lateral_b` | targets crossing the image at the same speeds at 1.5 to 4.6 m (b also a pole, a load moving down and a 20 cm box) | sideways motion |
+| `band_a`, `band_b` | panels whose tap sum is 10, 15, 20 and 25% above and below that of the wall behind them (`match_ratio`), 0.3 to 2.0 m in front of it, moving sideways, down or slowly towards the camera | targets that make no tap-sum step |
+
+The edge scenes are split into two sets, fixed together before any constant was set on
+them. Constants may be chosen on the tuning set (`room_target`, `approach_a`, `retreat_a`,
+`lateral_a`, `band_a`). The report set (`room_walk`, `approach_b`, `retreat_b`,
+`lateral_b`, `band_b`) comes from other rooms, seeds and targets of the same kinds and is
+only scored. `run.py` lists both, and every edge scene carries the bar of the correction.
+
+A matched box (`"reflectivity": "match"`) takes the reflectivity that gives its front face
+the tap sum of the item `match_item` behind it, times `match_ratio` (1.0 unless given).
+Ambient light does not fall off with the angle of view, so the ratio drifts by a few percent
+as a panel crosses the image. `run.py` records the lowest and highest ratio on the face of
+every matched box in the first, middle and last frame.
 
 The short size is 320 x 8 (a band of the full image) for 10 to 15 frames, the full size
 320 x 240 for 30 to 34 frames. Full-size data is rendered into `build/` only.
@@ -117,5 +133,5 @@ missing file and on a file that is not whole payloads.
 | Target | Result |
 |---|---|
 | `model-cases` | short cases in `build/cases/<scene>/` |
-| `model-run` | full-size cases in `build/model/full/<scene>/`, scores, the studied variants, `runs/model/figures.json` and the figures in `runs/model/README.md` (about 12 minutes on 6 cores). It fails while a bar is missed, after writing the record. |
+| `model-run` | full-size cases in `build/model/full/<scene>/`, scores, the studied variants, `runs/model/figures.json` and the figures in `runs/model/README.md` (about 28 minutes on 6 processes of a shared machine). It fails while a bar is missed, after writing the record. |
 | `model-test` | `tests/test_model.py` (under 1 minute) |
