@@ -881,8 +881,8 @@ calibration, so the 80 MHz phasor is (-2 d6, -2 d7) and the 100 MHz one (-2 d2, 
 
 The two near phases go through the same wrap-count table. The near solve is
 verified when two checks pass. The residual must be at most ``CRT_TOL`` (reset value
-8192, one eighth of a turn of e), and the tap sum must not step at subframe 3 or later
-(see `Tap-sum steps`_). A verified pixel is taken to be unchanged between subframes 2
+8192, one eighth of a turn of e), the tap sum must not step at subframe 3 or later, and
+neither pair (4, 6) nor (5, 7) may fail to cancel (see `Tap-sum steps`_). A verified pixel is taken to be unchanged between subframes 2
 and 7, and its verified depth is the table's n2 times 15,000 plus dtn, where
 dtn = (tn x 15,000 + 32,768) >> 16 is the 80 MHz phase tn in depth units. Otherwise the
 80 MHz phase is unwrapped against the last good depth, taking the wrap count (0 to 3)
@@ -908,7 +908,13 @@ is set when::
 
     |S(k) - S(k-1)| > 48 + (T >> 6)
 
-Bit 0 is always clear. For the median pixel of the room_target scene the threshold is
+Bit 0 is set when one of the four complementary pairs of tap differences, d0 + d2,
+d1 + d3, d4 + d6 and d5 + d7, exceeds the same threshold in magnitude. The samples of a
+pair are half a period apart, so they cancel on a still surface whatever its tap sum, and
+a pair that does not cancel shows a change of surface that the tap sum may miss (a target
+whose tap sum is close to the wall's). The pairs (4, 6) and (5, 7) see subframes 4 to 7
+only, so like a step at subframe 3 or later they stop the near solve from being verified.
+For the median pixel of the room_target scene the threshold is
 116 counts. The floor of 48 counts is the 99th percentile of a single step on its still
 pixels, and the edge pixels step by a median of 180 to 470 counts (the study recorded
 with the model run). A step at subframe 3 or later means that subframes 2 and 3 and
