@@ -1,5 +1,7 @@
-# Floorplan: each head between its LVDS bank and its SDRAM bank, the MAC and the
-# register file in the upper half toward the PHY. Run by nextpnr --pre-place.
+# Floorplan: each head between its LVDS bank and its SDRAM bank, the MAC in the upper
+# half toward the PHY. The register file and the control unit are left to the placer,
+# because a region for them beside four heads at 88% of the LUTs stalled the legaliser.
+# Run by nextpnr --pre-place.
 # The die is 127 tiles wide and 96 high, row 0 at the top; the regions overlap
 # by a few tiles so that the placer keeps some freedom at the seams.
 REGIONS = {
@@ -8,7 +10,6 @@ REGIONS = {
     'head3': (60, 0, 126, 50),    # upper right, LVDS bank 2, SDRAM banks 1 and 3
     'head2': (60, 44, 126, 95),   # lower right, LVDS bank 2, SDRAM bank 3
     'eth': (40, 0, 126, 50),
-    'regs': (40, 0, 110, 50),
     'control.flash': (0, 60, 50, 95),   # beside bank 8, the flash pins and the MCLK pin
 }
 FABRIC = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD', 'MULT18X18D', 'ALU54B')

@@ -24,6 +24,12 @@ TARGETS = {
     'rtl/pipe/pipe_motion.sv': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_motion_unit.py',
     'rtl/common/cdc_fifo.sv': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_rx.py -k "test_cdc_fifo and not fault and not storage"',
     'constraints/itof.lpf': 'python3 scripts/check_pins.py constraints/itof.lpf',
+    'rtl/rx/head_rx_framer.sv': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_rx.py -k "test_head_rx and not fault and not four_state"',
+    'rtl/sdram/sdram_engine.sv': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_sdram.py -k "test_functional or test_mem_reset_alone or test_refresh_on_the_worst"',
+    'rtl/eth/eth_tx.sv': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_eth.py -k "not fault"',
+    'rtl/ctrl/ctrl_head_io.sv': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_ctrl_head_io.py -k test_scenario',
+    'rtl/pipe/pipe_rows.sv': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_top.py -k "test_case_matches_model and room_target"',
+    'flow/synth.py': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_flow.py',
 }
 
 # operators: name, pattern, replacement function

@@ -226,6 +226,17 @@ import check_rx  # noqa: E402
 import link_gen  # noqa: E402
 
 RX_CASES = sorted(path.stem for path in (ROOT / 'tests' / 'cases' / 'rx').glob('*.json'))
+PACKET_PAIRS = link_gen.PACKET_BYTES // 2
+
+# One lane idling while the other is dead or noisy: the receiver retrains 2,048
+# byte slots after the last run of training bytes on both lanes, its lanes then
+# stay untrained, and the head is lost after 80 windows of 30.72 us, within 2.49 ms
+# of the start of the stretch.
+SILENCE_US = 2048 * 40.0 / 3.0 / 1e3
+WINDOW_US = 30.72
+UNTRAINED_WINDOWS = 80
+LANE_LOSS_US = 2490.0
+
 # case, changes to it, rows it must then deliver
 FOUR_STATE_CASES = {'nominal': ({}, 7), 'unplug': ({}, 6)}
 
@@ -306,9 +317,35 @@ def run_head_rx(name, case, sources, simulator='verilator'):
     assert code == 0, log[-3000:]
     result = check_rx.check(work / 'expected.json', work / 'received.txt')
     skip = {packet['index'] for packet in sent if not packet['deliver']}
-    result.update(check_rx.check_link(work / 'events.txt', result['matched'], skip))
+    events, result['lane_stretch_ns'] = lane_events(work, case, sent)
+    result.update(check_rx.check_link(events, result['matched'], skip))
     (work / 'result.json').write_text(json.dumps(result, indent=1))
     return sent, summary(log, 'head_rx_tb'), result, log
+
+
+def lane_events(work, case, sent):
+    """The testbench's event log, with each stretch of one lane idling while the other
+    is dead or noisy added as garbage on a running clock (X), and the stretches as
+    the start of the packet before, the start and the end. The link model plays
+    these stretches as plain bytes, so the testbench does not log them, and their
+    times are taken from the start of the packet before them."""
+    path = work / 'events.txt'
+    pair_ns = 8 * 1e3 / 600.0 / (1 + case['drift_ppm'] * 1e-6)
+    followed = [packet for packet in sent if packet.get('lanes_after')]
+    if not followed:
+        return path, []
+    _, starts = check_rx.read_events(path)
+    stretches = []
+    for packet in followed:
+        for offset, pairs in packet['lanes_after']:
+            assert packet['index'] in starts, f'packet {packet["index"]} never sent'
+            before = starts[packet['index']]
+            start = before + (PACKET_PAIRS + offset) * pair_ns
+            stretches.append((before, start, start + pairs * pair_ns))
+    lines = path.read_text().splitlines() + [f'X {start:.3f} {end:.3f}' for _, start, end in stretches]
+    merged = work / 'link_events.txt'
+    merged.write_text('\n'.join(lines) + '\n')
+    return merged, stretches
 
 
 def link_problems(result):
@@ -365,6 +402,26 @@ def check_head_rx(name, case, sent, tb, result, log):
             assert tb[key] == expect[key], (key, tb)
     if expect['losses'] == 0 and 'crc_pulses' not in expect:
         assert tb['crc_pulses'] == sum(1 for packet in sent if packet['corrupt']), tb
+
+    # One lane idling while the other is dead or noisy. The packet just before the
+    # stretch fails as long, so the last run of training bytes on both lanes is the
+    # one before that packet.
+    if 'lane_stretches' in expect:
+        stretches = result['lane_stretch_ns']
+        assert len(stretches) == len(result['garbage_retrain_us']) == expect['lane_stretches'], result
+        retrains = events_of(name, 'Y')
+        losses = events_of(name, 'L')
+        for before, start, _ in stretches:
+            retrain = min(time for time in retrains if time > start)
+            loss = min(time for time in losses if time > start)
+            quiet_us = (retrain - before) / 1e3
+            untrained = (loss - retrain) / 1e3 / WINDOW_US
+            print(f'{name}: stretch at {start / 1e3:.1f} us, retrain {quiet_us:.2f} us after the last '
+                  f'training bytes, loss {untrained:.2f} windows later, {(loss - start) / 1e3:.1f} us '
+                  'after the start')
+            assert SILENCE_US <= quiet_us <= check_rx.SILENCE_NS / 1e3, quiet_us
+            assert UNTRAINED_WINDOWS - 1 <= untrained <= UNTRAINED_WINDOWS + 0.01, untrained
+            assert (loss - start) / 1e3 <= LANE_LOSS_US, result
 
 
 @pytest.mark.parametrize('name', RX_CASES)

@@ -25,6 +25,11 @@ RECORD_BYTES = 5
 RECORD_END = 15
 EVENT_RECORDS = {'unplug': RECORD_UNPLUG, 'chatter': RECORD_CHATTER, 'idle': RECORD_IDLE, 'garbage': RECORD_GARBAGE}
 HEIGHT = 240
+PAIR_NS = 40.0 / 3.0
+
+# Noise never holds the training byte, so a stretch never begins with training
+# bytes on both lanes by chance.
+NOISE = bytes(value if value != TRAIN else TRAIN ^ 0x01 for value in range(256))
 
 
 def crc16(data):
@@ -79,11 +84,41 @@ def with_crc(data):
     return data
 
 
-def event_records(event):
-    """The link records of one event, given as a type and a time or as a list of both
-    (idle takes byte pairs instead of a time)."""
-    pairs = event.get('records', [[event['type'], event['ns']]] if 'type' in event else [])
-    return b''.join(record(EVENT_RECORDS[kind], ns) for kind, ns in pairs)
+def lane_bytes(kind, count, rng):
+    if kind == 'train':
+        return bytes([TRAIN]) * count
+    if kind == 'dead':
+        return bytes(count)
+    if kind == 'noise':
+        return rng.randbytes(count).translate(NOISE)
+    raise ValueError(f'no lane content {kind!r}')
+
+
+def event_records(event, rng, stretches=None):
+    """The link records of one event, given as a type and a time or as a list of
+    records. A record is a type and a time (idle takes byte pairs instead), or
+    ["lanes", time, lane 0, lane 1] with each lane "train", "dead" (stuck low) or
+    "noise" (random bytes other than the training byte) on a running clock. Each
+    lanes record is added to stretches as its first byte pair, counted from the
+    start of the event, and its length in byte pairs."""
+    records = event.get('records', [[event['type'], event['ns']]] if 'type' in event else [])
+    out = bytearray()
+    offset = 0
+    for kind, amount, *lanes in records:
+        if kind == 'lanes':
+            count = round(amount / PAIR_NS)
+            pairs = bytearray(2 * count)
+            pairs[0::2] = lane_bytes(lanes[0], count, rng)
+            pairs[1::2] = lane_bytes(lanes[1], count, rng)
+            out += record(RECORD_BYTES, len(pairs), bytes(pairs))
+            assert offset is not None, 'a lanes record after a record timed in ns'
+            if stretches is not None:
+                stretches.append([offset, count])
+            offset += count
+        else:
+            out += record(EVENT_RECORDS[kind], amount)
+            offset = offset + amount if kind == 'idle' and offset is not None else None
+    return bytes(out)
 
 
 def build(spec, out):
@@ -94,7 +129,8 @@ def build(spec, out):
     Besides random bit errors (corrupt, corrupt_runs) a case can give, by packet index,
     a byte to flip (flip: [position, mask]), a header field to set with the CRC made
     right (header: {"subframe": byte 4, "row": byte 5}), or a length to send instead
-    of 968 bytes (length), extra bytes being random after a good packet."""
+    of 968 bytes (length), extra bytes being random after a good packet. A packet
+    followed by lanes records lists them in lanes_after, in byte pairs from its end."""
     rng = random.Random(spec['seed'])
     out.mkdir(parents=True, exist_ok=True)
     stream = bytearray()
@@ -109,7 +145,7 @@ def build(spec, out):
     lengths = {int(key): value for key, value in spec.get('length', {}).items()}
     extra = []
     # a head absent at power-up starts with its clock stopped
-    stream += event_records(spec.get('lead_event', {}))
+    stream += event_records(spec.get('lead_event', {}), rng)
     idle = spec['lead_idle']
     for index in range(spec['packets']):
         tap_a = [rng.randrange(4096) for _ in range(WIDTH)]
@@ -142,8 +178,17 @@ def build(spec, out):
 
         event = events.get(index)
         if event:
-            stream += event_records(event)
+            stretches = []
+            stream += event_records(event, rng, stretches)
             idle = event['idle_after']
+            if stretches:
+                assert index not in lengths, 'lanes records must follow a counted packet'
+                sent[-1]['lanes_after'] = stretches
+                # A packet followed at once by anything but training bytes on both
+                # lanes is long.
+                first = event['records'][0]
+                if first[0] == 'lanes' and first[2:] != ['train', 'train']:
+                    sent[-1].update(malformed=True, deliver=False)
             if sent and index + 1 < spec['packets']:
                 sent[-1]['event_follows'] = True
 
