@@ -655,7 +655,7 @@ Addresses are word addresses. Head ``h`` has its block at ``0x1000 * (h + 1)``.
      - ILLUM_STATUS
      - RO
      - 
-     - bit 0 ``illum_en`` pin, bit 1 fault latched, bit 2 fault pin, bit 3 limit reached this frame, bit 4 head ready, bit 5 link trained, bit 6 trigger running
+     - bit 0 ``illum_en`` pin, bit 1 fault latched, bit 2 fault pin, bit 3 limit reached this frame (also while ``ILLUM_LIMIT`` is 0), bit 4 head ready, bit 5 link trained, bit 6 trigger running
    * - 0x052
      - ILLUM_CLEAR
      - W

@@ -47,8 +47,8 @@ def simulator():
     return objects / 'Vctrl_head_io_tb'
 
 
-def run(simulator, scenario, fault=None):
-    args = [str(simulator), f'+test={scenario}']
+def run(simulator, scenario, fault=None, extra=()):
+    args = [str(simulator), f'+test={scenario}', *extra]
     if fault:
         args.append(f'+fault={fault}')
     result = subprocess.run(args, capture_output=True, text=True, timeout=300, cwd=BUILD)
@@ -58,6 +58,19 @@ def run(simulator, scenario, fault=None):
 @pytest.mark.parametrize('scenario', SCENARIOS)
 def test_scenario(simulator, scenario):
     output = run(simulator, scenario)
+    assert f'PASS {scenario}' in output, output[-3000:]
+
+
+# Every enable pulse must be long enough for an emitter driver to take (80 ns in the driver
+# model), unless a fault cuts it.
+@pytest.mark.parametrize('scenario', [
+    pytest.param('illum', marks=pytest.mark.xfail(
+        strict=True, reason='illum_en gives single pulses of one or two clocks, one in this scenario')),
+    pytest.param('duty_toggle', marks=pytest.mark.xfail(
+        strict=True, reason='illum_en gives a one-clock pulse at each restart of the trigger by TRIG_RUN')),
+    'duty_zero_period', 'duty_short_period', 'trigger', 'fault'])
+def test_no_short_enable_pulse(simulator, scenario):
+    output = run(simulator, scenario, extra=['+pulse_check'])
     assert f'PASS {scenario}' in output, output[-3000:]
 
 

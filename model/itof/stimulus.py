@@ -13,9 +13,10 @@ BYTE_PAIR_NS = link.BYTE_PAIR_NS
 SUBFRAME_PERIOD_NS = scene_module.SUBFRAME_PERIOD * 1e9
 REG_BY_NAME = {name: offset for offset, (name, _) in REG_FIELDS.items()}
 
-# Lane training, SDRAM initialisation and the setup register writes (about 650 a head)
-# must fit in the idle time before the first packet.
-START_IDLE_NS = dict(short=2_500_000, full=6_000_000)
+# Lane training, SDRAM initialisation, the flash loader's hold on the heads' registers
+# (about 1.3 ms with a blank flash) and the setup register writes (about 650 a head) must
+# fit in the idle time before the first packet.
+START_IDLE_NS = dict(short=3_500_000, full=6_000_000)
 
 # Time from a clean clock to aligned lanes that the receiver is given after a reconnection.
 # A replugged head sends only training bytes for that long, as a head that powers up

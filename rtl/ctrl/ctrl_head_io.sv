@@ -333,9 +333,17 @@ module ctrl_head_io #(
 
   logic [23:0] budget;
   logic        budget_ok;
+  logic        dry;
 
   assign enable_next = ready_next && link_trained && trig_run && running && !fault_latched &&
-                       fault_high && window_next && budget_left && budget_ok;
+                       fault_high && window_next && budget_left && budget_ok && !dry;
+
+  // Once the budget has run dry the enable stays off until the budget is full again, so
+  // that the emitter never sees the enable toggle clock by clock at the edge of the budget.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                        dry <= 1'b0;
+    else if (enable && !budget_ok)     dry <= 1'b1;
+    else if (budget == BUDGET_FULL)    dry <= 1'b0;
 
   // budget_ok is the compare of the budget after this clock, worked out for both values
   // of the enable, so that the enable does not wait on a 24-bit compare.

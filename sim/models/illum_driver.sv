@@ -5,7 +5,8 @@
 // the next) in which the enable was on for longer than the on-time limit.
 module illum_driver #(
   parameter realtime FAULT_BOUND = 10.0,   // ns, the specification's pin-to-pin bound
-  parameter realtime CLOCK       = 8.0     // ns, one eth_tx clock, the on-time unit
+  parameter realtime CLOCK       = 8.0,    // ns, one eth_tx clock, the on-time unit
+  parameter realtime MIN_PULSE   = 80.0    // ns, shortest enable pulse a driver takes
 ) (
   input  wire  enable,
   input  wire  trig,
@@ -20,6 +21,7 @@ module illum_driver #(
   // results
   int      fault_errors = 0;
   int      limit_errors = 0;
+  int      pulse_errors = 0;      // enable pulses shorter than MIN_PULSE, not cut by a fault
   longint  on_clocks    = 0;      // of the frame running
   longint  last_frame   = 0;      // on-time of the last frame that ended
   longint  longest      = 0;      // longest on-time of any frame
@@ -51,6 +53,12 @@ module illum_driver #(
   realtime on_since = 0;
 
   always @(posedge on) on_since = $realtime;
+
+  always @(negedge on)
+    if (!fault && $realtime - on_since < MIN_PULSE) begin
+      pulse_errors++;
+      $display("illum_driver: enable pulse of %0.1f ns at %0t", $realtime - on_since, $realtime);
+    end
   always @(negedge on) on_clocks += longint'(($realtime - on_since) / CLOCK);
 
   function automatic longint on_now();

@@ -923,6 +923,10 @@ module ctrl_head_io_tb;
     check(head[0].driver.fault_errors == 0 && head[1].driver.fault_errors == 0,
           $sformatf("on with the fault asserted %0d and %0d times",
                     head[0].driver.fault_errors, head[1].driver.fault_errors));
+    if ($test$plusargs("pulse_check"))
+      check(head[0].driver.pulse_errors == 0 && head[1].driver.pulse_errors == 0,
+            $sformatf("%0d and %0d enable pulses shorter than the driver takes",
+                      head[0].driver.pulse_errors, head[1].driver.pulse_errors));
 
     if (errors == 0)
       $display("PASS %s", test);

@@ -147,7 +147,7 @@ module tb_top #(
   );
 
   // register writes of the case, "time_ns address data" a line, in time order.
-  // Like a host, the testbench keeps eight requests outstanding, sends a write
+  // Like a host, the testbench keeps 16 requests outstanding, sends a write
   // again when the reply says busy, and lets every write before a control
   // register complete before that register is written.
   int unsigned writes_sent = 0;
@@ -170,9 +170,10 @@ module tb_top #(
     phy.send_write(16'(seq), write_address[seq], write_data[seq]);
     phy.wait_sent();
     sends++;
-    // at most eight requests without a reply; a reply that never comes is resent by settle
+    // at most 16 requests without a reply, as the interface allows; a reply that never
+    // comes is resent by settle
     since = $realtime;
-    while (pending(seq > 16 ? seq - 16 : 0, seq + 1) >= 8 && $realtime - since < 50000.0)
+    while (pending(seq > 32 ? seq - 32 : 0, seq + 1) >= 16 && $realtime - since < 50000.0)
       #1000.0;
   endtask
 
@@ -534,10 +535,14 @@ module tb_top #(
     total += head_board[1].sensor.timing_errors + head_board[1].sensor.protocol_errors;
     total += head_board[2].sensor.timing_errors + head_board[2].sensor.protocol_errors;
     total += head_board[3].sensor.timing_errors + head_board[3].sensor.protocol_errors;
-    total += head_board[0].illumination.fault_errors + head_board[0].illumination.limit_errors;
-    total += head_board[1].illumination.fault_errors + head_board[1].illumination.limit_errors;
-    total += head_board[2].illumination.fault_errors + head_board[2].illumination.limit_errors;
-    total += head_board[3].illumination.fault_errors + head_board[3].illumination.limit_errors;
+    total += head_board[0].illumination.fault_errors + head_board[0].illumination.limit_errors
+             + head_board[0].illumination.pulse_errors;
+    total += head_board[1].illumination.fault_errors + head_board[1].illumination.limit_errors
+             + head_board[1].illumination.pulse_errors;
+    total += head_board[2].illumination.fault_errors + head_board[2].illumination.limit_errors
+             + head_board[2].illumination.pulse_errors;
+    total += head_board[3].illumination.fault_errors + head_board[3].illumination.limit_errors
+             + head_board[3].illumination.pulse_errors;
     return total;
   endfunction
 
