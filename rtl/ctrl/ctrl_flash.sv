@@ -144,7 +144,9 @@ module ctrl_flash #(
 
   // host access
   // The access is decided in the clock after the request and answered a clock later,
-  // when a buffer word read at the request has passed both RAM output registers.
+  // when a buffer word read at the request has passed both RAM output registers. The
+  // bus holds still until the answer, so the offset and the op are decoded at the
+  // request and the decision takes only flags.
   logic        host_pending;
   logic        answer_pending;
   logic        answer_from_buffer;
@@ -154,12 +156,24 @@ module ctrl_flash #(
   logic [3:0]  host_op;
   logic [31:0] host_rdata;
   logic [1:0]  host_status;
-  logic        host_op_valid;
 
-  assign host_buffer   = bus_offset[6];
-  assign host_op       = bus_wdata[3:0];
-  assign host_op_valid = (host_op >= OP_READ_ID && host_op <= OP_LOAD)
-                         && !((host_op == OP_READ || host_op == OP_PROGRAM) && bus_wdata[16]);
+  logic is_buffer, is_command, is_address, is_status, is_id;
+  logic op_valid, op_load, op_changes;
+
+  assign host_buffer = bus_offset[6];
+  assign host_op     = bus_wdata[3:0];
+
+  always_ff @(posedge clk) begin
+    is_buffer  <= host_buffer;
+    is_command <= bus_offset == 7'h00;
+    is_address <= bus_offset == 7'h01;
+    is_status  <= bus_offset == 7'h02;
+    is_id      <= bus_offset == 7'h03;
+    op_valid   <= (host_op >= OP_READ_ID && host_op <= OP_LOAD)
+                  && !((host_op == OP_READ || host_op == OP_PROGRAM) && bus_wdata[16]);
+    op_load    <= host_op == OP_LOAD;
+    op_changes <= host_op == OP_PROGRAM || host_op == OP_ERASE;
+  end
 
   always_comb begin
     host_rdata        = '0;
@@ -167,41 +181,36 @@ module ctrl_flash #(
     host_buffer_write = 1'b0;
     host_starts       = 1'b0;
 
-    if (host_buffer) begin
+    if (is_buffer) begin
       if (blocked)
         host_status = BUSY;
       else
         host_buffer_write = bus_write;
+    end else if (is_command) begin
+      if (bus_write) begin
+        if (blocked)
+          host_status = BUSY;
+        else if (!op_valid)
+          host_status = NO_REGISTER;
+        else
+          host_starts = 1'b1;
+      end
+    end else if (is_address) begin
+      host_rdata = {8'b0, address};
+      if (blocked)
+        host_status = BUSY;
+    end else if (is_status) begin
+      host_rdata = {8'b0, invalid, loaded, last_status, 5'b0, timed_out, refused, busy};
+      if (blocked && bus_write)
+        host_status = BUSY;
+    end else if (is_id) begin
+      host_rdata = {8'b0, flash_id};
+      if (bus_write)
+        host_status = NO_REGISTER;
+      else if (blocked)
+        host_status = BUSY;
     end else begin
-      case (bus_offset[5:0])
-        6'h00:
-          if (bus_write) begin
-            if (blocked)
-              host_status = BUSY;
-            else if (!host_op_valid)
-              host_status = NO_REGISTER;
-            else
-              host_starts = 1'b1;
-          end
-        6'h01: begin
-          host_rdata = {8'b0, address};
-          if (blocked)
-            host_status = BUSY;
-        end
-        6'h02: begin
-          host_rdata = {8'b0, invalid, loaded, last_status, 5'b0, timed_out, refused, busy};
-          if (blocked && bus_write)
-            host_status = BUSY;
-        end
-        6'h03: begin
-          host_rdata = {8'b0, flash_id};
-          if (bus_write)
-            host_status = NO_REGISTER;
-          else if (blocked)
-            host_status = BUSY;
-        end
-        default: host_status = NO_REGISTER;
-      endcase
+      host_status = NO_REGISTER;
     end
 
     if (host_status != DONE)
@@ -221,7 +230,7 @@ module ctrl_flash #(
       if (host_pending) begin
         bus_rdata          <= host_rdata;
         bus_status         <= host_status;
-        answer_from_buffer <= host_buffer && !bus_write && host_status == DONE;
+        answer_from_buffer <= is_buffer && !bus_write && host_status == DONE;
       end
       if (answer_pending) begin
         bus_ack <= 1'b1;
@@ -370,7 +379,7 @@ module ctrl_flash #(
   assign spi_stop      = (timer == 27'(POLL_LIMIT));
   assign load_write    = 1'b1;
   assign starting      = load_at_start || (host_pending && host_starts);
-  assign load_starting = load_at_start || host_op == OP_LOAD;
+  assign load_starting = load_at_start || op_load;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -396,19 +405,18 @@ module ctrl_flash #(
       load_req  <= 1'b0;
 
       // host register writes
-      if (host_pending && bus_write && host_status == DONE && !host_buffer)
-        case (bus_offset[1:0])
-          2'd0: begin
-            op              <= host_op;
-            count_minus_one <= bus_wdata[15:8];
-          end
-          2'd1: address <= bus_wdata[23:0];
-          2'd2: begin
-            if (bus_wdata[1]) refused   <= 1'b0;
-            if (bus_wdata[2]) timed_out <= 1'b0;
-          end
-          default: ;
-        endcase
+      if (host_pending && bus_write && !blocked) begin
+        if (is_command && op_valid) begin
+          op              <= host_op;
+          count_minus_one <= bus_wdata[15:8];
+        end
+        if (is_address)
+          address <= bus_wdata[23:0];
+        if (is_status) begin
+          if (bus_wdata[1]) refused   <= 1'b0;
+          if (bus_wdata[2]) timed_out <= 1'b0;
+        end
+      end
 
       case (state)
         // program and erase are refused below the data region
@@ -425,11 +433,11 @@ module ctrl_flash #(
               spi_start <= 1'b1;
               timer     <= '0;
               state     <= POLL;
-            end else if ((host_op == OP_PROGRAM || host_op == OP_ERASE) && address < DATA_REGION)
+            end else if (op_changes && address < DATA_REGION)
               refused <= 1'b1;
             else begin
               spi_start <= 1'b1;
-              state     <= (host_op == OP_PROGRAM || host_op == OP_ERASE) ? ENABLE : MAIN;
+              state     <= op_changes ? ENABLE : MAIN;
             end
           end
 

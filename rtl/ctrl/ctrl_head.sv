@@ -112,17 +112,35 @@ module ctrl_head (
   end
 
   // The offset stays put from host_start to host_perform, two clocks later, so the
-  // decode that the answer and the slot use is registered. Only the table read at
-  // host_start takes it straight.
+  // decode that the answer, the counter read and the slot use is registered. Only the
+  // table read at host_start takes it straight. The decode loads at host_start alone,
+  // which keeps synthesis from sharing one copy among the heads.
   logic control_hit, status_hit, setting_hit, counter_hit, offset_hit;
+  logic                    local_hit;
+  logic [3:0]              counter_index, counter_offset;
+  logic [2:0]              setting_offset;
+  logic [MEM_COUNTERS-1:0] clear_select;
+  logic                    restart_request, commit_request, clear_request, entry_request;
 
-  always_ff @(posedge clk) begin
-    control_hit <= is_control;
-    status_hit  <= is_status;
-    setting_hit <= is_setting;
-    counter_hit <= is_counter;
-    offset_hit  <= is_offset;
-  end
+  always_ff @(posedge clk)
+    if (host_start) begin
+      control_hit <= is_control;
+      status_hit  <= is_status;
+      setting_hit <= is_setting;
+      counter_hit <= is_counter;
+      offset_hit  <= is_offset;
+
+      local_hit      <= local_counter;
+      counter_index  <= mem_counter;
+      counter_offset <= counter;
+      setting_offset <= setting;
+      clear_select   <= MEM_COUNTERS'(1) << mem_counter;
+
+      restart_request <= is_control && host_write && host_wdata[0];
+      commit_request  <= is_control && host_write && host_wdata[1];
+      clear_request   <= is_counter && host_write && !local_counter;
+      entry_request   <= is_offset && host_write;
+    end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -136,6 +154,7 @@ module ctrl_head (
   head_cfg_t               settings;
   logic [7:0]              status_copy;
   logic [MEM_COUNTERS-1:0] await_clear;
+  logic                    await_pending;
 
   // counters kept in eth_tx
   logic [31:0] rows_invalid, frames_out;
@@ -143,6 +162,10 @@ module ctrl_head (
   logic [31:0] counter_read;
 
   // offset table copy
+  // A word read in the clock in which it is written is never used (see the table walk),
+  // so synthesis is told that the RAM needs no bypass for that case. The check below
+  // holds it in simulation.
+  (* no_rw_check *)
   logic [11:0] table_memory [ENTRIES];
   logic [9:0]  table_read_entry;
   logic [11:0] table_read_value;
@@ -157,6 +180,13 @@ module ctrl_head (
     table_read_value <= table_memory[table_read_entry];
     table_read_hold  <= table_read_value;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && table_write && table_write_entry == table_read_entry
+        && ((host_reads_table && !clearing) || (walk_reads && !host_writes_table)))
+      $error("ctrl_head: table entry %0d read and written in one clock", table_read_entry);
+`endif
 
   // command slot and handshake
   command_t slot, host_command, walk_command;
@@ -183,10 +213,13 @@ module ctrl_head (
   logic [9:0] walk_entry;
   logic       walk_done;
   logic       host_reads_table;
+  logic       walk_reads;
   logic       walk_load;
 
   assign walk_done        = (walk_entry == 10'(ENTRIES));
   assign host_reads_table = host_start && is_offset;
+  assign walk_reads       = reload_active && !mem_in_reset && !reload_pending && !clearing
+                            && walk_read == 2'b00 && !walk_done && !slot_valid && !host_reads_table;
 
   // host access
   // A write that needs the command slot while it is occupied is answered busy and has
@@ -209,23 +242,14 @@ module ctrl_head (
     host_rdata          = '0;
     host_status         = DONE;
     host_command        = '0;
-    host_loads_slot     = 1'b0;
-    host_writes_table   = 1'b0;
-    host_writes_setting = 1'b0;
-    host_clears         = 1'b0;
-    host_clears_local   = 1'b0;
 
     if (control_hit) begin
       host_rdata = {30'b0, commit_pending, restart_pending};
       if (host_write) begin
         host_command.restart = host_wdata[0] && !mem_in_reset;
         host_command.commit  = host_wdata[1] && !shadow_only && !reload_active;
-        if (host_command.restart || host_command.commit) begin
-          if (slot_valid)
-            host_status = BUSY;
-          else
-            host_loads_slot = 1'b1;
-        end
+        if ((host_command.restart || host_command.commit) && slot_valid)
+          host_status = BUSY;
       end
 
     end else if (status_hit) begin
@@ -234,7 +258,7 @@ module ctrl_head (
         host_status = NO_REGISTER;
 
     end else if (setting_hit) begin
-      case (setting)
+      case (setting_offset)
         3'd2:    host_rdata = 32'(settings.gain_a);
         3'd3:    host_rdata = 32'(settings.gain_b);
         3'd4:    host_rdata = 32'(settings.match_th);
@@ -242,22 +266,15 @@ module ctrl_head (
         3'd6:    host_rdata = 32'(settings.blend_gain);
         default: host_rdata = 32'(settings.crt_tol);
       endcase
-      host_writes_setting = host_write;
 
     end else if (counter_hit) begin
       // A write clears the counter. The owner loads it with the increment of the cycle
       // in which the clear arrives, so an event that meets a clear counts after it.
       host_rdata = counter_read;
-      if (host_write && local_counter) begin
-        host_clears_local = 1'b1;
-      end else if (host_write && !mem_in_reset) begin
-        host_command.clear[mem_counter] = 1'b1;
-        if (slot_valid || await_clear[mem_counter])
+      if (host_write && !local_hit && !mem_in_reset) begin
+        host_command.clear = clear_select;
+        if (slot_valid || await_pending)
           host_status = BUSY;
-        else begin
-          host_clears     = 1'b1;
-          host_loads_slot = 1'b1;
-        end
       end
 
     end else if (offset_hit) begin
@@ -268,28 +285,27 @@ module ctrl_head (
         host_command.write = 1'b1;
         host_command.entry = entry;
         host_command.value = host_wdata[11:0];
-        if (shadow_only)
-          host_writes_table = 1'b1;
-        else if (slot_valid)
+        if (!shadow_only && slot_valid)
           host_status = BUSY;
-        else begin
-          host_writes_table = 1'b1;
-          host_loads_slot   = 1'b1;
-        end
       end
 
     end else begin
       host_status = NO_REGISTER;
     end
-
-    if (!host_perform) begin
-      host_loads_slot     = 1'b0;
-      host_writes_table   = 1'b0;
-      host_writes_setting = 1'b0;
-      host_clears         = 1'b0;
-      host_clears_local   = 1'b0;
-    end
   end
+
+  // effects of the access
+  // The same decisions as the answer above, taken flat from the flags registered at
+  // host_start, because they drive the enables of the slot and the table.
+  assign host_loads_slot     = host_perform && !slot_valid
+                               && ((restart_request && !mem_in_reset)
+                                   || (commit_request && !shadow_only && !reload_active)
+                                   || (clear_request && !mem_in_reset && !await_pending)
+                                   || (entry_request && !clearing && !shadow_only));
+  assign host_writes_table   = host_perform && entry_request && !clearing && (shadow_only || !slot_valid);
+  assign host_writes_setting = host_perform && setting_hit && host_write;
+  assign host_clears         = host_perform && clear_request && !mem_in_reset && !slot_valid && !await_pending;
+  assign host_clears_local   = host_perform && counter_hit && host_write && local_hit;
 
   // table port use
   always_comb begin
@@ -311,8 +327,10 @@ module ctrl_head (
   end
 
   // A walk read is issued, registered twice like a host read, then loaded into the slot
-  // if the slot is still free. Otherwise the entry is read again.
-  assign walk_load = reload_active && !slot_valid && !host_loads_slot && (walk_done || walk_read[1]);
+  // if the slot is still free. Otherwise the entry is read again. The walk gives way to
+  // every host access in its perform clock, not only to one that loads the slot, which
+  // keeps the host's decision off the walk's enables.
+  assign walk_load = reload_active && !slot_valid && !host_perform && (walk_done || walk_read[1]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -338,7 +356,8 @@ module ctrl_head (
         walk_entry     <= '0;
       end
     end else if (reload_active) begin
-      walk_read <= {walk_read[0], walk_read == 2'b00 && !walk_done && !slot_valid && !host_reads_table};
+      // A host write of the table drops a walk read in flight, which may hold the old word.
+      walk_read <= host_writes_table ? 2'b00 : {walk_read[0], walk_reads};
       if (walk_load) begin
         if (walk_done)
           reload_active <= 1'b0;
@@ -441,30 +460,48 @@ module ctrl_head (
     if (copy_write)
       copy_memory[snapshot.index] <= snapshot.value;
 
+  // The flag of the counter addressed is taken from the next state a clock ahead of
+  // perform, so that perform sees exactly the flag of its own clock without the pick.
+  // No clear of this head can come in between, because accesses do not overlap.
+  logic [MEM_COUNTERS-1:0] await_clear_next;
+
+  always_comb begin
+    await_clear_next = await_clear;
+    if (mem_in_reset)
+      await_clear_next = '0;
+    else
+      for (int k = 0; k < MEM_COUNTERS; k++)
+        if (host_clears && clear_select[k])
+          await_clear_next[k] = 1'b1;
+        else if (snapshot_arrived && snapshot.cleared && snapshot.index == 4'(k))
+          await_clear_next[k] = 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) await_pending <= 1'b0;
+    else        await_pending <= |(await_clear_next & clear_select);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       status_copy <= '0;
       await_clear <= '0;
       copy_valid  <= '0;
-    end else if (mem_in_reset) begin
-      status_copy <= '0;
-      await_clear <= '0;
-      copy_valid  <= '0;
     end else begin
-      if (snapshot_arrived) begin
-        status_copy <= snapshot.status;
-        for (int k = 0; k < MEM_COUNTERS; k++)
-          if (snapshot.index == 4'(k)) begin
-            if (!await_clear[k] || snapshot.cleared)
+      await_clear <= await_clear_next;
+      if (mem_in_reset) begin
+        status_copy <= '0;
+        copy_valid  <= '0;
+      end else begin
+        if (snapshot_arrived) begin
+          status_copy <= snapshot.status;
+          for (int k = 0; k < MEM_COUNTERS; k++)
+            if (snapshot.index == 4'(k) && (!await_clear[k] || snapshot.cleared))
               copy_valid[k] <= 1'b1;
-            if (snapshot.cleared)
-              await_clear[k] <= 1'b0;
-          end
-      end
+        end
 
-      if (host_clears) begin
-        copy_valid[mem_counter]  <= 1'b0;
-        await_clear[mem_counter] <= 1'b1;
+        for (int k = 0; k < MEM_COUNTERS; k++)
+          if (host_clears && clear_select[k])
+            copy_valid[k] <= 1'b0;
       end
     end
 
@@ -476,8 +513,8 @@ module ctrl_head (
 
   assign row_invalid_sent   = row_sent && row_sent_invalid;
   assign frame_out_sent     = row_sent && frame_sent;
-  assign clear_rows_invalid = host_clears_local && counter == ROWS_INVALID_OFFSET;
-  assign clear_frames_out   = host_clears_local && counter == FRAMES_OUT_OFFSET;
+  assign clear_rows_invalid = host_clears_local && counter_offset == ROWS_INVALID_OFFSET;
+  assign clear_frames_out   = host_clears_local && counter_offset == FRAMES_OUT_OFFSET;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -504,17 +541,17 @@ module ctrl_head (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       result_high <= '0;
-    else if ((host_clears_local && counter == RESULT_FIFO_HIGH_OFFSET) || result_level > result_high)
+    else if ((host_clears_local && counter_offset == RESULT_FIFO_HIGH_OFFSET) || result_level > result_high)
       result_high <= result_level;
 
   // The read value is taken a clock ahead of perform, which keeps the counter mux
-  // off the answer path. The offset is stable from start to perform.
+  // off the answer path. It takes the decode registered at host_start.
   always_ff @(posedge clk)
-    case (counter)
+    case (counter_offset)
       ROWS_INVALID_OFFSET:     counter_read <= rows_invalid;
       FRAMES_OUT_OFFSET:       counter_read <= frames_out;
       RESULT_FIFO_HIGH_OFFSET: counter_read <= 32'(result_high);
-      default:                 counter_read <= copy_valid[mem_counter] ? copy_memory[mem_counter] : '0;
+      default:                 counter_read <= copy_valid[counter_index] ? copy_memory[counter_index] : '0;
     endcase
 
   always_ff @(posedge clk or negedge rst_n)

@@ -147,6 +147,47 @@ module ctrl_regs #(
   assign external = (block >= 4'd1 && block <= 4'(HEADS) && address[11:5] == 7'h02)
                     || block == 4'd5;
 
+  // The address stays put from start to the answer, so everything after start takes
+  // a registered decode: the block, the global register and whether it may be written.
+  logic                  external_hit;
+  logic [HEADS-1:0]      head_hit;
+  logic                  global_hit;
+  logic [8:0]            global_target;
+  logic [10:0]           global_read;
+
+  always_ff @(posedge clk) begin
+    external_hit <= external;
+    for (int h = 0; h < HEADS; h++)
+      head_hit[h] <= block == 4'(h + 1) && !external;
+    global_hit <= block == 4'd0;
+    case (address[11:0])
+      12'h002: global_target <= 9'b0_0000_0001;
+      12'h003: global_target <= 9'b0_0000_0010;
+      12'h010: global_target <= 9'b0_0000_0100;
+      12'h011: global_target <= 9'b0_0000_1000;
+      12'h012: global_target <= 9'b0_0001_0000;
+      12'h013: global_target <= 9'b0_0010_0000;
+      12'h014: global_target <= 9'b0_0100_0000;
+      12'h015: global_target <= 9'b0_1000_0000;
+      12'h016: global_target <= 9'b1_0000_0000;
+      default: global_target <= '0;
+    endcase
+    case (address[11:0])
+      12'h000: global_read <= 11'b000_0000_0001;
+      12'h001: global_read <= 11'b000_0000_0010;
+      12'h002: global_read <= 11'b000_0000_0100;
+      12'h003: global_read <= 11'b000_0000_1000;
+      12'h010: global_read <= 11'b000_0001_0000;
+      12'h011: global_read <= 11'b000_0010_0000;
+      12'h012: global_read <= 11'b000_0100_0000;
+      12'h013: global_read <= 11'b000_1000_0000;
+      12'h014: global_read <= 11'b001_0000_0000;
+      12'h015: global_read <= 11'b010_0000_0000;
+      12'h016: global_read <= 11'b100_0000_0000;
+      default: global_read <= '0;
+    endcase
+  end
+
   // internal bus
   logic [10:0] wait_count;
   logic [31:0] bus_rdata_q;
@@ -202,35 +243,29 @@ module ctrl_regs #(
   logic [1:0]  global_status;
   logic        global_write;
 
+  // ID and VERSION are read-only
   always_comb begin
-    global_status = DONE;
-    case (address[11:0])
-      12'h000: global_rdata = ID;
-      12'h001: global_rdata = VERSION;
-      12'h002: global_rdata = {28'b0, head_enable};
-      12'h003: global_rdata = {28'b0, trig_run};
-      12'h010: global_rdata = {16'b0, dev_mac[47:32]};
-      12'h011: global_rdata = dev_mac[31:0];
-      12'h012: global_rdata = dev_ip;
-      12'h013: global_rdata = {16'b0, host_mac[47:32]};
-      12'h014: global_rdata = host_mac[31:0];
-      12'h015: global_rdata = host_ip;
-      12'h016: global_rdata = {16'b0, host_port};
-      default: begin
-        global_rdata  = '0;
-        global_status = NO_REGISTER;
-      end
-    endcase
-    if (write && address[11:1] == 11'h000)
-      global_status = NO_REGISTER;
+    global_rdata = ({32{global_read[0]}}  & ID)
+                 | ({32{global_read[1]}}  & VERSION)
+                 | ({32{global_read[2]}}  & {28'b0, head_enable})
+                 | ({32{global_read[3]}}  & {28'b0, trig_run})
+                 | ({32{global_read[4]}}  & {16'b0, dev_mac[47:32]})
+                 | ({32{global_read[5]}}  & dev_mac[31:0])
+                 | ({32{global_read[6]}}  & dev_ip)
+                 | ({32{global_read[7]}}  & {16'b0, host_mac[47:32]})
+                 | ({32{global_read[8]}}  & host_mac[31:0])
+                 | ({32{global_read[9]}}  & host_ip)
+                 | ({32{global_read[10]}} & {16'b0, host_port});
+    global_status = (!(|global_read) || (write && |global_read[1:0])) ? NO_REGISTER : DONE;
   end
 
-  assign global_write = perform && write && !external && (block == 4'd0) && (global_status == DONE);
+  // Only the nine read-write registers have a target, so a write elsewhere has none.
+  assign global_write = perform && write && global_hit;
 
   // heads whose trigger bit rises in one write start in the same clock
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) trig_start <= '0;
-    else        trig_start <= (global_write && address[11:0] == 12'h003) ? wdata[3:0] & ~trig_run : '0;
+    else        trig_start <= (global_write && global_target[1]) ? wdata[3:0] & ~trig_run : '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -242,17 +277,15 @@ module ctrl_regs #(
       host_ip     <= HOST_IP_RESET;
       host_port   <= HOST_PORT_RESET;
     end else if (global_write) begin
-      case (address[11:0])
-        12'h002: head_enable      <= wdata[3:0];
-        12'h003: trig_run         <= wdata[3:0];
-        12'h010: dev_mac[47:32]   <= wdata[15:0];
-        12'h011: dev_mac[31:0]    <= wdata;
-        12'h012: dev_ip           <= wdata;
-        12'h013: host_mac[47:32]  <= wdata[15:0];
-        12'h014: host_mac[31:0]   <= wdata;
-        12'h015: host_ip          <= wdata;
-        default: host_port        <= wdata[15:0];
-      endcase
+      if (global_target[0]) head_enable     <= wdata[3:0];
+      if (global_target[1]) trig_run        <= wdata[3:0];
+      if (global_target[2]) dev_mac[47:32]  <= wdata[15:0];
+      if (global_target[3]) dev_mac[31:0]   <= wdata;
+      if (global_target[4]) dev_ip          <= wdata;
+      if (global_target[5]) host_mac[47:32] <= wdata[15:0];
+      if (global_target[6]) host_mac[31:0]  <= wdata;
+      if (global_target[7]) host_ip         <= wdata;
+      if (global_target[8]) host_port       <= wdata[15:0];
     end
 
   // host writes held off by the calibration load
@@ -288,7 +321,7 @@ module ctrl_regs #(
     ctrl_head block_registers (
       .clk, .rst_n,
       .host_start(start && selected),
-      .host_perform(perform && selected && !held),
+      .host_perform(perform && head_hit[h] && !held),
       .host_write(write),
       .host_offset(address[11:0]),
       .host_wdata(wdata),
@@ -327,7 +360,7 @@ module ctrl_regs #(
   always_ff @(posedge clk)
     if (perform) begin
       answer_block    <= block;
-      answer_external <= external;
+      answer_external <= external_hit;
       answer_held     <= held;
       global_rdata_q  <= global_rdata;
       global_status_q <= global_status;

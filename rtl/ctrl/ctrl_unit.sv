@@ -1,6 +1,8 @@
 // Control unit on eth_tx: the head power, trigger, illumination and I2C blocks, the flash
-// and the PHY management, behind the register file's internal bus. The access is passed
-// to the addressed block and its answer registered on the way back.
+// and the PHY management, behind the register file's internal bus. The blocks end up
+// spread over the die, so the bus is registered on its way in, again in a copy per block,
+// and each block's answer once more before the answers are combined. An access to a
+// block therefore takes three clocks more here than the block itself needs.
 module ctrl_unit #(
   parameter int HEADS      = 4,
   parameter int TIME_SCALE = 1
@@ -57,41 +59,74 @@ module ctrl_unit #(
   localparam logic [1:0] NO_REGISTER = 2'd1;
   localparam logic [1:0] BUSY        = 2'd2;
 
-  // block decode
-  logic [3:0]       block;
-  logic [HEADS-1:0] head_hit;
-  logic             flash_hit, mdio_hit, none_hit;
+  localparam int BLOCKS = HEADS + 2;
+  localparam int FLASH  = HEADS;
+  localparam int MDIO   = HEADS + 1;
 
-  assign block     = bus_addr[15:12];
-  assign flash_hit = block == 4'd5 && bus_addr[11:7] == 5'h00;
-  assign mdio_hit  = block == 4'd5 && bus_addr[11:4] == 8'h08;
+  // input stage and block decode
+  logic              request;
+  logic              request_write;
+  logic [6:0]        request_offset;
+  logic [31:0]       request_wdata;
+  logic [BLOCKS-1:0] hit;
+  logic              none_hit;
 
-  for (genvar h = 0; h < HEADS; h++) begin : decode
-    assign head_hit[h] = block == 4'(h + 1) && bus_addr[11:5] == 7'h02;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) request <= 1'b0;
+    else        request <= bus_req;
+
+  always_ff @(posedge clk) begin
+    if (bus_req) begin
+      request_write  <= bus_write;
+      request_offset <= bus_addr[6:0];
+      request_wdata  <= bus_wdata;
+    end
+    for (int h = 0; h < HEADS; h++)
+      hit[h] <= bus_addr[15:12] == 4'(h + 1) && bus_addr[11:5] == 7'h02;
+    hit[FLASH] <= bus_addr[15:12] == 4'd5 && bus_addr[11:7] == 5'h00;
+    hit[MDIO]  <= bus_addr[15:12] == 4'd5 && bus_addr[11:4] == 8'h08;
   end
 
-  assign none_hit = !(|head_hit) && !flash_hit && !mdio_hit;
+  assign none_hit = !(|hit);
 
   // a block is asked only when it owes no answer
-  logic [HEADS+1:0] expected, owing, hit, acks;
-  logic             forward, none_ack, busy_ack;
+  logic [BLOCKS-1:0] expected, owing, acks, ask;
+  logic              forward, none_ack, busy_ack;
 
-  assign hit     = {mdio_hit, flash_hit, head_hit};
-  assign forward = bus_req && !none_hit && !(|(hit & owing));
+  assign forward = request && !none_hit && !(|(hit & owing));
+  assign ask     = forward ? hit : '0;
+
+  // request stage of each block
+  // Each copy loads only when its own block is asked, so synthesis keeps one copy per
+  // block that can be placed beside it. The copy holds until the next request.
+  logic [BLOCKS-1:0]       block_req;
+  logic [BLOCKS-1:0]       block_write;
+  logic [BLOCKS-1:0][6:0]  block_offset;
+  logic [BLOCKS-1:0][31:0] block_wdata;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) block_req <= '0;
+    else        block_req <= ask;
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < BLOCKS; b++)
+      if (ask[b]) begin
+        block_write[b]  <= request_write;
+        block_offset[b] <= request_offset;
+        block_wdata[b]  <= request_wdata;
+      end
 
   // blocks
-  logic [HEADS-1:0]       head_ack;
-  logic [HEADS-1:0][31:0] head_rdata;
-  logic [HEADS-1:0][1:0]  head_status;
-  logic                   flash_ack, mdio_ack;
-  logic [31:0]            flash_rdata, mdio_rdata;
-  logic [1:0]             flash_status, mdio_status;
+  logic [BLOCKS-1:0]       block_ack;
+  logic [BLOCKS-1:0][31:0] block_rdata;
+  logic [BLOCKS-1:0][1:0]  block_status;
 
   for (genvar h = 0; h < HEADS; h++) begin : head
     ctrl_head_io #(.TIME_SCALE(TIME_SCALE)) io (
       .clk, .rst_n,
-      .bus_req(forward && head_hit[h]), .bus_write, .bus_offset(bus_addr[4:0]), .bus_wdata,
-      .bus_ack(head_ack[h]), .bus_rdata(head_rdata[h]), .bus_status(head_status[h]),
+      .bus_req(block_req[h]), .bus_write(block_write[h]), .bus_offset(block_offset[h][4:0]),
+      .bus_wdata(block_wdata[h]),
+      .bus_ack(block_ack[h]), .bus_rdata(block_rdata[h]), .bus_status(block_status[h]),
       .power_request(power_request[h]), .trig_run(trig_run[h]), .trig_start(trig_start[h]),
       .link_trained(link_trained[h]), .head_ready(head_ready[h]),
       .pwr_en(pwr_en[h]), .sensor_rst_n(sensor_rst_n[h]), .trig(trig[h]),
@@ -102,8 +137,9 @@ module ctrl_unit #(
 
   ctrl_flash #(.TIME_SCALE(TIME_SCALE)) flash (
     .clk, .rst_n,
-    .bus_req(forward && flash_hit), .bus_write, .bus_offset(bus_addr[6:0]), .bus_wdata,
-    .bus_ack(flash_ack), .bus_rdata(flash_rdata), .bus_status(flash_status),
+    .bus_req(block_req[FLASH]), .bus_write(block_write[FLASH]), .bus_offset(block_offset[FLASH]),
+    .bus_wdata(block_wdata[FLASH]),
+    .bus_ack(block_ack[FLASH]), .bus_rdata(block_rdata[FLASH]), .bus_status(block_status[FLASH]),
     .load_req, .load_write, .load_addr, .load_wdata, .load_ack, .load_status,
     .calibration_loading,
     .flash_sck, .flash_cs_n, .flash_io_out, .flash_io_oe, .flash_io_in
@@ -111,8 +147,9 @@ module ctrl_unit #(
 
   ctrl_mdio #(.TIME_SCALE(TIME_SCALE)) mdio (
     .clk, .rst_n,
-    .bus_req(forward && mdio_hit), .bus_write, .bus_offset(bus_addr[3:0]), .bus_wdata,
-    .bus_ack(mdio_ack), .bus_rdata(mdio_rdata), .bus_status(mdio_status),
+    .bus_req(block_req[MDIO]), .bus_write(block_write[MDIO]), .bus_offset(block_offset[MDIO][3:0]),
+    .bus_wdata(block_wdata[MDIO]),
+    .bus_ack(block_ack[MDIO]), .bus_rdata(block_rdata[MDIO]), .bus_status(block_status[MDIO]),
     .mdc, .mdio_oe, .mdio_out, .mdio_in, .phy_rst_n, .link_up(phy_link_up)
   );
 
@@ -120,16 +157,16 @@ module ctrl_unit #(
   // Only the block addressed by the latest request may answer, and a block that still
   // owes an answer is not asked again: the request is answered busy instead. So an answer
   // that comes after the register file gave up on it cannot be taken for a later one.
-  assign acks = {mdio_ack, flash_ack, head_ack};
+  assign acks = block_ack;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       expected <= '0;
       owing    <= '0;
     end else begin
-      if (bus_req)
-        expected <= forward ? hit : '0;
-      owing <= (owing & ~acks) | (forward ? hit : '0);
+      if (request)
+        expected <= ask;
+      owing <= (owing & ~acks) | ask;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -137,32 +174,40 @@ module ctrl_unit #(
       none_ack <= 1'b0;
       busy_ack <= 1'b0;
     end else begin
-      none_ack <= bus_req && none_hit;
-      busy_ack <= bus_req && !none_hit && !forward;
+      none_ack <= request && none_hit;
+      busy_ack <= request && !none_hit && !forward;
     end
+
+  // Each answer is taken in a register beside its block, cleared when the block has no
+  // answer for us, so the answers can simply be ORed.
+  logic [BLOCKS-1:0]       taken;
+  logic [BLOCKS-1:0][31:0] taken_rdata;
+  logic [BLOCKS-1:0][1:0]  taken_status;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) taken <= '0;
+    else        taken <= acks & expected;
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < BLOCKS; b++)
+      if (acks[b] && expected[b]) begin
+        taken_rdata[b]  <= block_rdata[b];
+        taken_status[b] <= block_status[b];
+      end else begin
+        taken_rdata[b]  <= '0;
+        taken_status[b] <= '0;
+      end
 
   logic [31:0] rdata_any;
   logic [1:0]  status_any;
 
-  logic [HEADS-1:0] head_taken;
-  logic             flash_taken, mdio_taken;
-
-  assign head_taken  = head_ack & expected[HEADS-1:0];
-  assign flash_taken = flash_ack && expected[HEADS];
-  assign mdio_taken  = mdio_ack && expected[HEADS+1];
-
   always_comb begin
-    rdata_any  = flash_taken ? flash_rdata : '0;
-    status_any = flash_taken ? flash_status : '0;
-    if (mdio_taken) begin
-      rdata_any  = rdata_any | mdio_rdata;
-      status_any = status_any | mdio_status;
+    rdata_any  = '0;
+    status_any = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      rdata_any  = rdata_any | taken_rdata[b];
+      status_any = status_any | taken_status[b];
     end
-    for (int h = 0; h < HEADS; h++)
-      if (head_taken[h]) begin
-        rdata_any  = rdata_any | head_rdata[h];
-        status_any = status_any | head_status[h];
-      end
     if (none_ack)
       status_any = status_any | NO_REGISTER;
     if (busy_ack)
@@ -175,7 +220,7 @@ module ctrl_unit #(
       bus_rdata  <= '0;
       bus_status <= '0;
     end else begin
-      bus_ack    <= (|head_taken) || flash_taken || mdio_taken || none_ack || busy_ack;
+      bus_ack    <= (|taken) || none_ack || busy_ack;
       bus_rdata  <= rdata_any;
       bus_status <= status_any;
     end

@@ -133,9 +133,10 @@ module head_rx_train (
   logic [2:0]  rotation1;
   logic [3:0]  seen0;
   logic [3:0]  seen1;
-
-  assign seen0 = rotation(reference0);
-  assign seen1 = rotation(reference1);
+  logic        same0;
+  logic        same1;
+  logic        short0;
+  logic        short1;
 
   // eye tracking, per lane
   logic [6:0] run_start0, run_start1, best_start0, best_start1;
@@ -143,23 +144,18 @@ module head_rx_train (
   logic [2:0] run_rotation0, run_rotation1, best_rotation0, best_rotation1;
   logic [6:0] centre0, centre1;
   logic       longer0, longer1;
+  logic       below0, below1;
+  logic       match0, match1;
 
-  function automatic logic [7:0] next_length(logic good, logic [2:0] rotation_now,
-                                             logic [7:0] length, logic [2:0] run_rotation);
-    if (!good)
-      return 8'd0;
-    if (length != 0 && rotation_now == run_rotation)
-      return length + 8'd1;
-    return 8'd1;
-  endfunction
-
+  // A tap that is good with the rotation of the run so far extends the run.
+  // Whether it matches is judged with the lane, so the step only adds.
   logic [7:0] new_length0, new_length1;
   logic [6:0] new_start0, new_start1;
 
-  assign new_length0 = next_length(good0, rotation0, run_length0, run_rotation0);
-  assign new_length1 = next_length(good1, rotation1, run_length1, run_rotation1);
-  assign new_start0  = new_length0 == 8'd1 ? tap : run_start0;
-  assign new_start1  = new_length1 == 8'd1 ? tap : run_start1;
+  assign new_length0 = !good0 ? 8'd0 : same0 ? run_length0 + 8'd1 : 8'd1;
+  assign new_length1 = !good1 ? 8'd0 : same1 ? run_length1 + 8'd1 : 8'd1;
+  assign new_start0  = good0 && !same0 ? tap : run_start0;
+  assign new_start1  = good1 && !same1 ? tap : run_start1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,6 +179,8 @@ module head_rx_train (
       run_length1  <= '0;
       best_length0 <= '0;
       best_length1 <= '0;
+      short0       <= 1'b1;
+      short1       <= 1'b1;
     end else begin
       rerun <= 1'b0;
       if (trained)
@@ -200,6 +198,8 @@ module head_rx_train (
           run_length1  <= '0;
           best_length0 <= '0;
           best_length1 <= '0;
+          short0       <= 1'b1;
+          short1       <= 1'b1;
           boundary0    <= '0;
           boundary1    <= '0;
           count        <= count + 1'b1;
@@ -257,11 +257,13 @@ module head_rx_train (
               judged0   <= 1'b1;
               good0     <= steady0 && seen0[3];
               rotation0 <= seen0[2:0];
+              same0     <= match0;
             end
             if (!judged1 && plain1) begin
               judged1   <= 1'b1;
               good1     <= steady1 && seen1[3];
               rotation1 <= seen1[2:0];
+              same1     <= match1;
             end
             if ((judged0 || plain0) && (judged1 || plain1) || (plain0 || plain1) && tries == 6'(TRIES - 1))
               state <= T_STEP;
@@ -287,11 +289,13 @@ module head_rx_train (
           if (count != '0) begin
             if (longer0) begin
               best_length0   <= run_length0;
+              short0         <= run_length0 < 8'(EYE_MINIMUM);
               best_start0    <= run_start0;
               best_rotation0 <= run_rotation0;
             end
             if (longer1) begin
               best_length1   <= run_length1;
+              short1         <= run_length1 < 8'(EYE_MINIMUM);
               best_start1    <= run_start1;
               best_rotation1 <= run_rotation1;
             end
@@ -310,17 +314,17 @@ module head_rx_train (
         // back to tap 0, then up to each lane's centre, one MOVE pulse per four cycles
         T_CENTRE: begin
           count <= count + 1'b1;
-          if (best_length0 < 8'(EYE_MINIMUM) || best_length1 < 8'(EYE_MINIMUM)) begin
+          if (short0 || short1) begin
             rerun <= ever_trained;
             state <= T_LOAD;
           end else if (!delay_loadn) begin
+            tap <= '0;
             if (count == 5'd7) begin
               delay_loadn <= 1'b1;
               count       <= '0;
-              tap         <= '0;
             end
           end else if (count[1:0] == 2'd0) begin
-            delay_move <= {tap < centre1, tap < centre0};
+            delay_move <= {below1, below0};
           end else if (count[1:0] == 2'd2) begin
             delay_move <= 2'b00;
             if (delay_move == 2'b00) begin
@@ -384,15 +388,25 @@ module head_rx_train (
     end
   end
 
-  // The centres settle during the eight LOADN cycles before they are used.
-  // The run lengths change in T_STEP, and the comparisons with the best runs
-  // are taken from flops in the second cycle of T_RECORD, to keep the carry
-  // chain out of the enables of the best-run registers.
+  // Comparisons are taken from flops a clock or more before their use, to keep
+  // carry chains and decodes out of the enables of the state registers. The
+  // rotation seen and its match with the run settle while the window is still
+  // being looked at, as the reference is loaded with its first slot. The run
+  // lengths change in T_STEP and are compared with the best runs in the second
+  // cycle of T_RECORD. The centres settle during the eight LOADN cycles, in
+  // which the tap is already held at zero, and a tap that steps is compared
+  // with them two clocks before the next MOVE.
   always_ff @(posedge clk) begin
+    seen0   <= rotation(reference0);
+    seen1   <= rotation(reference1);
+    match0  <= run_length0 != 0 && seen0[2:0] == run_rotation0;
+    match1  <= run_length1 != 0 && seen1[2:0] == run_rotation1;
     longer0 <= run_length0 > best_length0;
     longer1 <= run_length1 > best_length1;
     centre0 <= best_start0 + 7'((best_length0 - 8'd1) >> 1);
     centre1 <= best_start1 + 7'((best_length1 - 8'd1) >> 1);
+    below0  <= tap < centre0;
+    below1  <= tap < centre1;
   end
 
 endmodule

@@ -135,7 +135,7 @@ def head_report(head, case, case_dir, records, problems):
     return dict(head=head, frames_in=len(ends), frames_out=len(out_times),
                 datagrams=len(datagrams), invalid_rows=invalid_rows,
                 rate_in=rate_in, rate_out=rate_out, steady_periods=len(steady) - 1,
-                latency_ms={str(frame): latencies[frame] / 1e6 for frame in sorted(latencies)},
+                latency_ms={str(frame): latency / 1e6 for frame, latency in latencies.items()},
                 latency_worst_ms=max(latencies.values()) / 1e6 if latencies else None,
                 latency_mean_ms=sum(latencies.values()) / len(latencies) / 1e6 if latencies else None,
                 headers=headers, packet_times=[t for _, t in packets])
