@@ -14,7 +14,7 @@ UNITS = [
     ('Motion, opening and delay line', r'head\d\.pipe\.', 2500, 6, 6),
     ('Head FIFOs and stages', r'head\d\.', 0, 0, 0),
     ('Gigabit MAC and UDP output', r'eth\.', 3500, 16, 0),
-    ('Register file', r'regs\.', 2500, 4, 0),
+    ('Control, I2C, flash, illumination', r'(regs|control)\.', 2500, 4, 0),
 ]
 KINDS = {'TRELLIS_COMB': 'lut', 'DP16KD': 'ebr', 'MULT18X18D': 'mult', 'TRELLIS_FF': 'ff'}
 
@@ -35,7 +35,7 @@ def main():
     print('|---|---|---|---|---|---|---|---|')
     for unit, _, luts, ebrs, mults in UNITS + [('Not attributed by name', None, 0, 0, 0)]:
         c = counts[unit]
-        copies = 4 if unit not in ('Gigabit MAC and UDP output', 'Register file') else 1
+        copies = 4 if unit not in ('Gigabit MAC and UDP output', 'Control, I2C, flash, illumination') else 1
         print(f"| {unit} | {c['lut']:,} | {luts * copies:,} | {c['ebr']} | {ebrs * copies} | "
               f"{c['mult']} | {mults * copies} | {c['ff']:,} |")
     total = collections.Counter()

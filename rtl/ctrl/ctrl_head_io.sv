@@ -318,8 +318,27 @@ module ctrl_head_io #(
     end
 
   assign window_next   = pulse_started || (window && !period_started);
-  assign limit_reached = !(on_time < limit);
   assign budget_left   = period_started ? limit != '0 : !limit_reached;
+
+  // The on-time grows by at most one a clock, so whether it has reached the limit is
+  // worked out a clock ahead for both values of the enable and chosen by the enable, which
+  // keeps the 24-bit compare off the enable's path. A write of ILLUM_LIMIT takes effect a
+  // clock later.
+  logic reached_on, reached_off;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reached_on  <= 1'b1;
+      reached_off <= 1'b1;
+    end else if (period_started) begin
+      reached_on  <= limit <= 24'd1;
+      reached_off <= limit == '0;
+    end else begin
+      reached_on  <= !(on_time + 24'd1 < limit);
+      reached_off <= !(on_time < limit);
+    end
+
+  assign limit_reached = enable ? reached_on : reached_off;
 
   // on-time budget
   // The budget gains 9 in every clock with the enable off and loses 11 in every clock with
