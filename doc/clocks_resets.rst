@@ -385,11 +385,12 @@ releases one clock later. Each side of every ``cdc_fifo`` does the same. The fir
 and route (``runs/pnr_first``) was limited in mem and eth_tx by one reset flop that
 fanned out across the die, which is why the resets are built this way.
 
-The three local PLLs share one lock condition, so a loss of lock of any of them resets
-mem, proc and eth_tx together. Each of these domains must still behave as the
-specification states when it is reset alone. The top-level testbench
-(``tests/test_top.py``) only releases them together at power-up, and a test that resets
-them one at a time is not written yet.
+Each of the local PLLs resets its own domain when it loses lock: mem follows the mem PLL,
+proc the proc PLL and eth_tx the eth_tx PLL, so a loss of lock resets that domain alone and
+the reset bridges do the rest, as the specification states for a reset of one domain.
+``tests/test_top_resets.py`` resets mem, proc, eth_tx, eth_rx and each receive domain alone
+in mid-traffic at the top level, with a register access in the first cycle after each reset
+ends.
 
 Other outputs of reset logic:
 

@@ -2281,9 +2281,17 @@ What a reset of one domain does
      - Seen at the ports
    * - rx0 to rx3
      - receiver of that head, lane training, word alignment
-     - mem drops a partial row and closes the open frame as on a link loss
+     - a reset that the link monitor ordered comes with the head declared lost. Any other
+       is seen in mem as the domain going into reset while the link is up, and it starts a
+       head restart that ``RESTARTS`` does not count. The receiver is disabled, so the
+       monitor declares the head lost (not counted in ``LINK_LOSSES``) and holds the
+       domain in reset until the clock is back in range. mem drops the partial row and
+       closes the open frame as on a link loss.
      - rows of the open frame that miss a subframe row are sent flagged invalid, and
-       the head's next frame is processed with a cleared model
+       the head's next frame is processed with a cleared model. After a reset that the
+       monitor did not order, the receiver is back about 0.3 ms after the reset ends
+       (one probe and the return windows), and a frame whose subframe 0 comes in that
+       time is lost and counted in ``FRAMES_NO_START``.
    * - mem
      - link monitors, calibration, packing, the mem copies of the settings and offset
        tables, SDRAM controllers, ``STATUS`` and the counters of all heads
@@ -2309,7 +2317,8 @@ What a reset of one domain does
        while it sees the pipeline's reset, since the FIFO behind them is cleared by its
        bridge.
      - the frames in progress are cut, and rows already whole in the result FIFO are
-       lost with it. The next frame that the reader starts is processed with a cleared
+       lost with it. A datagram of a head whose row is on the wire is cut and ends with
+       ``TX_ER``. The next frame that the reader starts is processed with a cleared
        model, because the write-back of up to 642 pixels was lost. Closed frames that it
        had not started are processed as usual.
    * - eth_tx
@@ -2322,9 +2331,11 @@ What a reset of one domain does
      - the rows that were queued are not sent, and a datagram cut on the wire ends with
        ``TX_ER``. Every register held in eth_tx returns to its reset value. At once
        ``pwr_en``, ``rst_n``, ``trig`` and ``illum_en`` of all four heads fall and the I2C
-       lines are released, so every head loses power, its link monitor declares it
-       lost within 61.4 us (``LINK_LOSSES`` counts 1 on every head) and its open frame is
-       cut. The heads power up again 10 ms after the reset ends, following the reset
+       lines are released, so every head loses power. Each receiver is disabled as when
+       the head's bit of ``HEAD_ENABLE`` is cleared, which is not counted in
+       ``LINK_LOSSES``, the open frame is closed and its rows that miss a subframe row
+       are sent flagged invalid, and the head's next frame is processed with a cleared
+       model. The heads power up again 10 ms after the reset ends, following the reset
        value of ``HEAD_ENABLE`` (0xF, so a head the host had switched off is powered as
        well), and are ready after 26 ms with their sensor settings lost. ``phy_rst_n``
        is low until 10 ms after the reset and no MDIO transfer runs for 5 ms more, so
@@ -2346,7 +2357,17 @@ What a reset of one domain does
 
 A reset of mem or proc cuts the frames in progress, and their remaining rows are never
 sent. A reset of eth_tx loses the rows queued at that moment. A row is never sent in
-part or twice.
+part or twice, because a datagram cut on the wire ends with ``TX_ER`` and the host
+drops it.
+
+A proc reset cuts the datagram on the wire rather than let it finish. The MAC starts a
+row only when the whole row is in the result FIFO, but the FIFO's bridge closes the read
+port as soon as it sees the write side in reset, since a write pointer from a domain in
+reset is not trusted. Finishing the row would take either a bridge that keeps its read
+port open through the other side's reset, which gives up that protection, or a buffer
+of a whole row (1,288 bytes) in eth_tx that is filled before the preamble starts, which
+costs a block RAM and a row of latency on every datagram. A proc reset only follows
+a loss of lock of PLL 2, so we accept the lost datagram.
 
 A mem reset can come at any moment, with rows of the SDRAM open, and the power-up wait
 that follows it lasts 100 us, which is the part's tRAS max. The SDRAM engine therefore

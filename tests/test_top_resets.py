@@ -46,6 +46,10 @@ poll 4001 3 3 1500
 ETH_TX_LOST_ROWS = 6
 # and they must be rows of a frame that was being sent around the reset
 ETH_TX_NEAR_NS = 200_000
+# A datagram cut by a proc or eth_tx reset ends with TX_ER. It was on the wire as the
+# reset came, and a datagram lasts 11 us.
+CUT_EARLY_NS = 20_000
+CUTTING_DOMAINS = ('proc', 'eth_tx')
 
 
 def packet(frame, subframe, row):
@@ -189,8 +193,9 @@ def invalid_row(payload):
 def check_head(head, received, times, expected, after, frame_starts, window, domain, recovery_ns):
     """Returns a list of problems. received: payloads in arrival order with their times;
     expected: the model without a reset; after: {first frame index: payloads} of the
-    model after the reset (fresh model from that frame, or the settings reset); the first
-    frame with a cleared model must open within recovery_ns of the reset's end."""
+    model after the reset (fresh model from that frame, after eth_tx with the settings
+    reset too); the first frame with a cleared model must open within recovery_ns of the
+    reset's end."""
     problems = []
     got, got_keys = received
     exp, exp_keys = expected
@@ -216,53 +221,59 @@ def check_head(head, received, times, expected, after, frame_starts, window, dom
                             f'missing and {len(bad)} differ from the model, first {bad[:3]}')
         return problems
 
-    start, end = window
-    if domain == 'eth_tx':
-        # settings back to reset values from the next frame, rows queued at the reset lost
-        model, model_keys = after[None]
-        model_at = dict(zip(model_keys, model))
-        bad = [key for key, p in zip(got_keys, got) if model_at.get(key) != p]
-        missing = [key for key in model_keys if key not in set(got_keys)]
-        if bad:
-            problems.append(f'head {head}: {len(bad)} rows differ from the model with the settings '
-                            f'reset, first {bad[:3]}')
-        if len(missing) > ETH_TX_LOST_ROWS:
-            problems.append(f'head {head}: {len(missing)} rows lost, at most {ETH_TX_LOST_ROWS} '
-                            f'were queued, first {missing[:3]}')
-        near = [t for t, key in zip(times, got_keys) if any(key[0] == m[0] for m in missing)]
-        if missing and not any(start - ETH_TX_NEAR_NS <= t <= end + ETH_TX_NEAR_NS for t in near):
-            problems.append(f'head {head}: rows {missing[:3]} lost away from the reset')
-        return problems
-
-    # mem, proc or this head's receiver: the frames in progress are cut (rx: closed and
-    # sent with invalid rows), a later frame opens with a cleared model
+    # mem or proc: the frames in progress are cut. This head's receiver, or eth_tx, which
+    # powers every head down: the open frame is closed and sent with invalid rows, and
+    # eth_tx also loses the rows queued at the reset. Then a later frame opens with a
+    # cleared model, after eth_tx with the settings at their reset values. The heads come
+    # back within the run after eth_tx only because the testbench scales the control
+    # unit's times by 1,000 (10 ms of power-off take 10 us).
     # Only the frame being received and the one being processed can be cut.
+    start, end = window
+    closes = domain.startswith('rx') or domain == 'eth_tx'
     opened_before = sorted((f for f in frames if frame_starts[f] < start), key=frame_starts.get)
     open_at_reset = opened_before[-1] if opened_before else None
-    may_cut = [] if domain.startswith('rx') else opened_before[-2:]
+    may_cut = [] if closes else opened_before[-2:]
     best = None
     for first_after, (model, model_keys) in after.items():
         issues = []
         model_at = dict(zip(model_keys, model))
         later = frames[first_after:]
+        lost = []
         for f in frames[:first_after]:
             for row in rows_of[f]:
                 payload = got[got_keys.index((f, row))]
                 if payload == exp_at[(f, row)]:
                     continue
-                if domain.startswith('rx') and f == open_at_reset and invalid_row(payload):
+                if closes and f == open_at_reset and invalid_row(payload):
                     continue
                 issues.append(f'frame {f} row {row} is not a model row')
             if frame_starts[f] >= start and rows_of[f]:
                 issues.append(f'frame {f} opened after the reset but before the first frame '
                               f'with a cleared model')
-            if domain.startswith('rx'):
+            if domain == 'eth_tx':
+                if f in opened_before:
+                    lost += [(f, row) for row in range(ROWS) if row not in rows_of[f]]
+            elif domain.startswith('rx'):
                 if f == open_at_reset and len(rows_of[f]) != ROWS:
                     issues.append(f'frame {f}, open at the reset, was not sent whole')
             elif rows_of[f] != list(range(len(rows_of[f]))):
                 issues.append(f'frame {f} was cut other than at its end: rows {rows_of[f]}')
-            if f in opened_before and f not in may_cut and len(rows_of[f]) != ROWS:
+            if f in opened_before and f not in may_cut and len(rows_of[f]) != ROWS \
+                    and domain != 'eth_tx':
                 issues.append(f'frame {f} is incomplete')
+        if lost:
+            # the rows queued at the reset follow each other, and the row sent before them
+            # left around the reset
+            order = [key for key in exp_keys if key in set(lost) or key in set(got_keys)]
+            first = order.index(lost[0])
+            if len(lost) > ETH_TX_LOST_ROWS:
+                issues.append(f'{len(lost)} rows lost, at most {ETH_TX_LOST_ROWS} were queued, '
+                              f'first {lost[:3]}')
+            if order[first:first + len(lost)] != lost:
+                issues.append(f'the lost rows {lost[:8]} do not follow each other')
+            before = [t for t, key in zip(times, got_keys) if first and key == order[first - 1]]
+            if before and not start - ETH_TX_NEAR_NS <= before[0] <= end + ETH_TX_NEAR_NS:
+                issues.append(f'rows {lost[:3]} lost away from the reset')
         for f in later:
             for row in range(ROWS):
                 key = (f, row)
@@ -318,6 +329,23 @@ def simulate(binary, case_dir, name, resets):
     return run_dir, code, text
 
 
+def cut_problems(run_dir, windows, resets):
+    """Datagrams that the PHY saw damaged: only a proc or eth_tx reset may cut one, the
+    one on the wire as the reset came."""
+    problems = []
+    cuts = [float(line.split()[0]) for line in open(os.path.join(run_dir, 'frames.log'))
+            if line.split()[1:2] == ['damaged']]
+    allowed = [windows[i] for i, r in enumerate(resets) if r[0] in CUTTING_DOMAINS and i in windows]
+    for at in cuts:
+        fits = [w for w in allowed if w[0] - CUT_EARLY_NS <= at <= w[0]]
+        if not fits:
+            problems.append(f'a datagram starting at {at:.1f} ns was cut away from a proc or '
+                            f'eth_tx reset')
+    if len(cuts) > len(allowed):
+        problems.append(f'{len(cuts)} datagrams cut for {len(allowed)} proc or eth_tx resets')
+    return problems
+
+
 def log_problems(code, text, resets):
     problems = []
     if code:
@@ -368,18 +396,7 @@ def probe_problems(run_dir, text, resets):
 
 
 # Listed misses, as seen on the RTL of this round
-MISSES = {
-    'proc': 'a proc reset cuts the datagram on the wire with TX_ER, which the specification '
-            'allows only for an eth_tx reset; the stream and the probe are as specified',
-    'eth_tx': 'an eth_tx reset also resets ctrl_head_io, which powers every head down and up, '
-              'so the frame open at the reset is sent with every row flagged invalid and the '
-              'next frame starts a new model, neither of which the specification\'s eth_tx '
-              'row says; the reset also cuts MDC to a 130 ns high phase',
-    'receivers': 'after a reset of one receive domain the head\'s next frame is processed '
-                 'with the model it had, not a cleared one, and head 3, reset during '
-                 'subframe 7, loses its next two frames (one never started, one dropped for '
-                 'a held buffer)',
-}
+MISSES = {}
 
 
 def analyse(run_dir, case_dir, settings, heads, resets, code=0):
@@ -387,6 +404,7 @@ def analyse(run_dir, case_dir, settings, heads, resets, code=0):
     text = open(os.path.join(run_dir, 'sim.log')).read()
     problems, windows = log_problems(code, text, resets)
     problems += probe_problems(run_dir, text, resets)
+    problems += cut_problems(run_dir, windows, resets)
     if [p for p in problems if 'never' in p or 'exited' in p]:
         return problems
 
@@ -412,15 +430,13 @@ def analyse(run_dir, case_dir, settings, heads, resets, code=0):
                                    recovery_ns)
             continue
         index, (domain, _, frame, subframe, first, last) = mine[0]
+        events = head_case['events']
         if domain == 'eth_tx':
-            events = head_case['events'] + [settings_reset(head_case['records'],
-                                                           packet(frame, subframe, first))]
-            after = {None: model_payloads(h, head_case['records'], events, retrain_ns)}
-        else:
-            after = {}
-            for first_after in range(frame, FRAMES):
-                records_after = from_frame(head_case['records'], first_after * 8 * ROWS)
-                after[first_after] = model_payloads(h, records_after, head_case['events'], retrain_ns)
+            events = events + [settings_reset(head_case['records'], packet(frame, subframe, first))]
+        after = {}
+        for first_after in range(frame, FRAMES):
+            records_after = from_frame(head_case['records'], first_after * 8 * ROWS)
+            after[first_after] = model_payloads(h, records_after, events, retrain_ns)
         problems += check_head(h, received, times, expected, after, frame_starts, windows[index],
                                domain, recovery_ns)
     return problems

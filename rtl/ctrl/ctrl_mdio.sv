@@ -316,9 +316,6 @@ module ctrl_mdio #(
       clock_count <= '0;
       shift_in    <= '0;
       frame_done  <= 1'b0;
-      mdc         <= 1'b0;
-      mdio_oe     <= 1'b0;
-      mdio_out    <= 1'b1;
     end else begin
       frame_done <= 1'b0;
       if (load) begin
@@ -332,31 +329,61 @@ module ctrl_mdio #(
         clock_count <= (clock_count == 6'(PERIOD - 1)) ? 6'd0 : clock_count + 6'd1;
 
         if (clock_count == 6'd0) begin
-          mdc <= 1'b0;
           if (bits_sent == 7'(FRAME_BITS)) begin
             active     <= 1'b0;
             frame_done <= 1'b1;
-            mdio_oe    <= 1'b0;
-            mdio_out   <= 1'b1;
           end else begin
-            mdio_oe   <= writing || bits_sent < 7'(DRIVEN_BITS);
             bits_sent <= bits_sent + 7'd1;
-            if (bits_sent < 7'(PREAMBLE_BITS))
-              mdio_out <= 1'b1;
-            else begin
-              mdio_out <= header[31];
-              header   <= {header[30:0], 1'b0};
-            end
+            if (bits_sent >= 7'(PREAMBLE_BITS))
+              header <= {header[30:0], 1'b0};
           end
         end
-
-        if (clock_count == 6'(HALF_PERIOD))
-          mdc <= 1'b1;
 
         if (clock_count == 6'(SAMPLE + 1))
           shift_in <= {shift_in[14:0], mdio_q};
       end
     end
+
+  // MDC and MDIO pins
+  // These flops have no asynchronous reset. An eth_tx reset would otherwise cut a high
+  // phase of MDC short, and the PHY needs 160 ns, or move MDIO just after a rising edge.
+  // In reset the engine is idle, so MDC stays high for its full 25 clocks and then falls,
+  // and MDIO is let go as it falls.
+  logic       running;
+  logic [4:0] mdc_high;
+  logic       mdc_fall;
+
+  initial begin
+    mdc      = 1'b0;
+    mdio_oe  = 1'b0;
+    mdio_out = 1'b1;
+    mdc_high = '0;
+  end
+
+  assign running  = active && !load;
+  assign mdc_fall = mdc && mdc_high == 5'(HALF_PERIOD - 1);
+
+  always_ff @(posedge clk) begin
+    mdc_high <= mdc ? mdc_high + 5'd1 : 5'd0;
+
+    if (running && clock_count == 6'(HALF_PERIOD))
+      mdc <= 1'b1;
+    else if (mdc_fall)
+      mdc <= 1'b0;
+
+    if (running && clock_count == 6'd0) begin
+      if (bits_sent == 7'(FRAME_BITS)) begin
+        mdio_oe  <= 1'b0;
+        mdio_out <= 1'b1;
+      end else begin
+        mdio_oe  <= writing || bits_sent < 7'(DRIVEN_BITS);
+        mdio_out <= bits_sent < 7'(PREAMBLE_BITS) ? 1'b1 : header[31];
+      end
+    end else if (!active && (!mdc || mdc_fall)) begin
+      mdio_oe  <= 1'b0;
+      mdio_out <= 1'b1;
+    end
+  end
 
   // registers
   always_ff @(posedge clk or negedge rst_n)

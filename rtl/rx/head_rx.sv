@@ -21,7 +21,8 @@ module head_rx (
   output logic [9:0]  rx_level,        // sample FIFO level, words
   output logic        overflow,
   output logic        link_up,
-  output logic        link_lost
+  output logic        link_lost,
+  output logic        running          // receive domain out of reset, seen in mem
 );
 
   // edge clock
@@ -58,6 +59,7 @@ module head_rx (
     .delay_loadn, .delay_move, .rx_clk_mon,
     .mem_clk, .mem_rst_n, .rx_enable, .eclk_stop, .clock_reset,
     .out_valid, .out_ready, .out_data,
-    .aligned, .crc_error, .row_malformed, .retrain, .rx_level, .overflow, .link_up, .link_lost);
+    .aligned, .crc_error, .row_malformed, .retrain, .rx_level, .overflow, .link_up, .link_lost,
+    .running);
 
 endmodule

@@ -28,7 +28,8 @@ module head_rx_core #(
   output logic [9:0]  rx_level,
   output logic        overflow,
   output logic        link_up,
-  output logic        link_lost
+  output logic        link_lost,
+  output logic        running
 );
 
   // receive domain
@@ -141,7 +142,8 @@ module head_rx_core #(
   // The toggles fall back to zero at every receive reset, which the monitor
   // asserts in the same edge that drops link_up, so the status is looked at
   // only while the link is up and the receive domain is seen out of reset.
-  assign watch = link_up && running_seen;
+  assign watch   = link_up && running_seen;
+  assign running = running_seen;
 
   always_ff @(posedge mem_clk or negedge mem_rst_n) begin
     if (!mem_rst_n) begin

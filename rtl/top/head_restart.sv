@@ -1,13 +1,14 @@
 // Head restart of one head, with its steps in mem, proc and eth_tx.
 // The receive side acts at once: the receiver is held until the link monitor reports the
 // head lost, the row cut in the calibration unit is ended with a failed row end, and the
-// open frame is closed once the SDRAM writer has taken everything before it. Frames closed
-// so far are processed and sent as usual. The downstream clear runs when the SDRAM reader
-// asks for it, before the first frame that starts a new model: the pipeline is cleared
-// once it has drained, the write-back FIFO is flushed, the MAC is held off the head while
-// it finishes the datagram on the wire, and the result FIFO and its stages are flushed.
-// Every step waits for the acknowledgement of the one before, and nothing of another head
-// is touched.
+// open frame is closed once the SDRAM writer has taken everything before it. A receive
+// domain that went into reset without the monitor gets the same steps, uncounted.
+// Frames closed so far are processed and sent as usual. The downstream clear runs when
+// the SDRAM reader asks for it, before the first frame that starts a new model: the
+// pipeline is cleared once it has drained, the write-back FIFO is flushed, the MAC is
+// held off the head while it finishes the datagram on the wire, and the result FIFO and
+// its stages are flushed. Every step waits for the acknowledgement of the one before,
+// and nothing of another head is touched.
 module head_restart #(
   parameter int WIDTH       = itof_pkg::WIDTH,
   parameter int PROC_LIMIT  = 1 << 16,   // proc clocks a pipeline gets to drain (0.73 ms)
@@ -18,6 +19,7 @@ module head_restart #(
   input  logic        mem_clk,
   input  logic        mem_rst_n,
   input  logic        restart,          // CONTROL bit 0, one clock
+  input  logic        rx_dropped,       // the receive domain went into reset alone, one clock
   input  logic        link_lost,        // the monitor declared the head lost, one clock
   input  logic        link_up,
   input  logic        rx_quiet,         // nothing between the receive FIFO and calibration
@@ -98,6 +100,9 @@ module head_restart #(
           if (restart || again) begin
             by_register <= 1'b1;
             again       <= 1'b0;
+            receive     <= R_LOSE;
+          end else if (rx_dropped) begin
+            by_register <= 1'b0;
             receive     <= R_LOSE;
           end else if (link_lost) begin
             by_register <= 1'b0;

@@ -127,6 +127,7 @@ module itof_head #(
   logic [35:0] res_fifo_data;
   logic        model_clear_req;
   logic        rx_clk_mon, aligned, crc_error, overflow, rebuilding, link_up, link_lost;
+  logic        rx_running;
   logic        pipe_idle;
   logic [15:0] stat_wr_fifo_high;
   logic [31:0] stat_busy_cycles, stat_data_cycles;
@@ -153,8 +154,18 @@ module itof_head #(
     .mem_clk, .mem_rst_n(rx_rst_n), .rx_enable,
     .out_valid(rx_fifo_valid), .out_ready(rx_fifo_ready), .out_data(rx_fifo_data),
     .rx_clk_mon, .aligned, .crc_error, .row_malformed(rx_row_malformed), .retrain(rx_retrain),
-    .rx_level, .overflow, .link_up, .link_lost
+    .rx_level, .overflow, .link_up, .link_lost, .running(rx_running)
   );
+
+  // A receive-domain reset that the monitor did not order shows as the domain going into
+  // reset while the link is up. The restart treats it as a lost link.
+  logic rx_running_q, rx_dropped;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) rx_running_q <= 1'b0;
+    else            rx_running_q <= rx_running;
+
+  assign rx_dropped = rx_running_q && !rx_running && link_up;
 
   // Two stages, so that the calibration unit's ready, which is decoded from its held
   // word, only has to reach the stage placed beside it. A restart puts a failed row end
@@ -359,7 +370,7 @@ module itof_head #(
 
   head_restart #(.WIDTH(WIDTH)) restarter (
     .mem_clk, .mem_rst_n,
-    .restart, .link_lost, .link_up, .rx_quiet, .cal_quiet, .write_idle,
+    .restart, .rx_dropped, .link_lost, .link_up, .rx_quiet, .cal_quiet, .write_idle,
     .rx_hold, .inject, .inject_taken, .close_frame(restart_close), .model_clear_req,
     .restart_done, .flush_request, .flush_done, .proc_in_reset, .abandon, .write_back_clear,
     .proc_clk, .proc_rst_n, .pipe_idle,

@@ -332,14 +332,14 @@ module tb_top #(
       @(link_packets[head]);
   endtask
 
-  // A datagram cut by an eth_tx reset ends with TX_ER, which the PHY counts as damaged
-  // rather than as an error up to 20 us after the reset ends.
+  // A datagram cut by a proc or eth_tx reset ends with TX_ER, which the PHY counts as
+  // damaged rather than as an error up to 20 us after the reset ends.
   task automatic domain_reset(input int index, input string domain, input int head, input int first,
                               input int last);
     realtime release_at;
     wait_packet(head, first);
     $display("tb_top: reset %0d %s from %0.1f ns", index, domain, $realtime);
-    if (domain == "eth_tx")
+    if (domain == "eth_tx" || domain == "proc")
       phy.damage_allowed = 1'b1;
     hold_reset(domain, 1'b1);
     wait_packet(head, last);
