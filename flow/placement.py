@@ -13,6 +13,7 @@ OWNERS = [  # (name prefix, colour)
     ('head3', (230, 159, 0)),
     ('eth', (204, 121, 167)),
     ('regs', (0, 158, 115)),
+    ('control', (0, 0, 0)),
 ]
 OTHER = (170, 170, 170)
 SCALE = 4

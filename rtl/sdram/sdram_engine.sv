@@ -112,13 +112,11 @@ module sdram_engine #(
   logic [3:0]  rrd_count;
   logic [3:0]  read_gap, write_gap;
 
-  logic [3:0] rcd_done, precharge_done, active_done;
-  always_comb
-    for (int b = 0; b < 4; b++) begin
-      rcd_done[b]       = rcd_count[b] == 0;
-      precharge_done[b] = precharge_count[b] == 0;
-      active_done[b]    = active_count[b] == 0;
-    end
+  // The choice reads flags that are registered with the counters rather than
+  // decoded from them, and per bank flags that already include the open bit.
+  logic [3:0] precharge_done, active_done;
+  logic [3:0] can_access, can_precharge, can_activate;
+  logic       rrd_done, read_ready, write_ready;
 
   // transfer slots
   transfer_t current, upcoming;
@@ -162,30 +160,28 @@ module sdram_engine #(
   // domain in reset, issues no command but one precharge all, and takes the reset
   // once that command has reached the pins. These flops are set by configuration
   // alone. With the clock stopped nothing is issued until it runs again.
+  // Stop is a flop of its own rather than the request ORed with a closing flag,
+  // with the same timing, because the request ready and the grants of the
+  // ports are decoded from it.
   // verilator lint_off PROCASSINIT
   logic [1:0] reset_request = 2'b11;
-  logic       closing       = 1'b0;
+  logic       stop          = 1'b1;
   logic       engine_rst_n  = 1'b0;
   // verilator lint_on PROCASSINIT
-  logic       stop, closed, close_issued;
+  logic       closed, close_issued;
   logic [1:0] close_shift;
 
   always_ff @(posedge clk) begin
     reset_request <= {reset_request[0], !rst_n};
-    if (!engine_rst_n) begin
-      closing      <= 1'b0;
+    stop          <= reset_request[0] || (engine_rst_n && stop);
+    if (!engine_rst_n)
       engine_rst_n <= !reset_request[1];
-    end else if (stop) begin
-      closing <= 1'b1;
-      if (closed)
-        engine_rst_n <= 1'b0;
-    end
+    else if (stop && closed)
+      engine_rst_n <= 1'b0;
   end
 
-  assign stop   = reset_request[1] || closing;
   assign closed = !running || close_shift[1];
 
-  assign running   = init_state == INIT_DONE;
   assign ready     = running && !stop;
   assign req_ready = ready && !upcoming_valid;
   assign any_open  = |bank_open;
@@ -218,13 +214,12 @@ module sdram_engine #(
       // current transfer
       if (current_valid && current_known) begin
         if (current_hit) begin
-          if (bank_open[current.bank] && rcd_done[current.bank]
-              && (current.write ? write_gap == 0 : read_gap == 0))
+          if (can_access[current.bank] && (current.write ? write_ready : read_ready))
             choice = current.write ? CMD_WRITE : CMD_READ;
         end else if (current_open) begin
-          if (bank_open[current.bank] && precharge_done[current.bank])
+          if (can_precharge[current.bank])
             choice = CMD_PRECHARGE;
-        end else if (!bank_open[current.bank] && active_done[current.bank] && rrd_count == 0) begin
+        end else if (can_activate[current.bank] && rrd_done) begin
           choice = CMD_ACTIVE;
         end
       end
@@ -234,9 +229,9 @@ module sdram_engine #(
           && (!current_valid || upcoming.bank != current.bank)) begin
         choice_upcoming = 1'b1;
         if (upcoming_open) begin
-          if (bank_open[upcoming.bank] && precharge_done[upcoming.bank])
+          if (can_precharge[upcoming.bank])
             choice = CMD_PRECHARGE;
-        end else if (!bank_open[upcoming.bank] && active_done[upcoming.bank] && rrd_count == 0) begin
+        end else if (can_activate[upcoming.bank] && rrd_done) begin
           choice = CMD_ACTIVE;
         end
       end
@@ -268,6 +263,7 @@ module sdram_engine #(
   // initialisation sequence, each wait a cycle longer than its figure
   always_ff @(posedge clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
+      running        <= 1'b0;
       init_state     <= INIT_START;
       init_count     <= '0;
       init_idle      <= 1'b0;
@@ -296,8 +292,10 @@ module sdram_engine #(
             init_state <= INIT_SETTLE;
             init_count <= 15'(T_MRD);
           end
-          default:
+          default: begin
             init_state <= INIT_DONE;
+            running    <= 1'b1;
+          end
         endcase
       end
     end
@@ -406,12 +404,64 @@ module sdram_engine #(
   end
 
   // bank timers
+  logic [3:0] bank_open_next;
+  logic [3:0] rcd_next [4];
+  logic [3:0] precharge_next [4];
+  logic [3:0] active_next [4];
+
+  always_comb begin
+    bank_open_next = bank_open;
+    for (int b = 0; b < 4; b++) begin
+      rcd_next[b]       = rcd_count[b] != 0 ? rcd_count[b] - 1'b1 : '0;
+      precharge_next[b] = precharge_count[b] != 0 ? precharge_count[b] - 1'b1 : '0;
+      active_next[b]    = active_count[b] != 0 ? active_count[b] - 1'b1 : '0;
+    end
+
+    case (command)
+      CMD_ACTIVE: begin
+        bank_open_next[command_bank] = 1'b1;
+        rcd_next[command_bank]       = spacing(T_RCD);
+        precharge_next[command_bank] = spacing(T_RAS);
+        active_next[command_bank]    = spacing(T_RC);
+      end
+      CMD_PRECHARGE: begin
+        bank_open_next[command_bank] = 1'b0;
+        if (active_count[command_bank] <= spacing(T_RP))
+          active_next[command_bank] = spacing(T_RP);
+      end
+      CMD_PRECHARGE_ALL: begin
+        bank_open_next = '0;
+        for (int b = 0; b < 4; b++)
+          if (bank_open[b] && active_count[b] <= spacing(T_RP))
+            active_next[b] = spacing(T_RP);
+      end
+      CMD_REFRESH:
+        for (int b = 0; b < 4; b++)
+          active_next[b] = spacing(T_RFC);
+      CMD_READ:
+        if (precharge_count[command_bank] <= spacing(BL))
+          precharge_next[command_bank] = spacing(BL);
+      CMD_WRITE:
+        if (precharge_count[command_bank] <= spacing(BL - 1 + T_WR))
+          precharge_next[command_bank] = spacing(BL - 1 + T_WR);
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
-      bank_open <= '0;
-      rrd_count <= '0;
-      read_gap  <= '0;
-      write_gap <= '0;
+      bank_open      <= '0;
+      rrd_count      <= '0;
+      read_gap       <= '0;
+      write_gap      <= '0;
+      rrd_done       <= 1'b1;
+      read_ready     <= 1'b1;
+      write_ready    <= 1'b1;
+      precharge_done <= '1;
+      active_done    <= '1;
+      can_access     <= '0;
+      can_precharge  <= '0;
+      can_activate   <= '1;
       for (int b = 0; b < 4; b++) begin
         bank_row[b]        <= '0;
         rcd_count[b]       <= '0;
@@ -419,52 +469,44 @@ module sdram_engine #(
         active_count[b]    <= '0;
       end
     end else begin
-      if (rrd_count != 0) rrd_count <= rrd_count - 1'b1;
-      if (read_gap != 0)  read_gap  <= read_gap - 1'b1;
-      if (write_gap != 0) write_gap <= write_gap - 1'b1;
-      for (int b = 0; b < 4; b++) begin
-        if (rcd_count[b] != 0)       rcd_count[b]       <= rcd_count[b] - 1'b1;
-        if (precharge_count[b] != 0) precharge_count[b] <= precharge_count[b] - 1'b1;
-        if (active_count[b] != 0)    active_count[b]    <= active_count[b] - 1'b1;
-      end
-
+      rrd_count   <= rrd_count != 0 ? rrd_count - 1'b1 : '0;
+      read_gap    <= read_gap != 0 ? read_gap - 1'b1 : '0;
+      write_gap   <= write_gap != 0 ? write_gap - 1'b1 : '0;
+      rrd_done    <= rrd_count <= 1;
+      read_ready  <= read_gap <= 1;
+      write_ready <= write_gap <= 1;
       case (command)
         CMD_ACTIVE: begin
-          bank_open[command_bank]       <= 1'b1;
-          bank_row[command_bank]        <= command_row;
-          rcd_count[command_bank]       <= spacing(T_RCD);
-          precharge_count[command_bank] <= spacing(T_RAS);
-          active_count[command_bank]    <= spacing(T_RC);
-          rrd_count                     <= spacing(T_RRD);
+          bank_row[command_bank] <= command_row;
+          rrd_count              <= spacing(T_RRD);
+          rrd_done               <= spacing(T_RRD) == 0;
         end
-        CMD_PRECHARGE: begin
-          bank_open[command_bank] <= 1'b0;
-          if (active_count[command_bank] <= spacing(T_RP))
-            active_count[command_bank] <= spacing(T_RP);
-        end
-        CMD_PRECHARGE_ALL: begin
-          bank_open <= '0;
-          for (int b = 0; b < 4; b++)
-            if (bank_open[b] && active_count[b] <= spacing(T_RP))
-              active_count[b] <= spacing(T_RP);
-        end
-        CMD_REFRESH:
-          for (int b = 0; b < 4; b++)
-            active_count[b] <= spacing(T_RFC);
         CMD_READ: begin
-          if (precharge_count[command_bank] <= spacing(BL))
-            precharge_count[command_bank] <= spacing(BL);
-          read_gap  <= spacing(BL);
-          write_gap <= spacing(CAS + BL + T_TURN);
+          read_gap    <= spacing(BL);
+          write_gap   <= spacing(CAS + BL + T_TURN);
+          read_ready  <= spacing(BL) == 0;
+          write_ready <= spacing(CAS + BL + T_TURN) == 0;
         end
         CMD_WRITE: begin
-          if (precharge_count[command_bank] <= spacing(BL - 1 + T_WR))
-            precharge_count[command_bank] <= spacing(BL - 1 + T_WR);
-          read_gap  <= spacing(BL);
-          write_gap <= spacing(BL);
+          read_gap    <= spacing(BL);
+          write_gap   <= spacing(BL);
+          read_ready  <= spacing(BL) == 0;
+          write_ready <= spacing(BL) == 0;
         end
         default: ;
       endcase
+
+      bank_open <= bank_open_next;
+      for (int b = 0; b < 4; b++) begin
+        rcd_count[b]       <= rcd_next[b];
+        precharge_count[b] <= precharge_next[b];
+        active_count[b]    <= active_next[b];
+        precharge_done[b]  <= precharge_next[b] == 0;
+        active_done[b]     <= active_next[b] == 0;
+        can_access[b]      <= bank_open_next[b] && rcd_next[b] == 0;
+        can_precharge[b]   <= bank_open_next[b] && precharge_next[b] == 0;
+        can_activate[b]    <= !bank_open_next[b] && active_next[b] == 0;
+      end
     end
   end
 

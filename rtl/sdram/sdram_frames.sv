@@ -84,7 +84,7 @@ module sdram_frames #(
   // frames without a subframe 0, each counted once
   logic        no_start_valid;
   logic [15:0] no_start_frame;
-  logic        same_no_start, query_no_start;
+  logic        query_no_start;
 
   // model clear for the next frame to open, and masks left by an abandon
   logic        clear_next;
@@ -107,47 +107,54 @@ module sdram_frames #(
   logic       query_buffer;
   logic       query_take, query_accept, query_drop_new;
   logic [10:0] query_position;
-  logic       in_range, same_frame, same_dropped, later_row;
+  logic       in_range, row_dropped, row_without_start;
   logic [1:0] other_frame;
+  logic [1:0] later_position;
+  logic       opens_frame, lacks_start;
+  logic [1:0] known_frame, take, accept, drop_new;
 
   assign query_buffer   = row_frame[0];
   assign query_position = {row_sub, row_index};
 
   // The writer holds its row start fields while it waits for the answer, so
   // the comparisons are registered and the answer follows a cycle later. The
-  // fields compared here change only when a query is answered.
+  // fields compared here change only when a query is answered. Both buffers
+  // are compared and the row's buffer is picked after the flops, which keeps
+  // the buffer select out of the wide compares.
+  assign row_dropped       = dropped_valid && dropped_frame == row_frame;
+  assign row_without_start = no_start_valid && no_start_frame == row_frame;
+
   always_ff @(posedge clk) begin
-    in_range     <= row_index < 8'(ROWS);
-    same_frame   <= buffer_frame[query_buffer] == row_frame;
-    same_dropped <= dropped_valid && dropped_frame == row_frame;
-    same_no_start <= no_start_valid && no_start_frame == row_frame;
-    later_row    <= query_position > last_position[query_buffer];
-    for (int b = 0; b < 2; b++)
-      other_frame[b] <= buffer_frame[b] != row_frame;
+    in_range    <= row_index < 8'(ROWS);
+    opens_frame <= row_index < 8'(ROWS) && row_sub == 3'd0 && !row_dropped;
+    lacks_start <= row_index < 8'(ROWS) && row_sub != 3'd0 && !row_dropped && !row_without_start;
+    for (int b = 0; b < 2; b++) begin
+      other_frame[b]    <= buffer_frame[b] != row_frame;
+      later_position[b] <= query_position > last_position[b];
+    end
   end
+
+  // The answer is worked out for both buffers and the row's buffer picked
+  // last, to keep the buffer select off the front of the decision.
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      known_frame[b] = assigned[b] && !other_frame[b];
+
+      // Only subframe 0 opens a frame. Neither a straggler of the frame that
+      // just left this buffer nor the rest of a dropped frame starts a new one.
+      take[b]     = opens_frame && !in_use[b] && !known_frame[b];
+      accept[b]   = in_use[b] ? in_range && !other_frame[b] && !closed[b]
+                                && (!position_valid[b] || later_position[b])
+                              : take[b];
+      drop_new[b] = opens_frame && in_use[b] && other_frame[b];
+    end
 
   // A row of a later subframe whose frame never took a buffer and was not dropped
   // means that the frame's subframe 0 was lost, whether or not its buffer was free.
-  assign query_no_start = in_range && row_sub != 3'd0 && !(assigned[query_buffer] && same_frame)
-                          && !same_dropped && !same_no_start;
-
-  always_comb begin
-    query_take     = 1'b0;
-    query_accept   = 1'b0;
-    query_drop_new = 1'b0;
-    if (in_range) begin
-      if (!in_use[query_buffer]) begin
-        // Only subframe 0 opens a frame. Neither a straggler of the frame that
-        // just left this buffer nor the rest of a dropped frame starts a new one.
-        query_take   = !(assigned[query_buffer] && same_frame) && !same_dropped && row_sub == 3'd0;
-        query_accept = query_take;
-      end else if (same_frame) begin
-        query_accept = !closed[query_buffer] && (!position_valid[query_buffer] || later_row);
-      end else begin
-        query_drop_new = !same_dropped && row_sub == 3'd0;
-      end
-    end
-  end
+  assign query_no_start = lacks_start && !known_frame[query_buffer];
+  assign query_take     = take[query_buffer];
+  assign query_accept   = accept[query_buffer];
+  assign query_drop_new = drop_new[query_buffer];
 
   assign ready       = state != CLEAR;
   assign row_answer  = state == QUERY;
@@ -159,29 +166,28 @@ module sdram_frames #(
   assign check_good  = mask_value == 8'hFF;
 
   // mask memory
+  // The address is a three way select on two decodes of the state, because
+  // the route to the block RAM leaves little time for more. A wipe runs its
+  // buffer bit in the clear address for the same reason.
+  logic mask_clearing, mask_checking;
+
+  assign mask_clearing = state == CLEAR || state == WIPE;
+  assign mask_checking = state == CHECK_READ || state == CHECK || (state == IDLE && !row_end);
+  assign mask_address  = mask_clearing ? clear_address
+                       : mask_checking ? {check_buffer, check_row} : {row_buffer_latch, row_index};
+
   always_comb begin
     mask_write      = 1'b0;
     mask_write_data = 8'h00;
-    mask_address    = {row_buffer_latch, row_index};
     case (state)
-      CLEAR: begin
-        mask_write   = 1'b1;
-        mask_address = clear_address;
-      end
+      CLEAR, WIPE:
+        mask_write = 1'b1;
       MARK: begin
         mask_write      = !closed[row_buffer_latch];
         mask_write_data = mask_value | (row_good ? 8'(1) << row_sub : 8'h00);
       end
-      CHECK_READ, CHECK: begin
-        mask_write   = state == CHECK;
-        mask_address = {check_buffer, check_row};
-      end
-      WIPE: begin
-        mask_write   = 1'b1;
-        mask_address = {wipe_buffer, clear_address[7:0]};
-      end
-      IDLE:
-        mask_address = row_end ? {row_buffer_latch, row_index} : {check_buffer, check_row};
+      CHECK:
+        mask_write = 1'b1;
       default: ;
     endcase
   end
@@ -242,7 +248,7 @@ module sdram_frames #(
         IDLE:
           if (wipe_pending != '0) begin
             wipe_buffer   <= !wipe_pending[0];
-            clear_address <= '0;
+            clear_address <= {!wipe_pending[0], 8'd0};
             state         <= WIPE;
           end else if (row_query) begin
             state <= QUERY;
@@ -298,7 +304,7 @@ module sdram_frames #(
           state <= MARK;
 
         WIPE: begin
-          clear_address <= clear_address + 1'b1;
+          clear_address[7:0] <= clear_address[7:0] + 1'b1;
           if (clear_address[7:0] == 8'd255) begin
             wipe_pending[wipe_buffer] <= 1'b0;
             state                     <= IDLE;

@@ -241,8 +241,10 @@ module sdram_row_reader #(
                              - 11'(read_valid);
 
       // An abandon waits for a grant to be counted, then for the reads in flight.
-      if (abandon_pending && state != GRANTED && !(state == TRANSFER && req_grant)
-          && state != DRAIN && state != DROP) begin
+      // A request still open is settled in its own state, so the grant reaches
+      // only the flops of that state.
+      if (abandon_pending && state != TRANSFER && state != GRANTED && state != DRAIN
+          && state != DROP) begin
         abandon_pending <= 1'b0;
         state           <= DRAIN;
       end else begin
@@ -319,6 +321,9 @@ module sdram_row_reader #(
             if (req_grant) begin
               state         <= GRANTED;
               granted_model <= part[3];
+            end else if (abandon_pending) begin
+              abandon_pending <= 1'b0;
+              state           <= DRAIN;
             end
 
           // step to the next transfer while the words in flight count the grant
