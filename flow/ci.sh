@@ -20,9 +20,19 @@ step cases make model-cases
   > build/ci/implement.log 2>&1 &
 implement=$!
 
+# The planted faults run beside the tests, because one of them needs a top-level run.
+python3 flow/mutants.py --check --jobs 3 > build/ci/mutants.log 2>&1 &
+mutants=$!
+
 # The protocol models run under make model, outside CI.
 step tests python3 -m pytest -q -n 10 -p no:cacheprovider --ignore=tests/test_protocol.py tests
-step mutants python3 flow/mutants.py --check
+
+if wait $mutants; then
+  echo "== mutants: pass"
+else
+  echo "== mutants: FAIL"; status=1
+fi
+tail -n 12 build/ci/mutants.log
 
 if wait $implement; then
   echo "== implement: pass"
