@@ -73,9 +73,13 @@ head equal).
      - The traffic table has the full-rate column. The controller must reach 80% in
        such lines, the input FIFO is sized for them, and the latency budget carries the
        70% case (last byte 17.0 ms after the last subframe).
-     - Full-length Verilator run with lines at the full rate on all four heads,
-       reporting controller efficiency, FIFO high-water marks and frame latency. Not
-       written yet.
+     - ``make top-full``: all four heads at 320x240 with lines back to back and the
+       1.23 ms gap after each subframe, reporting controller efficiency, FIFO high-water
+       marks and the latency of every frame (``tb/top/full_report.py``). On commit
+       3f567b8 (runs/top_full): 90.7% efficiency at worst, write FIFO high-water 113 words,
+       worst latency 15.72 ms, 45.0 frames/s out on every head. The SDRAM testbench puts
+       every refresh on the worst bank conflict (``test_refresh_on_the_worst_bank_conflict``,
+       93.6%).
    * - 4
      - After pixel 76,799 no pixel is ready until the next frame's subframe 7, so rows
        238 and 239 wait about 22 ms in the delay line. If the stream stops they never
@@ -84,8 +88,8 @@ head equal).
      - 642 flush slots at every frame end. Pixels outside the frame count as static.
      - Model case for the border rule, ``test_opening_border_rule`` in
        ``tests/test_model.py``. In the top-level testbench the last frame of each short
-       scene, which no frame follows, leaves whole. The check that it leaves within the
-       latency limit is not written yet.
+       scene, which no frame follows, leaves whole, and the full-length run checks every
+       frame's latency against the limit, the last one included (runs/top_full).
    * - 5
      - The delay line must carry the updated model word and both candidate results,
        186 bits for 642 pixels, 11 EBRs a head against 6 for the whole motion unit.
@@ -128,10 +132,9 @@ head equal).
        (``tests/cases/scenes/restart.json``): heads 1 and 3 restarted by register in
        mid-frame and in subframe 7 while the others stream, 112/96/112/96 datagrams equal
        to the model, and the scene fails with the model clear after a restart planted
-       out. These runs used a copy of the top-level testbench with the control unit's
-       delays scaled, before the control unit was wired in, and are not yet part of
-       ``tests/test_top.py``. ``tests/test_pipe_smoke.py`` cuts a frame after its row 3
-       and checks every later word, which fails on the pipeline as it was.
+       out; it runs in ``tests/test_top.py``. ``tests/test_pipe_smoke.py`` cuts a frame
+       after its row 3 and checks every later word, which fails on the pipeline as it
+       was.
    * - 8
      - eth_tx alone is reset while a result FIFO holds 200 words. Its read pointer
        clears but the write side does not, so 100 words are sent twice and every later
@@ -145,10 +148,11 @@ head equal).
        (``tests/cases/scenes/proc_reset.json``) resets proc alone in subframe 7 of frame
        4 through the testbench hook in ``itof_head``: the cut frame's rows may be absent,
        every other datagram equals the model and the next frame starts a new model, and
-       the scene fails with the SDRAM reader's abandon planted out (same testbench copy
-       as row 7, not yet in ``tests/test_top.py``). Resets of mem and eth_tx alone in
-       mid-traffic, and an access in the first cycle after each reset ends, are not
-       written yet at the top level.
+       the scene fails with the SDRAM reader's abandon planted out (``tests/test_top.py``).
+       ``tests/test_top_resets.py`` resets mem, proc, eth_tx, eth_rx and each receive
+       domain alone in mid-traffic at the top level, with a register read arriving in the
+       first cycle after each reset ends, and checks the outcome of the specification's
+       table.
    * - 9
      - A floating LVDS clock chatters, and a runt pulse sets one bit of the rx2 write
        pointer, from 63 to 127. mem takes 64 entries as new samples.
@@ -163,8 +167,10 @@ head equal).
        clock with random bytes on the lanes for 3.5 ms, which must cause a retrain
        within 27.3 us and a loss within 2.49 ms. Monitors with a planted fault (a
        stopped or chattering clock taken as in range, failed packets not counted,
-       lanes left untrained) and a framer that never retrains on garbage fail it. The
-       top-level check that the other heads are untouched is not written yet.
+       lanes left untrained) and a framer that never retrains on garbage fail it; the
+       case one_lane_idle has one lane idle and the other stuck or noisy. At the top
+       level the unplug scene and the receive-domain resets of
+       ``tests/test_top_resets.py`` check that the other heads are untouched.
    * - 10
      - A threshold write lands in proc on cycle 2 or 3 depending on clock phase, so it
        starts at pixel k or k + 1 and the model cannot tell which. A host clear of a
@@ -175,8 +181,11 @@ head equal).
        meeting an increment stated in the interface document.
      - ``test_settings_are_taken_at_subframe_0`` in ``tests/test_model.py`` for the
        model. In the top-level testbench the room scene writes ``MATCH_TH`` on head 0
-       during subframe 3 of frame 5, and all four heads match the model. Clearing a
-       counter while it counts is not tested, because the head counters are not built.
+       during subframe 3 of frame 5, and all four heads match the model.
+       ``tests/test_ctrl.py`` (``counter_clears``) clears every counter in the clock of an
+       increment and checks the bank against a reference every mem clock; the top-level
+       case registers of ``tests/test_top_ctrl.py`` clears counters while the heads
+       stream.
    * - 11
      - Bank 2's two clock-capable pairs go to heads 2 and 3, so RGMII RXC would enter
        through general routing, whose delay changes with each placement and is not
