@@ -38,6 +38,10 @@ For example, row 5 of frame 12 is read as: frame 12 is in buffer 0, so chunk 0 r
 | `frame_cfg`, `frame_cfg_valid`, `frame_cfg_frame` | in | 74, 1, 16 | settings snapshot of a frame |
 | `model_clear_req` | in | 1 | mark the next frame started as model cleared (level or pulse) |
 | `close_frame` | in | 1 | close the open frame (gap timeout or link loss) |
+| `flush_request`, `flush_done` | out, in | 1 | four-phase request for the downstream clear before the first frame after a restart or reset |
+| `abandon`, `abandoning` | in, out | 1 | drop the frame being read and the write-back it owes (proc reset) |
+| `write_idle`, `write_stall`, `write_level` | out | 1, 1, 11 | writer idle, calibration held by a full subframe FIFO, subframe FIFO words |
+| `frame_opened`, `frame_dropped`, `frame_no_start`, `row_out_of_range` | out | 1 | one-clock counter events |
 | `rd_valid`, `rd_ready`, `rd_data` | out, in, out | 36 | processing stream to the pipeline FIFO |
 | `wb_valid`, `wb_ready`, `wb_data` | in, out, in | 36 | model write-back from the pipeline |
 | `sd_*` | out, inout | 56 pins | SDRAM clock, command, address, data and masks |
@@ -113,8 +117,9 @@ written, so the model read is never stale. With 240 rows this never waits in pra
 
 The I/O registers take the reset synchronously, so the command pins change to deselect with
 DQM high on the first clock edge of reset and never pass through another command. The engine
-then waits 100 us before the power-up sequence, or 16 cycles after a reset of the mem domain
-alone, because a flop cleared only by configuration remembers that the memory is powered. The
+takes a mem reset only after it has let the commands already on their way reach the pins and
+issued one precharge all, so no row stays open through the reset while the clock runs. After
+every reset it waits 100 us and runs the whole power-up sequence. The
 first frame after any reset is marked model cleared. The ports stay not ready until the
 power-up sequence and the clearing of the row masks are done.
 
