@@ -24,10 +24,11 @@ START_IDLE_NS = dict(short=3_500_000, full=6_000_000)
 # interface's 2.0 ms; short scenes use 1.2 ms, above the 0.76 ms the receiver tests took.
 RETRAIN_NS = dict(short=1_200_000, full=2_000_000)
 
-# Idle byte pairs between the last packet and a pull (4.0 us). The receiver holds a row
+# Idle byte pairs between the last packet and a pull (8.0 us). The receiver holds a row
 # until its CRC has passed and then copies it into the receive FIFO on the head's own
-# clock, 322 words in about 2.2 us, so a pull any sooner loses that row.
-PULL_IDLE_PAIRS = 300
+# clock at one word in two clocks, 322 words in 4.29 us. A pull inside that time cuts
+# the copy and loses the row, which the model does not predict.
+PULL_IDLE_PAIRS = 600
 
 # A restart is written this long after the last packet before it ends, so that packet has
 # reached the frame buffer whatever the register path's delay, and the head sends nothing
