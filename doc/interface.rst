@@ -216,7 +216,8 @@ row of its subframe, falls under rule 3.
 After a link loss, a head restart or a reset of mem or proc, the next frame that opens
 is processed with the model cleared (frame start word, bit 0). After the head clock
 returns, no packet is accepted until the receiver has retrained, which takes at most
-2.0 ms from the clock's return.
+2.0 ms from the clock's return with idle lanes and at most 2.4 ms while the head sends
+lines at the full rate, because training waits out each burst of packets.
 
 Sample and calibration
 ----------------------
