@@ -21,7 +21,7 @@ step cases make model-cases
 implement=$!
 
 # The planted faults run beside the tests, because one of them needs a top-level run.
-python3 flow/mutants.py --check --jobs 3 > build/ci/mutants.log 2>&1 &
+python3 flow/mutants.py --check --jobs 3 --timeout 2400 > build/ci/mutants.log 2>&1 &
 mutants=$!
 
 # The protocol models run under make model, outside CI.
