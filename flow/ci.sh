@@ -24,8 +24,9 @@ implement=$!
 python3 flow/mutants.py --check --jobs 3 --timeout 2400 > build/ci/mutants.log 2>&1 &
 mutants=$!
 
-# The protocol models run under make model, outside CI.
-step tests python3 -m pytest -q -n 10 -p no:cacheprovider --ignore=tests/test_protocol.py tests
+# The protocol models run under make model, outside CI. The top-level runs are handed out
+# first and one test at a time, so that they start side by side on separate workers.
+step tests python3 -m pytest -q -n 10 --maxschedchunk=1 -p no:cacheprovider --ignore=tests/test_protocol.py tests
 
 if wait $mutants; then
   echo "== mutants: pass"

@@ -16,10 +16,7 @@ CASES = ['room_target', 'fan', 'unplug', 'restart', 'frame_errors', 'proc_reset'
 
 @pytest.fixture(scope='session')
 def binary():
-    os.makedirs(BUILD, exist_ok=True)
-    with open(os.path.join(BUILD, '.lock'), 'w') as lock:
-        fcntl.flock(lock, fcntl.LOCK_EX)
-        return run_top.build(os.path.join(BUILD, 'obj_rows8'), 8)
+    return run_top.build_once(BUILD, 8)
 
 
 def case_dir(name):

@@ -300,10 +300,7 @@ def check_head(head, received, times, expected, after, frame_starts, window, dom
 
 @pytest.fixture(scope='session')
 def binary():
-    os.makedirs(BUILD, exist_ok=True)
-    with open(os.path.join(BUILD, '.lock'), 'w') as lock:
-        fcntl.flock(lock, fcntl.LOCK_EX)
-        return run_top.build(os.path.join(BUILD, 'obj_rows8'), 8)
+    return run_top.build_once(BUILD, 8)
 
 
 @pytest.fixture(scope='session')

@@ -36,6 +36,22 @@ def build(obj, rows, extra=(), optimize='-O1'):
     return os.path.join(obj, 'tb_top')
 
 
+def build_once(build_dir, rows=8):
+    """The testbench binary, built once for all the test processes of one pytest run."""
+    import fcntl
+    os.makedirs(build_dir, exist_ok=True)
+    obj = os.path.join(build_dir, f'obj_rows{rows}')
+    run_id = os.environ.get('PYTEST_XDIST_TESTRUNUID', str(os.getpid()))
+    marker = os.path.join(build_dir, f'built_for_rows{rows}')
+    with open(os.path.join(build_dir, '.lock'), 'w') as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if not (os.path.exists(marker) and open(marker).read() == run_id):
+            build(obj, rows)
+            with open(marker, 'w') as f:
+                f.write(run_id)
+    return os.path.join(obj, 'tb_top')
+
+
 def prepare(case_dir, run_dir):
     case = json.load(open(os.path.join(case_dir, 'case.json')))
     os.makedirs(run_dir, exist_ok=True)
