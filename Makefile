@@ -12,7 +12,7 @@ SIM_ECP5 := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/itof.lpf
 DEVICE   := --85k --package CABGA756 --speed 8
 
-.PHONY: all ci test lint pins synth pnr pnr-explore bit ooc placement release clean
+.PHONY: all ci test top-long lint pins synth pack pnr pnr-explore bit ooc placement release clean
 
 all: bit
 
@@ -32,6 +32,10 @@ pins:
 test:
 	$(PYTHON) -m pytest -q -n 10 tests
 
+# the top-level runs that CI leaves out for their length
+top-long:
+	$(PYTHON) -m pytest -q -n 6 --maxschedchunk=1 -p no:cacheprovider -m long tests/test_top.py tests/test_top_ctrl.py
+
 # synthesis of the whole design
 $(BUILD)/synth:
 	mkdir -p $@
@@ -39,6 +43,10 @@ $(BUILD)/synth:
 synth: | $(BUILD)/synth
 	$(STAGE) synth --inputs $(RTL) flow/ecp5_synth_cells.v flow/synth.py --outputs $(BUILD)/synth/itof_top.json -- \
 	  "$(PYTHON) flow/synth.py --top itof_top --rows $(ROWS) --out $(BUILD)/synth $(RTL)"
+
+# packing and pre-placement of the whole design, with the cells used against the part
+pack:
+	$(PYTHON) flow/pnr.py --pack-only --seed $(SEED) --lpf $(LPF) --json $(BUILD)/synth/itof_top.json --out $(BUILD)/pack
 
 # place and route on the committed seed; pnr-explore records timing without failing on it.
 # Both take the netlist of the last make synth, so that seeds can run side by side.

@@ -1,5 +1,5 @@
 #!/bin/bash
-# The checks of every landing, in about twenty minutes on 15 cores
+# The checks of every landing
 set -uo pipefail
 mkdir -p build/ci
 status=0
@@ -14,19 +14,19 @@ step lint make lint
 step pins make pins
 step cases make model-cases
 
-# implementation beside the tests, since nextpnr uses one core
-( make synth ROWS=240 && make pnr-explore && \
-  ecppack --compress build/pnr/explore-$(cat flow/seed)/itof_top.config build/ci/itof_top.bit ) \
-  > build/ci/implement.log 2>&1 &
+# Synthesis and packing of the whole design beside the tests. Place and route of the full
+# part takes about 35 minutes of one core, so it runs under make pnr, outside CI.
+( make synth ROWS=240 && make pack ) > build/ci/implement.log 2>&1 &
 implement=$!
 
 # The planted faults run beside the tests, because one of them needs a top-level run.
 python3 flow/mutants.py --check --jobs 3 --timeout 2400 > build/ci/mutants.log 2>&1 &
 mutants=$!
 
-# The protocol models run under make model, outside CI. The top-level runs are handed out
-# first and one test at a time, so that they start side by side on separate workers.
-step tests python3 -m pytest -q -n 10 --maxschedchunk=1 -p no:cacheprovider --ignore=tests/test_protocol.py tests
+# The protocol models run under make model and the longest top-level runs under make
+# top-long, both outside CI. The top-level runs are handed out first and one test at a
+# time, so that they start side by side on separate workers.
+step tests python3 -m pytest -q -n 10 --maxschedchunk=1 -p no:cacheprovider -m 'not long' --ignore=tests/test_protocol.py tests
 
 if wait $mutants; then
   echo "== mutants: pass"
@@ -40,7 +40,7 @@ if wait $implement; then
 else
   echo "== implement: FAIL"; status=1
 fi
-grep -E '^(synthesis|pnr):' build/ci/implement.log || true
+grep -E '^(synthesis|pack):' build/ci/implement.log || true
 tail -n 5 build/ci/implement.log
 
 exit $status

@@ -16,6 +16,8 @@ def main():
     parser.add_argument('--seed', type=int, required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--allow-timing-fail', action='store_true')
+    parser.add_argument('--pack-only', action='store_true',
+                        help='stop after packing and the pre-placement, and report the cells used')
     parser.add_argument('--placer', default='static')
     parser.add_argument('--floorplan', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                               'floorplan.py'))
@@ -31,6 +33,9 @@ def main():
         command += ['--pre-place', args.floorplan]
     if args.allow_timing_fail:
         command.append('--timing-allow-fail')
+    if args.pack_only:
+        pack(command, args.out)
+        return
     start = time.time()
     code = subprocess.call(command)
     elapsed = time.time() - start
@@ -48,6 +53,21 @@ def main():
         sys.exit(f'nextpnr exited with {code}')
     if not args.allow_timing_fail and not summary['all_met']:
         sys.exit('timing not met')
+
+
+def pack(command, out):
+    command = [c for c in command if c not in ('--textcfg', f'{out}/itof_top.config',
+                                               '--write', f'{out}/routed.json')]
+    code = subprocess.call(command + ['--pack-only'])
+    if code:
+        sys.exit(f'nextpnr exited with {code}')
+    used = json.load(open(f'{out}/report.json'))['utilization']
+    if not used:
+        sys.exit('no utilisation in the packing report')
+    for cell, figures in sorted(used.items()):
+        print(f"pack: {cell}: {figures['used']} of {figures['available']}")
+        if figures['used'] > figures['available']:
+            sys.exit(f'{cell} does not fit')
 
 
 def summarise(out, elapsed, seed):

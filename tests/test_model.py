@@ -14,7 +14,8 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 from itof import frame as fm, head as head_model, link, pixel, run, scene, score  # noqa: E402
 from itof import stimulus, tbgen, udp, variants  # noqa: E402
 
-BUILD = os.path.join(ROOT, 'build', 'model', 'test')
+# Module fixtures run once in each test process, so every process writes its own folder.
+BUILD = os.path.join(ROOT, 'build', 'model', 'test', os.environ.get('PYTEST_XDIST_WORKER', 'main'))
 SCENES = os.path.join(ROOT, 'tests', 'cases', 'scenes')
 ENV = dict(os.environ, PYTHONPATH=os.path.join(ROOT, 'model'))
 

@@ -508,8 +508,8 @@ def test_eye_check_catches_zero_delay(icarus_package):
 RX_FAULTS = {
     # the packet whose start bytes set the deskew is dropped
     'first_packet_dropped': ('head_rx_framer.sv', 'nominal', {}, [
-        ("              crc        <= 16'hFFFF;\n              state      <= F_PACKET;\n            end else begin",
-         "              crc        <= 16'hFFFF;\n              state      <= F_HUNT;\n            end else begin")],
+        ("              index      <= 9'd1;\n              state      <= F_PACKET;\n            end else begin",
+         "              index      <= 9'd1;\n              state      <= F_HUNT;\n            end else begin")],
         {'missed_after_training'}),
     # a packet is taken only after a run of training bytes
     'idle_before_start': ('head_rx_framer.sv', 'back_to_back', {}, [
@@ -578,8 +578,7 @@ PACKET_FAULTS = {
     # a packet that runs on past its CRC is taken
     'long_taken': ('length', [('          length_bad <= !start_pair && !idle_pair;', "          length_bad <= 1'b0;")]),
     # a packet cut short by the next one's start bytes is not noticed
-    'short_missed': ('length', [("      cut    <= next0 == LINK_START0 && next1 == LINK_START1 && idle_run == 3'(QUIET);",
-                                 "      cut    <= 1'b0;")]),
+    'short_missed': ('length', [('      cut    <= next_start0 && next_start1 && idle_quiet;', "      cut    <= 1'b0;")]),
     # the header fields are not checked
     'header_unchecked': ('header_bad', [("              header_bad <= byte0[4:0] != 5'd0 || byte1 >= 8'(HEIGHT);",
                                          "              header_bad <= 1'b0;")]),

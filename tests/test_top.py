@@ -11,7 +11,10 @@ sys.path.insert(0, os.path.join(ROOT, 'tb', 'top'))
 import run_top  # noqa: E402
 
 BUILD = os.path.join(ROOT, 'build', 'top')
-CASES = ['room_target', 'fan', 'unplug', 'restart', 'frame_errors', 'proc_reset']
+# The scenes that take more than about a quarter of an hour run under make top-long.
+LONG = ('fan', 'unplug', 'frame_errors', 'proc_reset')
+CASES = [pytest.param(name, marks=[pytest.mark.long] if name in LONG else [])
+         for name in ('room_target', 'fan', 'unplug', 'restart', 'frame_errors', 'proc_reset')]
 
 
 @pytest.fixture(scope='session')

@@ -166,6 +166,7 @@ def flash_contents(case, damaged=(3,)):
     return contents
 
 
+@pytest.mark.long
 def test_registers_and_i2c(binary, model_case):
     """Every register block while the heads stream, then a register write and a
     repeated-start read on the I2C bus of every head at once, and a NACK on head 2."""
@@ -186,6 +187,7 @@ def test_flash(binary, model_case):
     assert not problems, '; '.join(problems + host_lines(log)[:10])
 
 
+@pytest.mark.long
 def test_illumination_and_link(binary, model_case):
     """Triggers and illumination on every head, a fault on head 1 while the others go
     on, the counters once every frame is out, and a PHY link drop after the last row,

@@ -104,57 +104,83 @@ module tap_cal_pack (
     if (copy_store && copy_store_target[0])
       offset_b[{~active, copy_store_target[9:1]}] <= copy_store_value;
 
-  // input word held for a decision
+  // input word held for a decision, with its kind decoded on arrival
   logic        held;
   logic [35:0] word;
-  logic [3:0]  tag;
+  logic        held_start;
+  logic        held_end;
+  logic        held_data;
+  logic        held_other;
+  logic        held_opens_frame;
   logic        in_row;
   logic [8:0]  column;
   logic        column_full;
   logic        row_spoilt;
   logic        room;
+  logic        load;
   logic        enter;
   logic        take;
   logic        pad;
   logic        drop;
+  logic        opens_frame;
+  logic        swap;
 
-  assign tag = word[35:32];
+  // A commit is pending only once its copy has drained, and a new commit
+  // clears it as the next copy starts, so the swap needs no copy state.
+  assign opens_frame = held_opens_frame && room && !in_row;
+  assign swap        = opens_frame && commit_pending;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      active         <= 1'b0;
+      commit_pending <= 1'b0;
+    end else begin
+      if (swap)
+        active <= ~active;
+
+      if (ofs_commit)
+        commit_pending <= 1'b0;
+      else if (copy_store && !copy_write && !copying)
+        commit_pending <= 1'b1;
+      else if (swap)
+        commit_pending <= 1'b0;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && commit_pending && (copying || copy_write || copy_store))
+      $error("tap_cal_pack: commit pending during a copy");
+`endif
 
   // A row end before the 320th sample, or a row start inside a row, makes
   // us fill the row with zero samples first, one per cycle, while the word
   // waits. A row start also closes the open row with a failed row end.
-  always_comb begin
-    pad  = 1'b0;
-    drop = 1'b0;
-    if (held) begin
-      if (tag == TAG_ROW_START)
-        pad = in_row;
-      else if (tag == TAG_ROW_END)
-        pad = in_row && !column_full;
-      else if (tag == TAG_DATA)
-        drop = !in_row || column_full;
-      else
-        drop = 1'b1;
-    end
-  end
+  // The kind flags are clear while no word is held.
+  assign pad  = in_row && (held_start || (held_end && !column_full));
+  assign drop = held_other || (held_data && (!in_row || column_full));
 
   assign enter    = room && held && !drop;
   assign take     = held && (drop || (room && !pad));
   assign in_ready = !held || take;
+  assign load     = in_valid && in_ready;
 
-  // entry into the pipeline
-  logic        new_frame;
+  // A row start of subframe 0 opens a frame unless it repeats the last row
+  // start. The check is made as the word arrives, against the last row start
+  // taken in. Row starts are never dropped and leave in order, so by the time
+  // the word decides, that is also the last row start entered.
+  logic [3:0]  in_tag;
+  logic        in_opens_frame;
+  logic        started;
   logic [15:0] last_frame;
   logic [2:0]  last_subframe;
-  logic        started;
   logic [15:0] frame;
-  logic [2:0]  subframe;
 
-  assign frame     = word[31:16];
-  assign subframe  = word[15:13];
-  assign new_frame = tag == TAG_ROW_START && subframe == 3'd0
-                     && (!started || last_subframe != 3'd0 || last_frame != frame);
+  assign in_tag         = in_data[35:32];
+  assign in_opens_frame = in_tag == TAG_ROW_START && in_data[15:13] == 3'd0
+                          && (!started || last_subframe != 3'd0 || last_frame != in_data[31:16]);
+  assign frame          = word[31:16];
 
+  // entry into the pipeline
   logic        capture_cfg;
   logic [15:0] capture_frame;
   logic        entered_valid;
@@ -166,26 +192,29 @@ module tap_cal_pack (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held            <= 1'b0;
-      word            <= '0;
-      in_row          <= 1'b0;
-      column          <= '0;
-      column_full     <= 1'b0;
-      row_spoilt      <= 1'b0;
-      active          <= 1'b0;
-      commit_pending  <= 1'b0;
-      started         <= 1'b0;
-      last_frame      <= '0;
-      last_subframe   <= '0;
-      frame_cfg       <= HEAD_CFG_RESET;
-      frame_cfg_valid <= 1'b0;
-      frame_cfg_frame <= '0;
-      capture_cfg     <= 1'b0;
-      capture_frame   <= '0;
-      entered_valid   <= 1'b0;
-      entered_kind    <= K_SAMPLE;
-      entered_word    <= '0;
-      entered_fresh   <= 1'b0;
+      held             <= 1'b0;
+      word             <= '0;
+      held_start       <= 1'b0;
+      held_end         <= 1'b0;
+      held_data        <= 1'b0;
+      held_other       <= 1'b0;
+      held_opens_frame <= 1'b0;
+      started          <= 1'b0;
+      last_frame       <= '0;
+      last_subframe    <= '0;
+      in_row           <= 1'b0;
+      column           <= '0;
+      column_full      <= 1'b0;
+      row_spoilt       <= 1'b0;
+      frame_cfg        <= HEAD_CFG_RESET;
+      frame_cfg_valid  <= 1'b0;
+      frame_cfg_frame  <= '0;
+      capture_cfg      <= 1'b0;
+      capture_frame    <= '0;
+      entered_valid    <= 1'b0;
+      entered_kind     <= K_SAMPLE;
+      entered_word     <= '0;
+      entered_fresh    <= 1'b0;
     end else begin
       frame_cfg_valid <= capture_cfg;
       capture_cfg     <= 1'b0;
@@ -199,16 +228,26 @@ module tap_cal_pack (
         frame_cfg_frame <= capture_frame;
       end
 
-      if (ofs_commit)
-        commit_pending <= 1'b0;
-      else if (copy_store && !copy_write && !copying)
-        commit_pending <= 1'b1;
-
-      if (in_valid && in_ready) begin
-        held <= 1'b1;
-        word <= in_data;
+      if (load) begin
+        held             <= 1'b1;
+        word             <= in_data;
+        held_start       <= in_tag == TAG_ROW_START;
+        held_end         <= in_tag == TAG_ROW_END;
+        held_data        <= in_tag == TAG_DATA;
+        held_other       <= in_tag != TAG_ROW_START && in_tag != TAG_ROW_END && in_tag != TAG_DATA;
+        held_opens_frame <= in_opens_frame;
+        if (in_tag == TAG_ROW_START) begin
+          started       <= 1'b1;
+          last_frame    <= in_data[31:16];
+          last_subframe <= in_data[15:13];
+        end
       end else if (take) begin
-        held <= 1'b0;
+        held             <= 1'b0;
+        held_start       <= 1'b0;
+        held_end         <= 1'b0;
+        held_data        <= 1'b0;
+        held_other       <= 1'b0;
+        held_opens_frame <= 1'b0;
       end
 
       if (enter) begin
@@ -225,30 +264,19 @@ module tap_cal_pack (
           entered_kind <= K_END;
           entered_word <= {TAG_ROW_END, 31'd0, 1'b1};
           in_row       <= 1'b0;
-        end else if (tag == TAG_DATA) begin
+        end else if (held_data) begin
           entered_kind <= K_SAMPLE;
           entered_word <= word;
           column       <= column + 1'b1;
           column_full  <= column == 9'(WIDTH - 1);
-        end else if (tag == TAG_ROW_START) begin
+        end else if (held_start) begin
           entered_kind  <= K_START;
           entered_word  <= word;
-          entered_fresh <= new_frame;
+          entered_fresh <= held_opens_frame;
           in_row        <= 1'b1;
           column        <= '0;
           column_full   <= 1'b0;
           row_spoilt    <= 1'b0;
-          started       <= 1'b1;
-          last_frame    <= frame;
-          last_subframe <= subframe;
-          if (new_frame) begin
-            capture_cfg   <= 1'b1;
-            capture_frame <= frame;
-            if (commit_pending && !copying && !copy_write && !copy_store) begin
-              active         <= ~active;
-              commit_pending <= 1'b0;
-            end
-          end
         end else begin
           entered_kind <= K_END;
           entered_word <= {TAG_ROW_END, 31'd0, word[0] | row_spoilt};
@@ -256,8 +284,13 @@ module tap_cal_pack (
         end
       end
 
+      if (opens_frame) begin
+        capture_cfg   <= 1'b1;
+        capture_frame <= frame;
+      end
+
       // extra samples beyond the 320th spoil the row
-      if (take && drop && tag == TAG_DATA && in_row)
+      if (take && drop && held_data && in_row)
         row_spoilt <= 1'b1;
     end
   end
@@ -427,6 +460,10 @@ module tap_cal_pack (
   // queue always has room for whatever is still on its way. An entry is
   // counted one clock after its decision, which keeps the decode of the held
   // word off the counter, so the room flag allows for one uncounted entry.
+  // The vanish flag is set from the stage before the packer. The room flag
+  // compares the count against a limit picked by the two flags, which is exact
+  // because an entry is counted before it can vanish and the count stays
+  // within the queue depth.
   logic [35:0] queue [OUT_DEPTH];
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
@@ -437,7 +474,6 @@ module tap_cal_pack (
   logic        vanish;
 
   assign pop       = out_valid && out_ready;
-  assign vanish    = scaled_valid && !emit;
   assign out_valid = queued != 5'd0;
   assign out_data  = queue[queue_read];
 
@@ -452,6 +488,7 @@ module tap_cal_pack (
       queued      <= '0;
       committed   <= '0;
       entered     <= 1'b0;
+      vanish      <= 1'b0;
       room        <= 1'b0;
     end else begin
       if (emit)
@@ -461,16 +498,29 @@ module tap_cal_pack (
       queued    <= queued + 5'(emit) - 5'(pop);
       entered   <= enter;
       committed <= committed + 5'(entered) - 5'(pop) - 5'(vanish);
+      vanish    <= multiplied_valid && multiplied_kind == K_SAMPLE
+                   && (scaled_valid ? scaled_kind != K_SAMPLE || place == 2'd3 : place == 2'd0);
+
       // Pops are left out of the room flag, which keeps the output handshake
       // off its path and only holds an entry back for a clock.
-      room      <= committed + 5'(entered) - 5'(vanish) < 5'(OUT_DEPTH - 1);
+      case ({entered, vanish})
+        2'b10:   room <= committed < 5'(OUT_DEPTH - 2);
+        2'b01:   room <= committed < 5'(OUT_DEPTH);
+        default: room <= committed < 5'(OUT_DEPTH - 1);
+      endcase
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (rst_n && committed > 5'(OUT_DEPTH))
-      $error("tap_cal_pack: %0d entries counted for a queue of %0d", committed, OUT_DEPTH);
+    if (rst_n) begin
+      if (committed > 5'(OUT_DEPTH))
+        $error("tap_cal_pack: %0d entries counted for a queue of %0d", committed, OUT_DEPTH);
+      if (vanish != (scaled_valid && !emit))
+        $error("tap_cal_pack: vanish flag out of step with the packer");
+      if (vanish && committed == 5'd0)
+        $error("tap_cal_pack: an entry vanished before it was counted");
+    end
 `endif
 
 endmodule

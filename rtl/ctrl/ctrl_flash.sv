@@ -212,9 +212,6 @@ module ctrl_flash #(
     end else begin
       host_status = NO_REGISTER;
     end
-
-    if (host_status != DONE)
-      host_rdata = '0;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -232,10 +229,15 @@ module ctrl_flash #(
         bus_status         <= host_status;
         answer_from_buffer <= is_buffer && !bus_write && host_status == DONE;
       end
+
+      // Read data of an access not done is cleared with the acknowledge, a clock after
+      // the decision, which keeps the status off the read data path.
       if (answer_pending) begin
         bus_ack <= 1'b1;
         if (answer_from_buffer)
           bus_rdata <= buffer_data;
+        else if (bus_status != DONE)
+          bus_rdata <= '0;
       end
     end
 

@@ -111,9 +111,11 @@ module ctrl_head (
     endcase
   end
 
-  // The offset stays put from host_start to host_perform, two clocks later, so the
-  // decode that the answer, the counter read and the slot use is registered. Only the
-  // table read at host_start takes it straight. The decode loads at host_start alone,
+  // host_start comes with every access to the register file, and host_perform two
+  // clocks later only with one to this head. The offset stays put in between, so the
+  // decode that the answer, the counter read and the slot use is registered. The table
+  // is read at every host_start, whatever the offset, so its address takes no decode.
+  // The decode loads at host_start alone, and each head has a start flop of its own,
   // which keeps synthesis from sharing one copy among the heads.
   logic control_hit, status_hit, setting_hit, counter_hit, offset_hit;
   logic                    local_hit;
@@ -217,7 +219,7 @@ module ctrl_head (
   logic       walk_load;
 
   assign walk_done        = (walk_entry == 10'(ENTRIES));
-  assign host_reads_table = host_start && is_offset;
+  assign host_reads_table = host_start;
   assign walk_reads       = reload_active && !mem_in_reset && !reload_pending && !clearing
                             && walk_read == 2'b00 && !walk_done && !slot_valid && !host_reads_table;
 

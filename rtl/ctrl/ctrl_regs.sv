@@ -105,7 +105,8 @@ module ctrl_regs #(
 
   // access sequence
   // capture: the request is copied into local flops, because the port sits far away.
-  // start: the offset table read is issued, or the request goes out on the bus.
+  // start: the address is decoded into flags, every head reads its offset table at the
+  // captured entry, and a request for the control unit goes out on the bus.
   // settle: the table output is registered, because the block RAM output is slow.
   // perform: the write takes effect and each block's answer is registered.
   // answer: the addressed block's answer goes out with its acknowledge.
@@ -206,13 +207,14 @@ module ctrl_regs #(
       bus_rdata_q  <= '0;
       bus_status_q <= DONE;
     end else begin
-      bus_req  <= start && external;
-      bus_done <= 1'b0;
-      if (start && external) begin
-        waiting    <= 1'b1;
-        wait_count <= '0;
-      end else if (waiting) begin
-        wait_count <= wait_count + 1'b1;
+      bus_req    <= start && external;
+      bus_done   <= 1'b0;
+      wait_count <= waiting ? wait_count + 1'b1 : '0;
+      if (start && external)
+        waiting <= 1'b1;
+
+      // A start never meets waiting, so the answer flops take no address decode.
+      if (waiting) begin
         if (bus_ack) begin
           waiting      <= 1'b0;
           bus_done     <= 1'b1;
@@ -306,21 +308,29 @@ module ctrl_regs #(
         held_now = calibration_write;
   end
 
+  // No offset that the load writes lies in the control unit window, so held_now is
+  // never set for an external access.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)     held <= 1'b0;
-    else if (start) held <= held_now && !external;
+    else if (start) held <= held_now;
 
   // head blocks
   logic [HEADS-1:0][31:0] head_rdata;
   logic [HEADS-1:0][1:0]  head_status_answer;
 
+  // Every head sees every start, from a copy of the start flop of its own, and only
+  // the addressed head performs. The start then takes no address decode, so the table
+  // address of each head is one gate from flops.
   for (genvar h = 0; h < HEADS; h++) begin : head
-    logic selected;
-    assign selected = (block == 4'(h + 1)) && !external;
+    logic start_copy;
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) start_copy <= 1'b0;
+      else        start_copy <= capture;
 
     ctrl_head block_registers (
       .clk, .rst_n,
-      .host_start(start && selected),
+      .host_start(start_copy),
       .host_perform(perform && head_hit[h] && !held),
       .host_write(write),
       .host_offset(address[11:0]),

@@ -98,11 +98,6 @@ module eth_tx #(
   assign head_word  = res_data[head];
   assign take_phase = sample_phase && sample_valid;
 
-  always_comb begin
-    res_ready       = '0;
-    res_ready[head] = head_pop;
-  end
-
   // round robin among heads with a whole row waiting
   function automatic logic [1:0] next_head(input logic [3:0] ready, input logic [1:0] last);
     logic [1:0] pick;
@@ -147,16 +142,19 @@ module eth_tx #(
             dev_mac, dev_ip, reply_mac, reply_ip, 96'h0};
   endfunction
 
-  // address words of the IPv4 header, bytes 26 to 33, added in PREP cycles 1 to 4
+  // address words of the IPv4 header, bytes 26 to 33, picked in PREP cycles 1
+  // to 4 and added in cycles 2 to 5
   logic [1:0]  address_index;
   logic [15:0] address_word;
 
   assign address_index = 2'(count[1:0] - 2'd1);
-  assign address_word  = header[HEADER_BITS - 1 - 8*26 - 16*address_index -: 16];
+
+  always_ff @(posedge clk)
+    address_word <= header[HEADER_BITS - 1 - 8*26 - 16*address_index -: 16];
 
   // Header register. It is loaded in the first PREP cycle and the checksum
-  // goes in at the last, both from registered flags, which keeps the enable
-  // of its 432 flops to one gate.
+  // goes in at the first preamble cycle, both from registered flags, which
+  // keeps the enable of its 432 flops to one gate.
   logic        header_load;
   logic        header_insert;
   logic [24:0] row_fields;
@@ -341,22 +339,20 @@ module eth_tx #(
           end
 
         // PREP loads the header, adds the four address words, folds twice
-        // and inserts the checksum. It never counts past 7, so the low three
-        // bits pick the step.
+        // and inserts the checksum in the first preamble cycle. It never
+        // counts past 7, so the low three bits pick the step.
         PREP: begin
           count <= count + 11'd1;
           case (count[2:0])
-            3'd1, 3'd2, 3'd3, 3'd4:
+            3'd2, 3'd3, 3'd4, 3'd5:
               checksum <= {1'b0, checksum[15:0]} + {1'b0, address_word} + {16'h0000, checksum[16]};
-            3'd5:
+            3'd6:
               checksum <= {1'b0, checksum[15:0]} + {16'h0000, checksum[16]};
-            3'd6: begin
+            3'd7: begin
               checksum      <= {1'b0, checksum[15:0]} + {16'h0000, checksum[16]};
               header_insert <= (kind != ARP);
-            end
-            3'd7: begin
-              count <= '0;
-              state <= PREAMBLE;
+              count         <= '0;
+              state         <= PREAMBLE;
             end
             default: ;
           endcase
@@ -415,6 +411,63 @@ module eth_tx #(
 
   assign head_pop    = (state == SEEK && !head_hold[head] && take_phase && sample_row_ready) ||
                        load_data || load_end;
+
+  // Registered pop. The queue is read only in a take cycle, so every term of
+  // head_pop is worked out in the sample cycle before it, from the values the
+  // registers take at the edge between them. Only head_hold, an input, is
+  // applied in the take cycle itself. res_ready then comes from flops through
+  // one gate, which keeps the MAC's state logic off the result stages' enables.
+  // The check below holds it equal to head_pop in simulation.
+  logic       stream_next;
+  logic       body_next;
+  logic       now_valid_next;
+  logic       next_valid_next;
+  logic       advance_next;
+  logic       loading_next;
+  logic       data_next;
+  logic       end_next;
+  logic       seek_next;
+  logic [3:0] stream_pop;
+  logic [3:0] seek_pop;
+
+  always_comb begin
+    stream_next     = state == PREP || state == PREAMBLE || state == HEADER ||
+                      (state == BODY && count != 11'(ROW_BYTES - 1));
+    body_next       = (state == BODY && count != 11'(ROW_BYTES - 1)) ||
+                      (state == HEADER && count == 11'(HEADER_BYTES - 1));
+    now_valid_next  = word_advance ? word_next_valid : word_now_valid;
+    next_valid_next = word_next_valid && !word_advance;
+    advance_next    = body_next ? (state == BODY && count[1:0] == 2'd2) : !now_valid_next;
+    loading_next    = !sample_phase && kind == STREAM && !load_stopped && stream_next;
+    data_next       = loading_next && !words_done && (!next_valid_next || advance_next);
+    end_next        = loading_next && words_done && !row_end_seen;
+    seek_next       = !sample_phase && state == SEEK;
+  end
+
+  // Each head's flops take that head's own queue outputs, not the selected ones.
+  for (genvar h = 0; h < 4; h++) begin : pop
+    logic [3:0] tag;
+
+    assign tag = res_data[h][35:32];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        stream_pop[h] <= 1'b0;
+        seek_pop[h]   <= 1'b0;
+      end else begin
+        stream_pop[h] <= head == 2'(h) && res_valid[h] &&
+                         ((data_next && tag == TAG_DATA) || (end_next && tag == TAG_ROW_END));
+        seek_pop[h]   <= head == 2'(h) && seek_next && !head_hold[h] && res_valid[h] && res_row_ready[h];
+      end
+  end
+
+  assign res_ready = stream_pop | (seek_pop & ~head_hold);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && res_ready != (head_pop ? 4'(1) << head : 4'd0))
+      $fatal(1, "eth_tx: registered pop %b, expected %b", res_ready, head_pop ? 4'(1) << head : 4'd0);
+`endif
 
   // A head is idle for a restart once it is held and nothing of it is in
   // flight. Only SEEK and the stream states up to the FCS read its queue.

@@ -47,17 +47,25 @@ module head_rx_framer (
 
   // deskew delay lines
   // The byte compares are made here, on the way into the slot registers, so the
-  // framing decisions start from flops. A lane's start byte counts as a hit only
-  // after QUIET training bytes, and any other byte there is a stray, so a search
-  // that begins inside a packet neither hits nor fails. Hits and strays are taken
-  // from the undelayed bytes, which is what the search sees, because it always
-  // runs with both delays at zero.
+  // framing decisions start from flops. Each byte is compared once as it arrives,
+  // and its start and training flags travel down delay lines of their own beside
+  // it, so the deskew selects a flag rather than comparing a selected byte. A
+  // lane's start byte counts as a hit only after QUIET training bytes, and any
+  // other byte there is a stray, so a search that begins inside a packet neither
+  // hits nor fails. Hits and strays are taken from the undelayed bytes, which is
+  // what the search sees, because it always runs with both delays at zero.
   logic [7:0] line0 [MAX_SKEW];
   logic [7:0] line1 [MAX_SKEW];
+  logic [MAX_SKEW-1:0] start_line0, start_line1;
+  logic [MAX_SKEW-1:0] train_line0, train_line1;
   logic [1:0] delay0;
   logic [1:0] delay1;
   logic [7:0] next0;
   logic [7:0] next1;
+  logic       arrived_start0, arrived_start1;
+  logic       arrived_train0, arrived_train1;
+  logic       next_start0, next_start1;
+  logic       next_train0, next_train1;
   logic [2:0] quiet0;
   logic [2:0] quiet1;
   logic [7:0] byte0;
@@ -69,9 +77,19 @@ module head_rx_framer (
   logic       cut;
   logic       slot;
   logic [2:0] idle_run;
+  logic       idle_quiet;
 
   assign next0 = delay0 == 2'd0 ? lane0_byte : line0[delay0 - 2'd1];
   assign next1 = delay1 == 2'd0 ? lane1_byte : line1[delay1 - 2'd1];
+
+  assign arrived_start0 = lane0_byte == LINK_START0;
+  assign arrived_start1 = lane1_byte == LINK_START1;
+  assign arrived_train0 = lane0_byte == LINK_TRAIN;
+  assign arrived_train1 = lane1_byte == LINK_TRAIN;
+  assign next_start0    = delay0 == 2'd0 ? arrived_start0 : start_line0[delay0 - 2'd1];
+  assign next_start1    = delay1 == 2'd0 ? arrived_start1 : start_line1[delay1 - 2'd1];
+  assign next_train0    = delay0 == 2'd0 ? arrived_train0 : train_line0[delay0 - 2'd1];
+  assign next_train1    = delay1 == 2'd0 ? arrived_train1 : train_line1[delay1 - 2'd1];
 
   always_ff @(posedge clk) begin
     slot <= byte_valid;
@@ -82,22 +100,26 @@ module head_rx_framer (
         line0[i] <= line0[i - 1];
         line1[i] <= line1[i - 1];
       end
+      start_line0 <= {start_line0[MAX_SKEW-2:0], arrived_start0};
+      start_line1 <= {start_line1[MAX_SKEW-2:0], arrived_start1};
+      train_line0 <= {train_line0[MAX_SKEW-2:0], arrived_train0};
+      train_line1 <= {train_line1[MAX_SKEW-2:0], arrived_train1};
       byte0  <= next0;
       byte1  <= next1;
-      train0 <= next0 == LINK_TRAIN;
-      train1 <= next1 == LINK_TRAIN;
-      start0 <= next0 == LINK_START0;
-      start1 <= next1 == LINK_START1;
-      cut    <= next0 == LINK_START0 && next1 == LINK_START1 && idle_run == 3'(QUIET);
-      hit0   <= lane0_byte == LINK_START0 && quiet0 == 3'(QUIET);
-      hit1   <= lane1_byte == LINK_START1 && quiet1 == 3'(QUIET);
-      stray0 <= lane0_byte != LINK_START0 && lane0_byte != LINK_TRAIN && quiet0 == 3'(QUIET);
-      stray1 <= lane1_byte != LINK_START1 && lane1_byte != LINK_TRAIN && quiet1 == 3'(QUIET);
-      if (lane0_byte != LINK_TRAIN)
+      train0 <= next_train0;
+      train1 <= next_train1;
+      start0 <= next_start0;
+      start1 <= next_start1;
+      cut    <= next_start0 && next_start1 && idle_quiet;
+      hit0   <= arrived_start0 && quiet0 == 3'(QUIET);
+      hit1   <= arrived_start1 && quiet1 == 3'(QUIET);
+      stray0 <= !arrived_start0 && !arrived_train0 && quiet0 == 3'(QUIET);
+      stray1 <= !arrived_start1 && !arrived_train1 && quiet1 == 3'(QUIET);
+      if (!arrived_train0)
         quiet0 <= '0;
       else if (quiet0 != 3'(QUIET))
         quiet0 <= quiet0 + 1'b1;
-      if (lane1_byte != LINK_TRAIN)
+      if (!arrived_train1)
         quiet1 <= '0;
       else if (quiet1 != 3'(QUIET))
         quiet1 <= quiet1 + 1'b1;
@@ -134,13 +156,18 @@ module head_rx_framer (
   logic [11:0] silence;
 
   // Slots come every other cycle, so the index decodes are refreshed in
-  // the cycle between and are steady when the next slot is taken.
+  // the cycle between and are steady when the next slot is taken. So is the
+  // choice of a slot that writes a row word (put), because keep and phase too
+  // change only with a slot.
   logic at_frame, at_header, at_crc;
+  logic put;
 
   always_ff @(posedge clk) begin
     at_frame  <= index == 9'd1;
     at_header <= index == 9'd2;
     at_crc    <= index == 9'(SLOTS - 1);
+    put       <= (index == 9'd2 || keep)
+              && (index == 9'd2 || index == 9'(SLOTS - 1) || index != 9'd1 && phase != 2'd0);
   end
 
   logic start_pair;
@@ -184,13 +211,12 @@ module head_rx_framer (
   logic               hold_space;
   logic               hold_we;
   logic [35:0]        hold_word;
-  logic               put;
 
   assign hold_used = hold_write - hold_read;
-  assign put       = (at_header || keep) && (at_header || at_crc || !at_frame && phase != 2'd0);
 
+  // at most HOLD - 2, so neither the wrap bit nor HOLD - 1
   always_ff @(posedge clk)
-    hold_space <= hold_used <= (HOLD_LOG2 + 1)'(HOLD - 2);
+    hold_space <= !hold_used[HOLD_LOG2] && hold_used[HOLD_LOG2-1:0] != '1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,6 +239,7 @@ module head_rx_framer (
       verdict          <= 1'b0;
       length_bad       <= 1'b0;
       idle_run         <= '0;
+      idle_quiet       <= 1'b0;
       silence          <= '0;
       hold_write       <= '0;
       hold_commit      <= '0;
@@ -264,8 +291,10 @@ module head_rx_framer (
           silence <= silence + 1'b1;
       end
 
-      if (slot)
-        idle_run <= !idle_pair ? 3'd0 : idle_run == 3'(QUIET) ? idle_run : idle_run + 1'b1;
+      if (slot) begin
+        idle_run   <= !idle_pair ? 3'd0 : idle_run == 3'(QUIET) ? idle_run : idle_run + 1'b1;
+        idle_quiet <= idle_pair && idle_run >= 3'(QUIET - 1);
+      end
 
       if (!trained) begin
         state       <= F_SEEK;
@@ -306,7 +335,6 @@ module head_rx_framer (
               seen1      <= 1'b0;
               bad_starts <= '0;
               index      <= 9'd1;
-              crc        <= 16'hFFFF;
               state      <= F_PACKET;
             end else begin
               seen0 <= found0;
@@ -321,7 +349,6 @@ module head_rx_framer (
             if (start_pair) begin
               bad_starts <= '0;
               index      <= 9'd1;
-              crc        <= 16'hFFFF;
               state      <= F_PACKET;
             end else if (!idle_pair) begin
               deskewed   <= 1'b0;
@@ -335,8 +362,9 @@ module head_rx_framer (
           end
 
           default: begin
+            // the frame slot, first after the start bytes, seeds the CRC
             index <= index + 1'b1;
-            crc            <= crc_byte(crc, byte0);
+            crc            <= crc_byte(at_frame ? 16'hFFFF : crc, byte0);
             second         <= byte1;
             second_pending <= 1'b1;
 
@@ -348,7 +376,6 @@ module head_rx_framer (
               keep             <= 1'b0;
               malformed_toggle <= ~malformed_toggle;
               index            <= 9'd1;
-              crc              <= 16'hFFFF;
               second_pending   <= 1'b0;
             end else if (at_header) begin
               phase      <= '0;
@@ -424,9 +451,13 @@ module head_rx_framer (
   logic        out_free;
   logic [2:0]  queued;
 
+  logic [HOLD_LOG2:0] hold_ready;
+
+  assign hold_ready = hold_commit - hold_read;
+
   always_ff @(posedge clk) begin
     waiting <= hold_read != hold_commit;
-    plenty  <= hold_commit - hold_read >= (HOLD_LOG2 + 1)'(2);
+    plenty  <= hold_ready != '0 && hold_ready != (HOLD_LOG2 + 1)'(1);
   end
 
   assign queued   = 3'(fetch) + 3'(fetched) + 3'(wr_valid) + 3'(skid_valid);

@@ -74,6 +74,14 @@ module head_rx_train (
     endcase
   endfunction
 
+  // As a table, so the default is not made a synchronous reset of seen
+  function automatic logic [1023:0] rotation_table();
+    for (int value = 0; value < 256; value++)
+      rotation_table[4 * value +: 4] = rotation(8'(value));
+  endfunction
+
+  localparam logic [1023:0] ROTATION_TABLE = rotation_table();
+
   // A lane sampled on an eye edge returns 0xF0 with a bit at either
   // transition going the wrong way, which still has one run of ones and
   // popcount 3 to 5. Packet bytes rarely look like that for a whole window,
@@ -108,6 +116,25 @@ module head_rx_train (
       like1 <= LIKE_TABLE[history1[15:8]];
     end
 
+  // Each slot is also compared with the window's reference and, for the check
+  // of the boundary, its aligned byte with 0xF0, on the way into the raw and
+  // lane registers. The reference is loaded only in a cycle with raw_valid and
+  // so never between the compare and its use.
+  logic [7:0] reference0;
+  logic [7:0] reference1;
+  logic       differ0;
+  logic       differ1;
+  logic       centred0;
+  logic       centred1;
+
+  always_ff @(posedge clk)
+    if (slot) begin
+      differ0  <= history0[15:8] != reference0;
+      differ1  <= history1[15:8] != reference1;
+      centred0 <= history0[15 - boundary0 -: 8] == LINK_TRAIN;
+      centred1 <= history1[15 - boundary1 -: 8] == LINK_TRAIN;
+    end
+
   // tap observation
   typedef enum logic [2:0] {
     T_LOAD, T_SETTLE, T_WINDOW, T_STEP, T_RECORD, T_CENTRE, T_VERIFY, T_DONE
@@ -118,8 +145,6 @@ module head_rx_train (
   logic [4:0]  count;
   logic [4:0]  slots;
   logic [5:0]  tries;
-  logic [7:0]  reference0;
-  logic [7:0]  reference1;
   logic        steady0;
   logic        steady1;
   logic        plain0;
@@ -229,26 +254,8 @@ module head_rx_train (
 
         // one window of slots on both lanes, repeated for a lane not yet judged
         T_WINDOW: begin
-          if (raw_valid && slots != 5'(WINDOW)) begin
+          if (raw_valid && slots != 5'(WINDOW))
             slots <= slots + 1'b1;
-            if (slots == 0) begin
-              reference0 <= raw0;
-              reference1 <= raw1;
-              steady0    <= 1'b1;
-              steady1    <= 1'b1;
-              plain0     <= like0;
-              plain1     <= like1;
-            end else begin
-              if (raw0 != reference0)
-                steady0 <= 1'b0;
-              if (raw1 != reference1)
-                steady1 <= 1'b0;
-              if (!like0)
-                plain0 <= 1'b0;
-              if (!like1)
-                plain1 <= 1'b0;
-            end
-          end
           if (slots == 5'(WINDOW)) begin
             slots <= '0;
             if (plain0 || plain1)
@@ -346,21 +353,6 @@ module head_rx_train (
             tries <= '0;
           end else if (byte_valid) begin
             slots <= slots + 1'b1;
-            if (slots == 0) begin
-              steady0 <= lane0_byte == LINK_TRAIN;
-              steady1 <= lane1_byte == LINK_TRAIN;
-              plain0  <= like0;
-              plain1  <= like1;
-            end else begin
-              if (lane0_byte != LINK_TRAIN)
-                steady0 <= 1'b0;
-              if (lane1_byte != LINK_TRAIN)
-                steady1 <= 1'b0;
-              if (!like0)
-                plain0 <= 1'b0;
-              if (!like1)
-                plain1 <= 1'b0;
-            end
           end else if (slots == 5'(WINDOW)) begin
             slots <= '0;
             if (plain0 && plain1)
@@ -388,6 +380,32 @@ module head_rx_train (
     end
   end
 
+  // window flags
+  // A lane stays plain while every slot of the window looks like a training
+  // byte, and steady while every slot equals the first (or, in T_VERIFY, is
+  // 0xF0 itself). The flags are kept apart from the state register, so their
+  // next value is a small function of flops.
+  logic take;
+  logic first;
+  logic verifying;
+
+  assign verifying = state == T_VERIFY;
+  assign first     = slots == '0;
+  assign take      = raw_valid && (state == T_WINDOW && slots != 5'(WINDOW)
+                                   || verifying && count == 5'(SETTLE - 1));
+
+  always_ff @(posedge clk)
+    if (take) begin
+      plain0  <= like0 && (first || plain0);
+      plain1  <= like1 && (first || plain1);
+      steady0 <= verifying ? centred0 && (first || steady0) : first || steady0 && !differ0;
+      steady1 <= verifying ? centred1 && (first || steady1) : first || steady1 && !differ1;
+      if (first && !verifying) begin
+        reference0 <= raw0;
+        reference1 <= raw1;
+      end
+    end
+
   // Comparisons are taken from flops a clock or more before their use, to keep
   // carry chains and decodes out of the enables of the state registers. The
   // rotation seen and its match with the run settle while the window is still
@@ -397,8 +415,8 @@ module head_rx_train (
   // which the tap is already held at zero, and a tap that steps is compared
   // with them two clocks before the next MOVE.
   always_ff @(posedge clk) begin
-    seen0   <= rotation(reference0);
-    seen1   <= rotation(reference1);
+    seen0   <= ROTATION_TABLE[4 * reference0 +: 4];
+    seen1   <= ROTATION_TABLE[4 * reference1 +: 4];
     match0  <= run_length0 != 0 && seen0[2:0] == run_rotation0;
     match1  <= run_length1 != 0 && seen1[2:0] == run_rotation1;
     longer0 <= run_length0 > best_length0;
