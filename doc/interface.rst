@@ -810,8 +810,10 @@ alone returns it to its reset value.
        same head still on its way to mem, a counter clear meets an earlier clear of
        that counter not yet confirmed, the eth_tx copy of ``OFFSET`` is being
        cleared after an eth_tx reset, or a write to ``GAIN_A``, ``GAIN_B``, ``OFFSET`` or
-       ``CONTROL`` with bit 1 set meets the calibration load of that head
-     - none, the host may repeat the request
+       ``CONTROL`` with bit 1 set meets the calibration load of that head, or an
+       access to the flash controller other than a read of ``FLASH_STATUS`` meets a
+       flash operation or the load
+     - none, a read returns 0 and the host may repeat the request
    * - 3, no answer
      - the control unit did not answer within 1,024 eth_tx clocks (8.2 us)
      - unknown, a read returns 0

@@ -1807,10 +1807,11 @@ lands in ``FLASH_STATUS`` bits 15:8. ``FLASH_STATUS`` bit 0 reads 1 until the po
 
 ``ctrl_flash`` answers every access on the third clock after ``bus_req``, because a
 buffer word passes two registers behind the EBR. While an operation or the load runs,
-every access except a read of ``FLASH_STATUS`` is answered busy and has no effect. An
-offset that is not in the register map, a write of ``FLASH_ID``, an op code other than 1
-to 6 and a byte count above 256 for ops 2 and 3 are answered "no such register" and have
-no effect. A read of ``FLASH_COMMAND`` returns 0. ``FLASH_STATUS`` bits 1 and 2 stay set
+every access to a register of the map except a read of ``FLASH_STATUS`` is answered busy,
+reads 0 and has no effect. An offset that is not in the register map and a write of
+``FLASH_ID`` are answered "no such register" and have no effect, also while an operation
+runs. An op code other than 1 to 6 and a byte count above 256 for ops 2 and 3 are answered
+"no such register" when no operation runs. A read of ``FLASH_COMMAND`` returns 0. ``FLASH_STATUS`` bits 1 and 2 stay set
 until the host writes 1 to them. Bits 19:16 and 23:20 are cleared when a load starts.
 
 Calibration records

@@ -52,13 +52,21 @@ def run(binary, *args):
 
 
 FLASH = ['startup_load', 'reload', 'load_busy', 'load_stuck', 'read_id', 'read', 'program',
-         'erase', 'status', 'refuse', 'timeout']
+         'erase', 'status', 'refuse', 'timeout', 'no_register']
 
 
 @pytest.mark.parametrize('scenario', FLASH)
 def test_flash(binaries, scenario):
     output = run(binaries['ctrl_flash_tb'], f'+test={scenario}')
     assert f'PASS {scenario}' in output, output[-3000:]
+
+
+# The specification answers every access except a read of FLASH_STATUS busy while an
+# operation runs. ctrl_flash answers a read of FLASH_COMMAND during an erase done, with
+# data 0.
+def test_flash_busy_reads(binaries):
+    output = run(binaries['ctrl_flash_tb'], '+test=busy_reads')
+    assert 'PASS busy_reads' in output, output[-3000:]
 
 
 MDIO = ['read_write', 'busy', 'poll_link', 'phy_reset', 'reset_timing', 'gigabit_only']

@@ -572,6 +572,52 @@ def test_head_rx_link_checks_catch_fault(fault, icarus_package):
     assert expected <= set(link_problems(result)), result
 
 
+# Lanes with 500 ps of jitter either way on every bit. A tap sees a steady training
+# byte only where its sample lies more than 500 ps from both ends of the bit, which
+# leaves 66.7 - 2 x 20 = 26.7 of the 25 ps taps. A tap up to three taps outside that
+# core sees a lane change on few enough bits to pass one window by chance.
+JITTER_EYE_CHANGES = {'jitter_ps': 500, 'packets': 4, 'corrupt': []}
+JITTER_EYE_TAPS = (26, 32)
+
+
+def jitter_eye_problems(tb):
+    """Lanes whose eye under heavy jitter took in taps that do not always see the pattern."""
+    low, high = JITTER_EYE_TAPS
+    return [lane for lane in (0, 1) if not low <= tb[f'eye{lane}_min'] <= tb[f'eye{lane}_max'] <= high]
+
+
+def run_jitter_eye(name, seed, sources):
+    case = shortened(load_case('nominal'), dict(JITTER_EYE_CHANGES, seed=seed))
+    _, tb, result, log = run_head_rx(name, case, sources)
+    print(f'{name}: eyes {tb["eye0_min"]} and {tb["eye1_min"]} taps, {result["rows"]} rows')
+    assert tb['errors'] == 0 and tb['timeout'] == 0 and tb['trainings'] >= 1, log[-3000:]
+    return tb, result
+
+
+@pytest.mark.parametrize('seed', [3, 4])
+def test_head_rx_jitter_eye(seed, icarus_package):
+    tb, result = run_jitter_eye(f'head_rx_jitter_eye_{seed}', seed, head_rx_sources(icarus_package))
+    assert result['rows'] == 4 and result['mismatched'] == 0 and result['losses'] == 0, result
+    assert not jitter_eye_problems(tb), tb
+
+
+# Faults in the judgement of a tap, each with the lane whose eye must then leave the
+# width above.
+TRAIN_FAULTS = {
+    # a slot that differs from the window's first does not clear steady
+    'steady0_kept': ([('first || steady0 && !differ0;', 'first || steady0;')], 0),
+    'steady1_kept': ([('first || steady1 && !differ1;', 'first || steady1;')], 1),
+}
+
+
+@pytest.mark.parametrize('fault', sorted(TRAIN_FAULTS))
+def test_head_rx_jitter_eye_catches_fault(fault, icarus_package):
+    edits, lane = TRAIN_FAULTS[fault]
+    broken = mutant_edits(RTL / 'rx' / 'head_rx_train.sv', f'{fault}_head_rx_train.sv', edits)
+    tb, _ = run_jitter_eye(f'head_rx_{fault}', 4, head_rx_sources(icarus_package, [broken]))
+    assert jitter_eye_problems(tb) == [lane], tb
+
+
 # Faults in the packet checks, each with the case whose words or events must then
 # differ from what the case expects.
 PACKET_FAULTS = {
@@ -742,6 +788,49 @@ def test_tap_cal_pack_catches_fault(icarus_package):
     broken = mutant(RTL / 'cal' / 'tap_cal_pack.sv', 'tap_cal_pack.sv',
                     "raw_a == 12'hFFF || raw_b == 12'hFFF;", "raw_a == 12'hFFF && raw_b == 12'hFFF;")
     _, result = run_cal('tap_cal_pack_fault', icarus_package, 1, 80, 70, broken)
+    assert result['mismatched'] > 0, result
+
+
+# Offset commits against the table copy, with one word a clock in and out, so the
+# commands are timed in clocks.
+def run_cal_races(name, package, seed, source=None):
+    work = BUILD / name
+    work.mkdir(parents=True, exist_ok=True)
+    stimulus = cal_gen.build_commit_races(seed)
+    (work / 'commands.txt').write_text('\n'.join(stimulus.commands) + '\n')
+    (work / 'expected.json').write_text(json.dumps({'words': stimulus.expected, 'snapshots': stimulus.snapshots}))
+    log = icarus(name, [package, source or RTL / 'cal' / 'tap_cal_pack.sv', TB / 'cal' / 'tap_cal_pack_tb.sv'],
+                 'tap_cal_pack_tb', dict(COMMANDS=f'"{work / "commands.txt"}"', OUT_FILE=f'"{work / "received.txt"}"',
+                                         SEED=seed, VALID_PERCENT=100, READY_PERCENT=100))
+    return summary(log, 'tap_cal_pack_tb'), check_cal.check(work / 'expected.json', work / 'received.txt')
+
+
+@pytest.mark.parametrize('seed', [1, 2])
+def test_tap_cal_commit_races(seed, icarus_package):
+    tb, result = run_cal_races(f'tap_cal_races_{seed}', icarus_package, seed)
+    print(f'tap_cal_races_{seed}: writes during the copy seen old {result["either_old"]}, new {result["either_new"]}')
+    assert tb['errors'] == 0
+    assert result['words'] == result['expected_words'] > 3000 and result['mismatched'] == 0, result
+    assert result['snapshots'] == result['expected_snapshots'] == 10 and result['snapshot_mismatches'] == 0, result
+
+
+CAL_RACE_FAULTS = {
+    # a commit during a copy is ignored
+    'no_restart': [('      if (ofs_commit) begin\n        copying    <= 1\'b1;',
+                    '      if (ofs_commit && !copying) begin\n        copying    <= 1\'b1;')],
+    # the banks swap while the copy still runs
+    'early_swap': [('      else if (copy_store && !copy_write && !copying)', '      else if (copying)')],
+    # the copy runs eight clocks long, so the swap comes late
+    'long_copy': [('        if (copy_entry == 10\'(2 * WIDTH - 1))', '        if (copy_entry == 10\'(2 * WIDTH + 7))')],
+    # a write during the copy lands in the entry being copied
+    'write_into_copy': [('    copy_value <= shadow[copy_entry];', '    copy_value <= ofs_we ? ofs_data : shadow[copy_entry];')],
+}
+
+
+@pytest.mark.parametrize('fault', sorted(CAL_RACE_FAULTS))
+def test_tap_cal_commit_races_catch_fault(fault, icarus_package):
+    broken = mutant_edits(RTL / 'cal' / 'tap_cal_pack.sv', f'{fault}_tap_cal_pack.sv', CAL_RACE_FAULTS[fault])
+    _, result = run_cal_races(f'tap_cal_races_{fault}', icarus_package, 1, broken)
     assert result['mismatched'] > 0, result
 
 

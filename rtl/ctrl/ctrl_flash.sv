@@ -187,14 +187,12 @@ module ctrl_flash #(
       else
         host_buffer_write = bus_write;
     end else if (is_command) begin
-      if (bus_write) begin
-        if (blocked)
-          host_status = BUSY;
-        else if (!op_valid)
-          host_status = NO_REGISTER;
-        else
-          host_starts = 1'b1;
-      end
+      if (blocked)
+        host_status = BUSY;
+      else if (bus_write && !op_valid)
+        host_status = NO_REGISTER;
+      else
+        host_starts = bus_write;
     end else if (is_address) begin
       host_rdata = {8'b0, address};
       if (blocked)

@@ -17,13 +17,35 @@ def check(expected_path, received_path):
             snapshots.append([int(fields[1]), int(fields[2], 16)])
         else:
             raise ValueError(f'{received_path}:{number}: cannot read {line!r}')
-    mismatches = [i for i, (got, want) in enumerate(zip(words, expected['words'])) if got != want]
+    mismatches = []
+    chosen = {}
+    for i, (got, want) in enumerate(zip(words, expected['words'])):
+        if isinstance(want, int):
+            if got != want:
+                mismatches.append(i)
+            continue
+
+        # A word with options is good if one of them matches with the same old or new
+        # value of each entry as the words before it. Entries on which the matching
+        # options agree are then fixed for the words after it.
+        matching = [made for value, made in want['options'] if value == got
+                    and all(chosen.get((table, entry), choice) == choice for table, entry, choice in made)]
+        if not matching:
+            mismatches.append(i)
+            continue
+        for table, entry, choice in matching[0]:
+            if all([table, entry, choice] in made for made in matching):
+                chosen[table, entry] = choice
     result = dict(words=len(words), expected_words=len(expected['words']), mismatched=len(mismatches),
                   snapshots=len(snapshots), expected_snapshots=len(expected['snapshots']),
                   snapshot_mismatches=sum(a != b for a, b in zip(snapshots, expected['snapshots'])))
     if mismatches:
         first = mismatches[0]
-        result['first_mismatch'] = [first, f'{words[first]:09x}', f'{expected["words"][first]:09x}']
+        want = expected['words'][first]
+        want = [value for value, _ in want['options']] if isinstance(want, dict) else [want]
+        result['first_mismatch'] = [first, f'{words[first]:09x}', ' or '.join(f'{value:09x}' for value in want)]
+    result['either_new'] = sum(chosen.values())
+    result['either_old'] = len(chosen) - result['either_new']
     return result
 
 

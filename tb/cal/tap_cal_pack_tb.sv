@@ -81,6 +81,14 @@ module tap_cal_pack_tb;
         ofs_commit <= 1'b0;
         // the commit copies the shadow table into the idle bank first
         repeat (2 * WIDTH + 8) @(posedge clk);
+      end else if (kind == "N") begin
+        // a commit whose copy runs on under the commands that follow
+        ofs_commit <= 1'b1;
+        @(posedge clk);
+        ofs_commit <= 1'b0;
+      end else if (kind == "D") begin
+        count = $fscanf(handle, "%d", a);
+        repeat (a) @(posedge clk);
       end else if (kind == "W") begin
         count = $fscanf(handle, "%h", word);
         while (!chance(VALID_PERCENT))

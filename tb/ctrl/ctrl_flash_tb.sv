@@ -446,6 +446,47 @@ module ctrl_flash_tb;
     if (value[2]) fail("timeout bit not cleared by a write of 1");
   endtask
 
+  // Reads outside the map answer "no such register" with data 0, whatever the
+  // registers beside them hold.
+  task automatic no_register();
+    logic [31:0] value;
+    logic [1:0]  status;
+    wait_idle();
+    command(READ_ID);
+    wait_idle();
+    write_register(FLASH_ADDRESS, 32'h40_7654);
+    write_register(FLASH_BUFFER, 32'hA5C3_0F96);
+    for (int offset = 4; offset < 64; offset++) begin
+      access(0, 7'(offset), '0, value, status);
+      if (status != 2'd1 || value != 32'h0)
+        fail($sformatf("read of offset %02h answered %0d with %h", offset, status, value));
+    end
+    access(0, FLASH_COMMAND, '0, value, status);
+    if (status != 2'd0 || value != 32'h0)
+      fail($sformatf("read of FLASH_COMMAND answered %0d with %h", status, value));
+  endtask
+
+  // While an erase runs, every read except one of FLASH_STATUS is answered busy.
+  task automatic busy_reads();
+    logic [6:0]  held [4] = '{FLASH_ADDRESS, FLASH_ID, FLASH_BUFFER, FLASH_COMMAND};
+    logic [31:0] value;
+    logic [1:0]  status;
+    wait_idle();
+    write_register(FLASH_ADDRESS, 32'h40_5000);
+    command(ERASE);
+    foreach (held[i]) begin
+      access(0, held[i], '0, value, status);
+      if (status != 2'd2)
+        fail($sformatf("read of offset %h during an erase answered %0d", held[i], status));
+      else if (value != '0)
+        fail($sformatf("busy read of offset %h returned %h", held[i], value));
+    end
+    access(0, FLASH_STATUS, '0, value, status);
+    if (status != 2'd0 || !value[0])
+      fail($sformatf("read of FLASH_STATUS during an erase answered %0d with %h", status, value));
+    wait_idle(ERASE_NS * 10);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "read_id";
     if (!$value$plusargs("fault=%s", fault)) fault = "";
@@ -483,6 +524,8 @@ module ctrl_flash_tb;
                         refuse(24'h00_0000);
                       end
       "timeout":      timeout();
+      "no_register":  no_register();
+      "busy_reads":   busy_reads();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
