@@ -75,50 +75,68 @@ module ctrl_head_io #(
   logic        i2c_nack, i2c_lost, i2c_aborted;
 
   // access decode
-  logic do_write, do_read;
+  // The decode is registered in the clock of the request, and every write, pop and read
+  // acts in the clock after it. The offset and data stay put until the answer.
+  logic do_read;
   logic hit_power, hit_sensor_reset, hit_period, hit_phase, hit_width, hit_trig_count;
   logic hit_limit, hit_illum_status, hit_illum_clear, hit_faults;
   logic hit_i2c_control, hit_i2c_command, hit_i2c_read, hit_i2c_status;
   logic read_only, known;
+  logic write_ok;
 
-  assign do_write = bus_req && bus_write;
-  assign do_read  = bus_req && !bus_write;
-
-  always_comb begin
-    {hit_power, hit_sensor_reset, hit_period, hit_phase, hit_width, hit_trig_count} = '0;
-    {hit_limit, hit_illum_status, hit_illum_clear, hit_faults} = '0;
-    {hit_i2c_control, hit_i2c_command, hit_i2c_read, hit_i2c_status} = '0;
+  always_ff @(posedge clk) begin
+    {hit_power, hit_sensor_reset, hit_period, hit_phase, hit_width, hit_trig_count} <= '0;
+    {hit_limit, hit_illum_status, hit_illum_clear, hit_faults} <= '0;
+    {hit_i2c_control, hit_i2c_command, hit_i2c_read, hit_i2c_status} <= '0;
     case (bus_offset)
-      5'h00:   hit_power        = 1'b1;
-      5'h01:   hit_sensor_reset = 1'b1;
-      5'h08:   hit_period       = 1'b1;
-      5'h09:   hit_phase        = 1'b1;
-      5'h0A:   hit_width        = 1'b1;
-      5'h0B:   hit_trig_count   = 1'b1;
-      5'h10:   hit_limit        = 1'b1;
-      5'h11:   hit_illum_status = 1'b1;
-      5'h12:   hit_illum_clear  = 1'b1;
-      5'h13:   hit_faults       = 1'b1;
-      5'h18:   hit_i2c_control  = 1'b1;
-      5'h19:   hit_i2c_command  = 1'b1;
-      5'h1A:   hit_i2c_read     = 1'b1;
-      5'h1B:   hit_i2c_status   = 1'b1;
+      5'h00:   hit_power        <= 1'b1;
+      5'h01:   hit_sensor_reset <= 1'b1;
+      5'h08:   hit_period       <= 1'b1;
+      5'h09:   hit_phase        <= 1'b1;
+      5'h0A:   hit_width        <= 1'b1;
+      5'h0B:   hit_trig_count   <= 1'b1;
+      5'h10:   hit_limit        <= 1'b1;
+      5'h11:   hit_illum_status <= 1'b1;
+      5'h12:   hit_illum_clear  <= 1'b1;
+      5'h13:   hit_faults       <= 1'b1;
+      5'h18:   hit_i2c_control  <= 1'b1;
+      5'h19:   hit_i2c_command  <= 1'b1;
+      5'h1A:   hit_i2c_read     <= 1'b1;
+      5'h1B:   hit_i2c_status   <= 1'b1;
       default: ;
     endcase
   end
 
-  assign known = hit_power || hit_sensor_reset || hit_period || hit_phase || hit_width ||
-                 hit_trig_count || hit_limit || hit_illum_status || hit_illum_clear ||
-                 hit_faults || hit_i2c_control || hit_i2c_command || hit_i2c_read ||
-                 hit_i2c_status;
-  assign read_only = hit_power || hit_illum_status || hit_i2c_read;
+  // known and read-only offsets
+  logic offset_known, offset_read_only;
 
-  logic write_ok;
-  assign write_ok = do_write && known && !read_only;
+  always_comb
+    case (bus_offset)
+      5'h00, 5'h11, 5'h1A:
+        {offset_known, offset_read_only} = 2'b11;
+      5'h01, 5'h08, 5'h09, 5'h0A, 5'h0B, 5'h10, 5'h12, 5'h13, 5'h18, 5'h19, 5'h1B:
+        {offset_known, offset_read_only} = 2'b10;
+      default:
+        {offset_known, offset_read_only} = 2'b00;
+    endcase
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      do_read   <= 1'b0;
+      write_ok  <= 1'b0;
+      known     <= 1'b0;
+      read_only <= 1'b0;
+    end else begin
+      do_read   <= bus_req && !bus_write;
+      write_ok  <= bus_req && bus_write && offset_known && !offset_read_only;
+      known     <= offset_known;
+      read_only <= offset_read_only;
+    end
 
   // power and reset sequencing
   power_t      power_state;
   logic [20:0] power_timer;
+  logic        timer_zero;  // power_timer is 0
   logic        sensor_reset_request;
 
   assign sensor_reset_request = write_ok && hit_sensor_reset && bus_wdata[0] &&
@@ -128,17 +146,21 @@ module ctrl_head_io #(
     if (!rst_n) begin
       power_state  <= OFF;
       power_timer  <= 21'(OFF_TIME - 1);
+      timer_zero   <= 21'(OFF_TIME - 1) == '0;
       pwr_en       <= 1'b0;
       sensor_rst_n <= 1'b0;
     end else begin
-      if (power_timer != '0)
+      if (!timer_zero) begin
         power_timer <= power_timer - 21'd1;
+        timer_zero  <= power_timer == 21'd1;
+      end
 
       case (power_state)
         OFF:
-          if (power_request && power_timer == '0) begin
+          if (power_request && timer_zero) begin
             power_state <= SETTLING;
             power_timer <= 21'(SETTLE_TIME - 1);
+            timer_zero  <= 21'(SETTLE_TIME - 1) == '0;
             pwr_en      <= 1'b1;
           end
 
@@ -146,20 +168,24 @@ module ctrl_head_io #(
           if (!power_request) begin
             power_state  <= POWERING_DOWN;
             power_timer  <= 21'(DOWN_TIME - 1);
+            timer_zero   <= 21'(DOWN_TIME - 1) == '0;
             sensor_rst_n <= 1'b0;
           end else if (sensor_reset_request) begin
             power_state  <= IN_RESET;
             power_timer  <= 21'(RESET_TIME - 1);
+            timer_zero   <= 21'(RESET_TIME - 1) == '0;
             sensor_rst_n <= 1'b0;
-          end else if (power_timer == '0)
+          end else if (timer_zero)
             case (power_state)
               SETTLING: begin
                 power_state <= IN_RESET;
                 power_timer <= 21'(RESET_TIME - 1);
+                timer_zero  <= 21'(RESET_TIME - 1) == '0;
               end
               IN_RESET: begin
                 power_state  <= BOOTING;
                 power_timer  <= 21'(BOOT_TIME - 1);
+                timer_zero   <= 21'(BOOT_TIME - 1) == '0;
                 sensor_rst_n <= 1'b1;
               end
               BOOTING:
@@ -169,15 +195,17 @@ module ctrl_head_io #(
             endcase
 
         POWERING_DOWN:
-          if (power_timer == '0) begin
+          if (timer_zero) begin
             power_state <= OFF;
             power_timer <= 21'(OFF_TIME - 1);
+            timer_zero  <= 21'(OFF_TIME - 1) == '0;
             pwr_en      <= 1'b0;
           end
 
         default: begin
           power_state  <= POWERING_DOWN;
           power_timer  <= 21'(DOWN_TIME - 1);
+          timer_zero   <= 21'(DOWN_TIME - 1) == '0;
           sensor_rst_n <= 1'b0;
         end
       endcase
@@ -188,17 +216,25 @@ module ctrl_head_io #(
   // states of the next clock, so that trig and the enable leave with the state
   logic booted_next, ready_next;
 
-  assign booted_next = power_request && !sensor_reset_request &&
-                       (power_state == BOOTING || power_state == READY ||
-                        (power_state == IN_RESET && power_timer == '0));
-  assign ready_next  = power_request && !sensor_reset_request &&
-                       (power_state == READY || (power_state == BOOTING && power_timer == '0));
+  // A sensor reset is asked only in state 4, so its request is folded in there and the
+  // state compare of sensor_reset_request stays off these paths. reset_asked is
+  // write_ok && hit_sensor_reset && bus_wdata[0], taken in the clock of the request.
+  logic reset_asked;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_asked <= 1'b0;
+    else        reset_asked <= bus_req && bus_write && bus_offset == 5'h01 && bus_wdata[0];
+  assign booted_next = power_request &&
+                       (power_state == READY ? !reset_asked :
+                        power_state == BOOTING || (power_state == IN_RESET && timer_zero));
+  assign ready_next  = power_request &&
+                       (power_state == READY ? !reset_asked : power_state == BOOTING && timer_zero);
 
   // trigger settings that apply at the next period start
   // A write reaches these copies two clocks after its request, so the first period start
   // to take it is the one in the clock of the reply. The floor of the period is kept as
   // a flag and applied where the period counter loads.
-  logic [1:0]  settings_written;
+  logic        settings_written;
   logic [23:0] period_copy, phase_copy;
   logic [15:0] width_copy;
   logic        period_short, phase_zero;
@@ -212,8 +248,8 @@ module ctrl_head_io #(
       phase_zero       <= 1'b1;
       width_copy       <= WIDTH_RESET;
     end else begin
-      settings_written <= {settings_written[0], write_ok && (hit_period || hit_phase || hit_width)};
-      if (settings_written[1]) begin
+      settings_written <= write_ok && (hit_period || hit_phase || hit_width);
+      if (settings_written) begin
         period_copy    <= trig_period;
         period_short   <= trig_period < PERIOD_MIN;
         phase_copy     <= trig_phase;
@@ -306,19 +342,34 @@ module ctrl_head_io #(
   logic        period_started, pulse_started;
   logic        window, window_next, enable, enable_next, limit_reached, budget_left;
 
+  // A written limit is clamped in the clock of the request and loaded beside
+  // ILLUM_LIMIT, so that it acts two clocks after the request.
+  logic [23:0] written_limit;
+  logic        limit_zero;  // limit is 0
+
+  always_ff @(posedge clk)
+    written_limit <= bus_wdata[23:0] < ILLUM_CEILING ? bus_wdata[23:0] : ILLUM_CEILING;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       limit          <= '0;
+      limit_zero     <= 1'b1;
       period_started <= 1'b0;
       pulse_started  <= 1'b0;
     end else begin
-      limit          <= illum_limit < ILLUM_CEILING ? illum_limit : ILLUM_CEILING;
+      if (write_ok && hit_limit) begin
+        limit      <= written_limit;
+        limit_zero <= written_limit == '0;
+      end else begin
+        limit      <= illum_limit < ILLUM_CEILING ? illum_limit : ILLUM_CEILING;
+        limit_zero <= illum_limit == '0;
+      end
       period_started <= period_start;
       pulse_started  <= pulse_start;
     end
 
   assign window_next   = pulse_started || (window && !period_started);
-  assign budget_left   = period_started ? limit != '0 : !limit_reached;
+  assign budget_left   = period_started ? !limit_zero : !limit_reached;
 
   // The on-time grows by at most one a clock, so whether it has reached the limit is
   // worked out a clock ahead for both values of the enable and chosen by the enable, which
@@ -332,7 +383,7 @@ module ctrl_head_io #(
       reached_off <= 1'b1;
     end else if (period_started) begin
       reached_on  <= limit <= 24'd1;
-      reached_off <= limit == '0;
+      reached_off <= limit_zero;
     end else begin
       reached_on  <= !(on_time + 24'd1 < limit);
       reached_off <= !(on_time < limit);
@@ -366,15 +417,22 @@ module ctrl_head_io #(
 
   // budget_ok is the compare of the budget after this clock, worked out for both values
   // of the enable, so that the enable does not wait on a 24-bit compare.
+  // Both next values are kept as signals of their own, so that the enable only picks one
+  // and does not enter the adder.
+  (* keep *) logic [23:0] budget_spent, budget_gained;
+
+  assign budget_spent  = budget - BUDGET_COST;
+  assign budget_gained = budget > BUDGET_FULL - BUDGET_GAIN ? BUDGET_FULL : budget + BUDGET_GAIN;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       budget    <= '0;
       budget_ok <= 1'b0;
     end else if (enable_next) begin
-      budget    <= budget - BUDGET_COST;
+      budget    <= budget_spent;
       budget_ok <= budget >= 2 * BUDGET_COST;
     end else begin
-      budget    <= budget > BUDGET_FULL - BUDGET_GAIN ? BUDGET_FULL : budget + BUDGET_GAIN;
+      budget    <= budget_gained;
       budget_ok <= budget >= BUDGET_COST - BUDGET_GAIN;
     end
 
@@ -408,8 +466,14 @@ module ctrl_head_io #(
   logic [4:0] command_level, read_level;
   logic [7:0] read_byte;
 
-  assign i2c_push = write_ok && hit_i2c_command;
-  assign i2c_pop  = do_read && hit_i2c_read;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      i2c_push <= 1'b0;
+      i2c_pop  <= 1'b0;
+    end else begin
+      i2c_push <= bus_req && bus_write && bus_offset == 5'h19;
+      i2c_pop  <= bus_req && !bus_write && bus_offset == 5'h1A;
+    end
 
   ctrl_i2c i2c (
     .clk, .rst_n,
@@ -473,27 +537,25 @@ module ctrl_head_io #(
       i2c_aborted <= abort_event || (i2c_aborted && !(clear_status && bus_wdata[3]));
     end
 
-  // answer, three clocks after the request
+  // answer, three clocks after the request, from the state of the clock after it
   logic [31:0] read_data;
   logic [1:0]  answer_status;
 
   always_comb begin
-    case (bus_offset)
-      5'h00:   read_data = {26'd0, sensor_rst_n, pwr_en, 1'b0, power_state};
-      5'h08:   read_data = {8'd0, trig_period};
-      5'h09:   read_data = {8'd0, trig_phase};
-      5'h0A:   read_data = {16'd0, trig_width};
-      5'h0B:   read_data = trig_count;
-      5'h10:   read_data = {8'd0, illum_limit};
-      5'h11:   read_data = {25'd0, running, link_trained, head_ready, limit_reached,
-                            !fault_high, fault_latched, enable && fault_high};
-      5'h13:   read_data = illum_faults;
-      5'h18:   read_data = {31'd0, i2c_fast};
-      5'h1A:   read_data = {23'd0, read_level != 5'd0, read_byte};
-      5'h1B:   read_data = {11'd0, read_level, 3'd0, command_level,
-                            4'd0, i2c_aborted, i2c_lost, i2c_nack, i2c_busy};
-      default: read_data = '0;
-    endcase
+    read_data = '0;
+    if (hit_power)        read_data |= {26'd0, sensor_rst_n, pwr_en, 1'b0, power_state};
+    if (hit_period)       read_data |= {8'd0, trig_period};
+    if (hit_phase)        read_data |= {8'd0, trig_phase};
+    if (hit_width)        read_data |= {16'd0, trig_width};
+    if (hit_trig_count)   read_data |= trig_count;
+    if (hit_limit)        read_data |= {8'd0, illum_limit};
+    if (hit_illum_status) read_data |= {25'd0, running, link_trained, head_ready, limit_reached,
+                                        !fault_high, fault_latched, enable && fault_high};
+    if (hit_faults)       read_data |= illum_faults;
+    if (hit_i2c_control)  read_data |= {31'd0, i2c_fast};
+    if (hit_i2c_read)     read_data |= {23'd0, read_level != 5'd0, read_byte};
+    if (hit_i2c_status)   read_data |= {11'd0, read_level, 3'd0, command_level,
+                                        4'd0, i2c_aborted, i2c_lost, i2c_nack, i2c_busy};
 
     if (!known || (bus_write && read_only))
       answer_status = NO_REGISTER;
@@ -516,10 +578,23 @@ module ctrl_head_io #(
     end else begin
       answer_wait <= {answer_wait[0], bus_req};
       bus_ack     <= answer_wait[1];
-      if (bus_req) begin
-        bus_rdata  <= bus_write || !known ? '0 : read_data;
+      if (answer_wait[0]) begin
+        bus_rdata  <= do_read ? read_data : '0;
         bus_status <= answer_status;
       end
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) if (rst_n) begin
+    if (timer_zero != (power_timer == '0) || limit_zero != (limit == '0))
+      $error("ctrl_head_io: timer_zero %b or limit_zero %b out of step", timer_zero, limit_zero);
+    if (ready_next != (power_request && !sensor_reset_request &&
+                       (power_state == READY || (power_state == BOOTING && timer_zero))) ||
+        booted_next != (power_request && !sensor_reset_request &&
+                        (power_state == BOOTING || power_state == READY ||
+                         (power_state == IN_RESET && timer_zero))))
+      $error("ctrl_head_io: ready_next %b or booted_next %b wrong", ready_next, booted_next);
+  end
+`endif
 
 endmodule

@@ -134,6 +134,12 @@ module ctrl_i2c (
 
   assign read_taken = read_pop && read_level != '0;
 
+  // levels one up and one down, kept apart as for the command queue
+  (* keep *) logic [4:0] read_up, read_down;
+
+  assign read_up   = read_level + 5'd1;
+  assign read_down = read_level - 5'd1;
+
   always_ff @(posedge clk)
     if (read_push)
       read_ram[read_write] <= shift;
@@ -153,7 +159,10 @@ module ctrl_i2c (
         read_write <= read_write + 4'd1;
       if (read_taken)
         read_read <= read_read + 4'd1;
-      read_level <= read_level + 5'(read_push) - 5'(read_taken);
+      if (read_push && !read_taken)
+        read_level <= read_up;
+      else if (read_taken && !read_push)
+        read_level <= read_down;
     end
 
   // bit engine
@@ -190,11 +199,32 @@ module ctrl_i2c (
 
   assign has_byte = current[READ] || current[WRITE];
 
+  // head of the command queue, registered
+  // The pop and the engine take the head command from a register of the RAM output, so
+  // that they do not wait on the RAM read. After every change of the head the register
+  // is a clock behind, and no command is taken in that clock.
+  logic [12:0] head_command;
+  logic        head_valid;
+
+  always_ff @(posedge clk)
+    head_command <= next_command;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) head_valid <= 1'b0;
+    else        head_valid <= !(command_pop || sensor_reset || flush_commands ||
+                                (command_accept && command_level == '0));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (head_valid && head_command != next_command)
+      $error("ctrl_i2c: head command %h, queue holds %h", head_command, next_command);
+`endif
+
   // A read waits in the queue until the read queue has room for its byte. No command
   // is taken while a flush or the byte of the last read is still on its way.
   assign command_pop = (phase == IDLE) && !sensor_reset && !flush_commands && !read_push &&
-                       command_level != '0 &&
-                       !(next_command[READ] && !next_command[WRITE] && read_level[4]);
+                       command_level != '0 && head_valid &&
+                       !(head_command[READ] && !head_command[WRITE] && read_level[4]);
 
   // what the bit in progress drives on SDA, 1 = pull low
   logic drive_bit;
@@ -246,8 +276,8 @@ module ctrl_i2c (
         case (phase)
           IDLE:
             if (command_pop) begin
-              current   <= next_command[12:8];
-              shift     <= next_command[7:0];
+              current   <= head_command[12:8];
+              shift     <= head_command[7:0];
               bit_index <= '0;
               phase     <= DISPATCH;
             end
