@@ -95,6 +95,8 @@ def test_cdc_fifo(depth_log2, seed, synchroniser):
     result = summary(log, 'cdc_fifo_tb')
     assert 'RESULT PASS' in log, log[-3000:]
     assert result['errors'] == 0
+    # Icarus goes on after an RTL $error, so the FIFO's own assertions are read from the log.
+    assert 'ERROR:' not in log, log[-3000:]
     assert result['clears'] >= 200 and result['delivered'] >= 20000
     assert result['first_cycle_writes'] >= result['reopens'] // 2
     assert result['clock_stops'] >= 10

@@ -175,30 +175,68 @@ module cdc_fifo #(
     end
   end
 
+  // The next write state is plain logic rather than a case, so that synthesis does not
+  // fold its conditions into the enable and reset pins of the state flops, which put
+  // five LUTs and two long routes between them at 150 MHz. A reset in W_RELEASE comes
+  // after the clear but may reach the read side late, so we run one more clear
+  // (wr_again) before opening rather than let the read side start one after new words
+  // have gone in.
+  logic       in_open, in_request, in_cleared, in_release, release_go;
+  logic [1:0] wr_state_next;
+  logic       wr_again_next;
+
+  assign in_open    = wr_state == W_OPEN;
+  assign in_request = wr_state == W_REQUEST;
+  assign in_cleared = wr_state == W_CLEARED;
+  assign in_release = wr_state == W_RELEASE;
+  assign release_go = !r_ack_at_wr && rd_rst_at_wr && wr_reset_n;
+
+  assign wr_state_next[1] = (in_open && wr_clear_start) || in_request || (in_cleared && !wr_reset_n) ||
+                            (in_release && release_go && (wr_again || r_want_at_wr));
+  assign wr_state_next[0] = wr_clear_pointer || in_cleared || (in_release && !release_go);
+  assign wr_again_next    = (in_release && !release_go && (wr_again || !wr_reset_n)) ||
+                            (!in_release && wr_again);
+
   always_ff @(posedge wr_clk) begin
+    wr_state <= wr_state_next;
+    wr_again <= wr_again_next;
+  end
+
+`ifndef SYNTHESIS
+  // the same transitions as a case, for the simulation check
+  logic [1:0] case_state_next;
+  logic       case_again_next;
+
+  always_comb begin
+    case_state_next = wr_state;
+    case_again_next = wr_again;
     case (wr_state)
       W_OPEN:
         if (wr_clear_start)
-          wr_state <= W_REQUEST;
+          case_state_next = W_REQUEST;
       W_REQUEST:
         if (wr_clear_pointer)
-          wr_state <= W_CLEARED;
+          case_state_next = W_CLEARED;
       W_CLEARED:
         if (wr_reset_n)
-          wr_state <= W_RELEASE;
+          case_state_next = W_RELEASE;
       default: begin
-        // A reset here comes after the clear but may reach the read side
-        // late, so we run one more clear before opening rather than let the
-        // read side start one after new words have gone in.
         if (!wr_reset_n)
-          wr_again <= 1'b1;
+          case_again_next = 1'b1;
         if (!r_ack_at_wr && rd_rst_at_wr && wr_reset_n) begin
-          wr_state <= wr_again || r_want_at_wr ? W_REQUEST : W_OPEN;
-          wr_again <= 1'b0;
+          case_state_next = wr_again || r_want_at_wr ? W_REQUEST : W_OPEN;
+          case_again_next = 1'b0;
         end
       end
     endcase
   end
+
+  always_ff @(posedge wr_clk)
+    if (!$isunknown({wr_state, wr_again, wr_clear_start, r_ack_at_wr, rd_rst_at_wr, r_want_at_wr}) &&
+        {wr_state_next, wr_again_next} != {case_state_next, case_again_next})
+      $error("cdc_fifo: write state %b again %b goes to %b %b, the case gives %b %b", wr_state,
+             wr_again, wr_state_next, wr_again_next, case_state_next, case_again_next);
+`endif
 
   // read port
   pointer_t rd_used;
