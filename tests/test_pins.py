@@ -1,6 +1,7 @@
 """Pin plan checks on the committed LPF and on broken copies of it."""
 
 import json
+import os
 import re
 import subprocess
 import sys
@@ -20,8 +21,10 @@ STATEMENT = re.compile(r'\s*(LOCATE COMP|IOBUF PORT|FREQUENCY PORT|FREQUENCY NET
 
 @pytest.fixture(scope='module')
 def build():
-    BUILD.mkdir(parents=True, exist_ok=True)
-    return BUILD
+    # one folder a test process, because parallel processes write the same stub netlist
+    folder = BUILD / os.environ.get('PYTEST_XDIST_WORKER', 'main')
+    folder.mkdir(parents=True, exist_ok=True)
+    return folder
 
 
 def check_pins(*args):

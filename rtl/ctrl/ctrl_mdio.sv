@@ -67,7 +67,6 @@ module ctrl_mdio #(
   } owner_t;
 
   owner_t      owner;
-  logic        frame_done;
 
   // poll timer, also the time base of the PHY reset
   logic        reset_request, reset_write;
@@ -106,19 +105,7 @@ module ctrl_mdio #(
     else if (reset_wait != '0)
       reset_wait <= reset_wait - 11'd1;
 
-  // reset_request is high in the one clock with the wait over and no owner. It is set a
-  // clock ahead, because no transfer starts while the reset is pending, so the owner
-  // stays idle once it is, and the wait stays at 0.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) reset_request <= 1'b0;
-    else        reset_request <= reset_pending && !reset_request && reset_wait[10:1] == '0 &&
-                                 (owner == IDLE || frame_done);
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (reset_request != (reset_pending && reset_wait == '0 && owner == IDLE))
-      $error("ctrl_mdio: reset_request %b out of step", reset_request);
-`endif
+  assign reset_request = reset_pending && reset_wait == '0 && owner == IDLE;
 
   // reset and settling
   // phy_rst_n is held low for 10 ticks after the eth_tx reset and after PHY_RESET, and
@@ -157,6 +144,7 @@ module ctrl_mdio #(
 
   logic        host_start;
   logic        poll_start;
+  logic        frame_done;
   logic        host_reads;
   logic [15:0] shift_in;
   logic [15:0] read_data;
@@ -319,23 +307,6 @@ module ctrl_mdio #(
   always_ff @(posedge clk)
     mdio_q <= mdio_in;
 
-  // The frame starts a clock after its load, so that the owner and bus decode drive only
-  // the start flops and not the enables of the whole engine.
-  logic        start, start_write;
-  logic [31:0] start_header;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      start        <= 1'b0;
-      start_write  <= 1'b0;
-      start_header <= '0;
-    end else begin
-      start        <= load;
-      start_write  <= load_write;
-      start_header <= {2'b01, load_write ? 2'b01 : 2'b10, load_phy, load_register, 2'b10,
-                       load_write ? load_data : 16'h0000};
-    end
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       active      <= 1'b0;
@@ -347,10 +318,11 @@ module ctrl_mdio #(
       frame_done  <= 1'b0;
     end else begin
       frame_done <= 1'b0;
-      if (start) begin
+      if (load) begin
         active      <= 1'b1;
-        writing     <= start_write;
-        header      <= start_header;
+        writing     <= load_write;
+        header      <= {2'b01, load_write ? 2'b01 : 2'b10, load_phy, load_register, 2'b10,
+                        load_write ? load_data : 16'h0000};
         bits_sent   <= '0;
         clock_count <= '0;
       end else if (active) begin
@@ -388,7 +360,7 @@ module ctrl_mdio #(
     mdc_high = '0;
   end
 
-  assign running  = active && !start;
+  assign running  = active && !load;
   assign mdc_fall = mdc && mdc_high == 5'(HALF_PERIOD - 1);
 
   always_ff @(posedge clk) begin
