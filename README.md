@@ -29,8 +29,10 @@ Test command (what CI runs): `make ci`
 
 | Target | What it does |
 |---|---|
-| `make ci` | lint, pin check, short scenes, unit and top-level tests, planted-fault check, and synthesis, place and route and packing of the whole design |
-| `make test` | the pytest suite alone |
+| `make ci` | lint, pin check, short scenes, unit tests and the top-level runs not marked long, planted-fault check, and synthesis and packing of the whole design |
+| `make test` | the whole pytest suite, the long top-level runs included |
+| `make top-long` | the six top-level runs marked long (15 to 36 minutes each): fan, unplug, frame_errors and proc_reset scenes, and the register and illumination cases of the control unit |
+| `make pack` | nextpnr's packing and pre-placement of the last synthesis, with the cells used against the part |
 | `make synth`, `make pnr`, `make bit` | whole design on the committed seed (`flow/seed`), failing on any missed clock |
 | `make pnr-explore` | the same, reporting timing without failing on it |
 | `make ooc UNIT=phasor_solve FREQ=120` | one unit out of context |
@@ -45,7 +47,7 @@ models run outside CI.
 
 ## Status
 
-Figures are from commit 0728bea, the RTL as landed (later commits change documents, tests, records, the CI script, the committed seed and the unplug stimulus), unless a row names another run; runs/ holds the records.
+Figures are from commit ae14adb unless a row names another run. The last commit, d9c4416, returns the MDIO master to its form before ae14adb's parent and gives the pin tests their own folders; it was not placed and routed or run through CI before landing.
 
 | Requirement | State | Figure and source |
 |---|---|---|
@@ -54,9 +56,9 @@ Figures are from commit 0728bea, the RTL as landed (later commits change documen
 | Moving-edge pixels off by more than 2% fall by half | met on 4 of 10 edge scenes | room_target 0.455, room_walk 0.439, approach_a 0.326, approach_b 0.376; missed on retreat_a 0.505, retreat_b 0.655, lateral_a 0.604, lateral_b 0.584, band_a 0.513, band_b 0.510 (runs/model/README.md, `make model-run`) |
 | Fans stay background | met | 100.00% of fan pixels static once the model is full (runs/model/README.md) |
 | Reconnected head back within ten frames | met in the model | 5 frames to a full model after each of four reconnections at full size (runs/model/README.md) |
-| Depth within 22.2 ms of the last subframe, 45 frames/s a head | met in a full-length run of an earlier commit | all four heads at 320x240 with lines back to back: 45.0 frames/s out on every head, worst latency 15.72 ms, SDRAM efficiency 90.7% at worst (runs/top_full/README.md, commit 3f567b8) |
-| Every clock met on the pinout, committed seed and one of three others | not met | no seed of four meets every clock: seed 3, the committed one, misses only eth_tx at 121.2 of 125 MHz; over seeds 1 to 4 mem 115.8 to 135.5 of 133.3, eth_tx 121.1 to 127.8, receive clocks 130.4 to 194.1 of 150, eth_rx 124.1 to 137.5 of 127.7, proc 117.1 to 127.2 of 90; hold not analysed (runs/pnr_control/README.md) |
-| Each unit a third faster than its clock alone | not met for every unit | solve 167.0/168.2 MHz at 120; ctrl_regs 169.3/159.3 and ctrl_unit 153.9 at 166; head_rx_core 175.9 to 202.5 at 200 (four seeds); sdram_core 189.4/184.5/191.2/190.0 (four seeds) at 178 |
+| Depth within 22.2 ms of the last subframe, 45 frames/s a head | met in a full-length run of commit e7c0ce9 | all four heads at 320x240 with lines back to back: 45.0 frames/s out on every head, worst latency 15.72 ms, SDRAM efficiency 87.7% in the worst window (runs/top_full/README.md) |
+| Every clock met on the pinout, committed seed and one of three others | met for setup on commit ae14adb, hold not analysed | seeds 1 to 4 all meet every clock: eth_tx 133.2 to 138.4 of 125, mem 140.0 to 146.6 of 133.3, receive clocks 169.4 to 205.8 of 150, eth_rx 132.1 to 151.4 of 127.7, proc 114.2 to 124.2 of 90 (`make pnr-explore`, nextpnr-ecp5 --placer static, 20 to 23 minutes a seed); on 11c7354 only seed 1 met every clock and seeds 2 to 4 missed one receive clock in the FIFO write state fixed by ae14adb. No run record or picture was committed for these runs |
+| Each unit a third faster than its clock alone | not met for every unit | ctrl_unit 170.6/171.3 at 166 on 11c7354 (with the MDIO change that d9c4416 takes back, not rerun); head_rx_core sclk 204.3/218.0 at 200 on ae14adb; solve 167.0/168.2 at 120; sdram_core 189.4/184.5/191.2/190.0 at 178 |
 | SDRAM at 80% efficiency with lines back to back | met | 86.75% in the SDRAM testbench (`tests/test_sdram.py`), 90.7% at worst in the full-length run, 93.6% with every refresh on the worst bank conflict |
 | Every port pinned with its standard, banks consistent | met | `scripts/check_pins.py` on constraints/itof.lpf |
 | External interfaces budgeted | met on paper, assumed figures marked | smallest SDRAM margin +0.37 ns; RGMII receive +0.04 ns at 45 and 55% RXC duty with the run-time eye search and three assumed PHY requirements; flash by hand, +3.02 ns with ctrl_flash beside bank 8 (doc/io_timing.rst) |
@@ -65,7 +67,7 @@ Figures are from commit 0728bea, the RTL as landed (later commits change documen
 | Protocols model-checked | frame buffers and cdc_fifo clear pass | `make model`: nine runs as expected, three faults found and fixed (runs/protocol.md) |
 | Planted faults caught | met: rows 1 to 8 caught or marked equivalent in the CI run of 1b83cc9, rows 9 and 10 caught by hand | `flow/mutants.py --check` on tests/mutants.csv (10 rows, one marked equivalent) |
 
-The last complete run of `make ci` from a clean clone, commit 1b83cc9, took 56 minutes on a build machine shared with other runs: 680 tests passed, 3 expected failures and one failure (the unplug scene, fixed since), eight planted faults caught or marked equivalent, and synthesis, place and route of seed 2 and packing done. Place and route of the whole part alone takes about 35 minutes at 91% of the LUTs, so CI stays well above its twenty-minute aim; the test suite now hands the top-level runs to separate workers first and builds the top-level testbench once a run.
+A run of `make ci` from a clean clone of ae14adb with an empty HOME took 28.4 minutes on an otherwise idle 15-core machine: 685 tests passed, 3 expected failures, 2 failures (a race of parallel processes on one stub netlist in the pin tests, and the eth_tx reset run, where the PHY model saw an MDIO opcode of 11 after the reset; d9c4416 fixes the race and takes back the MDIO change that caused the second), all ten planted faults caught or marked equivalent, synthesis and packing done. The six long top-level runs (`make top-long`) passed on 11c7354 in 22 minutes.
 
 ## Known issues
 
@@ -73,10 +75,10 @@ The last complete run of `make ci` from a clean clone, commit 1b83cc9, took 56 m
 2. Review finding C1 is only partly closed: a target within about 15 to 21% of the wall's tap sum whose edge arrives at subframe 4 changes no complementary pair, so the chance passes of the residual test that C1 describes remain for that case.
 3. A step in illumination or ambient light between subframes, such as 120 Hz flicker with a ripple above about 10%, sets a tap-sum step on every lit pixel, so no pixel is verified and no static pixel stores its last good value (finding C11). No mitigation is built.
 4. The corrected flag is set on most fan pixels (76% of their pixel-frames) with the motion flag clear; the interface document says so, but no consumer has been checked against it.
-5. No seed meets every clock on the landed RTL (runs/pnr_control/README.md): seed 3, the committed seed, misses eth_tx at 121.2 of 125 MHz, and the other seeds miss mem (115.8 to 129.4 of 133.3), one or two receive clocks (130.4 to 149.8 of 150) or eth_rx (124.1 of 127.7). The image fills 91% of the LUTs and routing is 70 to 80% of every worst path. The fixes made since the control unit went in (the register blocks cut by about 5,400 LUTs, one register decode per head with a bus stage per control block, registered compares in lane training and in the SDRAM engine, the illumination compare a clock ahead, and the register file left out of the floorplan) brought eth_tx from 103.6 to between 121.1 and 127.8 MHz and mem from 116.6 to between 115.8 and 135.5. The worst remaining paths are the MAC word advance into a head's result stage clear and the register address into a head's start pulse (eth_tx), the calibration unit's table bank flag (mem), and lane training's plain flags (receive clocks).
+5. Setup timing is met on all four seeds for commit ae14adb, but the landed commit d9c4416 returns ctrl_mdio to its earlier form and was not placed and routed, and no run record or placement picture of the ae14adb runs is in runs/ (the last record is runs/pnr_control/README.md, commit 0728bea, where no seed met every clock). The committed seed is still 3.
 6. Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis for this device and did not report a planted violation, so the flow reports hold as not analysed and the sign-off target `make pnr` fails on it.
 7. The image takes 76,078 LUTs (91% of the part), 130 EBRs and 36 multipliers, above the requirements' estimates of 52,800, 124 and 104. The control unit with the register file takes about 8,461 LUTs against its estimate of 2,500, the motion unit about 18,500 against 10,000 (`flow/unit_use.py`, runs/pnr_control/README.md).
-8. Out of context some units are not a third faster than their clock: ctrl_unit 153.9 MHz at 166 (the flash controller's answer decode), ctrl_regs 159.3 on one of two seeds (the address fanout into four heads' decode), head_rx_core 175.9 on one of four seeds at 200 (the framer's hold-buffer write), sdram_core 189.4/184.5/191.2/190.0 (four seeds) at 178.
+8. Out of context some units are not a third faster than their clock: head_rx_core sclk 204.3 on one of two seeds at 200 is close, sdram_core 189.4/184.5/191.2/190.0 (four seeds) at 178 is not, and ctrl_unit has not been rerun with the MDIO master of d9c4416 (144.6 to 153.4 at 166 before the head I/O and I2C changes, 170.6/171.3 with them and the MDIO change).
 9. The RGMII receive closes on paper only through the run-time eye search, whose PHASESTEP behaviour follows the Trellis ecppll template and our PLL model, not the Lattice documentation or silicon. The budget rests on three assumed PHY requirements (continuous RXC, 50 ps cycle jitter, 0.5% duty drift after the search). The search loses up to h + 4 frames from a start h phases past the late edge (12 at the budget's latest start, about 55 from elsewhere), cannot tell a sampling error from a bad FCS on the line (finding R5), and no register shows its state or the receive counts (R9). A PHY that links below 1000 Mb/s is refused through its registers, but no check of RXC's frequency is built (R7).
 10. Many I/O budget terms are assumed, among them the ECP5 pin timing, the DELAYF step, the PLL jitter and the slow-slew delay on which the smallest SDRAM margin (+0.37 ns) rests. The flash budget is worked by hand, needs ctrl_flash beside bank 8 (a floorplan region), and takes the USRMCLK delay and every flash figure as assumed. Sharing an I/O cell between IDDRX1F and the output and tristate registers, and Q1 as the falling-edge sample, follow our model and are not checked against Lattice tools or silicon.
 11. The illumination enable still gives single pulses of one or two clocks in two unit scenarios (at a restart of the trigger by TRIG_RUN, and once in the illumination scenario), which the driver model flags as shorter than 80 ns (`tests/test_ctrl_head_io.py::test_no_short_enable_pulse`, strict expected failures). A restart or a TRIG_RUN change in mid-period can start the light late in an open window while that frame is sent unflagged (finding K7).
@@ -92,8 +94,12 @@ The last complete run of `make ci` from a clean clone, commit 1b83cc9, took 56 m
 21. The bottom border rule of the spatial window cannot be observed, because rows below the frame are always flush words, which are never usable. The offsets between the spatial unit's step, write and result are guaranteed by simulation assertions, not by a proof.
 22. Behavioural models of IDDRX2F, CLKDIVF, DELAYF, EHXPLLL (with its dynamic phase), ODDRX1F, IDDRX1F, USRMCLK and the I/O registers follow our reading of the Lattice documentation and are not checked against vendor models.
 23. An OFFSET write that reaches mem during the 4.8 us copy of a commit may or may not be part of the new table.
-24. Not done yet among the release checks: clock crossings bounded in routed delays, line coverage of 90%, the smoke test on the synthesised netlist of the whole design, and the four-state Icarus run of the top level. The full-length run was made on commit 3f567b8 and a rerun on the landed RTL was started and stopped at 87 of its 208 ms of simulated time to make room for the landing checks, so it has to be repeated.
+24. Not done yet among the release checks: clock crossings bounded in routed delays, line coverage of 90%, the smoke test on the synthesised netlist of the whole design, and the four-state Icarus run of the top level. The full-length run was made on e7c0ce9, before the control-unit and FIFO timing changes.
 25. Trellis cannot set DRIVE on 2.5 V pins, so those outputs keep the default drive, assumed 8 mA in the pin plan.
 26. The pin checker keeps its own copy of the interface port list; a change to the interface document has to be mirrored by hand.
 27. A short scene's frame needs 96% of its period in the pipeline, so the short scenes leave little room for stalls; the links start at 3.5 ms so that the start-up register writes, slowed by the flash loader's hold on the heads, finish first.
 28. In the short scenes a replugged head gets 1.2 ms to retrain before its first packet, less than the interface's 2.0 ms with idle lanes (2.4 ms under full-rate traffic); the full-size scenes use 2.0 ms.
+29. The MDIO frame start a clock after its load (tried in 11c7354) let a second load restart a frame after an eth_tx reset; it was taken back, so the MDIO path that limited ctrl_unit out of context is as before.
+30. The lane-training jitter test runs on pinned seeds 3 and 4, because seeds 5, 6 and 10 would hide a planted fault; the calibration-table race cases fault only at 100% valid and ready.
+31. RTL `$error` assertions do not fail the Icarus unit tests except the clock-crossing FIFO tests, which read them from the log; Verilator runs stop on them.
+32. CI runs near 28 minutes, above its twenty-minute aim, with the six longest top-level runs left to `make top-long`.
