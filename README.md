@@ -47,7 +47,7 @@ models run outside CI.
 
 ## Status
 
-Figures are from commit ae14adb unless a row names another run. The last commit, d9c4416, returns the MDIO master to its form before ae14adb's parent and gives the pin tests their own folders; it was not placed and routed or run through CI before landing.
+Figures are from commit ae14adb unless a row names another run. Commit d9c4416 returns the MDIO master to its form before ae14adb's parent and gives the pin tests their own folders; its CI run and its four seeds are given below.
 
 | Requirement | State | Figure and source |
 |---|---|---|
@@ -57,7 +57,7 @@ Figures are from commit ae14adb unless a row names another run. The last commit,
 | Fans stay background | met | 100.00% of fan pixels static once the model is full (runs/model/README.md) |
 | Reconnected head back within ten frames | met in the model | 5 frames to a full model after each of four reconnections at full size (runs/model/README.md) |
 | Depth within 22.2 ms of the last subframe, 45 frames/s a head | met in a full-length run of commit e7c0ce9 | all four heads at 320x240 with lines back to back: 45.0 frames/s out on every head, worst latency 15.72 ms, SDRAM efficiency 87.7% in the worst window (runs/top_full/README.md) |
-| Every clock met on the pinout, committed seed and one of three others | met for setup on commit ae14adb, hold not analysed | seeds 1 to 4 all meet every clock: eth_tx 133.2 to 138.4 of 125, mem 140.0 to 146.6 of 133.3, receive clocks 169.4 to 205.8 of 150, eth_rx 132.1 to 151.4 of 127.7, proc 114.2 to 124.2 of 90 (`make pnr-explore`, nextpnr-ecp5 --placer static, 20 to 23 minutes a seed); on 11c7354 only seed 1 met every clock and seeds 2 to 4 missed one receive clock in the FIFO write state fixed by ae14adb. No run record or picture was committed for these runs |
+| Every clock met on the pinout, committed seed and one of three others | met for setup on commit ae14adb, hold not analysed | seeds 1 to 4 all meet every clock: eth_tx 133.2 to 138.4 of 125, mem 140.0 to 146.6 of 133.3, receive clocks 169.4 to 205.8 of 150, eth_rx 132.1 to 151.4 of 127.7, proc 114.2 to 124.2 of 90 (`make pnr-explore`, nextpnr-ecp5 --placer static, 20 to 23 minutes a seed); on 11c7354 only seed 1 met every clock and seeds 2 to 4 missed one receive clock in the FIFO write state fixed by ae14adb. On d9c4416 seeds 1 to 4 again meet every clock: eth_tx 133.6 to 136.8, mem 135.4 to 140.2, receive clocks 179.5 to 209.1, eth_rx 127.9 to 148.7, proc 118.2 to 124.8 (25.8 to 30.8 minutes a seed). No run record or picture was committed for these runs |
 | Each unit a third faster than its clock alone | not met for every unit | ctrl_unit 170.6/171.3 at 166 on 11c7354 (with the MDIO change that d9c4416 takes back, not rerun); head_rx_core sclk 204.3/218.0 at 200 on ae14adb; solve 167.0/168.2 at 120; sdram_core 189.4/184.5/191.2/190.0 at 178 |
 | SDRAM at 80% efficiency with lines back to back | met | 86.75% in the SDRAM testbench (`tests/test_sdram.py`), 90.7% at worst in the full-length run, 93.6% with every refresh on the worst bank conflict |
 | Every port pinned with its standard, banks consistent | met | `scripts/check_pins.py` on constraints/itof.lpf |
@@ -67,7 +67,7 @@ Figures are from commit ae14adb unless a row names another run. The last commit,
 | Protocols model-checked | frame buffers and cdc_fifo clear pass | `make model`: nine runs as expected, three faults found and fixed (runs/protocol.md) |
 | Planted faults caught | met: rows 1 to 8 caught or marked equivalent in the CI run of 1b83cc9, rows 9 and 10 caught by hand | `flow/mutants.py --check` on tests/mutants.csv (10 rows, one marked equivalent) |
 
-A run of `make ci` from a clean clone of ae14adb with an empty HOME took 28.4 minutes on an otherwise idle 15-core machine: 685 tests passed, 3 expected failures, 2 failures (a race of parallel processes on one stub netlist in the pin tests, and the eth_tx reset run, where the PHY model saw an MDIO opcode of 11 after the reset; d9c4416 fixes the race and takes back the MDIO change that caused the second), all ten planted faults caught or marked equivalent, synthesis and packing done. The six long top-level runs (`make top-long`) passed on 11c7354 in 22 minutes.
+A run of `make ci` from a clean clone of d9c4416 passed in 37.0 minutes with four place-and-route seeds running beside it: 687 tests passed, 3 expected failures, every planted fault caught or marked equivalent, synthesis and packing done. An earlier run from a clean clone of ae14adb with an empty HOME took 28.4 minutes on an otherwise idle 15-core machine: 685 tests passed, 3 expected failures, 2 failures (a race of parallel processes on one stub netlist in the pin tests, and the eth_tx reset run, where the PHY model saw an MDIO opcode of 11 after the reset; d9c4416 fixes the race and takes back the MDIO change that caused the second), all ten planted faults caught or marked equivalent, synthesis and packing done. The six long top-level runs (`make top-long`) passed on 11c7354 in 22 minutes.
 
 ## Known issues
 
@@ -75,7 +75,7 @@ A run of `make ci` from a clean clone of ae14adb with an empty HOME took 28.4 mi
 2. Review finding C1 is only partly closed: a target within about 15 to 21% of the wall's tap sum whose edge arrives at subframe 4 changes no complementary pair, so the chance passes of the residual test that C1 describes remain for that case.
 3. A step in illumination or ambient light between subframes, such as 120 Hz flicker with a ripple above about 10%, sets a tap-sum step on every lit pixel, so no pixel is verified and no static pixel stores its last good value (finding C11). No mitigation is built.
 4. The corrected flag is set on most fan pixels (76% of their pixel-frames) with the motion flag clear; the interface document says so, but no consumer has been checked against it.
-5. Setup timing is met on all four seeds for commit ae14adb, but the landed commit d9c4416 returns ctrl_mdio to its earlier form and was not placed and routed, and no run record or placement picture of the ae14adb runs is in runs/ (the last record is runs/pnr_control/README.md, commit 0728bea, where no seed met every clock). The committed seed is still 3.
+5. Setup timing is met on all four seeds for d9c4416 (and for ae14adb), but no run record or placement picture of these runs is in runs/ (the last record is runs/pnr_control/README.md, commit 0728bea, where no seed met every clock). The committed seed is still 3.
 6. Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis for this device and did not report a planted violation, so the flow reports hold as not analysed and the sign-off target `make pnr` fails on it.
 7. The image takes 76,078 LUTs (91% of the part), 130 EBRs and 36 multipliers, above the requirements' estimates of 52,800, 124 and 104. The control unit with the register file takes about 8,461 LUTs against its estimate of 2,500, the motion unit about 18,500 against 10,000 (`flow/unit_use.py`, runs/pnr_control/README.md).
 8. Out of context some units are not a third faster than their clock: head_rx_core sclk 204.3 on one of two seeds at 200 is close, sdram_core 189.4/184.5/191.2/190.0 (four seeds) at 178 is not, and ctrl_unit has not been rerun with the MDIO master of d9c4416 (144.6 to 153.4 at 166 before the head I/O and I2C changes, 170.6/171.3 with them and the MDIO change).
@@ -102,4 +102,5 @@ A run of `make ci` from a clean clone of ae14adb with an empty HOME took 28.4 mi
 29. The MDIO frame start a clock after its load (tried in 11c7354) let a second load restart a frame after an eth_tx reset; it was taken back, so the MDIO path that limited ctrl_unit out of context is as before.
 30. The lane-training jitter test runs on pinned seeds 3 and 4, because seeds 5, 6 and 10 would hide a planted fault; the calibration-table race cases fault only at 100% valid and ready.
 31. RTL `$error` assertions do not fail the Icarus unit tests except the clock-crossing FIFO tests, which read them from the log; Verilator runs stop on them.
-32. CI runs near 28 minutes, above its twenty-minute aim, with the six longest top-level runs left to `make top-long`.
+32. CI runs 28 to 37 minutes, above its twenty-minute aim, with the six longest top-level runs left to `make top-long`.
+33. Two fixes were worked out and are not in the image: an 80 ns minimum for the illumination enable with a fault cut taken straight from the pin (it brought ctrl_unit to 162.5/152.4 MHz out of context at 166), and a request tag on the control bus so that ctrl_regs drops an answer that comes after its timeout (ctrl_unit 167.3/168.5 at 166); neither ran at the top level. Known issues 11 and 12 stand until they land.
