@@ -76,8 +76,9 @@ head equal).
      - ``make top-full``: all four heads at 320x240 with lines back to back and the
        1.23 ms gap after each subframe, reporting controller efficiency, FIFO high-water
        marks and the latency of every frame (``tb/top/full_report.py``). On commit
-       3f567b8 (runs/top_full): 90.7% efficiency at worst, write FIFO high-water 113 words,
-       worst latency 15.72 ms, 45.0 frames/s out on every head. The SDRAM testbench puts
+       e7c0ce9 (runs/top_full): 87.7% efficiency in the worst window, SDRAM write FIFO
+       high-water 147 to 152 words, worst latency 15.72 ms, 45.0 frames/s out on every
+       head. The SDRAM testbench puts
        every refresh on the worst bank conflict (``test_refresh_on_the_worst_bank_conflict``,
        93.6%).
    * - 4
@@ -131,8 +132,9 @@ head equal).
      - Unplug scene in the top-level testbench. Restart scene
        (``tests/cases/scenes/restart.json``): heads 1 and 3 restarted by register in
        mid-frame and in subframe 7 while the others stream, 112/96/112/96 datagrams equal
-       to the model, and the scene fails with the model clear after a restart planted
-       out; it runs in ``tests/test_top.py``. ``tests/test_pipe_smoke.py`` cuts a frame
+       to the model; it runs in ``tests/test_top.py``. That the scene fails with the model
+       clear after a restart removed was seen once, on a copy of the top-level testbench
+       made before the control unit was wired in, and is not repeated by any test. ``tests/test_pipe_smoke.py`` cuts a frame
        after its row 3 and checks every later word, which fails on the pipeline as it
        was.
    * - 8
@@ -147,8 +149,10 @@ head equal).
        controller is in reset, in every run. The proc_reset scene
        (``tests/cases/scenes/proc_reset.json``) resets proc alone in subframe 7 of frame
        4 through the testbench hook in ``itof_head``: the cut frame's rows may be absent,
-       every other datagram equals the model and the next frame starts a new model, and
-       the scene fails with the SDRAM reader's abandon planted out (``tests/test_top.py``).
+       every other datagram equals the model and the next frame starts a new model
+       (``tests/test_top.py``, under ``make top-long``). That it fails with the SDRAM
+       reader's abandon removed was seen once, on the same early testbench copy as row 7,
+       and is not repeated by any test.
        ``tests/test_top_resets.py`` resets mem, proc, eth_tx, eth_rx and each receive
        domain alone in mid-traffic at the top level, with a register read arriving in the
        first cycle after each reset ends, and checks the outcome of the specification's
@@ -198,8 +202,8 @@ head equal).
        ``tests/test_io_budget.py``. With the eye search the smallest receive margin is
        +0.04 ns at 45 % and 55 % duty, on assumed PHY requirements for RXC continuity,
        jitter and duty drift. ``tests/test_rgmii_align.py`` runs the search in
-       simulation. The routed check of eth_rx at the 7.83 ns of an earlier step needs a
-       constraint in the LPF that is not written yet.
+       simulation. The routed check of eth_rx uses the LPF's frequency on the PLL's
+       output net (row R10).
    * - S1
      - The link monitor stops ECLKSYNCB when it loses a head, and then counts the
        stopped clock. Every later window counts 0, which is out of range, so a lost
@@ -224,8 +228,9 @@ head equal).
      - ``test_gap_longer_than_the_timeout_closes_the_frame`` in
        ``tests/test_model.py`` checks both sides of the timeout in the model. The RTL
        timer is 400,000 mem clocks in ``itof_head``; the top-level unplug scene's
-       4 ms stall closes a frame by it and matches the model. A top-level run with rows
-       at the full line rate and 1.24 ms gaps is not written yet.
+       4 ms stall closes a frame by it and matches the model. ``make top-full`` runs all
+       four heads with rows at the full line rate and the gap after each subframe
+       (runs/top_full).
    * - S3
      - proc alone is reset while the result FIFO's write pointer is at 200. Its Gray
        code (172) clears to 0 in four bits at once, and the eth_tx synchroniser can
@@ -240,7 +245,7 @@ head equal).
      - ``tb/cdc/cdc_fifo_tb.sv``, run by ``tests/test_rx.py``, resets and flushes each
        side alone in mid-traffic with drifting and stopped clocks. FIFOs with a planted
        fault (no write-side clear, early reopening, no acknowledge, wrong levels) fail
-       it. The top-level reset test of row 8 is not written yet.
+       it. ``tests/test_top_resets.py`` resets each domain alone at the top level (row 8).
    * - S4
      - ``GAIN_A`` and ``MATCH_TH`` are written together during subframe 3 of frame n.
        Calibration takes the gain from frame n + 1, but the pipeline takes the

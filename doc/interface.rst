@@ -1010,6 +1010,13 @@ frame. A testbench that compares with the model keeps every ``Ts`` out of the wi
 from ``Tq`` - 8 us to ``Tr``. A write made while mem is in reset is kept in eth_tx and
 crosses when mem leaves reset.
 
+The trigger registers follow the head's trigger period instead. ``TRIG_PERIOD``,
+``TRIG_PHASE`` and ``TRIG_WIDTH`` are taken at each period start, so a write applies
+from the first period that starts after its reply, and no period mixes old and new
+values. A ``TRIG_RUN`` write that sets a head's bit restarts that head's period at
+once, and one that clears it lets the current period run to its end with no further
+pulse. A pulse is never cut short by either.
+
 Offset table commit
 ~~~~~~~~~~~~~~~~~~~
 
