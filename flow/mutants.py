@@ -132,10 +132,16 @@ def check_one(row, files, timeout):
         result = subprocess.run(row['check'], shell=True, cwd=root, capture_output=True, text=True,
                                 timeout=timeout)
     except subprocess.TimeoutExpired:
-        return row, 'caught', f'check ran past {timeout} s'
+        # a check that did not finish decided nothing
+        return row, 'undecided', f'check ran past {timeout} s'
     if result.returncode:
         return row, 'caught', f'check exited with {result.returncode}'
     return row, 'missed', (result.stdout + result.stderr)[-400:]
+
+
+def verdict(row, state):
+    equivalent = row['note'].startswith('equivalent')
+    return 'pass' if state == 'caught' or (state == 'missed' and equivalent) else 'FAIL'
 
 
 def check(jobs, timeout):
@@ -146,10 +152,9 @@ def check(jobs, timeout):
     failed = False
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
         for row, state, detail in pool.map(lambda r: check_one(r, files, timeout), rows):
-            equivalent = row['note'].startswith('equivalent')
-            verdict = 'pass' if state == 'caught' or (state == 'missed' and equivalent) else 'FAIL'
-            failed |= verdict == 'FAIL'
-            print(f"mutant {row['id']} {row['file']} {row['operator']}: {state} ({detail.strip()[:200]}) {verdict}")
+            result = verdict(row, state)
+            failed |= result == 'FAIL'
+            print(f"mutant {row['id']} {row['file']} {row['operator']}: {state} ({detail.strip()[:200]}) {result}")
     kinds = {r['file'].split('/')[0] for r in rows}
     if not kinds & {'constraints', 'flow'}:
         print('mutants: no planted fault in constraints or flow settings')

@@ -117,3 +117,18 @@ def test_synthesis_writes_netlist_and_unit_figures(tmp_path):
 def test_synthesis_fails_on_an_undriven_net(tmp_path):
     result, _ = run_synth(tmp_path, UNDRIVEN)
     assert result.returncode != 0 and 'undriven or multiply driven' in result.stdout + result.stderr
+
+
+def test_planted_fault_whose_check_times_out_fails(tmp_path, monkeypatch):
+    import mutants
+    monkeypatch.chdir(tmp_path)
+    (tmp_path / 'unit.sv').write_text('assign y = a && b;\n')
+    row = dict(id='1', file='unit.sv', line='assign y = a && b;', operator='and-or',
+               original='&&', mutant='||', check='sleep 5', note='')
+    _, state, _ = mutants.check_one(row, ['unit.sv'], timeout=1)
+    assert state == 'undecided'
+    assert mutants.verdict(row, state) == 'FAIL'
+    assert mutants.verdict(dict(row, note='equivalent: same logic'), state) == 'FAIL'
+    row['check'] = 'false'
+    _, state, _ = mutants.check_one(row, ['unit.sv'], timeout=5)
+    assert (state, mutants.verdict(row, state)) == ('caught', 'pass')
