@@ -1368,7 +1368,10 @@ The control unit runs on eth_tx beside the register file. It drives each head's 
 reset, trigger, illumination enable and I2C pins, the configuration flash and the PHY's
 management interface. The host reaches it through the register map, and the register file
 passes these accesses to it over an internal bus that ends any access unanswered after
-1,024 clocks.
+1,024 clocks. Each bus request carries a one-bit tag that the register file toggles from
+one request to the next, and the control unit returns the tag of the request with its
+answer. An answer that arrives after its timeout therefore carries the previous tag, and
+the register file drops it instead of taking it as the answer of the next access.
 
 Head power and reset
 ~~~~~~~~~~~~~~~~~~~~

@@ -23,12 +23,7 @@ TESTBENCH = ROOT / 'tb' / 'ctrl' / 'ctrl_regs_tb.sv'
 
 SCENARIOS = ['reset_values', 'offset_table', 'config_mid_frame', 'counters',
              'busy_offsets', 'mem_reset', 'eth_reset', 'counter_clears', 'snapshot_age', 'loader',
-             'bus_timeout', 'load_hold',
-             pytest.param('late_answer_next', marks=pytest.mark.xfail(
-                 strict=True, reason='ctrl_regs alone takes an answer that comes after its timeout, while the '
-                                     'next control unit access waits, as the answer of that access; '
-                                     'ctrl_unit guards against it by never asking a block that still '
-                                     'owes an answer, which this testbench does not include'))]
+             'bus_timeout', 'load_hold', 'late_answer_next']
 
 
 @pytest.fixture(scope='module')
@@ -74,6 +69,7 @@ def test_scenario(simulator, scenario):
     ('snapshot_age', 'stuck_snapshot', 'mem clocks old'),
     ('loader', 'host_first', 'access to 0012 not answered'),
     ('load_hold', 'no_hold', 'write 3002 status 0, expected 2'),
+    ('late_answer_next', 'tag_ignored', 'read 5000 takes the late answer of 5082'),
 ])
 def test_fault_is_caught(simulator, scenario, fault, message):
     output = run(simulator, scenario, fault)

@@ -2,9 +2,11 @@
 // flash loader in turn. Global and head registers are answered five clocks after the
 // request from copies in this domain, so an access never waits on a head. Accesses to the
 // control unit go out over the internal bus, and one that gets no answer within
-// BUS_TIMEOUT clocks is ended with the no-answer status. While the flash loader has a
-// head's calibration still to write, host writes to that head's gains, offset table and
-// commit are answered busy and dropped.
+// BUS_TIMEOUT clocks is ended with the no-answer status. Each bus request carries a tag
+// that toggles from one request to the next and comes back with the answer, so an answer
+// that arrives after its timeout is dropped. While the flash loader has a head's
+// calibration still to write, host writes to that head's gains, offset table and commit
+// are answered busy and dropped.
 module ctrl_regs #(
   parameter int HEADS = 4
 ) (
@@ -31,9 +33,11 @@ module ctrl_regs #(
   output logic                              bus_write,
   output logic [15:0]                       bus_addr,
   output logic [31:0]                       bus_wdata,
+  output logic                              bus_tag,
   input  logic                              bus_ack,
   input  logic [31:0]                       bus_rdata,
   input  logic [1:0]                        bus_status,
+  input  logic                              bus_ack_tag,
 
   output logic [47:0]                       dev_mac,
   output logic [31:0]                       dev_ip,
@@ -193,14 +197,20 @@ module ctrl_regs #(
   logic [10:0] wait_count;
   logic [31:0] bus_rdata_q;
   logic [1:0]  bus_status_q;
+  logic        bus_answered;
 
   assign bus_write = write;
   assign bus_addr  = address;
   assign bus_wdata = wdata;
 
+  // An answer with the previous request's tag came after that request's timeout, so it
+  // is dropped.
+  assign bus_answered = bus_ack && bus_ack_tag == bus_tag;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       bus_req      <= 1'b0;
+      bus_tag      <= 1'b0;
       waiting      <= 1'b0;
       wait_count   <= '0;
       bus_done     <= 1'b0;
@@ -210,12 +220,14 @@ module ctrl_regs #(
       bus_req    <= start && external;
       bus_done   <= 1'b0;
       wait_count <= waiting ? wait_count + 1'b1 : '0;
-      if (start && external)
+      if (start && external) begin
+        bus_tag <= !bus_tag;
         waiting <= 1'b1;
+      end
 
       // A start never meets waiting, so the answer flops take no address decode.
       if (waiting) begin
-        if (bus_ack) begin
+        if (bus_answered) begin
           waiting      <= 1'b0;
           bus_done     <= 1'b1;
           bus_rdata_q  <= bus_rdata;

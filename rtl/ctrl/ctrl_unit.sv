@@ -14,9 +14,11 @@ module ctrl_unit #(
   input  logic                  bus_write,
   input  logic [15:0]           bus_addr,
   input  logic [31:0]           bus_wdata,
+  input  logic                  bus_tag,
   output logic                  bus_ack,
   output logic [31:0]           bus_rdata,
   output logic [1:0]            bus_status,
+  output logic                  bus_ack_tag,
 
   output logic                  load_req,
   output logic                  load_write,
@@ -68,6 +70,7 @@ module ctrl_unit #(
   logic              request_write;
   logic [6:0]        request_offset;
   logic [31:0]       request_wdata;
+  logic              request_tag;
   logic [BLOCKS-1:0] hit;
   logic              none_hit;
 
@@ -80,6 +83,7 @@ module ctrl_unit #(
       request_write  <= bus_write;
       request_offset <= bus_addr[6:0];
       request_wdata  <= bus_wdata;
+      request_tag    <= bus_tag;
     end
     for (int h = 0; h < HEADS; h++)
       hit[h] <= bus_addr[15:12] == 4'(h + 1) && bus_addr[11:5] == 7'h02;
@@ -103,6 +107,7 @@ module ctrl_unit #(
   logic [BLOCKS-1:0]       block_write;
   logic [BLOCKS-1:0][6:0]  block_offset;
   logic [BLOCKS-1:0][31:0] block_wdata;
+  logic [BLOCKS-1:0]       block_tag;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) block_req <= '0;
@@ -114,6 +119,7 @@ module ctrl_unit #(
         block_write[b]  <= request_write;
         block_offset[b] <= request_offset;
         block_wdata[b]  <= request_wdata;
+        block_tag[b]    <= request_tag;
       end
 
   // blocks
@@ -155,8 +161,9 @@ module ctrl_unit #(
 
   // answer
   // Only the block addressed by the latest request may answer, and a block that still
-  // owes an answer is not asked again: the request is answered busy instead. So an answer
-  // that comes after the register file gave up on it cannot be taken for a later one.
+  // owes an answer is not asked again: the request is answered busy instead. Each answer
+  // carries the tag of the request that asked the block, so the register file can tell a
+  // late answer from the one it waits for.
   assign acks = block_ack;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -169,28 +176,41 @@ module ctrl_unit #(
       owing <= (owing & ~acks) | ask;
     end
 
+  logic local_tag;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      none_ack <= 1'b0;
-      busy_ack <= 1'b0;
+      none_ack  <= 1'b0;
+      busy_ack  <= 1'b0;
+      local_tag <= 1'b0;
     end else begin
-      none_ack <= request && none_hit;
-      busy_ack <= request && !none_hit && !forward;
+      none_ack  <= request && none_hit;
+      busy_ack  <= request && !none_hit && !forward;
+      local_tag <= request && !forward && request_tag;
     end
 
   // Each answer is taken in a register beside its block, cleared when the block has no
-  // answer for us, so the answers can simply be ORed.
-  logic [BLOCKS-1:0]       taken;
+  // answer for us, so the answers can simply be ORed. A block answer in the clock of a
+  // new request belongs to an earlier request and is dropped, because it would otherwise
+  // meet the new request's busy or no-register answer at the output.
+  logic [BLOCKS-1:0]       keep, taken, taken_tag;
   logic [BLOCKS-1:0][31:0] taken_rdata;
   logic [BLOCKS-1:0][1:0]  taken_status;
 
+  assign keep = request ? '0 : acks & expected;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) taken <= '0;
-    else        taken <= acks & expected;
+    if (!rst_n) begin
+      taken     <= '0;
+      taken_tag <= '0;
+    end else begin
+      taken     <= keep;
+      taken_tag <= keep & block_tag;
+    end
 
   always_ff @(posedge clk)
     for (int b = 0; b < BLOCKS; b++)
-      if (acks[b] && expected[b]) begin
+      if (keep[b]) begin
         taken_rdata[b]  <= block_rdata[b];
         taken_status[b] <= block_status[b];
       end else begin
@@ -216,13 +236,15 @@ module ctrl_unit #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      bus_ack    <= 1'b0;
-      bus_rdata  <= '0;
-      bus_status <= '0;
+      bus_ack     <= 1'b0;
+      bus_rdata   <= '0;
+      bus_status  <= '0;
+      bus_ack_tag <= 1'b0;
     end else begin
-      bus_ack    <= (|taken) || none_ack || busy_ack;
-      bus_rdata  <= rdata_any;
-      bus_status <= status_any;
+      bus_ack     <= (|taken) || none_ack || busy_ack;
+      bus_rdata   <= rdata_any;
+      bus_status  <= status_any;
+      bus_ack_tag <= (|taken_tag) || local_tag;
     end
 
 endmodule

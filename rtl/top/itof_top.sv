@@ -87,7 +87,7 @@ module itof_top #(
   logic [15:0]            load_addr;
   logic [31:0]            load_wdata;
   logic [1:0]             load_status;
-  logic                   bus_req, bus_write, bus_ack;
+  logic                   bus_req, bus_write, bus_ack, bus_tag, bus_ack_tag;
   logic [15:0]            bus_addr;
   logic [31:0]            bus_wdata, bus_rdata;
   logic [1:0]             bus_status;
@@ -99,7 +99,8 @@ module itof_top #(
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
     .load_req, .load_write, .load_addr, .load_wdata, .load_ack, .load_status,
     .calibration_loading,
-    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_tag, .bus_ack, .bus_rdata, .bus_status,
+    .bus_ack_tag,
     .dev_mac, .dev_ip, .host_mac, .host_ip, .host_port, .head_enable, .trig_run, .trig_start,
     .mem_clk, .mem_rst_n(head_mem_rst_n),
     .head_cfg, .ofs_we, .ofs_addr, .ofs_data, .ofs_commit, .head_restart,
@@ -120,7 +121,8 @@ module itof_top #(
 
   ctrl_unit #(.HEADS(4), .TIME_SCALE(TIME_SCALE)) control (
     .clk(eth_tx_clk), .rst_n(eth_tx_rst_n),
-    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_tag, .bus_ack, .bus_rdata, .bus_status,
+    .bus_ack_tag,
     .load_req, .load_write, .load_addr, .load_wdata, .load_ack, .load_status,
     .calibration_loading,
     .power_request(head_enable), .trig_run, .trig_start, .link_trained, .head_ready,

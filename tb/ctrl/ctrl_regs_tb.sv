@@ -69,19 +69,21 @@ module ctrl_regs_tb;
   logic [HEADS-1:0] calibration_loading = '0;
 
   // internal bus to the control unit
-  logic        bus_req, bus_write;
+  logic        bus_req, bus_write, bus_tag;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata;
   logic        bus_ack = 1'b0;
   logic [31:0] bus_rdata = '0;
   logic [1:0]  bus_status = '0;
+  logic        bus_ack_tag = 1'b0;
 
   ctrl_regs #(.HEADS(HEADS)) dut (
     .clk, .rst_n,
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
     .load_req, .load_write, .load_addr, .load_wdata, .load_ack, .load_status,
     .calibration_loading,
-    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_tag, .bus_ack, .bus_rdata, .bus_status,
+    .bus_ack_tag,
     .dev_mac, .dev_ip, .host_mac, .host_ip, .host_port, .head_enable, .trig_run, .trig_start,
     .mem_clk, .mem_rst_n,
     .head_cfg, .ofs_we, .ofs_addr, .ofs_data, .ofs_commit, .head_restart,
@@ -326,13 +328,14 @@ module ctrl_regs_tb;
   end
 
   // control unit stand-in
-  // It answers every access after bus_delay clocks, with the address in the read data,
-  // except that it never answers an address of bus_silent, or answers it only after
-  // bus_late clocks when that is not zero.
+  // It answers every access after bus_delay clocks, with the address in the read data
+  // and the request's tag, except that it never answers an address of bus_silent, or
+  // answers it only after bus_late clocks when that is not zero. An answer that lands
+  // while the register file waits for a later request is counted as stale.
   int unsigned bus_delay   = 3;
   logic [15:0] bus_silent  = 16'hFFFF;
   int unsigned bus_late    = 0;
-  int unsigned bus_requests = 0, bus_answers = 0;
+  int unsigned bus_requests = 0, bus_answers = 0, stale_answers = 0;
 
   initial forever begin
     @(posedge clk);
@@ -340,6 +343,7 @@ module ctrl_regs_tb;
     if (bus_req && rst_n) begin
       automatic logic [15:0] address = bus_addr;
       automatic logic        write   = bus_write;
+      automatic logic        tag     = bus_tag;
       automatic int unsigned wait_for = address == bus_silent ? bus_late : bus_delay;
       bus_requests++;
       if (address != bus_silent || bus_late != 0)
@@ -347,14 +351,18 @@ module ctrl_regs_tb;
           begin
             repeat (wait_for) @(posedge clk);
             #1000;
-            bus_ack    = 1'b1;
-            bus_rdata  = write ? 32'd0 : {16'hCAFE, address};
-            bus_status = 2'd0;
+            bus_ack     = 1'b1;
+            bus_rdata   = write ? 32'd0 : {16'hCAFE, address};
+            bus_status  = 2'd0;
+            bus_ack_tag = tag;
             bus_answers++;
+            if (dut.waiting && tag != bus_tag)
+              stale_answers++;
             @(posedge clk);
             #1000;
-            bus_ack   = 1'b0;
-            bus_rdata = '0;
+            bus_ack     = 1'b0;
+            bus_rdata   = '0;
+            bus_ack_tag = 1'b0;
           end
         join_none
     end
@@ -1244,10 +1252,13 @@ module ctrl_regs_tb;
     bus_late   = 0;
   endtask
 
-  // The late answer lands while the next access to the control unit waits for its own.
+  // The late answer lands while the next access to the control unit waits for its own,
+  // and must be dropped for its tag.
   task automatic test_late_answer_next();
     logic [31:0] data;
     logic [1:0]  status;
+    if (fault == "tag_ignored")
+      force dut.bus_answered = dut.bus_ack;
     bus_silent = 16'h5082;
     bus_late   = BUS_TIMEOUT + 6;
     bus_delay  = 20;
@@ -1256,6 +1267,7 @@ module ctrl_regs_tb;
     bus(1'b0, 16'h5000, '0, data, status, 100, 1'b0);
     check(status == DONE && data == 32'hCAFE_5000,
           $sformatf("read 5000 takes the late answer of 5082: %h status %0d", data, status));
+    check(stale_answers == 1, $sformatf("%0d stale answers while 5000 waited, expected 1", stale_answers));
     bus_silent = 16'hFFFF;
     bus_late   = 0;
     bus_delay  = 3;
