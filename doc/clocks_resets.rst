@@ -350,6 +350,88 @@ routed delay of every crossing must stay below one period of its destination clo
 release is to check this in the routed design. That check is not written yet, so every
 row above is marked as not yet bounded.
 
+Hold timing of the routed design
+--------------------------------
+
+nextpnr-ecp5 prints a hold report only when it finds a violation, and it missed a
+violation that we planted on a clock routed through the fabric, so its silence proves
+nothing. After routing, ``flow/pnr.py`` therefore runs ``flow/hold.py``, which hands
+nextpnr's own routed delays to an independent timer, OpenSTA. nextpnr writes the routed
+netlist (``--write``) and an SDF file (``--sdf``) with a min:typ:max triple for every
+cell arc, every routed connection and every setup and hold check. The script turns the
+routed netlist into Verilog through Yosys, writes a Liberty library with the pins,
+arcs and checks of each packed cell as the SDF gives them but no values, and defines one
+clock for each clock net that nextpnr times, on the net's driver and with nextpnr's
+frequency. OpenSTA reads the SDF, propagates the clocks through their routed delays and
+reports the worst hold slack of every clock.
+
+The SDF of the ECP5 contains the following.
+
+.. list-table:: Hold figures in nextpnr's SDF
+   :header-rows: 1
+
+   * - Cell
+     - Arcs
+     - Hold checks
+   * - TRELLIS_FF
+     - CLK to Q, 0.329 to 0.395 ns
+     - DI and M up to 0.232 ns, CE up to 0.116 ns and LSR 0 ns, against CLK on its
+       own edge, from the speed-grade database
+   * - TRELLIS_COMB as LUT RAM
+     - read address to F
+     - WAD, WD and WRE against WCK, up to 0.278 ns
+   * - DP16KD
+     - CLKA or CLKB to DO, about 4.1 to 4.3 ns
+     - every input against its port's clock, up to 0.197 ns
+   * - IOLOGIC and SIOLOGIC
+     - CLK to RXDATA, 0.5 ns
+     - 0 ns on every input against the rising edge of CLK (fixed figures in
+       nextpnr, not from the database)
+   * - MULT18X18D
+     - A and B to P only
+     - none, because nextpnr does not model the multiplier's own registers. The design
+       does not use them, and the check stops if a multiplier has a clock connected.
+   * - DCCA
+     - 0 ns
+     -
+   * - routing
+     - one INTERCONNECT per connection, fabric clock nets included. The global clock
+       network is 0 ns to every sink.
+     -
+
+A hold path starts at a register's clock, which arrives at its earliest, and takes
+the smallest delay of each arc. The capture clock arrives at its latest, and the hold
+requirement is raised to the largest value of its triple, because OpenSTA would
+otherwise take the smallest. On a clock routed through the fabric the two clock paths
+differ by the spread between their own sink delays. Paths within one clock count
+wherever they start or end, in a flip-flop, a LUT RAM, an EBR or an I/O cell register.
+
+Paths between two clocks are listed by clock pair and then declared asynchronous, so
+they are not timed and do not count. Each of them is one of the crossings in the table
+above, and the clocks are unrelated, so a hold slack between them would mean nothing.
+Two kinds of register are left without a clock on purpose. An EBR port that only
+writes still has read-data arcs in the SDF from its tied-off clock, and these are
+dropped as long as that data drives nothing. The output cells of ``rgmii_txc`` and
+``sd{c}_clk`` take constant data on clocks that nextpnr does not time (eth_tx90 and
+mem_ext), so they have no path to check. A register of either kind that starts
+driving or taking real data makes the check fail.
+
+The check fails, and the place and route with it, when any of the following holds:
+
+- a line of the SDF that it does not understand, or a cell type with no rule;
+- a cell of the netlist missing from the SDF, or a routed connection without its delay;
+- an arc or check that OpenSTA leaves without SDF delay, apart from the unrouted nets
+  between the top-level ports and their pads;
+- a connected clock pin of a register without a hold check, or a register clock pin
+  that no clock reaches;
+- any warning or error of OpenSTA, or a same-clock path with negative slack.
+
+The figures are nextpnr's timing model of the LFE5U-85F at speed grade 8, not
+silicon. Left out are the skew of the global clock network, which nextpnr times at
+0 ns, the edge-clock side of the IDDRX2F gearboxes, which nextpnr does not time,
+paths from and to the pins, which the *Interface timing budgets* cover, and the
+falling-edge capture of IDDRX1F, which nextpnr times from the rising edge.
+
 Resets
 ------
 

@@ -8,6 +8,8 @@ import subprocess
 import sys
 import time
 
+import hold
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -27,7 +29,8 @@ def main():
     command = ['nextpnr-ecp5', '--85k', '--package', 'CABGA756', '--speed', '8',
                '--json', args.json, '--lpf', args.lpf,
                '--textcfg', f'{args.out}/itof_top.config', '--report', f'{args.out}/report.json',
-               '--write', f'{args.out}/routed.json', '--placer', args.placer,
+               '--write', f'{args.out}/routed.json', '--sdf', f'{args.out}/routed.sdf',
+               '--placer', args.placer,
                '--seed', str(args.seed), '--log', f'{args.out}/nextpnr.log', '-q']
     if args.floorplan:
         command += ['--pre-place', args.floorplan]
@@ -39,7 +42,8 @@ def main():
     start = time.time()
     code = subprocess.call(command)
     elapsed = time.time() - start
-    summary = summarise(args.out, elapsed, args.seed)
+    hold_result = check_hold(args.out) if code == 0 else dict(error=f'nextpnr exited with {code}')
+    summary = summarise(args.out, elapsed, args.seed, hold_result)
     summary['exit_code'] = code
     summary['timing_allow_fail'] = args.allow_timing_fail
     with open(f'{args.out}/summary.json', 'w') as f:
@@ -47,8 +51,17 @@ def main():
     for clock, figures in sorted(summary['clocks'].items()):
         state = 'met' if figures['achieved'] >= figures['constraint'] else 'MISSED'
         print(f"pnr: {clock}: {figures['achieved']:.1f} MHz against {figures['constraint']:.1f} MHz, {state}")
-    hold = {True: 'met', False: 'MISSED', None: 'NOT ANALYSED'}[summary['hold_met']]
-    print(f"pnr: hold {hold}, {elapsed / 60:.1f} min, seed {args.seed}")
+    for clock, worst in sorted(summary['hold'].get('clocks', {}).items()):
+        state = 'met' if worst['slack'] >= 0 else 'MISSED'
+        print(f"pnr: {clock}: worst hold slack {worst['slack']:+.3f} ns, {state}")
+    for pair in sorted(summary['hold'].get('crossings', {})):
+        print(f"pnr: crossing {pair}, not timed for hold")
+    for clock in summary['hold'].get('unchecked_clocks', []):
+        print(f"pnr: {clock}: no hold path within the clock")
+    if 'error' in summary['hold']:
+        print(f"pnr: hold check failed: {summary['hold']['error']}")
+    state = {True: 'met', False: 'MISSED', None: 'NOT ANALYSED'}[summary['hold_met']]
+    print(f"pnr: hold {state}, {elapsed / 60:.1f} min, seed {args.seed}")
     if code:
         sys.exit(f'nextpnr exited with {code}')
     if not args.allow_timing_fail and not summary['all_met']:
@@ -57,7 +70,8 @@ def main():
 
 def pack(command, out):
     command = [c for c in command if c not in ('--textcfg', f'{out}/itof_top.config',
-                                               '--write', f'{out}/routed.json')]
+                                               '--write', f'{out}/routed.json',
+                                               '--sdf', f'{out}/routed.sdf')]
     code = subprocess.call(command + ['--pack-only'])
     if code:
         sys.exit(f'nextpnr exited with {code}')
@@ -70,24 +84,36 @@ def pack(command, out):
             sys.exit(f'{cell} does not fit')
 
 
-def summarise(out, elapsed, seed):
+def check_hold(out):
+    try:
+        return hold.check(f'{out}/routed.json', f'{out}/routed.sdf', f'{out}/report.json', f'{out}/hold')
+    except Exception as error:  # noqa: BLE001, a crash of the check is a failed check
+        return dict(error=f'{type(error).__name__}: {error}')
+
+
+def summarise(out, elapsed, seed, hold_result=None):
     report_path = f'{out}/report.json'
     if not os.path.isfile(report_path):
-        return dict(clocks={}, all_met=False, hold_met=False, minutes=elapsed / 60, seed=seed,
-                    error='no report written')
+        return dict(clocks={}, all_met=False, hold_met=False, hold=hold_result or {},
+                    minutes=elapsed / 60, seed=seed, error='no report written')
     report = json.load(open(report_path))
     clocks = {name: dict(achieved=v['achieved'], constraint=v['constraint'])
               for name, v in report.get('fmax', {}).items()}
     log = open(f'{out}/nextpnr.log').read() if os.path.isfile(f'{out}/nextpnr.log') else ''
-    # nextpnr-ecp5 prints a hold section only when it finds violations, and a planted
-    # violation on a fabric-routed clock was not reported, so silence proves nothing.
-    hold_violations = re.findall(r'Hold/min time violation', log)
-    hold_met = False if hold_violations else None
+    # nextpnr-ecp5 prints a hold section only when it finds violations, and it missed a
+    # planted violation on a fabric-routed clock, so hold comes from flow/hold.py alone.
+    # A violation that nextpnr does print still counts.
+    if hold_result is None:
+        hold_met = None
+    else:
+        hold_met = 'error' not in hold_result and hold_result.get('met') is True \
+            and not re.search(r'Hold/min time violation', log)
     summary = dict(
         clocks=clocks,
         all_met=bool(clocks) and all(c['achieved'] >= c['constraint'] for c in clocks.values())
         and hold_met is True,
         hold_met=hold_met,
+        hold=hold_result or {},
         utilization=report.get('utilization', {}),
         minutes=round(elapsed / 60, 2),
         seed=seed,

@@ -1,11 +1,15 @@
 """Flow scripts: lint verdict, content-hashed stages, placement picture and timing summary."""
 import json
 import os
+import re
 import subprocess
 import sys
 
+import pytest
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..'))
 sys.path.insert(0, os.path.join(ROOT, 'flow'))
+import hold  # noqa: E402
 import pnr  # noqa: E402
 import synth  # noqa: E402
 
@@ -55,16 +59,103 @@ def test_stage_fails_on_a_failing_command_or_missing_output(tmp_path):
     assert stage(tmp_path, 'cp input.txt output.txt').returncode != 0
 
 
-def test_timing_summary_never_claims_hold(tmp_path):
+def test_timing_summary_takes_hold_from_the_check_alone(tmp_path):
     report = dict(fmax={'clk': dict(achieved=200.0, constraint=100.0)}, utilization={},
                   critical_paths=[])
     (tmp_path / 'report.json').write_text(json.dumps(report))
     (tmp_path / 'nextpnr.log').write_text('Info: Program finished normally.\n')
+    met = dict(met=True, clocks={'clk': dict(slack=0.2, start='a/Q', end='b/DI')})
     summary = pnr.summarise(str(tmp_path), 60.0, 1)
     assert summary['hold_met'] is None and not summary['all_met']
+    assert pnr.summarise(str(tmp_path), 60.0, 1, met)['all_met']
+    assert not pnr.summarise(str(tmp_path), 60.0, 1, dict(met=False))['all_met']
+    assert not pnr.summarise(str(tmp_path), 60.0, 1, dict(error='no SDF'))['all_met']
     (tmp_path / 'nextpnr.log').write_text('Info: 1 Hold/min time violations (showing 10 worst paths):\n')
-    assert pnr.summarise(str(tmp_path), 60.0, 1)['hold_met'] is False
-    assert not pnr.summarise(str(tmp_path / 'missing'), 60.0, 1)['all_met']
+    assert pnr.summarise(str(tmp_path), 60.0, 1, met)['hold_met'] is False
+    assert not pnr.summarise(str(tmp_path / 'missing'), 60.0, 1, met)['all_met']
+
+
+# Hold check on a small design, placed and routed by nextpnr in a few seconds
+HOLD_CASE = os.path.join(ROOT, 'tests/cases/hold')
+
+
+@pytest.fixture(scope='module')
+def routed(tmp_path_factory):
+    work = tmp_path_factory.mktemp('hold')
+    subprocess.run(['yosys', '-q', '-p', f'read_verilog -lib +/ecp5/cells_bb.v; '
+                    f'read_verilog {HOLD_CASE}/hold_demo.v; '
+                    f'synth_ecp5 -top hold_demo -json {work}/demo.json'], check=True)
+    subprocess.run(['nextpnr-ecp5', '--85k', '--package', 'CABGA756', '--speed', '8',
+                    '--json', f'{work}/demo.json', '--lpf', f'{HOLD_CASE}/hold_demo.lpf',
+                    '--write', f'{work}/routed.json', '--sdf', f'{work}/routed.sdf',
+                    '--report', f'{work}/report.json', '--seed', '1', '--log', f'{work}/nextpnr.log',
+                    '-q'], check=True)
+    return work
+
+
+def hold_check(work, sdf_text, name):
+    sdf = work / f'{name}.sdf'
+    sdf.write_text(sdf_text)
+    return hold.check(str(work / 'routed.json'), str(sdf), str(work / 'report.json'), str(work / name))
+
+
+def late_clock(sdf_text, sink, delay):
+    """The SDF with the clock of one register arriving later by delay picoseconds."""
+    forms = dict(hold.LINE_FORMS)
+    lines = sdf_text.splitlines(keepends=True)
+    moved = 0
+    for number, line in enumerate(lines):
+        match = forms['interconnect'].match(line.strip())
+        if not match or hold.split_pin(match.group(2)) not in (
+                (sink.rpartition('/')[0], port) for port in ('CLK', 'WCK', 'CLKA', 'CLKB')):
+            continue
+        values = [int(float(v)) + delay for v in match.groups()[2:]]
+        head = line[:line.index(match.group(2)) + len(match.group(2))]
+        lines[number] = (f'{head} ({values[0]}:{values[1]}:{values[2]}) '
+                         f'({values[3]}:{values[4]}:{values[5]}))\n')
+        moved += 1
+    assert moved == 1
+    return ''.join(lines)
+
+
+def test_hold_check_times_every_register(routed):
+    sdf = (routed / 'routed.sdf').read_text()
+    result = hold_check(routed, sdf, 'clean')
+    registers = sdf.count('(TIMINGCHECK')
+    assert result['met'] and result['registers'] == registers >= 30
+    assert set(result['clocks']) == set(json.load(open(routed / 'report.json'))['fmax'])
+    assert not result['unchecked_clocks'] and not result['idle']
+    name = {clock: [c for c in result['clocks'] if clock in c][0] for clock in ('clk_global', 'clk_fabric')}
+    assert list(result['crossings']) == [f'{name["clk_global"]} -> {name["clk_fabric"]}']
+
+
+@pytest.mark.parametrize('clock', ['clk_fabric', 'clk_global'])
+def test_hold_check_fails_on_a_late_capture_clock(routed, clock):
+    sdf = (routed / 'routed.sdf').read_text()
+    clean = hold_check(routed, sdf, 'clean')
+    name = [c for c in clean['clocks'] if clock in c][0]
+    worst = clean['clocks'][name]
+    planted = late_clock(sdf, worst['end'], int(worst['slack'] * 1000) + 300)
+    result = hold_check(routed, planted, f'late_{clock}')
+    assert not result['met']
+    assert -0.31 < result['clocks'][name]['slack'] < -0.29
+
+
+def test_hold_check_fails_on_sdf_it_cannot_use(routed):
+    sdf = (routed / 'routed.sdf').read_text()
+    broken = {
+        'unknown': sdf.replace('(TIMINGCHECK', '(TIMINGCHECK\n      (RECOVERY (posedge LSR) (posedge CLK) (1))', 1),
+        'no_route': re.sub(r'\n\s*\(INTERCONNECT [^\n]*/DI [^\n]*', '', sdf, count=1),
+        'no_check': re.sub(r'(CELLTYPE "TRELLIS_FF"\)\n(    [^\n]*\n)*?)    \(TIMINGCHECK\n(      [^\n]*\n)*    \)\n',
+                           r'\1', sdf, count=1),
+        'no_ram_check': re.sub(r'\n    \(TIMINGCHECK\n(      [^\n]*WCK[^\n]*\n)*    \)', '', sdf, count=1),
+        'cut_short': sdf[:len(sdf) // 2],
+        'no_cell': re.sub(r'\n  \(CELL\n    \(CELLTYPE "TRELLIS_FF"\)\n(    [^\n]*\n)*    \)', '', sdf, count=1),
+    }
+    for name, text in broken.items():
+        assert text != sdf, name
+        with pytest.raises(hold.HoldError):
+            hold_check(routed, text, name)
 
 
 def test_unit_figures_fold_instances(tmp_path):

@@ -23,7 +23,8 @@ RGMII as one UDP datagram per row.
 ## Build and test
 
 The tools are the ones installed on the build machine: Yosys with read_slang,
-nextpnr-ecp5, ecppack, Verilator and Icarus Verilog, and Python 3 with NumPy.
+nextpnr-ecp5, ecppack, OpenSTA (`sta`, for the hold check of the routed design),
+Verilator and Icarus Verilog, and Python 3 with NumPy.
 
 Test command (what CI runs): `make ci`
 
@@ -33,7 +34,7 @@ Test command (what CI runs): `make ci`
 | `make test` | the whole pytest suite, the long top-level runs included |
 | `make top-long` | the six top-level runs marked long (15 to 36 minutes each): fan, unplug, frame_errors and proc_reset scenes, and the register and illumination cases of the control unit |
 | `make pack` | nextpnr's packing and pre-placement of the last synthesis, with the cells used against the part |
-| `make synth`, `make pnr`, `make bit` | whole design on the committed seed (`flow/seed`), failing on any missed clock |
+| `make synth`, `make pnr`, `make bit` | whole design on the committed seed (`flow/seed`), failing on any missed clock, setup or hold (`flow/hold.py` times hold in OpenSTA on nextpnr's SDF) |
 | `make pnr-explore` | the same, reporting timing without failing on it |
 | `make ooc UNIT=phasor_solve FREQ=120` | one unit out of context |
 | `make model-run` | the model on every full-size scene, figures into runs/model; it fails while a scene misses the correction bar |
@@ -57,7 +58,7 @@ Figures are from commit ae14adb unless a row names another run. Commit d9c4416 r
 | Fans stay background | met | 100.00% of fan pixels static once the model is full (runs/model/README.md) |
 | Reconnected head back within ten frames | met in the model | 5 frames to a full model after each of four reconnections at full size (runs/model/README.md) |
 | Depth within 22.2 ms of the last subframe, 45 frames/s a head | met in a full-length run of commit e7c0ce9 | all four heads at 320x240 with lines back to back: 45.0 frames/s out on every head, worst latency 15.72 ms, SDRAM efficiency 87.7% in the worst window (runs/top_full/README.md) |
-| Every clock met on the pinout, committed seed and one of three others | met for setup on commit ae14adb, hold not analysed | seeds 1 to 4 all meet every clock: eth_tx 133.2 to 138.4 of 125, mem 140.0 to 146.6 of 133.3, receive clocks 169.4 to 205.8 of 150, eth_rx 132.1 to 151.4 of 127.7, proc 114.2 to 124.2 of 90 (`make pnr-explore`, nextpnr-ecp5 --placer static, 20 to 23 minutes a seed); on 11c7354 only seed 1 met every clock and seeds 2 to 4 missed one receive clock in the FIFO write state fixed by ae14adb. On d9c4416 seeds 1 to 4 again meet every clock: eth_tx 133.6 to 136.8, mem 135.4 to 140.2, receive clocks 179.5 to 209.1, eth_rx 127.9 to 148.7, proc 118.2 to 124.8 (25.8 to 30.8 minutes a seed). No run record or picture was committed for these runs |
+| Every clock met on the pinout, committed seed and one of three others | met for setup on commit ae14adb; setup and hold met on seeds 1 and 3 of commit 49494ed (the RTL of d9c4416) (hold slack +0.263 ns at worst, eth_tx on seed 1; runs/pnr_hold/README.md), seeds 2 and 4 not checked for hold | seeds 1 to 4 all meet every clock: eth_tx 133.2 to 138.4 of 125, mem 140.0 to 146.6 of 133.3, receive clocks 169.4 to 205.8 of 150, eth_rx 132.1 to 151.4 of 127.7, proc 114.2 to 124.2 of 90 (`make pnr-explore`, nextpnr-ecp5 --placer static, 20 to 23 minutes a seed); on 11c7354 only seed 1 met every clock and seeds 2 to 4 missed one receive clock in the FIFO write state fixed by ae14adb. On d9c4416 seeds 1 to 4 again meet every clock: eth_tx 133.6 to 136.8, mem 135.4 to 140.2, receive clocks 179.5 to 209.1, eth_rx 127.9 to 148.7, proc 118.2 to 124.8 (25.8 to 30.8 minutes a seed). No run record or picture was committed for these runs |
 | Each unit a third faster than its clock alone | not met for every unit | ctrl_unit 170.6/171.3 at 166 on 11c7354 (with the MDIO change that d9c4416 takes back, not rerun); head_rx_core sclk 204.3/218.0 at 200 on ae14adb; solve 167.0/168.2 at 120; sdram_core 189.4/184.5/191.2/190.0 at 178 |
 | SDRAM at 80% efficiency with lines back to back | met | 86.75% in the SDRAM testbench (`tests/test_sdram.py`), 90.7% at worst in the full-length run, 93.6% with every refresh on the worst bank conflict |
 | Every port pinned with its standard, banks consistent | met | `scripts/check_pins.py` on constraints/itof.lpf |
@@ -76,7 +77,7 @@ A run of `make ci` from a clean clone of d9c4416 passed in 37.0 minutes with fou
 3. A step in illumination or ambient light between subframes, such as 120 Hz flicker with a ripple above about 10%, sets a tap-sum step on every lit pixel, so no pixel is verified and no static pixel stores its last good value (finding C11). No mitigation is built.
 4. The corrected flag is set on most fan pixels (76% of their pixel-frames) with the motion flag clear; the interface document says so, but no consumer has been checked against it.
 5. Setup timing is met on all four seeds for d9c4416 (and for ae14adb), but no run record or placement picture of these runs is in runs/ (the last record is runs/pnr_control/README.md, commit 0728bea, where no seed met every clock). The committed seed is still 3.
-6. Hold is not checked: nextpnr-ecp5 0.11.1 prints no hold analysis for this device and did not report a planted violation, so the flow reports hold as not analysed and the sign-off target `make pnr` fails on it.
+6. Hold is checked by OpenSTA on nextpnr's own SDF (`flow/hold.py`), because nextpnr-ecp5 0.11.1 prints no hold analysis unless it finds a violation and missed a planted one. Seeds 1 and 3 meet hold on every clock (+0.263 to +0.359 ns); seeds 2 and 4 have not been run with the check. The figures are nextpnr's timing model: the global clock network counts as 0 ns, the I/O cell registers carry fixed figures of nextpnr (0 ns hold, 0.5 ns clock to output), and the edge-clock side of the IDDRX2F gearboxes and the paths from and to the pins are left to the interface timing budgets. Paths between clocks are listed and not timed.
 7. The image takes 76,078 LUTs (91% of the part), 130 EBRs and 36 multipliers, above the requirements' estimates of 52,800, 124 and 104. The control unit with the register file takes about 8,461 LUTs against its estimate of 2,500, the motion unit about 18,500 against 10,000 (`flow/unit_use.py`, runs/pnr_control/README.md).
 8. Out of context some units are not a third faster than their clock: head_rx_core sclk 204.3 on one of two seeds at 200 is close, sdram_core 189.4/184.5/191.2/190.0 (four seeds) at 178 is not, and ctrl_unit has not been rerun with the MDIO master of d9c4416 (144.6 to 153.4 at 166 before the head I/O and I2C changes, 170.6/171.3 with them and the MDIO change).
 9. The RGMII receive closes on paper only through the run-time eye search, whose PHASESTEP behaviour follows the Trellis ecppll template and our PLL model, not the Lattice documentation or silicon. The budget rests on three assumed PHY requirements (continuous RXC, 50 ps cycle jitter, 0.5% duty drift after the search). The search loses up to h + 4 frames from a start h phases past the late edge (12 at the budget's latest start, about 55 from elsewhere), cannot tell a sampling error from a bad FCS on the line (finding R5), and no register shows its state or the receive counts (R9). A PHY that links below 1000 Mb/s is refused through its registers, but no check of RXC's frequency is built (R7).

@@ -21,7 +21,7 @@ head (blues left, oranges right), MAC (pink), register file (green) and control 
 | mem | 133.3 | 138.5 | 140.2 | 138.0 | 135.4 |
 | eth_tx | 125.0 | 136.0 | 133.6 | 136.8 | 136.6 |
 | eth_rx | 127.7 | 148.7 | 131.9 | 130.7 | 127.9 |
-| hold | | not analysed | not analysed | not analysed | not analysed |
+| hold, worst slack ns | | +0.263 | not run | +0.317 | not run |
 | minutes | | 60.8 | 68.1 | 75.3 | 58.0 |
 
 Every seed meets every clock for setup. The run times are two to three times those of an
@@ -62,6 +62,7 @@ the counter and flash changes.
 
 ## What was not checked
 
-Hold is not analysed (nextpnr-ecp5 0.11.1 prints no hold figures for this device), nor are
-the clock crossings bounded in routed delays or the I/O timing at the pins, which the
-budgets in the *Interface timing budgets* cover on paper.
+Hold was timed afterwards with OpenSTA on nextpnr's SDF for seeds 1 and 3, from routing runs
+of the same netlist with `--sdf` added (runs/pnr_hold); seeds 2 and 4 were not. The clock
+crossings are not bounded in routed delays, and the I/O timing at the pins is covered on
+paper by the *Interface timing budgets*.
