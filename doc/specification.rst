@@ -1491,21 +1491,39 @@ Illumination interlock
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The head's emitter is enabled by ``illum_en``, which is a registered enable ANDed with
-the raw ``illum_fault_n`` pin. A fault therefore turns the emitter off within the
-pin-to-pin delay below, with no clock involved, and an eth_tx reset turns it off because
-the enable flop is reset asynchronously. The enable is set in a clock only when all of
-the following hold:
+the raw ``illum_fault_n`` pin and with a fault cut that the pin sets without a clock. A
+fault therefore turns the emitter off within the pin-to-pin delay below, with no clock
+involved, and an eth_tx reset turns it off because the enable flop is reset
+asynchronously. The enable stays set only while all of the following hold:
 
 * the head is ready (``POWER_STATE`` 4),
 * the head's link is trained (``STATUS`` bits 0 and 1, as copied to eth_tx),
 * its ``TRIG_RUN`` bit is set and the period counter runs,
-* the fault latch is clear and the synchronised fault pin is high,
+* the fault latch is clear and no fault cut is pending,
 * the illumination window of the period is open,
 * the on-time of the period is below the limit,
 * the on-time budget holds at least 11.
 
 The ready condition is taken from the power state of the next clock, so a power-down or
 sensor reset drops the enable at the same clock edge as ``rst_n``.
+
+The emitter driver needs an enable pulse of at least 80 ns, which is 10 clocks. A pulse
+therefore starts only where it has room for 10 clocks. Besides the conditions above, the
+window must have at least 10 more clocks to run, the on-time must be at least 10 below
+the limit and the budget must hold at least 110 (10 clocks of 11). A start is also
+refused in the clock of ``trig_start``, because that period start closes the window one
+clock later, and in the clock after a pulse ends, so the enable is off for at least two
+clocks between pulses. Once started, a pulse runs for at least 10 clocks. Within them it
+is ended only by a fault, by the head leaving state 4 (a power-down or a sensor reset),
+by an eth_tx reset or by the end of the window. A falling ``link_trained``, a cleared
+``TRIG_RUN`` or a lower ``ILLUM_LIMIT`` that arrives in those clocks takes effect at the
+10th clock. The on-time of that period can then pass a limit lowered during the pulse by
+up to 9 clocks, but never the limit in force at its start, the ceiling or the budget.
+The only early end that the host can cause is the end of the window, by clearing
+``TRIG_RUN`` and setting it again within 10 clocks of a pulse start, since the restart
+is a period start. The ``ctrl_head_io`` testbench (scenario ``illum_room``) raises the
+limit to leave 9, 10 and 11 clocks of on-time, and then starts a late pulse a clock
+nearer the window end in each period.
 
 The window opens one clock after the trigger pulse starts, so ``illum_en`` rises one
 clock after ``trig``. It closes one clock after the next period start, where the
@@ -1514,8 +1532,9 @@ limit is the smaller of ``ILLUM_LIMIT`` and ``ILLUM_CEILING``. The enable is the
 on for at most that many clocks in a period, in one stretch from the trigger unless a
 condition above drops out and returns. The head must place the exposures of a frame in
 that stretch. ``ILLUM_LIMIT`` applies two clocks after its write, before the reply and
-without waiting for a period start, so lowering it ends an exposure at once. Its reset value of 0 keeps
-the emitter off until the host sets it.
+without waiting for a period start, so lowering it ends an exposure at once (after the
+pulse's first 10 clocks). Its reset value of 0 keeps the emitter off until the host sets
+it.
 
 Because the window closes at the next period start, the on-time a frame actually gets
 is the smallest of ``ILLUM_LIMIT``, ``ILLUM_CEILING`` and P - ``TRIG_PHASE`` clocks
@@ -1553,8 +1572,9 @@ example ``link_trained`` after a restart, or ``TRIG_RUN`` cleared and set again)
 the enable on again for the rest of the window, up to the limit. The head may then
 expose a frame that is partly unlit, and its rows carry no invalid flag, because the
 flag marks only missing or failed subframe rows. Clearing ``TRIG_RUN`` drops the enable
-at once, while the head goes on with the frame it was triggered for. The host that needs
-every frame fully lit discards the frames around such an event.
+at once (after the pulse's first 10 clocks), while the head goes on with the frame it
+was triggered for. The host that needs every frame fully lit discards the frames around
+such an event.
 
 The fault pin is active low, and its pull-down makes a head whose cable is pulled read
 as a fault. The pin passes through a two-flop synchroniser. While it reads low, the
@@ -1563,6 +1583,13 @@ counts one. A write of ``ILLUM_CLEAR`` with bit 0 set clears the latch if the
 synchronised pin is high, and has no effect otherwise. ``ILLUM_STATUS`` bit 0 shows the
 enable ANDed with the synchronised pin, and bit 2 is set while the synchronised pin is
 low.
+
+The pin also sets the fault cut, a flop with an asynchronous set that holds ``illum_en``
+off after the pin has returned. The cut reaches the enable logic through a second
+two-flop synchroniser, and it is released only once the enable flop is off, so a fault
+shorter than a clock still ends the pulse and leaves no runt behind it. The emitter
+comes on again only with a new pulse that meets the start conditions. A fault too short
+for the pin's own synchroniser ends the pulse but may be neither latched nor counted.
 
 The latch has no reset. It is set at configuration and an eth_tx reset leaves it as it
 is. A reset of eth_tx can come from the PLL losing lock, and if the reset cleared the
@@ -1607,9 +1634,9 @@ checked on hardware.
      - 
 
 When the link drops or mem is reset, ``link_trained`` falls with the next ``STATUS``
-snapshot, at most 1 us later, and the enable falls in the clock after that. A head
-that is powered down or whose sensor is reset loses ``head_ready`` and its enable at the
-next clock edge.
+snapshot, at most 1 us later, and the enable falls in the clock after that (or at the
+10th clock of a pulse that has just started). A head that is powered down or whose
+sensor is reset loses ``head_ready`` and its enable at the next clock edge.
 
 Sensor I2C
 ~~~~~~~~~~

@@ -21,9 +21,9 @@ SOURCES = [ROOT / p for p in (
     'tb/ctrl/ctrl_head_io_tb.sv',
 )]
 
-SCENARIOS = ['power', 'power_abort', 'trigger', 'trig_power', 'illum', 'illum_power',
-             'duty_zero_period', 'duty_short_period', 'duty_toggle', 'fault', 'eth_reset', 'i2c',
-             'i2c_nack', 'i2c_arbitration', 'i2c_queue']
+SCENARIOS = ['power', 'power_abort', 'trigger', 'trig_power', 'illum', 'illum_room',
+             'illum_power', 'duty_zero_period', 'duty_short_period', 'duty_toggle', 'fault',
+             'eth_reset', 'i2c', 'i2c_nack', 'i2c_arbitration', 'i2c_queue']
 
 
 @pytest.fixture(scope='module')
@@ -64,11 +64,7 @@ def test_scenario(simulator, scenario):
 # Every enable pulse must be long enough for an emitter driver to take (80 ns in the driver
 # model), unless a fault cuts it.
 @pytest.mark.parametrize('scenario', [
-    pytest.param('illum', marks=pytest.mark.xfail(
-        strict=True, reason='illum_en gives single pulses of one or two clocks, one in this scenario')),
-    pytest.param('duty_toggle', marks=pytest.mark.xfail(
-        strict=True, reason='illum_en gives a one-clock pulse at each restart of the trigger by TRIG_RUN')),
-    'duty_zero_period', 'duty_short_period', 'trigger', 'fault'])
+    'illum', 'illum_room', 'duty_toggle', 'duty_zero_period', 'duty_short_period', 'trigger', 'fault'])
 def test_no_short_enable_pulse(simulator, scenario):
     output = run(simulator, scenario, extra=['+pulse_check'])
     assert f'PASS {scenario}' in output, output[-3000:]
@@ -82,6 +78,7 @@ def test_no_short_enable_pulse(simulator, scenario):
     ('trigger', 'trigger_phase', 'first pulse 103 clocks after trig_start'),
     ('trig_power', 'trig_power', 'head 1: trig high in 1 clocks outside states 3 and 4'),
     ('illum', 'illum_limit', 'on-time over the limit'),
+    ('illum_room', 'illum_room', 'illum_en rose with 9 clocks of on-time left'),
     ('duty_short_period', 'duty', 'clocks over 100 ms'),
     ('fault', 'illum_fault', 'times on with the fault asserted'),
     ('eth_reset', 'reset_latch', 'times on with the fault asserted'),

@@ -1,8 +1,10 @@
 // Control pins of one head: power and reset sequencing, the frame trigger, the
 // illumination interlock and the sensor's I2C master, with their registers at offsets
 // 0x040 to 0x05F of the head block. The illumination enable is a registered enable
-// ANDed with the raw fault pin, so a fault turns it off without a clock. The fault latch
-// has no reset and is set at configuration, so no reset can open the interlock.
+// ANDed with the raw fault pin, so a fault turns it off without a clock. An enable pulse
+// starts only with room for MIN_PULSE clocks and then runs at least that long unless a
+// fault, a power-down, a reset or the end of the window cuts it. The fault latch has no
+// reset and is set at configuration, so no reset can open the interlock.
 module ctrl_head_io #(
   parameter int TIME_SCALE = 1
 ) (
@@ -33,7 +35,10 @@ module ctrl_head_io #(
   output logic        sensor_rst_n,
   output logic        trig,
   output logic        illum_en,
+  // the fault pin also sets the fault cut without a clock
+  // verilator lint_off SYNCASYNCNET
   input  logic        illum_fault_n,
+  // verilator lint_on SYNCASYNCNET
 
   output logic        scl_oe,
   output logic        sda_oe,
@@ -50,6 +55,9 @@ module ctrl_head_io #(
 
   localparam logic [23:0] PERIOD_MIN    = 24'(125_000 / TIME_SCALE);    // 1 ms
   localparam logic [23:0] ILLUM_CEILING = 24'(1_250_000 / TIME_SCALE);  // 10 ms
+
+  // shortest enable pulse, 80 ns
+  localparam int MIN_PULSE = 10;
 
   localparam logic [23:0] PERIOD_RESET = 24'd2_777_778;
   localparam logic [15:0] WIDTH_RESET  = 16'd1_250;
@@ -333,6 +341,26 @@ module ctrl_head_io #(
   logic fault_new;
   assign fault_new = !fault_high && !fault_latched;
 
+  // fault cut
+  // The raw pin sets the cut at once, and the cut keeps illum_en off until the enable flop
+  // has fallen, so a fault shorter than a clock leaves no runt pulse behind it. The cut
+  // has its own synchroniser, which also sees a fault too short for the one above.
+  // The cut is released only while the enable is off, so a metastable release cannot
+  // reach the pin.
+  logic enable, fault_cut_seen;
+
+  // verilator lint_off PROCASSINIT
+  logic fault_cut = 1'b1;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk or negedge illum_fault_n)
+    if (!illum_fault_n)
+      fault_cut <= 1'b1;
+    else if (fault_cut_seen && !enable)
+      fault_cut <= 1'b0;
+
+  sync_bit cut_synchroniser (.clk, .d(fault_cut), .q(fault_cut_seen));
+
   // illumination window and on-time
   // The window opens with the trigger pulse and closes at the next period start, where
   // the on-time starts again from 0. The on-time counts the clocks of the enable. Both
@@ -340,12 +368,16 @@ module ctrl_head_io #(
   // counter's carry chain.
   logic [23:0] limit, on_time;
   logic        period_started, pulse_started;
-  logic        window, window_next, enable, enable_next, limit_reached, budget_left;
+  logic        window, window_next, enable_next, limit_reached;
 
   // A written limit is clamped in the clock of the request and loaded beside
   // ILLUM_LIMIT, so that it acts two clocks after the request.
   logic [23:0] written_limit;
-  logic        limit_zero;  // limit is 0
+  logic        limit_zero;   // limit is 0
+  logic        limit_short;  // limit is below MIN_PULSE
+  logic        limit_zero_next;
+
+  assign limit_zero_next = write_ok && hit_limit ? written_limit == '0 : illum_limit == '0;
 
   always_ff @(posedge clk)
     written_limit <= bus_wdata[23:0] < ILLUM_CEILING ? bus_wdata[23:0] : ILLUM_CEILING;
@@ -354,22 +386,23 @@ module ctrl_head_io #(
     if (!rst_n) begin
       limit          <= '0;
       limit_zero     <= 1'b1;
+      limit_short    <= 1'b1;
       period_started <= 1'b0;
       pulse_started  <= 1'b0;
     end else begin
       if (write_ok && hit_limit) begin
-        limit      <= written_limit;
-        limit_zero <= written_limit == '0;
+        limit       <= written_limit;
+        limit_short <= written_limit < 24'(MIN_PULSE);
       end else begin
-        limit      <= illum_limit < ILLUM_CEILING ? illum_limit : ILLUM_CEILING;
-        limit_zero <= illum_limit == '0;
+        limit       <= illum_limit < ILLUM_CEILING ? illum_limit : ILLUM_CEILING;
+        limit_short <= illum_limit < 24'(MIN_PULSE);
       end
+      limit_zero     <= limit_zero_next;
       period_started <= period_start;
       pulse_started  <= pulse_start;
     end
 
-  assign window_next   = pulse_started || (window && !period_started);
-  assign budget_left   = period_started ? !limit_zero : !limit_reached;
+  assign window_next = pulse_started || (window && !period_started);
 
   // The on-time grows by at most one a clock, so whether it has reached the limit is
   // worked out a clock ahead for both values of the enable and chosen by the enable, which
@@ -405,8 +438,19 @@ module ctrl_head_io #(
   logic        budget_ok;
   logic        dry;
 
-  assign enable_next = ready_next && link_trained && trig_run && running && !fault_latched &&
-                       fault_high && window_next && budget_left && budget_ok && !dry;
+  // enable pulse
+  // window_ok and fault_ok are the window and fault terms of the next clock, worked out a
+  // clock ahead to keep the enable shallow. room says that on-time, budget and window all
+  // have MIN_PULSE clocks left for a pulse that starts. No pulse starts in the clock of
+  // trig_start, whose period start closes the window a clock later. A young pulse is held
+  // against everything but power, window and fault.
+  logic window_ok, fault_ok, room, young;
+
+  assign enable_next = ready_next && window_ok && fault_ok &&
+                       (young || (link_trained && trig_run && !trig_start &&
+                                  (enable ? budget_ok &&
+                                            (period_started ? !limit_zero : !reached_on)
+                                          : room)));
 
   // Once the budget has run dry the enable stays off until the budget is full again, so
   // that the emitter never sees the enable toggle clock by clock at the edge of the budget.
@@ -436,13 +480,54 @@ module ctrl_head_io #(
       budget_ok <= budget >= BUDGET_COST - BUDGET_GAIN;
     end
 
+  // terms of the next clock
+  // The fault cut reaches fault_ok a clock after its synchroniser, which costs nothing
+  // because the cut already holds the pin off.
+  // room_time is the on-time plus MIN_PULSE for an enable that stays off, registered so
+  // that room takes a single compare. It is wrong by one after a clock with the enable on,
+  // so room is refused then, and a pulse never starts in the clock after another ends.
+  // The budget gains 9 with the enable off, so 10 clocks of 11 need 101 now. A dry flag
+  // that is about to be set has a budget below that, and one that is about to clear
+  // delays a start by a clock.
+  logic [23:0] room_time;
+  logic        period_far;  // period start, or more than MIN_PULSE + 1 clocks left
+  logic        counting, room_other;
+
+  assign counting   = !period_start && !period_started;
+  assign room_other = budget >= 24'(MIN_PULSE) * BUDGET_COST - BUDGET_GAIN &&
+                      (period_start || period_far) && !dry;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      window <= 1'b0;
-      enable <= 1'b0;
+      window_ok  <= 1'b0;
+      fault_ok   <= 1'b0;
+      room       <= 1'b0;
+      room_time  <= 24'(MIN_PULSE);
+      period_far <= 1'b0;
     end else begin
-      window <= window_next;
-      enable <= enable_next;
+      window_ok  <= (pulse_start || (window_next && !period_start)) &&
+                    (period_start || (running && !period_done));
+      fault_ok   <= !fault_cut_seen && fault_high && (!fault_latched || illum_clear_request);
+      room       <= room_other && (counting ? !enable && room_time <= limit : !limit_short);
+      room_time  <= (period_started ? '0 : on_time) + 24'(MIN_PULSE);
+      period_far <= period_start || period_left > 24'(MIN_PULSE + 1);
+    end
+
+  // pulse age
+  // minimum_left counts the clocks of the minimum still owed after the present one.
+  logic [3:0] minimum_left;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      window       <= 1'b0;
+      enable       <= 1'b0;
+      young        <= 1'b0;
+      minimum_left <= '0;
+    end else begin
+      window       <= window_next;
+      enable       <= enable_next;
+      young        <= enable_next && (!enable || minimum_left != '0);
+      minimum_left <= enable ? minimum_left - 4'(minimum_left != '0) : 4'(MIN_PULSE - 2);
     end
 
   // The counters here take the reset and their clear at the clock edge, so that both use
@@ -459,7 +544,7 @@ module ctrl_head_io #(
       on_time[23:1] <= on_time[23:1] + 23'(on_time[0]);
   end
 
-  assign illum_en = enable && illum_fault_n;
+  assign illum_en = enable && illum_fault_n && !fault_cut;
 
   // sensor I2C
   logic       i2c_push, i2c_pop, i2c_busy, nack_event, lost_event, abort_event;
@@ -585,9 +670,22 @@ module ctrl_head_io #(
     end
 
 `ifndef SYNTHESIS
+  logic [23:0] limit_before;
+
+  always_ff @(posedge clk)
+    limit_before <= limit;
+
   always_ff @(posedge clk) if (rst_n) begin
-    if (timer_zero != (power_timer == '0) || limit_zero != (limit == '0))
-      $error("ctrl_head_io: timer_zero %b or limit_zero %b out of step", timer_zero, limit_zero);
+    if (timer_zero != (power_timer == '0) || limit_zero != (limit == '0) ||
+        limit_short != (limit < 24'(MIN_PULSE)))
+      $error("ctrl_head_io: timer_zero %b, limit_zero %b or limit_short %b out of step",
+             timer_zero, limit_zero, limit_short);
+    if (dry && enable)
+      $error("ctrl_head_io: enable on with the budget dry");
+    if (window_ok != (running && window_next) || (fault_ok && fault_latched))
+      $error("ctrl_head_io: window_ok %b or fault_ok %b wrong", window_ok, fault_ok);
+    if (room && !enable && !period_started && on_time + 24'(MIN_PULSE) > limit_before)
+      $error("ctrl_head_io: room with %0d clocks of on-time left", limit_before - on_time);
     if (ready_next != (power_request && !sensor_reset_request &&
                        (power_state == READY || (power_state == BOOTING && timer_zero))) ||
         booted_next != (power_request && !sensor_reset_request &&

@@ -54,10 +54,16 @@ module illum_driver #(
 
   always @(posedge on) on_since = $realtime;
 
+  // Pulse width, kept apart from on_since, which a trigger in the same time step as the
+  // falling enable would restart.
+  realtime rise_time = 0;
+
+  always @(posedge on) rise_time = $realtime;
+
   always @(negedge on)
-    if (!fault && $realtime - on_since < MIN_PULSE) begin
+    if (!fault && $realtime - rise_time < MIN_PULSE) begin
       pulse_errors++;
-      $display("illum_driver: enable pulse of %0.1f ns at %0t", $realtime - on_since, $realtime);
+      $display("illum_driver: enable pulse of %0.1f ns at %0t", $realtime - rise_time, $realtime);
     end
   always @(negedge on) on_clocks += longint'(($realtime - on_since) / CLOCK);
 

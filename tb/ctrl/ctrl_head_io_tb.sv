@@ -212,13 +212,14 @@ module ctrl_head_io_tb;
   longint pwr_rise [HEADS], pwr_fall [HEADS], rst_rise [HEADS], rst_fall [HEADS];
   longint ready_rise [HEADS], trig_rise [HEADS], trig_fall [HEADS];
   longint illum_rise [HEADS], illum_fall [HEADS];
-  int     trig_rises [HEADS];
+  int     trig_rises [HEADS], illum_rises [HEADS];
   logic   [4:0] pins_seen [HEADS];
 
   initial
     for (int h = 0; h < HEADS; h++) begin
-      trig_rises[h] = 0;
-      pins_seen[h]  = '0;
+      trig_rises[h]  = 0;
+      illum_rises[h] = 0;
+      pins_seen[h]   = '0;
     end
 
   always @(negedge clk)
@@ -235,7 +236,10 @@ module ctrl_head_io_tb;
         trig_rises[h]++;
       end
       if (!pins[3] && pins_seen[h][3]) trig_fall[h]  = cycle;
-      if (pins[4] && !pins_seen[h][4]) illum_rise[h] = cycle;
+      if (pins[4] && !pins_seen[h][4]) begin
+        illum_rise[h] = cycle;
+        illum_rises[h]++;
+      end
       if (!pins[4] && pins_seen[h][4]) illum_fall[h] = cycle;
       pins_seen[h] = pins;
     end
@@ -668,6 +672,84 @@ module ctrl_head_io_tb;
         check(head[0].driver.limit_errors == 0 && head[1].driver.limit_errors == 0,
               $sformatf("on-time over the limit in %0d and %0d frames",
                         head[0].driver.limit_errors, head[1].driver.limit_errors));
+      end
+
+      // A pulse starts only with room for 10 clocks. The on-time left is raised to 9, 10
+      // and 11 clocks, and then the window left is stepped down a clock a period.
+      "illum_room": begin
+        int     limit, rises;
+        int     late [$];
+        longint next_rise;
+        start_up();
+        wait_ready();
+        write_register(0, TRIG_PERIOD, 20_000);
+        write_register(0, TRIG_PHASE, 50);
+        write_register(0, TRIG_WIDTH, 10);
+        limit = 200;
+        write_register(0, ILLUM_LIMIT, limit);
+        run_triggers(1'b1, 1'b0);
+        wait (trig_rises[0] == 1); settle();
+        wait (illum_rises[0] == 1); settle();
+        wait (!illum_en[0]); settle();
+        check(illum_fall[0] - illum_rise[0] == limit,
+              $sformatf("first pulse %0d clocks, limit %0d", illum_fall[0] - illum_rise[0], limit));
+
+        // on-time left
+        for (int left = 9; left <= 11; left++) begin
+          mark   = illum_rises[0];
+          limit += left;
+          write_register(0, ILLUM_LIMIT, limit);
+          if (fault == "illum_room" && left == 9) begin
+            @(negedge clk);
+            force illum_en[0] = 1'b1;
+            @(negedge clk);
+            release illum_en[0];
+          end
+          clocks(40);
+          if (left < 10)
+            check(illum_rises[0] == mark,
+                  $sformatf("illum_en rose with %0d clocks of on-time left", left));
+          else
+            check(illum_rises[0] == mark + 1 && illum_fall[0] - illum_rise[0] == left,
+                  $sformatf("%0d clocks of on-time left gave %0d pulses, the last %0d clocks",
+                            left, illum_rises[0] - mark, illum_fall[0] - illum_rise[0]));
+          if (left < 10)
+            limit -= left;
+        end
+        head[0].driver.on_limit = limit;
+        check(head[0].driver.pulse_errors == 0,
+              $sformatf("%0d short pulses", head[0].driver.pulse_errors));
+
+        // window left: the limit is raised once the first pulse has ended, one clock later
+        // in each period, so that each late pulse is a clock shorter than the one before
+        // until no pulse fits
+        limit = 100;
+        write_register(0, ILLUM_LIMIT, limit);
+        mark = trig_rises[0];
+        wait (trig_rises[0] == mark + 1); settle();
+        for (int offset = 16; offset >= 10; offset--) begin
+          next_rise = trig_rise[0] + 20_000;
+          rises     = trig_rises[0];
+          head[0].driver.on_limit = 5_000;
+          while (cycle < next_rise - 52 - offset)
+            @(negedge clk);
+          mark = illum_rises[0];
+          write_register(0, ILLUM_LIMIT, 5_000);
+          while (cycle < next_rise - 40)
+            @(negedge clk);
+          write_register(0, ILLUM_LIMIT, limit);
+          late.push_back(illum_rises[0] == mark ? 0 : int'(illum_fall[0] - illum_rise[0]));
+          check(illum_rises[0] - mark <= 1, "more than one late pulse");
+          wait (trig_rises[0] == rises + 1); settle();
+        end
+        foreach (late[i])
+          $display("late pulse, offset %0d: %0d clocks", 16 - i, late[i]);
+        for (int i = 1; i < late.size(); i++)
+          check(late[i] == (late[i - 1] > 10 ? late[i - 1] - 1 : 0),
+                $sformatf("late pulse of %0d clocks after one of %0d", late[i], late[i - 1]));
+        check(late[0] > 10 && late[$] == 0, "no late pulse of more than 10 clocks, or none cut off");
+        check(head[0].driver.limit_errors == 0,
+              $sformatf("on-time over the limit in %0d frames", head[0].driver.limit_errors));
       end
 
       // A power-down in mid-exposure must drop the enable with head_ready, at the next
