@@ -134,3 +134,61 @@ def test_model_check_fires(binaries, case, message):
     output = run(binaries['model_checks_tb'], f'+case={case}')
     assert 'RESULT' in output, output[-3000:]
     assert message in output, output[-3000:]
+
+
+# The flags and flat forms that replace a slower expression are held against it by an RTL
+# check. A copy with the new form one step off must stop the run with that check's message.
+CHECK_FAULTS = {
+    'spi_last_bit': ('rtl/ctrl/ctrl_spi.sv', "last_bit     <= bit_number == total_bits;",
+                     "last_bit     <= bit_number + 14'd1 == total_bits;",
+                     'read_id', 'ctrl_spi: data_byte_in'),
+    'receive_mode': ('rtl/ctrl/ctrl_flash.sv', "take_id     <= op == OP_READ_ID;",
+                     "take_id     <= op == OP_READ;", 'read_id', 'ctrl_flash: receive mode'),
+    'magic': ('rtl/ctrl/ctrl_flash.sv', "received_byte == RECORD_MAGIC[7:0]",
+              "received_byte == RECORD_MAGIC[15:8]", 'startup_load', 'ctrl_flash: magic compare'),
+    'record_good': ('rtl/ctrl/ctrl_flash.sv', "record_good <= magic_good && crc_good;",
+                    "record_good <= magic_good && !crc_good;", 'startup_load',
+                    'ctrl_flash: record_good'),
+    'poll_limit': ('rtl/ctrl/ctrl_flash.sv', "timer == 27'(POLL_LIMIT - 1)",
+                   "timer == 27'(POLL_LIMIT - 2)", 'timeout', 'ctrl_flash: poll_expired'),
+    'busy_limit': ('rtl/ctrl/ctrl_flash.sv', "timer != 27'(BUSY_LIMIT - 1)",
+                   "timer != 27'(BUSY_LIMIT - 2)", 'load_stuck', 'ctrl_flash: busy_time_left'),
+    'index_flags': ('rtl/ctrl/ctrl_flash.sv', "index_second <= write_index == 11'd1;",
+                    "index_second <= write_index == 11'd2;", 'startup_load',
+                    'ctrl_flash: index flags'),
+    'record_word': ('rtl/ctrl/ctrl_flash.sv', "record_word <= record_word + 9'(write_index[0]);",
+                    "record_word <= record_word + 9'(!write_index[0]);", 'startup_load',
+                    'ctrl_flash: record_word'),
+    'starting': ('rtl/ctrl/ctrl_flash.sv', "command_asked <= bus_req && bus_offset == 7'h00",
+                 "command_asked <= bus_req && bus_offset == 7'h01", 'read_id',
+                 'ctrl_flash: starting'),
+    'reset_request': ('rtl/ctrl/ctrl_mdio.sv', "reset_pending && !reset_request &&", "reset_pending &&",
+                      'phy_reset', 'ctrl_mdio: reset_request'),
+    'load_contents': ('rtl/ctrl/ctrl_mdio.sv', "      POLL_SECOND:\n        load_register = GBSR;",
+                      "      POLL_SECOND:\n        load_register = BMSR;", 'poll_link',
+                      'the priority chain gives'),
+    'load_running': ('rtl/ctrl/ctrl_mdio.sv', "assign chain_next = frame_done && !reset_pending;",
+                     "assign chain_next = !reset_pending;", 'poll_link',
+                     'ctrl_mdio: frame loaded while one is running'),
+}
+
+
+@pytest.mark.parametrize('fault', sorted(CHECK_FAULTS))
+def test_rtl_check_catches_fault(tmp_path, fault):
+    path, old, new, scenario, message = CHECK_FAULTS[fault]
+    text = (ROOT / path).read_text()
+    assert text.count(old) == 1, f'{fault}: the line to change is not in {path} once'
+    copy = tmp_path / Path(path).name
+    copy.write_text(text.replace(old, new))
+    bench = 'ctrl_mdio_tb' if 'mdio' in path else 'ctrl_flash_tb'
+    sources = [copy if s == path else ROOT / s for s in BENCHES[bench]]
+    objects = tmp_path / 'obj'
+    result = subprocess.run(
+        ['verilator', '--binary', '--timing', '--timescale', '1ns/1ps', '-j', '2',
+         '-Wno-fatal', '-Wno-lint', '-Wno-style', '--top-module', bench,
+         '--Mdir', str(objects), *map(str, sources)],
+        capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    output = run(objects / f'V{bench}', f'+test={scenario}')
+    assert message in output, output[-3000:]
+    assert f'PASS {scenario}' not in output, output[-3000:]

@@ -140,6 +140,14 @@ module ctrl_flash #(
         && (state == FETCH || state == SETTLE || (state == MAIN && op == OP_PROGRAM)
             || (bus_req && !bus_write && host_buffer && !busy)))
       $error("ctrl_flash: buffer word %0d read and written in one clock", buffer_read_address);
+
+  always_ff @(posedge clk)
+    if (rst_n && state == IDLE && starting != (load_at_start || (host_pending && host_starts)))
+      $error("ctrl_flash: starting %b differs from the host decision", starting);
+
+  always_ff @(posedge clk)
+    if (store && host_pending && host_buffer_write)
+      $error("ctrl_flash: host buffer write in the clock of a store");
 `endif
 
   // host access
@@ -159,6 +167,7 @@ module ctrl_flash #(
 
   logic is_buffer, is_command, is_address, is_status, is_id;
   logic op_valid, op_load, op_changes;
+  logic command_asked;
 
   assign host_buffer = bus_offset[6];
   assign host_op     = bus_wdata[3:0];
@@ -174,6 +183,12 @@ module ctrl_flash #(
     op_load    <= host_op == OP_LOAD;
     op_changes <= host_op == OP_PROGRAM || host_op == OP_ERASE;
   end
+
+  // a request for a valid op, for the start decision
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) command_asked <= 1'b0;
+    else        command_asked <= bus_req && bus_offset == 7'h00 && (host_op >= OP_READ_ID && host_op <= OP_LOAD)
+                                 && !((host_op == OP_READ || host_op == OP_PROGRAM) && bus_wdata[16]);
 
   always_comb begin
     host_rdata        = '0;
@@ -251,16 +266,43 @@ module ctrl_flash #(
   logic        store;
   logic [8:0]  store_address;
   logic [31:0] crc, crc_next;
-  logic        magic_good;
+  logic        magic_good, magic_next;
+  logic        crc_good;
   logic        record_good;
 
   assign lane          = received_index[1:0];
   assign assembly_next = (lane == 2'd0) ? {received_byte, 24'b0}
                                         : assembly | ({24'b0, received_byte} << {~lane, 3'b000});
-  assign record_good   = magic_good
-                         && (~crc == {assembly[7:0], assembly[15:8], assembly[23:16], assembly[31:24]});
+  assign crc_good      = ~crc == {assembly[7:0], assembly[15:8], assembly[23:16], assembly[31:24]};
+
+  // Byte 3 completes the word, and bytes 0 to 2 are already in place above an empty
+  // low byte, so the magic is compared without the merge.
+  assign magic_next = assembly[31:8] == RECORD_MAGIC[31:8] && received_byte == RECORD_MAGIC[7:0];
 
   eth_crc32 record_crc (.crc_in(crc), .data(received_byte), .crc_out(crc_next));
+
+  // receive mode
+  // The state and the op stay put for the whole of a frame, so a decode taken a clock
+  // earlier is exact whenever a byte comes in.
+  logic take_status, take_id, take_load;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      take_status <= 1'b0;
+      take_id     <= 1'b0;
+      take_load   <= 1'b0;
+    end else begin
+      take_status <= state == POLL || op == OP_STATUS;
+      take_id     <= op == OP_READ_ID;
+      take_load   <= op == OP_LOAD;
+    end
+
+  // record check
+  // CHECK follows the end of the frame, and the CRC and the last word stand still from
+  // the last byte on, so the compare is registered.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) record_good <= 1'b0;
+    else        record_good <= magic_good && crc_good;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -276,26 +318,43 @@ module ctrl_flash #(
       if (spi_start)
         crc <= '1;
       if (received) begin
-        if (state == POLL || op == OP_STATUS)
+        if (take_status)
           last_status <= received_byte;
-        else if (op == OP_READ_ID)
+        else if (take_id)
           flash_id <= {flash_id[15:0], received_byte};
         else begin
           assembly      <= assembly_next;
           store         <= (lane == 2'd3) || received_last;
-          store_address <= (op == OP_LOAD ? RECORD_WORD : 9'd0) + 9'(received_index[10:2]);
-          if (op == OP_LOAD && received_index < 11'(CRC_BYTES))
+          store_address <= (take_load ? RECORD_WORD : 9'd0) + 9'(received_index[10:2]);
+          if (take_load && received_index < 11'(CRC_BYTES))
             crc <= crc_next;
           if (received_index == 11'd3)
-            magic_good <= (assembly_next == RECORD_MAGIC);
+            magic_good <= magic_next;
         end
       end
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && received) begin
+      if (take_status != (state == POLL || op == OP_STATUS) || take_id != (op == OP_READ_ID) ||
+          take_load != (op == OP_LOAD))
+        $error("ctrl_flash: receive mode %b%b%b out of step", take_status, take_id, take_load);
+      if (!take_status && !take_id && received_index == 11'd3 &&
+          magic_next != (assembly_next == RECORD_MAGIC))
+        $error("ctrl_flash: magic compare %b differs from the merged word", magic_next);
+    end
+
+  always_ff @(posedge clk)
+    if (rst_n && state == CHECK && record_good != (magic_good && crc_good))
+      $error("ctrl_flash: record_good %b out of step", record_good);
+`endif
 
   // program data, one byte ahead of the wire
   // send_index stays put for a whole byte, so the RAM output has settled long before
   // the engine takes the byte.
   logic [10:0] write_index;
+  logic [8:0]  record_word;
 
   always_comb begin
     send_byte = '0;
@@ -303,20 +362,15 @@ module ctrl_flash #(
       send_byte = buffer_data[{~send_index[1:0], 3'b000} +: 8];
   end
 
-  always_comb begin
-    buffer_write         = 1'b0;
-    buffer_write_address = store_address;
-    buffer_write_data    = assembly;
-    if (store)
-      buffer_write = 1'b1;
-    else if (host_pending && host_buffer_write) begin
-      buffer_write         = 1'b1;
-      buffer_write_address = {3'b0, bus_offset[5:0]};
-      buffer_write_data    = bus_wdata;
-    end
+  // A store comes only while the engine runs and the host is refused, so the write port
+  // is steered by store alone and the host decision drives only the enable.
+  assign buffer_write         = store || (host_pending && host_buffer_write);
+  assign buffer_write_address = store ? store_address : {3'b0, bus_offset[5:0]};
+  assign buffer_write_data    = store ? assembly : bus_wdata;
 
+  always_comb begin
     if (state == FETCH || state == SETTLE || state == ISSUE || state == ANSWER)
-      buffer_read_address = RECORD_WORD + 9'd1 + 9'(write_index[10:1]);
+      buffer_read_address = record_word;
     else if (busy)
       buffer_read_address = 9'(send_index[10:2]);
     else
@@ -373,13 +427,65 @@ module ctrl_flash #(
   logic [15:0] record_value;
   logic        starting;
   logic        load_starting;
+  logic        poll_expired, busy_time_left;
+  logic        index_first, index_second, index_last;
 
   assign head_base     = {1'b0, 3'(head) + 3'd1, 12'h000};
   assign record_value  = write_index[0] ? buffer_data[15:0] : buffer_data[31:16];
-  assign spi_stop      = (timer == 27'(POLL_LIMIT));
+  assign spi_stop      = poll_expired;
   assign load_write    = 1'b1;
-  assign starting      = load_at_start || (host_pending && host_starts);
+  // starting is read only in IDLE, where the engine's own part of blocked is load_at_start,
+  // which starts a load anyway, so the state decode stays off the start decision.
+  assign starting      = load_at_start || (command_asked && bus_write && !was_busy);
   assign load_starting = load_at_start || op_load;
+
+  // timer limits
+  // The poll enters POLL with the timer at 0 and counts one a clock until it stops, and a
+  // write to the master port enters SETTLE with the timer at 0 and counts in ANSWER, so
+  // each limit is kept as a flag that follows the count. The busy flag also follows a
+  // wrap of the timer, as the compare did.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      poll_expired   <= 1'b0;
+      busy_time_left <= 1'b1;
+    end else begin
+      poll_expired <= state == POLL && (poll_expired || timer == 27'(POLL_LIMIT - 1));
+      if (state == FETCH)
+        busy_time_left <= 1'b1;
+      else if (state == ANSWER)
+        busy_time_left <= (busy_time_left && timer != 27'(BUSY_LIMIT - 1)) || (&timer);
+    end
+
+  // record word positions
+  // write_index moves only on the way into FETCH, two clocks ahead of ISSUE, so its
+  // compares are registered. The read address is needed in FETCH itself and counts
+  // beside write_index.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      index_first  <= 1'b1;
+      index_second <= 1'b0;
+      index_last   <= 1'b0;
+    end else begin
+      index_first  <= write_index == 11'd0;
+      index_second <= write_index == 11'd1;
+      index_last   <= write_index == 11'(WRITES - 1);
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) if (rst_n) begin
+    if (state == POLL && poll_expired != (timer == 27'(POLL_LIMIT)))
+      $error("ctrl_flash: poll_expired %b out of step with timer %0d", poll_expired, timer);
+    if (state == ANSWER && busy_time_left != (timer < 27'(BUSY_LIMIT)))
+      $error("ctrl_flash: busy_time_left %b out of step with timer %0d", busy_time_left, timer);
+    if ((state == ISSUE || state == ANSWER) &&
+        {index_first, index_second, index_last} !=
+        {write_index == 11'd0, write_index == 11'd1, write_index == 11'(WRITES - 1)})
+      $error("ctrl_flash: index flags %b%b%b out of step with write_index %0d",
+             index_first, index_second, index_last, write_index);
+    if (record_word != RECORD_WORD + 9'd1 + 9'(write_index[10:1]))
+      $error("ctrl_flash: record_word %0d out of step with write_index %0d", record_word, write_index);
+  end
+`endif
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -396,6 +502,7 @@ module ctrl_flash #(
       spi_start       <= 1'b0;
       timer           <= '0;
       write_index     <= '0;
+      record_word     <= RECORD_WORD + 9'd1;
       load_req        <= 1'b0;
       load_addr       <= '0;
       load_wdata      <= '0;
@@ -471,6 +578,7 @@ module ctrl_flash #(
         CHECK:
           if (record_good) begin
             write_index <= '0;
+            record_word <= RECORD_WORD + 9'd1;
             state       <= FETCH;
           end else begin
             invalid[head] <= 1'b1;
@@ -488,15 +596,15 @@ module ctrl_flash #(
         // GAIN_A, GAIN_B, the offset entries and the commit
         ISSUE: begin
           load_req <= 1'b1;
-          if (write_index == 11'd0)
+          if (index_first)
             load_addr <= head_base | 16'h002;
-          else if (write_index == 11'd1)
+          else if (index_second)
             load_addr <= head_base | 16'h003;
-          else if (write_index == 11'(WRITES - 1))
+          else if (index_last)
             load_addr <= head_base;
           else
-            load_addr <= head_base + 16'h400 + 16'(write_index - 11'd2);
-          load_wdata <= (write_index == 11'(WRITES - 1)) ? 32'h2 : {16'b0, record_value};
+            load_addr <= {head_base[15:12], 12'h3FE + 12'(write_index)};
+          load_wdata <= index_last ? 32'h2 : {16'b0, record_value};
           state      <= ANSWER;
         end
 
@@ -505,12 +613,13 @@ module ctrl_flash #(
           timer <= timer + 27'd1;
           if (load_ack) begin
             if (load_status == BUSY)
-              state <= (timer < 27'(BUSY_LIMIT)) ? ISSUE : NEXT;
-            else if (write_index == 11'(WRITES - 1)) begin
+              state <= busy_time_left ? ISSUE : NEXT;
+            else if (index_last) begin
               loaded[head] <= 1'b1;
               state        <= NEXT;
             end else begin
               write_index <= write_index + 11'd1;
+              record_word <= record_word + 9'(write_index[0]);
               state       <= FETCH;
             end
           end

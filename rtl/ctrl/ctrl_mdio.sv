@@ -67,6 +67,7 @@ module ctrl_mdio #(
   } owner_t;
 
   owner_t      owner;
+  logic        frame_done;
 
   // poll timer, also the time base of the PHY reset
   logic        reset_request, reset_write;
@@ -105,7 +106,19 @@ module ctrl_mdio #(
     else if (reset_wait != '0)
       reset_wait <= reset_wait - 11'd1;
 
-  assign reset_request = reset_pending && reset_wait == '0 && owner == IDLE;
+  // reset_request is high in the one clock with the wait over and no owner. It is taken a
+  // clock ahead, because no transfer starts while the reset is pending, so the owner stays
+  // idle once it is, and the wait stays at 0.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_request <= 1'b0;
+    else        reset_request <= reset_pending && !reset_request && reset_wait[10:1] == '0 &&
+                                 (owner == IDLE || frame_done);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && reset_request != (reset_pending && reset_wait == '0 && owner == IDLE))
+      $error("ctrl_mdio: reset_request %b out of step", reset_request);
+`endif
 
   // reset and settling
   // phy_rst_n is held low for 10 ticks after the eth_tx reset and after PHY_RESET, and
@@ -144,7 +157,6 @@ module ctrl_mdio #(
 
   logic        host_start;
   logic        poll_start;
-  logic        frame_done;
   logic        host_reads;
   logic [15:0] shift_in;
   logic [15:0] read_data;
@@ -166,37 +178,95 @@ module ctrl_mdio #(
   assign poll_start    = (owner == IDLE) && !host_start && poll_due && poll_enable &&
                          !settling && !setup_due && !reset_pending;
 
+  // The load is written flat, so that the bus decode and the owner's flags meet only in
+  // its last LUT, and the frame contents are chosen by the owner alone, because only one
+  // kind of load can happen for each owner.
+  logic host_command, idle_ready, chain_owner;
+
+  assign host_command = bus_req && bus_write && bus_offset == 4'h0;
+  assign idle_ready   = (owner == IDLE) && !settling && !reset_pending;
+  assign chain_owner  = owner == SET_ABILITY || owner == SET_GIGABIT ||
+                        owner == POLL_FIRST || owner == POLL_SECOND;
+  assign load         = (chain_next && chain_owner) ||
+                        (idle_ready && (setup_due || host_command || (poll_due && poll_enable)));
+
   always_comb begin
-    load          = 1'b0;
     load_write    = 1'b0;
     load_phy      = poll_phy;
     load_register = BMSR;
     load_data     = bus_wdata[15:0];
-    if (setup_start || (chain_next && (owner == SET_ABILITY || owner == SET_GIGABIT))) begin
-      load       = 1'b1;
-      load_write = 1'b1;
-      if (setup_start) begin
-        load_register = ANAR;
-        load_data     = ANAR_VALUE;
-      end else if (owner == SET_ABILITY) begin
+    case (owner)
+      IDLE:
+        if (setup_due) begin
+          load_write    = 1'b1;
+          load_register = ANAR;
+          load_data     = ANAR_VALUE;
+        end else if (host_command) begin
+          load_write    = bus_wdata[31];
+          load_phy      = bus_wdata[25:21];
+          load_register = bus_wdata[20:16];
+        end
+      SET_ABILITY: begin
+        load_write    = 1'b1;
         load_register = GBCR;
         load_data     = GBCR_VALUE;
-      end else begin
+      end
+      SET_GIGABIT: begin
+        load_write    = 1'b1;
         load_register = BMCR;
         load_data     = RESTART_VALUE;
       end
+      POLL_SECOND:
+        load_register = GBSR;
+      default: ;
+    endcase
+  end
+
+`ifndef SYNTHESIS
+  // the load as a priority chain, for the simulation check
+  logic       case_load, case_write;
+  logic [4:0] case_phy, case_register;
+  logic [15:0] case_data;
+
+  always_comb begin
+    case_load     = 1'b0;
+    case_write    = 1'b0;
+    case_phy      = poll_phy;
+    case_register = BMSR;
+    case_data     = bus_wdata[15:0];
+    if (setup_start || (chain_next && (owner == SET_ABILITY || owner == SET_GIGABIT))) begin
+      case_load  = 1'b1;
+      case_write = 1'b1;
+      if (setup_start) begin
+        case_register = ANAR;
+        case_data     = ANAR_VALUE;
+      end else if (owner == SET_ABILITY) begin
+        case_register = GBCR;
+        case_data     = GBCR_VALUE;
+      end else begin
+        case_register = BMCR;
+        case_data     = RESTART_VALUE;
+      end
     end else if (owner == IDLE && host_start) begin
-      load          = 1'b1;
-      load_write    = bus_wdata[31];
-      load_phy      = bus_wdata[25:21];
-      load_register = bus_wdata[20:16];
+      case_load     = 1'b1;
+      case_write    = bus_wdata[31];
+      case_phy      = bus_wdata[25:21];
+      case_register = bus_wdata[20:16];
     end else if (poll_start || (chain_next && owner == POLL_FIRST))
-      load = 1'b1;
+      case_load = 1'b1;
     else if (chain_next && owner == POLL_SECOND) begin
-      load          = 1'b1;
-      load_register = GBSR;
+      case_load     = 1'b1;
+      case_register = GBSR;
     end
   end
+
+  always_ff @(posedge clk)
+    if (rst_n && (load != case_load ||
+                  (load && {load_write, load_phy, load_register} != {case_write, case_phy, case_register}) ||
+                  (load && load_write && load_data != case_data)))
+      $error("ctrl_mdio: load %b %b %h %h %h, the priority chain gives %b %b %h %h %h", load, load_write,
+             load_phy, load_register, load_data, case_load, case_write, case_phy, case_register, case_data);
+`endif
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -360,8 +430,16 @@ module ctrl_mdio #(
     mdc_high = '0;
   end
 
-  assign running  = active && !load;
+  // A frame is loaded only by an idle owner or at frame_done, and the engine is inactive
+  // in both, so the pins follow active alone and the load decode stays off their flops.
+  assign running  = active;
   assign mdc_fall = mdc && mdc_high == 5'(HALF_PERIOD - 1);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && load && active)
+      $error("ctrl_mdio: frame loaded while one is running");
+`endif
 
   always_ff @(posedge clk) begin
     mdc_high <= mdc ? mdc_high + 5'd1 : 5'd0;

@@ -72,6 +72,26 @@ module ctrl_spi (
   always_ff @(posedge clk)
     miso_q <= miso;
 
+  // The bit count moves only in phase 3 and at the start, so its compares are taken a
+  // clock ahead, in phase 0, and phase 1 reads them from flops.
+  logic data_byte_in, last_bit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      data_byte_in <= 1'b0;
+      last_bit     <= 1'b0;
+    end else begin
+      data_byte_in <= data_complete;
+      last_bit     <= bit_number == total_bits;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && state == SHIFT && phase == 2'd1 &&
+        (data_byte_in != data_complete || last_bit != (bit_number == total_bits)))
+      $error("ctrl_spi: data_byte_in %b or last_bit %b out of step", data_byte_in, last_bit);
+`endif
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state          <= IDLE;
@@ -120,20 +140,21 @@ module ctrl_spi (
             end
 
             // previous bit in
-            2'd1:
-              if (bit_number != 14'd0) begin
+            // Both flags are low on bit 0, where a frame has nothing to take or end.
+            2'd1: begin
+              if (bit_number != 14'd0)
                 rx_shift <= rx_value[6:0];
-                if (data_complete) begin
-                  received       <= 1'b1;
-                  received_last  <= (bit_number == total_bits);
-                  received_index <= send_index - 11'd2;
-                  received_byte  <= rx_value;
-                end
-                if (poll)
-                  ending <= data_complete && (!rx_value[0] || stop);
-                else
-                  ending <= (bit_number == total_bits);
+              if (data_byte_in) begin
+                received       <= 1'b1;
+                received_last  <= last_bit;
+                received_index <= send_index - 11'd2;
+                received_byte  <= rx_value;
               end
+              if (poll)
+                ending <= data_byte_in && (!rx_value[0] || stop);
+              else
+                ending <= last_bit;
+            end
 
             // rising edge, or the end of the frame
             2'd2:
