@@ -115,8 +115,8 @@ synchroniser for a level or a slow toggle, and a ``reset_sync`` asserts a reset 
 and releases it on the third clock edge. The reset bridges and their sequence are
 described in the specification, section *Reset bridges*.
 
-The table lists every crossing in the RTL. The rows of the receiver, ``itof_head`` and
-``ctrl_head`` appear once for each head. The ``sync_bit`` inside the bridges are not
+The table lists every crossing in the RTL. The rows of the receiver, ``itof_head``,
+``result_queue`` and ``ctrl_head`` appear once for each head. The ``sync_bit`` inside the bridges are not
 listed. A ``cdc_fifo`` synchronises its two Gray pointers, three bits of its clear
 handshake and the reset of each side, and a ``cdc_handshake`` its request, its
 acknowledge and the destination's reset.
@@ -235,7 +235,15 @@ acknowledge and the destination's reset.
      - 36
      - 1,024
      - result rows, 322 words each
-     - ``itof_head.results``
+     - ``result_queue.results``
+     - not yet bounded
+   * - proc
+     - eth_tx
+     - cdc_fifo
+     - 1
+     - 8
+     - invalid flag of each result row end, written with the row end
+     - ``result_queue.end_flags``
      - not yet bounded
    * - proc
      - mem

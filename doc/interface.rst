@@ -352,10 +352,12 @@ loses the rows queued at that moment. A frame that never opened (its subframe 0 
 not received) is not sent. No row is sent twice or in part.
 
 A row is flagged invalid when any of its eight subframe rows is missing or failed. Row
-flag bit 0 is then set, every result word has its invalid flag set, and the
-depth and amplitude fields are computed from whatever the frame buffer holds. They carry
-no information, so a testbench compares only the flags of such a row. The motion flag
-of such a row is still exact, because the opening takes it from valid neighbours.
+flag bit 0 is then set, every result word has its invalid flag set and its corrected
+flag clear, and the depth and amplitude fields are computed from whatever the frame
+buffer holds. They carry no information, so a testbench compares only the flags of such
+a row. The motion flag of such a row is still exact, because the opening takes it from
+valid neighbours. A result row whose row end alone carries the invalid flag is sent
+the same way, as a whole datagram without ``TX_ER`` (see `Ordering at the MAC`_).
 
 A datagram whose row is cut while it is on the wire is still sent at full length,
 with ``TX_ER`` raised over its FCS so that the host drops it. A testbench counts such a
@@ -1054,11 +1056,14 @@ it was down stays dropped even if the link comes back during it. A dropped row c
 neither in ``ROWS_INVALID`` nor in ``FRAMES_OUT``, and the stream resumes with the next
 whole row once the bit is set again.
 
-The datagram header takes the row flag from the row start. A row whose row end is
-flagged while its row start is not is sent with ``TX_ER`` over its FCS, so the host
-drops it rather than taking it as valid. A head restart holds the head at the MAC: a
-datagram of that head already on the wire is finished whole, and no further row of the
-head starts until the hold is released.
+A row is sent flagged invalid when its row start or its row end is flagged. The row end
+is read after the header has gone out, so a small queue beside each head's result FIFO
+carries the flag of every row end, and a row becomes eligible only once its flag is in
+that queue as well. For a row sent flagged invalid the MAC sets the invalid flag and
+clears the corrected flag of every result word, which leaves a row that the pipeline
+already flagged unchanged. ``ROWS_INVALID`` counts every such row. A head restart holds
+the head at the MAC: a datagram of that head already on the wire is finished whole, and
+no further row of the head starts until the hold is released.
 
 A write to ``HOST_*`` applies from the next datagram that starts after the write. A
 datagram already on the wire is not changed. The reply to a write of ``DEV_MAC_HI``,

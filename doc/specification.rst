@@ -1290,7 +1290,19 @@ which is 611 Mb/s.
 The MAC sends only whole rows. A head's row queue becomes eligible once all 322 words of
 a row (row start, 320 results, row end) are in it, and the MAC serves the eligible heads
 round robin. A row waits at most for one row of each of the other three heads, which is
-33 us. Register replies go out between rows. The exact ordering rules are in the
+33 us. Register replies go out between rows.
+
+A row leaves flagged invalid when its row start or its row end is flagged, and the row
+end reaches the MAC only after the header is on the wire. Each head's result FIFO
+therefore has a queue of row-end flags beside it (``result_queue``, eight entries in LUT
+RAM). The flag is written in proc in the same clock as its row end, and a row end that
+finds either FIFO not ready waits, so both take it or neither does. The flag leaves the
+queue when the MAC takes its row end, also when the MAC skips a stray row end in front
+of a row start. Both FIFOs take the same proc and eth_tx resets and the same flush from
+the head restart, and a row is eligible only once its flag has crossed, so the MAC reads
+the flag of the row it starts when it builds the header. A row whose start and end
+disagree therefore leaves whole and flagged invalid. A datagram cut on the wire by a
+reset or by the restart's clear still ends with ``TX_ER``. The exact ordering rules are in the
 interface document, section *Ordering at the MAC*. The register file copies each
 request into local flops before it decodes the address, because the MAC's register port
 sits on the other side of the middle of the die. It registers each block's answer

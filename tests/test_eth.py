@@ -88,16 +88,22 @@ def make_rows(seed=SEED, rows=ROWS, end_only=()):
 
 
 def expected_payload(head, row_words):
+    """A row flagged in its row start or its row end is invalid, in its row flags
+    and in every word: invalid (bit 2) set and corrected (bit 1) clear."""
     start = row_words[0] & 0xFFFFFFFF
+    invalid = (start | row_words[-1]) & 1
     payload = bytearray()
     payload += (0x4954).to_bytes(2, "big")
     payload += bytes([1, head])
     payload += (start >> 16).to_bytes(2, "big")
     payload += ((start >> 5) & 0xFF).to_bytes(2, "big")
     payload += (320).to_bytes(2, "big")
-    payload += (start & 1).to_bytes(2, "big")
+    payload += invalid.to_bytes(2, "big")
     for word in row_words[1:321]:
-        payload += (word & 0xFFFFFFFF).to_bytes(4, "big")
+        word &= 0xFFFFFFFF
+        if invalid:
+            word = (word | 0x4) & ~0x2
+        payload += word.to_bytes(4, "big")
     return bytes(payload)
 
 
@@ -514,18 +520,32 @@ def check_sent(events, frames_text):
 
 
 def check_end_flags(heads, received):
-    """No row whose row end is flagged leaves flagged valid."""
+    """Every row flagged in its row end alone arrives once, flagged invalid in its
+    row flags and in every word (invalid set, corrected clear), with its depth,
+    amplitude, rebuilding and motion bits as fed."""
     problems = []
     for head, words in enumerate(heads):
         rows = [words[i:i + ROW_WORDS] for i in range(0, len(words), ROW_WORDS)]
         data = received[head]
         payloads = [data[i:i + PAYLOAD_BYTES] for i in range(0, len(data), PAYLOAD_BYTES)]
         for number, row in enumerate(rows):
-            if row[-1] & 1 and not row[0] & 1:
-                body = expected_payload(head, row)[12:]
-                for payload in payloads:
-                    if payload[12:] == body and payload[10:12] == b"\x00\x00":
-                        problems.append(f"head {head}: row {number}, flagged in its row end, left flagged valid")
+            if not (row[-1] & 1 and not row[0] & 1):
+                continue
+            fed = np.array([w & 0xFFFFFFFF for w in row[1:321]], dtype=np.uint32)
+            arrived = []
+            for payload in payloads:
+                sent = np.frombuffer(payload[12:], dtype=">u4").astype(np.uint32)
+                if payload[:10] == expected_payload(head, row)[:10] and \
+                        np.array_equal(sent & ~np.uint32(0x6), fed & ~np.uint32(0x6)):
+                    arrived.append((payload[10:12], sent))
+            if len(arrived) != 1:
+                problems.append(f"head {head}: row {number}, flagged in its row end, arrived {len(arrived)} times")
+                continue
+            flags, sent = arrived[0]
+            if flags != b"\x00\x01":
+                problems.append(f"head {head}: row {number}, flagged in its row end, left with row flags {flags.hex()}")
+            if not ((sent & 0x6) == 0x4).all():
+                problems.append(f"head {head}: row {number}, flagged in its row end, has words not flagged invalid")
     return problems
 
 
@@ -588,12 +608,17 @@ END_ONLY = ((0, 1), (0, 9), (1, 4))
 def test_row_end_flag_is_not_lost():
     heads, events, received, frames = scenario_run("scenario_endflag", "endflag", end_only=END_ONLY)
     assert events["fail"] == [], events["fail"]
+    assert int(events["end"]["phy_errors"]) == 0
     assert check_end_flags(heads, received) == []
-    # each such row is cut with TX_ER and the rest arrive
-    assert int(events["end"]["damaged"]) == len(END_ONLY)
+    # every row arrives whole, none with TX_ER, and ROWS_INVALID counts the flagged ones
+    assert int(events["end"]["damaged"]) == 0
+    assert check_stream(received, heads, events) == []
     for head in range(4):
-        assert len(received[head]) == (SCENARIO_ROWS[head] - sum(h == head for h, _ in END_ONLY)) * PAYLOAD_BYTES
+        assert len(received[head]) == SCENARIO_ROWS[head] * PAYLOAD_BYTES
     assert check_sent(events, frames) == []
+    flagged = sum(1 for h, _, _, flag in stream_lines(frames) if flag)
+    assert flagged == sum(1 for words in heads for i in range(0, len(words), ROW_WORDS)
+                          if (words[i] | words[i + ROW_WORDS - 1]) & 1)
 
 
 @pytest.mark.parametrize("fault, scenario, rx_pll", [(6, "endflag", 0), (7, "hold", 0), (8, "link", 1)])

@@ -167,6 +167,50 @@ def test_cdc_handshake_catches_fault():
     assert 'RESULT FAIL' in log and summary(log, 'cdc_handshake_tb')['errors'] > 0
 
 
+# Result FIFO with its row end flag queue
+
+RESULT_QUEUE = RTL / 'top' / 'result_queue.sv'
+
+
+def result_queue_sources(queue=RESULT_QUEUE):
+    return [RTL / 'common' / 'itof_pkg.sv', RTL / 'common' / 'reset_sync.sv', JITTER, FIFO,
+            RTL / 'common' / 'stream_register.sv', queue, TB / 'cdc' / 'result_queue_tb.sv']
+
+
+@pytest.mark.parametrize('seed, proc_ns', [(1, 11.1), (2, 6.3)])
+def test_result_queue(seed, proc_ns):
+    log = icarus(f'result_queue_{seed}', result_queue_sources(), 'result_queue_tb',
+                 dict(SEED=seed, PROC_NS=proc_ns))
+    result = summary(log, 'result_queue_tb')
+    assert 'RESULT PASS' in log, log[-3000:]
+    assert result['errors'] == 0
+    # Icarus goes on after an RTL $error, so the queue's own checks are read from the log.
+    assert 'ERROR:' not in log, log[-3000:]
+    assert result['rows'] >= 150 and result['end_only'] >= 30
+    assert min(result['proc_resets'], result['eth_resets'], result['flushes']) >= 2
+    assert result['strays'] > 0
+
+
+RESULT_QUEUE_FAULTS = {
+    # the flag queue keeps its flags through the restart's flush
+    'no_flag_flush': ('    .wr_clk(proc_clk), .wr_rst_n(proc_rst_n), .wr_flush(flush),\n'
+                      '    .wr_valid(in_valid && is_end && words_ready),',
+                      "    .wr_clk(proc_clk), .wr_rst_n(proc_rst_n), .wr_flush(1'b0),\n"
+                      '    .wr_valid(in_valid && is_end && words_ready),'),
+    # every word taken pops a flag, not only a row end
+    'pop_every_word': ("  assign flag_taken = taken && out_data[35:32] == TAG_ROW_END;",
+                       "  assign flag_taken = taken;"),
+}
+
+
+@pytest.mark.parametrize('fault', sorted(RESULT_QUEUE_FAULTS))
+def test_result_queue_catches_fault(fault):
+    broken = mutant(RESULT_QUEUE, f'result_queue_{fault}.sv', *RESULT_QUEUE_FAULTS[fault])
+    log = icarus(f'result_queue_{fault}', result_queue_sources(broken), 'result_queue_tb', dict(SEED=1))
+    assert 'RESULT FAIL' in log
+    assert summary(log, 'result_queue_tb')['errors'] > 0
+
+
 # CDC FIFO storage mapping
 
 def yosys_cells(name, script):

@@ -27,6 +27,7 @@ module eth_core #(
   output logic [3:0]       res_ready,
   input  logic [3:0][35:0] res_data,
   input  logic [3:0]       res_row_ready,
+  input  logic [3:0]       res_end_flag,
 
   input  logic [3:0]       head_hold,
   output logic [3:0]       head_idle,
@@ -215,6 +216,7 @@ module eth_core #(
     .res_ready     (res_ready),
     .res_data      (res_data),
     .res_row_ready (res_row_ready),
+    .res_end_flag  (res_end_flag),
     .head_hold     (head_hold),
     .head_idle     (head_idle),
     .row_sent      (row_sent),

@@ -22,6 +22,7 @@ module eth_top #(
   output logic [3:0]       res_ready,
   input  logic [3:0][35:0] res_data,
   input  logic [3:0]       res_row_ready,
+  input  logic [3:0]       res_end_flag,
 
   input  logic [3:0]       head_hold,
   output logic [3:0]       head_idle,
@@ -95,6 +96,7 @@ module eth_top #(
     .res_ready      (res_ready),
     .res_data       (res_data),
     .res_row_ready  (res_row_ready),
+    .res_end_flag   (res_end_flag),
     .head_hold      (head_hold),
     .head_idle      (head_idle),
     .row_sent       (row_sent),

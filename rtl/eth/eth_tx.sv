@@ -2,6 +2,9 @@
 // first, otherwise the next head in round-robin order whose queue holds a whole
 // row sends that row as one UDP datagram. Rows of one head therefore leave in
 // queue order, and a reply waits at most for the datagram already on the wire.
+// A row goes out flagged invalid when its row start or its row end says so. The
+// head's queue offers the flag of its next row end beside the words, and every
+// word of an invalid row is sent with its invalid flag set and corrected clear.
 // The 54 header bytes are built in one shift register, with the IPv4 checksum
 // filled in before the preamble and the UDP checksum left at zero, which IPv4
 // allows and which lets the row go out as it is read. While the PHY reports
@@ -18,6 +21,7 @@ module eth_tx #(
   output logic [3:0]       res_ready,
   input  logic [3:0][35:0] res_data,
   input  logic [3:0]       res_row_ready,
+  input  logic [3:0]       res_end_flag,
 
   input  logic [3:0]       head_hold,
   output logic [3:0]       head_idle,
@@ -87,6 +91,7 @@ module eth_tx #(
   logic        sample_phase;
   logic        sample_valid;
   logic        sample_row_ready;
+  logic        sample_end_flag;
   logic [31:0] sample_word;
   logic        sample_data;
   logic        sample_start;
@@ -215,9 +220,9 @@ module eth_tx #(
     end
   end
 
-  // The header went out before the row end is read, so a row end that flags
-  // a row whose start did not is turned into TX_ER. The row is then lost to
-  // the host instead of arriving flagged valid.
+  // The header took the row end's flag from the queue. A flagged row end
+  // under a header that is not means the flag was lost on the way, and the
+  // datagram goes out with TX_ER rather than as a valid row.
   assign end_flag_lost = load_end && sample_word[0] && !row_fields[0];
 
   // control
@@ -248,6 +253,7 @@ module eth_tx #(
       sample_phase     <= 1'b0;
       sample_valid     <= 1'b0;
       sample_row_ready <= 1'b0;
+      sample_end_flag  <= 1'b0;
       sample_word      <= '0;
       sample_data      <= 1'b0;
       sample_start     <= 1'b0;
@@ -259,6 +265,7 @@ module eth_tx #(
       if (!sample_phase) begin
         sample_valid     <= res_valid[head];
         sample_row_ready <= res_row_ready[head];
+        sample_end_flag  <= res_end_flag[head];
         sample_word      <= head_word[31:0];
         sample_data      <= head_word[35:32] == TAG_DATA;
         sample_start     <= head_word[35:32] == TAG_ROW_START;
@@ -271,7 +278,7 @@ module eth_tx #(
         word_now_valid <= word_next_valid;
       end
       if (load_data) begin
-        word_next       <= sample_word;
+        word_next       <= row_fields[0] ? {sample_word[31:3], 2'b10, sample_word[0]} : sample_word;
         word_next_valid <= 1'b1;
         words_loaded    <= words_loaded + 9'd1;
         if (words_loaded == 9'(WIDTH - 1))
@@ -330,7 +337,7 @@ module eth_tx #(
               state <= IDLE;
             end else if (sample_start) begin
               kind        <= STREAM;
-              row_fields  <= {sample_word[31:16], sample_word[12:5], sample_word[0]};
+              row_fields  <= {sample_word[31:16], sample_word[12:5], sample_word[0] || sample_end_flag};
               checksum    <= STREAM_IP_BASE;
               last_head   <= head;
               header_load <= 1'b1;

@@ -23,6 +23,7 @@ module itof_head #(
 
   output logic        res_valid, input logic res_ready, output logic [35:0] res_data,
   output logic        res_row_ready,
+  output logic        res_end_flag,
   output logic        mac_hold,
   input  logic        mac_idle,
   output logic [10:0] result_level,
@@ -80,8 +81,9 @@ module itof_head #(
   // One release flop per unit, kept apart so the placer can put each beside its
   // unit. They all leave reset on the same edge, one clock after the head. The
   // keep attribute stops synthesis from merging equal flops across units and heads.
-  // The pipeline's and the result stages' flops also take the restart's clears.
-  logic rx_rst_n, cal_rst_n, memory_rst_n, pipe_rst_n, write_back_rst_n, results_rst_n;
+  // The pipeline's and the write-back stage's flops also take the restart's clears, and
+  // result_queue keeps the release flop of the result stages.
+  logic rx_rst_n, cal_rst_n, memory_rst_n, pipe_rst_n, write_back_rst_n;
   logic pipe_clear, write_back_clear, stage_clear;
 
   (* keep *) always_ff @(posedge mem_clk or negedge mem_rst_n)
@@ -104,10 +106,6 @@ module itof_head #(
     if (!proc_rst_n) pipe_rst_n <= 1'b0;
     else             pipe_rst_n <= !pipe_clear;
 
-  (* keep *) always_ff @(posedge eth_tx_clk or negedge eth_tx_rst_n)
-    if (!eth_tx_rst_n) results_rst_n <= 1'b0;
-    else               results_rst_n <= !stage_clear;
-
   logic        rx_fifo_valid, rx_fifo_ready, rx_valid, rx_ready, cal_valid, cal_ready;
   logic [35:0] rx_fifo_data;
   logic [35:0] rx_data, cal_data;
@@ -122,9 +120,6 @@ module itof_head #(
   logic [35:0] fifo_pipe_data, fifo_wb_data;
   logic        out_valid, out_ready;
   logic [35:0] out_data;
-  logic [10:0] res_level;
-  logic        res_fifo_valid, res_fifo_ready;
-  logic [35:0] res_fifo_data;
   logic        model_clear_req;
   logic        rx_clk_mon, aligned, crc_error, overflow, rebuilding, link_up, link_lost;
   logic        rx_running;
@@ -302,62 +297,17 @@ module itof_head #(
     .occupancy()
   );
 
-  // proc to eth_tx, results
+  // proc to eth_tx, results and their row end flags
   logic        results_flush;
   logic [10:0] results_write_level;
 
-  cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) results (
-    .wr_clk(proc_clk), .wr_rst_n(proc_rst_n), .wr_flush(results_flush),
-    .wr_valid(out_valid), .wr_ready(out_ready), .wr_data(out_data), .wr_level(results_write_level),
-    .rd_clk(eth_tx_clk), .rd_rst_n(eth_tx_rst_n), .rd_flush(1'b0),
-    .rd_valid(res_fifo_valid), .rd_ready(res_fifo_ready), .rd_data(res_fifo_data),
-    .rd_level(res_level)
-  );
-
-  // Two stages, the second placed beside the MAC, whose ready comes from its state.
-  logic [1:0]  res_staged_far, res_staged_near;
-  logic [2:0]  res_staged;
-  logic        res_mid_valid, res_mid_ready;
-  logic [35:0] res_mid_data;
-
-  stream_register results_stage (
-    .clk(eth_tx_clk), .rst_n(results_rst_n),
-    .in_valid(res_fifo_valid), .in_ready(res_fifo_ready), .in_data(res_fifo_data),
-    .out_valid(res_mid_valid), .out_ready(res_mid_ready), .out_data(res_mid_data),
-    .occupancy(res_staged_far)
-  );
-
-  stream_register results_mac_stage (
-    .clk(eth_tx_clk), .rst_n(results_rst_n),
-    .in_valid(res_mid_valid), .in_ready(res_mid_ready), .in_data(res_mid_data),
+  result_queue result_path (
+    .proc_clk, .proc_rst_n, .flush(results_flush),
+    .in_valid(out_valid), .in_ready(out_ready), .in_data(out_data), .write_level(results_write_level),
+    .eth_clk(eth_tx_clk), .eth_rst_n(eth_tx_rst_n), .stage_clear,
     .out_valid(res_valid), .out_ready(res_ready), .out_data(res_data),
-    .occupancy(res_staged_near)
+    .row_ready(res_row_ready), .end_flag(res_end_flag), .queued(result_level)
   );
-
-  assign res_staged = 3'(res_staged_far) + 3'(res_staged_near);
-
-  // row ready for the MAC, two clocks behind the FIFO
-  // The level and the staged count are registered before the sum, for timing. Only the
-  // MAC's own reads can lower the sum, so the flag stays low for two clocks after a read
-  // and never shows a row that is no longer there.
-  logic [10:0] res_level_q;
-  logic [2:0]  res_staged_q;
-  logic        res_read_q;
-
-  always_ff @(posedge eth_tx_clk) begin
-    res_level_q   <= res_level;
-    res_staged_q  <= res_staged;
-    res_read_q    <= res_valid && res_ready;
-    res_row_ready <= res_level_q + 11'(res_staged_q) >= 11'(WIDTH + 2)
-                     && !res_read_q && !(res_valid && res_ready);
-    result_level  <= res_level_q + 11'(res_staged_q);
-  end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge eth_tx_clk)
-    if (eth_tx_rst_n && res_row_ready && res_fifo_valid && res_level + 11'(res_staged) < 11'(WIDTH + 2))
-      $error("itof_head: row ready shown with %0d words held", res_level + 11'(res_staged));
-`endif
 
   // head restart
   // The pipeline's reset flop is what the mem side watches, so a clear of the pipeline by

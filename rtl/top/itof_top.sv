@@ -161,7 +161,7 @@ module itof_top #(
   USRMCLK flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
 
   // Ethernet
-  logic [3:0]        res_valid, res_ready, res_row_ready;
+  logic [3:0]        res_valid, res_ready, res_row_ready, res_end_flag;
   logic [3:0][35:0]  res_data;
   logic [31:0]       stat_tx_frames, stat_rx_frames, stat_rx_errors;
 
@@ -169,7 +169,7 @@ module itof_top #(
     .tx_clk(eth_tx_clk), .tx_clk90(eth_tx_clk90), .tx_rst_n(eth_tx_rst_n),
     .rx_clk(eth_rx_clk), .rx_rst_n(eth_rx_rst_n),
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rx_ctl, .rgmii_rxd,
-    .res_valid, .res_ready, .res_data, .res_row_ready,
+    .res_valid, .res_ready, .res_data, .res_row_ready, .res_end_flag,
     .head_hold(mac_hold), .head_idle(mac_idle), .row_sent, .row_sent_invalid, .frame_sent,
     .phy_link_up,
     .rx_phase_step(eth_rx_phase_step), .rx_phase_earlier(eth_rx_phase_earlier),
@@ -190,7 +190,7 @@ module itof_top #(
     .sd_cas_n(sd0_cas_n), .sd_we_n(sd0_we_n), .sd_ba(sd0_ba), .sd_a(sd0_a),
     .sd_dq(sd0_dq), .sd_dqm(sd0_dqm),
     .res_valid(res_valid[0]), .res_ready(res_ready[0]), .res_data(res_data[0]),
-    .res_row_ready(res_row_ready[0]),
+    .res_row_ready(res_row_ready[0]), .res_end_flag(res_end_flag[0]),
     .mac_hold(mac_hold[0]), .mac_idle(mac_idle[0]), .result_level(result_level[0]),
     .status(head_status[0]), .counters(head_counters[0]),
     .counter_clear(head_counter_clear[0]), .mem_reset_n(head_mem_rst_n[0])
@@ -206,7 +206,7 @@ module itof_top #(
     .sd_cas_n(sd1_cas_n), .sd_we_n(sd1_we_n), .sd_ba(sd1_ba), .sd_a(sd1_a),
     .sd_dq(sd1_dq), .sd_dqm(sd1_dqm),
     .res_valid(res_valid[1]), .res_ready(res_ready[1]), .res_data(res_data[1]),
-    .res_row_ready(res_row_ready[1]),
+    .res_row_ready(res_row_ready[1]), .res_end_flag(res_end_flag[1]),
     .mac_hold(mac_hold[1]), .mac_idle(mac_idle[1]), .result_level(result_level[1]),
     .status(head_status[1]), .counters(head_counters[1]),
     .counter_clear(head_counter_clear[1]), .mem_reset_n(head_mem_rst_n[1])
@@ -222,7 +222,7 @@ module itof_top #(
     .sd_cas_n(sd2_cas_n), .sd_we_n(sd2_we_n), .sd_ba(sd2_ba), .sd_a(sd2_a),
     .sd_dq(sd2_dq), .sd_dqm(sd2_dqm),
     .res_valid(res_valid[2]), .res_ready(res_ready[2]), .res_data(res_data[2]),
-    .res_row_ready(res_row_ready[2]),
+    .res_row_ready(res_row_ready[2]), .res_end_flag(res_end_flag[2]),
     .mac_hold(mac_hold[2]), .mac_idle(mac_idle[2]), .result_level(result_level[2]),
     .status(head_status[2]), .counters(head_counters[2]),
     .counter_clear(head_counter_clear[2]), .mem_reset_n(head_mem_rst_n[2])
@@ -238,7 +238,7 @@ module itof_top #(
     .sd_cas_n(sd3_cas_n), .sd_we_n(sd3_we_n), .sd_ba(sd3_ba), .sd_a(sd3_a),
     .sd_dq(sd3_dq), .sd_dqm(sd3_dqm),
     .res_valid(res_valid[3]), .res_ready(res_ready[3]), .res_data(res_data[3]),
-    .res_row_ready(res_row_ready[3]),
+    .res_row_ready(res_row_ready[3]), .res_end_flag(res_end_flag[3]),
     .mac_hold(mac_hold[3]), .mac_idle(mac_idle[3]), .result_level(result_level[3]),
     .status(head_status[3]), .counters(head_counters[3]),
     .counter_clear(head_counter_clear[3]), .mem_reset_n(head_mem_rst_n[3])

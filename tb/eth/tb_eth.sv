@@ -7,8 +7,8 @@ module tb_eth #(
   // planted faults, 0 for none: 1 one TXD bit flipped inside a stream frame,
   // 2 res_ready raised during an eth_tx reset, 3 reg_addr changed before its
   // acknowledge, 4 TX_CTL unknown for a cycle, 5 the interlock between
-  // register accesses and stream headers removed, 6 the row end flag check
-  // of the MAC removed, 7 head_idle raised while the held head is on the wire,
+  // register accesses and stream headers removed, 6 the queued row end flag
+  // ignored by the MAC, 7 head_idle raised while the held head is on the wire,
   // 8 rows sent while the link is down
   parameter int FAULT = 0,
   // eth_rx from the PLL 4 model of itof_clocks, reset while it is unlocked
@@ -86,6 +86,7 @@ module tb_eth #(
   logic [3:0]       res_ready;
   logic [3:0][35:0] res_data;
   logic [3:0]       res_row_ready;
+  logic [3:0]       res_end_flag;
   logic             reg_req;
   logic             reg_write;
   logic [15:0]      reg_addr;
@@ -280,9 +281,12 @@ module tb_eth #(
 
   // ------------------------------------------------------------------
   // Head queues: the eth_tx side of each result FIFO. The producer side is
-  // the schedule below, and every word is read from rows_head<h>.hex.
+  // the schedule below, and every word is read from rows_head<h>.hex. Beside
+  // the words, a queue offers the flag of the first row end not yet taken,
+  // as the head's flag queue does.
 
   logic [35:0] words [4*MAX_WORDS];
+  bit          end_flag_from [4*MAX_WORDS];
   int          total_words [4];
   int          fed         [4];
   int          popped      [4];
@@ -305,6 +309,14 @@ module tb_eth #(
       total_words[h] = rows * ROW_WORDS;
       if (rows > 0)
         $readmemh($sformatf("rows_head%0d.hex", h), words, h * MAX_WORDS, h * MAX_WORDS + total_words[h] - 1);
+      // flag of the next row end at or after each word
+      for (int i = total_words[h] - 1; i >= 0; i--)
+        if (words[h * MAX_WORDS + i][35:32] == 4'h2)
+          end_flag_from[h * MAX_WORDS + i] = words[h * MAX_WORDS + i][0];
+        else if (i + 1 < total_words[h])
+          end_flag_from[h * MAX_WORDS + i] = end_flag_from[h * MAX_WORDS + i + 1];
+        else
+          end_flag_from[h * MAX_WORDS + i] = 1'b0;
       fed[h]         = 0;
       popped[h]      = 0;
       ends_fed[h]    = 0;
@@ -377,12 +389,14 @@ module tb_eth #(
       res_valid[h]     <= next_fed > next_popped;
       res_data[h]      <= (next_fed > next_popped) ? words[h * MAX_WORDS + next_popped] : 36'hx;
       res_row_ready[h] <= next_ends_fed > next_ends_popped;
+      res_end_flag[h]  <= next_ends_fed > next_ends_popped && end_flag_from[h * MAX_WORDS + next_popped];
     end
   end
 
   initial begin
     res_valid     = '0;
     res_row_ready = '0;
+    res_end_flag  = '0;
     res_data      = 'x;
   end
 
@@ -596,11 +610,10 @@ module tb_eth #(
     wait_tx_cycles(3000);
   endtask
 
-  // Rows whose row end is flagged but whose row start is not are cut with
-  // TX_ER, so none leaves flagged valid.
+  // Rows whose row end is flagged but whose row start is not leave whole
+  // and flagged invalid, with no TX_ER.
   task automatic end_flag();
     $fdisplay(log_file, "%0.1f phase endflag", $realtime);
-    phy.damage_allowed = 1;
     producing = 1;
     wait (fed[0] == total_words[0] && popped[0] == fed[0] && fed[1] == total_words[1] && popped[1] == fed[1]);
     wait_tx_cycles(3000);
@@ -660,7 +673,7 @@ module tb_eth #(
     // the scenarios of their own runs end here
     if ($value$plusargs("scenario=%s", scenario)) begin
       if (FAULT == 6)
-        force dut.core.transmitter.end_flag_lost = 1'b0;
+        force dut.core.transmitter.sample_end_flag = 1'b0;
       if (FAULT == 7)
         force dut.core.transmitter.stream_busy = 1'b0;
       if (FAULT == 8)

@@ -482,10 +482,10 @@ module tb_top #(
   `TB_HIGH_WATER(write_back_high[1], dut.proc_clk, dut.head1.write_back)
   `TB_HIGH_WATER(write_back_high[2], dut.proc_clk, dut.head2.write_back)
   `TB_HIGH_WATER(write_back_high[3], dut.proc_clk, dut.head3.write_back)
-  `TB_HIGH_WATER(results_high[0], dut.proc_clk, dut.head0.results)
-  `TB_HIGH_WATER(results_high[1], dut.proc_clk, dut.head1.results)
-  `TB_HIGH_WATER(results_high[2], dut.proc_clk, dut.head2.results)
-  `TB_HIGH_WATER(results_high[3], dut.proc_clk, dut.head3.results)
+  `TB_HIGH_WATER(results_high[0], dut.proc_clk, dut.head0.result_path.results)
+  `TB_HIGH_WATER(results_high[1], dut.proc_clk, dut.head1.result_path.results)
+  `TB_HIGH_WATER(results_high[2], dut.proc_clk, dut.head2.result_path.results)
+  `TB_HIGH_WATER(results_high[3], dut.proc_clk, dut.head3.result_path.results)
 
   `undef TB_HIGH_WATER
 

@@ -91,6 +91,48 @@ The first four rows come from the default placer and the rest from the static pl
 and stream headers was added as well, so the rows are not one change each. The seventh
 row failed on seed 4 (162.8 MHz), and the same netlist gave up to 16 MHz between seeds.
 
+## Row-end flag from the queue
+
+The MAC now takes each row's invalid flag from the row start and from a queue of row-end
+flags beside each head's result FIFO (`result_queue`), and sends every word of an invalid
+row with its invalid flag set and corrected flag clear. `eth_core` and `result_queue`
+were run again out of context at 167 MHz, seeds 1 and 2, with the same script and sources
+as above plus `eth_rx_align.sv`, which `eth_core` now instantiates. The "before" rows are
+the parent commit, run with the same tools.
+
+| Unit | Seed | tx_clk or eth_clk (MHz) | rx_clk or proc_clk (MHz) | LUT4, FF, EBR |
+|---|---|---|---|---|
+| `eth_core` before | 1 | 192.0 | 167.3 | 2,018, 2,123, 1 |
+| `eth_core` before | 2 | 180.7 | 160.9 (misses) | |
+| `eth_core` after | 1 | 194.0 | 175.3 | 2,012, 2,124, 1 |
+| `eth_core` after | 2 | 187.0 | 169.6 | |
+| `result_queue` | 1 | 182.3 | 222.8 | 277, 410, 2 |
+| `result_queue` | 2 | 182.3 | 238.8 | |
+
+```
+eth_core, seed 1 (after)
+Info: Max frequency for clock 'tx_clk': 194.02 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'rx_clk': 175.25 MHz (PASS at 167.00 MHz)
+result_queue, seed 1
+Info: Max frequency for clock 'proc_clk': 222.82 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock  'eth_clk': 182.32 MHz (PASS at 167.00 MHz)
+```
+
+On `eth_core` the worst tx_clk path now ends on the registered `res_ready` pop of
+`eth_tx` (1.48 ns logic, 3.68 ns routing), and the worst rx_clk path is in the frame
+decode of `eth_rx` on seed 1 and the eye search goal of `eth_rx_align` on seed 2. On
+`result_queue` the eth_clk path is the result FIFO's block RAM output into its first
+stage (4.44 ns logic, 1.04 ns routing), and the proc_clk path runs from the flag queue's
+write reset flop into the result FIFO's room flop (1.29 ns logic, 3.19 ns routing).
+
+The transmit side stays above 187 MHz on both seeds. The receive side, which this change
+does not touch, varies from 160.9 to 175.3 MHz between seeds and netlists, and seed 2
+of the parent misses 167 MHz in the frame decode of `eth_rx`. The
+queue's eth_clk figure is the block RAM read of the result FIFO, as before. Its write
+join, where a row end waits for both FIFOs, is decoded from the pipeline's output FIFO
+in the full design and is not timed here, and no full-design place and route was run
+for this change.
+
 ## Not checked
 
 The RGMII pins themselves are not in this run. Their budget is in *Interface timing
