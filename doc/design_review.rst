@@ -116,7 +116,9 @@ head equal).
        ``test_link_loss_closes_the_frame_and_clears_the_model``, and in the top-level
        testbench, where head 2 is pulled twice and all 128 of its datagrams equal the
        model. A frame opens only on subframe 0 and closes on the next frame, on a
-       3.0 ms gap (``itof_head``) or on a link loss.
+       3.0 ms gap (``itof_head``) or on a link loss. At the end of the scene a host
+       script reads every head's counters and expects the model's counts, among them
+       ``LINK_LOSSES`` 2, ``FRAMES_NO_START`` 2 and ``ROWS_INVALID`` 21 on head 2.
    * - 7
      - After a pull, 318 results wait in the result FIFO and 16 bits in the packer. The
        next frame's data joins them and every later packet straddles two rows. Only a
@@ -132,11 +134,18 @@ head equal).
      - Unplug scene in the top-level testbench. Restart scene
        (``tests/cases/scenes/restart.json``): heads 1 and 3 restarted by register in
        mid-frame and in subframe 7 while the others stream, 112/96/112/96 datagrams equal
-       to the model; it runs in ``tests/test_top.py``. That the scene fails with the model
-       clear after a restart removed was seen once, on a copy of the top-level testbench
-       made before the control unit was wired in, and is not repeated by any test. ``tests/test_pipe_smoke.py`` cuts a frame
+       to the model; it runs in ``tests/test_top.py``. Its host script then reads the
+       counters of every head against the model (``RESTARTS`` 1, ``FRAMES_NO_START`` 1 and
+       ``LINK_LOSSES`` 0 on heads 1 and 3). That the scene fails with the model clear
+       after a restart removed was seen once, on a copy of the top-level testbench made
+       before the control unit was wired in, and is not repeated by any top-level test.
+       ``tests/test_pipe_smoke.py`` cuts a frame
        after its row 3 and checks every later word, which fails on the pipeline as it
-       was.
+       was. ``tests/test_head_restart.py`` runs ``head_restart`` alone against models of
+       each acknowledge: restarts by register, a restart during a restart, a link loss, a
+       receive-domain reset, a pipeline that never drains (cleared 0.73 ms after the
+       request) and proc resets, with each step checked to wait for its acknowledge and
+       each check failing on a planted false acknowledge.
    * - 8
      - eth_tx alone is reset while a result FIFO holds 200 words. Its read pointer
        clears but the write side does not, so 100 words are sent twice and every later
@@ -156,7 +165,13 @@ head equal).
        ``tests/test_top_resets.py`` resets mem, proc, eth_tx, eth_rx and each receive
        domain alone in mid-traffic at the top level, with a register read arriving in the
        first cycle after each reset ends, and checks the outcome of the specification's
-       table.
+       table. In every run the host sets the triggers and illumination of all heads
+       running, and one head's illumination fault is asserted from 19 us before each
+       reset until four eth_tx clocks after it ends. The driver models must see no
+       enable during a fault, the host's ``ILLUM_CLEAR`` written under the fault must
+       leave the latch set, and every head must be lit again once the host clears it. The
+       driver check fails when each head's fault input is wired to the next head's
+       driver (``test_interlock_check_catches_a_wrong_pin``).
    * - 9
      - A floating LVDS clock chatters, and a runt pulse sets one bit of the rx2 write
        pointer, from 63 to 127. mem takes 64 entries as new samples.
@@ -174,7 +189,10 @@ head equal).
        lanes left untrained) and a framer that never retrains on garbage fail it; the
        case one_lane_idle has one lane idle and the other stuck or noisy. At the top
        level the unplug scene and the receive-domain resets of
-       ``tests/test_top_resets.py`` check that the other heads are untouched.
+       ``tests/test_top_resets.py`` check that the other heads are untouched, and the
+       link_errors scene sends 300 us of noise on head 3's running lanes, after which
+       ``RETRAINS`` must read 1, ``LINK_LOSSES`` 0 and every datagram must equal the
+       model.
    * - 10
      - A threshold write lands in proc on cycle 2 or 3 depending on clock phase, so it
        starts at pixel k or k + 1 and the model cannot tell which. A host clear of a
@@ -189,7 +207,9 @@ head equal).
        ``tests/test_ctrl.py`` (``counter_clears``) clears every counter in the clock of an
        increment and checks the bank against a reference every mem clock; the top-level
        case registers of ``tests/test_top_ctrl.py`` clears counters while the heads
-       stream.
+       stream. The restart, link_errors, frame_errors and unplug scenes of
+       ``tests/test_top.py`` read every head counter once the links have ended and
+       compare it with the count the model predicts from the scene.
    * - 11
      - Bank 2's two clock-capable pairs go to heads 2 and 3, so RGMII RXC would enter
        through general routing, whose delay changes with each placement and is not
@@ -259,8 +279,12 @@ head equal).
        subframe 3 of frame 5 and ``BLEND_GAIN`` on head 3 during subframe 5 of frame
        6, and changes head 1's offset table and commits it during subframe 2 of frame
        4. All four heads match the model, which checks the capture rule and the commit
-       rule at the top level. A gain and a threshold written in the same frame, the
-       case of this row, is not run, and the testbench does not check that a write is
+       rule at the top level. The link_errors scene writes ``GAIN_A`` and ``MATCH_TH``
+       of head 2 together during subframe 3 of frame 5, and all 64 of its
+       datagrams must equal the model, which applies both from frame 6.
+       ``test_gain_and_threshold_written_together`` in ``tests/test_model.py`` shows
+       that the threshold taken one frame early changes frame 5 of that head, so the
+       run tells the two rules apart. The testbench does not check that a write is
        complete before the next subframe 0, as the model assumes.
    * - F1
      - A bit error in the header of one line packet. If it flips a frame number bit in
@@ -279,9 +303,14 @@ head equal).
        out of range with a good CRC and packets of 900 and 1,000 bytes, and checks that
        no word of a failed packet leaves the receiver, that every other row arrives
        whole and that each failure gives its one event. Copies of the framer that keep
-       a failed row or skip the header or length checks fail it. The top-level
-       testbench with corrupted headers is not written yet, and the frame model still
-       acts on the header of a failed packet.
+       a failed row or skip the header or length checks fail it. At the top level the
+       link_errors scene flips a frame number, a subframe and a row bit of three packets
+       of head 0 (``CRC_ERRORS``) and a spare subframe bit with the CRC made right
+       (``ROWS_MALFORMED``), and sends on head 1 a 900-byte packet cut by the next
+       packet, a 1,000-byte packet (both ``ROWS_MALFORMED``) and a 900-byte packet
+       followed by training bytes, whose CRC fails. Every datagram must equal the model
+       and every counter its count. The frame model drops a failed packet before
+       looking at its header.
    * - F2
      - The fix of row 9 needs one or two monitor windows (30.72 us each) to see a bad
        count, but the pointer bit of row 9 flips at once, so mem can take the 64 false
@@ -408,7 +437,8 @@ head equal).
      - Every open buffer whose frame number differs is closed when a row of another
        frame arrives.
      - ``make model`` (frames model), and the SDRAM testbench cases ``lost_start`` and
-       ``held_buffer``, each shown to fail on the old rules.
+       ``held_buffer``, each shown to fail on the old rules. ``lost_start`` also counts
+       ``frame_no_start`` (one) and the other cases none.
    * - P2
      - ``close_frame`` that meets a subframe 7 row being written is undone by the
        row's release mark, so the reader waits for a row that never comes and the
@@ -439,12 +469,12 @@ head equal).
      - The eth_tx row of *What a reset of one domain does* said only that queued rows are lost and that triggers and illumination stop until the reset ends. An eth_tx reset also powers every head down, resets the PHY for at least 15 ms and returns ``TRIG_RUN``, ``ILLUM_LIMIT`` and ``HEAD_ENABLE`` to their reset values.
      - medium
      - The row now lists the head power-down, the PHY reset, the link losses and what the host must set again.
-     - Top-level eth_tx reset alone, ``tests/test_top_resets.py`` (checks the stream and the first access after the reset). The head and PHY pins during the reset are not checked at the top level.
+     - Top-level eth_tx reset alone, ``tests/test_top_resets.py`` (checks the stream, the first access after the reset and the illumination interlock, with the host setting the trigger and illumination again afterwards). Of the head and PHY pins only ``illum_en`` is checked across the reset at the top level.
    * - K3
      - The clock and reset plan drove ``rst_n`` from the mem reset and ``pwr_en`` from ``HEAD_ENABLE``, against the power sequencer of the specification, so a mem reset alone would pulse every sensor reset for 0.3 us.
      - medium
      - One rule in both documents: the power sequencer drives both pins and only the eth_tx reset resets it. ``head_ready`` is listed with its crossing.
-     - ``tests/test_ctrl_head_io.py`` scenarios ``power`` and ``eth_reset``. A top-level check of the head pins across a mem reset is not written.
+     - ``tests/test_ctrl_head_io.py`` scenarios ``power`` and ``eth_reset``. At the top level only ``illum_en`` is checked across a mem reset (``tests/test_top_resets.py``), and a check of ``pwr_en``, ``rst_n`` and the I2C lines is not written.
    * - K4
      - A calibration load started by op 6 writes a heads gains, offsets and commit while the host may write the same registers, so a host write is silently overwritten, or a host commit activates a table half from the record and half old.
      - medium
@@ -474,7 +504,7 @@ head equal).
      - A restart written in the clocks before a mem reset waits out the reset in the command slot and then runs, and ``RESTARTS`` counted a restart whose later steps never ran.
      - low
      - The specification defines the outcome near a reset edge and ``RESTARTS`` counts restarts taken.
-     - Not written yet.
+     - ``tests/test_head_restart.py`` writes a restart at every eth_tx clock around each edge of a mem reset of 40 and of 23 mem clocks, through ``ctrl_head``, ``head_restart`` and ``head_counters``, and checks ``CONTROL`` in the reset, the restarts run and ``RESTARTS``. The end edge passes (``mem_reset_end``). The start edge is a strict expected failure (``mem_reset_start``): a restart written 3.5 to 4.8 eth_tx clocks before the reset starts is answered done and lost, one written 5.5 to 8.5 clocks before reaches the head before the reset yet ``CONTROL`` bit 0 reads 1 through it, and the window in which a restart runs after the reset starts about 2.8 clocks before the reset, not in the two or three clocks before the synchroniser shows it.
    * - K10
      - The high-water example contradicted the clear rule, the documents gave two snapshot formats and bounds, two eth_tx counters were missing from the list, and a write-1 clear of ``I2C_STATUS`` in the clock of a new NACK had no stated outcome.
      - low

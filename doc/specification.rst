@@ -333,8 +333,11 @@ A long packet is counted as malformed even when its CRC fails. A short packet fo
 by fewer than four pairs of training bytes is not seen as short: it fails its CRC, and
 the next packet, whose start bytes were taken as data, is lost with it. Sample data
 that holds the training byte on both lanes for four pairs followed by the start bytes
-would cut a good packet short. Both are accepted as they are. The link monitor counts
-CRC failures and malformed packets alike in its run of failed packets.
+would cut a good packet short. Both are accepted as they are. A short packet whose next
+start bytes come only at or after the end of a whole packet's length is framed over the
+training bytes as a whole packet, fails its CRC and counts in ``CRC_ERRORS``, and the
+next packet is taken as usual. The link monitor counts CRC failures and malformed
+packets alike in its run of failed packets.
 
 The hold buffer costs one EBR a head. The receive FIFO was cut from 1,024 to 512 words
 to pay for it, so the receiver still takes two. The hold buffer copies into the FIFO at

@@ -455,6 +455,116 @@ def test_subframe_0_during_retraining_is_refused():
         run_head(records, retrain_ns=50_000)
 
 
+def test_failed_and_malformed_packets_are_counted():
+    records = stream(3)
+    first = 8 * ROWS + 2
+
+    # a frame number bit with the CRC left as sent, then a spare bit of the subframe byte and a
+    # row past the frame with the CRC made right
+    changes = [(first, 3, 0x01, False), (first + 1, 4, 0x04, True), (first + 2, 5, 0x40, True)]
+    for index, byte, mask, fix in changes:
+        kind, idle, packet = records[index]
+        packet = bytearray(packet)
+        packet[byte] ^= mask
+        if fix:
+            crc = link.crc16(packet[2:966])
+            packet[966], packet[967] = crc >> 8, crc & 0xFF
+        records[index] = (kind, idle, bytes(packet))
+    model = run_head(records)
+    assert model.counts['crc_errors'] == 1 and model.counts['rows_malformed'] == 2
+    assert model.counts['frames_in'] == 3 and model.counts['frames_out'] == 3
+    assert model.counts['rows_invalid'] == 3 and model.counts['frames_no_start'] == 0
+
+    # without its start bytes a packet is refused
+    kind, idle, packet = records[first + 3]
+    records[first + 3] = (kind, idle, b'\x00' + packet[1:])
+    with pytest.raises(head_model.AmbiguousStimulus):
+        run_head(records)
+
+
+def test_lost_subframe_0_is_counted_once():
+    skip = {(1, 0, r) for r in range(ROWS)}
+    model = run_head(stream(3, skip=skip))
+    assert [f.number for f in model.frames] == [10, 12]
+    assert model.counts['frames_no_start'] == 1 and model.counts['frames_in'] == 2
+
+
+@pytest.fixture(scope='module')
+def link_errors_case():
+    out = fresh('link_errors')
+    case = tbgen.write_case(os.path.join(SCENES, 'link_errors.json'), out)
+    return out, case
+
+
+def test_link_errors_scene_counts(link_errors_case):
+    out, case = link_errors_case
+    counts = [head['counters'] for head in case['heads']]
+    assert [c['crc_errors'] for c in counts] == [3, 1, 1, 0]
+    assert [c['rows_malformed'] for c in counts] == [1, 2, 0, 0]
+    assert [c['retrains'] for c in counts] == [0, 0, 0, 1]
+    assert [c['frames_no_start'] for c in counts] == [0, 0, 0, 1]
+    assert not any(c['link_losses'] or c['restarts'] or c['frames_dropped'] for c in counts)
+    for head in range(4):
+        flags = udp.decode_all(open(os.path.join(out, f'expected_head{head}.bin'), 'rb').read())['flags']
+        assert counts[head]['rows_invalid'] == int((flags & 1).sum())
+
+    # the noise and the long packet's tail hold no training or start byte
+    for kind, argument, data in link.read_link(os.path.join(out, 'head3.link')):
+        if kind == link.RECORD_BYTES:
+            assert argument > 2 * head_model.RETRAIN_SLOTS and head_model.noise(data)
+
+    # the host script expects the model's counts
+    script = open(os.path.join(out, 'host.txt')).read().splitlines()
+    assert script[1] == 'links' and script[-1] == 'note end of script'
+    assert 'read 4017 FFFFFFFF 00000001' in script and 'read 1011 FFFFFFFF 00000003' in script
+    assert 'poll 4013 FFFFFFFF 00000006 5222' in script
+
+
+def test_short_packet_is_malformed_only_when_cut():
+    """A short packet is malformed when the next start bytes come inside its length after
+    four training pairs or more. With the next packet later its CRC fails, and with fewer
+    training pairs the outcome is left to the receiver's search."""
+    records = stream(2)
+    index = 8 * ROWS + 1
+    _, idle, packet = records[index]
+    records[index:index + 1] = [(link.RECORD_IDLE, idle, None), (link.RECORD_BYTES, 900, packet[:900])]
+    outcomes = []
+    for follow in (500, 8):
+        records[index + 2] = (link.RECORD_PACKET, follow, records[index + 2][2])
+        model = run_head(records)
+        outcomes.append((model.counts['crc_errors'], model.counts['rows_malformed']))
+    assert outcomes == [(1, 0), (0, 1)]
+    records[index + 2] = (link.RECORD_PACKET, 2, records[index + 2][2])
+    with pytest.raises(head_model.AmbiguousStimulus):
+        run_head(records)
+
+
+def test_gain_and_threshold_written_together():
+    """Row S4 of the design review: GAIN_A and MATCH_TH written in one subframe of frame n both
+    apply from frame n + 1. A threshold taken one frame early changes frame n (5) of head 2 of the
+    link_errors scene, so the top-level run tells the two rules apart."""
+    scene_data = scene.load(os.path.join(SCENES, 'link_errors.json'))
+    settings, (stim,) = stimulus.build(scene_data, 'short', heads=[2])
+    events = [(at, writes) for at, writes, _ in stim.register_events]
+    (at, writes), = [(at, writes) for at, writes in events
+                     if {offset for offset, _ in writes} == {0x002, 0x004}]
+    rows = settings['rows']
+
+    def payloads(register_events):
+        model = head_model.HeadModel(2, rows, retrain_ns=settings['retrain_ns'], keep_detail=False)
+        data = model.run(stim.records, register_events)
+        return udp.decode_all(data), model
+
+    right, model = payloads(events)
+    assert model.registers['gain_a'] == 17408 and model.registers['match_th'] == 3
+    early = [event for event in events if event[0] != at]
+    early += [(at, [(0x002, 17408)]), (at - settings['frame_period_ns'], [(0x004, 3)])]
+    wrong, _ = payloads(sorted(early, key=lambda event: event[0]))
+    differ = (right['words'] != wrong['words']).any(axis=1)
+    frames = sorted(set(right['frame'][differ].tolist()))
+    assert frames and frames[0] == right['frame'][5 * rows]
+
+
 # Scenes, testbench files and the compare tool
 
 @pytest.fixture(scope='module')

@@ -43,7 +43,7 @@ OLD_CAPTURE = dict(read_extra=0, falling=False, phase_deg=270.0)
 # bound its delay (twice the rows where the frame before still holds the other buffer)
 SHORT_ROWS = 6
 CLOSE_CASES = {
-    'lost_start': dict(frames=3, invalid=2, rows=SHORT_ROWS),
+    'lost_start': dict(frames=3, invalid=2, rows=SHORT_ROWS, no_start=1),
     'held_buffer': dict(frames=4, invalid=1, rows=2 * SHORT_ROWS, dropped=1),
     'close_in_row': dict(frames=3, invalid=SHORT_ROWS // 2 + 1, rows=SHORT_ROWS),
     'stall_in_row': dict(frames=3, invalid=SHORT_ROWS // 2 + 1, rows=SHORT_ROWS),
@@ -239,6 +239,8 @@ def parse_bench(log):
                                             r'[0-9a-f]+ expected$', log, re.MULTILINE))
     dropped = re.search(r'^FRAMES_DROPPED (\d+)$', log, re.MULTILINE)
     figures['dropped'] = int(dropped.group(1)) if dropped else None
+    no_start = re.search(r'^FRAMES_NO_START (\d+)$', log, re.MULTILINE)
+    figures['no_start'] = int(no_start.group(1)) if no_start else None
     resets = field(log, r'^RESETS (\d+) longest close (\d+) edges$', 'reset count')
     figures['resets'] = int(resets.group(1))
     figures['longest_close'] = int(resets.group(2))
@@ -594,12 +596,14 @@ def test_frame_closed_early(short_runs, case):
     expected = CLOSE_CASES[case]
     delay = check_close_delay(figures, expected['rows'])
     record(f'close_{case}', dict(cycles=delay['cycles'], bound=delay['bound'], frames=figures['frames'],
-                                 invalid=figures['invalid'], dropped=figures['dropped']))
+                                 invalid=figures['invalid'], dropped=figures['dropped'],
+                                 no_start=figures['no_start']))
     assert figures['result'] == 'PASS', log[-4000:]
     assert figures['model_errors'] == 0
     assert figures['frames'] == expected['frames'] and figures['invalid'] == expected['invalid']
     if 'dropped' in expected:
         assert figures['dropped'] == expected['dropped']
+    assert figures['no_start'] == expected.get('no_start', 0)
 
 
 @pytest.mark.parametrize('variant, case', sorted(VARIANT_RUNS))

@@ -1,4 +1,5 @@
-"""Top-level testbench on the short scenes, every UDP payload compared with the model."""
+"""Top-level testbench on the short scenes, every UDP payload compared with the model. Scenes
+with counter_check also get a host script that reads every head's counters at the end."""
 import fcntl
 import os
 import subprocess
@@ -14,7 +15,8 @@ BUILD = os.path.join(ROOT, 'build', 'top')
 # The scenes that take more than about a quarter of an hour run under make top-long.
 LONG = ('fan', 'unplug', 'frame_errors', 'proc_reset')
 CASES = [pytest.param(name, marks=[pytest.mark.long] if name in LONG else [])
-         for name in ('room_target', 'fan', 'unplug', 'restart', 'frame_errors', 'proc_reset')]
+         for name in ('room_target', 'fan', 'unplug', 'restart', 'frame_errors', 'proc_reset',
+                      'link_errors')]
 
 
 @pytest.fixture(scope='session')

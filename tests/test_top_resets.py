@@ -2,6 +2,7 @@
 import fcntl
 import json
 import os
+import re
 import sys
 
 import numpy as np
@@ -31,16 +32,16 @@ SETUP_COLUMNS = 8
 # until it has read that head's calibration record, 0.33 ms a head after eth_tx leaves
 # reset. Head 1's setup waits for its record, heads 2 and 3 keep their reset values.
 SETUP_AT_NS = {0: 0.0, 1: 750_000.0}
-# The host checks the register path and every head's link after the last reset of a
-# scenario. It starts once the setup writes are done, about 0.8 ms into the run.
-HOST_SCRIPT = """\
-wait 2500
-read 0000 ffffffff 49544f46
-poll 1001 3 3 1500
-poll 2001 3 3 1500
-poll 3001 3 3 1500
-poll 4001 3 3 1500
-"""
+# Illumination on every head: a 20 us trigger period (TIME_SCALE 1000 allows 1 us), a
+# 1 us pulse and 8 us of light a period, so that a window opens during every fault.
+TRIG_PERIOD = 0x048
+TRIG_WIDTH = 0x04A
+ILLUM_LIMIT = 0x050
+ILLUM_STATUS = 0x051
+ILLUM_CLEAR = 0x052
+PERIOD_CLOCKS = 2500
+WIDTH_CLOCKS = 125
+LIMIT_CLOCKS = 1000
 # rows that an eth_tx reset may lose on one head: the result FIFO, its stages, the
 # datagram on the wire and the one the MAC has started
 ETH_TX_LOST_ROWS = 6
@@ -50,11 +51,63 @@ ETH_TX_NEAR_NS = 200_000
 # reset came, and a datagram lasts 11 us.
 CUT_EARLY_NS = 20_000
 CUTTING_DOMAINS = ('proc', 'eth_tx')
+# The reset of the proc scenario ends about 2.05 ms into the run.
+WRONG_PIN_LIMIT_US = 2150.0
 
 
 def packet(frame, subframe, row):
     """1-based count of the line packet (frame, subframe, row) on its link."""
     return (frame * 8 + subframe) * ROWS + row + 1
+
+
+# the head whose illumination fault is asserted across each reset of a scenario
+FAULTS = {'mem': [0], 'proc': [0], 'eth_tx': [0], 'receivers': [0, 1, 2, 3, 0]}
+
+
+def host_script(faults):
+    """The host's script after the case's writes, which start about 0.8 ms into the run. It
+    sets up the illumination of every head before the first reset and checks that it
+    runs. At each fault it writes ILLUM_CLEAR, which must leave the latch set. After the
+    last reset it checks the register path and every head's link, then sets up the
+    illumination again (an eth_tx reset returns it to its reset values), clears the
+    latches and checks that every head is lit again."""
+    lines = []
+
+    def setup():
+        for h in range(4):
+            base = HEAD_BLOCK * (h + 1)
+            lines.extend([f'onlimit {h} {LIMIT_CLOCKS}',
+                          f'write {base + TRIG_PERIOD:04x} {PERIOD_CLOCKS:08x}',
+                          f'write {base + TRIG_WIDTH:04x} {WIDTH_CLOCKS:08x}',
+                          f'write {base + ILLUM_LIMIT:04x} {LIMIT_CLOCKS:08x}',
+                          f'write {base + ILLUM_CLEAR:04x} 00000001'])
+        lines.append('write 0003 0000000f')
+        lines.extend(f'poll {HEAD_BLOCK * (h + 1) + 1:04x} 3 3 1500' for h in range(4))
+        lines.append('wait 60')
+        lines.extend(f'ontime {h} {LIMIT_CLOCKS // 2} {LIMIT_CLOCKS}' for h in range(4))
+        lines.extend(f'read {HEAD_BLOCK * (h + 1) + ILLUM_STATUS:04x} 00000006 00000000' for h in range(4))
+
+    # The receive eye search loses requests after an eth_rx reset until it has settled
+    # again, and it needs frames to settle, so the host repeats an unanswered request
+    # after 20 us, as the interface tells a host to do.
+    lines.extend(['resend 20', 'note illumination on every head'])
+    setup()
+    seen = set()
+    for head in faults:
+        status = HEAD_BLOCK * (head + 1) + ILLUM_STATUS
+        clear = HEAD_BLOCK * (head + 1) + ILLUM_CLEAR
+        if head in seen:
+            # the earlier fault has ended, and the head is lit again before the next one
+            lines.extend([f'faultwait {head} 1 3000', 'wait 50', f'write {clear:04x} 00000001',
+                          f'read {status:04x} 00000006 00000000'])
+        seen.add(head)
+        lines.extend([f'note fault on head {head}', f'faultwait {head} 0 3000',
+                      f'write {clear:04x} 00000001', f'read {status:04x} 00000007 00000006'])
+    lines.extend([f'faultwait {faults[-1]} 1 3000', 'wait 1000', 'note after the resets',
+                  'read 0000 ffffffff 49544f46'])
+    lines.extend(f'poll {HEAD_BLOCK * (h + 1) + 1:04x} 3 3 1500' for h in range(4))
+    setup()
+    return '\n'.join(lines) + '\n'
 
 
 # name: list of (domain, head whose packets time it, frame, subframe, first row, last row).
@@ -116,10 +169,9 @@ def make_case(out_dir):
             last_packet_end_ns=last_packet_end(records)))
         cases.append(dict(records=records, events=events))
     case = dict(settings, heads=entries)
-    for name, text in (('case.json', json.dumps(case)), ('host.txt', HOST_SCRIPT)):
-        with open(os.path.join(out_dir, name + '.part'), 'w') as out:
-            out.write(text)
-        os.replace(os.path.join(out_dir, name + '.part'), os.path.join(out_dir, name))
+    with open(os.path.join(out_dir, 'case.json.part'), 'w') as out:
+        out.write(json.dumps(case))
+    os.replace(os.path.join(out_dir, 'case.json.part'), os.path.join(out_dir, 'case.json'))
     return case, cases
 
 
@@ -313,14 +365,22 @@ def case():
     return out_dir, settings, heads
 
 
-def simulate(binary, case_dir, name, resets):
+def simulate(binary, case_dir, name, resets, faults, extra=(), limit_us=None):
     run_dir = os.path.join(RUNS, name)
     case, _ = run_top.prepare(case_dir, run_dir)
-    limit_us = max(h['last_packet_end_ns'] for h in case['heads']) / 1000.0 + DRAIN_US + 1000.0
-    arguments = [f'+limit_us={limit_us}', f'+drain_us={DRAIN_US}', f'+probe={PROBE_ADDRESS:x}']
+    # prepare links the case's host script, where it has one, and each scenario has its own
+    script = os.path.join(run_dir, 'host.txt')
+    if os.path.lexists(script):
+        os.remove(script)
+    with open(script, 'w') as out:
+        out.write(host_script(faults))
+    if limit_us is None:
+        limit_us = max(h['last_packet_end_ns'] for h in case['heads']) / 1000.0 + DRAIN_US + 1000.0
+    arguments = [f'+limit_us={limit_us}', f'+drain_us={DRAIN_US}', f'+probe={PROBE_ADDRESS:x}', *extra]
     for index, (domain, head, frame, subframe, first, last) in enumerate(resets):
         arguments.append(f'+reset{index}={domain},{head},{packet(frame, subframe, first)},'
                          f'{packet(frame, subframe, last)}')
+        arguments.append(f'+fault{index}={faults[index]}')
     code = run_top.simulate([binary, *arguments], run_dir, progress=False)
     text = open(os.path.join(run_dir, 'sim.log')).read()
     return run_dir, code, text
@@ -343,7 +403,37 @@ def cut_problems(run_dir, windows, resets):
     return problems
 
 
-def log_problems(code, text, resets):
+def illumination_problems(text, resets, faults, windows):
+    """The drivers' counts at the end of the run, and each fault held from before its
+    reset to after its end."""
+    problems = []
+    found = re.search(r'tb_top: illumination fault errors (\d+) (\d+) (\d+) (\d+), limit errors '
+                      r'(\d+) (\d+) (\d+) (\d+), short pulses (\d+) (\d+) (\d+) (\d+), '
+                      r'longest on-time (\d+) (\d+) (\d+) (\d+)', text)
+    if not found:
+        return ['no illumination summary']
+    counts = [int(x) for x in found.groups()]
+    fault_errors, limit_errors, longest = counts[0:4], counts[4:8], counts[12:16]
+    for h in range(4):
+        if fault_errors[h]:
+            problems.append(f'head {h}: illum_en on {fault_errors[h]} times with the fault asserted')
+        if limit_errors[h]:
+            problems.append(f'head {h}: {limit_errors[h]} frames over the on-time limit')
+        if longest[h] < LIMIT_CLOCKS // 2:
+            problems.append(f'head {h}: illumination never ran (longest on-time {longest[h]} clocks)')
+    for index, head in enumerate(faults):
+        start = re.search(rf'tb_top: fault {index} head {head} from ([\d.]+) ns', text)
+        end = re.search(rf'tb_top: fault {index} head {head} until ([\d.]+) ns', text)
+        if not start or not end:
+            problems.append(f'fault {index} on head {head} never asserted or never released')
+        elif index in windows and not (float(start.group(1)) < windows[index][0]
+                                       and float(end.group(1)) > windows[index][1]):
+            problems.append(f'fault {index} on head {head} does not span reset {index} '
+                            f'({resets[index][0]})')
+    return problems
+
+
+def log_problems(code, text, resets, host_commands):
     problems = []
     if code:
         problems.append(f'simulator exited with {code}')
@@ -354,7 +444,7 @@ def log_problems(code, text, resets):
         problems.append('SDRAM model errors or no SDRAM summary')
     if 'tb_top: phy errors 0,' not in text:
         problems.append('PHY model errors or no PHY summary')
-    if 'tb_top: control errors 0, host commands 6' not in text:
+    if f'tb_top: control errors 0, host commands {host_commands}\n' not in text:
         problems.append('control model or host script errors, or no control summary')
     windows = {}
     for index in range(len(resets)):
@@ -396,10 +486,13 @@ def probe_problems(run_dir, text, resets):
 MISSES = {}
 
 
-def analyse(run_dir, case_dir, settings, heads, resets, code=0):
+def analyse(run_dir, case_dir, settings, heads, resets, faults, code=0):
     """Every problem of one finished run, as a list of strings."""
     text = open(os.path.join(run_dir, 'sim.log')).read()
-    problems, windows = log_problems(code, text, resets)
+    script = open(os.path.join(run_dir, 'host.txt')).read().splitlines()
+    commands = len([line for line in script if len(line) >= 2 and not line.startswith('#')])
+    problems, windows = log_problems(code, text, resets, commands)
+    problems += illumination_problems(text, resets, faults, windows)
     problems += probe_problems(run_dir, text, resets)
     problems += cut_problems(run_dir, windows, resets)
     if [p for p in problems if 'never' in p or 'exited' in p]:
@@ -445,6 +538,19 @@ def analyse(run_dir, case_dir, settings, heads, resets, code=0):
 def test_reset_in_mid_traffic(binary, case, name):
     case_dir, settings, heads = case
     resets = SCENARIOS[name]
-    run_dir, code, _ = simulate(binary, case_dir, name, resets)
-    problems = analyse(run_dir, case_dir, settings, heads, resets, code)
+    run_dir, code, _ = simulate(binary, case_dir, name, resets, FAULTS[name])
+    problems = analyse(run_dir, case_dir, settings, heads, resets, FAULTS[name], code)
     assert not problems, '; '.join(problems)
+
+
+def test_interlock_check_catches_a_wrong_pin(binary, case):
+    """Each head's fault input wired to the next head's driver: head 0 keeps lighting
+    through its fault across the proc reset, and the driver must count it. The run stops
+    shortly after the reset."""
+    case_dir, settings, heads = case
+    resets = SCENARIOS['proc']
+    run_dir, code, text = simulate(binary, case_dir, 'interlock_wrong_pin', resets, FAULTS['proc'],
+                                   extra=['+illum_wrong_pin'], limit_us=WRONG_PIN_LIMIT_US)
+    _, windows = log_problems(code, text, resets, 0)
+    problems = illumination_problems(text, resets, FAULTS['proc'], windows)
+    assert any(p.startswith('head 0: illum_en on') for p in problems), text[-3000:]

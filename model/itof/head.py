@@ -23,6 +23,17 @@ REG_OFFSET_COUNT = 2 * WIDTH
 CONTROL_RESTART = 1
 CONTROL_COMMIT = 2
 
+# Event counters of the register map that the model predicts, by offset. FRAMES_DROPPED
+# stays zero because the model never holds a buffer.
+COUNTERS = {0x010: 'frames_in', 0x011: 'crc_errors', 0x012: 'rows_invalid', 0x013: 'frames_out',
+            0x014: 'frames_dropped', 0x015: 'frames_no_start', 0x016: 'link_losses',
+            0x017: 'retrains', 0x018: 'rows_malformed', 0x01D: 'restarts'}
+
+# The receiver retrains after this many byte slots without a passed packet or training bytes.
+RETRAIN_SLOTS = 2048
+# training byte pairs that a short packet needs behind it to be seen as short
+SHORT_TRAINING_PAIRS = 4
+
 
 class AmbiguousStimulus(ValueError):
     """The stimulus lets the receiver's timing decide the result."""
@@ -94,7 +105,12 @@ class HeadModel:
         self.optional = []
         self.frames = []
         self.dropped_packets = 0
-        self.crc_errors = 0
+        self.counts = dict.fromkeys(COUNTERS.values(), 0)
+        self.no_start_number = None
+
+    @property
+    def crc_errors(self):
+        return self.counts['crc_errors']
 
     # Register access
 
@@ -109,6 +125,7 @@ class HeadModel:
             if value & CONTROL_COMMIT:
                 self.commit_pending = True
             if value & CONTROL_RESTART:
+                self.counts['restarts'] += 1
                 self.link_lost(time_ns, 0.0)
         else:
             raise ValueError(f'head register 0x{offset:03x} is not modelled')
@@ -135,11 +152,6 @@ class HeadModel:
         """fields: one packet's decoded fields (decode_packets, indexed)."""
         self.check_gap(time_ns)
         number, sub, row = fields['frame'], fields['subframe'], fields['row']
-        # A packet that fails its CRC is counted and changes nothing else.
-        if not fields['crc_ok']:
-            self.crc_errors += 1
-            self.dropped_packets += 1
-            return
 
         # while the lanes retrain after a reconnection nothing is received
         if self.link_back_ns is not None and time_ns < self.link_back_ns + self.retrain_ns:
@@ -149,7 +161,19 @@ class HeadModel:
                     f'within the retraining time after the link came back')
             self.dropped_packets += 1
             return
-        if not fields['start_ok'] or row >= self.rows:
+
+        # Without its start bytes a packet leaves the receiver searching the sample bytes,
+        # which may frame a false packet.
+        if not fields['start_ok']:
+            raise AmbiguousStimulus(f'head {self.head}: a packet at {time_ns:.0f} ns has no start bytes')
+
+        # A packet that fails its CRC is counted and changes nothing else.
+        if not fields['crc_ok']:
+            self.counts['crc_errors'] += 1
+            self.dropped_packets += 1
+            return
+        if fields['spare'] or row >= self.rows:
+            self.counts['rows_malformed'] += 1
             self.dropped_packets += 1
             return
 
@@ -157,6 +181,10 @@ class HeadModel:
             self.close(time_ns, 'next frame')
         if self.open is None:
             if sub != 0 or number == self.last_number:
+                # a frame number that never opened is counted once
+                if number != self.last_number and number != self.no_start_number:
+                    self.counts['frames_no_start'] += 1
+                    self.no_start_number = number
                 self.dropped_packets += 1
                 return
             self.start_frame(number, time_ns)
@@ -188,6 +216,48 @@ class HeadModel:
                               time_ns, time_ns, np.zeros((SUBFRAMES, self.rows), dtype=bool))
         self.model_clear_pending = False
         self.last_number = number
+        self.counts['frames_in'] += 1
+
+    def stray_bytes(self, time_ns, data, idle_after):
+        """Bytes on the link outside whole line packets: a packet of the wrong length or noise.
+        idle_after is the number of training byte pairs that follow."""
+        pairs = len(data) // 2
+        if data[:2] == bytes(link.START) and pairs < link.PACKET_PAIRS:
+            # A short packet is seen as short only when the next start bytes come inside its
+            # length. Otherwise the receiver takes training bytes as the rest of the packet
+            # and its CRC fails.
+            if pairs + idle_after < link.PACKET_PAIRS:
+                if idle_after < SHORT_TRAINING_PAIRS:
+                    raise AmbiguousStimulus(f'head {self.head}: a short packet at {time_ns:.0f} ns '
+                                            f'is followed by {idle_after} training pairs')
+                self.malformed(time_ns)
+                return
+            seen = bytes(data) + bytes([link.TRAIN]) * (link.PACKET_BYTES - len(data))
+            if link.crc16(seen[2:966]) == (seen[966] << 8 | seen[967]):
+                raise AmbiguousStimulus(f'head {self.head}: a short packet at {time_ns:.0f} ns '
+                                        f'passes its CRC with the training bytes after it')
+            self.check_gap(time_ns)
+            self.counts['crc_errors'] += 1
+            self.dropped_packets += 1
+            return
+        if data[:2] == bytes(link.START):
+            if not noise(data[link.PACKET_BYTES:]):
+                raise AmbiguousStimulus(f'head {self.head}: a long packet at {time_ns:.0f} ns runs on '
+                                        f'into training or start bytes')
+            self.malformed(time_ns)
+            return
+        if pairs < RETRAIN_SLOTS or not noise(data) or idle_after * link.BYTE_PAIR_NS < self.retrain_ns:
+            raise AmbiguousStimulus(f'head {self.head}: noise at {time_ns:.0f} ns is shorter than '
+                                    f'{RETRAIN_SLOTS} byte slots, holds training or start bytes, or '
+                                    f'is not followed by the retraining time')
+        self.check_gap(time_ns)
+        self.counts['retrains'] += 1
+        self.link_back_ns = time_ns + pairs * link.BYTE_PAIR_NS
+
+    def malformed(self, time_ns):
+        self.check_gap(time_ns)
+        self.counts['rows_malformed'] += 1
+        self.dropped_packets += 1
 
     def check_gap(self, time_ns):
         if self.open is not None and time_ns - self.open.last_ns > GAP_TIMEOUT_NS:
@@ -203,6 +273,8 @@ class HeadModel:
         parity = frame.number & 1
         taps = self.buffers[parity]
         row_valid = frame.received.all(axis=0)
+        self.counts['rows_invalid'] += int((~row_valid).sum())
+        self.counts['frames_out'] += 1
         fill_before = np.zeros_like(self.state.fill) if frame.model_clear else self.state.fill
         results, self.state, s1 = fm.process_frame(taps[:, 0], taps[:, 1], self.state, frame.cfg,
                                                    row_valid, frame.model_clear, self.variant)
@@ -240,7 +312,12 @@ class HeadModel:
                     self.write_register(offset, value, event_time)
                 next_event += 1
 
-        for kind, argument, data in records:
+        lost = False
+        for index, (kind, argument, data) in enumerate(records):
+            # a pull with chatter before or after it is one link loss
+            if kind in (link.RECORD_UNPLUG, link.RECORD_CHATTER) and not lost:
+                self.counts['link_losses'] += 1
+            lost = kind in (link.RECORD_UNPLUG, link.RECORD_CHATTER)
             if kind == link.RECORD_PACKET:
                 time_ns += argument * link.BYTE_PAIR_NS
                 registers_until(time_ns)
@@ -248,6 +325,10 @@ class HeadModel:
                 time_ns += link.PACKET_PAIRS * link.BYTE_PAIR_NS
             elif kind == link.RECORD_IDLE:
                 time_ns += argument * link.BYTE_PAIR_NS
+            elif kind == link.RECORD_BYTES:
+                registers_until(time_ns)
+                self.stray_bytes(time_ns, data, idle_after(records, index + 1))
+                time_ns += argument // 2 * link.BYTE_PAIR_NS
             elif kind in (link.RECORD_UNPLUG, link.RECORD_CHATTER):
                 registers_until(time_ns)
                 self.check_gap(time_ns)
@@ -259,6 +340,26 @@ class HeadModel:
                     self.close(self.open.last_ns + GAP_TIMEOUT_NS, 'gap')
         registers_until(float('inf'))
         return b''.join(self.payloads)
+
+
+def noise(data):
+    """True when no byte is a training byte and neither lane holds its start byte."""
+    lanes = (data[0::2], data[1::2])
+    return (link.TRAIN not in data and link.START[0] not in lanes[0]
+            and link.START[1] not in lanes[1])
+
+
+def idle_after(records, index):
+    """Training byte pairs on the link from records[index] up to the next packet or bytes."""
+    pairs = 0
+    for kind, argument, _ in records[index:]:
+        if kind == link.RECORD_END:
+            return float('inf')
+        if kind in (link.RECORD_IDLE, link.RECORD_PACKET):
+            pairs += argument
+        if kind != link.RECORD_IDLE:
+            break
+    return pairs
 
 
 def decoded_packets(packets, chunk=2048):

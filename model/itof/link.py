@@ -84,7 +84,8 @@ def encode_packet(frame, subframe, row, tap_a, tap_b):
 
 
 def decode_packets(data):
-    """Fields of a (packets, 968) uint8 array. start_ok and crc_ok are boolean arrays."""
+    """Fields of a (packets, 968) uint8 array. start_ok and crc_ok are boolean arrays, and
+    spare holds bits 4:0 of the subframe byte, which must be zero."""
     data = np.asarray(data, dtype=np.uint8).reshape(-1, PACKET_BYTES)
     wide = data.astype(np.int64)
     samples = wide[:, 6:966].reshape(-1, WIDTH, 3)
@@ -93,6 +94,7 @@ def decode_packets(data):
         start_ok=(wide[:, 0] == START[0]) & (wide[:, 1] == START[1]),
         frame=(wide[:, 2] << 8) | wide[:, 3],
         subframe=wide[:, 4] >> 5,
+        spare=wide[:, 4] & 0x1F,
         row=wide[:, 5],
         tap_a=(samples[:, :, 0] << 4) | (samples[:, :, 1] >> 4),
         tap_b=((samples[:, :, 1] & 0xF) << 8) | samples[:, :, 2],

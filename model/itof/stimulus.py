@@ -36,6 +36,10 @@ PULL_IDLE_PAIRS = 600
 RESTART_AFTER_NS = 20_000
 RESTART_QUIET_MARGIN_NS = 50_000
 
+# Noise on running lanes never holds the training byte or either start byte, so the
+# receiver neither resynchronises nor frames a false packet inside it.
+NOISE_FORBIDDEN = (link.TRAIN, link.START[0], link.START[1])
+
 
 @dataclass
 class HeadStimulus:
@@ -175,6 +179,8 @@ def build_head(scene, head, schedule, events, image_rows, first_frame, size, kee
     flips = {}
     copies = {}
     extra_rows = {}
+    lengths = {}
+    garbage = []
     for event in events:
         kind = event['kind']
         if kind == 'drop':
@@ -213,7 +219,18 @@ def build_head(scene, head, schedule, events, image_rows, first_frame, size, kee
             lost[start:end] = True
             pulls.append((start, end, event))
         elif kind == 'corrupt':
-            flips[schedule.index(event['at'])] = (event['byte'], event['bit'])
+            flips[schedule.index(event['at'])] = (event['byte'], event['bit'],
+                                                  bool(event.get('fix_crc', False)))
+        elif kind == 'length':
+            index = schedule.index(event['at'])
+            if event['bytes'] % 2 or event['bytes'] < 8:
+                raise ValueError('a packet of the wrong length needs an even count of at least 8 bytes')
+            lengths[index] = (int(event['bytes']), event.get('follow_pairs'))
+        elif kind == 'garbage':
+            start = schedule.index(event['from'])
+            end = schedule.index(event['until'])
+            lost[start:end] = True
+            garbage.append((start, end, event))
         elif kind == 'registers':
             index = schedule.index(event['at'])
             if event['at'].get('subframe', 0) == 0:
@@ -237,6 +254,9 @@ def build_head(scene, head, schedule, events, image_rows, first_frame, size, kee
     cursor_ns = 0.0
     quiet_until_ns = -1.0
     pull_at = {start: (end, event) for start, end, event in pulls}
+    garbage_at = {start: (end, event) for start, end, event in garbage}
+    follow_at = None
+    noise = np.random.default_rng([scene['seed'], head])
     index = 0
     total = schedule.packets()
     rendered = None
@@ -275,6 +295,25 @@ def build_head(scene, head, schedule, events, image_rows, first_frame, size, kee
             index = end
             continue
 
+        if index in garbage_at:
+            # Random bytes on running lanes a little after the last packet, then training
+            # bytes for the retraining time before the next packet that is sent.
+            end, event = garbage_at[index]
+            stimulus.records.append((link.RECORD_IDLE, PULL_IDLE_PAIRS, None))
+            cursor_ns += PULL_IDLE_PAIRS * BYTE_PAIR_NS
+            pairs = int(round(event['duration_ns'] / BYTE_PAIR_NS))
+            data = noise.integers(0, 256, 2 * pairs, dtype=np.uint8)
+            data[np.isin(data, NOISE_FORBIDDEN)] ^= 0x01
+            stimulus.records.append((link.RECORD_BYTES, 2 * pairs, data.tobytes()))
+            stimulus.link_events.append(dict(kind='garbage', time_ns=cursor_ns,
+                                             duration_ns=pairs * BYTE_PAIR_NS))
+            cursor_ns += pairs * BYTE_PAIR_NS
+            quiet_until_ns = cursor_ns + RETRAIN_NS[size]
+            if end < total and schedule.time_ns(end) < quiet_until_ns:
+                raise ValueError('garbage must leave the link quiet for the retraining time')
+            index = end
+            continue
+
         frame_index, rest = divmod(index, 8 * rows)
         sub, row = divmod(rest, rows)
         if frame_index != rendered:
@@ -291,14 +330,36 @@ def build_head(scene, head, schedule, events, image_rows, first_frame, size, kee
             source = copies.get(index, index) - frame_index * 8 * rows
             packet = frame_packets[source].copy()
             if index in flips:
-                byte, bit = flips[index]
+                byte, bit, fix_crc = flips[index]
                 packet[byte] ^= 1 << bit
+                if fix_crc:
+                    crc = link.crc16(packet[2:966])
+                    packet[966], packet[967] = crc >> 8, crc & 0xFF
                 stimulus.corrupted.append(dict(frame_index=frame_index, subframe=sub, row=row,
-                                               byte=byte, bit=bit))
+                                               byte=byte, bit=bit, crc_fixed=fix_crc))
             start_ns = schedule.time_ns(index)
+            if follow_at is not None and follow_at[0] == index:
+                start_ns = follow_at[1]
             idle = int(round((start_ns - cursor_ns) / BYTE_PAIR_NS))
             if idle < 0:
                 raise ValueError('packets overlap in the schedule')
+            if index in lengths:
+                # cut short, or run on into noise
+                size, follow = lengths[index]
+                data = packet[:size].tobytes()
+                if size > link.PACKET_BYTES:
+                    extra = noise.integers(0, 256, size - link.PACKET_BYTES, dtype=np.uint8)
+                    extra[np.isin(extra, NOISE_FORBIDDEN)] ^= 0x01
+                    data += extra.tobytes()
+                stimulus.records.append((link.RECORD_IDLE, idle, None))
+                stimulus.records.append((link.RECORD_BYTES, size, data))
+                stimulus.link_events.append(dict(kind='length', time_ns=start_ns, bytes=size))
+                cursor_ns += (idle + size // 2) * BYTE_PAIR_NS
+                if follow is not None:
+                    # the next packet follows early, after this many training pairs
+                    follow_at = index + 1, cursor_ns + follow * BYTE_PAIR_NS
+                index += 1
+                continue
             stimulus.records.append((link.RECORD_PACKET, idle, packet.tobytes()))
             cursor_ns += (idle + link.PACKET_PAIRS) * BYTE_PAIR_NS
             for extra in range(extra_rows.get(index, 0)):

@@ -9,6 +9,14 @@ from . import link, scene as scene_module, stimulus, udp
 
 HEAD_BLOCK = 0x1000
 
+# Registers of a head that the counter script reads besides the model's counters
+REG_STATUS = 0x001
+REG_FRAMES_OUT = 0x013
+REG_SDRAM_STALLS = 0x019
+# high-water marks and the largest level each FIFO can reach, in words (the result FIFO's
+# mark includes its two stages in eth_tx)
+FIFO_MARKS = {0x01A: 512, 0x01B: 512, 0x01C: 1026}
+
 ASSUMPTIONS = [
     'SDRAM frame buffers start at zero. A row that is missing from a frame keeps what its '
     'buffer held. A packet that failed its CRC is dropped whole and changes nothing.',
@@ -63,6 +71,7 @@ def head_case(settings, head, stim, view, out_dir, keep_detail=False, variant=No
                 optional_payloads=[list(key) for key in model.optional],
                 frames_out_count=len(frames_out),
                 crc_errors=model.crc_errors, dropped_packets=model.dropped_packets,
+                counters=dict(model.counts),
                 last_packet_end_ns=round(sum_record_time(stim.records), 1)), model
 
 
@@ -75,6 +84,8 @@ def sum_record_time(records):
             total += argument * link.BYTE_PAIR_NS
         elif kind in (link.RECORD_UNPLUG, link.RECORD_CHATTER):
             total += argument
+        elif kind == link.RECORD_BYTES:
+            total += argument // 2 * link.BYTE_PAIR_NS
     return total
 
 
@@ -84,9 +95,42 @@ def write_case(scene_path, out_dir, size='short', rows=None, frames=None, spacin
     settings, heads = stimulus.build(scene, size, rows, frames, spacing, subframe_period_ns,
                                      start_idle_ns)
     os.makedirs(out_dir, exist_ok=True)
-    entries = [head_case(settings, stim.head, stim, scene['heads'][stim.head], out_dir)[0]
+    results = [head_case(settings, stim.head, stim, scene['heads'][stim.head], out_dir)
                for stim in heads]
-    return write_case_json(out_dir, settings, entries)
+    host = os.path.join(out_dir, 'host.txt')
+    if os.path.exists(host):
+        os.remove(host)
+    if scene.get('counter_check'):
+        with open(host, 'w') as out:
+            out.write(counter_script(settings, [model for _, model in results]))
+    return write_case_json(out_dir, settings, [entry for entry, _ in results])
+
+
+def counter_script(settings, models):
+    """Host script that reads every head's counters once the links have ended and the last
+    frames are out, and expects the counts of the model."""
+    if any(model.optional for model in models):
+        raise ValueError('the counters cannot be predicted for a scene with optional rows')
+    # the last frame may wait for the gap timeout, then takes about a frame to process
+    timeout_us = round((settings['gap_timeout_ns'] + 3 * settings['frame_period_ns']) / 1e3)
+    lines = ['# Counters once the links have ended, as the model predicts them', 'links']
+    for model in models:
+        base = HEAD_BLOCK * (model.head + 1)
+        lines.append(f"poll {base + REG_FRAMES_OUT:04X} FFFFFFFF "
+                     f"{model.counts['frames_out']:08X} {timeout_us}")
+    for model in models:
+        base = HEAD_BLOCK * (model.head + 1)
+        lines.append(f'note head {model.head} counters')
+        lines.append(f'read {base + REG_STATUS:04X} 00000003 00000003')
+        for offset, name in sorted(head_model.COUNTERS.items()):
+            lines.append(f'read {base + offset:04X} FFFFFFFF {model.counts[name]:08X}')
+        # The SDRAM write FIFO never fills at the full line rate (specification, section
+        # Memory), so calibration never waits for it.
+        lines.append(f'read {base + REG_SDRAM_STALLS:04X} FFFFFFFF 00000000')
+        for offset, words in FIFO_MARKS.items():
+            lines.append(f'within {base + offset:04X} 00000001 {words:08X}')
+    lines.append('note end of script')
+    return '\n'.join(lines) + '\n'
 
 
 def write_case_json(out_dir, settings, entries):

@@ -101,6 +101,9 @@ module tb_sdram #(
   logic [15:0] stat_wr_fifo_high;
   logic [31:0] stat_busy_cycles, stat_data_cycles;
   logic [15:0] frames_dropped;
+  logic        no_start_event;
+  int          frames_no_start = 0;
+  always @(posedge clk) if (no_start_event === 1'b1) frames_no_start++;
   logic        close_request = 1'b0;
   logic        flush_loop, flush_loop_q = 1'b0;
   always @(posedge clk) flush_loop_q <= flush_loop;
@@ -125,7 +128,7 @@ module tb_sdram #(
       .close_frame(close_request),
       .flush_request(flush_loop), .flush_done(flush_loop_q), .abandon(1'b0), .abandoning(),
       .write_idle(), .write_stall(), .write_level(), .frame_opened(), .frame_dropped(),
-      .frame_no_start(), .row_out_of_range(),
+      .frame_no_start(no_start_event), .row_out_of_range(),
       .rd_valid, .rd_ready, .rd_data,
       .wb_valid, .wb_ready, .wb_data,
       .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dq, .sd_dqm,
@@ -175,7 +178,7 @@ module tb_sdram #(
       .frame_cfg, .frame_cfg_valid, .frame_cfg_frame, .model_clear_req, .close_frame(1'b0),
       .flush_request(flush_loop), .flush_done(flush_loop_q), .abandon(1'b0), .abandoning(),
       .write_idle(), .write_stall(), .write_level(), .frame_opened(), .frame_dropped(),
-      .frame_no_start(), .row_out_of_range(),
+      .frame_no_start(no_start_event), .row_out_of_range(),
       .rd_valid, .rd_ready, .rd_data,
       .wb_valid, .wb_ready, .wb_data,
       .pin_cke, .pin_cs_n, .pin_ras_n, .pin_cas_n, .pin_we_n, .pin_ba, .pin_a, .pin_dqm,
@@ -1054,6 +1057,8 @@ module tb_sdram #(
     queue_frame(3, LINE_FULL, 0, 0, none, none, 0);
     wait_frames_out(3, source_time - cycle + WAIT_LIMIT);
     $display("FRAMES_DROPPED %0d", frames_dropped);
+    if (frames_no_start != 1)
+      fail($sformatf("%0d frames without a start counted, 1 expected", frames_no_start));
   endtask
 
   // A stopped pipeline keeps frame 0 in buffer 0, so frame 2 is dropped. Its
@@ -1268,6 +1273,7 @@ module tb_sdram #(
     $display("FRAMES_OUT %0d ROWS_OUT %0d INVALID_ROWS %0d WORDS_CHECKED %0d", frames_out, rows_out,
              invalid_out, checked_words);
     $display("WR_FIFO_HIGH %0d", stat_wr_fifo_high);
+    $display("FRAMES_NO_START %0d", frames_no_start);
     $display("CYCLES %0d", cycle);
     $display("RESULT %s failures %0d", failures == 0 ? "PASS" : "FAIL", failures);
     $finish;

@@ -4,8 +4,12 @@
 //   expect ADDR DATA STATUS    write and expect that reply status
 //   read ADDR MASK VALUE [ST]  expect status ST (done if left out) and (data & MASK) == VALUE
 //   poll ADDR MASK VALUE US    read until (data & MASK) == VALUE, at most US microseconds
+//   within ADDR LOW HIGH       expect done and LOW <= data <= HIGH
+//   links                      wait until every head link has sent its last record
 //   wait US                    let time pass
+//   resend US                  send a request again after US microseconds without a reply (1000 at start)
 //   fault HEAD LEVEL           drive the head's illum_fault_n pin
+//   faultwait HEAD LEVEL US    wait until the testbench drives that pin to LEVEL, at most US microseconds
 //   link LEVEL                 the PHY's copper link up (1) or down (0)
 //   onlimit HEAD CLOCKS        the illumination driver's on-time limit a frame (decimal)
 //   sensor HEAD REG VALUE      the head's sensor model holds VALUE in register REG
@@ -19,6 +23,7 @@ int unsigned host_commands = 0;
 int unsigned host_errors   = 0;
 bit          host_done     = 0;
 logic [15:0] host_seq      = 16'hA000;
+real         host_resend   = 1000000.0;
 
 task automatic host_request(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [7:0] status, output logic [31:0] result);
@@ -27,12 +32,16 @@ task automatic host_request(input bit write, input logic [15:0] address, input l
   seq = host_seq;
   host_seq++;
   phy.status_by_seq[seq] = 8'hFF;
-  if (write) phy.send_write(seq, address, data);
-  else       phy.send_read(seq, address);
-  phy.wait_sent();
   deadline = $realtime + 1000000.0;
-  while (phy.status_by_seq[seq] == 8'hFF && $realtime < deadline)
-    #100.0;
+  do begin
+    realtime resend_at;
+    if (write) phy.send_write(seq, address, data);
+    else       phy.send_read(seq, address);
+    phy.wait_sent();
+    resend_at = $realtime + host_resend;
+    while (phy.status_by_seq[seq] == 8'hFF && $realtime < resend_at && $realtime < deadline)
+      #100.0;
+  end while (phy.status_by_seq[seq] == 8'hFF && $realtime < deadline);
   status = phy.status_by_seq[seq];
   result = phy.data_by_seq[seq];
 endtask
@@ -109,6 +118,17 @@ task automatic host_run(input string path);
         if (status != 8'd0 || (result & b) != c)
           host_fail(line, $sformatf("timeout, status %0d data %08x", status, result));
       end
+      "within": begin
+        if ($sscanf(line, "%s %h %h %h", verb, a, b, c) != 4) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        host_request(0, 16'(a), 32'h0, status, result);
+        if (status != 8'd0 || result < b || result > c)
+          host_fail(line, $sformatf("status %0d data %08x", status, result));
+      end
+      "links":
+        wait (link_ended == 4'hF);
       "wait": begin
         if ($sscanf(line, "%s %d", verb, d) != 2) begin
           host_fail(line, "cannot read the line");
@@ -122,6 +142,24 @@ task automatic host_run(input string path);
           continue;
         end
         fault_assert[d] = !a[0];
+      end
+      "resend": begin
+        if ($sscanf(line, "%s %d", verb, d) != 2 || d < 1) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        host_resend = d * 1000.0;
+      end
+      "faultwait": begin
+        if ($sscanf(line, "%s %d %d %d", verb, d, a, b) != 4 || d < 0 || d > 3) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        deadline = $realtime + b * 1000.0;
+        while (fault_assert[d] != !a[0] && $realtime < deadline)
+          #100.0;
+        if (fault_assert[d] != !a[0])
+          host_fail(line, "timeout");
       end
       "link": begin
         if ($sscanf(line, "%s %d", verb, d) != 2) begin

@@ -23,7 +23,7 @@ def sources():
     return [package] + rtl + ecp5 + models + [os.path.join(ROOT, 'tb/top/tb_top.sv')]
 
 
-def build(obj, rows, extra=(), optimize='-O1'):
+def build(obj, rows, extra=(), optimize='-O2'):
     os.makedirs(obj, exist_ok=True)
     command = ['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style',
                '--top-module', 'tb_top', f'-GROWS={rows}', '--Mdir', obj, '-o', 'tb_top',
@@ -100,9 +100,11 @@ def simulate(command, run_dir, progress):
 
 def run(binary, case_dir, run_dir, limit_us=None, drain_us=4000.0, progress=False):
     case, writes = prepare(case_dir, run_dir)
+    host = os.path.exists(os.path.join(case_dir, 'host.txt'))
     if limit_us is None:
-        # every link ends, then the drain time and 1 ms more
-        limit_us = max(head['last_packet_end_ns'] for head in case['heads']) / 1000.0 + drain_us + 1000.0
+        # every link ends, then the drain time and 1 ms more, and 8 ms for a host script
+        limit_us = (max(head['last_packet_end_ns'] for head in case['heads']) / 1000.0 + drain_us
+                    + (9000.0 if host else 1000.0))
     # a scene may carry settings of the testbench hooks, such as a proc reset
     code = simulate([binary, f'+limit_us={limit_us}', f'+drain_us={drain_us}',
                      *case.get('plusargs', [])], run_dir, progress)
@@ -131,6 +133,8 @@ def run(binary, case_dir, run_dir, limit_us=None, drain_us=4000.0, progress=Fals
     m = re.search(r'control errors (\d+), host commands (\d+)', text)
     if not m or int(m.group(1)):
         problems.append('control model or host script errors' if m else 'no control summary in the log')
+    if host and 'tb_top: host end of script' not in text:
+        problems.append('the host script did not reach its end')
     compare = subprocess.run([sys.executable, '-m', 'itof.compare', case_dir, run_dir],
                              env=dict(os.environ, PYTHONPATH=os.path.join(ROOT, 'model')),
                              capture_output=True, text=True)
@@ -148,7 +152,7 @@ def main():
     parser.add_argument('--limit-us', type=float, default=None)
     parser.add_argument('--drain-us', type=float, default=4000.0,
                         help='time after the last link ends (default 4 ms)')
-    parser.add_argument('--optimize', default='-O1', choices=('-O1', '-O2'))
+    parser.add_argument('--optimize', default='-O2', choices=('-O1', '-O2'))
     parser.add_argument('--progress', action='store_true', help='echo the progress lines')
     parser.add_argument('--build-only', action='store_true')
     parser.add_argument('--no-build', action='store_true', help='take the binary already built')

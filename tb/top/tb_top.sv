@@ -48,6 +48,13 @@ module tb_top #(
     );
   end
 
+  // With +illum_wrong_pin each head's fault input is wired to the next head's driver, so
+  // that the drivers' fault check can be seen to fail.
+  logic [3:0] fault_pin_n;
+
+  assign fault_pin_n = $test$plusargs("illum_wrong_pin") ? {illum_fault_n[0], illum_fault_n[3:1]}
+                                                         : illum_fault_n;
+
   assign head0_scl = sensor_scl_low[0] ? 1'b0 : 1'bz;
   assign head0_sda = sensor_sda_low[0] ? 1'b0 : 1'bz;
   assign head1_scl = sensor_scl_low[1] ? 1'b0 : 1'bz;
@@ -132,8 +139,8 @@ module tb_top #(
     .head0_trig(trig[0]), .head1_trig(trig[1]), .head2_trig(trig[2]), .head3_trig(trig[3]),
     .head0_illum_en(illum_en[0]), .head1_illum_en(illum_en[1]), .head2_illum_en(illum_en[2]),
     .head3_illum_en(illum_en[3]),
-    .head0_illum_fault_n(illum_fault_n[0]), .head1_illum_fault_n(illum_fault_n[1]),
-    .head2_illum_fault_n(illum_fault_n[2]), .head3_illum_fault_n(illum_fault_n[3]),
+    .head0_illum_fault_n(fault_pin_n[0]), .head1_illum_fault_n(fault_pin_n[1]),
+    .head2_illum_fault_n(fault_pin_n[2]), .head3_illum_fault_n(fault_pin_n[3]),
     .head0_pwr_en(pwr_en[0]), .head1_pwr_en(pwr_en[1]), .head2_pwr_en(pwr_en[2]), .head3_pwr_en(pwr_en[3]),
     .head0_rst_n(head_rst_n[0]), .head1_rst_n(head_rst_n[1]), .head2_rst_n(head_rst_n[2]),
     .head3_rst_n(head_rst_n[3]),
@@ -298,6 +305,7 @@ module tb_top #(
   // cycle after the reset ends.
   real  request_delay = 0.0;
   event request_measured;
+  bit   reset_ended [8];
 
   task automatic hold_reset(input string domain, input bit hold);
     case (domain)
@@ -348,6 +356,7 @@ module tb_top #(
     wait_reset_end(domain);
     $display("tb_top: reset %0d %s released %0.1f ns, ended %0.1f ns", index, domain, release_at,
              $realtime);
+    reset_ended[index] = 1'b1;
     #20000.0;
     phy.damage_allowed = 1'b0;
   endtask
@@ -404,10 +413,34 @@ module tb_top #(
     return 1'b1;
   endfunction
 
+  // Illumination fault across a reset
+  // +fault<n>=<head> asserts that head's illumination fault three packets (19 us) before
+  // reset n starts and releases it four eth_tx clocks after the reset ends. The driver
+  // model flags any enable in that time. The lead lets a host write and read under the
+  // fault get their replies before an eth_tx reset, behind a datagram of 11 us.
+  task automatic illumination_fault(input int index, input int faulted, input int head, input int first);
+    wait_packet(head, first - 3);
+    fault_assert[faulted] = 1'b1;
+    $display("tb_top: fault %0d head %0d from %0.1f ns", index, faulted, $realtime);
+    wait (reset_ended[index]);
+    repeat (4) @(posedge dut.eth_tx_clk);
+    fault_assert[faulted] = 1'b0;
+    $display("tb_top: fault %0d head %0d until %0.1f ns", index, faulted, $realtime);
+  endtask
+
   for (genvar n = 0; n < 8; n++) begin : domain_reset_slot
     string       domain;
-    int          head, first, last;
+    int          head, first, last, faulted;
     int unsigned address;
+
+    initial
+      if (reset_setting(n, domain, head, first, last) && $value$plusargs($sformatf("fault%0d=%%d", n), faulted)) begin
+        if (faulted < 0 || faulted > 3) begin
+          $display("tb_top: ERROR cannot read +fault%0d", n);
+          $finish;
+        end
+        illumination_fault(n, faulted, head, first);
+      end
 
     initial
       if (reset_setting(n, domain, head, first, last))
@@ -574,6 +607,15 @@ module tb_top #(
     $display("tb_top: phy errors %0d, datagrams %0d %0d %0d %0d", phy.errors, phy.head_datagrams[0],
              phy.head_datagrams[1], phy.head_datagrams[2], phy.head_datagrams[3]);
     $display("tb_top: control errors %0d, host commands %0d", control_errors(), host_commands);
+    $display("tb_top: illumination fault errors %0d %0d %0d %0d, limit errors %0d %0d %0d %0d, short pulses %0d %0d %0d %0d, longest on-time %0d %0d %0d %0d",
+             head_board[0].illumination.fault_errors, head_board[1].illumination.fault_errors,
+             head_board[2].illumination.fault_errors, head_board[3].illumination.fault_errors,
+             head_board[0].illumination.limit_errors, head_board[1].illumination.limit_errors,
+             head_board[2].illumination.limit_errors, head_board[3].illumination.limit_errors,
+             head_board[0].illumination.pulse_errors, head_board[1].illumination.pulse_errors,
+             head_board[2].illumination.pulse_errors, head_board[3].illumination.pulse_errors,
+             head_board[0].illumination.longest, head_board[1].illumination.longest,
+             head_board[2].illumination.longest, head_board[3].illumination.longest);
     $finish;
   end
 

@@ -36,9 +36,10 @@ Every module runs from `model/` on the path, for example
 The receiver opens a frame on a subframe 0 packet whose frame number differs from the last
 frame it opened. The head settings (`GAIN_A` to `CRT_TOL`) are captured at that packet, and a
 pending offset table commit swaps the copies there too, so one set of values serves all
-eight subframes and the processing of that frame. Every packet of the open frame is
-calibrated and written to buffer `frame mod 2`, including one that failed its CRC, because
-the receiver forwards samples before the CRC is known.
+eight subframes and the processing of that frame. Every accepted packet of the open frame
+is calibrated and written to buffer `frame mod 2`. A packet that failed its CRC or has a
+malformed header is only counted, because the receiver holds each row until its CRC and
+header have passed.
 
 A frame closes on the first of these:
 
@@ -97,8 +98,43 @@ The short size is 320 x 8 (a band of the full image) for 10 to 15 frames, the fu
 
 Event kinds: `pull` (from a position to a position, with optional chatter before and
 after), `stall` (the head sends nothing for a time, then goes on where it stopped),
-`corrupt` (one bit of one packet), `registers` (writes and offset changes, with an optional
-commit). A position is a frame index, a subframe and a fraction of the rows.
+`corrupt` (one bit of one packet, with `fix_crc` to send the CRC of the changed packet),
+`length` (one packet cut short or run on into noise, `bytes` long), `garbage` (noise on
+running lanes for `duration_ns`, then training bytes for the retraining time, with the
+packets from one position to another not sent), `registers` (writes and offset changes,
+with an optional commit), `restart`, `drop`, `reorder` and `extra_rows`. A position is a
+frame index, a subframe and a fraction of the rows. Noise never holds the training byte or
+a start byte, so the receiver can neither resynchronise inside it nor frame a false packet.
+
+The scenes below are made for the top-level testbench and are not scored.
+
+| Scene | What it exercises |
+|---|---|
+| `restart` | heads 1 and 3 restarted by register in mid-frame and in subframe 7 |
+| `frame_errors` | subframe 0 lost (head 0), rows past the frame (head 1), the last rows of every subframe lost (head 2), a repeated and a swapped row (head 3) |
+| `proc_reset` | proc reset alone in subframe 7 of frame 4 |
+| `link_errors` | header bytes corrupted, one with its CRC made right (head 0), a 900 and a 1,000-byte packet (head 1), `GAIN_A` and `MATCH_TH` written in one subframe (head 2), 300 us of noise that retrains the lanes (head 3) |
+
+## Counters
+
+The model counts what the register map's head counters count: `FRAMES_IN`, `CRC_ERRORS`,
+`ROWS_INVALID`, `FRAMES_OUT`, `FRAMES_DROPPED` (always 0, because the model never holds a
+buffer), `FRAMES_NO_START`, `LINK_LOSSES` (one for each run of unplug and chatter records),
+`RETRAINS` (one for each stretch of noise), `ROWS_MALFORMED` and `RESTARTS`. A packet is
+taken in this order: inside the retraining time it is lost uncounted, then a failed CRC
+counts in `CRC_ERRORS`, then nonzero spare bits of the subframe byte or a row of `ROWS` or
+more count in `ROWS_MALFORMED`. A short packet counts in `ROWS_MALFORMED` when the next
+start bytes come inside its length, and otherwise in `CRC_ERRORS`, because the receiver
+then reads training bytes as the rest of the packet. A packet without its start bytes, a
+short packet cut after fewer than four training pairs and noise shorter than 2,048 byte
+pairs are refused as ambiguous, because the receiver's search then decides the outcome.
+
+A scene with `"counter_check": true` gets a `host.txt` from `tbgen`. The top-level testbench
+runs it after the case's register writes: it waits for every link to end, polls
+`FRAMES_OUT` of each head until the model's count, then reads `STATUS` (link up, lanes
+trained) and every counter and expects the model's counts. `SDRAM_STALLS` must read 0,
+because the write FIFO never fills at the full line rate, and each high-water mark must lie
+between 1 and the size of its FIFO.
 
 ## Testbench files
 
@@ -119,7 +155,8 @@ expected output.
 | `heads[].cfg` | register values written at setup |
 | `heads[].drift_ppm`, `heads[].lane_skew_ps` | for the head link model |
 | `heads[].register_writes` | `time_ns`, `deadline_ns` and `[word address, value]` pairs, the first entry being the setup (offset table, commit, settings) |
-| `heads[].link_events`, `heads[].reconnections` | unplug and chatter records with their times, and when the clock came back |
+| `heads[].link_events`, `heads[].reconnections` | unplug, chatter, garbage and wrong-length records with their times, and when the clock came back |
+| `heads[].counters` | the head counters the model predicts, named as in the register map |
 | `heads[].expected_payloads`, `frames_out_count` | size of the expected output |
 | `assumptions` | the rules above that the RTL must follow for the case to match |
 
