@@ -131,6 +131,8 @@ module EHXPLLL #(
             generation = generation + 1;
         end
 
+    real    watchdog_drop = -1.0;
+
     initial forever begin : watchdog
         integer seen;
         seen = edge_count;
@@ -138,6 +140,7 @@ module EHXPLLL #(
         if (edge_count == seen || reset) begin
             running = 1'b0;
             steady_edges = 0;
+            watchdog_drop = $realtime;
             if (edge_count == seen)
                 last_edge = -1.0;
         end
@@ -148,15 +151,32 @@ module EHXPLLL #(
         steady_edges = 0;
     end
 
+    // LOCK is checked every 1 ns from the time it rises and falls at the first check
+    // that finds the PLL stopped. The timer sleeps until the loss and then waits for
+    // that check, since a wake-up every nanosecond costs a simulator time slot. A
+    // loss exactly at a check is seen by it when the watchdog made it, because the
+    // watchdog's delay started earlier, and by the next one when a CLKI edge or RST
+    // made it.
+    real    lock_time;
+    real    since_ps;
+    real    checks;
+
     initial forever begin : lock_timer
         integer started;
         locked = 1'b0;
         wait (running);
         started = generation;
         #(LOCK_NS);
-        while (running && generation == started) begin
+        if (running && generation == started) begin
             locked = 1'b1;
-            #(1.0);
+            lock_time = $realtime;
+            wait (!(running && generation == started));
+            since_ps = $floor(($realtime - lock_time) * 1000.0 + 0.5);
+            checks = $floor((since_ps + 999.0) / 1000.0);
+            if (since_ps == checks * 1000.0 && watchdog_drop != $realtime)
+                checks = checks + 1.0;
+            if (checks * 1000.0 > since_ps)
+                #((checks * 1000.0 - since_ps) / 1000.0);
         end
     end
 

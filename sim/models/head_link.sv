@@ -78,6 +78,22 @@ module head_link #(
   logic [63:0] past0 = '0;
   logic [63:0] past1 = '0;
 
+  // The process sleeps only up to the changes it plays. A lane assignment that keeps the
+  // lane's level is dropped, and its delay is carried to the next change, so the link
+  // wakes the simulator for real edges only. Each step is rounded to the 1 ps time
+  // precision on its own, exactly as a delay control rounds it, so every edge keeps the
+  // time it had with a delay for each step.
+  longint pending_ps = 0;
+
+  function automatic void step(real delay_ns);
+    pending_ps += longint'(delay_ns * 1.0e3);
+  endfunction
+
+  task automatic wake();
+    #(real'(pending_ps) * 1.0e-3);
+    pending_ps = 0;
+  endtask
+
   // one bit on each lane, then the clock edge in its middle
   task automatic send_bit(logic next0, logic next1, logic edge_level);
     real  skew0, skew1;
@@ -91,18 +107,39 @@ module head_link #(
     // Skews less than the 1 ps time precision apart change both lanes in one
     // assignment. Verilator 5.046 does not wake an event control for a change
     // made after a zero delay until the process next resumes, which moved that
-    // lane's edges late by a second tap delay in DELAYF.
+    // lane's edges late by a second tap delay in DELAYF. This branch keeps a
+    // delay for every step, as the receiver tests plant that fault in it.
     if (skew0 - skew1 < 0.001 && skew1 - skew0 < 0.001) begin
       #(half_ns + skew0) lane = {bit1, bit0};
       #(half_ns - skew0) clk = edge_level;
     end else if (skew0 < skew1) begin
-      #(half_ns + skew0) lane[0] = bit0;
-      #(skew1 - skew0)   lane[1] = bit1;
-      #(half_ns - skew1) clk = edge_level;
+      step(half_ns + skew0);
+      if (lane[0] !== bit0) begin
+        wake();
+        lane[0] = bit0;
+      end
+      step(skew1 - skew0);
+      if (lane[1] !== bit1) begin
+        wake();
+        lane[1] = bit1;
+      end
+      step(half_ns - skew1);
+      wake();
+      clk = edge_level;
     end else begin
-      #(half_ns + skew1) lane[1] = bit1;
-      #(skew0 - skew1)   lane[0] = bit0;
-      #(half_ns - skew0) clk = edge_level;
+      step(half_ns + skew1);
+      if (lane[1] !== bit1) begin
+        wake();
+        lane[1] = bit1;
+      end
+      step(skew0 - skew1);
+      if (lane[0] !== bit0) begin
+        wake();
+        lane[0] = bit0;
+      end
+      step(half_ns - skew0);
+      wake();
+      clk = edge_level;
     end
   endtask
 
