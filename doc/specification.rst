@@ -2531,8 +2531,8 @@ that are not attributed to any unit. The solve needs 7 multipliers a head, not 1
    * - Buffer
      - Shape
      - EBRs
-   * - receive FIFO, rx to mem, three rows of 322 words
-     - 1,024 x 36
+   * - receive FIFO, rx to mem, and the hold buffer of one row
+     - 512 x 36 each
      - 2
    * - offset tables, two banks of 320 x 24 bits and the shadow table
      - 1,024 x 18 each
