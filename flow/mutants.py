@@ -30,6 +30,7 @@ TARGETS = {
     'rtl/ctrl/ctrl_head_io.sv': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_ctrl_head_io.py -k test_scenario',
     'rtl/pipe/pipe_rows.sv': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_top.py -k "test_case_matches_model and room_target"',
     'flow/synth.py': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_flow.py',
+    'flow/hold.py': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_flow.py',
 }
 
 # operators: name, pattern, replacement function

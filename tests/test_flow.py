@@ -223,3 +223,35 @@ def test_planted_fault_whose_check_times_out_fails(tmp_path, monkeypatch):
     row['check'] = 'false'
     _, state, _ = mutants.check_one(row, ['unit.sv'], timeout=5)
     assert (state, mutants.verdict(row, state)) == ('caught', 'pass')
+
+
+def test_hold_drops_only_idle_read_data_of_an_unclocked_ebr_port():
+    import hold
+    values = ((0.1, 0.1, 0.1),)
+    # port A writes and reads on its clock; port B's clock is tied to ground and its read
+    # data bit 7 goes nowhere, while bit 8 feeds a flop
+    ebr = dict(type='DP16KD', parameters={},
+               port_directions=dict(CLKA='input', CLKB='input', DIA0='input', DOA0='output',
+                                    DOB0='output', DOB1='output'),
+               connections=dict(CLKA=[2], CLKB=[9], DIA0=[3], DOA0=[4], DOB0=[7], DOB1=[8]))
+    flop = dict(type='TRELLIS_FF', parameters={},
+                port_directions=dict(CLK='input', DI='input', Q='output'),
+                connections=dict(CLK=[2], DI=[4], Q=[5]))
+    module = dict(cells=dict(ram=ebr, flop=flop), ports={},
+                  netnames={'$PACKER_GND_NET': dict(bits=[9])})
+    sdf = dict(ram=dict(type='DP16KD', checks=[('DIA0', 'hold', 'CLKA', 'posedge', values)],
+                        iopaths=[('CLKA', 'DOA0', values), ('CLKB', 'DOB0', values)]),
+               flop=dict(type='TRELLIS_FF', checks=[('DI', 'hold', 'CLK', 'posedge', values)],
+                         iopaths=[('CLK', 'Q', values)]))
+    dropped = hold.classify(sdf, module)[5]
+    assert dropped == {('ram', 'CLKB', 'DOB0')}
+
+    # the same port's data used by the flop is an error, not a dropped arc
+    flop['connections']['DI'] = [8]
+    sdf['ram']['iopaths'].append(('CLKB', 'DOB1', values))
+    try:
+        hold.classify(sdf, module)
+    except hold.HoldError as error:
+        assert 'DOB1 is used' in str(error)
+    else:
+        raise AssertionError('a used read port on a tied clock passed')
