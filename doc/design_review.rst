@@ -319,8 +319,17 @@ head equal).
      - mem checks the shape of every row (row start, 320 samples, row end) and treats
        any other shape as a link loss. A packet whose (subframe, row) is not later than
        the last accepted one is dropped.
-     - Directed test of the receive FIFO that forces a pointer jump and checks that no
-       false row reaches SDRAM. Not written yet.
+     - ``tests/test_rx_fifo_jump.py`` runs one head (``itof_head``) from its pins to the
+       SDRAM model. The write pointer of the receive FIFO is moved on by 64 inside a row's
+       samples, just after a row start and between rows, and mem's synchronised copy of it
+       jumps for one clock between rows, after which the reader runs once round the whole
+       FIFO (1,024 false words). Every row marked good in a frame buffer must hold exactly
+       the calibrated words of the packet sent for it, no row may be marked twice, and a
+       jump may cost at most three rows (it costs 0 or 1). Calibration that keeps a row
+       that came long, and frame bookkeeping without the rule that a row must be later
+       than the last one, each fail it. The RTL flags a row of the wrong shape invalid
+       and keeps the link up, where the fix above calls for a link loss. The test holds
+       that as an expected failure.
    * - F3
      - When the near solve's residual fails, its 80 MHz phase is unwrapped against the
        last good depth, which only bridges changes below half the 80 MHz range
