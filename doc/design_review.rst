@@ -133,7 +133,7 @@ head equal).
        dropped. The pipeline takes its rows from the markers.
      - Unplug scene in the top-level testbench. Restart scene
        (``tests/cases/scenes/restart.json``): heads 1 and 3 restarted by register in
-       mid-frame and in subframe 7 while the others stream, 112/96/112/96 datagrams equal
+       mid-frame and in subframe 7 while the others stream, 112/96/80/96 datagrams equal
        to the model; it runs in ``tests/test_top.py``. Its host script then reads the
        counters of every head against the model (``RESTARTS`` 1, ``FRAMES_NO_START`` 1 and
        ``LINK_LOSSES`` 0 on heads 1 and 3). That the scene fails with the model clear
@@ -236,7 +236,14 @@ head equal).
        at power-up. It checks that a lost head is probed every 16 windows, that the
        receive domain is released within 24 windows (737 us) of the clock's return and
        that packets are accepted within 2.0 ms. A monitor that probes only once fails
-       it. The same cases on one head of the top level are not written yet.
+       it. At the top level the unplug scene pulls and replugs head 2 (``make top-long``).
+       In the restart scene of ``tests/test_top.py`` head 2 has no clock from power-up
+       until subframe 4 of frame 1 (4.6 ms) while the other heads stream. Its 80 datagrams
+       from frame 4 on match the model, and the host script reads ``LINK_LOSSES`` 0 and
+       ``FRAMES_NO_START`` 1 on that head. With a monitor that probes only once, head 2
+       never comes up and the scene fails.
+       ``test_head_absent_at_power_up_counts_no_loss`` in ``tests/test_model.py`` checks
+       the stimulus and the model's counts for that head.
    * - S2
      - A row-gap timeout of a few row times (four rows are 26 us) fires in the 1.23 ms
        of silence between two subframes that a head sending at the full line rate

@@ -449,6 +449,31 @@ def test_link_loss_closes_the_frame_and_clears_the_model():
     assert frame_pairs > 0
 
 
+def test_head_absent_at_power_up_counts_no_loss():
+    """Head 2 of the restart scene has no clock until frame 1 and then trains for the
+    retraining time before its first packet. The monitor was never up, so no loss is counted."""
+    scene_data = scene.load(os.path.join(SCENES, 'restart.json'))
+    settings, (stim,) = stimulus.build(scene_data, 'short', heads=[2])
+    kind, absent_ns, _ = stim.records[0]
+    assert kind == link.RECORD_UNPLUG
+    assert stim.link_events == [dict(kind='unplug', time_ns=0.0, duration_ns=absent_ns)]
+    frame_ns = settings['frame_period_ns']
+    assert absent_ns > settings['start_idle_ns'] + frame_ns
+
+    model = head_model.HeadModel(2, settings['rows'], retrain_ns=settings['retrain_ns'])
+    model.run(stim.records)
+    assert model.counts['link_losses'] == 0 and model.counts['frames_no_start'] == 1
+    first = model.frames[0]
+    assert first.model_clear and first.number == (settings['first_frame'] + 4) & 0xFFFF
+    assert first.start_ns >= absent_ns + settings['retrain_ns']
+
+    # the same silence after a running start is one loss
+    records = [(link.RECORD_IDLE, 1000, None)] + stim.records
+    model = head_model.HeadModel(2, settings['rows'], retrain_ns=settings['retrain_ns'])
+    model.run(records)
+    assert model.counts['link_losses'] == 1
+
+
 def test_subframe_0_during_retraining_is_refused():
     records = stream(4, unplug_before=((2, 0, 0), 1000))
     with pytest.raises(head_model.AmbiguousStimulus):

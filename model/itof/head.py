@@ -312,7 +312,8 @@ class HeadModel:
                     self.write_register(offset, value, event_time)
                 next_event += 1
 
-        lost = False
+        # A head absent at power-up was never up, so the monitor counts no loss for it.
+        lost = True
         for index, (kind, argument, data) in enumerate(records):
             # a pull with chatter before or after it is one link loss
             if kind in (link.RECORD_UNPLUG, link.RECORD_CHATTER) and not lost:

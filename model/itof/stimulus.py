@@ -218,6 +218,15 @@ def build_head(scene, head, schedule, events, image_rows, first_frame, size, kee
                 raise ValueError('a reconnection must not fall in subframe 0')
             lost[start:end] = True
             pulls.append((start, end, event))
+        elif kind == 'absent':
+            # no clock from power-up, then a clean clock as a head that powers up late
+            end = schedule.index(event['until'])
+            if event['until'].get('subframe', 0) == 0:
+                raise ValueError('a head must not come up in subframe 0')
+            if any(start == 0 for start, _, _ in pulls):
+                raise ValueError('a head is absent at power-up once')
+            lost[:end] = True
+            pulls.append((0, end, event))
         elif kind == 'corrupt':
             flips[schedule.index(event['at'])] = (event['byte'], event['bit'],
                                                   bool(event.get('fix_crc', False)))
@@ -265,8 +274,9 @@ def build_head(scene, head, schedule, events, image_rows, first_frame, size, kee
             # The cable is pulled a little after the last packet sent, so the
             # receiver has clocks to finish that packet.
             end, event = pull_at[index]
-            stimulus.records.append((link.RECORD_IDLE, PULL_IDLE_PAIRS, None))
-            cursor_ns += PULL_IDLE_PAIRS * BYTE_PAIR_NS
+            if event['kind'] == 'pull':
+                stimulus.records.append((link.RECORD_IDLE, PULL_IDLE_PAIRS, None))
+                cursor_ns += PULL_IDLE_PAIRS * BYTE_PAIR_NS
             begin_ns = cursor_ns
             if end < total:
                 back_ns = schedule.time_ns(end)
