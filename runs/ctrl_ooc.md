@@ -51,3 +51,14 @@ before the last change, the flat start decision in IDLE. Of these, only the eth_
 run was repeated on the final RTL, and it passed. The long top-level runs (`make top-long`)
 were not run. The paths left are in the head I/O block and the MDIO bus answer, and the
 head I/O block was not changed here.
+
+## With the other control changes, commit bf59c94
+
+The figures above come from the flash, SPI and MDIO changes alone. Commit bf59c94 also
+holds the illumination pulse rules in the head I/O block and the request tag of the
+control bus. There ctrl_unit gives 162.2, 167.4 and 166.3 MHz on seeds 1 to 3 at 166
+(`flow/ooc.py`, same settings), so seed 1 misses by 2%. Its worst path starts at the
+registered block hit, goes through the decision to forward the request (a block that
+still owes an answer is not asked) and ends in head 3's offset decode, which synthesis
+moved in front of the block's request register; 1.65 ns of its 6.16 ns is logic. The
+top-level runs not marked long and `make top-long` passed on this RTL.
