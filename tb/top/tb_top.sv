@@ -416,7 +416,7 @@ module tb_top #(
   // Illumination fault across a reset
   // +fault<n>=<head> asserts that head's illumination fault three packets (19 us) before
   // reset n starts and releases it four eth_tx clocks after the reset ends. The driver
-  // model flags any enable in that time. The lead lets a host write and read under the
+  // model flags any enable in that time. The 19 us lead time lets a host write and read under the
   // fault get their replies before an eth_tx reset, behind a datagram of 11 us.
   task automatic illumination_fault(input int index, input int faulted, input int head, input int first);
     wait_packet(head, first - 3);
