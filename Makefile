@@ -51,11 +51,11 @@ pack:
 # place and route on the committed seed; pnr-explore records timing without failing on it.
 # Both take the netlist of the last make synth, so that seeds can run side by side.
 pnr:
-	$(STAGE) pnr-$(SEED) --inputs $(BUILD)/synth/itof_top.json $(LPF) flow/floorplan.py flow/pnr.py flow/hold.py --outputs $(BUILD)/pnr/$(SEED)/itof_top.config -- \
+	$(STAGE) pnr-$(SEED) --inputs $(BUILD)/synth/itof_top.json $(LPF) flow/floorplan.py flow/pnr.py flow/hold.py flow/cdc.py --outputs $(BUILD)/pnr/$(SEED)/itof_top.config -- \
 	  "$(PYTHON) flow/pnr.py --seed $(SEED) --lpf $(LPF) --json $(BUILD)/synth/itof_top.json --out $(BUILD)/pnr/$(SEED)"
 
 pnr-explore:
-	$(STAGE) pnr-explore-$(SEED) --inputs $(BUILD)/synth/itof_top.json $(LPF) flow/floorplan.py flow/pnr.py flow/hold.py --outputs $(BUILD)/pnr/explore-$(SEED)/itof_top.config -- \
+	$(STAGE) pnr-explore-$(SEED) --inputs $(BUILD)/synth/itof_top.json $(LPF) flow/floorplan.py flow/pnr.py flow/hold.py flow/cdc.py --outputs $(BUILD)/pnr/explore-$(SEED)/itof_top.config -- \
 	  "$(PYTHON) flow/pnr.py --allow-timing-fail --seed $(SEED) --lpf $(LPF) --json $(BUILD)/synth/itof_top.json --out $(BUILD)/pnr/explore-$(SEED)"
 
 bit: pnr

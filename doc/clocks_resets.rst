@@ -115,11 +115,12 @@ synchroniser for a level or a slow toggle, and a ``reset_sync`` asserts a reset 
 and releases it on the third clock edge. The reset bridges and their sequence are
 described in the specification, section *Reset bridges*.
 
-The table lists every crossing in the RTL. The rows of the receiver, ``itof_head``,
-``result_queue`` and ``ctrl_head`` appear once for each head. The ``sync_bit`` inside the bridges are not
-listed. A ``cdc_fifo`` synchronises its two Gray pointers, three bits of its clear
-handshake and the reset of each side, and a ``cdc_handshake`` its request, its
-acknowledge and the destination's reset.
+The table lists every crossing in the RTL, with the form by which the crossing check
+below bounds it. The rows of the receiver, ``itof_head``, ``head_restart``,
+``result_queue`` and ``ctrl_head`` appear once for each head. The ``sync_bit`` inside
+the bridges are not listed. A ``cdc_fifo`` synchronises its two Gray pointers, three bits
+of its clear handshake and the reset of each side, and a ``cdc_handshake`` its request,
+its acknowledge and the destination's reset.
 
 .. list-table::
    :header-rows: 1
@@ -131,15 +132,15 @@ acknowledge and the destination's reset.
      - Depth
      - Carries
      - Instance
-     - Routed delay
+     - Routed bound
    * - rx_h
      - mem
      - cdc_fifo
      - 36
-     - 1,024
+     - 512
      - rows of samples with their row markers, the row end carrying the CRC result
      - ``head_rx_core.samples``
-     - not yet bounded
+     - Gray pointer
    * - rx_h
      - mem
      - sync_bit
@@ -147,7 +148,7 @@ acknowledge and the destination's reset.
      - 
      - measuring divider, SCLK / 16 (9.375 MHz), for the link monitor
      - ``head_rx_monitor.monitor_sync``
-     - not yet bounded
+     - synchroniser
    * - rx_h
      - mem
      - sync_bit
@@ -155,7 +156,7 @@ acknowledge and the destination's reset.
      - 
      - receive domain out of reset
      - ``head_rx_core.running_sync``
-     - not yet bounded
+     - synchroniser
    * - rx_h
      - mem
      - sync_bit
@@ -163,7 +164,7 @@ acknowledge and the destination's reset.
      - 
      - lanes aligned
      - ``head_rx_core.aligned_sync``
-     - not yet bounded
+     - synchroniser, fails (logic before it)
    * - rx_h
      - mem
      - sync_bit
@@ -171,7 +172,7 @@ acknowledge and the destination's reset.
      - 
      - toggle on every failed packet
      - ``head_rx_core.crc_sync``
-     - not yet bounded
+     - synchroniser
    * - rx_h
      - mem
      - sync_bit
@@ -179,7 +180,7 @@ acknowledge and the destination's reset.
      - 
      - toggle on every accepted packet
      - ``head_rx_core.good_sync``
-     - not yet bounded
+     - synchroniser
    * - rx_h
      - mem
      - sync_bit
@@ -187,7 +188,31 @@ acknowledge and the destination's reset.
      - 
      - toggle on every packet dropped for a full FIFO
      - ``head_rx_core.overflow_sync``
-     - not yet bounded
+     - synchroniser
+   * - rx_h
+     - mem
+     - sync_bit
+     - 1
+     - 
+     - toggle on every packet with a bad header or of the wrong length
+     - ``head_rx_core.malformed_sync``
+     - synchroniser
+   * - rx_h
+     - mem
+     - sync_bit
+     - 1
+     - 
+     - toggle on every training run after the first
+     - ``head_rx_core.rerun_sync``
+     - synchroniser
+   * - rx_h
+     - mem
+     - sync_bit
+     - 1
+     - 
+     - lanes trained
+     - ``head_rx_core.trained_sync``
+     - synchroniser
    * - mem
      - rx_h
      - reset_sync
@@ -195,7 +220,7 @@ acknowledge and the destination's reset.
      - 
      - receive domain reset from the link monitor
      - ``head_rx_core.rx_reset``
-     - not yet bounded
+     - reset release
    * - mem
      - rx_h
      - direct
@@ -203,7 +228,7 @@ acknowledge and the destination's reset.
      - 
      - ECLKSYNCB stop, sequenced by the link monitor
      - ``head_rx.edge_sync``
-     - not yet bounded
+     - none (no timing check on the stop input)
    * - mem
      - rx_h
      - direct
@@ -212,7 +237,7 @@ acknowledge and the destination's reset.
      - asynchronous reset of CLKDIVF, the IDDRX2F and the measuring divider, sequenced
        by the link monitor
      - ``head_rx.divider``, ``head_rx.lane[i].gearbox``, ``head_rx_core.monitor``
-     - not yet bounded
+     - divider reset
    * - mem
      - proc
      - cdc_fifo
@@ -220,7 +245,7 @@ acknowledge and the destination's reset.
      - 1,024
      - pipeline input stream: frame start, settings, rows of chunks, frame end
      - ``itof_head.to_pipe``
-     - not yet bounded
+     - Gray pointer
    * - proc
      - mem
      - cdc_fifo
@@ -228,7 +253,7 @@ acknowledge and the destination's reset.
      - 512
      - model write-back, 1,280 words a row
      - ``itof_head.write_back``
-     - not yet bounded
+     - Gray pointer
    * - proc
      - eth_tx
      - cdc_fifo
@@ -236,7 +261,7 @@ acknowledge and the destination's reset.
      - 1,024
      - result rows, 322 words each
      - ``result_queue.results``
-     - not yet bounded
+     - Gray pointer
    * - proc
      - eth_tx
      - cdc_fifo
@@ -244,7 +269,7 @@ acknowledge and the destination's reset.
      - 8
      - invalid flag of each result row end, written with the row end
      - ``result_queue.end_flags``
-     - not yet bounded
+     - Gray pointer
    * - proc
      - mem
      - sync_bit
@@ -252,7 +277,55 @@ acknowledge and the destination's reset.
      - 
      - model rebuilding, for ``STATUS`` bit 2
      - ``itof_head.rebuilding_sync``
-     - not yet bounded
+     - synchroniser
+   * - mem
+     - proc
+     - sync_bit
+     - 1
+     - 
+     - restart request to the pipeline side
+     - ``head_restart.proc_request_sync``
+     - synchroniser
+   * - proc
+     - mem
+     - sync_bit
+     - 1
+     - 
+     - its acknowledge
+     - ``head_restart.proc_ack_sync``
+     - synchroniser
+   * - proc
+     - eth_tx
+     - sync_bit
+     - 1
+     - 
+     - restart request to the MAC side
+     - ``head_restart.eth_request_sync``
+     - synchroniser
+   * - eth_tx
+     - proc
+     - sync_bit
+     - 1
+     - 
+     - its acknowledge
+     - ``head_restart.eth_ack_sync``
+     - synchroniser
+   * - proc
+     - mem
+     - sync_bit
+     - 1
+     - 
+     - proc in reset
+     - ``head_restart.proc_reset_sync``
+     - synchroniser
+   * - proc
+     - eth_tx
+     - sync_bit
+     - 1
+     - 
+     - proc in reset
+     - ``head_restart.proc_reset_eth``
+     - synchroniser
    * - eth_tx
      - mem
      - sync_bit
@@ -260,7 +333,7 @@ acknowledge and the destination's reset.
      - 
      - the head's bit of ``HEAD_ENABLE``
      - ``itof_head.enable_sync``
-     - not yet bounded
+     - synchroniser, fails (logic before it)
    * - eth_tx
      - mem
      - cdc_handshake
@@ -268,7 +341,7 @@ acknowledge and the destination's reset.
      - 1 word
      - head settings (``head_cfg_t``)
      - ``ctrl_head.settings_crossing``
-     - not yet bounded
+     - handshake data
    * - eth_tx
      - mem
      - cdc_handshake
@@ -276,7 +349,7 @@ acknowledge and the destination's reset.
      - 1 word
      - commands: restart, commit, counter clears, one offset table write
      - ``ctrl_head.command_crossing``
-     - not yet bounded
+     - handshake data
    * - mem
      - eth_tx
      - cdc_handshake
@@ -285,7 +358,7 @@ acknowledge and the destination's reset.
      - snapshot of ``STATUS``, one mem counter, its index and its cleared flag
        (45 bits), the counters in turn
      - ``ctrl_head.snapshot_crossing``
-     - not yet bounded
+     - handshake data
    * - mem
      - eth_tx
      - sync_bit
@@ -293,7 +366,7 @@ acknowledge and the destination's reset.
      - 
      - mem in reset
      - ``ctrl_head.mem_reset_sync``
-     - not yet bounded
+     - synchroniser
    * - PLL 1 to 3 lock
      - mem, proc, eth_tx
      - reset_sync
@@ -301,7 +374,7 @@ acknowledge and the destination's reset.
      - 
      - the head's own mem, proc and eth_tx resets
      - ``itof_head.reset_mem``, ``reset_proc``, ``reset_eth_tx``
-     - not yet bounded
+     - none (the lock output has no clock)
    * - PLL 1 to 3 lock
      - eth_tx
      - reset_sync
@@ -309,7 +382,7 @@ acknowledge and the destination's reset.
      - 
      - eth_tx reset of the MAC and the register file
      - ``itof_top.reset_eth_tx``
-     - not yet bounded
+     - none (the lock output has no clock)
    * - PLL 4 lock
      - eth_rx
      - reset_sync
@@ -317,7 +390,7 @@ acknowledge and the destination's reset.
      - 
      - eth_rx reset
      - ``itof_top.reset_eth_rx``
-     - not yet bounded
+     - none (the lock output has no clock)
    * - eth_rx
      - eth_tx
      - cdc_fifo
@@ -325,7 +398,7 @@ acknowledge and the destination's reset.
      - 128
      - register and ARP requests
      - ``eth_core.request_queue``
-     - not yet bounded
+     - Gray pointer
    * - eth_tx
      - eth_rx
      - cdc_handshake
@@ -333,7 +406,7 @@ acknowledge and the destination's reset.
      - 1 word
      - device MAC and IP address, repeated back to back
      - ``eth_core.address_sync``
-     - not yet bounded
+     - handshake data
    * - eth_rx
      - eth_tx
      - cdc_handshake
@@ -341,7 +414,7 @@ acknowledge and the destination's reset.
      - 1 word
      - receive frame and error counts, repeated back to back
      - ``eth_core.counters_sync``
-     - not yet bounded
+     - none (removed in synthesis, no register reads the counts)
 
 Two signals of each head cross without a synchroniser. The link monitor drives the
 ECLKSYNCB stop and the reset of CLKDIVF, the IDDRX2F and the measuring divider straight
@@ -349,14 +422,98 @@ from mem flops. It asserts both together when it declares the head lost. On a pr
 releases the reset 8 mem clocks before it lets the edge clock run, so the divider and
 the gearboxes leave reset while the edge clock is stopped and start in step with it.
 
-The router times each clock alone and does not time a path between two of them, so
-each crossing is bounded by its structure. A Gray pointer changes in one bit at a time,
-a handshake word is held stable from before its request until after its acknowledge,
-and a ``sync_bit`` only carries a level that changes once in many cycles. The fastest
-is the measuring divider, which changes every 8 head clocks, about 7 mem clocks. The
-routed delay of every crossing must stay below one period of its destination clock. The
-release is to check this in the routed design. That check is not written yet, so every
-row above is marked as not yet bounded.
+The router times each clock alone, so each crossing is bounded by its form. A Gray
+pointer changes in one bit at a time, a handshake word is held stable from before its
+request until after its capture, and a ``sync_bit`` only carries a level that changes
+once in many cycles. The fastest is the measuring divider, which changes every 8 head
+clocks, about 7 mem clocks. ``head_ready`` (the power state compared with READY) and the
+receiver's ``aligned`` (``deskewed && trained``) are combinational, so their
+synchronisers take logic, and the crossing check below fails on them until each is taken
+from a flop.
+
+Crossing check of the routed design
+-----------------------------------
+
+After the hold check, ``flow/pnr.py`` runs ``flow/cdc.py`` on the same library, netlist
+and SDF. OpenSTA lists every path from one clock to another, up to four for each
+endpoint, with its latest and earliest arrival. The script recognises the form of each
+endpoint in the routed netlist and compares one figure for each crossing with the bound
+of its form. An arrival is taken against the capture clock, which means the launch
+clock's insertion plus the data path, less the capture clock's insertion at the endpoint.
+Because nextpnr times the global clock network at 0 ns, the figures include the branch
+skew of the hold check (0.42 ns, see below) wherever two flops of one clock are compared.
+
+.. list-table:: Forms and bounds of the crossing check
+   :header-rows: 1
+
+   * - Form
+     - Recognised by
+     - Figure
+     - Bound
+   * - synchroniser
+     - a first flop with no enable or reset, whose data pin is driven straight by one flop
+       of the source clock and whose output drives only the data pin of a second such flop
+     - route from the first flop to the second
+     - 2.0 ns
+   * - Gray pointer
+     - the synchronisers ``pointer_sync[i]`` of one side of a ``cdc_fifo``, every bit
+       present
+     - latest arrival of any bit less the earliest of any bit, plus twice the branch skew
+     - one source period
+   * - handshake data
+     - the ``dst_data`` flops of a ``cdc_handshake``, fed only from its ``held`` flops,
+       with its ``request_sync`` a synchroniser
+     - latest data arrival plus setup, less the earliest request arrival less its hold
+       time, plus twice the branch skew
+     - two destination periods
+   * - reset release
+     - the three flops whose asynchronous reset is the endpoint's net, chained from a flop
+       with constant data, the net driven by one source flop straight or through an
+       inverter
+     - latest release at any of the three plus its recovery time, less the earliest, plus
+       the branch skew, and the route from the first flop to the second
+     - one destination period, and 2.0 ns for the route
+   * - divider reset
+     - an asynchronous reset driven straight by the flop that also resets the CLKDIVF of
+       the destination clock
+     - latest release at any reset it drives, the CLKDIVF's included, plus the branch skew
+     - 8 source periods
+
+The synchroniser bound leaves the first flop at least 4 ns of the 150 MHz receive period
+to settle (6.67 ns less 0.40 ns clock to output, 0.23 ns setup and the 2.0 ns route). We
+bound the route and not the distance, because nextpnr does not act on ``async_reg``. It
+places the two flops where their loads pull them, up to 32 tiles apart on seed 3 of
+bf59c94, and its router takes up to 1.4 ns between two flops of one tile.
+
+A Gray pointer reads correctly as long as no bit arrives a full source period after
+another, since then at most one bit is in flight at any capture edge. A handshake
+destination takes the word on the second edge after the one that first catches the
+request, and that edge comes at the earliest one hold time before the request's earliest
+arrival. The first flop of a ``reset_sync`` may go metastable when the release meets a
+clock edge, while the second and third still hold their zeros. If the release reached the
+second flop more than a clock after the first, the second could leave reset with its data
+already high and go metastable one flop from the output. The link monitor lets the edge
+clock run 8 mem clocks (``START_DELAY`` of ``head_rx_monitor``) after it releases
+``clock_reset``, so CLKDIVF, the IDDRX2F and the measuring divider must all leave reset
+within that time.
+
+A path between two clocks that fits no form fails the check, as does any figure at or
+over its bound, and ``make pnr`` fails with it. The check also fails when OpenSTA warns or
+stops, when a listing cannot be read, or when the clock pairs it finds differ from those
+of the hold check. It prints one line for each crossing and writes the figures into the
+run's ``summary.json`` under ``cdc``.
+
+Some crossings have no path that the timer can see. These are the ECLKSYNCB stop, which
+has no timing check in nextpnr's model, the PLL lock into the reset bridges, which has no
+clock, the pins taken by synchronisers (the illumination fault and I2C), and the storage
+of every ``cdc_fifo``. Neither the EBR nor the LUT RAM has an arc from the write clock to
+the read data, so a stored word is covered by the bound of the pointer that announces it.
+
+``tests/test_flow.py`` runs the check on a small routed design with every form
+(``tests/cases/cdc``). It fails there with one pointer bit, one handshake data bit, one
+flop of a reset bridge or one divided-clock flop made late in the SDF, with a long
+synchroniser route, with a synchroniser behind an exclusive OR of two flops, and with a
+bus taken straight into logic. The figures of the whole image are in ``runs/pnr_cdc``.
 
 Hold timing of the routed design
 --------------------------------
@@ -414,9 +571,22 @@ otherwise take the smallest. On a clock routed through the fabric the two clock 
 differ by the spread between their own sink delays. Paths within one clock count
 wherever they start or end, in a flip-flop, a LUT RAM, an EBR or an I/O cell register.
 
+nextpnr times the global clock network at 0 ns to every sink, which leaves out the skew
+between the branches of the primary clock network. Every hold path of a clock on that
+network is therefore given a clock uncertainty of 0.42 ns (``CLOCK_SKEW`` in
+``flow/hold.py``), the primary clock skew within a device at speed grade 8 in the ECP5
+and ECP5-5G Family Data Sheet, section DC and Switching Characteristics. That figure
+is assumed, because it is taken from our reading of the table and was not checked against
+the document on the build machine. It is the skew between any two sinks of the device, so
+it is pessimistic for two flops of one tile, which hang on the same branch of their row.
+A clock left on fabric routing carries its skew in its routed delays and gets no
+uncertainty. With it, a flop that feeds its neighbour directly (+0.359 ns before) misses
+hold by 0.061 ns, and every seed of bf59c94 misses hold at about 3,800 endpoints
+(``runs/pnr_cdc``).
+
 Paths between two clocks are listed by clock pair and then declared asynchronous, so
-they are not timed and do not count. Each of them is one of the crossings in the table
-above, and the clocks are unrelated, so a hold slack between them would mean nothing.
+they are not timed for hold. The clocks are unrelated, so a hold slack between them would
+mean nothing, and the crossing check above bounds each of them by its form.
 Two kinds of register are left without a clock on purpose. An EBR port that only
 writes still has read-data arcs in the SDF from its tied-off clock, and these are
 dropped as long as that data drives nothing. The output cells of ``rgmii_txc`` and
@@ -432,11 +602,12 @@ The check fails, and the place and route with it, when any of the following hold
   between the top-level ports and their pads;
 - a connected clock pin of a register without a hold check, or a register clock pin
   that no clock reaches;
-- any warning or error of OpenSTA, or a same-clock path with negative slack.
+- any warning or error of OpenSTA, or a same-clock path with negative slack after the
+  clock uncertainty.
 
 The figures are nextpnr's timing model of the LFE5U-85F at speed grade 8, not
-silicon. Left out are the skew of the global clock network, which nextpnr times at
-0 ns, the edge-clock side of the IDDRX2F gearboxes, which nextpnr does not time,
+silicon. The global clock network enters only through the clock uncertainty above.
+Left out are the edge-clock side of the IDDRX2F gearboxes, which nextpnr does not time,
 paths from and to the pins, which the *Interface timing budgets* cover, and the
 falling-edge capture of IDDRX1F, which nextpnr times from the rising edge.
 

@@ -19,6 +19,12 @@ STATELESS = {'TRELLIS_RAMW', 'TRELLIS_IO', 'DCCA', 'EHXPLLL', 'CLKDIVF', 'ECLKSY
              'TRELLIS_ECLKBUF', 'DELAYF', 'USRMCLK'}
 CONSTANT_NETS = ('$PACKER_GND_NET', '$PACKER_VCC_NET')
 
+# Skew between branches of the primary clock network in ns, which nextpnr times at 0 ns, so
+# every hold path of a global clock takes it as clock uncertainty. It is tSKEW_PRI at speed
+# grade 8 in the ECP5 and ECP5-5G Family Data Sheet, section DC and Switching
+# Characteristics, as we recall it. Assumed, because the document was not at hand to check.
+CLOCK_SKEW = 0.420
+
 # Clock polarity of a register arc that has no check on its clock, by cell parameter
 EDGE_PARAMETER = {('TRELLIS_FF', 'CLK'): 'CLKMUX', ('DP16KD', 'CLKA'): 'CLKAMUX',
                   ('DP16KD', 'CLKB'): 'CLKBMUX'}
@@ -401,7 +407,7 @@ def tcl_name(name):
     return None if re.search(r'[{}]', name) else '{' + name + '}'
 
 
-def write_constraints(path, clocks, module, drivers):
+def write_constraints(path, clocks, module, drivers, skew):
     lines = []
     nets = module['netnames']
     for net, frequency in sorted(clocks.items()):
@@ -413,6 +419,9 @@ def write_constraints(path, clocks, module, drivers):
         if pin is None or clock is None:
             raise HoldError(f'clock net {net} has a name that Tcl cannot quote')
         lines.append(f'create_clock -name {clock} -period {1000.0 / frequency:.4f} [get_pins {pin}]')
+        # A clock left on fabric routing carries its skew in the routed delays.
+        if module['cells'][cell]['type'] == 'DCCA' and skew:
+            lines.append(f'set_clock_uncertainty -hold {skew:.3f} [get_clocks {clock}]')
     lines.append('set_propagated_clock [all_clocks]')
     with open(path, 'w') as f:
         f.write('\n'.join(lines) + '\n')
@@ -538,9 +547,8 @@ def read_sta(result, clocked):
     return worst, crossings
 
 
-def check(routed_json, sdf, report, out, timeout=3600):
-    """Worst same-clock hold slack of every clock, or HoldError."""
-    start = time.time()
+def prepare(routed_json, sdf, report, out, skew=CLOCK_SKEW):
+    """Library, netlist, SDF and clocks of a routed design for OpenSTA, after checking them."""
     os.makedirs(out, exist_ok=True)
     clocks = {name: v['constraint'] for name, v in json.load(open(report)).get('fmax', {}).items()}
     if not clocks:
@@ -555,21 +563,31 @@ def check(routed_json, sdf, report, out, timeout=3600):
     check_interconnect(interconnect, module, drivers)
     check_pads(module)
 
-    library = os.path.join(out, 'cells.lib')
-    netlist = os.path.join(out, 'netlist.v')
-    annotated = os.path.join(out, 'hold.sdf')
-    constraints = os.path.join(out, 'clocks.sdc')
-    write_liberty(library, variants, ports)
-    write_sdf(sdf, annotated, members, dropped)
-    top = write_verilog(design, module, members, netlist, out)
-    write_constraints(constraints, clocks, module, drivers)
-    result = run_sta(out, library, netlist, top, annotated, constraints, clocked, timeout)
+    files = dict(library=os.path.join(out, 'cells.lib'), netlist=os.path.join(out, 'netlist.v'),
+                 sdf=os.path.join(out, 'hold.sdf'), constraints=os.path.join(out, 'clocks.sdc'))
+    write_liberty(files['library'], variants, ports)
+    write_sdf(sdf, files['sdf'], members, dropped)
+    files['top'] = write_verilog(design, module, members, files['netlist'], out)
+    write_constraints(files['constraints'], clocks, module, drivers, skew)
+    return dict(clocks=clocks, module=module, drivers=drivers, interconnect=interconnect,
+                clocked=clocked, idle=idle, library_cells=len(variants), skew=skew, files=files)
+
+
+def check(routed_json, sdf, report, out, timeout=3600, design=None, skew=CLOCK_SKEW):
+    """Worst same-clock hold slack of every clock, or HoldError."""
+    start = time.time()
+    if design is None:
+        design = prepare(routed_json, sdf, report, out, skew)
+    files = design['files']
+    clocked = design['clocked']
+    result = run_sta(out, files['library'], files['netlist'], files['top'], files['sdf'],
+                     files['constraints'], clocked, timeout)
     worst, crossings = read_sta(result, clocked)
-    missing = sorted(set(clocks) - set(worst))
+    missing = sorted(set(design['clocks']) - set(worst))
     summary = dict(clocks=worst, crossings=crossings, registers=len({cell for cell, _ in clocked}),
-                   clock_pins=len(clocked), idle=sorted(f'{cell}/{pin}' for cell, pin in idle),
-                   cells=len(module['cells']),
-                   unchecked_clocks=missing, library_cells=len(variants),
+                   clock_pins=len(clocked), idle=sorted(f'{cell}/{pin}' for cell, pin in design['idle']),
+                   cells=len(design['module']['cells']), clock_skew=design['skew'],
+                   unchecked_clocks=missing, library_cells=design['library_cells'],
                    minutes=round((time.time() - start) / 60, 2))
     if not worst:
         raise HoldError('no hold path in any clock')
@@ -583,9 +601,11 @@ def main():
     parser.add_argument('--sdf', required=True, help='SDF written by nextpnr --sdf')
     parser.add_argument('--report', required=True, help='nextpnr --report, for the clocks')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--clock-skew', type=float, default=CLOCK_SKEW,
+                        help='hold uncertainty of a global clock in ns')
     args = parser.parse_args()
     try:
-        summary = check(args.json, args.sdf, args.report, args.out)
+        summary = check(args.json, args.sdf, args.report, args.out, skew=args.clock_skew)
     except HoldError as error:
         sys.exit(f'hold: check failed: {error}')
     with open(os.path.join(args.out, 'hold.json'), 'w') as f:

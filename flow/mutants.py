@@ -31,6 +31,7 @@ TARGETS = {
     'rtl/pipe/pipe_rows.sv': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_top.py -k "test_case_matches_model and room_target"',
     'flow/synth.py': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_flow.py',
     'flow/hold.py': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_flow.py',
+    'flow/cdc.py': 'python3 -m pytest -q -x -p no:cacheprovider tests/test_flow.py',
 }
 
 # operators: name, pattern, replacement function
@@ -145,10 +146,13 @@ def verdict(row, state):
     return 'pass' if state == 'caught' or (state == 'missed' and equivalent) else 'FAIL'
 
 
-def check(jobs, timeout):
-    rows = load()
-    if len(rows) < 3:
+def check(jobs, timeout, only=None):
+    table = load()
+    if len(table) < 3:
         sys.exit(f'{TABLE}: fewer than three planted faults')
+    rows = [r for r in table if not only or r['id'] in only]
+    if only and len(rows) != len(set(only)):
+        sys.exit(f'{TABLE}: no row {sorted(set(only) - {r["id"] for r in rows})}')
     files = tracked_files()
     failed = False
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
@@ -156,7 +160,7 @@ def check(jobs, timeout):
             result = verdict(row, state)
             failed |= result == 'FAIL'
             print(f"mutant {row['id']} {row['file']} {row['operator']}: {state} ({detail.strip()[:200]}) {result}")
-    kinds = {r['file'].split('/')[0] for r in rows}
+    kinds = {r['file'].split('/')[0] for r in table}
     if not kinds & {'constraints', 'flow'}:
         print('mutants: no planted fault in constraints or flow settings')
         failed = True
@@ -173,11 +177,12 @@ def main():
     parser.add_argument('--check', action='store_true')
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--timeout', type=int, default=900)
+    parser.add_argument('--only', nargs='+', metavar='ID', help='check these rows alone')
     args = parser.parse_args()
     if args.draw:
         draw(args.draw, args.seed, args.files)
     if args.check:
-        check(args.jobs, args.timeout)
+        check(args.jobs, args.timeout, args.only)
 
 
 if __name__ == '__main__':

@@ -9,6 +9,7 @@ import pytest
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..'))
 sys.path.insert(0, os.path.join(ROOT, 'flow'))
+import cdc  # noqa: E402
 import hold  # noqa: E402
 import pnr  # noqa: E402
 import synth  # noqa: E402
@@ -59,20 +60,24 @@ def test_stage_fails_on_a_failing_command_or_missing_output(tmp_path):
     assert stage(tmp_path, 'cp input.txt output.txt').returncode != 0
 
 
-def test_timing_summary_takes_hold_from_the_check_alone(tmp_path):
+def test_timing_summary_takes_hold_and_crossings_from_the_checks_alone(tmp_path):
     report = dict(fmax={'clk': dict(achieved=200.0, constraint=100.0)}, utilization={},
                   critical_paths=[])
     (tmp_path / 'report.json').write_text(json.dumps(report))
     (tmp_path / 'nextpnr.log').write_text('Info: Program finished normally.\n')
     met = dict(met=True, clocks={'clk': dict(slack=0.2, start='a/Q', end='b/DI')})
+    crossings = dict(met=True, crossings=[], unformed=[])
     summary = pnr.summarise(str(tmp_path), 60.0, 1)
-    assert summary['hold_met'] is None and not summary['all_met']
-    assert pnr.summarise(str(tmp_path), 60.0, 1, met)['all_met']
-    assert not pnr.summarise(str(tmp_path), 60.0, 1, dict(met=False))['all_met']
-    assert not pnr.summarise(str(tmp_path), 60.0, 1, dict(error='no SDF'))['all_met']
+    assert summary['hold_met'] is None and summary['cdc_met'] is None and not summary['all_met']
+    assert pnr.summarise(str(tmp_path), 60.0, 1, met, crossings)['all_met']
+    assert not pnr.summarise(str(tmp_path), 60.0, 1, met)['all_met']
+    assert not pnr.summarise(str(tmp_path), 60.0, 1, met, dict(met=False))['all_met']
+    assert not pnr.summarise(str(tmp_path), 60.0, 1, met, dict(crossings, error='pairs differ'))['all_met']
+    assert not pnr.summarise(str(tmp_path), 60.0, 1, dict(met=False), crossings)['all_met']
+    assert not pnr.summarise(str(tmp_path), 60.0, 1, dict(error='no SDF'), crossings)['all_met']
     (tmp_path / 'nextpnr.log').write_text('Info: 1 Hold/min time violations (showing 10 worst paths):\n')
-    assert pnr.summarise(str(tmp_path), 60.0, 1, met)['hold_met'] is False
-    assert not pnr.summarise(str(tmp_path / 'missing'), 60.0, 1, met)['all_met']
+    assert pnr.summarise(str(tmp_path), 60.0, 1, met, crossings)['hold_met'] is False
+    assert not pnr.summarise(str(tmp_path / 'missing'), 60.0, 1, met, crossings)['all_met']
 
 
 # Hold check on a small design, placed and routed by nextpnr in a few seconds
@@ -93,10 +98,11 @@ def routed(tmp_path_factory):
     return work
 
 
-def hold_check(work, sdf_text, name):
+def hold_check(work, sdf_text, name, skew=hold.CLOCK_SKEW):
     sdf = work / f'{name}.sdf'
     sdf.write_text(sdf_text)
-    return hold.check(str(work / 'routed.json'), str(sdf), str(work / 'report.json'), str(work / name))
+    return hold.check(str(work / 'routed.json'), str(sdf), str(work / 'report.json'), str(work / name),
+                      skew=skew)
 
 
 def late_clock(sdf_text, sink, delay):
@@ -120,13 +126,23 @@ def late_clock(sdf_text, sink, delay):
 
 def test_hold_check_times_every_register(routed):
     sdf = (routed / 'routed.sdf').read_text()
-    result = hold_check(routed, sdf, 'clean')
+    result = hold_check(routed, sdf, 'clean', skew=0)
     registers = sdf.count('(TIMINGCHECK')
     assert result['met'] and result['registers'] == registers >= 30
     assert set(result['clocks']) == set(json.load(open(routed / 'report.json'))['fmax'])
     assert not result['unchecked_clocks'] and not result['idle']
     name = {clock: [c for c in result['clocks'] if clock in c][0] for clock in ('clk_global', 'clk_fabric')}
     assert list(result['crossings']) == [f'{name["clk_global"]} -> {name["clk_fabric"]}']
+
+
+def test_hold_check_takes_the_branch_skew_on_global_clocks_only(routed):
+    sdf = (routed / 'routed.sdf').read_text()
+    plain = hold_check(routed, sdf, 'no_skew', skew=0)
+    skewed = hold_check(routed, sdf, 'skew')
+    assert skewed['clock_skew'] == hold.CLOCK_SKEW == 0.42
+    for clock, worst in plain['clocks'].items():
+        expected = worst['slack'] - (hold.CLOCK_SKEW if 'clk_global' in clock else 0.0)
+        assert abs(skewed['clocks'][clock]['slack'] - expected) < 0.002, clock
 
 
 @pytest.mark.parametrize('clock', ['clk_fabric', 'clk_global'])
@@ -255,3 +271,135 @@ def test_hold_drops_only_idle_read_data_of_an_unclocked_ebr_port():
         assert 'DOB1 is used' in str(error)
     else:
         raise AssertionError('a used read port on a tied clock passed')
+
+
+# Crossing check on a small design with every form of the clock and reset plan
+CDC_CASE = os.path.join(ROOT, 'tests/cases/cdc')
+CDC_SOURCES = [os.path.join(CDC_CASE, 'cdc_demo.sv')] + [
+    os.path.join(ROOT, 'rtl/common', name) for name in ('cdc_fifo.sv', 'cdc_handshake.sv', 'sync_bit.sv',
+                                                        'reset_sync.sv')]
+
+
+def place_and_route(work, plant):
+    subprocess.run(['yosys', '-q', '-p',
+                    f'read_slang {" ".join(CDC_SOURCES)} --top cdc_demo -G PLANT={plant} '
+                    f'-v {synth.DATDIR}/ecp5/cells_bb.v --empty-blackboxes; '
+                    f'synth_ecp5 -top cdc_demo -json {work}/demo.json'], check=True)
+    subprocess.run(['nextpnr-ecp5', '--85k', '--package', 'CABGA756', '--speed', '8',
+                    '--json', f'{work}/demo.json', '--lpf', f'{CDC_CASE}/cdc_demo.lpf',
+                    '--lpf-allow-unconstrained', '--write', f'{work}/routed.json',
+                    '--sdf', f'{work}/routed.sdf', '--report', f'{work}/report.json', '--seed', '1',
+                    '--log', f'{work}/nextpnr.log', '-q'], check=True, capture_output=True)
+    return work
+
+
+@pytest.fixture(scope='module')
+def crossings(tmp_path_factory):
+    return place_and_route(tmp_path_factory.mktemp('cdc'), 0)
+
+
+def cdc_check(work, sdf_text, name):
+    sdf = work / f'{name}.sdf'
+    sdf.write_text(sdf_text)
+    return cdc.check(str(work / 'routed.json'), str(sdf), str(work / 'report.json'), str(work / name))
+
+
+def delayed(sdf_text, delay, source=None, sink=None):
+    """The SDF with one routed connection, picked by its source or sink pin, later by delay ps."""
+    forms = dict(hold.LINE_FORMS)
+    lines = sdf_text.splitlines(keepends=True)
+    moved = 0
+    for number, line in enumerate(lines):
+        match = forms['interconnect'].match(line.strip())
+        if not match:
+            continue
+        pins = ['/'.join(hold.split_pin(match.group(i))) for i in (1, 2)]
+        if pins[0] != (source or pins[0]) or pins[1] != (sink or pins[1]):
+            continue
+        values = [int(float(v)) + delay for v in match.groups()[2:]]
+        head = line[:line.index(match.group(2)) + len(match.group(2))]
+        lines[number] = (f'{head} ({values[0]}:{values[1]}:{values[2]}) '
+                         f'({values[3]}:{values[4]}:{values[5]}))\n')
+        moved += 1
+    assert moved == 1
+    return ''.join(lines)
+
+
+def by_name(result):
+    return {(c['form'], c['name']): c for c in result['crossings']}
+
+
+def test_crossing_check_bounds_every_form(crossings):
+    result = cdc_check(crossings, (crossings / 'routed.sdf').read_text(), 'clean')
+    assert result['met'] and not result['unformed'], cdc.report_lines(result)
+    found = by_name(result)
+    expected = {('gray', 'fifo.wr_to_rd'), ('gray', 'fifo.rd_to_wr'), ('handshake', 'word_crossing'),
+                ('reset', 'b_reset'), ('divider', 'divider_reset_a'), ('sync', 'toggle_sync'),
+                ('sync', 'count_sync'), ('sync', 'word_crossing.request_sync'),
+                ('sync', 'word_crossing.acknowledge_sync'), ('sync', 'word_crossing.dst_reset_sync'),
+                ('sync', 'fifo.clear_sync'), ('sync', 'fifo.want_sync'), ('sync', 'fifo.ack_sync'),
+                ('sync', 'fifo.wr_reset_sync'), ('sync', 'fifo.rd_reset_sync')}
+    assert set(found) == expected
+    assert found[('gray', 'fifo.wr_to_rd')]['bits'] == 3 and found[('handshake', 'word_crossing')]['bits'] == 4
+    # one source period, two destination periods, one destination period, eight source periods
+    assert found[('gray', 'fifo.wr_to_rd')]['bound'] == 10.0
+    assert found[('gray', 'fifo.rd_to_wr')]['bound'] == 12.5
+    assert found[('handshake', 'word_crossing')]['bound'] == 25.0
+    assert found[('reset', 'b_reset')]['bound'] == 12.5
+    assert found[('divider', 'divider_reset_a')]['bound'] == 80.0
+    assert found[('sync', 'toggle_sync')]['bound'] == cdc.SYNC_ROUTE
+    assert len(cdc.report_lines(result)) == len(expected)
+
+
+@pytest.mark.parametrize('form, name, delay', [
+    ('gray', 'fifo.wr_to_rd', 10000),           # one pointer bit a source period late
+    ('handshake', 'word_crossing', 25000),      # one data bit two destination periods late
+    ('reset', 'b_reset', 12500),                # one flop of the bridge released a period late
+    ('divider', 'divider_reset_a', 80000),      # a divided-clock flop released as its clock runs
+])
+def test_crossing_check_fails_on_a_late_route(crossings, form, name, delay):
+    sdf = (crossings / 'routed.sdf').read_text()
+    clean = by_name(cdc_check(crossings, sdf, 'clean'))[(form, name)]
+    result = cdc_check(crossings, delayed(sdf, delay, sink=clean['ends'][0]), f'late_{form}')
+    late = by_name(result)[(form, name)]
+    assert not result['met'] and not late['met'] and late['figure'] >= late['bound']
+    assert late['figure'] - clean['figure'] > delay / 1000.0 - 2.5
+    assert [c for c in result['crossings'] if not c['met']] == [late]
+
+
+def test_crossing_check_fails_on_a_long_synchroniser_route(crossings):
+    sdf = (crossings / 'routed.sdf').read_text()
+    first = by_name(cdc_check(crossings, sdf, 'clean'))[('sync', 'toggle_sync')]['ends'][0]
+    result = cdc_check(crossings, delayed(sdf, 2000, source=first.rpartition('/')[0] + '/Q'), 'long_sync')
+    sync = by_name(result)[('sync', 'toggle_sync')]
+    assert not result['met'] and not sync['met'] and sync['figure'] > cdc.SYNC_ROUTE
+
+
+@pytest.fixture(scope='module')
+def planted(tmp_path_factory):
+    return place_and_route(tmp_path_factory.mktemp('cdc_planted'), 1)
+
+
+def test_crossing_check_fails_on_logic_and_on_a_crossing_of_no_form(planted):
+    result = cdc_check(planted, (planted / 'routed.sdf').read_text(), 'planted')
+    assert not result['met']
+    reasons = {u['end'].rpartition('/')[0]: u['reason'] for u in result['unformed']}
+    mixed = [reason for end, reason in reasons.items() if end.startswith('planted.mixed_sync.chain')]
+    taken = [reason for end, reason in reasons.items() if end.startswith('planted.taken')]
+    assert mixed == ['not a synchroniser: logic joins 2 source flops before the first flop']
+    assert len(taken) == 4 and all('goes elsewhere than one second flop' in r for r in taken)
+    assert len(reasons) == 5
+    assert ('sync', 'toggle_sync') in by_name(result)
+
+
+def test_crossing_check_fails_on_paths_it_cannot_read(tmp_path):
+    (tmp_path / 'pair.1.json').write_text('{"checks": [')
+    with pytest.raises(cdc.CdcError):
+        cdc.read_paths(str(tmp_path), [('1', 'a', 'b')])
+    with pytest.raises(cdc.CdcError):
+        cdc.read_paths(str(tmp_path), [('2', 'a', 'b')])
+
+
+def test_divider_release_lead_is_the_monitors():
+    text = open(os.path.join(ROOT, 'rtl/rx/head_rx_monitor.sv')).read()
+    assert re.search(r'localparam int START_DELAY\s*=\s*(\d+);', text).group(1) == str(cdc.RELEASE_LEAD)
