@@ -110,7 +110,9 @@ Crossings
 ---------
 
 A ``cdc_fifo`` has Gray pointers and a reset bridge. A ``cdc_handshake`` moves one held
-word with a four-phase request and acknowledge. A ``sync_bit`` is a two-flop
+word with a four-phase request and acknowledge. Its ``TAKE`` parameter holds the
+acknowledge until the destination's user has acted on the word, which the command
+crossing of ``ctrl_head`` uses (two mem clocks). A ``sync_bit`` is a two-flop
 synchroniser for a level or a slow toggle, and a ``reset_sync`` asserts a reset at once
 and releases it on the third clock edge. The reset bridges and their sequence are
 described in the specification, section *Reset bridges*.

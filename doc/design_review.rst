@@ -519,8 +519,8 @@ head equal).
    * - K9
      - A restart written in the clocks before a mem reset waits out the reset in the command slot and then runs, and ``RESTARTS`` counted a restart whose later steps never ran.
      - low
-     - The specification defines the outcome near a reset edge and ``RESTARTS`` counts restarts taken.
-     - ``tests/test_head_restart.py`` writes a restart at every eth_tx clock around each edge of a mem reset of 40 and of 23 mem clocks, through ``ctrl_head``, ``head_restart`` and ``head_counters``, and checks ``CONTROL`` in the reset, the restarts run and ``RESTARTS``. The end edge passes (``mem_reset_end``). The start edge is a strict expected failure (``mem_reset_start``): a restart written 3.5 to 4.8 eth_tx clocks before the reset starts is answered done and lost, one written 5.5 to 8.5 clocks before reaches the head before the reset yet ``CONTROL`` bit 0 reads 1 through it, and the window in which a restart runs after the reset starts about 2.8 clocks before the reset, not in the two or three clocks before the synchroniser shows it.
+     - The specification defines the outcome near a reset edge and ``RESTARTS`` counts restarts taken. The command crossing acknowledges a restart only in the mem clock in which ``head_restart`` takes it, so one that has not arrived when a mem reset starts runs after the reset, and ``CONTROL`` bit 0 clears when the head has the restart, not when the handshake ends.
+     - ``tests/test_head_restart.py`` writes a restart at every eth_tx clock around each edge of a mem reset of 40 and of 23 mem clocks, and at the start edge 48 more times at random clocks and random reset phases, through ``ctrl_head``, ``head_restart`` and ``head_counters``, and checks the outcome, ``CONTROL`` in the reset and ``RESTARTS`` (scenarios ``mem_reset_start`` and ``mem_reset_end``). ``mem_reset_start`` fails on the earlier RTL, where a restart written 3.5 to 5.2 eth_tx clocks before the reset was answered done and lost and one written up to 8.5 clocks before read 1 in ``CONTROL`` through a reset after which it did not run. ``tests/test_rx.py::test_cdc_handshake_take`` checks the delayed acknowledge of the crossing under random resets.
    * - K10
      - The high-water example contradicted the clear rule, the documents gave two snapshot formats and bounds, two eth_tx counters were missing from the list, and a write-1 clear of ``I2C_STATUS`` in the clock of a new NACK had no stated outcome.
      - low

@@ -827,9 +827,11 @@ or eth_tx, while the offset table is sent to mem again, and when it clears one m
 counter twice within about 2 us.
 
 ``CONTROL`` bit 0 requests a restart of the head and bit 1 an offset table commit when
-written with 1. Each bit reads 1 until its request has reached mem, at most 1 us
-later. Writing 0 has no effect, and a restart written while mem is in reset is dropped.
-The other bits read 0.
+written with 1. Each bit reads 1 until the head has taken its request, at most 1 us
+later while mem runs. Writing 0 has no effect, and a restart written while mem is in
+reset is dropped. A restart still on its way when a mem reset starts reads 1 through
+the reset and runs after it. The specification gives the window in clocks (section
+*Head restart*). The other bits read 0.
 
 A counter is 32 bits wide and wraps. A write of any value to a counter clears it.
 

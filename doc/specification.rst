@@ -2216,21 +2216,13 @@ accepted row more while calibration is stalled. Up to two rows accepted last bef
 restart or a link loss can therefore be lost, and they go out flagged invalid with the
 frame they belonged to.
 
-A restart is written into the command slot only while eth_tx sees mem out of reset,
-through a two-flop synchroniser of the mem reset. A restart written in the two or three
-eth_tx clocks before that synchroniser shows the start of a mem reset stays in the slot
-through the reset, ``CONTROL`` bit 0 reads 1 for as long, and the restart runs once
-after the reset and counts in ``RESTARTS``. A restart written from then until two or
-three eth_tx clocks after the reset ends is dropped, answered done, and has no effect.
-A mem reset cuts the frame anyway, so both outcomes leave the head in the same state,
-and the host that must know reads ``CONTROL`` and ``RESTARTS``. Frames closed before the
-restart, and the frame that it closes, are processed and sent as usual, with missing
-rows flagged invalid, because the downstream clear waits for them. In normal operation
-every FIFO is already empty when steps 7 to 9 reach it, and the steps only make sure of
-it. A pipeline or FIFO left with words that belong to no whole row is cleared by them,
-and what is dropped is at most a partial row, so the MAC never sends a row in part. A
-pipeline that does not drain is cleared after the limits given, and the write-back it
-still owed is dropped with the same effect as a proc reset.
+Frames closed before the restart, and the frame that it closes, are processed and sent
+as usual, with missing rows flagged invalid, because the downstream clear waits for
+them. In normal operation every FIFO is already empty when steps 7 to 9 reach it, and
+the steps only make sure of it. A pipeline or FIFO left with words that belong to no
+whole row is cleared by them, and what is dropped is at most a partial row, so the MAC
+never sends a row in part. A pipeline that does not drain is cleared after the limits
+given, and the write-back it still owed is dropped with the same effect as a proc reset.
 
 The downstream clear also runs before the first frame after every reset and every link
 loss, since each of these starts a new model. Nothing of the other heads is touched: the
@@ -2243,6 +2235,49 @@ invalid, because their subframes 4 to 7 are missing. The head retrains in about 
 The first frame to open afterwards finds the pipeline idle, so the clear only waits for
 the handshakes and for a datagram of the head on the wire, and that frame is processed
 with a cleared model. This is the restart scene of the top-level testbench.
+
+A restart written close to a mem reset has one of three outcomes. The restart is written
+into the command slot only while eth_tx sees mem out of reset, through a two-flop
+synchroniser that shows a mem reset two to three eth_tx clocks after it starts. From the
+slot the restart reaches ``head_restart`` 38 to 45.5 ns (4.75 to 5.7 eth_tx clocks)
+after the clock in which it was written: one eth_tx clock to the request, up to one mem
+clock to the first synchroniser edge, and four mem clocks for the synchroniser, the
+capture and the output flop of ``ctrl_head``. The command crossing acknowledges the
+restart only in the mem clock in which ``head_restart`` takes it, so a mem reset that
+comes first clears what has arrived, and the request still standing delivers the restart
+again after the reset.
+
+.. list-table:: Restart written near the start of a mem reset
+   :header-rows: 1
+
+   * - Written, relative to the reset start
+     - Outcome
+     - ``CONTROL`` bit 0 in the reset
+     - ``RESTARTS`` after
+   * - 5.7 eth_tx clocks or more before
+     - taken by ``head_restart`` before the reset, which then clears the head as the
+       restart would have
+     - 0
+     - 0
+   * - from 4.75 clocks before until the synchroniser shows the reset
+     - waits through the reset and runs once after it
+     - 1
+     - 1
+   * - from then until two or three clocks after the reset ends
+     - dropped and answered done
+     - 0
+     - 0
+
+A restart written 4.75 to 5.7 clocks before the start falls in the first or the second
+row, depending on where the mem edges lie. ``CONTROL`` bit 0 follows the restart itself
+and not the handshake, so in the first row it reads 0 within a clock of eth_tx seeing
+the reset. A mem reset clears every head as a restart does, so all three outcomes leave
+the head in the same state. A host that must know whether its restart ran after the
+reset reads ``CONTROL`` during the reset or ``RESTARTS`` after it. The head restart
+testbench (scenario ``mem_reset_start``) writes a restart at every eth_tx clock from
+about 12 clocks before to 5 clocks after the start of resets of 40 and 23 mem clocks,
+and 48 more times at random clocks with the reset starting at random points between mem
+edges, and checks each outcome and both registers against this table.
 
 Clearing a bit of ``HEAD_ENABLE`` lowers that head's ``pwr_en`` and acts as a link loss.
 Setting it again powers the head, which is then found like a head absent at power-up.
@@ -2313,7 +2348,12 @@ the two sides leaves reset (three synchroniser delays of 3 clocks and the state
 changes).
 
 A handshake crossing keeps its request and acknowledge flops out of reset, so an
-interrupted transfer always runs to its end and a word is never delivered twice.
+interrupted transfer always runs to its end and a word is never used twice. The command
+crossing of each head's registers acknowledges a command only in the mem clock in which
+the head acts on it, two clocks after it arrives. A mem reset in those two clocks clears
+the arrived copy, and the command is delivered again after the reset, as one still on
+its way would be. This is what keeps a restart near a mem reset from being answered as
+done and lost (section *Head restart*).
 
 What a reset of one domain does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

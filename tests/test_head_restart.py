@@ -21,16 +21,8 @@ SOURCES = [ROOT / p for p in (
     'tb/top/head_restart_tb.sv',
 )]
 
-MEM_RESET_START = (
-    'a restart written 5.5 to 8.5 eth_tx clocks before a mem reset starts reaches the head '
-    'before it, yet CONTROL bit 0 reads 1 through the reset; one written 3.5 to 4.8 clocks '
-    'before is answered done, reads 1 through the reset and is lost, because the mem side of '
-    'ctrl_head drops the word that the handshake acknowledged in the last clock before the '
-    'reset; one written 2.5 clocks before runs after the reset, where the rule allows that '
-    'only in the two or three clocks before the synchroniser shows the reset')
-
-SCENARIOS = ['register', 'again', 'link_loss', 'drain_limit', 'proc_reset', 'mem_reset_end',
-             pytest.param('mem_reset_start', marks=pytest.mark.xfail(strict=True, reason=MEM_RESET_START))]
+SCENARIOS = ['register', 'again', 'link_loss', 'drain_limit', 'proc_reset', 'mem_reset_start',
+             'mem_reset_end']
 
 
 @pytest.fixture(scope='module')
@@ -92,6 +84,7 @@ def test_scenario(simulator, scenario):
     ('proc_reset', 'reset_hidden', 'mem side of the write-back not held clear during the proc reset'),
     ('proc_reset', 'no_stage_clear', 'result stages not cleared during the proc reset'),
     ('proc_reset', 'abandon_at_once', 'abandoned less than four clocks after the proc reset'),
+    ('mem_reset_start', 'late_take', 'answered done and lost'),
     ('mem_reset_end', 'late_reset_view', 'clocks after the reset, yet dropped'),
     ('mem_reset_end', 'short_reset_view', 'clocks into the reset, yet delivered'),
     ('mem_reset_end', 'short_reset_view', 'clocks into the reset, yet run after it'),

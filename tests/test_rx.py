@@ -167,6 +167,25 @@ def test_cdc_handshake_catches_fault():
     assert 'RESULT FAIL' in log and summary(log, 'cdc_handshake_tb')['errors'] > 0
 
 
+def test_cdc_handshake_take():
+    # The acknowledge waits until the user has acted, two clocks after dst_valid, as in
+    # the command crossing of the register file. Some destination resets must fall in
+    # those two clocks, so that words are taken again after them.
+    log = icarus('cdc_handshake_take', HANDSHAKE_TB + [HANDSHAKE], 'cdc_handshake_tb', dict(SEED=2, TAKE=2))
+    result = summary(log, 'cdc_handshake_tb')
+    assert 'RESULT PASS' in log, log[-3000:]
+    assert result['errors'] == 0 and result['received'] == result['sent'] >= 5000
+    assert result['retaken'] >= 3 and result['dst_resets'] >= 30
+
+
+def test_cdc_handshake_take_catches_early_acknowledge():
+    broken = mutant(HANDSHAKE, 'cdc_handshake_early_acknowledge.sv',
+                    'assign taken  = age[TAKE-1] && dst_rst_n;', 'assign taken  = capture;')
+    log = icarus('cdc_handshake_take_fault', HANDSHAKE_TB + [broken], 'cdc_handshake_tb', dict(SEED=2, TAKE=2))
+    assert 'RESULT FAIL' in log and summary(log, 'cdc_handshake_tb')['errors'] > 0
+    assert 'word reported taken before its user had it' in log
+
+
 # Result FIFO with its row end flag queue
 
 RESULT_QUEUE = RTL / 'top' / 'result_queue.sv'

@@ -194,13 +194,16 @@ module ctrl_head (
   command_t slot, host_command, walk_command;
   logic     slot_valid, inflight_valid;
   logic     inflight_restart, inflight_commit;
-  logic     command_ready;
+  logic     command_ready, command_taken;
   logic     command_arrived;
   command_t command_word;
 
-  cdc_handshake #(.WIDTH($bits(command_t))) command_crossing (
+  // The head acts on a command two mem clocks after it arrives, through the output flops
+  // below, and the crossing acknowledges only then. A mem reset in those two clocks would
+  // otherwise lose a restart that CONTROL already shows as done.
+  cdc_handshake #(.WIDTH($bits(command_t)), .TAKE(2)) command_crossing (
     .src_clk(clk),        .src_rst_n(rst_n),
-    .src_valid(slot_valid), .src_ready(command_ready), .src_data(slot),
+    .src_valid(slot_valid), .src_ready(command_ready), .src_taken(command_taken), .src_data(slot),
     .dst_clk(mem_clk),    .dst_rst_n(mem_rst_n),
     .dst_valid(command_arrived), .dst_data(command_word)
   );
@@ -386,6 +389,13 @@ module ctrl_head (
         inflight_valid <= 1'b0;
       end
 
+      // CONTROL shows a command pending until the head has it, not until the handshake
+      // has ended, which waits for the end of a mem reset.
+      if (command_taken) begin
+        inflight_restart <= 1'b0;
+        inflight_commit  <= 1'b0;
+      end
+
       if (host_loads_slot) begin
         slot       <= host_command;
         slot_valid <= 1'b1;
@@ -426,7 +436,7 @@ module ctrl_head (
 
   cdc_handshake #(.WIDTH($bits(head_cfg_t))) settings_crossing (
     .src_clk(clk),     .src_rst_n(rst_n),
-    .src_valid(settings_dirty), .src_ready(settings_ready), .src_data(settings),
+    .src_valid(settings_dirty), .src_ready(settings_ready), .src_taken(), .src_data(settings),
     .dst_clk(mem_clk), .dst_rst_n(mem_rst_n),
     .dst_valid(settings_arrived), .dst_data(settings_word)
   );
@@ -444,7 +454,7 @@ module ctrl_head (
 
   cdc_handshake #(.WIDTH($bits(snapshot_t))) snapshot_crossing (
     .src_clk(mem_clk), .src_rst_n(mem_rst_n),
-    .src_valid(1'b1),  .src_ready(snapshot_ready), .src_data(snapshot_staged),
+    .src_valid(1'b1),  .src_ready(snapshot_ready), .src_taken(), .src_data(snapshot_staged),
     .dst_clk(clk),     .dst_rst_n(rst_n),
     .dst_valid(snapshot_arrived), .dst_data(snapshot)
   );

@@ -4,6 +4,7 @@ module cdc_handshake_tb;
 
   parameter int SEED   = 1;
   parameter int RUN_US = 500;
+  parameter int TAKE   = 0;
 
   localparam int WIDTH = 32;
 
@@ -46,15 +47,18 @@ module cdc_handshake_tb;
   // DUT
   logic             src_valid = 1'b0;
   logic             src_ready;
+  logic             src_taken;
   logic [WIDTH-1:0] src_data = '0;
   logic             dst_valid;
   logic [WIDTH-1:0] dst_data;
 
-  cdc_handshake #(.WIDTH(WIDTH)) dut (.*);
+  cdc_handshake #(.WIDTH(WIDTH), .TAKE(TAKE)) dut (.*);
 
   int errors = 0;
   int sent = 0;
   int received = 0;
+  int deliveries = 0;
+  int taken_reports = 0;
   int src_resets = 0;
   int dst_resets = 0;
   int first_cycle_sends = 0;
@@ -81,6 +85,11 @@ module cdc_handshake_tb;
       sent++;
     end
     src_was_ready = src_ready;
+    if (src_taken) begin
+      if (received <= taken_reports)
+        fail("word reported taken before its user had it");
+      taken_reports++;
+    end
     dst_reset_age = dst_rst_n ? 0 : dst_reset_age + 1;
 
     if (!src_valid || src_ready) begin
@@ -104,14 +113,35 @@ module cdc_handshake_tb;
     last_data  = dst_data;
   end
 
-  // A pulse cut short by a destination reset still counts, because the
+  // With TAKE 0 a pulse cut short by a destination reset still counts, because the
   // logic that would have taken it is being reset with it.
-  always @(posedge dst_valid) begin
-    #0.01;
+  task automatic receive_word;
     if (dst_data !== (32'(received) ^ 32'hA5A5_0000))
       fail($sformatf("word %h received, expected %h", dst_data, 32'(received) ^ 32'hA5A5_0000));
     received++;
+  endtask
+
+  always @(posedge dst_valid) begin
+    #0.01;
+    deliveries++;
+    if (TAKE == 0)
+      receive_word();
   end
+
+  // Otherwise the user acts on the word TAKE clocks after dst_valid, through flops that
+  // the destination reset clears at once.
+  logic [7:0] user_stages = '0;
+  logic [8:0] user_line;
+
+  assign user_line = {user_stages, dst_valid};
+
+  always @(posedge dst_clk or negedge dst_rst_n)
+    if (!dst_rst_n) user_stages <= '0;
+    else            user_stages <= user_stages << 1 | 8'(dst_valid);
+
+  always @(posedge dst_clk)
+    if (TAKE > 0 && dst_rst_n && user_line[TAKE > 0 ? TAKE - 1 : 0])
+      receive_word();
 
   // reset_sync release count
   task automatic check_reset_release;
@@ -157,9 +187,11 @@ module cdc_handshake_tb;
       fail($sformatf("too little traffic, %0d words", received));
     if (first_cycle_sends < 10)
       fail($sformatf("too few sends in the first ready cycle, %0d", first_cycle_sends));
+    if (taken_reports != sent)
+      fail($sformatf("%0d words sent, %0d reported taken", sent, taken_reports));
 
-    $display("cdc_handshake_tb seed=%0d sent=%0d received=%0d src_resets=%0d dst_resets=%0d first_cycle_sends=%0d errors=%0d",
-             SEED, sent, received, src_resets, dst_resets, first_cycle_sends, errors);
+    $display("cdc_handshake_tb seed=%0d take=%0d sent=%0d received=%0d retaken=%0d src_resets=%0d dst_resets=%0d first_cycle_sends=%0d errors=%0d",
+             SEED, TAKE, sent, received, deliveries - received, src_resets, dst_resets, first_cycle_sends, errors);
     if (errors == 0)
       $display("RESULT PASS");
     else

@@ -9,3 +9,6 @@ lint_off -rule SYNCASYNCNET -file "*rtl/ctrl/ctrl_head.sv"
 
 // settings and table entries take only the low bits of a write
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ctrl/ctrl_head.sv" -match "*host_wdata*"
+
+// only the command crossing reports its word taken
+lint_off -rule PINCONNECTEMPTY -file "*rtl/ctrl/ctrl_head.sv" -match "*src_taken*"

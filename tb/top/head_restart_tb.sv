@@ -121,8 +121,14 @@ module head_restart_tb;
 
   // planted faults
   logic [1:0] fake_ack_age = '0;
+  logic       restart_late;
 
-  assign restart_in       = restart || (planted("loss_counted") && link_lost);
+  // A sequencer that takes the restart a clock later than the crossing assumes.
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) restart_late <= 1'b0;
+    else            restart_late <= restart;
+
+  assign restart_in       = (planted("late_take") ? restart_late : restart) || (planted("loss_counted") && link_lost);
   assign link_up_in       = link_up && !planted("lose_early");
   assign rx_quiet_in      = rx_quiet || planted("inject_early");
   assign write_idle_in    = write_idle || planted("settle_short");
@@ -572,7 +578,9 @@ module head_restart_tb;
   endtask
 
   // restart written across a mem reset, at offset k eth_tx clocks from its start
-  int reset_clocks = 40;
+  int  reset_clocks = 40;
+  real reset_phase  = 1.0;
+  int  outcomes[3]  = '{0, 0, 0};
 
   task automatic restart_across_reset(input int k);
     logic [1:0]  status;
@@ -590,13 +598,13 @@ module head_restart_tb;
     release_at    = 0.0;
     first_pulse   = 0.0;
     last_pulse    = 0.0;
-    // The reset starts at the first mem edge after eth_tx edge 16, and the write's perform
-    // clock is eth_tx edge 16 + k.
+    // The reset starts reset_phase after the first mem edge after eth_tx edge 16, and the
+    // write's perform clock is eth_tx edge 16 + k.
     fork
       begin
         repeat (16) @(posedge eth_clk);
         @(posedge mem_clk);
-        #1.0;
+        #(reset_phase);
         mem_rst_n = 1'b0;
         assert_at = $realtime;
         mem_clocks(reset_clocks);
@@ -619,7 +627,7 @@ module head_restart_tb;
         stop = $realtime + 20000.0;
         while ($realtime < stop) begin
           @(posedge mem_clk);
-          if (restart) begin
+          if (restart_in) begin
             pulses++;
             if (first_pulse == 0.0) first_pulse = $realtime;
             last_pulse = $realtime;
@@ -635,8 +643,8 @@ module head_restart_tb;
     after_release = (written_at - release_at) / 8.0;
     taken_before = pulses > 0 && first_pulse < assert_at;
     taken_after  = pulses > 0 && last_pulse > release_at;
-    $display("k %0d: perform %0.2f clocks before the reset, %0.2f after its end, status %0d, pulses %0d%s, RESTARTS %0d, CONTROL in reset %0s",
-             k, before_assert, after_release, status, pulses,
+    $display("k %0d, phase %0.2f ns: perform %0.2f clocks before the reset, %0.2f after its end, status %0d, pulses %0d%s, RESTARTS %0d, CONTROL in reset %0s",
+             k, reset_phase, before_assert, after_release, status, pulses,
              taken_before ? " before the reset" : taken_after ? " after the reset" : "",
              restarts_read, mid_read ? $sformatf("%0d", control_mid[0]) : "-");
 
@@ -653,12 +661,21 @@ module head_restart_tb;
     else
       check(status == DONE, $sformatf("k %0d: status %0d", k, status));
 
-    // The synchroniser shows the reset 2 to 3 clocks after it starts. A restart written in
-    // the 2 or 3 clocks before that runs after the reset, one written from then until 2 or
-    // 3 clocks after the reset ends is dropped, and one written earlier is taken before.
-    if (before_assert >= 2.0)
+    // A restart reaches the sequencer 4.75 to 5.7 clocks after its perform clock, and the
+    // synchroniser shows the reset 2 to 3 clocks after it starts. A restart written 6
+    // clocks or more ahead of the reset is taken before it, one written from 4.7 clocks
+    // ahead until 2 clocks into it runs after it, and one written from 2 or 3 clocks into
+    // the reset until 2 or 3 clocks after its end is dropped. In the gaps it is one or the
+    // other, and a restart answered done is never lost outside the drop window.
+    if (before_assert >= 6.0)
       check(taken_before && !taken_after,
             $sformatf("k %0d: written %0.1f clocks ahead of the reset, yet not taken before it", k, before_assert));
+    if (before_assert < 4.7 && before_assert > -2.0)
+      check(taken_after,
+            $sformatf("k %0d: written %0.1f clocks ahead of the reset, yet not run after it", k, before_assert));
+    if (status == DONE && pulses == 0)
+      check(before_assert <= -2.0 && after_release <= 3.0,
+            $sformatf("k %0d: written %0.1f clocks ahead of the reset, answered done and lost", k, before_assert));
     if (taken_after && after_release < 0.0)
       check(before_assert > -3.0,
             $sformatf("k %0d: written %0.1f clocks into the reset, yet run after it", k, -before_assert));
@@ -666,6 +683,16 @@ module head_restart_tb;
       check(pulses == 0, $sformatf("k %0d: written %0.1f clocks into the reset, yet delivered", k, -before_assert));
     if (after_release > 3.0 && status == DONE)
       check(taken_after, $sformatf("k %0d: written %0.1f clocks after the reset, yet dropped", k, after_release));
+
+    if (taken_before)     outcomes[0]++;
+    else if (taken_after) outcomes[1]++;
+    else                  outcomes[2]++;
+  endtask
+
+  // Every outcome must have come up, so that no window was missed.
+  task automatic expect_outcomes();
+    check(outcomes[0] > 0 && outcomes[1] > 0 && outcomes[2] > 0,
+          $sformatf("%0d restarts taken before the reset, %0d run after it, %0d dropped", outcomes[0], outcomes[1], outcomes[2]));
   endtask
 
   // scenarios
@@ -763,13 +790,21 @@ module head_restart_tb;
         expect_restarts(1);
       end
 
-      // a restart written at every eth_tx clock around the start of a mem reset
+      // a restart written at every eth_tx clock around the start of a mem reset, then at
+      // random clocks with the reset starting at a random point between two mem edges
       "mem_reset_start": begin
         for (int k = -12; k <= 6; k++)
           restart_across_reset(k);
         reset_clocks = 23;
-        for (int k = -7; k <= 5; k++)
+        for (int k = -8; k <= 5; k++)
           restart_across_reset(k);
+        for (int n = 0; n < 48; n++) begin
+          reset_clocks = n % 2 == 0 ? 40 : 23;
+          // The extra 0.03 ns keeps the reset off every edge of both clocks.
+          reset_phase  = $urandom_range(1, 73) / 10.0 + 0.03;
+          restart_across_reset(int'($urandom_range(0, 13)) - 9);
+        end
+        expect_outcomes();
       end
 
       // and around its end
