@@ -166,7 +166,7 @@ its acknowledge and the destination's reset.
      - 
      - lanes aligned
      - ``head_rx_core.aligned_sync``
-     - synchroniser, fails (logic before it)
+     - synchroniser
    * - rx_h
      - mem
      - sync_bit
@@ -335,7 +335,7 @@ its acknowledge and the destination's reset.
      - 
      - the head's bit of ``HEAD_ENABLE``
      - ``itof_head.enable_sync``
-     - synchroniser, fails (logic before it)
+     - synchroniser
    * - eth_tx
      - mem
      - cdc_handshake
@@ -428,10 +428,15 @@ The router times each clock alone, so each crossing is bounded by its form. A Gr
 pointer changes in one bit at a time, a handshake word is held stable from before its
 request until after its capture, and a ``sync_bit`` only carries a level that changes
 once in many cycles. The fastest is the measuring divider, which changes every 8 head
-clocks, about 7 mem clocks. ``head_ready`` (the power state compared with READY) and the
-receiver's ``aligned`` (``deskewed && trained``) are combinational, so their
-synchronisers take logic, and the crossing check below fails on them until each is taken
-from a flop.
+clocks, about 7 mem clocks.
+
+Every ``sync_bit`` takes its input straight from a flop of the source domain or from a
+pin, because logic in front of the first flop could glitch into it. Two inputs needed a
+flop of their own. ``head_ready`` leaves ``ctrl_head_io`` on a flop loaded with the power
+state of the next clock, so it still equals ``POWER_STATE`` 4 in every clock. The
+receiver's ``aligned`` (``deskewed && trained``) leaves the framer on a flop one receive
+clock after its inputs, which adds 6.7 ns to ``STATUS`` bit 1. ``tests/test_flow.py``
+elaborates the RTL in Yosys and fails if any ``sync_bit`` is fed from anything else.
 
 Crossing check of the routed design
 -----------------------------------
@@ -442,8 +447,10 @@ endpoint, with its latest and earliest arrival. The script recognises the form o
 endpoint in the routed netlist and compares one figure for each crossing with the bound
 of its form. An arrival is taken against the capture clock, which means the launch
 clock's insertion plus the data path, less the capture clock's insertion at the endpoint.
-Because nextpnr times the global clock network at 0 ns, the figures include the branch
-skew of the hold check (0.42 ns, see below) wherever two flops of one clock are compared.
+Because nextpnr times the global clock network at 0 ns, the figures add the whole primary
+clock skew of the device (0.42 ns, see below) wherever two flops of one clock are
+compared. The crossings have room enough that we do not use the hold check's tree model
+here.
 
 .. list-table:: Forms and bounds of the crossing check
    :header-rows: 1
@@ -455,37 +462,43 @@ skew of the hold check (0.42 ns, see below) wherever two flops of one clock are 
    * - synchroniser
      - a first flop with no enable or reset, whose data pin is driven straight by one flop
        of the source clock and whose output drives only the data pin of a second such flop
-     - route from the first flop to the second
-     - 2.0 ns
+     - clock to output of the first flop, route to the second and its setup
+     - half a destination period
    * - Gray pointer
      - the synchronisers ``pointer_sync[i]`` of one side of a ``cdc_fifo``, every bit
        present
-     - latest arrival of any bit less the earliest of any bit, plus twice the branch skew
-     - one source period
+     - latest arrival of any bit less the earliest of any bit, plus twice the clock skew,
+       and each bit's synchroniser as above
+     - one source period, and half a destination period
    * - handshake data
      - the ``dst_data`` flops of a ``cdc_handshake``, fed only from its ``held`` flops,
        with its ``request_sync`` a synchroniser
      - latest data arrival plus setup, less the earliest request arrival less its hold
-       time, plus twice the branch skew
+       time, plus twice the clock skew
      - two destination periods
    * - reset release
      - the three flops whose asynchronous reset is the endpoint's net, chained from a flop
        with constant data, the net driven by one source flop straight or through an
        inverter
      - latest release at any of the three plus its recovery time, less the earliest, plus
-       the branch skew, and the route from the first flop to the second
-     - one destination period, and 2.0 ns for the route
+       the clock skew, and the first two flops as a synchroniser
+     - one destination period, and half a destination period
    * - divider reset
      - an asynchronous reset driven straight by the flop that also resets the CLKDIVF of
        the destination clock
-     - latest release at any reset it drives, the CLKDIVF's included, plus the branch skew
+     - latest release at any reset it drives, the CLKDIVF's included, plus the clock skew
      - 8 source periods
 
-The synchroniser bound leaves the first flop at least 4 ns of the 150 MHz receive period
-to settle (6.67 ns less 0.40 ns clock to output, 0.23 ns setup and the 2.0 ns route). We
-bound the route and not the distance, because nextpnr does not act on ``async_reg``. It
-places the two flops where their loads pull them, up to 32 tiles apart on seed 3 of
-bf59c94, and its router takes up to 1.4 ns between two flops of one tile.
+A synchroniser's settling budget is half the destination period. What is left of the
+period after the first flop's clock to output, the route and the second flop's setup is
+the time the first flop has to settle, and we ask for at least half a period
+(``SYNC_SHARE`` in ``flow/cdc.py``). The MTBF grows exponentially with the settling time,
+so the bound scales with each destination clock, and half a period is 3.33 ns even at
+150 MHz. For example, a receive-clock synchroniser with 0.40 ns clock to output and
+nextpnr's 0 ns setup on DI may take a 2.93 ns route. We bound the time and not the
+distance, because nextpnr does not act on ``async_reg``. It places the two flops where
+their loads pull them, up to 43 tiles apart on seed 1 of bf59c94, and its router takes up
+to 1.4 ns between two flops of one tile.
 
 A Gray pointer reads correctly as long as no bit arrives a full source period after
 another, since then at most one bit is in flight at any capture edge. A handshake
@@ -513,9 +526,10 @@ the read data, so a stored word is covered by the bound of the pointer that anno
 
 ``tests/test_flow.py`` runs the check on a small routed design with every form
 (``tests/cases/cdc``). It fails there with one pointer bit, one handshake data bit, one
-flop of a reset bridge or one divided-clock flop made late in the SDF, with a long
-synchroniser route, with a synchroniser behind an exclusive OR of two flops, and with a
-bus taken straight into logic. The figures of the whole image are in ``runs/pnr_cdc``.
+flop of a reset bridge or one divided-clock flop made late in the SDF, with a
+synchroniser route that leaves less than half a period to settle, with a synchroniser
+behind an exclusive OR of two flops, and with a bus taken straight into logic. The
+figures of the whole image are in ``runs/pnr_cdc``.
 
 Hold timing of the routed design
 --------------------------------
@@ -573,18 +587,58 @@ otherwise take the smallest. On a clock routed through the fabric the two clock 
 differ by the spread between their own sink delays. Paths within one clock count
 wherever they start or end, in a flip-flop, a LUT RAM, an EBR or an I/O cell register.
 
-nextpnr times the global clock network at 0 ns to every sink, which leaves out the skew
-between the branches of the primary clock network. Every hold path of a clock on that
-network is therefore given a clock uncertainty of 0.42 ns (``CLOCK_SKEW`` in
-``flow/hold.py``), the primary clock skew within a device at speed grade 8 in the ECP5
-and ECP5-5G Family Data Sheet, section DC and Switching Characteristics. That figure
-is assumed, because it is taken from our reading of the table and was not checked against
-the document on the build machine. It is the skew between any two sinks of the device, so
-it is pessimistic for two flops of one tile, which hang on the same branch of their row.
-A clock left on fabric routing carries its skew in its routed delays and gets no
-uncertainty. With it, a flop that feeds its neighbour directly (+0.359 ns before) misses
-hold by 0.061 ns, and every seed of bf59c94 misses hold at about 3,800 endpoints
-(``runs/pnr_cdc``).
+Skew of the primary clock network
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr times the global clock network at 0 ns to every sink, so the hold check adds the
+skew of that network from a model of its tree. The ECP5 distributes a primary clock from
+the centre mux to each quadrant, where a spine tile in row 22 or 70 drives a tap column.
+The tap runs up and down through the quadrant's rows, and in every row a branch runs left
+and a branch runs right of it to the tiles. The Trellis database of the LFE5U-85F gives
+the quadrants, the six tap columns with the columns of their two branches, and the spines
+(``globals.json`` in the database beside ``ecppack``, or under ``TRELLIS_DB``). Two loads
+share the tree down to their common node, so their skew comes only from the parts below
+it. Two flops of one tile hang on one wire and have none.
+
+The only figure we have is the primary clock skew of the device, 0.42 ns
+(``CLOCK_SKEW`` in ``flow/hold.py``), tSKEW_PRI at speed grade 8 in the ECP5 and ECP5-5G
+Family Data Sheet, section DC and Switching Characteristics. It is assumed, because it is
+taken from our reading of the table and was not checked against the document on the build
+machine. It is the spread between the earliest and the latest load of the device, so we
+spread it over the tree with a model of our own, which is also an assumption:
+
+- A tile's clock arrives later in proportion to its distance along the tree, counted in
+  tiles from the centre (where the four quadrants meet, between columns 67 and 68 and
+  rows 46 and 47) to the spine of its tap, along the tap to its row and along the branch
+  to its column. The tap is counted between the last column of its left branch and the
+  first of its right branch.
+- The distances run from 34 tiles (row 70, column 57, beside the tap of column 58) to
+  116 tiles (row 46, column 0), and the scale puts these two exactly 0.42 ns apart,
+  5.12 ps a tile. Two flops at the two ends of the branch from column 0 to 12 are 61 ps
+  apart, for example, and two flops in rows 22 and 46 of one tap 123 ps.
+- The skew of a hold path is the capture flop's arrival less the launch flop's, and never
+  less than zero. A launch that the model puts later than its capture earns no credit,
+  because the order of two loads is the part of the model we trust least.
+- Loads at the same distance arrive together, even on different branches. We add no fixed
+  part for two branches, because we have no figure for the mismatch of their drivers.
+
+OpenSTA times hold twice in one session. The first pass takes nextpnr's delays as they
+are. The second reads a small SDF file on top (``tree.sdf``) in which every connection of
+a global clock to its sink is later by the modelled arrival at the sink's tile. The slack
+of a path under the model is the smaller of its two slacks, which is exactly the rule that
+the skew is never below zero, so the check takes the worst of both passes for every clock
+and lists the endpoints below zero in either. A clock left on fabric routing carries its
+skew in its routed delays and is the same in both passes.
+
+With the whole 0.42 ns as a clock uncertainty on every path, a flop that feeds its
+neighbour directly (+0.359 ns) missed hold by 0.061 ns, and every seed of bf59c94
+missed at about 3,800 endpoints, about 3,100 of them between two flops of one tile. Under
+the model the worst hold slack of those seeds is +0.263 to +0.309 ns, and no clock's worst
+figure is more than 0.09 ns below its figure without skew (``runs/pnr_cdc``).
+``tests/test_flow.py`` moves the registers of a small routed design between tiles to
+show that the check fails on a short path from the earliest tile of the device to the
+latest, which passes without skew, and that it charges nothing when every register is in
+the latest tile or when the launch is later than its capture.
 
 Paths between two clocks are listed by clock pair and then declared asynchronous, so
 they are not timed for hold. The clocks are unrelated, so a hold slack between them would
@@ -604,11 +658,13 @@ The check fails, and the place and route with it, when any of the following hold
   between the top-level ports and their pads;
 - a connected clock pin of a register without a hold check, or a register clock pin
   that no clock reaches;
-- any warning or error of OpenSTA, or a same-clock path with negative slack after the
-  clock uncertainty.
+- a tile outside the quadrants and taps of the database, a missing database, or a
+  register without a placement;
+- any warning or error of OpenSTA, or a same-clock path with negative slack in either
+  pass.
 
 The figures are nextpnr's timing model of the LFE5U-85F at speed grade 8, not
-silicon. The global clock network enters only through the clock uncertainty above.
+silicon. The global clock network enters only through the tree model above.
 Left out are the edge-clock side of the IDDRX2F gearboxes, which nextpnr does not time,
 paths from and to the pins, which the *Interface timing budgets* cover, and the
 falling-edge capture of IDDRX1F, which nextpnr times from the rising edge.
@@ -664,7 +720,7 @@ Other outputs of reset logic:
   machine, asynchronously, and it takes all three pins low at once. A mem reset does
   not touch them. ``HEAD_ENABLE`` is only a request to the machine, which sequences the
   pins through the power states of the specification.
-* ``head_ready`` (``POWER_STATE`` 4) is an eth_tx level that ``itof_head`` takes as its
+* ``head_ready`` (``POWER_STATE`` 4) is an eth_tx flop that ``itof_head`` takes as its
   ``enable`` and synchronises into mem.
 * ``phy_rst_n`` is driven by the PHY management in eth_tx. It is low from the eth_tx
   reset until 10 ms after it ends, and for 10 ms from 16 us after each ``PHY_RESET``

@@ -12,11 +12,13 @@ from collections import defaultdict
 
 import hold
 
-# Longest route from the first to the second flop of a synchroniser, in ns. It leaves the
-# first flop at least 4 ns of the 150 MHz receive period to settle (6.67 ns less 0.40 ns
-# clock to output and 0.23 ns setup). nextpnr does not keep the two flops together, so a
-# bound of one or two tiles would fail most pairs on placement alone.
-SYNC_ROUTE = 2.0
+# Settling budget of a synchroniser: the first flop's clock to output, the route to the
+# second flop and its setup may take at most this share of the destination period, so at
+# least half a period is left for the first flop to settle. The MTBF grows exponentially
+# with the settling time, and half a period is 3.33 ns at the fastest destination clock,
+# 150 MHz. We bound this time and not the distance, because nextpnr does not keep the two
+# flops together.
+SYNC_SHARE = 0.5
 
 # mem clocks from the link monitor's release of clock_reset to its release of eclk_stop
 # (START_DELAY in head_rx_monitor)
@@ -156,6 +158,7 @@ class Netlist:
             if len(bits) != 1:
                 raise CdcError(f'clock net {clock} not found')
             self.clock_bits[clock] = bits[0]
+        self.flops = design['flops']
         self.routes = {}
         for source, sink, values in design['interconnect']:
             self.routes[(source, sink)] = max(values) / 1000.0
@@ -206,6 +209,15 @@ class Netlist:
             raise CdcError(f'no routed delay from {source[0]}/{source[1]} to {sink[0]}/{sink[1]}')
         return self.routes[(source, sink)]
 
+    def settling(self, first, second):
+        """The time from a synchroniser's clock edge to the setup of its second flop, in ns."""
+        launch = self.flops.get(first, {}).get('clock_to_out')
+        setup = self.flops.get(second[0], {}).get('setup', {}).get(second[1])
+        if launch is None or setup is None:
+            raise CdcError(f'no clock to output of {first} or no setup of {second[0]}/{second[1]}')
+        route = self.route((first, 'Q'), second)
+        return dict(path=launch + route + setup, route=route, tiles=self.tiles(first, second[0]))
+
 
 def split(pin):
     cell, _, port = pin.rpartition('/')
@@ -227,7 +239,7 @@ def synchroniser(net, end, name):
     second = net.next_flop(cell, end['target'])
     if second is None:
         return "the first flop's output goes elsewhere than one second flop", None
-    return None, dict(route=net.route((cell, 'Q'), second), tiles=net.tiles(cell, second[0]))
+    return None, net.settling(cell, second)
 
 
 def reset_bridge(net, end, name):
@@ -309,6 +321,9 @@ def check_crossings(design, ends, skew):
     dividers = defaultdict(list)
     requests = {}
 
+    def budget(end):
+        return SYNC_SHARE * period[end['target']]
+
     def add(form, name, end, figure, bound, ends, **detail):
         crossings.append(dict(form=form, name=name, source=short(end['source']), target=short(end['target']),
                               figure=round(figure, 3), bound=round(bound, 3), met=figure < bound,
@@ -342,7 +357,8 @@ def check_crossings(design, ends, skew):
                     pointers[key][int(pointer.group('bit'))] = (name, end, pair)
                 else:
                     requests[label(cell)] = end
-                    add('sync', label(cell), end, pair['route'], SYNC_ROUTE, [name], tiles=pair['tiles'])
+                    add('sync', label(cell), end, pair['path'], budget(end), [name],
+                        route=round(pair['route'], 3), tiles=pair['tiles'])
                 continue
             reason = f'not a synchroniser: {problem}'
         unformed.append(dict(end=name, reason=reason, source=short(end['source']), target=short(end['target'])))
@@ -359,10 +375,10 @@ def check_crossings(design, ends, skew):
             unformed.append(dict(end=name, reason='pointer bits on different clocks'))
             continue
         spread = max(e['latest'] for e in ends_of) - min(e['earliest'] for e in ends_of) + 2 * skew
-        route = max(pair['route'] for _, _, pair in bits.values())
+        path = max(pair['path'] for _, _, pair in bits.values())
         add('gray', name, first, spread, period[first['source']], [n for n, _, _ in bits.values()],
-            bits=len(bits), sync_route=round(route, 3),
-            sync_met=route < SYNC_ROUTE, tiles=max(pair['tiles'] for _, _, pair in bits.values()))
+            bits=len(bits), sync_path=round(path, 3), sync_bound=round(budget(first), 3),
+            sync_met=path < budget(first), tiles=max(pair['tiles'] for _, _, pair in bits.values()))
 
     # handshake data: held from its request until the capture two destination clocks after
     # the request is first seen
@@ -392,10 +408,10 @@ def check_crossings(design, ends, skew):
                                  reason='a reset_sync whose reset is not one flop of the source'))
             continue
         spread = max(e['latest'] + e['setup'] for _, e in members) - min(e['earliest'] for _, e in members) + skew
-        route = net.route((chain[0], 'Q'), (chain[1], net.data_pin(chain[1])))
+        pair = net.settling(chain[0], (chain[1], net.data_pin(chain[1])))
         add('reset', label(chain[0]), first, spread, period[first['target']], [n for n, _ in members],
-            source_flop=source, sync_route=round(route, 3), sync_met=route < SYNC_ROUTE,
-            tiles=net.tiles(chain[0], chain[1]))
+            source_flop=source, sync_path=round(pair['path'], 3), sync_bound=round(budget(first), 3),
+            sync_met=pair['path'] < budget(first), tiles=pair['tiles'])
 
     # the receiver's divider reset, released while its edge clock is stopped
     for (source, divider), members in sorted(dividers.items()):
@@ -425,7 +441,7 @@ def check(routed_json, sdf, report, out, design=None, timeout=3600, skew=hold.CL
     met = not unformed and all(c['met'] and c.get('sync_met', True) for c in crossings)
     return dict(crossings=crossings, unformed=unformed, endpoints=len(ends), met=met,
                 clock_pairs=sorted({f"{short(e['source'])} -> {short(e['target'])}" for e in ends.values()}),
-                sync_route_limit=SYNC_ROUTE, clock_skew=skew, minutes=round((time.time() - start) / 60, 2))
+                sync_share=SYNC_SHARE, clock_skew=skew, minutes=round((time.time() - start) / 60, 2))
 
 
 def report_lines(summary):
@@ -433,8 +449,8 @@ def report_lines(summary):
     for c in summary['crossings']:
         state = 'met' if c['met'] else 'OUT OF BOUND'
         extra = ''
-        if 'sync_route' in c:
-            extra = f", first to second flop {c['sync_route']:.3f} ns"
+        if 'sync_path' in c:
+            extra = f", first to second flop {c['sync_path']:.3f} ns against {c['sync_bound']:.3f} ns"
             extra += '' if c['sync_met'] else ' OUT OF BOUND'
 
         lines.append(f"cdc: {c['form']} {c['name']} ({c['source']} -> {c['target']}): {c['figure']:.3f} ns "

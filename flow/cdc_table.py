@@ -11,8 +11,8 @@ def cell(crossing):
     if crossing is None:
         return 'absent'
     text = f"{crossing['figure']:.3f}"
-    if 'sync_route' in crossing:
-        text += f" ({crossing['sync_route']:.3f})"
+    if 'sync_path' in crossing:
+        text += f" ({crossing['sync_path']:.3f} of {crossing['sync_bound']:.3f})"
     if not crossing['met'] or not crossing.get('sync_met', True):
         text = f'**{text}**'
     return text

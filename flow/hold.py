@@ -4,6 +4,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -19,11 +20,13 @@ STATELESS = {'TRELLIS_RAMW', 'TRELLIS_IO', 'DCCA', 'EHXPLLL', 'CLKDIVF', 'ECLKSY
              'TRELLIS_ECLKBUF', 'DELAYF', 'USRMCLK'}
 CONSTANT_NETS = ('$PACKER_GND_NET', '$PACKER_VCC_NET')
 
-# Skew between branches of the primary clock network in ns, which nextpnr times at 0 ns, so
-# every hold path of a global clock takes it as clock uncertainty. It is tSKEW_PRI at speed
-# grade 8 in the ECP5 and ECP5-5G Family Data Sheet, section DC and Switching
-# Characteristics, as we recall it. Assumed, because the document was not at hand to check.
+# Primary clock skew between the earliest and the latest load of the device in ns, which
+# nextpnr times at 0 ns. It is tSKEW_PRI at speed grade 8 in the ECP5 and ECP5-5G Family
+# Data Sheet, section DC and Switching Characteristics, as we recall it. Assumed, because
+# the document was not at hand to check. ClockTree spreads it over the loads.
 CLOCK_SKEW = 0.420
+
+DEVICE = 'LFE5U-85F'
 
 # Clock polarity of a register arc that has no check on its clock, by cell parameter
 EDGE_PARAMETER = {('TRELLIS_FF', 'CLK'): 'CLKMUX', ('DP16KD', 'CLKA'): 'CLKAMUX',
@@ -32,6 +35,73 @@ EDGE_PARAMETER = {('TRELLIS_FF', 'CLK'): 'CLKMUX', ('DP16KD', 'CLKA'): 'CLKAMUX'
 
 class HoldError(Exception):
     pass
+
+
+def trellis_globals(device=DEVICE):
+    """The clock structure of the device in the Trellis database that ecppack uses."""
+    root = os.environ.get('TRELLIS_DB')
+    if not root:
+        ecppack = shutil.which('ecppack')
+        if not ecppack:
+            raise HoldError('no TRELLIS_DB and no ecppack, so no Trellis database')
+        root = os.path.join(os.path.dirname(os.path.dirname(os.path.realpath(ecppack))),
+                            'share', 'trellis', 'database')
+    path = os.path.join(root, 'ECP5', device, 'globals.json')
+    if not os.path.isfile(path):
+        raise HoldError(f'{path} not found')
+    return json.load(open(path))
+
+
+class ClockTree:
+    """Arrival of the primary clock at each tile, as modelled for the hold check.
+
+    Assumed model: the clock leaves the centre mux for the spine of its quadrant at the
+    tile's tap, runs along the tap to the tile's row and along the row's branch to its
+    column. The arrival grows linearly with that distance, and the scale puts the earliest
+    and the latest tile of the device exactly skew apart. Tiles at one distance arrive
+    together, whatever their branch, because we know of no figure for the mismatch of two
+    branch drivers.
+    """
+
+    def __init__(self, skew, structure=None):
+        structure = structure or trellis_globals()
+        self.quadrants = structure['quadrants']
+        self.taps = structure['taps']
+        self.spines = structure['spines']
+        upper_left = self.quadrants['UL']
+        self.centre = (upper_left['x1'] + 0.5, upper_left['y1'] + 0.5)
+        self.width = max(q['x1'] for q in self.quadrants.values()) + 1
+        self.height = max(q['y1'] for q in self.quadrants.values()) + 1
+        distances = {(x, y): self.distance(x, y) for x in range(self.width) for y in range(self.height)}
+        self.nearest = min(distances.values())
+        spread = max(distances.values()) - self.nearest
+        self.scale = skew / spread
+        self.earliest = min(distances, key=distances.get)
+        self.latest = max(distances, key=distances.get)
+
+    def distance(self, x, y):
+        quadrants = [name for name, q in self.quadrants.items()
+                     if q['x0'] <= x <= q['x1'] and q['y0'] <= y <= q['y1']]
+        taps = [name for name, t in self.taps.items() if t['lx0'] <= x <= t['rx1']]
+        if len(quadrants) != 1 or len(taps) != 1:
+            raise HoldError(f'tile X{x}/Y{y} lies in quadrants {quadrants} and taps {taps}')
+        spine = self.spines.get(quadrants[0] + taps[0][1:])
+        tap = self.taps[taps[0]]
+        if spine is None or not tap['lx1'] == spine['x'] == tap['rx0'] - 1:
+            raise HoldError(f'no spine at the tap {taps[0]} of quadrant {quadrants[0]}')
+        column = spine['x'] + 0.5
+        return (abs(self.centre[0] - column) + abs(self.centre[1] - spine['y'])
+                + abs(y - spine['y']) + abs(x - column))
+
+    def arrival(self, x, y):
+        return self.scale * (self.distance(x, y) - self.nearest)
+
+
+def tile(cell, name):
+    match = re.match(r'X(\d+)/Y(\d+)/', cell['attributes'].get('NEXTPNR_BEL', ''))
+    if not match:
+        raise HoldError(f'{name} has no placement')
+    return int(match.group(1)), int(match.group(2))
 
 
 def unescape(name):
@@ -407,9 +477,11 @@ def tcl_name(name):
     return None if re.search(r'[{}]', name) else '{' + name + '}'
 
 
-def write_constraints(path, clocks, module, drivers, skew):
+def write_constraints(path, clocks, module, drivers):
+    """Clocks on the drivers of their nets, and the drivers of the global ones."""
     lines = []
     nets = module['netnames']
+    buffers = set()
     for net, frequency in sorted(clocks.items()):
         if net not in nets or len(nets[net]['bits']) != 1 or nets[net]['bits'][0] not in drivers:
             raise HoldError(f'clock net {net} has no driver in the netlist')
@@ -419,12 +491,34 @@ def write_constraints(path, clocks, module, drivers, skew):
         if pin is None or clock is None:
             raise HoldError(f'clock net {net} has a name that Tcl cannot quote')
         lines.append(f'create_clock -name {clock} -period {1000.0 / frequency:.4f} [get_pins {pin}]')
-        # A clock left on fabric routing carries its skew in the routed delays.
-        if module['cells'][cell]['type'] == 'DCCA' and skew:
-            lines.append(f'set_clock_uncertainty -hold {skew:.3f} [get_clocks {clock}]')
+        if module['cells'][cell]['type'] == 'DCCA':
+            buffers.add((cell, port))
     lines.append('set_propagated_clock [all_clocks]')
     with open(path, 'w') as f:
         f.write('\n'.join(lines) + '\n')
+    return buffers
+
+
+def write_tree_sdf(path, interconnect, module, buffers, tree):
+    """The connections of the global clocks, each later by the modelled arrival at its sink.
+
+    A clock left on fabric routing carries its skew in its routed delays and is not here.
+    """
+    lines = ['(DELAYFILE', '  (SDFVERSION "3.0")', '  (DIVIDER /)', '  (TIMESCALE 1ps)', '  (CELL',
+             '    (CELLTYPE "top")', '    (INSTANCE )', '    (DELAY', '      (ABSOLUTE']
+    sinks = 0
+    for source, sink, values in interconnect:
+        if source not in buffers:
+            continue
+        late = 1000.0 * tree.arrival(*tile(module['cells'][sink[0]], sink[0]))
+        rise, fall = (':'.join(f'{v + late:.1f}' for v in values[i:i + 3]) for i in (0, 3))
+        lines.append(f'        (INTERCONNECT {escape(source[0])}/{escape(source[1])} '
+                     f'{escape(sink[0])}/{escape(sink[1])} ({rise}) ({fall}))')
+        sinks += 1
+    lines += ['      )', '    )', '  )', ')']
+    with open(path, 'w') as f:
+        f.write('\n'.join(lines) + '\n')
+    return sinks
 
 
 STA_SCRIPT = r'''
@@ -472,16 +566,30 @@ foreach clock [all_clocks] {{
 }}
 set_clock_groups -asynchronous {{*}}$groups
 
-foreach clock [all_clocks] {{
-  set name [get_name $clock]
-  foreach end [find_timing_paths -path_delay min -from $clock -to $clock -group_path_count 1 -sort_by_slack] {{
-    puts "same\t$name\t[get_property $end slack]\t[get_full_name [get_property $end startpoint]]\t[get_full_name [get_property $end endpoint]]"
+# Hold with the global clocks at nextpnr's 0 ns, and again with the modelled arrivals. A
+# path's modelled slack is the smaller of its two, so a launch that the model has later
+# than its capture earns no credit.
+foreach scenario {{zero tree}} {{
+  if {{$scenario eq "tree"}} {{
+    read_sdf {tree_sdf}
   }}
-  report_checks -path_delay min -from $clock -to $clock -group_path_count 3 -format full_clock > {paths}.[regsub -all {{[^A-Za-z0-9_]}} $name _].txt
+  foreach clock [all_clocks] {{
+    set name [get_name $clock]
+    foreach end [find_timing_paths -path_delay min -from $clock -to $clock -group_path_count 1 -sort_by_slack] {{
+      puts "same\t$scenario\t$name\t[get_property $end slack]\t[get_full_name [get_property $end startpoint]]\t[get_full_name [get_property $end endpoint]]"
+    }}
+    foreach end [find_timing_paths -path_delay min -from $clock -to $clock -slack_max 0 -group_path_count {limit}] {{
+      puts "below\t$scenario\t$name\t[get_property $end slack]\t[get_full_name [get_property $end startpoint]]\t[get_full_name [get_property $end endpoint]]"
+    }}
+    report_checks -path_delay min -from $clock -to $clock -group_path_count 3 -format full_clock > {paths}.$scenario.[regsub -all {{[^A-Za-z0-9_]}} $name _].txt
+  }}
 }}
-report_tns -min
 puts "finished"
 '''
+
+
+# endpoints below zero listed for each clock, more counts as a failure of the check
+BELOW_LIMIT = 1000000
 
 
 def sta_name(name):
@@ -490,14 +598,13 @@ def sta_name(name):
     return re.sub(r'([\[\]/\\*?])', r'\\\1', cell) + '/' + port
 
 
-def run_sta(work, library, netlist, top, sdf, constraints, clocked, timeout):
+def run_sta(work, files, clocked, timeout):
     clock_pins = os.path.join(work, 'clock_pins.txt')
     with open(clock_pins, 'w') as f:
         f.write(''.join(sta_name(pin) + '\n' for pin in clocked))
     script = os.path.join(work, 'hold.tcl')
     with open(script, 'w') as f:
-        f.write(STA_SCRIPT.format(library=library, netlist=netlist, top=top, sdf=sdf,
-                                  constraints=constraints, clock_pins=clock_pins,
+        f.write(STA_SCRIPT.format(**files, clock_pins=clock_pins, limit=BELOW_LIMIT,
                                   paths=os.path.join(work, 'paths')))
     try:
         result = subprocess.run(['sta', '-no_init', '-no_splash', '-exit', script],
@@ -536,15 +643,26 @@ def read_sta(result, clocked):
         raise HoldError(f'{len(clocked) - found} register clock pins not found and {unclocked} '
                         f'without a clock, e.g. {example.group(2) if example else "?"}')
 
-    worst = {}
+    worst = {'zero': {}, 'tree': {}}
+    below = {'zero': defaultdict(list), 'tree': defaultdict(list)}
     crossings = {}
     for line in text.splitlines():
         fields = line.split('\t')
-        if fields[0] == 'same' and len(fields) == 5:
-            worst[fields[1]] = dict(slack=float(fields[2]), start=fields[3], end=fields[4])
+        if fields[0] in ('same', 'below') and len(fields) == 6 and fields[1] in worst:
+            path = dict(slack=float(fields[3]), start=fields[4], end=fields[5])
+            if fields[0] == 'same':
+                worst[fields[1]][fields[2]] = path
+            else:
+                below[fields[1]][fields[2]].append(path)
         elif fields[0] == 'crossing' and len(fields) == 4:
             crossings[fields[1]] = dict(start=fields[2], end=fields[3])
-    return worst, crossings
+        elif fields[0] in ('same', 'below', 'crossing'):
+            raise HoldError(f'OpenSTA line not understood: {line[:120]}')
+    for scenario, clocks in below.items():
+        for clock, paths in clocks.items():
+            if len(paths) >= BELOW_LIMIT:
+                raise HoldError(f'{clock}: {len(paths)} endpoints below zero, the list may be cut short')
+    return worst, below, crossings
 
 
 def prepare(routed_json, sdf, report, out, skew=CLOCK_SKEW):
@@ -564,34 +682,72 @@ def prepare(routed_json, sdf, report, out, skew=CLOCK_SKEW):
     check_pads(module)
 
     files = dict(library=os.path.join(out, 'cells.lib'), netlist=os.path.join(out, 'netlist.v'),
-                 sdf=os.path.join(out, 'hold.sdf'), constraints=os.path.join(out, 'clocks.sdc'))
+                 sdf=os.path.join(out, 'hold.sdf'), constraints=os.path.join(out, 'clocks.sdc'),
+                 tree_sdf=os.path.join(out, 'tree.sdf'))
     write_liberty(files['library'], variants, ports)
     write_sdf(sdf, files['sdf'], members, dropped)
     files['top'] = write_verilog(design, module, members, files['netlist'], out)
-    write_constraints(files['constraints'], clocks, module, drivers, skew)
+    buffers = write_constraints(files['constraints'], clocks, module, drivers)
+    global_clocks = sorted(net for net in clocks
+                           if drivers[module['netnames'][net]['bits'][0]] in buffers)
+    sinks = write_tree_sdf(files['tree_sdf'], interconnect, module, buffers, ClockTree(skew))
     return dict(clocks=clocks, module=module, drivers=drivers, interconnect=interconnect,
-                clocked=clocked, idle=idle, library_cells=len(variants), skew=skew, files=files)
+                clocked=clocked, idle=idle, library_cells=len(variants), skew=skew, files=files,
+                global_clocks=global_clocks, tree_sinks=sinks, flops=flop_timing(sdf_cells))
+
+
+def flop_timing(sdf_cells):
+    """Clock to Q and the setup time of each data pin of every flip-flop, the largest values."""
+    flops = {}
+    for name, cell in sdf_cells.items():
+        if cell['type'] != 'TRELLIS_FF':
+            continue
+        outputs = [max(values) for source, sink, values in cell['iopaths'] if source == 'CLK' and sink == 'Q']
+        setup = {}
+        for data, _, clock, _, values in cell['checks']:
+            if clock == 'CLK':
+                setup[data] = max(setup.get(data, 0.0), max(values[:3]))
+        flops[name] = dict(clock_to_out=max(outputs) / 1000.0 if outputs else None,
+                           setup={pin: value / 1000.0 for pin, value in setup.items()})
+    return flops
 
 
 def check(routed_json, sdf, report, out, timeout=3600, design=None, skew=CLOCK_SKEW):
-    """Worst same-clock hold slack of every clock, or HoldError."""
+    """Worst same-clock hold slack of every clock under the clock tree model, or HoldError."""
     start = time.time()
     if design is None:
         design = prepare(routed_json, sdf, report, out, skew)
-    files = design['files']
     clocked = design['clocked']
-    result = run_sta(out, files['library'], files['netlist'], files['top'], files['sdf'],
-                     files['constraints'], clocked, timeout)
-    worst, crossings = read_sta(result, clocked)
-    missing = sorted(set(design['clocks']) - set(worst))
-    summary = dict(clocks=worst, crossings=crossings, registers=len({cell for cell, _ in clocked}),
+    result = run_sta(out, design['files'], clocked, timeout)
+    worst, below, crossings = read_sta(result, clocked)
+    if not worst['zero']:
+        raise HoldError('no hold path in any clock')
+    if set(worst['zero']) != set(worst['tree']):
+        raise HoldError(f"clocks timed differ with the modelled skew: {sorted(worst['zero'])} "
+                        f"and {sorted(worst['tree'])}")
+
+    clocks = {}
+    failing = {}
+    for clock, flat in worst['zero'].items():
+        tree = worst['tree'][clock]
+        clocks[clock] = dict(tree if tree['slack'] < flat['slack'] else flat, zero_skew=flat['slack'])
+        if clock in design['global_clocks']:
+            clocks[clock]['blanket'] = round(flat['slack'] - design['skew'], 3)
+        ends = {}
+        for path in below['zero'][clock] + below['tree'][clock]:
+            if path['end'] not in ends or path['slack'] < ends[path['end']]['slack']:
+                ends[path['end']] = path
+        if ends:
+            failing[clock] = sorted(ends.values(), key=lambda p: p['slack'])
+    summary = dict(clocks=clocks, crossings=crossings, registers=len({cell for cell, _ in clocked}),
                    clock_pins=len(clocked), idle=sorted(f'{cell}/{pin}' for cell, pin in design['idle']),
                    cells=len(design['module']['cells']), clock_skew=design['skew'],
-                   unchecked_clocks=missing, library_cells=design['library_cells'],
-                   minutes=round((time.time() - start) / 60, 2))
-    if not worst:
-        raise HoldError('no hold path in any clock')
-    summary['met'] = all(v['slack'] >= 0 for v in worst.values())
+                   global_clocks=design['global_clocks'], tree_sinks=design['tree_sinks'],
+                   below_zero={clock: len(paths) for clock, paths in failing.items()},
+                   worst_below={clock: paths[:10] for clock, paths in failing.items()},
+                   unchecked_clocks=sorted(set(design['clocks']) - set(clocks)),
+                   library_cells=design['library_cells'], minutes=round((time.time() - start) / 60, 2))
+    summary['met'] = not failing and all(v['slack'] >= 0 for v in clocks.values())
     return summary
 
 
@@ -602,7 +758,7 @@ def main():
     parser.add_argument('--report', required=True, help='nextpnr --report, for the clocks')
     parser.add_argument('--out', required=True)
     parser.add_argument('--clock-skew', type=float, default=CLOCK_SKEW,
-                        help='hold uncertainty of a global clock in ns')
+                        help='primary clock skew between the earliest and latest load in ns')
     args = parser.parse_args()
     try:
         summary = check(args.json, args.sdf, args.report, args.out, skew=args.clock_skew)
@@ -611,7 +767,10 @@ def main():
     with open(os.path.join(args.out, 'hold.json'), 'w') as f:
         json.dump(summary, f, indent=1, sort_keys=True)
     for clock, worst in sorted(summary['clocks'].items()):
-        print(f"hold: {clock}: worst slack {worst['slack']:.3f} ns ({worst['start']} -> {worst['end']})")
+        print(f"hold: {clock}: worst slack {worst['slack']:.3f} ns, {worst['zero_skew']:.3f} ns without "
+              f"skew ({worst['start']} -> {worst['end']})")
+    for clock, count in sorted(summary['below_zero'].items()):
+        print(f"hold: {clock}: {count} endpoints below zero")
     for pair, example in sorted(summary['crossings'].items()):
         print(f"hold: crossing {pair} ({example['start']} -> {example['end']}), not timed")
     if summary['idle']:

@@ -63,7 +63,10 @@ def main():
         print(f"pnr: {clock}: {figures['achieved']:.1f} MHz against {figures['constraint']:.1f} MHz, {state}")
     for clock, worst in sorted(summary['hold'].get('clocks', {}).items()):
         state = 'met' if worst['slack'] >= 0 else 'MISSED'
-        print(f"pnr: {clock}: worst hold slack {worst['slack']:+.3f} ns, {state}")
+        print(f"pnr: {clock}: worst hold slack {worst['slack']:+.3f} ns ({worst['zero_skew']:+.3f} ns "
+              f"without skew), {state}")
+    for clock, count in sorted(summary['hold'].get('below_zero', {}).items()):
+        print(f"pnr: {clock}: {count} hold endpoints below zero")
     for clock in summary['hold'].get('unchecked_clocks', []):
         print(f"pnr: {clock}: no hold path within the clock")
     if 'error' in summary['hold']:

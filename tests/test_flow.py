@@ -1,4 +1,5 @@
 """Flow scripts: lint verdict, content-hashed stages, placement picture and timing summary."""
+import glob
 import json
 import os
 import re
@@ -98,11 +99,25 @@ def routed(tmp_path_factory):
     return work
 
 
-def hold_check(work, sdf_text, name, skew=hold.CLOCK_SKEW):
+def hold_check(work, sdf_text, name, skew=hold.CLOCK_SKEW, netlist=None):
     sdf = work / f'{name}.sdf'
     sdf.write_text(sdf_text)
-    return hold.check(str(work / 'routed.json'), str(sdf), str(work / 'report.json'), str(work / name),
-                      skew=skew)
+    return hold.check(str(netlist or work / 'routed.json'), str(sdf), str(work / 'report.json'),
+                      str(work / name), skew=skew)
+
+
+def moved(work, name, places):
+    """The routed netlist with cells placed in other tiles, '*' standing for every other cell."""
+    design = json.load(open(work / 'routed.json'))
+    top = [m for m in design['modules'].values() if m.get('attributes', {}).get('top')][0]
+    for cell_name, cell in top['cells'].items():
+        place = places.get(cell_name, places.get('*'))
+        bel = cell['attributes'].get('NEXTPNR_BEL')
+        if place and bel:
+            cell['attributes']['NEXTPNR_BEL'] = f'X{place[0]}/Y{place[1]}/' + bel.split('/', 2)[2]
+    path = work / f'{name}.json'
+    path.write_text(json.dumps(design))
+    return path
 
 
 def late_clock(sdf_text, sink, delay):
@@ -135,14 +150,75 @@ def test_hold_check_times_every_register(routed):
     assert list(result['crossings']) == [f'{name["clk_global"]} -> {name["clk_fabric"]}']
 
 
-def test_hold_check_takes_the_branch_skew_on_global_clocks_only(routed):
+def test_clock_tree_spreads_the_device_skew():
+    tree = hold.ClockTree(hold.CLOCK_SKEW)
+    assert hold.CLOCK_SKEW == 0.42
+    assert tree.arrival(*tree.earliest) == 0
+    assert abs(tree.arrival(*tree.latest) - hold.CLOCK_SKEW) < 1e-9
+    arrivals = [tree.arrival(x, y) for x in range(tree.width) for y in range(tree.height)]
+    assert min(arrivals) == 0 and abs(max(arrivals) - hold.CLOCK_SKEW) < 1e-9
+    # along the branch of row 30 right of the tap at column 13
+    branch = [tree.arrival(x, 30) for x in range(13, 22)]
+    assert branch == sorted(branch) and branch[0] < branch[-1]
+    with pytest.raises(hold.HoldError):
+        tree.arrival(tree.width, 0)
+
+
+def test_clock_tree_fails_without_the_database(tmp_path, monkeypatch):
+    monkeypatch.setenv('TRELLIS_DB', str(tmp_path))
+    with pytest.raises(hold.HoldError):
+        hold.ClockTree(hold.CLOCK_SKEW)
+
+
+def test_hold_check_models_skew_on_global_clocks_only(routed):
     sdf = (routed / 'routed.sdf').read_text()
     plain = hold_check(routed, sdf, 'no_skew', skew=0)
-    skewed = hold_check(routed, sdf, 'skew')
-    assert skewed['clock_skew'] == hold.CLOCK_SKEW == 0.42
+    modelled = hold_check(routed, sdf, 'skew')
+    assert modelled['clock_skew'] == hold.CLOCK_SKEW
+    assert [c for c in modelled['global_clocks'] if 'clk_fabric' in c] == []
+    assert len(modelled['global_clocks']) == 1 and modelled['tree_sinks'] >= 30
     for clock, worst in plain['clocks'].items():
-        expected = worst['slack'] - (hold.CLOCK_SKEW if 'clk_global' in clock else 0.0)
-        assert abs(skewed['clocks'][clock]['slack'] - expected) < 0.002, clock
+        figures = modelled['clocks'][clock]
+        assert figures['zero_skew'] == worst['slack']
+        if 'clk_global' in clock:
+            assert worst['slack'] - hold.CLOCK_SKEW <= figures['slack'] <= worst['slack']
+            assert figures['blanket'] == round(worst['slack'] - hold.CLOCK_SKEW, 3)
+        else:
+            assert figures['slack'] == worst['slack'] and 'blanket' not in figures
+
+
+def test_hold_check_fails_on_a_short_path_between_far_branches(routed):
+    sdf = (routed / 'routed.sdf').read_text()
+    tree = hold.ClockTree(hold.CLOCK_SKEW)
+    plain = hold_check(routed, sdf, 'no_skew', skew=0)
+    clock = [c for c in plain['clocks'] if 'clk_global' in c][0]
+    worst = plain['clocks'][clock]
+    assert 0 < worst['slack'] < hold.CLOCK_SKEW
+    # every cell in the latest tile of the device, the launch of the worst path in the earliest
+    far = moved(routed, 'far', {'*': tree.latest, worst['start'].rpartition('/')[0]: tree.earliest})
+    result = hold_check(routed, sdf, 'far', netlist=far)
+    assert not result['met'] and list(result['below_zero']) == [clock]
+    assert abs(result['clocks'][clock]['slack'] - (worst['slack'] - hold.CLOCK_SKEW)) < 0.002
+    assert {path['start'] for path in result['worst_below'][clock]} == {worst['start']}
+    assert hold_check(routed, sdf, 'far_no_skew', skew=0, netlist=far)['met']
+
+
+def test_hold_check_charges_no_skew_in_one_tile_and_gives_no_credit(routed):
+    sdf = (routed / 'routed.sdf').read_text()
+    tree = hold.ClockTree(hold.CLOCK_SKEW)
+    plain = hold_check(routed, sdf, 'no_skew', skew=0)
+    clock = [c for c in plain['clocks'] if 'clk_global' in c][0]
+    worst = plain['clocks'][clock]
+    # every register in the tile farthest from the centre, where a blanket skew would fail
+    together = hold_check(routed, sdf, 'together', netlist=moved(routed, 'together', {'*': tree.latest}))
+    assert together['met'] and together['clocks'][clock]['blanket'] < 0
+    for name, figures in plain['clocks'].items():
+        assert together['clocks'][name]['slack'] == figures['slack'], name
+    # the launch of the worst path arrives last and its capture first: the path keeps its slack
+    late = moved(routed, 'late_launch', {'*': tree.earliest, worst['start'].rpartition('/')[0]: tree.latest})
+    result = hold_check(routed, sdf, 'late_launch', netlist=late)
+    assert result['clocks'][clock]['slack'] == worst['slack']
+    assert (result['clocks'][clock]['start'], result['clocks'][clock]['end']) == (worst['start'], worst['end'])
 
 
 @pytest.mark.parametrize('clock', ['clk_fabric', 'clk_global'])
@@ -347,7 +423,12 @@ def test_crossing_check_bounds_every_form(crossings):
     assert found[('handshake', 'word_crossing')]['bound'] == 25.0
     assert found[('reset', 'b_reset')]['bound'] == 12.5
     assert found[('divider', 'divider_reset_a')]['bound'] == 80.0
-    assert found[('sync', 'toggle_sync')]['bound'] == cdc.SYNC_ROUTE
+    # half a destination period to settle, with the route, clock to output and setup before it
+    sync = found[('sync', 'toggle_sync')]
+    assert sync['bound'] == 6.25 and 0.3 < sync['figure'] - sync['route'] < 0.5
+    assert found[('gray', 'fifo.wr_to_rd')]['sync_bound'] == 6.25
+    assert found[('gray', 'fifo.rd_to_wr')]['sync_bound'] == 5.0
+    assert found[('reset', 'b_reset')]['sync_bound'] == 6.25
     assert len(cdc.report_lines(result)) == len(expected)
 
 
@@ -369,10 +450,14 @@ def test_crossing_check_fails_on_a_late_route(crossings, form, name, delay):
 
 def test_crossing_check_fails_on_a_long_synchroniser_route(crossings):
     sdf = (crossings / 'routed.sdf').read_text()
-    first = by_name(cdc_check(crossings, sdf, 'clean'))[('sync', 'toggle_sync')]['ends'][0]
-    result = cdc_check(crossings, delayed(sdf, 2000, source=first.rpartition('/')[0] + '/Q'), 'long_sync')
+    clean = by_name(cdc_check(crossings, sdf, 'clean'))[('sync', 'toggle_sync')]
+    # the route takes all but 0.1 ns of the half period
+    delay = int((clean['bound'] - clean['figure'] + 0.1) * 1000)
+    first = clean['ends'][0].rpartition('/')[0] + '/Q'
+    result = cdc_check(crossings, delayed(sdf, delay, source=first), 'long_sync')
     sync = by_name(result)[('sync', 'toggle_sync')]
-    assert not result['met'] and not sync['met'] and sync['figure'] > cdc.SYNC_ROUTE
+    assert not result['met'] and not sync['met'] and sync['bound'] < sync['figure'] < sync['bound'] + 0.11
+    assert [c for c in result['crossings'] if not c['met']] == [sync]
 
 
 @pytest.fixture(scope='module')
@@ -403,3 +488,52 @@ def test_crossing_check_fails_on_paths_it_cannot_read(tmp_path):
 def test_divider_release_lead_is_the_monitors():
     text = open(os.path.join(ROOT, 'rtl/rx/head_rx_monitor.sv')).read()
     assert re.search(r'localparam int START_DELAY\s*=\s*(\d+);', text).group(1) == str(cdc.RELEASE_LEAD)
+
+
+# Synchroniser inputs in the elaborated RTL
+PACKAGE = os.path.join(ROOT, 'rtl/common/itof_pkg.sv')
+RTL_SOURCES = [PACKAGE] + [p for p in sorted(glob.glob(os.path.join(ROOT, 'rtl/*/*.sv'))) if p != PACKAGE]
+FLOP = re.compile(r'^\$(a?l?dffe?|adffe?|sdffc?e?|dffsre?)$')
+
+
+def synchroniser_inputs(work, top, sources):
+    """Every sync_bit of the elaborated design, with the cell that drives its input."""
+    netlist = work / f'{top}.json'
+    subprocess.run(['yosys', '-q', '-p', f'read_verilog -lib {synth.CELLS}; '
+                    f'read_slang {" ".join(sources)} --top {top} '
+                    f'-v {synth.DATDIR}/ecp5/cells_bb.v --empty-blackboxes; '
+                    f'proc; flatten; opt_clean; write_json {netlist}'], check=True)
+    module = [m for m in json.load(open(netlist))['modules'].values() if m['attributes'].get('top')][0]
+    drivers = {}
+    for name, cell in module['cells'].items():
+        for port, bits in cell['connections'].items():
+            if cell['port_directions'].get(port) == 'output':
+                drivers.update((bit, cell['type']) for bit in bits)
+    drivers.update((bit, 'pin') for port in module['ports'].values() for bit in port['bits'])
+    found = {}
+    for name, net in module['netnames'].items():
+        if name.endswith('.chain') and net['attributes'].get('async_reg'):
+            instance = name[:-len('.chain')]
+            found[instance] = drivers.get(module['netnames'][instance + '.d']['bits'][0])
+    return found
+
+
+def test_every_synchroniser_takes_a_flop_or_a_pin(tmp_path):
+    found = synchroniser_inputs(tmp_path, 'itof_top', RTL_SOURCES)
+    assert len(found) > 500
+    assert {instance: kind for instance, kind in found.items()
+            if kind != 'pin' and not FLOP.match(kind or '')} == {}
+    assert found['head0.enable_sync'] and found['head0.rx.core.aligned_sync']
+
+
+def test_synchroniser_inputs_show_logic_before_a_synchroniser(tmp_path):
+    framer = os.path.join(ROOT, 'rtl/rx/head_rx_framer.sv')
+    text = open(framer).read()
+    registered = re.search(r'\n  always_ff[^\n]*\n    if \(!rst_n\) aligned <= [^\n]*\n    else +aligned <= '
+                           r'(deskewed && trained);\n', text)
+    planted = tmp_path / 'head_rx_framer.sv'
+    planted.write_text(text.replace(registered.group(0), f'\n  assign aligned = {registered.group(1)};\n'))
+    sources = [str(planted) if path == framer else path for path in RTL_SOURCES]
+    found = synchroniser_inputs(tmp_path, 'head_rx_core', sources)
+    assert found['aligned_sync'] == '$logic_and'
+    assert all(kind == 'pin' or FLOP.match(kind) for instance, kind in found.items() if instance != 'aligned_sync')

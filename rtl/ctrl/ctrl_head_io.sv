@@ -219,8 +219,6 @@ module ctrl_head_io #(
       endcase
     end
 
-  assign head_ready = power_state == READY;
-
   // states of the next clock, so that trig and the enable leave with the state
   logic booted_next, ready_next;
 
@@ -237,6 +235,18 @@ module ctrl_head_io #(
                         power_state == BOOTING || (power_state == IN_RESET && timer_zero));
   assign ready_next  = power_request &&
                        (power_state == READY ? !reset_asked : power_state == BOOTING && timer_zero);
+
+  // head_ready leaves on a flop, because mem synchronises it. Taken from ready_next, it
+  // equals power_state == READY in every clock.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) head_ready <= 1'b0;
+    else        head_ready <= ready_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && head_ready != (power_state == READY))
+      $error("ctrl_head_io: head_ready %b in power state %0d", head_ready, power_state);
+`endif
 
   // trigger settings that apply at the next period start
   // A write reaches these copies two clocks after its request, so the first period start

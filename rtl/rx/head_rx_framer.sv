@@ -175,7 +175,11 @@ module head_rx_framer (
 
   assign start_pair = start0 && start1;
   assign idle_pair  = train0 && train1;
-  assign aligned    = deskewed && trained;
+
+  // aligned is synchronised into mem, so it leaves on a flop
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) aligned <= 1'b0;
+    else        aligned <= deskewed && trained;
 
   // The CRC runs over the CRC bytes too, so a good packet leaves zero. The
   // residue is complete in the slot after the CRC and is judged from a flop in
