@@ -323,9 +323,12 @@ head equal).
        count, but the pointer bit of row 9 flips at once, so mem can take the 64 false
        entries before the monitor reacts.
      - high
-     - mem checks the shape of every row (row start, 320 samples, row end) and treats
-       any other shape as a link loss. A packet whose (subframe, row) is not later than
-       the last accepted one is dropped.
+     - mem checks the shape of every row (row start, 320 samples, row end). A row of any
+       other shape is padded or spoilt and sent flagged invalid, and the link is kept.
+       The receiver has checked every packet's length and CRC on the wire, so only a
+       fault inside the image can cause such a row, and the framing recovers at the next
+       row start. A link loss would retrain the head and drop frames. A packet whose
+       (subframe, row) is not later than the last accepted one is dropped.
      - ``tests/test_rx_fifo_jump.py`` runs one head (``itof_head``) from its pins to the
        SDRAM model. The write pointer of the receive FIFO is moved on by 64 inside a row's
        samples, just after a row start and between rows, and mem's synchronised copy of it
@@ -334,9 +337,10 @@ head equal).
        the calibrated words of the packet sent for it, no row may be marked twice, and a
        jump may cost at most three rows (it costs 0 or 1). Calibration that keeps a row
        that came long, and frame bookkeeping without the rule that a row must be later
-       than the last one, each fail it. The RTL flags a row of the wrong shape invalid
-       and keeps the link up, where the fix above calls for a link loss. The test holds
-       that as an expected failure.
+       than the last one, each fail it. For the jump inside a row's samples, the row it
+       lands in must be marked bad in SDRAM and sent flagged invalid, with no link loss
+       or retrain, and every later row must arrive whole. Calibration that keeps a long
+       row fails that too.
    * - F3
      - When the near solve's residual fails, its 80 MHz phase is unwrapped against the
        last good depth, which only bridges changes below half the 80 MHz range
@@ -479,8 +483,8 @@ head equal).
    * - K1
      - With ``TRIG_PERIOD`` 0 the period acts as 125,000 clocks, and an ``ILLUM_LIMIT`` above it restarts the on-time at every period start, so ``illum_en`` stays high (100% duty). A legal 2,000,000-clock period at the ceiling gives 62.5%, and toggling ``TRIG_RUN`` every 10 ms restarts the on-time at any period.
      - high
-     - An on-time budget independent of the trigger: it gains 9 a clock off and loses 11 a clock on, capped at 11 times the ceiling, and the enable needs 11 in hand, so the duty stays at most 45% and no stretch exceeds the ceiling.
-     - ``tests/test_ctrl_head_io.py`` scenarios ``duty_zero_period``, ``duty_short_period`` and ``duty_toggle``, which fail on the old RTL (124,900, 80,000 and 124,970 of 125,000 clocks on).
+     - An on-time budget independent of the trigger: it gains 9 a clock off and loses 11 a clock on, capped at 11 times the ceiling, and the enable needs 11 in hand, so the duty stays at most 45% and no stretch exceeds the ceiling. Once the budget has run dry, the enable stays off until the next period start.
+     - ``tests/test_ctrl_head_io.py`` scenarios ``duty_zero_period``, ``duty_short_period`` and ``duty_toggle``, which fail on the old RTL (124,900, 80,000 and 124,970 of 125,000 clocks on). Over the second 100 ms they allow 45% plus a twentieth of the budget held at its start.
    * - K2
      - The eth_tx row of *What a reset of one domain does* said only that queued rows are lost and that triggers and illumination stop until the reset ends. An eth_tx reset also powers every head down, resets the PHY for at least 15 ms and returns ``TRIG_RUN``, ``ILLUM_LIMIT`` and ``HEAD_ENABLE`` to their reset values.
      - medium
@@ -509,8 +513,8 @@ head equal).
    * - K7
      - After a restart or a ``TRIG_RUN`` change in mid-period the enable can rise late in an open window, so the first exposure is partly dark while its frame is sent unflagged.
      - low
-     - Stated as a limitation in *Illumination interlock*, not changed in the RTL.
-     - Not written yet.
+     - Stated as a limitation in *Illumination interlock*. The late stretch can leave the on-time budget short for the next frame. A budget that ran dry used to let the light on again once it was full, late in the same window, which split the light of the following frames (three frames at the 40% duty of the top-level reset runs, 969 to 974 of 1,000 clocks in the mem scenario on 615397d). It now keeps the light off until the next period start, so only the next frame is cut short.
+     - ``tests/test_ctrl_head_io.py`` scenario ``illum_late`` (link trained in mid-window), which requires one stretch in each frame and exactly the limit from the second window after the late one. It fails on the old dry rule (9,719 and 9,720 clocks in two stretches). The partly dark first exposure is not tested.
    * - K8
      - A restart flushes a row that the receiver has accepted but not yet copied into its FIFO (4.29 us of every 6.45 us at the full line rate), so that row goes out flagged invalid, where the interface said the frame is sent in full.
      - low

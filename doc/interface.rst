@@ -196,8 +196,10 @@ by the first of these events:
        the head's bit of ``HEAD_ENABLE`` is cleared
 
 When a frame closes, every row that misses one of its eight subframe rows (never
-received, failed, or dropped) is sent flagged invalid. The link monitor's limits and
-the derivation of the gap timeout are in the specification, sections *Losing and
+received, failed, or dropped) is sent flagged invalid. A subframe row that the receiver
+passed but that leaves its receive FIFO in the wrong shape, which only a fault inside
+the image can cause, counts as failed, and the link stays up. The link monitor's limits
+and the derivation of the gap timeout are in the specification, sections *Losing and
 regaining a head* and *Frames*.
 
 On a link loss, a restart or a cleared ``HEAD_ENABLE`` bit, the frame is closed once the
@@ -638,7 +640,7 @@ Addresses are word addresses. Head ``h`` has its block at ``0x1000 * (h + 1)``.
      - TRIG_PHASE
      - RW
      - 0
-     - delay of the trigger pulse after the period start, in clocks, 24 bits, acting as at most the period less one
+     - delay of the trigger pulse after the period start, in clocks, 24 bits, acting as at most the period less one. From the period less one on, the pulse opens no illumination window and the head gets no light
    * - 0x04A
      - TRIG_WIDTH
      - RW
@@ -653,7 +655,7 @@ Addresses are word addresses. Head ``h`` has its block at ``0x1000 * (h + 1)``.
      - ILLUM_LIMIT
      - RW
      - 0
-     - illumination on-time allowed a frame, in clocks, 24 bits. The effective limit is the smallest of this value, the specification's ceiling and the period less ``TRIG_PHASE``, and an on-time budget bounds the duty to 45%
+     - illumination on-time allowed a frame, in clocks, 24 bits. The effective limit is the smallest of this value, the specification's ceiling and the period less ``TRIG_PHASE`` less one. An on-time budget bounds the duty to 45%, and it cuts short the frame after light that started late in its window
    * - 0x051
      - ILLUM_STATUS
      - RO

@@ -348,10 +348,20 @@ takes a reader that has stopped for about 1,000 words (512 in the FIFO and 510 i
 back-to-back packets.
 
 The mem side also checks the shape of every row that it takes from the receive FIFO (a
-row start, 320 samples and a row end) and treats a row of any other shape as a link
-loss. A packet whose (subframe, row) is not later than the last one is dropped.
-Together these stop false words from a corrupted FIFO pointer in the time before the
-link monitor has seen the bad clock (row F2 of the *Design review*).
+row start, 320 samples and a row end). Calibration pads a row that ends early, or that
+the next row start cuts, with zero samples up to 320, and drops the samples of a row
+past the 320th. Either way it marks the row end failed, so the row is never marked
+good in its frame buffer and its output row is sent flagged invalid. Samples outside a
+row are dropped, and the next row start begins a row afresh. The link is kept up, and
+the row counts only in ``ROWS_INVALID``, with every other row sent flagged invalid.
+
+We keep the link because the receiver has already checked the length and CRC of every
+packet on the wire, so a row of the wrong shape at the FIFO's output can only come from
+a fault inside the image, such as a jump of the FIFO's pointer. Such a fault spoils one
+row, and the framing recovers at the next row start. A link loss would retrain the head
+and drop frames for it. A packet whose (subframe, row) is not later than the last one
+is dropped. Together these stop false words from a corrupted FIFO pointer in the time
+before the link monitor has seen the bad clock (row F2 of the *Design review*).
 
 Frames
 ~~~~~~
@@ -1468,15 +1478,16 @@ Frame triggers
 ~~~~~~~~~~~~~~
 
 Each head has a period counter that runs in eth_tx clocks from 0 to P - 1, where P is
-``TRIG_PERIOD`` or 125,000 (1 ms), whichever is larger. The pulse on ``trig`` starts when
-the counter equals ``TRIG_PHASE``, or in the last clock of the period when
+``TRIG_PERIOD`` or 125,000 (1 ms), whichever is larger. The pulse on ``trig`` starts
+when the counter equals ``TRIG_PHASE``, or in the last clock of the period when
 ``TRIG_PHASE`` is P or more, and it lasts ``TRIG_WIDTH`` clocks, or one clock if
 ``TRIG_WIDTH`` is 0. A write of ``TRIG_RUN`` that sets bit h gives head h a one-clock
 ``trig_start``, which restarts its counter at 0. Every head whose bit rises in one write
 restarts in the same clock, and since all heads count the same clock they stay in step.
-``trig`` first rises ``TRIG_PHASE`` + 2 clocks after the clock of ``trig_start``, and
-then once every P clocks. With the reset values (2,777,778 clocks, phase 0, width
-1,250 clocks) a head gets a 10 us pulse every 22.222 ms, which is 45.000 frames/s.
+``trig`` first rises ``TRIG_PHASE`` + 2 clocks after the clock of ``trig_start`` (P + 1
+clocks when ``TRIG_PHASE`` is P or more), and then once every P clocks. With the reset
+values (2,777,778 clocks, phase 0, width 1,250 clocks) a head gets a 10 us pulse every
+22.222 ms, which is 45.000 frames/s.
 
 The counter takes ``TRIG_PERIOD``, ``TRIG_PHASE`` and ``TRIG_WIDTH`` at each period
 start. A write takes effect from the first period start after its reply, so a period
@@ -1542,22 +1553,27 @@ nearer the window end in each period.
 
 The window opens one clock after the trigger pulse starts, so ``illum_en`` rises one
 clock after ``trig``. It closes one clock after the next period start, where the
-on-time, which counts the clocks in which the enable is set, starts again from 0. The
-limit is the smaller of ``ILLUM_LIMIT`` and ``ILLUM_CEILING``. The enable is therefore
-on for at most that many clocks in a period, in one stretch from the trigger unless a
-condition above drops out and returns. The head must place the exposures of a frame in
-that stretch. ``ILLUM_LIMIT`` applies two clocks after its write, before the reply and
-without waiting for a period start, so lowering it ends an exposure at once (after the
-pulse's first 10 clocks). Its reset value of 0 keeps the emitter off until the host sets
-it.
+on-time, which counts the clocks in which the enable is set, starts again from 0. A
+pulse that starts in the last clock of the period starts in the clock of the next period
+start and opens no window. The limit is the smaller of ``ILLUM_LIMIT`` and
+``ILLUM_CEILING``. The enable is therefore on for at most that many clocks in a period,
+in one stretch from the trigger unless a condition above drops out and returns. The head
+must place the exposures of a frame in that stretch. ``ILLUM_LIMIT`` applies two clocks
+after its write, before the reply and without waiting for a period start, so lowering it
+ends an exposure at once (after the pulse's first 10 clocks). Its reset value of 0 keeps
+the emitter off until the host sets it.
 
 Because the window closes at the next period start, the on-time a frame actually gets
-is the smallest of ``ILLUM_LIMIT``, ``ILLUM_CEILING`` and P - ``TRIG_PHASE`` clocks
-(less one clock for the late start). For example, with P = 2,777,778, ``ILLUM_LIMIT``
-= 1,000,000 and the four heads staggered by a quarter period, head 3 (``TRIG_PHASE``
-2,083,333) gets 694,445 clocks (5.56 ms) and not the 8 ms written. A ``TRIG_PHASE`` of P
-or more leaves a window of one or two clocks. The host must place the phases so that
-P - ``TRIG_PHASE`` covers the exposures.
+is the smallest of ``ILLUM_LIMIT``, ``ILLUM_CEILING`` and P - ``TRIG_PHASE`` - 1
+clocks, and none where that leaves no room for a 10-clock pulse. For example, with P =
+2,777,778, ``ILLUM_LIMIT`` = 1,000,000 and the four heads staggered by a quarter period,
+head 3 (``TRIG_PHASE`` 2,083,333) gets 694,444 clocks (5.56 ms) and not the 8 ms
+written. A ``TRIG_PHASE`` of P - 1 or more opens no window, so the head is triggered in
+the last clock of every period and gets no light. The host must place the phases so
+that P - ``TRIG_PHASE`` covers the exposures. The ``ctrl_head_io`` testbench (scenario
+``phase_end``, P = 2,000) sees 99 clocks of light in one stretch with ``TRIG_PHASE``
+1,900 and none with 1,999, 2,000, 2,001 and 0xFFFFFF, with every pulse in the last
+clock of the period.
 
 ``ILLUM_CEILING`` is fixed in the RTL at 1,250,000 clocks (10 ms), 45% of the 22.22 ms
 frame. The per-period limit alone does not bound the duty cycle, because the on-time
@@ -1568,7 +1584,10 @@ would give nearly 100% at any period. An on-time budget in eth_tx therefore boun
 duty independently of the trigger. It gains 9 in every clock with the enable off, loses
 11 in every clock with it on, is capped at 11 x ``ILLUM_CEILING`` (13,750,000, which fits
 in 24 bits), and the enable is set only while it holds 11 or more. A full budget lasts
-exactly ``ILLUM_CEILING`` clocks of enable, so no stretch is longer than 10 ms. Over any
+exactly ``ILLUM_CEILING`` clocks of enable, so no stretch is longer than 10 ms. Once the
+budget has run dry, the enable stays off until the next period start, whatever the
+budget holds by then. A frame that the budget cuts short is therefore dark for the rest
+of its window, and the budget never splits the light of a frame in two. Over any
 interval of T clocks the enable is on for at most 0.45 T + 0.55 x ``ILLUM_CEILING``
 clocks, so the long-run duty is at most 45%, and it stays below one half over any
 interval longer than 110 ms, whatever the host writes. The budget starts empty after an
@@ -1576,10 +1595,17 @@ eth_tx reset and is full 12.2 ms later, long before a head is ready. ``TIME_SCAL
 divides the cap with the ceiling. The figures are ours, chosen for the duty cycle, and
 are not taken from an emitter or eye-safety data sheet.
 
-In normal operation the budget never limits. At 45 frames/s with the ceiling as the
-limit, a frame uses 13,750,000 of the budget and the 1,527,778 clocks off refill it
-exactly. The ``ctrl_head_io`` testbench runs the three cases above with ``ILLUM_LIMIT``
-at 0xFFFFFF for 200 ms (scaled), and requires at most 45% over the second 100 ms and no
+In normal operation the budget never limits. Let L be the on-time of a frame, the
+smallest of the three figures above. While L is at most 45% of P, the P - L clocks off
+refill what the L clocks on used. At 45 frames/s with the ceiling as the limit, a frame
+uses 13,750,000 of the budget and the 1,527,778 clocks off refill 13,750,002. Above 45%
+of P the budget cuts every frame short. Each frame is still lit in one stretch from the
+clock after ``trig``, and the on-time of successive frames swings about 0.45 P, where 11
+clocks on balance 9 off, with the swing shrinking by a factor of 9/11 a period. The
+``ctrl_head_io`` testbench runs the three cases above with ``ILLUM_LIMIT`` at 0xFFFFFF
+for 200 ms (scaled). Over the second 100 ms it requires an on-time of at most 45% plus
+a twentieth of what the budget held at its start, which is exact, because 11 clocks on
+cost what 9 clocks off bring and the budget never goes below 0. It also requires no
 stretch longer than the ceiling. All three fail on the block without the budget.
 
 One case is left as it is. A condition that drops out in mid-window and returns (for
@@ -1589,7 +1615,17 @@ expose a frame that is partly unlit, and its rows carry no invalid flag, because
 flag marks only missing or failed subframe rows. Clearing ``TRIG_RUN`` drops the enable
 at once (after the pulse's first 10 clocks), while the head goes on with the frame it
 was triggered for. The host that needs every frame fully lit discards the frames around
-such an event.
+such an event, up to the second window after it.
+
+The budget does limit the frame after such a late stretch, or after one that starts when
+the link is trained in mid-window. The late stretch can end shortly before the next
+trigger, so the next frame starts with the budget short. That frame is lit from the
+clock after ``trig`` until the budget runs dry, and is dark for the rest of its window,
+whose clocks off refill the budget. From the second window after the late one, every
+frame again gets exactly L clocks in one stretch. The ``ctrl_head_io`` testbench
+(scenario ``illum_late``, P = 25,000 and L = 10,000, the 40% duty of the top-level reset
+runs) trains the link 14,000 clocks into a window. That frame gets 10,000 clocks, the
+next 3,317 and each of the three after it exactly 10,000.
 
 The fault pin is active low, and its pull-down makes a head whose cable is pulled read
 as a fault. The pin passes through a two-flop synchroniser. While it reads low, the

@@ -21,9 +21,9 @@ SOURCES = [ROOT / p for p in (
     'tb/ctrl/ctrl_head_io_tb.sv',
 )]
 
-SCENARIOS = ['power', 'power_abort', 'trigger', 'trig_power', 'illum', 'illum_room',
-             'illum_power', 'duty_zero_period', 'duty_short_period', 'duty_toggle', 'fault',
-             'eth_reset', 'i2c', 'i2c_nack', 'i2c_arbitration', 'i2c_queue']
+SCENARIOS = ['power', 'power_abort', 'trigger', 'phase_end', 'trig_power', 'illum', 'illum_room',
+             'illum_late', 'illum_power', 'duty_zero_period', 'duty_short_period', 'duty_toggle',
+             'fault', 'eth_reset', 'i2c', 'i2c_nack', 'i2c_arbitration', 'i2c_queue']
 
 
 @pytest.fixture(scope='module')
@@ -64,7 +64,8 @@ def test_scenario(simulator, scenario):
 # Every enable pulse must be long enough for an emitter driver to take (80 ns in the driver
 # model), unless a fault cuts it.
 @pytest.mark.parametrize('scenario', [
-    'illum', 'illum_room', 'duty_toggle', 'duty_zero_period', 'duty_short_period', 'trigger', 'fault'])
+    'illum', 'illum_room', 'illum_late', 'duty_toggle', 'duty_zero_period', 'duty_short_period',
+    'trigger', 'fault'])
 def test_no_short_enable_pulse(simulator, scenario):
     output = run(simulator, scenario, extra=['+pulse_check'])
     assert f'PASS {scenario}' in output, output[-3000:]
@@ -76,9 +77,11 @@ def test_no_short_enable_pulse(simulator, scenario):
     ('power', 'power_order', 'rst_n low while the supply settles'),
     ('power_abort', 'abort_release', 'lines released at once when rst_n falls'),
     ('trigger', 'trigger_phase', 'first pulse 103 clocks after trig_start'),
+    ('phase_end', 'phase_end', 'TRIG_PHASE 2001: 13 clocks of light'),
     ('trig_power', 'trig_power', 'head 1: trig high in 1 clocks outside states 3 and 4'),
     ('illum', 'illum_limit', 'on-time over the limit'),
     ('illum_room', 'illum_room', 'illum_en rose with 9 clocks of on-time left'),
+    ('illum_late', 'illum_late', 'clocks in 2 stretches'),
     ('duty_short_period', 'duty', 'clocks over 100 ms'),
     ('fault', 'illum_fault', 'times on with the fault asserted'),
     ('eth_reset', 'reset_latch', 'times on with the fault asserted'),

@@ -83,8 +83,12 @@ def host_script(faults):
                           f'write {base + ILLUM_CLEAR:04x} 00000001'])
         lines.append('write 0003 0000000f')
         lines.extend(f'poll {HEAD_BLOCK * (h + 1) + 1:04x} 3 3 1500' for h in range(4))
+        # A link that comes up in mid-window starts the light late, and the next frame is
+        # cut short by the on-time budget. Three periods (60 us) after the last link is up,
+        # the last whole frame is at least the second window after that and must get
+        # exactly the limit.
         lines.append('wait 60')
-        lines.extend(f'ontime {h} {LIMIT_CLOCKS // 2} {LIMIT_CLOCKS}' for h in range(4))
+        lines.extend(f'ontime {h} {LIMIT_CLOCKS} {LIMIT_CLOCKS}' for h in range(4))
         lines.extend(f'read {HEAD_BLOCK * (h + 1) + ILLUM_STATUS:04x} 00000006 00000000' for h in range(4))
 
     # The receive eye search loses requests after an eth_rx reset until it has settled
@@ -419,8 +423,8 @@ def illumination_problems(text, resets, faults, windows):
             problems.append(f'head {h}: illum_en on {fault_errors[h]} times with the fault asserted')
         if limit_errors[h]:
             problems.append(f'head {h}: {limit_errors[h]} frames over the on-time limit')
-        if longest[h] < LIMIT_CLOCKS // 2:
-            problems.append(f'head {h}: illumination never ran (longest on-time {longest[h]} clocks)')
+        if longest[h] != LIMIT_CLOCKS:
+            problems.append(f'head {h}: longest on-time {longest[h]} clocks, expected {LIMIT_CLOCKS}')
     for index, head in enumerate(faults):
         start = re.search(rf'tb_top: fault {index} head {head} from ([\d.]+) ns', text)
         end = re.search(rf'tb_top: fault {index} head {head} until ([\d.]+) ns', text)

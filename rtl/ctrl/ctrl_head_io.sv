@@ -281,7 +281,7 @@ module ctrl_head_io #(
   // their matches are registered. period_done is high in the last clock of a period and
   // phase_hit in the clock in which the phase has passed. A phase beyond the period never
   // hits, and its pulse starts in the last clock of the period instead, so it acts as the
-  // period less one.
+  // period less one. Such a pulse meets the next period start and opens no window.
   logic [23:0] period_left, phase_left;
   logic [15:0] pulse_width, pulse_left;
   logic        running, period_done, phase_hit, pulse_sent, period_start, pulse_start;
@@ -373,9 +373,10 @@ module ctrl_head_io #(
 
   // illumination window and on-time
   // The window opens with the trigger pulse and closes at the next period start, where
-  // the on-time starts again from 0. The on-time counts the clocks of the enable. Both
-  // follow the trigger one clock late, which keeps the period compare off the on-time
-  // counter's carry chain.
+  // the on-time starts again from 0. A pulse that starts in the clock of a period start
+  // belongs to the period that ends there, so it opens no window. The on-time counts the
+  // clocks of the enable. Both follow the trigger one clock late, which keeps the period
+  // compare off the on-time counter's carry chain.
   logic [23:0] limit, on_time;
   logic        period_started, pulse_started;
   logic        window, window_next, enable_next, limit_reached;
@@ -412,7 +413,7 @@ module ctrl_head_io #(
       pulse_started  <= pulse_start;
     end
 
-  assign window_next = pulse_started || (window && !period_started);
+  assign window_next = (pulse_started || window) && !period_started;
 
   // The on-time grows by at most one a clock, so whether it has reached the limit is
   // worked out a clock ahead for both values of the enable and chosen by the enable, which
@@ -462,12 +463,14 @@ module ctrl_head_io #(
                                             (period_started ? !limit_zero : !reached_on)
                                           : room)));
 
-  // Once the budget has run dry the enable stays off until the budget is full again, so
-  // that the emitter never sees the enable toggle clock by clock at the edge of the budget.
+  // Once the budget has run dry the enable stays off until the next period start. The
+  // emitter then never sees the enable toggle at the edge of the budget, and the light
+  // of a frame is never split. Waiting for a full budget instead would restart the light
+  // late in the window and leave the next window short again.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                        dry <= 1'b0;
+    else if (period_start)             dry <= 1'b0;
     else if (enable && !budget_ok)     dry <= 1'b1;
-    else if (budget == BUDGET_FULL)    dry <= 1'b0;
 
   // budget_ok is the compare of the budget after this clock, worked out for both values
   // of the enable, so that the enable does not wait on a 24-bit compare.
@@ -497,8 +500,8 @@ module ctrl_head_io #(
   // that room takes a single compare. It is wrong by one after a clock with the enable on,
   // so room is refused then, and a pulse never starts in the clock after another ends.
   // The budget gains 9 with the enable off, so 10 clocks of 11 need 101 now. A dry flag
-  // that is about to be set has a budget below that, and one that is about to clear
-  // delays a start by a clock.
+  // that is about to be set has a budget below that. One that clears at a period start
+  // delays nothing, because no pulse starts in the clock after a period start.
   logic [23:0] room_time;
   logic        period_far;  // period start, or more than MIN_PULSE + 1 clocks left
   logic        counting, room_other;
@@ -515,8 +518,7 @@ module ctrl_head_io #(
       room_time  <= 24'(MIN_PULSE);
       period_far <= 1'b0;
     end else begin
-      window_ok  <= (pulse_start || (window_next && !period_start)) &&
-                    (period_start || (running && !period_done));
+      window_ok  <= (pulse_start || window_next) && !period_start && running && !period_done;
       fault_ok   <= !fault_cut_seen && fault_high && (!fault_latched || illum_clear_request);
       room       <= room_other && (counting ? !enable && room_time <= limit : !limit_short);
       room_time  <= (period_started ? '0 : on_time) + 24'(MIN_PULSE);

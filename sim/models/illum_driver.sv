@@ -50,9 +50,17 @@ module illum_driver #(
   end
 
   // on-time of each frame
+  // A stretch is open from its rise until its fall has been added. The trigger reads
+  // that flag and not the enable, because an enable that falls in the time step of a
+  // trigger rise may not have been seen by the fall process yet, and its stretch would
+  // otherwise be lost.
   realtime on_since = 0;
+  bit      stretch_open = 0;
 
-  always @(posedge on) on_since = $realtime;
+  always @(posedge on) begin
+    on_since     = $realtime;
+    stretch_open = 1;
+  end
 
   // Pulse width, kept apart from on_since, which a trigger in the same time step as the
   // falling enable would restart.
@@ -65,10 +73,13 @@ module illum_driver #(
       pulse_errors++;
       $display("illum_driver: enable pulse of %0.1f ns at %0t", $realtime - rise_time, $realtime);
     end
-  always @(negedge on) on_clocks += longint'(($realtime - on_since) / CLOCK);
+  always @(negedge on) begin
+    on_clocks    += longint'(($realtime - on_since) / CLOCK);
+    stretch_open = 0;
+  end
 
   function automatic longint on_now();
-    return on_clocks + (on ? longint'(($realtime - on_since) / CLOCK) : 0);
+    return on_clocks + (stretch_open ? longint'(($realtime - on_since) / CLOCK) : 0);
   endfunction
 
   always @(posedge trig) begin

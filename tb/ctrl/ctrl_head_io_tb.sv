@@ -276,13 +276,53 @@ module ctrl_head_io_tb;
         stretch[h] = 0;
     end
 
+  // light of head 0 frame by frame, from one trig rise to the next: clocks lit, stretches
+  // and the first rise counted from the trig rise
+  longint frame_lit [$];
+  longint frame_first [$];
+  int     frame_stretches [$];
+  longint lit_now = 0, first_now = -1, frame_start = 0;
+  int     stretches_now = 0;
+  logic   trig_before = 1'b0, lit_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (trig[0] && !trig_before) begin
+      frame_lit.push_back(lit_now);
+      frame_stretches.push_back(stretches_now);
+      frame_first.push_back(first_now);
+      lit_now       = 0;
+      stretches_now = 0;
+      first_now     = -1;
+      frame_start   = cycle;
+    end
+    if (illum_en[0]) begin
+      if (!lit_before) begin
+        stretches_now++;
+        if (first_now < 0)
+          first_now = cycle - frame_start;
+      end
+      lit_now++;
+    end
+    trig_before = trig[0];
+    lit_before  = illum_en[0];
+  end
+
+  // frames of head 0 that end at the next n trig rises, from index first on
+  task automatic next_frames(int n, output int first);
+    int rises;
+    first = frame_lit.size();
+    rises = trig_rises[0];
+    wait (trig_rises[0] == rises + n); settle();
+  endtask
+
   // Duty of illum_en with ILLUM_LIMIT at its top value. After the first stretch, which
   // may take the whole ceiling, the on-time over the next 100 ms (scaled) must stay at
-  // 45%, and no stretch may pass the ceiling.
+  // 45% plus a twentieth of the budget held at its start, because 11 on and 9 off
+  // balance, and no stretch may pass the ceiling.
   localparam longint DUTY_WINDOW = 10 * CEILING;
 
   task automatic duty_case(longint period, bit toggle);
-    longint on_start, run_start;
+    longint on_start, run_start, budget_start;
     start_up();
     wait_ready();
     write_register(0, TRIG_PERIOD, period);
@@ -291,8 +331,10 @@ module ctrl_head_io_tb;
     run_triggers(1'b1, 1'b0);
     run_start = cycle;
     for (int window = 0; window < 2; window++) begin
-      if (window == 1)
-        on_start = on_clocks[0];
+      if (window == 1) begin
+        on_start     = on_clocks[0];
+        budget_start = longint'(head[0].dut.budget);
+      end
       for (int step = 0; step < 10; step++) begin
         if (toggle) begin
           @(negedge clk);
@@ -305,10 +347,11 @@ module ctrl_head_io_tb;
       end
     end
     if (fault == "duty") on_start -= DUTY_WINDOW / 10;
-    $display("on %0d of %0d clocks in the second window, %0d in all, longest stretch %0d",
-             on_clocks[0] - on_start, DUTY_WINDOW, on_clocks[0], longest[0]);
-    check(on_clocks[0] - on_start <= DUTY_WINDOW * 45 / 100 + 2,
-          $sformatf("duty %0d of %0d clocks over 100 ms", on_clocks[0] - on_start, DUTY_WINDOW));
+    $display("on %0d of %0d clocks in the second window from a budget of %0d, %0d in all, longest stretch %0d",
+             on_clocks[0] - on_start, DUTY_WINDOW, budget_start, on_clocks[0], longest[0]);
+    check(on_clocks[0] - on_start <= DUTY_WINDOW * 45 / 100 + budget_start / 20 + 2,
+          $sformatf("duty %0d of %0d clocks over 100 ms from a budget of %0d", on_clocks[0] - on_start,
+                    DUTY_WINDOW, budget_start));
     check(on_clocks[0] <= (cycle - run_start) * 45 / 100 + CEILING * 55 / 100 + 2,
           $sformatf("%0d clocks on in %0d", on_clocks[0], cycle - run_start));
     check(longest[0] <= CEILING, $sformatf("stretch of %0d clocks, ceiling %0d", longest[0], CEILING));
@@ -961,6 +1004,106 @@ module ctrl_head_io_tb;
         i2c_push(0, STOP);
         i2c_wait(0, value);
         check(value[12:8] == 0, "queue drained");
+      end
+
+      // TRIG_PHASE at the end of the period and past it. From P - 1 on, the pulse starts
+      // in the last clock of the period, which is also the next period start, so it opens
+      // no window and the head gets no light. A phase 100 clocks short of P leaves 99.
+      "phase_end": begin
+        int period, first;
+        int phases [5];
+        period = 2_000;
+        phases = '{period - 100, period - 1, period, period + 1, 24'hFF_FFFF};
+        start_up();
+        wait_ready();
+        write_register(0, TRIG_PERIOD, period);
+        write_register(0, TRIG_WIDTH, 10);
+        write_register(0, ILLUM_LIMIT, 500);
+        foreach (phases[i]) begin
+          longint expected_lit, expected_first;
+          expected_lit   = phases[i] < period - 1 ? period - phases[i] - 1 : 0;
+          expected_first = expected_lit > 0 ? 1 : -1;
+          write_register(0, TRIG_PHASE, phases[i]);
+          run_triggers(1'b1, 1'b0);
+          mark = start_cycle;
+          wait (trig_rises[0] > 0 && trig_rise[0] > mark); settle();
+          check(trig_rise[0] - mark == (phases[i] < period ? phases[i] : period - 1) + 2,
+                $sformatf("TRIG_PHASE %0d: first pulse %0d clocks after trig_start", phases[i],
+                          trig_rise[0] - mark));
+          if (fault == "phase_end" && phases[i] == period + 1) begin
+            clocks(period / 2);
+            @(negedge clk);
+            force illum_en[0] = 1'b1;
+            clocks(12);
+            @(negedge clk);
+            release illum_en[0];
+          end
+          mark = trig_rise[0];
+          next_frames(3, first);
+          check(trig_rise[0] - mark == 3 * period,
+                $sformatf("TRIG_PHASE %0d: three periods in %0d clocks", phases[i], trig_rise[0] - mark));
+          for (int k = first; k < first + 3; k++)
+            check(frame_lit[k] == expected_lit && frame_first[k] == expected_first &&
+                  frame_stretches[k] == (expected_lit > 0),
+                  $sformatf("TRIG_PHASE %0d: %0d clocks of light in %0d stretches from %0d clocks after trig, expected %0d",
+                            phases[i], frame_lit[k], frame_stretches[k], frame_first[k], expected_lit));
+          run_triggers(1'b0, 1'b0);
+          clocks(2 * period);
+        end
+        read_register(0, TRIG_PHASE, value);
+        check(value == 32'hFF_FFFF, $sformatf("TRIG_PHASE reads %h", value));
+      end
+
+      // Light that starts late in its window, here because the link is trained in
+      // mid-window, leaves the budget short for the next frame. That frame is lit from
+      // the clock after trig until the budget runs dry, and stays dark for the rest of its
+      // window. Every later frame gets exactly the limit in one stretch. The settings are
+      // those of the top-level reset runs (a 40% duty) at this TIME_SCALE.
+      "illum_late": begin
+        int     period, limit, first;
+        longint late_offset;
+        period = 25_000;
+        limit  = 10_000;
+        start_up();
+        wait_ready();
+        link_trained[0] = 1'b0;
+        write_register(0, TRIG_PERIOD, period);
+        write_register(0, TRIG_WIDTH, 1_250);
+        write_register(0, ILLUM_LIMIT, limit);
+        head[0].driver.on_limit = limit;
+        run_triggers(1'b1, 1'b0);
+        wait (trig_rises[0] == 2); settle();
+        clocks(14_000);
+        @(negedge clk);
+        link_trained[0] = 1'b1;
+        late_offset = cycle - frame_start;
+        next_frames(5, first);
+        for (int k = first; k < first + 5; k++)
+          $display("frame %0d from the late one: %0d clocks in %0d stretches", k - first, frame_lit[k],
+                   frame_stretches[k]);
+        check(frame_lit[first] == limit && frame_stretches[first] == 1 &&
+              frame_first[first] >= late_offset && frame_first[first] < late_offset + 4,
+              $sformatf("late frame: %0d clocks in %0d stretches", frame_lit[first], frame_stretches[first]));
+        check(frame_lit[first + 1] > 0 && frame_lit[first + 1] < limit - 5_000 &&
+              frame_stretches[first + 1] == 1 && frame_first[first + 1] == 1,
+              $sformatf("frame after the late one: %0d clocks in %0d stretches from %0d clocks after trig",
+                        frame_lit[first + 1], frame_stretches[first + 1], frame_first[first + 1]));
+        if (fault == "illum_late") begin
+          @(negedge clk);
+          link_trained[0] = 1'b0;
+          clocks(3_000);
+          link_trained[0] = 1'b1;
+          next_frames(1, first);
+          first -= 4;
+        end
+        for (int k = first + 2; k < first + 5; k++)
+          check(frame_lit[k] == limit && frame_stretches[k] == 1 && frame_first[k] == 1,
+                $sformatf("frame %0d after the late one: %0d clocks in %0d stretches from %0d clocks after trig",
+                          k - first, frame_lit[k], frame_stretches[k], frame_first[k]));
+        check(head[0].driver.last_frame == limit,
+              $sformatf("the driver measured %0d clocks, expected %0d", head[0].driver.last_frame, limit));
+        check(head[0].driver.limit_errors == 0,
+              $sformatf("on-time over the limit in %0d frames", head[0].driver.limit_errors));
       end
 
       // duty with a zero period, a legal short period, and TRIG_RUN set again every 10 ms

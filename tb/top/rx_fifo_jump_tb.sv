@@ -10,7 +10,7 @@ module rx_fifo_jump_tb;
   // synchroniser would. Either comes after +jump_after words have gone into the FIFO.
   string jump = "";
   int    jump_after = 0, jump_words = 64, jump_clocks = 1;
-  real   max_us = 1500.0;
+  real   max_us = 1500.0, drain_us = 100.0;
 
   initial begin
     void'($value$plusargs("jump=%s", jump));
@@ -18,6 +18,7 @@ module rx_fifo_jump_tb;
     void'($value$plusargs("jump_words=%d", jump_words));
     void'($value$plusargs("jump_clocks=%d", jump_clocks));
     void'($value$plusargs("max_us=%f", max_us));
+    void'($value$plusargs("drain_us=%f", drain_us));
   end
 
   // clocks, mem_ext lagging mem as the PLL sets it
@@ -174,7 +175,16 @@ module rx_fifo_jump_tb;
     end
   end
 
-  // end of the run
+  // rows as the pipeline sends them, frame, row and invalid flag from each row start
+  int results_file;
+
+  initial results_file = $fopen("results.txt", "w");
+
+  always @(posedge eth_clk)
+    if (res_valid && res_data[35:32] == TAG_ROW_START)
+      $fwrite(results_file, "RESULT %0d %0d %0d\n", res_data[31:16], res_data[12:5], res_data[0]);
+
+  // end of the run, with the head's counters as the host would read them
   int losses = 0;
 
   always @(posedge mem_clk)
@@ -183,10 +193,12 @@ module rx_fifo_jump_tb;
 
   initial begin
     wait (link_ended);
-    #100us;
+    #(drain_us * 1000.0);
     $fclose(rows_file);
-    $display("rx_fifo_jump_tb jumps=%0d losses=%0d pushed=%0d popped=%0d packets=%0d", jumps, losses, pushed,
-             popped, link_packets);
+    $fclose(results_file);
+    $display("rx_fifo_jump_tb jumps=%0d losses=%0d pushed=%0d popped=%0d packets=%0d link_losses=%0d retrains=%0d malformed=%0d",
+             jumps, losses, pushed, popped, link_packets, counters[COUNT_LINK_LOSSES], counters[COUNT_RETRAINS],
+             counters[COUNT_ROWS_MALFORMED]);
     $finish;
   end
 
@@ -194,6 +206,7 @@ module rx_fifo_jump_tb;
     #(max_us * 1000.0);
     $display("ERROR: run longer than %0.0f us", max_us);
     $fclose(rows_file);
+    $fclose(results_file);
     $finish;
   end
 
