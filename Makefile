@@ -12,7 +12,7 @@ SIM_ECP5 := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/itof.lpf
 DEVICE   := --85k --package CABGA756 --speed 8
 
-.PHONY: all ci test top-long lint pins synth pack pnr pnr-explore bit ooc placement release clean
+.PHONY: all ci test top-long lint pins synth pack pnr pnr-explore bit units ooc placement release clean
 
 all: bit
 
@@ -61,6 +61,10 @@ pnr-explore:
 bit: pnr
 	$(STAGE) bit-$(SEED) --inputs $(BUILD)/pnr/$(SEED)/itof_top.config --outputs $(BUILD)/pnr/$(SEED)/itof_top.bit -- \
 	  "ecppack --compress $(BUILD)/pnr/$(SEED)/itof_top.config $(BUILD)/pnr/$(SEED)/itof_top.bit"
+
+# use per unit of the committed seed's routed netlist, failing on a cell of no unit
+units:
+	$(PYTHON) flow/unit_use.py $(BUILD)/pnr/$(SEED)/routed.json --report $(BUILD)/pnr/$(SEED)/report.json
 
 # one unit out of context, e.g. make ooc UNIT=phasor_solve FREQ=120
 UNIT ?= phasor_solve

@@ -10,8 +10,11 @@ requirements and the specification alone, without the RTL or the model. Rows P1 
 found by the protocol models of ``make model``. Rows K1 to K12 come from a review of the
 control unit, the register bus, the counters and the head restart, and rows R1 to R10 from a
 review of the RGMII receive eye search, both from the requirements and the documents alone. Each row gives the failing case, its severity, the fix or
-the reason for none, and the test or run that covers it. A test or run that does not
-exist yet is marked "not written yet".
+the reason for none, and the test or run that covers it. Where no test or run covers a
+row, its last column starts with "None:" and gives the reason.
+``test_review_rows_name_their_tests`` in ``tests/test_docs.py`` requires every row to
+name a test function, a test file, a make target or a runs/ path that exists, or to give
+such a reason.
 
 Two budgets were not checked by the review: the LVDS lane window, which depends on the
 DELAYF tap size, and simultaneous switching in the full 3.3 V SDRAM banks. Both are now
@@ -97,11 +100,13 @@ head equal).
      - medium
      - EBRs re-derived per head (26 with the shadow offset table) and for the image
        (124). Row assembly in 64-pixel chunks.
-     - ``flow/unit_use.py`` attributes the cells of the routed netlist of the first
-       place and route to units (``runs/pnr_first``). Its use per unit against the
-       estimates is carried into the specification, section *Resource budget*. The
-       motion unit takes 14 EBRs a head against 13 derived. The script is run by hand
-       and is not part of ``make ci``.
+     - ``make units`` puts every cell of the committed seed's routed netlist in a unit
+       (``flow/unit_use.py``), and its use per unit against the estimates is carried into
+       the specification, section *Resource budget*, from commit bf59c94 on seed 3
+       (``runs/pnr_seeds``). The motion unit takes 17 EBRs a head there, against 16
+       derived. ``test_unit_use_attributes_every_cell`` in ``tests/test_flow.py`` checks
+       the attribution on a small routed design. No test compares the measured EBRs with
+       the derived ones.
    * - 6
      - A head is pulled after row 150 of subframe 7. Its pipeline waits for row 150
        forever or, if the next frame lands in the same buffer, releases rows of two
@@ -438,7 +443,10 @@ head equal).
      - low
      - The interface document states that bit 0 alone gives motion and what bit 1
        means.
-     - Interface document, *Result word*
+     - None: the fix is the wording of the interface document, section *Result word*,
+       which no simulation can show. ``test_word_layouts_match_model`` in
+       ``tests/test_docs.py`` checks that the motion flag is bit 0 of that word in the
+       model, not what the text says of bit 1.
    * - C11
      - A step in the illumination or in ambient light between subframes (for example
        120 Hz flicker with a ripple above about 10% of a 1,000-count ambient) sets a
@@ -448,7 +456,7 @@ head equal).
      - None yet. The scenes have no flicker. A common-mode test of the steps over a row,
        or a register that turns the step check off, are the candidates. Listed in the
        known issues.
-     - Not written yet.
+     - None: no mitigation is built, so there is nothing to test. No scene has flicker.
    * - P1
      - A row of another frame leaves the open frame open when the new frame does not
        take the other buffer (its first row is not subframe 0, it is dropped, or frame
@@ -534,7 +542,7 @@ head equal).
      - The calibration load figures ignored the crossing of each ``OFFSET`` write (1.74 ms, not 1.53 ms for four records), and three unanswered requests in a row put a reply outside the 25 us bound.
      - low
      - Figures corrected; the 25 us bound excludes status 3.
-     - Not written yet (the load time is measured in ``ctrl_flash_tb`` but not asserted).
+     - None: not written yet (the load time is measured in ``ctrl_flash_tb`` but not asserted).
    * - K12
      - ``trig`` was driven while a heads ``pwr_en`` was low, which can feed the heads rail during its off time.
      - low
@@ -549,7 +557,7 @@ head equal).
      - The interface promised a reply within 25 us and named no search, while the port loses requests after every link-up and failed frame.
      - medium
      - *Register access* describes the search, the requests it can lose and the host rules.
-     - Not written yet (a top-level burst at link-up with a repeating host).
+     - None: not written yet (a top-level burst at link-up with a repeating host).
    * - R3
      - The budget took RXC as an ideal clock that PLL 4 follows exactly, while RGMII allows cycles of 7.2 to 8.8 ns and stretched cycles.
      - medium
@@ -584,7 +592,7 @@ head equal).
      - No register shows the receive frame and error counts or the search state, so a host cannot tell a search from line errors.
      - low
      - None yet, listed in the known issues.
-     - Not written yet.
+     - None: not written yet, since no fix is built.
    * - R10
      - An eye-search step shortens one eth_rx cycle to 7.83 ns, while nextpnr timed eth_rx at 8.0 ns.
      - low

@@ -2526,10 +2526,24 @@ Resource budget
 ---------------
 
 The requirements' estimates are per unit. The measured column is for all instances of
-a unit together, from the routed netlist of the first place and route
-(``runs/pnr_first``, first netlist, seed 1). ``flow/unit_use.py`` attributes cells by
-their hierarchical names, and cells that synthesis renamed fall outside every unit, so a
-measured LUT figure is a lower bound. That netlist predates the shadow offset table.
+a unit together, from the routed netlist of commit bf59c94 on the committed seed 3
+(``runs/pnr_seeds``), and will be replaced by the release run's figures. It was made by
+``make units``, which runs ``flow/unit_use.py`` on the routed netlist of the committed seed.
+
+The script puts every LUT, EBR, multiplier and flop in a unit. A cell goes to the unit of
+its source file when the file is used in one unit only, and otherwise to the unit of its
+instance name. The carry cells that nextpnr adds and the cells that Yosys named after a
+top-level pin carry neither, so each takes the unit of the cells it drives, or failing
+that of the cells that drive it. The script fails if a cell is left over, if a design
+file is missing from its table of files, or if the units' totals differ from the cell
+counts of the netlist and of nextpnr's report.
+
+Note that a LUT from the logic mapper has no source location, and Yosys names it after a
+neighbouring net, which may belong to the next unit. Of the 60,577 cells attributed by
+name on bf59c94, 1,734 LUTs mainly drive cells that their source files put in another
+unit, most of them between the control unit and the MAC (about 530) and between the SDRAM
+controller and the head FIFOs (about 600). A unit's LUT figure is therefore good to a few
+hundred LUTs.
 
 .. list-table:: LUTs, EBRs and multipliers a unit
    :header-rows: 1
@@ -2547,59 +2561,61 @@ measured LUT figure is a lower bound. That netlist predates the shadow offset ta
      - 2
      - 2
      - 0
-     - 4,048 LUTs, 8 EBRs
+     - 5,432 LUTs, 8 EBRs
    * - Tap calibration and packing
      - 4
      - 1,500
      - 4
      - 3
      - 2
-     - 1,331 LUTs, 8 EBRs, 8 multipliers
+     - 2,039 LUTs, 12 EBRs, 8 multipliers
    * - SDRAM controller and arbiter
      - 4
      - 2,200
      - 6
      - 6
      - 0
-     - 7,786 LUTs, 16 EBRs
+     - 10,753 LUTs, 16 EBRs
    * - Motion detector and model update
      - 4
      - 2,500
      - 6
      - 16
      - 6
-     - 10,957 LUTs, 56 EBRs
+     - 21,352 LUTs, 68 EBRs
    * - Phasor solve and blend
      - 4
      - 4,600
      - 8
      - 2
      - 18
-     - 10,912 LUTs, 28 multipliers
+     - 17,539 LUTs, 28 multipliers
    * - Gigabit MAC and UDP output
      - 1
      - 3,500
      - 16
      - 16
      - 0
-     - 1,221 LUTs, 1 EBR
+     - 1,534 LUTs, 1 EBR
    * - Control, I2C, flash, illumination
      - 1
      - 2,500
      - 4
      - 4
      - 0
-     - 1,044 LUTs, 4 EBRs, register file only
+     - 11,521 LUTs, 5 EBRs, register file included
    * - Total
      - 
      - 52,800
      - 124
      - 136
      - 104
-     - 45,914 LUTs, 113 EBRs, 36 multipliers
+     - 77,601 LUTs, 130 EBRs, 36 multipliers
 
-The total holds 2,274 LUTs and 20 EBRs of head FIFOs and register stages and 6,341 LUTs
-that are not attributed to any unit. The solve needs 7 multipliers a head, not 18.
+The total also holds two groups that no unit of the requirements includes: 7,425 LUTs
+and 20 EBRs of the head FIFOs, register stages, counters and restart logic, and 6 LUTs of
+the clocks, resets and constant drivers. No cell is left unattributed. The solve needs 7
+multipliers a head, not 18.
 
 .. list-table:: EBRs of one head, derived
    :header-rows: 1

@@ -354,6 +354,136 @@ def check_wording(texts):
     return errors
 
 
+def review_tables(tree):
+    """Every table of the review as (row name, test cell) pairs, the cell as a list of
+    ('text' or 'literal', text) pieces. A table without the test column is an error."""
+    rows, errors = [], []
+    for table in tree.findall(nodes.table):
+        header = [' '.join(entry.astext().split()) for entry in table.findall(nodes.entry)
+                  if isinstance(entry.parent.parent, nodes.thead)]
+        if not header or header[0] != 'Row' or header[-1] != 'Test or run':
+            errors.append(f'a review table without a Row and a Test or run column: {header}')
+            continue
+        for row in table.findall(nodes.row):
+            if isinstance(row.parent, nodes.thead):
+                continue
+            entries = list(row.findall(nodes.entry))
+            pieces = []
+            for text in entries[-1].findall(nodes.Text):
+                kind = 'literal' if isinstance(text.parent, nodes.literal) else 'text'
+                pieces.append((kind, ' '.join(text.astext().split())))
+            rows.append((' '.join(entries[0].astext().split()), pieces))
+    if not rows and not errors:
+        errors.append('no review table found')
+    return rows, errors
+
+
+def make_targets(root):
+    targets = set()
+    for path in [root / 'Makefile'] + sorted((root / 'mk').glob('*.mk')):
+        for line in path.read_text().splitlines():
+            found = re.match(r'([\w.-]+(?:[ \t]+[\w.-]+)*)[ \t]*:(?!=)', line)
+            if found:
+                targets.update(found.group(1).split())
+    return targets
+
+
+class ReviewIndex:
+    """What the test column may name: test functions, files, make targets and names."""
+
+    def __init__(self, root):
+        self.root = root
+        self.functions = set()
+        self.texts = {}
+        for path in sorted((root / 'tests').rglob('*')) + sorted((root / 'runs').rglob('*')):
+            if path.is_file() and path.suffix in ('.py', '.md', '.json', '.csv', '.lpf', '.sv', '.v'):
+                text = path.read_text(errors='replace')
+                self.texts[path] = text
+                if path.suffix == '.py':
+                    self.functions.update(re.findall(r'^\s*def (test_\w+)', text, re.M))
+        self.stems = {path.stem for path in (root / 'tests').rglob('*') if path.is_file()}
+        self.targets = make_targets(root)
+
+    def has_name(self, name, within=None):
+        """A scenario, case or variant: a word of the file named before it, or of any test
+        or run file, or the name of a test input."""
+        pattern = re.compile(rf'\b{re.escape(name)}\b')
+        if within and within.is_dir():
+            texts = [text for path, text in self.texts.items() if within in path.parents]
+        else:
+            texts = [self.texts.get(within, '')] if within else self.texts.values()
+        return name in self.stems or any(pattern.search(text) for text in texts)
+
+    def path(self, reference):
+        """(exists, counts as a test or run) of a path, with an optional ::name."""
+        path, _, name = reference.partition('::')
+        target = self.root / path.rstrip('/')
+        if not target.exists():
+            return False, False
+        if name and not re.search(rf'^\s*def {re.escape(name)}\b', target.read_text(), re.M):
+            return False, False
+        covers = (path.startswith('runs/') or re.fullmatch(r'tests/test_\w+\.py', path) is not None)
+        return True, covers
+
+
+PATH = re.compile(r'(?:tests|tb|runs|flow|model|scripts|sim|rtl|doc|constraints|mk)/\S*')
+BARE_PATH = re.compile(r'(?<![\w/])((?:runs|tests|tb)/[\w./-]*[\w/])')
+NAME_LIST = re.compile(r'\b(scenarios?|cases?|variants?)\s*$')
+
+
+def check_review_tests(tree, index):
+    """Every row's test column names a test, a test file, a make target or a runs/ path,
+    each of which exists, or starts with "None:" and a reason."""
+    rows, errors = review_tables(tree)
+    for row, pieces in rows:
+        text = ' '.join(piece for _, piece in pieces).strip()
+        covered = False
+        if not text:
+            errors.append(f'row {row}: the test column is empty')
+            continue
+        none = re.match(r'None:\s*(.*)', text)
+        if none:
+            covered = len(none.group(1).split()) >= 4
+            if not covered:
+                errors.append(f'row {row}: "None:" without a reason')
+        in_list = False
+        named_file = None
+        for position, (kind, piece) in enumerate(pieces):
+            if kind == 'text':
+                for reference in BARE_PATH.findall(piece):
+                    exists, covers = index.path(reference.rstrip('.'))
+                    if not exists:
+                        errors.append(f'row {row}: {reference} does not exist')
+                    covered |= covers
+                in_list = (NAME_LIST.search(piece) is not None
+                           or (in_list and piece.strip() in (',', 'and', 'or', ', and'))
+                           or (piece.strip() == '(' and position > 0
+                               and PATH.fullmatch(pieces[position - 1][1]) is not None))
+                continue
+            if PATH.fullmatch(piece):
+                exists, covers = index.path(piece)
+                if not exists:
+                    errors.append(f'row {row}: {piece} does not exist')
+                covered |= covers
+                if exists and covers and not piece.endswith('/'):
+                    named_file = index.root / piece.partition('::')[0]
+            elif re.fullmatch(r'test_\w+', piece):
+                if piece not in index.functions:
+                    errors.append(f'row {row}: no test function {piece}')
+                covered = True
+            elif piece.startswith('make '):
+                if piece.split()[1] not in index.targets:
+                    errors.append(f'row {row}: no make target {piece.split()[1]}')
+                covered = True
+            elif in_list and not index.has_name(piece, named_file):
+                where = named_file.relative_to(index.root) if named_file else 'tests/ or runs/'
+                errors.append(f'row {row}: the name {piece} is not in {where}')
+        if not covered and not none:
+            errors.append(f'row {row}: names no test, test file, make target, runs/ path or '
+                          f'"None:" with a reason')
+    return errors
+
+
 # Tests
 
 @pytest.fixture(scope='module')
@@ -516,3 +646,35 @@ def test_wording(documents):
 
 def test_wording_fails_on_a_reference_file_name():
     assert check_wording({'case': 'see motion-detection-paper.txt'})
+
+
+def test_review_rows_name_their_tests(documents):
+    trees, _ = documents
+    assert check_review_tests(trees['design_review.rst'], ReviewIndex(ROOT)) == []
+
+
+def test_review_row_without_a_test_fails(documents):
+    _, texts = documents
+    index = ReviewIndex(ROOT)
+    text = texts['design_review.rst']
+    spatial = '     - ``tests/test_spatial_spec.py`` (wrap-count boundaries, 60,000 wrap)'
+    broken = {
+        'row C3: the test column is empty': text.replace(spatial, '     -'),
+        'row C3: names no test': text.replace(spatial, '     - The spatial testbench.'),
+        'row C3: tests/test_spatial.py does not exist': text.replace('test_spatial_spec.py`` (wrap',
+                                                                     'test_spatial.py`` (wrap'),
+        'row 4: no test function test_opening_border_rules': text.replace(
+            '``test_opening_border_rule``', '``test_opening_border_rules``'),
+        'row F3: no make target model-runs': text.replace('``make model-run``: ratio',
+                                                           '``make model-runs``: ratio'),
+        'row K1: the name duty_zero is not in tests/test_ctrl_head_io.py': text.replace(
+            'scenarios ``duty_zero_period``', 'scenarios ``duty_zero``'),
+        'row C8: "None:" without a reason': text.replace('     - ``runs/model/README.md``\n',
+                                                          '     - None: later.\n'),
+        'a review table without': text.replace('     - Test or run\n', '     - Covered by\n', 1),
+    }
+    for message, case in broken.items():
+        assert case != text, message
+        _, tree = parse(case, 'design_review.rst')
+        errors = check_review_tests(tree, index)
+        assert any(error.startswith(message) for error in errors), (message, errors)

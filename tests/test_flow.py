@@ -1,4 +1,4 @@
-"""Flow scripts: lint verdict, content-hashed stages, placement picture and timing summary."""
+"""Flow scripts: lint verdict, content-hashed stages, placement picture, timing summary and use per unit."""
 import glob
 import json
 import os
@@ -14,6 +14,7 @@ import cdc  # noqa: E402
 import hold  # noqa: E402
 import pnr  # noqa: E402
 import synth  # noqa: E402
+import unit_use  # noqa: E402
 
 CLEAN = ('%Warning-UNUSEDSIGNAL: rtl/x.sv:1:1: Signal is not used\n'
          '- V e r i l a t i o n   R e p o r t: Verilator 5.046\n')
@@ -537,3 +538,119 @@ def test_synchroniser_inputs_show_logic_before_a_synchroniser(tmp_path):
     found = synchroniser_inputs(tmp_path, 'head_rx_core', sources)
     assert found['aligned_sync'] == '$logic_and'
     assert all(kind == 'pin' or FLOP.match(kind) for instance, kind in found.items() if instance != 'aligned_sync')
+
+
+# Use per unit on a small routed design whose instances carry the image's unit names
+UNITS_CASE = os.path.join(ROOT, 'tests/cases/units')
+CONTROL = 'Control, I2C, flash, illumination'
+RECEIVER = 'LVDS receiver and framing'
+
+
+def routed_units(work, plant):
+    sources = [os.path.join(UNITS_CASE, 'units_demo.sv')] + sorted(glob.glob(os.path.join(UNITS_CASE,
+                                                                                        'rtl/*/*.sv')))
+    subprocess.run(['yosys', '-q', '-p', f'read_slang {" ".join(sources)} --top units_demo -G PLANT={plant}; '
+                    f'synth_ecp5 -top units_demo -json {work}/demo.json'], check=True)
+    subprocess.run(['nextpnr-ecp5', '--85k', '--package', 'CABGA756', '--speed', '8',
+                    '--json', f'{work}/demo.json', '--lpf', f'{UNITS_CASE}/units_demo.lpf',
+                    '--lpf-allow-unconstrained', '--write', f'{work}/routed.json',
+                    '--report', f'{work}/report.json', '--seed', '1', '--log', f'{work}/nextpnr.log', '-q'],
+                   check=True, capture_output=True)
+    return work
+
+
+def run_unit_use(netlist, report=None):
+    command = [sys.executable, os.path.join(ROOT, 'flow/unit_use.py'), str(netlist)]
+    if report:
+        command += ['--report', str(report)]
+    return subprocess.run(command, capture_output=True, text=True, timeout=300)
+
+
+@pytest.fixture(scope='module')
+def units_demo(tmp_path_factory):
+    return routed_units(tmp_path_factory.mktemp('units'), 0)
+
+
+def test_unit_use_attributes_every_cell(units_demo):
+    result = run_unit_use(units_demo / 'routed.json', units_demo / 'report.json')
+    assert result.returncode == 0, result.stdout + result.stderr
+    module = unit_use.load(str(units_demo / 'routed.json'))
+    units, method, unmatched = unit_use.attribute(module)
+    assert unmatched == {}
+    counts = unit_use.tally(module, units)
+    assert unit_use.check_totals(module, counts, str(units_demo / 'report.json')) == []
+
+    # the multiplier and the EBR by their source files, whatever Yosys named them after
+    assert counts['Phasor solve']['mult'] == 1
+    assert counts['Gigabit MAC and UDP output']['ebr'] == 1
+    assert counts[RECEIVER]['ff'] == 18 and counts[CONTROL]['ff'] == 9
+
+    # nextpnr's carry cells go with the adder or counter whose chain they start
+    added = {name: units[name] for name in units if name.startswith('$nextpnr_')}
+    assert added and set(added.values()) <= {RECEIVER, CONTROL}
+    assert all(method[name] == 'nets' for name in added)
+    assert units['flash_io[0]$tr_io$invert_T'] == CONTROL
+
+
+def test_unit_use_fails_on_a_cell_of_no_unit(tmp_path):
+    work = routed_units(tmp_path, 1)
+    result = run_unit_use(work / 'routed.json', work / 'report.json')
+    assert result.returncode == 1
+    assert 'planted.stray.count_TRELLIS_FF_Q (TRELLIS_FF): no unit matches its instance path' in result.stderr
+    _, _, unmatched = unit_use.attribute(unit_use.load(str(work / 'routed.json')))
+    assert unmatched and all(name.startswith(('planted.stray.', '$nextpnr_')) for name in unmatched)
+
+
+def test_unit_use_fails_on_totals_unlike_the_report_and_on_an_unplaced_netlist(units_demo, tmp_path):
+    report = json.load(open(units_demo / 'report.json'))
+    report['utilization']['TRELLIS_COMB']['used'] += 1
+    (tmp_path / 'report.json').write_text(json.dumps(report))
+    result = run_unit_use(units_demo / 'routed.json', tmp_path / 'report.json')
+    assert result.returncode == 1 and 'TRELLIS_COMB: units hold' in result.stderr
+
+    result = run_unit_use(units_demo / 'demo.json')
+    assert result.returncode == 1 and 'not a placed netlist' in result.stderr
+    result = run_unit_use(tmp_path / 'missing.json')
+    assert result.returncode == 1
+
+
+def test_unit_use_takes_source_file_then_name_then_nets():
+    def cell(kind, src='', **ports):
+        return dict(type=kind, attributes=dict(src=src, NEXTPNR_BEL='X1/Y1/SLICEA'), parameters={},
+                    port_directions={port: 'output' if port in ('F', 'Q', 'O') else 'input' for port in ports},
+                    connections={port: [bit] for port, bit in ports.items()})
+    module = dict(ports={}, netnames={}, cells={
+        # a flop named after a net of the MAC, from a file of the control unit
+        'eth.word_TRELLIS_FF_Q': cell('TRELLIS_FF', 'rtl/ctrl/ctrl_regs.sv:10.3|/usr/cells_map.v:1.1', Q=2),
+        'head0_trig_TRELLIS_FF_Q': cell('TRELLIS_FF', 'rtl/ctrl/ctrl_head_io.sv:20.3', Q=3),
+        # a shared file gives way to the instance name
+        'head1.memory.sync_TRELLIS_FF_Q': cell('TRELLIS_FF', 'rtl/common/sync_bit.sv:5.3', Q=4),
+        'head0.rx.word_LUT4_Z': cell('TRELLIS_COMB', A=5, F=6),
+        '$nextpnr_CCU2C_0$CCU2_COMB0': cell('TRELLIS_COMB', F=5),
+        '$nextpnr_CCU2C_0$CCU2_COMB1': cell('TRELLIS_COMB', A=6, F=7),
+        # a constant pin driver reaches a unit only through its pin
+        'flash_io[2]$tr_io$invert_T': cell('TRELLIS_COMB', F=8),
+        'flash_io[2]$tr_io': cell('TRELLIS_IO', T=8),
+    })
+    units, method, unmatched = unit_use.attribute(module)
+    assert unmatched == {}
+    assert units == {'eth.word_TRELLIS_FF_Q': CONTROL, 'head0_trig_TRELLIS_FF_Q': CONTROL,
+                     'head1.memory.sync_TRELLIS_FF_Q': 'SDRAM controller and arbiter',
+                     'head0.rx.word_LUT4_Z': RECEIVER, '$nextpnr_CCU2C_0$CCU2_COMB0': RECEIVER,
+                     '$nextpnr_CCU2C_0$CCU2_COMB1': RECEIVER, 'flash_io[2]$tr_io$invert_T': CONTROL}
+    assert [method[name] for name in units] == ['source', 'source', 'name', 'name', 'nets', 'nets', 'nets']
+
+    # a design file missing from the source table, and a cell with nothing to go by
+    module['cells']['head0.rx.word_LUT4_Z']['attributes']['src'] = 'rtl/newer/thing.sv:1.1'
+    with pytest.raises(unit_use.UnitError, match='rtl/newer/thing.sv'):
+        unit_use.attribute(module)
+    del module['cells']['head0.rx.word_LUT4_Z']
+    _, _, unmatched = unit_use.attribute(module)
+    assert set(unmatched) == {'$nextpnr_CCU2C_0$CCU2_COMB0', '$nextpnr_CCU2C_0$CCU2_COMB1'}
+
+
+def test_unit_use_source_table_lists_every_design_file():
+    for path in sorted(glob.glob(os.path.join(ROOT, 'rtl/*/*.sv'))):
+        if path.endswith('itof_pkg.sv'):
+            continue
+        unit_use.source_units({'src': f'{os.path.relpath(path, ROOT)}:1.1'})

@@ -135,3 +135,50 @@ pnr: hold met, 55.8 min, seed 3
 The control unit grew by about 1,130 LUTs with the flash pipeline, the pulse rules and the
 request tag, and the head FIFOs by the row-end flag queues. Not checked: the clock
 crossings in routed delays and the I/O timing at the pins.
+
+### Use per unit with every cell attributed, seed 3 (`make units`)
+
+The table above leaves 7,840 LUTs under "Not attributed by name", most of them carry cells
+that nextpnr adds (`$nextpnr_CCU2C_...`) and logic that Yosys named after top-level pins.
+`flow/unit_use.py` now takes a cell's unit from its source file when that file is used in
+one unit only, from its instance name otherwise, and for the remaining cells from the cells
+they drive. Run again on the same routed netlist of bf59c94 seed 3, it leaves no cell over,
+and its totals equal the cell counts of the netlist and of nextpnr's report.
+
+| Unit | LUT4 used | estimate | EBR used | estimate | MULT18 used | estimate | FF used |
+|---|---|---|---|---|---|---|---|
+| LVDS receiver and framing | 5,432 | 3,600 | 8 | 8 | 0 | 0 | 3,424 |
+| Tap calibration and packing | 2,039 | 6,000 | 12 | 16 | 8 | 8 | 2,573 |
+| SDRAM controller and arbiter | 10,753 | 8,800 | 16 | 24 | 0 | 0 | 5,075 |
+| Phasor solve | 17,539 | 18,400 | 0 | 32 | 28 | 72 | 12,440 |
+| Motion, opening and delay line | 21,352 | 10,000 | 68 | 24 | 0 | 24 | 16,764 |
+| Head FIFOs, counters and restart | 7,425 | 0 | 20 | 0 | 0 | 0 | 6,009 |
+| Gigabit MAC and UDP output | 1,534 | 3,500 | 1 | 16 | 0 | 0 | 1,895 |
+| Control, I2C, flash, illumination | 11,521 | 2,500 | 5 | 4 | 0 | 0 | 7,439 |
+| Clocks and resets | 6 | 0 | 0 | 0 | 0 | 0 | 4 |
+| Total | 77,601 | 52,800 | 130 | 124 | 36 | 104 | 55,623 |
+
+```
+Cells attributed by source file 65,099, by instance name 60,577, by their nets 7,714.
+LUT4s attributed by name that mainly drive another unit's cells: 1,734.
+```
+
+| Unit, LUT4s | by name | every cell |
+|---|---|---|
+| LVDS receiver and framing | 4,952 | 5,432 |
+| Tap calibration and packing | 1,911 | 2,039 |
+| SDRAM controller and arbiter | 9,461 | 10,753 |
+| Phasor solve | 15,035 | 17,539 |
+| Motion, opening and delay line | 19,250 | 21,352 |
+| Head FIFOs, counters and restart | 7,371 | 7,425 |
+| Gigabit MAC and UDP output | 1,350 | 1,534 |
+| Control, I2C, flash, illumination | 10,431 | 11,521 |
+| Clocks and resets | | 6 |
+| Not attributed | 7,840 | 0 |
+
+The source files also move about 730 flops of the MAC's register port and transmitter,
+which Yosys named after the control unit's nets, from the control unit to the MAC. A plain
+LUT has no source location, so the 1,734 LUTs whose name and driven cells disagree, most
+of them between the control unit and the MAC and between the SDRAM controller and the head
+FIFOs, bound how far each unit's LUT figure can be trusted. The clocks row holds the PLL
+lock inverters, the two top-level reset synchronisers and nextpnr's two constant drivers.
