@@ -412,11 +412,19 @@ its acknowledge and the destination's reset.
    * - eth_rx
      - eth_tx
      - cdc_handshake
-     - 64
+     - 78
      - 1 word
-     - receive frame and error counts, repeated back to back
+     - receive frame and error counts and the eye search state, repeated back to back
      - ``eth_core.counters_sync``
-     - none (removed in synthesis, no register reads the counts)
+     - handshake data
+   * - eth_rx reset
+     - eth_tx
+     - sync_bit
+     - 1
+     - 
+     - eth_rx in reset, which holds the copies of ``counters_sync`` at 0
+     - ``eth_core.rx_reset_sync``
+     - synchroniser
 
 Two signals of each head cross without a synchroniser. The link monitor drives the
 ECLKSYNCB stop and the reset of CLKDIVF, the IDDRX2F and the measuring divider straight
@@ -725,3 +733,10 @@ Other outputs of reset logic:
 * ``phy_rst_n`` is driven by the PHY management in eth_tx. It is low from the eth_tx
   reset until 10 ms after it ends, and for 10 ms from 16 us after each ``PHY_RESET``
   write.
+* Three flops of ``eth_rx_align`` take no reset and keep their values through an
+  eth_rx reset: whether eth_rx has left reset since configuration, whether it has been
+  reset since, and whether the port may take up its phase after a reset. Only
+  configuration sets their initial values. The second samples the domain's own reset
+  through the search's first-clock flop, which the reset clears asynchronously, so it
+  may go metastable at the assertion. It only ever falls and is sampled low again at
+  the next edge in reset, and nothing reads it in reset.

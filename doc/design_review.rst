@@ -9,7 +9,8 @@ specification was written. Rows C1 to C11 come from a review of the correction c
 requirements and the specification alone, without the RTL or the model. Rows P1 to P3 were
 found by the protocol models of ``make model``. Rows K1 to K12 come from a review of the
 control unit, the register bus, the counters and the head restart, and rows R1 to R10 from a
-review of the RGMII receive eye search, both from the requirements and the documents alone. Each row gives the failing case, its severity, the fix or
+review of the RGMII receive eye search, both from the requirements and the documents alone.
+Row R11 was found in the top-level reset runs. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Where no test or run covers a
 row, its last column starts with "None:" and gives the reason.
 ``test_review_rows_name_their_tests`` in ``tests/test_docs.py`` requires every row to
@@ -591,10 +592,15 @@ head equal).
    * - R9
      - No register shows the receive frame and error counts or the search state, so a host cannot tell a search from line errors.
      - low
-     - None yet, listed in the known issues.
-     - None: not written yet, since no fix is built.
+     - ``RX_STATUS`` (aligned, resumed, search step and phase), ``RX_FRAMES`` and ``RX_ERRORS`` in the global block, crossed from eth_rx in one snapshot and read 0 while eth_rx is in reset.
+     - ``tests/test_eth.py::test_receive_status`` (copies against eth_rx during and after a search, a bad FCS, an eth_rx reset), ``tests/test_ctrl.py`` scenario ``receive_port``, and reads in the top-level register case and the reset runs.
    * - R10
      - An eye-search step shortens one eth_rx cycle to 7.83 ns, while nextpnr timed eth_rx at 8.0 ns.
      - low
      - The LPF constrains the eth_rx net at 127.7 MHz, checked by the pin checker.
      - ``tests/test_pins.py`` case ``rx_net_frequency``, and the eth_rx figure of every place and route.
+   * - R11
+     - Found in the top-level reset runs: an eth_rx reset leaves PLL 4 at the parked phase but cleared the search, which walked both edges again and lost two requests at each, the first pair about 1 ms after the reset, where the host's next requests came.
+     - medium
+     - The search keeps, in three flops without reset, that it has aligned, and takes up the phase it finds after a reset. Its first failed frame starts a hunt. It searches again instead when the static phase lay inside the first eye more than a step from the middle, where a PLL that relocks at its static phase would sample off the middle unnoticed.
+     - ``tests/test_rgmii_align.py::test_restart_after_alignment`` (reset and relock in four eye positions, and a planted resume that ignores the rule), and ``tests/test_top_resets.py``, whose host counts any request not answered within 25 us as a failure (the earlier RTL fails it).

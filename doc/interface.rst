@@ -410,25 +410,41 @@ repeat it once the link is back. While the PHY reports the link down, replies ar
 dropped like rows (see `Ordering at the MAC`_).
 
 The port finds the sampling phase of its receive pins on the host's own frames. This
-eye search runs when eth_rx leaves reset, which happens at power-up, after every loss
-of RXC lock (a link-up) and after an eth_rx reset, and it runs again when two frames
-within eight fail once the port is aligned. While it runs, every frame that arrives at
-a failing phase is lost without a reply, and so is each request that arrives while the
-phase moves by more than one step. Requests that arrive at a good phase are performed
-and answered as usual, also within one burst, so later requests can be performed while
-earlier ones were lost. The search and its bound are described in *Interface timing
-budgets*, section *RGMII*. The reply time given under `Requests back to back`_ holds
-for requests that arrive while the port is aligned.
+eye search runs when eth_rx first leaves reset after configuration, and again when two
+frames within eight fail once the port is aligned. While it runs, every frame that
+arrives at a failing phase is lost without a reply, and so is each request that arrives
+while the phase moves by more than one step. Requests that arrive at a good phase are
+performed and answered as usual, also within one burst, so later requests can be
+performed while earlier ones were lost. The search and its bound are described in
+*Interface timing budgets*, section *RGMII*.
+
+When eth_rx leaves reset again, after an eth_rx reset or a loss of RXC lock (a link-up),
+a port that has aligned before takes up the phase of PLL 4 as it finds it and answers
+at once. Its first frame decides: if it fails, a hunt starts from that phase as at
+power-up. This resume is skipped, and the search runs, when the phase after lock lay
+inside the eye of the first search more than one step from its middle, because a PLL
+that came back at that phase would then sample off the middle without failing.
+``RX_STATUS`` shows which happened. The reply time given under `Requests back to back`_
+holds for requests that arrive while the port is aligned, and so from the first request
+after a resume.
 
 .. list-table:: Requests lost to the eye search
    :header-rows: 1
 
    * - When
      - Requests lost
-   * - eth_rx leaves reset, phase after lock ``h`` phases past the eye (``h`` at most 17)
+   * - first search after configuration, phase after lock ``h`` phases past the eye
+       (``h`` at most 17)
      - at most ``h`` + 4, which is 12 for the latest phase of the fixed-phase budget
-   * - eth_rx leaves reset, any phase after lock
+   * - first search after configuration, any phase after lock
      - about 55
+   * - eth_rx leaves reset again, PLL 4 kept its phase, resumed
+     - none
+   * - eth_rx leaves reset again, PLL 4 back at the phase after lock ``h`` phases past
+       the eye, resumed
+     - at most ``h`` + 4
+   * - eth_rx leaves reset again, no resume
+     - 4
    * - one failed frame while aligned, such as a bad FCS on the line
      - the failed frame only
    * - two failed frames within eight while aligned
@@ -502,6 +518,27 @@ Addresses are word addresses. Head ``h`` has its block at ``0x1000 * (h + 1)``.
      - RW
      - 0x4954
      - stream destination UDP port
+   * - 0x0020
+     - RX_STATUS
+     - RO
+     - 0
+     - receive eye search: bit 0 aligned, bit 1 phase taken up after a reset without a
+       search, bits 6:4 step (0 hunt, 1 late edge walk, 2 early edge walk, 3 moving to
+       the middle, 4 aligned), bits 31:16 phase of PLL 4 in steps of 167 ps from the
+       phase at which eth_rx last left reset, two's complement
+   * - 0x0021
+     - RX_FRAMES
+     - RO
+     - 0
+     - frames received with a good FCS and none of the errors below, whatever their
+       destination, 32 bits, wrapping
+   * - 0x0022
+     - RX_ERRORS
+     - RO
+     - 0
+     - frames received with a bad FCS, RX_ER, a length outside 64 to 1,522 bytes, a bad
+       header of a request or ARP request for this device or no room in the request
+       queue, 32 bits, wrapping. A frame whose SFD was missed counts in neither.
 
 .. list-table:: Head registers, offset from the head's block
    :header-rows: 1
@@ -719,7 +756,7 @@ Addresses are word addresses. Head ``h`` has its block at ``0x1000 * (h + 1)``.
      - FLASH_STATUS
      - RO, write 1 to clear bits 1 and 2
      - 
-     - bit 0 busy, bit 1 refused (program or erase below the data region), bit 2 timeout, bits 15:8 last flash status register, bits 19:16 head h calibration loaded, bits 23:20 head h record invalid
+     - bit 0 busy, bit 1 refused (program or erase below the data region), bit 2 timeout, bits 15:8 last flash status register, bits 19:16 head h calibration loaded, bits 23:20 head h record invalid, bits 27:24 head h given up (a write still busy after 1 ms)
    * - 0x5003
      - FLASH_ID
      - RO
@@ -749,7 +786,7 @@ Addresses are word addresses. Head ``h`` has its block at ``0x1000 * (h + 1)``.
      - PHY_STATUS
      - RO
      - 
-     - bit 0 link up, bit 1 PHY in reset, bits 31:16 link changes seen
+     - bit 0 link up, bit 1 PHY in reset, bit 2 no PHY (identifier all ones or all zeros), bits 31:16 link changes seen
    * - 0x5084
      - PHY_RESET
      - W
@@ -759,6 +796,11 @@ Addresses are word addresses. Head ``h`` has its block at ``0x1000 * (h + 1)``.
 The control unit's registers of head ``h`` sit at offsets 0x040 to 0x05F of the head's
 block and are described with the control unit in the specification. Other addresses of
 block 5 are not in the map.
+
+``PHY_STATUS`` bit 2 comes from the PHY identifier, which is read after every PHY reset
+(the eth_tx reset and ``PHY_RESET``) from the address in ``MDIO_POLL``. With no PHY
+answering, MDIO reads all ones through its pull-up. While the bit is set, bit 0 stays
+clear, so the MAC sends no rows and no replies.
 
 The host writes a shadow offset table. The commit bit copies it into the idle bank,
 which becomes the active table when the head's next frame opens. Every other head
@@ -795,6 +837,10 @@ alone returns it to its reset value.
        ``TRIG_COUNT`` and ``ILLUM_FAULTS``
      - eth_tx
      - eth_tx reset
+   * - ``RX_STATUS``, ``RX_FRAMES``, ``RX_ERRORS``
+     - eth_rx, read through snapshots in eth_tx
+     - eth_rx reset, and they read 0 from the time eth_tx sees eth_rx in reset until a
+       snapshot taken after it has arrived
 
 .. list-table:: Reply status
    :header-rows: 1
@@ -806,8 +852,8 @@ alone returns it to its reset value.
      - otherwise
      - the read or write is performed
    * - 1, no such register
-     - the address is not in the map, or the request writes ``ID``, ``VERSION`` or
-       ``STATUS``
+     - the address is not in the map, or the request writes ``ID``, ``VERSION``,
+       ``STATUS`` or one of ``RX_*``
      - none, a read returns 0
    * - 2, busy
      - a write to ``CONTROL``, ``OFFSET`` or a counter meets an earlier command of the
@@ -836,6 +882,7 @@ the reset and runs after it. The specification gives the window in clocks (secti
 *Head restart*). The other bits read 0.
 
 A counter is 32 bits wide and wraps. A write of any value to a counter clears it.
+``RX_FRAMES`` and ``RX_ERRORS`` are read-only and restart from 0 only at an eth_rx reset.
 
 ``STATUS`` bit 0 is set while the link monitor has the head's clock in range. Bit 1 is
 set while both lanes are trained and aligned. Bit 2 is set from a model clear until the
@@ -846,6 +893,15 @@ turn in the order of their offsets. A snapshot is a four-phase handshake with tw
 synchronisers each way and takes at most about 0.13 us, so ``STATUS`` is refreshed at
 least every 0.13 us and each mem counter at least every 11 x 0.13 = 1.5 us, inside the
 2 us stated below. The register testbench measures reads at most 0.94 us old.
+
+``RX_STATUS``, ``RX_FRAMES`` and ``RX_ERRORS`` cross from eth_rx together in one snapshot
+of the same kind, taken again as soon as the last one has arrived, so a read returns
+values no more than about 0.2 us old, all three from one moment. For example, a host
+that reads ``RX_STATUS`` as 0x00000041 sees a port aligned by a search, parked at the
+phase at which eth_rx left reset, and one that reads 0x00000043 a port that took up its
+phase again after an eth_rx reset. A growing ``RX_ERRORS`` with bit 0 set points at the
+line, because the search loses frames only while bit 0 is clear or just before it
+clears.
 
 A read of ``OFFSET`` returns the value last written to that entry. A read of a head
 setting returns the value last written, which the pipeline uses from the next frame
@@ -878,7 +934,8 @@ Host write against hardware update
 The hardware changes ``STATUS``, the counters and the two bits of ``CONTROL``, which it
 clears when their request reaches mem. The calibration load also writes ``GAIN_A``,
 ``GAIN_B``, every ``OFFSET`` entry and ``CONTROL`` bit 1 of each head with a good record
-(see `Host write against calibration load`_). The host cannot write ``STATUS``.
+(see `Host write against calibration load`_). The host cannot write ``STATUS`` or the
+``RX_*`` registers.
 
 A sticky status bit that the hardware sets in the same clock as a host write of 1 clears
 it stays set, so no event is lost. This holds for ``I2C_STATUS`` bits 1 to 3 and
@@ -903,6 +960,11 @@ overwritten by a good record. The host that wants its own values after a load wa
 until ``FLASH_STATUS`` bit 0 is clear, or repeats the writes answered busy. A ``CONTROL``
 write with both bits set is answered busy as a whole, so it does not restart the head
 either.
+
+A head whose load was given up, because one of its writes was still answered busy
+1 ms after it was first sent, reads ``FLASH_STATUS`` bit 24 + h once the load has moved
+on. Its writes before that one are in effect and its offset table is not committed.
+The bit, like bits 16 + h and 20 + h, clears when the next load starts.
 
 Counter clear against increment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -457,6 +457,26 @@ within the last eight judged frames. The search cannot tell a line error from a
 sampling error, because ``eth_rx`` counts a bad FCS, a frame over 1,522 bytes, RX_ER,
 a bad header and a full request queue in the same error counter.
 
+An eth_rx reset clears the search, but not PLL 4, whose phase stays where the search
+parked it. Searching again from there walks both edges and loses two frames at each,
+which is what the top-level reset run saw as two lost requests in a row about 1 ms
+after its eth_rx reset (the host's next requests came then). So the search keeps three
+flops without reset, and a port that has aligned since configuration takes up the
+phase it finds after a reset, reports ``aligned`` in the first clock and judges frames
+as an aligned port does. Its first failed frame counts as the first failure of a hunt
+from that phase, so a PLL that came back elsewhere costs no more than a search. A frame
+seen to start in the first clock after the reset is not judged then, because it may be
+the tail of one cut by the reset.
+
+Whether PLL 4 keeps its dynamic phase through a loss of lock is not known, and our PLL
+model returns it to the static phase when it locks again. At a phase outside the eye
+the first frame fails and the hunt takes over. At a phase inside the eye the frames
+pass, and the port would stay wherever that phase lies in the eye. Until the first
+eth_rx reset after configuration the position counts from the static phase, so the
+search knows where that phase lay against the eye it found. If it lay inside the eye
+more than one step from the middle, the port does not resume but searches again after
+a reset, which costs the 4 frames of the edges.
+
 .. list-table:: Eye search settings
    :header-rows: 1
 
@@ -511,7 +531,8 @@ one that restarts at the early edge probe turns and loses about 25
 one step is lost in a burst as well, so the bound holds for bursts of back-to-back
 requests, whose frames simply wait their turn as probes.
 
-The register port answers only after the search has aligned. The rules the host
+The register port answers every request taken at a good phase, also during the search.
+The rules the host
 follows are given in the *Interface* under *Register access*.
 
 The static terms drop out of the receive budget: the clock tree, the PLL reference and
@@ -773,6 +794,34 @@ second preamble byte of a frame sampled inside the common window.
      - -0.33
      - 5 after the loss (6)
      - 40 good
+   * - 45 %, 50 %, 55 %
+     - 2.0, 0.0, 3.4
+     - eth_rx reset once aligned, PLL 4 keeps its phase
+     - -1.20 to +0.80, -1.20 to +1.20, -0.80 to +1.20
+     - -0.33, 0.00, +0.23
+     - 0, 0, 0 after the reset (0), resumed
+     - 63 of 64 good, the frame cut by the reset lost
+   * - 45 %
+     - 0.7
+     - eth_rx reset once aligned, start inside the eye 6 steps from the middle
+     - -1.20 to +0.80
+     - -0.30
+     - 4 after the reset (4), searched
+     - 59 of 64 good
+   * - 45 %, 55 %
+     - 2.0, 3.4
+     - RXC stops for 1 us once aligned, PLL 4 locks again at its static phase
+     - -1.20 to +0.80, -0.80 to +1.20
+     - -0.33, +0.07
+     - 12, 18 after the reset (12, 18), resumed and hunted
+     - 51 and 45 of 64 good
+   * - 50 %, 45 %
+     - 0.0, 0.7
+     - the same, start within a step of the middle and 6 steps from it
+     - -1.20 to +1.20, -1.20 to +0.80
+     - 0.00, -0.30
+     - 0 resumed, 4 searched (0, 4)
+     - 63 and 59 of 64 good
    * - 50 %
      - 2.3
      - bad FCS on the 11th frame after the search
@@ -787,6 +836,11 @@ second preamble byte of a frame sampled inside the common window.
      - -0.33, 0.00
      - 5, 5 (5)
      - 40 good
+
+Before the search kept its phase through a reset, every eth_rx reset once aligned lost
+the 4 frames of the two edges after the frame cut by the reset, in all the cases above
+(``tests/test_rgmii_align.py::test_restart_after_alignment`` on the earlier RTL), and a
+relock lost the same as now.
 
 The same cases on the search as it stood before the hunt went earlier lose 59 frames
 from the latest budget start (31 one frame at a time), step inside frames up to 45

@@ -1867,7 +1867,7 @@ arithmetic of the pin timing is in the *Interface timing budgets*, section
    * - 6
      - load calibration
      - the status poll, then one record read a head
-     - the head registers, ``FLASH_STATUS`` bits 23:16
+     - the head registers, ``FLASH_STATUS`` bits 27:16
 
 ``FLASH_ADDRESS`` gives the address and ``FLASH_COMMAND`` bits 16:8 give n - 1 for ops 2
 and 3, so n is 1 to 256. Byte 4i of the buffer is in bits 31:24 of word i. A read of n
@@ -1893,7 +1893,7 @@ reads 0 and has no effect. An offset that is not in the register map and a write
 ``FLASH_ID`` are answered "no such register" and have no effect, also while an operation
 runs. An op code other than 1 to 6 and a byte count above 256 for ops 2 and 3 are answered
 "no such register" when no operation runs. A read of ``FLASH_COMMAND`` returns 0. ``FLASH_STATUS`` bits 1 and 2 stay set
-until the host writes 1 to them. Bits 19:16 and 23:20 are cleared when a load starts.
+until the host writes 1 to them. Bits 19:16, 23:20 and 27:24 are cleared when a load starts.
 
 Calibration records
 ^^^^^^^^^^^^^^^^^^^
@@ -1950,8 +1950,9 @@ is written through the master port of ``ctrl_regs``, one write at a time, in thi
 A write answered busy is sent again with the same address and data. Any other answer
 moves on to the next write. After the commit is answered, ``FLASH_STATUS`` bit 16 + h is
 set. If one write is still answered busy 1 ms (125,000 clocks) after it was first sent,
-the load of that head ends there, with neither of its two status bits set. The writes
-made before it stay in effect and the offset table is not committed.
+the load of that head ends there and sets ``FLASH_STATUS`` bit 24 + h (given up) instead.
+The writes made before it stay in effect and the offset table is not committed, so a
+host that finds the bit set loads again (op 6) or writes the head's values itself.
 
 A record read takes (4 + 1,292) bytes at 32 clocks, 41,472 clocks or 332 us. The
 register file serves the master port and the host port in turn. A write through it
@@ -2004,13 +2005,19 @@ has no effect. From the write to the pulse no transfer or poll starts, and a pol
 already running stops after its current frame. The 16 us wait is wire time and is not
 divided by ``TIME_SCALE``.
 
-After every PHY reset, once the 5 ms wait has ended, ``ctrl_mdio`` writes three
-registers of the PHY at the ``MDIO_POLL`` address before any other transfer. Register 4
+After every PHY reset, once the 5 ms wait has ended, ``ctrl_mdio`` reads the PHY
+identifier (registers 2 and 3) and writes three registers of the PHY at the
+``MDIO_POLL`` address before any other transfer. MDIO has a pull-up, so with no PHY
+fitted, or none at that address, every read gives all ones. An identifier of all ones
+or all zeros therefore sets ``PHY_STATUS`` bit 2 (no PHY), and ``link_up`` then stays low
+whatever BMSR and register 10 read. The bit holds until the identifier is read again
+after the next PHY reset, so a host that changes the poll address writes ``PHY_RESET``
+to have the new PHY identified. Register 4
 is written with 0x0001, which advertises no 10 or 100 Mb/s mode and no pause, register
 9 with 0x0200, which advertises 1000BASE-T full duplex only, and register 0 with
 0x1200, which enables and restarts autonegotiation. A 10/100/1000 PHY would otherwise
 link at 100 Mb/s to a port that offers no more, and RGMII would then run RXC at 25 MHz,
-below the input range of PLL 4. The three writes take 78 us. Both delays are counted in periods of a 1 ms tick (125,000 clocks), which
+below the input range of PLL 4. The two reads and three writes take 130 us. Both delays are counted in periods of a 1 ms tick (125,000 clocks), which
 restarts with the pulse. ``phy_rst_n`` rises 1,250,001 clock edges after the reset ends
 or after the edge that takes it low, so the pulse is never shorter than 10 ms, and the
 wait ends exactly 625,000 clocks after ``phy_rst_n`` rises.
@@ -2071,9 +2078,9 @@ once.
 The poll reads BMSR (register 1) of the PHY at ``MDIO_POLL`` bits 12:8 every 1 ms, when
 ``MDIO_POLL`` bit 0 is set and the 5 ms wait has ended. It reads BMSR twice in a row,
 because the link status bit (bit 2) latches low, and then register 10 (1000BASE-T
-status). ``link_up`` is set when the second BMSR read shows the link and register 10
-bit 11 shows a partner that offers 1000BASE-T full duplex, which with our advertisement
-is the only mode the link can resolve to. The three frames take 78 us. We read the
+status). ``link_up`` is set when a PHY answered the identifier read, the second BMSR read shows
+the link and register 10 bit 11 shows a partner that offers 1000BASE-T full duplex,
+which with our advertisement is the only mode the link can resolve to. The three frames take 78 us. We read the
 standard register 10 rather than a vendor's speed register, because no PHY is chosen
 yet. A PHY that downshifts to 100 Mb/s on a cable with a broken pair still reports a
 gigabit partner there, so this check does not catch a downshift. A check of the RXC
@@ -2081,15 +2088,15 @@ frequency in eth_tx, which would, is not part of this design yet. When the first
 ``link_up`` stays high and the change count (``PHY_STATUS`` bits 31:16) goes up by 2, so
 a short drop shows in the count. Every other change of ``link_up`` counts 1.
 ``link_up`` is low from the eth_tx reset and falls when a PHY reset starts, which counts
-as a change. While the poll is off, ``link_up`` keeps its last value. A PHY that is not
-there reads all ones through the pull-up, which gives ``link_up`` high.
+as a change. While the poll is off, ``link_up`` keeps its last value.
 
 A write of ``MDIO_COMMAND`` starts a transfer when no transfer or poll runs and the 5 ms
 wait has ended. Otherwise it is answered busy and has no effect, and ``MDIO_DATA`` bit 16
 is set for exactly these times. A poll that falls due during a host transfer starts
 when the transfer ends, and a host transfer wins when both would start in one clock. The
 data of a read are in ``MDIO_DATA`` bits 15:0 once bit 16 has cleared, and only a host read
-changes them. Bit 16 is also set during the advertisement writes and from a
+changes them. Bit 16 is also set during the identifier reads and the advertisement
+writes and from a
 ``PHY_RESET`` write to the end of the wait after it. A write of ``PHY_RESET`` is never
 busy, and a write of 0 has no effect. ``ctrl_mdio`` answers every access on the clock after
 ``bus_req``. A write of ``MDIO_DATA`` or ``PHY_STATUS`` and an offset outside the register
@@ -2471,11 +2478,14 @@ What a reset of one domain does
    * - eth_rx
      - MAC receive, receive eye search (PLL 4 keeps its phase)
      - eth_tx drops a partial request
-     - requests in flight get no reply, and the stream is not affected. The eye search
-       runs again on the next requests and loses up to h + 4 of them, where h is the
-       number of failing phases from the phase at the reset to the eye, walking earlier
-       (4 when the reset came while aligned). The host repeats requests that get no
-       reply, as under *Register access* in the *Interface of the four-head iToF image*
+     - requests in flight get no reply, and the stream is not affected. A port that
+       has aligned since configuration takes up its phase again and answers the next
+       requests as usual, unless the phase after lock lay inside the eye of the first
+       search more than one step from its middle. Then the eye search runs again and
+       loses the 4 requests of its two edges. ``RX_STATUS``, ``RX_FRAMES`` and
+       ``RX_ERRORS`` read 0 in the reset and start again from 0. The host repeats the
+       requests that get no reply, as under *Register access* in the *Interface of the
+       four-head iToF image*
 
 A reset of mem or proc cuts the frames in progress, and their remaining rows are never
 sent. A reset of eth_tx loses the rows queued at that moment. A row is never sent in

@@ -21,7 +21,7 @@ SOURCES = [ROOT / p for p in (
 )]
 TESTBENCH = ROOT / 'tb' / 'ctrl' / 'ctrl_regs_tb.sv'
 
-SCENARIOS = ['reset_values', 'offset_table', 'config_mid_frame', 'counters',
+SCENARIOS = ['reset_values', 'receive_port', 'offset_table', 'config_mid_frame', 'counters',
              'busy_offsets', 'mem_reset', 'eth_reset', 'counter_clears', 'snapshot_age', 'loader',
              'bus_timeout', 'load_hold', 'late_answer_next']
 
@@ -63,6 +63,7 @@ def test_scenario(simulator, scenario):
 
 @pytest.mark.parametrize('scenario, fault, message', [
     ('counters', 'stale_snapshot', 'head 3 CRC_ERRORS reads'),
+    ('receive_port', 'stale_receive', 'read 0021 = 00000000, expected 00001234'),
     ('mem_reset', 'no_resend', 'head 2 settings sent again after its reset'),
     ('mem_reset', 'no_reload', 'head 2 has 2 commits, expected 3'),
     ('reset_values', 'late_answer', 'answered after 20 clocks'),

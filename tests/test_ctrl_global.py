@@ -69,7 +69,8 @@ def test_flash_busy_reads(binaries):
     assert 'PASS busy_reads' in output, output[-3000:]
 
 
-MDIO = ['read_write', 'busy', 'poll_link', 'phy_reset', 'reset_timing', 'gigabit_only']
+MDIO = ['read_write', 'busy', 'poll_link', 'phy_reset', 'reset_timing', 'gigabit_only', 'no_phy',
+        'zero_id']
 
 
 @pytest.mark.parametrize('scenario', MDIO)
@@ -85,6 +86,7 @@ def test_mdio(binaries, scenario):
     ('ctrl_flash_tb', 'reload', 'drop_loading', 'load write to 1002 with calibration_loading'),
     ('ctrl_flash_tb', 'load_busy', 'no_busy', 'GAIN_B of head 0 sent 1 times for 5 busy answers'),
     ('ctrl_flash_tb', 'load_stuck', 'no_busy', 'head 0 got 643 writes, expected 8'),
+    ('ctrl_flash_tb', 'load_stuck', 'no_busy', 'expected loaded 1000, invalid 0110 and given up 0001'),
     ('ctrl_flash_tb', 'read_id', 'latency', 'answer 3 clocks after bus_req'),
     ('ctrl_flash_tb', 'read_id', 'wrong_id', 'FLASH_ID 00ef4017'),
     ('ctrl_flash_tb', 'read', 'corrupt_read', 'FLASH_BUFFER word 0'),
@@ -103,6 +105,7 @@ def test_mdio(binaries, scenario):
     ('ctrl_mdio_tb', 'phy_reset', 'keep_ability', 'register 4 holds 01e1 after the reset'),
     ('ctrl_mdio_tb', 'phy_reset', 'early_reset', 'ns after the PHY_RESET answer, expected 16000 to 42000 ns'),
     ('ctrl_mdio_tb', 'gigabit_only', 'claim_gigabit', 'link_up rose with the link at 100 Mb/s'),
+    ('ctrl_mdio_tb', 'no_phy', 'phy_fitted', 'link_up rose with no PHY'),
 ])
 def test_fault_is_caught(binaries, bench, scenario, fault, message):
     output = run(binaries[bench], f'+test={scenario}', f'+fault={fault}')

@@ -621,7 +621,18 @@ def test_row_end_flag_is_not_lost():
                           if (words[i] | words[i + ROW_WORDS - 1]) & 1)
 
 
-@pytest.mark.parametrize("fault, scenario, rx_pll", [(6, "endflag", 0), (7, "hold", 0), (8, "link", 1)])
+def test_receive_status():
+    """The receive counters and the eye search state on eth_tx follow eth_rx, read 0 in an
+    eth_rx reset, and show the phase taken up again after it (checked in the testbench)."""
+    _, events, _, frames = scenario_run("scenario_status", "status", rx_pll=1)
+    assert events["fail"] == [], events["fail"]
+    assert int(events["end"]["phy_errors"]) == 0
+    assert "status searched" in (BUILD / f'scenario_status_{os.environ.get("PYTEST_XDIST_WORKER", "main")}'
+                                 / "tb.log").read_text()
+
+
+@pytest.mark.parametrize("fault, scenario, rx_pll", [(6, "endflag", 0), (7, "hold", 0), (8, "link", 1),
+                                                     (9, "status", 1)])
 def test_scenario_checks_fire(fault, scenario, rx_pll):
     heads, events, received, frames = scenario_run(f"scenario_fault{fault}", scenario, fault, rx_pll,
                                                    END_ONLY if scenario == "endflag" else ())
@@ -629,8 +640,10 @@ def test_scenario_checks_fire(fault, scenario, rx_pll):
         assert check_end_flags(heads, received)
     elif fault == 7:
         assert any("head_idle" in line for line in events["fail"]), events["fail"]
-    else:
+    elif fault == 8:
         assert any("link is down" in line for line in events["fail"]), events["fail"]
+    else:
+        assert any("in the eth_rx reset" in line for line in events["fail"]), events["fail"]
 
 
 def test_sent_check_rejects_a_missing_report(receive_run):

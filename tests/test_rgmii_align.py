@@ -37,7 +37,7 @@ def run_case(name, duty, delay, fault=0, **parameters):
     directory = BUILD / name
     directory.mkdir(parents=True, exist_ok=True)
     (directory / "align.log").unlink(missing_ok=True)
-    parameters = dict(DUTY=duty, CLOCK_DELAY=delay, CHECK_FRAMES=CHECK_FRAMES, FAULT=fault, **parameters)
+    parameters = dict(DUTY=duty, CLOCK_DELAY=delay, CHECK_FRAMES=CHECK_FRAMES, FAULT=fault) | parameters
     command = ["iverilog", "-g2012", "-o", "tb.vvp", "-s", "rgmii_align_tb"] + \
         [f"-Prgmii_align_tb.{key}={value}" for key, value in parameters.items()] + \
         [str(ROOT / f) for f in SOURCES]
@@ -56,14 +56,15 @@ def hunt_length(end):
     return math.floor(past / STEP) + 1 if past > 0 else 0
 
 
-def problems(end, bad=0, loss=None):
+def problems(end, bad=0, loss=None, searches=0, resumes=0, frames=CHECK_FRAMES):
     """What is wrong with a finished search: not aligned, lost frames, a sample off the middle,
-    more frames lost before alignment than stated, a step inside a frame, or a new search."""
+    more frames lost before alignment than stated, a step inside a frame, or a new search
+    or a resumed phase other than expected."""
     found = []
     if end["aligned"] != 1:
         found.append("the search never aligned")
-    if end["good"] != CHECK_FRAMES - bad or end["bad"] != bad:
-        found.append(f"{end['good']:.0f} good and {end['bad']:.0f} bad of {CHECK_FRAMES} frames after the search")
+    if end["good"] != frames - bad or end["bad"] != bad:
+        found.append(f"{end['good']:.0f} good and {end['bad']:.0f} bad of {frames} frames after the search")
     half = (end["high"] - end["low"]) / 2
     margin = min(end["offset"] - end["low"], end["high"] - end["offset"])
     if margin < half - CENTRE_TOLERANCE:
@@ -75,8 +76,10 @@ def problems(end, bad=0, loss=None):
         found.append(f"{end['lost']:.0f} frames lost before alignment, bound {loss}")
     if end["inside"] != 0:
         found.append(f"{end['inside']:.0f} steps inside frames sampled in the window")
-    if end["searches"] != 0:
-        found.append(f"{end['searches']:.0f} new searches after alignment")
+    if end["searches"] != searches:
+        found.append(f"{end['searches']:.0f} new searches after alignment, expected {searches}")
+    if end["resumes"] != resumes:
+        found.append(f"{end['resumes']:.0f} phases taken up after a reset, expected {resumes}")
     return found
 
 
@@ -126,8 +129,41 @@ def test_line_error_at_the_late_probe_keeps_the_centre(duty):
     assert problems(end, loss=EDGE_LOSS + 1) == []
 
 
-# PHASESTEP cut off with the fixed phase outside the eye, and a search that
-# parks on the late edge
+# An eth_rx reset once aligned, with PLL 4 locked through it (event 5), and RXC
+# stopping for 1 us, after which our PLL model locks again at its static phase
+# (event 6). The port takes up its phase again (resume) when the phase after
+# lock lay outside the first eye or within a step of its middle, and then loses
+# only the frame cut by the reset. Otherwise it searches again from the phase
+# it is at and loses the two edges (search). A resumed phase whose first frame
+# fails starts a hunt from there, which loses what a search from power-up does
+# (hunt). Every case also loses the frame cut by the reset.
+RESTART_FRAMES = 64
+RESTARTS = [
+    (0.45, 2.0, 5, "resume"), (0.45, 0.7, 5, "search"), (0.50, 0.0, 5, "resume"),
+    (0.55, 3.4, 5, "resume"), (0.45, 2.0, 6, "hunt"), (0.45, 0.7, 6, "search"),
+    (0.50, 0.0, 6, "resume"), (0.55, 3.4, 6, "hunt"),
+]
+
+
+def restart_problems(end, outcome):
+    if outcome == "resume":
+        return problems(end, bad=1, loss=0, resumes=1, frames=RESTART_FRAMES)
+    if outcome == "search":
+        return problems(end, bad=EDGE_LOSS + 1, loss=EDGE_LOSS, searches=1, frames=RESTART_FRAMES)
+    return problems(end, bad=end["lost"] + 1, searches=1, resumes=1, frames=RESTART_FRAMES)
+
+
+@pytest.mark.parametrize("duty, delay, event, outcome", RESTARTS,
+                         ids=[f"{'reset' if e == 5 else 'relock'}_duty{d:.2f}_tree{t}" for d, t, e, _ in RESTARTS])
+def test_restart_after_alignment(duty, delay, event, outcome):
+    end = run_case(f"restart{event}_duty{duty:.2f}_tree{delay}", duty, delay, EVENT=event,
+                   CHECK_FRAMES=RESTART_FRAMES)
+    assert restart_problems(end, outcome) == []
+
+
+# PHASESTEP cut off with the fixed phase outside the eye, a search that
+# parks on the late edge, and a port that takes up its phase after every
+# reset, which after a relock samples at the static phase near the late edge
 FAULTS = [(1, 0.55, 3.0), (2, 0.55, 1.1)]
 
 
@@ -135,3 +171,9 @@ FAULTS = [(1, 0.55, 3.0), (2, 0.55, 1.1)]
 def test_planted_fault_fails(fault, duty, delay):
     end = run_case(f"fault{fault}", duty, delay, fault)
     assert problems(end) != []
+
+
+def test_resume_everywhere_fails():
+    end = run_case("fault3", 0.45, 0.7, 3, EVENT=6, CHECK_FRAMES=RESTART_FRAMES)
+    assert restart_problems(end, "search") != []
+    assert any("leaves" in problem for problem in restart_problems(end, "resume"))

@@ -64,7 +64,12 @@ def packet(frame, subframe, row):
 FAULTS = {'mem': [0], 'proc': [0], 'eth_tx': [0], 'receivers': [0, 1, 2, 3, 0]}
 
 
-def host_script(faults):
+# A reply leaves within 25 us of its request (Interface of the four-head iToF image,
+# Requests back to back), also after an eth_rx reset, which leaves the port aligned.
+REPLY_LIMIT_US = 25
+
+
+def host_script(faults, domains=()):
     """The host's script after the case's writes, which start about 0.8 ms into the run. It
     sets up the illumination of every head before the first reset and checks that it
     runs. At each fault it writes ILLUM_CLEAR, which must leave the latch set. After the
@@ -91,10 +96,15 @@ def host_script(faults):
         lines.extend(f'ontime {h} {LIMIT_CLOCKS} {LIMIT_CLOCKS}' for h in range(4))
         lines.extend(f'read {HEAD_BLOCK * (h + 1) + ILLUM_STATUS:04x} 00000006 00000000' for h in range(4))
 
-    # The receive eye search loses requests after an eth_rx reset until it has settled
-    # again, and it needs frames to settle, so the host repeats an unanswered request
-    # after 20 us, as the interface tells a host to do.
-    lines.extend(['resend 20', 'note illumination on every head'])
+    # Every request must be answered in time, and only one in flight at an eth_rx reset may
+    # go unanswered. An eth_tx reset loses the requests in flight and resets the PHY, whose
+    # link drop loses the replies, so there the host repeats an unanswered request after
+    # 20 us, as the interface tells a host to do.
+    if 'eth_tx' in domains:
+        lines.append('resend 20')
+    else:
+        lines.append(f'answer {REPLY_LIMIT_US}')
+    lines.append('note illumination on every head')
     setup()
     seen = set()
     for head in faults:
@@ -109,6 +119,12 @@ def host_script(faults):
                       f'write {clear:04x} 00000001', f'read {status:04x} 00000007 00000006'])
     lines.extend([f'faultwait {faults[-1]} 1 3000', 'wait 1000', 'note after the resets',
                   'read 0000 ffffffff 49544f46'])
+    # RX_STATUS: the port is aligned, and after an eth_rx reset it took up its phase again
+    # and has counted no receive error since
+    if 'eth_rx' in domains:
+        lines.extend(['read 0020 00000003 00000003', 'read 0022 ffffffff 00000000'])
+    else:
+        lines.append('read 0020 00000003 00000001')
     lines.extend(f'poll {HEAD_BLOCK * (h + 1) + 1:04x} 3 3 1500' for h in range(4))
     setup()
     return '\n'.join(lines) + '\n'
@@ -377,7 +393,7 @@ def simulate(binary, case_dir, name, resets, faults, extra=(), limit_us=None):
     if os.path.lexists(script):
         os.remove(script)
     with open(script, 'w') as out:
-        out.write(host_script(faults))
+        out.write(host_script(faults, [reset[0] for reset in resets]))
     if limit_us is None:
         limit_us = max(h['last_packet_end_ns'] for h in case['heads']) / 1000.0 + DRAIN_US + 1000.0
     arguments = [f'+limit_us={limit_us}', f'+drain_us={DRAIN_US}', f'+probe={PROBE_ADDRESS:x}', *extra]

@@ -78,7 +78,7 @@ module ctrl_flash #(
 
   logic        refused, timed_out;
   logic [7:0]  last_status;
-  logic [3:0]  loaded, invalid;
+  logic [3:0]  loaded, invalid, given_up;
   logic [23:0] flash_id;
 
   // A buffer read is taken in the clock of the request, so an access is refused if the
@@ -89,6 +89,13 @@ module ctrl_flash #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) was_busy <= 1'b1;
     else        was_busy <= busy;
+
+  // A head leaves the load with its record written, found bad, or given up after the
+  // busy limit, so one that has left it with neither of the first two was given up. The
+  // flag is taken a clock late, away from the state machine.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) given_up <= '0;
+    else        given_up <= ~calibration_loading & ~loaded & ~invalid;
 
   // pins
   // WP# and HOLD# are held high, and io1 is the flash output.
@@ -213,7 +220,7 @@ module ctrl_flash #(
       if (blocked)
         host_status = BUSY;
     end else if (is_status) begin
-      host_rdata = {8'b0, invalid, loaded, last_status, 5'b0, timed_out, refused, busy};
+      host_rdata = {4'b0, given_up, invalid, loaded, last_status, 5'b0, timed_out, refused, busy};
       if (blocked && bus_write)
         host_status = BUSY;
     end else if (is_id) begin

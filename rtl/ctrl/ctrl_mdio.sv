@@ -1,9 +1,11 @@
 // PHY management of the control unit: a clause 22 MDIO master, the PHY reset and a
-// link poll. After every PHY reset the block advertises 1000BASE-T full duplex only and
-// restarts autonegotiation. Every millisecond the poll reads BMSR twice, because its link
-// bit latches low, and then register 10, and link_up is set only for a link whose partner
-// offers 1000BASE-T full duplex. The host runs single transfers through MDIO_COMMAND
-// whenever no transfer or poll is on the wire.
+// link poll. After every PHY reset the block reads the PHY identifier, advertises
+// 1000BASE-T full duplex only and restarts autonegotiation. An identifier of all ones or
+// all zeros means that no PHY answers, and the link then never counts as up. Every
+// millisecond the poll reads BMSR twice, because its link bit latches low, and then
+// register 10, and link_up is set only for a link whose partner offers 1000BASE-T full
+// duplex. The host runs single transfers through MDIO_COMMAND whenever no transfer or
+// poll is on the wire.
 module ctrl_mdio #(
   parameter int TIME_SCALE = 1
 ) (
@@ -46,6 +48,8 @@ module ctrl_mdio #(
 
   localparam logic [4:0] BMCR        = 5'd0;
   localparam logic [4:0] BMSR        = 5'd1;
+  localparam logic [4:0] PHYID1      = 5'd2;
+  localparam logic [4:0] PHYID2      = 5'd3;
   localparam logic [4:0] ANAR        = 5'd4;
   localparam logic [4:0] GBCR        = 5'd9;
   localparam logic [4:0] GBSR        = 5'd10;
@@ -62,8 +66,9 @@ module ctrl_mdio #(
   // leave on the wire before the PHY goes down. The wait is wire time and is not scaled.
   localparam int RESET_DELAY = 2000;
 
-  typedef enum logic [2:0] {
-    IDLE, HOST, POLL_FIRST, POLL_SECOND, POLL_SPEED, SET_ABILITY, SET_GIGABIT, SET_RESTART
+  typedef enum logic [3:0] {
+    IDLE, HOST, POLL_FIRST, POLL_SECOND, POLL_SPEED, ID_HIGH, ID_LOW, SET_ABILITY, SET_GIGABIT,
+    SET_RESTART
   } owner_t;
 
   owner_t      owner;
@@ -167,8 +172,9 @@ module ctrl_mdio #(
   logic [4:0]  load_phy, load_register;
   logic [15:0] load_data;
 
-  // the advertisement goes out once after every PHY reset, before any other transfer
-  // A pending PHY reset ends a poll or the advertisement after the frame on the wire.
+  // the identifier read and the advertisement go out once after every PHY reset, before
+  // any other transfer
+  // A pending PHY reset ends a poll or the setup after the frame on the wire.
   logic setup_due, setup_start, chain_next;
 
   assign chain_next = frame_done && !reset_pending;
@@ -185,8 +191,8 @@ module ctrl_mdio #(
 
   assign host_command = bus_req && bus_write && bus_offset == 4'h0;
   assign idle_ready   = (owner == IDLE) && !settling && !reset_pending;
-  assign chain_owner  = owner == SET_ABILITY || owner == SET_GIGABIT ||
-                        owner == POLL_FIRST || owner == POLL_SECOND;
+  assign chain_owner  = owner == ID_HIGH || owner == ID_LOW || owner == SET_ABILITY ||
+                        owner == SET_GIGABIT || owner == POLL_FIRST || owner == POLL_SECOND;
   assign load         = (chain_next && chain_owner) ||
                         (idle_ready && (setup_due || host_command || (poll_due && poll_enable)));
 
@@ -198,14 +204,19 @@ module ctrl_mdio #(
     case (owner)
       IDLE:
         if (setup_due) begin
-          load_write    = 1'b1;
-          load_register = ANAR;
-          load_data     = ANAR_VALUE;
+          load_register = PHYID1;
         end else if (host_command) begin
           load_write    = bus_wdata[31];
           load_phy      = bus_wdata[25:21];
           load_register = bus_wdata[20:16];
         end
+      ID_HIGH:
+        load_register = PHYID2;
+      ID_LOW: begin
+        load_write    = 1'b1;
+        load_register = ANAR;
+        load_data     = ANAR_VALUE;
+      end
       SET_ABILITY: begin
         load_write    = 1'b1;
         load_register = GBCR;
@@ -234,10 +245,13 @@ module ctrl_mdio #(
     case_phy      = poll_phy;
     case_register = BMSR;
     case_data     = bus_wdata[15:0];
-    if (setup_start || (chain_next && (owner == SET_ABILITY || owner == SET_GIGABIT))) begin
+    if (setup_start || (chain_next && owner == ID_HIGH)) begin
+      case_load     = 1'b1;
+      case_register = setup_start ? PHYID1 : PHYID2;
+    end else if (chain_next && (owner == ID_LOW || owner == SET_ABILITY || owner == SET_GIGABIT)) begin
       case_load  = 1'b1;
       case_write = 1'b1;
-      if (setup_start) begin
+      if (owner == ID_LOW) begin
         case_register = ANAR;
         case_data     = ANAR_VALUE;
       end else if (owner == SET_ABILITY) begin
@@ -291,12 +305,18 @@ module ctrl_mdio #(
       case (owner)
         IDLE:
           if (setup_start)
-            owner <= SET_ABILITY;
+            owner <= ID_HIGH;
           else if (host_start) begin
             owner      <= HOST;
             host_reads <= !bus_wdata[31];
           end else if (poll_start)
             owner <= POLL_FIRST;
+        ID_HIGH:
+          if (frame_done)
+            owner <= reset_pending ? IDLE : ID_LOW;
+        ID_LOW:
+          if (frame_done)
+            owner <= reset_pending ? IDLE : SET_ABILITY;
         SET_ABILITY:
           if (frame_done)
             owner <= reset_pending ? IDLE : SET_GIGABIT;
@@ -321,9 +341,30 @@ module ctrl_mdio #(
       endcase
     end
 
+  // PHY identifier
+  // MDIO is pulled up, so a missing PHY reads all ones. The flag is kept from the last
+  // read until the next one, which follows the next PHY reset.
+  logic id_ones, id_zeros;
+  logic no_phy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      id_ones  <= 1'b0;
+      id_zeros <= 1'b0;
+      no_phy   <= 1'b0;
+    end else if (frame_done) begin
+      if (owner == ID_HIGH) begin
+        id_ones  <= shift_in == 16'hFFFF;
+        id_zeros <= shift_in == 16'h0000;
+      end
+      if (owner == ID_LOW)
+        no_phy <= (id_ones && shift_in == 16'hFFFF) || (id_zeros && shift_in == 16'h0000);
+    end
+
   // link state, taken as down from the start of a PHY reset
-  // The link counts as up when the second BMSR read shows it and register 10 shows a
-  // partner with 1000BASE-T full duplex, the only mode advertised. A drop that the PHY
+  // The link counts as up when a PHY answered the identifier read, the second BMSR read
+  // shows the link and register 10 shows a partner with 1000BASE-T full duplex, the only
+  // mode advertised. A drop that the PHY
   // latched since the last poll and that is over by the second read leaves link_up high
   // but counts as two changes.
   logic        first_link, second_link;
@@ -337,7 +378,7 @@ module ctrl_mdio #(
     if (reset_request || !phy_rst_n)
       link_next = 1'b0;
     else if (owner == POLL_SPEED && frame_done) begin
-      link_next    = second_link && shift_in[PARTNER_1000_FULL];
+      link_next    = second_link && shift_in[PARTNER_1000_FULL] && !no_phy;
       link_bounced = link_up && !first_link && link_next;
     end
   end
@@ -497,7 +538,7 @@ module ctrl_mdio #(
       4'h2:
         rdata = {19'b0, poll_phy, 7'b0, poll_enable};
       4'h3: begin
-        rdata = {link_changes, 14'b0, !phy_rst_n, link_up};
+        rdata = {link_changes, 13'b0, no_phy, !phy_rst_n, link_up};
         if (bus_write)
           status = NO_REGISTER;
       end

@@ -47,6 +47,9 @@ module ctrl_regs #(
   output logic [3:0]                        head_enable,
   output logic [3:0]                        trig_run,
   output logic [3:0]                        trig_start,
+  input  logic [31:0]                       rx_status,
+  input  logic [31:0]                       rx_frames,
+  input  logic [31:0]                       rx_errors,
 
   input  logic                              mem_clk,
   input  logic [HEADS-1:0]                  mem_rst_n,
@@ -158,7 +161,7 @@ module ctrl_regs #(
   logic [HEADS-1:0]      head_hit;
   logic                  global_hit;
   logic [8:0]            global_target;
-  logic [10:0]           global_read;
+  logic [13:0]           global_read;
 
   always_ff @(posedge clk) begin
     external_hit <= external;
@@ -178,17 +181,20 @@ module ctrl_regs #(
       default: global_target <= '0;
     endcase
     case (address[11:0])
-      12'h000: global_read <= 11'b000_0000_0001;
-      12'h001: global_read <= 11'b000_0000_0010;
-      12'h002: global_read <= 11'b000_0000_0100;
-      12'h003: global_read <= 11'b000_0000_1000;
-      12'h010: global_read <= 11'b000_0001_0000;
-      12'h011: global_read <= 11'b000_0010_0000;
-      12'h012: global_read <= 11'b000_0100_0000;
-      12'h013: global_read <= 11'b000_1000_0000;
-      12'h014: global_read <= 11'b001_0000_0000;
-      12'h015: global_read <= 11'b010_0000_0000;
-      12'h016: global_read <= 11'b100_0000_0000;
+      12'h000: global_read <= 14'b00_0000_0000_0001;
+      12'h001: global_read <= 14'b00_0000_0000_0010;
+      12'h002: global_read <= 14'b00_0000_0000_0100;
+      12'h003: global_read <= 14'b00_0000_0000_1000;
+      12'h010: global_read <= 14'b00_0000_0001_0000;
+      12'h011: global_read <= 14'b00_0000_0010_0000;
+      12'h012: global_read <= 14'b00_0000_0100_0000;
+      12'h013: global_read <= 14'b00_0000_1000_0000;
+      12'h014: global_read <= 14'b00_0001_0000_0000;
+      12'h015: global_read <= 14'b00_0010_0000_0000;
+      12'h016: global_read <= 14'b00_0100_0000_0000;
+      12'h020: global_read <= 14'b00_1000_0000_0000;
+      12'h021: global_read <= 14'b01_0000_0000_0000;
+      12'h022: global_read <= 14'b10_0000_0000_0000;
       default: global_read <= '0;
     endcase
   end
@@ -257,7 +263,17 @@ module ctrl_regs #(
   logic [1:0]  global_status;
   logic        global_write;
 
-  // ID and VERSION are read-only
+  // The receive port's copies come from the MAC, which sits apart, so they are
+  // taken in here first.
+  logic [31:0] rx_status_q, rx_frames_q, rx_errors_q;
+
+  always_ff @(posedge clk) begin
+    rx_status_q <= rx_status;
+    rx_frames_q <= rx_frames;
+    rx_errors_q <= rx_errors;
+  end
+
+  // ID, VERSION and the receive port registers are read-only
   always_comb begin
     global_rdata = ({32{global_read[0]}}  & ID)
                  | ({32{global_read[1]}}  & VERSION)
@@ -269,8 +285,12 @@ module ctrl_regs #(
                  | ({32{global_read[7]}}  & {16'b0, host_mac[47:32]})
                  | ({32{global_read[8]}}  & host_mac[31:0])
                  | ({32{global_read[9]}}  & host_ip)
-                 | ({32{global_read[10]}} & {16'b0, host_port});
-    global_status = (!(|global_read) || (write && |global_read[1:0])) ? NO_REGISTER : DONE;
+                 | ({32{global_read[10]}} & {16'b0, host_port})
+                 | ({32{global_read[11]}} & rx_status_q)
+                 | ({32{global_read[12]}} & rx_frames_q)
+                 | ({32{global_read[13]}} & rx_errors_q);
+    global_status = (!(|global_read) || (write && (|global_read[1:0] || |global_read[13:11])))
+                    ? NO_REGISTER : DONE;
   end
 
   // Only the nine read-write registers have a target, so a write elsewhere has none.

@@ -1,10 +1,10 @@
 // Gigabit MAC between the RGMII I/O cells and the rest of the image. The
 // receive side runs on eth_rx and only queues register and ARP requests, and
 // everything else runs on eth_tx. Three crossings join them: the request queue
-// (cdc_fifo), the device address (tx to rx) and the receive counters (rx to
-// tx). The last two are cdc_handshake transfers repeated back to back, and
-// their destination registers are used directly as copies at most a few
-// cycles old.
+// (cdc_fifo), the device address (tx to rx) and the receive counters with the
+// eye search state (rx to tx). The last two are cdc_handshake transfers
+// repeated back to back, and their destination registers are used directly as
+// copies at most a few cycles old.
 
 module eth_core #(
   parameter int ROWS = itof_pkg::HEIGHT
@@ -53,6 +53,7 @@ module eth_core #(
   output logic [31:0]      stat_tx_frames,
   output logic [31:0]      stat_rx_frames,
   output logic [31:0]      stat_rx_errors,
+  output logic [31:0]      stat_rx_status,
 
   output logic             rx_phase_step,
   output logic             rx_phase_earlier,
@@ -115,6 +116,10 @@ module eth_core #(
   );
 
   // receive eye search, steps PLL 4
+  logic       rx_resumed;
+  logic [2:0] rx_search_step;
+  logic [8:0] rx_phase;
+
   eth_rx_align receive_align (
     .clk           (rx_clk),
     .rst_n         (rx_rst_n),
@@ -123,7 +128,10 @@ module eth_core #(
     .errors_lsb    (rx_errors[0]),
     .phase_step    (rx_phase_step),
     .phase_earlier (rx_phase_earlier),
-    .aligned       (rx_aligned)
+    .aligned       (rx_aligned),
+    .resumed       (rx_resumed),
+    .search_step   (rx_search_step),
+    .phase         (rx_phase)
   );
 
   // request queue
@@ -148,20 +156,51 @@ module eth_core #(
     .rd_level ()
   );
 
-  // receive counters to eth_tx
+  // receive counters and search state to eth_tx
+  logic        snapshot_arrived;
+  logic [31:0] snapshot_frames;
+  logic [31:0] snapshot_errors;
+  logic [8:0]  snapshot_phase;
+  logic [2:0]  snapshot_step;
+  logic        snapshot_resumed;
+  logic        snapshot_aligned;
 
-  cdc_handshake #(.WIDTH(64)) counters_sync (
+  cdc_handshake #(.WIDTH(78)) counters_sync (
     .src_clk   (rx_clk),
     .src_rst_n (rx_rst_n),
     .src_valid (1'b1),
     .src_ready (),
     .src_taken (),
-    .src_data  ({rx_frames, rx_errors}),
+    .src_data  ({rx_frames, rx_errors, rx_phase, rx_search_step, rx_resumed, rx_aligned}),
     .dst_clk   (tx_clk),
     .dst_rst_n (tx_rst_n),
-    .dst_valid (),
-    .dst_data  ({stat_rx_frames, stat_rx_errors})
+    .dst_valid (snapshot_arrived),
+    .dst_data  ({snapshot_frames, snapshot_errors, snapshot_phase, snapshot_step, snapshot_resumed,
+                 snapshot_aligned})
   );
+
+  // The copies read 0 from the time eth_tx sees eth_rx in reset until a snapshot
+  // taken after the reset has arrived, because the handshake would otherwise keep
+  // showing the last values from before the reset.
+  logic rx_running;
+  logic snapshot_current;
+
+  sync_bit rx_reset_sync (.clk(tx_clk), .d(rx_rst_n), .q(rx_running));
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n)
+    if (!tx_rst_n)
+      snapshot_current <= 1'b0;
+    else if (!rx_running)
+      snapshot_current <= 1'b0;
+    else if (snapshot_arrived)
+      snapshot_current <= 1'b1;
+
+  assign stat_rx_frames = snapshot_current ? snapshot_frames : '0;
+  assign stat_rx_errors = snapshot_current ? snapshot_errors : '0;
+  assign stat_rx_status = snapshot_current ? {{7{snapshot_phase[8]}}, snapshot_phase, 9'b0,
+                                              snapshot_step, 2'b0, snapshot_resumed,
+                                              snapshot_aligned}
+                                           : '0;
 
   // register port
   logic        reply_pending;

@@ -5,7 +5,10 @@
 // the phase after lock, where the fixed-phase budget puts the sample past the
 // eye, and turns to walk later if it finds nothing within TURN steps. From
 // the first phase that passes, the search walks later to the late edge and
-// then earlier to the early edge, and parks in the middle of the two.
+// then earlier to the early edge, and parks in the middle of the two. An
+// eth_rx reset leaves PLL 4 at its phase, so a port that has aligned before
+// takes up that phase again instead of walking the edges, which would lose
+// two frames at each.
 
 module eth_rx_align #(
   // PLL phase steps in one eth_rx period (VCO divider times 8)
@@ -28,18 +31,57 @@ module eth_rx_align #(
 
   output logic phase_step,
   output logic phase_earlier,
-  output logic aligned
+  output logic aligned,
+  output logic resumed,
+  output logic [2:0] search_step,
+  output logic [$clog2(STEPS)+2:0] phase
 );
 
   localparam int MIN_FRAME = 32;
   localparam int VERDICT_WAIT = 4;
   localparam int GUARD = 2;
   localparam int COUNT_BITS = $clog2(STEPS) + 3;
-  localparam logic signed [COUNT_BITS-1:0] ONE = 1;
+  localparam logic signed [COUNT_BITS-1:0] ONE  = 1;
+  localparam logic signed [COUNT_BITS-1:0] ZERO = 0;
 
   logic signed [COUNT_BITS-1:0] position;
   logic signed [COUNT_BITS-1:0] goal;
   logic                         settled;
+
+  // first clock after reset
+  logic started;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) started <= 1'b0;
+    else        started <= 1'b1;
+
+  // memory of the first run
+  // These flops take no reset, so they keep their values through an eth_rx reset
+  // and start from their initial values only at configuration. Until the first
+  // eth_rx reset after configuration, position counts from the PLL's static phase,
+  // so the eye found then is known against it.
+  //
+  // Whether a relock of PLL 4 keeps the dynamic phase is not known. If it does not,
+  // the PLL comes back at its static phase. A resume there is harmless when that
+  // phase lies outside the eye, because the first frame fails and the hunt starts
+  // from it, and when it lies within a step of the middle. Otherwise the port would
+  // sample off the middle, so it searches again.
+  // verilator lint_off PROCASSINIT
+  logic left_reset = 1'b0;
+  logic first_run  = 1'b1;
+  logic resumable  = 1'b0;
+  // verilator lint_on PROCASSINIT
+  logic resume_safe;
+  logic parking;
+
+  always_ff @(posedge clk) begin
+    if (started)
+      left_reset <= 1'b1;
+    if (left_reset && !started)
+      first_run <= 1'b0;
+    if (first_run && parking)
+      resumable <= resume_safe;
+  end
 
   // frame watch
   // A frame is judged only if the phase was settled when it started, and no
@@ -47,7 +89,10 @@ module eth_rx_align #(
   // at one phase. It passes if the good-frame counter of eth_rx moves after
   // RX_CTL falls. A frame whose SFD was missed moves neither counter and
   // fails, and so does one that eth_rx counts as an error for any reason,
-  // because the search cannot tell a line error from a sampling error.
+  // because the search cannot tell a line error from a sampling error. RX_CTL
+  // high in the first clock after reset may be the tail of a frame cut by the
+  // reset. Such a frame fails, which costs a hunt nothing, but it is not judged
+  // on a resumed port, where it would end the trial.
   logic       ctl_last;
   logic       frames_last;
   logic       errors_last;
@@ -80,7 +125,7 @@ module eth_rx_align #(
 
       if (ctl && !ctl_last) begin
         frame_length <= '0;
-        frame_counts <= settled;
+        frame_counts <= settled && (started || !resumable);
       end else begin
         if (ctl && frame_length != '1)
           frame_length <= frame_length + 6'd1;
@@ -151,7 +196,10 @@ module eth_rx_align #(
   logic signed [COUNT_BITS-1:0] origin;
   logic signed [COUNT_BITS-1:0] found;
   logic signed [COUNT_BITS-1:0] late_edge;
+  logic signed [COUNT_BITS-1:0] early_edge;
+  logic signed [COUNT_BITS-1:0] middle;
   logic [COUNT_BITS-1:0]        span;
+  logic                         trial;
   logic                         turned;
   logic [$clog2(PASSES+1)-1:0]  goods;
   logic [$clog2(FAILS+1)-1:0]   fails;
@@ -162,21 +210,40 @@ module eth_rx_align #(
   assign accepted = judged && passed && goods == $bits(goods)'(PASSES - 1);
   assign rejected = judged && !passed && fails == $bits(fails)'(FAILS - 1);
   assign aligned  = state == ALIGNED;
+  assign parking  = state == CENTRE && settled;
+
+  assign search_step = state;
+  assign phase       = goal;
+
+  // the middle and the early edge as EARLY rejects a phase
+  assign early_edge = goal + ONE;
+  assign middle     = (goal + ONE + late_edge) >>> 1;
 
   // The frame counts start afresh at every new goal. Every judged frame was
   // taken at the goal, because frames are judged only when settled.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state     <= HUNT;
-      goal      <= '0;
-      origin    <= '0;
-      found     <= '0;
-      late_edge <= '0;
-      span      <= '0;
-      turned    <= 1'b0;
-      goods     <= '0;
-      fails     <= '0;
-      recent    <= '0;
+      state       <= HUNT;
+      goal        <= '0;
+      origin      <= '0;
+      found       <= '0;
+      late_edge   <= '0;
+      span        <= '0;
+      turned      <= 1'b0;
+      goods       <= '0;
+      fails       <= '0;
+      recent      <= '0;
+      trial       <= 1'b0;
+      resumed     <= 1'b0;
+      resume_safe <= 1'b0;
+    end else if (!started) begin
+      // A resumed port is on trial: its first failed frame counts as the first
+      // failure of a hunt from that phase.
+      if (resumable) begin
+        state   <= ALIGNED;
+        trial   <= 1'b1;
+        resumed <= 1'b1;
+      end
     end else if (judged) begin
       goods <= passed ? goods + 1'b1 : '0;
       fails <= passed ? fails : fails + 1'b1;
@@ -198,11 +265,12 @@ module eth_rx_align #(
           end
 
         // A run that passes a whole period has no edge, so the first phase
-        // that passed is kept.
+        // that passed is kept, and any phase is as good to resume at.
         LATE:
           if (accepted && span == COUNT_BITS'(STEPS - 1)) begin
-            goal  <= found;
-            state <= CENTRE;
+            goal        <= found;
+            resume_safe <= 1'b1;
+            state       <= CENTRE;
           end else if (accepted) begin
             span <= span + 1'b1;
             goal <= goal + ONE;
@@ -216,18 +284,24 @@ module eth_rx_align #(
           if (accepted) begin
             goal <= goal - ONE;
           end else if (rejected) begin
-            goal  <= (goal + ONE + late_edge) >>> 1;
-            state <= CENTRE;
+            goal        <= middle;
+            resume_safe <= early_edge > ZERO || late_edge < ZERO || (middle >= -ONE && middle <= ONE);
+            state       <= CENTRE;
           end
 
         ALIGNED:
           if (passed) begin
+            trial <= 1'b0;
             if (recent != '0)
               recent <= recent - 1'b1;
-          end else if (recent != '0) begin
-            origin <= goal;
-            turned <= 1'b0;
-            state  <= HUNT;
+          end else if (trial || recent != '0) begin
+            origin  <= goal;
+            turned  <= 1'b0;
+            trial   <= 1'b0;
+            resumed <= 1'b0;
+            state   <= HUNT;
+            if (trial)
+              goal <= goal - ONE;
           end else begin
             recent <= $bits(recent)'(RUN);
           end
@@ -239,7 +313,7 @@ module eth_rx_align #(
         goods <= '0;
         fails <= '0;
       end
-    end else if (state == CENTRE && settled) begin
+    end else if (parking) begin
       recent <= '0;
       state  <= ALIGNED;
     end

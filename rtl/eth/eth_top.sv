@@ -48,6 +48,7 @@ module eth_top #(
   output logic [31:0]      stat_tx_frames,
   output logic [31:0]      stat_rx_frames,
   output logic [31:0]      stat_rx_errors,
+  output logic [31:0]      stat_rx_status,
 
   output logic             rx_phase_step,
   output logic             rx_phase_earlier,
@@ -118,6 +119,7 @@ module eth_top #(
     .stat_tx_frames (stat_tx_frames),
     .stat_rx_frames (stat_rx_frames),
     .stat_rx_errors (stat_rx_errors),
+    .stat_rx_status (stat_rx_status),
     .rx_phase_step, .rx_phase_earlier, .rx_aligned
   );
 

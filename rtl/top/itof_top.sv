@@ -93,6 +93,7 @@ module itof_top #(
   logic [1:0]             bus_status;
   logic                   phy_link_up;
   logic [3:0]             calibration_loading;
+  logic [31:0]            stat_tx_frames, stat_rx_frames, stat_rx_errors, stat_rx_status;
 
   ctrl_regs #(.HEADS(4)) regs (
     .clk(eth_tx_clk), .rst_n(eth_tx_rst_n),
@@ -102,6 +103,7 @@ module itof_top #(
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_tag, .bus_ack, .bus_rdata, .bus_status,
     .bus_ack_tag,
     .dev_mac, .dev_ip, .host_mac, .host_ip, .host_port, .head_enable, .trig_run, .trig_start,
+    .rx_status(stat_rx_status), .rx_frames(stat_rx_frames), .rx_errors(stat_rx_errors),
     .mem_clk, .mem_rst_n(head_mem_rst_n),
     .head_cfg, .ofs_we, .ofs_addr, .ofs_data, .ofs_commit, .head_restart,
     .head_status, .head_counters, .head_counter_clear,
@@ -163,7 +165,6 @@ module itof_top #(
   // Ethernet
   logic [3:0]        res_valid, res_ready, res_row_ready, res_end_flag;
   logic [3:0][35:0]  res_data;
-  logic [31:0]       stat_tx_frames, stat_rx_frames, stat_rx_errors;
 
   eth_top #(.ROWS(ROWS)) eth (
     .tx_clk(eth_tx_clk), .tx_clk90(eth_tx_clk90), .tx_rst_n(eth_tx_rst_n),
@@ -176,7 +177,7 @@ module itof_top #(
     .rx_aligned(eth_rx_aligned),
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
     .dev_mac, .dev_ip, .host_mac, .host_ip, .host_port,
-    .stat_tx_frames, .stat_rx_frames, .stat_rx_errors
+    .stat_tx_frames, .stat_rx_frames, .stat_rx_errors, .stat_rx_status
   );
 
   // heads

@@ -5,7 +5,8 @@
 // registers, and 1000BASE-T status (10, bit 11 partner offers 1000BASE-T full duplex).
 // Others read 0 and ignore writes. The link input is the cable. The link comes up only
 // when the advertisement in 4 and 9 shares a mode with the partner, which always offers
-// 10 and 100 Mb/s and offers 1000BASE-T full duplex when partner_gigabit is set. Every
+// 10 and 100 Mb/s and offers 1000BASE-T full duplex when partner_gigabit is set. With
+// absent set the PHY is not fitted: it still checks the line but never answers. Every
 // violation below counts in errors and is printed with its time.
 
 `timescale 1ns / 1ps
@@ -47,6 +48,8 @@ module phy_mdio #(
   bit      partner_gigabit  = 1;   // the link partner offers 1000BASE-T full duplex
   bit      ignore_ability   = 0;   // writes to register 4 are dropped
   bit      claim_gigabit    = 0;   // register 10 bit 11 reads 1 whatever the partner
+  bit      absent           = 0;   // no PHY at any address, the line stays pulled up
+  logic [31:0] id           = PHY_ID;  // registers 2 and 3
   realtime mdc_period_limit = MDC_PERIOD_MIN;
   realtime reset_limit      = RESET_MIN / TIME_SCALE;
   realtime ready_limit      = READY_TIME / TIME_SCALE;
@@ -80,8 +83,8 @@ module phy_mdio #(
       5'd0:  return bmcr;
       5'd1:  return BMSR_ABILITY | {10'd0, up && !ignore_link, 2'd0,
                                     link_latched && !ignore_link, 2'd0};
-      5'd2:  return PHY_ID[31:16];
-      5'd3:  return PHY_ID[15:0];
+      5'd2:  return id[31:16];
+      5'd3:  return id[15:0];
       5'd4:  return anar;
       5'd9:  return gbcr;
       5'd10: return {4'd0, up && (partner_gigabit || claim_gigabit), 11'd0};
@@ -193,7 +196,7 @@ module phy_mdio #(
         phy = {phy[3:0], sample};
         count++;
         if (count == 5) begin
-          ours  = phy == ADDRESS;
+          ours  = phy == ADDRESS && !absent;
           field = REGISTER;
           count = 0;
         end

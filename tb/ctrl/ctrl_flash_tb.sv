@@ -251,13 +251,15 @@ module ctrl_flash_tb;
     end
   endtask
 
-  task automatic check_status_masks(input logic [3:0] loaded, input logic [3:0] invalid);
+  task automatic check_status_masks(input logic [3:0] loaded, input logic [3:0] invalid,
+                                    input logic [3:0] given_up = 4'b0000);
     logic [31:0] value;
     if (calibration_loading != 4'b0000)
       fail($sformatf("calibration_loading %b after the load", calibration_loading));
     read_register(FLASH_STATUS, value);
-    if (value[19:16] != loaded || value[23:20] != invalid)
-      fail($sformatf("FLASH_STATUS %h, expected loaded %b and invalid %b", value, loaded, invalid));
+    if (value[19:16] != loaded || value[23:20] != invalid || value[27:24] != given_up)
+      fail($sformatf("FLASH_STATUS %h, expected loaded %b, invalid %b and given up %b", value,
+                     loaded, invalid, given_up));
   endtask
 
   // scenarios
@@ -301,7 +303,8 @@ module ctrl_flash_tb;
     check_status_masks(4'b1001, 4'b0110);
   endtask
 
-  // one write stays busy past 1 ms, so head 0 stops there and head 3 still loads
+  // One write stays busy past 1 ms, so head 0 stops there, is reported given up, and head
+  // 3 still loads. The next load clears the report.
   task automatic load_stuck();
     wait_idle();
     loads.delete();
@@ -312,7 +315,11 @@ module ctrl_flash_tb;
     wait_idle();
     check_loads(0, 1, 7);
     check_loads(3, 1);
-    check_status_masks(4'b1000, 4'b0110);
+    check_status_masks(4'b1000, 4'b0110, 4'b0001);
+    busy_answers = 0;
+    command(LOAD);
+    wait_idle();
+    check_status_masks(4'b1001, 4'b0110);
   endtask
 
   task automatic read_id();

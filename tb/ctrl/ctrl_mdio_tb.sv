@@ -188,7 +188,11 @@ module ctrl_mdio_tb;
     logic [1:0]  status;
     wait_phy_ready();
     write_register(MDIO_POLL, 32'h0000_0100);
-    #(100_000);
+    // the setup after the reset and a poll already started run to their end
+    do begin
+      #(1000);
+      read_register(MDIO_DATA, rdata);
+    end while (rdata[16]);
     access(1, MDIO_COMMAND, {1'b0, 5'd0, 5'd1, 5'd2, 16'd0}, rdata, status);
     if (status != 2'd0) fail($sformatf("first MDIO_COMMAND answered %0d", status));
     access(1, MDIO_COMMAND, {1'b0, 5'd0, 5'd1, 5'd3, 16'd0}, rdata, status);
@@ -210,6 +214,7 @@ module ctrl_mdio_tb;
     if (link_up !== 1'b1) fail("link_up did not rise within three poll periods");
     read_register(PHY_STATUS, value);
     if (!value[0]) fail("PHY_STATUS bit 0 clear with the link up");
+    if (value[2]) fail("PHY_STATUS bit 2 set with a PHY fitted");
     if (value[31:16] != 16'd1) fail($sformatf("%0d link changes after one", value[31:16]));
     $display("link up seen %0.0f ns after the change", $realtime - changed);
     link = 0;
@@ -327,6 +332,36 @@ module ctrl_mdio_tb;
     if (link_up !== 1'b1) fail("link_up did not rise with a gigabit partner");
   endtask
 
+  // No PHY answers, so every read gives all ones, or one that answers with an identifier
+  // of zeros. The link never counts as up and PHY_STATUS bit 2 is set. A PHY that
+  // answers after a PHY reset is found by the identifier read that follows it.
+  task automatic no_phy(input bit zeros);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [1:0]  status;
+    link = 1;
+    if (fault != "phy_fitted") begin
+      if (zeros) phy.id = '0;
+      else       phy.absent = 1;
+    end
+    wait_phy_ready();
+    #(3 * POLL_NS);
+    if (link_up !== 1'b0) fail("link_up rose with no PHY");
+    read_register(PHY_STATUS, value);
+    if (value[0] || !value[2] || value[31:16] != 16'd0)
+      fail($sformatf("PHY_STATUS %h with no PHY, expected bit 2 alone", value));
+    phy.absent = 0;
+    phy.id     = 32'h0022_1620;
+    access(1, PHY_RESET, 32'd1, rdata, status);
+    if (status != 2'd0) fail($sformatf("PHY_RESET answered %0d", status));
+    wait (phy_rst_n === 1'b0);
+    wait (phy_rst_n === 1'b1);
+    wait (link_up === 1'b1 || $realtime > 40.0e6 / SCALE - POLL_NS);
+    read_register(PHY_STATUS, value);
+    if (!value[0] || value[2])
+      fail($sformatf("PHY_STATUS %h once the PHY answers, expected bit 0 set and bit 2 clear", value));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "read_write";
     if (!$value$plusargs("fault=%s", fault)) fault = "";
@@ -339,7 +374,7 @@ module ctrl_mdio_tb;
       "slow_ready":   phy.ready_limit = READY_NS * 1.5;
       "keep_ability": phy.ignore_ability = 1;
       "claim_gigabit": phy.claim_gigabit = 1;
-      "early_reset":  ;
+      "early_reset", "phy_fitted": ;
       "":             ;
       default:        fail($sformatf("unknown fault %s", fault));
     endcase
@@ -354,6 +389,8 @@ module ctrl_mdio_tb;
       "poll_link":    poll_link();
       "phy_reset":    phy_reset();
       "gigabit_only": gigabit_only();
+      "no_phy":       no_phy(0);
+      "zero_id":      no_phy(1);
       default:        fail($sformatf("unknown test %s", test));
     endcase
 

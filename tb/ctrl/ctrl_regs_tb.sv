@@ -59,6 +59,7 @@ module ctrl_regs_tb;
   logic [HEADS-1:0][10:0]       result_level = '0;
   logic [HEADS-1:0]             link_trained;
   logic [3:0]                   trig_run, trig_start;
+  logic [31:0]                  rx_status = '0, rx_frames = '0, rx_errors = '0;
 
   // flash loader port
   logic        load_req = 1'b0, load_write = 1'b0;
@@ -85,6 +86,7 @@ module ctrl_regs_tb;
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_tag, .bus_ack, .bus_rdata, .bus_status,
     .bus_ack_tag,
     .dev_mac, .dev_ip, .host_mac, .host_ip, .host_port, .head_enable, .trig_run, .trig_start,
+    .rx_status, .rx_frames, .rx_errors,
     .mem_clk, .mem_rst_n,
     .head_cfg, .ofs_we, .ofs_addr, .ofs_data, .ofs_commit, .head_restart,
     .head_status, .head_counters, .head_counter_clear,
@@ -582,6 +584,38 @@ module ctrl_regs_tb;
   endtask
 
   // scenarios
+
+  // RX_STATUS, RX_FRAMES and RX_ERRORS return the receive port's copies, each its own,
+  // taken in a clock before the read, and are read-only.
+  task automatic test_receive_port();
+    logic [31:0] values [3][3] = '{'{32'hFFF4_0041, 32'h0000_1234, 32'h0000_0007},
+                                  '{32'h0003_0043, 32'hFFFF_FFFF, 32'h8000_0000},
+                                  '{32'h0000_0000, 32'h0000_0000, 32'h0000_0000}};
+    logic [31:0] seen [3];
+    if (fault == "stale_receive")
+      force dut.rx_frames_q = '0;
+    foreach (values[i]) begin
+      rx_status = values[i][0];
+      rx_frames = values[i][1];
+      rx_errors = values[i][2];
+      tick();
+      read_expect(16'h0020, values[i][0]);
+      read_expect(16'h0021, values[i][1]);
+      read_expect(16'h0022, values[i][2]);
+    end
+    rx_status = 32'h0001_0011;
+    rx_frames = 32'd5;
+    rx_errors = 32'd6;
+    tick();
+    for (int r = 0; r < 3; r++) begin
+      write_expect(16'h0020 + 16'(r), 32'hFFFF_FFFF, NO_REGISTER);
+      read_value(16'h0020 + 16'(r), seen[r]);
+    end
+    check(seen[0] == 32'h0001_0011 && seen[1] == 32'd5 && seen[2] == 32'd6,
+          $sformatf("receive port registers %h %h %h after writes", seen[0], seen[1], seen[2]));
+    read_expect(16'h0023, '0, NO_REGISTER);
+    read_expect(16'h001F, '0, NO_REGISTER);
+  endtask
 
   task automatic test_reset_values();
     logic [31:0] saved [16];
@@ -1385,6 +1419,7 @@ module ctrl_regs_tb;
       force dut.reg_ack = 1'b0;
     case (name)
       "reset_values":    test_reset_values();
+      "receive_port":    test_receive_port();
       "offset_table":    test_offset_table();
       "config_mid_frame": test_config_mid_frame();
       "counters":        test_counters();

@@ -15,10 +15,13 @@ module rgmii_align_tb #(
   parameter int BURST_GAP = 2000,
   // line events: 1 a bad FCS in the check run, 2 a bad FCS on the first
   // frame judged at the first probe of the late edge, 3 and 4 PLL 4 loses
-  // lock when a probe past the late or the early edge fails
+  // lock when a probe past the late or the early edge fails, 5 an eth_rx
+  // reset in the check run with PLL 4 locked, 6 RXC stops for 1 us in the
+  // check run, so PLL 4 locks again at its static phase
   parameter int EVENT = 0,
   // planted faults, 0 for none: 1 PHASESTEP never reaches the PLL,
-  // 2 the search takes the late edge alone as its target
+  // 2 the search takes the late edge alone as its target, 3 the port takes
+  // up its phase after every reset once it has aligned
   parameter int FAULT = 0
 );
 
@@ -89,6 +92,11 @@ module rgmii_align_tb #(
     .phase_step, .phase_earlier, .aligned
   );
 
+  if (FAULT == 3) begin : fault_resume
+    always @(posedge aligned)
+      force align.resumable = 1'b1;
+  end
+
   if (FAULT == 2) begin : fault_target
     always @(posedge rx_clk)
       if (align.state == align.CENTRE)
@@ -150,6 +158,7 @@ module rgmii_align_tb #(
   // time, so a pin that keeps its value stays steady, as on a real PHY. The
   // edges are placed on absolute times so that rounding never accumulates.
   real edge_time = 20.0;
+  int  rxc_stop  = 0;
 
   task automatic change_between(input real start, input real finish, input logic [4:0] pins);
     real at;
@@ -161,6 +170,11 @@ module rgmii_align_tb #(
   initial forever begin
     logic [9:0] entry;
     real        fall;
+    while (rxc_stop > 0) begin
+      rxc_stop--;
+      #(edge_time - $realtime);
+      edge_time = edge_time + PERIOD;
+    end
     entry = 10'h000;
     if (wire_queue.size() != 0) begin
       entry  = wire_queue.pop_front();
@@ -225,9 +239,20 @@ module rgmii_align_tb #(
   real  start_offset = 0.0;
   logic start_seen = 1'b0;
 
+  // A port that rises within a few clocks of leaving reset has taken up its phase
+  // without a search.
+  int resumes = 0;
+  int since_reset = 0;
+
+  always @(posedge rx_clk or negedge rst_n)
+    if (!rst_n)             since_reset <= 0;
+    else if (since_reset < 8) since_reset <= since_reset + 1;
+
   always @(posedge aligned) begin
     rises++;
     aligned_at = started;
+    if (since_reset < 8)
+      resumes++;
   end
 
   // The search sees RX_CTL two cycles late, so a step may still fall on the
@@ -279,6 +304,10 @@ module rgmii_align_tb #(
   int     frames_before;
   int     errors_before;
   int     searches;
+  int     resumes_before;
+  int     check_start;
+  int     good_count;
+  int     bad_count;
 
   initial begin
     // The cells sample the rising half at the offset and the falling half
@@ -292,21 +321,50 @@ module rgmii_align_tb #(
     wait (queued == 0);
     repeat (200) @(posedge rx_clk);
 
-    frames_before = frames;
-    errors_before = errors;
-    searches      = rises;
+    frames_before  = frames;
+    errors_before  = errors;
+    searches       = rises;
+    resumes_before = resumes;
+    check_start    = ended;
     for (int i = 0; i < CHECK_FRAMES; i++) begin
       queue_frame();
       if (EVENT == 1 && i == CHECK_FRAMES / 4)
         corrupt_armed = 1'b1;
+      // the reset cuts the frame just queued
+      if (EVENT == 5 && i == CHECK_FRAMES / 4) begin
+        lock_drop = 1'b1;
+        repeat (20) @(posedge rx_clk);
+        lock_drop = 1'b0;
+        wait (rst_n === 1'b1);
+        mark = started;
+      end
+      if (EVENT == 6 && i == CHECK_FRAMES / 4) begin
+        rxc_stop = 125;
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        mark = started;
+      end
       wait (queued == 0);
     end
     repeat (200) @(posedge rx_clk);
 
+    // The receive counters restart at an eth_rx reset, so the frames of the check run
+    // are then told apart by the testbench's own count.
+    good_count = frames - frames_before;
+    bad_count  = errors - errors_before;
+    if (EVENT >= 5) begin
+      good_count = 0;
+      foreach (good_index[i])
+        if (good_index[i] > check_start)
+          good_count++;
+      bad_count = CHECK_FRAMES - good_count;
+    end
+
     $fdisplay(log_file, {"end aligned=%0d offset=%0.3f low=%0.3f high=%0.3f good=%0d bad=%0d position=%0d ",
-                         "start=%0.3f lost=%0d rises=%0d searches=%0d inside=%0d corrupted=%0d"},
-              aligned, offset, low, high, frames - frames_before, errors - errors_before, align.position,
-              start_offset, lost_before(mark, aligned_at), rises, rises - searches, steps_inside, corrupted);
+                         "start=%0.3f lost=%0d rises=%0d searches=%0d resumes=%0d inside=%0d corrupted=%0d"},
+              aligned, offset, low, high, good_count, bad_count, align.position, start_offset,
+              lost_before(mark, aligned_at), rises, rises - searches - (resumes - resumes_before),
+              resumes - resumes_before, steps_inside, corrupted);
     $fclose(log_file);
     $finish;
   end

@@ -9,7 +9,8 @@ module tb_eth #(
   // acknowledge, 4 TX_CTL unknown for a cycle, 5 the interlock between
   // register accesses and stream headers removed, 6 the queued row end flag
   // ignored by the MAC, 7 head_idle raised while the held head is on the wire,
-  // 8 rows sent while the link is down
+  // 8 rows sent while the link is down, 9 receive copies kept through an
+  // eth_rx reset
   parameter int FAULT = 0,
   // eth_rx from the PLL 4 model of itof_clocks, reset while it is unlocked
   parameter bit RX_PLL = 0
@@ -102,6 +103,7 @@ module tb_eth #(
   logic [31:0]      stat_tx_frames;
   logic [31:0]      stat_rx_frames;
   logic [31:0]      stat_rx_errors;
+  logic [31:0]      stat_rx_status;
   logic [3:0]       head_hold   = '0;
   logic [3:0]       head_idle;
   logic [3:0]       row_sent;
@@ -579,6 +581,85 @@ module tb_eth #(
     wait_tx_cycles(3000);
   endtask
 
+  // Receive counters and eye search state on the eth_tx side. The search runs on
+  // reads until it has aligned, then each copy must equal its eth_rx original, read
+  // 0 through an eth_rx reset, and after it show the phase taken up again.
+  task automatic status_word(input logic [31:0] expected, input string when);
+    check(stat_rx_status == expected,
+          $sformatf("stat_rx_status %08x %s, expected %08x", stat_rx_status, when, expected));
+  endtask
+
+  function automatic logic [31:0] search_word();
+    return {{7{dut.core.receive_align.goal[8]}}, dut.core.receive_align.goal, 9'b0,
+            3'(dut.core.receive_align.state), 2'b0, dut.core.receive_align.resumed,
+            dut.core.receive_align.aligned};
+  endfunction
+
+  task automatic receive_status();
+    int unsigned seq;
+    int          searching;
+    int          frames_start;
+    int          errors_start;
+    bit          found;
+    int          index;
+
+    $fdisplay(log_file, "%0.1f phase status", $realtime);
+    searching = 0;
+    seq       = 1000;
+    while (!rx_aligned && seq < 1400) begin
+      phy.send_read(16'(seq), 16'h0000);
+      phy.wait_sent();
+      wait_tx_cycles(600);
+      if (!rx_aligned) begin
+        searching++;
+        status_word(search_word(), "while the search runs");
+      end
+      seq++;
+    end
+    check(rx_aligned === 1'b1, "the eye search did not align");
+    check(searching > 10, $sformatf("only %0d reads taken during the search", searching));
+    wait_tx_cycles(100);
+    status_word(search_word(), "once aligned");
+    check(stat_rx_status[0] && !stat_rx_status[1] && stat_rx_status[6:4] == 3'd4,
+          $sformatf("stat_rx_status %08x once aligned, expected aligned and not resumed", stat_rx_status));
+    check(stat_rx_frames == dut.core.rx_frames && stat_rx_errors == dut.core.rx_errors,
+          $sformatf("receive counters %0d and %0d, eth_rx has %0d and %0d", stat_rx_frames,
+                    stat_rx_errors, dut.core.rx_frames, dut.core.rx_errors));
+
+    // one good request and one with a bad FCS
+    frames_start = stat_rx_frames;
+    errors_start = stat_rx_errors;
+    read_register(16'h0001, 32'h0001_0000);
+    phy.build_request(16'd1500, 8'd1, 16'h0000, 32'h0, 0);
+    phy.send_frame(1);
+    phy.wait_sent();
+    wait_tx_cycles(100);
+    check(stat_rx_frames == frames_start + 1 && stat_rx_errors == errors_start + 1,
+          $sformatf("receive counters rose by %0d and %0d, expected 1 and 1",
+                    stat_rx_frames - frames_start, stat_rx_errors - errors_start));
+
+    // eth_rx reset while aligned
+    @(posedge rx_clk);
+    rx_reset_n <= 1'b0;
+    wait_tx_cycles(10);
+    status_word(32'h0, "in the eth_rx reset");
+    check(stat_rx_frames == 0 && stat_rx_errors == 0, "receive counters not 0 in the eth_rx reset");
+    wait_rx_cycles(20);
+    @(posedge rx_clk);
+    rx_reset_n <= 1'b1;
+    read_register(16'h0000, 32'h4954_4F46);
+    wait_tx_cycles(100);
+    check(stat_rx_status[1:0] == 2'b11 && stat_rx_status[31:16] == 16'h0,
+          $sformatf("stat_rx_status %08x after the eth_rx reset, expected the phase taken up", stat_rx_status));
+    check(stat_rx_frames == 1 && stat_rx_errors == 0,
+          $sformatf("receive counters %0d and %0d after the eth_rx reset, expected 1 and 0",
+                    stat_rx_frames, stat_rx_errors));
+    $fdisplay(log_file, "%0.1f status searched %0d phase %0d", $realtime, searching,
+              $signed(stat_rx_status[31:16]));
+    phy.wait_reply(16'd1500, 0.0, found, index);
+    check(!found, "reply to the request with a bad FCS");
+  endtask
+
   // A restart holds head 1 while its row is on the wire. The row must end
   // whole, head_idle must follow, and no row of head 1 may start until the
   // hold is released after its queue has been cleared.
@@ -678,6 +759,8 @@ module tb_eth #(
         force dut.core.transmitter.stream_busy = 1'b0;
       if (FAULT == 8)
         force dut.core.transmitter.mute = 1'b0;
+      if (FAULT == 9)
+        force dut.core.snapshot_current = 1'b1;
       if (scenario == "receive")
         receive_errors();
       else if (scenario == "link")
@@ -686,6 +769,8 @@ module tb_eth #(
         hold_head();
       else if (scenario == "endflag")
         end_flag();
+      else if (scenario == "status")
+        receive_status();
       else
         check(0, {"unknown scenario ", scenario});
       finish_run();

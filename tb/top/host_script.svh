@@ -8,6 +8,9 @@
 //   links                      wait until every head link has sent its last record
 //   wait US                    let time pass
 //   resend US                  send a request again after US microseconds without a reply (1000 at start)
+//   answer US                  from here on a request not answered within US microseconds of its
+//                              last byte is an error, unless eth_rx was reset meanwhile, and is sent
+//                              again then
 //   fault HEAD LEVEL           drive the head's illum_fault_n pin
 //   faultwait HEAD LEVEL US    wait until the testbench drives that pin to LEVEL, at most US microseconds
 //   link LEVEL                 the PHY's copper link up (1) or down (0)
@@ -24,6 +27,11 @@ int unsigned host_errors   = 0;
 bit          host_done     = 0;
 logic [15:0] host_seq      = 16'hA000;
 real         host_resend   = 1000000.0;
+real         host_answer   = 0.0;
+realtime     eth_rx_reset_edge = -1.0;
+
+always @(dut.eth_rx_rst_n)
+  eth_rx_reset_edge = $realtime;
 
 task automatic host_request(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [7:0] status, output logic [31:0] result);
@@ -34,13 +42,21 @@ task automatic host_request(input bit write, input logic [15:0] address, input l
   phy.status_by_seq[seq] = 8'hFF;
   deadline = $realtime + 1000000.0;
   do begin
-    realtime resend_at;
+    realtime resend_at, started;
+    started = $realtime;
     if (write) phy.send_write(seq, address, data);
     else       phy.send_read(seq, address);
     phy.wait_sent();
     resend_at = $realtime + host_resend;
     while (phy.status_by_seq[seq] == 8'hFF && $realtime < resend_at && $realtime < deadline)
       #100.0;
+    // the interface lets a request in flight at an eth_rx reset go unanswered
+    if (phy.status_by_seq[seq] == 8'hFF && host_answer > 0.0 && eth_rx_reset_edge < started
+        && dut.eth_rx_rst_n === 1'b1) begin
+      host_errors++;
+      $display("tb_top: ERROR host request %04x to %04x not answered within %0.1f us, sent again",
+               seq, address, host_answer / 1000.0);
+    end
   end while (phy.status_by_seq[seq] == 8'hFF && $realtime < deadline);
   status = phy.status_by_seq[seq];
   result = phy.data_by_seq[seq];
@@ -148,6 +164,14 @@ task automatic host_run(input string path);
           host_fail(line, "cannot read the line");
           continue;
         end
+        host_resend = d * 1000.0;
+      end
+      "answer": begin
+        if ($sscanf(line, "%s %d", verb, d) != 2 || d < 1) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        host_answer = d * 1000.0;
         host_resend = d * 1000.0;
       end
       "faultwait": begin

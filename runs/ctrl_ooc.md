@@ -62,3 +62,22 @@ registered block hit, goes through the decision to forward the request (a block 
 still owes an answer is not asked) and ends in head 3's offset decode, which synthesis
 moved in front of the block's request register; 1.65 ns of its 6.16 ns is logic. The
 top-level runs not marked long and `make top-long` passed on this RTL.
+
+## With the receive status, PHY identifier and flash give-up changes, at 167 MHz
+
+`make ooc UNIT=ctrl_unit FREQ=167 SEED=n` on the RTL before and after the changes that
+add the PHY identifier read to `ctrl_mdio` and the given-up bits to `ctrl_flash`.
+
+| Seed | Before (MHz) | After, first form (MHz) | After (MHz) | Worst path after |
+|---|---|---|---|---|
+| 1 | 162.2 | 158.1 | 163.2 | head 1 I2C block into its shift register enable |
+| 2 | 167.4 | 158.3 | 170.1 | flash controller state into a clock enable |
+| 3 | 166.3 | 156.7 | 170.0 | head 1 sensor reset flop into the head I/O block |
+
+The first form set a head's given-up bit in the load's busy answer, which put the head
+decode and the busy limit on the clock enable of the flash state flops (seed 3 ended
+there) and moved enough logic that head 2's illumination budget spread across the die on
+seeds 1 and 2. The bit is now taken a clock late from the three masks the load already
+keeps: a head that has left the load with neither its loaded nor its invalid bit was
+given up. The unit then uses 4,347 LUT4 and 3,675 flip-flops, 7 and 8 more than before.
+Seed 1 is still short of 167 MHz, on a path of the I2C block that was not changed here.
