@@ -21,6 +21,8 @@ Documents of the four-head iToF image
      - setup and hold margins of the SDRAM channels, the head links and the RGMII port
    * - Design review
      - faults found in the plan and while specifying, with their fixes and tests
+   * - Host guide of the four-head iToF camera
+     - bring-up, depth, counters and fault recovery with the host program
 
 The documents are plain reStructuredText. ``tests/test_docs.py`` checks that each one
 parses without a warning and that every internal reference resolves, and renders them

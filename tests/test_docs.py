@@ -20,7 +20,7 @@ sys.path.insert(0, str(ROOT / 'model'))
 from itof import pixel  # noqa: E402
 
 OWN = ['index.rst', 'specification.rst', 'interface.rst', 'design_review.rst',
-       'clocks_resets.rst']
+       'clocks_resets.rst', 'host_guide.rst']
 
 
 # Parsing
