@@ -1,4 +1,4 @@
-"""Flow scripts: lint verdict, content-hashed stages, placement picture, timing summary and use per unit."""
+"""Flow scripts: lint verdict, content-hashed stages, placement picture, timing summary, use per unit and logic depth."""
 import glob
 import json
 import os
@@ -654,3 +654,35 @@ def test_unit_use_source_table_lists_every_design_file():
         if path.endswith('itof_pkg.sv'):
             continue
         unit_use.source_units({'src': f'{os.path.relpath(path, ROOT)}:1.1'})
+
+
+DEPTH_DEMO = """module depth_demo (
+  input  logic       clk,
+  input  logic [7:0] a,
+  output logic       parity,
+  output logic       low
+);
+  logic [7:0] held;
+  always_ff @(posedge clk) begin
+    held   <= a;
+    parity <= ^held;
+    low    <= held[0];
+  end
+endmodule
+"""
+
+
+def logic_depth(tmp_path, *options):
+    source = tmp_path / 'depth_demo.sv'
+    source.write_text(DEPTH_DEMO)
+    return subprocess.run([sys.executable, os.path.join(ROOT, 'flow/logic_depth.py'), '--top', 'depth_demo',
+                           '--out', str(tmp_path / 'out'), *options, str(source)],
+                          capture_output=True, text=True, timeout=300)
+
+
+def test_logic_depth_counts_levels_and_fails_above_its_limit(tmp_path):
+    result = logic_depth(tmp_path, '--limit', '2')
+    assert result.returncode == 0, result.stderr
+    assert re.search(r'by levels: 0: \d+, 2: 1$', result.stdout, re.MULTILINE), result.stdout
+    assert re.search(r'^\s+2  held\[\d\] -> parity DI$', result.stdout, re.MULTILINE), result.stdout
+    assert logic_depth(tmp_path, '--limit', '1').returncode != 0

@@ -609,8 +609,7 @@ RX_FAULTS = {
         {'garbage_retrain_late', 'garbage_loss_missed'}),
     # lanes that stay untrained are never lost
     'untrained_kept': ('head_rx_monitor.sv', 'garbage', {}, [
-        ("               || crc_count == 5'(CRC_LIMIT) || untrained == 7'(TRAIN_LIMIT);",
-         "               || crc_count == 5'(CRC_LIMIT);")],
+        ("!settling) || crc_full || untrained_full;", "!settling) || crc_full;")],
         {'garbage_loss_missed'}),
 }
 

@@ -119,6 +119,11 @@ ENGINE_VARIANT_RUNS = {
 }
 MEM_RESETS = 3
 
+# The engine with a bank flag that tells its activate counter run out a clock early. The
+# simulation check that holds each flag against its counter must stop the run.
+FLAG_VARIANT = [("      active_low[b]    = active_count[b] <= 1;\n", "      active_low[b]    = active_count[b] <= 2;\n")]
+FLAG_MESSAGE = 'sdram_engine: flag of bank'
+
 # mutation, and a message its run must print
 MUTATIONS = {
     'data': 'is bad0bad0',
@@ -389,7 +394,7 @@ def frames_variant(name):
 def engine_variant(name):
     """Copy of sdram_engine.sv with the changes of one variant, each of which must apply once."""
     text = (ROOT / 'rtl' / 'sdram' / 'sdram_engine.sv').read_text()
-    for old, new in ENGINE_VARIANTS[name]:
+    for old, new in ENGINE_VARIANTS.get(name, FLAG_VARIANT):
         if text.count(old) != 1:
             raise AssertionError(f'{name}: text to replace found {text.count(old)} times:\n{old}')
         text = text.replace(old, new)
@@ -426,7 +431,7 @@ def benches():
     builds = {'short': {'ROWS': SHORT_ROWS, **capture}, 'full': {'ROWS': 240, **capture},
               'broken': {'ROWS': SHORT_ROWS, 'BROKEN': 1, **capture}, 'old': {'ROWS': SHORT_ROWS, **old}}
     builds.update({name: {'ROWS': SHORT_ROWS, **capture} for name in FRAMES_VARIANTS})
-    builds.update({name: {'ROWS': SHORT_ROWS, **capture} for name in ENGINE_VARIANTS})
+    builds.update({name: {'ROWS': SHORT_ROWS, **capture} for name in list(ENGINE_VARIANTS) + ['flag_early']})
     # Parallel test processes build once, under a lock, for each test run.
     run_id = os.environ.get('PYTEST_XDIST_TESTRUNUID', str(os.getpid()))
     marker = BUILD / 'built_for'
@@ -435,7 +440,7 @@ def benches():
         if marker.exists() and marker.read_text() == run_id:
             return {name: BUILD / 'sim' / name / 'tb' for name in builds}
         variants = {name: [frames_variant(name)] for name in FRAMES_VARIANTS}
-        variants.update({name: [engine_variant(name)] for name in ENGINE_VARIANTS})
+        variants.update({name: [engine_variant(name)] for name in list(ENGINE_VARIANTS) + ['flag_early']})
         with ThreadPoolExecutor(max_workers=WORKERS) as pool:
             done = {name: pool.submit(verilator_build, name, parameters, variants.get(name))
                     for name, parameters in builds.items()}
@@ -471,6 +476,7 @@ def short_runs_list():
     runs += [('mem_reset', 'short', ['+scenario=mem_reset'] + lumped),
              ('refresh_conflict', 'short', ['+scenario=refresh_conflict'] + lumped)]
     runs += [(f'{variant}_mem_reset', variant, ['+scenario=mem_reset'] + lumped) for variant in ENGINE_VARIANTS]
+    runs += [('flag_early', 'flag_early', ['+scenario=one_frame'] + lumped)]
     return runs
 
 
@@ -568,6 +574,13 @@ def test_mem_reset_fails_on_the_engine_before_its_fix(short_runs, variant):
     record(f'{variant}_mem_reset', figures['model_checks'])
     assert figures['result'] == 'FAIL'
     assert figures['model_checks'].get(ENGINE_VARIANT_RUNS[variant], 0) > 0, figures['model_checks']
+
+
+def test_flag_check_stops_a_wrong_engine(short_runs):
+    """The engine's bank flags are worked out ahead of their counters, and a simulation check
+    holds each against its counter. A flag that runs out a clock early must stop the run."""
+    log = short_runs['flag_early']
+    assert FLAG_MESSAGE in log and 'RESULT PASS' not in log, log[-3000:]
 
 
 def test_refresh_on_the_worst_bank_conflict(short_runs):

@@ -211,16 +211,22 @@ module head_rx_framer (
   logic [HOLD_LOG2:0] hold_write;
   logic [HOLD_LOG2:0] hold_commit;
   logic [HOLD_LOG2:0] hold_read;
-  logic [HOLD_LOG2:0] hold_used;
+  logic [HOLD_LOG2:0] hold_read_two;
+  logic [HOLD_LOG2:0] hold_read_top;
   logic               hold_space;
   logic               hold_we;
   logic [35:0]        hold_word;
 
-  assign hold_used = hold_write - hold_read;
+  // The fills are compared by the top bit of a single subtraction from copies
+  // of the read pointer that run ahead of it, which keeps each compare on the
+  // carry chain. A buffer never holds more than HOLD words.
+  function automatic logic top_bit(logic [HOLD_LOG2:0] a, logic [HOLD_LOG2:0] b);
+    return 1'((a - b) >> HOLD_LOG2);
+  endfunction
 
-  // at most HOLD - 2, so neither the wrap bit nor HOLD - 1
+  // at most HOLD - 2 words: hold_write - hold_read - (HOLD - 1) wraps
   always_ff @(posedge clk)
-    hold_space <= !hold_used[HOLD_LOG2] && hold_used[HOLD_LOG2-1:0] != '1;
+    hold_space <= top_bit(hold_write, hold_read_top);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -382,14 +388,11 @@ module head_rx_framer (
               index            <= 9'd1;
               second_pending   <= 1'b0;
             end else if (at_header) begin
-              phase      <= '0;
               keep       <= 1'b1;
               header_bad <= byte0[4:0] != 5'd0 || byte1 >= 8'(HEIGHT);
             end else if (at_crc) begin
               judge <= 1'b1;
               state <= F_HUNT;
-            end else if (!at_frame) begin
-              phase <= phase == 2'd2 ? 2'd0 : phase + 1'b1;
             end
 
             // A row that runs out of room is dropped whole.
@@ -408,6 +411,27 @@ module head_rx_framer (
       end
     end
   end
+
+  // row word phase
+  // The phase is next-state logic of its own rather than part of the block
+  // above, which folded the slot, state and cut conditions into the reset and
+  // enable pins of its flops. It restarts at the header and steps on every
+  // later slot but the CRC slot, as in that block.
+  logic       row_slot;
+  logic [1:0] phase_next;
+
+  assign row_slot = trained && slot && state != F_SEEK && state != F_HUNT && !cut;
+
+  always_comb begin
+    phase_next = phase;
+    if (row_slot && at_header)
+      phase_next = '0;
+    else if (row_slot && !at_crc && !at_frame)
+      phase_next = phase == 2'd2 ? 2'd0 : phase + 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    phase <= phase_next;
 
   // row words
   // Samples come two in three slots. These registers load in every slot,
@@ -455,13 +479,10 @@ module head_rx_framer (
   logic        out_free;
   logic [2:0]  queued;
 
-  logic [HOLD_LOG2:0] hold_ready;
-
-  assign hold_ready = hold_commit - hold_read;
-
+  // two or more words ready: hold_commit - hold_read - 2 does not wrap
   always_ff @(posedge clk) begin
     waiting <= hold_read != hold_commit;
-    plenty  <= hold_ready != '0 && hold_ready != (HOLD_LOG2 + 1)'(1);
+    plenty  <= !top_bit(hold_commit, hold_read_two);
   end
 
   assign queued   = 3'(fetch) + 3'(fetched) + 3'(wr_valid) + 3'(skid_valid);
@@ -470,16 +491,21 @@ module head_rx_framer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_read  <= '0;
-      fetch      <= 1'b0;
-      fetched    <= 1'b0;
-      skid_valid <= 1'b0;
-      wr_valid   <= 1'b0;
+      hold_read     <= '0;
+      hold_read_two <= (HOLD_LOG2 + 1)'(2);
+      hold_read_top <= (HOLD_LOG2 + 1)'(HOLD - 1);
+      fetch         <= 1'b0;
+      fetched       <= 1'b0;
+      skid_valid    <= 1'b0;
+      wr_valid      <= 1'b0;
     end else begin
       fetch   <= fetch_ok;
       fetched <= fetch;
-      if (fetch_ok)
-        hold_read <= hold_read + 1'b1;
+      if (fetch_ok) begin
+        hold_read     <= hold_read + 1'b1;
+        hold_read_two <= hold_read_two + 1'b1;
+        hold_read_top <= hold_read_top + 1'b1;
+      end
 
       // A word lands only while the skid register is free or moves on, so
       // the skid register takes every word that lands.
@@ -494,5 +520,30 @@ module head_rx_framer (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // The fill flags are held against the plain compares of the pointers, from a
+  // clock after the first reset on.
+  logic [HOLD_LOG2:0] used_check, ready_check;
+  logic               space_check, plenty_check, checks_valid;
+  // verilator lint_off PROCASSINIT
+  logic               reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  assign used_check  = hold_write - hold_read;
+  assign ready_check = hold_commit - hold_read;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge clk) begin
+    space_check  <= !used_check[HOLD_LOG2] && used_check[HOLD_LOG2-1:0] != '1;
+    plenty_check <= ready_check > (HOLD_LOG2 + 1)'(1);
+    checks_valid <= reset_seen;
+    if (checks_valid && (hold_space != space_check || plenty != plenty_check))
+      $error("head_rx_framer: fill flag does not match the pointers");
+  end
+`endif
 
 endmodule

@@ -81,28 +81,40 @@ module head_rx_monitor (
     end
   end
 
-  // failed packets in a row, counted only while the link is up
+  // Failed packets in a row, counted only while the link is up. Each count's
+  // limit flag is set with the step that reaches the limit, so the loss
+  // decision reads a flop.
   logic [4:0] crc_count;
+  logic       crc_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       crc_count <= '0;
-    else if (!link_up || packet_good)
+      crc_full  <= 1'b0;
+    end else if (!link_up || packet_good) begin
       crc_count <= '0;
-    else if (packet_bad)
+      crc_full  <= 1'b0;
+    end else if (packet_bad) begin
       crc_count <= crc_count + 1'b1;
+      crc_full  <= crc_count == 5'(CRC_LIMIT - 1);
+    end
   end
 
   // windows in a row with the lanes untrained, counted only while the link is up
   logic [6:0] untrained;
+  logic       untrained_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      untrained <= '0;
-    else if (!link_up || trained)
-      untrained <= '0;
-    else if (window_done)
-      untrained <= untrained + 1'b1;
+    if (!rst_n) begin
+      untrained      <= '0;
+      untrained_full <= 1'b0;
+    end else if (!link_up || trained) begin
+      untrained      <= '0;
+      untrained_full <= 1'b0;
+    end else if (window_done) begin
+      untrained      <= untrained + 1'b1;
+      untrained_full <= untrained == 7'(TRAIN_LIMIT - 1);
+    end
   end
 
   // lost, probe, return and up
@@ -113,16 +125,19 @@ module head_rx_monitor (
   state_t     state;
   logic [3:0] windows;
   logic [3:0] start_count;
+  logic       settling;
   logic       failed;
 
-  // The first window of a probe is left to the clock network to start.
-  assign failed = (window_done && !window_good && !(state == M_PROBE && windows == '0))
-               || crc_count == 5'(CRC_LIMIT) || untrained == 7'(TRAIN_LIMIT);
+  // The first window of a probe is left to the clock network to start. It is
+  // marked by settling, which is set and cleared with the state and the
+  // window count.
+  assign failed = (window_done && !window_good && !settling) || crc_full || untrained_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= M_LOST;
       windows     <= PROBE_DUE;
+      settling    <= 1'b0;
       start_count <= '0;
       eclk_stop   <= 1'b1;
       clock_reset <= 1'b1;
@@ -147,6 +162,7 @@ module head_rx_monitor (
         rx_arst_n   <= 1'b0;
         link_up     <= 1'b0;
         link_lost   <= link_up;
+        settling    <= 1'b0;
       end else if (window_done) begin
         case (state)
 
@@ -155,6 +171,7 @@ module head_rx_monitor (
             windows <= windows + 1'b1;
             if (windows == PROBE_DUE) begin
               windows     <= '0;
+              settling    <= 1'b1;
               start_count <= '0;
               clock_reset <= 1'b0;
               state       <= M_PROBE;
@@ -163,7 +180,8 @@ module head_rx_monitor (
 
           // one window to settle, then one counted
           M_PROBE: begin
-            windows <= windows + 1'b1;
+            windows  <= windows + 1'b1;
+            settling <= 1'b0;
             if (windows == 4'(PROBE_WINDOWS - 1)) begin
               windows <= 4'd1;
               state   <= M_RETURN;
@@ -186,5 +204,13 @@ module head_rx_monitor (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // The limit and settling flags are held against what they stand for.
+  always_ff @(posedge clk)
+    if (crc_full != (crc_count == 5'(CRC_LIMIT)) || untrained_full != (untrained == 7'(TRAIN_LIMIT))
+        || settling != (state == M_PROBE && windows == '0))
+      $error("head_rx_monitor: flag does not match its count");
+`endif
 
 endmodule

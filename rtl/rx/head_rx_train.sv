@@ -60,27 +60,18 @@ module head_rx_train (
   end
 
   // The rotation r of a training byte, rotl(0xF0, r), gives the boundary 8 - r.
-  function automatic logic [3:0] rotation(logic [7:0] value);
-    case (value)
-      8'hF0:   return 4'h8;
-      8'hE1:   return 4'h9;
-      8'hC3:   return 4'hA;
-      8'h87:   return 4'hB;
-      8'h0F:   return 4'hC;
-      8'h1E:   return 4'hD;
-      8'h3C:   return 4'hE;
-      8'h78:   return 4'hF;
-      default: return 4'h0;
-    endcase
+  function automatic logic [7:0] rotated(int r);
+    return 8'({LINK_TRAIN, LINK_TRAIN} >> (8 - r));
   endfunction
 
-  // As a table, so the default is not made a synchronous reset of seen
-  function automatic logic [1023:0] rotation_table();
-    for (int value = 0; value < 256; value++)
-      rotation_table[4 * value +: 4] = rotation(8'(value));
+  // At most one rotation matches, so the hits are ORed into {found, rotation}.
+  function automatic logic [3:0] seen_of(logic [7:0] hits);
+    logic [2:0] r;
+    r = '0;
+    for (int i = 0; i < 8; i++)
+      r |= hits[i] ? 3'(i) : 3'd0;
+    return {|hits, r};
   endfunction
-
-  localparam logic [1023:0] ROTATION_TABLE = rotation_table();
 
   // A lane sampled on an eye edge returns 0xF0 with a bit at either
   // transition going the wrong way, which still has one run of ones and
@@ -156,6 +147,8 @@ module head_rx_train (
   logic        ever_trained;
   logic [2:0]  rotation0;
   logic [2:0]  rotation1;
+  logic [7:0]  hits0;
+  logic [7:0]  hits1;
   logic [3:0]  seen0;
   logic [3:0]  seen1;
   logic        same0;
@@ -408,15 +401,20 @@ module head_rx_train (
 
   // Comparisons are taken from flops a clock or more before their use, to keep
   // carry chains and decodes out of the enables of the state registers. The
-  // rotation seen and its match with the run settle while the window is still
-  // being looked at, as the reference is loaded with its first slot. The run
+  // rotation seen (a compare with each rotation, then their encoding) and its
+  // match with the run settle while the window is still being looked at, as
+  // the reference is loaded with its first slot. The run
   // lengths change in T_STEP and are compared with the best runs in the second
   // cycle of T_RECORD. The centres settle during the eight LOADN cycles, in
   // which the tap is already held at zero, and a tap that steps is compared
   // with them two clocks before the next MOVE.
   always_ff @(posedge clk) begin
-    seen0   <= ROTATION_TABLE[4 * reference0 +: 4];
-    seen1   <= ROTATION_TABLE[4 * reference1 +: 4];
+    for (int r = 0; r < 8; r++) begin
+      hits0[r] <= reference0 == rotated(r);
+      hits1[r] <= reference1 == rotated(r);
+    end
+    seen0   <= seen_of(hits0);
+    seen1   <= seen_of(hits1);
     match0  <= run_length0 != 0 && seen0[2:0] == run_rotation0;
     match1  <= run_length1 != 0 && seen1[2:0] == run_rotation1;
     longer0 <= run_length0 > best_length0;

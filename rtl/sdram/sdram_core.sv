@@ -260,59 +260,50 @@ module sdram_core #(
   );
 
   // arbiter
-  logic model_urgent;
-  logic [1:0] choice;
+  // Reads and model writes are weighed against each other from the requests a
+  // clock earlier, so each grant is a short decode of flops. Subframe writes
+  // still win at once over both.
+  logic model_urgent, read_first;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       model_urgent <= 1'b0;
-    else
+      read_first   <= 1'b0;
+    end else begin
       model_urgent <= model_count >= 11'd256;
+      read_first   <= reader_req && !(model_req && model_urgent);
+    end
 
-  always_comb begin
-    if (subframe_req)
-      choice = 2'd0;
-    else if (model_req && model_urgent)
-      choice = 2'd2;
-    else if (reader_req)
-      choice = 2'd1;
-    else
-      choice = 2'd2;
+  always_comb
+    if (subframe_req) begin
+      engine_req_valid = 1'b1;
+      engine_write     = 1'b1;
+      engine_source    = 1'b0;
+      engine_bank      = subframe_bank;
+      engine_row       = subframe_row;
+      engine_col       = subframe_col;
+      engine_bursts    = subframe_bursts;
+    end else if (read_first) begin
+      engine_req_valid = reader_req;
+      engine_write     = 1'b0;
+      engine_source    = 1'b0;
+      engine_bank      = reader_bank;
+      engine_row       = reader_row;
+      engine_col       = reader_col;
+      engine_bursts    = reader_bursts;
+    end else begin
+      engine_req_valid = model_req;
+      engine_write     = 1'b1;
+      engine_source    = 1'b1;
+      engine_bank      = model_bank;
+      engine_row       = model_row;
+      engine_col       = model_col;
+      engine_bursts    = model_bursts;
+    end
 
-    case (choice)
-      2'd0: begin
-        engine_req_valid = 1'b1;
-        engine_write     = 1'b1;
-        engine_source    = 1'b0;
-        engine_bank      = subframe_bank;
-        engine_row       = subframe_row;
-        engine_col       = subframe_col;
-        engine_bursts    = subframe_bursts;
-      end
-      2'd1: begin
-        engine_req_valid = 1'b1;
-        engine_write     = 1'b0;
-        engine_source    = 1'b0;
-        engine_bank      = reader_bank;
-        engine_row       = reader_row;
-        engine_col       = reader_col;
-        engine_bursts    = reader_bursts;
-      end
-      default: begin
-        engine_req_valid = model_req;
-        engine_write     = 1'b1;
-        engine_source    = 1'b1;
-        engine_bank      = model_bank;
-        engine_row       = model_row;
-        engine_col       = model_col;
-        engine_bursts    = model_bursts;
-      end
-    endcase
-  end
-
-  assign subframe_grant = engine_req_ready && choice == 2'd0;
-  assign reader_grant   = engine_req_ready && choice == 2'd1;
-  assign model_grant    = engine_req_ready && choice == 2'd2 && model_req;
+  assign subframe_grant = engine_req_ready && subframe_req;
+  assign reader_grant   = engine_req_ready && !subframe_req && read_first && reader_req;
+  assign model_grant    = engine_req_ready && !subframe_req && !read_first && model_req;
 
   // write data source
   assign take_data = take_source ? model_head[31:0] : subframe_head[31:0];
@@ -320,22 +311,30 @@ module sdram_core #(
 
   // status, one cycle late
   logic busy_q, data_cycle_q;
+  logic [10:0] fifo_high;
+
+  // a > b as the borrow of b - a, which keeps the compare on the carry chain
+  function automatic logic above(logic [10:0] a, logic [10:0] b);
+    return 1'(({1'b0, b} - {1'b0, a}) >> 11);
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_q            <= 1'b0;
-      data_cycle_q      <= 1'b0;
-      stat_wr_fifo_high <= '0;
-      stat_busy_cycles  <= '0;
-      stat_data_cycles  <= '0;
+      busy_q           <= 1'b0;
+      data_cycle_q     <= 1'b0;
+      fifo_high        <= '0;
+      stat_busy_cycles <= '0;
+      stat_data_cycles <= '0;
     end else begin
       busy_q       <= busy;
       data_cycle_q <= data_cycle;
-      if (16'(subframe_count) > stat_wr_fifo_high)
-        stat_wr_fifo_high <= 16'(subframe_count);
+      if (above(subframe_count, fifo_high))
+        fifo_high <= subframe_count;
       stat_busy_cycles <= stat_busy_cycles + 32'(busy_q);
       stat_data_cycles <= stat_data_cycles + 32'(data_cycle_q);
     end
   end
+
+  assign stat_wr_fifo_high = 16'(fifo_high);
 
 endmodule

@@ -4,10 +4,12 @@
 // bank and leaves rows open until it must close them. It holds two transfers,
 // issues the bursts of the current one back to back and uses the command slots
 // between them to precharge and activate the bank of the next, so a change of
-// bank costs no data cycles. A command is chosen on every other cycle and
-// applied on the cycle after, which keeps the choice and the state update in
-// separate clock cycles. A reset of mem reaches the engine only once it has
-// precharged every bank, and the power-up sequence runs after every reset.
+// bank costs no data cycles. A request is registered before it takes the second
+// slot, so the requester's decision never reaches the slot's enables. A command
+// is chosen on every other cycle and applied on the cycle after, which keeps the
+// choice and the state update in separate clock cycles. A reset of mem reaches
+// the engine only once it has precharged every bank, and the power-up sequence
+// runs after every reset.
 //
 // Timing parameters are in cycles of the 133.33 MHz clock (7.5 ns), from
 // assumed figures of an IS42S32800-class part at CL3:
@@ -114,14 +116,17 @@ module sdram_engine #(
 
   // The choice reads flags that are registered with the counters rather than
   // decoded from them, and per bank flags that already include the open bit.
-  logic [3:0] precharge_done, active_done;
   logic [3:0] can_access, can_precharge, can_activate;
   logic       rrd_done, read_ready, write_ready;
+  logic       all_precharge_done, all_active_done, any_open;
 
-  // transfer slots
-  transfer_t current, upcoming;
-  logic current_valid, upcoming_valid;
+  // transfer slots, and the request on its way to the second
+  transfer_t request, current, upcoming;
+  logic request_valid, current_valid, upcoming_valid;
+  logic current_last;
   logic current_known, current_open, current_hit;
+  logic current_loaded;
+  logic [3:0] current_match;
   logic upcoming_known, upcoming_open, upcoming_hit;
 
   // initialisation
@@ -138,7 +143,7 @@ module sdram_engine #(
   typedef enum logic [1:0] {REFRESH_IDLE, REFRESH_CLOSE, REFRESH_ISSUE} refresh_state_t;
   refresh_state_t refresh_state;
   logic [11:0] refresh_timer;
-  logic        refresh_due;
+  logic        refresh_tick, refresh_due;
 
   // choice, made when phase is set
   logic        phase;
@@ -152,7 +157,7 @@ module sdram_engine #(
   logic [8:0]  command_col;
   logic        command_source;
 
-  logic current_done, load_current, load_upcoming, any_open;
+  logic current_done, load_current, load_upcoming;
 
   // reset after closing
   // A mem reset can start with a row open, and the power-up wait that follows it
@@ -183,18 +188,40 @@ module sdram_engine #(
   assign closed = !running || close_shift[1];
 
   assign ready     = running && !stop;
-  assign req_ready = ready && !upcoming_valid;
-  assign any_open  = |bank_open;
+  assign req_ready = ready && !upcoming_valid && !request_valid;
 
   // choose
+  // Each slot's command is worked out on its own and the two are merged last, so
+  // no priority chain runs through the bank selects. The three wishes of a slot
+  // exclude each other.
+  logic current_access, current_precharge, current_activate, current_any;
+  logic upcoming_free, upcoming_precharge, upcoming_activate;
+  logic plain;
+
+  assign current_access    = current_valid && current_known && current_hit && can_access[current.bank]
+                             && (current.write ? write_ready : read_ready);
+  assign current_precharge = current_valid && current_known && !current_hit && current_open
+                             && can_precharge[current.bank];
+  assign current_activate  = current_valid && current_known && !current_hit && !current_open
+                             && can_activate[current.bank] && rrd_done;
+  assign current_any       = current_access || current_precharge || current_activate;
+
+  // next transfer, in a free slot and only on another bank
+  assign upcoming_free      = upcoming_valid && upcoming_known && !upcoming_hit && !refresh_due
+                              && (!current_valid || upcoming.bank != current.bank);
+  assign upcoming_precharge = upcoming_free && upcoming_open && can_precharge[upcoming.bank];
+  assign upcoming_activate  = upcoming_free && !upcoming_open && can_activate[upcoming.bank] && rrd_done;
+
+  assign plain           = running && !stop && refresh_state == REFRESH_IDLE;
+  assign choice_upcoming = !current_any;
+
   always_comb begin
-    choice          = CMD_NOP;
-    choice_upcoming = 1'b0;
+    choice = CMD_NOP;
 
     if (!phase) begin
       choice = CMD_NOP;
     end else if (running && stop) begin
-      if (!close_issued && &precharge_done && &active_done)
+      if (!close_issued && all_precharge_done && all_active_done)
         choice = CMD_PRECHARGE_ALL;
     end else if (!running) begin
       if (init_idle)
@@ -204,37 +231,19 @@ module sdram_engine #(
           INIT_MODE:    choice = CMD_MODE;
           default:      choice = CMD_NOP;
         endcase
-    end else if (refresh_state == REFRESH_CLOSE) begin
-      if (&precharge_done && any_open)
-        choice = CMD_PRECHARGE_ALL;
-    end else if (refresh_state == REFRESH_ISSUE) begin
-      if (&active_done)
+    end else if (!plain) begin
+      if (refresh_state == REFRESH_CLOSE) begin
+        if (all_precharge_done && any_open)
+          choice = CMD_PRECHARGE_ALL;
+      end else if (all_active_done) begin
         choice = CMD_REFRESH;
-    end else begin
-      // current transfer
-      if (current_valid && current_known) begin
-        if (current_hit) begin
-          if (can_access[current.bank] && (current.write ? write_ready : read_ready))
-            choice = current.write ? CMD_WRITE : CMD_READ;
-        end else if (current_open) begin
-          if (can_precharge[current.bank])
-            choice = CMD_PRECHARGE;
-        end else if (can_activate[current.bank] && rrd_done) begin
-          choice = CMD_ACTIVE;
-        end
       end
-
-      // next transfer, in a free slot and only on another bank
-      if (choice == CMD_NOP && upcoming_valid && upcoming_known && !upcoming_hit && !refresh_due
-          && (!current_valid || upcoming.bank != current.bank)) begin
-        choice_upcoming = 1'b1;
-        if (upcoming_open) begin
-          if (can_precharge[upcoming.bank])
-            choice = CMD_PRECHARGE;
-        end else if (can_activate[upcoming.bank] && rrd_done) begin
-          choice = CMD_ACTIVE;
-        end
-      end
+    end else if (current_access) begin
+      choice = current.write ? CMD_WRITE : CMD_READ;
+    end else if (current_precharge || !current_any && upcoming_precharge) begin
+      choice = CMD_PRECHARGE;
+    end else if (current_activate || !current_any && upcoming_activate) begin
+      choice = CMD_ACTIVE;
     end
   end
 
@@ -256,9 +265,9 @@ module sdram_engine #(
     end
   end
 
-  assign current_done  = (command == CMD_READ || command == CMD_WRITE) && current.bursts == 1;
+  assign current_done  = (command == CMD_READ || command == CMD_WRITE) && current_last;
   assign load_current  = (!current_valid || current_done) && upcoming_valid && !refresh_due;
-  assign load_upcoming = req_valid && req_ready;
+  assign load_upcoming = request_valid;
 
   // initialisation sequence, each wait a cycle longer than its figure
   always_ff @(posedge clk or negedge engine_rst_n) begin
@@ -314,13 +323,17 @@ module sdram_engine #(
     end
 
   // refresh scheduling
+  // refresh_tick is set with the timer's step to zero, so the zero test is
+  // not in front of the timer's reload.
   always_ff @(posedge clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       refresh_timer <= 12'(REFRESH_INTERVAL - 1);
+      refresh_tick  <= REFRESH_INTERVAL == 1;
       refresh_due   <= 1'b0;
       refresh_state <= REFRESH_IDLE;
     end else if (running) begin
-      if (refresh_timer == 0) begin
+      refresh_tick <= !refresh_tick && refresh_timer == 1;
+      if (refresh_tick) begin
         refresh_timer <= 12'(REFRESH_INTERVAL - 1);
         refresh_due   <= 1'b1;
       end else begin
@@ -344,26 +357,38 @@ module sdram_engine #(
   end
 
   // transfer slots
+  // The request register loads on every clock, and only its valid flag follows
+  // the grant. A request is granted only while both it and the second slot are
+  // empty, so it always moves on in the next clock.
+  always_ff @(posedge clk)
+    request <= '{write: req_write, bank: req_bank, row: req_row, col: req_col,
+                 bursts: req_bursts, source: req_source};
+
   always_ff @(posedge clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
+      request_valid  <= 1'b0;
       current_valid  <= 1'b0;
       upcoming_valid <= 1'b0;
+      current_last   <= 1'b0;
       current        <= '0;
       upcoming       <= '0;
     end else begin
+      request_valid <= req_valid && req_ready;
+
       if (load_current) begin
         current       <= upcoming;
         current_valid <= 1'b1;
+        current_last  <= upcoming.bursts == 1;
       end else if (current_done) begin
         current_valid <= 1'b0;
       end else if (command == CMD_READ || command == CMD_WRITE) begin
         current.col    <= current.col + 9'(BL);
         current.bursts <= current.bursts - 1'b1;
+        current_last   <= current.bursts == 2;
       end
 
       if (load_upcoming) begin
-        upcoming       <= '{write: req_write, bank: req_bank, row: req_row, col: req_col,
-                            bursts: req_bursts, source: req_source};
+        upcoming       <= request;
         upcoming_valid <= 1'b1;
       end else if (load_current) begin
         upcoming_valid <= 1'b0;
@@ -371,26 +396,37 @@ module sdram_engine #(
     end
   end
 
-  // Slot flags lag the bank state by up to three cycles, so each choice also
+  // Slot flags lag the bank state by up to four cycles, so each choice also
   // checks the open bit of its bank. A stale row match cannot outlive a
-  // precharge and an activate, which take longer than that.
+  // precharge and an activate, which take longer than that. The current slot
+  // compares its row with every bank's a clock ahead of the hit flag, so the
+  // flag and its known bit keep the values they were loaded with for one more
+  // clock after a load.
+  always_ff @(posedge clk)
+    for (int b = 0; b < 4; b++)
+      current_match[b] <= bank_row[b] == current.row;
+
   always_ff @(posedge clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       current_known  <= 1'b0;
       current_open   <= 1'b0;
       current_hit    <= 1'b0;
+      current_loaded <= 1'b0;
       upcoming_known <= 1'b0;
       upcoming_open  <= 1'b0;
       upcoming_hit   <= 1'b0;
     end else begin
+      current_loaded <= load_current;
       if (load_current) begin
         current_known <= upcoming_known;
         current_open  <= upcoming_open;
         current_hit   <= upcoming_hit;
+      end else if (current_loaded) begin
+        current_open <= bank_open[current.bank];
       end else begin
         current_known <= 1'b1;
         current_open  <= bank_open[current.bank];
-        current_hit   <= bank_open[current.bank] && bank_row[current.bank] == current.row;
+        current_hit   <= bank_open[current.bank] && current_match[current.bank];
       end
 
       if (load_upcoming) begin
@@ -404,64 +440,77 @@ module sdram_engine #(
   end
 
   // bank timers
+  // Each flag is worked out from what the applied command does to its bank and
+  // whether the counter runs out in this clock, not from the counter's next
+  // value, which would put the decrement and a zero test in front of it.
+  logic [3:0] here, activate, precharge, read, write;
+  logic       refresh;
   logic [3:0] bank_open_next;
   logic [3:0] rcd_next [4];
   logic [3:0] precharge_next [4];
   logic [3:0] active_next [4];
+  logic [3:0] rcd_done_next, precharge_done_next, active_done_next;
+  logic [3:0] precharge_low, active_low;
 
-  always_comb begin
-    bank_open_next = bank_open;
+  function automatic logic [3:0] count_down(logic [3:0] count);
+    return count != 0 ? count - 1'b1 : '0;
+  endfunction
+
+  function automatic logic [3:0] at_least(logic [3:0] count, logic [3:0] floor);
+    return count <= floor ? floor : count - 1'b1;
+  endfunction
+
+  assign refresh = command == CMD_REFRESH;
+
+  always_comb
     for (int b = 0; b < 4; b++) begin
-      rcd_next[b]       = rcd_count[b] != 0 ? rcd_count[b] - 1'b1 : '0;
-      precharge_next[b] = precharge_count[b] != 0 ? precharge_count[b] - 1'b1 : '0;
-      active_next[b]    = active_count[b] != 0 ? active_count[b] - 1'b1 : '0;
-    end
+      here[b]      = command_bank == 2'(b);
+      activate[b]  = command == CMD_ACTIVE && here[b];
+      precharge[b] = command == CMD_PRECHARGE && here[b] || command == CMD_PRECHARGE_ALL && bank_open[b];
+      read[b]      = command == CMD_READ && here[b];
+      write[b]     = command == CMD_WRITE && here[b];
 
-    case (command)
-      CMD_ACTIVE: begin
-        bank_open_next[command_bank] = 1'b1;
-        rcd_next[command_bank]       = spacing(T_RCD);
-        precharge_next[command_bank] = spacing(T_RAS);
-        active_next[command_bank]    = spacing(T_RC);
-      end
-      CMD_PRECHARGE: begin
-        bank_open_next[command_bank] = 1'b0;
-        if (active_count[command_bank] <= spacing(T_RP))
-          active_next[command_bank] = spacing(T_RP);
-      end
-      CMD_PRECHARGE_ALL: begin
-        bank_open_next = '0;
-        for (int b = 0; b < 4; b++)
-          if (bank_open[b] && active_count[b] <= spacing(T_RP))
-            active_next[b] = spacing(T_RP);
-      end
-      CMD_REFRESH:
-        for (int b = 0; b < 4; b++)
-          active_next[b] = spacing(T_RFC);
-      CMD_READ:
-        if (precharge_count[command_bank] <= spacing(BL))
-          precharge_next[command_bank] = spacing(BL);
-      CMD_WRITE:
-        if (precharge_count[command_bank] <= spacing(BL - 1 + T_WR))
-          precharge_next[command_bank] = spacing(BL - 1 + T_WR);
-      default: ;
-    endcase
-  end
+      bank_open_next[b] = activate[b] || bank_open[b] && !precharge[b];
+
+      rcd_next[b]       = activate[b] ? spacing(T_RCD) : count_down(rcd_count[b]);
+      precharge_next[b] = activate[b] ? spacing(T_RAS)
+                        : read[b]     ? at_least(precharge_count[b], spacing(BL))
+                        : write[b]    ? at_least(precharge_count[b], spacing(BL - 1 + T_WR))
+                        : count_down(precharge_count[b]);
+      active_next[b]    = activate[b]  ? spacing(T_RC)
+                        : refresh      ? spacing(T_RFC)
+                        : precharge[b] ? at_least(active_count[b], spacing(T_RP))
+                        : count_down(active_count[b]);
+
+      precharge_low[b] = precharge_count[b] <= 1;
+      active_low[b]    = active_count[b] <= 1;
+
+      rcd_done_next[b]       = activate[b] ? spacing(T_RCD) == 0 : rcd_count[b] <= 1;
+      precharge_done_next[b] = activate[b] ? spacing(T_RAS) == 0
+                             : read[b]     ? spacing(BL) == 0 && precharge_low[b]
+                             : write[b]    ? spacing(BL - 1 + T_WR) == 0 && precharge_low[b]
+                             : precharge_low[b];
+      active_done_next[b]    = activate[b]  ? spacing(T_RC) == 0
+                             : refresh      ? spacing(T_RFC) == 0
+                             : precharge[b] ? spacing(T_RP) == 0 && active_low[b]
+                             : active_low[b];
+    end
 
   always_ff @(posedge clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
-      bank_open      <= '0;
-      rrd_count      <= '0;
-      read_gap       <= '0;
-      write_gap      <= '0;
-      rrd_done       <= 1'b1;
-      read_ready     <= 1'b1;
-      write_ready    <= 1'b1;
-      precharge_done <= '1;
-      active_done    <= '1;
-      can_access     <= '0;
-      can_precharge  <= '0;
-      can_activate   <= '1;
+      bank_open          <= '0;
+      rrd_count          <= '0;
+      read_gap           <= '0;
+      write_gap          <= '0;
+      rrd_done           <= 1'b1;
+      read_ready         <= 1'b1;
+      write_ready        <= 1'b1;
+      all_precharge_done <= 1'b1;
+      all_active_done    <= 1'b1;
+      any_open           <= 1'b0;
+      can_access         <= '0;
+      can_precharge      <= '0;
+      can_activate       <= '1;
       for (int b = 0; b < 4; b++) begin
         bank_row[b]        <= '0;
         rcd_count[b]       <= '0;
@@ -496,16 +545,27 @@ module sdram_engine #(
         default: ;
       endcase
 
-      bank_open <= bank_open_next;
+      bank_open          <= bank_open_next;
+      any_open           <= command == CMD_ACTIVE
+                            || command != CMD_PRECHARGE_ALL && (bank_open & ~(precharge & here)) != 0;
+      all_precharge_done <= command == CMD_ACTIVE ? spacing(T_RAS) == 0 && &(precharge_low | here)
+                          : command == CMD_READ ? spacing(BL) == 0 && &precharge_low
+                          : command == CMD_WRITE ? spacing(BL - 1 + T_WR) == 0 && &precharge_low
+                          : &precharge_low;
+      all_active_done    <= command == CMD_ACTIVE ? spacing(T_RC) == 0 && &(active_low | here)
+                          : command == CMD_REFRESH ? spacing(T_RFC) == 0
+                          : command == CMD_PRECHARGE ? spacing(T_RP) == 0 && &active_low
+                          : command == CMD_PRECHARGE_ALL ? (spacing(T_RP) == 0 || !any_open) && &active_low
+                          : &active_low;
       for (int b = 0; b < 4; b++) begin
         rcd_count[b]       <= rcd_next[b];
         precharge_count[b] <= precharge_next[b];
         active_count[b]    <= active_next[b];
-        precharge_done[b]  <= precharge_next[b] == 0;
-        active_done[b]     <= active_next[b] == 0;
-        can_access[b]      <= bank_open_next[b] && rcd_next[b] == 0;
-        can_precharge[b]   <= bank_open_next[b] && precharge_next[b] == 0;
-        can_activate[b]    <= !bank_open_next[b] && active_next[b] == 0;
+        can_access[b]      <= activate[b] ? spacing(T_RCD) == 0
+                            : bank_open[b] && !precharge[b] && rcd_done_next[b];
+        can_precharge[b]   <= activate[b] ? spacing(T_RAS) == 0
+                            : bank_open[b] && !precharge[b] && precharge_done_next[b];
+        can_activate[b]    <= !activate[b] && !(bank_open[b] && !precharge[b]) && active_done_next[b];
       end
     end
   end
@@ -626,9 +686,36 @@ module sdram_engine #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The hit flags may lag the banks, so every access is checked against the
+  // row that is really open in its bank.
+  always_ff @(posedge clk)
+    if (engine_rst_n && (command == CMD_READ || command == CMD_WRITE)
+        && !(bank_open[command_bank] && bank_row[command_bank] == current.row))
+      $error("sdram_engine: access to bank %0d row %0h with row %0h open %0d", command_bank,
+             current.row, bank_row[command_bank], bank_open[command_bank]);
+
+  // The flags worked out ahead are held against the counters they stand for.
+  always_ff @(posedge clk)
+    if (engine_rst_n) begin
+      for (int b = 0; b < 4; b++)
+        if (can_access[b] != (bank_open[b] && rcd_count[b] == 0)
+            || can_precharge[b] != (bank_open[b] && precharge_count[b] == 0)
+            || can_activate[b] != (!bank_open[b] && active_count[b] == 0))
+          $error("sdram_engine: flag of bank %0d does not match its counters", b);
+      if (all_precharge_done != (precharge_count[0] == 0 && precharge_count[1] == 0
+                                 && precharge_count[2] == 0 && precharge_count[3] == 0)
+          || all_active_done != (active_count[0] == 0 && active_count[1] == 0
+                                 && active_count[2] == 0 && active_count[3] == 0)
+          || any_open != (bank_open != 0) || refresh_tick != (refresh_timer == 0)
+          || current_valid && current_last != (current.bursts == 1))
+        $error("sdram_engine: flag does not match its counter");
+    end
+`endif
+
   // status
   assign data_cycle = writing || read_count != 0;
-  assign busy = running && (current_valid || upcoming_valid || req_valid || refresh_due
+  assign busy = running && (current_valid || upcoming_valid || request_valid || req_valid || refresh_due
                           || writing || read_count != 0 || read_shift != 0);
 
 endmodule

@@ -5,8 +5,10 @@
 // registered state only, so the reader's pop, which often depends on the word
 // at the head, never reaches the RAM's enables. A read takes two cycles, and
 // a read is started only while the buffer has room for it beside the two that
-// may be on the way, which still lets a word leave every cycle. A flush empties
-// it in one clock.
+// may be on the way, which still lets a word leave every cycle. The tag flags
+// of the head word are flops of their own, loaded for the word that will be at
+// the head after each edge, so the reader decides on them without the buffer
+// select. A flush empties it in one clock.
 module sdram_fifo (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,6 +46,7 @@ module sdram_fifo (
   logic [3:0]  buffer_data, buffer_row_start, buffer_row_end;
   logic [1:0]  buffer_write, buffer_read;
   logic [2:0]  buffered;
+  logic        head_data, head_row_start, head_row_end;
 
   // The room flag is registered from the fill one cycle back, so it can stay
   // low for a cycle after a place frees up.
@@ -124,49 +127,89 @@ module sdram_fifo (
     end
   end
 
-  assign out_valid = buffered != 0;
+  // head flags
+  // The word at the head after an edge is the next one when a word leaves, else
+  // the same one, and in either case the word landing in that edge when the
+  // buffer holds no word ahead of it. A word that leaves while none follows
+  // leaves flags that are not looked at until a word lands.
+  logic       land_data, land_row_start, land_row_end;
+  logic [1:0] after_pop;
+
+  assign land_data      = ram_data[35:32] == TAG_DATA;
+  assign land_row_start = ram_data[35:32] == TAG_ROW_START;
+  assign land_row_end   = ram_data[35:32] == TAG_ROW_END;
+  assign after_pop      = buffer_read + 1'b1;
+
+  always_ff @(posedge clk)
+    if (pop) begin
+      head_data      <= buffered == 1 ? land_data : buffer_data[after_pop];
+      head_row_start <= buffered == 1 ? land_row_start : buffer_row_start[after_pop];
+      head_row_end   <= buffered == 1 ? land_row_end : buffer_row_end[after_pop];
+    end else if (buffered == 0) begin
+      head_data      <= land_data;
+      head_row_start <= land_row_start;
+      head_row_end   <= land_row_end;
+    end
+
+  assign out_valid        = buffered != 0;
   assign out_data         = buffer[buffer_read];
-  assign out_is_data      = buffer_data[buffer_read];
-  assign out_is_row_start = buffer_row_start[buffer_read];
-  assign out_is_row_end   = buffer_row_end[buffer_read];
+  assign out_is_data      = head_data;
+  assign out_is_row_start = head_row_start;
+  assign out_is_row_end   = head_row_end;
 
   // Occupancy, counted from registered handshakes to keep the pop off the
-  // carry chains. The count can lag by a word either way for one cycle.
+  // carry chains. The count can lag by a word either way for one cycle. The
+  // marker flag is set with the count, from the count before the step.
   logic push_q, pop_q, push_marker_q, pop_marker_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_q        <= 1'b0;
-      pop_q         <= 1'b0;
-      push_marker_q <= 1'b0;
-      pop_marker_q  <= 1'b0;
-      count         <= '0;
-      markers       <= '0;
+      push_q          <= 1'b0;
+      pop_q           <= 1'b0;
+      push_marker_q   <= 1'b0;
+      pop_marker_q    <= 1'b0;
+      count           <= '0;
+      markers         <= '0;
+      markers_present <= 1'b0;
     end else if (flush) begin
-      push_q        <= 1'b0;
-      pop_q         <= 1'b0;
-      push_marker_q <= 1'b0;
-      pop_marker_q  <= 1'b0;
-      count         <= '0;
-      markers       <= '0;
+      push_q          <= 1'b0;
+      pop_q           <= 1'b0;
+      push_marker_q   <= 1'b0;
+      pop_marker_q    <= 1'b0;
+      count           <= '0;
+      markers         <= '0;
+      markers_present <= 1'b0;
     end else begin
-      push_q        <= push;
-      pop_q         <= pop;
-      push_marker_q <= push && in_data[35:32] != TAG_DATA;
-      pop_marker_q  <= pop && !out_is_data;
+      push_q          <= push;
+      pop_q           <= pop;
+      push_marker_q   <= push && in_data[35:32] != TAG_DATA;
+      pop_marker_q    <= pop && !out_is_data;
       case ({push_q, pop_q})
         2'b10:   count <= count + 1'b1;
         2'b01:   count <= count - 1'b1;
         default: ;
       endcase
       case ({push_marker_q, pop_marker_q})
-        2'b10:   markers <= markers + 1'b1;
-        2'b01:   markers <= markers - 1'b1;
-        default: ;
+        2'b10: begin
+          markers         <= markers + 1'b1;
+          markers_present <= 1'b1;
+        end
+        2'b01: begin
+          markers         <= markers - 1'b1;
+          markers_present <= markers != 1;
+        end
+        default: markers_present <= markers != 0;
       endcase
     end
   end
 
-  assign markers_present = markers != 0;
+`ifndef SYNTHESIS
+  // The head flags and the marker flag are held against what they stand for.
+  always_ff @(posedge clk)
+    if (markers_present != (markers != 0)
+        || buffered != 0 && {head_data, head_row_start, head_row_end}
+           != {buffer_data[buffer_read], buffer_row_start[buffer_read], buffer_row_end[buffer_read]})
+      $error("sdram_fifo: head or marker flag does not match the buffer");
+`endif
 
 endmodule

@@ -74,8 +74,7 @@ module sdram_frames #(
 
   // latest settings snapshot
   head_cfg_t   latest_cfg;
-  logic        snapshot_valid;
-  logic [15:0] snapshot_frame;
+  logic [1:0]  snapshot_match;
 
   // dropped frame count
   logic        dropped_valid;
@@ -107,7 +106,8 @@ module sdram_frames #(
   logic       query_buffer;
   logic       query_take, query_accept, query_drop_new;
   logic [10:0] query_position;
-  logic       in_range, row_dropped, row_without_start;
+  logic       row_query_seen;
+  logic       in_range, first_sub, row_dropped, row_without_start;
   logic [1:0] other_frame;
   logic [1:0] later_position;
   logic       opens_frame, lacks_start;
@@ -116,26 +116,37 @@ module sdram_frames #(
   assign query_buffer   = row_frame[0];
   assign query_position = {row_sub, row_index};
 
-  // The writer holds its row start fields while it waits for the answer, so
-  // the comparisons are registered and the answer follows a cycle later. The
-  // fields compared here change only when a query is answered. Both buffers
-  // are compared and the row's buffer is picked after the flops, which keeps
-  // the buffer select out of the wide compares.
-  assign row_dropped       = dropped_valid && dropped_frame == row_frame;
-  assign row_without_start = no_start_valid && no_start_frame == row_frame;
+  // a > b as the borrow of b - a, which keeps the compare on the carry chain
+  function automatic logic above(logic [10:0] a, logic [10:0] b);
+    return 1'(({1'b0, b} - {1'b0, a}) >> 11);
+  endfunction
+
+  // The writer holds its row start fields until it has its answer, so the
+  // answer is worked out in two registered steps: the wide compares of the
+  // fields, then the decision for both buffers with the row's buffer picked
+  // last. The query is seen here a clock after it is raised, so both steps
+  // are done when the state machine takes it. A query is not seen again in
+  // the clock after its answer.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      row_query_seen <= 1'b0;
+    else
+      row_query_seen <= row_query && state != QUERY;
 
   always_ff @(posedge clk) begin
-    in_range    <= row_index < 8'(ROWS);
-    opens_frame <= row_index < 8'(ROWS) && row_sub == 3'd0 && !row_dropped;
-    lacks_start <= row_index < 8'(ROWS) && row_sub != 3'd0 && !row_dropped && !row_without_start;
+    in_range          <= row_index < 8'(ROWS);
+    first_sub         <= row_sub == 3'd0;
+    row_dropped       <= dropped_valid && dropped_frame == row_frame;
+    row_without_start <= no_start_valid && no_start_frame == row_frame;
     for (int b = 0; b < 2; b++) begin
       other_frame[b]    <= buffer_frame[b] != row_frame;
-      later_position[b] <= query_position > last_position[b];
+      later_position[b] <= above(query_position, last_position[b]);
     end
   end
 
-  // The answer is worked out for both buffers and the row's buffer picked
-  // last, to keep the buffer select off the front of the decision.
+  assign opens_frame = in_range && first_sub && !row_dropped;
+  assign lacks_start = in_range && !first_sub && !row_dropped && !row_without_start;
+
   always_comb
     for (int b = 0; b < 2; b++) begin
       known_frame[b] = assigned[b] && !other_frame[b];
@@ -151,17 +162,19 @@ module sdram_frames #(
 
   // A row of a later subframe whose frame never took a buffer and was not dropped
   // means that the frame's subframe 0 was lost, whether or not its buffer was free.
-  assign query_no_start = lacks_start && !known_frame[query_buffer];
-  assign query_take     = take[query_buffer];
-  assign query_accept   = accept[query_buffer];
-  assign query_drop_new = drop_new[query_buffer];
+  always_ff @(posedge clk) begin
+    query_no_start <= lacks_start && !known_frame[query_buffer];
+    query_take     <= take[query_buffer];
+    query_accept   <= accept[query_buffer];
+    query_drop_new <= drop_new[query_buffer];
+  end
 
   assign ready       = state != CLEAR;
   assign row_answer  = state == QUERY;
   assign row_accept  = query_accept;
   assign row_buffer  = query_buffer;
   assign row_end_ack = state == MARK;
-  assign wb_end_ack  = state == IDLE && !row_query && !row_end && wb_end;
+  assign wb_end_ack  = state == IDLE && !row_query_seen && !row_end && wb_end;
   assign check_done  = state == CHECK;
   assign check_good  = mask_value == 8'hFF;
 
@@ -250,7 +263,7 @@ module sdram_frames #(
             wipe_buffer   <= !wipe_pending[0];
             clear_address <= {!wipe_pending[0], 8'd0};
             state         <= WIPE;
-          end else if (row_query) begin
+          end else if (row_query_seen) begin
             state <= QUERY;
           end else if (row_end) begin
             state <= MARK_READ;
@@ -369,7 +382,9 @@ module sdram_frames #(
 
   // Settings kept with each buffer. A buffer takes the newest snapshot a
   // cycle after a frame takes it, and again when its own frame's snapshot
-  // comes later, up to the frame start.
+  // comes later, up to the frame start. The snapshot's frame is compared as
+  // it arrives. A frame that takes its buffer in that same clock is missed by
+  // the compare, but it takes the new snapshot through the first rule.
   logic [1:0] cfg_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -377,17 +392,14 @@ module sdram_frames #(
       cfg_load       <= '0;
       latest_cfg     <= HEAD_CFG_RESET;
       buffer_cfg     <= {2{HEAD_CFG_RESET}};
-      snapshot_valid <= 1'b0;
-      snapshot_frame <= '0;
+      snapshot_match <= '0;
     end else begin
       if (frame_cfg_valid)
         latest_cfg <= frame_cfg;
-      snapshot_valid <= frame_cfg_valid;
-      snapshot_frame <= frame_cfg_frame;
       for (int b = 0; b < 2; b++) begin
+        snapshot_match[b] <= frame_cfg_valid && frame_cfg_frame[0] == 1'(b) && buffer_frame[b] == frame_cfg_frame;
         cfg_load[b] <= (state == QUERY && query_take && query_buffer == 1'(b))
-                       || (snapshot_valid && snapshot_frame[0] == 1'(b) && in_use[b]
-                           && buffer_frame[b] == snapshot_frame && buffer_released[b] == 0);
+                       || (snapshot_match[b] && in_use[b] && buffer_released[b] == 0);
         if (cfg_load[b])
           buffer_cfg[b] <= latest_cfg;
       end

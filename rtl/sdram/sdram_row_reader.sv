@@ -83,11 +83,13 @@ module sdram_row_reader #(
   logic [7:0]  row;
   logic        row_invalid;
   logic [1:0]  settings_index;
+  logic [31:0] settings_word;
   logic        clear_pending;
   logic        cleared_frame;
   logic        abandon_pending;
-  logic        written_back;
+  logic        rows_level, reads_empty, written_back;
   logic [16:0] write_back_wait;
+  logic        wait_over;
 
   // transfer walk within a row
   logic [2:0]  chunk;
@@ -123,6 +125,8 @@ module sdram_row_reader #(
       room_for_transfer <= 1'b0;
       room_for_marker   <= 1'b0;
       model_ready       <= 1'b0;
+      rows_level        <= 1'b0;
+      reads_empty       <= 1'b0;
       written_back      <= 1'b0;
       frame_released    <= 1'b0;
       row_released      <= 1'b0;
@@ -130,13 +134,17 @@ module sdram_row_reader #(
       room_for_transfer <= 12'(fifo_count) + 12'(in_flight) <= 12'(FIFO_CAPACITY - SPARE - 64);
       room_for_marker   <= in_flight == 0 && fifo_count < 11'(FIFO_CAPACITY - SPARE);
       model_ready       <= rows_started - rows_written_back < 16'(ROWS);
-      written_back      <= rows_started == rows_written_back && in_flight == 0 && fifo_count == 0;
+      rows_level        <= rows_started == rows_written_back;
+      reads_empty       <= in_flight == 0 && fifo_count == 0;
+      written_back      <= rows_level && reads_empty;
       frame_released    <= buffer_released[buffer] != 0;
       row_released      <= buffer_released[buffer] > row;
     end
   end
 
-  // the room flags show our own push a cycle late, so markers never go out back to back
+  // The room flags show our own push a cycle late, so markers never go out back
+  // to back. The states test marker_ok, and the release in FRAME_START, rather
+  // than the decoded push.
   assign marker_ok = room_for_marker && !marker_push_q;
 
   always_comb begin
@@ -149,11 +157,7 @@ module sdram_row_reader #(
       end
       SETTINGS: begin
         marker_push = marker_ok;
-        case (settings_index)
-          2'd0:    marker = {TAG_CONFIG, buffer_cfg[buffer][31:0]};
-          2'd1:    marker = {TAG_CONFIG, buffer_cfg[buffer][63:32]};
-          default: marker = {TAG_CONFIG, 22'd0, buffer_cfg[buffer][73:64]};
-        endcase
+        marker      = {TAG_CONFIG, settings_word};
       end
       ROW_START: begin
         marker_push = marker_ok;
@@ -178,7 +182,7 @@ module sdram_row_reader #(
   assign check_buffer     = buffer;
   assign check_row        = row;
   assign req_valid        = state == TRANSFER && room_for_transfer;
-  assign read_done        = state == FRAME_END && marker_push;
+  assign read_done        = state == FRAME_END && marker_ok;
   assign read_done_buffer = buffer;
   assign flush_request    = state == CLEAR;
   assign abandoning       = abandon_pending || state == DRAIN || state == DROP;
@@ -201,30 +205,118 @@ module sdram_row_reader #(
     end
   end
 
+  // Row and transfer walk. Each of these registers is read only in states
+  // that come after the one that sets it, so it is set whether or not an
+  // abandon takes the state machine away in the same clock, and the abandon
+  // stays out of its enables.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row             <= '0;
+      row_invalid     <= 1'b0;
+      settings_index  <= '0;
+      settings_word   <= '0;
+      cleared_frame   <= 1'b0;
+      write_back_wait <= '0;
+      wait_over       <= 1'b0;
+      chunk           <= '0;
+      part            <= '0;
+      chunk_col       <= '0;
+      model_bank      <= '0;
+      model_col       <= '0;
+      last_transfer   <= 1'b0;
+      granted_model   <= 1'b0;
+    end else begin
+      // Markers never go out back to back, so a settings word taken a clock
+      // after its index changes is ready for the next push.
+      case (settings_index)
+        2'd0:    settings_word <= buffer_cfg[buffer][31:0];
+        2'd1:    settings_word <= buffer_cfg[buffer][63:32];
+        default: settings_word <= {22'd0, buffer_cfg[buffer][73:64]};
+      endcase
+
+      case (state)
+        FRAME_WAIT: begin
+          cleared_frame   <= clear_pending || buffer_clear[buffer];
+          write_back_wait <= '0;
+          wait_over       <= 1'b0;
+        end
+
+        // wait_over is set with the count's last step, so it tells the count
+        // at its limit without a compare in front of the state
+        CLEAR_WAIT:
+          if (!wait_over) begin
+            write_back_wait <= write_back_wait + 1'b1;
+            wait_over       <= write_back_wait == 17'(WRITE_BACK_LIMIT - 1);
+          end
+
+        FRAME_START:
+          if (marker_ok && frame_released) begin
+            settings_index <= '0;
+            row            <= '0;
+          end
+
+        SETTINGS:
+          if (marker_ok)
+            settings_index <= settings_index + 1'b1;
+
+        ROW_CHECK:
+          if (check_done)
+            row_invalid <= !check_good;
+
+        ROW_START:
+          if (marker_ok) begin
+            chunk         <= '0;
+            part          <= '0;
+            chunk_col     <= '0;
+            model_bank    <= '0;
+            model_col     <= '0;
+            last_transfer <= 1'b0;
+          end
+
+        TRANSFER:
+          granted_model <= part[3];
+
+        // step to the next transfer while the words in flight count the grant
+        GRANTED: begin
+          if (part[3]) begin
+            if (model_col == 9'd256) begin
+              model_col  <= '0;
+              model_bank <= model_bank + 1'b1;
+            end else begin
+              model_col <= model_col + 9'd64;
+            end
+          end
+          if (part == 4'd11) begin
+            part          <= '0;
+            chunk         <= chunk + 1'b1;
+            chunk_col     <= chunk_col + 9'd48;
+            last_transfer <= chunk == 3'd4;
+          end else begin
+            part <= part + 1'b1;
+          end
+        end
+
+        ROW_END:
+          if (marker_ok)
+            row <= row + 1'b1;
+
+        default: ;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state             <= IDLE;
       buffer            <= 1'b1;
       frame             <= '0;
-      row               <= '0;
-      row_invalid       <= 1'b0;
-      settings_index    <= '0;
       clear_pending     <= 1'b1;
-      cleared_frame     <= 1'b0;
       abandon_pending   <= 1'b0;
-      write_back_wait   <= '0;
       read_active       <= 1'b0;
-      chunk             <= '0;
-      part              <= '0;
-      chunk_col         <= '0;
-      model_bank        <= '0;
-      model_col         <= '0;
       in_flight         <= '0;
       rows_started      <= '0;
       rows_written_back <= '0;
       marker_push_q     <= 1'b0;
-      last_transfer     <= 1'b0;
-      granted_model     <= 1'b0;
     end else begin
       marker_push_q <= marker_push;
 
@@ -262,38 +354,27 @@ module sdram_row_reader #(
               end
             end
 
-          FRAME_WAIT: begin
-            cleared_frame   <= clear_pending || buffer_clear[buffer];
-            write_back_wait <= '0;
-            state           <= clear_pending || buffer_clear[buffer] ? CLEAR_WAIT : FRAME_START;
-          end
+          FRAME_WAIT:
+            state <= clear_pending || buffer_clear[buffer] ? CLEAR_WAIT : FRAME_START;
 
-          CLEAR_WAIT: begin
-            if (write_back_wait != 17'(WRITE_BACK_LIMIT))
-              write_back_wait <= write_back_wait + 1'b1;
-            if ((written_back || write_back_wait == 17'(WRITE_BACK_LIMIT)) && !flush_done)
+          CLEAR_WAIT:
+            if ((written_back || wait_over) && !flush_done)
               state <= CLEAR;
-          end
 
           CLEAR:
             if (flush_done)
               state <= FRAME_START;
 
           FRAME_START:
-            if (marker_push) begin
-              clear_pending  <= 1'b0;
-              read_active    <= 1'b1;
-              settings_index <= '0;
-              row            <= '0;
-              state          <= SETTINGS;
+            if (marker_ok && frame_released) begin
+              clear_pending <= 1'b0;
+              read_active   <= 1'b1;
+              state         <= SETTINGS;
             end
 
           SETTINGS:
-            if (marker_push) begin
-              settings_index <= settings_index + 1'b1;
-              if (settings_index == 2'd2)
-                state <= ROW_WAIT;
-            end
+            if (marker_ok && settings_index == 2'd2)
+              state <= ROW_WAIT;
 
           ROW_WAIT:
             if (row_released && model_ready)
@@ -301,67 +382,38 @@ module sdram_row_reader #(
 
           ROW_CHECK:
             if (check_done) begin
-              row_invalid  <= !check_good;
               rows_started <= rows_started + 1'b1;
               state        <= ROW_START;
             end
 
           ROW_START:
-            if (marker_push) begin
-              chunk         <= '0;
-              part          <= '0;
-              chunk_col     <= '0;
-              model_bank    <= '0;
-              model_col     <= '0;
-              last_transfer <= 1'b0;
-              state         <= TRANSFER;
-            end
+            if (marker_ok)
+              state <= TRANSFER;
 
           TRANSFER:
             if (req_grant) begin
-              state         <= GRANTED;
-              granted_model <= part[3];
+              state <= GRANTED;
             end else if (abandon_pending) begin
               abandon_pending <= 1'b0;
               state           <= DRAIN;
             end
 
-          // step to the next transfer while the words in flight count the grant
-          GRANTED: begin
+          GRANTED:
             state <= SETTLE;
-            if (part[3]) begin
-              if (model_col == 9'd256) begin
-                model_col  <= '0;
-                model_bank <= model_bank + 1'b1;
-              end else begin
-                model_col <= model_col + 9'd64;
-              end
-            end
-            if (part == 4'd11) begin
-              part          <= '0;
-              chunk         <= chunk + 1'b1;
-              chunk_col     <= chunk_col + 9'd48;
-              last_transfer <= chunk == 3'd4;
-            end else begin
-              part <= part + 1'b1;
-            end
-          end
 
           // the room flags catch up with the grant
           SETTLE:
             state <= last_transfer ? ROW_END : TRANSFER;
 
           ROW_END:
-            if (marker_push) begin
-              row   <= row + 1'b1;
+            if (marker_ok)
               state <= row == 8'(ROWS - 1) ? FRAME_END : ROW_NEXT;
-            end
 
           ROW_NEXT:
             state <= ROW_WAIT;
 
           FRAME_END:
-            if (marker_push) begin
+            if (marker_ok) begin
               read_active <= 1'b0;
               state       <= IDLE;
             end

@@ -56,7 +56,12 @@ module sdram_row_writer #(
   localparam int ROW_WORDS = MODEL ? 1280 : 240;
 
   function automatic logic [6:0] transfer_size(logic [10:0] words);
-    return words >= 64 ? 7'd64 : 7'(words);
+    return words[10:6] != 0 ? 7'd64 : 7'(words);
+  endfunction
+
+  // a > b as the borrow of b - a, which keeps the compare on the carry chain
+  function automatic logic above(logic [10:0] a, logic [10:0] b);
+    return 1'(({1'b0, b} - {1'b0, a}) >> 11);
   endfunction
 
   typedef enum logic [2:0] {HEAD, QUERY, REQUEST, TAKE, FINISH} state_t;
@@ -69,7 +74,9 @@ module sdram_row_writer #(
   logic        buffer;
   logic [10:0] remaining;
   logic [6:0]  want;
+  logic [10:0] want_more;
   logic [6:0]  takes_left;
+  logic        take_last;
   logic [1:0]  bank;
   logic [8:0]  col;
   logic        drop_pending, dropping;
@@ -99,22 +106,65 @@ module sdram_row_writer #(
   // The transfer size follows the words left a cycle later, and the fill
   // comparison another cycle later, so no request is made until both have
   // settled. The FIFO count runs up to a word ahead and the comparison a
-  // cycle behind, so two spare words are asked for.
+  // cycle behind, so two spare words are asked for. The size plus one is a
+  // register of its own to keep the adder out of the comparison.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      want   <= '0;
-      enough <= 1'b0;
-      settle <= '0;
+      want      <= '0;
+      want_more <= 11'd1;
+      enough    <= 1'b0;
+      settle    <= '0;
     end else begin
-      want   <= transfer_size(remaining);
-      enough <= fifo_count > 11'(want) + 11'd1;
-      if (state == QUERY || (state == TAKE && take && takes_left == 1))
+      want      <= transfer_size(remaining);
+      want_more <= remaining[10:6] != 0 ? 11'd65 : remaining + 11'd1;
+      enough    <= above(fifo_count, want_more);
+      if (state == QUERY || (state == TAKE && take && take_last))
         settle <= 2'd3;
       else if (settle != 0)
         settle <= settle - 1'b1;
     end
 
   assign want_stable = settle == 0;
+
+  // Transfer walk. A drop never comes in TAKE, and a row start loads these
+  // again, so they change whether or not a drop is taken in the same clock,
+  // and the drop stays out of their enables.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      buffer    <= 1'b0;
+      remaining <= '0;
+      row_full  <= 1'b0;
+      bank      <= '0;
+      col       <= '0;
+    end else if (state == QUERY) begin
+      buffer    <= row_buffer;
+      remaining <= 11'(ROW_WORDS);
+      row_full  <= 1'b0;
+      bank      <= MODEL ? 2'd0 : row_sub[1:0];
+      col       <= '0;
+    end else if (state == TAKE && take && take_last) begin
+      remaining <= remaining - 11'(want);
+      row_full  <= remaining == 11'(want);
+      if (MODEL && col == 9'd256) begin
+        col  <= '0;
+        bank <= bank + 1'b1;
+      end else begin
+        col <= col + 9'(want);
+      end
+    end
+
+  // The take count loads all through REQUEST, so the grant reaches only the state.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      takes_left <= '0;
+      take_last  <= 1'b0;
+    end else if (state == REQUEST) begin
+      takes_left <= want;
+      take_last  <= want == 1;
+    end else if (state == TAKE && take) begin
+      takes_left <= takes_left - 1'b1;
+      take_last  <= takes_left == 2;
+    end
 
   assign idle     = state == HEAD && !in_row && !head_valid && fifo_count == 0;
   assign dropping = (drop || drop_pending) && state != TAKE && !(state == REQUEST && req_grant);
@@ -125,12 +175,6 @@ module sdram_row_writer #(
       in_row     <= 1'b0;
       row_bad    <= 1'b0;
       crc_error  <= 1'b0;
-      buffer     <= 1'b0;
-      remaining  <= '0;
-      row_full   <= 1'b0;
-      takes_left <= '0;
-      bank       <= '0;
-      col        <= '0;
       row_frame  <= '0;
       row_sub    <= '0;
       row_index  <= '0;
@@ -177,38 +221,21 @@ module sdram_row_writer #(
         QUERY:
           if (MODEL || row_answer) begin
             in_row    <= MODEL ? row_index < 8'(ROWS) : row_accept;
-            buffer    <= row_buffer;
             row_bad   <= 1'b0;
             crc_error <= 1'b0;
-            remaining <= 11'(ROW_WORDS);
-            row_full  <= 1'b0;
-            bank      <= MODEL ? 2'd0 : row_sub[1:0];
-            col       <= '0;
             state     <= HEAD;
           end
 
         REQUEST:
-          if (req_grant) begin
-            takes_left <= want;
-            state      <= TAKE;
-          end
+          if (req_grant)
+            state <= TAKE;
 
         TAKE:
           if (take) begin
             if (!head_is_data)
               row_bad <= 1'b1;
-            takes_left <= takes_left - 1'b1;
-            if (takes_left == 1) begin
-              remaining <= remaining - 11'(want);
-              row_full  <= remaining == 11'(want);
-              state     <= HEAD;
-              if (MODEL && col == 9'd256) begin
-                col  <= '0;
-                bank <= bank + 1'b1;
-              end else begin
-                col <= col + 9'(want);
-              end
-            end
+            if (take_last)
+              state <= HEAD;
           end
 
         default:
@@ -219,5 +246,21 @@ module sdram_row_writer #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // The take and size flags are held against the counts they stand for, from
+  // the first reset on.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (reset_seen && (state == TAKE && take_last != (takes_left == 1) || want_more != 11'(want) + 11'd1))
+      $error("sdram_row_writer: take or size flag does not match its count");
+`endif
 
 endmodule

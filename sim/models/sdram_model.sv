@@ -11,7 +11,9 @@
 // high the model takes the commands already on their way (FLIGHT_CLOCKS), one
 // precharge all within T_CLOSE of its start and no other command, and when it
 // ends the power-up rules apply again, because the controller initialises the
-// part after every reset. Every rule above still applies to these commands.
+// part after every reset. A reset shorter than the flight can end before a
+// command on its way arrives, so such a command is taken after the reset too.
+// Every rule above still applies to these commands.
 // The figures are assumed values of an IS42S32800-class part, -7, at CL3:
 //
 // | Check or output timing     | Assumed figure           |
@@ -107,7 +109,7 @@ module sdram_model #(
   int    initialisations = 0;
 
   // controller reset
-  bit      in_reset = 0, in_reset_seen = 0, reset_close = 0;
+  bit      in_reset = 0, in_reset_seen = 0, reset_close = 0, reset_flight = 0;
   realtime reset_start = 0.0;
   longint  reset_cycle = 0;
   int      reset_closes = 0;
@@ -361,16 +363,18 @@ module sdram_model #(
     end
     // A reset shorter than the close ends before its precharge all, which then
     // comes first after it. The power-up wait counts from that command.
-    reset_close = 0;
+    reset_close  = 0;
+    reset_flight = 0;
     if ((ctrl_in_reset || init_state == POWER) && command == PRECHARGE && a[10] && reset_closes == 0
         && in_reset_seen && now - reset_start <= T_CLOSE + SLACK) begin
       reset_close = 1;
       reset_closes++;
       if (!ctrl_in_reset)
         clock_start = now;
-    end else if (ctrl_in_reset && command != DESELECT && command != NOP && command != MODE
-                 && cycle - reset_cycle <= FLIGHT_CLOCKS) begin
-      // issued before the controller saw its reset
+    end else if ((ctrl_in_reset || init_state == POWER) && in_reset_seen && command != DESELECT
+                 && command != NOP && command != MODE && cycle - reset_cycle <= FLIGHT_CLOCKS) begin
+      // issued before the controller saw its reset, which may be over already
+      reset_flight = 1;
     end else if (ctrl_in_reset && command != DESELECT && command != NOP) begin
       fail("reset", $sformatf("command %s %s after the controller's reset started", command.name(),
                               show_time(now - reset_start)));
@@ -397,7 +401,7 @@ module sdram_model #(
     check_refresh(now);
 
     // initialisation order
-    if (init_state != RUNNING && command != DESELECT && command != NOP && !reset_close) begin
+    if (init_state != RUNNING && command != DESELECT && command != NOP && !reset_close && !reset_flight) begin
       case (init_state)
         POWER:
           if (command == PRECHARGE && a[10]) begin

@@ -1188,7 +1188,9 @@ module tb_sdram #(
           && normal.dut.core.engine.current.bank == normal.dut.core.subframe_bank
           && normal.dut.core.engine.current.row != normal.dut.core.subframe_row) begin
         force normal.dut.core.engine.refresh_timer = 12'd0;
+        force normal.dut.core.engine.refresh_tick = 1'b1;
         #1 release normal.dut.core.engine.refresh_timer;
+        release normal.dut.core.engine.refresh_tick;
         refreshes_moved++;
       end
   end

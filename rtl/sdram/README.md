@@ -18,12 +18,26 @@ Three tagged streams come in or go out, each through a 512-word FIFO in one bloc
 - The model writer writes each row of 1,280 write-back words in 20 transfers of 64 words.
 
 A fixed-priority arbiter passes transfers to the command engine: subframe writes first, then
-model writes when their FIFO is half full, then reads, then the remaining model writes. The
-engine keeps rows open and holds two transfers. While the bursts of one transfer go out back to
-back, it precharges and activates the bank of the next one in the free command slots, so a change
-of bank costs no data cycles. Commands are chosen on every other cycle and applied on the cycle
-after, which keeps choice and state update in separate cycles at 178 MHz. It refreshes every
-2,000 cycles (tREFI is 2,083) and runs the power-up sequence after reset.
+model writes when their FIFO is half full, then reads, then the remaining model writes. Reads and
+model writes are weighed against each other from the requests of the clock before, so a grant
+is a short decode of flops, while a subframe write still wins in the clock it asks. The engine
+keeps rows open and holds two transfers. A granted transfer is first taken into a request
+register, which loads on every clock, and moves into the engine's second slot a clock later, so
+the arbiter's decision reaches only that register's valid flag and not the enables of the slot.
+While the bursts of one transfer go out back to back, the engine precharges and activates the
+bank of the next one in the free command slots, so a change of bank costs no data cycles.
+Commands are chosen on every other cycle and applied on the cycle after, which keeps choice and
+state update in separate cycles at 178 MHz. It refreshes every 2,000 cycles (tREFI is 2,083) and
+runs the power-up sequence after reset.
+
+Every decision in the channel is kept to about four or five LUT levels from flops, because the
+whole image spreads a head's channel over a region and adds 4 to 6 ns of routing to a mem path.
+The bank flags are worked out from what the applied command does to each bank and whether its
+counter runs out in that clock, the FIFOs hold the tag flags of their head word in flops, the
+frame bookkeeping answers a row query from two registered steps a clock after it is asked, and
+wide compares are taken as the borrow of a subtraction on the carry chain. Simulation checks
+hold each flag that is worked out ahead against the counter or buffer it stands for, and every
+access against the row open in its bank (runs/sdram_ooc.md).
 
 For example, row 5 of frame 12 is read as: frame 12 is in buffer 0, so chunk 0 reads columns
 0 to 47 of SDRAM row 5 in banks 0, 1, 2 and 3 (subframes 0 to 3), then of row 261 in banks 0 to 3
@@ -143,15 +157,15 @@ use the lumped output timing of the top-level bench (see below).
 
 | Run | Result |
 |---|---|
-| Full frames, lines back to back, pipeline at its nominal rate, frame 1 arriving while frame 0 is processed | efficiency 86.75 %, bus use 74.41 %, no input stall, last row 15.54 ms after the last subframe |
+| Full frames, lines back to back, pipeline at its nominal rate, frame 1 arriving while frame 0 is processed | efficiency 85.86 %, bus use 74.41 %, no input stall, last row 15.54 ms after the last subframe |
 | Same, pipeline taking every word at once | efficiency 93.67 % |
-| 6-row frames, lines back to back, fast pipeline, slow corner | efficiency 93.56 % |
-| Out-of-context place and route of `sdram_core`, seeds 1 to 4 | 190.4, 191.4, 180.2, 191.4 MHz at a 178 MHz constraint |
-| Use of `sdram_core` (seed 1) | 1,635 LUT4, 321 CCU2C, 25 DPR16X4, 1,282 FF, 4 EBR |
+| 6-row frames, lines back to back, fast pipeline, slow corner | efficiency 93.13 % |
+| Out-of-context place and route of `sdram_core`, seeds 1 to 4 | 200.7, 197.5, 206.0, 186.0 MHz at a 178 MHz constraint |
+| Use of `sdram_core` (seed 1) | 1,813 LUT4, 340 CCU2C, 25 DPR16X4, 1,457 FF, 4 EBR |
 | I/O placement check on bank 6 pins (IOLOGIC) and bank 0 pins (SIOLOGIC) | all 56 pins registered in their I/O cells, read data in IDDRX1F (Q1) |
 | 6-row frames with the read capture as built, fast and slow corner | every word right, no SDRAM model error |
 | One frame with the capture before the fix (rising edge, `READ_EXTRA` 0, 270 degrees), fast and slow corner | every word but word 0 wrong (11,519 of 11,520), no SDRAM model error |
-| Frames closed early, 6 rows: `lost_start`, `held_buffer`, `close_in_row`, `stall_in_row`, `head_lost` | frame end 16,649, 53,087, 24,001, 23,837 and 23,837 cycles after the close (bounds 55,600, 107,200 and 55,600) |
+| Frames closed early, 6 rows: `lost_start`, `held_buffer`, `close_in_row`, `stall_in_row`, `head_lost` | frame end 16,647, 53,097, 23,993, 23,837 and 23,837 cycles after the close (bounds 55,600, 107,200 and 55,600) |
 | `lost_start` with 240 rows | frame end 779,863 cycles (5.85 ms) after the first row of frame 1 (bound 15.5 ms) |
 
 The I/O cells are not part of the out-of-context run, which has none, so the path from Q1 into
@@ -202,7 +216,9 @@ bench uses the same access and hold times.
 
 Each of the bench's checks is shown to fail on a deliberately broken input, the model's on a
 controller whose write recovery is one cycle short, the board checks on a late clock (tIH), on
-an output enable that arrives too early (both sides driving) and on a run without delays.
+an output enable that arrives too early (both sides driving) and on a run without delays. The
+engine's own check of its bank flags against their counters stops a run on a copy whose
+activate counter is taken as run out a clock early.
 
 Not covered here: the PLL jitter, CLKOS offset and clock skew terms of the budget, and the
 derate between early and late paths within a corner, which only the budget takes; a real
