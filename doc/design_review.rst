@@ -151,7 +151,11 @@ head equal).
        each acknowledge: restarts by register, a restart during a restart, a link loss, a
        receive-domain reset, a pipeline that never drains (cleared 0.73 ms after the
        request) and proc resets, with each step checked to wait for its acknowledge and
-       each check failing on a planted false acknowledge.
+       each check failing on a planted false acknowledge. The 0.98 ms limit of step 6 is
+       tested in the SDRAM testbench (``test_write_back_limit`` in ``tests/test_sdram.py``):
+       with a pipeline that never writes back, the downstream clear came 131,045 mem
+       clocks (0.983 ms) after the frame before had left, and 65,509 with the limit halved,
+       which fails the test.
    * - 8
      - eth_tx alone is reset while a result FIFO holds 200 words. Its read pointer
        clears but the write side does not, so 100 words are sent twice and every later
@@ -498,12 +502,12 @@ head equal).
      - The eth_tx row of *What a reset of one domain does* said only that queued rows are lost and that triggers and illumination stop until the reset ends. An eth_tx reset also powers every head down, resets the PHY for at least 15 ms and returns ``TRIG_RUN``, ``ILLUM_LIMIT`` and ``HEAD_ENABLE`` to their reset values.
      - medium
      - The row now lists the head power-down, the PHY reset, the link losses and what the host must set again.
-     - Top-level eth_tx reset alone, ``tests/test_top_resets.py`` (checks the stream, the first access after the reset and the illumination interlock, with the host setting the trigger and illumination again afterwards). Of the head and PHY pins only ``illum_en`` is checked across the reset at the top level.
+     - Top-level eth_tx reset alone, ``tests/test_top_resets.py`` (checks the stream, the first access after the reset and the illumination interlock, with the host setting the trigger and illumination again afterwards). A pin monitor in the top-level testbench checks in every run of that file that ``pwr_en``, ``rst_n``, ``trig`` and ``illum_en`` of every head are low 0.5 ns after the eth_tx reset falls and in every clock of it, with ``phy_rst_n`` low and the I2C lines released, and that MDC never rises while ``phy_rst_n`` is low. ``pin_problems`` then times the pins in eth_tx clocks (``TIME_SCALE`` 1,000): after the reset and after the power-up each head is powered 1,250 clocks after the reset ends and its sensor released 2,625 clocks after, ``phy_rst_n`` rises after 1,251 clocks and the first MDC edge comes 625 to 653 clocks after that. The monitor failed on a copy of ``ctrl_head_io`` whose power sequencer takes its reset synchronously, and ``test_pin_check_rejects_bad_records`` shows the timing check failing on bad records.
    * - K3
      - The clock and reset plan drove ``rst_n`` from the mem reset and ``pwr_en`` from ``HEAD_ENABLE``, against the power sequencer of the specification, so a mem reset alone would pulse every sensor reset for 0.3 us.
      - medium
      - One rule in both documents: the power sequencer drives both pins and only the eth_tx reset resets it. ``head_ready`` is listed with its crossing.
-     - ``tests/test_ctrl_head_io.py`` scenarios ``power`` and ``eth_reset``. At the top level only ``illum_en`` is checked across a mem reset (``tests/test_top_resets.py``), and a check of ``pwr_en``, ``rst_n`` and the I2C lines is not written.
+     - ``tests/test_ctrl_head_io.py`` scenarios ``power`` and ``eth_reset``. At the top level ``pin_problems`` in ``tests/test_top_resets.py`` allows ``pwr_en``, ``rst_n`` and ``phy_rst_n`` to change only at an eth_tx reset and in the power-up sequence after it, and the I2C lines to fall never, since those runs make no I2C transfer. The mem, proc, receive-domain and eth_rx resets of that file pass, and the check failed on a copy of ``itof_top`` that takes ``rst_n`` low with the mem reset.
    * - K4
      - A calibration load started by op 6 writes a heads gains, offsets and commit while the host may write the same registers, so a host write is silently overwritten, or a host commit activates a table half from the record and half old.
      - medium
@@ -528,7 +532,7 @@ head equal).
      - A restart flushes a row that the receiver has accepted but not yet copied into its FIFO (4.29 us of every 6.45 us at the full line rate), so that row goes out flagged invalid, where the interface said the frame is sent in full.
      - low
      - The interface now says that the last one or two accepted rows before a restart may be lost.
-     - The restart scene of ``tests/test_top.py`` compares with the model, which has the same rule. A case with the restart 2 us after a verdict is not written.
+     - The restart scene of ``tests/test_top.py`` compares with the model, which has the same rule. ``tests/test_restart_verdict.py`` runs one head from its pins to its result FIFO (``itof_head`` with the head link and SDRAM models) and restarts it 2 us after the verdict of row 4 of subframe 7, and in a second run of row 7. Of the rows accepted before the restart at most the last two may be missing in SDRAM (one was, the row being copied), every row marked good must match its packet, the closed frame must leave as eight whole rows flagged invalid exactly where a subframe row is missing, and the next frame must be written and sent whole. Calibration never stalls in these runs, so a second row lost in the receive FIFO is not exercised. The check failed on a copy of ``sdram_frames`` whose close releases no rows.
    * - K9
      - A restart written in the clocks before a mem reset waits out the reset in the command slot and then runs, and ``RESTARTS`` counted a restart whose later steps never ran.
      - low
@@ -538,12 +542,12 @@ head equal).
      - The high-water example contradicted the clear rule, the documents gave two snapshot formats and bounds, two eth_tx counters were missing from the list, and a write-1 clear of ``I2C_STATUS`` in the clock of a new NACK had no stated outcome.
      - low
      - One snapshot format (one counter a word, 1.5 us), all five eth_tx counters listed, the example corrected, and a hardware set wins over a same-clock clear.
-     - ``tests/test_ctrl.py`` scenarios ``counter_clears`` and ``snapshot_age``. The ``I2C_STATUS`` case is not written.
+     - ``tests/test_ctrl.py`` scenarios ``counter_clears`` and ``snapshot_age``. ``tests/test_ctrl_head_io.py`` scenario ``i2c_nack_clear`` writes 2 to ``I2C_STATUS`` in each clock from three before to three after the NACK of an address byte on a head with no sensor. Bit 1 must stay set after the write in the NACK's clock and every earlier one and be clear after a later one. It failed on a copy of ``ctrl_head_io`` in which the clear wins.
    * - K11
      - The calibration load figures ignored the crossing of each ``OFFSET`` write (1.74 ms, not 1.53 ms for four records), and three unanswered requests in a row put a reply outside the 25 us bound.
      - low
      - Figures corrected; the 25 us bound excludes status 3.
-     - None: not written yet (the load time is measured in ``ctrl_flash_tb`` but not asserted).
+     - ``test_calibration_load_time`` in ``tests/test_ctrl_global.py``: ``ctrl_flash_tb`` loads four good records and then four blank ones through a master port that answers as the register file is specified to (5 clocks after the request, an ``OFFSET`` write busy for 16 clocks after the one before it), and with ``+host_busy`` 15 clocks later on every write. The loads took 1.698 ms (about 1.74 ms stated), 1.843 ms with the host busy (2.05 ms bound) and 1.329 ms for the blank records (1.33 ms). The register file itself is not in this testbench, so the figures rest on its stated timing. The check failed when the loader waited four clocks more before each write (1.780 ms).
    * - K12
      - ``trig`` was driven while a heads ``pwr_en`` was low, which can feed the heads rail during its off time.
      - low
@@ -558,7 +562,7 @@ head equal).
      - The interface promised a reply within 25 us and named no search, while the port loses requests after every link-up and failed frame.
      - medium
      - *Register access* describes the search, the requests it can lose and the host rules.
-     - None: not written yet (a top-level burst at link-up with a repeating host).
+     - ``test_requests_at_link_up`` in ``tests/test_eth.py``, in the Ethernet testbench rather than at the top level: eth_rx comes from the PLL 4 model, which the search steps, through 2.0 ns of clock tree, and the PHY's pins are valid only 1.2 ns either side of each RXC edge at 45 % duty. At power-up and after a link loss the host sends sixteen writes and sixteen reads at once and repeats each unanswered one after 30 us. Both link-ups start 8 phases past the eye and lose 11 attempts against the bound of 12, every request is answered with the right data within 60 attempts, and once the port is aligned sixteen reads are answered within 25 us. With the hunt walking later first the run loses 32 and the test fails.
    * - R3
      - The budget took RXC as an ideal clock that PLL 4 follows exactly, while RGMII allows cycles of 7.2 to 8.8 ns and stretched cycles.
      - medium

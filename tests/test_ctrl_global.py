@@ -3,6 +3,7 @@ and the models' own checks, each planted once."""
 
 import fcntl
 import os
+import re
 import shutil
 import subprocess
 from pathlib import Path
@@ -67,6 +68,34 @@ def test_flash(binaries, scenario):
 def test_flash_busy_reads(binaries):
     output = run(binaries['ctrl_flash_tb'], '+test=busy_reads')
     assert 'PASS busy_reads' in output, output[-3000:]
+
+
+# The load of four good records takes about 1.74 ms and that of four blank ones about
+# 1.33 ms, and with a host access ahead of every write the load ends within about 2.05 ms
+# (specification, Calibration records). The figures are given to 0.01 ms.
+LOAD_FIGURES_US = {'quiet': (1740, 1330), 'host_busy': (2050, 1330)}
+ROUNDING_US = 5
+
+
+def load_times(output):
+    found = dict(re.findall(r'^LOAD_TIME (good|blank) ([\d.]+) us$', output, re.M))
+    assert set(found) == {'good', 'blank'}, output[-3000:]
+    return float(found['good']), float(found['blank'])
+
+
+@pytest.mark.parametrize('port', sorted(LOAD_FIGURES_US))
+def test_calibration_load_time(binaries, port):
+    output = run(binaries['ctrl_flash_tb'], '+test=load_time', *(['+host_busy'] if port == 'host_busy' else []))
+    assert 'PASS load_time' in output, output[-3000:]
+    good, blank = load_times(output)
+    good_limit, blank_limit = LOAD_FIGURES_US[port]
+    assert good <= good_limit + ROUNDING_US, f'four good records loaded in {good} us'
+    assert blank <= blank_limit + ROUNDING_US, f'four blank records loaded in {blank} us'
+
+
+def test_load_time_check_rejects_a_missing_figure():
+    with pytest.raises(AssertionError):
+        load_times('LOAD_TIME good 1700.0 us\nPASS load_time\n')
 
 
 MDIO = ['read_write', 'busy', 'poll_link', 'phy_reset', 'reset_timing', 'gigabit_only', 'no_phy',

@@ -23,7 +23,7 @@ SOURCES = [ROOT / p for p in (
 
 SCENARIOS = ['power', 'power_abort', 'trigger', 'phase_end', 'trig_power', 'illum', 'illum_room',
              'illum_late', 'illum_power', 'duty_zero_period', 'duty_short_period', 'duty_toggle',
-             'fault', 'eth_reset', 'i2c', 'i2c_nack', 'i2c_arbitration', 'i2c_queue']
+             'fault', 'eth_reset', 'i2c', 'i2c_nack', 'i2c_nack_clear', 'i2c_arbitration', 'i2c_queue']
 
 
 @pytest.fixture(scope='module')
@@ -88,6 +88,7 @@ def test_no_short_enable_pulse(simulator, scenario):
     ('i2c', 'i2c_mode', 'timing violations at the sensor'),
     ('i2c', 'i2c_data', 'byte 2 reads 199'),
     ('i2c_nack', 'i2c_nack', 'data NACK: I2C_STATUS'),
+    ('i2c_nack_clear', 'i2c_nack_clear', 'clear 0 clocks after the NACK'),
     ('i2c_arbitration', 'i2c_arbitration', 'arbitration lost: I2C_STATUS'),
     ('i2c_queue', 'i2c_queue', 'accepted at level 16'),
 ])

@@ -234,12 +234,12 @@ def icarus_package(directory):
     return copy
 
 
-def compile_testbench(directory, fault, rx_pll=0):
+def compile_testbench(directory, fault, rx_pll=0, rx_eye=0):
     assert shutil.which("iverilog"), "iverilog is not installed"
     package = icarus_package(directory)
     image = directory / "tb.vvp"
     command = ["iverilog", "-g2012", "-o", str(image), "-s", "tb_eth", f"-Ptb_eth.FAULT={fault}",
-               f"-Ptb_eth.RX_PLL={rx_pll}", str(package)] + \
+               f"-Ptb_eth.RX_PLL={rx_pll}", f"-Ptb_eth.RX_EYE={rx_eye}", str(package)] + \
         [str(ROOT / f) for f in SOURCES + CLOCKS + TESTBENCH]
     code, output = run(command, directory, 120)
     assert code == 0, output
@@ -549,13 +549,13 @@ def check_end_flags(heads, received):
     return problems
 
 
-def scenario_run(name, scenario, fault=0, rx_pll=0, end_only=()):
+def scenario_run(name, scenario, fault=0, rx_pll=0, end_only=(), rx_eye=0):
     # Module fixtures run once in each test process, so every process gets its own folder.
     directory = BUILD / f'{name}_{os.environ.get("PYTEST_XDIST_WORKER", "main")}'
     shutil.rmtree(directory, ignore_errors=True)
     heads = make_rows(rows=SCENARIO_ROWS, end_only=end_only)
     write_case(directory, heads)
-    image = compile_testbench(directory, fault, rx_pll)
+    image = compile_testbench(directory, fault, rx_pll, rx_eye)
     output = simulate(directory, image, [f"+scenario={scenario}"], rows=SCENARIO_ROWS)
     events, received, frames = load_run(directory)
     assert events["end"] is not None, output
@@ -650,3 +650,62 @@ def test_sent_check_rejects_a_missing_report(receive_run):
     _, events, _, frames = receive_run
     trimmed = dict(events, sent=events["sent"][1:])
     assert check_sent(trimmed, frames)
+
+
+# ----------------------------------------------------------------------
+# requests at link-up, with the receive eye search (review row R2)
+
+# Interface of the four-head iToF image, Register access: after eth_rx leaves reset with
+# the phase h phases past the eye (h at most 17), at most h + 4 requests are lost, and
+# the reply time of Requests back to back holds once the port is aligned.
+HUNT_REACH = 17
+EDGE_LOSS = 4
+
+
+def link_up_problems(tb_log, frames_text):
+    """The losses of each link-up against its bound and the reply times of the reads made
+    once the port is aligned."""
+    problems = []
+    starts = [int(found) for found in re.findall(r"^\S+ linkup start \S+ h (\d+)$", tb_log, re.M)]
+    bursts = [tuple(map(int, found)) for found in
+              re.findall(r"^\S+ burst (\d+) lost (\d+) attempts (\d+) aligned_reads (\d+) (\d+)$", tb_log, re.M)]
+    if len(starts) != 2 or len(bursts) != 2:
+        return [f"{len(starts)} link-ups and {len(bursts)} bursts in the log, two of each expected"]
+    times, _ = check_reply_time(frames_text)
+    for h, (round_number, lost, attempts, first, last) in zip(starts, bursts):
+        if h > HUNT_REACH:
+            problems.append(f"link-up {round_number}: start {h} phases past the eye, beyond the hunt's reach")
+        if lost > h + EDGE_LOSS:
+            problems.append(f"link-up {round_number}: {lost} of {attempts} requests lost, bound {h + EDGE_LOSS}")
+        late = {seq: times.get(seq) for seq in range(first, last + 1)
+                if times.get(seq) is None or times[seq] > REPLY_LIMIT_NS}
+        if late:
+            problems.append(f"link-up {round_number}: reads once aligned without a reply within "
+                            f"{REPLY_LIMIT_NS} ns: {late}")
+    return problems
+
+
+def test_requests_at_link_up():
+    """A host's burst of sixteen writes and sixteen reads at power-up and after a link loss,
+    repeated until answered, while the eye search runs against a PHY whose pins are valid
+    1.2 ns either side of each RXC edge (R2). Every request is answered within 60 attempts
+    with the right value, each request the port performs is answered once, the attempts
+    lost stay within h + 4, and the reads made once the port is aligned are answered
+    within 25 us."""
+    _, events, _, frames = scenario_run("scenario_linkup", "linkup", rx_pll=1, rx_eye=1)
+    assert events["fail"] == [], events["fail"]
+    assert int(events["end"]["phy_errors"]) == 0
+    tb_log = (BUILD / f'scenario_linkup_{os.environ.get("PYTEST_XDIST_WORKER", "main")}' / "tb.log").read_text()
+    assert link_up_problems(tb_log, frames) == []
+
+
+def test_link_up_check_rejects_bad_runs():
+    tb_log = ("10.0 linkup start 1.200 h 8\n500.0 burst 0 lost 12 attempts 44 aligned_reads 100 115\n"
+              "900.0 linkup start 0.300 h 2\n1500.0 burst 1 lost 3 attempts 35 aligned_reads 200 215\n")
+    frames = "".join(f"{1000.0 * seq:.1f} request {seq}\n{1000.0 * seq + 2000.0:.1f} reply {seq} 81 0 0100 0\n"
+                     for seq in list(range(100, 116)) + list(range(200, 216)))
+    assert link_up_problems(tb_log, frames) == []
+    assert link_up_problems(tb_log.replace("lost 3", "lost 7"), frames)
+    assert link_up_problems(tb_log.replace("h 8", "h 19"), frames)
+    assert link_up_problems(tb_log, frames.replace("reply 205 ", "reply 999 "))
+    assert link_up_problems(tb_log.split("900.0")[0], frames)

@@ -32,7 +32,7 @@ def need(tool):
     return path
 
 
-def icarus(name, sources, top, parameters=None, timeout=300):
+def icarus(name, sources, top, parameters=None, timeout=300, plusargs=()):
     """Compile and run one Icarus testbench and return its log."""
     need('iverilog')
     need('vvp')
@@ -43,7 +43,7 @@ def icarus(name, sources, top, parameters=None, timeout=300):
         command += ['-P', f'{top}.{key}={value}']
     code, log = run(command + list(sources), work, 120)
     assert code == 0, log
-    code, log = run(['vvp', '-n', work / 'sim.vvp'], work, timeout)
+    code, log = run(['vvp', '-n', work / 'sim.vvp', *plusargs], work, timeout)
     (work / 'sim.log').write_text(log)
     assert code == 0, log
     return log
@@ -191,15 +191,15 @@ def test_cdc_handshake_take_catches_early_acknowledge():
 RESULT_QUEUE = RTL / 'top' / 'result_queue.sv'
 
 
-def result_queue_sources(queue=RESULT_QUEUE):
-    return [RTL / 'common' / 'itof_pkg.sv', RTL / 'common' / 'reset_sync.sv', JITTER, FIFO,
+LAG = TB / 'cdc' / 'sync_bit_lag.sv'
+
+
+def result_queue_sources(queue=RESULT_QUEUE, sync=JITTER):
+    return [RTL / 'common' / 'itof_pkg.sv', RTL / 'common' / 'reset_sync.sv', sync, FIFO,
             RTL / 'common' / 'stream_register.sv', queue, TB / 'cdc' / 'result_queue_tb.sv']
 
 
-@pytest.mark.parametrize('seed, proc_ns', [(1, 11.1), (2, 6.3)])
-def test_result_queue(seed, proc_ns):
-    log = icarus(f'result_queue_{seed}', result_queue_sources(), 'result_queue_tb',
-                 dict(SEED=seed, PROC_NS=proc_ns))
+def check_result_queue(log):
     result = summary(log, 'result_queue_tb')
     assert 'RESULT PASS' in log, log[-3000:]
     assert result['errors'] == 0
@@ -207,7 +207,26 @@ def test_result_queue(seed, proc_ns):
     assert 'ERROR:' not in log, log[-3000:]
     assert result['rows'] >= 150 and result['end_only'] >= 30
     assert min(result['proc_resets'], result['eth_resets'], result['flushes']) >= 2
-    assert result['strays'] > 0
+    assert result['ends_held'] >= 2 and result['strays'] > 0
+    assert result['words'] >= result['rows'] * 322
+
+
+@pytest.mark.parametrize('seed, proc_ns', [(1, 11.1), (2, 6.3)])
+def test_result_queue(seed, proc_ns):
+    log = icarus(f'result_queue_{seed}', result_queue_sources(), 'result_queue_tb',
+                 dict(SEED=seed, PROC_NS=proc_ns))
+    check_result_queue(log)
+
+
+# A row end enters both FIFOs in one clock or waits, and a row is offered only once its
+# flag has crossed (specification, section Output). Nothing bounds the skew between the
+# two FIFOs' crossings, so each FIFO's pointers are made to arrive three clocks after the
+# other's: the flag queue then reopens late after a reset and its flag lags the row.
+@pytest.mark.parametrize('late_fifo', ['end_flags', 'results'])
+def test_result_queue_with_one_fifo_crossing_late(late_fifo):
+    log = icarus(f'result_queue_late_{late_fifo}', result_queue_sources(sync=LAG), 'result_queue_tb',
+                 dict(SEED=3, RUN_US=1200), plusargs=[f'+lag_fifo={late_fifo}', '+lag=3'])
+    check_result_queue(log)
 
 
 RESULT_QUEUE_FAULTS = {

@@ -474,7 +474,8 @@ def short_runs_list():
     runs += [(f'close_{case}', 'short', [f'+scenario={case}'] + lumped) for case in CLOSE_CASES]
     runs += [(f'{variant}_{case}', variant, [f'+scenario={case}'] + lumped) for variant, case in VARIANT_RUNS]
     runs += [('mem_reset', 'short', ['+scenario=mem_reset'] + lumped),
-             ('refresh_conflict', 'short', ['+scenario=refresh_conflict'] + lumped)]
+             ('refresh_conflict', 'short', ['+scenario=refresh_conflict'] + lumped),
+             ('write_back_limit', 'short', ['+scenario=write_back_limit'] + lumped)]
     runs += [(f'{variant}_mem_reset', variant, ['+scenario=mem_reset'] + lumped) for variant in ENGINE_VARIANTS]
     runs += [('flag_early', 'flag_early', ['+scenario=one_frame'] + lumped)]
     return runs
@@ -597,6 +598,35 @@ def test_refresh_on_the_worst_bank_conflict(short_runs):
     assert len(window) == 1 and figures['refreshes_moved'] >= 10
     check_efficiency(figures)
     assert figures['fifo_high'] < WR_FIFO_WORDS
+
+
+# The SDRAM reader waits for the write-back of the rows it sent before a frame that starts
+# a new model for at most 0.98 ms (specification, Head restart, step 6), a figure given to
+# 0.01 ms.
+WRITE_BACK_LIMIT_MS = (0.975, 0.985)
+
+
+def write_back_wait(log):
+    return int(field(log, r'^WRITE_BACK_WAIT cycles (-?\d+)$', 'write-back wait').group(1))
+
+
+def test_write_back_limit(short_runs):
+    """The pipeline never writes back frame 1, and frame 2 starts a new model: its downstream
+    clear comes 0.98 ms after frame 1 has left, the write-back held is dropped, and frame 2
+    and the frame after it come out whole, frame 2 with its model cleared."""
+    log = short_runs['write_back_limit']
+    figures = parse_bench(log)
+    cycles = write_back_wait(log)
+    record('write_back_limit', dict(cycles=cycles, ms=round(cycles * CYCLE_NS / 1e6, 4)))
+    assert figures['result'] == 'PASS', log[-4000:]
+    assert figures['model_errors'] == 0 and figures['frames'] == 4 and figures['invalid'] == 0
+    low, high = WRITE_BACK_LIMIT_MS
+    assert low <= cycles * CYCLE_NS / 1e6 < high, f'downstream clear {cycles} cycles after frame 1 left'
+
+
+def test_write_back_wait_check_rejects_a_missing_figure():
+    with pytest.raises(AssertionError):
+        write_back_wait('RESULT PASS failures 0\n')
 
 
 @pytest.mark.parametrize('case', sorted(CLOSE_CASES))

@@ -502,6 +502,109 @@ def probe_problems(run_dir, text, resets):
     return problems
 
 
+# Head and PHY pins
+
+# eth_tx clocks with the testbench's TIME_SCALE of 1,000: the off time and the supply
+# settling (10 ms each), the sensor reset (1 ms), the PHY reset pulse of ten 1 ms ticks
+# and the first clock edge after them, and the wait before the first MDIO frame (5 ms)
+OFF_CLOCKS = 1250
+SETTLE_CLOCKS = 1250
+IN_RESET_CLOCKS = 125
+PHY_RESET_CLOCKS = 1251
+PHY_WAIT_CLOCKS = 625
+# The units take the eth_tx reset through release flops of their own, so up to three clocks
+# are allowed after the top's reset ends. The first MDIO frame raises MDC half an MDC
+# period after its start.
+RELEASE_CLOCKS = 3
+MDC_FIRST_RISE = 25
+
+
+def pin_problems(text):
+    """Each eth_tx reset takes pwr_en, rst_n and phy_rst_n low at once and they stay low
+    (the testbench checks that, and the I2C lines, in every clock of the reset). After the
+    reset ends, each head is powered 10 ms later (HEAD_ENABLE resets to 0xF), its sensor
+    leaves reset 11 ms after that, phy_rst_n rises 10 ms after the reset and MDC stays
+    still for 5 ms more. The pins change at no other time, so a reset of any other domain
+    leaves them alone. The power-up counts as the end of the first eth_tx reset. Times
+    are in eth_tx clocks, as the specification gives them in its sections Head power and
+    reset, PHY management and What a reset of one domain does."""
+    problems = []
+    resets, pins, mdc = [], {}, []
+    for line in text.splitlines():
+        fields = line.split()
+        if fields[:2] != ['tb_top', 'pins']:
+            continue
+        try:
+            if fields[2] == 'eth_tx_reset':
+                resets.append((fields[3], int(fields[4])))
+            elif fields[2] in ('pwr_en', 'rst_n', 'phy_rst_n'):
+                pins.setdefault((fields[2], int(fields[3])), []).append((fields[4], int(fields[5])))
+            elif fields[2] == 'mdc_start':
+                mdc.append(int(fields[3]))
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            return [f'unparsed pin record: {line[:120]}']
+    checks = re.search(r'tb_top: pin checks in eth_tx resets (\d+), I2C line falls (\d+) (\d+) (\d+) (\d+)\n', text)
+    if not checks or int(checks.group(1)) == 0:
+        return ['no pin checks in the eth_tx resets, or no pin summary']
+    # The host makes no I2C transfer in these runs, so the lines stay released.
+    if any(int(falls) for falls in checks.groups()[1:]):
+        problems.append(f'I2C lines pulled low {checks.groups()[1:]} times with no transfer asked for')
+    # the power-up reset is asserted from the first instant, with no edge to record
+    if resets and resets[0][0] == '1':
+        resets.insert(0, ('0', 0))
+    ends = [clock for value, clock in resets if value == '1']
+    starts = [clock for value, clock in resets if value == '0']
+    if not ends or len(starts) != len(ends) or any(s >= e for s, e in zip(starts, ends)):
+        return [f'eth_tx reset edges out of order: {resets}']
+
+    def expect(name, index, rise_after):
+        """The pin's changes against one fall at the start of every eth_tx reset after the
+        power-up and one rise in the window that rise_after gives for the reset's end."""
+        changes = [(v, c) for v, c in pins.get((name, index), []) if v in '01']
+        if not changes or changes[0] != ('0', changes[0][1]) or changes[0][1] > starts[0] + 1:
+            return [f'{name} {index}: not low from the power-up reset, changes {changes[:4]}']
+        found, position = [], 1
+        for number, (start, end) in enumerate(zip(starts, ends)):
+            if number > 0:
+                if position >= len(changes) or changes[position][0] != '0' \
+                        or not start <= changes[position][1] <= start + 1:
+                    found.append(f'{name} {index}: does not fall as eth_tx reset {number} starts '
+                                 f'(clock {start}), changes {changes[position:position + 2]}')
+                    break
+                position += 1
+            earliest, latest = rise_after(end)
+            if position >= len(changes) or changes[position][0] != '1' \
+                    or not earliest <= changes[position][1] <= latest:
+                found.append(f'{name} {index}: rise expected {earliest - end} to {latest - end} clocks '
+                             f'after eth_tx reset {number} ends, changes after it '
+                             f'{[(v, c - end) for v, c in changes[position:position + 2]]}')
+                break
+            position += 1
+            later = starts[number + 1] if number + 1 < len(starts) else None
+            if position < len(changes) and (later is None or changes[position][1] < later):
+                found.append(f'{name} {index}: changes to {changes[position][0]} at clock '
+                             f'{changes[position][1]}, outside an eth_tx reset')
+                break
+        return found
+
+    for head in range(4):
+        problems += expect('pwr_en', head, lambda end: (end + OFF_CLOCKS, end + OFF_CLOCKS + RELEASE_CLOCKS))
+        problems += expect('rst_n', head,
+                           lambda end: (end + OFF_CLOCKS + SETTLE_CLOCKS + IN_RESET_CLOCKS,
+                                        end + OFF_CLOCKS + SETTLE_CLOCKS + IN_RESET_CLOCKS + RELEASE_CLOCKS))
+    problems += expect('phy_rst_n', 0, lambda end: (end + PHY_RESET_CLOCKS, end + PHY_RESET_CLOCKS + RELEASE_CLOCKS))
+    rises = [c for v, c in pins.get(('phy_rst_n', 0), []) if v == '1']
+    if len(mdc) != len(rises):
+        problems.append(f'{len(mdc)} first MDC edges for {len(rises)} PHY reset ends')
+    for rise, first in zip(rises, mdc):
+        if not PHY_WAIT_CLOCKS <= first - rise <= PHY_WAIT_CLOCKS + MDC_FIRST_RISE + RELEASE_CLOCKS:
+            problems.append(f'first MDC edge {first - rise} clocks after phy_rst_n rose, expected '
+                            f'{PHY_WAIT_CLOCKS} to {PHY_WAIT_CLOCKS + MDC_FIRST_RISE + RELEASE_CLOCKS}')
+    return problems
+
+
 # Listed misses, as seen on the RTL of this round
 MISSES = {}
 
@@ -515,6 +618,7 @@ def analyse(run_dir, case_dir, settings, heads, resets, faults, code=0):
     problems += illumination_problems(text, resets, faults, windows)
     problems += probe_problems(run_dir, text, resets)
     problems += cut_problems(run_dir, windows, resets)
+    problems += pin_problems(text)
     if [p for p in problems if 'never' in p or 'exited' in p]:
         return problems
 
@@ -574,3 +678,47 @@ def test_interlock_check_catches_a_wrong_pin(binary, case):
     _, windows = log_problems(code, text, resets, 0)
     problems = illumination_problems(text, resets, FAULTS['proc'], windows)
     assert any(p.startswith('head 0: illum_en on') for p in problems), text[-3000:]
+
+
+def pin_log(resets, shift=None, extra=()):
+    """A testbench log of the pin records for eth_tx resets given as (start, end) clocks, the
+    first being the power-up, with every pin changing when the specification says. shift
+    moves one change: (pin, head, reset number, clocks)."""
+    lines = [f'tb_top pins {pin} {index} 0 0 0.0' for index in range(4) for pin in ('pwr_en', 'rst_n')]
+    lines.append('tb_top pins phy_rst_n 0 0 0 0.0')
+    for number, (start, end) in enumerate(resets):
+        if number:
+            lines.append(f'tb_top pins eth_tx_reset 0 {start} 0.0')
+            lines += [f'tb_top pins {pin} {index} 0 {start} 0.0' for index in range(4) for pin in ('pwr_en', 'rst_n')]
+            lines.append(f'tb_top pins phy_rst_n 0 0 {start} 0.0')
+        lines.append(f'tb_top pins eth_tx_reset 1 {end} 0.0')
+        rises = [('pwr_en', index, end + OFF_CLOCKS) for index in range(4)]
+        rises += [('rst_n', index, end + OFF_CLOCKS + SETTLE_CLOCKS + IN_RESET_CLOCKS) for index in range(4)]
+        rises.append(('phy_rst_n', 0, end + PHY_RESET_CLOCKS))
+        for pin, index, clock in rises:
+            if shift and shift[:3] == (pin, index, number):
+                clock += shift[3]
+            lines.append(f'tb_top pins {pin} {index} 1 {clock} 0.0')
+        lines.append(f'tb_top pins mdc_start {end + PHY_RESET_CLOCKS + PHY_WAIT_CLOCKS + 27} 0.0')
+    lines += list(extra)
+    lines.append('tb_top: pin checks in eth_tx resets 2675, I2C line falls 0 0 0 0')
+    return '\n'.join(lines) + '\n'
+
+
+def test_pin_check_rejects_bad_records():
+    resets = [(0, 252), (253753, 256175)]
+    assert pin_problems(pin_log(resets)) == []
+    assert pin_problems(pin_log(resets[:1])) == []
+    # a sensor reset released late, a supply switched on early, a pulse at another reset
+    assert any('rst_n 2' in p for p in pin_problems(pin_log(resets, ('rst_n', 2, 1, 10))))
+    assert any('pwr_en 0' in p for p in pin_problems(pin_log(resets, ('pwr_en', 0, 0, -5))))
+    assert any('phy_rst_n' in p for p in pin_problems(pin_log(resets, ('phy_rst_n', 0, 1, 9))))
+    pulse = ['tb_top pins rst_n 1 0 120000 0.0', 'tb_top pins rst_n 1 1 120040 0.0']
+    assert any('outside an eth_tx reset' in p for p in pin_problems(pin_log(resets[:1], extra=pulse)))
+    # MDC early after the PHY reset, no summary, and a record that cannot be read
+    early = pin_log(resets).replace(f'mdc_start {256175 + PHY_RESET_CLOCKS + PHY_WAIT_CLOCKS + 27}',
+                                    f'mdc_start {256175 + PHY_RESET_CLOCKS + 100}')
+    assert any('first MDC edge' in p for p in pin_problems(early))
+    assert pin_problems(pin_log(resets).replace('tb_top: pin checks', 'tb_top: checks'))
+    assert any('unparsed' in p for p in pin_problems(pin_log(resets) + 'tb_top pins rst_n x\n'))
+    assert any('I2C lines' in p for p in pin_problems(pin_log(resets).replace('falls 0 0 0 0', 'falls 0 0 3 0')))

@@ -5,7 +5,12 @@
 module rgmii_phy #(
   // RXC offset from 125 MHz in ppm, positive is faster
   parameter real RX_PPM = 0.0,
-  parameter OUT_DIR = "."
+  parameter OUT_DIR = ".",
+  // With EYE_WINDOW above 0, each half-byte is valid only from EYE_WINDOW before its RXC
+  // edge to EYE_WINDOW after it and changes at a random time in between, and RXC is high
+  // for RXC_DUTY of the period. At 0 the pins change a quarter period before each edge.
+  parameter real EYE_WINDOW = 0.0,
+  parameter real RXC_DUTY = 0.5
 ) (
   input  logic       txc,
   input  logic       tx_ctl,
@@ -358,19 +363,42 @@ module rgmii_phy #(
           $fdisplay(log_file, "%0.1f request %0d", cycle_start + PERIOD, send_tag[entries_sent % 65536] - 1);
         entries_sent++;
       end
-      rx_ctl = entry[9];
-      rxd    = entry[3:0];
-      #(cycle_start + PERIOD * 0.25 - $realtime);
-      rxc = 1'b1;
-      #(cycle_start + PERIOD * 0.5 - $realtime);
-      rx_ctl = entry[9] ^ entry[8];
-      rxd    = entry[7:4];
-      #(cycle_start + PERIOD * 0.75 - $realtime);
-      rxc = 1'b0;
+      if (EYE_WINDOW > 0.0) begin
+        send_eye(cycle_start, entry);
+      end else begin
+        rx_ctl = entry[9];
+        rxd    = entry[3:0];
+        #(cycle_start + PERIOD * 0.25 - $realtime);
+        rxc = 1'b1;
+        #(cycle_start + PERIOD * 0.5 - $realtime);
+        rx_ctl = entry[9] ^ entry[8];
+        rxd    = entry[7:4];
+        #(cycle_start + PERIOD * 0.75 - $realtime);
+        rxc = 1'b0;
+      end
       cycle_start = cycle_start + PERIOD;
       #(cycle_start - $realtime);
     end
   end
+
+  // One cycle with the eye of EYE_WINDOW. RXC falls at the end of the cycle, so the first
+  // half-byte changes after the fall before it.
+  task automatic change_between(input real start, input real finish, input logic [4:0] pins);
+    #(start + (finish - start) * ($urandom % 1000) / 1000.0 - $realtime);
+    {rx_ctl, rxd} = pins;
+  endtask
+
+  task automatic send_eye(input real start, input logic [9:0] entry);
+    real rise, fall;
+    rise = start + PERIOD * (1.0 - RXC_DUTY);
+    fall = start + PERIOD;
+    change_between(start + EYE_WINDOW, rise - EYE_WINDOW, {entry[9], entry[3:0]});
+    #(rise - $realtime);
+    rxc = 1'b1;
+    change_between(rise + EYE_WINDOW, fall - EYE_WINDOW, {entry[9] ^ entry[8], entry[7:4]});
+    #(fall - $realtime);
+    rxc = 1'b0;
+  endtask
 
   task automatic queue_entry(input logic valid, input logic error, input logic [7:0] data, input int tag);
     send_queue[entries_queued % 65536] = {valid, error, data};

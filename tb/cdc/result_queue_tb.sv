@@ -56,9 +56,13 @@ module result_queue_tb;
   int proc_resets = 0;
   int eth_resets = 0;
   int flushes = 0;
+  int ends_held = 0;
+  int words_taken = 0;
   int rows_since_event = 0;
   bit stopping = 1'b0;
   bit holding = 1'b0;
+  bit park_at_end = 1'b0;
+  bit push_end = 1'b0;
 
   task automatic fail(string what);
     errors++;
@@ -68,7 +72,8 @@ module result_queue_tb;
 
   // Producer, as the pipeline writes rows: row start and row end carry the row number
   // above the flag, data words their row number and index. A proc reset or a flush
-  // starts a new row, and a closed port only stalls the row.
+  // starts a new row, and a closed port only stalls the row. With park_at_end it stops
+  // in front of a row end, and push_end offers that row end at once.
   int          row_number = 0;
   int          position = 0;
   logic        start_flag, row_end_flag;
@@ -102,11 +107,50 @@ module result_queue_tb;
         if (position == ROW_WORDS) new_row();
       end
       if (!in_valid || in_ready) begin
-        in_valid <= !(stopping && position == 0) && $urandom_range(99) < write_percent;
+        if (position == ROW_WORDS - 1 && (park_at_end || push_end))
+          in_valid <= !park_at_end;
+        else
+          in_valid <= !(stopping && position == 0) && $urandom_range(99) < write_percent;
         in_data  <= row_word(row_number, position, start_flag, row_end_flag);
       end
     end
   end
+
+  // Every word the port accepts must come out once and in order, unless a reset or a
+  // flush starts after it was accepted or within eight proc clocks of it (the time a
+  // reset of the other side takes to close the port). Words are unique, so a word
+  // taken is looked up in the queue of accepted ones.
+  logic [35:0] accepted [$];
+  realtime     accepted_at [$];
+  realtime     clear_reach = -1.0;
+
+  always @(posedge proc_clk)
+    if (proc_rst_n && in_valid && in_ready) begin
+      accepted.push_back(in_data);
+      accepted_at.push_back($realtime);
+    end
+
+  always @(posedge eth_clk)
+    if (eth_rst_n && out_valid && out_ready) begin
+      words_taken++;
+      while (accepted.size() > 0 && accepted[0] != out_data) begin
+        if (accepted_at[0] > clear_reach)
+          fail($sformatf("word %h, accepted at %0t, lost without a reset or flush after it",
+                         accepted[0], accepted_at[0]));
+        void'(accepted.pop_front());
+        void'(accepted_at.pop_front());
+      end
+      if (accepted.size() == 0) begin
+        fail($sformatf("word %h taken, which the port never accepted or already gave", out_data));
+      end else begin
+        void'(accepted.pop_front());
+        void'(accepted_at.pop_front());
+      end
+    end
+
+  task automatic clear_starts();
+    clear_reach = $realtime + 8.0 * PROC_NS;
+  endtask
 
   // Consumer, as the MAC reads a head: it starts a row only while row_ready shows, takes
   // the flag offered beside it for the header, skips words in front of a row start, and
@@ -186,6 +230,7 @@ module result_queue_tb;
     rows_since_event = 0;
     @(posedge proc_clk);
     #1 proc_arst_n = 1'b0;
+    clear_starts();
     repeat ($urandom_range(60, 2)) @(posedge proc_clk);
     #1 proc_arst_n = 1'b1;
   endtask
@@ -195,28 +240,62 @@ module result_queue_tb;
     rows_since_event = 0;
     @(posedge eth_clk);
     #1 eth_arst_n = 1'b0;
+    clear_starts();
     repeat ($urandom_range(60, 2)) @(posedge eth_clk);
     #1 eth_arst_n = 1'b1;
   endtask
 
-  // As the head restart does it: the pipeline stops at a row boundary, the MAC is held
-  // once its row is done, the stages are cleared, both FIFOs flushed, and everything is
-  // released once the write side has reopened. Rows still queued are dropped here, which
-  // the real restart avoids by waiting, so the flush is tested with flags queued.
+  // An eth_tx reset while a row end waits at the input. The row end stays offered
+  // through the reset, so the write side meets it in its first open cycle. The two
+  // FIFOs reopen on their own handshakes, and the row end must wait for both.
+  task automatic reset_eth_at_row_end();
+    park_at_end = 1'b1;
+    wait (position == ROW_WORDS - 1 && !in_valid);
+    ends_held++;
+    fork
+      reset_eth();
+      begin
+        wait (!in_ready);
+        @(posedge proc_clk);
+        #1 park_at_end = 1'b0;
+        push_end = 1'b1;
+      end
+    join
+    wait (position != ROW_WORDS - 1);
+    push_end = 1'b0;
+  endtask
+
+  // As the head restart does it: the pipeline stops at a row boundary, the MAC serves the
+  // head until less than a whole row is queued and is held once its row is done, the
+  // stages are cleared and both FIFOs flushed, and everything is released once the write
+  // side has reopened. Every other restart holds the MAC at once and flushes before it
+  // clears the stages, so that the flush also meets whole rows and their flags. Clearing
+  // the stages first with a row queued would let the FIFO empty into them and leave
+  // row_ready showing a row that is gone, which the real restart never allows.
   task automatic restart();
+    bit drain;
+    drain = $urandom_range(1);
     flushes++;
     rows_since_event = 0;
     stopping = 1'b1;
     wait (position == 0 && !in_valid);
+    if (drain)
+      wait (queued < 11'(ROW_WORDS));
     holding = 1'b1;
     wait (state == C_IDLE);
     @(posedge eth_clk);
-    stage_clear = 1'b1;
-    repeat (4) @(posedge proc_clk);
+    if (drain) begin
+      stage_clear = 1'b1;
+      clear_starts();
+      repeat (4) @(posedge proc_clk);
+    end
     flush = 1'b1;
+    clear_starts();
     @(posedge proc_clk);
     flush = 1'b0;
     wait (write_level == 11'd1024);
+    repeat (20) @(posedge eth_clk);
+    stage_clear = 1'b1;
     wait (write_level != 11'd1024);
     @(posedge eth_clk);
     stage_clear = 1'b0;
@@ -236,10 +315,11 @@ module result_queue_tb;
       #(20_000.0 + $urandom_range(80_000));
       write_percent = $urandom_range(100, 30);
       read_percent  = $urandom_range(100, 30);
-      case ($urandom_range(3))
+      case ($urandom_range(4))
         0: reset_proc();
         1: reset_eth();
         2: restart();
+        3: reset_eth_at_row_end();
         default: ;
       endcase
     end
@@ -250,9 +330,9 @@ module result_queue_tb;
     #(300_000.0);
     if (rows_since_event < 20)
       fail($sformatf("only %0d rows after the last event", rows_since_event));
-    $display("result_queue_tb rows=%0d end_only=%0d cut=%0d strays=%0d proc_resets=%0d eth_resets=%0d flushes=%0d after_last=%0d errors=%0d",
+    $display("result_queue_tb rows=%0d end_only=%0d cut=%0d strays=%0d proc_resets=%0d eth_resets=%0d flushes=%0d ends_held=%0d words=%0d after_last=%0d errors=%0d",
              rows_checked, end_only_checked, rows_cut, strays_skipped, proc_resets, eth_resets, flushes,
-             rows_since_event, errors);
+             ends_held, words_taken, rows_since_event, errors);
     $display("RESULT %s", errors == 0 ? "PASS" : "FAIL");
     $finish;
   end
@@ -261,9 +341,9 @@ module result_queue_tb;
   initial begin
     #(RUN_US * 1000.0 + 500_000.0);
     fail("time-out");
-    $display("result_queue_tb rows=%0d end_only=%0d cut=%0d strays=%0d proc_resets=%0d eth_resets=%0d flushes=%0d after_last=%0d errors=%0d",
+    $display("result_queue_tb rows=%0d end_only=%0d cut=%0d strays=%0d proc_resets=%0d eth_resets=%0d flushes=%0d ends_held=%0d words=%0d after_last=%0d errors=%0d",
              rows_checked, end_only_checked, rows_cut, strays_skipped, proc_resets, eth_resets, flushes,
-             rows_since_event, errors);
+             ends_held, words_taken, rows_since_event, errors);
     $display("RESULT FAIL");
     $finish;
   end

@@ -86,7 +86,10 @@ module ctrl_flash_tb;
     if (bus_ack) since_request = -1;
   end
 
-  // register port of ctrl_regs as seen by the loader: answered after three clocks
+  // register port of ctrl_regs as seen by the loader: answered after three clocks, or
+  // after port_clocks with an OFFSET write answered busy until offset_cross clocks after
+  // the one before it was answered done, as the register file does while that write
+  // crosses to mem
   typedef struct {
     logic [15:0] address;
     logic [31:0] data;
@@ -98,8 +101,13 @@ module ctrl_flash_tb;
   int      ack_wait = 0;
   logic [15:0] busy_address = 16'hFFFF;  // answered busy ...
   int          busy_answers = 0;         // ... this many times
+  int          port_clocks  = 3;
+  int          offset_cross = 0;
+  longint      cycle = 0;
+  longint      offset_done = -1000;
 
   always @(posedge clk) begin
+    cycle++;
     load_ack <= 1'b0;
     if (ack_wait > 0) begin
       if (load_addr !== open_access.address || load_wdata !== open_access.data ||
@@ -112,6 +120,11 @@ module ctrl_flash_tb;
         if (open_access.address == busy_address && busy_answers > 0 && fault != "no_busy") begin
           load_status <= 2'd2;
           busy_answers--;
+        end else if (open_access.address[11:10] == 2'b01) begin
+          if (cycle - offset_done < offset_cross)
+            load_status <= 2'd2;
+          else
+            offset_done = cycle;
         end
       end
     end
@@ -121,7 +134,7 @@ module ctrl_flash_tb;
         fail($sformatf("load write to %h with calibration_loading %b", load_addr, calibration_loading));
       open_access = '{load_addr, load_wdata, load_write};
       loads.push_back(open_access);
-      ack_wait = 3;
+      ack_wait = port_clocks;
     end
   end
 
@@ -320,6 +333,39 @@ module ctrl_flash_tb;
     command(LOAD);
     wait_idle();
     check_status_masks(4'b1001, 4'b0110);
+  endtask
+
+  // Four good records and then four blank ones, timed from the op 6 answer until
+  // calibration_loading has cleared. The master port answers as the register file does:
+  // 5 clocks after the request, or 20 with +host_busy as if behind a host access every
+  // time, and an OFFSET write busy until 16 clocks (0.13 us, a four-phase crossing) after
+  // the one before it was answered done.
+  task automatic load_time();
+    realtime start;
+    wait_idle();
+    port_clocks  = $test$plusargs("host_busy") ? 20 : 5;
+    offset_cross = 16;
+    for (int h = 0; h < 4; h++) store_record(h, 0);
+    loads.delete();
+    command(LOAD);
+    start = $realtime;
+    wait (calibration_loading == 4'b0000);
+    $display("LOAD_TIME good %0.1f us", ($realtime - start) / 1000.0);
+    wait_idle();
+    for (int h = 0; h < 4; h++) check_loads(h, 1);
+    check_status_masks(4'b1111, 4'b0000);
+
+    for (int h = 0; h < 4; h++)
+      for (int i = 0; i < RECORD_BYTES; i++)
+        flash.poke(32'h40_0000 + 32'h1000 * h + i, 8'hFF);
+    loads.delete();
+    command(LOAD);
+    start = $realtime;
+    wait (calibration_loading == 4'b0000);
+    $display("LOAD_TIME blank %0.1f us", ($realtime - start) / 1000.0);
+    wait_idle();
+    for (int h = 0; h < 4; h++) check_loads(h, 0);
+    check_status_masks(4'b0000, 4'b1111);
   endtask
 
   task automatic read_id();
@@ -521,6 +567,7 @@ module ctrl_flash_tb;
       "reload":       reload();
       "load_busy":    load_busy();
       "load_stuck":   load_stuck();
+      "load_time":    load_time();
       "read_id":      read_id();
       "read":         read_bytes();
       "program":      program_page();

@@ -120,6 +120,8 @@ module ctrl_head_io_tb;
   endfunction
 
   // Every access must be answered on the third clock after bus_req.
+  longint last_request;
+
   task automatic access(int h, bit write, logic [4:0] offset, logic [31:0] data,
                         output logic [31:0] rdata, output logic [1:0] status);
     longint requested;
@@ -129,6 +131,7 @@ module ctrl_head_io_tb;
     bus_offset[h] = offset;
     bus_wdata[h]  = data;
     requested     = cycle;
+    last_request  = cycle;
     @(negedge clk);
     bus_req[h] = 1'b0;
     while (!bus_ack[h]) begin
@@ -437,6 +440,31 @@ module ctrl_head_io_tb;
     check(sensor.timing_errors == errors_before,
           $sformatf("%s: %0d timing violations at the sensor", what,
                     sensor.timing_errors - errors_before));
+  endtask
+
+  // NACK against a clear of I2C_STATUS bit 1 on head 1
+  // Taken at the falling edge, where each flag shows the rising edge it acts on: the ninth
+  // SCL rise of a byte, the NACK and the host's write of 1 to bit 1.
+  longint scl_rises = 0, ninth_rise = -1, nack_clock = -1, clear_clock = -1;
+  logic   scl_before = 1'b1;
+
+  always @(negedge clk) begin
+    if (scl[1] && !scl_before) begin
+      scl_rises++;
+      if (scl_rises == 9) ninth_rise = cycle;
+    end
+    scl_before = scl[1];
+    if (head[1].dut.nack_event) nack_clock = cycle;
+    if (head[1].dut.clear_status && head[1].dut.bus_wdata[1]) clear_clock = cycle;
+  end
+
+  task automatic address_nack_start();
+    scl_rises   = 0;
+    ninth_rise  = -1;
+    nack_clock  = -1;
+    clear_clock = -1;
+    i2c_push(1, START | WRITE | 13'({SENSOR, 1'b0}));
+    wait (ninth_rise >= 0);
   endtask
 
   // scenarios
@@ -958,6 +986,41 @@ module ctrl_head_io_tb;
         sensor.nack_after_bytes = -1;
         write_register(0, I2C_STATUS, 2);
         i2c_round_trip(1'b1, "after the NACKs");
+      end
+
+      // A write of 2 to I2C_STATUS in each clock from three before to three after the one
+      // in which a NACK sets bit 1. Head 1 has no sensor, so its address byte is never
+      // acknowledged. A first NACK gives the clocks from the ninth SCL rise to the NACK
+      // and from a request to its write. A hardware set must win over a clear in the same
+      // clock, so bit 1 reads 1 after a write up to the NACK's clock and 0 after a later one.
+      "i2c_nack_clear": begin
+        longint to_nack, to_clear, request_at;
+        int     met;
+        start_up();
+        wait_ready();
+        write_register(1, I2C_CONTROL, 1);
+        address_nack_start();
+        wait (nack_clock >= 0);
+        to_nack = nack_clock - ninth_rise;
+        i2c_wait(1, value);
+        write_register(1, I2C_STATUS, 2);
+        to_clear = clear_clock - last_request;
+        read_register(1, I2C_STATUS, value);
+        check(!value[1], $sformatf("bit 1 not cleared by a write of 2: I2C_STATUS %h", value));
+        met = 0;
+        for (int offset = -3; offset <= 3; offset++) begin
+          address_nack_start();
+          request_at = ninth_rise + to_nack + offset - to_clear;
+          while (cycle < request_at - 1) @(negedge clk);
+          write_register(1, I2C_STATUS, 2);
+          i2c_wait(1, value);
+          if (clear_clock == nack_clock) met++;
+          if (fault == "i2c_nack_clear" && clear_clock == nack_clock) value[1] = 1'b0;
+          check(value[1] == (clear_clock <= nack_clock),
+                $sformatf("clear %0d clocks after the NACK: I2C_STATUS %h", clear_clock - nack_clock, value));
+          write_register(1, I2C_STATUS, 2);
+        end
+        check(met == 1, $sformatf("%0d writes met the NACK in its clock, 1 expected", met));
       end
 
       // arbitration lost: lines released, queue flushed

@@ -13,7 +13,10 @@ module tb_eth #(
   // eth_rx reset
   parameter int FAULT = 0,
   // eth_rx from the PLL 4 model of itof_clocks, reset while it is unlocked
-  parameter bit RX_PLL = 0
+  parameter bit RX_PLL = 0,
+  // with RX_PLL, a PHY whose pins are valid only 1.2 ns either side of each RXC edge at
+  // 45% duty, eth_rx 2.0 ns of clock tree after PLL 4 and the eye search stepping PLL 4
+  parameter bit RX_EYE = 0
 );
 
   localparam int MAX_WORDS  = 16384;
@@ -50,16 +53,25 @@ module tb_eth #(
     logic unused_mem, unused_mem_ext, unused_proc, unused_tx, unused_tx90;
     logic unused_mem_locked, unused_proc_locked, unused_tx_locked;
     logic lock_reset_n;
+    logic pll_clk;
 
     always #20 clk25 = ~clk25;
 
     itof_clocks clocks (
       .clk25, .rgmii_rxc(rxc),
+      .eth_rx_phase_step(RX_EYE ? rx_phase_step : 1'b0), .eth_rx_phase_earlier(rx_phase_earlier),
       .mem_clk(unused_mem), .mem_ext_clk(unused_mem_ext), .proc_clk(unused_proc),
-      .eth_tx_clk(unused_tx), .eth_tx_clk90(unused_tx90), .eth_rx_clk(rx_clk),
+      .eth_tx_clk(unused_tx), .eth_tx_clk90(unused_tx90), .eth_rx_clk(pll_clk),
       .mem_locked(unused_mem_locked), .proc_locked(unused_proc_locked),
       .eth_tx_locked(unused_tx_locked), .eth_rx_locked(rx_locked)
     );
+
+    if (RX_EYE) begin : clock_tree
+      always @(pll_clk)
+        rx_clk <= #(2.0) pll_clk;
+    end else begin : no_tree
+      assign rx_clk = pll_clk;
+    end
 
     reset_sync reset_eth_rx (.clk(rx_clk), .arst_n(rx_locked), .rst_n(lock_reset_n));
 
@@ -120,7 +132,7 @@ module tb_eth #(
 
   assign phy_txd = rgmii_txd ^ {3'b000, corrupt_now};
 
-  rgmii_phy #(.RX_PPM(RX_PPM)) phy (
+  rgmii_phy #(.RX_PPM(RX_PPM), .EYE_WINDOW(RX_EYE ? 1.2 : 0.0), .RXC_DUTY(RX_EYE ? 0.45 : 0.5)) phy (
     .txc    (rgmii_txc),
     .tx_ctl (rgmii_tx_ctl),
     .txd    (phy_txd),
@@ -691,6 +703,136 @@ module tb_eth #(
     wait_tx_cycles(3000);
   endtask
 
+  // Requests at link-up, with RX_EYE
+  // The eye search starts when eth_rx leaves reset, from the phase PLL 4 has then. The
+  // offset of eth_rx after RXC at the pins gives h, the failing phases from there to the
+  // eye walking earlier, as in rgmii_align_tb: the cells take the first half-byte at the
+  // offset and the second half a period later, and both must fall inside their eyes.
+  localparam real EYE_WINDOW = 1.2;
+  localparam real RXC_DUTY   = 0.45;
+  localparam real PHASE_STEP = 8.0 / 48;
+
+  real rxc_rise = 0.0, sample_offset = 0.0;
+
+  always @(posedge rxc) rxc_rise = $realtime;
+
+  always @(posedge rx_clk) begin
+    sample_offset = $realtime - rxc_rise;
+    if (sample_offset > 4.0)
+      sample_offset = sample_offset - 8.0;
+  end
+
+  function automatic int failing_phases(input real start);
+    real shift, low, high;
+    shift = RXC_DUTY * 8.0 - 4.0;
+    low   = shift - EYE_WINDOW > -EYE_WINDOW ? shift - EYE_WINDOW : -EYE_WINDOW;
+    high  = shift + EYE_WINDOW < EYE_WINDOW ? shift + EYE_WINDOW : EYE_WINDOW;
+    if (start > high)
+      return int'($floor((start - high) / PHASE_STEP)) + 1;
+    if (start >= low)
+      return 0;
+    return int'($floor((start + 8.0 - high) / PHASE_STEP)) + 1;
+  endfunction
+
+  always @(posedge rx_rst_n)
+    if (RX_EYE)
+      $fdisplay(log_file, "%0.1f linkup start %0.3f h %0d", $realtime, sample_offset,
+                failing_phases(sample_offset));
+
+  // The host repeats every request that has no reply after 30 us, each time with a new
+  // sequence number, and gives up after 60 attempts. Sixteen requests to the scratch
+  // registers go out back to back, writes of base + i or reads that must return it.
+  int          next_seq = 16'h2000;
+  logic [15:0] attempts [$];
+
+  task automatic host_burst(input logic [7:0] op, input logic [31:0] base, output int first_seq);
+    logic [15:0] seq [16];
+    int          tries [16];
+    bit          done [16];
+    int          left;
+    first_seq = next_seq;
+    for (int i = 0; i < 16; i++) begin
+      seq[i]   = 16'(next_seq++);
+      tries[i] = 1;
+      done[i]  = 0;
+      phy.status_by_seq[seq[i]] = 8'hFF;
+      attempts.push_back(seq[i]);
+      phy.send_request(seq[i], op, 16'h0100 + 16'(i), op == 8'd2 ? base + 32'(i) : 32'h0);
+    end
+    left = 16;
+    while (left > 0) begin
+      phy.wait_sent();
+      #30000;
+      for (int i = 0; i < 16; i++) begin
+        if (done[i])
+          continue;
+        if (phy.status_by_seq[seq[i]] != 8'hFF) begin
+          done[i] = 1;
+          left--;
+          check(phy.status_by_seq[seq[i]] == 8'd0,
+                $sformatf("request %0d answered with status %0d", seq[i], phy.status_by_seq[seq[i]]));
+          if (op == 8'd1)
+            check(phy.data_by_seq[seq[i]] == base + 32'(i),
+                  $sformatf("read of %04x returned %08x, %08x written", 16'h0100 + 16'(i),
+                            phy.data_by_seq[seq[i]], base + 32'(i)));
+        end else if (tries[i] == 60) begin
+          check(0, $sformatf("request to %04x unanswered after 60 attempts", 16'h0100 + 16'(i)));
+          done[i] = 1;
+          left--;
+        end else begin
+          tries[i]++;
+          seq[i] = 16'(next_seq++);
+          phy.status_by_seq[seq[i]] = 8'hFF;
+          attempts.push_back(seq[i]);
+          phy.send_request(seq[i], op, 16'h0100 + 16'(i), op == 8'd2 ? base + 32'(i) : 32'h0);
+        end
+      end
+    end
+  endtask
+
+  // Each round brings eth_rx out of reset, at power-up and then after the PHY has lost the
+  // link, so PLL 4 loses lock. The host writes sixteen registers and reads them back at
+  // once, without first waiting for a read to be answered, and reads ID until the search
+  // has settled. Once the port is aligned, a burst of sixteen reads measures the reply
+  // time. Attempts that never got a reply are counted after each round, and every request
+  // the port performed must be answered.
+  task automatic link_up();
+    int first_seq, lost, first_attempt;
+    $fdisplay(log_file, "%0.1f phase linkup", $realtime);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        phy.link_down = 1;
+        wait (rx_rst_n === 1'b0);
+        wait_tx_cycles(500);
+        phy.link_down = 0;
+        wait (rx_rst_n === 1'b1);
+      end
+      first_attempt = attempts.size();
+      host_burst(8'd2, 32'h5000_0000 * (round + 1), first_seq);
+      host_burst(8'd1, 32'h5000_0000 * (round + 1), first_seq);
+      // a search that needs more frames gets them from reads of ID every 10 us
+      for (int polls = 0; rx_aligned !== 1'b1 && polls < 200; polls++) begin
+        attempts.push_back(16'(next_seq));
+        phy.status_by_seq[next_seq] = 8'hFF;
+        phy.send_read(16'(next_seq++), 16'h0000);
+        phy.wait_sent();
+        #10000;
+      end
+      wait_tx_cycles(3000);
+      lost = 0;
+      for (int i = first_attempt; i < attempts.size(); i++)
+        if (phy.status_by_seq[attempts[i]] == 8'hFF)
+          lost++;
+      check(rx_aligned === 1'b1, "the eye search has not settled after the burst");
+      host_burst(8'd1, 32'h5000_0000 * (round + 1), first_seq);
+      $fdisplay(log_file, "%0.1f burst %0d lost %0d attempts %0d aligned_reads %0d %0d", $realtime, round, lost,
+                attempts.size() - first_attempt, first_seq, next_seq - 1);
+    end
+    wait_tx_cycles(3000);
+    check(bus_accesses == phy.reply_count,
+          $sformatf("%0d requests performed and %0d answered", bus_accesses, phy.reply_count));
+  endtask
+
   // Rows whose row end is flagged but whose row start is not leave whole
   // and flagged invalid, with no TX_ER.
   task automatic end_flag();
@@ -721,6 +863,11 @@ module tb_eth #(
     @(posedge rx_clk) rx_reset_n <= 1'b1;
     wait (rx_rst_n === 1'b1);
     wait_tx_cycles(40);
+
+    if ($value$plusargs("scenario=%s", scenario) && scenario == "linkup") begin
+      link_up();
+      finish_run();
+    end
 
     // setup
     $fdisplay(log_file, "%0.1f phase setup", $realtime);

@@ -543,6 +543,7 @@ module tb_sdram #(
   typedef enum {SINK_FAST, SINK_NOMINAL, SINK_STOPPED, SINK_JITTER} sink_mode_t;
   sink_mode_t sink_mode = SINK_FAST;
   sink_mode_t wb_mode = SINK_FAST;
+  bit         wb_hold = 1'b0;
   real        sink_credit = 0.0, wb_credit = 0.0;
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -749,7 +750,7 @@ module tb_sdram #(
     end else begin
       wb_credit = 1.0;
     end
-    if (wb_queue.size() > 0 && wb_credit >= 1.0) begin
+    if (wb_queue.size() > 0 && wb_credit >= 1.0 && !wb_hold) begin
       wb_valid <= 1'b1;
       wb_data  <= wb_queue[0].data;
     end else begin
@@ -1217,6 +1218,67 @@ module tb_sdram #(
     $display("REFRESH_MOVED %0d", refreshes_moved);
   endtask
 
+  // ------------------------------------------------------------------
+  // write-back limit of a frame that starts a new model
+
+  // Such a frame asks for the downstream clear once every row read before it has been
+  // written back, or after 0.98 ms. Here the pipeline keeps the write-back of frame 1 for
+  // good, as one that hangs would, and frame 2 is marked to start a new model. Both are
+  // written while the pipeline waits, so the reader reaches frame 2 as soon as frame 1
+  // has left, and the clear must come 0.98 ms after frame 1's frame end. The clear
+  // drops the write-back held, as the pipeline's flush does.
+  longint flush_rises [$];
+  logic   flush_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (flush_loop && !flush_before) begin
+      flush_rises.push_back(cycle);
+      if (wb_hold) begin
+        wb_queue.delete();
+        wb_pending_rows.delete();
+        wb_hold = 1'b0;
+      end
+    end
+    flush_before <= flush_loop;
+  end
+
+  task automatic scenario_write_back_limit();
+    longint start;
+    int     flushes;
+    sink_mode = SINK_FAST;
+    wb_mode   = SINK_FAST;
+    source_time = cycle + 100;
+    queue_frame(0, LINE_FULL, 0, 0, none, none, 1);
+    wait_frames_out(1, WAIT_LIMIT);
+    drain();
+
+    wb_hold   = 1'b1;
+    sink_mode = SINK_STOPPED;
+    next_source_time();
+    queue_frame(1, LINE_FULL, 0, 0, none, none, 0);
+    wait_writer(1, 0, 1, 1);
+    @(negedge clk) model_clear_req = 1'b1;
+    @(negedge clk) model_clear_req = 1'b0;
+    queue_frame(2, LINE_FULL, 0, 0, none, none, 1);
+    start = cycle;
+    while (source_queue.size() != 0 && cycle - start < WAIT_LIMIT) @(posedge clk);
+    wait_cycles(2000);
+
+    flushes   = flush_rises.size();
+    sink_mode = SINK_FAST;
+    wait_frames_out(2, WAIT_LIMIT);
+    start = cycle;
+    while (flush_rises.size() == flushes && cycle - start < 400000) @(posedge clk);
+    if (flush_rises.size() == flushes)
+      fail("no downstream clear for frame 2");
+    else
+      $display("WRITE_BACK_WAIT cycles %0d", flush_rises[flushes] - frame_done_cycle[1]);
+    wait_frames_out(3, WAIT_LIMIT);
+    next_source_time();
+    queue_frame(3, LINE_FULL, 0, 0, none, none, 0);
+    wait_frames_out(4, WAIT_LIMIT);
+  endtask
+
   task automatic scenario_one_frame();
     source_time = cycle + 100;
     queue_frame(0, LINE_FULL, 0, 0, none, none, 1);
@@ -1347,6 +1409,7 @@ module tb_sdram #(
       "head_lost":    scenario_close_in_row(-1);
       "mem_reset":    scenario_mem_reset();
       "refresh_conflict": scenario_refresh_conflict();
+      "write_back_limit": scenario_write_back_limit();
       default:        scenario_functional();
     endcase
 

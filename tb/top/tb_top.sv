@@ -475,6 +475,69 @@ module tb_top #(
     end
   end
 
+  // Head and PHY pins across resets
+  // Every edge of the eth_tx reset and every change of pwr_en, rst_n and phy_rst_n is
+  // recorded with its eth_tx clock count, and so is the first MDC edge after each PHY
+  // reset, for the timing checks of tests/test_top_resets.py. While eth_tx is in reset
+  // the head pins and phy_rst_n must be low and the I2C lines released, and MDC must not
+  // rise while phy_rst_n is low. The first check comes half a nanosecond after the reset
+  // falls, because the pins' flops take it asynchronously.
+  longint eth_tx_clocks = 0;
+  int     pin_checks = 0;
+  bit     mdc_armed = 1'b0;
+
+  always @(posedge dut.eth_tx_clk) eth_tx_clocks++;
+
+  task automatic check_reset_pins(input string when);
+    pin_checks++;
+    for (int h = 0; h < 4; h++)
+      if ({pwr_en[h], head_rst_n[h], trig[h], illum_en[h]} !== 4'b0000 || head_scl[h] !== 1'b1
+          || head_sda[h] !== 1'b1)
+        $display("tb_top: ERROR head %0d pins %s the eth_tx reset: pwr_en %b rst_n %b trig %b illum_en %b scl %b sda %b",
+                 h, when, pwr_en[h], head_rst_n[h], trig[h], illum_en[h], head_scl[h], head_sda[h]);
+    if (phy_rst_n !== 1'b0)
+      $display("tb_top: ERROR phy_rst_n %b %s the eth_tx reset", phy_rst_n, when);
+  endtask
+
+  always @(dut.eth_tx_rst_n) begin
+    $display("tb_top pins eth_tx_reset %b %0d %0.1f", dut.eth_tx_rst_n, eth_tx_clocks, $realtime);
+    if (dut.eth_tx_rst_n === 1'b0) begin
+      #0.5;
+      if (dut.eth_tx_rst_n === 1'b0)
+        check_reset_pins("at the start of");
+    end
+  end
+
+  always @(posedge dut.eth_tx_clk)
+    if (dut.eth_tx_rst_n === 1'b0)
+      check_reset_pins("during");
+
+  // I2C line falls of each head, for runs in which the host makes no I2C transfer
+  int i2c_falls [4] = '{0, 0, 0, 0};
+
+  for (genvar h = 0; h < 4; h++) begin : pin_record
+    always @(negedge head_scl[h] or negedge head_sda[h])
+      i2c_falls[h]++;
+
+    always @(pwr_en[h])
+      $display("tb_top pins pwr_en %0d %b %0d %0.1f", h, pwr_en[h], eth_tx_clocks, $realtime);
+    always @(head_rst_n[h])
+      $display("tb_top pins rst_n %0d %b %0d %0.1f", h, head_rst_n[h], eth_tx_clocks, $realtime);
+  end
+
+  always @(phy_rst_n) begin
+    $display("tb_top pins phy_rst_n 0 %b %0d %0.1f", phy_rst_n, eth_tx_clocks, $realtime);
+    mdc_armed = phy_rst_n === 1'b1;
+  end
+
+  always @(posedge phy_mdc)
+    if (phy_rst_n !== 1'b1)
+      $display("tb_top: ERROR MDC rose with phy_rst_n %b", phy_rst_n);
+    else if (mdc_armed) begin
+      mdc_armed = 1'b0;
+      $display("tb_top pins mdc_start %0d %0.1f", eth_tx_clocks, $realtime);
+    end
+
   // Run record for tb/top/full_report.py. Each line starts with "tb_top record" and
   // holds plain numbers, times in ns.
 
@@ -607,6 +670,8 @@ module tb_top #(
     $display("tb_top: phy errors %0d, datagrams %0d %0d %0d %0d", phy.errors, phy.head_datagrams[0],
              phy.head_datagrams[1], phy.head_datagrams[2], phy.head_datagrams[3]);
     $display("tb_top: control errors %0d, host commands %0d", control_errors(), host_commands);
+    $display("tb_top: pin checks in eth_tx resets %0d, I2C line falls %0d %0d %0d %0d", pin_checks,
+             i2c_falls[0], i2c_falls[1], i2c_falls[2], i2c_falls[3]);
     $display("tb_top: illumination fault errors %0d %0d %0d %0d, limit errors %0d %0d %0d %0d, short pulses %0d %0d %0d %0d, longest on-time %0d %0d %0d %0d",
              head_board[0].illumination.fault_errors, head_board[1].illumination.fault_errors,
              head_board[2].illumination.fault_errors, head_board[3].illumination.fault_errors,
