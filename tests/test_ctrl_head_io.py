@@ -96,3 +96,46 @@ def test_fault_is_caught(simulator, scenario, fault, message):
     output = run(simulator, scenario, fault)
     assert f'FAIL {scenario}' in output, output[-3000:]
     assert message in output, output[-3000:]
+
+
+# The flags that stand for a slower expression are held against it by an RTL check. One
+# copy of the block carries four wrong flags, each switched on by a plusarg, and each must
+# stop its run with that check's message.
+PLANTS = {
+    'reset_asked': ("    else        reset_asked <= bus_req && bus_write && bus_offset == 5'h01 && bus_wdata[0];",
+                    "    else        reset_asked <= (bus_req && bus_write && bus_offset == 5'h01 && bus_wdata[0]) ^\n"
+                    "                               $test$plusargs(\"plant_reset_asked\");",
+                    'power', 'ctrl_head_io: reset_asked'),
+    'head_ready': ("    else        head_ready <= ready_next;",
+                   "    else        head_ready <= $test$plusargs(\"plant_head_ready\") ? booted_next : ready_next;",
+                   'power', 'ctrl_head_io: head_ready 1 in power state 3'),
+    'illum_zero': ("      illum_zero  <= 1'b1;\n      illum_short <= 1'b1;",
+                   "      illum_zero  <= !$test$plusargs(\"plant_illum_zero\");\n      illum_short <= 1'b1;",
+                   'illum', 'ctrl_head_io: limit flags out of step'),
+    'budget': ("      budget_spent  <= budget - BUDGET_COST;",
+               "      budget_spent  <= budget - BUDGET_COST + 24'($test$plusargs(\"plant_budget\"));",
+               'illum', 'ctrl_head_io: budget '),
+}
+
+
+def test_rtl_checks_catch_planted_flags(tmp_path):
+    source = ROOT / 'rtl' / 'ctrl' / 'ctrl_head_io.sv'
+    text = source.read_text()
+    for name, (old, new, _, _) in PLANTS.items():
+        assert text.count(old) == 1, f'{name}: the line to change is not in ctrl_head_io.sv once'
+        text = text.replace(old, new)
+    copy = tmp_path / 'ctrl_head_io.sv'
+    copy.write_text(text)
+    objects = tmp_path / 'obj'
+    result = subprocess.run(
+        ['verilator', '--binary', '--timing', '--timescale', '1ns/1ps', '-j', '2',
+         '-Wno-fatal', '-Wno-lint', '-Wno-style', '--top-module', 'ctrl_head_io_tb',
+         '--Mdir', str(objects), *[str(copy if s == source else s) for s in SOURCES]],
+        capture_output=True, text=True, timeout=900)
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    for name, (_, _, scenario, message) in PLANTS.items():
+        output = subprocess.run([str(objects / 'Vctrl_head_io_tb'), f'+test={scenario}', f'+plant_{name}'],
+                                capture_output=True, text=True, timeout=300, cwd=tmp_path)
+        text = output.stdout + output.stderr
+        assert message in text, f'{name}: ' + text[-3000:]
+        assert f'PASS {scenario}' not in text, f'{name}: ' + text[-3000:]

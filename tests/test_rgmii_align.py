@@ -177,3 +177,51 @@ def test_resume_everywhere_fails():
     end = run_case("fault3", 0.45, 0.7, 3, EVENT=6, CHECK_FRAMES=RESTART_FRAMES)
     assert restart_problems(end, "search") != []
     assert any("leaves" in problem for problem in restart_problems(end, "resume"))
+
+
+# The capture windows and frame verdict of eth_rx and the turn point of the search stand
+# for slower expressions, and an RTL check holds each against its direct form. One copy of
+# each file with all three wrong, each switched on by a plusarg, must print each message.
+PLANTS = {
+    "rtl/eth/eth_rx.sv": [
+        ("      at_peer_port <= next_in(position, 34, 35);",
+         "      at_peer_port <= next_in(position, 34, 35) ^ $test$plusargs(\"plant_window\");",
+         "plant_window", "eth_rx: capture windows out of step"),
+        ("      end_bad      <= for_register_port ? !register_ok : for_arp && !arp_fixed_ok;",
+         "      end_bad      <= (for_register_port ? !register_ok : for_arp && !arp_fixed_ok) ^\n"
+         "                      $test$plusargs(\"plant_verdict\");",
+         "plant_verdict", "eth_rx: frame verdict"),
+    ],
+    "rtl/eth/eth_rx_align.sv": [
+        ("      turn_goal   <= -COUNT_BITS'(TURN);",
+         "      turn_goal   <= -COUNT_BITS'(TURN) + COUNT_BITS'($test$plusargs(\"plant_turn\"));",
+         "plant_turn", "eth_rx_align: turn_goal"),
+    ],
+}
+
+
+def test_rtl_checks_catch_planted_flags():
+    directory = BUILD / "plants"
+    directory.mkdir(parents=True, exist_ok=True)
+    sources = []
+    for name in SOURCES:
+        if name in PLANTS:
+            text = (ROOT / name).read_text()
+            for old, new, _, _ in PLANTS[name]:
+                assert text.count(old) == 1, f"not once in {name}: {old}"
+                text = text.replace(old, new)
+            copy = directory / Path(name).name
+            copy.write_text(text)
+            sources.append(str(copy))
+        else:
+            sources.append(str(ROOT / name))
+    command = ["iverilog", "-g2012", "-o", "tb.vvp", "-s", "rgmii_align_tb",
+               "-Prgmii_align_tb.DUTY=0.5", "-Prgmii_align_tb.CLOCK_DELAY=2.3",
+               f"-Prgmii_align_tb.CHECK_FRAMES={CHECK_FRAMES}"] + sources
+    result = subprocess.run(command, cwd=directory, capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0, result.stdout + result.stderr
+    for plants in PLANTS.values():
+        for _, _, plusarg, message in plants:
+            result = subprocess.run(["vvp", "-n", "tb.vvp", f"+{plusarg}"], cwd=directory,
+                                    capture_output=True, text=True, timeout=300)
+            assert message in result.stdout + result.stderr, plusarg + ": " + result.stdout[-3000:]

@@ -147,8 +147,15 @@ module ctrl_head_io #(
   logic        timer_zero;  // power_timer is 0
   logic        sensor_reset_request;
 
-  assign sensor_reset_request = write_ok && hit_sensor_reset && bus_wdata[0] &&
-                                power_state == READY;
+  // reset_asked is write_ok && hit_sensor_reset && bus_wdata[0], taken in the clock of the
+  // request, so that the sequencer's loads see one flop and the state.
+  logic reset_asked;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_asked <= 1'b0;
+    else        reset_asked <= bus_req && bus_write && bus_offset == 5'h01 && bus_wdata[0];
+
+  assign sensor_reset_request = reset_asked && head_ready;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -223,18 +230,13 @@ module ctrl_head_io #(
   logic booted_next, ready_next;
 
   // A sensor reset is asked only in state 4, so its request is folded in there and the
-  // state compare of sensor_reset_request stays off these paths. reset_asked is
-  // write_ok && hit_sensor_reset && bus_wdata[0], taken in the clock of the request.
-  logic reset_asked;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) reset_asked <= 1'b0;
-    else        reset_asked <= bus_req && bus_write && bus_offset == 5'h01 && bus_wdata[0];
+  // state compare of sensor_reset_request stays off these paths. State 4 is read from
+  // head_ready, its own flop below.
   assign booted_next = power_request &&
-                       (power_state == READY ? !reset_asked :
+                       (head_ready ? !reset_asked :
                         power_state == BOOTING || (power_state == IN_RESET && timer_zero));
   assign ready_next  = power_request &&
-                       (power_state == READY ? !reset_asked : power_state == BOOTING && timer_zero);
+                       (head_ready ? !reset_asked : power_state == BOOTING && timer_zero);
 
   // head_ready leaves on a flop, because mem synchronises it. Taken from ready_next, it
   // equals power_state == READY in every clock.
@@ -388,10 +390,26 @@ module ctrl_head_io #(
   logic        limit_short;  // limit is below MIN_PULSE
   logic        limit_zero_next;
 
-  assign limit_zero_next = write_ok && hit_limit ? written_limit == '0 : illum_limit == '0;
+  // Zero and short are also decoded from the written value, for the write and for
+  // ILLUM_LIMIT after it, so that no 24-bit compare sits in front of limit_zero.
+  logic written_zero, written_short, illum_zero, illum_short;
 
-  always_ff @(posedge clk)
+  assign limit_zero_next = write_ok && hit_limit ? written_zero : illum_zero;
+
+  always_ff @(posedge clk) begin
     written_limit <= bus_wdata[23:0] < ILLUM_CEILING ? bus_wdata[23:0] : ILLUM_CEILING;
+    written_zero  <= bus_wdata[23:0] == '0;
+    written_short <= bus_wdata[23:0] < 24'(MIN_PULSE);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      illum_zero  <= 1'b1;
+      illum_short <= 1'b1;
+    end else if (write_ok && hit_limit) begin
+      illum_zero  <= written_zero;
+      illum_short <= written_short;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -403,10 +421,10 @@ module ctrl_head_io #(
     end else begin
       if (write_ok && hit_limit) begin
         limit       <= written_limit;
-        limit_short <= written_limit < 24'(MIN_PULSE);
+        limit_short <= written_short;
       end else begin
         limit       <= illum_limit < ILLUM_CEILING ? illum_limit : ILLUM_CEILING;
-        limit_short <= illum_limit < 24'(MIN_PULSE);
+        limit_short <= illum_short;
       end
       limit_zero     <= limit_zero_next;
       period_started <= period_start;
@@ -446,7 +464,7 @@ module ctrl_head_io #(
   localparam logic [23:0] BUDGET_COST = 24'd11;
 
   logic [23:0] budget;
-  logic        budget_ok;
+  logic        ok_spent, ok_gained;
   logic        dry;
 
   // enable pulse
@@ -459,7 +477,7 @@ module ctrl_head_io #(
 
   assign enable_next = ready_next && window_ok && fault_ok &&
                        (young || (link_trained && trig_run && !trig_start &&
-                                  (enable ? budget_ok &&
+                                  (enable ? ok_spent &&
                                             (period_started ? !limit_zero : !reached_on)
                                           : room)));
 
@@ -470,27 +488,31 @@ module ctrl_head_io #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                        dry <= 1'b0;
     else if (period_start)             dry <= 1'b0;
-    else if (enable && !budget_ok)     dry <= 1'b1;
+    else if (enable && !ok_spent)      dry <= 1'b1;
 
-  // budget_ok is the compare of the budget after this clock, worked out for both values
-  // of the enable, so that the enable does not wait on a 24-bit compare.
-  // Both next values are kept as signals of their own, so that the enable only picks one
-  // and does not enter the adder.
-  (* keep *) logic [23:0] budget_spent, budget_gained;
+  // The ok flags say that the budget covers one more clock of the enable. The budget and
+  // its flags are held for both values of the enable, spent and gained, and a copy of the
+  // enable flop picks one, so that enable_next drives none of their flops and the enable
+  // does not wait on a 24-bit compare. Where the enable is known to be on, ok_spent is
+  // read directly.
+  logic [23:0] budget_spent, budget_gained;
+  (* keep *) logic budget_enable;
 
-  assign budget_spent  = budget - BUDGET_COST;
-  assign budget_gained = budget > BUDGET_FULL - BUDGET_GAIN ? BUDGET_FULL : budget + BUDGET_GAIN;
+  assign budget      = budget_enable ? budget_spent : budget_gained;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      budget    <= '0;
-      budget_ok <= 1'b0;
-    end else if (enable_next) begin
-      budget    <= budget_spent;
-      budget_ok <= budget >= 2 * BUDGET_COST;
+      budget_enable <= 1'b0;
+      budget_spent  <= '0;
+      budget_gained <= '0;
+      ok_spent      <= 1'b0;
+      ok_gained     <= 1'b0;
     end else begin
-      budget    <= budget_gained;
-      budget_ok <= budget >= BUDGET_COST - BUDGET_GAIN;
+      budget_enable <= enable_next;
+      budget_spent  <= budget - BUDGET_COST;
+      budget_gained <= budget > BUDGET_FULL - BUDGET_GAIN ? BUDGET_FULL : budget + BUDGET_GAIN;
+      ok_spent      <= budget >= 2 * BUDGET_COST;
+      ok_gained     <= budget >= BUDGET_COST - BUDGET_GAIN;
     end
 
   // terms of the next clock
@@ -506,9 +528,23 @@ module ctrl_head_io #(
   logic        period_far;  // period start, or more than MIN_PULSE + 1 clocks left
   logic        counting, room_other;
 
-  assign counting   = !period_start && !period_started;
-  assign room_other = budget >= 24'(MIN_PULSE) * BUDGET_COST - BUDGET_GAIN &&
-                      (period_start || period_far) && !dry;
+  // The budget compare of room is taken for both values of the enable, as above.
+  localparam logic [23:0] ROOM_BUDGET = 24'(MIN_PULSE) * BUDGET_COST - BUDGET_GAIN;
+
+  logic room_spent, room_gained, budget_room;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      room_spent  <= 1'b0;
+      room_gained <= 1'b0;
+    end else begin
+      room_spent  <= budget >= ROOM_BUDGET + BUDGET_COST;
+      room_gained <= budget >= ROOM_BUDGET - BUDGET_GAIN;
+    end
+
+  assign budget_room = budget_enable ? room_spent : room_gained;
+  assign counting    = !period_start && !period_started;
+  assign room_other  = budget_room && (period_start || period_far) && !dry;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -687,7 +723,21 @@ module ctrl_head_io #(
   always_ff @(posedge clk)
     limit_before <= limit;
 
+  // the budget as one register, loaded through enable_next
+  logic [23:0] budget_direct;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      budget_direct <= '0;
+    else if (enable_next)
+      budget_direct <= budget_direct - BUDGET_COST;
+    else
+      budget_direct <= budget_direct > BUDGET_FULL - BUDGET_GAIN ? BUDGET_FULL
+                                                                 : budget_direct + BUDGET_GAIN;
+
   always_ff @(posedge clk) if (rst_n) begin
+    if (reset_asked != (write_ok && hit_sensor_reset && bus_wdata[0]))
+      $error("ctrl_head_io: reset_asked %b out of step with the decode", reset_asked);
     if (timer_zero != (power_timer == '0) || limit_zero != (limit == '0) ||
         limit_short != (limit < 24'(MIN_PULSE)))
       $error("ctrl_head_io: timer_zero %b, limit_zero %b or limit_short %b out of step",
@@ -704,6 +754,14 @@ module ctrl_head_io #(
                         (power_state == BOOTING || power_state == READY ||
                          (power_state == IN_RESET && timer_zero))))
       $error("ctrl_head_io: ready_next %b or booted_next %b wrong", ready_next, booted_next);
+    if (illum_zero != (illum_limit == '0) || illum_short != (illum_limit < 24'(MIN_PULSE)) ||
+        (write_ok && hit_limit && (written_zero != (written_limit == '0) ||
+                                   written_short != (written_limit < 24'(MIN_PULSE)))))
+      $error("ctrl_head_io: limit flags out of step");
+    if (budget != budget_direct || budget_enable != enable ||
+        (budget_enable ? ok_spent : ok_gained) != (budget >= BUDGET_COST) ||
+        budget_room != (budget >= ROOM_BUDGET))
+      $error("ctrl_head_io: budget %0d, expected %0d, or its flags out of step", budget, budget_direct);
   end
 `endif
 

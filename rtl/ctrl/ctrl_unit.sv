@@ -94,11 +94,14 @@ module ctrl_unit #(
   assign none_hit = !(|hit);
 
   // a block is asked only when it owes no answer
+  // The block ranges do not overlap, so at most one hit is set and each block's ask needs
+  // only its own hit and owing bit. That keeps the ask, which enables the block's request
+  // copy, to one gate from the flops.
   logic [BLOCKS-1:0] expected, owing, acks, ask;
   logic              forward, none_ack, busy_ack;
 
-  assign forward = request && !none_hit && !(|(hit & owing));
-  assign ask     = forward ? hit : '0;
+  assign ask     = request ? hit & ~owing : '0;
+  assign forward = |ask;
 
   // request stage of each block
   // Each copy loads only when its own block is asked, so synthesis keeps one copy per
@@ -246,5 +249,11 @@ module ctrl_unit #(
       bus_status  <= status_any;
       bus_ack_tag <= (|taken_tag) || local_tag;
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && !$onehot0(hit))
+      $error("ctrl_unit: block hits %b overlap", hit);
+`endif
 
 endmodule

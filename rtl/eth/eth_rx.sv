@@ -156,6 +156,37 @@ module eth_rx #(
   logic [15:0] word;
   assign word = {last_byte, in_byte};
 
+  // capture windows
+  // Each window flag says that the byte of the next take falls in its field. The flags
+  // are worked out from the offset one byte ahead, so every capture enable is the take and
+  // one flop. The offset saturates at 63, where no window lies.
+  logic at_dst_mac, at_peer_mac, at_peer_ip, at_target_ip, at_peer_port;
+  logic at_seq, at_addr, at_data, at_ip_sum, at_udp_sum;
+
+  function automatic logic next_in(input logic [5:0] offset, input int first, input int last);
+    return offset >= 6'(first - 1) && offset <= 6'(last - 1);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      {at_dst_mac, at_peer_mac, at_peer_ip, at_target_ip, at_peer_port} <= '0;
+      {at_seq, at_addr, at_data, at_ip_sum, at_udp_sum} <= '0;
+    end else if (state == HUNT) begin
+      {at_dst_mac, at_peer_mac, at_peer_ip, at_target_ip, at_peer_port} <= 5'b10000;
+      {at_seq, at_addr, at_data, at_ip_sum, at_udp_sum} <= '0;
+    end else if (take) begin
+      at_dst_mac   <= position <= 6'd4;
+      at_peer_mac  <= next_in(position, 6, 11) || (is_arp && next_in(position, 22, 27));
+      at_peer_ip   <= (is_ip && next_in(position, 26, 29)) || (is_arp && next_in(position, 28, 31));
+      at_target_ip <= (is_ip && next_in(position, 30, 33)) || (is_arp && next_in(position, 38, 41));
+      at_peer_port <= next_in(position, 34, 35);
+      at_seq       <= next_in(position, 44, 45);
+      at_addr      <= next_in(position, 48, 49);
+      at_data      <= next_in(position, 50, 53);
+      at_ip_sum    <= !position[0] && next_in(position, 15, 33);
+      at_udp_sum   <= !position[0] && next_in(position, 27, 53);
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       type_high         <= 1'b0;
@@ -199,21 +230,21 @@ module eth_rx #(
     end else if (take) begin
       last_byte <= in_byte;
 
-      if (position <= 6'd5)
+      if (at_dst_mac)
         dst_mac <= {dst_mac[39:0], in_byte};
-      if ((position >= 6'd6 && position <= 6'd11) || (is_arp && position >= 6'd22 && position <= 6'd27))
+      if (at_peer_mac)
         peer_mac <= {peer_mac[39:0], in_byte};
-      if ((is_ip && position >= 6'd26 && position <= 6'd29) || (is_arp && position >= 6'd28 && position <= 6'd31))
+      if (at_peer_ip)
         peer_ip <= {peer_ip[23:0], in_byte};
-      if ((is_ip && position >= 6'd30 && position <= 6'd33) || (is_arp && position >= 6'd38 && position <= 6'd41))
+      if (at_target_ip)
         target_ip <= {target_ip[23:0], in_byte};
-      if (position == 6'd34 || position == 6'd35)
+      if (at_peer_port)
         peer_port <= {peer_port[7:0], in_byte};
-      if (position == 6'd44 || position == 6'd45)
+      if (at_seq)
         request_seq <= {request_seq[7:0], in_byte};
-      if (position == 6'd48 || position == 6'd49)
+      if (at_addr)
         request_addr <= {request_addr[7:0], in_byte};
-      if (position >= 6'd50 && position <= 6'd53)
+      if (at_data)
         request_data <= {request_data[23:0], in_byte};
 
       case (position)
@@ -265,19 +296,22 @@ module eth_rx #(
 
       // The end-around carry is added one word late, which keeps each sum
       // to a single carry chain. The final carry is folded into the compare.
-      if (position[0] && position >= 6'd15 && position <= 6'd33)
+      if (at_ip_sum)
         ip_sum <= {1'b0, ip_sum[15:0]} + {1'b0, word} + {16'h0000, ip_sum[16]};
-      if (position[0] && position >= 6'd27 && position <= 6'd53)
+      if (at_udp_sum)
         udp_sum <= {1'b0, udp_sum[15:0]} + {1'b0, word} + {16'h0000, udp_sum[16]};
     end
 
-  // frame end, first stage
-  logic        end_valid;
-  logic        end_frame_ok;
-  logic        end_mac_ok;
-  logic        end_ip_ours;
-  logic        end_ip_checksum_ok;
-  logic        end_udp_checksum_ok;
+  // address and checksum compares
+  // Addresses and checksums are complete by byte 54, long before the earliest frame end
+  // that can pass, so they are compared in parts a clock ahead of the frame end stage.
+  // A new device address thus counts a clock after it has crossed, which only adds a
+  // clock to the crossing's delay.
+  logic [2:0] mac_match;
+  logic [2:0] mac_broadcast;
+  logic [1:0] ip_match;
+  logic       ip_checksum_ok;
+  logic       udp_checksum_ok;
 
   function automatic logic ones_sum_is_zero(input logic [16:0] sum);
     return (!sum[16] && sum[15:0] == 16'hFFFF) || (sum[16] && sum[15:0] == 16'hFFFE);
@@ -285,36 +319,63 @@ module eth_rx #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      end_valid           <= 1'b0;
-      end_frame_ok        <= 1'b0;
-      end_mac_ok          <= 1'b0;
-      end_ip_ours         <= 1'b0;
-      end_ip_checksum_ok  <= 1'b0;
-      end_udp_checksum_ok <= 1'b0;
+      mac_match       <= '0;
+      mac_broadcast   <= '0;
+      ip_match        <= '0;
+      ip_checksum_ok  <= 1'b0;
+      udp_checksum_ok <= 1'b0;
     end else begin
-      end_valid           <= frame_end;
-      end_frame_ok        <= !error_seen && crc == CRC_RESIDUE &&
-                             index >= 11'(MIN_FRAME) && index <= 11'(MAX_FRAME);
-      end_mac_ok          <= config_valid && (dst_mac == config_mac || dst_mac == '1);
-      end_ip_ours         <= config_valid && target_ip == config_ip;
-      end_ip_checksum_ok  <= ones_sum_is_zero(ip_sum);
-      end_udp_checksum_ok <= udp_checksum_zero || ones_sum_is_zero(udp_sum);
+      for (int i = 0; i < 3; i++) begin
+        mac_match[i]     <= dst_mac[16*i +: 16] == config_mac[16*i +: 16];
+        mac_broadcast[i] <= &dst_mac[16*i +: 16];
+      end
+      for (int i = 0; i < 2; i++)
+        ip_match[i] <= target_ip[16*i +: 16] == config_ip[16*i +: 16];
+      ip_checksum_ok  <= ones_sum_is_zero(ip_sum);
+      udp_checksum_ok <= udp_checksum_zero || ones_sum_is_zero(udp_sum);
     end
 
-  // frame end, classify
+  // frame end, first stage
+  // The header verdict is taken here, so that the frame end needs only the frame check
+  // and the queue room. A frame wants a record when it is a register request to our port
+  // or an ARP request for us, and is bad when its headers fail for one of the two.
+  logic end_valid;
+  logic end_frame_ok;
+  logic end_wants;
+  logic end_bad;
+  logic mac_ok;
+  logic ip_ours;
   logic for_register_port;
   logic register_ok;
   logic for_arp;
+
+  assign mac_ok            = config_valid && (&mac_match || &mac_broadcast);
+  assign ip_ours           = config_valid && &ip_match;
+  assign for_register_port = mac_ok && is_ip && ip_udp && ip_ours;
+  assign register_ok       = ip_version_ok && ip_fragment_ok && ip_checksum_ok &&
+                             (!udp_port_ok || (ip_length_ok && udp_length_ok &&
+                                               udp_checksum_ok && request_ok));
+  assign for_arp           = mac_ok && is_arp && arp_request && ip_ours;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      end_valid    <= 1'b0;
+      end_frame_ok <= 1'b0;
+      end_wants    <= 1'b0;
+      end_bad      <= 1'b0;
+    end else begin
+      end_valid    <= frame_end;
+      end_frame_ok <= !error_seen && crc == CRC_RESIDUE &&
+                      index >= 11'(MIN_FRAME) && index <= 11'(MAX_FRAME);
+      end_wants    <= for_register_port ? register_ok && udp_port_ok : for_arp && arp_fixed_ok;
+      end_bad      <= for_register_port ? !register_ok : for_arp && !arp_fixed_ok;
+    end
+
+  // frame end, classify
   logic frame_error;
   logic accept;
   logic queue_room;
   logic pushing;
-
-  assign for_register_port = end_mac_ok && is_ip && ip_udp && end_ip_ours;
-  assign register_ok       = ip_version_ok && ip_fragment_ok && end_ip_checksum_ok &&
-                             (!udp_port_ok || (ip_length_ok && udp_length_ok &&
-                                               end_udp_checksum_ok && request_ok));
-  assign for_arp           = end_mac_ok && is_arp && arp_request && end_ip_ours;
 
   // A record is pushed only while the top eighth of the queue is free (16
   // words), a test on the top bits of the level that adds no comparator to
@@ -330,23 +391,8 @@ module eth_rx #(
 
   assign queue_room = queue_room_seen && !pushing;
 
-  always_comb begin
-    accept      = 1'b0;
-    frame_error = 1'b0;
-    if (!end_frame_ok)
-      frame_error = 1'b1;
-    else if (for_register_port) begin
-      if (!register_ok)
-        frame_error = 1'b1;
-      else if (udp_port_ok) begin
-        accept      = queue_room;
-        frame_error = !queue_room;
-      end
-    end else if (for_arp) begin
-      accept      = arp_fixed_ok && queue_room;
-      frame_error = !accept;
-    end
-  end
+  assign accept      = end_frame_ok && end_wants && queue_room;
+  assign frame_error = !end_frame_ok || end_bad || (end_wants && !queue_room);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -394,5 +440,62 @@ module eth_rx #(
 
   assign queue_valid = pushing;
   assign queue_data  = record[RECORD_WORDS*36-1 -: 36];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && take &&
+        ({at_dst_mac, at_peer_mac, at_peer_ip, at_target_ip, at_peer_port,
+          at_seq, at_addr, at_data, at_ip_sum, at_udp_sum} !=
+         {position <= 6'd5,
+          (position >= 6'd6 && position <= 6'd11) || (is_arp && position >= 6'd22 && position <= 6'd27),
+          (is_ip && position >= 6'd26 && position <= 6'd29) || (is_arp && position >= 6'd28 && position <= 6'd31),
+          (is_ip && position >= 6'd30 && position <= 6'd33) || (is_arp && position >= 6'd38 && position <= 6'd41),
+          position == 6'd34 || position == 6'd35,
+          position == 6'd44 || position == 6'd45,
+          position == 6'd48 || position == 6'd49,
+          position >= 6'd50 && position <= 6'd53,
+          position[0] && position >= 6'd15 && position <= 6'd33,
+          position[0] && position >= 6'd27 && position <= 6'd53}))
+      $error("eth_rx: capture windows out of step at offset %0d", position);
+
+  // the frame verdict from whole-word compares in the frame end stage
+  logic direct_mac_ok, direct_ip_ours, direct_ip_sum_ok, direct_udp_sum_ok;
+  logic direct_register, direct_register_ok, direct_arp, direct_accept, direct_error;
+
+  always_ff @(posedge clk) begin
+    direct_mac_ok     <= config_valid && (dst_mac == config_mac || dst_mac == '1);
+    direct_ip_ours    <= config_valid && target_ip == config_ip;
+    direct_ip_sum_ok  <= ones_sum_is_zero(ip_sum);
+    direct_udp_sum_ok <= udp_checksum_zero || ones_sum_is_zero(udp_sum);
+  end
+
+  always_comb begin
+    direct_register    = direct_mac_ok && is_ip && ip_udp && direct_ip_ours;
+    direct_register_ok = ip_version_ok && ip_fragment_ok && direct_ip_sum_ok &&
+                         (!udp_port_ok || (ip_length_ok && udp_length_ok &&
+                                           direct_udp_sum_ok && request_ok));
+    direct_arp         = direct_mac_ok && is_arp && arp_request && direct_ip_ours;
+    direct_accept      = 1'b0;
+    direct_error       = 1'b0;
+    if (!end_frame_ok)
+      direct_error = 1'b1;
+    else if (direct_register) begin
+      if (!direct_register_ok)
+        direct_error = 1'b1;
+      else if (udp_port_ok) begin
+        direct_accept = queue_room;
+        direct_error  = !queue_room;
+      end
+    end else if (direct_arp) begin
+      direct_accept = arp_fixed_ok && queue_room;
+      direct_error  = !direct_accept;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst_n && end_valid && (accept != direct_accept || frame_error != direct_error))
+      $error("eth_rx: frame verdict accept %b error %b, whole-word compares give %b %b",
+             accept, frame_error, direct_accept, direct_error);
+`endif
 
 endmodule

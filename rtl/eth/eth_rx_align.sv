@@ -194,9 +194,9 @@ module eth_rx_align #(
   search_state_t state;
 
   logic signed [COUNT_BITS-1:0] origin;
+  logic signed [COUNT_BITS-1:0] turn_goal;
   logic signed [COUNT_BITS-1:0] found;
-  logic signed [COUNT_BITS-1:0] late_edge;
-  logic signed [COUNT_BITS-1:0] early_edge;
+  logic signed [COUNT_BITS-1:0] late_fail;
   logic signed [COUNT_BITS-1:0] middle;
   logic [COUNT_BITS-1:0]        span;
   logic                         trial;
@@ -215,19 +215,23 @@ module eth_rx_align #(
   assign search_step = state;
   assign phase       = goal;
 
-  // the middle and the early edge as EARLY rejects a phase
-  assign early_edge = goal + ONE;
-  assign middle     = (goal + ONE + late_edge) >>> 1;
+  // middle of the eye as EARLY rejects a phase
+  // The late edge is late_fail - 1 and the early edge goal + 1, so the sum of the
+  // two edges is one adder.
+  assign middle = (goal + late_fail) >>> 1;
 
   // The frame counts start afresh at every new goal. Every judged frame was
-  // taken at the goal, because frames are judged only when settled.
+  // taken at the goal, because frames are judged only when settled. The turn
+  // point, origin less TURN, is kept beside the origin, so that the hunt
+  // compares the goal with a flop and not with a difference.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state       <= HUNT;
       goal        <= '0;
       origin      <= '0;
+      turn_goal   <= -COUNT_BITS'(TURN);
       found       <= '0;
-      late_edge   <= '0;
+      late_fail   <= '0;
       span        <= '0;
       turned      <= 1'b0;
       goods       <= '0;
@@ -256,7 +260,7 @@ module eth_rx_align #(
             goal  <= goal + ONE;
             state <= LATE;
           end else if (!passed) begin
-            if (!turned && goal == origin - COUNT_BITS'(TURN)) begin
+            if (!turned && goal == turn_goal) begin
               turned <= 1'b1;
               goal   <= origin + ONE;
             end else begin
@@ -275,7 +279,7 @@ module eth_rx_align #(
             span <= span + 1'b1;
             goal <= goal + ONE;
           end else if (rejected) begin
-            late_edge <= goal - ONE;
+            late_fail <= goal;
             goal      <= found - ONE;
             state     <= EARLY;
           end
@@ -285,7 +289,7 @@ module eth_rx_align #(
             goal <= goal - ONE;
           end else if (rejected) begin
             goal        <= middle;
-            resume_safe <= early_edge > ZERO || late_edge < ZERO || (middle >= -ONE && middle <= ONE);
+            resume_safe <= goal >= ZERO || late_fail <= ZERO || (middle >= -ONE && middle <= ONE);
             state       <= CENTRE;
           end
 
@@ -295,11 +299,12 @@ module eth_rx_align #(
             if (recent != '0)
               recent <= recent - 1'b1;
           end else if (trial || recent != '0) begin
-            origin  <= goal;
-            turned  <= 1'b0;
-            trial   <= 1'b0;
-            resumed <= 1'b0;
-            state   <= HUNT;
+            origin    <= goal;
+            turn_goal <= goal - COUNT_BITS'(TURN);
+            turned    <= 1'b0;
+            trial     <= 1'b0;
+            resumed   <= 1'b0;
+            state     <= HUNT;
             if (trial)
               goal <= goal - ONE;
           end else begin
@@ -317,5 +322,11 @@ module eth_rx_align #(
       recent <= '0;
       state  <= ALIGNED;
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && turn_goal != origin - COUNT_BITS'(TURN))
+      $error("eth_rx_align: turn_goal %0d, origin %0d", turn_goal, origin);
+`endif
 
 endmodule

@@ -100,7 +100,7 @@ module rgmii_align_tb #(
   if (FAULT == 2) begin : fault_target
     always @(posedge rx_clk)
       if (align.state == align.CENTRE)
-        force align.goal = align.late_edge;
+        force align.goal = align.late_fail - 1;
   end
 
   // PHY

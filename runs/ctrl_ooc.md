@@ -81,3 +81,97 @@ seeds 1 and 2. The bit is now taken a clock late from the three masks the load a
 keeps: a head that has left the load with neither its loaded nor its invalid bit was
 given up. The unit then uses 4,347 LUT4 and 3,675 flip-flops, 7 and 8 more than before.
 Seed 1 is still short of 167 MHz, on a path of the I2C block that was not changed here.
+
+## Request forward and illumination budget, at 167 MHz
+
+This change was made on commit 662258d, before the illumination and receive status
+changes above, and then carried onto 5f2753f. Commit 662258d gives 162.2, 167.4 and
+166.3 MHz on seeds 1 to 3 (`make ooc UNIT=ctrl_unit FREQ=167 SEED=n`, seeds side by side
+with their own build folders), the same figures as bf59c94, so seeds 1 and 3 miss. Each seed stops on a different path, and every one of
+them is five to seven LUTs deep with more than 4.3 ns of routing:
+
+| Seed | Worst path on 662258d | Logic, routing (ns) |
+|---|---|---|
+| 1 | registered block hit, the forward decision, head 3's offset decode into `read_only` | 1.66, 4.51 |
+| 2 | power state through `head_ready` and the sensor reset request into the power timer | 1.66, 4.32 |
+| 3 | on-time and limit flags through the budget compare into `room` | 1.48, 4.54 |
+
+On seed 1 synthesis also folds the registered offset of each head block into a ROM of
+its decode, so the decode sits between the forward decision and the flop.
+
+### Changes
+
+- The block hits of the control bus never overlap (an exhaustive check of the 65,536
+  addresses finds none), so a block is asked when its own hit is set and it owes no
+  answer. The ask is one gate from the flops instead of three, and a simulation `$error`
+  stops a run in which two hits are set.
+- `ctrl_head_io` takes the sensor reset request from `reset_asked`, the flop that already
+  held the decoded write, and the power sequencer reads state 4 from `head_ready`, which
+  is a flop loaded from `ready_next` since 72e6e39, instead of decoding the state register.
+- The zero and short flags of ILLUM_LIMIT are decoded when the value is written, once
+  for the write and once for the register, which takes two 24-bit compares off
+  `limit_zero` and `limit_short`.
+- The illumination budget is kept as both of its next values, spent and gained, with its
+  covers-a-clock and room flags worked out for both, and a copy of the enable flop picks
+  one. Before, `enable_next` steered all 24 budget flops. An earlier step that compared
+  the next budget values themselves with the room figure put two carry chains and a
+  saturation in series, and its first run gave 171.8, 175.2 and 167.9 MHz. On 662258d the
+  dry flag cleared on a full budget, so a full flag was kept for both values as well. On
+  5f2753f the dry flag clears at the next period start, and the full flag is gone.
+
+Every new flop is held against the expression it replaces by a simulation `$error`
+(`reset_asked`, the limit flags, and the budget against a copy loaded through
+`enable_next`), and `head_ready` by its own check against the state.
+`tests/test_ctrl_head_io.py::test_rtl_checks_catch_planted_flags` builds one copy of the
+block with four wrong flags behind plusargs, and each must stop its scenario with its
+own message.
+
+### Results on 662258d
+
+| Seed | 662258d (MHz) | After (MHz) | Worst path after | Logic, routing (ns) |
+|---|---|---|---|---|
+| 1 | 162.2 | 180.3 | flash controller state into the buffer EBR address | 1.47, 4.08 |
+| 2 | 167.4 | 174.7 | enable copy through the budget into its spent and gained flops | 1.30, 4.43 |
+| 3 | 166.3 | 190.8 | on-time into the `reached_on` compare, two carry chains | 2.50, 2.74 |
+
+```
+Info: Max frequency for clock 'clk': 180.31 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk': 174.70 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk': 190.77 MHz (PASS at 167.00 MHz)
+```
+
+The unit takes 7,419 LUT4 and carry cells (7,522 before) and 3,791 flip-flops (3,667
+before), most of the new flops being the second budget register of each head.
+
+The flash, MDIO and I2C blocks were not changed. They hold most of the paths now left
+at six LUTs, and the flash path is the worst of seed 1. The tests run on this RTL were
+`tests/test_ctrl.py`, `tests/test_ctrl_global.py`, `tests/test_ctrl_head_io.py` and the
+top-level control case not marked long; the long top-level runs and the whole design's
+place and route were not run.
+
+### Results on 5f2753f
+
+Commit 5f2753f and the same commit with this change were run side by side with the same
+command, each seed in its own build folder. Commit 5f2753f misses 167 MHz on every seed,
+each time through the head I/O block or its I2C queue with 4.6 to 4.8 ns of routing. Its
+control RTL is that of the section above, whose table gives 163.2, 170.1 and 170.0 MHz,
+and we did not find why these runs come out lower.
+
+| Seed | 5f2753f (MHz) | Worst path on 5f2753f | After (MHz) | Worst path after | Logic, routing (ns) |
+|---|---|---|---|---|---|
+| 1 | 159.7 | budget of head 1 into the on-time counter | 173.4 | enable copy of head 2 through the budget mux and carry chain into a budget flop | 2.05, 3.71 |
+| 2 | 164.6 | on-time of head 2 through the reach compare into a flop fed by `ready_next` | 182.1 | flash load answer into the flash controller's operation flags | 1.48, 4.02 |
+| 3 | 158.8 | head 3 I2C queue into the `sda_oe` enable | 166.6 (misses) | a flag of head 3 through four LUTs into `enable_next` and the on-time counter's clock enable | 1.29, 4.71 |
+
+```
+Info: Max frequency for clock 'clk': 173.40 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk': 182.12 MHz (PASS at 167.00 MHz)
+Warning: Max frequency for clock 'clk': 166.58 MHz (FAIL at 167.00 MHz)
+```
+
+Seed 3 still misses by 0.4 MHz. Its path is the enable decision of the head I/O block,
+which this change left at four LUTs, and most of it is routing from one end of the head
+block to the other. The unit takes 4,352 LUT4, 1,204 CCU2C and 3,791 flip-flops (4,314,
+1,256 and 3,679 on 5f2753f). `tests/test_ctrl.py`, `tests/test_ctrl_global.py` and
+`tests/test_ctrl_head_io.py` passed on the merged RTL. The top-level runs and the whole
+design's place and route were not run.

@@ -138,3 +138,87 @@ for this change.
 The RGMII pins themselves are not in this run. Their budget is in *Interface timing
 budgets*, section *RGMII*, and the I/O cells are checked only in simulation, with our own
 models of ODDRX1F and IDDRX1F. Hold was not looked at separately.
+
+## Receive side at 167 MHz, commit 662258d and after
+
+In the whole image eth_rx passes by only 0.1 to 1.0 MHz, through the receiver's header
+decode into its address registers with most of the path in routing, so the receive side
+needs more margin than its figure alone shows. Out of context, commit 662258d, whose
+`cdc_handshake` differs from the runs above, gives rx_clk 177.2 and 160.2 MHz and tx_clk
+187.0 and 183.7 MHz on seeds 1 and 2 (`make ooc UNIT=eth_core FREQ=167 SEED=n`), so seed
+2 misses. On both seeds the rx_clk path is in the eye search, from the goal through two
+adders in series (`goal + 1 + late_edge`, and the turn compare `goal == origin - TURN`)
+back into the goal (seed 2: 2.38 ns logic, 3.86 ns routing). The header capture enables
+of `eth_rx`, the path of the whole image, decoded the 6-bit byte offset, `is_ip` and
+`is_arp` and the take, up to six LUTs in front of 48 flops, and the frame end compared
+the whole MAC and IP addresses in the clock of the verdict.
+
+### Changes
+
+- Each capture window (MAC, IP and port fields and the two checksum sums) is a flag
+  worked out a byte ahead from the offset, so a capture enable is the take and one flop.
+- The MAC, broadcast and IP compares are taken in 16-bit parts, and the checksum tests
+  whole, a clock ahead of the frame end stage. Every field is complete by byte 54 and no
+  frame shorter than 64 bytes passes, so the parts are final when a frame ends. A new
+  device address thus counts a clock after it has crossed. The frame end stage then
+  registers the header verdict (a record wanted, headers bad), and the verdict at the
+  frame end needs only the frame check and the queue room. Records and counters move in
+  the same clocks as before.
+- The eye search keeps the first failing goal on the late side instead of the last good
+  one, which makes the centre one adder, and keeps the turn point beside the origin.
+  Since 9ae3920 the search also decides, as it parks, whether the phase is safe to
+  resume after an eth_rx reset. That test now reads the same single sum for the middle,
+  and the early and late edges as the goal and `late_fail` themselves.
+
+Simulation `$error` checks hold the windows against the offset decode, the verdict
+against the whole-word compares, and the turn point against the origin.
+`tests/test_rgmii_align.py::test_rtl_checks_catch_planted_flags` plants a wrong flag for
+each behind a plusarg, and each run prints its check's message. The planted late-edge
+fault of the search test now forces the goal to `late_fail - 1`, the same phase as before.
+
+### Results
+
+| Seed | rx_clk 662258d | rx_clk after | tx_clk 662258d | tx_clk after |
+|---|---|---|---|---|
+| 1 | 177.2 | 210.1 | 187.0 | 188.9 |
+| 2 | 160.2 | 205.8 | 183.7 | 192.3 |
+
+```
+Info: Max frequency for clock 'tx_clk': 188.86 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'rx_clk': 210.08 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'tx_clk': 192.34 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'rx_clk': 205.85 MHz (PASS at 167.00 MHz)
+```
+
+The worst rx_clk path is still in the eye search goal (seed 1: 1.30 ns logic, 3.46 ns
+routing). On tx_clk it is the `eth_tx` control on seed 1 (1.30, 4.00) and the request
+queue's block RAM output into the register port on seed 2 (4.26, 0.94); `eth_tx` was
+not changed. The unit takes 2,010 LUT4, 212 CCU2C and 2,147 flip-flops (2,023, 203 and
+2,124 before).
+
+`tests/test_eth.py` and `tests/test_rgmii_align.py` passed on this RTL. The whole image
+was not placed and routed, so the eth_rx margin there is not measured.
+
+### On 5f2753f
+
+The change was carried onto 5f2753f, whose eye search resumes after an eth_rx reset,
+and both were run again side by side with the same command. On 5f2753f alone rx_clk
+misses on both seeds, in the search goal as on 662258d (seed 1: 2.48 ns logic, 3.75 ns
+routing).
+
+| Seed | rx_clk 5f2753f | rx_clk after | tx_clk 5f2753f | tx_clk after |
+|---|---|---|---|---|
+| 1 | 160.4 | 199.7 | 182.9 | 196.2 |
+| 2 | 164.0 | 187.7 | 179.4 | 190.3 |
+
+```
+Info: Max frequency for clock 'rx_clk': 199.72 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'rx_clk': 187.73 MHz (PASS at 167.00 MHz)
+```
+
+After the change the worst rx_clk path of seed 1 still runs from the goal back into the
+goal (1.76 ns logic, 3.24 ns routing), and that of seed 2 from the frame watch into the
+clock enable of the search state (1.29, 4.03). The resume adds flops and state terms
+to the search, which is why rx_clk is 10 to 18 MHz below the figures on 662258d. The
+unit takes 2,120 LUT4, 210 CCU2C and 2,181 flip-flops (2,123, 210 and 2,158 on
+5f2753f). `tests/test_eth.py` and `tests/test_rgmii_align.py` passed on the merged RTL.
