@@ -19,6 +19,7 @@ RGMII as one UDP datagram per row.
 | doc/ | specification, interface, design review, pin plan, clocks and resets |
 | tests/ | pytest entry points, scene descriptions and test cases |
 | runs/ | records of the runs that decided something |
+| host/ | host program for register access, bring-up and the depth stream (doc/host_guide.rst) |
 
 ## Build and test
 
@@ -37,6 +38,7 @@ Test command (what CI runs): `make ci`
 | `make synth`, `make pnr`, `make bit` | whole design on the committed seed (`flow/seed`), failing on any missed clock, setup or hold (`flow/hold.py` times hold in OpenSTA on nextpnr's SDF) |
 | `make pnr-explore` | the same, reporting timing without failing on it |
 | `make ooc UNIT=phasor_solve FREQ=120` | one unit out of context |
+| `make units` | use of LUTs, EBRs, multipliers and flops per unit of the committed seed's routed netlist, failing on a cell of no unit |
 | `make model-run` | the model on every full-size scene, figures into runs/model; it fails while a scene misses the correction bar |
 | `make model` | the Murphi protocol models (rumur), outside CI |
 | `make top-full` | the top level on full-size scenes with lines at the full rate, in Verilator, outside CI (about two hours a scene), report by `tb/top/full_report.py` |
@@ -48,28 +50,29 @@ models run outside CI.
 
 ## Status
 
-Figures are from commit bf59c94 unless a row names another run. Later commits up to 5da83fe change tests, the model, the flow's planted-fault table and documents, not the RTL, the LPF or the flow settings.
+Figures are from commit 7354488 (CI) and from the place and route of b98c17b, whose RTL 5f2753f shares, unless a row names another run. Commit 7354488 changes the control unit and the MAC receiver for timing after that place and route.
 
 | Requirement | State | Figure and source |
 |---|---|---|
-| RTL matches the bit-exact model pixel for pixel | met in the CI runs of bf59c94 and 5da83fe for the short scenes; the long scenes passed under `make top-long` on 5f114e1 (same RTL), 6 runs in 38 minutes | real top level in Verilator, four heads on drifting clocks, 8-row frames, every UDP payload compared with the model: room_target, restart and link_errors in CI, fan, unplug, frame_errors and proc_reset under `make top-long` (`tests/test_top.py`), and three control-unit cases (`tests/test_top_ctrl.py`). In restart, link_errors, frame_errors and unplug a host script reads every head's counters once the links end, and each must equal the model's count |
+| RTL matches the bit-exact model pixel for pixel | met in the CI runs of 5f2753f and 7354488 for the short scenes; the long scenes passed under `make top-long` on 5f114e1 (same RTL), 6 runs in 38 minutes | real top level in Verilator, four heads on drifting clocks, 8-row frames, every UDP payload compared with the model: room_target, restart and link_errors in CI, fan, unplug, frame_errors and proc_reset under `make top-long` (`tests/test_top.py`), and three control-unit cases (`tests/test_top_ctrl.py`). In restart, link_errors, frame_errors and unplug a host script reads every head's counters once the links end, and each must equal the model's count |
 | Head-link errors at the top level | met in the short link_errors scene | corrupted frame, subframe and row bits, a spare header bit under a good CRC, packets of 900 and 1,000 bytes and 300 us of noise on running lanes that retrains them, every datagram and counter equal to the model (`tests/test_top.py`) |
 | A pulled head stalls nothing, the others lose no frame | met in the short unplug scene | heads 0, 1 and 3 send every datagram while head 2 is pulled twice, once with chatter (`tests/test_top.py`, unplug) |
 | Moving-edge pixels off by more than 2% fall by half | met on 4 of 10 edge scenes | room_target 0.455, room_walk 0.439, approach_a 0.326, approach_b 0.376; missed on retreat_a 0.505, retreat_b 0.655, lateral_a 0.604, lateral_b 0.584, band_a 0.513, band_b 0.510 (runs/model/README.md, `make model-run`) |
 | Fans stay background | met | 100.00% of fan pixels static once the model is full (runs/model/README.md) |
 | Reconnected head back within ten frames | met in the model | 5 frames to a full model after each of four reconnections at full size (runs/model/README.md) |
 | Depth within 22.2 ms of the last subframe, 45 frames/s a head | met in a full-length run of commit e7c0ce9 | all four heads at 320x240 with lines back to back: 45.0 frames/s out on every head, worst latency 15.72 ms, SDRAM efficiency 87.7% in the worst window (runs/top_full/README.md); not rerun since the timing, control and output changes |
-| Every clock met on the pinout, hold too, committed seed and one of three others | met on the committed seed 3 and on seeds 2 and 4 of bf59c94, setup and hold; seed 1 misses mem | seeds 2, 3 and 4: receive clocks 169.6 to 199.8 of 150, proc 114.0 to 123.3 of 90, mem 135.0 to 137.2 of 133.3, eth_tx 132.2 to 136.9 of 125, eth_rx 127.8 to 128.7 of 127.7; hold slack +0.263 ns at worst on every seed. Seed 1 meets all but mem, 127.3 MHz, in head 2's SDRAM engine (`make pnr-explore`, nextpnr-ecp5 --placer static, hold by OpenSTA on nextpnr's SDF; runs/pnr_seeds/README.md) |
-| Each unit a third faster than its clock alone | not met for every unit | ctrl_unit 162.2/167.4/166.3 at 166 on seeds 1 to 3 of bf59c94; eth_core rx 175.3/169.6 and tx 194.0/187.0 at 167 (runs/eth_ooc.md); head_rx_core sclk 204.3/218.0 at 200 on ae14adb; solve 167.0/168.2 at 120; sdram_core 189.4/184.5/191.2/190.0 at 178 |
-| SDRAM at 80% efficiency with lines back to back | met | 86.75% in the SDRAM testbench (`tests/test_sdram.py`), 87.7% in the worst window of the full-length run of e7c0ce9, 93.6% with every refresh on the worst bank conflict |
+| Every clock met on the pinout, hold too, committed seed and one of three others | not met on b98c17b: eth_rx misses on the committed seed 3 and on seed 2, and the crossing check fails on every seed | seeds 1 to 4: receive clocks 175.4 to 210.2 of 150, proc 90.8 to 119.2 of 90, mem 136.0 to 144.7 of 133.3 (met on every seed), eth_tx 131.2 to 137.1 of 125, eth_rx 128.9 and 130.3 on seeds 1 and 4, 122.4 and 125.2 on seeds 2 and 3 (of 127.7), in the MAC receiver header decode that 7354488 restructures; hold met on every seed under the clock-tree skew model, +0.269 ns at worst (`make pnr-explore`, runs/pnr_release/README.md) |
+| Each unit a third faster than its clock alone | met but for ctrl_unit on one seed | on 7354488: ctrl_unit 173.4/182.1/166.6 at 167 (seed 3 short by 0.4 MHz), eth_core rx 199.7/187.7 and tx 196.2/190.3 at 167 (runs/ctrl_ooc.md, runs/eth_ooc.md); on b98c17b: sdram_core 202.1/189.5/201.3 at 178, head_rx_core sclk 218.2/205.6 and mem 244.9/215.8 at 200 (runs/sdram_ooc.md); solve 167.0/168.2 at 120 (earlier run) |
+| SDRAM at 80% efficiency with lines back to back | met | 85.86% in the SDRAM testbench on b98c17b (`tests/test_sdram.py`), 87.7% in the worst window of the full-length run of e7c0ce9 (before the SDRAM timing change), 93.6% with every refresh on the worst bank conflict |
 | Every port pinned with its standard, banks consistent | met | `scripts/check_pins.py` on constraints/itof.lpf |
 | External interfaces budgeted | met on paper, assumed figures marked | smallest SDRAM margin +0.37 ns; RGMII receive +0.04 ns at 45 and 55% RXC duty with the run-time eye search and three assumed PHY requirements; flash by hand, +3.02 ns with ctrl_flash beside bank 8 (doc/io_timing.rst) |
 | Control unit (I2C, flash, illumination, triggers, MDIO, counters, head restart) | built and tested at the top level | unit tests of each block (`tests/test_ctrl*.py`, `tests/test_head_restart.py`), three top-level cases while all heads stream (`tests/test_top_ctrl.py`), head restart scene and counter reads (`tests/test_top.py`) |
 | Each domain reset alone, an access in the first cycle after | met | `tests/test_top_resets.py`: mem, proc, eth_tx and rx0 to rx3 with eth_rx, each with a register read arriving as the reset ends, and one head's illumination fault held from 19 us before each reset to 4 clocks after it while every head is lit (no enable during a fault) |
 | Protocols model-checked | frame buffers and cdc_fifo clear pass | `make model`: nine runs as expected, three faults found and fixed (runs/protocol.md) |
-| Planted faults caught | met in the CI run of bf59c94 (rows 1 to 10); row 11, drawn from the hold check afterwards, caught in the CI run of 5da83fe | `flow/mutants.py --check` on tests/mutants.csv (11 rows, one marked equivalent); a check that runs past its timeout now counts as a failure |
+| Planted faults caught | met in the CI run of 7354488 | `flow/mutants.py --check` on tests/mutants.csv (12 rows, one marked equivalent; row 12 drawn from the crossing check); a check that runs past its timeout counts as a failure |
+| Every clock crossing listed, synchronised and bounded in routed delays | not met on b98c17b | `flow/cdc.py` after every routing run: 260 crossings by form (Gray pointer skew under a source period, synchroniser settling budget of half the destination period, handshake data, reset release); on every seed two flops of the receive-status handshake are reported as of no form because the check finds handshake data by name, and on seed 3 one synchroniser is 8 ps over its budget (runs/pnr_release/README.md, runs/pnr_cdc/README.md). Every `sync_bit` is fed by a flop or a pin in the RTL (`tests/test_flow.py`) |
 
-A run of `make ci` from a clean clone of 5da83fe with an empty HOME passed in 28.8 minutes, its first half beside the end of four place-and-route runs and the long top-level runs and its second half on an otherwise idle 15-core machine: 751 tests passed and 2 expected failures outside the top level (`mem_reset_start` of the head restart and `test_wrong_shape_is_a_link_loss`, known issues 30 and 37), 12 top-level tests passed, all 11 planted faults caught, synthesis and packing done. The restart scene set the time (27.0 minutes), followed by the flash case, room_target and link_errors (21 to 23 minutes). The run of bf59c94 with four place-and-route seeds beside it also passed in 28.8 minutes. The six long top-level runs (`make top-long`) passed on 5f114e1 in 38 minutes.
+A run of `make ci` from a clean clone of 7354488 with an empty HOME passed in about 36 minutes on a machine shared with four place-and-route runs and other simulations: 835 tests passed outside the top level (33 minutes on five workers), 13 top-level tests passed (35.6 minutes, the restart scene the longest), all 12 planted faults caught, synthesis and packing done. The same run of 5f2753f passed in about 40 minutes beside heavier load. The six long top-level runs (`make top-long`) last passed on 5f114e1, before this work.
 
 ## Known issues
 
@@ -77,23 +80,23 @@ A run of `make ci` from a clean clone of 5da83fe with an empty HOME passed in 28
 2. Review finding C1 is only partly closed: a target within about 15 to 21% of the wall's tap sum whose edge arrives at subframe 4 changes no complementary pair, so the chance passes of the residual test that C1 describes remain for that case.
 3. A step in illumination or ambient light between subframes, such as 120 Hz flicker with a ripple above about 10%, sets a tap-sum step on every lit pixel, so no pixel is verified and no static pixel stores its last good value (finding C11). No mitigation is built.
 4. The corrected flag is set on most fan pixels (76% of their pixel-frames) with the motion flag clear; the interface document says so, but no consumer has been checked against it.
-5. Hold is checked by OpenSTA on nextpnr's own SDF (`flow/hold.py`), because nextpnr-ecp5 0.11.1 prints no hold analysis unless it finds a violation and missed a planted one. All four seeds of bf59c94 meet hold on every clock (+0.263 to +0.359 ns). The figures are nextpnr's timing model: the global clock network counts as 0 ns, the I/O cell registers carry fixed figures of nextpnr (0 ns hold, 0.5 ns clock to output), and the edge-clock side of the IDDRX2F gearboxes and the paths from and to the pins are left to the interface timing budgets. Paths between clocks are listed and not timed.
-6. The image takes 77,601 LUTs (92% of the part), 130 EBRs and 36 multipliers on seed 3 of bf59c94, above the requirements' estimates of 52,800, 124 and 104. The control unit with the register file takes about 10,431 LUTs against its estimate of 2,500, the motion unit about 19,250 against 10,000 (`flow/unit_use.py`, runs/pnr_seeds/README.md).
-7. Out of context some units are not a third faster than their clock: ctrl_unit 162.2 MHz on seed 1 at 166 (167.4 and 166.3 on seeds 2 and 3), limited by the request forward decision into a head block's offset decode; sdram_core 189.4/184.5/191.2/190.0 (four seeds) at 178; head_rx_core sclk 204.3 on one of two seeds at 200 (ae14adb).
-8. The RGMII receive closes on paper only through the run-time eye search, whose PHASESTEP behaviour follows the Trellis ecppll template and our PLL model, not the Lattice documentation or silicon. The budget rests on three assumed PHY requirements (continuous RXC, 50 ps cycle jitter, 0.5% duty drift after the search). The search loses up to h + 4 frames from a start h phases past the late edge (12 at the budget's latest start, about 55 from elsewhere), cannot tell a sampling error from a bad FCS on the line (finding R5), and no register shows its state or the receive counts (R9). A PHY that links below 1000 Mb/s is refused through its registers, but no check of RXC's frequency is built (R7).
+5. Hold is checked by OpenSTA on nextpnr's own SDF (`flow/hold.py`), because nextpnr-ecp5 0.11.1 prints no hold analysis unless it finds a violation and missed a planted one. nextpnr times the global clock network at 0 ns, so the check adds a model of the primary clock tree: a tile's clock arrives later in proportion to its distance from the centre through spine, tap and branch, scaled so that the earliest and latest tiles differ by 0.42 ns, and a path is charged its capture's arrival less its launch's, never below zero. The 0.42 ns is an assumption: it is the ECP5 family data sheet's primary clock skew at speed grade 8 as far as it could be recalled, and the figure was not found in the material at hand; the linear spread and the lack of a fixed part between branches are assumptions too. With 0.42 ns charged to every path alike, every routed seed of bf59c94 missed hold by up to 0.157 ns, almost all of it between flops in one tile, which share one clock wire (runs/pnr_cdc/README.md). The I/O cell registers carry fixed figures of nextpnr (0 ns hold, 0.5 ns clock to output), and the edge-clock side of the IDDRX2F gearboxes and the paths from and to the pins are left to the interface timing budgets.
+6. The image takes 77,712 LUT4 and carry cells (93% of the part), 130 EBRs and 36 multipliers on b98c17b, above the requirements' estimates of 52,800, 124 and 104. On seed 3 of bf59c94 (`make units`, every cell attributed) the control unit with the register file takes 11,521 LUTs against its estimate of 2,500 and the motion unit 21,352 against 10,000 (runs/pnr_seeds/README.md).
+7. Out of context ctrl_unit reaches 173.4/182.1/166.6 MHz on seeds 1 to 3 at 167, so seed 3 misses by 0.4 MHz in the head I/O block's enable decision (four LUTs, 4.71 of 6.00 ns routing); the same command gave 159.7/164.6/158.8 MHz on 5f2753f, below the 163.2/170.1/170.0 recorded for the same control RTL, for a reason not found (runs/ctrl_ooc.md). eth_core reaches rx 199.7/187.7 and tx 196.2/190.3 MHz at 167 (runs/eth_ooc.md), sdram_core 202.1/189.5/201.3 at 178 and head_rx_core sclk 218.2/205.6 at 200 (runs/sdram_ooc.md). Seed-to-seed spread is about 10 MHz for nearly the same netlist. The control unit's flash, MDIO and I2C blocks still have paths of six LUTs, and the check that the register blocks' address ranges never overlap has no planted test.
+8. The RGMII receive closes on paper only through the run-time eye search, whose PHASESTEP behaviour follows the Trellis ecppll template and our PLL model, not the Lattice documentation or silicon. The budget rests on three assumed PHY requirements (continuous RXC, 50 ps cycle jitter, 0.5% duty drift after the search). The search loses up to h + 4 frames from a start h phases past the late edge (12 at the budget's latest start, about 55 from elsewhere) and cannot tell a sampling error from a bad FCS on the line (finding R5). `RX_STATUS`, `RX_FRAMES` and `RX_ERRORS` now show the search state and the receive counts (R9); a frame whose SFD the search missed counts in neither, and the two counts cannot be cleared by the host. A PHY that links below 1000 Mb/s is refused through its registers, but no check of RXC's frequency is built (R7).
 9. Many I/O budget terms are assumed, among them the ECP5 pin timing, the DELAYF step, the PLL jitter and the slow-slew delay on which the smallest SDRAM margin (+0.37 ns) rests. The flash budget is worked by hand, needs ctrl_flash beside bank 8 (a floorplan region), and takes the USRMCLK delay and every flash figure as assumed. Sharing an I/O cell between IDDRX1F and the output and tristate registers, and Q1 as the falling-edge sample, follow our model and are not checked against Lattice tools or silicon.
-10. Tests proposed by the reviews and not written: the host-model burst at link-up (R2), the load-time bound (K11), the head and PHY pins across an eth_tx reset at the top level (K2, K3), the restart 2 us after a packet's verdict (K8) and an ``I2C_STATUS`` clear in the clock of a NACK (K10).
+10. The review tests R2, K2, K3, K8, K10 and K11 are written and pass, with limits. R2 runs in the Ethernet testbench, not at the top level, with one start phase 8 phases past the eye (11 requests lost against a bound of 12). K11 times the loader against a register port modelled on the specification's figures, not the real register file (1.698 ms for four good records, 1.843 ms with the host busy, 1.329 ms for four blank ones). The K8 case never stalls calibration, so the second row that a restart may lose is not exercised. An eth_tx reset that cuts an MDIO frame while MDC is high leaves MDC high until the reset ends, where the specification says MDC is low between frames; the PHY is in reset then, and this is not checked. Review rows C10, C11, K11's real-register case and R2's top-level case are marked "None:" with their reasons where no test covers them, and the check of the review table (`test_review_rows_name_their_tests`) confirms that a named test exists, not that it covers the row.
 11. The last one or two rows accepted before a restart or link loss may be lost and sent invalid, the last packet before a clock stop is lost because its verdict needs one more byte slot, a short packet followed by fewer than four training pairs takes the next packet with it, and training under full-rate traffic takes up to 1.60 ms where the receiver's budget was 1.0 ms.
 12. The model predicts a restart exactly only when the link is quiet for the retraining time, and a proc reset only inside the open frame's subframe 7; a proc reset or an eth_tx reset cuts the datagram on the wire with TX_ER.
 13. The register access protocol with busy and resend, and the head restart's acknowledged clears, are not model-checked; the protocol models leave out the settings snapshot, the model clear, frame numbers that do not rise and mem resets (model/protocol/README.md). The cdc_fifo model treats a Gray pointer as one value, which needs the skew between its bits to stay under one period of the source clock.
-14. The flash loader gives up a head whose writes stay busy for 1 ms with its earlier writes applied and no status bit, takes master-port answers 1 and 3 as done, and an eth_tx reset during a page program can leave part of the page written. With no PHY fitted MDIO reads all ones, so the link counts as up.
+14. The flash loader takes master-port answers 1 and 3 as done, and an eth_tx reset during a page program can leave part of the page written. A head whose load writes stay busy for 1 ms is reported in `FLASH_STATUS` bits 27:24 until the next load, with its earlier writes applied and its table not committed. With no PHY, MDIO reads all ones and `PHY_STATUS` bit 2 keeps the link down; the identifier is read only after a PHY reset, so a PHY that answers late or a changed `MDIO_POLL` address needs a `PHY_RESET`.
 15. An eth_tx reset powers every head down and up and resets the PHY; the host must set the trigger, illumination and sensor again. The head pins during it are not checked at the top level.
 16. The 3x3 opening removes motion bands narrower than three pixels, such as the tap-sum-matched panel of the room scene.
 17. The CORDIC angle of the pixel definition is always even, so bit 0 of the phase words is always 0, and a phase difference of exactly 4,097 cannot occur at the phase gate.
 18. The bottom border rule of the spatial window cannot be observed, because rows below the frame are always flush words, which are never usable. The offsets between the spatial unit's step, write and result are guaranteed by simulation assertions, not by a proof.
 19. Behavioural models of IDDRX2F, CLKDIVF, DELAYF, EHXPLLL (with its dynamic phase), ODDRX1F, IDDRX1F, USRMCLK and the I/O registers follow our reading of the Lattice documentation and are not checked against vendor models.
 20. An OFFSET write that reaches mem during the 4.8 us copy of a commit may or may not be part of the new table.
-21. Not done yet among the release checks: clock crossings bounded in routed delays, line coverage of 90%, the smoke test on the synthesised netlist of the whole design, and the four-state Icarus run of the top level. The full-length run was made on e7c0ce9, before the control-unit, FIFO timing and output changes; a run on 82273a3 was started and stopped at 38 of 208 ms, because it ran at less than half speed beside other work and could not end before this landing.
+21. Release checks not in this commit: line coverage of 90%, the smoke test on the synthesised netlist and the four-state Icarus run of the top level. A netlist smoke run (two 8-row frames a head equal to the model, 66 minutes) and a four-state Icarus run (no X or Z on any output pin after its domain's reset, one frame a head equal to the model, 98 minutes) passed on a working copy of 615397d, but their targets touch the SDRAM engine and reader, which the timing change of b98c17b rewrote, and were not merged before this landing; a coverage target was built and measured on the unit tests only and is not merged either. The crossings are now bounded in routed delays (`flow/cdc.py`).
 22. Trellis cannot set DRIVE on 2.5 V pins, so those outputs keep the default drive, assumed 8 mA in the pin plan.
 23. The pin checker keeps its own copy of the interface port list; a change to the interface document has to be mirrored by hand.
 24. A short scene's frame needs 96% of its period in the pipeline, so the short scenes leave little room for stalls; the links start at 3.5 ms so that the start-up register writes, slowed by the flash loader's hold on the heads, finish first.
@@ -102,14 +105,20 @@ A run of `make ci` from a clean clone of 5da83fe with an empty HOME passed in 28
 27. The lane-training jitter test runs on pinned seeds 3 and 4, because seeds 5, 6 and 10 would hide a planted fault; the calibration-table race cases fault only at 100% valid and ready.
 28. RTL `$error` assertions do not fail the Icarus unit tests except the clock-crossing FIFO tests, which read them from the log; Verilator runs stop on them.
 29. The illumination enable gives every pulse at least 10 clocks (80 ns), so a falling `link_trained`, a cleared TRIG_RUN or a lower ILLUM_LIMIT that arrives in a pulse's first 10 clocks acts at its 10th clock, and the on-time can pass a limit lowered during the pulse by up to 9 clocks (never the limit in force at its start, the ceiling or the budget). A host that clears TRIG_RUN and sets it again within 10 clocks of a pulse start still ends that pulse early. A restart or a TRIG_RUN change in mid-period can start the light late in an open window while that frame is sent unflagged (finding K7).
-30. A head restart written 3.5 to 4.8 eth_tx clocks before a mem reset starts is answered done and lost, one written 5.5 to 8.5 clocks before reads 1 in `CONTROL` through the reset without running after it, and the window in which a restart runs after the reset begins about 2.8 clocks before it, not in the two or three clocks before the synchroniser shows the reset as the specification says (review row K9; `tests/test_head_restart.py`, scenario `mem_reset_start`, strict expected failure).
-31. In the top-level reset runs the register port lost two requests in a row about 1 ms after an eth_rx reset ended, and answered only once the host repeated them; the reset tests repeat an unanswered request after 20 us. The cause was not investigated; it may be the eye search's start (findings R2 and R5).
-32. The first whole frames after the trigger starts get 971 to 973 clocks of light where 1,000 were set, in the top-level reset runs; the check there accepts 500 to 1,000 clocks and the cause was not investigated.
-33. The 0.98 ms write-back limit of the SDRAM reader (131,071 mem clocks) is not tested.
-34. A row whose row end alone is flagged invalid leaves whole and flagged invalid through the row-end flag queue beside each head's result FIFO (`result_queue`). The pipeline flags both markers of a row alike, so the queue only guards against a stream that does not. Its unit testbench does not fail when the row-end write waits for only one of the two FIFOs or when a row is offered before its flag has crossed; both rules rest on reasoning about one-clock races at a reopen.
-35. The specification says that a TRIG_PHASE of P or more leaves an illumination window of one or two clocks, but a unit simulation gave a full window every period; the text or the RTL is wrong and neither was changed.
-36. The PHY link loss of the top-level control case comes after the last row, so the stream resuming after a link loss is shown only in the Ethernet testbench (`tests/test_eth.py::test_link_loss_in_mid_frame`). Review row C10 is covered by a document section only, and `flow/unit_use.py` has no test.
-37. The specification says that mem treats a row of the wrong shape taken from the receive FIFO as a link loss (review row F2), but the RTL pads a short row and spoils a long one, flags it invalid and keeps the link; no false row reaches SDRAM either way (`tests/test_rx_fifo_jump.py`, `test_wrong_shape_is_a_link_loss` a strict expected failure). The RTL or the specification must change.
-38. The full-length record (runs/top_full) gives each head's rate and its worst and mean latency; `tb/top/full_report.py` checked every frame against 22.2 ms, but the per-frame latencies were not committed, and that run's output is gone.
-39. Seed 1 of bf59c94 misses mem at 127.3 MHz (of 133.3) in head 2's SDRAM engine, a path from its read-word state through seven LUTs to the request column's clock enable, 6.20 of 7.86 ns routing; seeds 2 to 4 meet it with 1.7 to 3.9 MHz to spare, and sdram_core alone is short of its out-of-context target (runs/pnr_seeds/README.md).
-40. CI takes 28.8 minutes, above its twenty-minute aim, with the six longest top-level runs left to `make top-long`. The simulation models were made faster (room_target 1,767 to 945 CPU seconds) and the top-level runs now start side by side, but the restart scene, which now also reads every counter and brings a head up after power-up, takes 27 minutes and the other tests about 23 minutes on their five workers.
+30. A head restart written while eth_tx sees mem in reset (from 2 or 3 eth_tx clocks after the reset starts until 2 or 3 after it ends) is dropped and answered done, as the specification states, and the host can tell only from `RESTARTS`. Offset writes, commits and counter clears caught in the two mem clocks before the head takes them are delivered again after the reset. The command crossing now takes about 11.6 eth_tx clocks a command instead of 10, and the calibration load figures were not measured again with the real loader.
+31. An eth_rx reset once aligned loses no request: the search takes up the phase PLL 4 kept (top-level reset runs, every reply within the interface's 25 us). Whether PLL 4 keeps its phase through a real loss of lock, and whether the three search flops without reset start from their initial values on silicon, is not checked. Where the static phase lies inside the first eye more than one step from its middle, the port searches again after every reset and loses 4 requests. The eth_tx reset run still repeats unanswered requests after 20 us, because the interface tells the host to repeat after an eth_tx reset, which also resets the PHY.
+32. After light that starts late in its window (a link trained in mid-window, a cleared fault, a restart), the next frame is lit from its trigger only until the on-time budget runs dry and is dark for the rest of its window. From the second window on every frame gets exactly its limit, as long as that limit is at most 45% of the period (`tests/test_ctrl_head_io.py` scenario `illum_late`; the reset runs require exactly 1,000 clocks). A limit above 45% of the period is cut short in every frame, with the light of successive frames swinging about 0.45 P, which no test pins. The duty check of the unit tests allows 45% plus a twentieth of the budget at the window's start, inside the specification's bound.
+33. The 0.98 ms write-back limit of the SDRAM reader is tested in the SDRAM testbench only (`test_write_back_limit`, 131,045 mem clocks with a pipeline that never writes back), on the short 6-row bench.
+34. A row whose row end alone is flagged invalid leaves whole and flagged invalid through the row-end flag queue beside each head's result FIFO (`result_queue`). The pipeline flags both markers of a row alike, so the queue only guards against a stream that does not. Its unit testbench fails when the row-end write waits for only one of the two FIFOs or when a row is offered before its flag has crossed, but only in the runs where one FIFO's pointers arrive three clocks after the other's (`test_result_queue_with_one_fifo_crossing_late`); with the jitter stand-in alone both faults pass.
+35. A `TRIG_PHASE` of P - 1 or more starts the pulse in the last clock of the period, opens no illumination window and gives no light (scenario `phase_end`). A `trig_start` in the clock of the old period's phase hit likewise opens no window for that pulse, which is not tested.
+36. The PHY link loss of the top-level control case comes after the last row, so the stream resuming after a link loss is shown only in the Ethernet testbench (`tests/test_eth.py::test_link_loss_in_mid_frame`). Review row C10 is covered by a document section only.
+37. A row of the wrong shape at the receive FIFO's output (only an internal fault such as a pointer jump can cause it) is padded or spoilt, marked bad in SDRAM and sent flagged invalid, and the link is kept, as the specification now states (review row F2). It counts only in `ROWS_INVALID`, because no counter tells these rows apart.
+38. The full-length run (`make top-full`) was last made on e7c0ce9, before the control-unit, FIFO timing, SDRAM timing and output changes, and its per-frame latencies were not committed. A run on 615397d was stopped at 154 of 208 ms of simulated time, because at its speed beside the other work it could not end before this landing; the SDRAM schedule has changed since (86.75% to 85.86% nominal efficiency in the SDRAM testbench).
+39. eth_rx misses on seeds 2 and 3 of b98c17b (122.4 and 125.2 MHz against 127.7) in the MAC receiver's header decode, 6.51 of 8.17 ns routing; commit 7354488 restructures that decode (out of context 199.7/187.7 MHz at 167) and has not been placed and routed, so no seed of the current commit is known to meet every clock, and `make pnr` and `make bit` fail on b98c17b. proc passes by only 0.8 to 5.6 MHz on seeds 1 to 3 (runs/pnr_release/README.md).
+40. CI takes about 36 minutes on a loaded machine (7354488), near the limit of about 35 set for it; the restart scene and the other tests on five workers set the time.
+41. The crossing check (`flow/cdc.py`) recognises Gray pointers, handshake data and requests partly by instance names (`pointer_sync`, `dst_data`, `held`, `request_sync`); a renamed or merged flop makes it fail rather than pass. It cannot see the ECLKSYNCB stop input, the PLL lock inputs of the reset bridges, synchronisers fed from pins or the FIFO storage (timed only through the pointer bound), does not check that a handshake's source holds its word until the acknowledge, and charges the full 0.42 ns skew rather than the tree model. `flow/cdc_table.py` has no test. nextpnr does not keep a synchroniser's two flops together (up to 43 tiles apart); the bound is a settling budget of half the destination period, and the worst pair of bf59c94 used 88% of it.
+42. `flow/unit_use.py` attributes every cell, but LUTs from the logic mapper carry no source location and are placed by a neighbouring net's name, so each unit's LUT figure is good to a few hundred at unit boundaries (about 1,700 LUTs mainly drive cells of another unit); its table of design files is kept by hand and fails on an unlisted file.
+43. The host program (`host/itof_host.py`) has run only against a software camera emulator written from the same reading of the interface, not against the RTL testbench or a camera. The interface leaves open points for a host: a request resent after a lost reply runs a write twice (no duplicate detection, so `I2C_COMMAND`, `CONTROL`, `FLASH_COMMAND`, `SENSOR_RESET`, `PHY_RESET` and counter clears can act twice and a lost `I2C_READ` reply loses a byte); the sensor's I2C address and registers are not specified, so the program takes a settings file; whether a pulled cable removes the head's supply, several register widths, the time from the ready state to a trained link, which reset clears `STATUS` bit 3, and the frame height are not stated or readable.
+44. `cdc_fifo`'s Gray-to-binary decode is six LUT levels, the deepest path left in `head_rx_core`; the SDRAM and receiver testbenches reach into internal register names and state encodings of the engine, writer and framer.
+45. The crossing check reports two flops of the receive-status handshake (`eth.core.snapshot_aligned`, `eth.core.snapshot_resumed`) as of no form on every seed of b98c17b, because synthesis named those destination registers after the signals they drive and the check finds handshake data partly by name; it must use the cell's source location. On seed 3 the synchroniser of that handshake's acknowledge is 8 ps over its settling budget.
+46. The eth_rx checks added for the capture windows, the frame verdict and the eye-search turn point do not stop the Icarus Ethernet runs (see issue 28); they stop the Verilator runs and are each planted once in `tests/test_rgmii_align.py`.
