@@ -202,14 +202,6 @@ its acknowledge and the destination's reset.
      - sync_bit
      - 1
      - 
-     - lanes aligned
-     - ``head_rx_core.aligned_sync``
-     - synchroniser
-   * - rx_h
-     - mem
-     - sync_bit
-     - 1
-     - 
      - toggle on every failed packet
      - ``head_rx_core.crc_sync``
      - synchroniser
@@ -250,7 +242,7 @@ its acknowledge and the destination's reset.
      - sync_bit
      - 1
      - 
-     - lanes trained
+     - lanes trained (``STATUS`` bit 1 and the link monitor)
      - ``head_rx_core.trained_sync``
      - synchroniser
    * - mem
@@ -477,11 +469,9 @@ once in many cycles. The fastest is the measuring divider, which changes every 8
 clocks, about 7 mem clocks.
 
 Every ``sync_bit`` takes its input straight from a flop of the source domain or from a
-pin, because logic in front of the first flop could glitch into it. Two inputs needed a
-flop of their own. ``head_ready`` leaves ``ctrl_head_io`` on a flop loaded with the power
-state of the next clock, so it still equals ``POWER_STATE`` 4 in every clock. The
-receiver's ``aligned`` (``deskewed && trained``) leaves the framer on a flop one receive
-clock after its inputs, which adds 6.7 ns to ``STATUS`` bit 1. ``tests/test_flow.py``
+pin, because logic in front of the first flop could glitch into it. One input needed a
+flop of its own. ``head_ready`` leaves ``ctrl_head_io`` on a flop loaded with the power
+state of the next clock, so it still equals ``POWER_STATE`` 4 in every clock. ``tests/test_flow.py``
 elaborates the RTL in Yosys and fails if any ``sync_bit`` is fed from anything else.
 
 Crossing check of the routed design

@@ -559,20 +559,19 @@ def test_every_synchroniser_takes_a_flop_or_a_pin(tmp_path):
     assert len(found) > 500
     assert {instance: kind for instance, kind in found.items()
             if kind != 'pin' and not FLOP.match(kind or '')} == {}
-    assert found['head0.enable_sync'] and found['head0.rx.core.aligned_sync']
+    assert found['head0.enable_sync'] and found['head0.rx.core.trained_sync']
 
 
 def test_synchroniser_inputs_show_logic_before_a_synchroniser(tmp_path):
-    framer = os.path.join(ROOT, 'rtl/rx/head_rx_framer.sv')
-    text = open(framer).read()
-    registered = re.search(r'\n  always_ff[^\n]*\n    if \(!rst_n\) aligned <= [^\n]*\n    else +aligned <= '
-                           r'(deskewed && trained);\n', text)
-    planted = tmp_path / 'head_rx_framer.sv'
-    planted.write_text(text.replace(registered.group(0), f'\n  assign aligned = {registered.group(1)};\n'))
-    sources = [str(planted) if path == framer else path for path in RTL_SOURCES]
+    core = os.path.join(ROOT, 'rtl/rx/head_rx_core.sv')
+    text = open(core).read()
+    line = re.search(r'sync_bit trained_sync +\(\.clk\(mem_clk\), \.d\(trained\), +\.q\(trained_seen\)\);', text)
+    planted = tmp_path / 'head_rx_core.sv'
+    planted.write_text(text.replace(line.group(0), line.group(0).replace('.d(trained)', '.d(trained && byte_valid)')))
+    sources = [str(planted) if path == core else path for path in RTL_SOURCES]
     found = synchroniser_inputs(tmp_path, 'head_rx_core', sources)
-    assert found['aligned_sync'] == '$logic_and'
-    assert all(kind == 'pin' or FLOP.match(kind) for instance, kind in found.items() if instance != 'aligned_sync')
+    assert found['trained_sync'] == '$logic_and'
+    assert all(kind == 'pin' or FLOP.match(kind) for instance, kind in found.items() if instance != 'trained_sync')
 
 
 # Use per unit on a small routed design whose instances carry the image's unit names

@@ -801,8 +801,8 @@ TB_FAULTS = {
         'edge clock running as the clock network leaves reset'),
     # aligned stays up after a loss until the receive domain is seen in reset
     'aligned_held': ('restart', {'packets': 8}, [
-        ('head_rx_core.sv', [('      aligned        <= watch && aligned_seen;',
-                              '      aligned        <= (watch || aligned) && aligned_seen;')])],
+        ('head_rx_core.sv', [('      aligned        <= watch && trained_seen;',
+                              '      aligned        <= (watch || aligned) && trained_seen;')])],
         'aligned while the link is down'),
     # link_lost is never cleared
     'link_lost_held': ('unplug', {'packets': 5, 'idle_after': 8000}, [

@@ -251,7 +251,9 @@ module ctrl_flash #(
 
   // received bytes
   // A read lands in the buffer four bytes a word, first byte in bits 31:24. The
-  // bytes of a last partial word that were not read are written as 0.
+  // bytes of a last partial word that were not read are written as 0. What MISO
+  // carries during a page program is dropped, so the program leaves the buffer as it
+  // was.
   logic [31:0] assembly, assembly_next;
   logic [1:0]  lane;
   logic        store;
@@ -275,17 +277,19 @@ module ctrl_flash #(
   // receive mode
   // The state and the op stay put for the whole of a frame, so a decode taken a clock
   // earlier is exact whenever a byte comes in.
-  logic take_status, take_id, take_load;
+  logic take_status, take_id, take_load, take_program;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      take_status <= 1'b0;
-      take_id     <= 1'b0;
-      take_load   <= 1'b0;
+      take_status  <= 1'b0;
+      take_id      <= 1'b0;
+      take_load    <= 1'b0;
+      take_program <= 1'b0;
     end else begin
-      take_status <= state == POLL || op == OP_STATUS;
-      take_id     <= op == OP_READ_ID;
-      take_load   <= op == OP_LOAD;
+      take_status  <= state == POLL || op == OP_STATUS;
+      take_id      <= op == OP_READ_ID;
+      take_load    <= op == OP_LOAD;
+      take_program <= op == OP_PROGRAM;
     end
 
   // record check
@@ -313,7 +317,7 @@ module ctrl_flash #(
           last_status <= received_byte;
         else if (take_id)
           flash_id <= {flash_id[15:0], received_byte};
-        else begin
+        else if (!take_program) begin
           assembly      <= assembly_next;
           store         <= (lane == 2'd3) || received_last;
           store_address <= (take_load ? RECORD_WORD : 9'd0) + 9'(received_index[10:2]);
@@ -329,9 +333,10 @@ module ctrl_flash #(
   always_ff @(posedge clk)
     if (rst_n && received) begin
       if (take_status != (state == POLL || op == OP_STATUS) || take_id != (op == OP_READ_ID) ||
-          take_load != (op == OP_LOAD))
-        $error("ctrl_flash: receive mode %b%b%b out of step", take_status, take_id, take_load);
-      if (!take_status && !take_id && received_index == 11'd3 &&
+          take_load != (op == OP_LOAD) || take_program != (op == OP_PROGRAM))
+        $error("ctrl_flash: receive mode %b%b%b%b out of step", take_status, take_id, take_load,
+               take_program);
+      if (!take_status && !take_id && !take_program && received_index == 11'd3 &&
           magic_next != (assembly_next == RECORD_MAGIC))
         $error("ctrl_flash: magic compare %b differs from the merged word", magic_next);
     end

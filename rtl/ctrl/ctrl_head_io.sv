@@ -686,7 +686,9 @@ module ctrl_head_io #(
                                         !fault_high, fault_latched, enable && fault_high};
     if (hit_faults)       read_data |= illum_faults;
     if (hit_i2c_control)  read_data |= {31'd0, i2c_fast};
-    if (hit_i2c_read)     read_data |= {23'd0, read_level != 5'd0, read_byte};
+    // the read queue's RAM has no reset, so its byte is shown only with bit 8
+    if (hit_i2c_read)     read_data |= {23'd0, read_level != 5'd0,
+                                        read_level != 5'd0 ? read_byte : 8'd0};
     if (hit_i2c_status)   read_data |= {11'd0, read_level, 3'd0, command_level,
                                         4'd0, i2c_aborted, i2c_lost, i2c_nack, i2c_busy};
 

@@ -57,7 +57,6 @@ module head_rx_core #(
   logic       byte_valid;
   logic [7:0] lane0_byte;
   logic [7:0] lane1_byte;
-  logic       rx_aligned;
   logic       crc_toggle;
   logic       good_toggle;
   logic       malformed_toggle;
@@ -82,7 +81,6 @@ module head_rx_core #(
   head_rx_framer framer (
     .clk(sclk), .rst_n(rx_rst_n),
     .trained, .byte_valid, .lane0_byte, .lane1_byte, .retrain(retrain_request),
-    .aligned(rx_aligned),
     .wr_valid, .wr_ready, .wr_data,
     .crc_toggle, .good_toggle, .malformed_toggle, .overflow_toggle);
 
@@ -115,7 +113,6 @@ module head_rx_core #(
 
   // status in mem
   logic running_seen;
-  logic aligned_seen;
   logic crc_seen;
   logic good_seen;
   logic malformed_seen;
@@ -131,7 +128,6 @@ module head_rx_core #(
   logic watch;
 
   sync_bit running_sync  (.clk(mem_clk), .d(rx_rst_n),        .q(running_seen));
-  sync_bit aligned_sync  (.clk(mem_clk), .d(rx_aligned),      .q(aligned_seen));
   sync_bit crc_sync      (.clk(mem_clk), .d(crc_toggle),      .q(crc_seen));
   sync_bit good_sync     (.clk(mem_clk), .d(good_toggle),     .q(good_seen));
   sync_bit malformed_sync (.clk(mem_clk), .d(malformed_toggle), .q(malformed_seen));
@@ -164,7 +160,7 @@ module head_rx_core #(
       malformed_last <= malformed_seen;
       rerun_last     <= rerun_seen;
       overflow_last  <= overflow_seen;
-      aligned        <= watch && aligned_seen;
+      aligned        <= watch && trained_seen;
       crc_error      <= watch && crc_seen != crc_last;
       row_malformed  <= watch && malformed_seen != malformed_last;
       retrain        <= watch && rerun_seen != rerun_last;

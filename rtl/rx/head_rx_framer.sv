@@ -14,7 +14,6 @@ module head_rx_framer (
   input  logic [7:0]            lane0_byte,
   input  logic [7:0]            lane1_byte,
   output logic                  retrain,
-  output logic                  aligned,
 
   output logic                  wr_valid,
   input  logic                  wr_ready,
@@ -132,7 +131,6 @@ module head_rx_framer (
   } state_t;
 
   state_t      state;
-  logic        deskewed;
   logic        seen0;
   logic        seen1;
   logic [1:0]  age0;
@@ -175,11 +173,6 @@ module head_rx_framer (
 
   assign start_pair = start0 && start1;
   assign idle_pair  = train0 && train1;
-
-  // aligned is synchronised into mem, so it leaves on a flop
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) aligned <= 1'b0;
-    else        aligned <= deskewed && trained;
 
   // The CRC runs over the CRC bytes too, so a good packet leaves zero. The
   // residue is complete in the slot after the CRC and is judged from a flop in
@@ -231,7 +224,6 @@ module head_rx_framer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= F_SEEK;
-      deskewed         <= 1'b0;
       delay0           <= '0;
       delay1           <= '0;
       seen0            <= 1'b0;
@@ -308,7 +300,6 @@ module head_rx_framer (
 
       if (!trained) begin
         state       <= F_SEEK;
-        deskewed    <= 1'b0;
         delay0      <= '0;
         delay1      <= '0;
         seen0       <= 1'b0;
@@ -340,7 +331,6 @@ module head_rx_framer (
             end else if (found0 && found1) begin
               delay0     <= age_now0;
               delay1     <= age_now1;
-              deskewed   <= 1'b1;
               seen0      <= 1'b0;
               seen1      <= 1'b0;
               bad_starts <= '0;
@@ -361,7 +351,6 @@ module head_rx_framer (
               index      <= 9'd1;
               state      <= F_PACKET;
             end else if (!idle_pair) begin
-              deskewed   <= 1'b0;
               delay0     <= '0;
               delay1     <= '0;
               bad_starts <= bad_starts + 1'b1;

@@ -110,20 +110,36 @@ module head_rx_train (
   // Each slot is also compared with the window's reference and, for the check
   // of the boundary, its aligned byte with 0xF0, on the way into the raw and
   // lane registers. The reference is loaded only in a cycle with raw_valid and
-  // so never between the compare and its use.
-  logic [7:0] reference0;
-  logic [7:0] reference1;
-  logic       differ0;
-  logic       differ1;
-  logic       centred0;
-  logic       centred1;
+  // so never between the compare and its use. The boundary check compares
+  // every byte position of the history as it is loaded, a clock ahead, and the
+  // slot then picks the boundary's result, which keeps the select and the
+  // compare in separate clocks.
+  logic [7:0]  reference0;
+  logic [7:0]  reference1;
+  logic        differ0;
+  logic        differ1;
+  logic [15:0] loading0;
+  logic [15:0] loading1;
+  logic [7:0]  trains0;
+  logic [7:0]  trains1;
+  logic        centred0;
+  logic        centred1;
+
+  assign loading0 = {history0[11:0], lane0_bits};
+  assign loading1 = {history1[11:0], lane1_bits};
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 8; b++) begin
+      trains0[b] <= loading0[15 - b -: 8] == LINK_TRAIN;
+      trains1[b] <= loading1[15 - b -: 8] == LINK_TRAIN;
+    end
 
   always_ff @(posedge clk)
     if (slot) begin
       differ0  <= history0[15:8] != reference0;
       differ1  <= history1[15:8] != reference1;
-      centred0 <= history0[15 - boundary0 -: 8] == LINK_TRAIN;
-      centred1 <= history1[15 - boundary1 -: 8] == LINK_TRAIN;
+      centred0 <= trains0[boundary0];
+      centred1 <= trains1[boundary1];
     end
 
   // tap observation

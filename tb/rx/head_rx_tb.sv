@@ -280,9 +280,9 @@ module head_rx_tb;
              dut.core.train.best_length1, dut.core.train.best_start1, dut.core.train.boundary1);
   end
 
-  always @(posedge dut.core.framer.deskewed)
-    $display("deskewed at %0.1f us: lane delays %0d and %0d bytes",
-             $realtime / 1000.0, dut.core.framer.delay0, dut.core.framer.delay1);
+  always @(dut.core.framer.delay0 or dut.core.framer.delay1)
+    $display("lane delays %0d and %0d bytes at %0.1f us",
+             dut.core.framer.delay0, dut.core.framer.delay1, $realtime / 1000.0);
 
   always @(posedge mem_clk)
     if (link_lost)
