@@ -377,7 +377,7 @@ its acknowledge and the destination's reset.
    * - eth_tx
      - mem
      - cdc_handshake
-     - 29
+     - 36
      - 1 word
      - commands: restart, commit, counter clears, one offset table write
      - ``ctrl_head.command_crossing``
@@ -385,10 +385,10 @@ its acknowledge and the destination's reset.
    * - mem
      - eth_tx
      - cdc_handshake
-     - 140
+     - 45
      - 1 word
-     - snapshot of ``STATUS``, one mem counter, its index and its cleared flag
-       (45 bits), the counters in turn
+     - snapshot of ``STATUS``, one mem counter, its index and its cleared flag,
+       the counters in turn
      - ``ctrl_head.snapshot_crossing``
      - handshake data
    * - mem

@@ -207,7 +207,8 @@ packets accepted before the event have been written and a row cut by the event h
 padded and written, a few microseconds after the event reaches mem. A restart therefore
 acts on the frames exactly as a link loss does. The frame it closes and the frames closed
 before it are sent, except that up to two rows accepted last before the event can be
-lost and then go out flagged invalid.
+lost and then go out flagged invalid. If those rows are all that a frame had, the frame
+never opens and is not sent.
 
 A frame whose subframe 0 never arrived is counted once in ``FRAMES_NO_START``, at the
 first accepted packet of a later subframe with that frame number, and is not sent. A
@@ -400,8 +401,9 @@ and its reply are 12 bytes.
      - write data
      - read data, or the value written
 
-Replies go to the source MAC, IP and port of the request. The device answers ARP
-requests for its own IP address and no others.
+A request is taken when its destination MAC is the device's own or the broadcast
+address. Replies are sent from port 0x4955 to the source MAC, IP and port of the
+request. The device answers ARP requests for its own IP address and no others.
 
 A frame with a bad FCS, shorter than 64 bytes or longer than 1,522 bytes (from the
 destination MAC to the FCS) is counted as a receive error and dropped. A request that
@@ -639,8 +641,13 @@ other bits read 0, except bit 3, which reads 1 while ``ILLUM_LIMIT`` is 0.
      - 32
      - 0
      - frames received with a bad FCS, RX_ER, a length outside 64 to 1,522 bytes, a bad
-       header of a request or ARP request for this device or no room in the request
-       queue, wrapping. A frame whose SFD was missed counts in neither.
+       header or no room in the request queue, wrapping. A header is bad, for a UDP
+       frame to the device's MAC (or broadcast) and IP, with a first IPv4 header byte
+       other than 0x45, a fragment or a bad header checksum, and for port 0x4955 also
+       with a length other than that of a 12-byte request, a bad UDP checksum, or a
+       wrong magic, op or byte 5. An ARP request for the device has a bad header when
+       one of its fixed fields is wrong. A frame whose SFD was missed counts in
+       neither.
 
 .. list-table:: Head registers, offset from the head's block
    :header-rows: 1
@@ -661,7 +668,7 @@ other bits read 0, except bit 3, which reads 1 while ``ILLUM_LIMIT`` is 0.
      - STATUS
      - RO
      - 4
-     - 0
+     - 0x4
      - bit 0 link up, bit 1 lanes aligned, bit 2 model rebuilding, bit 3 sample FIFO
        overflow (sticky, see `Status bits that hold`_)
    * - 0x002
@@ -871,7 +878,7 @@ other bits read 0, except bit 3, which reads 1 while ``ILLUM_LIMIT`` is 0.
      - RO
      - 9
      - 0
-     - takes one read byte: bit 8 valid, bits 7:0 byte
+     - takes one read byte: bit 8 valid, bits 7:0 byte (0 while no byte waits)
    * - 0x05B
      - I2C_STATUS
      - RO, write 1 to clear bits 1 to 3
@@ -1034,7 +1041,9 @@ alone returns it to its reset value.
    * - 2, busy
      - a write to ``CONTROL``, ``OFFSET`` or a counter meets an earlier command of the
        same head still on its way to mem, a counter clear meets an earlier clear of
-       that counter not yet confirmed, the eth_tx copy of ``OFFSET`` is being
+       that counter not yet confirmed (a clear is confirmed when a snapshot of that
+       counter carrying its cleared flag reaches eth_tx, at most about 1.5 us after the
+       clear), the eth_tx copy of ``OFFSET`` is being
        cleared after an eth_tx reset, or a write to ``GAIN_A``, ``GAIN_B``, ``OFFSET`` or
        ``CONTROL`` with bit 1 set meets the calibration load of that head, an
        access to the flash controller other than a read of ``FLASH_STATUS`` meets a
@@ -1236,8 +1245,8 @@ the cleared copy and not a level the mark had.
    * - ``FRAMES_NO_START``
      - mem
      - a frame whose subframe 0 row 0 never arrived, counted once at the first
-       accepted packet of a later subframe of a frame number that never opened, whether
-       or not a buffer was free
+       accepted packet of a later subframe of a frame number that never opened, unless
+       the frame was counted in ``FRAMES_DROPPED``
    * - ``LINK_LOSSES``
      - mem
      - the link monitor declares the head lost. A restart and ``HEAD_ENABLE`` low are
@@ -1621,7 +1630,7 @@ After other resets
 An eth_tx reset returns every register to its reset value, powers every head down and
 up and resets the PHY. The host sees it as ``HOST_IP`` reading 0xFFFFFFFF and
 ``TRIG_RUN`` reading 0 once the camera answers again, and runs the power-up from step 1.
-A mem reset reads as ``STATUS`` and the mem counters at 0. Every head retrains and
+A mem reset reads as the mem counters at 0 and ``STATUS`` bit 2 set. Every head retrains and
 starts a new model, and the settings and offset tables are sent to mem again without the
 host. A proc reset cuts the frames in progress. Neither needs a write from the host.
 

@@ -550,7 +550,8 @@ RXC, the board rule is that any two of RXD and RX_CTL match within 7.5 mm (0.05 
 
 Three terms are requirements on the PHY, which is not yet chosen, and are marked as
 such in ``constraints/io_budget.json``. ``scripts/io_budget.py`` lists them at the end
-of its report, and each must be checked against the chosen PHY's data sheet.
+of its report. The eye search adds a fourth, on the receive lines, which is not a term
+of the budget. Each must be checked against the chosen PHY's data sheet.
 
 .. list-table:: Requirements on the PHY at 1000 Mb/s
    :header-rows: 1
@@ -571,6 +572,10 @@ of its report, and each must be checked against the chosen PHY's data sheet.
      - the search measures the duty of the moment, and RGMII v2.0 bounds the duty but
        not its stability. A drift from 50 % to 45 % moves the falling half 0.40 ns, more
        than the whole margin at 50 %.
+   * - RXD and RX_CTL change only where their value changes
+     - no glitch on a line that keeps its level
+     - the search takes a line that does not change between sampling windows to stay at
+       its level, and it does not align with glitches on such lines.
 
 .. generated: rgmii-terms
 

@@ -329,7 +329,9 @@ event in mem.
      - start bytes after four pairs of training bytes inside the packet
      - ``row_malformed``, ``ROWS_MALFORMED``, and the new packet is framed at once
 
-A long packet is counted as malformed even when its CRC fails. A short packet followed
+A long packet is counted as malformed even when its CRC fails. The packets that follow
+a long packet are lost until four pairs of training bytes have passed, and the retrain
+rule applies meanwhile. A short packet followed
 by fewer than four pairs of training bytes is not seen as short: it fails its CRC, and
 the next packet, whose start bytes were taken as data, is lost with it. Sample data
 that holds the training byte on both lanes for four pairs followed by the start bytes
@@ -539,7 +541,9 @@ one SDRAM row of one bank. It holds two transfers, and while it issues the burst
 one it precharges and activates the bank of the next in the free command slots, so a
 change of bank costs no idle data cycle. A change of row within the same bank costs
 tRP + tRCD, 6 clocks. The timing figures are those assumed in ``sdram_engine`` for a
-part of the IS42S32800 class.
+part of the IS42S32800 class: tRCD 3, tRP 3, tRAS 6, tRC 9, tRFC 10, tRRD 2, tWR 2 and
+tMRD 2 clocks of 7.5 ns, a refresh every 2,000 clocks, CAS latency 3 with bursts of 8,
+and 100 us before the power-up sequence.
 
 .. list-table::
    :header-rows: 1
@@ -1509,8 +1513,8 @@ from the state of the next clock, so ``trig`` falls at the same clock edge as ``
 The period counter keeps running, and a pulse that falls outside states 3 and 4 is lost
 in full or in part. ``TRIG_COUNT`` still counts it.
 
-``TRIG_COUNT`` counts the pulses, one clock after each rise of ``trig``, with the usual
-clear rule. ``ILLUM_STATUS`` bit 6 is set while the counter runs, which includes the
+``TRIG_COUNT`` counts every pulse that starts, one clock after its start, also one that
+extends a pulse still high, with the usual clear rule. ``ILLUM_STATUS`` bit 6 is set while the counter runs, which includes the
 last period after a stop.
 
 Illumination interlock
@@ -1809,7 +1813,7 @@ bank 8, and after configuration ``ctrl_flash`` takes the same flash over as a us
 flash also holds one calibration record a head, which is read into the head's registers
 after every eth_tx reset. The host runs one flash operation at a time through
 ``FLASH_COMMAND``, with a 256-byte page buffer (``FLASH_BUFFER``) that a read fills and a
-page program empties. The buffer and the record being loaded share one EBR.
+page program sends. A page program leaves the buffer as it was. The buffer and the record being loaded share one EBR.
 
 .. list-table:: Flash address map (byte addresses, 3-byte addressing)
    :header-rows: 1
@@ -2156,7 +2160,9 @@ like any lost head for as long as the garbage lasts. The receiver testbench sees
 When the head is declared lost, the monitor stops ECLKSYNCB, holds CLKDIVF, the
 measuring divider and the whole receive domain in reset, forces the read side of the
 receive FIFO empty, discards a partial row and closes the open frame. The next frame
-of the head is processed with its model cleared.
+of the head is processed with its model cleared. The packet cut by the event may count
+once in ``CRC_ERRORS`` or ``ROWS_MALFORMED``, or not at all, depending on what the lanes
+carry.
 
 A stopped clock cannot be measured, so while the head is lost the monitor releases
 ECLKSYNCB, CLKDIVF and the measuring divider once every probe period, with the receive
