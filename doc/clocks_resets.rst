@@ -62,7 +62,7 @@ through CLKOP and drives eth_rx from CLKOS, whose phase ``eth_rx_align`` moves i
 of 167 ps until the receive cells sample in the middle of the eye (*Interface timing
 budgets*, section *RGMII*). Each step lengthens or shortens one eth_rx cycle by 167 ps,
 so the eth_rx logic must meet 7.83 ns, which the receive side of the MAC does with room
-(172 MHz out of context, 144.1 MHz in the routed image on seed 3 of fab891d). The search
+(172 MHz out of context, 146.2 MHz in the routed image on seed 3 of 591f5e9). The search
 steps only between frames.
 
 .. list-table:: PLLs, as set in ``itof_clocks``, and their sites in the routed image
@@ -75,7 +75,7 @@ steps only between frames.
      - VCO
      - Outputs
      - CPHASE and FPHASE
-     - Site on seed 3 of fab891d, input route
+     - Site on seed 3 of 591f5e9, input route
    * - 1
      - ``clk25`` (C5, ULC_GPLL0T_IN)
      - 3
@@ -100,7 +100,7 @@ steps only between frames.
      - CLKOP divide by 5 (eth_tx), CLKOS divide by 5, 1.25 VCO periods later
        (eth_tx90)
      - CLKOP 2 and 0, CLKOS 3 and 2
-     - upper right (EHXPLL_UR), general routing, 4.81 to 5.12 ns
+     - upper right (EHXPLL_UR), general routing, 5.16 to 5.54 ns
    * - 4
      - ``rgmii_rxc`` (C28, URC_GPLL0T_IN)
      - 1
@@ -128,12 +128,12 @@ PLL sites
 
 Neither ``itof_clocks`` nor the LPF ties a PLL to a site, so nextpnr chooses. As far as
 its log and the placements show, it gives a PLL whose input comes from a pin the free
-site nearest that pin, one PLL after another, and every seed of fab891d has the sites of
-the table. PLL 2 came first and took the upper left site, the one whose dedicated input
+site nearest that pin, one PLL after another, and every seed of fab891d and of 591f5e9
+has the sites of the table. PLL 2 came first and took the upper left site, the one whose dedicated input
 is C5. PLL 1 and PLL 3 took the lower left and upper right sites, which ``clk25``
 reaches through general routing. PLL 4 came last and was left the lower right site, so
 RXC runs from C28 down the right edge of the die on general routing, 3.72 to 4.22 ns on
-seed 3 and up to 4.39 ns on seeds 1 and 4.
+seed 3 of 591f5e9 and up to 4.25 ns on seed 2.
 
 This is the placement-dependent RXC delay that the plan set out to avoid, and it differs
 from the *Interface timing budgets*, which take the dedicated route of 0.25 ns into the
@@ -572,19 +572,19 @@ Crossings of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below lists every crossing that the check found in the routed image of the
-committed seed 3 of fab891d, the release run, and is generated from that run's
+committed seed 3 of 591f5e9, the release run, and is generated from that run's
 ``summary.json`` by ``flow/cdc_table.py --rst``. The figure and the bound are those of the
 crossing's form in the table of forms above. For a Gray pointer and a reset bridge the
 last two figures are the worst synchroniser among its bits or its first two flops against
 the settling budget, while a synchroniser's own settling figure is its main figure.
 
-All 272 crossings are in bound and every endpoint has a form. By form they are 208
+All 268 crossings are in bound and every endpoint has a form. By form they are 204
 synchronisers, 42 Gray pointers (one for each side of 21 FIFOs), 14 handshakes, 4 reset
 bridges and 4 divider resets. The closest to its bound is the synchroniser
-``eth.core.request_queue.want_sync`` at 3.323 of 3.915 ns (85%), and the closest of the
-other forms use 30% (handshake data of ``eth.core.counters_sync``), 25% (Gray pointer),
-17% (reset release) and 5% (divider reset) of their bounds. Seeds 1, 2 and 4 of the same
-run are also in bound everywhere, with the closest synchroniser at 82%, 57% and 71%.
+``head2.enable_sync`` at 2.346 of 3.750 ns (63%), and the closest of the other forms use
+26% (Gray pointer), 23% (handshake data of ``eth.core.counters_sync``), 17% (reset
+release) and 6% (divider reset) of their bounds. Seeds 1, 2 and 4 of the same run are
+also in bound everywhere, with the closest synchroniser at 72%, 75% and 67%.
 
 .. include:: crossing_table.inc
 
@@ -692,8 +692,8 @@ neighbour directly (+0.359 ns) missed hold by 0.061 ns, and every seed of bf59c9
 missed at about 3,800 endpoints, about 3,100 of them between two flops of one tile. Under
 the model the worst hold slack of those seeds is +0.263 to +0.309 ns, and no clock's worst
 figure is more than 0.09 ns below its figure without skew (``runs/pnr_cdc``). On the
-seeds 1 to 4 of fab891d, the release run, the worst hold slack under the model is +0.263
-to +0.284 ns (+0.269 ns on seed 3), again no clock more than 0.09 ns below its figure
+seeds 1 to 4 of 591f5e9, the release run, the worst hold slack under the model is +0.263
+to +0.271 ns (+0.269 ns on seed 3), again no clock more than 0.09 ns below its figure
 without skew.
 ``tests/test_flow.py`` moves the registers of a small routed design between tiles to
 show that the check fails on a short path from the earliest tile of the device to the

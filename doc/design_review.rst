@@ -104,7 +104,7 @@ head equal).
      - ``make units`` puts every cell of the committed seed's routed netlist in a unit
        (``flow/unit_use.py``), and its use per unit against the estimates is carried into
        the specification, section *Resource budget*, from seed 3 of the place and route
-       of fab891d. The motion unit takes 17 EBRs a head there, against 16 derived. ``test_unit_use_attributes_every_cell`` in ``tests/test_flow.py`` checks
+       of 591f5e9. The motion unit takes 17 EBRs a head there, against 16 derived. ``test_unit_use_attributes_every_cell`` in ``tests/test_flow.py`` checks
        the attribution on a small routed design. No test compares the measured EBRs with
        the derived ones.
    * - 6

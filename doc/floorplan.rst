@@ -86,23 +86,23 @@ head 3's. The PHY pins are on the right edge of the upper half.
 The flash budget of the *Interface timing budgets* (section *Configuration flash*)
 assumes 0.5 to 4.0 ns of fabric route each way between the flash controller and its
 pins, which needs the controller near bank 8. In the release run the controller sits at
-x = 40 to 49 and y = 62 to 71 (10th to 90th percentile of its cells), the corner of its
+x = 38 to 49 and y = 61 to 69 (10th to 90th percentile of its cells), the corner of its
 region nearest the register file, and its four routes to the pins are within the
 assumption:
 
-.. list-table:: Flash routes, seed 3 of fab891d, nextpnr's SDF
+.. list-table:: Flash routes, seed 3 of 591f5e9, nextpnr's SDF
    :header-rows: 1
 
    * - Net
      - Route ns
    * - SCK, flop to USRMCLK
-     - 2.68 to 3.13
+     - 3.37 to 3.90
    * - chip select, flop to pin
-     - 2.47 to 2.85
+     - 2.83 to 3.27
    * - MOSI, flop to pin
-     - 2.80 to 3.25
+     - 2.85 to 3.30
    * - MISO, pin to flop
-     - 2.45 to 2.73
+     - 2.44 to 2.72
 
 Left to the placer
 ------------------
@@ -111,8 +111,8 @@ The register file (``regs``) and the control unit apart from the flash controlle
 no region. A region for them beside four heads at 88% of the LUTs stalled nextpnr's
 legaliser, and without one the placer puts them where their buses meet, in the middle
 of the die between the four quarters and below the MAC. In the release run the register
-file lies at x = 30 to 88 and y = 26 to 57 and the control unit at x = 43 to 81 and
-y = 45 to 72.
+file lies at x = 31 to 89 and y = 30 to 57 and the control unit at x = 44 to 78 and
+y = 45 to 73.
 
 Only the hierarchical name places a cell, because Yosys names some cells after a
 top-level net that they drive, such as ``head0_pwr_en``. Those cells belong to whoever
@@ -120,7 +120,7 @@ drives the net, in this case the register file, and a rule on the net name once 
 3,048 register file cells into head 0's quarter. The carry cells that nextpnr adds while
 it packs the carry chains (``$nextpnr_CCU2C``) carry no hierarchical name either. Each is
 part of a chain whose other cells are constrained, and those we could trace to a head
-(3,302 of 7,324 LUTs) all lie in that head's region. The few cells of the PLL block and
+(3,302 of 7,324 LUTs on seed 3 of fab891d) all lie in that head's region. The few cells of the PLL block and
 of the top-level reset bridges are free as well.
 
 The I/O cells, the PLLs, the clock dividers and the clock buffers are not fabric cells.
@@ -132,7 +132,7 @@ Use in the release run
 ----------------------
 
 The table below is generated from the routed netlist of the committed seed 3 of the
-release run, the place and route of fab891d, by ``scripts/region_use.py``. That script
+release run, the place and route of 591f5e9, by ``scripts/region_use.py``. That script
 runs ``flow/floorplan.py`` itself on the netlist's cells, so each cell falls to the
 region that the floorplan gave it, and it takes the sites of each rectangle from nextpnr.
 The cells constrained are those the floorplan assigned to the region, and the last three
@@ -141,34 +141,34 @@ sites there. Because the rectangles overlap, a tile at a seam counts for both re
 
 .. include:: floorplan_use.inc
 
-Each head's region holds about 14,470 LUTs, 11,635 flops, 31 EBRs and 9 multipliers of
+Each head's region holds about 14,500 LUTs, 11,650 flops, 31 EBRs and 9 multipliers of
 its own, which is 17% of the part's LUTs for each head. With the overlaps, the free cells
-and the MAC in the upper half, every rectangle is 91 to 95% full of LUTs. The EBR and
+and the MAC in the upper half, every rectangle is 91 to 96% full of LUTs. The EBR and
 multiplier columns have room, since the heads use 31 of the 208 EBRs and 9 of the 156
 multipliers each. The region is a constraint on nextpnr's placer, and it does not hold
-it for every cell. Twenty-two constrained cells, all but one of them LUTs, lie one to
-eleven tiles outside their rectangles. We have not found out why.
+it for every cell. Twenty constrained cells, all but one of them LUTs, lie one to
+three tiles outside their rectangles. We have not found out why.
 
 On this seed every clock meets its target with hold and the crossings met, as the run's
-``summary.json`` shows: rx0 to rx3 at 158.7, 175.1, 186.1 and 209.9 MHz of 150, mem at
-137.4 of 133.3, proc at 102.9 of 90, eth_tx at 132.6 of 125 and eth_rx at 144.1 of
-127.7, with the worst hold slack +0.269 ns under the clock-tree model. Seed 2 meets as
-well, while seeds 1 and 4 miss mem at 131.5 and 126.6 MHz.
+``summary.json`` shows: rx0 to rx3 at 176.4, 188.7, 190.5 and 207.1 MHz of 150, mem at
+145.7 of 133.3, proc at 123.4 of 90, eth_tx at 126.9 of 125 and eth_rx at 146.2 of
+127.7, with the worst hold slack +0.269 ns under the clock-tree model. Seeds 2 and 4 meet
+as well, while seed 1 misses eth_rx at 127.70 of 127.71 MHz.
 
 Placement of the release run
 ----------------------------
 
-The picture shows where the cells of seed 3 of fab891d were placed. It was drawn by
+The picture shows where the cells of seed 3 of 591f5e9 were placed. It was drawn by
 ``python3 flow/placement.py build/pnr/explore-3/routed.json
-runs/pnr_release/placement-fab891d.png`` from that run's routed netlist. Each tile is a
+runs/pnr_release/placement-591f5e9.png`` from that run's routed netlist. Each tile is a
 square in the colour of most of its cells: head 0 dark blue, head 1 light blue, head 2
 vermilion, head 3 orange, the MAC pink, the register file green and the control unit
 black. Cells of no hierarchy, such as nextpnr's carry cells and the cells named after
 top-level nets, are grey and only colour a tile that holds nothing else. Row 0 is at the
 top.
 
-.. image:: ../runs/pnr_release/placement-fab891d.png
-   :alt: placement of seed 3 of fab891d, by head and block
+.. image:: ../runs/pnr_release/placement-591f5e9.png
+   :alt: placement of seed 3 of 591f5e9, by head and block
 
 The four quarters are plain to see, each filled by its head up to the seams. The MAC and
 the result stages form the pink patch above the centre, the register file the green band

@@ -2545,8 +2545,8 @@ Resource budget
 
 The requirements estimate each unit's LUTs, EBRs and multipliers for one instance. The
 table below multiplies them out for all instances and sets beside them the figures of the
-release run, the routed netlist of seed 3 of the place and route of fab891d (synthesis of
-31debc7, whose RTL and flow are those of fab891d). They were made by
+release run, the routed netlist of seed 3 of the place and route of 591f5e9. They were
+made by
 ``python3 flow/unit_use.py build/pnr/explore-3/routed.json --report build/pnr/explore-3/report.json``,
 which is what ``make units`` runs on the committed seed. The derived EBR column comes from
 the per-head derivation further below.
@@ -2566,7 +2566,7 @@ the per-head derivation further below.
    * - LVDS receiver and framing
      - 4
      - 3,600
-     - 5,560
+     - 5,680
      - 8
      - 8
      - 8
@@ -2575,7 +2575,7 @@ the per-head derivation further below.
    * - Tap calibration and packing
      - 4
      - 6,000
-     - 1,970
+     - 1,973
      - 16
      - 12
      - 12
@@ -2584,7 +2584,7 @@ the per-head derivation further below.
    * - SDRAM controller and arbiter
      - 4
      - 8,800
-     - 10,923
+     - 11,001
      - 24
      - 24
      - 16
@@ -2593,7 +2593,7 @@ the per-head derivation further below.
    * - Motion detector and model update
      - 4
      - 10,000
-     - 21,388
+     - 21,372
      - 24
      - 64
      - 68
@@ -2602,7 +2602,7 @@ the per-head derivation further below.
    * - Phasor solve and blend
      - 4
      - 18,400
-     - 17,568
+     - 17,558
      - 32
      - 8
      - 0
@@ -2611,7 +2611,7 @@ the per-head derivation further below.
    * - Gigabit MAC and UDP output
      - 1
      - 3,500
-     - 1,717
+     - 1,666
      - 16
      - 16
      - 1
@@ -2620,7 +2620,7 @@ the per-head derivation further below.
    * - Control, I2C, flash, illumination, with the register file
      - 1
      - 2,500
-     - 11,396
+     - 11,404
      - 4
      - 4
      - 5
@@ -2629,7 +2629,7 @@ the per-head derivation further below.
    * - Head FIFOs, register stages, counters and restart
      - 4
      - none
-     - 7,059
+     - 7,027
      - none
      -
      - 20
@@ -2647,19 +2647,19 @@ the per-head derivation further below.
    * - Total
      -
      - 52,800
-     - 77,587
+     - 77,687
      - 124
      - 136
      - 130
      - 104
      - 36
 
-The image overruns the requirements' LUT estimate. It takes 77,587 LUTs against 52,800,
-which is 24,787 LUTs or 47% over, and 93% of the part's 83,640. Most of the overrun is in
-the motion units (11,388 over), the control unit with its register file (8,896 over) and
-the head FIFOs, register stages and counters, which no estimate includes (7,059). The
-receivers and the SDRAM controllers are 1,960 and 2,123 over, while calibration, the solve
-and the MAC stay 4,030, 832 and 1,783 under. The EBRs come to 130 against 124 estimated
+The image overruns the requirements' LUT estimate. It takes 77,687 LUTs against 52,800,
+which is 24,887 LUTs or 47% over, and 93% of the part's 83,640. Most of the overrun is in
+the motion units (11,372 over), the control unit with its register file (8,904 over) and
+the head FIFOs, register stages and counters, which no estimate includes (7,027). The
+receivers and the SDRAM controllers are 2,080 and 2,201 over, while calibration, the solve
+and the MAC stay 4,027, 842 and 1,834 under. The EBRs come to 130 against 124 estimated
 and 136 derived, and the multipliers to 36 against 104, because the solve needs 7 a head,
 not 18, and the motion unit none. No cell is left unattributed.
 
@@ -2675,18 +2675,18 @@ instance name. The carry cells that nextpnr adds and the cells that Yosys named 
 top-level pin carry neither, so each takes the unit of the cells it drives, or failing
 that of the cells that drive it. The script fails if a cell is left over, if a design
 file is missing from its table of files, or if the units' totals differ from the cell
-counts of the netlist and of nextpnr's report. In this run 66,097 cells went by source
-file, 60,241 by instance name and 8,025 by their nets.
+counts of the netlist and of nextpnr's report. In this run 66,134 cells went by source
+file, 60,465 by instance name and 7,913 by their nets.
 
 Note that a LUT from the logic mapper has no source location, and Yosys names it after a
 neighbouring net, which may belong to the next unit. Of the LUTs attributed by name,
-1,545 mainly drive cells that their source files put in another unit. Most lie between
-the control unit and the MAC (529) and between the head FIFOs and the SDRAM controller
-(331), the calibration (308) and the receiver (191). A unit's LUT figure is therefore
-good to a few hundred LUTs, and the split between the control unit and the MAC to about
-530. The LUT count is nextpnr's TRELLIS_COMB, which holds logic LUTs, both halves of
-every carry cell and the LUT RAM. Of the 77,587, 24,294 are halves of the carry cells
-that synthesis made and 7,324 halves of carry cells that nextpnr added when it packed
+1,571 mainly drive cells that their source files put in another unit. Most lie between
+the control unit and the MAC (542) and between the head FIFOs and the SDRAM controller
+(330), the calibration (318), the control unit (135) and the receiver (132). A unit's LUT
+figure is therefore good to a few hundred LUTs, and the split between the control unit
+and the MAC to about 540. The LUT count is nextpnr's TRELLIS_COMB, which holds logic LUTs, both halves of
+every carry cell and the LUT RAM. Of the 77,687, 24,284 are halves of the carry cells
+that synthesis made and 7,320 halves of carry cells that nextpnr added when it packed
 the chains.
 
 .. list-table:: EBRs of one head, derived

@@ -759,7 +759,7 @@ def test_wording_fails_on_a_reference_file_name():
 
 
 def test_wording_fails_on_an_image_outside_the_repository_or_missing():
-    picture = '.. image:: ../runs/pnr_release/placement-fab891d.png\n'
+    picture = '.. image:: ../runs/pnr_release/placement-591f5e9.png\n'
     assert check_wording({'case': picture}) == []
     assert check_wording({'case': '.. image:: ../../outside.png\n'})
     assert check_wording({'case': '.. image:: ../runs/pnr_release/missing.png\n'})

@@ -1,72 +1,83 @@
 # Place and route of the release RTL, seeds 1 to 4
 
-The RTL of the release (commit 31debc7, the same rtl/, flow/ and constraints/ as fab891d and
-later) was synthesised once and placed and routed on seeds 1 to 4 side by side with
-`make pnr-explore SEED=n` (nextpnr-ecp5 --placer static), each run followed by the hold
-check under the clock-tree skew model (`flow/hold.py`) and the crossing check
-(`flow/cdc.py`). The machine was shared with simulations. `make bit` on the committed seed
-3 repeats seed 3 from the same netlist.
+The RTL of 591f5e9 (the receiver, I2C and flash mends on top of 31debc7) was synthesised
+once and placed and routed on seeds 1 to 4 side by side with `make pnr-explore SEED=n`
+(nextpnr-ecp5 --placer static), each run followed by the hold check under the clock-tree
+skew model (`flow/hold.py`) and the crossing check (`flow/cdc.py`). `make bit` from a clean
+clone of 591f5e9 with an empty HOME ran beside them on the committed seed 3, from a netlist
+of the same SHA-1 (51a0ee78…), and repeated seed 3's figures exactly. It passed in 30 min
+and its bitstream has SHA-256
+de3381cae75fddd11133b0d77124cf03b783e5405c7e04fb08bbf063d9e6a356.
 
 ## Results (MHz)
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| rx0 | 150.0 | 189.9 | 183.6 | 158.7 | 193.6 |
-| rx1 | 150.0 | 186.3 | 198.0 | 175.1 | 189.2 |
-| rx2 | 150.0 | 176.4 | 164.7 | 186.1 | 186.2 |
-| rx3 | 150.0 | 189.4 | 177.5 | 209.9 | 187.9 |
-| proc | 90.0 | 108.6 | 115.7 | 102.9 | 119.5 |
-| mem | 133.3 | **131.5** | 141.6 | 137.4 | **126.6** |
-| eth_tx | 125.0 | 135.2 | 135.9 | 132.6 | 128.7 |
-| eth_rx | 127.7 | 129.0 | 138.6 | 144.1 | 154.5 |
-| hold, worst slack ns (tree model) | | +0.269 | +0.284 | +0.269 | +0.263 |
-| crossings in bound | | 272 of 272 | 272 of 272 | 272 of 272 | 272 of 272 |
-| all met | | no | yes | yes | no |
-| minutes | | 63.0 | 65.5 | 57.5 | 55.1 |
+| rx0 | 150.0 | 192.1 | 196.3 | 176.4 | 190.8 |
+| rx1 | 150.0 | 211.1 | 190.5 | 188.7 | 208.4 |
+| rx2 | 150.0 | 199.7 | 160.6 | 190.5 | 191.1 |
+| rx3 | 150.0 | 201.7 | 199.6 | 207.1 | 191.3 |
+| proc | 90.0 | 102.3 | 110.6 | 123.4 | 117.2 |
+| mem | 133.3 | 133.5 | 141.2 | 145.7 | 134.7 |
+| eth_tx | 125.0 | 131.2 | 135.8 | 126.9 | 138.6 |
+| eth_rx | 127.7 | **127.70** | 140.6 | 146.2 | 147.3 |
+| hold, worst slack ns (tree model) | | +0.271 | +0.263 | +0.269 | +0.269 |
+| crossings in bound | | 268 of 268 | 268 of 268 | 268 of 268 | 268 of 268 |
+| all met | | no | yes | yes | yes |
+| minutes | | 22.6 | 23.6 | 23.8 | 22.1 |
 
-Every seed uses 77,587 LUT4 and carry cells, 56,610 flops, 130 EBRs and 36 multipliers.
-Seeds 2 and 3 meet every clock, hold and every crossing; seed 3 is the committed seed.
+Every seed uses 77,687 LUT4 and carry cells, 56,659 flops, 130 EBRs and 36 multipliers.
+Seeds 2, 3 and 4 meet every clock, hold and every crossing; seed 3 is the committed seed.
+The crossings are four fewer than before because the lanes-aligned synchroniser of each
+head is gone (STATUS bit 1 now follows the trained flag's own synchroniser). The closest
+crossing is `head2.enable_sync` on every seed, 2.346 of 3.750 ns on seed 3.
 
-Against b98c17b (runs of the previous record, same four seeds):
+Against the runs of 31debc7 (same four seeds):
 
-| | b98c17b | 31debc7 |
+| | 31debc7 | 591f5e9 |
 |---|---|---|
-| eth_rx, worst of four seeds | 122.4 | 129.0 |
-| proc, worst of four seeds | 90.8 | 102.9 |
-| mem, worst of four seeds | 136.0 | 126.6 |
-| crossings of no form | 2 on every seed | none |
-| seeds meeting every check | none | 2 and 3 |
+| mem, worst of four seeds | 126.6 | 133.5 |
+| eth_rx, worst of four seeds | 129.0 | 127.70 |
+| receive clocks, worst of four seeds | 158.7 | 160.6 |
+| proc, worst of four seeds | 102.9 | 102.3 |
+| seeds meeting every check | 2 and 3 | 2, 3 and 4 |
+| minutes a seed | 55 to 66 | 22 to 24 |
 
-The MAC receiver's header decode, restructured in 7354488, no longer limits eth_rx. The two
-receive-status flops that the crossing check missed are now found by their source file
-(b784db2), and every crossing is in bound on every seed. The closest is the settling budget
-of `eth.core.request_queue.want_sync` on seed 3, 3.323 of 3.915 ns.
+The runs took less than half the time of the last record because the machine carried only
+one other long job (`make top-long`) beside them.
 
-## mem on seeds 1 and 4
+## Seed 1
 
-Seeds 1 and 4 miss mem at 131.5 and 126.6 MHz, both in the same path of one head: the
-restart block's `proc_request` flop, through the SDRAM engine's slot load, into the read
-side of the model write-back FIFO (`write_back.rd_filled`) and on to the clock enable of the
-model FIFO's issue register. It is five LUT levels, but the placer spreads them over three
-spots of the head's region, so routing dominates:
+Seed 1 misses eth_rx at 127.698 MHz against 127.714, by 1 ps, in the eye search's resume
+decision: six LUTs from `phase_earlier` to the clock enable of `resumable`, whose last net
+takes 3.05 ns.
 
 ```
-seed 4, head 1: 1.29 ns logic, 6.60 ns routing (56,6) -> (38,16) -> (19,26) -> (38,16)
-seed 1, head 3: 1.12 ns logic, 6.49 ns routing (72,5) -> (81,17) -> (115,21) -> (82,17)
-Warning: Max frequency for clock       '$glbnet$mem_clk': 126.63 MHz (FAIL at 133.33 MHz)
+Info:      logic  0.18  4.78 Source eth.core.receive_align.first_run_LUT4_C.F
+Info:    routing  3.05  7.83 Net eth.core.receive_align.first_run_LUT4_C_Z (73,37) -> ...
+Info:      setup  0.00  7.83 Source eth.core.receive_align.resumable_TRELLIS_FF_Q.CE
+Info: 1.48 ns logic, 6.36 ns routing
 ```
 
-The fix is to register the restart's effect on the write-back FIFO's read side, so that the
-FIFO's filled flag no longer waits for it. That changes the RTL, and the release runs were
-under way on this RTL, so it is left for the next change and listed in the README.
+mem has little room on seeds 1 and 4 (133.5 and 134.7 of 133.3). On seed 1 its worst path
+is the calibration gain multiply of head 0 (3.46 ns logic, 4.03 ns routing), on seed 4 the
+frame-buffer configuration load of head 3 (1.29 ns logic, 6.13 ns routing). The restart
+path into the write-back FIFO that missed on seeds 1 and 4 of 31debc7 is not the worst on
+any seed of this run; its RTL did not change, so it can come back with another placement.
 
-## Not done
+## PLL sites
 
-`make pnr` and `make bit` pass on the committed seed 3 only with this RTL; seeds 1 and 4
-miss mem. The eth_rx PLL sits in the lower-right site on every seed, away from RXC's
-dedicated route (see the clock and reset plan, *PLL sites*).
+The PLLs sit where they did on 31debc7, PLL 4 (eth_rx) in the lower-right site on every
+seed. RXC reaches it through 3.71 to 4.25 ns of general routing (nextpnr's SDF), not the
+dedicated route that the RGMII receive budget takes (clock and reset plan, *PLL sites*).
 
-![placement](placement-fab891d.png)
+## Not checked here
+
+The hold check times the fabric only; the I/O cells are left to the interface timing
+budgets. No full-length simulation, netlist simulation, four-state run or coverage run was
+made on this RTL.
+
+![placement](placement-591f5e9.png)
 
 Placement of seed 3 (`flow/placement.py`): heads 0 and 1 in dark and light blue on the
 left, heads 2 and 3 in orange and yellow on the right, the MAC in pink, the register file in
