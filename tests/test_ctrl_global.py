@@ -67,6 +67,42 @@ def test_flash(binaries, scenario):
     assert f'PASS {scenario}' in output, output[-3000:]
 
 
+# Page programs that end inside a buffer word and one that ends on a word. The RTL's own
+# checks stop a Verilator run, so an $error fails the test as well.
+@pytest.mark.parametrize('count', [1, 6, 125, 8])
+def test_flash_program_bytes(binaries, count):
+    output = run(binaries['ctrl_flash_tb'], '+test=program_bytes', f'+bytes={count}')
+    assert '%Error' not in output, output[-3000:]
+    assert 'PASS program_bytes' in output, output[-3000:]
+
+
+# A copy of ctrl_flash that stores what MISO carries during a program into the buffer, as
+# it does for a read. Six bytes must stop the run on the block's buffer check, and eight,
+# where that check stays quiet, must fail the read of FLASH_BUFFER after the program.
+def test_program_checks_catch_a_store_during_a_program(tmp_path):
+    path = 'rtl/ctrl/ctrl_flash.sv'
+    text = (ROOT / path).read_text()
+    old = '        else if (!take_program) begin\n'
+    assert text.count(old) == 1, 'the receive branch is not in ctrl_flash.sv once'
+    copy = tmp_path / 'ctrl_flash.sv'
+    copy.write_text(text.replace(old, '        else begin\n'))
+    sources = [copy if s == path else ROOT / s for s in BENCHES['ctrl_flash_tb']]
+    objects = tmp_path / 'obj'
+    result = subprocess.run(
+        ['verilator', '--binary', '--timing', '--timescale', '1ns/1ps', '-j', '2',
+         '-Wno-fatal', '-Wno-lint', '-Wno-style', '--top-module', 'ctrl_flash_tb',
+         '--Mdir', str(objects), *map(str, sources)],
+        capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    output = run(objects / 'Vctrl_flash_tb', '+test=program_bytes', '+bytes=6')
+    assert 'ctrl_flash: buffer word 1 read and written in one clock' in output, output[-3000:]
+    assert 'PASS program_bytes' not in output, output[-3000:]
+    output = run(objects / 'Vctrl_flash_tb', '+test=program_bytes', '+bytes=8')
+    assert '%Error' not in output, output[-3000:]
+    assert 'FLASH_BUFFER word 0 after a program of 8 reads' in output, output[-3000:]
+    assert 'FAIL program_bytes' in output, output[-3000:]
+
+
 # The specification answers every access except a read of FLASH_STATUS busy while an
 # operation runs. ctrl_flash answers a read of FLASH_COMMAND during an erase done, with
 # data 0.

@@ -27,7 +27,7 @@ SOURCES = [ROOT / p for p in (
 
 SCENARIOS = ['power', 'power_abort', 'trigger', 'phase_end', 'trig_power', 'illum', 'illum_room',
              'illum_late', 'illum_power', 'duty_zero_period', 'duty_short_period', 'duty_toggle',
-             'fault', 'eth_reset', 'i2c', 'i2c_nack', 'i2c_nack_clear', 'i2c_arbitration', 'i2c_queue',
+             'fault', 'eth_reset', 'i2c', 'i2c_read_empty', 'i2c_nack', 'i2c_nack_clear', 'i2c_arbitration', 'i2c_queue',
              'i2c_commands']
 
 
@@ -106,7 +106,8 @@ def test_fault_is_caught(simulator, scenario, fault, message):
 
 # The flags that stand for a slower expression are held against it by an RTL check. One
 # copy of the block carries four wrong flags, each switched on by a plusarg, and each must
-# stop its run with that check's message.
+# stop its run with that check's message. The same copy can show the read queue's RAM
+# word in I2C_READ while the queue is empty, which the testbench must catch.
 PLANTS = {
     'reset_asked': ("    else        reset_asked <= bus_req && bus_write && bus_offset == 5'h01 && bus_wdata[0];",
                     "    else        reset_asked <= (bus_req && bus_write && bus_offset == 5'h01 && bus_wdata[0]) ^\n"
@@ -121,6 +122,10 @@ PLANTS = {
     'budget': ("      budget_spent  <= budget - BUDGET_COST;",
                "      budget_spent  <= budget - BUDGET_COST + 24'($test$plusargs(\"plant_budget\"));",
                'illum', 'ctrl_head_io: budget '),
+    'read_byte': ("                                        read_level != 5'd0 ? read_byte : 8'd0};",
+                  "                                        read_level != 5'd0 || $test$plusargs(\"plant_read_byte\") ?\n"
+                  "                                        read_byte : 8'd0};",
+                  'i2c_read_empty', 'I2C_READ after an eth_tx reset reads 000000b5'),
 }
 
 

@@ -576,6 +576,52 @@ def test_head_rx_four_state(name, icarus_package):
                   *run_head_rx(f'head_rx_icarus_{name}', case, head_rx_sources(icarus_package), 'icarus'))
 
 
+# Lanes that carry only the training byte for 2.0 ms, each at a random bit phase, one of
+# them 0 to 3 byte slots late. The interface sets STATUS bit 1 while both lanes are trained
+# and aligned, and its power-up sequence gives the receiver 2.0 ms from the head's clock
+# starting (time 0 here) to set bits 0 and 1. The two bits are the receiver's link_up and
+# aligned outputs.
+IDLE_LANES_US = 2000.0
+
+
+def idle_lane_skews(seed, slots):
+    rng = random.Random(seed)
+    bit_ps = 1e6 / 600.0
+    late = rng.randrange(2)
+    skews = []
+    for lane in (0, 1):
+        bits = rng.randrange(8) + (8 * slots if lane == late else 0)
+        # the link model plays a skew of more than half a bit as whole bits and a rest
+        low = 0.0 if bits else -0.45
+        skews.append((bits + rng.uniform(low, 0.45)) * bit_ps)
+    return skews
+
+
+@pytest.mark.parametrize('slots', [0, 1, 2, 3])
+def test_head_rx_idle_lanes_align(slots, icarus_package):
+    name = f'head_rx_idle_{slots}'
+    work = BUILD / name
+    work.mkdir(parents=True, exist_ok=True)
+    pairs = int(IDLE_LANES_US * 1e3 / link_gen.PAIR_NS)
+    (work / 'head0.link').write_bytes(link_gen.record(link_gen.RECORD_IDLE, pairs)
+                                      + link_gen.record(link_gen.RECORD_END, 0))
+    case = dict(drift_ppm=0, lane_skew_ps=idle_lane_skews(2100 + slots, slots), jitter_ps=0,
+                seed=slots + 1, ready_percent=70, max_us=IDLE_LANES_US + 500.0)
+    code, log = run([verilator_binary(head_rx_sources(icarus_package))] + case_arguments(case, work),
+                    work, 300)
+    (work / 'sim.log').write_text(log)
+    assert code == 0, log[-3000:]
+    tb = summary(log, 'head_rx_tb')
+    ups = events_of(name, 'U')
+    print(f'{name}: lane skews {case["lane_skew_ps"][0]:.0f} and {case["lane_skew_ps"][1]:.0f} ps, link up '
+          f'{ups[0] / 1e3 if ups else -1:.1f} us, aligned {tb["aligned_at_us"]} us')
+    assert tb['errors'] == 0 and tb['timeout'] == 0, log[-3000:]
+    assert ups and ups[0] <= IDLE_LANES_US * 1e3, f'link up at {ups} ns'
+    assert 0 <= tb['aligned_at_us'] <= IDLE_LANES_US, f'aligned at {tb["aligned_at_us"]} us'
+    assert tb['aligned_falls'] == 0 and tb['losses'] == 0 and tb['retrain_pulses'] == 0, tb
+    assert tb['words'] == 0 and tb['trainings'] == 1 and not eye_problems(tb), tb
+
+
 def test_head_rx_holds_failed_rows(icarus_package):
     # No row of a failed packet leaves the receiver, whichever field failed, and
     # the rows around it arrive whole.

@@ -26,6 +26,10 @@ RUNS = os.path.abspath(os.environ.get('ITOF_TOP_CTRL_RUNS',
 SCRIPTS = os.path.join(ROOT, 'tests', 'cases', 'top_ctrl')
 SCENE_FILE = os.path.join(ROOT, 'tests', 'cases', 'scenes', 'room_target.json')
 START_IDLE_US = 3500.0
+POWER_UP_SCENE = os.path.join(ROOT, 'tests', 'cases', 'scenes', 'room_walk.json')
+POWER_UP_FRAMES = 2
+# The last row of the two frames leaves about 0.7 ms after the last packet.
+POWER_UP_DRAIN_US = 1500.0
 
 # The data sector starts with this many bytes of flash_image.data_pattern, and so does the
 # top sector of the bitstream region, which a refused program or erase must leave alone.
@@ -76,6 +80,20 @@ def model_case():
                         '--start-idle-us', str(START_IDLE_US)],
                        cwd=ROOT, env=dict(os.environ, PYTHONPATH=os.path.join(ROOT, 'model')),
                        check=True, capture_output=True)
+    return path
+
+
+@pytest.fixture(scope='session')
+def power_up_case():
+    """Two frames of room_walk after the same 3.5 ms of training bytes, every head's
+    calibration in the flash. room_walk has no register event after the start, so the
+    testbench's host is left with the few start-up writes that are no calibration, and its
+    script starts about 1 ms into the run."""
+    path = os.path.join(RUNS, 'power_up_model')
+    os.makedirs(RUNS, exist_ok=True)
+    with open(os.path.join(RUNS, '.case_lock'), 'w') as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        run_top.flash_case(POWER_UP_SCENE, path, START_IDLE_US, frames=POWER_UP_FRAMES)
     return path
 
 
@@ -133,15 +151,15 @@ def make_case(model, name, host, flash=None, case=None):
     return folder
 
 
-def run_case(binary, folder):
+def run_case(binary, folder, drain_us=4000.0):
     """Runs a case and returns the problems, adding a host script that never reached its
-    last line. The run ends 4 ms after both the links and the script have ended, and the
-    limit leaves the script 4 ms past the links."""
+    last line. The run ends drain_us after both the links and the script have ended, and
+    the limit leaves the script 4 ms past the links and the drain."""
     name = os.path.basename(folder)
     run_dir = os.path.join(RUNS, 'run', name)
     case = load_case(folder)
-    limit_us = max(h['last_packet_end_ns'] for h in case['heads']) / 1000.0 + 8000.0
-    problems = run_top.run(binary, folder, run_dir, limit_us=limit_us)
+    limit_us = max(h['last_packet_end_ns'] for h in case['heads']) / 1000.0 + drain_us + 4000.0
+    problems = run_top.run(binary, folder, run_dir, limit_us=limit_us, drain_us=drain_us)
     log = open(os.path.join(run_dir, 'sim.log')).read()
     if 'tb_top: host end of script' not in log:
         problems.append('the host script did not reach its end')
@@ -185,6 +203,16 @@ def test_flash(binary, model_case):
     edited = flash_image.without_calibration(case, heads=(0, 1, 2))
     folder = make_case(model_case, 'flash', script('flash'), flash=flash_contents(case), case=edited)
     problems, log = run_case(binary, folder)
+    assert not problems, '; '.join(problems + host_lines(log)[:10])
+
+
+def test_power_up(binary, power_up_case):
+    """The host's power-up on heads that send only training bytes: STATUS bits 0 and 1 and
+    ILLUM_STATUS bit 5 by 2.0 ms of the head clocks starting, I2C_READ at 0 after the
+    eth_tx reset and once its queue has been emptied, and a 6-byte page program that
+    leaves FLASH_BUFFER as written."""
+    folder = make_case(power_up_case, 'power_up', script('power_up'))
+    problems, log = run_case(binary, folder, drain_us=POWER_UP_DRAIN_US)
     assert not problems, '; '.join(problems + host_lines(log)[:10])
 
 

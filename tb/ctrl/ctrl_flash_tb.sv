@@ -431,6 +431,70 @@ module ctrl_flash_tb;
     if (flash.wip) fail("busy cleared while the flash is still programming");
   endtask
 
+  // A program of n bytes (+bytes=n, 6 if not given) into an erased page. The flash must
+  // then hold buffer bytes 0 to n - 1 and nothing more, FLASH_BUFFER must read as written,
+  // and a read of the n bytes with op 2 must return them.
+  function automatic logic [7:0] page_byte(input int i);
+    return 8'(i * 29 + 8'h51);
+  endfunction
+
+  localparam logic [31:0] PAGE = 32'h40_4200;
+
+  task automatic program_bytes();
+    int          bytes = 6;
+    int          last_word;
+    logic [31:0] value;
+    logic [31:0] written [64];
+    void'($value$plusargs("bytes=%d", bytes));
+    last_word = (bytes - 1) / 4;
+    wait_idle();
+    for (int w = 0; w < 64; w++) begin
+      written[w] = {page_byte(4 * w), page_byte(4 * w + 1), page_byte(4 * w + 2), page_byte(4 * w + 3)};
+      write_register(FLASH_BUFFER + 7'(w), written[w]);
+    end
+    write_register(FLASH_ADDRESS, PAGE);
+    command(PROGRAM, bytes);
+    wait_idle();
+    read_register(FLASH_STATUS, value);
+    if (value[2:1] != 2'b00) fail($sformatf("FLASH_STATUS %h after the program", value));
+    if (flash.programs != 1) fail($sformatf("%0d page programs", flash.programs));
+
+    for (int i = 0; i < 256; i++) begin
+      logic [7:0] expected = i < bytes ? page_byte(i) : 8'hFF;
+      if (flash.peek(PAGE + i) != expected) begin
+        fail($sformatf("flash byte %0d after a program of %0d is %h, expected %h", i, bytes,
+                       flash.peek(PAGE + i), expected));
+        break;
+      end
+    end
+
+    for (int w = 0; w < 64; w++) begin
+      read_register(FLASH_BUFFER + 7'(w), value);
+      if (value != written[w]) begin
+        fail($sformatf("FLASH_BUFFER word %0d after a program of %0d reads %h, written %h", w, bytes,
+                       value, written[w]));
+        break;
+      end
+    end
+
+    command(READ, bytes);
+    wait_idle();
+    for (int w = 0; w <= last_word; w++) begin
+      logic [31:0] expected;
+      for (int b = 0; b < 4; b++)
+        expected[31 - 8 * b -: 8] = 4 * w + b < bytes ? page_byte(4 * w + b) : 8'h00;
+      read_register(FLASH_BUFFER + 7'(w), value);
+      if (value != expected)
+        fail($sformatf("word %0d read back after a program of %0d is %h, expected %h", w, bytes,
+                       value, expected));
+    end
+    if (last_word < 63) begin
+      read_register(FLASH_BUFFER + 7'(last_word + 1), value);
+      if (value != written[last_word + 1])
+        fail($sformatf("word %0d changed by the read back: %h", last_word + 1, value));
+    end
+  endtask
+
   task automatic erase_sector();
     realtime start;
     wait_idle();
@@ -576,6 +640,7 @@ module ctrl_flash_tb;
       "read_id":      read_id();
       "read":         read_bytes();
       "program":      program_page();
+      "program_bytes": program_bytes();
       "erase":        erase_sector();
       "status":       read_status();
       "refuse":       begin

@@ -416,7 +416,7 @@ module ctrl_head_io_tb;
                       {1'b1, sensor.register_value(register_address + i)}));
     end
     read_register(h, I2C_READ, value);
-    check(!value[8], $sformatf("%s: read queue not empty", what));
+    check(value == 32'h0, $sformatf("%s: I2C_READ with the queue empty reads %h", what, value));
   endtask
 
   // one write of 4 bytes and a repeated-start read of them back
@@ -965,6 +965,33 @@ module ctrl_head_io_tb;
         i2c_push(1, START | WRITE | 13'({SENSOR, 1'b0}));
         i2c_wait(1, value);
         check(value[1], "head 1 has no sensor and reads a NACK");
+      end
+
+      // I2C_READ with its queue empty: after the reset, after a transfer's bytes have been
+      // taken, once 17 bytes have taken the 16 places round, and after an eth_tx reset,
+      // which empties the queue but leaves its RAM as it was
+      "i2c_read_empty": begin
+        start_up();
+        for (int h = 0; h < HEADS; h++) begin
+          read_register(h, I2C_READ, value);
+          check(value == 32'h0, $sformatf("head %0d: I2C_READ after the reset reads %h", h, value));
+        end
+        wait_ready();
+        sensor.fast_mode = 1'b1;
+        write_register(0, I2C_CONTROL, 1);
+        i2c_read(0, SENSOR, 16'h0100, 8);
+        i2c_wait(0, value);
+        i2c_pop(0, 8, 16'h0100, "8 bytes");
+        i2c_read(0, SENSOR, 16'h0108, 9);
+        i2c_wait(0, value);
+        i2c_pop(0, 9, 16'h0108, "9 more bytes");
+        @(negedge clk);
+        rst_n = 1'b0;
+        clocks(20);
+        @(negedge clk);
+        rst_n = 1'b1;
+        read_register(0, I2C_READ, value);
+        check(value == 32'h0, $sformatf("I2C_READ after an eth_tx reset reads %h", value));
       end
 
       // NACK of the address and of a data byte

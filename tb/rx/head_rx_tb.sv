@@ -181,6 +181,8 @@ module head_rx_tb;
   int  losses = 0;
   int  ups = 0;
   int  aligned_at = -1;
+  int  aligned_falls = 0;
+  bit  aligned_before = 1'b0;
   bit  overflow_seen = 1'b0;
   bit  up_before = 1'b0;
   int  random_state = SEED;
@@ -218,6 +220,9 @@ module head_rx_tb;
         overflow_seen = 1'b1;
       if (aligned && aligned_at < 0)
         aligned_at = int'($realtime / 1000.0);
+      if (aligned_before && !aligned)
+        aligned_falls++;
+      aligned_before = aligned;
 
       // a lost head delivers nothing and never holds the mem side
       if (out_valid && !link_up)
@@ -318,8 +323,8 @@ module head_rx_tb;
     $fclose(events_file);
     if (timeout)
       fail("run did not reach the end of the stimulus");
-    $display("head_rx_tb words=%0d crc_pulses=%0d malformed_pulses=%0d retrain_pulses=%0d link_packets=%0d losses=%0d ups=%0d episodes=%0d aligned_at_us=%0d overflow=%0d level_max=%0d trainings=%0d eye0_min=%0d eye0_max=%0d eye1_min=%0d eye1_max=%0d timeout=%0d errors=%0d",
-             words, crc_pulses, malformed_pulses, retrain_pulses, link_packets, losses, ups, episodes, aligned_at,
+    $display("head_rx_tb words=%0d crc_pulses=%0d malformed_pulses=%0d retrain_pulses=%0d link_packets=%0d losses=%0d ups=%0d episodes=%0d aligned_at_us=%0d aligned_falls=%0d overflow=%0d level_max=%0d trainings=%0d eye0_min=%0d eye0_max=%0d eye1_min=%0d eye1_max=%0d timeout=%0d errors=%0d",
+             words, crc_pulses, malformed_pulses, retrain_pulses, link_packets, losses, ups, episodes, aligned_at, aligned_falls,
              overflow_seen, level_max, trainings, eye_min[0], eye_max[0], eye_min[1], eye_max[1], timeout, errors);
     $finish;
   endtask

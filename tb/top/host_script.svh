@@ -4,6 +4,8 @@
 //   expect ADDR DATA STATUS    write and expect that reply status
 //   read ADDR MASK VALUE [ST]  expect status ST (done if left out) and (data & MASK) == VALUE
 //   poll ADDR MASK VALUE US    read until (data & MASK) == VALUE, at most US microseconds
+//   pollby ADDR MASK VALUE US  read every 100 us until (data & MASK) == VALUE, which must be
+//                              seen by US microseconds of simulated time
 //   within ADDR LOW HIGH       expect done and LOW <= data <= HIGH
 //   links                      wait until every head link has sent its last record
 //   wait US                    let time pass
@@ -133,6 +135,22 @@ task automatic host_run(input string path);
         end while ($realtime < deadline);
         if (status != 8'd0 || (result & b) != c)
           host_fail(line, $sformatf("timeout, status %0d data %08x", status, result));
+      end
+      "pollby": begin
+        if ($sscanf(line, "%s %h %h %h %d", verb, a, b, c, d) != 5) begin
+          host_fail(line, "cannot read the line");
+          continue;
+        end
+        deadline = d * 1000.0;
+        forever begin
+          host_request(0, 16'(a), 32'h0, status, result);
+          if ((status == 8'd0 && (result & b) == c) || $realtime > deadline) break;
+          #100000.0;
+        end
+        if (status != 8'd0 || (result & b) != c || $realtime > deadline)
+          host_fail(line, $sformatf("not by %0d us, status %0d data %08x", d, status, result));
+        else
+          $display("tb_top: host %04x reads %08x at %0.1f us", 16'(a), result, $realtime / 1000.0);
       end
       "within": begin
         if ($sscanf(line, "%s %h %h %h", verb, a, b, c) != 4) begin

@@ -67,7 +67,7 @@ The release RTL is that of 31debc7; later commits change testbenches, tests, doc
 | SDRAM at 80% efficiency with lines back to back | met | 85.86% in the SDRAM testbench on b98c17b (`tests/test_sdram.py`), 87.7% in the worst window of the full-length run of e7c0ce9 (before the SDRAM timing change), 93.6% with every refresh on the worst bank conflict |
 | Every port pinned with its standard, banks consistent | met | `scripts/check_pins.py` on constraints/itof.lpf |
 | External interfaces budgeted | met on paper, assumed figures marked | smallest SDRAM margin +0.37 ns; RGMII receive +0.04 ns at 45 and 55% RXC duty with the run-time eye search and three assumed PHY requirements; flash by hand, +3.02 ns with ctrl_flash beside bank 8 (doc/io_timing.rst) |
-| Control unit (I2C, flash, illumination, triggers, MDIO, counters, head restart) | built and tested at the top level | unit tests of each block (`tests/test_ctrl*.py`, `tests/test_head_restart.py`), three top-level cases while all heads stream (`tests/test_top_ctrl.py`), head restart scene and counter reads (`tests/test_top.py`) |
+| Control unit (I2C, flash, illumination, triggers, MDIO, counters, head restart) | built and tested at the top level | unit tests of each block (`tests/test_ctrl*.py`, `tests/test_head_restart.py`), four top-level cases (`tests/test_top_ctrl.py`), three while all heads stream and one on the host's power-up with idle links, head restart scene and counter reads (`tests/test_top.py`) |
 | Each domain reset alone, an access in the first cycle after | met | `tests/test_top_resets.py`: mem, proc, eth_tx and rx0 to rx3 with eth_rx, each with a register read arriving as the reset ends, and one head's illumination fault held from 19 us before each reset to 4 clocks after it while every head is lit (no enable during a fault) |
 | Protocols model-checked | frame buffers and cdc_fifo clear pass | `make model`: nine runs as expected, three faults found and fixed (runs/protocol.md) |
 | Planted faults caught | met in the CI run of 7354488 | `flow/mutants.py --check` on tests/mutants.csv (12 rows, one marked equivalent; row 12 drawn from the crossing check); a check that runs past its timeout counts as a failure |
