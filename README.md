@@ -51,19 +51,19 @@ models run outside CI.
 
 ## Status
 
-The release RTL is that of 31debc7; later commits change testbenches, tests, documents and the Makefile's pnr prerequisite only. Place and route figures are from seeds 1 to 4 of that RTL (runs/pnr_release/README.md) and `make bit` on seed 3 from a clean clone of fab891d; `make top-long` passed on 843c4b5 from a clean clone (95 min on a loaded machine). Other rows name their run. Release 1.0 is not made (see the last known issue). The bitstream of `make bit` on fab891d has SHA-256 2712e1ad1ec512b81c1b5fa32b5554784320a82c49d17fcb204c807c8092afc8.
+The release RTL is that of 591f5e9; later commits change tests, documents and run records only. Its three mends (lanes shown aligned on idle links, I2C_READ at 0 while its queue is empty, a page program that leaves the buffer alone) were laid out by a new place and route, not by an ECO, so the tree holds no ECO script. Place and route figures are from seeds 1 to 4 of that RTL and `make bit` on seed 3 from a clean clone of 591f5e9 (runs/pnr_release/README.md); the long top-level runs (`make top-long`) last passed on 591f5e9, from a clean clone in 15 min (runs/top_long/README.md). Other rows name their run. Release 1.0 is not made (see the last known issue). The bitstream of `make bit` on 591f5e9 has SHA-256 de3381cae75fddd11133b0d77124cf03b783e5405c7e04fb08bbf063d9e6a356.
 
 | Requirement | State | Figure and source |
 |---|---|---|
-| RTL matches the bit-exact model pixel for pixel | met in the CI runs of 5f2753f and 7354488 for the short scenes; the long scenes passed under `make top-long` on 5f114e1 (same RTL), 6 runs in 38 minutes | real top level in Verilator, four heads on drifting clocks, 8-row frames, every UDP payload compared with the model: room_target, restart and link_errors in CI, fan, unplug, frame_errors and proc_reset under `make top-long` (`tests/test_top.py`), and three control-unit cases (`tests/test_top_ctrl.py`). In restart, link_errors, frame_errors and unplug a host script reads every head's counters once the links end, and each must equal the model's count |
+| RTL matches the bit-exact model pixel for pixel | met in the CI runs of 5f2753f and 7354488 for the short scenes; the long scenes under `make top-long`, 6 runs | real top level in Verilator, four heads on drifting clocks, 8-row frames, every UDP payload compared with the model: room_target, restart and link_errors in CI, fan, unplug, frame_errors and proc_reset under `make top-long` (`tests/test_top.py`), and three control-unit cases (`tests/test_top_ctrl.py`). In restart, link_errors, frame_errors and unplug a host script reads every head's counters once the links end, and each must equal the model's count |
 | Head-link errors at the top level | met in the short link_errors scene | corrupted frame, subframe and row bits, a spare header bit under a good CRC, packets of 900 and 1,000 bytes and 300 us of noise on running lanes that retrains them, every datagram and counter equal to the model (`tests/test_top.py`) |
 | A pulled head stalls nothing, the others lose no frame | met in the short unplug scene | heads 0, 1 and 3 send every datagram while head 2 is pulled twice, once with chatter (`tests/test_top.py`, unplug) |
 | Moving-edge pixels off by more than 2% fall by half | met on 4 of 10 edge scenes | room_target 0.455, room_walk 0.439, approach_a 0.326, approach_b 0.376; missed on retreat_a 0.505, retreat_b 0.655, lateral_a 0.604, lateral_b 0.584, band_a 0.513, band_b 0.510 (runs/model/README.md, `make model-run`) |
 | Fans stay background | met | 100.00% of fan pixels static once the model is full (runs/model/README.md) |
 | Reconnected head back within ten frames | met in the model | 5 frames to a full model after each of four reconnections at full size (runs/model/README.md) |
 | Depth within 22.2 ms of the last subframe, 45 frames/s a head | met in a full-length run of commit e7c0ce9 | all four heads at 320x240 with lines back to back: 45.0 frames/s out on every head, worst latency 15.72 ms, SDRAM efficiency 87.7% in the worst window (runs/top_full/README.md); not rerun since the timing, control and output changes |
-| Every clock met on the pinout, hold too, committed seed and one of three others | met on the committed seed 3 and on seed 2; seeds 1 and 4 miss mem | seeds 1 to 4: receive clocks 158.7 to 209.9 of 150, proc 102.9 to 119.5 of 90, mem 131.5/141.6/137.4/126.6 of 133.3, eth_tx 128.7 to 135.9 of 125, eth_rx 129.0 to 154.5 of 127.7; hold +0.263 ns at worst under the clock-tree model (runs/pnr_release/README.md) |
-| Each unit a third faster than its clock alone | met but for ctrl_unit on one seed | on 7354488: ctrl_unit 173.4/182.1/166.6 at 167 (seed 3 short by 0.4 MHz), eth_core rx 199.7/187.7 and tx 196.2/190.3 at 167 (runs/ctrl_ooc.md, runs/eth_ooc.md); on b98c17b: sdram_core 202.1/189.5/201.3 at 178, head_rx_core sclk 218.2/205.6 and mem 244.9/215.8 at 200 (runs/sdram_ooc.md); solve 167.0/168.2 at 120 (earlier run) |
+| Every clock met on the pinout, hold too, committed seed and one of three others | met on the committed seed 3 and on seeds 2 and 4; seed 1 misses eth_rx by 1 ps | seeds 1 to 4: receive clocks 160.6 to 211.1 of 150, proc 102.3 to 123.4 of 90, mem 133.5 to 145.7 of 133.3, eth_tx 126.9 to 138.6 of 125, eth_rx 127.70/140.6/146.2/147.3 of 127.71; hold +0.263 ns at worst under the clock-tree model (runs/pnr_release/README.md) |
+| Each unit a third faster than its clock alone | met but for ctrl_unit and head_rx_core on one seed each | on 7354488: ctrl_unit 173.4/182.1/166.6 at 167 (seed 3 short by 0.4 MHz), eth_core rx 199.7/187.7 and tx 196.2/190.3 at 167 (runs/ctrl_ooc.md, runs/eth_ooc.md); on b98c17b: sdram_core 202.1/189.5/201.3 at 178 (runs/sdram_ooc.md); on 591f5e9 head_rx_core sclk 234.1/219.2/227.5/198.3 at 200 and mem 227.0/228.4/231.9/234.4 at 178 on seeds 1 to 4 (runs/rx_ooc.md, seed 4 short by 1.7 MHz); solve 167.0/168.2 at 120 (earlier run) |
 | SDRAM at 80% efficiency with lines back to back | met | 85.86% in the SDRAM testbench on b98c17b (`tests/test_sdram.py`), 87.7% in the worst window of the full-length run of e7c0ce9 (before the SDRAM timing change), 93.6% with every refresh on the worst bank conflict |
 | Every port pinned with its standard, banks consistent | met | `scripts/check_pins.py` on constraints/itof.lpf |
 | External interfaces budgeted | met on paper, assumed figures marked | smallest SDRAM margin +0.37 ns; RGMII receive +0.04 ns at 45 and 55% RXC duty with the run-time eye search and three assumed PHY requirements; flash by hand, +3.02 ns with ctrl_flash beside bank 8 (doc/io_timing.rst) |
@@ -71,9 +71,9 @@ The release RTL is that of 31debc7; later commits change testbenches, tests, doc
 | Each domain reset alone, an access in the first cycle after | met | `tests/test_top_resets.py`: mem, proc, eth_tx and rx0 to rx3 with eth_rx, each with a register read arriving as the reset ends, and one head's illumination fault held from 19 us before each reset to 4 clocks after it while every head is lit (no enable during a fault) |
 | Protocols model-checked | frame buffers and cdc_fifo clear pass | `make model`: nine runs as expected, three faults found and fixed (runs/protocol.md) |
 | Planted faults caught | met in the CI run of 7354488 | `flow/mutants.py --check` on tests/mutants.csv (12 rows, one marked equivalent; row 12 drawn from the crossing check); a check that runs past its timeout counts as a failure |
-| Every clock crossing listed, synchronised and bounded in routed delays | met on every seed of the release RTL | `flow/cdc.py` after every routing run: 272 crossings by form, all in bound, none of no form; closest `eth.core.request_queue.want_sync` 3.323 of 3.915 ns on seed 3 (doc/crossing_table.inc, runs/pnr_release/README.md) |
+| Every clock crossing listed, synchronised and bounded in routed delays | met on every seed of the release RTL | `flow/cdc.py` after every routing run: 268 crossings by form, all in bound, none of no form; closest `head2.enable_sync` 2.346 of 3.750 ns on seed 3 (doc/crossing_table.inc, runs/pnr_release/README.md) |
 
-A run of `make ci` from a clean clone of 7354488 with an empty HOME passed in about 36 minutes on a machine shared with four place-and-route runs and other simulations: 835 tests passed outside the top level (33 minutes on five workers), 13 top-level tests passed (35.6 minutes, the restart scene the longest), all 12 planted faults caught, synthesis and packing done. The same run of 5f2753f passed in about 40 minutes beside heavier load. The six long top-level runs (`make top-long`) last passed on 5f114e1, before this work.
+A run of `make ci` from a clean clone of 7354488 with an empty HOME passed in about 36 minutes on a machine shared with four place-and-route runs and other simulations: 835 tests passed outside the top level (33 minutes on five workers), 13 top-level tests passed (35.6 minutes, the restart scene the longest), all 12 planted faults caught, synthesis and packing done. The same run of 5f2753f passed in about 40 minutes beside heavier load.
 
 ## Known issues
 
@@ -83,7 +83,7 @@ A run of `make ci` from a clean clone of 7354488 with an empty HOME passed in ab
 4. The corrected flag is set on most fan pixels (76% of their pixel-frames) with the motion flag clear; the interface document says so, but no consumer has been checked against it.
 5. Hold is checked by OpenSTA on nextpnr's own SDF (`flow/hold.py`), because nextpnr-ecp5 0.11.1 prints no hold analysis unless it finds a violation and missed a planted one. nextpnr times the global clock network at 0 ns, so the check adds a model of the primary clock tree: a tile's clock arrives later in proportion to its distance from the centre through spine, tap and branch, scaled so that the earliest and latest tiles differ by 0.42 ns, and a path is charged its capture's arrival less its launch's, never below zero. The 0.42 ns is an assumption: it is the ECP5 family data sheet's primary clock skew at speed grade 8 as far as it could be recalled, and the figure was not found in the material at hand; the linear spread and the lack of a fixed part between branches are assumptions too. With 0.42 ns charged to every path alike, every routed seed of bf59c94 missed hold by up to 0.157 ns, almost all of it between flops in one tile, which share one clock wire (runs/pnr_cdc/README.md). The I/O cell registers carry fixed figures of nextpnr (0 ns hold, 0.5 ns clock to output), and the edge-clock side of the IDDRX2F gearboxes and the paths from and to the pins are left to the interface timing budgets.
 6. The image takes 77,712 LUT4 and carry cells (93% of the part), 130 EBRs and 36 multipliers on b98c17b, above the requirements' estimates of 52,800, 124 and 104. On seed 3 of bf59c94 (`make units`, every cell attributed) the control unit with the register file takes 11,521 LUTs against its estimate of 2,500 and the motion unit 21,352 against 10,000 (runs/pnr_seeds/README.md).
-7. Out of context ctrl_unit reaches 173.4/182.1/166.6 MHz on seeds 1 to 3 at 167, so seed 3 misses by 0.4 MHz in the head I/O block's enable decision (four LUTs, 4.71 of 6.00 ns routing); the same command gave 159.7/164.6/158.8 MHz on 5f2753f, below the 163.2/170.1/170.0 recorded for the same control RTL, for a reason not found (runs/ctrl_ooc.md). eth_core reaches rx 199.7/187.7 and tx 196.2/190.3 MHz at 167 (runs/eth_ooc.md), sdram_core 202.1/189.5/201.3 at 178 and head_rx_core sclk 218.2/205.6 at 200 (runs/sdram_ooc.md). Seed-to-seed spread is about 10 MHz for nearly the same netlist. The control unit's flash, MDIO and I2C blocks still have paths of six LUTs, and the check that the register blocks' address ranges never overlap has no planted test.
+7. Out of context ctrl_unit reaches 173.4/182.1/166.6 MHz on seeds 1 to 3 at 167, so seed 3 misses by 0.4 MHz in the head I/O block's enable decision (four LUTs, 4.71 of 6.00 ns routing); the same command gave 159.7/164.6/158.8 MHz on 5f2753f, below the 163.2/170.1/170.0 recorded for the same control RTL, for a reason not found (runs/ctrl_ooc.md). eth_core reaches rx 199.7/187.7 and tx 196.2/190.3 MHz at 167 (runs/eth_ooc.md) and sdram_core 202.1/189.5/201.3 at 178 (runs/sdram_ooc.md). On 591f5e9 head_rx_core reaches sclk 234.1/219.2/227.5/198.3 MHz at 200 on seeds 1 to 4, seed 4 short by 1.7 MHz in the framer's quiet counter, and `tests/test_rx.py::test_synthesis` checks seed 1 only (runs/rx_ooc.md). Seed-to-seed spread is about 10 to 35 MHz for nearly the same netlist. The control unit's flash, MDIO and I2C blocks still have paths of six LUTs, and the check that the register blocks' address ranges never overlap has no planted test.
 8. The RGMII receive closes on paper only through the run-time eye search, whose PHASESTEP behaviour follows the Trellis ecppll template and our PLL model, not the Lattice documentation or silicon. The budget rests on three assumed PHY requirements (continuous RXC, 50 ps cycle jitter, 0.5% duty drift after the search). The search loses up to h + 4 frames from a start h phases past the late edge (12 at the budget's latest start, about 55 from elsewhere) and cannot tell a sampling error from a bad FCS on the line (finding R5). `RX_STATUS`, `RX_FRAMES` and `RX_ERRORS` now show the search state and the receive counts (R9); a frame whose SFD the search missed counts in neither, and the two counts cannot be cleared by the host. A PHY that links below 1000 Mb/s is refused through its registers, but no check of RXC's frequency is built (R7).
 9. Many I/O budget terms are assumed, among them the ECP5 pin timing, the DELAYF step, the PLL jitter and the slow-slew delay on which the smallest SDRAM margin (+0.37 ns) rests. The flash budget is worked by hand, needs ctrl_flash beside bank 8 (a floorplan region), and takes the USRMCLK delay and every flash figure as assumed. Sharing an I/O cell between IDDRX1F and the output and tristate registers, and Q1 as the falling-edge sample, follow our model and are not checked against Lattice tools or silicon.
 10. The review tests R2, K2, K3, K8, K10 and K11 are written and pass, with limits. R2 runs in the Ethernet testbench, not at the top level, with one start phase 8 phases past the eye (11 requests lost against a bound of 12). K11 times the loader against a register port modelled on the specification's figures, not the real register file (1.698 ms for four good records, 1.843 ms with the host busy, 1.329 ms for four blank ones). The K8 case never stalls calibration, so the second row that a restart may lose is not exercised. An eth_tx reset that cuts an MDIO frame while MDC is high leaves MDC high until the reset ends, where the specification says MDC is low between frames; the PHY is in reset then, and this is not checked. Review rows C10, C11, K11's real-register case and R2's top-level case are marked "None:" with their reasons where no test covers them, and the check of the review table (`test_review_rows_name_their_tests`) confirms that a named test exists, not that it covers the row.
@@ -96,7 +96,7 @@ A run of `make ci` from a clean clone of 7354488 with an empty HOME passed in ab
 17. The bottom border rule of the spatial window cannot be observed, because rows below the frame are always flush words, which are never usable. The offsets between the spatial unit's step, write and result are guaranteed by simulation assertions, not by a proof.
 18. Behavioural models of IDDRX2F, CLKDIVF, DELAYF, EHXPLLL (with its dynamic phase), ODDRX1F, IDDRX1F, USRMCLK and the I/O registers follow our reading of the Lattice documentation and are not checked against vendor models.
 19. An OFFSET write that reaches mem during the 4.8 us copy of a commit may or may not be part of the new table.
-20. Release checks on the release RTL (31debc7 and later): `make netlist-smoke` passed (two 8-row frames a head equal to the model; synthesis and bench build 40 min, run 30 min on a loaded machine). `make four-state` passed on ccc9fa8 (no X or Z on any output pin after its domain's reset, one frame a head equal to the model, 141 min on a loaded machine, over the hour aimed at); its first run on 31debc7 failed on five pins that read X at the first edge of the power-up reset in the testbench's reset-pin monitor, which now samples at the falling edge. `make coverage` ran only its unit part with five tests failing in coverage mode (fixed since in the tests, not rerun): 96.4% of 5,819 rtl/ lines, its top-level part stopped to give the full-length run the machine, so the coverage figure of the CI tests and `make top-long` together is not made on this RTL (97.7% on 615397d).
+20. Release checks made on the RTL of 31debc7 and not yet repeated on 591f5e9: `make netlist-smoke` passed (two 8-row frames a head equal to the model; synthesis and bench build 40 min, run 30 min on a loaded machine). `make four-state` passed on ccc9fa8 (no X or Z on any output pin after its domain's reset, one frame a head equal to the model, 141 min on a loaded machine, over the hour aimed at); its first run on 31debc7 failed on five pins that read X at the first edge of the power-up reset in the testbench's reset-pin monitor, which now samples at the falling edge. `make coverage` ran only its unit part with five tests failing in coverage mode (fixed since in the tests, not rerun): 96.4% of 5,819 rtl/ lines, its top-level part stopped to give the full-length run the machine, so the coverage figure of the CI tests and `make top-long` together is not made on the release RTL (97.7% on 615397d).
 21. Trellis cannot set DRIVE on 2.5 V pins, so those outputs keep the default drive, assumed 8 mA in the pin plan.
 22. The pin checker keeps its own copy of the interface port list; a change to the interface document has to be mirrored by hand.
 23. A short scene's frame needs 96% of its period in the pipeline, so the short scenes leave little room for stalls; the links start at 3.5 ms so that the start-up register writes, slowed by the flash loader's hold on the heads, finish first.
@@ -113,16 +113,18 @@ A run of `make ci` from a clean clone of 7354488 with an empty HOME passed in ab
 34. A `TRIG_PHASE` of P - 1 or more starts the pulse in the last clock of the period, opens no illumination window and gives no light (scenario `phase_end`). A `trig_start` in the clock of the old period's phase hit likewise opens no window for that pulse, which is not tested.
 35. The PHY link loss of the top-level control case comes after the last row, so the stream resuming after a link loss is shown only in the Ethernet testbench (`tests/test_eth.py::test_link_loss_in_mid_frame`). Review row C10 is covered by a document section only.
 36. A row of the wrong shape at the receive FIFO's output (only an internal fault such as a pointer jump can cause it) is padded or spoilt, marked bad in SDRAM and sent flagged invalid, and the link is kept, as the specification now states (review row F2). It counts only in `ROWS_INVALID`, because no counter tells these rows apart.
-37. The full-length run (`make top-full`) on 31debc7 reached 196 of 208 ms of simulated time in both scenes when this landing stopped it (5 h 20 min at 0.5 to 1.5 ms a minute, slowest while the other release runs shared the machine), so no full report, per-frame latency or FIFO figure of the release RTL is committed; the last complete run is of e7c0ce9. At this speed a full-length run does not fit a working session beside other work. Most of the time is Verilator's per-time-step scheduling, driven by about 8 million time steps per ms from the four 600 Mb/s link models; leaving the domain-reset hooks out of the full-size bench gave 1.27 times in a trial that is not committed, and --threads 4 or 8 gave no gain.
-38. Seeds 1 and 4 of the release RTL miss mem at 131.5 and 126.6 MHz (target 133.3) in one head's path from the restart block's `proc_request` through the SDRAM slot load into the read side of the model write-back FIFO, five LUT levels with 6.5 ns of routing (runs/pnr_release/README.md). Seeds 2 and 3 meet every clock, hold and crossing, and `make bit` on the committed seed 3 passed from a clean clone of fab891d (120 min on a loaded machine). Registering the restart's effect on that FIFO's read side is the fix, not made because the release runs were under way.
+37. The full-length run (`make top-full`) was not made on 591f5e9. On 31debc7 it reached 196 of 208 ms of simulated time in both scenes when a landing stopped it (5 h 20 min at 0.5 to 1.5 ms a minute, slowest while other release runs shared the machine), so no full report, per-frame latency or FIFO figure of the release RTL is committed; the last complete run is of e7c0ce9. At this speed a full-length run does not fit a working session beside other work. Most of the time is Verilator's per-time-step scheduling, driven by about 8 million time steps per ms from the four 600 Mb/s link models; leaving the domain-reset hooks out of the full-size bench gave 1.27 times in a trial that is not committed, and --threads 4 or 8 gave no gain.
+38. Seed 1 of 591f5e9 misses eth_rx at 127.698 of 127.714 MHz, by 1 ps, in the eye search's resume decision (six LUTs into the clock enable of `resumable`, the last net 3.05 ns). mem is met on every seed but with little room on seeds 1 and 4 (133.5 and 134.7 of 133.3). The head restart path into the model write-back FIFO's read side that missed mem on seeds 1 and 4 of 31debc7 (five LUTs, 6.5 ns of routing) is not the worst path of any seed now, but its RTL is unchanged and it can return with another placement; registering the restart's effect on that FIFO's read side is the fix, not made because the change that carried the receiver, I2C and flash mends was kept to them (runs/pnr_release/README.md).
 39. A `make ci` dry run of 843c4b5 from a clean clone with an empty HOME took 80 minutes on a machine at a load of about 35 beside the other release runs: every test passed (870 and 13 top-level), synthesis and packing passed, and planted fault 6 (`pipe_rows.sv`) was not decided within its 2,400 s timeout, which counts as a failure. Later commits add about three minutes of CI (the link-up test in Verilator and two result_queue fault tests).
 40. The crossing check (`flow/cdc.py`) finds handshake data by name or by source file and held-word start points, but still recognises Gray pointers and requests by instance names (`pointer_sync`, `request_sync`); a renamed or merged flop makes it fail rather than pass. It cannot see the ECLKSYNCB stop input, the PLL lock inputs of the reset bridges, synchronisers fed from pins or the FIFO storage (timed only through the pointer bound).
 41. `flow/unit_use.py` attributes every cell, but LUTs from the logic mapper carry no source location and are placed by a neighbouring net's name, so each unit's LUT figure is good to a few hundred at unit boundaries (about 1,700 LUTs mainly drive cells of another unit); its table of design files is kept by hand and fails on an unlisted file.
 42. The register port has no duplicate detection, so a resent write is performed again; the interface's *Repeated requests* says which writes a host must check first, and `host/itof_host.py` sends restarts, sensor resets, PHY resets and I2C commands once. The frame height, the image build and the on-time budget cannot be read, the I2C master has no timeout, and a PHY at an MDIO address other than 1 leaves the camera unreachable. The host program and its sequences have run only against a software emulator written from the same reading of the interface.
 43. `cdc_fifo`'s Gray-to-binary decode is six LUT levels, the deepest path left in `head_rx_core`; the SDRAM and receiver testbenches reach into internal register names and state encodings of the engine, writer and framer.
 44. The eth_rx checks added for the capture windows, the frame verdict and the eye-search turn point do not stop the Icarus Ethernet runs (see issue 28); they stop the Verilator runs and are each planted once in `tests/test_rgmii_align.py`.
-45. nextpnr places the eth_rx PLL (PLL 4) in the lower-right site on every seed of the release RTL, so RXC reaches it through 3.72 to 4.39 ns of general routing instead of the 0.25 ns dedicated route that the RGMII receive budget takes; its +0.04 ns margin does not hold for the routed image (the eye search takes up the fixed delay, not its drift). `itof_clocks` must tie the PLL to EHXPLL_UR, where PLL 3 sits now, with a routed check (clock and reset plan, *PLL sites*).
+45. nextpnr places the eth_rx PLL (PLL 4) in the lower-right site on every seed of the release RTL, so RXC reaches it through 3.71 to 4.25 ns of general routing on seeds 1 to 4 of 591f5e9 instead of the 0.25 ns dedicated route that the RGMII receive budget takes; its +0.04 ns margin does not hold for the routed image (the eye search takes up the fixed delay, not its drift). `itof_clocks` must tie the PLL to EHXPLL_UR, where PLL 3 sits now, with a routed check (clock and reset plan, *PLL sites*).
 46. The board rules of the pin and bank plan rest on assumed figures (series resistors and their cost, 50 ohm traces, I/O state during configuration behind the pull-downs, a 100 pF I2C bus, head-pair skew, oscillator tolerance). The head I2C inputs float with the cable out, the PHY's RGMII delays depend on its straps, and the pin table's bitstream check uses a stub top.
 47. The eye search can lose h + 5 requests at a link-up where the interface states h + 4: `tests/test_eth.py::test_requests_at_link_up[verilator]` loses 13 from a start 8 phases past the eye and is a strict expected failure; the Icarus case loses 11 or 12 depending on the PHY model's random draws.
-48. 22 cells that the floorplan constrains are placed 1 to 11 tiles outside their regions, for a reason not found; measured EBRs a head are 31 against 29 derived.
-49. Release 1.0 is not made and not tagged: the full-length run of the release RTL did not finish, two of four seeds miss mem, the eth_rx PLL site breaks the RGMII budget's route term, and the coverage run is partial. `make model-run` on 843c4b5 fails as expected on the six scenes of item 1 (108 min).
+48. 20 cells that the floorplan constrains are placed 1 to 3 tiles outside their regions on seed 3 of 591f5e9 (22 at up to 11 tiles on fab891d), for a reason not found; measured EBRs a head are 31 against 29 derived.
+49. The power-up test at the top level (`tests/test_top_ctrl.py::test_power_up`) finds STATUS bits 0 and 1 and ILLUM_STATUS bit 5 already set at the host's first read, 0.83 ms into the run, so the top level shows them in time but does not measure their rise; the receiver testbench does (`test_head_rx_idle_lanes_align`, link up at 307 us and aligned at 354 us with idle lanes). The 2.0 ms is counted from time 0, when the link models start their clocks, the strictest reading of power-up step 7. The specification bounds only the fall of ILLUM_STATUS bit 5, and the test gives its rise the 2.0 ms of STATUS. The host script's `pollby` command was seen to fail only in the run on the RTL before the mend, and CI has no planted case of it.
+50. I2C_READ directly after the first reset cannot show a stale byte in Verilator, which starts the read queue's RAM at 0; the unit and top-level tests show it on a wrapped queue and after an eth_tx reset.
+51. Release 1.0 is not made and not tagged: no full-length run of the release RTL has finished (item 37), the eth_rx PLL site breaks the RGMII budget's route term (item 45), the coverage run is partial and the netlist and four-state runs are of the earlier RTL (item 20), and seed 1 misses eth_rx by 1 ps (item 38). `make model-run` on 843c4b5 fails as expected on the six scenes of item 1 (108 min).
