@@ -66,12 +66,16 @@ REGISTERS = (
              'destination, wrapping'),
     Register('RX_ERRORS', GLOBAL, 0x0022, 'RO', 32, 0,
              'frames received with a bad FCS, RX_ER, a length outside 64 to 1,522 bytes, a bad '
-             'header of a request or ARP request for this device or no room in the request queue, '
-             'wrapping. A frame whose SFD was missed counts in neither.'),
+             'header or no room in the request queue, wrapping. A header is bad, for a UDP frame '
+             "to the device's MAC (or broadcast) and IP, with a first IPv4 header byte other than "
+             '0x45, a fragment or a bad header checksum, and for port 0x4955 also with a length '
+             'other than that of a 12-byte request, a bad UDP checksum, or a wrong magic, op or '
+             'byte 5. An ARP request for the device has a bad header when one of its fixed fields '
+             'is wrong. A frame whose SFD was missed counts in neither.'),
 
     Register('CONTROL', HEAD, 0x000, 'RW', 2, 0,
              'bit 0 restart (self-clearing), bit 1 commit offset table'),
-    Register('STATUS', HEAD, 0x001, 'RO', 4, 0,
+    Register('STATUS', HEAD, 0x001, 'RO', 4, 0x4,
              'bit 0 link up, bit 1 lanes aligned, bit 2 model rebuilding, bit 3 sample FIFO '
              'overflow (sticky, see Status bits that hold)'),
     Register('GAIN_A', HEAD, 0x002, 'RW', 16, 0x4000, 'tap A gain, unsigned 2.14'),
@@ -136,7 +140,7 @@ REGISTERS = (
              ' read a byte, bit 11 write bits 7:0, bit 12 NACK the byte read. Busy when the 16 '
              'commands are queued.'),
     Register('I2C_READ', HEAD, 0x05A, 'RO', 9, 0,
-             'takes one read byte: bit 8 valid, bits 7:0 byte'),
+             'takes one read byte: bit 8 valid, bits 7:0 byte (0 while no byte waits)'),
     Register('I2C_STATUS', HEAD, 0x05B, 'RO, write 1 to clear bits 1 to 3', 21, 0,
              'bit 0 busy, bit 1 NACK received, bit 2 arbitration lost, bit 3 aborted by power-down'
              ' or sensor reset, bits 12:8 commands queued, bits 20:16 bytes waiting to be read'),
