@@ -146,6 +146,19 @@ module, all proved), and the check failed on a copy with one changed state.
 | `sim/models/illum_driver.sv` | an enable leaving X at power-up is no longer counted as a short pulse |
 | `tb/top/tb_top.sv` | the domain-reset hooks, which force variables that ports drive, are left out under `TB_FOUR_STATE` |
 
+## Run on 591f5e9
+
+`make four-state` from a clean clone of 591f5e9 with an empty HOME passed in 30.2 minutes
+on a machine shared with the release runs: no X on any checked pin after its domain's
+reset, and one frame a head equal to the model.
+
+```
+tb_top: pin checks in eth_tx resets 251, I2C line falls 0 0 0 0
+tb_top: x errors 0
+compare: PASS
+four-state room_plain: pass (30.2 minutes)
+```
+
 ## Not checked
 
 Input pins, internal nodes and the head-restart, reset and fault hooks of the testbench were

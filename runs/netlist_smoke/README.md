@@ -102,6 +102,22 @@ from the start in place of following the controller's reset, which only happens 
 here. The start-up trace, the FIFO and SDRAM statistics and the domain-reset hooks are left
 out.
 
+## Run on 591f5e9
+
+`make netlist-smoke` from a clean clone of 591f5e9 with an empty HOME passed in 25.5
+minutes, the run itself 11.6 minutes, on a machine shared with the release runs. Every
+payload equals the model:
+
+```
+head  expected  received  missing  extra  differ   words  order  skipped
+   0        16        16        0      0       0       0      0        0
+   1        16        16        0      0       0       0      0        0
+   2        16        16        0      0       0       0      0        0
+   3        16        16        0      0       0       0      0        0
+compare: PASS
+netlist smoke: pass (11.6 minutes)
+```
+
 ## Not checked
 
 The run is two-state: Verilator starts every netlist flop at its `REGSET` value, as Yosys's
