@@ -55,7 +55,7 @@ The release RTL is that of 591f5e9; later commits change tests, documents and ru
 
 | Requirement | State | Figure and source |
 |---|---|---|
-| RTL matches the bit-exact model pixel for pixel | met in the CI runs of 5f2753f and 7354488 for the short scenes; the long scenes under `make top-long`, 6 runs | real top level in Verilator, four heads on drifting clocks, 8-row frames, every UDP payload compared with the model: room_target, restart and link_errors in CI, fan, unplug, frame_errors and proc_reset under `make top-long` (`tests/test_top.py`), and three control-unit cases (`tests/test_top_ctrl.py`). In restart, link_errors, frame_errors and unplug a host script reads every head's counters once the links end, and each must equal the model's count |
+| RTL matches the bit-exact model pixel for pixel | met in the CI dry run of c6eb4ae for the short scenes; the long scenes under `make top-long`, 6 runs | real top level in Verilator, four heads on drifting clocks, 8-row frames, every UDP payload compared with the model: room_target, restart and link_errors in CI, fan, unplug, frame_errors and proc_reset under `make top-long` (`tests/test_top.py`), and four control-unit cases (`tests/test_top_ctrl.py`), among them the power-up with idle links. In restart, link_errors, frame_errors and unplug a host script reads every head's counters once the links end, and each must equal the model's count |
 | Head-link errors at the top level | met in the short link_errors scene | corrupted frame, subframe and row bits, a spare header bit under a good CRC, packets of 900 and 1,000 bytes and 300 us of noise on running lanes that retrains them, every datagram and counter equal to the model (`tests/test_top.py`) |
 | A pulled head stalls nothing, the others lose no frame | met in the short unplug scene | heads 0, 1 and 3 send every datagram while head 2 is pulled twice, once with chatter (`tests/test_top.py`, unplug) |
 | Moving-edge pixels off by more than 2% fall by half | met on 4 of 10 edge scenes | room_target 0.455, room_walk 0.439, approach_a 0.326, approach_b 0.376; missed on retreat_a 0.505, retreat_b 0.655, lateral_a 0.604, lateral_b 0.584, band_a 0.513, band_b 0.510 (runs/model/README.md, `make model-run`) |
@@ -70,10 +70,10 @@ The release RTL is that of 591f5e9; later commits change tests, documents and ru
 | Control unit (I2C, flash, illumination, triggers, MDIO, counters, head restart) | built and tested at the top level | unit tests of each block (`tests/test_ctrl*.py`, `tests/test_head_restart.py`), four top-level cases (`tests/test_top_ctrl.py`), three while all heads stream and one on the host's power-up with idle links, head restart scene and counter reads (`tests/test_top.py`) |
 | Each domain reset alone, an access in the first cycle after | met | `tests/test_top_resets.py`: mem, proc, eth_tx and rx0 to rx3 with eth_rx, each with a register read arriving as the reset ends, and one head's illumination fault held from 19 us before each reset to 4 clocks after it while every head is lit (no enable during a fault) |
 | Protocols model-checked | frame buffers and cdc_fifo clear pass | `make model`: nine runs as expected, three faults found and fixed (runs/protocol.md) |
-| Planted faults caught | met in the CI run of 7354488 | `flow/mutants.py --check` on tests/mutants.csv (12 rows, one marked equivalent; row 12 drawn from the crossing check); a check that runs past its timeout counts as a failure |
+| Planted faults caught | met in the CI dry run of c6eb4ae | `flow/mutants.py --check` on tests/mutants.csv (12 rows, one marked equivalent; row 12 drawn from the crossing check); a check that runs past its timeout counts as a failure |
 | Every clock crossing listed, synchronised and bounded in routed delays | met on every seed of the release RTL | `flow/cdc.py` after every routing run: 268 crossings by form, all in bound, none of no form; closest `head2.enable_sync` 2.346 of 3.750 ns on seed 3 (doc/crossing_table.inc, runs/pnr_release/README.md) |
 
-A run of `make ci` from a clean clone of 7354488 with an empty HOME passed in about 36 minutes on a machine shared with four place-and-route runs and other simulations: 835 tests passed outside the top level (33 minutes on five workers), 13 top-level tests passed (35.6 minutes, the restart scene the longest), all 12 planted faults caught, synthesis and packing done. The same run of 5f2753f passed in about 40 minutes beside heavier load.
+A run of `.ci/run` (which runs `make ci`) from a clean clone of c6eb4ae with an empty HOME passed in 14 minutes on a machine that also ran one full-length simulation: 889 tests passed outside the top level and one strict expected failure (item 47) in 12.1 minutes on five workers, 14 top-level tests passed (13.8 minutes), all 12 planted faults were caught (row 7 is the one marked equivalent), and synthesis and packing passed.
 
 ## Known issues
 
@@ -115,7 +115,7 @@ A run of `make ci` from a clean clone of 7354488 with an empty HOME passed in ab
 36. A row of the wrong shape at the receive FIFO's output (only an internal fault such as a pointer jump can cause it) is padded or spoilt, marked bad in SDRAM and sent flagged invalid, and the link is kept, as the specification now states (review row F2). It counts only in `ROWS_INVALID`, because no counter tells these rows apart.
 37. The full-length run (`make top-full`) was not made on 591f5e9. On 31debc7 it reached 196 of 208 ms of simulated time in both scenes when a landing stopped it (5 h 20 min at 0.5 to 1.5 ms a minute, slowest while other release runs shared the machine), so no full report, per-frame latency or FIFO figure of the release RTL is committed; the last complete run is of e7c0ce9. At this speed a full-length run does not fit a working session beside other work. Most of the time is Verilator's per-time-step scheduling, driven by about 8 million time steps per ms from the four 600 Mb/s link models; leaving the domain-reset hooks out of the full-size bench gave 1.27 times in a trial that is not committed, and --threads 4 or 8 gave no gain.
 38. Seed 1 of 591f5e9 misses eth_rx at 127.698 of 127.714 MHz, by 1 ps, in the eye search's resume decision (six LUTs into the clock enable of `resumable`, the last net 3.05 ns). mem is met on every seed but with little room on seeds 1 and 4 (133.5 and 134.7 of 133.3). The head restart path into the model write-back FIFO's read side that missed mem on seeds 1 and 4 of 31debc7 (five LUTs, 6.5 ns of routing) is not the worst path of any seed now, but its RTL is unchanged and it can return with another placement; registering the restart's effect on that FIFO's read side is the fix, not made because the change that carried the receiver, I2C and flash mends was kept to them (runs/pnr_release/README.md).
-39. A `make ci` dry run of 843c4b5 from a clean clone with an empty HOME took 80 minutes on a machine at a load of about 35 beside the other release runs: every test passed (870 and 13 top-level), synthesis and packing passed, and planted fault 6 (`pipe_rows.sv`) was not decided within its 2,400 s timeout, which counts as a failure. Later commits add about three minutes of CI (the link-up test in Verilator and two result_queue fault tests).
+39. A `make ci` dry run of 843c4b5 under a load of about 35 took 80 minutes and planted fault 6 (`pipe_rows.sv`) was not decided within its 2,400 s timeout, which counts as a failure; the dry run of c6eb4ae at a load of about 12 decided every fault and passed in 14 minutes. CI time therefore depends strongly on what else the machine runs, and a loaded CI machine can fail on a timeout alone.
 40. The crossing check (`flow/cdc.py`) finds handshake data by name or by source file and held-word start points, but still recognises Gray pointers and requests by instance names (`pointer_sync`, `request_sync`); a renamed or merged flop makes it fail rather than pass. It cannot see the ECLKSYNCB stop input, the PLL lock inputs of the reset bridges, synchronisers fed from pins or the FIFO storage (timed only through the pointer bound).
 41. `flow/unit_use.py` attributes every cell, but LUTs from the logic mapper carry no source location and are placed by a neighbouring net's name, so each unit's LUT figure is good to a few hundred at unit boundaries (about 1,700 LUTs mainly drive cells of another unit); its table of design files is kept by hand and fails on an unlisted file.
 42. The register port has no duplicate detection, so a resent write is performed again; the interface's *Repeated requests* says which writes a host must check first, and `host/itof_host.py` sends restarts, sensor resets, PHY resets and I2C commands once. The frame height, the image build and the on-time budget cannot be read, the I2C master has no timeout, and a PHY at an MDIO address other than 1 leaves the camera unreachable. The host program and its sequences have run only against a software emulator written from the same reading of the interface.
