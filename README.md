@@ -96,7 +96,7 @@ A run of `.ci/run` (which runs `make ci`) from a clean clone of c6eb4ae with an 
 17. The bottom border rule of the spatial window cannot be observed, because rows below the frame are always flush words, which are never usable. The offsets between the spatial unit's step, write and result are guaranteed by simulation assertions, not by a proof.
 18. Behavioural models of IDDRX2F, CLKDIVF, DELAYF, EHXPLLL (with its dynamic phase), ODDRX1F, IDDRX1F, USRMCLK and the I/O registers follow our reading of the Lattice documentation and are not checked against vendor models.
 19. An OFFSET write that reaches mem during the 4.8 us copy of a commit may or may not be part of the new table.
-20. Release checks on 591f5e9: `make netlist-smoke` passed (two 8-row frames a head equal to the model, 25.5 min from a clean clone, runs/netlist_smoke/README.md) and `make four-state` passed (no X on any checked output pin after its domain's reset, one frame a head equal to the model, 30.2 min, runs/four_state/README.md); both check only the power-up resets and the first frames. `make coverage` was not run on this RTL; on 31debc7 only its unit part ran, with five tests failing in coverage mode (fixed since in the tests, not rerun): 96.4% of 5,819 rtl/ lines, so the coverage figure of the CI tests and `make top-long` together is not made on the release RTL (97.7% on 615397d).
+20. Release checks on 591f5e9: `make netlist-smoke` passed (two 8-row frames a head equal to the model, 25.5 min from a clean clone, runs/netlist_smoke/README.md) and `make four-state` passed (no X on any checked output pin after its domain's reset, one frame a head equal to the model, 30.2 min, runs/four_state/README.md); both check only the power-up resets and the first frames. `make coverage` passed on the same RTL with 98.2% of 5,818 rtl/ lines (97.5% with every point reached, 51 min, runs/coverage/README.md). Of the 106 lines never reached, 76 are elaboration-time functions, `case` items that Verilator does not count or unreachable defaults and wraps, and the rest are defences against malformed rows, rare timing windows and retrain paths that no test takes, among them a dead guard in `head_restart` (the wait for the result FIFO's clear).
 21. Trellis cannot set DRIVE on 2.5 V pins, so those outputs keep the default drive, assumed 8 mA in the pin plan.
 22. The pin checker keeps its own copy of the interface port list; a change to the interface document has to be mirrored by hand.
 23. A short scene's frame needs 96% of its period in the pipeline, so the short scenes leave little room for stalls; the links start at 3.5 ms so that the start-up register writes, slowed by the flash loader's hold on the heads, finish first.
@@ -127,4 +127,4 @@ A run of `.ci/run` (which runs `make ci`) from a clean clone of c6eb4ae with an 
 48. 20 cells that the floorplan constrains are placed 1 to 3 tiles outside their regions on seed 3 of 591f5e9 (22 at up to 11 tiles on fab891d), for a reason not found; measured EBRs a head are 31 against 29 derived.
 49. The power-up test at the top level (`tests/test_top_ctrl.py::test_power_up`) finds STATUS bits 0 and 1 and ILLUM_STATUS bit 5 already set at the host's first read, 0.83 ms into the run, so the top level shows them in time but does not measure their rise; the receiver testbench does (`test_head_rx_idle_lanes_align`, link up at 307 us and aligned at 354 us with idle lanes). The 2.0 ms is counted from time 0, when the link models start their clocks, the strictest reading of power-up step 7. The specification bounds only the fall of ILLUM_STATUS bit 5, and the test gives its rise the 2.0 ms of STATUS. The host script's `pollby` command was seen to fail only in the run on the RTL before the mend, and CI has no planted case of it.
 50. I2C_READ directly after the first reset cannot show a stale byte in Verilator, which starts the read queue's RAM at 0; the unit and top-level tests show it on a wrapped queue and after an eth_tx reset.
-51. Release 1.0 is not made and not tagged: no full-length run of the release RTL has finished (item 37), the eth_rx PLL site breaks the RGMII budget's route term (item 45), the coverage run is partial (item 20), and seed 1 misses eth_rx by 1 ps (item 38). `make model-run` on 843c4b5 fails as expected on the six scenes of item 1 (108 min).
+51. Release 1.0 is not made and not tagged: no full-length run of the release RTL has finished (item 37), the eth_rx PLL site breaks the RGMII budget's route term (item 45), and seed 1 misses eth_rx by 1 ps (item 38). `make model-run` on 843c4b5 fails as expected on the six scenes of item 1 (108 min).

@@ -68,6 +68,47 @@ rtl/ lines with every point reached            5521     5353    97.0%
 The per-file table is `build/coverage/report/table.txt`. Other work changes the RTL in
 parallel, so the figures are to be measured again on the release RTL with `make coverage`.
 
+## Run on the release RTL
+
+`make coverage COVERAGE_TOP_JOBS=4` from a clean clone of f06a921 (the RTL of 591f5e9)
+with an empty HOME passed in 51 minutes beside one full-length simulation: 535 unit tests
+and one strict expected failure in 15.6 minutes, the 20 top-level tests (CI and
+`make top-long`) in 35.0 minutes, and the report above its 90% floor. No test failed in
+coverage mode.
+
+| Unit | Lines | Covered | % |
+|---|---|---|---|
+| cal | 252 | 252 | 100.0 |
+| common | 166 | 165 | 99.4 |
+| ctrl | 1,809 | 1,801 | 99.6 |
+| eth | 771 | 759 | 98.4 |
+| pipe | 624 | 598 | 95.8 |
+| rx | 615 | 592 | 96.3 |
+| sdram | 1,015 | 1,008 | 99.3 |
+| solve | 304 | 276 | 90.8 |
+| top | 262 | 261 | 99.6 |
+| rtl/ | 5,818 | 5,712 | 98.2 |
+| lines with every point reached | 5,818 | 5,675 | 97.5 |
+
+```
+data files: 479, accepted 411, left out for altered copies 68
+rtl/ overall                                   5818     5712    98.2%
+rtl/ lines with every point reached            5818     5675    97.5%
+```
+
+106 lines are never reached. They are of the kinds in the table below, at the line
+numbers of this RTL: the elaboration-time functions of `pipe_spatial` (26), `head_rx_train`
+(14) and `phasor_cordic` (14), the `case` items of `phasor_solve` that end in `return` (9)
+and its unreachable depth wrap (5), the unused defaults of `ctrl_head_io` (5), `ctrl_i2c`
+(2) and `eth_rx_align` (1), the busy answer of `ctrl_unit` (1), the malformed-row defences
+of `sdram_row_writer` (7) and `eth_tx` (5), the head hold of `eth_tx` (2), the register
+record cut by a flush (`eth_regport` 1, `eth_rx` 1), two lines of the RGMII hunt's turn
+(`eth_rx_align` 264, 265), the framer's failed start search and retrain request (7), the
+trainer's verify rerun (2), the `cdc_fifo` simulation copy (1) and the dead guard of
+`head_restart` (1) described below. The list is `build/coverage/report/uncovered.txt`.
+Against 615397d, `eth_rx_align` has two untested lines where it had eight, and
+`sdram_row_writer` seven unreached lines where it had nine.
+
 ## Lines never reached
 
 128 lines are left. 77 of them are lines that Verilator does not count, and the other 51
