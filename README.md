@@ -61,10 +61,10 @@ The release RTL is that of 591f5e9; later commits change tests, documents and ru
 | Moving-edge pixels off by more than 2% fall by half | met on 4 of 10 edge scenes | room_target 0.455, room_walk 0.439, approach_a 0.326, approach_b 0.376; missed on retreat_a 0.505, retreat_b 0.655, lateral_a 0.604, lateral_b 0.584, band_a 0.513, band_b 0.510 (runs/model/README.md, `make model-run`) |
 | Fans stay background | met | 100.00% of fan pixels static once the model is full (runs/model/README.md) |
 | Reconnected head back within ten frames | met in the model | 5 frames to a full model after each of four reconnections at full size (runs/model/README.md) |
-| Depth within 22.2 ms of the last subframe, 45 frames/s a head | met in a full-length run of commit e7c0ce9 | all four heads at 320x240 with lines back to back: 45.0 frames/s out on every head, worst latency 15.72 ms, SDRAM efficiency 87.7% in the worst window (runs/top_full/README.md); not rerun since the timing, control and output changes |
+| Depth within 22.2 ms of the last subframe, 45 frames/s a head | met in the full-length run of c6eb4ae (release RTL) | all four heads at 320x240 with lines back to back, room_target and fan scenes, every payload equal to the model: 45.0 frames/s out on every head, worst latency 15.72 ms, SDRAM efficiency 85.2% in the worst window (runs/top_full/README.md) |
 | Every clock met on the pinout, hold too, committed seed and one of three others | met on the committed seed 3 and on seeds 2 and 4; seed 1 misses eth_rx by 1 ps | seeds 1 to 4: receive clocks 160.6 to 211.1 of 150, proc 102.3 to 123.4 of 90, mem 133.5 to 145.7 of 133.3, eth_tx 126.9 to 138.6 of 125, eth_rx 127.70/140.6/146.2/147.3 of 127.71; hold +0.263 ns at worst under the clock-tree model (runs/pnr_release/README.md) |
 | Each unit a third faster than its clock alone | met but for ctrl_unit and head_rx_core on one seed each | on 7354488: ctrl_unit 173.4/182.1/166.6 at 167 (seed 3 short by 0.4 MHz), eth_core rx 199.7/187.7 and tx 196.2/190.3 at 167 (runs/ctrl_ooc.md, runs/eth_ooc.md); on b98c17b: sdram_core 202.1/189.5/201.3 at 178 (runs/sdram_ooc.md); on 591f5e9 head_rx_core sclk 234.1/219.2/227.5/198.3 at 200 and mem 227.0/228.4/231.9/234.4 at 178 on seeds 1 to 4 (runs/rx_ooc.md, seed 4 short by 1.7 MHz); solve 167.0/168.2 at 120 (earlier run) |
-| SDRAM at 80% efficiency with lines back to back | met | 85.86% in the SDRAM testbench on b98c17b (`tests/test_sdram.py`), 87.7% in the worst window of the full-length run of e7c0ce9 (before the SDRAM timing change), 93.6% with every refresh on the worst bank conflict |
+| SDRAM at 80% efficiency with lines back to back | met | 85.86% in the SDRAM testbench on b98c17b (`tests/test_sdram.py`), 85.2% in the worst window of the full-length run of c6eb4ae, 93.6% with every refresh on the worst bank conflict |
 | Every port pinned with its standard, banks consistent | met | `scripts/check_pins.py` on constraints/itof.lpf |
 | External interfaces budgeted | met on paper, assumed figures marked | smallest SDRAM margin +0.37 ns; RGMII receive +0.04 ns at 45 and 55% RXC duty with the run-time eye search and three assumed PHY requirements; flash by hand, +3.02 ns with ctrl_flash beside bank 8 (doc/io_timing.rst) |
 | Control unit (I2C, flash, illumination, triggers, MDIO, counters, head restart) | built and tested at the top level | unit tests of each block (`tests/test_ctrl*.py`, `tests/test_head_restart.py`), four top-level cases (`tests/test_top_ctrl.py`), three while all heads stream and one on the host's power-up with idle links, head restart scene and counter reads (`tests/test_top.py`) |
@@ -113,7 +113,7 @@ A run of `.ci/run` (which runs `make ci`) from a clean clone of c6eb4ae with an 
 34. A `TRIG_PHASE` of P - 1 or more starts the pulse in the last clock of the period, opens no illumination window and gives no light (scenario `phase_end`). A `trig_start` in the clock of the old period's phase hit likewise opens no window for that pulse, which is not tested.
 35. The PHY link loss of the top-level control case comes after the last row, so the stream resuming after a link loss is shown only in the Ethernet testbench (`tests/test_eth.py::test_link_loss_in_mid_frame`). Review row C10 is covered by a document section only.
 36. A row of the wrong shape at the receive FIFO's output (only an internal fault such as a pointer jump can cause it) is padded or spoilt, marked bad in SDRAM and sent flagged invalid, and the link is kept, as the specification now states (review row F2). It counts only in `ROWS_INVALID`, because no counter tells these rows apart.
-37. The full-length run (`make top-full`) was not made on 591f5e9. On 31debc7 it reached 196 of 208 ms of simulated time in both scenes when a landing stopped it (5 h 20 min at 0.5 to 1.5 ms a minute, slowest while other release runs shared the machine), so no full report, per-frame latency or FIFO figure of the release RTL is committed; the last complete run is of e7c0ce9. At this speed a full-length run does not fit a working session beside other work. Most of the time is Verilator's per-time-step scheduling, driven by about 8 million time steps per ms from the four 600 Mb/s link models; leaving the domain-reset hooks out of the full-size bench gave 1.27 times in a trial that is not committed, and --threads 4 or 8 gave no gain.
+37. The full-length run (`make -j2 top-full`) of the release RTL passed on c6eb4ae in 2 h 1 min, beside a coverage run (runs/top_full/README.md). It covers two scenes with no link loss, restart or reset, rows back to back only, and fixed head drifts. Most of its time is Verilator's per-time-step scheduling, driven by about 8 million time steps per ms from the four 600 Mb/s link models, so it runs at 1.5 to 2 ms of simulated time a minute on a quiet machine and about a third of that under heavy load; leaving the domain-reset hooks out of the full-size bench gave 1.27 times in a trial that is not committed, and --threads 4 or 8 gave no gain.
 38. Seed 1 of 591f5e9 misses eth_rx at 127.698 of 127.714 MHz, by 1 ps, in the eye search's resume decision (six LUTs into the clock enable of `resumable`, the last net 3.05 ns). mem is met on every seed but with little room on seeds 1 and 4 (133.5 and 134.7 of 133.3). The head restart path into the model write-back FIFO's read side that missed mem on seeds 1 and 4 of 31debc7 (five LUTs, 6.5 ns of routing) is not the worst path of any seed now, but its RTL is unchanged and it can return with another placement; registering the restart's effect on that FIFO's read side is the fix, not made because the change that carried the receiver, I2C and flash mends was kept to them (runs/pnr_release/README.md).
 39. A `make ci` dry run of 843c4b5 under a load of about 35 took 80 minutes and planted fault 6 (`pipe_rows.sv`) was not decided within its 2,400 s timeout, which counts as a failure; the dry run of c6eb4ae at a load of about 12 decided every fault and passed in 14 minutes. CI time therefore depends strongly on what else the machine runs, and a loaded CI machine can fail on a timeout alone.
 40. The crossing check (`flow/cdc.py`) finds handshake data by name or by source file and held-word start points, but still recognises Gray pointers and requests by instance names (`pointer_sync`, `request_sync`); a renamed or merged flop makes it fail rather than pass. It cannot see the ECLKSYNCB stop input, the PLL lock inputs of the reset bridges, synchronisers fed from pins or the FIFO storage (timed only through the pointer bound).
@@ -127,4 +127,4 @@ A run of `.ci/run` (which runs `make ci`) from a clean clone of c6eb4ae with an 
 48. 20 cells that the floorplan constrains are placed 1 to 3 tiles outside their regions on seed 3 of 591f5e9 (22 at up to 11 tiles on fab891d), for a reason not found; measured EBRs a head are 31 against 29 derived.
 49. The power-up test at the top level (`tests/test_top_ctrl.py::test_power_up`) finds STATUS bits 0 and 1 and ILLUM_STATUS bit 5 already set at the host's first read, 0.83 ms into the run, so the top level shows them in time but does not measure their rise; the receiver testbench does (`test_head_rx_idle_lanes_align`, link up at 307 us and aligned at 354 us with idle lanes). The 2.0 ms is counted from time 0, when the link models start their clocks, the strictest reading of power-up step 7. The specification bounds only the fall of ILLUM_STATUS bit 5, and the test gives its rise the 2.0 ms of STATUS. The host script's `pollby` command was seen to fail only in the run on the RTL before the mend, and CI has no planted case of it.
 50. I2C_READ directly after the first reset cannot show a stale byte in Verilator, which starts the read queue's RAM at 0; the unit and top-level tests show it on a wrapped queue and after an eth_tx reset.
-51. Release 1.0 is not made and not tagged: no full-length run of the release RTL has finished (item 37), the eth_rx PLL site breaks the RGMII budget's route term (item 45), and seed 1 misses eth_rx by 1 ps (item 38). `make model-run` on 843c4b5 fails as expected on the six scenes of item 1 (108 min).
+51. Release 1.0 is not made and not tagged: the eth_rx PLL site breaks the RGMII budget's route term (item 45), and seed 1 misses eth_rx by 1 ps (item 38). `make model-run` on 843c4b5 fails as expected on the six scenes of item 1 (108 min).

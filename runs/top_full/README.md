@@ -7,18 +7,17 @@ gives 6 steady frame periods after the first frame out. Both scenes, room_target
 passed: every UDP payload of every head matched the frame model, every frame came out
 within the latency limit, and the output frame rate of every head equals its input rate.
 
-The run was made on commit e7c0ce9 with `make -j2 top-full` from a clean clone, both
-scenes side by side. It took 2 h 32 min of wall time with the testbench build, for 208 ms of
-simulated time a scene. The RTL of the pixel path is the same at ae14adb. The commits in
-between change the control unit's register decode, the MDIO and I2C queue timing and the
-write-state logic of the clock-crossing FIFO, which is held to its earlier form by a
-simulation assertion. The earlier run of this record, on commit 3f567b8, gave the same rates
-and latencies to within 4 us.
+The run was made on commit c6eb4ae, whose RTL is the release RTL of 591f5e9, with
+`make -j2 top-full` from a clean clone with an empty HOME, both scenes side by side. It
+took 2 h 1 min of wall time with the testbench build, for 208 ms of simulated time a
+scene, while a coverage run shared the machine for its first hour and a half. The earlier
+runs of this record, on e7c0ce9 and 3f567b8, gave the same rates and latencies to within
+4 us; the SDRAM efficiency is lower now, after the change of the SDRAM command timing.
 
 ## Command
 
 ```
-git clone <repository> <dir> && cd <dir> && git checkout e7c0ce9
+git clone <repository> <dir> && cd <dir> && git checkout c6eb4ae
 make -j2 top-full                            # build linked to its own folder
 ```
 
@@ -34,17 +33,20 @@ not change the controller's schedule. Only the result FIFO's high-water mark dif
 
 | Head | Frames in/s | Frames out/s | Worst latency, ms | Mean latency, ms | Efficiency, steady part | Efficiency, worst 250 us window of full-rate lines | Controller busy |
 |---|---|---|---|---|---|---|---|
-| 0 | 45.018 | 45.018 | 15.721 | 15.716 | 0.886 | 0.877 | 0.546 |
-| 1 | 44.964 | 44.964 | 15.693 | 15.691 | 0.887 | 0.877 | 0.545 |
-| 2 | 45.018 | 45.018 | 15.699 | 15.694 | 0.886 | 0.877 | 0.546 |
-| 3 | 45.018 | 45.018 | 15.710 | 15.705 | 0.886 | 0.877 | 0.546 |
+| 0 | 45.018 | 45.018 | 15.721 | 15.716 | 0.877 | 0.852 | 0.552 |
+| 1 | 44.964 | 44.964 | 15.693 | 15.691 | 0.878 | 0.852 | 0.551 |
+| 2 | 45.018 | 45.018 | 15.699 | 15.694 | 0.877 | 0.852 | 0.552 |
+| 3 | 45.018 | 45.018 | 15.710 | 15.705 | 0.877 | 0.852 | 0.552 |
 
 Report lines (room_target):
 
 ```
 head    in/s   out/s  periods  frames  worst ms  mean ms    eff  eff lines   busy  rx  sd wr  to_pipe  wr back  results  dropped
-   0  45.018  45.018        6     8/8    15.721   15.716  0.886      0.877  0.546   2    147     1024        2      729        0
-   1  44.964  44.964        6     8/8    15.693   15.691  0.887      0.877  0.545   2    152     1024        2      720        0
+   0  45.018  45.018        6     8/8    15.721   15.716  0.877      0.852  0.552   2    149     1024        2      729        0
+   1  44.964  44.964        6     8/8    15.693   15.691  0.878      0.852  0.551   2    151     1024        2      720        0
+   2  45.018  45.018        6     8/8    15.699   15.694  0.877      0.852  0.552   2    149     1024        2      628        0
+   3  45.018  45.018        6     8/8    15.710   15.705  0.877      0.852  0.552   2    149     1024        2      679        0
+  head 0: 65531 15.715, 65532 15.715, 65533 15.715, 65534 15.715, 65535 15.721, 0 15.715, 1 15.715, 2 15.715
 result: pass
 ```
 
@@ -56,7 +58,7 @@ lie inside a burst of lines on that head's link.
 | FIFO (words) | Depth | room_target | fan |
 |---|---|---|---|
 | receive | 1,024 | 2 | 2 |
-| SDRAM write | 512 | 147 to 152 | 147 to 152 |
+| SDRAM write | 512 | 149 to 151 | 149 to 151 |
 | to_pipe | 1,024 | 1,024 | 1,024 |
 | write_back | 512 | 2 | 2 |
 | results | 1,024 | 628 to 729 | 368 to 450 |
@@ -70,10 +72,10 @@ packet, as the model expects.
 |---|---|---|
 | latency, lines at full rate, no SDRAM stall | 15.71 ms | 15.691 to 15.721 ms |
 | margin to 22.22 ms | 5.18 ms (with stalls) | 6.50 ms |
-| controller efficiency while lines arrive at full rate | above 80%, estimated near 96% | 87.7% in the worst window, 88.6% over the steady part |
-| SDRAM write FIFO | a row (240 words) plus 24 words must fit in 512 | 152 |
+| controller efficiency while lines arrive at full rate | above 80%, estimated near 96% | 85.2% in the worst window, 87.7% over the steady part |
+| SDRAM write FIFO | a row (240 words) plus 24 words must fit in 512 | 151 |
 
-The efficiency estimate in the *Burst plan* section is above the measured figure. The 80% target holds with more than 10 points to spare.
+The efficiency estimate in the *Burst plan* section is above the measured figure. The 80% target holds with more than 5 points to spare.
 
 ## Frame rate
 
@@ -87,11 +89,10 @@ times, so the comparison is not affected.
 
 ## Not checked
 
-- The run is on e7c0ce9. The later control-unit and FIFO timing changes were not run at full length.
 - Rows spread evenly (11.57 us a row) were not run, so the latency column of that case is
   not confirmed.
 - The stall line of the latency budget (controller at 70%) cannot be produced with this
-  controller, which reached 87% or more in every window.
+  controller, which reached 85% or more in every window.
 - The heads' drifts are fixed in tb_top.sv (150, -200, 60 and -90 ppm) and the case's
   drift_ppm is not applied, and the link model's rounding adds to them as described above.
 - The scenes have no lost link, no restart and no reset. One packet fails its CRC.
