@@ -51,7 +51,7 @@ models run outside CI.
 
 ## Status
 
-The release RTL is that of 591f5e9; later commits change tests, documents and run records only. Its three mends (lanes shown aligned on idle links, I2C_READ at 0 while its queue is empty, a page program that leaves the buffer alone) were laid out by a new place and route, not by an ECO, so the tree holds no ECO script. Place and route figures are from seeds 1 to 4 of that RTL and `make bit` on seed 3 from a clean clone of 591f5e9 (runs/pnr_release/README.md); the long top-level runs (`make top-long`) last passed on 591f5e9, from a clean clone in 15 min (runs/top_long/README.md). Other rows name their run. Release 1.0 is not made (see the last known issue). The bitstream of `make bit` on 591f5e9 has SHA-256 de3381cae75fddd11133b0d77124cf03b783e5405c7e04fb08bbf063d9e6a356.
+The release RTL is that of 591f5e9; later commits change tests, the host program's register table, documents and run records only. Its three mends (lanes shown aligned on idle links, I2C_READ at 0 while its queue is empty, a page program that leaves the buffer alone) were laid out by a new place and route, not by an ECO, so the tree holds no ECO script. Place and route figures are from seeds 1 to 4 of that RTL and `make bit` on seed 3 from a clean clone of 591f5e9 (runs/pnr_release/README.md); the long top-level runs (`make top-long`) last passed on 591f5e9, from a clean clone in 15 min (runs/top_long/README.md). Other rows name their run. Release 1.0 is not made (see the last known issue). The bitstream of `make bit` on 591f5e9 has SHA-256 de3381cae75fddd11133b0d77124cf03b783e5405c7e04fb08bbf063d9e6a356.
 
 | Requirement | State | Figure and source |
 |---|---|---|
@@ -66,7 +66,7 @@ The release RTL is that of 591f5e9; later commits change tests, documents and ru
 | Each unit a third faster than its clock alone | met but for ctrl_unit and head_rx_core on one seed each | on 7354488: ctrl_unit 173.4/182.1/166.6 at 167 (seed 3 short by 0.4 MHz), eth_core rx 199.7/187.7 and tx 196.2/190.3 at 167 (runs/ctrl_ooc.md, runs/eth_ooc.md); on b98c17b: sdram_core 202.1/189.5/201.3 at 178 (runs/sdram_ooc.md); on 591f5e9 head_rx_core sclk 234.1/219.2/227.5/198.3 at 200 and mem 227.0/228.4/231.9/234.4 at 178 on seeds 1 to 4 (runs/rx_ooc.md, seed 4 short by 1.7 MHz); solve 167.0/168.2 at 120 (earlier run) |
 | SDRAM at 80% efficiency with lines back to back | met | 85.86% in the SDRAM testbench on b98c17b (`tests/test_sdram.py`), 85.2% in the worst window of the full-length run of c6eb4ae, 93.6% with every refresh on the worst bank conflict |
 | Every port pinned with its standard, banks consistent | met | `scripts/check_pins.py` on constraints/itof.lpf |
-| External interfaces budgeted | met on paper, assumed figures marked | smallest SDRAM margin +0.37 ns; RGMII receive +0.04 ns at 45 and 55% RXC duty with the run-time eye search and three assumed PHY requirements; flash by hand, +3.02 ns with ctrl_flash beside bank 8 (doc/io_timing.rst) |
+| External interfaces budgeted | met on paper, assumed figures marked | smallest SDRAM margin +0.37 ns; RGMII receive +0.04 ns at 45 and 55% RXC duty with the run-time eye search, three assumed PHY requirements and one on the receive lines; flash by hand, +3.02 ns with ctrl_flash beside bank 8 (doc/io_timing.rst) |
 | Control unit (I2C, flash, illumination, triggers, MDIO, counters, head restart) | built and tested at the top level | unit tests of each block (`tests/test_ctrl*.py`, `tests/test_head_restart.py`), four top-level cases (`tests/test_top_ctrl.py`), three while all heads stream and one on the host's power-up with idle links, head restart scene and counter reads (`tests/test_top.py`) |
 | Each domain reset alone, an access in the first cycle after | met | `tests/test_top_resets.py`: mem, proc, eth_tx and rx0 to rx3 with eth_rx, each with a register read arriving as the reset ends, and one head's illumination fault held from 19 us before each reset to 4 clocks after it while every head is lit (no enable during a fault) |
 | Protocols model-checked | frame buffers and cdc_fifo clear pass | `make model`: nine runs as expected, three faults found and fixed (runs/protocol.md) |
@@ -84,7 +84,7 @@ A run of `.ci/run` (which runs `make ci`) from a clean clone of c6eb4ae with an 
 5. Hold is checked by OpenSTA on nextpnr's own SDF (`flow/hold.py`), because nextpnr-ecp5 0.11.1 prints no hold analysis unless it finds a violation and missed a planted one. nextpnr times the global clock network at 0 ns, so the check adds a model of the primary clock tree: a tile's clock arrives later in proportion to its distance from the centre through spine, tap and branch, scaled so that the earliest and latest tiles differ by 0.42 ns, and a path is charged its capture's arrival less its launch's, never below zero. The 0.42 ns is an assumption: it is the ECP5 family data sheet's primary clock skew at speed grade 8 as far as it could be recalled, and the figure was not found in the material at hand; the linear spread and the lack of a fixed part between branches are assumptions too. With 0.42 ns charged to every path alike, every routed seed of bf59c94 missed hold by up to 0.157 ns, almost all of it between flops in one tile, which share one clock wire (runs/pnr_cdc/README.md). The I/O cell registers carry fixed figures of nextpnr (0 ns hold, 0.5 ns clock to output), and the edge-clock side of the IDDRX2F gearboxes and the paths from and to the pins are left to the interface timing budgets.
 6. The image takes 77,712 LUT4 and carry cells (93% of the part), 130 EBRs and 36 multipliers on b98c17b, above the requirements' estimates of 52,800, 124 and 104. On seed 3 of bf59c94 (`make units`, every cell attributed) the control unit with the register file takes 11,521 LUTs against its estimate of 2,500 and the motion unit 21,352 against 10,000 (runs/pnr_seeds/README.md).
 7. Out of context ctrl_unit reaches 173.4/182.1/166.6 MHz on seeds 1 to 3 at 167, so seed 3 misses by 0.4 MHz in the head I/O block's enable decision (four LUTs, 4.71 of 6.00 ns routing); the same command gave 159.7/164.6/158.8 MHz on 5f2753f, below the 163.2/170.1/170.0 recorded for the same control RTL, for a reason not found (runs/ctrl_ooc.md). eth_core reaches rx 199.7/187.7 and tx 196.2/190.3 MHz at 167 (runs/eth_ooc.md) and sdram_core 202.1/189.5/201.3 at 178 (runs/sdram_ooc.md). On 591f5e9 head_rx_core reaches sclk 234.1/219.2/227.5/198.3 MHz at 200 on seeds 1 to 4, seed 4 short by 1.7 MHz in the framer's quiet counter, and `tests/test_rx.py::test_synthesis` checks seed 1 only (runs/rx_ooc.md). Seed-to-seed spread is about 10 to 35 MHz for nearly the same netlist. The control unit's flash, MDIO and I2C blocks still have paths of six LUTs, and the check that the register blocks' address ranges never overlap has no planted test.
-8. The RGMII receive closes on paper only through the run-time eye search, whose PHASESTEP behaviour follows the Trellis ecppll template and our PLL model, not the Lattice documentation or silicon. The budget rests on three assumed PHY requirements (continuous RXC, 50 ps cycle jitter, 0.5% duty drift after the search). The search loses up to h + 4 frames from a start h phases past the late edge (12 at the budget's latest start, about 55 from elsewhere) and cannot tell a sampling error from a bad FCS on the line (finding R5). `RX_STATUS`, `RX_FRAMES` and `RX_ERRORS` now show the search state and the receive counts (R9); a frame whose SFD the search missed counts in neither, and the two counts cannot be cleared by the host. A PHY that links below 1000 Mb/s is refused through its registers, but no check of RXC's frequency is built (R7).
+8. The RGMII receive closes on paper only through the run-time eye search, whose PHASESTEP behaviour follows the Trellis ecppll template and our PLL model, not the Lattice documentation or silicon. The budget rests on three assumed PHY requirements (continuous RXC, 50 ps cycle jitter, 0.5% duty drift after the search), and the eye search needs RXD and RX_CTL to change only where their value changes. The search loses up to h + 4 frames from a start h phases past the late edge (12 at the budget's latest start, about 55 from elsewhere) and cannot tell a sampling error from a bad FCS on the line (finding R5). `RX_STATUS`, `RX_FRAMES` and `RX_ERRORS` now show the search state and the receive counts (R9); a frame whose SFD the search missed counts in neither, and the two counts cannot be cleared by the host. A PHY that links below 1000 Mb/s is refused through its registers, but no check of RXC's frequency is built (R7).
 9. Many I/O budget terms are assumed, among them the ECP5 pin timing, the DELAYF step, the PLL jitter and the slow-slew delay on which the smallest SDRAM margin (+0.37 ns) rests. The flash budget is worked by hand, needs ctrl_flash beside bank 8 (a floorplan region), and takes the USRMCLK delay and every flash figure as assumed. Sharing an I/O cell between IDDRX1F and the output and tristate registers, and Q1 as the falling-edge sample, follow our model and are not checked against Lattice tools or silicon.
 10. The review tests R2, K2, K3, K8, K10 and K11 are written and pass, with limits. R2 runs in the Ethernet testbench, not at the top level, with one start phase 8 phases past the eye (11 requests lost against a bound of 12). K11 times the loader against a register port modelled on the specification's figures, not the real register file (1.698 ms for four good records, 1.843 ms with the host busy, 1.329 ms for four blank ones). The K8 case never stalls calibration, so the second row that a restart may lose is not exercised. An eth_tx reset that cuts an MDIO frame while MDC is high leaves MDC high until the reset ends, where the specification says MDC is low between frames; the PHY is in reset then, and this is not checked. Review rows C10, C11, K11's real-register case and R2's top-level case are marked "None:" with their reasons where no test covers them, and the check of the review table (`test_review_rows_name_their_tests`) confirms that a named test exists, not that it covers the row.
 11. The last one or two rows accepted before a restart or link loss may be lost and sent invalid, the last packet before a clock stop is lost because its verdict needs one more byte slot, a short packet followed by fewer than four training pairs takes the next packet with it, and training under full-rate traffic takes up to 1.60 ms where the receiver's budget was 1.0 ms.
